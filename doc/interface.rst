@@ -1,0 +1,280 @@
+.. ============================================================================
+.. interface.rst : ports, streams, registers and resets of edf
+.. ============================================================================
+
+==========================================
+Zakopane-EDF interface
+==========================================
+
+.. sectnum::
+
+The block ``edf`` fuses a z-stack of two to four focal planes of one colour
+channel into one extended-depth-of-field strip and a height map. It has three
+valid/ready streams on the south edge, an APB slave on the north edge, and
+scan ports. This document gives everything that is seen at the ports and in
+the registers, with the outcome wherever two requests can meet.
+
+Ports
+=====
+
+All ports are listed in the following table. Directions are seen from the
+block.
+
+=============== ===== ====== ====== ================================================
+Port            Dir   Width  Clock  Function
+=============== ===== ====== ====== ================================================
+clk             in    1      --     core clock, 120 MHz
+rst_n           in    1      --     core reset, active low, asynchronous
+pclk            in    1      --     APB clock, 50 MHz, asynchronous to clk
+prst_n          in    1      --     APB reset, active low, asynchronous
+apb_psel        in    1      pclk   APB select
+apb_penable     in    1      pclk   APB enable
+apb_pwrite      in    1      pclk   APB write
+apb_paddr       in    12     pclk   APB byte address
+apb_pwdata      in    32     pclk   APB write data
+apb_prdata      out   32     pclk   APB read data
+apb_pready      out   1      pclk   APB ready
+apb_pslverr     out   1      pclk   APB error
+scan_en         in    1      --     scan shift enable, also clock-gate test enable
+test_mode       in    1      --     test mode, bypasses the reset synchronisers
+scan_in         in    8      --     scan chain inputs
+scan_out        out   8      --     scan chain outputs
+in_valid        in    1      clk    input beat valid
+in_ready        out   1      clk    input beat accepted
+in_data         in    40     clk    four 10-bit pixels
+in_plane        in    2      clk    focal plane of the beat
+in_sol          in    1      clk    first beat of a row
+in_eol          in    1      clk    last beat of a row
+in_sos          in    1      clk    first beat of a strip
+in_eos          in    1      clk    last beat of a strip
+out_valid       out   1      clk    fused beat valid
+out_ready       in    1      clk    fused beat accepted
+out_data        out   40     clk    four fused 10-bit pixels
+out_sol         out   1      clk    first beat of a fused row
+out_eol         out   1      clk    last beat of a fused row
+out_sos         out   1      clk    first beat of a fused strip
+out_eos         out   1      clk    last beat of a fused strip
+map_valid       out   1      clk    height-map beat valid
+map_ready       in    1      clk    height-map beat accepted
+map_data        out   8      clk    four 2-bit plane indices
+map_sol         out   1      clk    first beat of a map row
+map_eol         out   1      clk    last beat of a map row
+map_sos         out   1      clk    first beat of a strip's map
+map_eos         out   1      clk    last beat of a strip's map
+=============== ===== ====== ====== ================================================
+
+Streams
+=======
+
+Handshake
+---------
+
+A beat is transferred on a rising edge of ``clk`` where both valid and ready
+are 1. The sender never waits for ready before it asserts valid, and keeps
+valid, data and markers unchanged until the beat is transferred. The block
+follows these rules on ``out_*`` and ``map_*`` and expects them on ``in_*``.
+``in_ready`` may rise and fall in any cycle.
+
+Pixel input
+-----------
+
+A strip is 96 pixels wide and ``H`` rows high, where ``H`` is a multiple of
+4 from 4 to 65532. Its ``N`` focal planes (``N`` from 2 to 4, set in
+``CONFIG.PLANES``) arrive row-interleaved: row 0 of plane 0, row 0 of plane
+1, up to row 0 of plane ``N-1``, then row 1 of plane 0, and so on. Each row
+is 24 beats. Pixel ``i`` of a beat (``i`` = 0 to 3, left to right) is
+``in_data[10*i+9:10*i]``, an unsigned 10-bit value, so beat ``b`` of a row
+carries columns ``4*b`` to ``4*b+3``.
+
+The markers of a well-formed strip are set as follows.
+
+======== ===========================================================
+Marker   Set on
+======== ===========================================================
+in_plane every beat, the plane of its row
+in_sol   beat 0 of every row
+in_eol   beat 23 of every row
+in_sos   beat 0 of row 0 of plane 0
+in_eos   beat 23 of row ``H-1`` of plane ``N-1``, with ``H`` a multiple of 4
+======== ===========================================================
+
+The input sequencer counts beats, rows and planes itself and checks each
+marker against its count. A mismatch sets the strip's marker error, which is
+reported in ``STATUS.MARKER_ERR`` when the strip ends. The beat is accepted
+and its pixels are stored at the position that the count gives, so a bad
+marker never shifts the data. The recovery rules are:
+
+* ``in_plane`` that differs from the count is ignored.
+* ``in_sol`` or ``in_eol`` at the wrong beat is ignored.
+* ``in_sos`` anywhere but the first beat of a strip is ignored. A strip whose
+  first beat lacks ``in_sos`` is processed as if it were set.
+* ``in_eos`` ends the strip only on beat 23 of the last plane of a row whose
+  row count is a multiple of 4. Elsewhere it is ignored. A strip whose last
+  row arrives without ``in_eos`` simply continues.
+
+Fused pixel output
+------------------
+
+The fused strip has the same size as its input planes. Each fused row is 24
+beats with pixels packed as on the input. ``out_sol`` and ``out_eol`` mark
+beats 0 and 23 of each row, ``out_sos`` beat 0 of row 0 and ``out_eos`` beat
+23 of row ``H-1``. The fused rows of one strip leave in row order, and the
+strips leave in the order that they arrived.
+
+Height map output
+-----------------
+
+The height map has one 2-bit plane index for each 4 x 4 pixel block, so a
+strip of ``H`` rows gives ``H/4`` map rows of 24 entries. Each map row is 6
+beats. Entry ``i`` of a beat (``i`` = 0 to 3) is ``map_data[2*i+1:2*i]``, so
+beat ``b`` covers pixel columns ``16*b`` to ``16*b+15``. ``map_sol``,
+``map_eol``, ``map_sos`` and ``map_eos`` mark beats 0 and 5 of each map row
+and the first and last beat of the strip's map. The map stream is
+independent of the fused pixel stream. Back-pressure on either output stalls
+the block, so the other output also stops in time.
+
+Throughput
+----------
+
+With four planes and neither output stalled, the block accepts a strip row
+of four planes (96 beats) every ``384/LANES`` cycles in steady state. The
+pixel input, the fused output and the map output each carry a beat in at
+most one cycle out of two for each row.
+
+Pin order
+=========
+
+The pixel streams are on the south edge in the frame-buffer controller's
+order, which interleaves the outgoing data bits among the incoming ones. The
+list below runs from west to east.
+
+#. ``in_valid``, ``in_ready``, ``in_plane[0]``, ``in_plane[1]``, ``in_sol``,
+   ``in_eol``, ``in_sos``, ``in_eos``
+#. for ``i`` from 0 to 39: ``in_data[i]``, ``out_data[i]``
+#. ``out_valid``, ``out_ready``, ``out_sol``, ``out_eol``, ``out_sos``,
+   ``out_eos``
+#. ``map_valid``, ``map_ready``, ``map_data[0]`` to ``map_data[7]``,
+   ``map_sol``, ``map_eol``, ``map_sos``, ``map_eos``
+
+The north edge holds, from west to east: ``scan_in[0]`` to ``scan_in[7]``,
+``scan_en``, ``test_mode``, ``prst_n``, ``pclk``, the APB ports in the order
+of the port table with buses from bit 0 upwards, ``clk``, ``rst_n`` and
+``scan_out[0]`` to ``scan_out[7]``.
+
+Clocks and resets
+=================
+
+The two clocks are asynchronous. Each reset asserts asynchronously and is
+released through a two-flop synchroniser in its own clock domain, so its
+effect ends two edges of that clock after the port rises. In ``test_mode``
+the synchronisers are bypassed and the reset ports act directly.
+
+The minimum lengths are given in the following table. They assume that both
+clocks run during the reset.
+
+================= ===================== ====================================
+Reset             Minimum low time      What it must clear
+================= ===================== ====================================
+``rst_n`` alone   4 ``clk`` periods     core pipeline and core side of both
+                                        crossings
+``prst_n`` alone  4 ``pclk`` periods    APB registers, and a core capture
+                                        of the configuration already under way
+both together     4 ``pclk`` periods    everything
+================= ===================== ====================================
+
+What the ports do during and after each reset is given below.
+
+* During ``rst_n`` low, ``in_ready``, ``out_valid`` and ``map_valid`` are 0.
+  Beats in flight and strips in progress are lost. The APB side stays usable.
+  After ``rst_n`` rises, ``in_ready`` stays 0 until the core has received a
+  configuration from the APB side, which takes at most 16 ``pclk`` periods
+  while ``prst_n`` is high. The next beat accepted is taken as the first beat
+  of a strip.
+* During ``prst_n`` low, ``apb_pready`` is 0, so no APB transfer completes,
+  and ``apb_prdata`` and ``apb_pslverr`` are 0. The core keeps running with
+  the configuration that it last received. All registers return to their
+  reset values. After ``prst_n`` rises, the configuration held by the core is
+  not replaced until ``CONFIG`` has been sent again (``CONFIG.APPLIED``
+  shows when).
+* A strip end that the core reports while ``prst_n`` is low is reported
+  once ``prst_n`` is high again. A report that had been taken just before
+  ``prst_n`` fell may be reported once more after it. No strip that did not
+  end is ever reported, and ``rst_n`` alone never clears a report that is
+  waiting.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is ignored.
+Every transfer completes with ``apb_pready`` = 1 in its access phase, so the
+slave has no wait states. Bits not listed read 0 and ignore writes.
+
+The register map is given in the following table.
+
+======= ========= ====== ===================================================
+Address Name      Access Content
+======= ========= ====== ===================================================
+0x000   ID        RO     0x4544_4631
+0x004   CONFIG    RW     [2:0] PLANES, reset 4; [10:8] APPLIED (RO)
+0x008   STATUS    W1C    [0] STRIP_DONE, [1] MARKER_ERR, [2] CLIP,
+                         [3] CONFIG_ERR
+0x00C   STRIPS    RO     [15:0] strips reported since the APB reset
+0x010   LAST      RO     [15:0] rows, [18:16] planes of the last strip
+======= ========= ====== ===================================================
+
+A transfer to any other address completes with ``apb_pslverr`` = 1, reads 0
+and changes nothing.
+
+CONFIG
+------
+
+``PLANES`` is the number of focal planes of the strips that start after it
+has reached the core. A write of a value from 2 to 4 is stored. A write of
+any other value leaves ``PLANES`` unchanged and sets ``STATUS.CONFIG_ERR``.
+The APB side sends ``PLANES`` to the core continuously, one transfer after
+another. ``APPLIED`` is the value of ``PLANES`` in the last transfer that the
+core acknowledged, and reads 0 until the first acknowledge after an APB
+reset. A strip uses the value that the core holds when the strip's first
+beat is accepted, and keeps it to its end even if ``PLANES`` changes
+meanwhile. Software that changes ``PLANES`` waits until ``APPLIED`` equals
+it before it sends the next strip.
+
+STATUS
+------
+
+``STRIP_DONE`` is set when a strip has left the block completely, that is
+when the last beats of both its fused pixels and its map have been
+transferred. ``MARKER_ERR`` is set with it when the strip had a marker
+error. ``CLIP`` is reserved and reads 0. ``CONFIG_ERR`` is set by a bad
+``CONFIG`` write. Writing 1 to a bit clears it, and writing 0 leaves it
+unchanged. When a clear and a set of the same bit fall in one ``pclk``
+cycle, the bit stays set.
+
+STRIPS and LAST
+---------------
+
+``STRIPS`` counts strip ends, modulo 65536. ``LAST`` gives the height and
+plane count of the most recent one. When several strips end while one
+report is crossing to the APB side, they arrive together: ``STRIPS`` then
+grows by their number and ``LAST`` gives the newest. A read in the cycle in
+which ``STRIPS`` or ``LAST`` changes returns the old value.
+
+Crossings
+=========
+
+The configuration crosses from ``pclk`` to ``clk`` and the strip reports
+from ``clk`` to ``pclk``, each by a four-phase request and acknowledge
+handshake with two-flop synchronisers. The data of a transfer are held
+stable in the sender's registers from before the request rises until the
+acknowledge has fallen, and the receiver takes them while it sees the request
+high and its own acknowledge low.
+
+On the configuration path, the shadow registers that hold the data are not
+cleared by ``prst_n``. After ``prst_n`` rises, the APB side loads them again
+only once it has seen the acknowledge from the core low for two ``pclk``
+cycles, so a core capture already under way always reads stable data.
+
+On the report path, the core's request, its held report and the reports that
+gather while one is waiting are cleared only when ``rst_n`` and ``prst_n``
+are low together. The APB side leaves reset with its acknowledge low, so a
+request that is still high is taken as a new report.

@@ -1,0 +1,192 @@
+# ============================================================================
+# make_cases.py : writes the testbench cases from the reference model
+# ============================================================================
+"""Generates tests/cases/<name>/{in,out,map,meta}.hex.
+
+Run from the project root: python3 model/make_cases.py [--hysteresis] [OUT]
+The files are generated: edit this script, never the files.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import edf_model  # noqa: E402
+
+WIDTH = edf_model.WIDTH
+BEATS_PER_ROW = WIDTH // 4
+MAP_BEATS_PER_ROW = WIDTH // 16
+
+
+# ----------------------------------------------------------------------------
+# Test images
+# ----------------------------------------------------------------------------
+
+def box_blur(image, radius):
+    """Separable box blur with edge replication, repeated for a softer kernel."""
+    result = image.astype(np.float64)
+    for _ in range(2):
+        for axis in (0, 1):
+            padded = np.pad(result, [(radius, radius) if a == axis else (0, 0) for a in (0, 1)], mode="edge")
+            total = np.cumsum(padded, axis=axis)
+            total = np.insert(total, 0, 0, axis=axis)
+            size = 2 * radius + 1
+            upper = np.take(total, range(size, total.shape[axis]), axis=axis)
+            lower = np.take(total, range(0, total.shape[axis] - size), axis=axis)
+            result = (upper - lower) / size
+    return result
+
+
+def focus_stack(rows, planes, seed):
+    """Planes of one scene, each sharp where the scene's depth equals its index."""
+    rng = np.random.default_rng(seed)
+    texture = rng.normal(0.0, 1.0, (rows, WIDTH))
+    texture = 0.6 * texture + 0.4 * box_blur(texture, 1) * 3.0
+    y, x = np.mgrid[0:rows, 0:WIDTH]
+    scene = 512 + 220 * texture + 120 * np.sin(x / 11.0 + y / 17.0)
+    depth = (planes - 1) * (0.5 + 0.5 * np.sin(x / 23.0 + seed) * np.cos(y / 19.0))
+    stack = []
+    for plane in range(planes):
+        defocus = np.abs(depth - plane)
+        sharp = scene
+        soft = box_blur(scene, 1)
+        softer = box_blur(scene, 3)
+        weight_soft = np.clip(defocus, 0.0, 1.0)
+        weight_softer = np.clip(defocus - 1.0, 0.0, 1.0)
+        image = (1 - weight_soft) * sharp + weight_soft * ((1 - weight_softer) * soft + weight_softer * softer)
+        image = image + rng.normal(0.0, 2.0, image.shape)
+        stack.append(np.clip(np.rint(image), 0, edf_model.PIXEL_MAX).astype(np.int64))
+    return stack
+
+
+def one_plane_stack(rows, planes, chosen, seed):
+    """Every plane flat but one, which carries strong noise everywhere."""
+    rng = np.random.default_rng(seed)
+    stack = [np.full((rows, WIDTH), 300 + 100 * plane, dtype=np.int64) for plane in range(planes)]
+    stack[chosen] = rng.integers(0, edf_model.PIXEL_MAX + 1, (rows, WIDTH)).astype(np.int64)
+    return stack
+
+
+# ----------------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------------
+
+def input_beats(stack):
+    """Input beats of one well-formed strip as (data, plane, sol, eol, sos, eos)."""
+    rows = stack[0].shape[0]
+    planes = len(stack)
+    beats = []
+    for row in range(rows):
+        for plane in range(planes):
+            for beat in range(BEATS_PER_ROW):
+                pixels = stack[plane][row, 4 * beat:4 * beat + 4]
+                data = sum(int(value) << (10 * index) for index, value in enumerate(pixels))
+                first_of_strip = row == 0 and plane == 0 and beat == 0
+                last_of_strip = row == rows - 1 and plane == planes - 1 and beat == BEATS_PER_ROW - 1
+                beats.append([data, plane, beat == 0, beat == BEATS_PER_ROW - 1, first_of_strip, last_of_strip])
+    return beats
+
+
+def output_beats(pixels):
+    rows = pixels.shape[0]
+    beats = []
+    for row in range(rows):
+        for beat in range(BEATS_PER_ROW):
+            values = pixels[row, 4 * beat:4 * beat + 4]
+            data = sum(int(value) << (10 * index) for index, value in enumerate(values))
+            beats.append([data, beat == 0, beat == BEATS_PER_ROW - 1,
+                          row == 0 and beat == 0, row == rows - 1 and beat == BEATS_PER_ROW - 1])
+    return beats
+
+
+def map_beats(plane_map):
+    rows = plane_map.shape[0]
+    beats = []
+    for row in range(rows):
+        for beat in range(MAP_BEATS_PER_ROW):
+            values = plane_map[row, 4 * beat:4 * beat + 4]
+            data = sum(int(value) << (2 * index) for index, value in enumerate(values))
+            beats.append([data, beat == 0, beat == MAP_BEATS_PER_ROW - 1,
+                          row == 0 and beat == 0, row == rows - 1 and beat == MAP_BEATS_PER_ROW - 1])
+    return beats
+
+
+def pack_input(beat):
+    data, plane, sol, eol, sos, eos = beat
+    return data | plane << 40 | int(sol) << 42 | int(eol) << 43 | int(sos) << 44 | int(eos) << 45
+
+
+def pack_output(beat):
+    data, sol, eol, sos, eos = beat
+    return data | int(sol) << 40 | int(eol) << 41 | int(sos) << 42 | int(eos) << 43
+
+
+def pack_map(beat):
+    data, sol, eol, sos, eos = beat
+    return data | int(sol) << 8 | int(eol) << 9 | int(sos) << 10 | int(eos) << 11
+
+
+def write_case(root, name, strips, hysteresis, corrupt=None):
+    """strips: list of plane stacks, sent back to back."""
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    inputs = []
+    outputs = []
+    maps = []
+    starts = []
+    for stack in strips:
+        pixels, plane_map = edf_model.fuse(stack, hysteresis=hysteresis)
+        starts.append(len(inputs))
+        inputs.extend(input_beats(stack))
+        outputs.extend(output_beats(pixels))
+        maps.extend(map_beats(plane_map))
+    marker_error = 0
+    if corrupt is not None:
+        corrupt(inputs)
+        marker_error = 1
+    with open(os.path.join(folder, "in.hex"), "w") as handle:
+        handle.writelines("%012x\n" % pack_input(beat) for beat in inputs)
+    with open(os.path.join(folder, "out.hex"), "w") as handle:
+        handle.writelines("%011x\n" % pack_output(beat) for beat in outputs)
+    with open(os.path.join(folder, "map.hex"), "w") as handle:
+        handle.writelines("%03x\n" % pack_map(beat) for beat in maps)
+    meta = [len(inputs), len(outputs), len(maps), len(strips)]
+    meta += [len(stack) for stack in strips]
+    meta += starts
+    meta += [marker_error]
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.writelines("%08x\n" % value for value in meta)
+
+
+def break_markers(beats):
+    """Marker faults that the sequencer must ignore (4 planes, 8 rows)."""
+    row_beats = 4 * BEATS_PER_ROW
+    beats[0][4] = False                        # no sos on the first beat
+    beats[5][1] = 3                            # wrong plane
+    beats[30][2] = True                        # sol in the middle of a row
+    beats[BEATS_PER_ROW * 2 - 1][3] = False    # eol missing
+    beats[row_beats + 7][4] = True             # sos inside the strip
+    beats[2 * row_beats - 1][5] = True         # eos after two rows, not a multiple of 4
+    beats[3 * row_beats + 10][5] = True        # eos in the middle of a row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", nargs="?", default="tests/cases")
+    parser.add_argument("--hysteresis", action="store_true", help="selection with the 1/16 hysteresis")
+    arguments = parser.parse_args()
+    hysteresis = arguments.hysteresis
+    root = arguments.out
+
+    write_case(root, "small", [focus_stack(8, 4, 11)], hysteresis)
+    write_case(root, "workload", [focus_stack(64, 4, 12)], hysteresis)
+    write_case(root, "backtoback", [focus_stack(8, 4, 13), focus_stack(12, 2, 14), focus_stack(8, 3, 15)], hysteresis)
+    write_case(root, "oneplane", [one_plane_stack(16, 4, 2, 16)], hysteresis)
+    write_case(root, "markers", [focus_stack(8, 4, 11)], hysteresis, corrupt=break_markers)
+
+
+if __name__ == "__main__":
+    main()
