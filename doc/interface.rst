@@ -79,7 +79,7 @@ Pixel input
 -----------
 
 A strip is 96 pixels wide and ``H`` rows high, where ``H`` is a multiple of
-4 from 4 to 65532. Its ``N`` focal planes (``N`` from 2 to 4, set in
+4 from 8 to 65532. Its ``N`` focal planes (``N`` from 2 to 4, set in
 ``CONFIG.PLANES``) arrive row-interleaved: row 0 of plane 0, row 0 of plane
 1, up to row 0 of plane ``N-1``, then row 1 of plane 0, and so on. Each row
 is 24 beats. Pixel ``i`` of a beat (``i`` = 0 to 3, left to right) is
@@ -95,7 +95,7 @@ in_plane every beat, the plane of its row
 in_sol   beat 0 of every row
 in_eol   beat 23 of every row
 in_sos   beat 0 of row 0 of plane 0
-in_eos   beat 23 of row ``H-1`` of plane ``N-1``, with ``H`` a multiple of 4
+in_eos   beat 23 of row ``H-1`` of plane ``N-1``, with ``H`` as above
 ======== ===========================================================
 
 The input sequencer counts beats, rows and planes itself and checks each
@@ -109,8 +109,8 @@ marker never shifts the data. The recovery rules are:
 * ``in_sos`` anywhere but the first beat of a strip is ignored. A strip whose
   first beat lacks ``in_sos`` is processed as if it were set.
 * ``in_eos`` ends the strip only on beat 23 of the last plane of a row whose
-  row count is a multiple of 4. Elsewhere it is ignored. A strip whose last
-  row arrives without ``in_eos`` simply continues.
+  row count is a multiple of 4 and at least 8. Elsewhere it is ignored. A
+  strip whose last row arrives without ``in_eos`` simply continues.
 
 Fused pixel output
 ------------------

@@ -30,7 +30,8 @@ corrected to this text.
 Strip and notation
 ------------------
 
-A strip has ``N`` planes (2 to 4) of ``H`` rows (a multiple of 4) and 96
+A strip has ``N`` planes (2 to 4) of ``H`` rows (a multiple of 4, at least
+8) and 96
 columns of unsigned 10-bit pixels. The fine grid (level 1) has ``H/2`` rows
 and 48 columns. The coarse grid (level 2) has ``H/4`` rows and 24 columns.
 All divisions below are floors, so ``x >> s`` is ``floor(x / 2**s)``, and
@@ -222,7 +223,7 @@ F1       detail ring      0         21      24      detail part of pixel row n a
 ======== ================ ========= ======= ======= =============================
 
 The ring sizes are the least that the task order allows for every strip
-height. ``model/schedule.py`` plays the task order for every height from 4
+height. ``model/schedule.py`` plays the task order for every height from 8
 to 200 and fails on any read of a row that is not in its slot. The detail ring
 needs 21 rows (20 fail at ``H`` = 24), and the coarse window 5 (6 are used).
 

@@ -150,14 +150,14 @@ def play(height):
 
 def main():
     failed = False
-    for height in range(4, 201, 4):
+    for height in range(8, 201, 4):
         hazards, log = play(height)
         if hazards:
             failed = True
             print("H=%d: %s" % (height, "; ".join(hazards[:4])))
     if failed:
         sys.exit(1)
-    print("no hazard for H = 4 to 200")
+    print("no hazard for H = 8 to 200")
 
 
 if __name__ == "__main__":
