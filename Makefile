@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile : build targets of the edf block
+# ============================================================================
+# make synth       netlist and cell count
+# make floorplan   outline, macros, pins and blockages
+# make place       scan swap, power grid, placement and the CI checks on it
+# Every stage is rebuilt when the content of its inputs changes. Override
+# BUILD and DESIGN_JSON to run the flow elsewhere.
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+PROJECT_ROOT := $(CURDIR)
+DESIGN_JSON  ?= design.json
+BUILD        ?= build/edf
+THREADS      ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+
+OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
+           FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan scan pdn place check-floorplan FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds one hash of its files and settings and is rewritten only when
+# that hash changes, so a stage follows content and not file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(1) /dev/null | sha256sum | cut -c1-64; echo '$(2)'; } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+RTL_FILES ?= $(abspath $(if $(wildcard $(DESIGN_JSON)),$(shell jq -r '.files[]' $(DESIGN_JSON)),$(wildcard rtl/*.v)))
+ORFS_WORK  = $(abspath $(BUILD))/orfs
+ORFS_SYNTH = $(ORFS_WORK)/results/ihp-sg13g2/edf/base
+DONT_USE   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+       PROJECT_ROOT=$(PROJECT_ROOT) VERILOG_FILES="$(RTL_FILES)" \
+       DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS)
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard $(DESIGN_JSON)) flow/config.mk flow/synth.tcl,$(DONT_USE))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	rm -rf $(ORFS_SYNTH) $(ORFS_WORK)/logs
+	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	cp $(ORFS_SYNTH)/1_2_yosys.v $@
+	tclsh flow/synth_figures.tcl $(ORFS_WORK)/reports/ihp-sg13g2/edf/base/synth_stat.json | tee $(BUILD)/synth_figures.txt
+
+# ----------------------------------------------------------------------------
+# Own stages
+# ----------------------------------------------------------------------------
+COMMON = flow/load.tcl flow/settings.tcl
+
+floorplan: $(BUILD)/floorplan.odb
+scan:      $(BUILD)/scan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/place.odb check-floorplan
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.hash FORCE
+	$(call stamp,$< $(COMMON) flow/floorplan.tcl flow/pin_order.tcl doc/interface.rst,)
+$(BUILD)/scan.hash: $(BUILD)/floorplan.hash FORCE
+	$(call stamp,$< $(COMMON) flow/scan.tcl,)
+$(BUILD)/pdn.hash: $(BUILD)/scan.hash FORCE
+	$(call stamp,$< $(COMMON) flow/pdn.tcl,)
+$(BUILD)/place.hash: $(BUILD)/pdn.hash FORCE
+	$(call stamp,$< $(COMMON) flow/place.tcl $(wildcard constraints/*.sdc),)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
+$(BUILD)/scan.odb:      $(BUILD)/scan.hash      $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb:       $(BUILD)/pdn.hash       $(BUILD)/scan.odb
+$(BUILD)/place.odb:     $(BUILD)/place.hash     $(BUILD)/pdn.odb
+
+$(BUILD)/%.odb:
+	@rm -f $@
+	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
+
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+FORCE:

@@ -1,0 +1,180 @@
+.. ============================================================================
+.. implementation.rst : floorplan, power grid, clocking and flow of edf
+.. ============================================================================
+
+==========================================
+Zakopane-EDF implementation
+==========================================
+
+.. sectnum::
+
+The block ``edf`` is placed flat in IHP SG13G2 with its ten
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros (784.48 x 191.34 um, 150,102 um2
+each). Synthesis runs in OpenROAD-flow-scripts, and floorplan, scan, power
+grid and placement are the block's own OpenROAD stages in ``flow/``. Every
+size below is derived by those scripts from the netlist and
+``flow/settings.tcl``, and the figures given are those of the current RTL.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core area is the standard-cell area of the synthesised netlist plus the
+macro area, divided by the starting utilisation of 46%. The cell area is
+counted after the buffers that ABC inserts have been removed and the tie
+cells have been grouped, because placement starts from that netlist. The
+core has an aspect ratio of 1.6 with the long edge south. Its width is
+rounded to the 0.48 um site and its height to the 3.78 um row. The die adds
+9.60 um on the east and west sides and 11.34 um (three rows) on the north
+and south sides.
+
+The outline of the current netlist is derived in the following table.
+
+=========================== ==================
+Item                        Value
+=========================== ==================
+Standard-cell area          1,403,157 um2
+Macro area                  1,501,024 um2
+Core area at 46%            6,313,437 um2
+Core (width x height)       3178.08 x 1984.50 um
+Die (width x height)        3197.28 x 2007.18 um
+Starting utilisation        46.0%
+=========================== ==================
+
+The outline is fixed once the RTL is frozen. Until then it follows the
+netlist, and ``scripts/check_floorplan.tcl`` holds it to 46% +- 1%.
+
+Macros
+------
+
+The macros stand in three columns that hang from the core top. The two plane
+columns are flush with the west and east core edges, and the fused column is
+centred. Slots are counted from the top. The following table gives each
+macro's slot and orientation.
+
+================ ======== ==== =========== ===================
+Instance         Column   Slot Orientation Pin edge faces
+================ ======== ==== =========== ===================
+u_mem_plane0_a   west     0    R0          channel P0 (south)
+u_mem_plane0_b   west     1    MX          channel P0 (north)
+u_mem_plane1_a   west     2    R0          channel P1 (south)
+u_mem_plane1_b   west     3    MX          channel P1 (north)
+u_mem_plane2_a   east     0    R0          channel P2 (south)
+u_mem_plane2_b   east     1    MX          channel P2 (north)
+u_mem_plane3_a   east     2    R0          channel P3 (south)
+u_mem_plane3_b   east     3    MX          channel P3 (north)
+u_mem_fused0     centre   0    R0          hub (south)
+u_mem_fused1     centre   3    MX          hub (north)
+================ ======== ==== =========== ===================
+
+The macro pins all lie on the edge that is south in R0, so R0 and MX keep the
+Metal4 supply pins upright and turn each pin edge towards the logic. Each
+plane pair faces across a channel of at least 150 um, and the backs of the
+two pairs of a column stand at least 40 um apart. Macro origins are snapped
+down to the row grid from the top, so each gap grows by up to one row. The
+current placement gives channels of 152.64 um, back gaps of 43.02 um, a
+column height of 1113.66 um and a south band of 869.40 um below the columns.
+The hub gaps between the plane columns and the fused column are 412.16 um
+wide.
+
+The rows are cut 2 um around every macro. IHP SG13G2 has no well-tap cell,
+so no taps are placed. Each plane channel opens into the hub gap beside it.
+A partial placement blockage of 60 um by the channel height, at 30% density,
+sits in front of every channel mouth, so that the about 290 nets that leave a
+channel find room on Metal3 and Metal5.
+
+Pins
+----
+
+The stream pins are on the south edge on Metal4, in the frame-buffer
+controller's order of the interface specification (section "Pin order").
+The floorplan stage reads that list from ``doc/interface.rst``. The 108 pins
+stand 7.20 um apart (15 tracks) and are centred on the die, a span of
+770.40 um.
+
+The 103 north pins are on Metal4 in the order of the same section. The first
+52 stand in the west gap beside ``u_mem_fused0`` and the other 51 in the east
+gap, at the widest multiple of the 0.48 um track up to 2.88 um that fits a
+gap, centred in it.
+
+Power grid
+==========
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, and the block's ``VDD`` and ``VSS`` pins are the TopMetal1 straps.
+TopMetal2 is left to the chip. The grid is given in the following table.
+
+============== ========= ======== ======== =============================
+Layer          Width     Pitch    Offset   Use
+============== ========= ======== ======== =============================
+Metal1         0.44 um   3.78 um  0        rails, one per row edge
+Metal5         2.00 um   52.92 um 24.57 um core straps, outside channels
+Metal5         2.00 um   40.00 um 10.00 um over every macro
+TopMetal1      2.20 um   75.60 um 37.80 um straps and block pins
+============== ========= ======== ======== =============================
+
+The rails connect straight to the TopMetal1 straps, which also feeds the rows
+inside the plane channels. The Metal5 core straps run in the middle of a row,
+14 rows apart, because a strap laid over a rail of the other net blocks
+every via of that rail. They are kept out of the plane channels, whose buses
+leave on Metal5. Over each macro, Metal5 straps cross the macro's Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1 straps.
+Signals route on Metal2 to Metal5, and Metal1 carries only cell pins.
+
+Clocks and scan
+===============
+
+The core clock ``clk`` (8.333 ns) and the APB clock ``pclk`` (20 ns) are
+asynchronous. In the shift mode both run at 40 ns with ``scan_en`` and
+``test_mode`` at 1. Each mode has its own constraint file in
+``constraints/``, and both share ``edf_common.sdc``. Port delays count from
+the mean clock arrival at the port registers.
+
+Every register bank is clocked through an ``sg13g2_slgcp_1`` clock gate.
+Synthesis inserts a gate for each enable of four flops or more, and the scan
+stage connects the test enable of every gate to ``scan_en``. All flops are
+replaced by their scan versions before the power grid is built. After global
+placement they are stitched into eight chains without mixing clocks. Chains
+0 to 6 shift on ``clk`` and chain 7, which holds every ``pclk`` flop, on
+``pclk``. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+The flow times the functional mode with ``scan_en`` free, so that the shift
+paths and the scan-enable tree are timed and repaired as well.
+
+Flow
+====
+
+The stages and their results are listed in the following table. Each stage
+saves its database in the build folder (``build/edf`` by default), and
+``make`` reruns a stage when the content of its inputs changes.
+
+=========== ====================== =============================================
+Target      Script                 Work
+=========== ====================== =============================================
+synth       ``flow/synth.tcl``     flat Yosys synthesis with clock gates, register
+                                   names kept, cell count in ``synth_figures.txt``
+floorplan   ``flow/floorplan.tcl`` ABC buffers removed, ties grouped, outline,
+                                   tracks, macros, rows, blockages, pins
+scan        ``flow/scan.tcl``      scan flops, clock-gate test enables
+pdn         ``flow/pdn.tcl``       power grid, grid check
+place       ``flow/place.tcl``     selector padding, global placement, scan
+                                   chains, port buffers, repair, detailed
+                                   placement, checks, timing report
+=========== ====================== =============================================
+
+The selector ``u_select`` is padded by whole sites until its padding would
+hold 150 spare cells of its own mean width, for the first late change.
+
+``make place`` stops on an endpoint without a constraint, on a constraint
+that matches nothing, on a macro that overlaps another, leaves the core or
+is off the manufacturing grid, and on a supply net that
+``check_power_grid`` finds open. It then runs ``scripts/check_floorplan.tcl``
+on the placed database, which holds it to the settings above and checks the
+scan chains.
+
+The SRAM views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in a library
+whose unit is 1 pF, which stops electrical repair. The flow reads a copy in
+its build folder in which that limit is 0.064 pF, the end of the pin's load
+table.

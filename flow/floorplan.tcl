@@ -1,0 +1,222 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, blockages and pins of edf
+# ============================================================================
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $project_root/flow/pin_order.tcl
+
+read_physical
+read_verilog $build_dir/synth.v
+link_design edf
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+remove_buffers
+
+# Every flop of the kit has a reset pin, so each register without a reset
+# takes a high tie. Synthesis leaves one tie of each kind, whose loads are
+# split into groups of tie_fanout in name order, which keeps the bits of a
+# register together.
+set block [ord::get_db_block]
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  set output [$inst findITerm [expr {[$master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+    }
+  }
+  set loads [lsort -index 0 $loads]
+  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+    incr tie_count
+    set tie [odb::dbInst_create $block $master tie_$tie_count]
+    set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+      [lindex $load 1] disconnect
+      [lindex $load 1] connect $tie_net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Core outline
+# ----------------------------------------------------------------------------
+set macros {}
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site_width  0.48
+set row_height  3.78
+set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
+set core_width  [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+
+set macro_width  [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
+set column_height [expr {4 * $macro_height + 2 * $plane_channel + $plane_back_gap}]
+set hub_gap [expr {($core_width - 3 * $macro_width) / 2}]
+if {$hub_gap < $hub_gap_min || $core_height - $column_height < $south_band_min} {
+  error "floorplan: $core_width x $core_height um leaves a hub gap of $hub_gap um\
+    and a south band of [expr {$core_height - $column_height}] um"
+}
+
+set die_width  [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin_x $die_margin_y \
+                [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+
+# The starting figures are kept with the database for the floorplan check.
+odb::dbDoubleProperty_create $block starting_cell_area  $cell_area
+odb::dbDoubleProperty_create $block starting_macro_area $macro_area
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# Tracks and routing layers
+# ----------------------------------------------------------------------------
+# Metal1 to Metal5 get one pitch per direction that fits the cell pins, which
+# the kit's own tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+set_routing_layers -signal [join $signal_layers -]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Columns hang from the core top. Slots 0 and 2 face down (R0) and slots 1
+# and 3 face up (MX), so each plane pair faces across its channel.
+proc snap {value pitch} {
+  return [expr {$pitch * floor($value / $pitch + 1e-6)}]
+}
+
+set core_box    [$block getCoreArea]
+set core_left   [ord::dbu_to_microns [$core_box xMin]]
+set core_bottom [ord::dbu_to_microns [$core_box yMin]]
+set core_width  [ord::dbu_to_microns [$core_box dx]]
+set core_height [ord::dbu_to_microns [$core_box dy]]
+set column_x [dict create \
+  west   $core_left \
+  centre [expr {$core_left + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}] \
+  east   [expr {$core_left + [snap [expr {$core_width - $macro_width}] $site_width]}]]
+set slot_y {}
+set upper_edge [expr {$core_bottom + $core_height}]
+foreach gap [list 0 $plane_channel $plane_back_gap $plane_channel] {
+  set y [expr {$core_bottom + [snap [expr {$upper_edge - $gap - $macro_height - $core_bottom}] $row_height]}]
+  lappend slot_y $y
+  set upper_edge $y
+}
+
+foreach {name column slot orientation} $macro_slots {
+  set x [dict get $column_x $column]
+  set y [lindex $slot_y $slot]
+  place_macro -macro_name $name.u_macro -location [list $x $y] -orientation $orientation -exact
+  set placed([$block findInst $name.u_macro]) 1
+}
+foreach inst $macros {
+  if {![info exists placed($inst)]} {
+    error "floorplan: macro [$inst getName] has no slot"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows, halos and channel mouths
+# ----------------------------------------------------------------------------
+# The kit has no well-tap cell, so the rows are only cut around the macros.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Each plane channel opens into the hub gap beside the centre column. Its
+# mouth carries about 290 nets, so placement there is held to a low density.
+foreach {name column slot orientation} $macro_slots {
+  set slot_box($column,$slot) [[$block findInst $name.u_macro] getBBox]
+}
+foreach column {west east} {
+  foreach {upper lower} {0 1 2 3} {
+    set channel_top    [ord::dbu_to_microns [$slot_box($column,$upper) yMin]]
+    set channel_bottom [ord::dbu_to_microns [$slot_box($column,$lower) yMax]]
+    if {$column eq "west"} {
+      set mouth_left [ord::dbu_to_microns [$slot_box($column,$upper) xMax]]
+    } else {
+      set mouth_left [expr {[ord::dbu_to_microns [$slot_box($column,$upper) xMin]] - $mouth_depth}]
+    }
+    create_blockage -region [list $mouth_left $channel_bottom \
+      [expr {$mouth_left + $mouth_depth}] $channel_top] -max_density $mouth_max_density
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_order [edf_pin_order $project_root/doc/interface.rst]
+set pin_size  [list $pin_width $pin_length]
+
+# South: the stream pins in the controller's order, centred on the die
+set south_pins [dict get $pin_order south]
+set south_span [expr {([llength $south_pins] - 1) * $south_pin_pitch}]
+set x [snap [expr {($die_width - $south_span) / 2}] $track_pitch_x]
+foreach pin $south_pins {
+  place_pin -pin_name $pin -layer $pin_layer_south -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size $pin_size -force_to_die_boundary
+  set x [expr {$x + $south_pin_pitch}]
+}
+
+# North: split between the two gaps beside F0, west half first. The pitch is
+# the widest track multiple up to north_pin_pitch that fits one gap.
+set fused_box   [[$block findInst u_mem_fused0.u_macro] getBBox]
+set west_gap    [list [expr {$core_left + $macro_width}] [ord::dbu_to_microns [$fused_box xMin]]]
+set east_gap    [list [ord::dbu_to_microns [$fused_box xMax]] [dict get $column_x east]]
+set north_pins  [dict get $pin_order north]
+set west_count  [expr {([llength $north_pins] + 1) / 2}]
+set gap_width   [expr {[lindex $west_gap 1] - [lindex $west_gap 0] - 2 * $north_pin_clearance}]
+set north_pitch [expr {min($north_pin_pitch, [snap [expr {$gap_width / $west_count}] $track_pitch_x])}]
+if {$north_pitch < 2 * $track_pitch_x} {
+  error "floorplan: $west_count north pins do not fit a gap of $gap_width um"
+}
+
+set north_groups [list \
+  $west_gap [lrange $north_pins 0 [expr {$west_count - 1}]] \
+  $east_gap [lrange $north_pins $west_count end]]
+foreach {gap pins} $north_groups {
+  set span [expr {([llength $pins] - 1) * $north_pitch}]
+  set x [snap [expr {([lindex $gap 0] + [lindex $gap 1] - $span) / 2}] $track_pitch_x]
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer $pin_layer_north -location [list $x [expr {$die_height - $pin_length / 2}]] \
+      -pin_size $pin_size -force_to_die_boundary
+    set x [expr {$x + $north_pitch}]
+  }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports without a place in the pin order: $unplaced"
+}
+
+write_db $build_dir/floorplan.odb

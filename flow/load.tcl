@@ -1,0 +1,82 @@
+# ============================================================================
+# load.tcl : libraries, settings and constraints of every stage
+# ============================================================================
+set project_root $::env(PROJECT_ROOT)
+set build_dir    $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram         RM_IHPSG13_1P_512x64_c2_bm_bist
+
+source $project_root/flow/settings.tcl
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
+# unit is 1 pF, which stops repair_design. A copy with 0.064 pF, the end of
+# the pin's own load table, is read instead.
+proc sram_view {corner} {
+  global platform_dir build_dir sram
+  set source [open $platform_dir/lib/${sram}_$corner.lib]
+  set text [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} [read $source]]
+  close $source
+  file mkdir $build_dir/lib
+  set copy [open $build_dir/lib/${sram}_$corner.lib w]
+  puts -nonewline $copy $text
+  close $copy
+  return $build_dir/lib/${sram}_$corner.lib
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow [sram_view slow_1p08V_125C]
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast [sram_view fast_1p32V_m55C]
+
+proc read_physical {} {
+  global platform_dir sram
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/$sram.lef
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The flow times the functional mode with scan_en free, so that shift paths
+# are timed and repaired too. A name in the SDC that matches nothing stops
+# the stage. The strict lookups are taken out again after the SDC, because
+# the tools' own procedures expect empty results.
+set strict_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {} {
+  global project_root dont_use_cells platform_dir strict_commands
+  foreach command $strict_commands {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list @ $command] {
+      set found [::loose_@ {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "SDC: @ $args matches nothing"
+      }
+      return $found
+    }]
+  }
+
+  set failed [catch {read_sdc $project_root/constraints/edf_func.sdc} message]
+
+  foreach command $strict_commands {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+
+  # scan_en is only timed in the flow. Shift runs at 40 ns, so it is given
+  # the whole clk period here, which still builds and times its tree.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
+
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}

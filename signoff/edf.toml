@@ -1,0 +1,45 @@
+# ============================================================================
+# edf.toml : sign-off configuration of the edf block
+# ============================================================================
+include = "signoff/edf.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/edf/synth.v"
+odb   = "build/edf/final.odb"
+gds   = "build/edf/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/edf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/edf_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "prst_n"]
+reason = "asynchronous resets, released through two-flop synchronisers in each domain"

@@ -1,0 +1,1792 @@
+// ============================================================================
+// edf_tb.v : self-checking top-level testbench of edf
+// ============================================================================
+
+module edf_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam LANES         = 2;
+  localparam ROW_BEATS     = 24;
+  localparam MAP_ROW_BEATS = 6;
+  localparam real PCLK_NS  = 20.0;
+
+  localparam [31:0] ID_VALUE   = 32'h4544_4631;
+  localparam [31:0] STRIP_DONE = 32'h0000_0001;
+  localparam [31:0] MARKER_ERR = 32'h0000_0002;
+  localparam [31:0] CONFIG_ERR = 32'h0000_0008;
+
+  localparam [11:0] ADDRESS_ID     = 12'h000;
+  localparam [11:0] ADDRESS_CONFIG = 12'h004;
+  localparam [11:0] ADDRESS_STATUS = 12'h008;
+  localparam [11:0] ADDRESS_STRIPS = 12'h00C;
+  localparam [11:0] ADDRESS_LAST   = 12'h010;
+
+  // Points within a cycle, as fractions of its period
+  localparam real CONTROL_PHASE = 0.10;
+  localparam real DRIVE_PHASE   = 0.25;
+  localparam real RESET_PHASE   = 0.35;
+
+  // Bench-made strips live above the largest case
+  localparam SYNTHETIC_INPUT = 12288;
+  localparam SYNTHETIC_FUSED = 2048;
+  localparam SYNTHETIC_MAP   = 512;
+
+  localparam CASE_WORKLOAD   = 0;
+  localparam CASE_BACKTOBACK = 1;
+  localparam CASE_ONEPLANE   = 2;
+  localparam CASE_SMALL      = 3;
+  localparam CASE_MARKERS    = 4;
+
+  // Sweep lengths of the reset runs
+  localparam CORE_SWEEP = 32;
+  localparam APB_SWEEP  = 16;
+
+  // A strip whose last beat left fewer clk cycles than this before rst_n
+  // fell may go unreported, since the block needs a few cycles to see it
+  localparam REPORT_WINDOW = 8;
+
+  // Hang limits in clk cycles, far above the expected time of a fused row
+  localparam ROW_LIMIT   = 8000;
+  localparam START_LIMIT = 40000;
+
+  // ==========================================================================
+  // Signals
+  // ==========================================================================
+
+  reg         clk;
+  reg         rst_n;
+  reg         pclk;
+  reg         prst_n;
+
+  reg         apb_psel;
+  reg         apb_penable;
+  reg         apb_pwrite;
+  reg  [11:0] apb_paddr;
+  reg  [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+
+  reg         scan_en;
+  reg         test_mode;
+  reg  [7:0]  scan_in;
+  wire [7:0]  scan_out;
+
+  wire        in_valid;
+  wire        in_ready;
+  wire [39:0] in_data;
+  wire [1:0]  in_plane;
+  wire        in_sol;
+  wire        in_eol;
+  wire        in_sos;
+  wire        in_eos;
+
+  wire        out_valid;
+  wire        out_ready;
+  wire [39:0] out_data;
+  wire        out_sol;
+  wire        out_eol;
+  wire        out_sos;
+  wire        out_eos;
+
+  wire        map_valid;
+  wire        map_ready;
+  wire [7:0]  map_data;
+  wire        map_sol;
+  wire        map_eol;
+  wire        map_sos;
+  wire        map_eos;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  edf dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .prst_n      (prst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_plane    (in_plane),
+    .in_sol      (in_sol),
+    .in_eol      (in_eol),
+    .in_sos      (in_sos),
+    .in_eos      (in_eos),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_sol     (out_sol),
+    .out_eol     (out_eol),
+    .out_sos     (out_sos),
+    .out_eos     (out_eos),
+    .map_valid   (map_valid),
+    .map_ready   (map_ready),
+    .map_data    (map_data),
+    .map_sol     (map_sol),
+    .map_eol     (map_eol),
+    .map_sos     (map_sos),
+    .map_eos     (map_eos)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  reg  [8*16-1:0] test_name;
+  integer         seed;
+  integer         random_state;
+  real            period_ns;
+  real            clk_high_ns;
+  real            clk_low_ns;
+  real            clk_offset_ns;
+  real            pclk_offset_ns;
+  real            watchdog_ns;
+  reg             setup_done;
+  reg             armed;
+  reg             failed;
+
+  real            clk_rise_time;
+  real            pclk_rise_time;
+  integer         clk_count;
+  integer         pclk_count;
+  integer         core_release_count;
+  integer         apb_release_count;
+  real            core_release_time;
+
+  // Case data
+  reg  [47:0]     input_beats [0:16383];
+  reg  [44:0]     fused_beats [0:4095];
+  reg  [12:0]     map_beats   [0:1023];
+  reg  [31:0]     meta        [0:63];
+  integer         case_inputs;
+  integer         case_fused;
+  integer         case_maps;
+  integer         case_strips;
+  integer         case_marker_error;
+
+  // Source and sink control
+  reg             source_load;
+  reg  [15:0]     source_load_index;
+  reg  [15:0]     source_end;
+  reg  [6:0]      source_gap;
+  wire [15:0]     source_index;
+  wire [31:0]     source_accepted;
+  wire [47:0]     source_beat;
+
+  reg             sink_structure;
+  reg  [2:0]      sink_planes;
+  reg             fused_load;
+  reg  [15:0]     fused_load_pointer;
+  reg  [15:0]     fused_end;
+  reg  [6:0]      fused_ready_percent;
+  reg             fused_stall;
+  wire [15:0]     fused_pointer;
+  wire [15:0]     fused_strips;
+  wire [15:0]     fused_rows;
+  wire [31:0]     fused_seen;
+  wire [44:0]     fused_expected;
+
+  reg             map_load;
+  reg  [15:0]     map_load_pointer;
+  reg  [15:0]     map_end;
+  reg  [6:0]      map_ready_percent;
+  reg             map_stall;
+  wire [15:0]     map_pointer;
+  wire [15:0]     map_strips;
+  wire [15:0]     map_rows;
+  wire [31:0]     map_seen;
+  wire [12:0]     map_expected;
+
+  // Strip ends seen on both outputs
+  integer         strips_complete;
+  real            strip_end_time;
+  integer         strip_end_cycle;
+
+  // Bench-made strips
+  integer         made_input_first;
+  integer         made_input_end;
+  integer         made_fused_first;
+  integer         made_fused_end;
+  integer         made_map_first;
+  integer         made_map_end;
+
+  // APB master
+  reg  [31:0]     apb_data;
+  reg             apb_error;
+  reg             stalls_on;
+  real            apb_free_time;
+  integer         planes_now;
+
+  // Row timing of the workload
+  reg             measure_on;
+  integer         fused_row_count;
+  integer         row_cycle [0:255];
+  real            row_time  [0:255];
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk           = 1'b0;
+    clk_rise_time = 0.0;
+    clk_count     = 0;
+    wait (setup_done);
+    #(clk_offset_ns);
+    forever begin
+      clk_rise_time = $realtime;
+      clk_count     = clk_count + 1;
+      clk           = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      #(clk_low_ns);
+    end
+  end
+
+  initial begin
+    pclk           = 1'b0;
+    pclk_rise_time = 0.0;
+    pclk_count     = 0;
+    wait (setup_done);
+    #(pclk_offset_ns);
+    forever begin
+      pclk_rise_time = $realtime;
+      pclk_count     = pclk_count + 1;
+      pclk           = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+
+  assign source_beat    = input_beats[source_index[13:0]];
+  assign fused_expected = fused_beats[fused_pointer[11:0]];
+  assign map_expected   = map_beats[map_pointer[9:0]];
+
+  edf_tb_source source (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .armed       (armed),
+    .seed        (seed * 7 + 1),
+    .gap_percent (source_gap),
+    .load        (source_load),
+    .load_index  (source_load_index),
+    .end_index   (source_end),
+    .beat        (source_beat),
+    .index       (source_index),
+    .accepted    (source_accepted),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_plane    (in_plane),
+    .in_sol      (in_sol),
+    .in_eol      (in_eol),
+    .in_sos      (in_sos),
+    .in_eos      (in_eos)
+  );
+
+  edf_tb_sink #(
+    .DATA_BITS  (40),
+    .ROW_BEATS  (ROW_BEATS),
+    .ENTRY_BITS (0)
+  ) fused_sink (
+    .clk           (clk),
+    .reset_n       (rst_n),
+    .armed         (armed),
+    .seed          (seed * 7 + 2),
+    .ready_percent (fused_ready_percent),
+    .stall         (fused_stall),
+    .valid         (out_valid),
+    .ready         (out_ready),
+    .word          ({out_eos, out_sos, out_eol, out_sol, out_data}),
+    .structure     (sink_structure),
+    .planes        (sink_planes),
+    .load          (fused_load),
+    .load_pointer  (fused_load_pointer),
+    .end_pointer   (fused_end),
+    .expected      (fused_expected),
+    .pointer       (fused_pointer),
+    .strips        (fused_strips),
+    .rows          (fused_rows),
+    .beats         (fused_seen)
+  );
+
+  edf_tb_sink #(
+    .DATA_BITS  (8),
+    .ROW_BEATS  (MAP_ROW_BEATS),
+    .ENTRY_BITS (2)
+  ) map_sink (
+    .clk           (clk),
+    .reset_n       (rst_n),
+    .armed         (armed),
+    .seed          (seed * 7 + 3),
+    .ready_percent (map_ready_percent),
+    .stall         (map_stall),
+    .valid         (map_valid),
+    .ready         (map_ready),
+    .word          ({map_eos, map_sos, map_eol, map_sol, map_data}),
+    .structure     (sink_structure),
+    .planes        (sink_planes),
+    .load          (map_load),
+    .load_pointer  (map_load_pointer),
+    .end_pointer   (map_end),
+    .expected      (map_expected),
+    .pointer       (map_pointer),
+    .strips        (map_strips),
+    .rows          (map_rows),
+    .beats         (map_seen)
+  );
+
+  // Strip end: the later of the two last beats
+  always @(posedge clk) begin
+    if ((fused_strips < map_strips ? fused_strips : map_strips) != strips_complete) begin
+      strips_complete = fused_strips < map_strips ? fused_strips : map_strips;
+      strip_end_time  = $realtime;
+      strip_end_cycle = clk_count;
+    end
+  end
+
+  // Fused row starts of the workload
+  always @(negedge clk) begin
+    if (measure_on && out_valid && out_ready && out_sol && rst_n) begin
+      if (fused_row_count < 256) begin
+        row_cycle[fused_row_count] = clk_count;
+        row_time[fused_row_count]  = $realtime + period_ns - clk_high_ns;
+      end
+      fused_row_count = fused_row_count + 1;
+    end
+  end
+
+  // APB outputs during prst_n
+  always @(negedge pclk) begin
+    if (armed && !prst_n && (apb_pready !== 1'b0 || apb_prdata !== 32'd0 || apb_pslverr !== 1'b0)) begin
+      $display("BENCH FAIL apb: pready %b, pslverr %b, prdata %h while prst_n is low",
+               apb_pready, apb_pslverr, apb_prdata);
+      fail;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (setup_done);
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog: no verdict after %0.0f ns (%0d input beats taken, %0d fused and %0d map beats seen)",
+             watchdog_ns, source_accepted, fused_seen, map_seen);
+    fail;
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task fail;
+    begin
+      failed = 1'b1;
+      $finish;
+    end
+  endtask
+
+  task clk_tick;
+    begin
+      @(posedge clk);
+      #(CONTROL_PHASE * period_ns);
+    end
+  endtask
+
+  task automatic clk_ticks(input integer count);
+    begin
+      if (count > 0) begin
+        repeat (count - 1) @(negedge clk);
+        clk_tick;
+      end
+    end
+  endtask
+
+  task pclk_tick;
+    begin
+      @(posedge pclk);
+      #(CONTROL_PHASE * PCLK_NS);
+    end
+  endtask
+
+  task automatic pclk_ticks(input integer count);
+    integer step;
+    begin
+      for (step = 0; step < count; step = step + 1)
+        pclk_tick;
+    end
+  endtask
+
+  // Point of the current cycle, or of the next when it has passed
+  task automatic clk_phase(input real fraction);
+    real target;
+    begin
+      target = clk_rise_time + fraction * period_ns;
+      if (target <= $realtime) begin
+        @(posedge clk);
+        target = $realtime + fraction * period_ns;
+      end
+      #(target - $realtime);
+    end
+  endtask
+
+  task automatic pclk_phase(input real fraction);
+    real target;
+    begin
+      target = pclk_rise_time + fraction * PCLK_NS;
+      if (target <= $realtime) begin
+        @(posedge pclk);
+        target = $realtime + fraction * PCLK_NS;
+      end
+      #(target - $realtime);
+    end
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // The slave has no wait states, so a missing pready is an error.
+  task automatic apb_transfer(input write, input [11:0] address, input [31:0] data);
+    begin
+      if ($realtime != apb_free_time) begin
+        @(posedge pclk);
+        #(DRIVE_PHASE * PCLK_NS);
+      end
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = write;
+      apb_paddr   = address;
+      apb_pwdata  = data;
+      @(posedge pclk);
+      #(DRIVE_PHASE * PCLK_NS);
+      apb_penable = 1'b1;
+      @(negedge pclk);
+      if (apb_pready !== 1'b1) begin
+        $display("BENCH FAIL apb: no pready in the access phase of a %0s of 0x%03h", write ? "write" : "read", address);
+        fail;
+      end
+      apb_data  = apb_prdata;
+      apb_error = apb_pslverr;
+      @(posedge pclk);
+      #(DRIVE_PHASE * PCLK_NS);
+      apb_psel      = 1'b0;
+      apb_penable   = 1'b0;
+      apb_pwrite    = 1'b0;
+      apb_free_time = $realtime;
+    end
+  endtask
+
+  task automatic apb_read(input [11:0] address);
+    begin
+      apb_transfer(1'b0, address, 32'd0);
+      if (apb_error !== 1'b0) begin
+        $display("BENCH FAIL apb: pslverr on a read of 0x%03h", address);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic apb_write(input [11:0] address, input [31:0] data);
+    begin
+      apb_transfer(1'b1, address, data);
+      if (apb_error !== 1'b0) begin
+        $display("BENCH FAIL apb: pslverr on a write of 0x%08h to 0x%03h", data, address);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic expect_register(input [11:0] address, input [31:0] value);
+    begin
+      apb_read(address);
+      if (apb_data !== value) begin
+        $display("BENCH FAIL apb: 0x%03h reads 0x%08h, expected 0x%08h", address, apb_data, value);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic expect_unmapped(input write, input [11:0] address, input [31:0] data);
+    begin
+      apb_transfer(write, address, data);
+      if (apb_error !== 1'b1 || (!write && apb_data !== 32'd0)) begin
+        $display("BENCH FAIL apb: %0s of unmapped 0x%03h gives pslverr %b, prdata 0x%08h",
+                 write ? "write" : "read", address, apb_error, apb_data);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic wait_applied(input [2:0] planes);
+    integer reads;
+    begin
+      reads = 0;
+      apb_read(ADDRESS_CONFIG);
+      while (apb_data[10:8] !== planes) begin
+        reads = reads + 1;
+        if (reads > 64) begin
+          $display("BENCH FAIL apb: CONFIG.APPLIED is %0d after %0d reads, expected %0d", apb_data[10:8], reads, planes);
+          fail;
+        end
+        apb_read(ADDRESS_CONFIG);
+      end
+      if (apb_data !== {21'd0, planes, 5'd0, planes}) begin
+        $display("BENCH FAIL apb: CONFIG reads 0x%08h with %0d planes applied", apb_data, planes);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic set_planes(input [2:0] planes);
+    begin
+      apb_write(ADDRESS_CONFIG, {29'd0, planes});
+      wait_applied(planes);
+      planes_now = planes;
+    end
+  endtask
+
+  // STRIPS reaches a count and stays there
+  task automatic wait_reports(input [15:0] count);
+    integer reads;
+    begin
+      reads = 0;
+      apb_read(ADDRESS_STRIPS);
+      while (apb_data[15:0] !== count) begin
+        if (apb_data[15:0] - count < 16'h8000 || reads > 64) begin
+          $display("BENCH FAIL apb: STRIPS is %0d after %0d reads, expected %0d", apb_data[15:0], reads, count);
+          fail;
+        end
+        reads = reads + 1;
+        apb_read(ADDRESS_STRIPS);
+      end
+      pclk_ticks(24);
+      expect_register(ADDRESS_STRIPS, {16'd0, count});
+    end
+  endtask
+
+  // ==========================================================================
+  // Cases and strips
+  // ==========================================================================
+
+  task automatic load_case(input integer which);
+    begin
+      case (which)
+        CASE_WORKLOAD: begin
+          $readmemh("tests/cases/workload/in.hex", input_beats);
+          $readmemh("tests/cases/workload/out.hex", fused_beats);
+          $readmemh("tests/cases/workload/map.hex", map_beats);
+          $readmemh("tests/cases/workload/meta.hex", meta);
+        end
+        CASE_BACKTOBACK: begin
+          $readmemh("tests/cases/backtoback/in.hex", input_beats);
+          $readmemh("tests/cases/backtoback/out.hex", fused_beats);
+          $readmemh("tests/cases/backtoback/map.hex", map_beats);
+          $readmemh("tests/cases/backtoback/meta.hex", meta);
+        end
+        CASE_ONEPLANE: begin
+          $readmemh("tests/cases/oneplane/in.hex", input_beats);
+          $readmemh("tests/cases/oneplane/out.hex", fused_beats);
+          $readmemh("tests/cases/oneplane/map.hex", map_beats);
+          $readmemh("tests/cases/oneplane/meta.hex", meta);
+        end
+        CASE_SMALL: begin
+          $readmemh("tests/cases/small/in.hex", input_beats);
+          $readmemh("tests/cases/small/out.hex", fused_beats);
+          $readmemh("tests/cases/small/map.hex", map_beats);
+          $readmemh("tests/cases/small/meta.hex", meta);
+        end
+        default: begin
+          $readmemh("tests/cases/markers/in.hex", input_beats);
+          $readmemh("tests/cases/markers/out.hex", fused_beats);
+          $readmemh("tests/cases/markers/map.hex", map_beats);
+          $readmemh("tests/cases/markers/meta.hex", meta);
+        end
+      endcase
+      case_inputs       = meta[0];
+      case_fused        = meta[1];
+      case_maps         = meta[2];
+      case_strips       = meta[3];
+      case_marker_error = meta[4 + 2 * case_strips];
+    end
+  endtask
+
+  function integer strip_planes(input integer strip);
+    strip_planes = meta[4 + strip];
+  endfunction
+
+  function integer strip_first(input integer strip);
+    strip_first = strip < case_strips ? meta[4 + case_strips + strip] : case_inputs;
+  endfunction
+
+  function integer strip_rows(input integer strip);
+    strip_rows = (strip_first(strip + 1) - strip_first(strip)) / (ROW_BEATS * strip_planes(strip));
+  endfunction
+
+  function integer strip_limit(input integer rows);
+    strip_limit = rows * ROW_LIMIT + START_LIMIT;
+  endfunction
+
+  // Well-formed strip of random pixels, with free data on the outputs
+  task automatic make_strip(input integer planes, input integer rows, input integer input_base,
+                            input integer fused_base, input integer map_base);
+    integer row;
+    integer plane;
+    integer beat;
+    integer index;
+    reg [39:0] pixels;
+    begin
+      index = input_base;
+      for (row = 0; row < rows; row = row + 1)
+        for (plane = 0; plane < planes; plane = plane + 1)
+          for (beat = 0; beat < ROW_BEATS; beat = beat + 1) begin
+            pixels = {$random(random_state), $random(random_state)};
+            input_beats[index] = {2'b00,
+                                  row == rows - 1 && plane == planes - 1 && beat == ROW_BEATS - 1,
+                                  row == 0 && plane == 0 && beat == 0,
+                                  beat == ROW_BEATS - 1,
+                                  beat == 0,
+                                  plane[1:0],
+                                  pixels};
+            index = index + 1;
+          end
+      made_input_first = input_base;
+      made_input_end   = index;
+
+      index = fused_base;
+      for (row = 0; row < rows; row = row + 1)
+        for (beat = 0; beat < ROW_BEATS; beat = beat + 1) begin
+          fused_beats[index] = {1'b1,
+                                row == rows - 1 && beat == ROW_BEATS - 1,
+                                row == 0 && beat == 0,
+                                beat == ROW_BEATS - 1,
+                                beat == 0,
+                                40'd0};
+          index = index + 1;
+        end
+      made_fused_first = fused_base;
+      made_fused_end   = index;
+
+      index = map_base;
+      for (row = 0; row < rows / 4; row = row + 1)
+        for (beat = 0; beat < MAP_ROW_BEATS; beat = beat + 1) begin
+          map_beats[index] = {1'b1,
+                              row == rows / 4 - 1 && beat == MAP_ROW_BEATS - 1,
+                              row == 0 && beat == 0,
+                              beat == MAP_ROW_BEATS - 1,
+                              beat == 0,
+                              8'd0};
+          index = index + 1;
+        end
+      made_map_first = map_base;
+      made_map_end   = index;
+    end
+  endtask
+
+  // Point the source and both sinks at new streams
+  task automatic load_streams(input integer input_first, input integer input_end, input integer fused_first,
+                              input integer fused_last, input integer map_first, input integer map_last);
+    begin
+      clk_tick;
+      source_load        = 1'b1;
+      source_load_index  = input_first;
+      source_end         = input_end;
+      fused_load         = 1'b1;
+      fused_load_pointer = fused_first;
+      fused_end          = fused_last;
+      map_load           = 1'b1;
+      map_load_pointer   = map_first;
+      map_end            = map_last;
+      clk_tick;
+      source_load = 1'b0;
+      fused_load  = 1'b0;
+      map_load    = 1'b0;
+    end
+  endtask
+
+  task automatic set_source_end(input integer input_end);
+    begin
+      clk_tick;
+      source_end = input_end;
+    end
+  endtask
+
+  task automatic wait_strips(input integer count, input integer limit);
+    integer cycles;
+    begin
+      cycles = 0;
+      while (strips_complete < count) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+        if (cycles > limit) begin
+          $display("BENCH FAIL strip %0d did not end within %0d cycles (%0d input beats taken, %0d fused and %0d map beats seen)",
+                   count, limit, source_accepted, fused_seen, map_seen);
+          $display("in_valid %b, in_ready %b, beat %0d of %0d, out_valid %b, map_valid %b", in_valid, in_ready,
+                   source_index, source_end, out_valid, map_valid);
+          fail;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_fused_beats(input integer count, input integer limit);
+    integer cycles;
+    begin
+      cycles = 0;
+      while (fused_seen < count) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+        if (cycles > limit) begin
+          $display("BENCH FAIL no fused beat %0d within %0d cycles", count, limit);
+          fail;
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_status;
+    begin
+      apb_write(ADDRESS_STATUS, 32'h0000_000F);
+      expect_register(ADDRESS_STATUS, 32'd0);
+    end
+  endtask
+
+  // One case, strip after strip, with the plane count changed while the
+  // previous strip is still arriving. Every beat is compared with the model.
+  task automatic play_case(input integer which, input back_to_back, input integer slowdown);
+    begin
+      load_case(which);
+      play_loaded(back_to_back, slowdown);
+    end
+  endtask
+
+  task automatic play_loaded(input back_to_back, input integer slowdown);
+    integer configured;
+    integer ended;
+    integer cycles;
+    integer complete_before;
+    integer reports_before;
+    begin
+      clear_status;
+      apb_read(ADDRESS_STRIPS);
+      reports_before  = apb_data[15:0];
+      complete_before = strips_complete;
+      if (planes_now != strip_planes(0))
+        set_planes(strip_planes(0));
+      sink_structure = 1'b0;
+      load_streams(0, strip_first(1), 0, case_fused, 0, case_maps);
+
+      configured = 1;
+      ended      = 0;
+      cycles     = 0;
+      while (ended < case_strips) begin
+        if (configured < case_strips && source_index > strip_first(configured - 1)) begin
+          if (strip_planes(configured) != planes_now)
+            set_planes(strip_planes(configured));
+          clk_tick;
+          if (back_to_back && source_index >= strip_first(configured)) begin
+            $display("BENCH FAIL CONFIG took longer than strip %0d, so strip %0d did not follow back to back",
+                     configured - 1, configured);
+            fail;
+          end
+          source_end = strip_first(configured + 1);
+          configured = configured + 1;
+        end else if (strips_complete >= complete_before + ended + 1) begin
+          wait_reports(reports_before + ended + 1);
+          if (strips_complete == complete_before + ended + 1)
+            expect_register(ADDRESS_LAST, strip_planes(ended) << 16 | strip_rows(ended));
+          $display("strip %0d of %0d planes and %0d rows ended at cycle %0d", ended, strip_planes(ended),
+                   strip_rows(ended), clk_count);
+          ended  = ended + 1;
+          cycles = 0;
+        end else begin
+          @(negedge clk);
+          cycles = cycles + 1;
+          if (cycles > strip_limit(strip_rows(ended)) * slowdown) begin
+            $display("BENCH FAIL strip %0d did not end within %0d cycles (%0d input beats taken, %0d fused and %0d map beats seen)",
+                     ended, strip_limit(strip_rows(ended)) * slowdown, source_accepted, fused_seen, map_seen);
+            fail;
+          end
+        end
+      end
+      expect_register(ADDRESS_STATUS, STRIP_DONE | (case_marker_error ? MARKER_ERR : 32'd0));
+    end
+  endtask
+
+  // One bench-made strip with free data
+  task automatic play_made_strip(input integer planes, input integer rows);
+    integer complete_before;
+    begin
+      complete_before = strips_complete;
+      make_strip(planes, rows, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
+      sink_structure = 1'b0;
+      sink_planes    = planes;
+      load_streams(made_input_first, made_input_end, made_fused_first, made_fused_end, made_map_first, made_map_end);
+      wait_strips(complete_before + 1, strip_limit(rows));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_fall;
+    begin
+      clk_phase(RESET_PHASE);
+      rst_n = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset_rise;
+    begin
+      clk_phase(RESET_PHASE);
+      rst_n              = 1'b1;
+      core_release_time  = $realtime;
+      core_release_count = clk_count;
+    end
+  endtask
+
+  task automatic apb_reset_fall;
+    begin
+      pclk_phase(RESET_PHASE);
+      prst_n = 1'b0;
+    end
+  endtask
+
+  task automatic apb_reset_rise;
+    begin
+      pclk_phase(RESET_PHASE);
+      prst_n            = 1'b1;
+      apb_release_count = pclk_count;
+    end
+  endtask
+
+  // The reset ends two clk edges after rst_n rises. in_ready stays 0 at least
+  // through the cycle that follows, since no configuration can have arrived.
+  // With offer set, the next strip's first beat is put on the port as the
+  // reset ends.
+  task automatic after_core_reset(input offer, input integer input_end);
+    begin
+      while (clk_count < core_release_count + 2) begin
+        @(negedge clk);
+        if (in_ready !== 1'b0) begin
+          $display("BENCH FAIL in_ready is 1 within two edges of the rst_n release");
+          fail;
+        end
+        if (offer && clk_count == core_release_count + 1)
+          source_end = input_end;
+      end
+      if (offer)
+        source_end = input_end;
+      @(negedge clk);
+      if (in_ready !== 1'b0) begin
+        $display("BENCH FAIL in_ready is 1 in the first cycle after reset, before any configuration");
+        fail;
+      end
+      if (offer) begin
+        while (in_ready !== 1'b1) begin
+          @(negedge clk);
+          if ($realtime - core_release_time > 16.0 * PCLK_NS + period_ns) begin
+            $display("BENCH FAIL in_ready still 0 %0.1f ns after rst_n rose (at most 16 pclk periods)",
+                     $realtime - core_release_time);
+            fail;
+          end
+        end
+      end
+    end
+  endtask
+
+  // First APB access in the first cycle after the reset ends
+  task automatic after_apb_reset;
+    begin
+      wait (pclk_count >= apb_release_count + 2);
+      #(DRIVE_PHASE * PCLK_NS);
+      apb_free_time = $realtime;
+      apb_read(ADDRESS_CONFIG);
+      if (apb_data !== 32'h0000_0004) begin
+        $display("BENCH FAIL apb: first CONFIG read after prst_n is 0x%08h, expected 0x00000004", apb_data);
+        fail;
+      end
+    end
+  endtask
+
+  task automatic initial_reset;
+    begin
+      #1;
+      rst_n  = 1'b0;
+      prst_n = 1'b0;
+      pclk_ticks(6);
+      armed = 1'b1;
+      pclk_ticks(2);
+      if ({$random(random_state)} % 2) begin
+        core_reset_rise;
+        apb_reset_rise;
+      end else begin
+        apb_reset_rise;
+        core_reset_rise;
+      end
+      after_apb_reset;
+      wait_applied(3'd4);
+      planes_now = 4;
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---- workload: four planes at full rate, row time in steady state --------
+  task automatic run_workload;
+    integer rows;
+    integer row_cycles_sum;
+    real    row_cycles;
+    begin
+      load_case(CASE_WORKLOAD);
+      rows           = strip_rows(0);
+      measure_on = 1'b1;
+      play_case(CASE_WORKLOAD, 1'b0, 1);
+      measure_on = 1'b0;
+
+      // The throughput goal is judged at sign-off from these figures, so
+      // a slow row is reported here and does not fail the run.
+      row_cycles_sum = row_cycle[rows * 3 / 4] - row_cycle[rows / 4];
+      row_cycles     = row_cycles_sum * 1.0 / (rows / 2);
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE row_cycles %0d", $rtoi(row_cycles + 0.5));
+      $display("FIGURE steady_from_ns %0.1f", row_time[rows / 4]);
+      $display("FIGURE steady_to_ns %0.1f", row_time[rows * 3 / 4]);
+      $display("fused rows %0d to %0d took %0d cycles, %0.1f per row, %0.2f times 384/LANES", rows / 4,
+               rows * 3 / 4, row_cycles_sum, row_cycles, row_cycles * LANES / 384.0);
+    end
+  endtask
+
+  // ---- backtoback: strips of 4, 2 and 3 planes without gaps ----------------
+  task automatic run_backtoback;
+    begin
+      play_case(CASE_BACKTOBACK, 1'b1, 1);
+      expect_register(ADDRESS_STRIPS, 32'd3);
+    end
+  endtask
+
+  // ---- oneplane: every position takes the same plane -----------------------
+  task automatic run_oneplane;
+    begin
+      play_case(CASE_ONEPLANE, 1'b0, 1);
+    end
+  endtask
+
+  // ---- backpressure: random ready on both outputs, gaps on the input -------
+  task automatic run_backpressure;
+    integer phase;
+    begin
+      for (phase = 0; phase < 4; phase = phase + 1) begin
+        case (phase)
+          0: begin
+            fused_ready_percent = 40;
+            map_ready_percent   = 100;
+            source_gap          = 30;
+          end
+          1: begin
+            fused_ready_percent = 100;
+            map_ready_percent   = 15;
+            source_gap          = 0;
+          end
+          default: begin
+            fused_ready_percent = 30 + {$random(random_state)} % 60;
+            map_ready_percent   = 30 + {$random(random_state)} % 60;
+            source_gap          = {$random(random_state)} % 60;
+          end
+        endcase
+        $display("phase %0d: out_ready %0d%%, map_ready %0d%%, input gaps %0d%%", phase,
+                 fused_ready_percent, map_ready_percent, source_gap);
+        stalls_on = phase >= 2;
+        fork
+          begin
+            case (phase)
+              0, 1:    play_case(CASE_SMALL, 1'b0, 3);
+              2:       play_case(CASE_ONEPLANE, 1'b0, 3);
+              default: play_case(CASE_BACKTOBACK, 1'b0, 3);
+            endcase
+            stalls_on = 1'b0;
+          end
+          stall_outputs;
+        join
+      end
+      fused_ready_percent = 100;
+      map_ready_percent   = 100;
+      source_gap          = 0;
+    end
+  endtask
+
+  // Stalls of one output at a time, some longer than a fused row
+  task automatic stall_outputs;
+    begin
+      while (stalls_on) begin
+        clk_ticks(50 + {$random(random_state)} % 400);
+        if ({$random(random_state)} % 2)
+          fused_stall = 1'b1;
+        else
+          map_stall = 1'b1;
+        if ({$random(random_state)} % 4 == 0)
+          clk_ticks(2000 + {$random(random_state)} % 8000);
+        else
+          clk_ticks(20 + {$random(random_state)} % 300);
+        fused_stall = 1'b0;
+        map_stall   = 1'b0;
+      end
+    end
+  endtask
+
+  // ---- markers: malformed markers, early and missing in_eos ----------------
+  task automatic run_markers;
+    integer index;
+    integer complete;
+    begin
+      play_case(CASE_MARKERS, 1'b0, 1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      apb_write(ADDRESS_STATUS, MARKER_ERR);
+      expect_register(ADDRESS_STATUS, STRIP_DONE);
+
+      // in_eos after four rows is ignored, since a strip has at least eight
+      load_case(CASE_SMALL);
+      input_beats[4 * 4 * ROW_BEATS - 1][45] = 1'b1;
+      case_marker_error = 1;
+      play_loaded(1'b0, 1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      expect_register(ADDRESS_STRIPS, 32'd2);
+
+      // A strip without in_eos goes on into the next one, whose in_sos is
+      // ignored, and ends as one strip of 16 rows
+      load_case(CASE_SMALL);
+      for (index = 0; index < case_inputs; index = index + 1)
+        input_beats[case_inputs + index] = input_beats[index];
+      input_beats[case_inputs - 1][45] = 1'b0;
+      clear_status;
+      complete       = strips_complete;
+      sink_structure = 1'b1;
+      sink_planes    = 3'd4;
+      load_streams(0, 2 * case_inputs, 0, 0, 0, 0);
+      wait_strips(complete + 1, strip_limit(16));
+      if (fused_rows != 16 || map_rows != 4) begin
+        $display("BENCH FAIL strip without in_eos gave %0d fused and %0d map rows, expected 16 and 4", fused_rows,
+                 map_rows);
+        fail;
+      end
+      sink_structure = 1'b0;
+      wait_reports(16'd3);
+      expect_register(ADDRESS_LAST, 32'h0004_0010);
+      expect_register(ADDRESS_STATUS, STRIP_DONE | MARKER_ERR);
+    end
+  endtask
+
+  // ---- apb: registers, errors, W1C, aliases ---------------------------------
+  task automatic run_apb;
+    integer step;
+    integer complete;
+    integer seen;
+    integer clock_start;
+    reg [11:0] address;
+    begin
+      // Reset values
+      expect_register(ADDRESS_ID, ID_VALUE);
+      expect_register(ADDRESS_CONFIG, 32'h0000_0404);
+      expect_register(ADDRESS_STATUS, 32'd0);
+      expect_register(ADDRESS_STRIPS, 32'd0);
+      expect_register(ADDRESS_LAST, 32'd0);
+
+      // Byte address bits ignored
+      expect_register(ADDRESS_ID | 12'h001, ID_VALUE);
+      expect_register(ADDRESS_ID | 12'h002, ID_VALUE);
+      expect_register(ADDRESS_ID | 12'h003, ID_VALUE);
+      expect_register(ADDRESS_CONFIG | 12'h003, 32'h0000_0404);
+
+      // Read-only registers ignore writes
+      apb_write(ADDRESS_ID, 32'hFFFF_FFFF);
+      apb_write(ADDRESS_STRIPS, 32'hFFFF_FFFF);
+      apb_write(ADDRESS_LAST, 32'hFFFF_FFFF);
+      expect_register(ADDRESS_ID, ID_VALUE);
+      expect_register(ADDRESS_STRIPS, 32'd0);
+      expect_register(ADDRESS_LAST, 32'd0);
+
+      // CONFIG, APPLIED and unlisted bits
+      set_planes(3'd3);
+      apb_write(ADDRESS_CONFIG, 32'hFFFF_FFFA);
+      wait_applied(3'd2);
+      apb_write(ADDRESS_CONFIG | 12'h002, 32'h0000_0003);
+      wait_applied(3'd3);
+
+      // Bad CONFIG values
+      for (step = 0; step < 5; step = step + 1) begin
+        case (step)
+          0: apb_write(ADDRESS_CONFIG, 32'h0000_0000);
+          1: apb_write(ADDRESS_CONFIG, 32'h0000_0001);
+          2: apb_write(ADDRESS_CONFIG, 32'h0000_0005);
+          3: apb_write(ADDRESS_CONFIG, 32'h0000_0006);
+          default: apb_write(ADDRESS_CONFIG, 32'hFFFF_FFFF);
+        endcase
+        expect_register(ADDRESS_CONFIG, 32'h0000_0303);
+        expect_register(ADDRESS_STATUS, CONFIG_ERR);
+        if (step == 0) begin
+          apb_write(ADDRESS_STATUS, 32'd0);
+          expect_register(ADDRESS_STATUS, CONFIG_ERR);
+          apb_write(ADDRESS_STATUS, 32'h0000_0007);
+          expect_register(ADDRESS_STATUS, CONFIG_ERR);
+        end
+        apb_write(ADDRESS_STATUS, CONFIG_ERR);
+        expect_register(ADDRESS_STATUS, 32'd0);
+      end
+      pclk_ticks(40);
+      expect_register(ADDRESS_CONFIG, 32'h0000_0303);
+
+      // Unmapped addresses, with writes that would show through an alias
+      for (step = 0; step < 16; step = step + 1) begin
+        case (step)
+          0:  address = 12'h014;
+          1:  address = 12'h018;
+          2:  address = 12'h01C;
+          3:  address = 12'h020;
+          4:  address = 12'h024;
+          5:  address = 12'h044;
+          6:  address = 12'h084;
+          7:  address = 12'h104;
+          8:  address = 12'h204;
+          9:  address = 12'h404;
+          10: address = 12'h804;
+          11: address = 12'h808;
+          12: address = 12'h408;
+          13: address = 12'hFFC;
+          14: address = 12'hFF4;
+          default: address = 12'h7F0;
+        endcase
+        expect_unmapped(1'b0, address, 32'd0);
+        expect_unmapped(1'b1, address, address[2] ? 32'h0000_0002 : 32'h0000_000F);
+        expect_unmapped(1'b1, address, address[2] ? 32'h0000_0000 : 32'hFFFF_FFFF);
+      end
+      expect_register(ADDRESS_CONFIG, 32'h0000_0303);
+      expect_register(ADDRESS_STATUS, 32'd0);
+      apb_write(ADDRESS_CONFIG, 32'h0000_0007);
+      for (step = 0; step < 8; step = step + 1)
+        expect_unmapped(1'b1, 12'h008 | (12'h010 << step), 32'hFFFF_FFFF);
+      expect_register(ADDRESS_STATUS, CONFIG_ERR);
+      apb_write(ADDRESS_STATUS, CONFIG_ERR);
+
+      // STRIPS and LAST after strips of two shapes
+      play_case(CASE_SMALL, 1'b0, 1);
+      expect_register(ADDRESS_STRIPS, 32'd1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      apb_write(ADDRESS_STATUS, STRIP_DONE);
+      expect_register(ADDRESS_STATUS, 32'd0);
+
+      // CONFIG written while a strip arrives, which keeps its four planes
+      load_case(CASE_SMALL);
+      complete = strips_complete;
+      load_streams(0, case_inputs, 0, case_fused, 0, case_maps);
+      while (source_index < ROW_BEATS)
+        clk_tick;
+      set_planes(3'd2);
+      if (source_index >= case_inputs) begin
+        $display("BENCH FAIL CONFIG.APPLIED took longer than a whole strip");
+        fail;
+      end
+      wait_strips(complete + 1, strip_limit(8));
+      wait_reports(16'd2);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+
+      // Clears around the strip end. With two-cycle transfers a clear in the
+      // cycle of the set cannot be told from one a cycle after it, so each
+      // read is checked against the strips that have ended.
+      make_strip(2, 8, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
+      sink_structure = 1'b0;
+      sink_planes    = 3'd2;
+      load_streams(made_input_first, made_input_end, made_fused_first, made_fused_end, made_map_first, made_map_end);
+      pclk_ticks({$random(random_state)} % 2);
+      complete    = strips_complete;
+      clock_start = clk_count;
+      seen        = 0;
+      step        = 0;
+      while (strips_complete <= complete || step < 16) begin
+        apb_write(ADDRESS_STATUS, STRIP_DONE);
+        apb_read(ADDRESS_STATUS);
+        if (apb_data[0] === 1'b1 && strips_complete <= complete) begin
+          $display("BENCH FAIL apb: STRIP_DONE set before the strip left the block");
+          fail;
+        end
+        if (apb_data !== 32'd0 && apb_data !== STRIP_DONE) begin
+          $display("BENCH FAIL apb: STATUS reads 0x%08h around a clean strip end", apb_data);
+          fail;
+        end
+        seen = seen + apb_data[0];
+        if (seen > 1) begin
+          $display("BENCH FAIL apb: STRIP_DONE set again after its clear, with one strip");
+          fail;
+        end
+        if (strips_complete > complete)
+          step = step + 1;
+        if (clk_count - clock_start > strip_limit(8)) begin
+          $display("BENCH FAIL the two-plane strip did not end");
+          fail;
+        end
+      end
+      $display("STRIP_DONE seen %0d times between clears", seen);
+      wait_reports(16'd3);
+      expect_register(ADDRESS_LAST, 32'h0002_0008);
+      expect_register(ADDRESS_STATUS, 32'd0);
+      expect_register(ADDRESS_CONFIG, 32'h0000_0202);
+      expect_register(ADDRESS_ID, ID_VALUE);
+    end
+  endtask
+
+  // ---- core_reset: rst_n alone ----------------------------------------------
+  task automatic run_core_reset;
+    integer sweep;
+    integer complete;
+    integer lost;
+    reg     late;
+    integer reports;
+    integer low;
+    integer planes;
+    integer fused_start;
+    integer fused_stop;
+    integer map_start;
+    integer map_stop;
+    begin
+      // In mid-traffic with two planes, the second strip of the back-to-back
+      // case. The core must fetch PLANES again before it takes the strip.
+      load_case(CASE_BACKTOBACK);
+      set_planes(3'd2);
+      clear_status;
+      fused_start = strip_rows(0) * ROW_BEATS;
+      fused_stop  = fused_start + strip_rows(1) * ROW_BEATS;
+      map_start   = strip_rows(0) / 4 * MAP_ROW_BEATS;
+      map_stop    = map_start + strip_rows(1) / 4 * MAP_ROW_BEATS;
+      load_streams(strip_first(1), strip_first(2), fused_start, fused_stop, map_start, map_stop);
+      wait_fused_beats(fused_seen + 10 + {$random(random_state)} % 200, strip_limit(strip_rows(1)));
+      core_reset_fall;
+      low = clk_count + 6 + {$random(random_state)} % 16;
+      load_streams(strip_first(1), strip_first(1), fused_start, fused_stop, map_start, map_stop);
+      expect_register(ADDRESS_ID, ID_VALUE);
+      expect_register(ADDRESS_CONFIG, 32'h0000_0202);
+      while (clk_count < low)
+        @(posedge clk);
+      core_reset_rise;
+      after_core_reset(1'b1, strip_first(2));
+      wait_strips(strips_complete + 1, strip_limit(strip_rows(1)));
+      wait_reports(16'd1);
+      expect_register(ADDRESS_LAST, 32'h0002_000C);
+      expect_register(ADDRESS_STATUS, STRIP_DONE);
+      reports = 1;
+      lost    = 0;
+
+      // Swept over a configuration transfer and a status transfer
+      for (sweep = 0; sweep < CORE_SWEEP; sweep = sweep + 1) begin
+        planes = planes_now == 3 ? 2 : 3;
+        apb_write(ADDRESS_CONFIG, planes);
+        repeat (sweep) @(posedge clk);
+        core_reset_fall;
+        repeat (4) @(posedge clk);
+        core_reset_rise;
+        after_core_reset(1'b0, 0);
+        wait_applied(planes);
+        planes_now = planes;
+
+        play_made_strip(planes, 8);
+        repeat (sweep) @(posedge clk);
+        core_reset_fall;
+        late = clk_count - strip_end_cycle < REPORT_WINDOW;
+        repeat (4) @(posedge clk);
+        core_reset_rise;
+        after_core_reset(1'b0, 0);
+
+        if (late) begin
+          pclk_ticks(48);
+          apb_read(ADDRESS_STRIPS);
+          if (apb_data !== reports && apb_data !== reports + 1) begin
+            $display("BENCH FAIL apb: STRIPS is %0d after one more strip, expected %0d or %0d", apb_data, reports,
+                     reports + 1);
+            fail;
+          end
+          lost = lost + (apb_data == reports);
+        end
+        if (!late || apb_data != reports) begin
+          reports = reports + 1;
+          wait_reports(reports);
+          expect_register(ADDRESS_LAST, planes << 16 | 8);
+          expect_register(ADDRESS_STATUS, STRIP_DONE);
+          apb_write(ADDRESS_STATUS, STRIP_DONE);
+        end
+      end
+
+      $display("%0d strips unreported, rst_n within %0d cycles of their end", lost, REPORT_WINDOW);
+
+      // A clean strip after the sweep
+      set_planes(3'd4);
+      play_case(CASE_SMALL, 1'b0, 1);
+      expect_register(ADDRESS_STRIPS, reports + 1);
+
+      // rst_n alone while prst_n is low. No configuration can reach the core
+      // before prst_n rises, so in_ready stays 0 with a strip offered.
+      complete = strips_complete;
+      load_streams(0, 0, 0, case_fused, 0, case_maps);
+      apb_reset_fall;
+      pclk_ticks(2);
+      core_reset_fall;
+      repeat (4) @(posedge clk);
+      core_reset_rise;
+      set_source_end(case_inputs);
+      low = pclk_count + 40;
+      while (pclk_count < low) begin
+        @(negedge clk);
+        if (in_ready !== 1'b0) begin
+          $display("BENCH FAIL in_ready is 1 at %0.1f ns after rst_n, before any configuration, with prst_n low",
+                   $realtime);
+          fail;
+        end
+      end
+      apb_reset_rise;
+      after_apb_reset;
+      wait_strips(complete + 1, strip_limit(8));
+      wait_reports(16'd1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+    end
+  endtask
+
+  // ---- apb_reset: prst_n alone ----------------------------------------------
+  task automatic run_apb_reset;
+    integer sweep;
+    integer reported;
+    integer clock_start;
+    integer planes;
+    integer used;
+    integer rows;
+    integer count;
+    integer step;
+    integer seen;
+    integer boundary;
+    real    first_edge;
+    real    fall_time;
+    real    seen_time;
+    real    next_edge;
+    begin
+      // In mid-traffic, long enough for two strips to end inside it
+      load_case(CASE_SMALL);
+      make_strip(4, 8, case_inputs, case_fused, case_maps);
+      clear_status;
+      sink_planes = 3'd4;
+      load_streams(0, made_input_end, 0, made_fused_end, 0, made_map_end);
+      wait_fused_beats(fused_seen + 20 + {$random(random_state)} % 150, strip_limit(8));
+      apb_reset_fall;
+      count       = strips_complete;
+      clock_start = clk_count;
+      while (strips_complete < count + 2) begin
+        @(posedge pclk);
+        #(DRIVE_PHASE * PCLK_NS);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = {$random(random_state)} % 2;
+        apb_paddr   = {$random(random_state)} % 5 * 4;
+        apb_pwdata  = $random(random_state);
+        @(posedge pclk);
+        #(DRIVE_PHASE * PCLK_NS);
+        apb_penable = 1'b1;
+        pclk_ticks(1 + {$random(random_state)} % 3);
+        if (clk_count - clock_start > 2 * strip_limit(8)) begin
+          $display("BENCH FAIL the strips did not end while prst_n was low");
+          fail;
+        end
+      end
+      #(DRIVE_PHASE * PCLK_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      pclk_ticks({$random(random_state)} % 10);
+      apb_reset_rise;
+      after_apb_reset;
+      wait_reports(16'd2);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      expect_register(ADDRESS_STATUS, STRIP_DONE);
+      wait_applied(3'd4);
+
+      // Swept over a configuration transfer and a status transfer. While
+      // prst_n is low the core takes a strip that is complete with either
+      // the old or the new plane count, never with the reset value 4.
+      boundary = 0;
+      for (sweep = 0; sweep < APB_SWEEP; sweep = sweep + 1) begin
+        planes = sweep % 2 ? 2 : 3;
+        set_planes(planes == 3 ? 2 : 3);
+        clear_status;
+
+        make_strip(planes, 24 / planes, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
+        sink_structure = 1'b1;
+        sink_planes    = 3'd3;
+        load_streams(made_input_first, made_input_first, 0, 0, 0, 0);
+        count = strips_complete;
+
+        apb_write(ADDRESS_CONFIG, planes);
+        repeat (sweep) @(posedge pclk);
+        apb_reset_fall;
+        set_source_end(made_input_end);
+        step = 0;
+        while (source_index == made_input_first) begin
+          clk_tick;
+          step = step + 1;
+          if (step > 2000) begin
+            $display("BENCH FAIL the idle block took no input beat while prst_n was low");
+            fail;
+          end
+        end
+        pclk_ticks(4);
+        apb_reset_rise;
+        after_apb_reset;
+
+        wait_strips(count + 1, strip_limit(12));
+        rows = fused_rows;
+        used = rows == 12 ? 2 : 3;
+        if ((rows != 12 && rows != 8) || map_rows != rows / 4) begin
+          $display("BENCH FAIL strip of %0d fused and %0d map rows, expected 8 and 2 or 12 and 3", rows, map_rows);
+          fail;
+        end
+
+        // Reads until just before prst_n falls
+        first_edge = pclk_rise_time > strip_end_time ? pclk_rise_time : pclk_rise_time + PCLK_NS;
+        fall_time  = first_edge + sweep * PCLK_NS + RESET_PHASE * PCLK_NS;
+        seen       = 0;
+        seen_time  = 0.0;
+        next_edge  = (apb_free_time == $realtime ? pclk_rise_time : pclk_rise_time + PCLK_NS) + 2.0 * PCLK_NS;
+        while (next_edge < fall_time) begin
+          apb_read(ADDRESS_STRIPS);
+          if (apb_data !== 32'd0 && apb_data !== 32'd1) begin
+            $display("BENCH FAIL apb: STRIPS is %0d after one strip", apb_data);
+            fail;
+          end
+          if (apb_data == 32'd1 && !seen) begin
+            seen      = 1;
+            seen_time = pclk_rise_time;
+            $display("report read at pclk edge %0d after the strip end", $rtoi((seen_time - first_edge) / PCLK_NS + 0.5));
+          end
+          next_edge = pclk_rise_time + 2.0 * PCLK_NS;
+        end
+        #(fall_time - $realtime);
+        prst_n = 1'b0;
+        pclk_ticks(4);
+        apb_reset_rise;
+        after_apb_reset;
+        pclk_ticks(48);
+
+        // No report invented, none lost
+        apb_read(ADDRESS_STRIPS);
+        reported = apb_data;
+        if (apb_data > 1) begin
+          $display("BENCH FAIL apb: STRIPS is %0d after a reset that followed one strip", apb_data);
+          fail;
+        end
+        if (apb_data == 0 && sweep == 0) begin
+          $display("BENCH FAIL apb: report lost, prst_n fell before the request could pass its synchroniser");
+          fail;
+        end
+        // A report taken in the last cycles before prst_n fell, but not yet
+        // readable, is cleared with the registers. That may happen at a few
+        // neighbouring reset instants only.
+        if (apb_data == 0 && !seen)
+          boundary = boundary + 1;
+        if (apb_data == 1 && seen && fall_time - seen_time > 6.0 * PCLK_NS) begin
+          $display("BENCH FAIL apb: strip reported again %0.1f ns after its report had been read", fall_time - seen_time);
+          fail;
+        end
+        if (boundary > 4) begin
+          $display("BENCH FAIL apb: reports lost at %0d reset instants", boundary);
+          fail;
+        end
+        if (apb_data == 1) begin
+          expect_register(ADDRESS_LAST, used << 16 | rows);
+          expect_register(ADDRESS_STATUS, STRIP_DONE | (used != planes ? MARKER_ERR : 32'd0));
+        end else begin
+          expect_register(ADDRESS_LAST, 32'd0);
+          expect_register(ADDRESS_STATUS, 32'd0);
+        end
+        $display("sweep %0d: strip of %0d planes, report %0s before prst_n, %0d after", sweep, used,
+                 seen ? "read" : "not read", reported);
+        wait_applied(3'd4);
+        planes_now = 4;
+      end
+      sink_structure = 1'b0;
+
+      // A clean strip after the sweep
+      play_case(CASE_SMALL, 1'b0, 1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+    end
+  endtask
+
+  // ---- reset_random: minimum-length resets from random states ---------------
+  task automatic run_reset_random;
+    integer round;
+    integer kind;
+    integer ended_before;
+    integer complete_before;
+    integer fused_before;
+    integer reports;
+    integer step;
+    integer target;
+    integer fall_count;
+    reg     config_error;
+    reg     late;
+    begin
+      load_case(CASE_SMALL);
+      clear_status;
+      reports      = 0;
+      config_error = 1'b0;
+      for (round = 0; round < 6; round = round + 1) begin
+        kind                = (round + seed) % 3;
+        fused_ready_percent = 50 + {$random(random_state)} % 51;
+        map_ready_percent   = 50 + {$random(random_state)} % 51;
+        source_gap          = {$random(random_state)} % 40;
+        complete_before     = strips_complete;
+        fused_before        = fused_seen;
+        load_streams(0, case_inputs, 0, case_fused, 0, case_maps);
+
+        // Random APB traffic
+        for (step = {$random(random_state)} % 6; step > 0; step = step - 1) begin
+          case ({$random(random_state)} % 4)
+            0: apb_read(({$random(random_state)} % 5) * 4);
+            1: expect_unmapped(1'b0, 12'h020 + ({$random(random_state)} % 8) * 4, 32'd0);
+            2: apb_write(ADDRESS_CONFIG, 32'h0000_0004);
+            default: begin
+              apb_write(ADDRESS_CONFIG, 32'h0000_0007);
+              config_error = 1'b1;
+            end
+          endcase
+        end
+
+        // Random instant of the strip
+        if ({$random(random_state)} % 2) begin
+          wait_fused_beats(fused_before + {$random(random_state)} % 192, strip_limit(8));
+        end else begin
+          target = {$random(random_state)} % 700;
+          step   = 0;
+          while (source_index < target && step < strip_limit(8)) begin
+            clk_tick;
+            step = step + 1;
+          end
+        end
+        clk_ticks({$random(random_state)} % 20);
+        ended_before = strips_complete > complete_before;
+
+        case (kind)
+          0: begin
+            $display("round %0d: rst_n alone at cycle %0d", round, clk_count);
+            core_reset_fall;
+            fall_count = clk_count;
+            late       = ended_before && clk_count - strip_end_cycle < REPORT_WINDOW;
+            load_streams(0, 0, 0, case_fused, 0, case_maps);
+            while (clk_count < fall_count + 4)
+              @(posedge clk);
+            core_reset_rise;
+            after_core_reset(1'b1, case_inputs);
+            if (late) begin
+              pclk_ticks(48);
+              apb_read(ADDRESS_STRIPS);
+              if (apb_data !== reports && apb_data !== reports + 1) begin
+                $display("BENCH FAIL apb: STRIPS is %0d, expected %0d or %0d", apb_data, reports, reports + 1);
+                fail;
+              end
+              reports = apb_data;
+            end else begin
+              reports = reports + ended_before;
+            end
+          end
+          1: begin
+            $display("round %0d: prst_n alone at cycle %0d", round, clk_count);
+            apb_reset_fall;
+            repeat (4) @(posedge pclk);
+            apb_reset_rise;
+            after_apb_reset;
+            config_error = 1'b0;
+            reports      = 0;
+            if (ended_before) begin
+              pclk_ticks(48);
+              apb_read(ADDRESS_STRIPS);
+              if (apb_data > 1) begin
+                $display("BENCH FAIL apb: STRIPS is %0d after prst_n that followed one strip", apb_data);
+                fail;
+              end
+              reports = apb_data;
+              load_streams(0, case_inputs, 0, case_fused, 0, case_maps);
+            end
+          end
+          default: begin
+            $display("round %0d: rst_n and prst_n at cycle %0d", round, clk_count);
+            core_reset_fall;
+            apb_reset_fall;
+            fall_count = pclk_count;
+            load_streams(0, 0, 0, case_fused, 0, case_maps);
+            while (pclk_count < fall_count + 4)
+              @(posedge pclk);
+            if ({$random(random_state)} % 2) begin
+              apb_reset_rise;
+              core_reset_rise;
+            end else begin
+              pclk_phase(RESET_PHASE);
+              core_reset_rise;
+              apb_reset_rise;
+            end
+            fork
+              after_core_reset(1'b1, case_inputs);
+              after_apb_reset;
+            join
+            config_error = 1'b0;
+            reports      = 0;
+          end
+        endcase
+
+        // The strip goes on after prst_n alone, and starts again otherwise
+        if (kind == 1 && !ended_before)
+          wait_strips(complete_before + 1, 2 * strip_limit(8));
+        else
+          wait_strips(strips_complete + 1, 2 * strip_limit(8));
+        reports = reports + 1;
+        wait_reports(reports);
+        expect_register(ADDRESS_LAST, 32'h0004_0008);
+        expect_register(ADDRESS_STATUS, STRIP_DONE | (config_error ? CONFIG_ERR : 32'd0));
+        expect_register(ADDRESS_CONFIG, 32'h0000_0404);
+        apb_write(ADDRESS_STATUS, 32'h0000_000F);
+        config_error = 1'b0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    setup_done          = 1'b0;
+    armed               = 1'b0;
+    failed              = 1'b0;
+    rst_n               = 1'b1;
+    prst_n              = 1'b1;
+    apb_psel            = 1'b0;
+    apb_penable         = 1'b0;
+    apb_pwrite          = 1'b0;
+    apb_paddr           = 12'd0;
+    apb_pwdata          = 32'd0;
+    apb_data            = 32'd0;
+    apb_error           = 1'b0;
+    apb_free_time       = -1.0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    scan_in             = 8'd0;
+    source_load         = 1'b0;
+    source_load_index   = 16'd0;
+    source_end          = 16'd0;
+    source_gap          = 7'd0;
+    sink_structure      = 1'b0;
+    sink_planes         = 3'd4;
+    fused_load          = 1'b0;
+    fused_load_pointer  = 16'd0;
+    fused_end           = 16'd0;
+    fused_ready_percent = 7'd100;
+    fused_stall         = 1'b0;
+    map_load            = 1'b0;
+    map_load_pointer    = 16'd0;
+    map_end             = 16'd0;
+    map_ready_percent   = 7'd100;
+    map_stall           = 1'b0;
+    stalls_on           = 1'b0;
+    strips_complete     = 0;
+    strip_end_time      = 0.0;
+    strip_end_cycle     = 0;
+    measure_on          = 1'b0;
+    fused_row_count     = 0;
+    planes_now          = 4;
+    core_release_time   = 0.0;
+    core_release_count  = 0;
+    apb_release_count   = 0;
+    made_input_first    = 0;
+    made_input_end      = 0;
+    made_fused_first    = 0;
+    made_fused_end      = 0;
+    made_map_first      = 0;
+    made_map_end        = 0;
+    case_inputs         = 0;
+    case_fused          = 0;
+    case_maps           = 0;
+    case_strips         = 0;
+    case_marker_error   = 0;
+
+    // Run options
+    test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    period_ns = 8.333;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    random_state   = seed;
+    clk_high_ns    = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns     = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    clk_offset_ns  = ({$random(random_state)} % 1000) * period_ns / 1000.0;
+    pclk_offset_ns = ({$random(random_state)} % 1000) * PCLK_NS / 1000.0;
+    if (test_name == "core_reset")
+      watchdog_ns = 4.0e6 * period_ns;
+    else if (test_name == "apb_reset" || test_name == "reset_random" || test_name == "backpressure")
+      watchdog_ns = 2.0e6 * period_ns;
+    else
+      watchdog_ns = 1.0e6 * period_ns;
+    $display("test %0s, seed %0d, clk %0.3f ns from %0.3f ns, pclk 20 ns from %0.3f ns", test_name, seed,
+             period_ns, clk_offset_ns, pclk_offset_ns);
+    setup_done = 1'b1;
+
+    initial_reset;
+
+    if (test_name == "workload")
+      run_workload;
+    else if (test_name == "backtoback")
+      run_backtoback;
+    else if (test_name == "oneplane")
+      run_oneplane;
+    else if (test_name == "backpressure")
+      run_backpressure;
+    else if (test_name == "markers")
+      run_markers;
+    else if (test_name == "apb")
+      run_apb;
+    else if (test_name == "core_reset")
+      run_core_reset;
+    else if (test_name == "apb_reset")
+      run_apb_reset;
+    else if (test_name == "reset_random")
+      run_reset_random;
+    else begin
+      $display("BENCH FAIL unknown test %0s", test_name);
+      fail;
+    end
+
+    clk_ticks(20);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
