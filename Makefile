@@ -4,6 +4,8 @@
 # make synth       netlist and cell count
 # make floorplan   outline, macros, pins and blockages
 # make place       scan swap, power grid, placement and the CI checks on it
+# make check       model, bench, four-state run (no layout)
+# make ci          the README's test command: check, place and the early sign-off
 # Every stage is rebuilt when the content of its inputs changes. Override
 # BUILD and DESIGN_JSON to run the flow elsewhere.
 
@@ -18,7 +20,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan scan pdn place check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place check-floorplan check ci FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -85,5 +87,19 @@ $(BUILD)/%.odb:
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+SIGNOFF     = signoff run signoff/edf.toml
+SIGNOFF_OUT = $(abspath $(BUILD))/signoff
+
+check:
+	python3 model/schedule.py
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	BUILD=$(BUILD) scripts/four_state.sh
+
+ci: check place
+	$(SIGNOFF) --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early
 
 FORCE:

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/edf_func.sdc",
-      "constraints/edf_shift.sdc"
+      "constraints/edf_func.sdc"
     ]
   },
   "goal": {

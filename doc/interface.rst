@@ -161,6 +161,24 @@ The north edge holds, from west to east: ``scan_in[0]`` to ``scan_in[7]``,
 of the port table with buses from bit 0 upwards, ``clk``, ``rst_n`` and
 ``scan_out[0]`` to ``scan_out[7]``.
 
+Port timing
+===========
+
+Port delays are counted from the mean arrival of the clock at the block's
+port registers. Every input is driven by an ``sg13g2_buf_4`` and every output
+drives 10 fF. The budgets are given in the following table. They hold in both
+modes, with the shift-mode clock periods of 40 ns.
+
+=============================== ====== ========== ========== ===========
+Ports                           Clock  Input max  Output max Minimum
+=============================== ====== ========== ========== ===========
+in_*, out_ready, map_ready      clk    3.0 ns     --         0 ns
+in_ready, out_*, map_*          clk    --         3.3 ns     0 ns
+apb_*                           pclk   9.0 ns     9.0 ns     0 ns
+scan_in[6:0], scan_out[6:0]     clk    3.0 ns     3.3 ns     0 ns
+scan_in[7], scan_out[7]         pclk   3.0 ns     3.3 ns     0 ns
+=============================== ====== ========== ========== ===========
+
 Clocks and resets
 =================
 

@@ -43,3 +43,24 @@ reason = "scan flops and chains are inserted after placement"
 scheme = "reset"
 from   = ["rst_n", "prst_n"]
 reason = "asynchronous resets, released through two-flop synchronisers in each domain"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ----------------------------------------------------------------------------
+# Scan ports take the stream budgets, and every port keeps its functional
+# budget in shift mode, as the interface document states.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
