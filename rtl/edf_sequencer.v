@@ -371,7 +371,11 @@ module edf_sequencer (
                     default: begin
                         output_count  <= output_count + 16'd1;
                         output_settle <= 2'd2;
-                        state         <= STATE_OUTPUT;
+                        if (tail & (output_count == last_row)) begin
+                            state <= STATE_STRIP_END;
+                        end else begin
+                            state <= STATE_OUTPUT;
+                        end
                     end
                     endcase
                 end
@@ -394,6 +398,8 @@ module edf_sequencer (
             end
 
             // Strip end once both streams have sent their last beat
+            // Output row H-1 is always the last task, so its end comes here
+            // at once and the report follows the last beat within a few cycles.
             STATE_STRIP_END: begin
                 if (map_buffer_empty & out_buffer_empty) begin
                     report_end          <= 1'b1;
