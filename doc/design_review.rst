@@ -20,30 +20,45 @@ Findings on the plan
 The following table gives the findings on the plan and their cover. Bench
 runs are named by their ``+test`` argument in ``design.json``.
 
-==== ======== ====================================== ==================================== ===================================
-ID   Severity Failing case                           Fix                                  Covered by
-==== ======== ====================================== ==================================== ===================================
-R1   high     At 2 lanes a plane's arrival window    Arriving rows are stored first, the  Assertion in ``edf`` that no macro
-              of 48 cycles needs 140 to 200 macro    engine runs one row behind.          gets two accesses in a cycle;
-              accesses against 96 slots, so a strip  Superseded by the sequential task    ``workload`` prints
-              row takes about 280 cycles.            order of section 2 (N1).             ``row_cycles`` (open, N1).
-R2   high     Ten-tap level 2 filters make a fused   Six-tap Q-shift filters; fused fine  ``model/schedule.py`` plays every
-              fine row wait 9 to 10 fine rows, about values are turned into detail rows   ring for H = 8 to 200; the memory
-              1,230 words against 1,024.             at once. Memory map in the           map in the specification;
-                                                     specification.                       ``workload`` (64 rows) against the
-                                                                                          model.
-R3   medium   A four-plane strip followed at once   The plane count is captured at the   ``backtoback`` (4, 2 and 3 planes)
-              by a two-plane strip is finished with  first beat and carried with the      against the model.
-              the new plane count.                   strip.
-R4   medium   A toggle-based status crossing        Four-phase handshake; the report is  ``reset_status`` runs: each reset
-              reports a strip that never ended       cleared only by both resets.         alone at every cycle of a status
-              after a reset of one side.                                                  transfer, strip count checked.
-R5   medium   ``prst_n`` during a configuration      Shadow loads only after the          ``reset_config`` runs: ``prst_n``
-              transfer hands the core reset values.  acknowledge is seen low.             at every cycle of a configuration
-                                                                                          transfer.
-R6   medium   A 100 um channel mouth has about 281   150 um channels without Metal5       Global route record in ``runs/``
-              tracks for about 290 nets.             straps.                              (not run yet).
-==== ======== ====================================== ==================================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - At 2 lanes a plane's arrival window of 48 cycles needs 140 to 200 macro accesses against 96 slots, so a strip row takes about 280 cycles.
+     - Arriving rows are stored first, the engine runs one row behind. Superseded by the sequential task order (N1).
+     - Assertion in ``edf`` that no macro gets two accesses in a cycle; ``workload`` prints ``row_cycles`` (open, N1).
+   * - R2
+     - high
+     - Ten-tap level 2 filters make a fused fine row wait 9 to 10 fine rows, about 1,230 words against 1,024.
+     - Six-tap Q-shift filters; fused fine values are turned into detail rows at once. Memory map in the specification.
+     - ``model/schedule.py`` plays every ring for H = 8 to 200; the memory map in the specification; ``workload`` (64 rows) against the model.
+   * - R3
+     - medium
+     - A four-plane strip followed at once   T by a two-plane strip is finished with the new plane count.
+     - he plane count is captured at the   ` first beat and carried with the strip.
+     - `backtoback`` (4, 2 and 3 planes) against the model.
+   * - R4
+     - medium
+     - A toggle-based status crossing        F reports a strip that never ended after a reset of one side.
+     - our-phase handshake; the report is  ` cleared only by both resets.
+     - `core_reset`` and ``apb_reset``: each reset alone swept over a status transfer, strip count and ``LAST`` checked.
+   * - R5
+     - medium
+     - ``prst_n`` during a configuration transfer hands the core reset values.
+     - Shadow loads only after the acknowledge is seen low.
+     - ``apb_reset``: ``prst_n`` swept over a configuration transfer; ``reset_random``.
+   * - R6
+     - medium
+     - A 100 um channel mouth has about 281 tracks for about 290 nets.
+     - 150 um channels without Metal5 straps.
+     - Global route record in ``runs/`` (not run yet; open).
 
 Second review of the resets and crossings
 =========================================
@@ -51,19 +66,30 @@ Second review of the resets and crossings
 Three further cases were found on the crossings. Each is listed with its
 outcome on the design as built.
 
-==== ======== ====================================== ==================================== ===================================
-ID   Severity Failing case                           Outcome                              Covered by
-==== ======== ====================================== ==================================== ===================================
-C1   medium   A status request still high when      Fixed: the APB side leaves reset     ``apb_reset`` run: report pending
-              ``prst_n`` ends is never taken, so     with its acknowledge low and takes   across ``prst_n`` is reported.
-              a strip end is lost.                   a request seen high as an event.
-C2   medium   After ``rst_n`` alone a strip starts   Fixed: ``in_ready`` stays 0 until    ``core_reset`` run: a two-plane
-              before the configuration is fetched    the configuration has arrived.       strip right after ``rst_n``.
-              again and runs with the reset value.
-C3   medium   ``prst_n`` clears the request that     Fixed: the shadow reloads only after ``reset_config`` runs.
-              protects the shadow, which then loads  the acknowledge is seen low for two
-              reset values during a core capture.    ``pclk`` cycles after reset.
-==== ======== ====================================== ==================================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - C1
+     - medium
+     - A status request still high when      F ``prst_n`` ends is never taken, so a strip end is lost.
+     - ixed: the APB side leaves reset     ` with its acknowledge low and takes a request seen high as an event.
+     - `apb_reset`` run: report pending across ``prst_n`` is reported.
+   * - C2
+     - medium
+     - After ``rst_n`` alone a strip starts before the configuration is fetched again and runs with the reset value.
+     - Fixed: ``in_ready`` stays 0 until the configuration has arrived.
+     - ``core_reset`` run: a two-plane strip right after ``rst_n``.
+   * - C3
+     - medium
+     - ``prst_n`` clears the request that protects the shadow, which then loads reset values during a core capture.
+     - Fixed: the shadow reloads only after the acknowledge is seen low for two ``pclk`` cycles after reset.
+     - ``apb_reset`` and ``reset_random``.
 
 Findings on the implementation
 ==============================
@@ -72,18 +98,32 @@ The implementation runs the tasks of a strip one after another on one memory
 bus, in place of the overlapped engine of the plan. The following table gives
 the findings on that change.
 
-==== ======== ====================================== ==================================== ===================================
-ID   Severity Failing case                           Outcome                              Covered by
-==== ======== ====================================== ==================================== ===================================
-N1   high     Sequential tasks take far more than    Open. Listed in ``signoff/pending``  ``workload`` figure ``row_cycles``.
-              192 cycles per four-plane strip row.   with the measured figure.
-N2   medium   The plan's fused pair estimate (870    The memory map uses F1 for 21        ``model/schedule.py``.
-              words) has no slot for the coarse      detail rows and F0 for a six-row
-              window of the level 2 synthesis.       coarse window.
-N3   medium   The 5-cycle bound from a held read to  Open as stated. A held value is      Ring assertions in the RTL;
-              its write into a fused macro does not  read and used within one ``T2``      ``oneplane`` run.
-              apply to the task order.               task, and the fine ring slot is
-                                                     kept until the task ends.
-N4   low      The level 2 filters do not            Accepted and stated in the           Model figures in the
-              reconstruct exactly at strip edges.    specification (about 12 pixels).     specification.
-==== ======== ====================================== ==================================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - N1
+     - high
+     - Sequential tasks take far more than 192 cycles per four-plane strip row.
+     - Open. Listed in ``signoff/pending`` with the measured figure.
+     - ``workload`` figure ``row_cycles``.
+   * - N2
+     - medium
+     - The plan's fused pair estimate (870 words) has no slot for the coarse window of the level 2 synthesis.
+     - The memory map uses F1 for 21 detail rows and F0 for a six-row coarse window.
+     - ``model/schedule.py``.
+   * - N3
+     - medium
+     - The 5-cycle bound from a held read to its write into a fused macro does not apply to the task order.
+     - Open as stated. A held value is read and used within one ``T2`` task, and the fine ring slot is kept until the task ends.
+     - Ring assertions in the RTL; ``oneplane`` run.
+   * - N4
+     - low
+     - The level 2 filters do not            A reconstruct exactly at strip edges.
+     - ccepted and stated in the           M specification (about 12 pixels).
+     - odel figures in the specification.

@@ -324,7 +324,32 @@ Throughput
 ----------
 
 The tasks run one after another, so the strip row time is the sum of the task
-times per row. It is measured by the testbench's workload run and is stated in
-``runs/``. The specification's target, one four-plane strip row in
-``384 / LANES`` cycles, needs the tasks of different planes and units to
-overlap. ``LANES`` is 2.
+times per row. The task lengths are given in the following table, in clock
+cycles per call.
+
+============ ================================ ==============================
+Task         Cycles per call                  Calls per four-plane strip row
+============ ================================ ==============================
+``T1``       583                              2
+``T2``       507                              0.5
+``T3``       692                              1
+``T4``       333 to 372 (2 to 4 planes)       0.25
+``T5``       422 (302 at rows 0 and H-1)      1
+filter       53                               0.5
+coarse       27                               0.25
+============ ================================ ==============================
+
+This sums to about 2,550 cycles per strip row. The testbench's workload run
+measures 2,530 (``FIGURE row_cycles``), against the target of one four-plane
+strip row in ``384 / LANES`` = 192 cycles. Meeting the target needs the tasks
+of different planes and units to overlap, which this implementation does not
+do. ``LANES`` is 2 and sets the input sequencer's pixels per cycle.
+
+Size
+----
+
+The first synthesis of the full design gives 64,106 standard cells, buffers
+and ties aside, of which 17,817 are flip-flops and 282 clock gates. This
+replaces the planned 32,000 cells. The task units hold their filter windows in
+flip-flops, which accounts for most of the difference. The figures come from
+``make synth`` on the commit that the README names.
