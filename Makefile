@@ -4,7 +4,9 @@
 # make synth       netlist and cell count
 # make floorplan   outline, macros, pins and blockages
 # make place       scan swap, power grid, placement and the CI checks on it
-# make check       model, bench, four-state run (no layout)
+# make cts         clock tree, early macro clocks, setup and hold repair
+# make groute      global route, congestion and channel mouth overflow
+# make check       model, bench, mutants, four-state run (no layout)
 # make ci          the README's test command: check, place and the early sign-off
 # Every stage is rebuilt when the content of its inputs changes. Override
 # BUILD and DESIGN_JSON to run the flow elsewhere.
@@ -20,7 +22,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan scan pdn place check-floorplan check ci FORCE
+.PHONY: all synth floorplan scan pdn place cts groute check-floorplan check ci FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -66,6 +68,8 @@ floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb check-floorplan
+cts:       $(BUILD)/cts.odb
+groute:    $(BUILD)/groute.odb
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.hash FORCE
 	$(call stamp,$< $(COMMON) flow/floorplan.tcl flow/pin_order.tcl doc/interface.rst,)
@@ -75,11 +79,17 @@ $(BUILD)/pdn.hash: $(BUILD)/scan.hash FORCE
 	$(call stamp,$< $(COMMON) flow/pdn.tcl,)
 $(BUILD)/place.hash: $(BUILD)/pdn.hash FORCE
 	$(call stamp,$< $(COMMON) flow/place.tcl $(wildcard constraints/*.sdc),)
+$(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
+	$(call stamp,$< $(COMMON) flow/cts.tcl $(wildcard constraints/*.sdc),)
+$(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
+	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
 $(BUILD)/scan.odb:      $(BUILD)/scan.hash      $(BUILD)/floorplan.odb
 $(BUILD)/pdn.odb:       $(BUILD)/pdn.hash       $(BUILD)/scan.odb
 $(BUILD)/place.odb:     $(BUILD)/place.hash     $(BUILD)/pdn.odb
+$(BUILD)/cts.odb:       $(BUILD)/cts.hash       $(BUILD)/place.odb
+$(BUILD)/groute.odb:    $(BUILD)/groute.hash    $(BUILD)/cts.odb
 
 $(BUILD)/%.odb:
 	@rm -f $@
@@ -96,7 +106,7 @@ SIGNOFF_OUT = $(abspath $(BUILD))/signoff
 
 check:
 	python3 model/schedule.py
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 	BUILD=$(BUILD) scripts/four_state.sh
 
 ci: check place

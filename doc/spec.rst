@@ -348,8 +348,8 @@ do. ``LANES`` is 2 and sets the input sequencer's pixels per cycle.
 Size
 ----
 
-The first synthesis of the full design gives 64,106 standard cells, buffers
-and ties aside, of which 17,817 are flip-flops and 282 clock gates. This
+The synthesis of the full design gives 64,249 standard cells, buffers and
+ties aside, of which 17,835 are flip-flops and 282 clock gates. This
 replaces the planned 32,000 cells. The task units hold their filter windows in
 flip-flops, which accounts for most of the difference. The figures come from
 ``make synth`` on the commit that the README names.

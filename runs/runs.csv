@@ -1,0 +1,8 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
+bench-1,4e27f72,bench,,,,,,,9 of 10 runs pass; core_reset loses a strip report
+early-1,4e27f72,early,,,,,,,sdc fails: scan ports and shift mode without budgets
+place-1,4e27f72,place,0.213,0.000,,,,3263367,placed; ideal clocks; RTL before the per-task read valid
+bench-2,77f8705,bench,,,,,,,10 of 10 runs pass; row_cycles 2530
+mutants-1,77f8705,mutants,,,,,,,pass with 6 survivors
+early-2,8604176,early,,,,,,,sdc constrained exceptions pass (on the place-1 database)
+place-2,77f8705,place,-0.219,-0.812,,,,3266497,placed; ideal clocks; 64249 cells; 4 failing endpoints in u_detail
