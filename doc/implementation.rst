@@ -30,16 +30,17 @@ rounded to the 0.48 um site and its height to the 3.78 um row. The die adds
 9.60 um on the east and west sides and 11.34 um (three rows) on the north
 and south sides.
 
-The outline of the current netlist is derived in the following table.
+The outline of the current netlist (run place-2) is derived in the following
+table.
 
 =========================== ==================
 Item                        Value
 =========================== ==================
-Standard-cell area          1,403,157 um2
+Standard-cell area          1,405,585 um2
 Macro area                  1,501,024 um2
-Core area at 46%            6,313,437 um2
-Core (width x height)       3178.08 x 1984.50 um
-Die (width x height)        3197.28 x 2007.18 um
+Core area at 46%            6,318,715 um2
+Core (width x height)       3179.52 x 1988.28 um
+Die (width x height)        3198.72 x 2010.96 um
 Starting utilisation        46.0%
 =========================== ==================
 
