@@ -70,6 +70,25 @@ def one_plane_stack(rows, planes, chosen, seed):
     return stack
 
 
+def ranking_stack(rows, seed):
+    """Plane 0 sharpest, plane 2 next and planes 1 and 3 flat everywhere."""
+    rng = np.random.default_rng(seed)
+    texture = rng.integers(0, edf_model.PIXEL_MAX + 1, (rows, WIDTH)).astype(np.int64)
+    return [texture, np.full((rows, WIDTH), 500, dtype=np.int64), 384 + texture // 4,
+            np.full((rows, WIDTH), 600, dtype=np.int64)]
+
+
+def block_stack(rows, planes, size, seed):
+    """Planes of black and white blocks, whose fused lowpass overshoots."""
+    rng = np.random.default_rng(seed)
+    stack = []
+    for _ in range(planes):
+        grid = rng.integers(0, 2, (rows // size + 1, WIDTH // size + 1))
+        image = edf_model.PIXEL_MAX * np.kron(grid, np.ones((size, size), dtype=np.int64))
+        stack.append(image[:rows, :WIDTH])
+    return stack
+
+
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
@@ -186,6 +205,9 @@ def main():
     write_case(root, "backtoback", [focus_stack(8, 4, 13), focus_stack(12, 2, 14), focus_stack(8, 3, 15)], hysteresis)
     write_case(root, "oneplane", [one_plane_stack(16, 4, 2, 16)], hysteresis)
     write_case(root, "markers", [focus_stack(8, 4, 11)], hysteresis, corrupt=break_markers)
+    write_case(root, "extremes", [ranking_stack(8, 17), block_stack(8, 4, 2, 0), block_stack(8, 4, 2, 29),
+                                  block_stack(8, 3, 2, 3029), block_stack(8, 2, 2, 33), block_stack(8, 2, 2, 1006)],
+               hysteresis)
 
 
 if __name__ == "__main__":

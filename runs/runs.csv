@@ -6,3 +6,5 @@ bench-2,77f8705,bench,,,,,,,10 of 10 runs pass; row_cycles 2530
 mutants-1,77f8705,mutants,,,,,,,pass with 6 survivors
 early-2,8604176,early,,,,,,,sdc constrained exceptions pass (on the place-1 database)
 place-2,77f8705,place,-0.219,-0.812,,,,3266497,placed; ideal clocks; 64249 cells; 4 failing endpoints in u_detail
+bench-3,this commit,bench,,,,,,,10 of 10 runs pass with the extremes case
+mutants-2,this commit,mutants,,,,,,,pass: 46 of 50 caught; 4 survivors not observable at the ports

@@ -27,22 +27,27 @@ the report follows the last beat by about 2 cycles. In bench-2 all ten runs
 pass (45 s for all runs, build included) and the workload run gives
 ``row_cycles`` 2,530.
 
-Mutants (mutants-1)
-===================
+Mutants (mutants-1, mutants-2)
+==============================
 
-The mutation check passed (331 s) with six survivors, listed below. Each
-needs a better test, which is open work.
+The mutation check passed in mutants-1 (331 s) with six survivors. Two of
+them were answered with a new case, ``extremes`` (six strips of 8 rows, run
+after ``oneplane``): a strip whose activities are not single-peaked over the
+planes, which catches ``decision_wins`` stuck at 1 in the best bank, and
+strips of black and white 2 x 2 blocks, whose lowpass synthesis reaches the
+12-bit saturation in every lane and catches the inverted saturation
+constant. mutants-2 caught 46 of 50 mutants (308 s). The four survivors left
+cannot be seen at the ports, for the reasons in the following table, so they
+stand as listed weaknesses of the bench.
 
-=========================== ==============================================
-Place                       Mutant
-=========================== ==============================================
-edf_select.v line 131       ``decision_wins`` stuck at 1 in the best bank
-edf_output.v line 380       ``next_detail`` stuck at 1 in the read tag
-edf_synthesis_lane.v l. 114 bit 6 of the saturation constant 2047
-edf_coarse_fuse.v line 477  ``issue_high`` not reset
-edf_level1.v line 117       ``start`` inverted in the row counter
-edf_level2.v line 357       idle test stuck at 1 at the task start
-=========================== ==============================================
+=========================== ============================================== =============================================
+Place                       Mutant                                         Why no port shows it
+=========================== ============================================== =============================================
+edf_output.v line 380       ``next_detail`` stuck at 1 in the read tag     the tag valid bit rises with every own read
+edf_coarse_fuse.v line 477  ``issue_high`` not reset                       copied from a reset flop on every clock
+edf_level1.v line 117       ``start`` inverted in the row counter          differs only in the cycle after a start
+edf_level2.v line 357       idle test stuck at 1 at the task start         the sequencer starts a task only when idle
+=========================== ============================================== =============================================
 
 Constraints (early-1, early-2)
 ==============================

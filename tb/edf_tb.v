@@ -39,6 +39,7 @@ module edf_tb;
   localparam CASE_ONEPLANE   = 2;
   localparam CASE_SMALL      = 3;
   localparam CASE_MARKERS    = 4;
+  localparam CASE_EXTREMES   = 5;
 
   // Sweep lengths of the reset runs
   localparam CORE_SWEEP = 32;
@@ -617,6 +618,12 @@ module edf_tb;
           $readmemh("tests/cases/small/map.hex", map_beats);
           $readmemh("tests/cases/small/meta.hex", meta);
         end
+        CASE_EXTREMES: begin
+          $readmemh("tests/cases/extremes/in.hex", input_beats);
+          $readmemh("tests/cases/extremes/out.hex", fused_beats);
+          $readmemh("tests/cases/extremes/map.hex", map_beats);
+          $readmemh("tests/cases/extremes/meta.hex", meta);
+        end
         default: begin
           $readmemh("tests/cases/markers/in.hex", input_beats);
           $readmemh("tests/cases/markers/out.hex", fused_beats);
@@ -990,9 +997,13 @@ module edf_tb;
   endtask
 
   // ---- oneplane: every position takes the same plane -----------------------
+  // The extremes case follows: a sharpest plane ahead of a flat one and a
+  // weaker textured one, then block images whose lowpass nears saturation.
   task automatic run_oneplane;
     begin
       play_case(CASE_ONEPLANE, 1'b0, 1);
+      play_case(CASE_EXTREMES, 1'b0, 1);
+      expect_register(ADDRESS_STRIPS, 1 + case_strips);
     end
   endtask
 
