@@ -25,3 +25,8 @@ The placed figures equal those of place-2 on 8 threads. The lock group is not
 applicable in the clone, which has no locked folder beside it. The mutation
 check joined ``make check`` after this rehearsal. It ran on its own as
 mutants-1 in 331 s, so CI now takes about 32 minutes.
+
+After the mutation check and the ``extremes`` case were added, ``make check``
+was run again on a fresh clone with an empty ``HOME``. It passed: design 14
+of 14, bench 14 of 14 (40 s), mutants 2 of 2 (317 s), four-state run passed.
+The layout part of CI was not run again, because no input of the flow changed.
