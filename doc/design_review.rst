@@ -58,7 +58,7 @@ runs are named by their ``+test`` argument in ``design.json``.
      - medium
      - A 100 um channel mouth has about 281 tracks for about 290 nets.
      - 150 um channels without Metal5 straps.
-     - Global route record in ``runs/`` (not run yet; open).
+     - Global route record ``runs/cts_groute.rst``: mouths carry 203 to 498 nets with at most 4 edges of overflow, but the core overflows over the macro columns (open, preliminary run).
 
 Second review of the resets and crossings
 =========================================

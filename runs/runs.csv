@@ -8,3 +8,5 @@ early-2,8604176,early,,,,,,,sdc constrained exceptions pass (on the place-1 data
 place-2,77f8705,place,-0.219,-0.812,,,,3266497,placed; ideal clocks; 64249 cells; 4 failing endpoints in u_detail
 bench-3,this commit,bench,,,,,,,10 of 10 runs pass with the extremes case
 mutants-2,this commit,mutants,,,,,,,pass: 46 of 50 caught; 4 survivors not observable at the ports
+cts-1,this commit,cts,0.127,0.000,0.016,,,3465205,on the place-1 database; hold at the fast corner; 0.74 ns skew
+groute-1,this commit,groute,-0.845,-17.087,-0.344,10073,,,shortened variant (10 iterations); mouths 0 to 4; overflow over the macro columns

@@ -1,0 +1,408 @@
+# ============================================================================
+# cts.tcl : clock tree, early macro clocks and timing repair of edf
+# ============================================================================
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+read_physical
+read_db $build_dir/place.odb
+read_constraints
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would balance the macros against the registers. Their
+# clock pins are taken off clk here and hung on the finished tree ahead of
+# their read capture flops.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    [$inst findITerm A_CLK] disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Leaf clusters of 8 keep the kit's fanout limit of 8 at the sinks. The
+# clock gates are sinks of clk and keep their own subtrees.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf                     sg13g2_buf_16 \
+  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers     100 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree helpers
+# ----------------------------------------------------------------------------
+# The latest rising clock edge at a pin at the slow corner. Only the clock's
+# own tags at that corner count, since the worst arrival over all tags is
+# not the latency. The timer searches arrivals only on demand, so a slack
+# query comes first after every edit.
+proc latest_arrival {pin} {
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+      lappend latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {![llength $latest]} {
+    error "cts: no clock arrives at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}$latest]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The top levels of the tree can come out with 16 loads on a net. Such a
+# net is split by copies of its driver, each taking up to 8 loads that lie
+# next to each other, and the split is repeated on the driver's input net.
+set split_count 0
+proc split_clock_nets {limit} {
+  global block split_count
+  set pending [$block getNets]
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      if {[llength $loads] <= $limit} continue
+
+      set xs [lmap load $loads {lindex $load 0}]
+      set ys [lmap load $loads {lindex $load 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads  [lsort -integer -index $axis $loads]
+      set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+      set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+
+      set buffer [$driver getInst]
+      set input  [$buffer findITerm A]
+      if {$input eq "NULL"} {
+        error "cts: clock net [$net getName] has [llength $loads] loads behind [$buffer getName]"
+      }
+      for {set first $size} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        incr split_count
+        set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$split_count]
+        set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          lassign $load x y iterm
+          $iterm disconnect
+          $iterm connect $copy_net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+      }
+      lappend next [$input getNet]
+    }
+    set pending $next
+  }
+}
+
+split_clock_nets 8
+puts "cts: $split_count clock buffers added for the fanout limit"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+# Each macro clock pin gets a buffer beside it. It is fed from the tree net
+# and sized so that the pin leads the mean arrival at the macro's read
+# capture flops by macro_clock_lead at the slow corner. The candidate nets
+# are the ancestors of the nearest capture flop and their nearby children,
+# which keeps most of the path common with the capture flops. The closest
+# estimates are connected and timed in turn, and the best one is kept.
+set macro_clock_lead     0.50
+set macro_lead_tolerance 0.05
+set macro_buffer_gap     6.0
+set macro_tap_reach      300.0
+set macro_trials         3
+set estimated_delay      0.20
+set macro_buffer_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc capture_clock_pins {macro} {
+  set clock_pins {}
+  foreach data_pin [get_pins [$macro getName]/A_DOUT*] {
+    set loads [get_pins -of_objects [get_nets -of_objects $data_pin] -filter "direction == input"]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $loads]] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [latest_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc buffer_input {cell} {
+  if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+    return {}
+  }
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# {net arrival} for the nets from the leaf net of pin up to the clock port,
+# and for the children of each of them whose driver lies within reach
+proc tap_candidates {pin x y reach} {
+  global macro_buffer_names
+  set candidates {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    lappend candidates [list $net [latest_arrival $pin]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {$load eq $pin} continue
+      set cell [get_cells -of_objects $load]
+      if {![llength [buffer_input $cell]] || [get_full_name $cell] in $macro_buffer_names} continue
+      lassign [[sta::sta_to_db_inst $cell] getLocation] cell_x cell_y
+      if {abs($cell_x - $x) + abs($cell_y - $y) > $reach} continue
+      set child [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      set child_load [lindex [get_pins -of_objects $child -filter "direction == input"] 0]
+      if {$child_load eq ""} continue
+      lappend candidates [list $child [latest_arrival $child_load]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set pin [buffer_input [get_cells -of_objects $driver]]
+    if {![llength $pin]} break
+  }
+  return $candidates
+}
+
+# Moves the macro buffer to net with the given size and returns the lead
+proc try_tap {name buffer net size} {
+  global capture_arrival
+  set input [$buffer findITerm A]
+  set previous [$input getNet]
+  $input disconnect
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  $input connect [sta::sta_to_db_net $net]
+  foreach changed [list $previous [sta::sta_to_db_net $net] [[$buffer findITerm X] getNet]] {
+    if {$changed ne "NULL"} {
+      est::estimate_parasitic_net [get_nets [$changed getName]]
+    }
+  }
+  sta::worst_slack_cmd max
+  return [expr {$capture_arrival($name) - [latest_arrival [get_pins $name/A_CLK]]}]
+}
+
+proc choose_tap {name} {
+  global capture_arrival macro_clock_lead estimated_delay macro_trials macro_buffer_sizes
+  global macro_buffers nearest_pin pin_location reach
+  set buffer $macro_buffers($name)
+  set target [expr {$capture_arrival($name) - $macro_clock_lead - $estimated_delay}]
+  set ranked {}
+  lassign $pin_location($name) x y
+  foreach candidate [tap_candidates $nearest_pin($name) $x $y $reach] {
+    lassign $candidate net arrival
+    lappend ranked [list [expr {abs($arrival - $target)}] $net]
+  }
+  set trials {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_trials - 1}]] {
+    set net [lindex $candidate 1]
+    foreach size $macro_buffer_sizes {
+      set lead [try_tap $name $buffer $net $size]
+      lappend trials [list [expr {abs($lead - $macro_clock_lead)}] $net $size]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] error net size
+  try_tap $name $buffer $net $size
+}
+
+sta::worst_slack_cmd max
+set reach [ord::microns_to_dbu $macro_tap_reach]
+set macro_buffer_names {}
+foreach macro $macros {
+  set name [$macro getName]
+  set clock_pins [capture_clock_pins $macro]
+  if {![llength $clock_pins]} {
+    error "cts: no read capture flop found behind $name"
+  }
+  set capture_pins($name) $clock_pins
+  set capture_arrival($name) [mean_arrival $clock_pins]
+
+  set clock_iterm [$macro findITerm A_CLK]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set nearest {}
+  foreach pin $clock_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $pin]
+  }
+  set nearest_pin($name) [lindex [lsort -integer -index 0 $nearest] 0 1]
+  set pin_location($name) [list $pin_x $pin_y]
+
+  # The buffer stands in front of the pin edge, in the channel or the hub.
+  set box [$macro getBBox]
+  set gap [ord::microns_to_dbu $macro_buffer_gap]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set buffer_y [expr {[$box yMin] - $gap}]
+  } else {
+    set buffer_y [expr {[$box yMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_buffer]
+  set buffer_net [odb::dbNet_create $block ${name}_clock]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  $clock_iterm connect $buffer_net
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set macro_buffers($name) $buffer
+  lappend macro_buffer_names [$buffer getName]
+}
+foreach macro $macros {
+  choose_tap [$macro getName]
+}
+split_clock_nets 8
+detailed_placement
+estimate_parasitics -placement
+
+# Legalisation and the splits move the arrivals a little, so a macro that
+# lost its lead is searched once more.
+sta::worst_slack_cmd max
+foreach macro $macros {
+  set name [$macro getName]
+  set capture_arrival($name) [mean_arrival $capture_pins($name)]
+  set lead [expr {$capture_arrival($name) - [latest_arrival [get_pins $name/A_CLK]]}]
+  if {abs($lead - $macro_clock_lead) > $macro_lead_tolerance} {
+    choose_tap $name
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Port delays now count from the mean register arrival, so the SDC is read
+# again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+set tree_report $build_dir/cts_tree.rpt
+set report [open $tree_report w]
+report_cts -out_file $build_dir/cts_buffers.rpt
+sta::worst_slack_cmd max
+
+foreach clock {clk pclk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [latest_arrival $pin]
+    }
+  }
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $report [format "%-5s registers %6d  latency min %.3f mean %.3f max %.3f  skew %.3f ns (slow, late)" \
+    $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+}
+
+foreach macro $macros {
+  set name [$macro getName]
+  set macro_arrival [latest_arrival [get_pins $name/A_CLK]]
+  set capture [mean_arrival $capture_pins($name)]
+  puts $report [format "%-16s A_CLK %.3f  capture mean %.3f  lead %.3f ns  %s" \
+    [string map {.u_macro {}} $name] $macro_arrival $capture \
+    [expr {$capture - $macro_arrival}] [[$macro_buffers($name) getMaster] getName]]
+}
+set gates 0
+set widest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr gates
+  }
+}
+puts $report [format "clock gates %d, clock buffers added for fanout %d, largest clock fanout %d" \
+  $gates $split_count $widest]
+close $report
+puts [exec cat $tree_report]
+if {$widest > 8} {
+  error "cts: a clock net drives $widest loads"
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Both corners are loaded, so each pass repairs the worst corner of its
+# check. The macro data inputs need hold buffers at the slow corner too.
+set setup_margin 0.10
+set hold_margin  0.05
+
+puts [format "cts: before repair, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+  [sta::worst_slack -corner slow -min]]
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+set timing_report $build_dir/cts_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -digits 3 > $timing_report
+report_checks -corner fast -path_delay min -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -digits 3 >> $timing_report
+
+puts [format "cts: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow), cell area %.0f um2" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+  [sta::worst_slack -corner slow -min] \
+  [expr {[rsz::design_area] * 1e12}]]
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,150 @@
+# ============================================================================
+# groute.tcl : global route and channel mouth congestion of edf
+# ============================================================================
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+read_physical
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# Metal1 holds the rails and cell pins. The reductions leave room on Metal2
+# and Metal3 for pin access, which keeps detailed routing short.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Congestion is allowed so that the database and the map are kept for a
+# look at the remaining overflow.
+set congestion_report $build_dir/groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  set report [open $congestion_report w]
+  puts $report "no congested edge"
+  close $report
+}
+
+# ----------------------------------------------------------------------------
+# Overflow by region
+# ----------------------------------------------------------------------------
+# The router keeps each congested edge as a marker with its capacity and
+# usage. The overflow is summed over the core and over each channel mouth,
+# the 60 um deep placement blockage in front of the channel.
+proc congested_edges {} {
+  global block
+  set edges {}
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return {}
+  }
+  foreach direction [$category getMarkerCategories] {
+    foreach marker [$direction getMarkers] {
+      regexp {overflow:(-?\d+)} [$marker getComment] -> overflow
+      lappend edges [list [$marker getBBox] $overflow]
+    }
+  }
+  return $edges
+}
+
+proc boxes_meet {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# Channels in the order of the macro slots: plane p has channel Pp.
+set mouths {}
+foreach {name column slot orientation} $macro_slots {
+  if {$column eq "centre" || $orientation ne "R0"} continue
+  set upper [[$block findInst $name.u_macro] getBBox]
+  set plane [string index [lindex [split $name _] 2] end]
+  set edge_x [expr {$column eq "west" ? [$upper xMax] : [$upper xMin]}]
+  set channel_bottom [expr {[$upper yMin] - [ord::microns_to_dbu $plane_channel]}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$centre_y > $channel_bottom && $centre_y < [$upper yMin] &&
+        [$box xMin] <= $edge_x && [$box xMax] >= $edge_x} {
+      lappend mouths [list P$plane $box $edge_x]
+    }
+  }
+}
+if {[llength $mouths] != 4} {
+  error "groute: [llength $mouths] channel mouths found, 4 expected"
+}
+
+set edges [congested_edges]
+set total_overflow 0
+foreach edge $edges {
+  incr total_overflow [lindex $edge 1]
+}
+
+# Nets that cross the inner end of a channel, counted from their guides
+foreach mouth $mouths {
+  set crossing([lindex $mouth 0]) 0
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides [$net getGuides]
+  foreach mouth $mouths {
+    lassign $mouth channel box edge_x
+    foreach guide $guides {
+      set guide_box [$guide getBox]
+      if {[$guide_box xMin] < $edge_x && [$guide_box xMax] >= $edge_x &&
+          [$guide_box yMin] < [$box yMax] && [$guide_box yMax] > [$box yMin]} {
+        incr crossing($channel)
+        break
+      }
+    }
+  }
+}
+
+set route_report $build_dir/groute.rpt
+set report [open $route_report w]
+puts $report [format "%-8s %10s %10s %8s" region "edges" overflow nets]
+puts $report [format "%-8s %10d %10d %8s" core [llength $edges] $total_overflow -]
+foreach mouth $mouths {
+  lassign $mouth channel box edge_x
+  set count 0
+  set overflow 0
+  foreach edge $edges {
+    if {[boxes_meet [lindex $edge 0] $box]} {
+      incr count
+      incr overflow [lindex $edge 1]
+    }
+  }
+  puts $report [format "%-8s %10d %10d %8d" $channel $count $overflow $crossing($channel)]
+}
+close $report
+puts [exec cat $route_report]
+
+# ----------------------------------------------------------------------------
+# Timing on global route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+set timing_report $build_dir/groute_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -digits 3 > $timing_report
+report_checks -corner fast -path_delay min -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -digits 3 >> $timing_report
+
+puts [format "groute: overflow %d, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
+  $total_overflow \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+  [sta::worst_slack -corner slow -min]]
+
+write_guides $build_dir/groute.guide
+write_db $build_dir/groute.odb

@@ -11,8 +11,8 @@ height map. It is one flat level `edf` in IHP SG13G2 with ten
 slave at 50 MHz.
 
 The design is **not signed off**. It is at the trial-netlist stage: full-size
-RTL, a passing testbench and a placed database. Clock tree, routing and GDS
-are not built yet.
+RTL, a passing testbench, a placed database and a first clock tree. Routing
+and GDS are not built yet.
 
 ![Placed layout](runs/place.png)
 
@@ -34,7 +34,9 @@ The figures below come from commit 77f8705 (RTL, bench and flow; later commits c
 | Outline | 46% utilisation, 1.6:1 | 45.98%, core 3179.52 x 1988.28 um, aspect 1.599 | place-2 | met (follows the netlist until RTL freeze) |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses | place-2 | met |
 | Constraints (early sign-off) | `signoff run --early` | sdc, constrained, exceptions pass | early-2 | met |
-| Hold at the fast corner, IR drop, DRC, LVS, routing | requirements | not run | -- | open |
+| Clock tree, hold at the fast corner | fanout 8, macros 0.5 ns early | setup +0.127 ns, hold +0.016 ns after repair | cts-1 | met at clock tree, on the place-1 database |
+| Global route | no overflow | 10,073 (mouths 0 to 4) | groute-1 | open, preliminary |
+| IR drop, DRC, LVS, detailed routing | requirements | not run | -- | open |
 
 Every open item is listed in `signoff/pending` with its figure.
 
@@ -47,7 +49,7 @@ constraints for the `func` and `shift` modes, synthesis with clock gates, and
 the own OpenROAD stages floorplan, scan replacement, power grid and placement
 with eight scan chains.
 
-Open: the throughput target (the tasks of a strip run one after another,
+Open: global route overflow over the plane macro columns (preliminary run); the throughput target (the tasks of a strip run one after another,
 about 13 times too slow); the cell count, which is twice the plan; mutants
 (see `signoff/pending`); clock tree, routing, GDS, the full sign-off run,
 coverage, the scan-shift simulation and the two late changes.
