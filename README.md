@@ -22,7 +22,7 @@ south band.*
 
 ## Targets and results
 
-The figures below come from commit 77f8705 (RTL, bench and flow; later commits change only documents and the CI target), with the runs of `runs/runs.csv`.
+The RTL and the flow through placement are those of commit 77f8705, and the placed figures come from it. Later commits add a bench case, the mutation check in CI, the clock-tree and global-route stages and documents. Every run is listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
