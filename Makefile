@@ -6,7 +6,10 @@
 # make place       scan swap, power grid, placement and the CI checks on it
 # make cts         clock tree, early macro clocks, setup and hold repair
 # make groute      global route, congestion and channel mouth overflow
-# make check       model, bench, mutants, four-state run (no layout)
+# make route       detailed route and antenna repair
+# make gds         fill, final database, netlist, timing and GDS
+# make signoff     the full sign-off run and the project's own checks
+# make check       model, bench, coverage, mutants, four-state run (no layout)
 # make ci          the README's test command: check, place and the early sign-off
 # Every stage is rebuilt when the content of its inputs changes. Override
 # BUILD and DESIGN_JSON to run the flow elsewhere.
@@ -18,11 +21,12 @@ DESIGN_JSON  ?= design.json
 BUILD        ?= build/edf
 THREADS      ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
+PYTHON_EXE   ?= python3
 
 OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan scan pdn place cts groute check-floorplan check ci FORCE
+.PHONY: all synth floorplan scan pdn place cts groute route final gds check-floorplan check ci signoff FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -70,6 +74,9 @@ pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb check-floorplan
 cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/groute.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.hash FORCE
 	$(call stamp,$< $(COMMON) flow/floorplan.tcl flow/pin_order.tcl doc/interface.rst,)
@@ -83,6 +90,10 @@ $(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
 	$(call stamp,$< $(COMMON) flow/cts.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
 	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
+$(BUILD)/route.hash: $(BUILD)/groute.hash FORCE
+	$(call stamp,$< $(COMMON) flow/route.tcl $(wildcard constraints/*.sdc),)
+$(BUILD)/final.hash: $(BUILD)/route.hash FORCE
+	$(call stamp,$< $(COMMON) flow/final.tcl $(wildcard constraints/*.sdc),)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
 $(BUILD)/scan.odb:      $(BUILD)/scan.hash      $(BUILD)/floorplan.odb
@@ -90,10 +101,34 @@ $(BUILD)/pdn.odb:       $(BUILD)/pdn.hash       $(BUILD)/scan.odb
 $(BUILD)/place.odb:     $(BUILD)/place.hash     $(BUILD)/pdn.odb
 $(BUILD)/cts.odb:       $(BUILD)/cts.hash       $(BUILD)/place.odb
 $(BUILD)/groute.odb:    $(BUILD)/groute.hash    $(BUILD)/cts.odb
+$(BUILD)/route.odb:     $(BUILD)/route.hash     $(BUILD)/groute.odb
+$(BUILD)/final.odb:     $(BUILD)/final.hash     $(BUILD)/route.odb
 
 $(BUILD)/%.odb:
 	@rm -f $@
 	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The technology file finds its LEFs from the DEF's folder, so it is written
+# next to the DEF.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_INPUTS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	              $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	  --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	rm -f $@
+	klayout -zz -rd design_name=edf -rd in_def=$(abspath $(BUILD))/final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd out_file=$(abspath $@).new \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
+	mv $@.new $@
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -106,8 +141,11 @@ SIGNOFF_OUT = $(abspath $(BUILD))/signoff
 
 check:
 	python3 model/schedule.py
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 	BUILD=$(BUILD) scripts/four_state.sh
+
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
 
 ci: check place
 	$(SIGNOFF) --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early

@@ -167,6 +167,18 @@ foreach column {west east} {
   }
 }
 
+# The back gap between slots 1 and 2 faces no macro pin, and the macros block
+# Metal1 to Metal4, so a cell placed there reaches its channel only over a
+# whole macro height (groute-1: most of the overflow). The gap is kept free of
+# cells over the width of the column and left to routing.
+foreach column {west east} {
+  set gap_top    [ord::dbu_to_microns [$slot_box($column,1) yMin]]
+  set gap_bottom [ord::dbu_to_microns [$slot_box($column,2) yMax]]
+  set gap_left   [ord::dbu_to_microns [$slot_box($column,1) xMin]]
+  set gap_right  [ord::dbu_to_microns [$slot_box($column,1) xMax]]
+  create_blockage -region [list $gap_left $gap_bottom $gap_right $gap_top]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -11,6 +11,65 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Diodes at the macros
+# ----------------------------------------------------------------------------
+# The SRAM abstract has no antenna values, so the antenna check sees neither
+# the gates behind a macro input nor the wire into a gate that a macro
+# drives. Each such pin gets a diode beside it. Tied inputs are left out,
+# since their tie cell sits next to them.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+
+proc add_diode {net x y} {
+  global block diode_master diode_count
+  incr diode_count
+  set diode [odb::dbInst_create $block $diode_master macro_diode_$diode_count]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [tied $net]} continue
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - $halo_dbu - $row_dbu}]
+      } else {
+        set y [expr {[$macro_box yMax] + $halo_dbu}]
+      }
+      add_diode $net [$pin_box xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "groute: $diode_count diodes at macro pins"
+detailed_placement
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # Metal1 holds the rails and cell pins. The reductions leave room on Metal2
@@ -128,6 +187,13 @@ foreach mouth $mouths {
 }
 close $report
 puts [exec cat $route_report]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations 5
+check_placement
+check_antennas -report_file $build_dir/groute_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Timing on global route parasitics

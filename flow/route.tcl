@@ -1,0 +1,55 @@
+# ============================================================================
+# route.tcl : detailed route and antenna repair of edf
+# ============================================================================
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+read_physical
+read_db $build_dir/groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_arguments [list \
+  -output_drc           $build_dir/route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer    [lindex $signal_layers end] \
+  -droute_end_iter      64 \
+  -drc_report_iter_step 10 \
+  -verbose              1]
+
+detailed_route {*}$route_arguments
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Each repair round reroutes the nets that got a diode.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $antenna_repair_rounds} {
+  incr antenna_rounds
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+set markers 0
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  set markers [$category getMarkerCount]
+}
+puts "route: $antenna_rounds antenna rounds, $open_nets nets without wires, $markers router violations"
+
+write_db $build_dir/route.odb
