@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fill only: the kit's decap cells break M1.b beside routed wires.
-filler_placement $filler_cells
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 

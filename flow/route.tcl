@@ -27,6 +27,7 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 # Each repair round reroutes the nets that got a diode.
+set antenna_repair_rounds 3
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $antenna_repair_rounds} {
   incr antenna_rounds
