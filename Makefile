@@ -7,6 +7,7 @@
 # make cts         clock tree, early macro clocks, setup and hold repair
 # make groute      global route, congestion and channel mouth overflow
 # make route       detailed route and antenna repair
+# make eco         timing repair on the routed database
 # make gds         fill, final database, netlist, timing and GDS
 # make signoff     the full sign-off run and the project's own checks
 # make check       model, bench, coverage, mutants, four-state run (no layout)
@@ -26,7 +27,7 @@ PYTHON_EXE   ?= python3
 OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan scan pdn place cts groute route final gds check-floorplan check ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place cts groute route eco final gds check-floorplan check ci signoff FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -75,6 +76,7 @@ place:     $(BUILD)/place.odb check-floorplan
 cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/groute.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
@@ -92,7 +94,9 @@ $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
 	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/route.hash: $(BUILD)/groute.hash FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl $(wildcard constraints/*.sdc),)
-$(BUILD)/final.hash: $(BUILD)/route.hash FORCE
+$(BUILD)/eco.hash: $(BUILD)/route.hash FORCE
+	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_round.tcl $(wildcard constraints/*.sdc),)
+$(BUILD)/final.hash: $(BUILD)/eco.hash FORCE
 	$(call stamp,$< $(COMMON) flow/final.tcl $(wildcard constraints/*.sdc),)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
@@ -102,7 +106,8 @@ $(BUILD)/place.odb:     $(BUILD)/place.hash     $(BUILD)/pdn.odb
 $(BUILD)/cts.odb:       $(BUILD)/cts.hash       $(BUILD)/place.odb
 $(BUILD)/groute.odb:    $(BUILD)/groute.hash    $(BUILD)/cts.odb
 $(BUILD)/route.odb:     $(BUILD)/route.hash     $(BUILD)/groute.odb
-$(BUILD)/final.odb:     $(BUILD)/final.hash     $(BUILD)/route.odb
+$(BUILD)/eco.odb:       $(BUILD)/eco.hash       $(BUILD)/route.odb
+$(BUILD)/final.odb:     $(BUILD)/final.hash     $(BUILD)/eco.odb
 
 $(BUILD)/%.odb:
 	@rm -f $@

@@ -41,14 +41,14 @@ runs are named by their ``+test`` argument in ``design.json``.
      - ``model/schedule.py`` plays every ring for H = 8 to 200; the memory map in the specification; ``workload`` (64 rows) against the model.
    * - R3
      - medium
-     - A four-plane strip followed at once   T by a two-plane strip is finished with the new plane count.
-     - he plane count is captured at the   ` first beat and carried with the strip.
-     - `backtoback`` (4, 2 and 3 planes) against the model.
+     - A four-plane strip followed at once by a two-plane strip is finished with the new plane count.
+     - The plane count is captured at the first beat and carried with the strip.
+     - ``backtoback`` (4, 2 and 3 planes) against the model.
    * - R4
      - medium
-     - A toggle-based status crossing        F reports a strip that never ended after a reset of one side.
-     - our-phase handshake; the report is  ` cleared only by both resets.
-     - `core_reset`` and ``apb_reset``: each reset alone swept over a status transfer, strip count and ``LAST`` checked.
+     - A toggle-based status crossing reports a strip that never ended after a reset of one side.
+     - Four-phase handshake. The report is cleared only by both resets.
+     - ``core_reset`` and ``apb_reset``: each reset alone swept over a status transfer, strip count and ``LAST`` checked.
    * - R5
      - medium
      - ``prst_n`` during a configuration transfer hands the core reset values.
@@ -77,9 +77,9 @@ outcome on the design as built.
      - Covered by
    * - C1
      - medium
-     - A status request still high when      F ``prst_n`` ends is never taken, so a strip end is lost.
-     - ixed: the APB side leaves reset     ` with its acknowledge low and takes a request seen high as an event.
-     - `apb_reset`` run: report pending across ``prst_n`` is reported.
+     - A status request still high when ``prst_n`` ends is never taken, so a strip end is lost.
+     - Fixed: the APB side leaves reset with its acknowledge low and takes a request seen high as an event.
+     - ``apb_reset`` run: report pending across ``prst_n`` is reported.
    * - C2
      - medium
      - After ``rst_n`` alone a strip starts before the configuration is fetched again and runs with the reset value.
@@ -124,6 +124,6 @@ the findings on that change.
      - Ring assertions in the RTL; ``oneplane`` run.
    * - N4
      - low
-     - The level 2 filters do not            A reconstruct exactly at strip edges.
-     - ccepted and stated in the           M specification (about 12 pixels).
-     - odel figures in the specification.
+     - The level 2 filters do not reconstruct exactly at strip edges.
+     - Accepted and stated in the specification (about 12 pixels).
+     - Model figures in the specification.

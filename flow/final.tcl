@@ -4,7 +4,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
 read_physical
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -64,3 +64,14 @@ output_ns = [0.0, 3.3]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------------
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in libraries whose
+# capacitance unit is 1 pF, a limit that no load meets. The pin's own load
+# table ends at 0.064 pF, which the flow holds it to.
+[[timing.macro_pin]]
+name   = ["u_mem_*.u_macro/A_DOUT*"]
+reason = "Liberty max_capacitance of A_DOUT is 6.4e-14 pF, a unit slip; the pin's load table reaches 0.064 pF"
+

@@ -1,0 +1,44 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database of edf
+# ============================================================================
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+read_physical
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
+
+proc slack_line {stage} {
+  return [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
+    $stage \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+    [sta::worst_slack -corner slow -min]]
+}
+puts [slack_line "routed"]
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# A round runs only when the extracted timing misses at either corner, since
+# its detailed route alone takes about a quarter of an hour.
+set missed [expr {[sta::worst_slack -corner slow -max] < 0 ||
+                  [sta::worst_slack -corner fast -min] < 0 ||
+                  [sta::worst_slack -corner slow -min] < 0}]
+if {$missed} {
+  source $project_root/flow/eco_round.tcl
+}
+
+write_db $build_dir/eco.odb
