@@ -6,7 +6,10 @@ bench-2,77f8705,bench,,,,,,,10 of 10 runs pass; row_cycles 2530
 mutants-1,77f8705,mutants,,,,,,,pass with 6 survivors
 early-2,8604176,early,,,,,,,sdc constrained exceptions pass (on the place-1 database)
 place-2,77f8705,place,-0.219,-0.812,,,,3266497,placed; ideal clocks; 64249 cells; 4 failing endpoints in u_detail
-bench-3,this commit,bench,,,,,,,10 of 10 runs pass with the extremes case
-mutants-2,this commit,mutants,,,,,,,pass: 46 of 50 caught; 4 survivors not observable at the ports
-cts-1,this commit,cts,0.127,0.000,0.016,,,3465205,on the place-1 database; hold at the fast corner; 0.74 ns skew
-groute-1,this commit,groute,-0.845,-17.087,-0.344,10073,,,shortened variant (10 iterations); mouths 0 to 4; overflow over the macro columns
+bench-3,24bf5e5,bench,,,,,,,10 of 10 runs pass with the extremes case
+mutants-2,24bf5e5,mutants,,,,,,,pass: 46 of 50 caught; 4 survivors not observable at the ports
+cts-1,a8b7834,cts,0.127,0.000,0.016,,,3465205,on the place-1 database; hold at the fast corner; 0.74 ns skew
+groute-1,a8b7834,groute,-0.845,-17.087,-0.344,10073,,,shortened variant (10 iterations); mouths 0 to 4; overflow over the macro columns
+coverage-1,933e0d9,coverage,,,,,,,lines 99.3% branches 98.8% (2657 of 2675 lines; 1261 of 1276 branches)
+place-3,1a2edf6,place,0.123,0.000,,,,3266566,placed; back gaps blocked; 78592 instances; floorplan check 0 misses
+cts-2,1a2edf6,cts,0.112,0.000,0.048,,,3462423,on place-3; clk skew 0.896 ns, insertion 3.71 to 4.61 ns; macro leads 0.49 to 0.61 ns
