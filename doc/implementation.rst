@@ -30,8 +30,8 @@ rounded to the 0.48 um site and its height to the 3.78 um row. The die adds
 9.60 um on the east and west sides and 11.34 um (three rows) on the north
 and south sides.
 
-The outline of the current netlist (run place-2) is derived in the following
-table.
+The outline of the frozen netlist (runs place-2 and place-3) is derived in
+the following table.
 
 =========================== ==================
 Item                        Value
@@ -44,8 +44,9 @@ Die (width x height)        3198.72 x 2010.96 um
 Starting utilisation        46.0%
 =========================== ==================
 
-The outline is fixed once the RTL is frozen. Until then it follows the
-netlist, and ``scripts/check_floorplan.tcl`` holds it to 46% +- 1%.
+The outline was fixed at RTL freeze (see the specification). The floorplan
+check ``scripts/check_floorplan.tcl`` holds the starting utilisation to 46%
++- 1% and the core and die to the frozen figures.
 
 Macros
 ------
@@ -85,6 +86,12 @@ so no taps are placed. Each plane channel opens into the hub gap beside it.
 A partial placement blockage of 60 um by the channel height, at 30% density,
 sits in front of every channel mouth, so that the about 290 nets that leave a
 channel find room on Metal3 and Metal5.
+
+The back gaps face no macro pin, and the macros block Metal1 to Metal4, so a
+cell placed there reaches its channel only by a wire over a whole macro
+height. A full placement blockage over each back gap keeps it for routing.
+Without it, 91% of the global-route overflow of run groute-1 lay on the
+vertical edges over the four macros beside the back gaps.
 
 Pins
 ----
@@ -163,6 +170,17 @@ pdn         ``flow/pdn.tcl``       power grid, grid check
 place       ``flow/place.tcl``     selector padding, global placement, scan
                                    chains, port buffers, repair, detailed
                                    placement, checks, timing report
+cts         ``flow/cts.tcl``       clock tree, macro clocks ahead of their
+                                   capture flops, SDC read again, setup and
+                                   hold repair
+groute      ``flow/groute.tcl``    diodes at macro pins, global route, channel
+                                   mouth overflow, antenna repair
+route       ``flow/route.tcl``     detailed route, antenna repair rounds
+eco         ``flow/eco.tcl``       extraction, one repair round with reroute
+                                   when either corner misses
+final       ``flow/final.tcl``     fill cells without decap, final database,
+                                   DEF and netlist, extracted timing
+gds         ``Makefile``           GDS streamed by KLayout from the final DEF
 =========== ====================== =============================================
 
 The selector ``u_select`` is padded by whole sites until its padding would

@@ -353,3 +353,19 @@ ties aside, of which 17,835 are flip-flops and 282 clock gates. This
 replaces the planned 32,000 cells. The task units hold their filter windows in
 flip-flops, which accounts for most of the difference. The figures come from
 ``make synth`` on the commit that the README names.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 77f8705, the last commit that changed ``rtl/``.
+Later RTL changes need a reason from a report, a review finding or a failing
+test, and the two late changes are made as ECOs on the routed database. The
+outline follows from the frozen netlist by the 46% rule and is fixed as given
+in the following table.
+
+=========================== ====================== ==================
+Item                        Width x height (um)    Area (um2)
+=========================== ====================== ==================
+Core                        3179.52 x 1988.28      6,321,776
+Die                         3198.72 x 2010.96      6,432,498
+=========================== ====================== ==================
