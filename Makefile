@@ -149,8 +149,14 @@ check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 	BUILD=$(BUILD) scripts/four_state.sh
 
+# The project's own checks run after the command, whose verdict is kept.
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	BUILD=$(BUILD) scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
+	BUILD=$(BUILD) scripts/four_state.sh || status=1; \
+	CHECKED_DB=$(abspath $(BUILD))/final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/check_floorplan_final.log || status=1; \
+	exit $$status
 
 ci: check place
 	$(SIGNOFF) --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/early
