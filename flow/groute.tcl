@@ -81,6 +81,22 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ----------------------------------------------------------------------------
+# Clock net rules
+# ----------------------------------------------------------------------------
+# The router drops the tree's double-spacing rule one clock net at a time
+# where it overflows, with a full set of extra iterations for each (over an
+# hour on cts-2 without an end). The rules are taken off all clock nets
+# beforehand, and the clock nets route at the default width and spacing.
+set ruled_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled_nets
+  }
+}
+puts "groute: non-default rule taken off $ruled_nets clock nets"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Congestion is allowed so that the database and the map are kept for a

@@ -90,6 +90,87 @@ def block_stack(rows, planes, size, seed):
 
 
 # ----------------------------------------------------------------------------
+# Saturating synthesis
+# ----------------------------------------------------------------------------
+
+# The level 2 synthesis saturates only where neighbouring coarse positions
+# take their details from different planes. Each plane below is the sign
+# pattern of one synthesis output's response to its pixels, counting only the
+# coarse positions that the plane is meant to win. A checkerboard of the
+# given amplitude on those positions wins the fine map there and is invisible
+# to every lowpass, so it steers the height map without moving the output.
+
+IMPULSE = 1 << 30
+
+
+def impulse_responses(step, length):
+    """Responses of a 1-D model step to a scaled impulse at each input, one column per input."""
+    columns = []
+    for index in range(length):
+        impulse = np.zeros(length, dtype=np.int64)
+        impulse[index] = IMPULSE
+        columns.append([np.asarray(part) / IMPULSE for part in step(impulse)])
+    return [np.stack([column[part] for column in columns], axis=1) for part in range(len(columns[0]))]
+
+
+def coarse_responses(length, tree):
+    """Coarse lowpass and highpass of the level 1 lowpass, as kernels over the pixels."""
+    return impulse_responses(lambda x: edf_model.qshift_analysis(edf_model.legall_analysis(x, tree)[0], tree), length)
+
+
+def synthesis_weights(half, tree):
+    """Weights of each lowpass and highpass coefficient in each synthesis output."""
+    zero = np.zeros(half, dtype=np.int64)
+    low = impulse_responses(lambda x: [edf_model.qshift_synthesis(x, zero, tree)], half)[0]
+    high = impulse_responses(lambda x: [edf_model.qshift_synthesis(zero, x, tree)], half)[0]
+    return low, high
+
+
+def synthesis_stack(rows, tree, target, owners, sign, checker):
+    """Planes that push one level 2 synthesis output of one tree past 12 bits.
+
+    target is ("row", coarse row, column, half) for the row synthesis of
+    (LL, LH) or (HL, HH), or ("column", fine row, column) for the column
+    synthesis. owners gives the plane of each coarse position that the output
+    reads, rows first.
+    """
+    column_tree, row_tree = tree
+    planes = max(owners) + 1
+    column_low, column_high = coarse_responses(rows, column_tree)
+    row_low, row_high = coarse_responses(WIDTH, row_tree)
+    row_a, row_b = synthesis_weights(WIDTH // 4, row_tree)
+    column = target[2]
+    if target[0] == "row":
+        column_a = np.zeros(rows // 4)
+        column_b = np.zeros(rows // 4)
+        (column_b if target[3] else column_a)[target[1]] = 1.0
+    else:
+        weights_a, weights_b = synthesis_weights(rows // 4, column_tree)
+        column_a = weights_a[target[1]]
+        column_b = weights_b[target[1]]
+    coarse_rows = [k for k in range(rows // 4) if column_a[k] or column_b[k]]
+    coarse_columns = [k for k in range(WIDTH // 4) if row_a[column, k] or row_b[column, k]]
+    positions = [(a, b) for a in coarse_rows for b in coarse_columns]
+
+    mean_kernel = sum(column_a[a] * row_a[column, b] * np.outer(column_low[a], row_low[b]) for a, b in positions)
+    checkerboard = np.indices((rows, WIDTH)).sum(axis=0) % 2 * 2 - 1
+    stack = []
+    for plane in range(planes):
+        kernel = mean_kernel / planes
+        owned = np.zeros((rows, WIDTH), dtype=bool)
+        for (a, b), owner in zip(positions, owners):
+            if owner == plane:
+                kernel = kernel + (column_a[a] * row_b[column, b] * np.outer(column_low[a], row_high[b])
+                                   + column_b[a] * row_a[column, b] * np.outer(column_high[a], row_low[b])
+                                   + column_b[a] * row_b[column, b] * np.outer(column_high[a], row_high[b]))
+                owned[4 * a:4 * a + 4, 4 * b:4 * b + 4] = True
+        kernel = sign * kernel
+        image = np.where(kernel > 1e-9, edf_model.PIXEL_MAX - checker, np.where(kernel < -1e-9, checker, 512))
+        stack.append(np.where(owned, image + checker * checkerboard, image).astype(np.int64))
+    return stack
+
+
+# ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
 
@@ -206,7 +287,11 @@ def main():
     write_case(root, "oneplane", [one_plane_stack(16, 4, 2, 16)], hysteresis)
     write_case(root, "markers", [focus_stack(8, 4, 11)], hysteresis, corrupt=break_markers)
     write_case(root, "extremes", [ranking_stack(8, 17), block_stack(8, 4, 2, 0), block_stack(8, 4, 2, 29),
-                                  block_stack(8, 3, 2, 3029), block_stack(8, 2, 2, 33), block_stack(8, 2, 2, 1006)],
+                                  block_stack(8, 3, 2, 3029), block_stack(8, 2, 2, 33), block_stack(8, 2, 2, 1006),
+                                  synthesis_stack(16, (0, 0), ("row", 2, 20, 0), [0, 1, 1, 0], 1, 0),
+                                  synthesis_stack(16, (1, 0), ("row", 1, 20, 1), [1, 2, 0, 1], -1, 0),
+                                  synthesis_stack(16, (0, 0), ("column", 3, 20), [2, 1, 0, 0, 0, 2, 1, 0, 2, 1, 0, 2],
+                                                  -1, 40)],
                hysteresis)
 
 

@@ -31,7 +31,7 @@ module edf_tb;
 
   // Bench-made strips live above the largest case
   localparam SYNTHETIC_INPUT = 12288;
-  localparam SYNTHETIC_FUSED = 2048;
+  localparam SYNTHETIC_FUSED = 3072;
   localparam SYNTHETIC_MAP   = 512;
 
   localparam CASE_WORKLOAD   = 0;
@@ -998,7 +998,8 @@ module edf_tb;
 
   // ---- oneplane: every position takes the same plane -----------------------
   // The extremes case follows: a sharpest plane ahead of a flat one and a
-  // weaker textured one, then block images whose lowpass nears saturation.
+  // weaker textured one, block images whose lowpass nears saturation, and
+  // strips whose level 2 row and column synthesis saturates both ways.
   task automatic run_oneplane;
     begin
       play_case(CASE_ONEPLANE, 1'b0, 1);
@@ -1382,7 +1383,7 @@ module edf_tb;
     end
   endtask
 
-  // ---- apb_reset: prst_n alone ----------------------------------------------
+  // ---- apb_reset: prst_n alone, then both resets in test mode ---------------
   task automatic run_apb_reset;
     integer sweep;
     integer reported;
@@ -1545,6 +1546,32 @@ module edf_tb;
       // A clean strip after the sweep
       play_case(CASE_SMALL, 1'b0, 1);
       expect_register(ADDRESS_LAST, 32'h0004_0008);
+
+      // Test mode bypasses the synchronisers, so a transfer whose setup phase
+      // starts in the pclk cycle in which prst_n rises completes at once.
+      test_mode = 1'b1;
+      apb_reset_fall;
+      pclk_ticks(4);
+      apb_reset_rise;
+      apb_free_time = $realtime;
+      apb_read(ADDRESS_ID);
+      if (apb_data !== ID_VALUE) begin
+        $display("BENCH FAIL apb: ID reads 0x%08h in the first transfer after prst_n in test mode", apb_data);
+        fail;
+      end
+      expect_register(ADDRESS_STRIPS, 32'd0);
+      wait_applied(3'd4);
+      planes_now = 4;
+
+      // rst_n alone in test mode, then a strip checked against the model
+      core_reset_fall;
+      repeat (4) @(posedge clk);
+      core_reset_rise;
+      play_case(CASE_SMALL, 1'b0, 1);
+      expect_register(ADDRESS_STRIPS, 32'd1);
+      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      pclk_ticks(4);
+      test_mode = 1'b0;
     end
   endtask
 
