@@ -179,6 +179,21 @@ foreach column {west east} {
   create_blockage -region [list $gap_left $gap_bottom $gap_right $gap_top]
 }
 
+# Only the macro interface registers belong in a channel, in a band along
+# each pin edge, and the middle of the channel is kept for the buses to its
+# mouth. Left open, it took u_detail logic whose nets reached the south band
+# over whole macro heights (groute-3: 4,028 of 5,524 overflow on edges over
+# the P1 and P3 macros).
+foreach column {west east} {
+  foreach {upper lower} {0 1 2 3} {
+    set band_top    [expr {[ord::dbu_to_microns [$slot_box($column,$upper) yMin]] - $channel_band}]
+    set band_bottom [expr {[ord::dbu_to_microns [$slot_box($column,$lower) yMax]] + $channel_band}]
+    set band_left   [ord::dbu_to_microns [$slot_box($column,$upper) xMin]]
+    set band_right  [ord::dbu_to_microns [$slot_box($column,$upper) xMax]]
+    create_blockage -region [list $band_left $band_bottom $band_right $band_top]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

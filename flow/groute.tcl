@@ -149,7 +149,8 @@ foreach {name column slot orientation} $macro_slots {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$centre_y > $channel_bottom && $centre_y < [$upper yMin] &&
+    if {[$blockage getMaxDensity] == $mouth_max_density &&
+        $centre_y > $channel_bottom && $centre_y < [$upper yMin] &&
         [$box xMin] <= $edge_x && [$box xMax] >= $edge_x} {
       lappend mouths [list P$plane $box $edge_x]
     }

@@ -15,6 +15,7 @@ set plane_back_gap        40.0
 set macro_halo            2.0
 set mouth_depth           60.0
 set mouth_max_density     30
+set channel_band          40.0
 set hub_gap_min           80.0
 set south_band_min        300.0
 set tie_fanout            8
