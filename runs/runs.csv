@@ -13,3 +13,5 @@ groute-1,a8b7834,groute,-0.845,-17.087,-0.344,10073,,,shortened variant (10 iter
 coverage-1,933e0d9,coverage,,,,,,,lines 99.3% branches 98.8% (2657 of 2675 lines; 1261 of 1276 branches)
 place-3,1a2edf6,place,0.123,0.000,,,,3266566,placed; back gaps blocked; 78592 instances; floorplan check 0 misses
 cts-2,1a2edf6,cts,0.112,0.000,0.048,,,3462423,on place-3; clk skew 0.896 ns, insertion 3.71 to 4.61 ns; macro leads 0.49 to 0.61 ns
+groute-2,1a2edf6,groute,,,,,,,stopped after 70 min: the router dropped the clock nets' non-default rule one net at a time with ten extra iterations each
+groute-3,7033e83,groute,,,,5524,,,quick variant (10 iterations) on cts-2; mouths P0 0 P1 25 P2 0 P3 17; 4028 on zero-capacity edges over the P1 and P3 macros

@@ -28,6 +28,16 @@ name = "shift"
 sdc  = ["constraints/edf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run prints the middle half of its strip, where the tasks run
+# at their steady rate.
+[power]
+workload = "test=workload"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -159,8 +159,11 @@ module edf_tb;
   real            clk_offset_ns;
   real            pclk_offset_ns;
   real            watchdog_ns;
-  reg             setup_done;
-  reg             armed;
+  // Both start at 0 before any process runs. The clock, watchdog, source
+  // and sink processes wait on them, and would pass at once on a start
+  // value of 1 before the main process has cleared them.
+  reg             setup_done = 1'b0;
+  reg             armed      = 1'b0;
   reg             failed;
 
   real            clk_rise_time;
@@ -1717,8 +1720,6 @@ module edf_tb;
   // ==========================================================================
 
   initial begin
-    setup_done          = 1'b0;
-    armed               = 1'b0;
     failed              = 1'b0;
     rst_n               = 1'b1;
     prst_n              = 1'b1;
