@@ -19,20 +19,6 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-# Scan insertion moves each scan_out port to a net of its own and leaves the
-# port's old name on the tie net that synthesis gave it. write_verilog would
-# then join that tie to the port, so such a net is renamed.
-foreach net [$block getNets] {
-  set port [$block findBTerm [$net getName]]
-  if {$port ne "NULL" && [$port getNet] ne $net} {
-    puts "final: net [$net getName] renamed, its port is on [[$port getNet] getName]"
-    $net rename "[$net getName]_tie"
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The database and DEF are written ahead of extraction, which drops the

@@ -60,6 +60,50 @@ if {[$block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
   error "place: more than $scan_chains scan chains"
 }
 
+# A chain that ends on a synchroniser's first stage gives that stage a second
+# load in capture mode, the scan_out port. Such a flop changes places with
+# the flop ahead of it in its chain.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "Q"} {
+        error "place: [$net getName] is driven by [$inst getName], not by a scan flop's Q"
+      }
+      return $inst
+    }
+  }
+  error "place: [$net getName] has no driver"
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$port getNet]
+  set last [scan_driver $out_net]
+  if {![string match *_sync.stage1* [$last getName]]} continue
+  set inner_net [[$last findITerm SCD] getNet]
+  set previous [scan_driver $inner_net]
+  set outer_net [[$previous findITerm SCD] getNet]
+  [$last findITerm SCD] disconnect
+  [$last findITerm SCD] connect $outer_net
+  [$previous findITerm SCD] disconnect
+  [$previous findITerm SCD] connect $out_net
+  $port disconnect
+  $port connect $inner_net
+  puts "place: chain $chain ends on [$previous getName] in place of [$last getName]"
+}
+
+# Scan insertion moves each scan_out port to a net of its own and leaves the
+# port's old name on the tie net that synthesis gave it. write_verilog would
+# then join that tie to the port, so such a net is renamed.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    puts "place: net [$net getName] renamed, its port is on [[$port getNet] getName]"
+    $net rename "[$net getName]_tie"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
