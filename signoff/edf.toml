@@ -54,6 +54,24 @@ scheme = "reset"
 from   = ["rst_n", "prst_n"]
 reason = "asynchronous resets, released through two-flop synchronisers in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb.request", "u_control.u_core_config.acknowledge",
+          "u_control.u_core_status.request", "u_control.u_apb.acknowledge"]
+reason = "request and acknowledge levels of the configuration and status four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_apb.shadow_planes"]
+to     = ["u_control.u_core_config.planes"]
+reason = "the shadow is held while its request is high, and the core loads it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_core_status.held_count", "u_control.u_core_status.held_marker_error",
+          "u_control.u_core_status.held_rows", "u_control.u_core_status.held_planes"]
+reason = "the status words are held while the report request is high, and the APB side loads them on the synchronised request"
+
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
 # ----------------------------------------------------------------------------
@@ -119,3 +137,23 @@ reason = "state is only ever loaded with its five coded values"
 module = "edf_sequencer"
 text   = ["if (tail) begin"]
 reason = "the tail pass runs every remaining output row after its last coarse fusion, and output row H-1 goes straight to the strip end, so the pass end never sees tail set"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# No register has a field in these bits, and the ID register holds 0 there.
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]",
+          "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that are 0 in every register of the map, the ID value included"
+
+# Registers are word-aligned, and every writable field lies in bits 3 to 0.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+          "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+          "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits of word-aligned registers, and write data above the widest writable field"
