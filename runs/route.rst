@@ -1,0 +1,70 @@
+.. ============================================================================
+.. route.rst : record of the global route fixes and the first routed run
+.. ============================================================================
+
+=====================================================
+Global route fixes and first routed run
+=====================================================
+
+Back gaps (place-3, cts-2)
+==========================
+
+Run groute-1 put 91% of its overflow on vertical edges of zero capacity over
+the plane macros. The cells behind it sat in the 40 um back gaps, which face
+no macro pin: a hold buffer there drove ``A_DIN`` of the macro whose pin edge
+is on the far side. The back gaps got a full placement blockage. Place-3 then
+placed with WNS +0.123 ns, and cts-2 on it repaired to setup +0.112 ns (slow)
+and hold +0.048 ns (fast).
+
+Clock net rules (groute-2)
+==========================
+
+The full global route on cts-2 ran for 70 minutes without an end and was
+stopped. Its log showed the router dropping the tree's non-default rule one
+clock net at a time, each followed by a full set of extra iterations:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0__115893_
+   [INFO GRT-0102] Start extra iteration 1/10
+   ...
+
+``flow/groute.tcl`` now takes the rule off all 696 clock nets before the
+route.
+
+Channel middles (groute-3)
+==========================
+
+A quick global route on cts-2 (10 iterations, not timing-driven) still
+overflowed. Binned by 200 um, the overflow lay over the P1 and P3 macros
+(the lower channel of each plane column), and 4,028 of 5,524 units were on
+edges of zero capacity.
+
+.. code-block:: text
+
+   Metal2          435338        187508           43.07%             0 /  2 / 665
+   Metal3          766248        385137           50.26%             4 /  0 / 875
+   Metal4         1078764        185150           17.16%             1 /  2 / 3369
+   Metal5         1208737        276615           22.88%             6 /  1 / 615
+   region        edges   overflow     nets
+   core           5079       5524        -
+   P0                0          0      317
+   P1               21         25      528
+   P2                0          0      362
+   P3               13         17      470
+
+The west P1 channel held 2,357 cells, most of them ``u_detail`` logic, whose
+nets run straight down to the south band over ``u_mem_plane1_b``. The
+channels now keep a 40 um band along each macro pin edge for the interface
+registers, hold buffers and diodes, and a hard blockage covers the middle.
+
+Logic checks on cts-2
+=====================
+
+The sign-off command's logic checks were run on the cts-2 database (with the
+tie net renamed) while placement ran again: equiv, placement and macros
+passed; structure and crossings failed on entries that were missing from the
+configuration, and crossings on chain 7, which ended on the first stage of
+the APB reset synchroniser. ``flow/place.tcl`` now swaps such a last flop
+with the one ahead of it. grid failed on 15,778 supply pins of cells added
+by the tree and repair, which ``global_connect`` in the later stages ties.
