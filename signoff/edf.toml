@@ -47,6 +47,15 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after placement"
 
 # ----------------------------------------------------------------------------
+# Merged registers
+# ----------------------------------------------------------------------------
+# strip_release is set and cleared in the same cycles as report_end, so
+# synthesis keeps one flop for both.
+[[retimed]]
+registers = ["u_sequencer.strip_release"]
+reason    = "equal to u_sequencer.report_end in every cycle, and merged with it by synthesis"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
