@@ -80,6 +80,19 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# No cell stands under the hard blockages of the channel middles and back
+# gaps, so pin access needs no room there, and the buses to the channel
+# mouths get the lower layers (groute-4 overflowed at the P1 and P3 mouths).
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                   [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  foreach layer {Metal2 Metal3} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.15
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock net rules
 # ----------------------------------------------------------------------------
@@ -100,10 +113,12 @@ puts "groute: non-default rule taken off $ruled_nets clock nets"
 # Global route
 # ----------------------------------------------------------------------------
 # Congestion is allowed so that the database and the map are kept for a
-# look at the remaining overflow.
+# look at the remaining overflow. The timing-driven route with 50 iterations
+# ended with more overflow than 10 plain ones (groute-4: 2,158 after 35
+# minutes, groute-5: 787 after 5), so the plain route is used.
 set congestion_report $build_dir/groute_congestion.rpt
 file delete $congestion_report
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 10 -critical_nets_percentage 0 -verbose -allow_congestion \
   -congestion_report_file $congestion_report
 if {![file exists $congestion_report]} {
   set report [open $congestion_report w]

@@ -15,3 +15,7 @@ place-3,1a2edf6,place,0.123,0.000,,,,3266566,placed; back gaps blocked; 78592 in
 cts-2,1a2edf6,cts,0.112,0.000,0.048,,,3462423,on place-3; clk skew 0.896 ns, insertion 3.71 to 4.61 ns; macro leads 0.49 to 0.61 ns
 groute-2,1a2edf6,groute,,,,,,,stopped after 70 min: the router dropped the clock nets' non-default rule one net at a time with ten extra iterations each
 groute-3,7033e83,groute,,,,5524,,,quick variant (10 iterations) on cts-2; mouths P0 0 P1 25 P2 0 P3 17; 4028 on zero-capacity edges over the P1 and P3 macros
+place-4,be3479a,place,0.044,0.000,,,,3266497,placed; channel middles and back gaps blocked; 78590 instances; floorplan check 0 misses
+cts-3,be3479a,cts,0.101,0.000,0.042,,,3467139,on place-4; clk skew 0.775 ns, insertion 3.63 to 4.41 ns
+groute-4,5606b70,groute,,,,2158,,,timing-driven 50 iterations on cts-3 (35 min); mouths P1 34 P3 37; stopped in antenna repair
+groute-5,5606b70,groute,,,,787,,,quick variant (10 plain iterations) on cts-3; mouths P1 29 P3 28; overflow at the east ends of the P1 and P3 channels
