@@ -80,19 +80,6 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# No cell stands under the hard blockages of the channel middles and back
-# gaps, so pin access needs no room there, and the buses to the channel
-# mouths get the lower layers (groute-4 overflowed at the P1 and P3 mouths).
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} continue
-  set box [$blockage getBBox]
-  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-                   [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  foreach layer {Metal2 Metal3} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.15
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Clock net rules
 # ----------------------------------------------------------------------------
@@ -223,7 +210,7 @@ puts [exec cat $route_report]
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 5
+repair_antennas -iterations 2
 check_placement
 check_antennas -report_file $build_dir/groute_antennas.rpt
 

@@ -17,7 +17,7 @@ set route_arguments [list \
   -output_drc           $build_dir/route_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer    [lindex $signal_layers end] \
-  -droute_end_iter      64 \
+  -droute_end_iter      20 \
   -drc_report_iter_step 10 \
   -verbose              1]
 
@@ -27,7 +27,7 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 # Each repair round reroutes the nets that got a diode.
-set antenna_repair_rounds 3
+set antenna_repair_rounds 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $antenna_repair_rounds} {
   incr antenna_rounds
