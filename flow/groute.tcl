@@ -210,8 +210,9 @@ puts [exec cat $route_report]
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 2
-check_placement
+# Only counted here. Each repair round reroutes its nets through the
+# congested mouths (groute-7: over 10 minutes for the first round), so the
+# repair follows detailed routing.
 check_antennas -report_file $build_dir/groute_antennas.rpt
 
 # ----------------------------------------------------------------------------

@@ -20,3 +20,4 @@ cts-3,be3479a,cts,0.101,0.000,0.042,,,3467139,on place-4; clk skew 0.775 ns, ins
 groute-4,5606b70,groute,,,,2158,,,timing-driven 50 iterations on cts-3 (35 min); mouths P1 34 P3 37; stopped in antenna repair
 groute-5,5606b70,groute,,,,787,,,quick variant (10 plain iterations) on cts-3; mouths P1 29 P3 28; overflow at the east ends of the P1 and P3 channels
 groute-6,c88ff75,groute,,,,1492,,,region adjustments of 0.15 on Metal2/Metal3 under the hard blockages: Metal3 capacity fell (766248 to 750877) and overflow rose; reverted
+groute-7,c6f2d49,groute,,,,787,,,plain 10 iterations on cts-3 as committed; mouths P1 29 P3 28; stopped in the first antenna round (rerouting 729 nets for over 10 minutes)
