@@ -60,8 +60,6 @@ puts "eco: [dict size $changed_nets] nets rerouted"
 global_route -end_incremental
 detailed_route \
   -output_drc           $build_dir/eco_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers end] \
   -droute_end_iter      64 \
   -verbose              1
 

@@ -15,8 +15,6 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 set route_arguments [list \
   -output_drc           $build_dir/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer    [lindex $signal_layers end] \
   -droute_end_iter      20 \
   -drc_report_iter_step 10 \
   -verbose              1]
