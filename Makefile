@@ -24,7 +24,9 @@ THREADS      ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 
-OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
+ECO_ROUNDS   ?= 1
+
+OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan scan pdn place cts groute route eco final gds check-floorplan check ci signoff FORCE

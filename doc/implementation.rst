@@ -197,3 +197,21 @@ The SRAM views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in a library
 whose unit is 1 pF, which stops electrical repair. The flow reads a copy in
 its build folder in which that limit is 0.064 pF, the end of the pin's load
 table.
+
+Sign-off
+========
+
+The block is one flat level, so the flat timing of the final database at the
+slow and fast corners, with extracted parasitics, is its sign-off timing.
+There is no timing model of a partition in the loop. ``make signoff`` runs
+the sign-off command on the final database, netlist and GDS, and then the
+project's own checks of what the command does not measure:
+``scripts/scan_shift.sh`` (chain trace and shift simulation of the final
+netlist), ``scripts/four_state.sh`` (no unknown control output after reset)
+and ``scripts/check_floorplan.tcl`` on the final database (utilisation,
+frozen outline, macro slots and orientation, pin sides and order, routing
+layers, scan chains).
+
+The SRAM timing views are those of the kit at the slow and fast corners. Any
+figure that depends on the SRAM's internal behaviour (access time, power)
+rests on the kit's abstract model and is an estimate.

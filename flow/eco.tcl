@@ -33,11 +33,16 @@ puts [slack_line "routed"]
 # Repair round
 # ----------------------------------------------------------------------------
 # A round runs only when the extracted timing misses at either corner, since
-# its detailed route alone takes about a quarter of an hour.
+# its detailed route alone takes about a quarter of an hour. ECO_ROUNDS=0
+# leaves the routed database as it is.
+set rounds 1
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
 set missed [expr {[sta::worst_slack -corner slow -max] < 0 ||
                   [sta::worst_slack -corner fast -min] < 0 ||
                   [sta::worst_slack -corner slow -min] < 0}]
-if {$missed} {
+if {$missed && $rounds > 0} {
   source $project_root/flow/eco_round.tcl
 }
 
