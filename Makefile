@@ -124,6 +124,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_INPUTS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+# The SRAM's GDS leaves its bit-cell kit's filler cells empty, as the
+# platform notes.
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/klayout.lyt \
@@ -131,11 +135,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	              $(PLATFORM_DIR)/lef/$(SRAM).lef \
 	  --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	rm -f $@
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' \
 	klayout -zz -rd design_name=edf -rd in_def=$(abspath $(BUILD))/final.def \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd out_file=$(abspath $@).new \
+	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd out_file=$(abspath $(BUILD))/final.new.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
-	mv $@.new $@
+	mv $(BUILD)/final.new.gds $@
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -145,6 +150,7 @@ check-floorplan: $(BUILD)/place.odb
 # ----------------------------------------------------------------------------
 SIGNOFF     = signoff run signoff/edf.toml
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff
+SIGNOFF_FLAGS ?=
 
 check:
 	python3 model/schedule.py
@@ -153,7 +159,7 @@ check:
 
 # The project's own checks run after the command, whose verdict is kept.
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	BUILD=$(BUILD) scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
 	BUILD=$(BUILD) scripts/four_state.sh || status=1; \
 	CHECKED_DB=$(abspath $(BUILD))/final.odb $(OPENROAD) scripts/check_floorplan.tcl \

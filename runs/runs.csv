@@ -21,3 +21,7 @@ groute-4,5606b70,groute,,,,2158,,,timing-driven 50 iterations on cts-3 (35 min);
 groute-5,5606b70,groute,,,,787,,,quick variant (10 plain iterations) on cts-3; mouths P1 29 P3 28; overflow at the east ends of the P1 and P3 channels
 groute-6,c88ff75,groute,,,,1492,,,region adjustments of 0.15 on Metal2/Metal3 under the hard blockages: Metal3 capacity fell (766248 to 750877) and overflow rose; reverted
 groute-7,c6f2d49,groute,,,,787,,,plain 10 iterations on cts-3 as committed; mouths P1 29 P3 28; stopped in the first antenna round (rerouting 729 nets for over 10 minutes)
+early-3,6ae874d,early,,,,,,,sdc constrained exceptions pass on place-4
+groute-8,b51a187,groute,-0.459,-11.295,-0.566,787,,,plain 10 iterations on cts-3; mouths P1 29 P3 28; antennas counted only; GR-parasitic timing
+route-1,b3ae82b,route,,,,,114,,20 iterations on 12 threads; 91 shorts 22 spacing 1 cut spacing at the west P1 mouth; one antenna round (516 diodes); 10 antenna nets left
+final-1,6ae874d,final,-1.081,-8.318,-0.206,,114,3477622,ECO_ROUNDS=0; extracted (OpenRCX); worst path in_valid to a clock gate through a nand2_1 with 0.295 pF
