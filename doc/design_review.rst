@@ -58,7 +58,7 @@ runs are named by their ``+test`` argument in ``design.json``.
      - medium
      - A 100 um channel mouth has about 281 tracks for about 290 nets.
      - 150 um channels without Metal5 straps.
-     - Global route record ``runs/cts_groute.rst``: mouths carry 203 to 498 nets with at most 4 edges of overflow, but the core overflows over the macro columns (open, preliminary run).
+     - Global route records ``runs/cts_groute.rst`` and ``runs/route.rst``. With the back gaps and channel middles blocked (groute-8) the P0 and P2 mouths carry 319 and 360 nets without overflow, but P1 and P3 carry 507 and 474 with 29 and 28 units of overflow, and the 114 router violations of route-1 lie at the P1 mouth (open).
 
 Second review of the resets and crossings
 =========================================

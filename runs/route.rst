@@ -68,3 +68,56 @@ configuration, and crossings on chain 7, which ended on the first stage of
 the APB reset synchroniser. ``flow/place.tcl`` now swaps such a last flop
 with the one ahead of it. grid failed on 15,778 supply pins of cells added
 by the tree and repair, which ``global_connect`` in the later stages ties.
+
+Global route on cts-3 (groute-4 to groute-8)
+============================================
+
+With the channel middles blocked, a plain global route of 10 iterations on
+cts-3 ends with 787 units of overflow, against 5,524 before. What remains is
+horizontal (Metal3 and Metal5) at the east ends of the P1 and P3 channels,
+whose mouths carry about 500 nets each, against about 320 at P0 and P2.
+
+.. code-block:: text
+
+   Metal3          766248        385793           50.35%             6 /  0 / 352
+   Metal5         1208737        269218           22.27%             7 /  0 / 305
+   Total          3489087       1029608           29.51%            13 /  4 / 787
+   P1               22         29      507
+   P3               19         28      474
+
+The timing-driven route of 50 iterations ended worse (groute-4: 2,158 after
+35 minutes). Region adjustments of 0.15 on Metal2 and Metal3 under the hard
+blockages lowered the Metal3 capacity that the router counted and raised the
+overflow to 1,492 (groute-6), and were dropped. The antenna repair at global
+route rerouted its nets through the congested mouths for over 10 minutes a
+round (groute-7), so antennas are now repaired after detailed routing.
+
+First routed run (route-1, final-1)
+===================================
+
+Detailed routing on 12 threads converged from 21,000 violations in its
+first pass to 92 after 20 iterations, and to 114 after one antenna round
+that inserted 516 diodes (10 antenna nets remain). All violations lie at the
+west P1 mouth, where global route overflowed.
+
+.. code-block:: text
+
+   91 Short   22 Metal Spacing   1 Cut Spacing
+   route: 1 antenna rounds, 0 nets without wires, 114 router violations
+   final: setup WNS -1.081 ns TNS -8.318 ns (slow), hold WNS -0.206 ns TNS -20.652 ns (fast), -0.317 ns (slow)
+
+The run went to GDS without an ECO round (``ECO_ROUNDS=0``), so that one
+full sign-off run could be made on it. The worst setup path runs from
+``in_valid`` through a ``sg13g2_nand2_1`` that drives 0.295 pF with a
+2.7 ns slew to a clock gate, on a net detoured round the P1 mouth. The scan-
+shift check passes on the final netlist (chains 0 to 5 of 2,537 flops,
+chain 6 of 2,533, chain 7 of 80 on ``pclk``), and the floorplan check finds
+no miss on the final database.
+
+Next work
+=========
+
+The P1 and P3 mouths need room for about 500 nets: a wider mouth or lower
+channel, or fewer nets through it, decided at global route. After that, an
+ECO round on the routed database for hold, slew and capacitance, and a power
+grid fed closer to the east column for the IR drop.
