@@ -13,11 +13,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
+# The route stage extracted the routed database. Extracting here would drop
+# the router's patches from the database that this stage writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_before.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 
 proc slack_line {stage} {
@@ -44,6 +43,6 @@ set missed [expr {[sta::worst_slack -corner slow -max] < 0 ||
                   [sta::worst_slack -corner slow -min] < 0}]
 if {$missed && $rounds > 0} {
   source $project_root/flow/eco_round.tcl
+} else {
+  write_db $build_dir/eco.odb
 }
-
-write_db $build_dir/eco.odb

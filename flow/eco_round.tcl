@@ -63,9 +63,12 @@ detailed_route \
   -droute_end_iter      64 \
   -verbose              1
 
+write_db $build_dir/eco.odb
+
 # ----------------------------------------------------------------------------
 # Timing after the round
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
 foreach corner {slow fast} {

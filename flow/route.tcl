@@ -52,3 +52,12 @@ if {$category ne "NULL"} {
 puts "route: $antenna_rounds antenna rounds, $open_nets nets without wires, $markers router violations"
 
 write_db $build_dir/route.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics for the ECO stage
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database in memory, so it
+# follows write_db, and the ECO stage reads the SPEF instead of extracting.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
