@@ -25,3 +25,5 @@ early-3,6ae874d,early,,,,,,,sdc constrained exceptions pass on place-4
 groute-8,b51a187,groute,-0.459,-11.295,-0.566,787,,,plain 10 iterations on cts-3; mouths P1 29 P3 28; antennas counted only; GR-parasitic timing
 route-1,b3ae82b,route,,,,,114,,20 iterations on 12 threads; 91 shorts 22 spacing 1 cut spacing at the west P1 mouth; one antenna round (516 diodes); 10 antenna nets left
 final-1,6ae874d,final,-1.081,-8.318,-0.206,,114,3477622,ECO_ROUNDS=0; extracted (OpenRCX); worst path in_valid to a clock gate through a nand2_1 with 0.295 pF
+scan-shift-1,600b20f,scan,,,,,,,final-1 netlist: 8 chains 17835 flops traced and shifted with no miss
+signoff-1,600b20f,signoff,-1.526,,-0.243,,,,full run on final-1 (no ECO round); see runs/signoff.rst
