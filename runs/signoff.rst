@@ -2,9 +2,9 @@
 .. signoff.rst : record of the first full sign-off run
 .. ============================================================================
 
-==================================
+===================================
 First full sign-off run (signoff-1)
-==================================
+===================================
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran the sign-off command
 on the final-1 database, netlist and GDS (flow of commit 600b20f, no ECO
