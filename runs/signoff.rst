@@ -52,7 +52,8 @@ ir           open    VDD 5.11%, VSS 4.52% (limit 3%)
 routing      open    19,307 min-area markers (patches dropped), 26 shorts and
                      spacing markers and 7 supply shorts at the west P1 mouth
 lvs          open    1 short of VDD, VSS and a signal net at the P1 mouth
-drc          running  the kit deck with its extra rules had not finished after 40 min
+drc          running two of six parts of the extra rules ended with no marker;
+                     the rest had not finished after 55 minutes
 ============ ======= ========================================================
 
 Own checks
