@@ -27,3 +27,13 @@ route-1,b3ae82b,route,,,,,114,,20 iterations on 12 threads; 91 shorts 22 spacing
 final-1,6ae874d,final,-1.081,-8.318,-0.206,,114,3477622,ECO_ROUNDS=0; extracted (OpenRCX); worst path in_valid to a clock gate through a nand2_1 with 0.295 pF
 scan-shift-1,600b20f,scan,,,,,,,final-1 netlist: 8 chains 17835 flops traced and shifted with no miss
 signoff-1,600b20f,signoff,-1.526,,-0.243,,,,full run on final-1 (no ECO round); see runs/signoff.rst
+route-2,4c12a0e,route,,,,,114,,route-1 repeated with route.spef written after the database (10 threads); same 114 violations at the west P1 mouth
+eco-1,17148c4,eco,-0.841,-37.506,0.023,,7,,ECO round on route-2: repair_design (setup -1.081 to -0.346 ns) then setup and hold repair; 1607 nets rerouted; 7 shorts on Metal5 over the P1 macros
+final-2,17148c4,final,-0.841,-37.506,0.023,,7,3485553,final database of eco-1; hold -0.021 ns at the slow corner
+signoff-2,9b134c8,signoff,-1.490,,-0.005,,,,full run with --record on final-2; see runs/signoff.rst
+groute-9,68086bd,groute,-3.824,-26.678,-0.738,38,,,190 um channels and channel rail feeds; mouths P0 0 P1 1 P2 0 P3 0 (329 548 355 466 nets); long nets between the P0 and P1 channel bands
+route-3,68086bd,route,,,,,4,,on groute-9 (5 threads); 4 markers of one short of u_mem_plane0_b's macro clock net to VDD on Metal4; 15 antenna nets after one round
+final-3,aedf2ce,final,-2.749,-83.636,-0.013,,1,3508117,ECO round on route-3 (routed setup -3.726 ns; after repair_design -0.654 ns); 4002 nets rerouted; 1 short
+signoff-3,4a86ca6,signoff,,,,,,,--only ir clocks electrical on final-3: IR drop VDD 0.30% VSS 0.39% (pass); clock pin slew 507.6 ps on 93 pins; port skew 0.763 ns; 430 slew and 9 capacitance misses at the slow corner
+place-5,4a86ca6,place,0.206,0.000,,,,3267252,uncommitted trial on 4a86ca6: channel bands as exclusive dbRegions filled by dbRegion addInst; global placement identical to that of groute-9 (no effect)
+place-6,4a86ca6,place,,,,,,,uncommitted trial on 4a86ca6: the same bands filled through dbGroup (334 to 341 cells each); the placer honoured them and stopped with GPL-0307 (divergence)

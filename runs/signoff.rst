@@ -1,83 +1,109 @@
 .. ============================================================================
-.. signoff.rst : record of the first full sign-off run
+.. signoff.rst : record of the full sign-off runs
 .. ============================================================================
 
-===================================
-First full sign-off run (signoff-1)
-===================================
+=====================
+Full sign-off runs
+=====================
 
-``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran the sign-off command
-on the final-1 database, netlist and GDS (flow of commit 600b20f, no ECO
-round), then the project's own checks. The command read the pending list of
-that commit, whose rows still described an unrouted design, so every check
-that passed in substance also failed its ``pending/*`` item. The list has
-since been rewritten from this run.
+signoff-2 (recorded)
+====================
 
-Checks
-======
-
-The following table gives each check's outcome in substance (ignoring the
-stale ``pending/*`` items).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran the sign-off command
+on the final-2 database, netlist and GDS: the floorplan with 150 um
+channels, route-2 and one ECO round (eco-1: slew and capacitance repair,
+then setup and hold repair, 1,607 nets rerouted), flow of commit 17148c4,
+pending list of commit 9b134c8. It then ran the project's own checks.
+``runs/signoff.csv`` holds its recorded figures.
 
 ============ ======= ========================================================
 Check        Outcome Figure or cause
 ============ ======= ========================================================
 lock         pass
 design       pass
-bench        pass    10 runs
-coverage     pass    100% lines and branches with 11 exclusions
+bench        pass
+coverage     pass
 mutants      pass
-gatesim      pass    synthesised and final netlists, 3 random starts and ones
+gatesim      pass    synthesised and final netlists
 size         pass
-equiv        pass    scan_en = 0, test_mode = 0
-rtl          pass    8 of 58,857 points on 20,000 random cycles (see below)
-structure    pass    9 constant outputs and 30 unread inputs listed
-crossings    pass    synchronisers, qualified data, resets
+equiv        pass
+rtl          pass    8 of 58,857 points on 20,000 random cycles
+structure    pass
+crossings    pass
 placement    pass
 macros       pass
 grid         pass
-power        pass    workload's steady rows
+power        pass
 parasitics   pass
 corners      pass
 sdc          pass
 constrained  pass
 exceptions   pass
-slack        open    setup -1.526 ns (slow, 133 endpoints); hold -0.243 ns
-                     (slow), -0.191 ns (fast)
-electrical   open    1,035 slew and 23 capacitance misses at the slow corner
-clocks       open    port register skew 0.509 ns (limit 0.5); clock pin
-                     slew 604 ps at typical on 100 read capture flops
-antenna      open    10 nets, worst ratio 261.8
-ir           open    VDD 5.11%, VSS 4.52% (limit 3%)
-routing      open    19,307 min-area markers (patches dropped), 26 shorts and
-                     spacing markers and 7 supply shorts at the west P1 mouth
-lvs          open    1 short of VDD, VSS and a signal net at the P1 mouth
-drc          running two of six parts of the extra rules ended with no marker;
-                     the rest had not finished after 55 minutes
+slack        open    setup -1.490 ns (func, slow; 20 of 36,710 endpoints,
+                     5.69 ns in all; worst u_coarse_fuse.mem_address[0] to
+                     macro_address[0][0]); hold -0.0045 ns (fast, one
+                     endpoint at u_mem_plane1_b A_DIN[45])
+electrical   open    slow corner: 407 slew misses (worst 3.82 ns against
+                     1 ns) and 19 capacitance misses (worst 606 fF against
+                     300); fast corner: 108 slew misses (macro BIST inputs
+                     on long tie nets, 1.31 ns against 0.38)
+clocks       open    port register skew 0.516 ns (3 of 187, limit 0.5);
+                     clock pin slew 626.5 ps at typical on 106 pins (limit
+                     150 ps), read capture and port registers
+antenna      open    43 nets (worst ratio 345.5): the ECO round's reroute
+                     has no antenna repair
+ir           open    VDD 5.20%, VSS 4.51% at the far end of the P3 channel
+routing      open    7 shorts on Metal5 over the P1 macros
+lvs          open    1 short of VDD, VSS and net19381
+drc          open    main deck and extra-rule parts 1, 2, 3 and 5 ended
+                     with no marker; parts 0 and 4 were stopped unfinished
+                     after 3 h 11 min to land the work, so drc has no
+                     verdict on this GDS
 ============ ======= ========================================================
 
-Own checks
-==========
+Verdict: ``SIGNOFF OPEN`` (20 checks pass; routing, antenna, ir, drc, lvs,
+slack, clocks, electrical and goals open, each on its pending row;
+``record`` wrote 18 figures). The run took 3 h 35 min, of which DRC took
+3 h 11 min.
 
-``scripts/scan_shift.sh`` on ``final.v`` traced eight chains (2,537 flops
-on chains 0 to 5, 2,533 on chain 6, 80 on chain 7 with ``pclk``, none
-inverted, 7 synchroniser first stages, none at a chain end) and shifted a
-PRBS23 sequence through each with no miss. ``scripts/check_floorplan.tcl``
-on ``final.odb`` found no miss. The four-state run ran after the command.
+Own checks after the command: ``scripts/scan_shift.sh`` on ``final.v``
+traced the eight chains (2,537 flops on chains 0 to 5, 2,533 on chain 6, 80
+on chain 7 with ``pclk``) and shifted through each with no miss (SCAN SHIFT
+PASS); ``scripts/four_state.sh`` checked 680 control outputs (FOUR STATE
+PASS); ``scripts/check_floorplan.tcl`` on ``final.odb`` found no miss.
 
-Weaknesses
-==========
+signoff-3 (partial, on final-3)
+===============================
 
-The rtl check proved all but 8 compare points, which rest on 20,000 random
-cycles, and ``u_input.head_entry`` (behind the merged ``strip_release``)
-never changed in those cycles, so its next-state function is not covered by
-that check. The bench exercises it on every strip.
+The flow as landed (190 um channels, rail feeds inside the channels,
+macro clock taps at the tapped net's driver) gave final-3: route-3 with 4
+router markers of one short, then the ECO round (4,002 nets rerouted, one
+short left). ``signoff run --only ir,clocks,electrical`` on it read:
+
+- ir: VDD 0.30%, VSS 0.39% (pass; the channel rows are fed by the new
+  stacks).
+- clocks: clock pin slew 507.6 ps at typical on 93 pins; port register
+  skew 0.763 ns at the slow corner (10 of 186).
+- electrical: 430 slew and 9 capacitance misses at the slow corner; the
+  largest load is a clock gate's output net of 417 fF.
+
+The flow report of final-3 gives setup -2.749 ns (slow) and hold -0.013 ns
+(fast). Its worst paths run between cells that the placer put in the bands
+of different channels: it counts wire length straight across a macro
+column, which no signal can cross below Metal5, so the routes go out of one
+mouth and into the other (groute-9: a 0.31 pF data net from the P0 to the
+P1 channel, a 0.38 pF clock-gate output net and a 2.7 ns late clock at
+macro_write_data[6]).
 
 Causes and next work
 ====================
 
-Every routing, LVS and electrical miss traces back to the P1 and P3
-channel mouths, which carry about 500 nets against room for about 480. The
-timing misses are those of a routed database without its repair round. The
-IR drop is highest at the east column, fed only over the grid's TopMetal1
-pins.
+- Keep unrelated logic out of the channel bands. Exclusive regions filled
+  through ``dbRegion addInst`` changed nothing (place-5); filled through
+  ``dbGroup`` the placer honoured them and diverged (place-6, GPL-0307).
+  Next: regions with their own density, or the band cells placed and fixed
+  first.
+- The ECO round needs antenna repair after its reroute, and a second round
+  for the slew misses on rerouted nets.
+- Clock pin slew at 150 ps at typical needs the leaf nets of the read
+  capture and port registers kept short after routing.

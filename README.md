@@ -11,42 +11,49 @@ height map. It is one flat level `edf` in IHP SG13G2 with ten
 slave at 50 MHz.
 
 The design is **not signed off**. The RTL is frozen (commit 77f8705) and the
-flow runs from RTL to GDS, but the routed run is the first one, and it
-misses several targets. Every miss is listed in `signoff/pending` with its
+flow runs from RTL to GDS. The recorded full sign-off run (signoff-2) ends
+`SIGNOFF OPEN`: every failing check is listed in `signoff/pending` with its
 figure.
 
 ![Routed layout](runs/route.png)
 
-*Routed layout (run final-1): plane macros in the west and east columns,
-fused macros F0 (top) and F1 in the centre column, the blocked channel
-middles and back gaps, and logic with fill in the hub and the south band.*
+*Routed layout (run final-3, 190 um channels): plane macros in the west and
+east columns, fused macros F0 (top) and F1 in the centre column, the blocked
+channel middles and back gaps, and logic with fill in the hub and the south
+band. Made by `scripts/layout_picture.py` from the final DEF.*
 
 ## Targets and results
 
-The RTL is that of commit 77f8705 (frozen). The routed figures come from
-the flow of commit 600b20f (runs place-4, cts-3, groute-8, route-1,
-final-1) and the sign-off run signoff-1 on it; the bench and coverage
-figures from commit 4569e4f and later. Every run is listed in
-`runs/runs.csv`, and the records in `runs/` give the causes.
+The RTL is that of commit 77f8705 (frozen). Two routed databases exist:
+
+- final-2: 150 um channels, route-2 and one ECO round (flow of commit
+  17148c4). The recorded full sign-off run signoff-2 (commit 9b134c8,
+  `runs/signoff.rst`, `runs/signoff.csv`) ran on it.
+- final-3: the flow as it stands (190 um channels, rail feeds inside the
+  channels, macro clock taps at the tapped net's driver; commit aedf2ce),
+  with ir, clocks and electrical checked (signoff-3).
+
+The bench and coverage figures come from commit 4569e4f and later. Every
+run is listed in `runs/runs.csv`, and the records in `runs/` give the causes.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the model | bit-exact | 10 of 10 bench runs pass | bench-4 | met |
+| Function against the model | bit-exact | 10 of 10 bench runs pass; gatesim passes on both netlists | bench-4, signoff-2 | met |
 | Coverage | 90% of lines and branches | 100% and 100% (11 unreachable points excluded with reasons; 99.55% and 99.14% without) | coverage-2 | met |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 2,530 cycles | bench-4 | open |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 2,530 cycles | signoff-2 | open |
 | LANES | 2 to 4 | 2 | bench-4 | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 64,249 | place-4 | open (0.4% over the ceiling) |
 | Outline (frozen) | 46% utilisation, 1.6:1 | core 3179.52 x 1988.28 um, die 3198.72 x 2010.96 um, 45.98% | place-4 | met |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses | place-4 | met |
-| Placed timing, slow corner | 8.333 ns | WNS +0.044 ns | place-4 | met |
-| Clock tree | fanout 8, macros 0.5 ns early | setup +0.101 ns, hold +0.042 ns after repair; clk skew 0.775 ns | cts-3 | met at the tree |
-| Global route | no overflow | 787 (mouths P1 29, P3 28) | groute-7 | open |
-| Detailed route | no violation | 114 (at the P1 mouth), 10 antenna nets | route-1 | open |
-| Setup, slow corner, extracted | 0 ns | WNS -1.526 ns, 133 endpoints | signoff-1 | open (no ECO round yet) |
-| Hold, fast and slow corners | 0 ns | -0.191 ns fast, -0.243 ns slow | signoff-1 | open (no ECO round yet) |
-| Static IR drop | 3% | VDD 5.11%, VSS 4.52% | signoff-1 | open |
-| Scan shift, final netlist | every chain | 8 chains, 17,835 flops, no miss | final-1 | met |
-| Logic checks | signoff | equiv, structure, crossings, gatesim pass | signoff-1 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses | final-2, groute-9 | met |
+| Global route | no overflow | 787 at 150 um channels; 38 at 190 um (1 at a mouth) | groute-8, groute-9 | open |
+| Detailed route and ECO | no violation | final-2: 7 shorts over the P1 macros; final-3: 1 short | eco-1, final-3 | open |
+| Setup, slow corner, extracted | 0 ns | final-2: -1.490 ns, 20 endpoints; final-3 flow report: -2.749 ns | signoff-2, final-3 | open |
+| Hold, fast and slow corners | 0 ns | -0.0045 ns fast, one endpoint | signoff-2 | open |
+| Clock pin slew, port skew | 150 ps at typical, 0.5 ns | final-2: 626.5 ps on 106 pins, 0.516 ns; final-3: 507.6 ps on 93 pins, 0.763 ns | signoff-2, signoff-3 | open |
+| Static IR drop | 3% | final-2: VDD 5.20%, VSS 4.51%; final-3: VDD 0.30%, VSS 0.39% | signoff-2, signoff-3 | met on final-3 |
+| LVS, DRC | clean | final-2: 1 short; DRC main deck and four of six extra-rule parts clean, two parts stopped unfinished | signoff-2 | open |
+| Scan shift, final netlist | every chain | 8 chains, 17,835 flops | signoff-2 | met |
+| Logic checks | signoff | equiv, rtl, structure, crossings, gatesim pass | signoff-2 | met |
 
 ## Closed and open
 
@@ -54,23 +61,22 @@ Closed: specification and interface (`doc/`), bit-exact reference model
 (`model/`), the review table (`doc/design_review.rst`), RTL of every unit at
 full size and its freeze, the self-checking testbench (ten runs), coverage,
 the mutation check, constraints for the `func` and `shift` modes, and the
-own OpenROAD stages from floorplan to GDS with eight scan chains.
+own OpenROAD stages from floorplan to GDS with eight scan chains and an ECO
+round on the routed database. The recorded run signoff-2 passed lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, parasitics, corners, sdc,
+constrained and exceptions. The channel rail feeds closed the IR drop
+(final-3).
 
 Open, each in `signoff/pending` with its figure: the throughput target (the
 tasks of a strip run one after another, about 13 times too slow); the cell
-count, 0.4% over the ceiling; global-route overflow at the P1 and P3 channel
-mouths and the 114 router violations there; setup, hold, slew and
-capacitance on the routed database, which has had no ECO round yet; clock
-pin slew behind the macro taps and port register skew; IR drop at the east
-column; and the two late changes. The first full sign-off run
-(signoff-1: `make signoff SIGNOFF_FLAGS=--record` on the final-1 database)
-passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, power, parasitics, corners,
-sdc, constrained and exceptions in substance; its report and the open
-checks are summarised in `runs/signoff.rst`. The ECO stage of that run
-extracted before writing its database, which dropped the router's patch
-wires (19,307 min-area markers); the flow now keeps them, and the next run
-will show it.
+count, 0.4% over the ceiling; setup, slew and capacitance on the routed
+database, where the channel bands take logic of other channels whose nets
+detour round the mouths (fences were tried in place-5 and place-6 and are
+not in the flow); clock pin slew and port register skew; 43 antenna nets
+after the ECO round's reroute, which has no antenna repair; the router's
+shorts and the LVS short; DRC, whose extra-rule parts 0 and 4 had not ended
+after 3 h 11 min and were stopped; and the two late changes.
 
 ## Use
 
