@@ -152,7 +152,7 @@ set macro_buffer_gap     6.0
 set macro_tap_reach      300.0
 set macro_trials         3
 set estimated_delay      0.20
-set macro_buffer_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set macro_buffer_sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc capture_clock_pins {macro} {
   set clock_pins {}
@@ -217,6 +217,17 @@ proc try_tap {name buffer net size} {
   $input disconnect
   $buffer swapMaster [[ord::get_db] findMaster $size]
   $input connect [sta::sta_to_db_net $net]
+  # The buffer stands at the tapped net's driver, so that the tree net gains
+  # no long stub (signoff-1: 604 ps clock slew at capture flops whose leaf
+  # nets reached a buffer at the macro pin) and the long wire is the
+  # buffer's own, to the macro pin.
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver]} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    if {$found} {
+      $buffer setLocation $driver_x $driver_y
+    }
+  }
   foreach changed [list $previous [sta::sta_to_db_net $net] [[$buffer findITerm X] getNet]] {
     if {$changed ne "NULL"} {
       est::estimate_parasitic_net [get_nets [$changed getName]]

@@ -71,6 +71,77 @@ foreach obstruction $channel_obstructions {
 }
 
 # ----------------------------------------------------------------------------
+# Rail feeds inside the plane channels
+# ----------------------------------------------------------------------------
+# The Metal5 obstructions also kept pdngen from stacking vias from the rails
+# to the TopMetal1 straps inside the channels, so the channel rows were fed
+# only along their Metal1 rails from the hub (signoff-1: 5.1% drop at the far
+# end of the P3 channel). The hub's stack is repeated at every second
+# TopMetal1 strap of each net over each channel rail, which leaves at most
+# about 150 um of rail between feeds and most of the channel's horizontal
+# tracks free.
+proc via_stack_at {net} {
+  # The vias of one rail-to-TopMetal1 crossing of the net, lowest first
+  set stacks [dict create]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+      dict lappend stacks [$sbox getViaXY] [$sbox getBlockVia]
+    }
+  }
+  dict for {xy vias} $stacks {
+    set layers [lsort [lmap via $vias {[$via getBottomLayer] getName}]]
+    if {$layers eq [lsort {Metal1 Metal2 Metal3 Metal4 Metal5}] &&
+        [lsearch -exact [lmap via $vias {[$via getTopLayer] getName}] TopMetal1] >= 0} {
+      return [lsort -command {apply {{a b} {
+        expr {[[$a getBottomLayer] getRoutingLevel] - [[$b getBottomLayer] getRoutingLevel]}}}} $vias]
+    }
+  }
+  error "pdn: no rail-to-TopMetal1 via stack found on [$net getName]"
+}
+
+set channel_feeds 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set stack [via_stack_at $net]
+  set swire [lindex [$net getSWires] 0]
+  set straps {}
+  set rails {}
+  foreach wire [$net getSWires] {
+    foreach sbox [$wire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer eq "TopMetal1"} {
+        lappend straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      } elseif {$layer eq "Metal1"} {
+        lappend rails [list [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  foreach {name column slot orientation} $macro_slots {
+    if {$column eq "centre" || $orientation ne "R0"} continue
+    set box [[$block findInst $name.u_macro] getBBox]
+    set top    [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo]}]
+    set bottom [expr {[$box yMin] - [ord::microns_to_dbu [expr {$plane_channel - $macro_halo}]]}]
+    set index 0
+    foreach x $straps {
+      if {$x < [$box xMin] || $x > [$box xMax]} continue
+      if {[incr index] % 2} continue
+      foreach rail $rails {
+        lassign $rail y x0 x1
+        if {$y <= $bottom || $y >= $top || $x < $x0 || $x > $x1} continue
+        foreach via $stack {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        incr channel_feeds
+      }
+    }
+  }
+}
+puts "pdn: $channel_feeds rail feeds added inside the plane channels"
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 # Cells are not placed yet, so only the grid itself is checked here.

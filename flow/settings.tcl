@@ -10,7 +10,7 @@ set core_aspect           1.6
 set utilisation_tolerance 0.01
 set die_margin_x          9.60
 set die_margin_y          11.34
-set plane_channel         150.0
+set plane_channel         190.0
 set plane_back_gap        40.0
 set macro_halo            2.0
 set mouth_depth           60.0
