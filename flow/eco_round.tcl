@@ -15,6 +15,11 @@ foreach inst [$block getInsts] {
 set setup_margin 0.03
 set hold_margin  0.03
 global_route -start_incremental
+# Slew and capacitance first: the routed nets detoured round the crowded
+# channel mouths break the slow corner's limits, and their drivers need
+# resizing or buffers before timing is judged.
+repair_design -slew_margin 10 -cap_margin 10
+puts [slack_line "after repair_design"]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
