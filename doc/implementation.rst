@@ -73,13 +73,20 @@ u_mem_fused1     centre   3    MX          hub (north)
 
 The macro pins all lie on the edge that is south in R0, so R0 and MX keep the
 Metal4 supply pins upright and turn each pin edge towards the logic. Each
-plane pair faces across a channel of at least 150 um, and the backs of the
+plane pair faces across a channel of at least 190 um, and the backs of the
 two pairs of a column stand at least 40 um apart. Macro origins are snapped
 down to the row grid from the top, so each gap grows by up to one row. The
-current placement gives channels of 152.64 um, back gaps of 43.02 um, a
-column height of 1113.66 um and a south band of 869.40 um below the columns.
+current placement gives channels of 190.44 um, back gaps of 43.02 um, a
+column height of 1189.26 um and a south band of 797.58 um below the columns.
 The hub gaps between the plane columns and the fused column are 412.16 um
 wide.
+
+The channels were 150 um wide at first. With them, global route (run
+groute-8) counted 507 and 474 nets across the P1 and P3 mouths against
+room for about 480, with 29 and 28 units of overflow there, and the
+detailed route's violations all lay at the P1 mouth. At 190 um the same
+netlist gave 38 units of overflow over the whole core, 1 of them at a mouth
+(groute-9).
 
 The rows are cut 2 um around every macro. IHP SG13G2 has no well-tap cell,
 so no taps are placed. Each plane channel opens into the hub gap beside it.
@@ -123,12 +130,20 @@ Metal5         2.00 um   40.00 um 10.00 um over every macro
 TopMetal1      2.20 um   75.60 um 37.80 um straps and block pins
 ============== ========= ======== ======== =============================
 
-The rails connect straight to the TopMetal1 straps, which also feeds the rows
-inside the plane channels. The Metal5 core straps run in the middle of a row,
+The rails connect straight to the TopMetal1 straps. The Metal5 core straps run in the middle of a row,
 14 rows apart, because a strap laid over a rail of the other net blocks
 every via of that rail. They are kept out of the plane channels, whose buses
 leave on Metal5. Over each macro, Metal5 straps cross the macro's Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1 straps.
+
+The Metal5 obstructions that keep the core straps out of the channels also
+keep pdngen from stacking vias from the channel rails up to TopMetal1, so
+in the first grid the channel rows were fed only along their Metal1 rails
+from the hub (sign-off run signoff-1: 5.11% drop on ``VDD`` at the far end
+of the P3 channel). The power grid stage therefore repeats the hub's stack
+(Via1 to TopVia1) at every second TopMetal1 strap of each net over every
+rail inside a channel, which leaves at most about 150 um of rail between
+two feeds and most of the channel's horizontal tracks free for its buses.
 Signals route on Metal2 to Metal5, and Metal1 carries only cell pins.
 
 Clocks and scan
@@ -147,6 +162,14 @@ replaced by their scan versions before the power grid is built. After global
 placement they are stitched into eight chains without mixing clocks. Chains
 0 to 6 shift on ``clk`` and chain 7, which holds every ``pclk`` flop, on
 ``pclk``. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+The macro clock pins are taken off the tree before it is built. Each gets a
+buffer fed from a tree net near its read capture flops, sized and chosen so
+that the pin leads the mean arrival at those flops by about 0.5 ns at the
+slow corner. The buffer stands at the tapped net's driver and drives the
+wire to the macro pin itself: standing at the macro pin, it had hung a
+stub of up to 300 um on a leaf net, and signoff-1 read 604 ps of clock slew
+at the 100 capture flops on such nets.
 
 The flow times the functional mode with ``scan_en`` free, so that the shift
 paths and the scan-enable tree are timed and repaired as well.
@@ -176,8 +199,9 @@ cts         ``flow/cts.tcl``       clock tree, macro clocks ahead of their
 groute      ``flow/groute.tcl``    diodes at macro pins, global route, channel
                                    mouth overflow, antenna repair
 route       ``flow/route.tcl``     detailed route, antenna repair rounds
-eco         ``flow/eco.tcl``       extraction, one repair round with reroute
-                                   when either corner misses
+eco         ``flow/eco.tcl``       routed parasitics, one round of slew and
+                                   capacitance repair, setup and hold repair
+                                   and reroute when either corner misses
 final       ``flow/final.tcl``     fill cells without decap, final database,
                                    DEF and netlist, extracted timing
 gds         ``Makefile``           GDS streamed by KLayout from the final DEF
