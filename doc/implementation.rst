@@ -169,7 +169,9 @@ that the pin leads the mean arrival at those flops by about 0.5 ns at the
 slow corner. The buffer stands at the tapped net's driver and drives the
 wire to the macro pin itself: standing at the macro pin, it had hung a
 stub of up to 300 um on a leaf net, and signoff-1 read 604 ps of clock slew
-at the 100 capture flops on such nets.
+at the 100 capture flops on such nets. On final-3 the check still read
+507.6 ps on 93 clock pins against 150 ps at typical (run signoff-3), so
+the routed leaf nets remain open.
 
 The flow times the functional mode with ``scan_en`` free, so that the shift
 paths and the scan-enable tree are timed and repaired as well.
