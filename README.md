@@ -90,7 +90,8 @@ after 3 h 11 min and were stopped; and the two late changes.
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). It takes about 40 minutes on eight threads. `make signoff` rebuilds
-every result to GDS and runs outside CI (about four hours).
+every result to GDS and runs outside CI: about three hours to GDS and, in
+signoff-2, 3 h 35 min for the command, most of it in the DRC extra rules.
 
 Tools needed: the `signoff` command (the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
