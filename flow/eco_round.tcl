@@ -63,10 +63,23 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets rerouted"
 
 global_route -end_incremental
-detailed_route \
+set eco_route_arguments [list \
   -output_drc           $build_dir/eco_drc.rpt \
   -droute_end_iter      64 \
-  -verbose              1
+  -verbose              1]
+detailed_route {*}$eco_route_arguments
+
+# ----------------------------------------------------------------------------
+# Antennas of the rerouted nets
+# ----------------------------------------------------------------------------
+# The rerouted nets lose the route stage's diodes' protection where their
+# new wires are longer (signoff-2: 43 nets over the ratio after an ECO
+# round without repair), so one repair round follows the reroute.
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$eco_route_arguments
+}
+check_antennas -report_file $build_dir/eco_antennas.rpt
 
 write_db $build_dir/eco.odb
 

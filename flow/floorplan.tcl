@@ -31,13 +31,31 @@ foreach inst [$block getInsts] {
       lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
     }
   }
-  set loads [lsort -index 0 $loads]
-  for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+  # A macro's pins take a group of their own, so that a tie never spans
+  # two macros or a macro and the logic (signoff-2: macro inputs on tie nets
+  # from one SRAM to the next broke the slew limit at the fast corner).
+  set groups {}
+  set group {}
+  set group_owner ""
+  foreach load [lsort -index 0 $loads] {
+    set inst [[lindex $load 1] getInst]
+    set owner [expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}]
+    if {[llength $group] == $tie_fanout || ([llength $group] && $owner ne $group_owner)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set group_owner $owner
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  foreach group [lrange $groups 1 end] {
     incr tie_count
     set tie [odb::dbInst_create $block $master tie_$tie_count]
     set tie_net [odb::dbNet_create $block tie_net_$tie_count]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-    foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+    foreach load $group {
       [lindex $load 1] disconnect
       [lindex $load 1] connect $tie_net
     }

@@ -30,9 +30,184 @@ puts [format "place: %d selector cells padded by %d sites for %d spare cells" \
   [llength $selector_cells] $padding $selector_spare_cells]
 
 # ----------------------------------------------------------------------------
+# Channel members
+# ----------------------------------------------------------------------------
+# The bands along the pin edges of a plane channel hold that plane's macro
+# interface: the cells of its two macro wrappers, the top's registers of
+# its two macros (macro_*[k]) and every cell on a signal net to their pins.
+# The placer counts wire length straight across a macro column, which no
+# signal can cross below Metal5 (the macros block Metal1 to Metal4), so left
+# to itself it filled the bands with logic of other channels and of the hub
+# (groute-9: a 0.38 pF clock-gate net and a 0.31 pF data net from the P0 to
+# the P1 channel round the mouths). An exclusive region per channel stopped
+# the placer with GPL-0307 (place-6: it sized the regions' density from the
+# whole design's fixed area). So the placer sees each channel as its mouth:
+# the members stand fixed at the hub side of their mouth and the bands are
+# blocked while the other cells are placed. The members then go to their
+# band beside the pins that they serve.
+proc macro_index {name} {
+  global macro_slots
+  set index 0
+  foreach {slot column position orientation} $macro_slots {
+    if {$slot eq $name} { return $index }
+    incr index
+  }
+  error "place: $name has no slot"
+}
+
+proc signal_net {net} {
+  global member_net_limit
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} &&
+        [llength [$net getITerms]] <= $member_net_limit}
+}
+
+set member_net_limit 16
+set band [ord::microns_to_dbu $channel_band]
+set mouth [ord::microns_to_dbu $mouth_depth]
+set channels {}
+foreach {name column slot orientation} $macro_slots {
+  if {$column eq "centre" || $orientation ne "R0"} continue
+  set plane [string index [lindex [split $name _] 2] end]
+  set upper_name u_mem_plane${plane}_a
+  set lower_name u_mem_plane${plane}_b
+  set upper [[$block findInst $upper_name.u_macro] getBBox]
+  set lower [[$block findInst $lower_name.u_macro] getBBox]
+  # Proxy point: the hub side of the mouth, at the middle of the channel.
+  if {$column eq "west"} {
+    set proxy_x [expr {[$upper xMax] + $mouth}]
+  } else {
+    set proxy_x [expr {[$upper xMin] - $mouth}]
+  }
+  set proxy_y [expr {([$upper yMin] + [$lower yMax]) / 2}]
+  dict set channels $plane [dict create \
+    upper $upper_name lower $lower_name proxy [list $proxy_x $proxy_y] \
+    bands [list [list [$upper xMin] [expr {[$upper yMin] - $band}] [$upper xMax] [$upper yMin]] \
+                [list [$lower xMin] [$lower yMax] [$lower xMax] [expr {[$lower yMax] + $band}]]]]
+}
+
+# Members of each macro: name -> list of pin x positions (may be empty).
+proc channel_members {} {
+  global channels block
+  set members [dict create]
+  dict for {plane channel} $channels {
+    foreach side {upper lower} {
+      set macro_name [dict get $channel $side]
+      set index [macro_index $macro_name]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set inst_name [$inst getName]
+        if {[string match "${macro_name}.*" $inst_name] ||
+            ([regexp {^macro_[a-z_]+\[([0-9]+)\]} $inst_name -> k] && $k == $index)} {
+          if {![dict exists $members $inst_name]} {
+            dict set members $inst_name [dict create plane $plane side $side xs {}]
+          }
+        }
+      }
+      foreach iterm [[$block findInst $macro_name.u_macro] getITerms] {
+        set net [$iterm getNet]
+        if {![signal_net $net]} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          set inst_name [$inst getName]
+          if {![dict exists $members $inst_name]} {
+            dict set members $inst_name [dict create plane $plane side $side xs {}]
+          }
+          if {[dict get $members $inst_name plane] == $plane} {
+            dict set members $inst_name xs [concat [dict get $members $inst_name xs] $pin_x]
+          }
+        }
+      }
+    }
+  }
+  return $members
+}
+
+# A member's place in its band: the mean x of the macro pins that it serves,
+# or else of the members that it shares a net with, in the middle of the
+# band on its macro's side.
+proc member_targets {members} {
+  global channels block
+  set targets [dict create]
+  dict for {inst_name member} $members {
+    set xs [dict get $member xs]
+    if {[llength $xs]} {
+      dict set targets $inst_name [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    dict for {inst_name member} $members {
+      if {[dict exists $targets $inst_name]} continue
+      set xs {}
+      foreach iterm [[$block findInst $inst_name] getITerms] {
+        set net [$iterm getNet]
+        if {![signal_net $net]} continue
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name ne $inst_name && [dict exists $targets $other_name] &&
+              [dict get $members $other_name plane] == [dict get $member plane]} {
+            lappend xs [dict get $targets $other_name]
+          }
+        }
+      }
+      if {[llength $xs]} {
+        dict set targets $inst_name [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      }
+    }
+  }
+  set placed [dict create]
+  dict for {inst_name member} $members {
+    set channel [dict get $channels [dict get $member plane]]
+    set box [lindex [dict get $channel bands] [expr {[dict get $member side] eq "upper" ? 0 : 1}]]
+    lassign $box x0 y0 x1 y1
+    set x [expr {[dict exists $targets $inst_name] ? [dict get $targets $inst_name] : ($x0 + $x1) / 2}]
+    set x [expr {max($x0, min($x1 - 20000, $x))}]
+    dict set placed $inst_name [list $x [expr {($y0 + $y1) / 2}]]
+  }
+  return $placed
+}
+
+set members [channel_members]
+dict for {plane channel} $channels {
+  set count 0
+  dict for {inst_name member} $members {
+    if {[dict get $member plane] == $plane} { incr count }
+  }
+  puts "place: channel P$plane has $count members"
+}
+dict for {inst_name member} $members {
+  set inst [$block findInst $inst_name]
+  $inst setLocation {*}[dict get $channels [dict get $member plane] proxy]
+  $inst setPlacementStatus FIRM
+}
+set band_blockages {}
+dict for {plane channel} $channels {
+  foreach box [dict get $channel bands] {
+    lappend band_blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -density $place_density -timing_driven -routability_driven
+# The placer's own electrical repair is not kept (-keep_resize_below_overflow
+# 0): its buffers on the members' nets would be placed against the proxies.
+global_placement -density $place_density -timing_driven -routability_driven \
+  -keep_resize_below_overflow 0
+
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+set moved 0
+dict for {inst_name xy} [member_targets $members] {
+  set inst [$block findInst $inst_name]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$xy
+  incr moved
+}
+puts "place: $moved channel members moved to their bands"
 
 # ----------------------------------------------------------------------------
 # Scan chains
