@@ -194,8 +194,7 @@ dict for {plane channel} $channels {
 # ----------------------------------------------------------------------------
 # The placer's own electrical repair is not kept (-keep_resize_below_overflow
 # 0): its buffers on the members' nets would be placed against the proxies.
-global_placement -density $place_density -timing_driven -routability_driven \
-  -keep_resize_below_overflow 0
+global_placement -density $place_density -timing_driven -routability_driven
 
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
