@@ -100,6 +100,44 @@ height. A full placement blockage over each back gap keeps it for routing.
 Without it, 91% of the global-route overflow of run groute-1 lay on the
 vertical edges over the four macros beside the back gaps.
 
+Channel members
+---------------
+
+Only a plane's macro interface belongs in its channel: the cells of its two
+macro wrappers (``u_mem_planeP_a`` and ``_b``), the top's registers of those
+two macros (``macro_*[k]``) and every cell on a signal net of at most 16
+pins to their macro pins. These are the channel's members, 334 in each
+channel. They stand in a band of 40 um along each pin edge, and the middle
+of the channel is blocked for the buses to its mouth.
+
+The placer counts wire length straight across a macro column, which no
+signal can cross below Metal5. Left to itself it filled the bands with logic
+of other channels and of the hub, whose nets then left one channel by its
+mouth and entered the next (groute-9: a 0.31 pF data net from the P0 to the
+P1 channel and a 0.38 pF clock-gate net; global-route setup -3.824 ns). An
+exclusive region for each channel stopped the placer with GPL-0307 (run
+place-6: it sized each region's target density from the whole design's
+fixed area and gave it -0.05).
+
+The placement stage therefore shows the placer each channel as its mouth.
+While the other cells are placed, the members stand fixed at a proxy point
+60 um into the hub beyond the channel's mouth, and placement blockages
+cover the bands. The hub logic that feeds a channel is then drawn to its
+mouth. After global placement the blockages go, and each member moves to
+its band on its macro's side, at the mean x of the macro pins that it
+serves, or of the members that it shares a net with. Port buffers,
+electrical repair and detailed placement follow. With this the same netlist
+gave global-route setup -0.671 ns, 3 units of overflow over the core and
+none at the mouths, which carry 446, 450, 422 and 429 nets (groute-10).
+Keeping the placer's own buffers mattered: discarding them
+(``-keep_resize_below_overflow 0``) left the electrical repair to build
+fanout trees of ``sg13g2_buf_1`` that no placer iteration spread, and the
+placed setup was -4.252 ns (run place-7).
+
+Each tie cell drives at most 8 pins, and the pins of one macro take ties of
+their own: a tie whose net ran from one SRAM to the next broke the fast
+corner's slew limit at the BIST inputs (signoff-2).
+
 Pins
 ----
 
@@ -135,6 +173,14 @@ The rails connect straight to the TopMetal1 straps. The Metal5 core straps run i
 every via of that rail. They are kept out of the plane channels, whose buses
 leave on Metal5. Over each macro, Metal5 straps cross the macro's Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1 straps.
+pdngen counts the macro straps' offset from the halo's lower edge in every
+orientation, so the offset of 10 um puts a ``VDD`` strap 0.34 um from the
+top edge, which is the pin edge of the MX macros. The router's last short
+lay there, on the clock net of ``u_mem_plane0_b`` against that strap
+(route-3 and final-3), as did, by their place, the Metal5 shorts over the
+P1 macros of final-2. route-4 ended clean with the same straps. An offset
+of 15 um, which keeps the straps 14 um or more from both edges, was placed
+(run place-9) but not yet routed, so the flow keeps 10 um.
 
 The Metal5 obstructions that keep the core straps out of the channels also
 keep pdngen from stacking vias from the channel rails up to TopMetal1, so
@@ -188,11 +234,13 @@ Target      Script                 Work
 =========== ====================== =============================================
 synth       ``flow/synth.tcl``     flat Yosys synthesis with clock gates, register
                                    names kept, cell count in ``synth_figures.txt``
-floorplan   ``flow/floorplan.tcl`` ABC buffers removed, ties grouped, outline,
+floorplan   ``flow/floorplan.tcl`` ABC buffers removed, ties grouped by macro, outline,
                                    tracks, macros, rows, blockages, pins
 scan        ``flow/scan.tcl``      scan flops, clock-gate test enables
 pdn         ``flow/pdn.tcl``       power grid, grid check
-place       ``flow/place.tcl``     selector padding, global placement, scan
+place       ``flow/place.tcl``     selector padding, channel members at their
+                                   mouth proxies, global placement, members
+                                   to their bands, scan
                                    chains, port buffers, repair, detailed
                                    placement, checks, timing report
 cts         ``flow/cts.tcl``       clock tree, macro clocks ahead of their
@@ -203,7 +251,8 @@ groute      ``flow/groute.tcl``    diodes at macro pins, global route, channel
 route       ``flow/route.tcl``     detailed route, antenna repair rounds
 eco         ``flow/eco.tcl``       routed parasitics, one round of slew and
                                    capacitance repair, setup and hold repair
-                                   and reroute when either corner misses
+                                   and reroute when either corner misses,
+                                   antenna repair of the rerouted nets
 final       ``flow/final.tcl``     fill cells without decap, final database,
                                    DEF and netlist, extracted timing
 gds         ``Makefile``           GDS streamed by KLayout from the final DEF

@@ -192,8 +192,10 @@ dict for {plane channel} $channels {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# The placer's own electrical repair is not kept (-keep_resize_below_overflow
-# 0): its buffers on the members' nets would be placed against the proxies.
+# The placer's own buffers are kept and spread with the other cells. Without
+# them (-keep_resize_below_overflow 0) the electrical repair after placement
+# built fanout trees of sg13g2_buf_1 that no placer iteration spread, and
+# placed setup was -4.252 ns against -0.146 ns (runs place-7 and place-8).
 global_placement -density $place_density -timing_driven -routability_driven
 
 foreach blockage $band_blockages {

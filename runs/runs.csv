@@ -37,3 +37,9 @@ final-3,aedf2ce,final,-2.749,-83.636,-0.013,,1,3508117,ECO round on route-3 (rou
 signoff-3,4a86ca6,signoff,,,,,,,--only ir clocks electrical on final-3: IR drop VDD 0.30% VSS 0.39% (pass); clock pin slew 507.6 ps on 93 pins; port skew 0.763 ns; 430 slew and 9 capacitance misses at the slow corner
 place-5,4a86ca6,place,0.206,0.000,,,,3267252,uncommitted trial on 4a86ca6: channel bands as exclusive dbRegions filled by dbRegion addInst; global placement identical to that of groute-9 (no effect)
 place-6,4a86ca6,place,,,,,,,uncommitted trial on 4a86ca6: the same bands filled through dbGroup (334 to 341 cells each); the placer honoured them and stopped with GPL-0307 (divergence)
+place-7,d4930e7,place,-4.252,-277.662,,,,3295582,channel members fixed at mouth proxies with the bands blocked during global placement; placer's buffers discarded (-keep_resize_below_overflow 0); repair_design built sg13g2_buf_1 fanout trees in u_detail; stopped
+place-8,d7a11a4,place,-0.146,-0.397,,,,3276790,channel members as in place-7 with the placer's buffers kept; 334 members a channel; ties grouped by macro; floorplan check 0 misses
+cts-4,d7a11a4,cts,0.084,0.000,0.048,,,3468973,on place-8; clk skew 0.744 ns; macro leads 0.40 to 0.54 ns
+groute-10,d7a11a4,groute,-0.671,-18.068,-0.910,3,,,on cts-4; mouths P0 0 P1 0 P2 0 P3 0 (446 450 422 429 nets); 304 antenna nets before repair
+eco-2,d4930e7,eco,-2.420,-63.467,-0.030,,,,ECO round with antenna repair after the reroute on route-3 (final-3's route): 79 antenna nets after the reroute and 3 after one repair round; not used further
+place-9,d7a11a4,place,-0.105,-0.128,,,,3276886,uncommitted trial on d7a11a4: place-8 with macro straps at an offset of 15 um (settings.tcl)

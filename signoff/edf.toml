@@ -17,6 +17,16 @@ gds   = "build/edf/final.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules are left out, as a release run leaves them out for a
+# block of over 10,000 cells. Two of their six parts ran over 3 h on this
+# die (signoff-2, drc-4); parts 1, 2, 3 and 5 found no marker on final-2,
+# and parts 1, 2 and 5 none on final-3.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
