@@ -114,6 +114,40 @@ shift check passes on the final netlist (chains 0 to 5 of 2,537 flops,
 chain 6 of 2,533, chain 7 of 80 on ``pclk``), and the floorplan check finds
 no miss on the final database.
 
+Channel members (place-8 to final-4)
+====================================
+
+The placer saw each channel as its mouth (``doc/implementation.rst``,
+section "Channel members"), flow of commit d7a11a4 on 8 threads.
+
+.. code-block:: text
+
+   place: channel P0 has 334 members            (P1, P2, P3 alike)
+   place: 1336 channel members moved to their bands
+   place: WNS -0.146 ns, TNS -0.397 ns, cell area 3276790 um2, 79186 instances
+   cts: setup WNS 0.084 ns TNS 0.000 ns (slow), hold WNS 0.048 ns TNS 0.000 ns (fast), 0.066 ns (slow)
+   region        edges   overflow     nets
+   core              3          3        -
+   P0                0          0      446
+   P1                0          0      450
+   P2                0          0      422
+   P3                0          0      429
+   groute: overflow 3, setup WNS -0.671 ns TNS -18.068 ns (slow), hold WNS -0.910 ns TNS -61.355 ns (fast), -1.052 ns (slow)
+   route: 1 antenna rounds, 0 nets without wires, 0 router violations
+   eco: routed, setup WNS -0.008 ns TNS -0.008 ns (slow), hold WNS -0.286 ns TNS -7.418 ns (fast), -0.417 ns (slow)
+   eco: 1265 nets rerouted
+   eco: after repair, setup WNS -0.662 ns TNS -6.927 ns (slow), hold WNS -0.047 ns TNS -0.121 ns (fast), -0.020 ns (slow)
+
+Against groute-9 (the same netlist, placed without members and with the
+ties grouped by name only) global-route setup
+went from -3.824 to -0.671 ns, overflow from 38 to 3, and the routed setup
+from -3.726 to -0.008 ns; the router ended clean. The ECO round's repair
+made the flow's worst paths those from ``scan_en`` to the ``pclk`` clock
+gates' ``SCE`` pins (-0.662 ns under the crossing bound). The flow times
+``scan_en`` as a ``clk`` input so that its tree is repaired; sign-off holds
+it constant in both modes, so these paths are the flow's own. The ECO
+round's antenna repair took the rerouted nets from 74 antenna nets to 12.
+
 Next work
 =========
 

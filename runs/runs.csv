@@ -43,3 +43,6 @@ cts-4,d7a11a4,cts,0.084,0.000,0.048,,,3468973,on place-8; clk skew 0.744 ns; mac
 groute-10,d7a11a4,groute,-0.671,-18.068,-0.910,3,,,on cts-4; mouths P0 0 P1 0 P2 0 P3 0 (446 450 422 429 nets); 304 antenna nets before repair
 eco-2,d4930e7,eco,-2.420,-63.467,-0.030,,,,ECO round with antenna repair after the reroute on route-3 (final-3's route): 79 antenna nets after the reroute and 3 after one repair round; not used further
 place-9,d7a11a4,place,-0.105,-0.128,,,,3276886,uncommitted trial on d7a11a4: place-8 with macro straps at an offset of 15 um (settings.tcl)
+route-4,d7a11a4,route,,,,,0,,on groute-10 (8 threads); 0 router violations after one antenna round; 18 antenna nets left
+eco-3,d7a11a4,eco,-0.662,-6.927,-0.047,,0,,ECO round on route-4 (routed setup -0.008 ns, hold -0.286 ns fast); 1265 nets rerouted; antenna repair after the reroute (74 nets to 12); 0 router violations; flow's worst paths are scan_en to pclk clock gates, which sign-off holds constant
+final-4,d7a11a4,final,-0.662,-6.927,-0.047,,0,3483851,final database of eco-3
