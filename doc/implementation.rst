@@ -179,8 +179,9 @@ top edge, which is the pin edge of the MX macros. The router's last short
 lay there, on the clock net of ``u_mem_plane0_b`` against that strap
 (route-3 and final-3), as did, by their place, the Metal5 shorts over the
 P1 macros of final-2. route-4 ended clean with the same straps. An offset
-of 15 um, which keeps the straps 14 um or more from both edges, was placed
-(run place-9) but not yet routed, so the flow keeps 10 um.
+of 15 um, which keeps the straps 14 um or more from both edges, routed
+with no violation too (runs place-9 and route-5), but has not been taken
+to GDS and sign-off, so the flow keeps 10 um.
 
 The Metal5 obstructions that keep the core straps out of the channels also
 keep pdngen from stacking vias from the channel rails up to TopMetal1, so

@@ -46,3 +46,9 @@ place-9,d7a11a4,place,-0.105,-0.128,,,,3276886,uncommitted trial on d7a11a4: pla
 route-4,d7a11a4,route,,,,,0,,on groute-10 (8 threads); 0 router violations after one antenna round; 18 antenna nets left
 eco-3,d7a11a4,eco,-0.662,-6.927,-0.047,,0,,ECO round on route-4 (routed setup -0.008 ns, hold -0.286 ns fast); 1265 nets rerouted; antenna repair after the reroute (74 nets to 12); 0 router violations; flow's worst paths are scan_en to pclk clock gates, which sign-off holds constant
 final-4,d7a11a4,final,-0.662,-6.927,-0.047,,0,3483851,final database of eco-3
+groute-11,d7a11a4,groute,-0.741,-18.670,-0.439,3,,,uncommitted trial: place-9 (macro straps at an offset of 15 um) after its clock tree; mouths 447 454 421 426 nets with no overflow
+route-5,d7a11a4,route,,,,,0,,uncommitted trial on groute-11 (5 threads): 0 router violations after one antenna round; not taken further
+drc-4,f5cb286,signoff,,,,,,,--only drc on final-3 with the extra rules: main deck and extra parts 1 2 5 no marker; parts 0 3 4 unfinished after 4 h (part 3 started late) and stopped
+signoff-4,f1e5e96,signoff,-0.362,,-0.065,,0,,full run on final-4: SIGNOFF FAIL only on the stale pending rows of routing drc and lvs (each passed its check); see runs/signoff.rst
+scan-shift-2,f1e5e96,scan,,,,,,,final-4 netlist: 8 chains 17835 flops traced and shifted with no miss; four-state run 680 checks pass; floorplan check on final.odb 0 misses
+signoff-5,0e3e4f0,signoff,-0.362,,-0.065,,0,,full run with --record on final-4: SIGNOFF OPEN (24 pass; antenna slack clocks electrical goals open); see runs/signoff.rst

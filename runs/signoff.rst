@@ -6,6 +6,84 @@
 Full sign-off runs
 =====================
 
+signoff-5 (recorded, on final-4)
+================================
+
+``signoff run signoff/edf.toml --record -j 8`` ran on the final-4
+database, netlist and GDS (flow of commit d7a11a4: channel members placed
+through their mouths, ties grouped by macro, route-4 and one ECO round with
+antenna repair), with the pending list and configuration of commit 0e3e4f0
+(DRC extra rules left out, as at a release). ``runs/signoff.csv`` holds its
+recorded figures.
+
+============ ======= ========================================================
+Check        Outcome Figure or cause
+============ ======= ========================================================
+routing      pass    0 router violations; 7.75 m of wire, 732,401 vias
+drc          pass    main deck, 590 KLayout rules, no marker; GDS equals the
+                     database
+lvs          pass    (SRAMs compared at their pins, as the kit's black boxes)
+ir           pass    VDD 0.16%, VSS 0.18% (2.2 mV)
+slack        open    setup -0.362 ns (func, slow; 12 of 36,710 endpoints,
+                     1.984 ns in all; worst read_data_4[36] to
+                     u_coarse_fuse.lowpass_sum[54]); hold -0.065 ns (fast,
+                     4 endpoints, macro_write_data[1][10] to
+                     u_mem_plane0_b A_DIN[10])
+electrical   open    slow corner: 134 slew misses (worst 1.728 ns at
+                     macro_write_data[6][41]/D against 1 ns); u_mem_plane2_b
+                     A_CLK 0.559 ns at typical and 0.407 ns fast;
+                     u_mem_fused1 A_DOUT[3] and [5] loads 71.5 fF against
+                     64 fF
+clocks       open    clock pin slew 281.2 ps at typical on 20 pins (limit
+                     150 ps); port register skew 0.215 ns (limit 0.5) passes
+antenna      open    12 nets (worst ratio 764.7 at place26219/A on Metal3)
+goals        open    strip_row_lane_cycles 5,060 against 384
+============ ======= ========================================================
+
+The other checks (lock, design, size, bench, structure, crossings, equiv,
+placement, coverage, grid, parasitics, corners, exceptions, constrained,
+sdc, macros, power, mutants, gatesim, rtl) pass. Verdict: ``SIGNOFF OPEN``
+(24 passed; open: antenna, slack, clocks, electrical, goals, each on its
+pending row; ``record`` wrote 18 figures). The run took 71 minutes on 8
+cores, beside the end of signoff-4.
+
+signoff-4 (on final-4, stale pending rows)
+==========================================
+
+The same command on the same files, started first with the pending list of
+commit f1e5e96, ended ``SIGNOFF FAIL`` after 60 minutes: routing, drc and
+lvs found nothing to fail, and each then failed on its pending row, left
+from final-2 ("nothing fails under the pending row: remove the row"). All
+other outcomes equal those of signoff-5. The rows were removed before
+signoff-5. Own checks after it, on final-4: ``scripts/scan_shift.sh`` on ``final.v``
+traced the eight chains (2,537 flops on chains 0 to 5, 2,533 on chain 6, 80
+on chain 7 with ``pclk``) and shifted through each with no miss (SCAN SHIFT
+PASS); ``scripts/four_state.sh`` checked 680 control outputs (FOUR STATE
+PASS); ``scripts/check_floorplan.tcl`` on ``final.odb`` found no miss.
+
+Causes and next work (final-4)
+==============================
+
+- Setup: 12 endpoints in ``u_coarse_fuse`` and the macro read paths. The
+  flow's own worst paths after the ECO round ran from ``scan_en`` to the
+  ``pclk`` clock gates' ``SCE`` pins, which sign-off holds constant, so the
+  round's setup repair spent itself on them: the flow's ``scan_en`` budget
+  needs to follow the shift mode, not the crossing bound.
+- Hold: the four write-data inputs of ``u_mem_plane0_b`` need a delay cell
+  each after routing (``insert_buffer -load_pins``, as a scripted ECO).
+- Clock pin slew: the macro clock taps of ``u_mem_plane2_a`` and
+  ``_b`` are fed from tree nets whose drivers stand up to 1 mm from the
+  macro (the tap buffer of ``u_mem_plane2_a`` at (2972, 775) um for a macro
+  at y = 1806 um). Tap candidates need to be limited to nets within reach of
+  the macro pin.
+- Antennas: a second repair round, or diodes at the tie nets to macro BIST
+  inputs, whose Metal3 runs are long.
+- Macro straps: the offset of 10 um puts a ``VDD`` strap 0.34 um from the
+  MX macros' pin edge. An offset of 15 um (run place-9) also routed with no
+  violation (route-5), so it can go into the flow with the next full run.
+- The DRC extra rules: parts 0 and 4 ran over 4 h on final-3 (drc-4) and
+  were stopped.
+
 signoff-2 (recorded)
 ====================
 
