@@ -59,7 +59,7 @@ set top_strap_width       2.20
 set top_strap_pitch       75.60
 set macro_strap_width     2.00
 set macro_strap_pitch     40.00
-set macro_strap_offset    10.00
+set macro_strap_offset    15.00
 
 # ----------------------------------------------------------------------------
 # Placement
