@@ -95,11 +95,11 @@ $(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
 $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
 	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/route.hash: $(BUILD)/groute.hash FORCE
-	$(call stamp,$< $(COMMON) flow/route.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/route.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/eco.hash: $(BUILD)/route.hash FORCE
-	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_round.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_finish.tcl flow/eco_lib.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/final.hash: $(BUILD)/eco.hash FORCE
-	$(call stamp,$< $(COMMON) flow/final.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/final.tcl flow/eco_lib.tcl $(wildcard constraints/*.sdc),)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash $(BUILD)/synth.v
 $(BUILD)/scan.odb:      $(BUILD)/scan.hash      $(BUILD)/floorplan.odb
@@ -114,6 +114,13 @@ $(BUILD)/final.odb:     $(BUILD)/final.hash     $(BUILD)/eco.odb
 $(BUILD)/%.odb:
 	@rm -f $@
 	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
+
+# The ECO runs in two sessions: the repair round, then delay cells at the
+# hold endpoints left after its reroute, and antenna repair.
+$(BUILD)/eco.odb:
+	@rm -f $@ $(BUILD)/eco_repair.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	$(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(BUILD)/eco_finish.log
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -149,7 +149,7 @@ estimate_parasitics -placement
 set macro_clock_lead     0.50
 set macro_lead_tolerance 0.05
 set macro_buffer_gap     6.0
-set macro_tap_reach      300.0
+set macro_tap_reach      200.0
 set macro_trials         3
 set estimated_delay      0.20
 set macro_buffer_sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -182,14 +182,30 @@ proc buffer_input {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
-# {net arrival} for the nets from the leaf net of pin up to the clock port,
-# and for the children of each of them whose driver lies within reach
+# {net arrival} for the nets from the leaf net of pin up to the clock port
+# whose driver lies within reach of the macro pin, and for the children of
+# each of them whose driver lies within reach. The leaf net always counts.
+# The macro buffer stands at the tapped net's driver and drives the wire to
+# the macro pin itself, so a far driver gives a slow clock edge at the pin
+# (signoff-5: 0.559 ns at typical on u_mem_plane2_b from a tap about 1 mm
+# away).
+proc within_reach {net x y reach} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  return [expr {$found && abs($driver_x - $x) + abs($driver_y - $y) <= $reach}]
+}
+
 proc tap_candidates {pin x y reach} {
   global macro_buffer_names
   set candidates {}
   while {1} {
     set net [get_nets -of_objects $pin]
-    lappend candidates [list $net [latest_arrival $pin]]
+    if {![llength $candidates] || [within_reach $net $x $y $reach]} {
+      lappend candidates [list $net [latest_arrival $pin]]
+    }
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       if {$load eq $pin} continue
       set cell [get_cells -of_objects $load]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database of edf
+# eco.tcl : timing repair on the routed database of edf (first session)
 # ============================================================================
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
@@ -15,17 +15,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # The route stage extracted the routed database. Extracting here would drop
 # the router's patches from the database that this stage writes.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+source $project_root/flow/eco_lib.tcl
+read_corner_spefs $build_dir/route.spef
 
-proc slack_line {stage} {
-  return [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
-    $stage \
-    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
-    [sta::worst_slack -corner slow -min]]
-}
 puts [slack_line "routed"]
 
 # ----------------------------------------------------------------------------
@@ -44,5 +36,7 @@ set missed [expr {[sta::worst_slack -corner slow -max] < 0 ||
 if {$missed && $rounds > 0} {
   source $project_root/flow/eco_round.tcl
 } else {
-  write_db $build_dir/eco.odb
+  write_db $build_dir/eco_repair.odb
+  file copy -force $build_dir/route.spef $build_dir/eco_repair.spef
 }
+# flow/eco_finish.tcl continues in a session of its own from eco_repair.odb.

@@ -33,9 +33,8 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+source $project_root/flow/eco_lib.tcl
+read_corner_spefs $build_dir/final.spef
 
 set timing_report $build_dir/final_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 \

@@ -25,14 +25,8 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 # Each repair round reroutes the nets that got a diode.
-set antenna_repair_rounds 1
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $antenna_repair_rounds} {
-  incr antenna_rounds
-  repair_antennas
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $build_dir/route_antennas.rpt
+source $project_root/flow/antenna.tcl
+set antenna_rounds [repair_antenna_rounds 1 $route_arguments $build_dir/route_antennas.rpt]
 
 # ----------------------------------------------------------------------------
 # Result

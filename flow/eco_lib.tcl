@@ -1,0 +1,95 @@
+# ============================================================================
+# eco_lib.tcl : procedures shared by the ECO sessions and the final stage of edf
+# ============================================================================
+
+proc slack_line {stage} {
+  return [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
+    $stage \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+    [sta::worst_slack -corner slow -min]]
+}
+
+# Name, location and master of every cell, taken before the edits
+proc eco_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+# Legalises the new and resized cells only: every cell that the snapshot
+# holds with its master unchanged is locked around detailed_placement.
+proc eco_legalise {before} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Nets of new, resized or moved cells lose their wires and are routed again;
+# global_route -start_incremental must have preceded the edits.
+proc eco_reroute {before route_arguments} {
+  set changed_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed_nets] nets rerouted"
+  global_route -end_incremental
+  if {[dict size $changed_nets]} {
+    detailed_route {*}$route_arguments
+  }
+  return [dict size $changed_nets]
+}
+
+# The kit's extraction rules are nominal. The sign-off timer scales their
+# capacitance by 1.12 at the slow corner (max RC) and by 0.88 at the fast
+# one (min RC), so each corner reads a copy of the SPEF with that unit.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_spefs {spef} {
+  global corner_capacitance
+  dict for {corner scale} $corner_capacitance {
+    set copy [file rootname $spef].$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF" $copy}]} {
+      error "eco: no *C_UNIT 1 PF line in $spef"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# Parasitics of the database in memory, for both corners. Extraction drops
+# the router's patches, so the database is written before this is called.
+proc eco_extract {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_corner_spefs $spef
+}
