@@ -210,6 +210,50 @@ dict for {inst_name xy} [member_targets $members] {
 }
 puts "place: $moved channel members moved to their bands"
 
+# The placer's buffers on the members' nets stay where the placer left them,
+# near the proxies in the hub, so a member beside its macro pin could be
+# reached through a buffer across the die (place-10: read_capture[56] of
+# u_mem_plane3_b, 21 um from its macro pin, through place26142 2.3 mm away,
+# -2.440 ns). They are removed, chains of them too, and repair_design
+# buffers those nets again from the members' places.
+set anchors [dict keys $members]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend anchors [$inst getName]
+  }
+}
+set removed_buffers 0
+set tried [dict create]
+while {1} {
+  set found [dict create]
+  foreach inst_name $anchors {
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        set cell_name [$cell getName]
+        if {[string match place* $cell_name] && [string match sg13g2_buf_* [[$cell getMaster] getName]] &&
+            ![dict exists $tried $cell_name]} {
+          dict set found $cell_name 1
+          dict set tried $cell_name 1
+        }
+      }
+    }
+  }
+  if {![dict size $found]} break
+  # remove_buffers with no name would take every buffer.
+  remove_buffers {*}[dict keys $found]
+  incr removed_buffers [dict size $found]
+}
+set left 0
+foreach name [dict keys $tried] {
+  if {[$block findInst $name] ne "NULL"} {
+    incr left
+  }
+}
+puts "place: $removed_buffers placer buffers on channel member nets removed, $left of them kept by remove_buffers"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
