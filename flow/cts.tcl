@@ -334,6 +334,8 @@ foreach macro $macros {
     choose_tap $name
   }
 }
+# A new tap can take a net over the fanout limit again.
+split_clock_nets 8
 detailed_placement
 estimate_parasitics -placement
 
