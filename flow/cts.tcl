@@ -134,14 +134,81 @@ proc split_clock_nets {limit} {
 
 split_clock_nets 8
 puts "cts: $split_count clock buffers added for the fanout limit"
+
+# The tree builder hangs some sinks on upper tree nets whose drivers stand
+# far away, across macros (cts-5: read_capture[45] of u_mem_plane2_a on a
+# net driven from 1.08 mm away, 0.564 ns of clock slew at the slow corner
+# before routing). Each register or clock gate farther than sink_reach
+# from its net's driver gets a buffer beside it, shared by up to 8 such
+# sinks within sink_group of each other, so that the long wire ends at a
+# buffer input and the clock pin sees that buffer's edge.
+set sink_reach 150.0
+set sink_group 60.0
+set far_sink_count 0
+proc buffer_far_sinks {} {
+  global block sink_reach sink_group far_sink_count
+  set reach [ord::microns_to_dbu $sink_reach]
+  set group_reach [ord::microns_to_dbu $sink_group]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] ||
+          [string match clkload* [$inst getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      incr far_sink_count
+      set buffer [odb::dbInst_create $block $master clock_far_$far_sink_count]
+      set buffer_net [odb::dbNet_create $block clock_far_net_$far_sink_count]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $buffer_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+buffer_far_sinks
+puts "cts: $far_sink_count clock buffers added beside far sinks"
 detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Early macro clocks
 # ----------------------------------------------------------------------------
-# Each macro clock pin gets a buffer beside it. It is fed from the tree net
-# and sized so that the pin leads the mean arrival at the macro's read
+# Each macro clock pin gets a pin buffer beside it, fed by a tap buffer from
+# the tree net. The tap buffer is placed and sized so that the pin leads the mean arrival at the macro's read
 # capture flops by macro_clock_lead at the slow corner. The candidate nets
 # are the ancestors of the nearest capture flop and their nearby children,
 # which keeps most of the path common with the capture flops. The closest
@@ -149,9 +216,9 @@ estimate_parasitics -placement
 set macro_clock_lead     0.50
 set macro_lead_tolerance 0.05
 set macro_buffer_gap     6.0
-set macro_tap_reach      200.0
+set macro_tap_reach      300.0
 set macro_trials         3
-set estimated_delay      0.20
+set estimated_delay      0.35
 set macro_buffer_sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc capture_clock_pins {macro} {
@@ -182,30 +249,14 @@ proc buffer_input {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
-# {net arrival} for the nets from the leaf net of pin up to the clock port
-# whose driver lies within reach of the macro pin, and for the children of
-# each of them whose driver lies within reach. The leaf net always counts.
-# The macro buffer stands at the tapped net's driver and drives the wire to
-# the macro pin itself, so a far driver gives a slow clock edge at the pin
-# (signoff-5: 0.559 ns at typical on u_mem_plane2_b from a tap about 1 mm
-# away).
-proc within_reach {net x y reach} {
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {![llength $driver]} {
-    return 0
-  }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  return [expr {$found && abs($driver_x - $x) + abs($driver_y - $y) <= $reach}]
-}
-
+# {net arrival} for the nets from the leaf net of pin up to the clock port,
+# and for the children of each of them whose driver lies within reach
 proc tap_candidates {pin x y reach} {
   global macro_buffer_names
   set candidates {}
   while {1} {
     set net [get_nets -of_objects $pin]
-    if {![llength $candidates] || [within_reach $net $x $y $reach]} {
-      lappend candidates [list $net [latest_arrival $pin]]
-    }
+    lappend candidates [list $net [latest_arrival $pin]]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       if {$load eq $pin} continue
       set cell [get_cells -of_objects $load]
@@ -236,7 +287,7 @@ proc try_tap {name buffer net size} {
   # The buffer stands at the tapped net's driver, so that the tree net gains
   # no long stub (signoff-1: 604 ps clock slew at capture flops whose leaf
   # nets reached a buffer at the macro pin) and the long wire is the
-  # buffer's own, to the macro pin.
+  # buffer's own, to the pin buffer.
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver]} {
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
@@ -306,15 +357,28 @@ foreach macro $macros {
   } else {
     set buffer_y [expr {[$box yMax] + $gap}]
   }
+  # Two buffers: the tap buffer, which try_tap moves to the tapped net's
+  # driver, and a pin buffer beside the macro pin, so that the long wire
+  # between them ends at a buffer input and not at the macro's clock pin
+  # (signoff-5: 0.559 ns at typical at u_mem_plane2_b A_CLK, driven over
+  # about 1 mm by the tap buffer alone).
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_clock_pin_buffer]
+  set pin_net [odb::dbNet_create $block ${name}_clock]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm X] connect $pin_net
+  $clock_iterm connect $pin_net
+  $pin_buffer setLocation $pin_x $buffer_y
+  $pin_buffer setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_buffer]
-  set buffer_net [odb::dbNet_create $block ${name}_clock]
+  set buffer_net [odb::dbNet_create $block ${name}_clock_tap]
   $buffer_net setSigType CLOCK
   [$buffer findITerm X] connect $buffer_net
-  $clock_iterm connect $buffer_net
+  [$pin_buffer findITerm A] connect $buffer_net
   $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
   set macro_buffers($name) $buffer
-  lappend macro_buffer_names [$buffer getName]
+  lappend macro_buffer_names [$buffer getName] [$pin_buffer getName]
 }
 foreach macro $macros {
   choose_tap [$macro getName]
@@ -391,8 +455,8 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-puts $report [format "clock gates %d, clock buffers added for fanout %d, largest clock fanout %d" \
-  $gates $split_count $widest]
+puts $report [format "clock gates %d, clock buffers added for fanout %d and beside far sinks %d, largest clock fanout %d" \
+  $gates $split_count $far_sink_count $widest]
 close $report
 puts [exec cat $tree_report]
 if {$widest > 8} {
