@@ -134,6 +134,15 @@ Keeping the placer's own buffers mattered: discarding them
 fanout trees of ``sg13g2_buf_1`` that no placer iteration spread, and the
 placed setup was -4.252 ns (run place-7).
 
+The placer's buffers on the members' nets, however, stay where the placer
+put them, beside the proxy in the hub. In run place-10 a read capture flop
+of ``u_mem_plane3_b`` stood 21 um from its macro pin but was reached through
+one of them 2.3 mm away, behind a chain of repair buffers (-2.440 ns), and
+the global route of that placement overflowed by 10,970 (groute-12). After
+the members move, every placer buffer (``place*``) on a net of a member or
+a macro is therefore removed, chains of them too, and the electrical repair
+buffers those nets again from the members' places.
+
 Each tie cell drives at most 8 pins, and the pins of one macro take ties of
 their own: a tie whose net ran from one SRAM to the next broke the fast
 corner's slew limit at the BIST inputs (signoff-2).
@@ -164,7 +173,7 @@ Layer          Width     Pitch    Offset   Use
 ============== ========= ======== ======== =============================
 Metal1         0.44 um   3.78 um  0        rails, one per row edge
 Metal5         2.00 um   52.92 um 24.57 um core straps, outside channels
-Metal5         2.00 um   40.00 um 10.00 um over every macro
+Metal5         2.00 um   40.00 um 15.00 um over every macro
 TopMetal1      2.20 um   75.60 um 37.80 um straps and block pins
 ============== ========= ======== ======== =============================
 
@@ -174,14 +183,13 @@ every via of that rail. They are kept out of the plane channels, whose buses
 leave on Metal5. Over each macro, Metal5 straps cross the macro's Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1 straps.
 pdngen counts the macro straps' offset from the halo's lower edge in every
-orientation, so the offset of 10 um puts a ``VDD`` strap 0.34 um from the
-top edge, which is the pin edge of the MX macros. The router's last short
+orientation. At an offset of 10 um that put a ``VDD`` strap 0.34 um from the
+top edge, which is the pin edge of the MX macros; the router's last short
 lay there, on the clock net of ``u_mem_plane0_b`` against that strap
 (route-3 and final-3), as did, by their place, the Metal5 shorts over the
-P1 macros of final-2. route-4 ended clean with the same straps. An offset
-of 15 um, which keeps the straps 14 um or more from both edges, routed
-with no violation too (runs place-9 and route-5), but has not been taken
-to GDS and sign-off, so the flow keeps 10 um.
+P1 macros of final-2. The offset is 15 um, which keeps the straps 14 um or
+more from both edges (first routed with no violation in runs place-9 and
+route-5).
 
 The Metal5 obstructions that keep the core straps out of the channels also
 keep pdngen from stacking vias from the channel rails up to TopMetal1, so
@@ -211,17 +219,33 @@ placement they are stitched into eight chains without mixing clocks. Chains
 ``pclk``. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 
 The macro clock pins are taken off the tree before it is built. Each gets a
-buffer fed from a tree net near its read capture flops, sized and chosen so
-that the pin leads the mean arrival at those flops by about 0.5 ns at the
-slow corner. The buffer stands at the tapped net's driver and drives the
-wire to the macro pin itself: standing at the macro pin, it had hung a
-stub of up to 300 um on a leaf net, and signoff-1 read 604 ps of clock slew
-at the 100 capture flops on such nets. On final-3 the check still read
-507.6 ps on 93 clock pins against 150 ps at typical (run signoff-3), so
-the routed leaf nets remain open.
+pin buffer beside it, fed by a tap buffer from a tree net near its read
+capture flops, sized and chosen so that the pin leads the mean arrival at
+those flops by about 0.5 ns at the slow corner. The tap buffer stands at
+the tapped net's driver, so that the tree net gains no stub: standing at
+the macro pin, one buffer had hung a stub of up to 300 um on a leaf net,
+and signoff-1 read 604 ps of clock slew at the 100 capture flops on such
+nets. Driving the wire to the macro pin itself, the tap buffer left 0.559
+ns at typical on ``u_mem_plane2_b`` ``A_CLK`` from about 1 mm away
+(signoff-5), hence the pin buffer, which takes that wire at its input.
+
+The tree builder hangs some sinks on upper tree nets whose drivers stand
+far off across the macro columns: in cts-5 a read capture flop of
+``u_mem_plane2_a`` sat on a net driven from 1.08 mm away (0.564 ns of
+clock slew at the slow corner before routing, 74 clock pins over 150 ps).
+After the fanout split, each register or clock gate more than 150 um from
+its net's driver gets a buffer beside it, shared by up to 8 such sinks
+within 60 um of each other. On the same placement that left 2 clock pins
+over 150 ps at the slow corner, against 74 (trial on the place-10
+database).
 
 The flow times the functional mode with ``scan_en`` free, so that the shift
-paths and the scan-enable tree are timed and repaired as well.
+paths and the scan-enable tree are timed and repaired as well. Toward the
+``pclk`` clock gates its paths would fall under the crossing bound of one
+``clk`` period without clock latency. Neither sign-off mode times
+``scan_en``, which both hold constant, and shift runs ``pclk`` at 40 ns, so
+the flow gives these paths one ``pclk`` period (``flow/load.tcl``): in run
+eco-3 the ECO round's setup repair had spent itself on them (-0.662 ns).
 
 Flow
 ====
@@ -230,34 +254,39 @@ The stages and their results are listed in the following table. Each stage
 saves its database in the build folder (``build/edf`` by default), and
 ``make`` reruns a stage when the content of its inputs changes.
 
-=========== ====================== =============================================
-Target      Script                 Work
-=========== ====================== =============================================
-synth       ``flow/synth.tcl``     flat Yosys synthesis with clock gates, register
-                                   names kept, cell count in ``synth_figures.txt``
-floorplan   ``flow/floorplan.tcl`` ABC buffers removed, ties grouped by macro, outline,
-                                   tracks, macros, rows, blockages, pins
-scan        ``flow/scan.tcl``      scan flops, clock-gate test enables
-pdn         ``flow/pdn.tcl``       power grid, grid check
-place       ``flow/place.tcl``     selector padding, channel members at their
-                                   mouth proxies, global placement, members
-                                   to their bands, scan
-                                   chains, port buffers, repair, detailed
-                                   placement, checks, timing report
-cts         ``flow/cts.tcl``       clock tree, macro clocks ahead of their
-                                   capture flops, SDC read again, setup and
-                                   hold repair
-groute      ``flow/groute.tcl``    diodes at macro pins, global route, channel
-                                   mouth overflow, antenna repair
-route       ``flow/route.tcl``     detailed route, antenna repair rounds
-eco         ``flow/eco.tcl``       routed parasitics, one round of slew and
-                                   capacitance repair, setup and hold repair
-                                   and reroute when either corner misses,
-                                   antenna repair of the rerouted nets
-final       ``flow/final.tcl``     fill cells without decap, final database,
-                                   DEF and netlist, extracted timing
-gds         ``Makefile``           GDS streamed by KLayout from the final DEF
-=========== ====================== =============================================
+=========== ======================== =============================================
+Target      Script                   Work
+=========== ======================== =============================================
+synth       ``flow/synth.tcl``       flat Yosys synthesis with clock gates, register
+                                     names kept, cell count in ``synth_figures.txt``
+floorplan   ``flow/floorplan.tcl``   ABC buffers removed, ties grouped by macro, outline,
+                                     tracks, macros, rows, blockages, pins
+scan        ``flow/scan.tcl``        scan flops, clock-gate test enables
+pdn         ``flow/pdn.tcl``         power grid, grid check
+place       ``flow/place.tcl``       selector padding, channel members at their
+                                     mouth proxies, global placement, members
+                                     to their bands, placer buffers on their
+                                     nets removed, scan
+                                     chains, port buffers, repair, detailed
+                                     placement, checks, timing report
+cts         ``flow/cts.tcl``         clock tree, buffers beside far sinks,
+                                     macro clocks ahead of their capture
+                                     flops, SDC read again, setup and hold
+                                     repair
+groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
+                                     mouth overflow, antenna count
+route       ``flow/route.tcl``       detailed route, antenna repair rounds
+eco         ``flow/eco.tcl``,        routed parasitics, one round of slew and
+            ``flow/eco_round.tcl``   capacitance repair, setup and hold repair
+                                     and reroute when either corner misses;
+            ``flow/eco_finish.tcl``  then, in a second session on the
+                                     extracted result, slew repair, a delay
+                                     cell at each hold endpoint left, reroute
+                                     and up to three antenna rounds
+final       ``flow/final.tcl``       fill cells without decap, final database,
+                                     DEF and netlist, extracted timing
+gds         ``Makefile``             GDS streamed by KLayout from the final DEF
+=========== ======================== =============================================
 
 The selector ``u_select`` is padded by whole sites until its padding would
 hold 150 spare cells of its own mean width, for the first late change.

@@ -72,6 +72,7 @@ proc pin_slacks {name} {
 }
 
 set delay_count 0
+set removed_delays 0
 foreach name $hold_pins {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set inst  [$iterm getInst]
@@ -116,10 +117,18 @@ foreach name $hold_pins {
   }
   $delay swapMaster [[ord::get_db] findMaster $chosen]
   lassign [pin_slacks $name] hold setup
+  # A delay cell's sharp edge can raise the flop's hold time by more than the
+  # cell delays: a cell that leaves less slack than before is taken out.
+  if {$hold <= $hold_before} {
+    remove_buffers [$delay getName]
+    incr removed_delays
+    set chosen removed
+    lassign [pin_slacks $name] hold setup
+  }
   puts [format "eco: %-48s %-22s hold %.3f -> %.3f ns, setup %.3f -> %.3f ns" \
     $name $chosen $hold_before $hold $setup_before $setup]
 }
-puts "eco: $delay_count delay cells inserted"
+puts "eco: [expr {$delay_count - $removed_delays}] delay cells inserted, $removed_delays taken out again"
 
 set finish_route_arguments [list \
   -output_drc           $build_dir/eco_finish_drc.rpt \
