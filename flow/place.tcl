@@ -214,8 +214,17 @@ puts "place: $moved channel members moved to their bands"
 # near the proxies in the hub, so a member beside its macro pin could be
 # reached through a buffer across the die (place-10: read_capture[56] of
 # u_mem_plane3_b, 21 um from its macro pin, through place26142 2.3 mm away,
-# -2.440 ns). They are removed, chains of them too, and repair_design
-# buffers those nets again from the members' places.
+# -2.440 ns). Those whose input and output nets have at most 16 pins are
+# removed, chains of them too, and repair_design buffers those nets again
+# from the members' places. The fanout trees of wider nets, resets among
+# them, stay: removed with the rest, they left repair_design one net of
+# thousands of loads to rebuild.
+set member_net_pins 16
+proc small_net {iterm} {
+  global member_net_pins
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $member_net_pins}]
+}
 set anchors [dict keys $members]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -234,7 +243,8 @@ while {1} {
         set cell [$other getInst]
         set cell_name [$cell getName]
         if {[string match place* $cell_name] && [string match sg13g2_buf_* [[$cell getMaster] getName]] &&
-            ![dict exists $tried $cell_name]} {
+            ![dict exists $tried $cell_name] &&
+            [small_net [$cell findITerm A]] && [small_net [$cell findITerm X]]} {
           dict set found $cell_name 1
           dict set tried $cell_name 1
         }

@@ -52,3 +52,7 @@ drc-4,f5cb286,signoff,,,,,,,--only drc on final-3 with the extra rules: main dec
 signoff-4,f1e5e96,signoff,-0.362,,-0.065,,0,,full run on final-4: SIGNOFF FAIL only on the stale pending rows of routing drc and lvs (each passed its check); see runs/signoff.rst
 scan-shift-2,f1e5e96,scan,,,,,,,final-4 netlist: 8 chains 17835 flops traced and shifted with no miss; four-state run 680 checks pass; floorplan check on final.odb 0 misses
 signoff-5,0e3e4f0,signoff,-0.362,,-0.065,,0,,full run with --record on final-4: SIGNOFF OPEN (24 pass; antenna slack clocks electrical goals open); see runs/signoff.rst
+place-10,27d3277,place,-2.440,-265.751,,,,3304061,place-8's flow with scan_en given one pclk period toward pclk and macro straps at 15 um (8 threads); placer buffers left at the proxies: read_capture[56] of u_mem_plane3_b reached through place26142 2.3 mm away behind 8 repair buffers
+cts-5,27d3277,cts,-1.139,-58.853,0.048,,,3525227,on place-10; 74 clock pins over 150 ps at the slow corner before routing (read capture flops on tree nets driven from up to 1.08 mm away; macro clock pins driven over up to 1.35 mm)
+groute-12,27d3277,groute,-1.427,-44.924,-0.450,10970,,,on cts-5; mouths P0 29 P1 18 P2 36 P3 21 (603 599 588 584 nets); stopped in detailed route
+cts-5b,55203e2,cts,-1.010,-50.976,0.048,,,3533509,trial on place-10 (4 threads): pin buffer at each macro clock pin (leads 0.343 to 0.527 ns) and 678 buffers beside far sinks; 2 clock pins over 150 ps at the slow corner before routing (74 in cts-5); an earlier trial with taps limited to 200 um gave leads down to -0.321 ns
