@@ -225,6 +225,27 @@ proc small_net {iterm} {
   set net [$iterm getNet]
   return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $member_net_pins}]
 }
+# The buffer's loads move to its input net and the buffer and its output
+# net go. (remove_buffers, given these names in the place stage, reported
+# 20,606 buffers removed in its first call, which is every buffer; its
+# repair_design then did not end, runs place-11 and place-12.)
+proc bypass_buffer {inst} {
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
+
 set anchors [dict keys $members]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -252,9 +273,9 @@ while {1} {
     }
   }
   if {![dict size $found]} break
-  # remove_buffers with no name would take every buffer.
-  remove_buffers {*}[dict keys $found]
-  incr removed_buffers [dict size $found]
+  foreach name [dict keys $found] {
+    incr removed_buffers [bypass_buffer [$block findInst $name]]
+  }
 }
 set left 0
 foreach name [dict keys $tried] {
@@ -262,7 +283,7 @@ foreach name [dict keys $tried] {
     incr left
   }
 }
-puts "place: $removed_buffers placer buffers on channel member nets removed, $left of them kept by remove_buffers"
+puts "place: $removed_buffers placer buffers on channel member nets removed, $left of them kept (a port on their output)"
 
 # ----------------------------------------------------------------------------
 # Scan chains
