@@ -288,6 +288,29 @@ final       ``flow/final.tcl``       fill cells without decap, final database,
 gds         ``Makefile``             GDS streamed by KLayout from the final DEF
 =========== ======================== =============================================
 
+The ECO stage works on the routed database in two sessions. The first
+reads the route stage's extracted parasitics and, when either corner
+misses, runs one round: slew and capacitance repair, setup repair, hold
+repair, legalisation of the new and resized cells with every other cell
+locked, and a reroute of the nets whose cells changed. It writes
+``eco_repair.odb`` and extracts it. The second session reads that
+extraction, so that it judges the routed state rather than the first
+round's estimate (eco-3 ended at -0.047 ns of hold on four macro write
+data inputs that its repair had passed). It repairs slew and capacitance
+again, gives each data pin still under 10 ps of hold slack at either corner
+a delay cell in front of it (``insert_buffer -load_pins``, the smallest of
+``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that reaches 30 ps without breaking
+setup at that pin; one that leaves less slack than before, since its sharp
+edge can raise the flop's hold time, is taken out again), reroutes, and
+repeats antenna repair and reroute up to three times (signoff-5: 12 antenna
+nets after one round).
+
+The kit's extraction rules are nominal, and the sign-off timer scales their
+capacitance by 1.12 at the slow corner (max RC) and by 0.88 at the fast
+corner (min RC). The ECO and final stages read each extracted SPEF as two
+copies with those capacitance units, one for each corner, so that their
+slack is read as sign-off reads it.
+
 The selector ``u_select`` is padded by whole sites until its padding would
 hold 150 spare cells of its own mean width, for the first late change.
 
