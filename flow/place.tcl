@@ -214,76 +214,76 @@ puts "place: $moved channel members moved to their bands"
 # near the proxies in the hub, so a member beside its macro pin could be
 # reached through a buffer across the die (place-10: read_capture[56] of
 # u_mem_plane3_b, 21 um from its macro pin, through place26142 2.3 mm away,
-# -2.440 ns). Those whose input and output nets have at most 16 pins are
-# removed, chains of them too, and repair_design buffers those nets again
-# from the members' places. The fanout trees of wider nets, resets among
-# them, stay: removed with the rest, they left repair_design one net of
-# thousands of loads to rebuild.
+# -2.440 ns). Each placer buffer (place*) between nets of at most 16 pins
+# that leads to a member or a macro, directly or along a chain of such
+# buffers, is moved to the mean of its driver's and its loads' pins, ten
+# times over, so that chains straighten between the hub and the band.
+# Removing them instead (remove_buffers, or a bypass by odb) left
+# repair_design on nets it did not finish (runs place-11 to place-13).
 set member_net_pins 16
 proc small_net {iterm} {
   global member_net_pins
   set net [$iterm getNet]
   return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $member_net_pins}]
 }
-# The buffer's loads move to its input net and the buffer and its output
-# net go. (remove_buffers, given these names in the place stage, reported
-# 20,606 buffers removed in its first call, which is every buffer; its
-# repair_design then did not end, runs place-11 and place-12.)
-proc bypass_buffer {inst} {
-  set input_net  [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  return 1
+proc placer_buffer {inst} {
+  return [expr {[string match place* [$inst getName]] &&
+                [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                [small_net [$inst findITerm A]] && [small_net [$inst findITerm X]]}]
 }
 
-set anchors [dict keys $members]
+set follow {}
+foreach inst_name [dict keys $members] {
+  lappend follow [$block findInst $inst_name]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend anchors [$inst getName]
+    lappend follow $inst
   }
 }
-set removed_buffers 0
-set tried [dict create]
-while {1} {
-  set found [dict create]
-  foreach inst_name $anchors {
-    foreach iterm [[$block findInst $inst_name] getITerms] {
+set member_buffers [dict create]
+while {[llength $follow]} {
+  set next {}
+  foreach inst $follow {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        set cell_name [$cell getName]
-        if {[string match place* $cell_name] && [string match sg13g2_buf_* [[$cell getMaster] getName]] &&
-            ![dict exists $tried $cell_name] &&
-            [small_net [$cell findITerm A]] && [small_net [$cell findITerm X]]} {
-          dict set found $cell_name 1
-          dict set tried $cell_name 1
+        if {![dict exists $member_buffers [$cell getName]] && [placer_buffer $cell]} {
+          dict set member_buffers [$cell getName] $cell
+          lappend next $cell
         }
       }
     }
   }
-  if {![dict size $found]} break
-  foreach name [dict keys $found] {
-    incr removed_buffers [bypass_buffer [$block findInst $name]]
+  set follow $next
+}
+
+proc pin_mean {buffer} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach net [list [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set round 0} {$round < 10} {incr round} {
+  dict for {name buffer} $member_buffers {
+    $buffer setLocation {*}[pin_mean $buffer]
   }
 }
-set left 0
-foreach name [dict keys $tried] {
-  if {[$block findInst $name] ne "NULL"} {
-    incr left
-  }
-}
-puts "place: $removed_buffers placer buffers on channel member nets removed, $left of them kept (a port on their output)"
+puts "place: [dict size $member_buffers] placer buffers on channel member nets moved between their pins"
 
 # ----------------------------------------------------------------------------
 # Scan chains
