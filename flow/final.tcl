@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source $project_root/flow/eco_lib.tcl
+relax_scan_enable
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -33,7 +35,6 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-source $project_root/flow/eco_lib.tcl
 read_corner_spefs $build_dir/final.spef
 
 set timing_report $build_dir/final_timing.rpt

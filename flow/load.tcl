@@ -76,13 +76,6 @@ proc read_constraints {} {
   # the whole clk period here, which still builds and times its tree.
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
-  # Toward the pclk clock gates, the crossing bound (one clk period without
-  # clock latency) would apply to scan_en too. Neither sign-off mode times
-  # scan_en (both hold it constant) and shift runs pclk at 40 ns, so these
-  # paths get one pclk period, and repair is left to the functional paths
-  # (eco-3 spent its setup repair on scan_en to the SCE pins, -0.662 ns).
-  set_max_delay [get_property [get_clocks pclk] period] \
-    -from [get_ports scan_en] -to [get_clocks pclk]
 
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells

@@ -58,4 +58,5 @@ groute-12,27d3277,groute,-1.427,-44.924,-0.450,10970,,,on cts-5; mouths P0 29 P1
 cts-5b,55203e2,cts,-1.010,-50.976,0.048,,,3533509,trial on place-10 (4 threads): pin buffer at each macro clock pin (leads 0.343 to 0.527 ns) and 678 buffers beside far sinks; 2 clock pins over 150 ps at the slow corner before routing (74 in cts-5); an earlier trial with taps limited to 200 um gave leads down to -0.321 ns
 place-11,0612696,place,,,,,,,placer buffers on every net of a member or macro removed after the move (1847, wide fanout trees included): repair_design had not passed its first 6400 nets after 15 min; stopped
 place-12,31a01c9,place,,,,,,,placer buffers removed only between nets of at most 16 pins (1543): remove_buffers reported 20606 buffers removed in its first call and repair_design had not passed its first 6400 nets after 10 min; stopped
-place-13,b2f3e08,place,,,,,,,the same 1543 buffers bypassed through odb: repair_design again did not pass its first 6400 nets in 6 min (the timer in ReduceToPi::reducePiDfs); stopped
+place-13,72c5cfd,place,,,,,,,the same 1543 buffers bypassed through odb: repair_design again did not pass its first 6400 nets in 6 min (the timer in ReduceToPi::reducePiDfs); stopped
+place-14,3eb3fe1,place,,,,,,,the 1847 placer buffers on member nets moved to the mean of their pins instead: repair_design again did not pass its first 6400 nets in 12 min (parasitic estimation of one net, memory unchanged); stopped; the flow went back to place-9's placement
