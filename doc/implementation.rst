@@ -134,14 +134,16 @@ Keeping the placer's own buffers mattered: discarding them
 fanout trees of ``sg13g2_buf_1`` that no placer iteration spread, and the
 placed setup was -4.252 ns (run place-7).
 
-The placer's buffers on the members' nets, however, stay where the placer
-put them, beside the proxy in the hub. In run place-10 a read capture flop
-of ``u_mem_plane3_b`` stood 21 um from its macro pin but was reached through
-one of them 2.3 mm away, behind a chain of repair buffers (-2.440 ns), and
-the global route of that placement overflowed by 10,970 (groute-12). After
-the members move, every placer buffer (``place*``) on a net of a member or
-a macro is therefore removed, chains of them too, and the electrical repair
-buffers those nets again from the members' places.
+The placer's own buffers on the members' nets, however, stay where the
+placer put them, beside the proxy in the hub. With the same flow and one
+more constraint (the ``scan_en`` bound below, in every stage), run place-10
+reached a read capture flop of ``u_mem_plane3_b``, 21 um from its macro
+pin, through one of them 2.3 mm away behind a chain of repair buffers
+(-2.440 ns), and its global route overflowed by 10,970 (groute-12).
+Removing those buffers (runs place-11 to place-13) or moving them between
+their pins (place-14) left the electrical repair after scan insertion on
+nets that it did not finish in 10 to 15 minutes, so the flow keeps
+place-9's placement and the buffers stay an open weakness of the method.
 
 Each tie cell drives at most 8 pins, and the pins of one macro take ties of
 their own: a tie whose net ran from one SRAM to the next broke the fast
@@ -244,8 +246,11 @@ paths and the scan-enable tree are timed and repaired as well. Toward the
 ``pclk`` clock gates its paths would fall under the crossing bound of one
 ``clk`` period without clock latency. Neither sign-off mode times
 ``scan_en``, which both hold constant, and shift runs ``pclk`` at 40 ns, so
-the flow gives these paths one ``pclk`` period (``flow/load.tcl``): in run
-eco-3 the ECO round's setup repair had spent itself on them (-0.662 ns).
+the ECO and final stages give these paths one ``pclk`` period
+(``relax_scan_enable`` in ``flow/eco_lib.tcl``): in run eco-3 the ECO
+round's setup repair had spent itself on them (-0.662 ns). The stages up to
+routing keep the crossing bound, since place-10 showed that the placement
+shifts with it.
 
 Flow
 ====
@@ -265,8 +270,7 @@ scan        ``flow/scan.tcl``        scan flops, clock-gate test enables
 pdn         ``flow/pdn.tcl``         power grid, grid check
 place       ``flow/place.tcl``       selector padding, channel members at their
                                      mouth proxies, global placement, members
-                                     to their bands, placer buffers on their
-                                     nets removed, scan
+                                     to their bands, scan
                                      chains, port buffers, repair, detailed
                                      placement, checks, timing report
 cts         ``flow/cts.tcl``         clock tree, buffers beside far sinks,
