@@ -60,3 +60,6 @@ place-11,0612696,place,,,,,,,placer buffers on every net of a member or macro re
 place-12,31a01c9,place,,,,,,,placer buffers removed only between nets of at most 16 pins (1543): remove_buffers reported 20606 buffers removed in its first call and repair_design had not passed its first 6400 nets after 10 min; stopped
 place-13,72c5cfd,place,,,,,,,the same 1543 buffers bypassed through odb: repair_design again did not pass its first 6400 nets in 6 min (the timer in ReduceToPi::reducePiDfs); stopped
 place-14,3eb3fe1,place,,,,,,,the 1847 placer buffers on member nets moved to the mean of their pins instead: repair_design again did not pass its first 6400 nets in 12 min (parasitic estimation of one net, memory unchanged); stopped; the flow went back to place-9's placement
+place-15,c297db9,place,-0.105,-0.128,,,,3276886,place-9's flow and settings on this machine (8 threads): the same figures as place-9
+cts-6,c297db9,cts,0.104,0.000,0.050,,,3469595,on place-15: pin buffer at each macro clock pin (leads 0.393 to 0.527 ns) and 301 buffers beside far sinks; clk skew 0.808 ns (slow); no clock pin over 150 ps at the slow corner before routing (max 0.138 ns)
+groute-13,c297db9,groute,-0.760,-24.955,-0.572,3,,,on cts-6; mouths P0 0 P1 0 P2 0 P3 0 (448 454 421 426 nets)
