@@ -58,7 +58,7 @@ runs are named by their ``+test`` argument in ``design.json``.
      - medium
      - A 100 um channel mouth has about 281 tracks for about 290 nets.
      - Channels without Metal5 straps, 150 um at first and 190 um since groute-9.
-     - Global route records ``runs/cts_groute.rst`` and ``runs/route.rst``, runs in ``runs/runs.csv``. With 150 um channels (groute-8) the P1 and P3 mouths carried 507 and 474 nets with 29 and 28 units of overflow, and the router's violations lay at the P1 mouth (route-1: 114; eco-1: 7 shorts over the P1 macros). With 190 um channels (groute-9) the four mouths carry 329, 548, 355 and 466 nets with 1 unit of overflow among them, and route-3 ended with 4 markers of one short (mouth capacity met). The channel bands took logic of other channels, whose nets detoured round the mouths (final-3: setup -2.749 ns). Since place-8 the placer sees each channel as its mouth, and each band holds only its channel's members (``doc/implementation.rst``, section "Channel members"): groute-10 gives 446, 450, 422 and 429 nets at the four mouths with no overflow there, 3 units over the core, and setup -0.671 ns at global route.
+     - Global route records ``runs/cts_groute.rst`` and ``runs/route.rst``, runs in ``runs/runs.csv``. With 150 um channels (groute-8) the P1 and P3 mouths carried 507 and 474 nets with 29 and 28 units of overflow, and the router's violations lay at the P1 mouth (route-1: 114; eco-1: 7 shorts over the P1 macros). With 190 um channels (groute-9) the four mouths carry 329, 548, 355 and 466 nets with 1 unit of overflow among them, and route-3 ended with 4 markers of one short (mouth capacity met). The channel bands took logic of other channels, whose nets detoured round the mouths (final-3: setup -2.749 ns). Since place-8 the placer sees each channel as its mouth, and each band holds only its channel's members (``doc/implementation.rst``, section "Channel members"): groute-10 gives 446, 450, 422 and 429 nets at the four mouths with no overflow there, 3 units over the core, and setup -0.671 ns at global route. On this machine groute-13 (place-15, the same placement as place-9) gives 448, 454, 421 and 426 nets with no overflow at the mouths and 3 units over the core, and route-6 ends with no router violation. Where the placer's own buffers on the members' nets stay at the proxies, the mouths overflow again (groute-12: 10,970 units after place-10).
 
 Second review of the resets and crossings
 =========================================

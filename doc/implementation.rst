@@ -237,9 +237,9 @@ far off across the macro columns: in cts-5 a read capture flop of
 clock slew at the slow corner before routing, 74 clock pins over 150 ps).
 After the fanout split, each register or clock gate more than 150 um from
 its net's driver gets a buffer beside it, shared by up to 8 such sinks
-within 60 um of each other. On the same placement that left 2 clock pins
-over 150 ps at the slow corner, against 74 (trial on the place-10
-database).
+within 60 um of each other. On the placement of place-10 that left 2 clock
+pins over 150 ps at the slow corner, against 74 (trial cts-5b), and on
+place-15 none (cts-6, worst 0.138 ns before routing).
 
 The flow times the functional mode with ``scan_en`` free, so that the shift
 paths and the scan-enable tree are timed and repaired as well. Toward the

@@ -148,10 +148,80 @@ gates' ``SCE`` pins (-0.662 ns under the crossing bound). The flow times
 it constant in both modes, so these paths are the flow's own. The ECO
 round's antenna repair took the rerouted nets from 74 antenna nets to 12.
 
+Clock buffers and the two-session ECO (place-10 to final-5)
+==========================================================
+
+On this machine the flow was run again from synthesis (8 threads).
+
+- place-10 (commit 27d3277) added the ``scan_en`` bound toward ``pclk`` to
+  every stage. The placement shifted: a read capture flop of
+  ``u_mem_plane3_b``, 21 um from its macro pin, was reached through a placer
+  buffer 2.3 mm away behind eight repair buffers (-2.440 ns placed), and
+  global route overflowed by 10,970 (groute-12). The run was stopped.
+- Removing the placer's buffers on the members' nets (place-11 to
+  place-13) or moving them between their pins (place-14) left the
+  electrical repair after scan insertion on nets that it did not finish in
+  10 to 15 minutes; those runs were stopped. ``remove_buffers``, given the
+  buffers' names in that stage, reported 20,606 buffers removed in its
+  first call.
+- The flow up to routing went back to place-9's (place-15 repeats its
+  figures exactly: -0.105 ns, 3,276,886 um2), and the ``scan_en`` bound
+  applies from the ECO on.
+
+.. code-block:: text
+
+   place: WNS -0.105 ns, TNS -0.128 ns, cell area 3276886 um2, 79178 instances
+   cts: 6 clock buffers added for the fanout limit
+   cts: 301 clock buffers added beside far sinks
+   cts: setup WNS 0.104 ns TNS 0.000 ns (slow), hold WNS 0.050 ns TNS 0.000 ns (fast), 0.050 ns (slow), cell area 3469595 um2
+   region        edges   overflow     nets
+   core              3          3        -
+   P0                0          0      448
+   P1                0          0      454
+   P2                0          0      421
+   P3                0          0      426
+   groute: overflow 3, setup WNS -0.760 ns TNS -24.955 ns (slow), hold WNS -0.572 ns TNS -45.534 ns (fast), -0.725 ns (slow)
+   route: 1 antenna rounds, 0 nets without wires, 0 router violations
+   eco: routed, setup WNS -1.370 ns TNS -31.087 ns (slow), hold WNS -0.437 ns TNS -26.030 ns (fast), -1.159 ns (slow)
+   eco: 2378 nets rerouted
+   eco: after repair, setup WNS -1.094 ns TNS -5.094 ns (slow), hold WNS -0.017 ns TNS -0.017 ns (fast), -0.031 ns (slow)
+   eco: 6 delay cells inserted, 0 taken out again
+   eco: 238 nets rerouted
+   eco: 2 antenna repair rounds
+   eco: after the ECO, setup WNS -1.091 ns TNS -5.089 ns (slow), hold WNS -0.046 ns TNS -0.046 ns (fast), -0.110 ns (slow)
+   final: setup WNS -1.091 ns TNS -5.089 ns (slow), hold WNS -0.046 ns TNS -0.046 ns (fast), -0.110 ns (slow), cell area 3492092 um2
+
+The clock changes (cts-6) left no clock pin over 150 ps at the slow corner
+before routing (worst 0.138 ns; 74 pins on the placement of place-10 with
+the earlier tree), and the macro clock pins lead their capture flops by
+0.393 to 0.527 ns. The ECO reads the routed parasitics with sign-off's
+corner capacitance (1.12 at the slow corner, 0.88 at the fast one), so the
+routed setup reads -1.370 ns where the nominal extraction of route-4 read
+-0.008 ns. After the round, the delay cells took the six hold endpoints
+left (four ``read_data_4`` flops and two macro write data inputs) to 0.062
+ns or more, and two antenna rounds took the rerouted nets from 96 antenna
+nets to none. The antenna rounds come after the delay cells, and their
+reroutes left hold at -0.046 ns (fast) and -0.110 ns (slow).
+
+The worst setup path (-1.091 ns, ``read_data_4[36]`` to
+``u_coarse_fuse.lowpass_sum[54]``) starts 1.6 ns later than the mean
+register clock: the clock gate ``_233466_`` of its bank stands below the
+``u_mem_fused1`` macro and its subtree's root above it, so the gate's own
+output drives 0.209 pF of routed wire round the macro (1.207 ns, 1.33 ns of
+slew at the slow corner). The gate stood at (1296, 740) um after placement
+and (1373, 801) um after the tree stage. A trial (cts-7, not taken into the flow, stopped after its tree stage)
+that moves each clock gate with a load over 100 um away to the mean of its
+loads, right after the tree is built, moved none: at that point no gate had
+such a load. The step of the tree stage that separates the gate from its
+subtree is not yet found.
+
 Next work
 =========
 
-The P1 and P3 mouths need room for about 500 nets: a wider mouth or lower
-channel, or fewer nets through it, decided at global route. After that, an
-ECO round on the routed database for hold, slew and capacitance, and a power
-grid fed closer to the east column for the IR drop.
+- The clock gate ``_233466_`` and its subtree: find the tree-stage step
+  that puts a macro between them, then keep each gate beside its subtree's
+  root.
+- Slew on long routed nets and on nets that the antenna rounds load with
+  diodes: a further repair round after the antenna rounds, with delay cells
+  for the hold endpoints that its reroute leaves.
+- The placer's buffers on the channel members' nets (place-10).

@@ -1,7 +1,7 @@
 # ============================================================================
 # layout_picture.py : PNG picture of a placed or routed DEF
 # ============================================================================
-# Run: klayout -zz -rd def=FILE.def -rd png=FILE.png -r scripts/layout_picture.py
+# Run: klayout -zz -rd def_file=FILE.def -rd png=FILE.png -r scripts/layout_picture.py
 import os
 
 import klayout.db as db
