@@ -6,6 +6,80 @@
 Full sign-off runs
 =====================
 
+signoff-6 (recorded, on final-5)
+================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 10"`` ran the sign-off
+command on the final-5 database, netlist and GDS (flow of commit c297db9 on
+8 threads: place-15, cts-6 with pin buffers at the macro clock pins and
+buffers beside far clock sinks, groute-13, route-6, and the two-session
+ECO eco-4), with the pending list of commit 2ecbf5d. It then ran the
+project's own checks. ``runs/signoff.csv`` holds its recorded figures. A
+partial run (``--only clocks,antenna,slack,electrical``) on the same files
+came first, and the pending list was written from it.
+
+============ ======= ========================================================
+Check        Outcome Figure or cause
+============ ======= ========================================================
+routing      pass    0 router violations, 0 opens, 0 shorts; 7.77 m of wire,
+                     735,192 vias
+drc          pass    main deck, 590 KLayout rules, no marker; GDS equals the
+                     database
+lvs          pass    737,949 instances, 87,861 nets and 213 ports compared
+                     (SRAMs at their pins, as the kit's black boxes)
+ir           pass    VSS 0.29% (3.5 mV), VDD 0.21% (2.57 mV)
+antenna      pass    no net over the kit's ratios
+clocks       pass    clock pin slew 136.9 ps at typical (limit 150 ps); port
+                     register skew 0.480 ns (limit 0.5)
+slack        open    setup -1.091 ns (func, slow; 22 of 36,710 endpoints,
+                     5.088 ns in all; worst read_data_4[36] to
+                     u_coarse_fuse.lowpass_sum[54]); hold -0.110 ns slow,
+                     -0.098 ns typical, -0.046 ns fast (one endpoint,
+                     read_select_3[6] to read_data_4[9]), the same in shift
+electrical   open    slow corner: 67 slew misses (worst 1.798 ns at
+                     place19222/A against 1 ns), typical: 2;
+                     u_mem_fused1 A_DOUT[5] 74.9 fF and A_DOUT[4] 65.7 fF
+                     against 64 fF; the fast corner passes
+goals        open    strip_row_lane_cycles 5,060 against 384
+============ ======= ========================================================
+
+The other checks (lock, design, size, bench, structure, crossings, equiv,
+placement, coverage, grid, parasitics, corners, macros, power, constrained,
+exceptions, sdc, mutants, gatesim, rtl) pass. Verdict: ``SIGNOFF OPEN`` (26
+passed; open: slack, electrical, goals, each on its pending row; ``record``
+wrote 18 figures). The run took 37 minutes on 10 cores. Own checks after
+it, on final-5: ``scripts/scan_shift.sh`` on ``final.v`` traced the eight
+chains (17,835 scan flops, chain 7 with 80 flops on ``pclk``) and shifted
+through each with no miss (SCAN SHIFT PASS); ``scripts/four_state.sh``
+passed (FOUR STATE PASS); ``scripts/check_floorplan.tcl`` on ``final.odb``
+found no miss.
+
+Against signoff-5 (final-4), the clock pin slew (281.2 ps on 20 pins) and
+the antennas (12 nets) now pass, hold fell from four endpoints to one and
+slew misses from 134 to 67, and setup is worse: -1.091 ns against -0.362 ns.
+The flow's own figures after eco-4 equal sign-off's to the picosecond
+(setup -1.091 ns, hold -0.046 ns fast and -0.110 ns slow), since the ECO
+and final stages now read the extraction with sign-off's corner
+capacitance; on final-4 the flow read -0.008 ns of setup where sign-off
+read -0.362 ns.
+
+Causes and next work (final-5)
+==============================
+
+- Setup: the worst 22 endpoints lie behind paths launched by the
+  ``read_data_4`` bank, whose clock gate ``_233466_`` the tree builder
+  placed over ``u_mem_fused1`` and legalisation put on the macro's lower
+  edge, while the gate's subtree root stands above it. The gate's own
+  output then drives 0.209 pF of routed wire (1.207 ns, 1.33 ns of slew),
+  and the bank's clock arrives 1.6 ns after the mean. Clock cells that the
+  tree builder places over a macro need to go to the side of their loads
+  (``runs/route.rst``).
+- Hold: ``read_data_4[9]``, left by the antenna rounds' reroute after the
+  delay cells; a delay-cell pass after the antenna rounds.
+- Electrical: 67 slew misses on long routed nets and on nets that the
+  antenna rounds load with diodes, and the two ``u_mem_fused1`` read data
+  outputs; a repair pass after the antenna rounds.
+
 signoff-5 (recorded, on final-4)
 ================================
 

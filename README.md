@@ -11,14 +11,14 @@ height map. It is one flat level `edf` in IHP SG13G2 with ten
 slave at 50 MHz.
 
 The design is **not signed off**. The RTL is frozen (commit 77f8705) and the
-flow runs from RTL to GDS. The full sign-off run signoff-5 on final-4 ends
-`SIGNOFF OPEN`: routing, LVS, DRC and IR drop pass, and setup, hold,
-electrical limits, clock pin slew, antennas, throughput and cell count are
+flow runs from RTL to GDS. The full sign-off run signoff-6 on final-5 ends
+`SIGNOFF OPEN`: routing, DRC, LVS, IR drop, antennas and the clock checks
+pass, and setup, hold, electrical limits, throughput and cell count are
 open, each listed in `signoff/pending` with its figure.
 
 ![Routed layout](runs/route.png)
 
-*Routed layout (run final-4, 190 um channels, channel members): plane
+*Routed layout (run final-5, 190 um channels, channel members): plane
 macros in the west and east columns, fused macros F0 (top) and F1 in the
 centre column, the blocked channel middles and back gaps, and logic with
 fill in the hub and the south band. Made by `scripts/layout_picture.py` from
@@ -27,34 +27,36 @@ the final DEF.*
 ## Targets and results
 
 The RTL is that of commit 77f8705 (frozen). The figures below come from
-final-4, made by the flow of commit d7a11a4 (channel members placed through
-their mouths, ties grouped by macro, ECO round with antenna repair): route-4
-and one ECO round (eco-3), recorded by signoff-5 (`runs/signoff.rst`,
-`runs/signoff.csv`). Later commits change a comment in the flow, the
-sign-off configuration's deck setting, documents and records. The bench and coverage figures come from commit 4569e4f and later.
-Every run is listed in `runs/runs.csv`, and the records in `runs/` give the
-causes.
+final-5, made on 8 threads by the flow of commit c297db9 (place-9's
+placement, macro straps at 15 um, pin buffers at the macro clock pins and
+buffers beside far clock sinks, the two-session ECO with sign-off's corner
+capacitance, delay cells and antenna rounds): place-15, cts-6, groute-13,
+route-6 and eco-4, recorded by signoff-6 (`runs/signoff.rst`,
+`runs/signoff.csv`). Later commits change documents, records, the pending
+list and @LATER@. The bench and coverage figures come from commit 4569e4f
+and later. Every run is listed in `runs/runs.csv`, and the records in
+`runs/` give the causes.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the model | bit-exact | 10 of 10 bench runs pass; gatesim passes on both netlists | bench-4, signoff-5 | met |
+| Function against the model | bit-exact | 10 of 10 bench runs pass; gatesim passes on both netlists | bench-4, signoff-6 | met |
 | Coverage | 90% of lines and branches | 100% and 100% (11 unreachable points excluded with reasons; 99.55% and 99.14% without) | coverage-2 | met |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 2,530 cycles | signoff-5 | open |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 2,530 cycles | signoff-6 | open |
 | LANES | 2 to 4 | 2 | bench-4 | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 64,249 | place-4 | open (0.4% over the ceiling) |
-| Outline (frozen) | 46% utilisation, 1.6:1 | core 3179.52 x 1988.28 um, die 3198.72 x 2010.96 um, 45.98% | place-8 | met |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses | place-8, final-4 | met |
-| Global route | no overflow | 3 units over the core, none at the four mouths (446, 450, 422, 429 nets) | groute-10 | open (3 units) |
-| Detailed route and ECO | no violation | 0 router violations; routing check passes | route-4, eco-3, signoff-5 | met |
-| Setup, slow corner, extracted | 0 ns | -0.362 ns, 12 endpoints | signoff-5 | open |
-| Hold, fast and slow corners | 0 ns | -0.065 ns fast, 4 endpoints at u_mem_plane0_b write data | signoff-5 | open |
-| Slew and capacitance | SDC and Liberty limits | 134 slew misses at the slow corner (worst 1.728 ns); 3 macro output loads of 71.5 fF against 64 | signoff-5 | open |
-| Clock pin slew, port skew | 150 ps at typical, 0.5 ns | 281.2 ps on 20 pins; port register skew 0.215 ns | signoff-5 | slew open, skew met |
-| Static IR drop | 3% | VDD 0.16%, VSS 0.18% | signoff-5 | met |
-| Antennas | kit's ratios | 12 nets over | signoff-5 | open |
-| LVS, DRC | clean | LVS passes; DRC main deck passes (extra rules left out, as at release) | signoff-5 | met |
-| Scan shift, final netlist | every chain | 8 chains, 17,835 flops | signoff-5 | met |
-| Logic checks | signoff | equiv, rtl, structure, crossings, gatesim pass | signoff-5 | met |
+| Outline (frozen) | 46% utilisation, 1.6:1 | core 3179.52 x 1988.28 um, die 3198.72 x 2010.96 um, 45.98% | place-15 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses | place-15, final-5 | met |
+| Global route | no overflow | 3 units over the core, none at the four mouths (448, 454, 421, 426 nets) | groute-13 | open (3 units) |
+| Detailed route and ECO | no violation | 0 router violations; routing check passes | route-6, eco-4, signoff-6 | met |
+| Setup, slow corner, extracted | 0 ns | -1.091 ns, 22 endpoints (5.088 ns in all); the flow's figure after eco-4 is the same | signoff-6 | open |
+| Hold, all corners | 0 ns | -0.110 ns slow, -0.098 ns typical, -0.046 ns fast, one endpoint (read_data_4[9]) | signoff-6 | open |
+| Slew and capacitance | SDC and Liberty limits | 67 slew misses at the slow corner (worst 1.798 ns), 2 at typical; u_mem_fused1 A_DOUT[4] and [5] 65.7 and 74.9 fF against 64 | signoff-6 | open |
+| Clock pin slew, port skew | 150 ps at typical, 0.5 ns | 136.9 ps; port register skew 0.480 ns | signoff-6 | met |
+| Static IR drop | 3% | VSS 0.29% (3.5 mV), VDD 0.21% | signoff-6 | met |
+| Antennas | kit's ratios | no net over | signoff-6 | met |
+| LVS, DRC | clean | LVS passes; DRC main deck passes (extra rules left out, as at release) | signoff-6 | met |
+| Scan shift, final netlist | every chain | 8 chains, 17,835 flops | signoff-6 | met |
+| Logic checks | signoff | equiv, rtl, structure, crossings, gatesim, mutants pass | signoff-6 | met |
 
 ## Closed and open
 
@@ -62,21 +64,23 @@ Closed: specification and interface (`doc/`), bit-exact reference model
 (`model/`), the review table (`doc/design_review.rst`), RTL of every unit at
 full size and its freeze, the self-checking testbench (ten runs), coverage,
 the mutation check, constraints for the `func` and `shift` modes, and the
-own OpenROAD stages from floorplan to GDS with eight scan chains and an ECO
-round on the routed database. Since the channel members (place-8) the
-router ends clean, and signoff-5 passes routing, LVS, DRC and IR drop with
-the other logic and layout checks.
+own OpenROAD stages from floorplan to GDS with eight scan chains and a
+two-session ECO on the routed database. Since final-5 the clock pin slew
+(136.9 ps against 150) and the antennas pass, and the flow's timing after
+the ECO equals sign-off's (the ECO reads the routed parasitics with
+sign-off's corner capacitance).
 
 Open, each in `signoff/pending` with its figure: the throughput target (the
 tasks of a strip run one after another, about 13 times too slow); the cell
-count, 0.4% over the ceiling; setup (-0.362 ns) and hold (-0.065 ns); 134
-slew misses and three macro output loads; clock pin slew at 281.2 ps on 20
-pins, on macro clock pins and read capture flops fed over long wires from
-their tap nets; 12 antenna nets after the ECO round's repair; and the two
-late changes. The kit's DRC extra rules are left out, as a release run
-leaves them out for a block of this size: two of their six parts had not
-ended after 3 h on final-2 and after 4 h on final-3 and were stopped; the
-other four found no marker on final-2.
+count, 0.4% over the ceiling; setup (-1.091 ns, from one bank launched
+late behind the clock gate `_233466_`, which the tree stage left on the far
+side of `u_mem_fused1` from its subtree); hold (-0.110 ns on one endpoint
+that the antenna rounds' reroute left); 67 slew misses on long routed nets
+and diode-loaded nets and two macro output loads. @TRIAL@ The kit's DRC
+extra rules are left out, as a release run leaves them out for a block of
+this size: two of their six parts had not ended after 3 h on final-2 and
+after 4 h on final-3 and were stopped; the other four found no marker on
+final-2.
 
 ## Use
 
