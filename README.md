@@ -33,7 +33,7 @@ buffers beside far clock sinks, the two-session ECO with sign-off's corner
 capacitance, delay cells and antenna rounds): place-15, cts-6, groute-13,
 route-6 and eco-4, recorded by signoff-6 (`runs/signoff.rst`,
 `runs/signoff.csv`). Later commits change documents, records, the pending
-list and @LATER@. The bench and coverage figures come from commit 4569e4f
+list and the layout picture's script comment. The bench and coverage figures come from commit 4569e4f
 and later. Every run is listed in `runs/runs.csv`, and the records in
 `runs/` give the causes.
 
@@ -76,7 +76,7 @@ count, 0.4% over the ceiling; setup (-1.091 ns, from one bank launched
 late behind the clock gate `_233466_`, which the tree stage left on the far
 side of `u_mem_fused1` from its subtree); hold (-0.110 ns on one endpoint
 that the antenna rounds' reroute left); 67 slew misses on long routed nets
-and diode-loaded nets and two macro output loads. @TRIAL@ The kit's DRC
+and diode-loaded nets and two macro output loads. The kit's DRC
 extra rules are left out, as a release run leaves them out for a block of
 this size: two of their six parts had not ended after 3 h on final-2 and
 after 4 h on final-3 and were stopped; the other four found no marker on
