@@ -135,6 +135,59 @@ proc split_clock_nets {limit} {
 split_clock_nets 8
 puts "cts: $split_count clock buffers added for the fanout limit"
 
+# The tree builder places clock buffers and clock gates at their tree
+# positions, some of them over a macro, and legalisation then puts each on
+# the nearer macro edge, which may be the far side from its loads: the gate
+# _233466_ went from (1296, 740) um to (1373, 903) um over u_mem_fused1 and
+# was legalised to its lower edge, 217 um and a macro away from its
+# subtree's root above it (eco-4: 1.207 ns on that routed net, setup
+# -1.091 ns). Each clock cell over a macro and its halo therefore moves to
+# the macro edge on the side of its loads' mean, before legalisation.
+proc clock_cells_off_macros {} {
+  global block macro_halo
+  set halo [ord::microns_to_dbu $macro_halo]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+      set sum 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr sum $load_y
+        incr count
+      }
+      if {!$count} break
+      if {$sum / $count > ($y0 + $y1) / 2} {
+        $inst setLocation $x $y1
+      } else {
+        $inst setLocation $x [expr {$y0 - $row}]
+      }
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+puts "cts: [clock_cells_off_macros] clock cells moved off macros to their loads' side"
+
 # The tree builder hangs some sinks on upper tree nets whose drivers stand
 # far away, across macros (cts-5: read_capture[45] of u_mem_plane2_a on a
 # net driven from 1.08 mm away, 0.564 ns of clock slew at the slow corner
