@@ -241,6 +241,17 @@ within 60 um of each other. On the placement of place-10 that left 2 clock
 pins over 150 ps at the slow corner, against 74 (trial cts-5b), and on
 place-15 none (cts-6, worst 0.138 ns before routing).
 
+The tree builder places some clock buffers and clock gates over a macro,
+and legalisation then puts each on the nearer macro edge, which may be the
+far side from its loads. In eco-4 the clock gate of the ``read_data_4``
+bank sat below ``u_mem_fused1`` and its subtree's root above it: its own
+output drove 0.209 pF of routed wire round the macro (1.207 ns at the slow
+corner), and the bank's paths missed setup by up to 1.091 ns (signoff-6).
+Right after the tree is built, each clock cell over a macro and its halo
+therefore moves to the macro edge on the side of its loads' mean (406 cells
+on place-15, run cts-8; routed setup -0.852 ns against -1.370 ns without
+the move, eco-5 against eco-4).
+
 The flow times the functional mode with ``scan_en`` free, so that the shift
 paths and the scan-enable tree are timed and repaired as well. Toward the
 ``pclk`` clock gates its paths would fall under the crossing bound of one
@@ -273,7 +284,8 @@ place       ``flow/place.tcl``       selector padding, channel members at their
                                      to their bands, scan
                                      chains, port buffers, repair, detailed
                                      placement, checks, timing report
-cts         ``flow/cts.tcl``         clock tree, buffers beside far sinks,
+cts         ``flow/cts.tcl``         clock tree, clock cells off macros,
+                                     buffers beside far sinks,
                                      macro clocks ahead of their capture
                                      flops, SDC read again, setup and hold
                                      repair

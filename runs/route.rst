@@ -209,18 +209,47 @@ register clock: the clock gate ``_233466_`` of its bank stands below the
 ``u_mem_fused1`` macro and its subtree's root above it, so the gate's own
 output drives 0.209 pF of routed wire round the macro (1.207 ns, 1.33 ns of
 slew at the slow corner). The gate stood at (1296, 740) um after placement
-and (1373, 801) um after the tree stage. A trial (cts-7, not taken into the flow, stopped after its tree stage)
-that moves each clock gate with a load over 100 um away to the mean of its
-loads, right after the tree is built, moved none: at that point no gate had
-such a load. The step of the tree stage that separates the gate from its
-subtree is not yet found.
+and (1373, 801) um after the tree stage. A trial (cts-7, not taken into the
+flow, stopped after its tree stage) that moves each clock gate with a load
+over 100 um away to the mean of its loads, right after the tree is built,
+moved none. A probe of the tree stage on place-15 then showed the step:
+``clock_tree_synthesis`` itself moves the gate to (1373, 903) um, over
+``u_mem_fused1``, where its two loads lie within 109 um, and the
+legalisation that follows puts it on the macro's lower edge, 217 um and a
+macro away from its subtree's root above.
+
+Clock cells off the macros (cts-8 onward)
+=========================================
+
+The tree stage now moves every clock buffer and clock gate that the tree
+builder places over a macro and its halo to the macro edge on the side of
+its loads' mean, before legalisation (``doc/implementation.rst``, section
+"Clocks and scan"). On place-15 it moved 406 clock cells (cts-8, 4 threads).
+The run was still in its ECO when this record was written; its figures up
+to the ECO round, against those of the same placement without the move:
+
+.. code-block:: text
+
+   cts-8:     setup WNS 0.102 ns (slow), hold WNS 0.049 ns (fast), 0.049 ns (slow), cell area 3469614 um2
+   groute-14: overflow 3 (mouths 447 451 421 426 nets, none over), setup WNS -0.747 ns TNS -22.233 ns, hold WNS -0.201 ns TNS -14.389 ns (fast)
+   route-7:   0 router violations, 12 antenna nets after one round
+   eco-5:     routed, setup WNS -0.852 ns TNS -13.800 ns (slow), hold WNS -0.181 ns TNS -9.450 ns (fast), -0.481 ns (slow)
+   eco-5:     2020 nets rerouted
+   eco-5:     after repair, setup WNS -0.108 ns TNS -0.369 ns (slow), hold WNS -0.031 ns TNS -0.104 ns (fast), 0.034 ns (slow)
+
+   groute-13: overflow 3, setup WNS -0.760 ns TNS -24.955 ns, hold WNS -0.572 ns TNS -45.534 ns (fast)
+   eco-4:     routed, setup WNS -1.370 ns TNS -31.087 ns (slow), hold WNS -0.437 ns TNS -26.030 ns (fast), -1.159 ns (slow)
+   eco-4:     after repair, setup WNS -1.094 ns TNS -5.094 ns (slow), hold WNS -0.017 ns TNS -0.017 ns (fast), -0.031 ns (slow)
+
+@ECO5@
+The flow of the landed commit therefore includes the move; final-5 and
+signoff-6 were made without it.
 
 Next work
 =========
 
-- The clock gate ``_233466_`` and its subtree: find the tree-stage step
-  that puts a macro between them, then keep each gate beside its subtree's
-  root.
+- Finish the run with clock cells off the macros (eco-5 onward) and sign
+  it off.
 - Slew on long routed nets and on nets that the antenna rounds load with
   diodes: a further repair round after the antenna rounds, with delay cells
   for the hold endpoints that its reroute leaves.

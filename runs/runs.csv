@@ -67,3 +67,6 @@ route-6,c297db9,route,,,,,0,,on groute-13 (8 threads): 0 router violations; one 
 eco-4,c297db9,eco,-1.091,-5.089,-0.046,,0,,two sessions on route-6 with corner capacitance 1.12 slow and 0.88 fast: routed setup -1.370 ns hold -0.437 ns fast -1.159 ns slow; round: 2378 nets rerouted to setup -1.094 ns hold -0.017 ns; finish: 22 slew buffers and 70 resized; 6 delay cells (hold to 0.062 ns or more); 238 nets rerouted; antennas 96 then 9 then 0 in two rounds; after it hold -0.046 ns fast and -0.110 ns slow; flow's worst setup path launched behind clock gate _233466_ (1.207 ns on its routed output net)
 final-5,c297db9,final,-1.091,-5.089,-0.046,,0,3492092,final database of eco-4
 cts-7,c297db9,cts,0.104,0.000,0.050,,,3469595,uncommitted trial on c297db9 and place-15 (7 threads): clock gates with a load over 100 um away moved to the mean of their loads after the tree is built; none moved, the same figures as cts-6; stopped
+cts-8,fa192ec,cts,0.102,0.000,0.049,,,3469614,on place-15 (4 threads): 406 clock cells placed over macros by the tree builder moved to their loads' side before legalisation; 295 far-sink buffers
+groute-14,fa192ec,groute,-0.747,-22.233,-0.201,3,,,on cts-8; mouths P0 0 P1 0 P2 0 P3 0 (447 451 421 426 nets)
+route-7,fa192ec,route,,,,,0,,on groute-14 (4 threads): 0 router violations; 12 antenna nets after one round

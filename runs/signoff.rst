@@ -71,9 +71,11 @@ Causes and next work (final-5)
   placed over ``u_mem_fused1`` and legalisation put on the macro's lower
   edge, while the gate's subtree root stands above it. The gate's own
   output then drives 0.209 pF of routed wire (1.207 ns, 1.33 ns of slew),
-  and the bank's clock arrives 1.6 ns after the mean. Clock cells that the
-  tree builder places over a macro need to go to the side of their loads
-  (``runs/route.rst``).
+  and the bank's clock arrives 1.6 ns after the mean. The tree builder
+  itself had placed the gate over the macro. The flow of commit fa192ec
+  moves such clock cells to their loads' side (406 on place-15); its run
+  routed at -0.852 ns against -1.370 ns and was stopped in its ECO at
+  landing, not signed off (``runs/route.rst``).
 - Hold: ``read_data_4[9]``, left by the antenna rounds' reroute after the
   delay cells; a delay-cell pass after the antenna rounds.
 - Electrical: 67 slew misses on long routed nets and on nets that the

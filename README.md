@@ -33,7 +33,15 @@ buffers beside far clock sinks, the two-session ECO with sign-off's corner
 capacitance, delay cells and antenna rounds): place-15, cts-6, groute-13,
 route-6 and eco-4, recorded by signoff-6 (`runs/signoff.rst`,
 `runs/signoff.csv`). Later commits change documents, records, the pending
-list and the layout picture's script comment. The bench and coverage figures come from commit 4569e4f
+list and the layout picture's script comment, and commit fa192ec changes the
+clock tree stage: clock cells that the tree builder places over a macro move
+to the macro edge on their loads' side before legalisation. On the same
+placement that took routed setup from -1.370 ns to -0.852 ns, and after the
+ECO round from -1.094 ns to -0.108 ns (hold -0.031 ns fast), eco-5 against
+eco-4, flow figures with sign-off's corner capacitance, which equalled
+sign-off's on final-5. @ECO5README@ It is not signed off
+(`runs/route.rst`). `make signoff` now rebuilds with
+the move. The bench and coverage figures come from commit 4569e4f
 and later. Every run is listed in `runs/runs.csv`, and the records in
 `runs/` give the causes.
 
@@ -74,7 +82,8 @@ Open, each in `signoff/pending` with its figure: the throughput target (the
 tasks of a strip run one after another, about 13 times too slow); the cell
 count, 0.4% over the ceiling; setup (-1.091 ns, from one bank launched
 late behind the clock gate `_233466_`, which the tree stage left on the far
-side of `u_mem_fused1` from its subtree); hold (-0.110 ns on one endpoint
+side of `u_mem_fused1` from its subtree; the flow now moves such clock
+cells, run eco-5 above, not yet signed off); hold (-0.110 ns on one endpoint
 that the antenna rounds' reroute left); 67 slew misses on long routed nets
 and diode-loaded nets and two macro output loads. The kit's DRC
 extra rules are left out, as a release run leaves them out for a block of
