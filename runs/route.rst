@@ -225,8 +225,8 @@ The tree stage now moves every clock buffer and clock gate that the tree
 builder places over a macro and its halo to the macro edge on the side of
 its loads' mean, before legalisation (``doc/implementation.rst``, section
 "Clocks and scan"). On place-15 it moved 406 clock cells (cts-8, 4 threads).
-The run was still in its ECO when this record was written; its figures up
-to the ECO round, against those of the same placement without the move:
+The run was stopped in its ECO at landing; its figures up to the ECO
+round, against those of the same placement without the move:
 
 .. code-block:: text
 
@@ -241,7 +241,13 @@ to the ECO round, against those of the same placement without the move:
    eco-4:     routed, setup WNS -1.370 ns TNS -31.087 ns (slow), hold WNS -0.437 ns TNS -26.030 ns (fast), -1.159 ns (slow)
    eco-4:     after repair, setup WNS -1.094 ns TNS -5.094 ns (slow), hold WNS -0.017 ns TNS -0.017 ns (fast), -0.031 ns (slow)
 
-@ECO5@
+In eco-5's second session, slew repair and 8 delay cells (hold at their
+pins to 0.041 ns or more) were followed by a reroute of 242 nets with no
+router violation, and by antenna rounds that took the rerouted nets from 71
+antenna nets to 10 and then 1. The run was stopped in its third antenna
+round at landing, before its final timing and before fill, so it has no
+final database and no sign-off run.
+
 The flow of the landed commit therefore includes the move; final-5 and
 signoff-6 were made without it.
 

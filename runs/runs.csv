@@ -70,3 +70,4 @@ cts-7,c297db9,cts,0.104,0.000,0.050,,,3469595,uncommitted trial on c297db9 and p
 cts-8,fa192ec,cts,0.102,0.000,0.049,,,3469614,on place-15 (4 threads): 406 clock cells placed over macros by the tree builder moved to their loads' side before legalisation; 295 far-sink buffers
 groute-14,fa192ec,groute,-0.747,-22.233,-0.201,3,,,on cts-8; mouths P0 0 P1 0 P2 0 P3 0 (447 451 421 426 nets)
 route-7,fa192ec,route,,,,,0,,on groute-14 (4 threads): 0 router violations; 12 antenna nets after one round
+eco-5,fa192ec,eco,-0.108,-0.369,-0.031,,0,,on route-7 (4 threads): routed setup -0.852 ns hold -0.181 ns fast -0.481 ns slow; round: 2020 nets rerouted to setup -0.108 ns hold -0.031 ns fast 0.034 ns slow; finish: 8 delay cells, 242 nets rerouted with 0 router violations, antenna rounds 71 then 10 then 1 net; stopped in the third antenna round at landing (no final database)

@@ -39,7 +39,7 @@ to the macro edge on their loads' side before legalisation. On the same
 placement that took routed setup from -1.370 ns to -0.852 ns, and after the
 ECO round from -1.094 ns to -0.108 ns (hold -0.031 ns fast), eco-5 against
 eco-4, flow figures with sign-off's corner capacitance, which equalled
-sign-off's on final-5. @ECO5README@ It is not signed off
+sign-off's on final-5. That run was stopped at landing in the antenna rounds of its ECO, with no final database. It is not signed off
 (`runs/route.rst`). `make signoff` now rebuilds with
 the move. The bench and coverage figures come from commit 4569e4f
 and later. Every run is listed in `runs/runs.csv`, and the records in
