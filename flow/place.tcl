@@ -144,10 +144,32 @@ dict for {channel layout} $channels {
   }
   puts "place: channel $channel has $count members"
 }
-dict for {inst_name member} $members {
-  set inst [$block findInst $inst_name]
-  $inst setLocation {*}[dict get $channels [dict get $member channel] proxy]
-  $inst setPlacementStatus FIRM
+# The members of a channel stand in a square at the proxy, at the placement
+# density, so that the placer sees their area where it lies.
+dict for {channel layout} $channels {
+  set names {}
+  set area 0
+  dict for {inst_name member} $members {
+    if {[dict get $member channel] eq $channel} {
+      set inst [$block findInst $inst_name]
+      lappend names $inst_name
+      set master [$inst getMaster]
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set per_row [expr {int(ceil(sqrt([llength $names])))}]
+  set pitch [expr {int(sqrt($area / double([llength $names]) / $place_density))}]
+  lassign [dict get $layout proxy] proxy_x proxy_y
+  set start_x [expr {$proxy_x - $per_row * $pitch / 2}]
+  set start_y [expr {$proxy_y - $per_row * $pitch / 2}]
+  set index 0
+  foreach inst_name $names {
+    set inst [$block findInst $inst_name]
+    $inst setLocation [expr {$start_x + ($index % $per_row) * $pitch}] \
+                      [expr {$start_y + ($index / $per_row) * $pitch}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
 }
 set band_blockages {}
 dict for {channel layout} $channels {
@@ -163,18 +185,19 @@ dict for {channel layout} $channels {
 # them (-keep_resize_below_overflow 0) the electrical repair after placement
 # built fanout trees of sg13g2_buf_1 that no placer iteration spread, and
 # placed setup was -4.252 ns against -0.146 ns (runs place-7 and place-8).
-# With PLACE_STOP=global (the CI build) the placement is neither timing nor
-# routability driven, and port buffers and repair are left out, because CI
-# judges constraints, supplies and macros but no slack. The stage then
-# writes global_place.odb. Its cells are still legalised, because
-# check_power_grid takes a cell off its row for an unconnected one.
+# The placement is neither timing nor routability driven. On the frame
+# netlist the routability mode held the overflow at 0.21 for over 2,000
+# iterations, and each timing-driven step runs repair_design over 223,000
+# nets inside the placer (place-frame-1). Repair follows the placement once.
+# With PLACE_STOP=global (the CI build) port buffers and repair are left
+# out, because CI judges constraints, supplies and macros but no slack. The
+# stage then writes global_place.odb. Its cells are still legalised,
+# because check_power_grid takes a cell off its row for an unconnected one.
 set stage place
-set placer_modes {-timing_driven -routability_driven}
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   set stage global_place
-  set placer_modes {}
 }
-global_placement -density $place_density {*}$placer_modes
+global_placement -density $place_density
 
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
@@ -261,10 +284,97 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
+# repair_design rebuilds a net's Steiner tree after every buffer that it
+# adds, which on scan_en (59,563 loads) did not end in 40 minutes
+# (place-frame-2). Every net over wide_net_loads loads therefore gets a
+# buffer tree first, built by halving its loads along the wider side of
+# their box until groups of fanout_limit remain, one buffer at each group's
+# centre, level by level up to the driver. repair_design then sizes it.
+set wide_net_loads 1000
+set fanout_limit   8
+set tree_buffer    sg13g2_buf_4
+
+proc split_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  # Halves stay multiples of the limit, so that leaf groups are full.
+  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set half [expr {($groups / 2) * $limit}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set tree_count 0
+proc buffer_wide_net {net} {
+  global block fanout_limit tree_buffer tree_count
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  while {[llength $loads] > $fanout_limit} {
+    set next {}
+    foreach group [split_groups $loads $fanout_limit] {
+      incr tree_count
+      set buffer [odb::dbInst_create $block $master fanout_tree_$tree_count]
+      set buffer_net [odb::dbNet_create $block fanout_tree_net_$tree_count]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $buffer_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      [$buffer findITerm X] connect $buffer_net
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set loads $next
+  }
+}
+
 if {$stage eq "place"} {
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && $net ni $clock_nets &&
+        [llength [$net getITerms]] > $wide_net_loads} {
+      set before $tree_count
+      buffer_wide_net $net
+      puts [format "place: %s buffered by %d tree buffers" [$net getName] [expr {$tree_count - $before}]]
+    }
+  }
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
+
+  # A flop resized by repair_design changes the load on the unbuilt clock
+  # net, whose 16,848 sinks then take new slews and arrivals, once for each
+  # flop. The flop sizes are therefore held during the repair (place-frame-3:
+  # no progress in 15 minutes; held, the repair took 4 minutes).
+  set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
+  set_dont_use $flop_masters
   repair_design
+  unset_dont_use $flop_masters
+  set_dont_use $dont_use_cells
 }
 
 # ----------------------------------------------------------------------------
