@@ -263,8 +263,8 @@ gives what that work found against the specification, and its outcome.
    * - F2
      - medium
      - In level 2, plane ``p`` position 22 and plane ``p + 1`` position 20 fall in one cycle three times per coarse row.
-     - Position 20 keeps its cycle and positions 22 and 23 follow one cycle later. Their words still land in their slots, and coarse group 5 keeps 33 cycles of slack. ``model/schedule.py`` still models the specification's cycle.
-     - Level 2 unit bench against the trace (408 positions exact, 24 one cycle late); bench-frame-1.
+     - Position 20 keeps its cycle and positions 22 and 23 of every plane but the last follow one cycle later, as the specification states (section Level 2). ``model/schedule.py`` plays the shared row filter with one start per cycle, so words 4 to 8 of coarse group 5 of those planes are ready one cycle later. In every case of the check their write slots are unchanged and each still waits at least one cycle for its slot. The queue occupancies, the final-read margin of 282 cycles and the decision times are unchanged, because the last plane of a strip is never moved. Coarse group 5 is decided in cycle 808 after its reference, 34 cycles before its first read request.
+     - Level 2 unit bench on the vectors of ``model/schedule.py`` (4, 2 and 3 planes, 8 rows each): 432 of 432 positions at the schedule's cycle. The bench fails on any position off its cycle (vectors of the former model: 24 one cycle late, fail). With an idle frame after every second, third or fourth working frame, 8, 2 and 8 positions of plane 1 are one cycle early in the idle frame, as stated. ``--fault position``; bench-frame-1.
    * - F3
      - medium
      - The coarse ring's macro follows the global coarse row ``F/4 + m``, not ``m``. The two differ for a strip whose start frame is not a multiple of 8.

@@ -331,8 +331,18 @@ been read, which may be in the plane's next turn. The row filter needs
 columns ``2n-4`` to ``2n+5`` for coarse position ``n``, mirrored over 48,
 and keeps nine columns of both column outputs of the four trees per plane.
 Position ``n`` of all trees is out 18 cycles after the read slot of the last
-entry of the word that holds column ``min(2n+5, 47)``, one cycle later for
-each earlier position completed by the same word.
+entry of the word that holds column ``min(2n+5, 47)``, unless the row filter
+is busy. The planes share the row filter, which starts one position per
+cycle. Positions 2, 8, 14 and 20 start in their own cycle, because the next
+word of their plane moves the row window. Any other position waits for the
+next free cycle, the oldest first, so the positions that one word completes
+come out one cycle apart. Position 22 of plane ``p`` falls in the cycle of
+position 20 of plane ``p + 1``. Positions 22 and 23 of every plane but the
+last of the strip are therefore out 20 and 21 cycles after the read slot of
+their word's last entry, one cycle later than without plane ``p + 1``. When
+the frame after the last level 2 frame of a coarse row idles, plane 2 reads
+in the next working frame, and positions 22 and 23 of plane 1 are out in the
+idle frame without that wait.
 
 Selection and consistency
 -------------------------
@@ -769,7 +779,7 @@ Step                                         Cycles
 level 1 read to position out                 13 to 18 after the turn starts
 position out to activity, running best       6, then 1
 raw plane to filtered plane (majority)       2
-level 2 last entry of a word to position     18, plus 1 per earlier position
+level 2 last entry of a word to position     18, plus the row filter's wait
 running best to coarse agreement             2
 held path, read slot to F write slot         4 (5 from the request register)
 detail read of word 8 to detail words        15
@@ -938,8 +948,9 @@ Schedule check
   to 200 in steps of 4, for back-to-back strips of 4, 2 and 3 planes at 8
   and at 64 rows, for single strips of 2 and 3 planes, and for the source
   cases above whose pairs leave their own slots. It fails on two accesses to
-  one macro in a cycle, on a read of a ring word that is not yet written or
-  already overwritten, on a held-coefficient path longer than 5 cycles, on a
+  one macro in a cycle, on two level 2 positions out in one cycle or out of
+  plane order, on a read of a ring word that is not yet written or already
+  overwritten, on a held-coefficient path longer than 5 cycles, on a
   decision later than its first final read, on a fused region beyond 512
   words, and on a write queue whose largest occupancy reaches its depth.
 
@@ -953,8 +964,8 @@ planes) with its frame, cycle, macro, class, address and content, as the
 reference for the memory requests of each unit's testbench. The option
 ``--fault`` plants one fault of each kind (``conflict``, ``ring``, ``path``,
 ``decision``, ``capacity``, ``table``, ``queue``, ``input``, ``output``,
-``wait``), so that the check can be seen to fail. It runs in ``make check``
-in about 30 seconds.
+``wait``, ``position``), so that the check can be seen to fail. It runs in
+``make check`` in about 30 seconds.
 
 Revisions
 =========

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import functools
 import sys
 
 import numpy as np
@@ -128,6 +129,7 @@ class Fault:
     input = False
     output = False
     wait = False
+    position = False
 
 
 # ============================================================================
@@ -269,15 +271,53 @@ def coarse_column_word(n):
     return (48 * column + 47) // 64
 
 
-def coarse_position_time(n, plane):
+def coarse_position_due(n, plane):
     word = coarse_column_word(n)
     entry = 8 * word + 7
     order = sum(1 for other in range(n) if coarse_column_word(other) == word)
     return level2_entry_time(entry, plane) + LEVEL2_POSITION + order
 
 
+# Positions 2, 8, 14 and 20 must take the row filter in their own cycle,
+# because the next word of their plane moves the row window
+URGENT_POSITIONS = (2, 8, 14, 20)
+
+
+@functools.lru_cache(maxsize=None)
+def coarse_position_cycles(planes, shared=True):
+    """Out cycle of every position of a strip's planes, and urgent clashes.
+
+    The row filter is shared by the planes and starts one position per cycle.
+    An urgent position goes first and any other waits, oldest first.
+    """
+    due = {(p, n): coarse_position_due(n, p) for p in range(planes) for n in range(24)}
+    if not shared:
+        return due, []
+    cycles = {}
+    clashes = []
+    waiting = sorted(due, key=lambda item: (due[item], item))
+    time = min(due.values())
+    while waiting:
+        ready = [item for item in waiting if due[item] <= time]
+        urgent = [item for item in ready if item[1] in URGENT_POSITIONS]
+        if len(urgent) > 1:
+            clashes.append((time, urgent))
+        if ready:
+            item = (urgent or ready)[0]
+            cycles[item] = time
+            waiting.remove(item)
+        time += 1
+    return cycles, clashes
+
+
+def coarse_position_time(n, plane, planes=PLANES):
+    return coarse_position_cycles(planes)[0][(plane, n)]
+
+
 def coarse_ready(c):
-    return coarse_position_time(4 * c + 3, 3) + ACTIVITY + COMPARE + AGREE
+    cycles, _ = coarse_position_cycles(PLANES)
+    last = max(cycles[(p, n)] for p in range(PLANES) for n in range(4 * c, 4 * c + 4))
+    return last + ACTIVITY + COMPARE + AGREE
 
 
 def group_release(ready):
@@ -432,6 +472,7 @@ class Schedule:
         self.decision_checks = []
         self.path_checks = []
         self.map_checks = []
+        self.position_checks = []
         self.input_pairs = []
         self.raw_written = {}
         self.fused_cursor = {}
@@ -528,6 +569,9 @@ class Schedule:
     def level2(self, strip):
         first, rows, planes = strip["F"], strip["H"], strip["N"]
         fine_rows = rows // 2
+        # The position fault drops the shared row filter, so that positions 22
+        # and 23 come one cycle early, in the cycle of the next plane's 20
+        cycles, clashes = coarse_position_cycles(planes, shared=not self.fault.position)
         for m in range(rows // 4):
             base = FRAME * (first + 4 * m + 16)
             global_coarse = first // 4 + m
@@ -539,7 +583,8 @@ class Schedule:
                     self.access(base + level2_entry_time(entry, p), 2 * p + j % 2, address, False,
                                 tag(TAG_LOWPASS, j, w), "level2")
                 for n in range(24):
-                    ready = base + coarse_position_time(n, p) + 2
+                    ready = base + cycles[(p, n)] + 2
+                    self.position_checks.append((base + cycles[(p, n)], global_coarse, p, n))
                     c = n // 4
                     placement = self.placement[self.coarse_offsets[c] % 2]
                     for jw in range(9):
@@ -548,6 +593,9 @@ class Schedule:
                             address = COARSE_BASE + (global_coarse % COARSE_RING) * 30 + c * 5 + index
                             self.plane_writes[2 * p + letter].append(
                                 (ready, address, tag(TAG_COARSE, global_coarse, 16 * c + jw)))
+            for time, urgent in clashes:
+                self.errors.append("urgent level 2 positions %s (plane, position) of coarse row %d "
+                                   "due together in cycle %d" % (urgent, global_coarse, base + time))
 
     # ------------------------------------------------------------------------
     # Final reads, fused writes and the detail synthesis
@@ -944,6 +992,18 @@ def check(schedule):
             errors.append("height map row %d leaves before its decision" % row)
             break
 
+    # Row filter starts and plane order
+    positions = sorted(schedule.position_checks)
+    for earlier, later in zip(positions, positions[1:]):
+        if earlier[0] == later[0]:
+            errors.append("level 2 positions %d of plane %d and %d of plane %d both out in cycle %d"
+                          % (earlier[3], earlier[2], later[3], later[2], later[0]))
+    out = {item[1:]: item[0] for item in positions}
+    for (row, p, n), time in sorted(out.items()):
+        if p and out[(row, p - 1, n)] >= time:
+            errors.append("level 2 position %d of coarse row %d: plane %d out in cycle %d, plane %d in %d"
+                          % (n, row, p, time, p - 1, out[(row, p - 1, n)]))
+
     # Input beats: full-rate source, INPUT_BUFFER beats of buffer
     pops = sorted(schedule.input_pairs)
     needed = input_buffer_needed(pops)
@@ -1246,7 +1306,7 @@ def run(strips, fault):
 
 
 FAULTS = ("conflict", "ring", "path", "decision", "capacity", "table", "queue",
-          "input", "output", "wait")
+          "input", "output", "wait", "position")
 
 
 def play_flows(fault):

@@ -108,5 +108,3 @@ Not run or not ended
   trial netlist is not judged.
 * No clock tree, routing, GDS or full sign-off run exists for the frame RTL.
 * Gate-level simulation was not run on the frame RTL's netlist.
-* ``model/schedule.py`` still models level 2 positions 22 and 23 of three
-  planes one cycle earlier than the RTL delivers them (review row F2).

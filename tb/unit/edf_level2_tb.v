@@ -350,7 +350,9 @@ module edf_level2_tb;
     // ========================================================================
 
     // Outputs are matched by plane and position among the next expected
-    // ones, and their cycle is compared with the schedule's
+    // ones, and their cycle is compared with the schedule's. A position that
+    // the next plane's position 20 moves comes one cycle early in an idle
+    // frame, because that plane then reads in the next working frame.
     reg     activity_used [0:65535];
     reg     value_used    [0:65535];
     integer activity_index = 0;
@@ -361,6 +363,7 @@ module edf_level2_tb;
     integer timing_late = 0;
     integer timing_most = 0;
     integer timing_early = 0;
+    integer timing_idle = 0;
     integer search;
     integer found;
 
@@ -369,7 +372,7 @@ module edf_level2_tb;
             found = -1;
             for (search = activity_base; search < activity_base + 24 && search < counts[3]; search = search + 1) begin
                 if (found < 0 && !activity_used[search] && activities[search][31:24] == coarse_plane
-                        && activities[search][23:16] == coarse_position) begin
+                        && activities[search][20:16] == coarse_position) begin
                     found = search;
                 end
             end
@@ -385,6 +388,8 @@ module edf_level2_tb;
             end else begin
                 if (activities[found][63:32] == now) begin
                     timing_exact = timing_exact + 1;
+                end else if (activities[found][23] && frame_idle && (activities[found][63:32] == now + 1)) begin
+                    timing_idle = timing_idle + 1;
                 end else if (activities[found][63:32] < now) begin
                     timing_late = timing_late + 1;
                     if (now - activities[found][63:32] > timing_most) begin
@@ -444,13 +449,14 @@ module edf_level2_tb;
                  read_index, counts[1], word_count, counts[2], activity_index, counts[3], value_index);
         $display("positions at the schedule's cycle: %0d, later: %0d (at most %0d cycles), earlier: %0d",
                  timing_exact, timing_late, timing_most, timing_early);
+        $display("positions one cycle early in an idle frame, not moved by the next plane: %0d", timing_idle);
         $display("words pushed later than the schedule's ready cycle: %0d, at most %0d cycles",
                  late_count, late_most);
         $display("queue model write cycles equal to the schedule: %0d, different: %0d (later: %0d)",
                  slot_same, slot_other, slot_late);
         $display("queue model most words per macro: %0d %0d %0d %0d %0d %0d %0d %0d", queue_most[0], queue_most[1],
                  queue_most[2], queue_most[3], queue_most[4], queue_most[5], queue_most[6], queue_most[7]);
-        if (errors == 0 && timing_early == 0 && timing_most <= 2 && read_index == counts[1] && missing == 0
+        if (errors == 0 && timing_early == 0 && timing_late == 0 && read_index == counts[1] && missing == 0
                 && activity_index == counts[3] && value_index == counts[3]) begin
             $display("UNIT PASS");
         end else begin

@@ -64,6 +64,7 @@ def main():
                 row = lowpass_bits(fine, k)
                 for w in range(36):
                     lowpass_words[(p, first // 2 + k, w)] = (row >> (64 * w)) & (2 ** 64 - 1)
+            cycles, _ = schedule.coarse_position_cycles(strip["N"])
             for m in range(strip["H"] // 4):
                 global_coarse = first // 4 + m
                 base = schedule.FRAME * (first + 4 * m + 16)
@@ -72,8 +73,10 @@ def main():
                     for j in range(9):
                         coarse_words[(p, global_coarse, 16 * c + j)] = (group >> (64 * j)) & (2 ** 64 - 1)
                 for n in range(24):
-                    time = base + schedule.coarse_position_time(n, p)
-                    activities.append((time + schedule.ACTIVITY, p, n, int(activity[m, n])))
+                    time = base + cycles[(p, n)]
+                    # Bit 7 of the position marks one that the next plane's position 20 moves
+                    moved = int(cycles[(p, n)] != schedule.coarse_position_due(n, p))
+                    activities.append((time + schedule.ACTIVITY, p, n | moved << 7, int(activity[m, n])))
                     ll = 0
                     for t, tree in enumerate(TREES):
                         ll |= (int(coarse[tree]["LL"][m, n]) & 0xFFF) << (12 * t)
