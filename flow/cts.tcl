@@ -274,13 +274,27 @@ set macro_trials         3
 set estimated_delay      0.35
 set macro_buffer_sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Repair can put buffers between a data pin and its capture flop (the fused
+# macros' capture flops may stand far from the macro), so the search passes
+# through buffers.
 proc capture_clock_pins {macro} {
   set clock_pins {}
   foreach data_pin [get_pins [$macro getName]/A_DOUT*] {
-    set loads [get_pins -of_objects [get_nets -of_objects $data_pin] -filter "direction == input"]
-    foreach pin [get_pins -of_objects [get_cells -of_objects $loads]] {
-      if {[string match */CLK [get_full_name $pin]]} {
-        lappend clock_pins $pin
+    set nets [list [get_nets -of_objects $data_pin]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[llength [buffer_input $cell]]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+          if {[string match */CLK [get_full_name $pin]]} {
+            lappend clock_pins $pin
+          }
+        }
       }
     }
   }
