@@ -535,22 +535,18 @@ if {$widest > 8} {
 # ----------------------------------------------------------------------------
 # Both corners are loaded, so each pass repairs the worst corner of its
 # check. The macro data inputs need hold buffers at the slow corner too.
-set setup_margin 0.10
 set hold_margin  0.05
 
-# Setup repair stops after a fixed number of iterations. The frame netlist
-# misses setup by up to 15 ns at placement, which only the RTL can mend:
-# 490 iterations took the worst slack from -14.4 to -7.3 ns in 6 minutes
-# on 14,683 failing endpoints, each step gaining less (place-frame-4).
-set setup_repair_iterations 1000
-
+# Setup is not repaired here. The frame netlist misses it by 18.8 ns after
+# the tree, which the RTL and the placement must mend, and on the built tree
+# repair_timing did not end its first ten iterations in 10 minutes
+# (cts-frame-1 and cts-frame-2). Before the tree, 1,300 iterations took the
+# worst slack from -14.4 to -4.8 ns in 15 minutes (repair-frame-1).
 puts [format "cts: before repair, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
   [sta::worst_slack -corner slow -min]]
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -9,17 +9,14 @@
 # only the buffers and resized cells of the repair.
 set before [eco_snapshot]
 
-set setup_margin 0.03
 set hold_margin  0.03
-set setup_repair_iterations 500
 global_route -start_incremental
 # Slew and capacitance first: the routed nets detoured round the crowded
 # channel mouths break the slow corner's limits, and their drivers need
 # resizing or buffers before timing is judged.
 repair_design -slew_margin 10 -cap_margin 10
 puts [slack_line "after repair_design"]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_iterations $setup_repair_iterations
+# Setup is left to the RTL and the placement, as in the clock tree stage.
 repair_timing -hold -hold_margin $hold_margin
 
 eco_legalise $before

@@ -286,7 +286,7 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # repair_design rebuilds a net's Steiner tree after every buffer that it
 # adds, which on scan_en (59,563 loads) did not end in 40 minutes
-# (place-frame-2). Every net over wide_net_loads loads therefore gets a
+# (place-frame-2). Every signal net over wide_net_loads loads therefore gets a
 # buffer tree first, built by halving its loads along the wider side of
 # their box until groups of fanout_limit remain, one buffer at each group's
 # centre, level by level up to the driver. repair_design then sizes it.
@@ -348,16 +348,21 @@ proc buffer_wide_net {net} {
   }
 }
 
-if {$stage eq "place"} {
-  set clock_nets {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+# Clock nets, the gated ones behind clock gates too, are left to the tree
+# builder. Their loads are clock pins.
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
     }
   }
+  return 0
+}
+
+if {$stage eq "place"} {
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && $net ni $clock_nets &&
-        [llength [$net getITerms]] > $wide_net_loads} {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $wide_net_loads &&
+        ![clock_net $net]} {
       set before $tree_count
       buffer_wide_net $net
       puts [format "place: %s buffered by %d tree buffers" [$net getName] [expr {$tree_count - $before}]]
