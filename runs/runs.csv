@@ -89,9 +89,9 @@ place-frame-2,6e930c8,place,,,,0.239,,,uncommitted trial on 6e930c8 (4 threads):
 place-frame-3,6e930c8,place,,,,0.227,,,uncommitted trial (4 threads): buffer trees on nets over 1000 loads; repair_design made no progress on its first 1000 nets in 15 min (each resized flop reloads the unbuilt clock net of 16848 sinks); stopped
 place-frame-4,1b537e6,place,-15.845,-105169.503,,0.227,,7698504,make place on 4 threads: 16 min; flop sizes held during repair_design (4 min; 33134 buffers); 266102 instances; 14683 failing endpoints; floorplan check 0 misses
 repair-frame-1,1b537e6,place,-4.835,-36689.9,,,,,repair_timing -setup on CI's placement of synth-frame-3 after the same repair (4 threads): -14.4 ns to -7.3 ns in 490 iterations (6 min) and -4.8 ns in 1300 (15 min); stopped
-cts-frame-1,13a0000,cts,,,,,,,on place-frame-4 (8 threads): stopped with an error; no read capture flop found behind u_fused.u_mem_f0 (repair buffers on its A_DOUT nets)
-cts-frame-2,13a0000,cts,-18.819,-117792.7,,,,,on place-frame-4 (8 threads): tree built (clk latency 6.86 to 7.75 ns; skew 0.892 ns); setup repair had not ended its first 10 iterations in 7 min (buffer removal estimates); stopped
-cts-frame-3,13a0000,cts,-18.819,-117792.7,,,,,as cts-frame-2 without buffer removal: setup repair still in its first iterations after 10 min (required times of the whole design each step); stopped
-gatesim-frame-1,13a0000,bench,,,,,,,signoff --only gatesim before a final netlist exists: all 40 runs (10 runs x 3 random starts and all ones) pass on synth.v of synth-frame-3 in about 8 min; the final part fails for want of final.odb
-place-frame-5,13a0000,place,-15.845,-105169.859,,,,7683902,make place in the full pass (8 threads): clock nets behind clock gates no longer get a fanout tree; 265096 instances
-cts-frame-4,13a0000,cts,-18.775,-116990.606,-0.025,,,8366066,on place-frame-5 (8 threads): no setup repair; clk latency 6.267 to 7.127 ns (mean 6.604); skew 0.860 ns; pclk skew 0.232 ns; macro leads 0.308 to 0.531 ns; 6878 hold buffers; hold -0.025 ns fast and 0.050 ns slow
+cts-frame-1,1b537e6,cts,,,,,,,on place-frame-4 (8 threads): stopped with an error; no read capture flop found behind u_fused.u_mem_f0 (repair buffers on its A_DOUT nets)
+cts-frame-2,d43d1bb,cts,-18.819,-117792.7,,,,,on place-frame-4 (8 threads): tree built (clk latency 6.86 to 7.75 ns; skew 0.892 ns); setup repair had not ended its first 10 iterations in 7 min (buffer removal estimates); stopped
+cts-frame-3,d43d1bb,cts,-18.819,-117792.7,,,,,uncommitted trial on d43d1bb: as cts-frame-2 without buffer removal: setup repair still in its first iterations after 10 min (required times of the whole design each step); stopped
+gatesim-frame-1,d43d1bb,bench,,,,,,,signoff --only gatesim before a final netlist exists: all 40 runs (10 runs x 3 random starts and all ones) pass on synth.v of synth-frame-3 in about 8 min; the final part fails for want of final.odb
+place-frame-5,059cef7,place,-15.845,-105169.859,,,,7683902,make place in the full pass (8 threads): clock nets behind clock gates no longer get a fanout tree; 265096 instances
+cts-frame-4,059cef7,cts,-18.775,-116990.606,-0.025,,,8366066,on place-frame-5 (8 threads): no setup repair; clk latency 6.267 to 7.127 ns (mean 6.604); skew 0.860 ns; pclk skew 0.232 ns; macro leads 0.308 to 0.531 ns; 6878 hold buffers; hold -0.025 ns fast and 0.050 ns slow
