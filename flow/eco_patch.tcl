@@ -5,7 +5,9 @@
 # values on every register, macro output and input port, found by name.
 # Registers, macro inputs and outputs whose values differ are patched: the
 # fan-in cone of the patch netlist is copied until it reaches a net whose
-# values some database net already has, which is then used instead.
+# values some database net already has, which is then used instead. Only
+# values that take each state often enough are matched so, and only tie
+# cells give constants.
 
 namespace eval eco {
   variable width      1024
@@ -459,7 +461,8 @@ proc eco::short {value} {
 # name (sample[11] and quintuple[14] of a lane, for one). A register of the
 # patch netlist without a namesake whose inputs and clock equal those of a
 # database register takes that register's values, and the patch netlist is
-# simulated again until no more are found.
+# simulated again until no more are found. A rare data value does not tell
+# registers apart, so such a register stays new.
 proc eco::merge_registers {} {
   upvar #0 ::eco::new::master new_master ::eco::new::pins new_pins \
            ::eco::db::master db_master ::eco::db::pins db_pins
@@ -481,7 +484,7 @@ proc eco::merge_registers {} {
       if {[info exists register_of($key)]} continue
       set pins [dict create {*}$new_pins($name)]
       set data [eco::value new [dict get $pins D]]
-      if {![dict exists $by_data $data]} continue
+      if {![eco::informative $data] || ![dict exists $by_data $data]} continue
       foreach other [dict get $by_data $data] {
         set other_pins [dict create {*}$db_pins($other)]
         set same 1
@@ -731,7 +734,9 @@ proc eco::realise {net location} {
   set value [eco::value new $net]
   set block [ord::get_db_block]
 
-  if {$value == 0 || $value == $mask} {
+  # A net that reads 0 in every pattern, such as a register select that
+  # the random values never decode, is logic and is copied below.
+  if {[eco::tied $net]} {
     set bit [expr {$value == 0 ? 0 : 1}]
     set found [eco::nearest_net [dict get $ties $bit] $location]
     if {$found eq ""} {
@@ -743,14 +748,15 @@ proc eco::realise {net location} {
     return $found
   }
 
-  if {[info exists by_value($value)]} {
+  set rare [expr {![eco::informative $value]}]
+  if {!$rare && [info exists by_value($value)]} {
     set found [eco::nearest_net $by_value($value) $location]
     if {$found ne ""} {
       return [set memo($net) $found]
     }
   }
   set complement [expr {$mask ^ $value}]
-  if {[info exists by_value($complement)]} {
+  if {!$rare && [info exists by_value($complement)]} {
     set found [eco::nearest_net $by_value($complement) $location]
     if {$found ne ""} {
       set inst [eco::create_cell sg13g2_inv_1 [eco::new_name cell] $location]
@@ -786,6 +792,28 @@ proc eco::realise {net location} {
   set output [odb::dbNet_create $block [eco::new_name net]]
   eco::connect [$inst findITerm $pin] $output
   return [set memo($net) $output]
+}
+
+# A net of the patch netlist that a tie cell drives
+proc eco::tied {net} {
+  upvar #0 ::eco::new::driver driver ::eco::new::master master
+  if {[string match constant_* $net]} {
+    return 1
+  }
+  if {![info exists driver($net)] || [lindex $driver($net) 0] eq "port"} {
+    return 0
+  }
+  return [expr {[eco::cell_kind $master([lindex $driver($net) 0])] eq "tie"}]
+}
+
+# Values that take each state in at least 8 of the patterns. A net that
+# the random values leave at or near one state (an address decode, for
+# one) is not matched but copied, since another rare net can carry the
+# same few patterns.
+proc eco::informative {value} {
+  variable width
+  set ones [string length [string map {0 {}} [format %llb $value]]]
+  return [expr {$ones >= 8 && $width - $ones >= 8}]
 }
 
 proc eco::output_index {inst} {
@@ -1242,7 +1270,9 @@ proc eco::join_scan {} {
     eco::connect [$inst findITerm SCE] [eco::nearest_net $::eco::by_value($enable_value) $location]
 
     # Chain: after the nearest register of the same clock that has a
-    # register after it
+    # register after it. A register whose output also drives the next
+    # one's D (a synchroniser or shift stage) is passed over, so that no
+    # synchroniser stage gains a load.
     set best ""
     set best_distance 0
     foreach pair $scan_flops {
@@ -1252,7 +1282,7 @@ proc eco::join_scan {} {
       set distance [eco::distance [$candidate getLocation] $location]
       if {$best ne "" && $distance >= $best_distance} continue
       set next [eco::scan_successor $candidate]
-      if {$next eq ""} continue
+      if {$next eq "" || [[[$next getInst] findITerm D] getNet] eq [[$candidate findITerm Q] getNet]} continue
       set best [list $candidate $next]
       set best_distance $distance
     }

@@ -24,50 +24,138 @@ frame base already carries each strip's clip flag to the status crossing.
 Both patched frame revisions pass all twelve bench runs of their revision
 (bench-eco-frame-1).
 
-The stage's own lines give what it did.
+Runs eco1-1 and eco2-1 used the ECO stage of commit 54c4f0d. Runs eco1-2
+and eco2-2 used the corrected ``flow/eco_patch.tcl`` of section 3, run by
+``make eco1 eco2 THREADS=4`` in a tree of commit 54c4f0d with ``BASE_DB``
+set to final-5's database. Each stage took about 45 minutes, synthesis and
+GDS included. Their own lines give what they did.
 
 .. code-block:: text
 
    eco: changed register u_select.decision_wins
    eco: u_select.decision_wins$_DFF_PN0_/D at 1.669 ns after round 1
+   eco: after eco1, setup WNS -1.091 ns TNS -5.089 ns (slow), hold WNS -0.046 ns TNS -0.046 ns (fast), -0.110 ns (slow)
    eco: new register u_control.u_apb.clip (sg13g2_sdfrbpq_1)
-   eco: u_control.u_apb.clip$_DFFE_PN0P_ on clock net clknet_2_0__leaf_pclk_regs
-   eco: u_control.u_apb.clip$_DFFE_PN0P_ on the scan chain after u_control.u_apb.acknowledge_low_count\[0\]$_DFFE_PN0P_, before u_control.u_apb.request$_DFFE_PN0P_
-   eco: after eco2, setup WNS -1.097 ns TNS -5.173 ns (slow), hold WNS -0.045 ns TNS -0.045 ns (fast), -0.109 ns (slow)
+   eco: changed register u_control.u_apb.read_data[2]
+   eco: u_control.u_apb.clip$_DFFE_PN0P_ on clock net clknet_2_1__leaf_pclk_regs
+   eco: u_control.u_apb.clip$_DFFE_PN0P_ on the scan chain after u_control.u_apb_reset_sync.stage2$_DFF_PN0_, before u_control.u_apb.ready$_DFF_PN0_
+   eco: after eco2, setup WNS -1.097 ns TNS -5.170 ns (slow), hold WNS -0.045 ns TNS -0.045 ns (fast), -0.109 ns (slow)
+
+Constants in the copied cone (eco2-1)
+=====================================
+
+In eco2-1 the equivalence check found two registers whose next state
+differed from the patched synthesis.
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 219 s
+           fail registers: 2 of 17839 registers' next states differ from the synthesised netlist: u_control.u_apb.clip, u_control.u_apb.read_data[2]
+
+The stage matches a net of the patch netlist with a database net by their
+values under 1,024 random patterns of the registers, macro outputs and
+input ports. It took every net that read the same value in all patterns
+for a constant and gave it a tie cell. A select of the APB register map
+decodes several address and strobe bits, which the patterns seldom or never
+set together, so two nets of logic read as constants and were tied high.
+Replaying the patch on eco1-1 showed both.
+
+- In the next state of ``clip``, the NAND of ``apb_pwdata[2]`` and the
+  STATUS write select (``_044741_`` of the patch netlist) is 1 in every
+  pattern, because no pattern decodes a STATUS write. With it tied high,
+  the flag could be set but never cleared.
+- In the read multiplexer of bit 2, the NAND of ``last_rows[2]`` and the
+  LAST select (``_033588_``) is 1 in every pattern, because the select is
+  set in only 4 patterns and ``last_rows[2]`` is 0 in those. With it tied
+  high, ``read_data[2]`` lost ``last_rows[2]``.
+
+The same matching let a net that is set in only a few patterns take any
+database net with those few patterns, whatever its function.
+
+Correction
+==========
+
+The stage was changed in three places.
+
+- A constant comes only from a tie cell or a constant of the patch
+  netlist. Any other net is matched or copied, whatever its values.
+- A value that takes one of its two states in fewer than 8 of the 1,024
+  patterns is not matched with a database net or its complement. Its
+  driver is copied instead, until the copy reaches nets of more even
+  values. The same bound keeps a new register from being merged with an
+  old one on such a data value.
+- A new register is not put on the scan chain after a register whose
+  output also drives the next register's D input, so that the first stage
+  of a synchroniser gains no load.
+
+Under the first two rules the copy of ``clip``'s clear term and of the
+LAST term of the read multiplexer ends on the address, write data and
+register nets, and the patch creates 21 cells in place of 17 before
+scan, buffering and sizing. ECO 1's patch meets neither case, and eco1-2
+wrote the same netlist as eco1-1.
+
+In eco2-2 the cone's placement put ``clip`` near the north edge, about
+0.5 mm from the nearest register of its clock. That register is the first
+stage of the APB reset synchroniser, which the third rule passes over, so
+``clip`` follows the second stage and comes before
+``u_control.u_apb.ready`` on its chain. Under the former rule it would
+have loaded the first stage, which the crossings check does not allow.
+The ``[frozen]`` exception of ``signoff/edf_eco2.toml`` therefore names
+``ready`` in place of ``request``, since an exception that matches no
+change fails the check.
 
 Sign-off's figures
 ==================
 
 The sign-off command was run on each revision with ``--only
-frozen,equiv,rtl,structure``. The results are given in the following
+structure,frozen,equiv,rtl``. The results are given in the following
 table. The move goal is 1% of the 87,119 instances of final-5 that are
 neither fill nor antenna diodes, 871.
 
-=================== ================ ================
-Figure              eco1-1           eco2-1
-=================== ================ ================
-cells added         130 (goal 150)   41
-cells removed       61               2
-cells moved         0 (goal 871)     0
-nets rerouted       248              118
-structure           pass             pass
-frozen              pass             pass
-equiv               pass             fail
-rtl                 pass             fail
-=================== ================ ================
+=================== ================ ========== ============ ==========
+Figure              eco1-1           eco2-1     eco1-2       eco2-2
+=================== ================ ========== ============ ==========
+cells added         130 (goal 150)   41         130          42
+cells removed       61               2          61           2
+cells moved         0 (goal 871)     0          0            0
+nets rerouted       248              118        248          124
+structure           pass             pass       pass         pass
+frozen              pass             pass       pass         pass
+equiv               pass             fail       pass         pass
+rtl                 pass             fail       pass         pass
+=================== ================ ========== ============ ==========
 
-In eco2-1 the command finds two registers whose next state differs from the
-patched synthesis, ``u_control.u_apb.clip`` and
-``u_control.u_apb.read_data[2]``, so the cone copied for the new sticky
-flag does not yet equal the synthesised one. It is listed in
-``signoff/pending``. The setup and hold figures after eco2 are those of
-final-5 (-1.091 ns and -0.110 ns in signoff-6), so the ECOs add no miss of
-their own there. The compare keeps 1.669 ns of setup slack at the slow
-corner with the hysteresis added.
+Run eco2-2 gave the following lines.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  frozen       9 of 9 items passed, 254 s
+           note: logic: frozen.except allows 9 changes
+           note: clock_tree: frozen.except allows 4 changes
+           note: placement: frozen.except allows 2 changes
+   PASS  rtl          7 of 7 items passed, 995 s
+           note: behind [[retimed]], and never changed in the random cycles: u_input.head_entry
+           note: not a full proof: 8 of 58869 compare points rest on 20000 random cycles (u_detail.upper_even_total[12], u_input.entry_valid[0][0], u_input.entry_valid[1][0] and 5 more)
+
+Equivalence proved all 17,839 registers' next states, 93 outputs and
+2,840 macro inputs of eco2-2 equal to the patched synthesis. In both
+revisions the rtl check rests on random cycles for 8 points of
+``u_input``, ``u_detail`` and ``u_level1``, none of which either patch
+touches.
+The setup and hold figures after eco2 are those of final-5 (-1.091 ns and
+-0.110 ns in signoff-6), so the ECOs add no miss of their own there. The
+compare keeps 1.669 ns of setup slack at the slow corner with the
+hysteresis added.
 
 Not run
 =======
 
 The full sign-off runs of the two revisions (``make signoff-eco1``,
-``make signoff-eco2``) were not run, nor the hand-off of the ECO revision.
-The ECO stages have not run on the frame RTL, which has no routed database.
+``make signoff-eco2``) were not run on eco1-2 and eco2-2, nor the hand-off
+of the ECO revision. The ECO stages have not run on the frame RTL, which
+has no routed database.
+
+The stage finds a change only where the patterns tell the old and new
+values apart. A change whose effect the patterns never reach would not be
+patched and would be left for the equivalence check to find.

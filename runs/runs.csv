@@ -85,3 +85,5 @@ bench-eco-frame-1,2e998a7,bench,,,,,,,frame RTL with eco1 and with eco1 plus eco
 eco1-1,54c4f0d,eco,,,,,0,,ECO 1 on final-5 (6 threads): 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, equiv, frozen and rtl pass; decision_wins 1.669 ns setup slack
 eco2-1,54c4f0d,eco,-1.097,-5.173,-0.045,,0,,ECO 2 on eco1-1: 41 cells added, 2 removed, 0 moved, 118 nets rerouted; structure and frozen pass; equiv and rtl fail on u_control.u_apb.clip and read_data[2]
 ci-frame-3,809a185,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (8 threads, one other 8-thread run beside it): passed in 2126 s; synthesis 712 s; global placement stage 991 s; check part (bench coverage mutants four-state) passes
+eco1-2,eco-fix,eco,-1.091,-5.089,-0.046,,0,,ECO 1 on final-5 with the corrected patch stage (4 threads): netlist equal to eco1-1's; 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, frozen, equiv and rtl pass
+eco2-2,eco-fix,eco,-1.097,-5.170,-0.045,,0,,ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass

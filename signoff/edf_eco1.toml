@@ -88,9 +88,9 @@ sdc  = ["constraints/edf_shift.sdc"]
 # Power
 # ----------------------------------------------------------------------------
 # The workload run prints the middle half of its strip, where the tasks run
-# at their steady rate.
+# at their steady rate. Every run of the revision carries its name.
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=eco1"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
 

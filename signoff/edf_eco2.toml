@@ -36,10 +36,10 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["u_control.u_apb.clip*", "u_control.u_core_status.gathered_clip*",
           "u_control.u_core_status.held_clip*", "u_output.strip_clip*",
           "u_control.u_apb.read_data[2]*",
-          "u_control.u_apb.request*", "u_level1.frame[4]*",
+          "u_control.u_apb.ready*", "u_level1.frame[4]*",
           "u_control.u_core_status.gathered_count[3]*", "u_output.beat_lowpass3[12]*",
           "_219023_", "_219025_"]
-reason = "the four clip registers are new and read_data[2] reads the flag; request, frame[4], gathered_count[3] and beat_lowpass3[12] follow a new register on its scan chain; the two gates fed the old read data bit"
+reason = "the four clip registers are new and read_data[2] reads the flag; ready, frame[4], gathered_count[3] and beat_lowpass3[12] follow a new register on its scan chain; the two gates fed the old read data bit"
 
 # The specification allows an ECO 150 added cells and moves of 1% of the
 # instances. The base's final database holds 737,949 instances, of which
@@ -84,9 +84,9 @@ sdc  = ["constraints/edf_shift.sdc"]
 # Power
 # ----------------------------------------------------------------------------
 # The workload run prints the middle half of its strip, where the tasks run
-# at their steady rate.
+# at their steady rate. Every run of the revision carries its name.
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=eco2"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
 
