@@ -95,3 +95,5 @@ cts-frame-3,d43d1bb,cts,-18.819,-117792.7,,,,,uncommitted trial on d43d1bb: as c
 gatesim-frame-1,d43d1bb,bench,,,,,,,signoff --only gatesim before a final netlist exists: all 40 runs (10 runs x 3 random starts and all ones) pass on synth.v of synth-frame-3 in about 8 min; the final part fails for want of final.odb
 place-frame-5,059cef7,place,-15.845,-105169.859,,,,7683902,make place in the full pass (8 threads): clock nets behind clock gates no longer get a fanout tree; 265096 instances
 cts-frame-4,059cef7,cts,-18.775,-116990.606,-0.025,,,8366066,on place-frame-5 (8 threads): no setup repair; clk latency 6.267 to 7.127 ns (mean 6.604); skew 0.860 ns; pclk skew 0.232 ns; macro leads 0.308 to 0.531 ns; 6878 hold buffers; hold -0.025 ns fast and 0.050 ns slow
+eco1-2,4afa569,eco,-1.091,-5.089,-0.046,,0,,ECO 1 on final-5 with the corrected patch stage (4 threads): netlist equal to eco1-1's; 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, frozen, equiv and rtl pass
+eco2-2,4afa569,eco,-1.097,-5.170,-0.045,,0,,ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass
