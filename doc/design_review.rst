@@ -290,3 +290,13 @@ gives what that work found against the specification, and its outcome.
      - The select-and-write register of the held path sits in ``edf_fused_memory`` as its request register, not in ``edf_select``.
      - The path is still five cycles from the plane request register to the fused write.
      - RTL assertion of the held path; select unit bench.
+   * - F8
+     - high
+     - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
+     - Open. The frame counters run freely from reset, so each unit can take its slot decodes one cycle ahead from a local copy of the count and register them without changing any cycle. Wide selects are to be split at their registers, and the fused and plane interface cells kept beside their macros.
+     - place-frame-4 and place-frame-5 (``runs/place_frame.rst``).
+   * - F9
+     - low
+     - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
+     - Open. Neither moves a write slot, since the model never writes those words in their ready cycle, and the select bench passes.
+     - Select and level 2 unit benches.

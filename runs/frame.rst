@@ -103,8 +103,8 @@ Not run or not ended
 
 * The full placement of synth-frame-1 (place-frame-1, timing and
   routability driven) held its overflow at 0.21 for over 2,000 iterations
-  and had not ended ``repair_design`` on 306,405 nets at landing. No placed
-  slack exists for the frame RTL, so the gate of -0.42 ns for the placed
-  trial netlist is not judged.
-* No clock tree, routing, GDS or full sign-off run exists for the frame RTL.
-* Gate-level simulation was not run on the frame RTL's netlist.
+  and had not ended ``repair_design`` on 306,405 nets at landing. Its causes
+  and the placement that followed are in ``runs/place_frame.rst``.
+* Gate-level simulation of the synthesised netlist passes all 40 runs of
+  the sign-off command's gate simulation (gatesim-frame-1); the final
+  netlist does not exist yet.
