@@ -14,7 +14,7 @@
 #                  sign-off runs of both ECO revisions
 # make check       model, bench, coverage, mutants, four-state run (no layout)
 # make ci          the README's test command: check beside global-place, then
-#                  the floorplan check and the early sign-off on its database
+#                  the floorplan check beside the early sign-off on its database
 # make eco1, eco2  the late changes as ECOs on the routed database (flow/eco_revisions.mk)
 # make handoff     hand-off views of a final database (flow/handoff.mk)
 # Every stage is rebuilt when the content of its inputs changes. Override
@@ -190,20 +190,25 @@ signoff: $(BUILD)/final.gds
 	exit $$status
 
 # The bench part runs beside the layout part, and its output follows once
-# both are done. The mutation check runs its simulations on every core, so
-# the two share the machine for its few minutes.
+# both are done. It runs at a lower priority, because the mutation check
+# starts its simulations on every core while synthesis, which uses one core,
+# sets the length of the whole run.
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory check > $(BUILD)/ci_check.log 2>&1 & check=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory check > $(BUILD)/ci_check.log 2>&1 & check=$$!; \
 	$(MAKE) --no-print-directory ci-layout; status=$$?; \
 	wait $$check || status=1; \
 	cat $(BUILD)/ci_check.log; \
 	exit $$status
 
+# The floorplan check and the early run read the same database side by side.
 ci-layout: $(BUILD)/global_place.odb
+	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early > $(BUILD)/ci_early.log 2>&1 & early=$$!; \
 	CHECKED_DB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl \
-	  2>&1 | tee $(BUILD)/check_floorplan_global.log
-	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
+	  2>&1 | tee $(BUILD)/check_floorplan_global.log; status=$$?; \
+	wait $$early || status=1; \
+	cat $(BUILD)/ci_early.log; \
+	exit $$status
 
 FORCE:
 include flow/eco_revisions.mk

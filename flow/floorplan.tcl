@@ -99,21 +99,30 @@ foreach {channel upper lower} $plane_channels {
       set inside($member) 1
     }
   }
+
+  # Only a net with a pin inside the channel can pass its mouth, so the nets
+  # of the inside cells are counted, each once.
   set mouth_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set in 0
-    set out [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[info exists inside([[$iterm getInst] getName])]} {
-        set in 1
-      } else {
-        set out 1
+  foreach name [array names inside] {
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [info exists counted($net)]} continue
+      set counted($net) 1
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set in 0
+      set out [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[info exists inside([[$iterm getInst] getName])]} {
+          set in 1
+        } else {
+          set out 1
+        }
       }
+      incr mouth_nets [expr {$in && $out}]
     }
-    incr mouth_nets [expr {$in && $out}]
   }
   array unset inside
+  array unset counted
   set width [expr {max($channel_min, $mouth_nets / ($mouth_tracks * $mouth_fill))}]
   set channel_width($channel) [expr {$row_height * ceil($width / $row_height - 1e-6)}]
   puts [format "floorplan: channel %s, %d nets at its mouth, %.1f tracks per um, width %.2f um" \

@@ -301,6 +301,52 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Checks and end of the CI build
+# ----------------------------------------------------------------------------
+# The CI build checks VSS in a second session on a copy of the database,
+# while this one checks VDD and the constraints, because each supply check
+# takes 90 to 140 s on one thread. The constraints are checked without wire
+# parasitics, whose estimate took 47 s, because CI judges no slack.
+# Scan stitching leaves every scan_en load to the timer's incremental
+# constant propagation, which then looks up the port driver of that
+# 59,563-pin net once for each load (210 to 320 s in run ci-frame-4).
+# Removing the case setting that scan_en no longer has makes the timer
+# propagate constants once over the whole design instead.
+if {$stage eq "global_place"} {
+  global_connect
+  set supply_copy $build_dir/global_place_vss.odb
+  write_db $supply_copy
+  set vss_check [open "|[list openroad -no_init -no_splash -threads 1 -exit /dev/stdin << "
+    source $project_root/flow/load.tcl
+    read_physical
+    read_db $supply_copy
+    check_power_grid -net VSS
+  " 2>@1]" r]
+  check_power_grid -net VDD
+
+  unset_case_analysis [get_ports scan_en]
+  set unconstrained_report $build_dir/global_place_unconstrained.rpt
+  check_setup -unconstrained_endpoints -no_clock > $unconstrained_report
+  if {[file size $unconstrained_report]} {
+    error "place: unconstrained endpoints or unclocked registers, see $unconstrained_report"
+  }
+
+  report_checks -corner slow -path_delay max -group_path_count 5 \
+    -fields {slew cap input_pins fanout} -digits 3 > $build_dir/global_place_timing.rpt
+  puts [format "global_place: WNS %.3f ns, TNS %.3f ns without wires, cell area %.0f um2, %d instances" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [expr {[rsz::design_area] * 1e12}] [llength [$block getInsts]]]
+
+  # close raises an error when the VSS session fails.
+  puts -nonewline [read $vss_check]
+  close $vss_check
+  file delete $supply_copy
+  write_db $build_dir/global_place.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 global_connect

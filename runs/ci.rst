@@ -176,3 +176,136 @@ total, wall time                   2,126
 Synthesis and placement follow the netlist's size, so the CI time comes
 down with the size work of the specification (section Size), and not
 otherwise.
+
+Time of each step (ci-frame-4)
+==============================
+
+Each step of the CI build was then timed on the frame netlist, on 6
+threads, from a build folder of its own. Synthesis took 704 s, of which
+Yosys gave 464 s to its two ABC runs and 106 s to ``opt_expr``. The
+placement stage took 865 s. Its two supply checks took 214 s, each on one
+thread, and 322 s went to the check for unconstrained endpoints, although
+the same check took 20 s in a fresh session on the written database. Stack
+samples of the stage showed the timer in its incremental constant
+propagation:
+
+.. code-block:: text
+
+   #0  odb::dbNet::getFirstDriverTerm() const ()
+   #1  sta::dbNetwork::drivers(sta::Net const*) ()
+   #2  sta::Sim::propagateToInvalidLoads() ()
+   #4  sta::Sta::searchPreamble() ()
+   #5  sta::Sta::checkTiming(...) ()
+
+Scan stitching connects the SE pins of 58,936 flops to ``scan_en``, and
+the timer keeps each of them for incremental propagation. For each one it
+then finds the driver of ``scan_en``, a port, by walking every pin of that
+net, so the work grows with the square of the fanout. ``execute_dft_plan``
+spends its time in the same lookup (93% of its samples) while it connects
+the pins.
+
+The CI build now ends in a block of its own ahead of the supply check of
+the full placement:
+
+* It writes a copy of the database and checks VSS on it in a second
+  OpenROAD session, while the first session checks VDD and the
+  constraints. A failed check in the second session fails the stage. The
+  same session, started by itself on a copy with one tie cell moved off
+  its row, failed and failed its caller
+  (``[ERROR PSM-0069] Check connectivity failed on VSS``).
+* It removes the case setting of ``scan_en`` once more, although the
+  constraints already removed it, which makes the timer propagate constants
+  once over the whole design. The check then took 21 s, and its report of
+  unconstrained endpoints stayed empty.
+* It checks without wire parasitics, whose estimate took 47 s and served
+  only the timing report. The printed WNS is now without wires
+  (-353.550 ns, against -1166.064 ns with the estimate), and it is still
+  not a figure to follow.
+
+Three loops over the whole design were rewritten to give the same result:
+
+* The floorplan counted the nets at each channel mouth by walking all nets
+  once for each channel (30 s). It now walks only the nets of the channel's
+  own macros and members, because no other net can cross its mouth. The
+  channel widths were unchanged, and ``floorplan.odb`` was identical byte
+  for byte.
+* The floorplan check traced the clock of each of the 58,936 chain flops
+  back to its port, walking the gated clock net of that flop each time
+  (75 s). It now traces each net once.
+* The floorplan check looked for each macro slot among all 222,208
+  instances (7 s). It now looks among the ten macros.
+
+The floorplan check printed the same lines on ``global_place.odb`` as
+before, in 8 s against 90 s. It was seen to fail on bad copies of that
+database: a cut chain gave two misses, a moved plane macro six, two clock
+gates taken off ``scan_en`` one, and a flop moved to ``pclk`` one
+(``MISS  chain 5: 8408 flops on clk pclk``).
+
+``make ci`` now runs the floorplan check beside the early run, since both
+only read the database, and runs ``make check`` at a lower priority
+(``nice -n 10``), so that the mutation check does not take the core of
+synthesis. ``.ci/run`` uses 6 threads, because global placement took 127 s
+on 3 threads and 109 to 131 s on 6, and the other steps use one.
+
+A first run of ``.ci/run`` with these changes, but with both supply checks
+still in one session, passed in 1,514 s (25 min 14 s) on a fully loaded
+machine (load average 7.3 to 24.8, mean 14.9), which led to the second
+session. ``.ci/run`` was then run again in the working copy with a new
+build folder (run ci-frame-4). Other engineers' jobs were running
+throughout: an 8-thread global route that took up to seven cores, two or
+three other OpenROAD runs and several Yosys runs. The load average, sampled
+every 30 s and counting CI's own jobs, was 2.3 to 20.4 (mean 11.9) on 15
+cores. CI passed in 1,377 s (22 min 57 s):
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 47 s
+   PASS  mutants      2 of 2 items passed, 456 s
+   FOUR STATE PASS
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   global_place: WNS -353.550 ns, TNS -21145117.136 ns without wires, cell area 7170240 um2, 222208 instances
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   check_floorplan: 0 misses
+   PASS  exceptions   3 of 3 items passed, 222 s
+   PASS  constrained  19 of 19 items passed, 223 s
+   PASS  sdc          21 of 21 items passed, 224 s
+
+The following table gives each step before the changes (timed one at a
+time on 6 threads, with a timer around each command) and in ci-frame-4
+(from the times of its files). The split of the placement stage in the
+second column comes from a timed run of the same script (343 s in all, at
+a lower load), because the CI log has none. The constraint check and the
+timing report run beside the VSS session and are part of its 129 s.
+Before, the total is the sum of the steps, and after, the wall time.
+
+============================================  ===========  ================
+Step                                          Before (s)   After (s)
+============================================  ===========  ================
+``make check`` (beside the layout part)       about 460    492
+Synthesis                                     704          698
+Floorplan                                     49           28
+Scan swap                                     6            8
+Power grid                                    14           15
+Placement stage                               865          400
+Placement: global placement                   109          119
+Placement: scan plan and stitching            139          69
+Placement: detailed placement, mirroring      14           11
+Placement: supply checks                      214          129
+Placement: wire estimate                      47           not run
+Placement: constraint check                   322          21 (in the 129)
+Placement: timing report, writing             8            9 (in the 129)
+Placement: reading, members, loops            13           16
+Floorplan check                               91           15 (beside)
+Early run                                     185          228
+CI in all                                     1,914        1,377
+============================================  ===========  ================
+
+The run was not repeated on an idle machine, and it was not rehearsed on a
+fresh clone. Synthesis is now half of the time, and the netlist was left as
+it is. Scan stitching is shared with the full placement and was left too.
+The full placement runs ``repair_design`` after stitching and may meet the
+same propagation, which was not measured.
+
+Five runs of the same placement stage gave the same positions, but 12 to
+19 cells differed in orientation, so ``optimize_mirroring`` does not repeat
+exactly.

@@ -85,3 +85,4 @@ bench-eco-frame-1,2e998a7,bench,,,,,,,frame RTL with eco1 and with eco1 plus eco
 eco1-1,54c4f0d,eco,,,,,0,,ECO 1 on final-5 (6 threads): 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, equiv, frozen and rtl pass; decision_wins 1.669 ns setup slack
 eco2-1,54c4f0d,eco,-1.097,-5.173,-0.045,,0,,ECO 2 on eco1-1: 41 cells added, 2 removed, 0 moved, 118 nets rerouted; structure and frozen pass; equiv and rtl fail on u_control.u_apb.clip and read_data[2]
 ci-frame-3,809a185,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (8 threads, one other 8-thread run beside it): passed in 2126 s; synthesis 712 s; global placement stage 991 s; check part (bench coverage mutants four-state) passes
+ci-frame-4,ci-speed,ci,,,,,,,.ci/run in the working copy (6 threads; other jobs kept the load average at 2.3 to 20.4 on 15 cores): passed in 1377 s; synthesis 698 s; placement stage 400 s (VSS checked in a second session; constraint check 21 s against 322 s); floorplan check 15 s beside the early run 228 s; check part (bench coverage mutants four-state) passes

@@ -91,11 +91,18 @@ if {[llength $frozen_core]} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
 set grid [$tech getManufacturingGrid]
 foreach {name wrapper column slot orientation} $macro_slots {
   set inst "NULL"
-  foreach candidate [$block getInsts] {
-    if {[[$candidate getMaster] isBlock] && [string match $wrapper.* [$candidate getName]]} {
+  foreach candidate $macros {
+    if {[string match $wrapper.* [$candidate getName]]} {
       set inst $candidate
     }
   }
@@ -110,12 +117,6 @@ foreach {name wrapper column slot orientation} $macro_slots {
     "$name on the manufacturing grid"
 }
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
 verdict [expr {[llength $macros] == [llength $macro_slots] / 5}] "[llength $macros] macros, each in a slot"
 set overlaps 0
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -246,8 +247,17 @@ verdict [expr {$top_metal2 == 0}] "$top_metal2 shapes on TopMetal2"
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The port that drives a net through buffers and clock gates
+# The port that drives a net through buffers and clock gates. Each net is
+# traced once, because every flop behind a clock gate asks for the same net.
 proc port_behind {net} {
+  global ports_behind
+  if {![info exists ports_behind($net)]} {
+    set ports_behind($net) [trace_port $net]
+  }
+  return $ports_behind($net)
+}
+
+proc trace_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]

@@ -52,7 +52,7 @@ none yet. Every run is listed in `runs/runs.csv`.
 | Clock tree, routing, timing, IR, DRC, LVS | as locked | not run on the frame RTL | | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved, equivalent; ECO 2 41 added, 0 moved, equivalence fails on the clip flag's copied cone; both patched frame revisions pass their 12 bench runs | eco1-1, eco2-1, bench-eco-frame-1 | open |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 35 min 26 s on 8 threads (11 min 34 s for the sequential RTL on 4, ci-3) | ci-frame-3 | open |
+| CI time | under 25 minutes | 22 min 57 s on 6 threads, beside other jobs (35 min 26 s before, ci-frame-3) | ci-frame-4 | met |
 
 ## Closed and open
 
@@ -93,14 +93,15 @@ Open, in `signoff/pending` or below:
 | `make check` | schedule check, `signoff run --only lock,design,bench,coverage,mutants`, four-state run |
 | `make place` | synthesis, floorplan, scan, power grid, full placement and the floorplan check |
 | `make global-place` | the same, stopped after global placement and the scan chains |
-| `make ci` | the test command of CI: `make check` beside `make global-place`, then the floorplan check and `signoff run --early` on the globally placed database |
+| `make ci` | the test command of CI: `make check` beside `make global-place`, then the floorplan check beside `signoff run --early` on the globally placed database |
 | `make gds` | clock tree, global and detailed route, ECO repair, fill, final views and GDS |
 | `make eco1`, `make eco2` | the two late changes as ECO stages on the routed database of the revision before (`flow/eco1.tcl`, `flow/eco2.tcl`), with the patched RTL of `eco/` |
 | `make handoff` | GDS, netlist, abstract LEF, Liberty and SPEF per corner, SDC per mode, each read back (`BUILD=build/edf_eco2` for the ECO revision) |
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). It took 35 minutes on eight threads for the frame RTL (`runs/ci.rst`), most of it in synthesis and global placement. `make signoff` rebuilds every result to GDS and runs
+it). It took 23 minutes on six threads for the frame RTL, beside other
+jobs (`runs/ci.rst`), and synthesis is half of that. `make signoff` rebuilds every result to GDS and runs
 outside CI. For the sequential RTL it took about three hours to GDS on 8
 threads and 60 minutes for the command. The frame RTL is about three times
 larger, and its full placement had not ended in the time it had
