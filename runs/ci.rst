@@ -300,8 +300,19 @@ Early run                                     185          228
 CI in all                                     1,914        1,377
 ============================================  ===========  ================
 
-The run was not repeated on an idle machine, and it was not rehearsed on a
-fresh clone. Synthesis is now half of the time, and the netlist was left as
+The run was not repeated on an idle machine. The rehearsal that followed
+(ci-frame-5, ``.ci/run`` on a fresh clone of commit e25659c with an empty
+HOME, 6 threads) passed in 24 min 7 s while an 8-thread detailed route and
+a 4-thread placement ran beside it (load average 10 to 14 on 15 cores).
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 76 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  mutants      2 of 2 items passed, 620 s
+   check_floorplan: 0 misses
+   FOUR STATE PASS
+   real	24m7.212s Synthesis is now half of the time, and the netlist was left as
 it is. Scan stitching is shared with the full placement and was left too.
 The full placement runs ``repair_design`` after stitching and may meet the
 same propagation, which was not measured.

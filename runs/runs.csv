@@ -98,3 +98,4 @@ cts-frame-4,059cef7,cts,-18.775,-116990.606,-0.025,,,8366066,on place-frame-5 (8
 eco1-2,4afa569,eco,-1.091,-5.089,-0.046,,0,,ECO 1 on final-5 with the corrected patch stage (4 threads): netlist equal to eco1-1's; 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, frozen, equiv and rtl pass
 eco2-2,4afa569,eco,-1.097,-5.170,-0.045,,0,,ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass
 ci-frame-4,703eba9,ci,,,,,,,.ci/run in the working copy (6 threads; other jobs kept the load average at 2.3 to 20.4 on 15 cores): passed in 1377 s; synthesis 698 s; placement stage 400 s (VSS checked in a second session; constraint check 21 s against 322 s); floorplan check 15 s beside the early run 228 s; check part (bench coverage mutants four-state) passes
+ci-frame-5,e25659c,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement: passed in 24 min 7 s; bench coverage mutants four-state floorplan check and early run pass
