@@ -74,8 +74,8 @@ foreach {channel upper_slot lower_slot} $plane_channels {
 # Members of each channel: name -> channel, side and the x of the macro
 # pins that it serves (may be empty). A cell on the pins of two channels
 # stays with the first.
-proc channel_members {} {
-  global channels block macro_insts slot_wrapper
+proc channel_members {channels} {
+  global block macro_insts slot_wrapper
   set members [dict create]
   dict for {channel layout} $channels {
     foreach side {upper lower} {
@@ -95,8 +95,8 @@ proc channel_members {} {
 # A member's place in its band: the mean x of the macro pins that it serves,
 # or else of the members that it shares a net with, in the middle of the
 # band on its macro's side.
-proc member_targets {members} {
-  global channels block
+proc member_targets {members channels} {
+  global block
   set targets [dict create]
   dict for {inst_name member} $members {
     set xs [dict get $member xs]
@@ -136,7 +136,7 @@ proc member_targets {members} {
   return $placed
 }
 
-set members [channel_members]
+set members [channel_members $channels]
 dict for {channel layout} $channels {
   set count 0
   dict for {inst_name member} $members {
@@ -179,16 +179,84 @@ dict for {channel layout} $channels {
 }
 
 # ----------------------------------------------------------------------------
+# Fused macro members
+# ----------------------------------------------------------------------------
+# The fused macros face each other across the middle of the centre column
+# like a plane channel, without a mouth. Left free, their interface went
+# south with the synthesis logic, up to 2 mm from F0, and each of the 64
+# read data nets of F0 reached its capture flop through a repair buffer
+# (place-frame-4: -0.51 ns). Their members therefore stand fixed in a band
+# along their macro's pin edge, beside the pins that they serve, while the
+# other cells are placed, and the placer draws their logic towards them
+# (place-trial-1: no buffer on those nets, +0.99 ns).
+foreach {name wrapper column position orientation} $macro_slots {
+  if {$column eq "centre"} {
+    dict set centre_slot $orientation $name
+  }
+}
+set upper_slot [dict get $centre_slot R0]
+set lower_slot [dict get $centre_slot MX]
+set upper [[dict get $macro_insts $upper_slot] getBBox]
+set lower [[dict get $macro_insts $lower_slot] getBBox]
+set fused [dict create F [dict create upper $upper_slot lower $lower_slot \
+  bands [list [list [$upper xMin] [expr {[$upper yMin] - $band}] [$upper xMax] [$upper yMin]] \
+              [list [$lower xMin] [$lower yMax] [$lower xMax] [expr {[$lower yMax] + $band}]]]]]
+
+set fused_members [dict create]
+dict for {inst_name member} [channel_members $fused] {
+  if {![dict exists $members $inst_name]} {
+    dict set fused_members $inst_name $member
+  }
+}
+# The members of a band go in x order to the row where they stand nearest
+# their target, rows at the pin edge first, so that the placer sees no fixed
+# cells on top of each other.
+set targets [member_targets $fused_members $fused]
+set row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach side {upper lower} box [dict get $fused F bands] {
+  lassign $box x0 y0 x1 y1
+  set row_count [expr {($y1 - $y0) / $row_height_dbu}]
+  set row_ends [lrepeat $row_count $x0]
+  set rows {}
+  for {set row 0} {$row < $row_count} {incr row} {
+    lappend rows $row
+  }
+  if {$side eq "upper"} {
+    set rows [lreverse $rows]
+  }
+  set queue {}
+  dict for {inst_name member} $fused_members {
+    if {[dict get $member side] eq $side} {
+      lappend queue [list [lindex [dict get $targets $inst_name] 0] $inst_name]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $queue] {
+    lassign $entry target inst_name
+    set best [lindex $rows 0]
+    foreach row $rows {
+      if {max($target, [lindex $row_ends $row]) < max($target, [lindex $row_ends $best])} {
+        set best $row
+      }
+    }
+    set x [expr {max($target, [lindex $row_ends $best])}]
+    set inst [$block findInst $inst_name]
+    $inst setLocation $x [expr {$y0 + $best * $row_height_dbu}]
+    $inst setPlacementStatus FIRM
+    lset row_ends $best [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+puts "place: [dict size $fused_members] fused macro members in their bands"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# The placer's own buffers are kept and spread with the other cells. Without
-# them (-keep_resize_below_overflow 0) the electrical repair after placement
-# built fanout trees of sg13g2_buf_1 that no placer iteration spread, and
-# placed setup was -4.252 ns against -0.146 ns (runs place-7 and place-8).
 # The placement is neither timing nor routability driven. On the frame
 # netlist the routability mode held the overflow at 0.21 for over 2,000
-# iterations, and each timing-driven step runs repair_design over 223,000
-# nets inside the placer (place-frame-1). Repair follows the placement once.
+# iterations (place-frame-1). The timing-driven mode, with flop sizes held
+# and nets over 1,000 loads left untouched so that the repair inside the
+# placer ends, gained 0.35 ns for 22 more minutes (place-trial-2), which is
+# less than the 0.67 ns left unexplained between repair-trial-b and
+# place-trial-1. Repair follows the placement once.
 # With PLACE_STOP=global (the CI build) port buffers and repair are left
 # out, because CI judges constraints, supplies and macros but no slack. The
 # stage then writes global_place.odb. Its cells are still legalised,
@@ -203,13 +271,16 @@ foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
 }
 set moved 0
-dict for {inst_name xy} [member_targets $members] {
+dict for {inst_name xy} [member_targets $members $channels] {
   set inst [$block findInst $inst_name]
   $inst setPlacementStatus PLACED
   $inst setLocation {*}$xy
   incr moved
 }
 puts "place: $moved channel members moved to their bands"
+dict for {inst_name member} $fused_members {
+  [$block findInst $inst_name] setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -284,13 +355,17 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
-# repair_design rebuilds a net's Steiner tree after every buffer that it
-# adds, which on scan_en (59,563 loads) did not end in 40 minutes
-# (place-frame-2). Every signal net over wide_net_loads loads therefore gets a
-# buffer tree first, built by halving its loads along the wider side of
-# their box until groups of fanout_limit remain, one buffer at each group's
-# centre, level by level up to the driver. repair_design then sizes it.
-set wide_net_loads 1000
+# Every net over fanout_limit loads gets a buffer tree before the repair,
+# built by halving its loads along the wider side of their box until groups
+# of fanout_limit remain, one buffer at each group's centre, level by level
+# up to the driver. repair_design then only mends slew, capacitance and long
+# wires. Its own fanout repair hangs one buffer after another along a net's
+# Steiner tree, up to six deep on a net of 48 loads, and the frame counter
+# paths spent 16 of 20 ns in such chains of sg13g2_buf_1 (place-frame-4:
+# -15.845 ns). On the same placement, a repair without sg13g2_buf_1 kept the
+# chains and gave -11.354 ns, and these trees gave -10.577 ns with fewer
+# failing endpoints (repair-trial-a and -b). On scan_en (59,563 loads) the
+# repair did not end in 40 minutes (place-frame-2).
 set fanout_limit   8
 set tree_buffer    sg13g2_buf_4
 
@@ -311,7 +386,7 @@ proc split_groups {loads limit} {
 }
 
 set tree_count 0
-proc buffer_wide_net {net} {
+proc buffer_tree {net} {
   global block fanout_limit tree_buffer tree_count
   set master [[ord::get_db] findMaster $tree_buffer]
   set loads {}
@@ -360,14 +435,16 @@ proc clock_net {net} {
 }
 
 if {$stage eq "place"} {
+  set tree_nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $wide_net_loads &&
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $fanout_limit &&
         ![clock_net $net]} {
       set before $tree_count
-      buffer_wide_net $net
-      puts [format "place: %s buffered by %d tree buffers" [$net getName] [expr {$tree_count - $before}]]
+      buffer_tree $net
+      incr tree_nets [expr {$tree_count > $before}]
     }
   }
+  puts "place: $tree_nets nets buffered by $tree_count tree buffers"
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
 
@@ -485,9 +562,10 @@ report_checks -corner slow -path_delay max -group_path_count 5 \
 report_tns -digits 3 >> $timing_report
 report_wns -digits 3 >> $timing_report
 
-puts [format "$stage: WNS %.3f ns, TNS %.3f ns, cell area %.0f um2, %d instances" \
+puts [format "$stage: WNS %.3f ns, TNS %.3f ns, %d failing endpoints, cell area %.0f um2, %d instances" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::endpoint_violation_count max] \
   [expr {[rsz::design_area] * 1e12}] [llength [$block getInsts]]]
 
 write_db $build_dir/$stage.odb

@@ -99,3 +99,7 @@ eco1-2,4afa569,eco,-1.091,-5.089,-0.046,,0,,ECO 1 on final-5 with the corrected 
 eco2-2,4afa569,eco,-1.097,-5.170,-0.045,,0,,ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass
 ci-frame-4,703eba9,ci,,,,,,,.ci/run in the working copy (6 threads; other jobs kept the load average at 2.3 to 20.4 on 15 cores): passed in 1377 s; synthesis 698 s; placement stage 400 s (VSS checked in a second session; constraint check 21 s against 322 s); floorplan check 15 s beside the early run 228 s; check part (bench coverage mutants four-state) passes
 ci-frame-5,e25659c,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement: passed in 24 min 7 s; bench coverage mutants four-state floorplan check and early run pass
+repair-trial-a,d43d1bb,place,-11.354,-65490.3,,,,7801312,uncommitted trial on d43d1bb: repair again on the placed DEF of place-frame-4 (4 threads) with sg13g2_buf_1 dont_use and no detailed placement: 13579 failing endpoints against 16736; fanout chains stay as sg13g2_buf_2
+repair-trial-b,d43d1bb,place,-10.577,-58476.3,,,,7933667,uncommitted trial on d43d1bb: the same with sg13g2_buf_4 trees on every net over 8 loads before repair_design: 11883 failing endpoints; no fanout violation left to the repair
+place-trial-1,d43d1bb,place,-11.248,-66097.0,,,,7972965,uncommitted trial on d43d1bb: trees on every net over 8 loads and fused macro members in bands at their pin edges (4 threads): 11865 failing endpoints; 272427 instances; 825 s; no buffer on the F0 read data nets; floorplan check 0 misses
+place-trial-2,d43d1bb,place,-10.898,-61200.9,,,,7972473,uncommitted trial on d43d1bb: as place-trial-1 with timing-driven global placement (flops held and nets over 1000 loads dont_touch in the placer; 3 reweights): 11886 failing endpoints; 2153 s; left out of the flow; repair_timing -setup -max_iterations 500 after it: -3.924 ns TNS -23355 ns 9463 failing in 1405 s (on place-trial-1: -4.388 ns TNS -22984 ns 9495 failing in 1446 s)
