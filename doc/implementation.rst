@@ -10,10 +10,16 @@ Zakopane-EDF implementation
 
 The block ``edf`` is placed flat in IHP SG13G2 with its ten
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros (784.48 x 191.34 um, 150,102 um2
-each). Synthesis runs in OpenROAD-flow-scripts, and floorplan, scan, power
-grid and placement are the block's own OpenROAD stages in ``flow/``. Every
+each). Synthesis runs in OpenROAD-flow-scripts, and the stages from
+floorplan to final are the block's own OpenROAD scripts in ``flow/``. Every
 size below is derived by those scripts from the netlist and
-``flow/settings.tcl``, and the figures given are those of the current RTL.
+``flow/settings.tcl``.
+
+The figures are those of the frame netlist (synth-frame-3, 214,904 cells
+without ABC's buffers and ties, 58,936 flip-flops), placed in run
+place-frame-5 and given its clock tree in run cts-frame-4. Runs without
+"frame" in their name were made on the previous, sequential RTL's netlist
+(64,249 cells) and are cited where they gave a setting its reason.
 
 Floorplan
 =========
@@ -30,69 +36,94 @@ rounded to the 0.48 um site and its height to the 3.78 um row. The die adds
 9.60 um on the east and west sides and 11.34 um (three rows) on the north
 and south sides.
 
-The outline of the frozen netlist (runs place-2 and place-3) is derived in
-the following table.
+The outline of the frame netlist is derived in the following table.
 
-=========================== ==================
+=========================== ======================
 Item                        Value
-=========================== ==================
-Standard-cell area          1,405,585 um2
+=========================== ======================
+Standard-cell area          4,814,314 um2
 Macro area                  1,501,024 um2
-Core area at 46%            6,318,715 um2
-Core (width x height)       3179.52 x 1988.28 um
-Die (width x height)        3198.72 x 2010.96 um
+Core area at 46%            13,728,997 um2
+Core (width x height)       4686.72 x 2929.50 um
+Core area as rounded        13,729,746 um2
+Die (width x height)        4705.92 x 2952.18 um
 Starting utilisation        46.0%
-=========================== ==================
+=========================== ======================
 
-The outline was fixed at RTL freeze (see the specification). The floorplan
-check ``scripts/check_floorplan.tcl`` holds the starting utilisation to 46%
-+- 1% and the core and die to the frozen figures.
+The outline is not frozen yet. It is fixed at RTL freeze, which follows a
+full sign-off run of the frame netlist, and the frozen core and die then go
+into ``flow/settings.tcl`` and the sign-off limits. Until then the floorplan check
+``scripts/check_floorplan.tcl`` holds the starting utilisation to 46% +- 1%
+and the aspect to 1.6, and prints the outline as a note.
 
 Macros
 ------
 
 The macros stand in three columns that hang from the core top. The two plane
 columns are flush with the west and east core edges, and the fused column is
-centred. Slots are counted from the top. The following table gives each
-macro's slot and orientation.
+centred. Slots are counted from the top. Each macro is found by its master
+and named by the wrapper that holds it (``u_macro`` inside the wrapper). The
+following table gives each macro's slot and orientation.
 
-================ ======== ==== =========== ===================
-Instance         Column   Slot Orientation Pin edge faces
-================ ======== ==== =========== ===================
-u_mem_plane0_a   west     0    R0          channel P0 (south)
-u_mem_plane0_b   west     1    MX          channel P0 (north)
-u_mem_plane1_a   west     2    R0          channel P1 (south)
-u_mem_plane1_b   west     3    MX          channel P1 (north)
-u_mem_plane2_a   east     0    R0          channel P2 (south)
-u_mem_plane2_b   east     1    MX          channel P2 (north)
-u_mem_plane3_a   east     2    R0          channel P3 (south)
-u_mem_plane3_b   east     3    MX          channel P3 (north)
-u_mem_fused0     centre   0    R0          hub (south)
-u_mem_fused1     centre   3    MX          hub (north)
-================ ======== ==== =========== ===================
+==== ================== ======== ==== =========== ===================
+Name Wrapper            Column   Slot Orientation Pin edge faces
+==== ================== ======== ==== =========== ===================
+P0a  u_plane0.u_mem_a   west     0    R0          channel P0 (south)
+P0b  u_plane0.u_mem_b   west     1    MX          channel P0 (north)
+P1a  u_plane1.u_mem_a   west     2    R0          channel P1 (south)
+P1b  u_plane1.u_mem_b   west     3    MX          channel P1 (north)
+P2a  u_plane2.u_mem_a   east     0    R0          channel P2 (south)
+P2b  u_plane2.u_mem_b   east     1    MX          channel P2 (north)
+P3a  u_plane3.u_mem_a   east     2    R0          channel P3 (south)
+P3b  u_plane3.u_mem_b   east     3    MX          channel P3 (north)
+F0   u_fused.u_mem_f0   centre   0    R0          hub (south)
+F1   u_fused.u_mem_f1   centre   3    MX          hub (north)
+==== ================== ======== ==== =========== ===================
 
 The macro pins all lie on the edge that is south in R0, so R0 and MX keep the
 Metal4 supply pins upright and turn each pin edge towards the logic. Each
-plane pair faces across a channel of at least 190 um, and the backs of the
-two pairs of a column stand at least 40 um apart. Macro origins are snapped
-down to the row grid from the top, so each gap grows by up to one row. The
-current placement gives channels of 190.44 um, back gaps of 43.02 um, a
-column height of 1189.26 um and a south band of 797.58 um below the columns.
-The hub gaps between the plane columns and the fused column are 412.16 um
-wide.
+plane pair faces across a channel, and the backs of the two pairs of a
+column stand at least 40 um apart. Macro origins are snapped down to the row
+grid from the top, so each gap grows by up to one row.
 
-The channels were 150 um wide at first. With them, global route (run
-groute-8) counted 507 and 474 nets across the P1 and P3 mouths against
-room for about 480, with 29 and 28 units of overflow there, and the
-detailed route's violations all lay at the P1 mouth. At 190 um the same
-netlist gave 38 units of overflow over the whole core, 1 of them at a mouth
-(groute-9).
+Channels
+--------
+
+Every net between a channel's members (section "Placement") and the rest of
+the design leaves through the channel's mouth on the horizontal signal
+layers, Metal3 and Metal5. After the global-route adjustments of 0.50 and
+0.15 these give 3.2 tracks per um of channel width at the 0.42 um pitch. A
+channel is made wide enough for its mouth's nets to fill 75% of those
+tracks, and at least 150 um wide, rounded up to a whole row. Channels side
+by side take the width of the busier one, so the slots of the three columns
+stay level. The floorplan stage counts the mouth nets and derives the widths
+given in the following table.
+
+======== ============ ================ ===============
+Channel  Mouth nets   Width at 75%     Width set
+======== ============ ================ ===============
+P0       319          132.3 um         151.20 um
+P1       320          132.7 um         151.20 um
+P2       319          132.3 um         151.20 um
+P3       319          132.3 um         151.20 um
+======== ============ ================ ===============
+
+Every channel is therefore held to the least width. After the snap to the
+row grid the placed floorplan has channels of 152.64 um, back gaps of
+43.02 um, a column height of 1113.66 um and a south band of 1814.40 um below
+the columns (at least 300 um required). The hub gaps between the plane
+columns and the fused column are 1166.24 um (west) and 1166.72 um (east)
+wide (at least 80 um required). Note that the channels of the previous RTL
+were 190 um wide, because at 150 um global route crossed its P1 and P3
+mouths with 507 and 474 nets against room for about 480 and overflowed
+there (groute-8). No global route of the frame netlist exists yet, so the
+width of 151.20 um is not yet confirmed by a route.
 
 The rows are cut 2 um around every macro. IHP SG13G2 has no well-tap cell,
 so no taps are placed. Each plane channel opens into the hub gap beside it.
 A partial placement blockage of 60 um by the channel height, at 30% density,
-sits in front of every channel mouth, so that the about 290 nets that leave a
-channel find room on Metal3 and Metal5.
+sits in front of every channel mouth, so that the about 320 nets that leave
+a channel find room on Metal3 and Metal5.
 
 The back gaps face no macro pin, and the macros block Metal1 to Metal4, so a
 cell placed there reaches its channel only by a wire over a whole macro
@@ -100,54 +131,9 @@ height. A full placement blockage over each back gap keeps it for routing.
 Without it, 91% of the global-route overflow of run groute-1 lay on the
 vertical edges over the four macros beside the back gaps.
 
-Channel members
----------------
-
-Only a plane's macro interface belongs in its channel: the cells of its two
-macro wrappers (``u_mem_planeP_a`` and ``_b``), the top's registers of those
-two macros (``macro_*[k]``) and every cell on a signal net of at most 16
-pins to their macro pins. These are the channel's members, 334 in each
-channel. They stand in a band of 40 um along each pin edge, and the middle
-of the channel is blocked for the buses to its mouth.
-
-The placer counts wire length straight across a macro column, which no
-signal can cross below Metal5. Left to itself it filled the bands with logic
-of other channels and of the hub, whose nets then left one channel by its
-mouth and entered the next (groute-9: a 0.31 pF data net from the P0 to the
-P1 channel and a 0.38 pF clock-gate net; global-route setup -3.824 ns). An
-exclusive region for each channel stopped the placer with GPL-0307 (run
-place-6: it sized each region's target density from the whole design's
-fixed area and gave it -0.05).
-
-The placement stage therefore shows the placer each channel as its mouth.
-While the other cells are placed, the members stand fixed at a proxy point
-60 um into the hub beyond the channel's mouth, and placement blockages
-cover the bands. The hub logic that feeds a channel is then drawn to its
-mouth. After global placement the blockages go, and each member moves to
-its band on its macro's side, at the mean x of the macro pins that it
-serves, or of the members that it shares a net with. Port buffers,
-electrical repair and detailed placement follow. With this the same netlist
-gave global-route setup -0.671 ns, 3 units of overflow over the core and
-none at the mouths, which carry 446, 450, 422 and 429 nets (groute-10).
-Keeping the placer's own buffers mattered: discarding them
-(``-keep_resize_below_overflow 0``) left the electrical repair to build
-fanout trees of ``sg13g2_buf_1`` that no placer iteration spread, and the
-placed setup was -4.252 ns (run place-7).
-
-The placer's own buffers on the members' nets, however, stay where the
-placer put them, beside the proxy in the hub. With the same flow and one
-more constraint (the ``scan_en`` bound below, in every stage), run place-10
-reached a read capture flop of ``u_mem_plane3_b``, 21 um from its macro
-pin, through one of them 2.3 mm away behind a chain of repair buffers
-(-2.440 ns), and its global route overflowed by 10,970 (groute-12).
-Removing those buffers (runs place-11 to place-13) or moving them between
-their pins (place-14) left the electrical repair after scan insertion on
-nets that it did not finish in 10 to 15 minutes, so the flow keeps
-place-9's placement and the buffers stay an open weakness of the method.
-
 Each tie cell drives at most 8 pins, and the pins of one macro take ties of
-their own: a tie whose net ran from one SRAM to the next broke the fast
-corner's slew limit at the BIST inputs (signoff-2).
+their own, because a tie whose net ran from one SRAM to the next broke the
+fast corner's slew limit at the BIST inputs (signoff-2).
 
 Pins
 ----
@@ -159,9 +145,10 @@ stand 7.20 um apart (15 tracks) and are centred on the die, a span of
 770.40 um.
 
 The 103 north pins are on Metal4 in the order of the same section. The first
-52 stand in the west gap beside ``u_mem_fused0`` and the other 51 in the east
-gap, at the widest multiple of the 0.48 um track up to 2.88 um that fits a
-gap, centred in it.
+52 stand in the west gap beside F0 and the other 51 in the east gap, centred
+in each, at the widest multiple of the 0.48 um track up to 2.88 um that
+fits a gap with 10 um clear at each end. With hub gaps of over 1,100 um this
+is 2.88 um.
 
 Power grid
 ==========
@@ -179,19 +166,17 @@ Metal5         2.00 um   40.00 um 15.00 um over every macro
 TopMetal1      2.20 um   75.60 um 37.80 um straps and block pins
 ============== ========= ======== ======== =============================
 
-The rails connect straight to the TopMetal1 straps. The Metal5 core straps run in the middle of a row,
-14 rows apart, because a strap laid over a rail of the other net blocks
-every via of that rail. They are kept out of the plane channels, whose buses
-leave on Metal5. Over each macro, Metal5 straps cross the macro's Metal4
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet the TopMetal1 straps.
-pdngen counts the macro straps' offset from the halo's lower edge in every
-orientation. At an offset of 10 um that put a ``VDD`` strap 0.34 um from the
-top edge, which is the pin edge of the MX macros; the router's last short
-lay there, on the clock net of ``u_mem_plane0_b`` against that strap
-(route-3 and final-3), as did, by their place, the Metal5 shorts over the
-P1 macros of final-2. The offset is 15 um, which keeps the straps 14 um or
-more from both edges (first routed with no violation in runs place-9 and
-route-5).
+The rails connect straight to the TopMetal1 straps. The Metal5 core straps
+run in the middle of a row, 14 rows apart, because a strap laid over a rail
+of the other net blocks every via of that rail. They are kept out of the
+plane channels, whose buses leave on Metal5. Over each macro, Metal5 straps
+cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and meet
+the TopMetal1 straps. pdngen counts the macro straps' offset from the halo's
+lower edge in every orientation. At an offset of 10 um that put a ``VDD``
+strap 0.34 um from the top edge, which is the pin edge of the MX macros, and
+the router's last short lay there (route-3 and final-3). The offset is
+15 um, which keeps the straps 14 um or more from both edges (first routed
+with no violation in runs place-9 and route-5).
 
 The Metal5 obstructions that keep the core straps out of the channels also
 keep pdngen from stacking vias from the channel rails up to TopMetal1, so
@@ -201,7 +186,153 @@ of the P3 channel). The power grid stage therefore repeats the hub's stack
 (Via1 to TopVia1) at every second TopMetal1 strap of each net over every
 rail inside a channel, which leaves at most about 150 um of rail between
 two feeds and most of the channel's horizontal tracks free for its buses.
-Signals route on Metal2 to Metal5, and Metal1 carries only cell pins.
+The frame floorplan takes 780 such feeds. Signals route on Metal2 to
+Metal5, and Metal1 carries only cell pins.
+
+Placement
+=========
+
+Channel members
+---------------
+
+Only a plane's macro interface belongs in its channel: the cells of its two
+macro wrappers (``u_planeP.u_mem_a`` and ``u_mem_b``) and every cell on a
+signal net of at most 16 pins to their macro pins, which are the request
+registers and the read capture flops. These are the channel's members, 334
+in each channel. They stand in a band of 40 um along each pin edge, and the
+middle of the channel is blocked for the buses to its mouth.
+
+The placer counts wire length straight across a macro column, which no
+signal can cross below Metal5. Left to itself it filled the bands with logic
+of other channels and of the hub, whose nets then left one channel by its
+mouth and entered the next (groute-9). An exclusive region for each channel
+stopped the placer with GPL-0307 (place-6), because it sized each region's
+target density from the whole design's fixed area.
+
+The placement stage therefore shows the placer each channel as its mouth.
+While the other cells are placed, the members stand fixed in a square at a
+proxy point 60 um into the hub beyond the channel's mouth, spaced at the
+placement density of 0.60, so that the placer sees their area where it
+lies. Placement blockages cover the bands meanwhile. The hub logic that
+feeds a channel is then drawn to its mouth. After global placement the
+blockages go, and each member moves to its band on its macro's side, at the
+mean x of the macro pins that it serves, or of the members that it shares a
+net with. On the previous RTL this removed the overflow at the mouths
+(groute-10).
+
+The two fused macros face each other across the middle of the centre
+column like a plane channel without a mouth. Their members (334) stand
+fixed in a band of 40 um along each macro's pin edge while the other cells
+are placed, at the x of the pins that they serve, packed row by row from
+the pin edge. Left free, the fused interface went south with the synthesis
+logic, up to 2 mm from F0, and each of the 64 read data nets of F0 needed a
+repair buffer (place-frame-4, -0.51 ns on that path). With the band no such
+net has a buffer (place-trial-1, +0.99 ns).
+
+Global placement
+----------------
+
+Global placement is neither timing nor routability driven, and runs once at
+a target density of 0.60. On the frame netlist the routability mode held the
+overflow at 0.21 for over 2,000 iterations, and the timing-driven mode runs
+the electrical repair over about 223,000 nets inside the placer at every
+timing step (place-frame-1). Without the timing-driven mode the placer adds
+no buffers of its own (place-frame-4: final placement area +0.00%), so the
+buffers that the previous RTL's placer left beside the proxies (place-10 to
+place-14) no longer arise.
+
+The placement diverges near its end. In place-frame-4 the overflow reached
+0.178 at iteration 490, and the placer then reported a divergence
+(GPL-0324) and went back to its snapshot of iteration 473 at an overflow of
+0.227. Detailed placement after the repair moves the cells by 3.5 um on
+average (220.7 um at most) and adds 4% to the wire length, so the snapshot
+is kept. The cause of the divergence is not known.
+
+Electrical repair
+-----------------
+
+After the members are in their bands, the scan chains are stitched, the
+ports are buffered and ``repair_design`` runs once. Two measures let it
+finish on the frame netlist:
+
+* Every signal net over 8 loads gets a buffer tree. Its loads are halved
+  along the wider side of their box until groups of 8 remain, and a
+  ``sg13g2_buf_4`` stands at the centre of each group, level by level up to
+  the driver. ``repair_design`` then finds no fanout violation and mends
+  slew, capacitance and long wires only. Its own fanout repair hung one
+  buffer after another along a net's Steiner tree, up to six deep on a net
+  of 48 loads, so that the worst paths spent 16 of 20 ns in chains of
+  ``sg13g2_buf_1`` (place-frame-4). On ``scan_en`` (59,563 loads) it
+  rebuilt the Steiner tree after every buffer and did not finish
+  (place-frame-2). The trees first went only on nets over 1,000 loads
+  (place-frame-4 and -5). On every net over 8 they took the worst slack of
+  the same placement from -15.8 to -10.6 ns (repair-trial-b).
+* The flip-flop sizes are held during the repair. A resized flop changes
+  the load on the ``clk`` net, which has no tree yet and 16,848 sinks, so
+  every sink's slew and every register's arrival were computed again after
+  each step, and the repair made no progress on its first 1,000 nets in 15
+  minutes (place-frame-3). With the sizes held it takes 4 minutes.
+
+Clock nets, the gated ones behind clock gates included, are left to the
+tree builder, and a net whose loads are clock pins counts as one. In
+place-frame-4 the test looked at the clock ports alone, so the gated clock
+of the ``u_detail.tag7_valid`` clock gate (7,038 flops) got a tree of 1,006
+buffers. In place-frame-5 the trees went on ``scan_en`` (8,511 buffers) and
+the core reset (382).
+
+The selector ``u_select`` is padded by whole sites until its padding would
+hold 150 spare cells of its own mean width, for the first late change
+(3 sites on each of its 2,623 cells).
+
+Results
+-------
+
+Run place-frame-4 (``make place``, 4 threads) placed the frame netlist in
+16 minutes, and place-frame-5, the placement stage of the full pass on 8
+threads, gives the figures in the following table. Timing is at the slow
+corner with placement parasitics and ideal clocks.
+
+=================================== =============================
+Figure                              place-frame-5
+=================================== =============================
+Channel members                     334 in each channel
+Wide-net tree buffers               8,893
+Port buffers (input, output)        76, 92
+Repair buffers                      33,827 on 8,785 nets
+Cells resized by the repair         1,940
+Instances                           265,096
+Cell area                           7,683,902 um2
+Setup WNS                           -15.845 ns
+Setup TNS                           -105,169.859 ns
+Floorplan check                     0 misses
+=================================== =============================
+
+The current stage, with trees on every signal net over 8 loads and the
+fused members in their bands, gives the figures of run place-frame-6 (4
+threads) in the following table.
+
+=================================== =============================
+Figure                              place-frame-6
+=================================== =============================
+Tree buffers                        30,418 on 5,149 nets
+Port buffers (input, output)        36, 92
+Repair buffers                      13,559 on 4,854 nets
+Cells resized by the repair         1,563
+Instances                           266,313
+Cell area                           7,884,219 um2
+Setup WNS                           -11.247 ns
+Setup TNS                           -66,046.176 ns
+Failing endpoints                   11,864
+Floorplan check                     0 misses
+=================================== =============================
+
+The setup miss lies mostly in the RTL. Almost every failing path starts
+at the frame counter registers and runs through a slot decode into a wide
+select, and on the worst paths most of the delay is in fanout trees of
+``sg13g2_buf_1`` that the repair builds for the fanout limit of 8. The
+placement also leaves the units of planes 0 and 1 near the east column, away
+from their macros, and the fused unit in the south, so the read data of F0
+needs buffers on its way to its capture flops.
 
 Clocks and scan
 ===============
@@ -213,44 +344,102 @@ asynchronous. In the shift mode both run at 40 ns with ``scan_en`` and
 the mean clock arrival at the port registers.
 
 Every register bank is clocked through an ``sg13g2_slgcp_1`` clock gate.
-Synthesis inserts a gate for each enable of four flops or more, and the scan
-stage connects the test enable of every gate to ``scan_en``. All flops are
-replaced by their scan versions before the power grid is built. After global
-placement they are stitched into eight chains without mixing clocks. Chains
-0 to 6 shift on ``clk`` and chain 7, which holds every ``pclk`` flop, on
+Synthesis inserts a gate for each enable of four flops or more (627 gates in
+the frame netlist), and the scan stage connects the test enable of every
+gate to ``scan_en``. All flops are replaced by their scan versions before
+the power grid is built. After global placement they are stitched into
+eight chains without mixing clocks. Chains 0 to 6 shift on ``clk`` and hold
+8,408 flops each, and chain 7, which holds the 80 ``pclk`` flops, shifts on
 ``pclk``. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+Clock tree
+----------
+
+The tree is built with leaf clusters of up to 8 sinks within 60 um, so that
+no clock net drives more than the kit's fanout limit of 8, and the clock
+gates keep their own subtrees. The tree of run cts-frame-4 gives the
+figures in the following table, at the slow corner with placement
+parasitics.
+
+================================= ===================== =====================
+Figure                            ``clk``               ``pclk``
+================================= ===================== =====================
+Registers                         58,856                80
+Insertion delay min (ns)          6.267                 1.678
+Insertion delay mean (ns)         6.604                 1.835
+Insertion delay max (ns)          7.127                 1.910
+Skew (ns)                         0.860                 0.232
+================================= ===================== =====================
+
+The ``clk`` insertion delay is 79% of the clock period, because the tree
+spans a die of 4.7 by 3.0 mm. The tree has 627 clock gates, its largest
+clock fanout is 8, and no net needed a split for the fanout limit. The skew
+at the port registers is judged by the sign-off run.
+
+Macro clocks
+------------
 
 The macro clock pins are taken off the tree before it is built. Each gets a
 pin buffer beside it, fed by a tap buffer from a tree net near its read
 capture flops, sized and chosen so that the pin leads the mean arrival at
-those flops by about 0.5 ns at the slow corner. The tap buffer stands at
-the tapped net's driver, so that the tree net gains no stub: standing at
-the macro pin, one buffer had hung a stub of up to 300 um on a leaf net,
-and signoff-1 read 604 ps of clock slew at the 100 capture flops on such
-nets. Driving the wire to the macro pin itself, the tap buffer left 0.559
-ns at typical on ``u_mem_plane2_b`` ``A_CLK`` from about 1 mm away
+those flops by 0.5 ns at the slow corner. A macro more than 0.05 ns off
+that lead after legalisation is searched once more. The search for the
+capture flops follows the ``A_DOUT`` nets through buffers, because the
+repair may put buffers between a macro and capture flops that stand far
+from it (the read data of F0 in place-frame-4).
+
+The tap buffer stands at the tapped net's driver, so that the tree net gains
+no stub. Standing at the macro pin, one buffer had hung a stub of up to
+300 um on a leaf net, and signoff-1 read 604 ps of clock slew at the 100
+capture flops on such nets. Driving the wire to the macro pin itself, the
+tap buffer left 0.559 ns at typical on a macro clock pin about 1 mm away
 (signoff-5), hence the pin buffer, which takes that wire at its input.
 
-The tree builder hangs some sinks on upper tree nets whose drivers stand
-far off across the macro columns: in cts-5 a read capture flop of
-``u_mem_plane2_a`` sat on a net driven from 1.08 mm away (0.564 ns of
-clock slew at the slow corner before routing, 74 clock pins over 150 ps).
-After the fanout split, each register or clock gate more than 150 um from
-its net's driver gets a buffer beside it, shared by up to 8 such sinks
-within 60 um of each other. On the placement of place-10 that left 2 clock
-pins over 150 ps at the slow corner, against 74 (trial cts-5b), and on
-place-15 none (cts-6, worst 0.138 ns before routing).
+The leads of cts-frame-4 are given in the following table (slow corner,
+placement parasitics).
 
-The tree builder places some clock buffers and clock gates over a macro,
-and legalisation then puts each on the nearer macro edge, which may be the
-far side from its loads. In eco-4 the clock gate of the ``read_data_4``
-bank sat below ``u_mem_fused1`` and its subtree's root above it: its own
-output drove 0.209 pF of routed wire round the macro (1.207 ns at the slow
-corner), and the bank's paths missed setup by up to 1.091 ns (signoff-6).
-Right after the tree is built, each clock cell over a macro and its halo
-therefore moves to the macro edge on the side of its loads' mean (406 cells
-on place-15, run cts-8; routed setup -0.852 ns against -1.370 ns without
-the move, eco-5 against eco-4).
+======== ============= ============= =========== ============
+Macro    A_CLK (ns)    Capture (ns)  Lead (ns)   Tap buffer
+======== ============= ============= =========== ============
+P0a      6.277         6.736         0.459       buf_8
+P0b      6.215         6.730         0.516       buf_8
+P1a      6.112         6.635         0.523       buf_8
+P1b      6.155         6.687         0.531       buf_8
+P2a      6.725         7.078         0.353       buf_8
+P2b      6.530         7.026         0.496       buf_8
+P3a      6.253         6.771         0.518       buf_8
+P3b      6.192         6.714         0.523       buf_8
+F0       6.173         6.481         0.308       buf_8
+F1       6.011         6.482         0.471       buf_4
+======== ============= ============= =========== ============
+
+Eight macros lead by 0.459 to 0.531 ns, within 0.05 ns of the target. P2a
+leads by 0.353 ns and F0 by only 0.308 ns, which is outside the tolerance
+after the second search.
+
+Clock cells
+-----------
+
+The tree builder hangs some sinks on upper tree nets whose drivers stand
+far off across the macro columns: in cts-5 a read capture flop sat on a net
+driven from 1.08 mm away (0.564 ns of clock slew at the slow corner before
+routing). After the fanout split, each register or clock gate more than
+150 um from its net's driver gets a ``sg13g2_buf_4`` beside it, shared by up
+to 8 such sinks within 60 um of each other. cts-frame-4 added 1,291 of
+them.
+
+The tree builder also places some clock buffers and clock gates over a
+macro, and legalisation then puts each on the nearer macro edge, which may
+be the far side from its loads. In eco-4 a clock gate legalised below F1
+drove 0.209 pF of routed wire round the macro to its subtree above it
+(1.207 ns at the slow corner), and its bank missed setup by up to 1.091 ns
+(signoff-6). Right after the tree is built, each clock cell over a macro and
+its halo therefore moves to the macro edge on the side of its loads' mean
+(405 cells in cts-frame-4). On the previous RTL the move took routed setup
+from -1.370 ns to -0.852 ns (eco-4 against eco-5).
+
+Scan enable
+-----------
 
 The flow times the functional mode with ``scan_en`` free, so that the shift
 paths and the scan-enable tree are timed and repaired as well. Toward the
@@ -258,15 +447,15 @@ paths and the scan-enable tree are timed and repaired as well. Toward the
 ``clk`` period without clock latency. Neither sign-off mode times
 ``scan_en``, which both hold constant, and shift runs ``pclk`` at 40 ns, so
 the ECO and final stages give these paths one ``pclk`` period
-(``relax_scan_enable`` in ``flow/eco_lib.tcl``): in run eco-3 the ECO
-round's setup repair had spent itself on them (-0.662 ns). The stages up to
-routing keep the crossing bound, since place-10 showed that the placement
-shifts with it.
+(``relax_scan_enable`` in ``flow/eco_lib.tcl``), because in run eco-3 the
+ECO round's setup repair had spent itself on them (-0.662 ns). The stages
+up to routing keep the crossing bound, since place-10 showed that the
+placement shifts with it.
 
 Flow
 ====
 
-The stages and their results are listed in the following table. Each stage
+The stages and their work are listed in the following table. Each stage
 saves its database in the build folder (``build/edf`` by default), and
 ``make`` reruns a stage when the content of its inputs changes.
 
@@ -275,26 +464,30 @@ Target      Script                   Work
 =========== ======================== =============================================
 synth       ``flow/synth.tcl``       flat Yosys synthesis with clock gates, register
                                      names kept, cell count in ``synth_figures.txt``
-floorplan   ``flow/floorplan.tcl``   ABC buffers removed, ties grouped by macro, outline,
-                                     tracks, macros, rows, blockages, pins
+floorplan   ``flow/floorplan.tcl``   ABC buffers removed, ties grouped by macro,
+                                     channel widths, outline, tracks, macros, rows,
+                                     blockages, pins
 scan        ``flow/scan.tcl``        scan flops, clock-gate test enables
-pdn         ``flow/pdn.tcl``         power grid, grid check
+pdn         ``flow/pdn.tcl``         power grid, rail feeds in the channels,
+                                     grid check
 place       ``flow/place.tcl``       selector padding, channel members at their
                                      mouth proxies, global placement, members
-                                     to their bands, scan
-                                     chains, port buffers, repair, detailed
-                                     placement, checks, timing report
-cts         ``flow/cts.tcl``         clock tree, clock cells off macros,
-                                     buffers beside far sinks,
-                                     macro clocks ahead of their capture
-                                     flops, SDC read again, setup and hold
-                                     repair
+                                     to their bands, scan chains, buffer trees
+                                     on wide nets, port buffers, repair with
+                                     flop sizes held, detailed placement,
+                                     checks, timing report
+cts         ``flow/cts.tcl``         clock tree, fanout split, clock cells off
+                                     macros, buffers beside far sinks, macro
+                                     clocks ahead of their capture flops, SDC
+                                     read again, setup repair of at most 1,000
+                                     iterations, hold repair
 groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
                                      mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
 eco         ``flow/eco.tcl``,        routed parasitics, one round of slew and
-            ``flow/eco_round.tcl``   capacitance repair, setup and hold repair
-                                     and reroute when either corner misses;
+            ``flow/eco_round.tcl``   capacitance repair, setup repair of at most
+                                     500 iterations, hold repair and reroute
+                                     when either corner misses
             ``flow/eco_finish.tcl``  then, in a second session on the
                                      extracted result, slew repair, a delay
                                      cell at each hold endpoint left, reroute
@@ -303,6 +496,43 @@ final       ``flow/final.tcl``       fill cells without decap, final database,
                                      DEF and netlist, extracted timing
 gds         ``Makefile``             GDS streamed by KLayout from the final DEF
 =========== ======================== =============================================
+
+Setup is not repaired after the clock tree or in an ECO round while the
+frame netlist misses it by over 15 ns, which the RTL and the placement must
+mend. On CI's placement after the same electrical repair, 490 iterations of
+``repair_timing -setup`` took the worst slack from -14.4 ns to -7.3 ns in 6
+minutes and 1,300 iterations to -4.8 ns in 15 minutes (repair-frame-1). On
+the built tree the repair did not end its first ten iterations in 7 minutes
+(cts-frame-2), nor in 10 minutes without buffer removal (cts-frame-3).
+Hold is repaired as before, and cts-frame-4 inserted 6,878 hold buffers
+for -0.025 ns of hold at the fast corner and 0.050 ns at the slow one.
+
+The last run of each stage on each netlist is given in the following table.
+The clock tree and route runs of the frame netlist were made on
+place-frame-5, the placement of commit 059cef7. Every figure in this
+document from an ECO, final or sign-off run comes from the previous RTL's
+runs, whose last database is final-5.
+
+================== ==================== =======================
+Stages             Frame netlist        Previous RTL
+================== ==================== =======================
+place, current     place-frame-6        place-15
+place, full pass   place-frame-5        place-15
+cts                cts-frame-4          cts-6
+groute             groute-frame-1       groute-13
+route              route-frame-1        route-6
+eco                not run              eco-4
+final              not run              final-5
+================== ==================== =======================
+
+Global route of the frame netlist (groute-frame-1) left 1,122 edges of
+overflow in the core, none at the channel mouths (336 to 359 nets each),
+with setup WNS -18.638 ns and hold WNS -0.727 ns at the fast corner. All of
+the overflow lies over and above F1, which stands in the middle of the die
+between level 1, level 2 and the selection in the north and the pass and
+the detail unit in the south. Detailed route (route-frame-1) left 697
+violations after 20 iterations, every one within F1's outline, mostly
+Metal4 shorts against the macro's supply pins (``runs/place_frame.rst``).
 
 The ECO stage works on the routed database in two sessions. The first
 reads the route stage's extracted parasitics and, when either corner
@@ -313,22 +543,20 @@ locked, and a reroute of the nets whose cells changed. It writes
 extraction, so that it judges the routed state rather than the first
 round's estimate (eco-3 ended at -0.047 ns of hold on four macro write
 data inputs that its repair had passed). It repairs slew and capacitance
-again, gives each data pin still under 10 ps of hold slack at either corner
-a delay cell in front of it (``insert_buffer -load_pins``, the smallest of
-``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that reaches 30 ps without breaking
-setup at that pin; one that leaves less slack than before, since its sharp
-edge can raise the flop's hold time, is taken out again), reroutes, and
-repeats antenna repair and reroute up to three times (signoff-5: 12 antenna
-nets after one round).
+again and gives each data pin still under 10 ps of hold slack at either
+corner a delay cell in front of it (``insert_buffer -load_pins``), the
+smallest of ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that reaches 30 ps
+without breaking setup at that pin. A delay cell that leaves less slack
+than before is taken out again, since its sharp edge can raise the flop's
+hold time. The session then reroutes and repeats antenna repair and
+reroute up to three times, because one round left 12 antenna nets
+(signoff-5).
 
 The kit's extraction rules are nominal, and the sign-off timer scales their
 capacitance by 1.12 at the slow corner (max RC) and by 0.88 at the fast
 corner (min RC). The ECO and final stages read each extracted SPEF as two
 copies with those capacitance units, one for each corner, so that their
 slack is read as sign-off reads it.
-
-The selector ``u_select`` is padded by whole sites until its padding would
-hold 150 spare cells of its own mean width, for the first late change.
 
 ``make place`` stops on an endpoint without a constraint, on a constraint
 that matches nothing, on a macro that overlaps another, leaves the core or
@@ -353,8 +581,8 @@ project's own checks of what the command does not measure:
 ``scripts/scan_shift.sh`` (chain trace and shift simulation of the final
 netlist), ``scripts/four_state.sh`` (no unknown control output after reset)
 and ``scripts/check_floorplan.tcl`` on the final database (utilisation,
-frozen outline, macro slots and orientation, pin sides and order, routing
-layers, scan chains).
+outline, frozen once set, macro slots and orientation, pin sides and order,
+routing layers, scan chains).
 
 The SRAM timing views are those of the kit at the slow and fast corners. Any
 figure that depends on the SRAM's internal behaviour (access time, power)

@@ -130,6 +130,47 @@ their capture flops by 0.46 to 0.53 ns, but F0 and P2a lead by only 0.31 and
 reach. The skew over all registers is 0.860 ns. The skew at the port
 registers is left to the sign-off run.
 
+Global and detailed route
+=========================
+
+Global route of cts-frame-4 (groute-frame-1) took 2.5 minutes and left
+1,122 edges of overflow, all between y = 1800 and 2200 um and x = 2000 and
+2900 um, that is over and above F1 in the middle of the centre column. The
+channel mouths carry 336 to 359 nets each with no overflow.
+
+.. code-block:: text
+
+   Metal2         1094750        573938           52.43%             0 /  3 / 332
+   Metal3         1932547       1128511           58.40%             4 /  0 / 204
+   Metal4         2720861        697486           25.63%             0 /  4 / 306
+   Metal5         3019194        977638           32.38%             4 /  0 / 280
+   groute: overflow 1122, setup WNS -18.638 ns TNS -120988.614 ns (slow), hold WNS -0.727 ns TNS -144.476 ns (fast), -0.583 ns (slow)
+
+Detailed route (route-frame-1, 8 threads) took 14 minutes of pin access
+and 83 minutes of routing, with a peak of 16 GB. The violations fell from
+108,333 after the first iteration to about 600 by the fourth and stayed
+there. After the twentieth, 697 remain, and every one lies within F1's
+outline (x = 1960 to 2745 um, y = 1826 to 2017 um). 636 of them are signal
+wires against VDD or VSS and 51 against the macro itself, mostly shorts on
+Metal4.
+
+.. code-block:: text
+
+   Viol/Layer      Metal2 Metal4   Via4 Metal5
+   Cut Spacing          0      0      3      0
+   Metal Spacing        2     60      0     42
+   Short                0    576      0     14
+
+F1 stands in the middle of the die, between level 1, level 2 and the
+selection in the north and the pass and the detail unit in the south, and
+global route takes the wires between them across it on Metal4 between the
+macro's supply pins, where detailed routing finds no room. The plane macros
+stand at the die edges and F0 at its top, and none of them shows a
+violation. The likely cures are a Metal4 blockage over the fused macros, so
+that the crossing wires go to Metal5, and fewer cells above F1. Neither has
+been tried. The route stage's antenna round was still running at the end
+of this record.
+
 Not run or open
 ===============
 

@@ -153,6 +153,16 @@ measures. The script taken into the flow leaves every net whose loads are
 clock pins to the tree builder, as place-frame-5 does for the nets over
 1,000 loads.
 
+The stage as taken into the flow (commit 31c940e) was then run through
+``make place`` once (place-frame-6, 4 threads), with the same figures.
+
+.. code-block:: text
+
+   place: 334 fused macro members in their bands
+   place: 5149 nets buffered by 30418 tree buffers
+   place: WNS -11.247 ns, TNS -66046.176 ns, 11864 failing endpoints, cell area 7884219 um2, 266313 instances
+   check_floorplan: 0 misses
+
 Not tried and open
 ==================
 

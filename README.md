@@ -16,74 +16,90 @@ strip row's share of its work at a steady rate (specification, section
 Architecture). It meets the throughput in the bench, 192 cycles a
 four-plane strip row at `LANES` = 2, bit-exact against the model, but it
 synthesises to 214,904 cells against the specification's ceiling of 64,000.
-The flow has placed it only as CI does (global placement). No clock tree,
-routing or full sign-off run exists for it yet.
+Its first full pass has been placed, given a clock tree and routed
+globally and in detail, and it misses setup by 15.8 ns at placement
+(11.2 ns with the current placement stage), so no GDS or full sign-off run
+exists for it yet.
 
 ![Placed layout by unit](runs/place.png)
 
-*Global placement of the frame RTL (run ci-frame-1, CI's placement, neither
-timing nor routability driven): plane macros in the west and east columns,
-fused macros F0 and F1 in the centre, cells coloured by unit. Made by
-`scripts/layout_picture.py --units` from a DEF of `global_place.odb`.*
+*Placement of the frame netlist by the current placement stage (run
+place-frame-6): plane macros in the west and east columns, fused macros F0
+and F1 in the centre, cells coloured by unit, and grey for the buffers and
+ties, which carry no unit name. Made by `scripts/layout_picture.py --units`
+from a DEF of `place.odb`.*
 
 ## Targets and results
 
-The RTL figures come from commit 2e998a7 (run bench-frame-1) and the
-syntheses from commit e6b6303, whose RTL equals it (synth-frame-3,
-ci-frame-2). The layout figures of the previous, sequential RTL (commit
-77f8705, routed database final-5, sign-off run signoff-6) are kept in
-`runs/signoff.rst` and `runs/route.rst`. The hand-off views and both ECO
-scripts were rehearsed on that routed database, because the frame RTL has
-none yet. Every run is listed in `runs/runs.csv`.
+The RTL figures come from commit 2e998a7 (run bench-frame-1), whose RTL is
+unchanged since, and the synthesis from commit e6b6303 (synth-frame-3). The
+full pass of the frame netlist ran with the scripts of commit 059cef7
+(place-frame-5 to route-frame-1), and the current placement stage of
+commit 31c940e on the same netlist (place-frame-6). The layout figures of
+the previous, sequential RTL (commit 77f8705, routed database final-5,
+sign-off run signoff-6) are kept in `runs/signoff.rst` and `runs/route.rst`.
+The hand-off views and both ECO scripts were rehearsed on that routed
+database, because the frame RTL has no final one yet. Every run is listed
+in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the model | bit-exact | 10 of 10 bench runs pass | bench-frame-1 | met |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0 | bench-frame-1 | met |
+| Function against the model | bit-exact | 10 of 10 bench runs pass; the same 10 runs from three random starts and from all ones pass on the synthesised netlist | bench-frame-1, gatesim-frame-1 | met |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0 | bench-frame-1 | met in the bench; no sign-off run |
 | LANES | 2 to 4 | 2 | bench-frame-1 | met |
 | Coverage | 90% of lines and branches | 99.44% and 99.34%, no exclusion | bench-frame-1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | bench-frame-1 | met |
-| Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, ten planted faults fail | `make check` | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | bench-frame-1, ci-frame-5 | met |
+| Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 214,904 (58,936 flip-flops) | synth-frame-3 | open (3.4 times the ceiling) |
-| Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | ci-frame-2 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on the global placement | ci-frame-2 | met |
-| Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-2 | met |
-| Placed setup, slow corner | -0.42 ns at the placed trial | not measured: the full placement had not ended | place-frame-1 | open |
-| Clock tree, routing, timing, IR, DRC, LVS | as locked | not run on the frame RTL | | open |
-| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved, equivalent; ECO 2 41 added, 0 moved, equivalence fails on the clip flag's copied cone; both patched frame revisions pass their 12 bench runs | eco1-1, eco2-1, bench-eco-frame-1 | open |
+| Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | place-frame-5 | open (no freeze) |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses; 58,936 of 58,936 scan flops in 8 chains | place-frame-4, ci-frame-5 | met |
+| Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-5 | met |
+| Placed setup, slow corner | -0.42 ns at the placed trial | -15.845 ns (16,736 failing endpoints); -11.247 ns (11,864) with the current placement stage | place-frame-5, place-frame-6 | open |
+| Clock tree | port register skew under 0.5 ns | clk insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | cts-frame-4 | port skew not yet measured |
+| Global and detailed route | no overflow, no violation | global route overflow 1,122 at F1's pin edge; detailed route 697 violations (Metal4 shorts at F1's pins) after 20 iterations | groute-frame-1, route-frame-1 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | not run on the frame RTL | | open |
+| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 22 min 57 s on 6 threads, beside other jobs (35 min 26 s before, ci-frame-3) | ci-frame-4 | met |
+| CI time | under 25 minutes | 24 min 7 s on 6 threads on a fresh clone, beside an 8-thread route (35 min 26 s before) | ci-frame-5 | met |
 
 ## Closed and open
 
 Closed: the specification of the frame (slot tables of every macro, memory
 map, 5-cycle held path, register budget, strip gap and latency) with its
-cycle-by-cycle check `model/schedule.py`, two reviews of it
-(`doc/design_review.rst`, rows S1 to S5 and V1 to V9) and the findings on
-its RTL (F1 to F7); the RTL of every unit to that schedule, with unit
-benches in `tb/unit/` against the schedule's access trace and the model;
-the bench with the throughput, pause, back-pressure, height and
-one-plane cases; coverage and mutants; both late changes as patches in
-`eco/` with their bench cases, which pass on the frame RTL in both
-revisions (bench-eco-frame-1); the ECO stage scripts and their sign-off
-configurations; the hand-off views and `doc/integration.rst`; CI through
-global placement.
+cycle-by-cycle check `model/schedule.py`, which now plays level 2's shared
+row filter as the RTL does; two reviews of it (`doc/design_review.rst`,
+rows S1 to S5 and V1 to V9) and the findings on its RTL (F1 to F9); the RTL
+of every unit to that schedule, with unit benches in `tb/unit/`; the bench,
+coverage and mutants, and the gate-level simulation of the synthesised
+netlist; both late changes as patches in `eco/` with their bench cases, and
+the ECO stage scripts, which now give equivalent revisions on the routed
+database of the previous RTL; the hand-off views and
+`doc/integration.rst`; CI through global placement in under 25 minutes.
 
 Open, in `signoff/pending` or below:
 
+* Timing (review row F8). The placed trial netlist misses setup by 11.2 ns
+  with the current placement stage. Nearly every failing path starts at the
+  frame counter and runs through a slot decode into a select of hundreds of
+  bits. The counters run freely from reset, so each unit can take its
+  decodes a cycle ahead from a local copy and register them without moving
+  any cycle, and the widest selects can be split at their registers. This
+  RTL work comes next, ahead of any further layout pass.
+* Routing. Global route overflows above F1, where level 1, level 2 and the
+  selection crowd the fused macro's pin edge, and detailed routing leaves
+  about 700 shorts there (`runs/place_frame.rst`).
 * Size. 214,904 cells and 58,936 flip-flops against 64,000 cells and a
-  register budget of about 40,600. The exact latencies of the schedule
-  leave the pass and level 2 with filters that are busy in a small part of
-  the frame. Sharing them needs a revised latency table checked by
-  `model/schedule.py` first (specification, section Size). The
-  specification's ceiling of 64,000 was set before the frame schedule
-  existed and is below the frame's own register budget.
-* Layout. The full placement of the first netlist did not converge in the
-  time it had (place-frame-1), so the placed-slack gate, the clock tree,
-  routing, the ECOs on the frame's database and the full sign-off run are
-  still to come. `make signoff` will build them.
-* RTL freeze. It follows once the size is settled, the layout is routed and
-  a full sign-off run is recorded. The outline is then fixed in
+  register budget of about 40,600 (rows `edf:size` and `cell_count`). The
+  exact latencies leave the pass and level 2 with filters that are busy in
+  a small part of the frame (review row F1).
+* Full pass. The clock tree stage and the ECO round repair hold only while
+  setup is missed by this much, because setup repair did not end its first
+  iterations on the built tree. No ECO, final database, GDS or full sign-off
+  run of the frame RTL exists, and the ECO stages and the hand-off have not
+  run on its database. The ECO configurations still name final-5's gates in
+  their frozen exceptions.
+* RTL freeze. It follows once timing is met, the layout is routed and a
+  full sign-off run is recorded. The outline is then fixed in
   `flow/settings.tcl`, whose frozen figures the floorplan check holds.
 
 ## Use
@@ -100,12 +116,11 @@ Open, in `signoff/pending` or below:
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). It took 23 minutes on six threads for the frame RTL, beside other
-jobs (`runs/ci.rst`), and synthesis is half of that. `make signoff` rebuilds every result to GDS and runs
-outside CI. For the sequential RTL it took about three hours to GDS on 8
-threads and 60 minutes for the command. The frame RTL is about three times
-larger, and its full placement had not ended in the time it had
-(place-frame-1).
+it). It took 24 minutes on six threads for the frame RTL on a fresh clone
+(`runs/ci.rst`), and synthesis is half of that. `make signoff` rebuilds
+every result to GDS and runs outside CI. For the frame RTL on 8 threads,
+placement took 13 minutes, the clock tree 17, global route 12 and detailed
+route 98 before its antenna round (`runs/place_frame.rst`).
 
 Tools needed: the `signoff` command (the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
