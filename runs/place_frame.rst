@@ -166,10 +166,12 @@ selection in the north and the pass and the detail unit in the south, and
 global route takes the wires between them across it on Metal4 between the
 macro's supply pins, where detailed routing finds no room. The plane macros
 stand at the die edges and F0 at its top, and none of them shows a
-violation. The likely cures are a Metal4 blockage over the fused macros, so
-that the crossing wires go to Metal5, and fewer cells above F1. Neither has
-been tried. The route stage's antenna round was still running at the end
-of this record.
+violation. A Metal4 obstruction over both fused macros, but for 12 um at
+their pin edges, added ahead of global route on the same clock tree
+database (groute-frame-2, outside the flow), left the overflow at exactly
+1,122 edges, so the crowding lies in the hub above F1 rather than on the
+macro, and fewer cells there is the cure still to try. The route stage's
+antenna round was still running at the end of this record.
 
 Not run or open
 ===============

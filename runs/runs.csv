@@ -106,3 +106,5 @@ place-trial-2,d43d1bb,place,-10.898,-61200.9,,,,7972473,uncommitted trial on d43
 groute-frame-1,059cef7,groute,-18.638,-120988.614,-0.727,1122,,,on cts-frame-4 (8 threads): 2.5 min; all overflow over and above F1; channel mouths 336 to 359 nets with no overflow; 583 antenna nets
 route-frame-1,059cef7,route,,,,,697,,on groute-frame-1 (8 threads): pin access 14 min and 20 iterations in 83 min; 108333 violations after the first; 697 left, all within F1's outline (576 Metal4 shorts, mostly against VDD and VSS)
 place-frame-6,31c940e,place,-11.247,-66046.176,,,,7884219,make place on 4 threads with the current stage (trees on every signal net over 8 loads but clock nets: 5149 nets and 30418 buffers; fused members in their bands): 11864 failing endpoints; 266313 instances; floorplan check 0 misses
+ci-frame-6,31c940e,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement (load 10 to 14): passed in 27 min 12 s; every check passes
+groute-frame-2,ee778ab,groute,-18.638,-120988.614,-0.727,1122,,,uncommitted trial on cts-frame-4 (4 threads): Metal4 obstruction over F0 and F1 but 12 um at their pin edges; overflow unchanged at 1122

@@ -60,7 +60,7 @@ in `runs/runs.csv`.
 | Timing, IR, DRC, LVS, antennas | as locked | not run on the frame RTL | | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 24 min 7 s on 6 threads on a fresh clone, beside an 8-thread route (35 min 26 s before) | ci-frame-5 | met |
+| CI time | under 25 minutes | 24 min 7 s and 27 min 12 s on 6 threads on fresh clones, each beside an 8-thread route and a 4-thread placement (35 min 26 s before) | ci-frame-5, ci-frame-6 | not shown on an idle machine |
 
 ## Closed and open
 
@@ -74,7 +74,7 @@ coverage and mutants, and the gate-level simulation of the synthesised
 netlist; both late changes as patches in `eco/` with their bench cases, and
 the ECO stage scripts, which now give equivalent revisions on the routed
 database of the previous RTL; the hand-off views and
-`doc/integration.rst`; CI through global placement in under 25 minutes.
+`doc/integration.rst`; CI through global placement.
 
 Open, in `signoff/pending` or below:
 
@@ -116,8 +116,9 @@ Open, in `signoff/pending` or below:
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). It took 24 minutes on six threads for the frame RTL on a fresh clone
-(`runs/ci.rst`), and synthesis is half of that. `make signoff` rebuilds
+it). It took 24 to 27 minutes on six threads for the frame RTL on fresh
+clones while layout runs shared the machine (`runs/ci.rst`), and synthesis
+is about half of that. `make signoff` rebuilds
 every result to GDS and runs outside CI. For the frame RTL on 8 threads,
 placement took 13 minutes, the clock tree 17, global route 12 and detailed
 route 98 before its antenna round (`runs/place_frame.rst`).
