@@ -531,8 +531,9 @@ with setup WNS -18.638 ns and hold WNS -0.727 ns at the fast corner. All of
 the overflow lies over and above F1, which stands in the middle of the die
 between level 1, level 2 and the selection in the north and the pass and
 the detail unit in the south. Detailed route (route-frame-1) left 697
-violations after 20 iterations, every one within F1's outline, mostly
-Metal4 shorts against the macro's supply pins (``runs/place_frame.rst``).
+violations after 20 iterations and 1,398 after its antenna round, every one
+within F1's outline, mostly Metal4 shorts against the macro's supply pins
+(``runs/place_frame.rst``).
 
 The ECO stage works on the routed database in two sessions. The first
 reads the route stage's extracted parasitics and, when either corner

@@ -170,8 +170,22 @@ violation. A Metal4 obstruction over both fused macros, but for 12 um at
 their pin edges, added ahead of global route on the same clock tree
 database (groute-frame-2, outside the flow), left the overflow at exactly
 1,122 edges, so the crowding lies in the hub above F1 rather than on the
-macro, and fewer cells there is the cure still to try. The route stage's
-antenna round was still running at the end of this record.
+macro, and fewer cells there is the cure still to try.
+
+The route stage's antenna round then put diodes on 583 nets and routed
+again, which left 1,398 violations, again all within F1's outline, and 50
+nets with antenna violations.
+
+.. code-block:: text
+
+   Viol/Layer      Metal2 Metal4   Via4 Metal5
+   Cut Spacing          0      0     16      0
+   Metal Spacing        4    130      0     68
+   Short                0   1142      0     38
+   route: 1 antenna rounds, 0 nets without wires, 1398 router violations
+
+The ECO stage of the pass had begun on this database when this record was
+written, and its result is not part of it.
 
 Not run or open
 ===============

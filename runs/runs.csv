@@ -104,7 +104,7 @@ repair-trial-b,d43d1bb,place,-10.577,-58476.3,,,,7933667,uncommitted trial on d4
 place-trial-1,d43d1bb,place,-11.248,-66097.0,,,,7972965,uncommitted trial on d43d1bb: trees on every net over 8 loads and fused macro members in bands at their pin edges (4 threads): 11865 failing endpoints; 272427 instances; 825 s; no buffer on the F0 read data nets; floorplan check 0 misses
 place-trial-2,d43d1bb,place,-10.898,-61200.9,,,,7972473,uncommitted trial on d43d1bb: as place-trial-1 with timing-driven global placement (flops held and nets over 1000 loads dont_touch in the placer; 3 reweights): 11886 failing endpoints; 2153 s; left out of the flow; repair_timing -setup -max_iterations 500 after it: -3.924 ns TNS -23355 ns 9463 failing in 1405 s (on place-trial-1: -4.388 ns TNS -22984 ns 9495 failing in 1446 s)
 groute-frame-1,059cef7,groute,-18.638,-120988.614,-0.727,1122,,,on cts-frame-4 (8 threads): 2.5 min; all overflow over and above F1; channel mouths 336 to 359 nets with no overflow; 583 antenna nets
-route-frame-1,059cef7,route,,,,,697,,on groute-frame-1 (8 threads): pin access 14 min and 20 iterations in 83 min; 108333 violations after the first; 697 left, all within F1's outline (576 Metal4 shorts, mostly against VDD and VSS)
+route-frame-1,059cef7,route,,,,,1398,,on groute-frame-1 (8 threads): pin access 14 min and 20 iterations in 83 min; 108333 violations after the first; 697 left, all within F1's outline (576 Metal4 shorts, mostly against VDD and VSS); after its antenna round (diodes on 583 nets): 1398 violations, all within F1, 50 antenna nets; 1 h 58 min in all
 place-frame-6,31c940e,place,-11.247,-66046.176,,,,7884219,make place on 4 threads with the current stage (trees on every signal net over 8 loads but clock nets: 5149 nets and 30418 buffers; fused members in their bands): 11864 failing endpoints; 266313 instances; floorplan check 0 misses
 ci-frame-6,31c940e,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement (load 10 to 14): passed in 27 min 12 s; every check passes
 groute-frame-2,ee778ab,groute,-18.638,-120988.614,-0.727,1122,,,uncommitted trial on cts-frame-4 (4 threads): Metal4 obstruction over F0 and F1 but 12 um at their pin edges; overflow unchanged at 1122

@@ -56,7 +56,7 @@ in `runs/runs.csv`.
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-5 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | -15.845 ns (16,736 failing endpoints); -11.247 ns (11,864) with the current placement stage | place-frame-5, place-frame-6 | open |
 | Clock tree | port register skew under 0.5 ns | clk insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | cts-frame-4 | port skew not yet measured |
-| Global and detailed route | no overflow, no violation | global route overflow 1,122 at F1's pin edge; detailed route 697 violations (Metal4 shorts at F1's pins) after 20 iterations | groute-frame-1, route-frame-1 | open |
+| Global and detailed route | no overflow, no violation | global route overflow 1,122 over and above F1; detailed route 697 violations after 20 iterations and 1,398 after its antenna round, all inside F1's outline (mostly Metal4 shorts) | groute-frame-1, route-frame-1 | open |
 | Timing, IR, DRC, LVS, antennas | as locked | not run on the frame RTL | | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
@@ -87,7 +87,7 @@ Open, in `signoff/pending` or below:
   RTL work comes next, ahead of any further layout pass.
 * Routing. Global route overflows above F1, where level 1, level 2 and the
   selection crowd the fused macro's pin edge, and detailed routing leaves
-  about 700 shorts there (`runs/place_frame.rst`).
+  1,398 violations there (`runs/place_frame.rst`).
 * Size. 214,904 cells and 58,936 flip-flops against 64,000 cells and a
   register budget of about 40,600 (rows `edf:size` and `cell_count`). The
   exact latencies leave the pass and level 2 with filters that are busy in
