@@ -317,8 +317,10 @@ a 4-thread placement ran beside it (load average 10 to 14 on 15 cores).
 After the placement stage changed, the rehearsal was repeated on a fresh
 clone of commit 31c940e (ci-frame-6) under the same kind of load. It passed
 in 27 min 12 s, with mutants at 679 s against 620 s. Neither rehearsal ran
-on an idle machine, so the time of CI alone on this machine is not yet
-measured; each step's share is in the table above. Synthesis is now half of the time, and the netlist was left as
+on an idle machine. The landing run of commit b17c1db (``.ci/run`` on a
+clean checkout of main, with no other job on the machine, run ci-landing-1)
+passed in 1,337 s, or 22 min 17 s, which is under the 25 minutes asked for.
+Only its total time is known; each step's share is in the table above. Synthesis is now half of the time, and the netlist was left as
 it is. Scan stitching is shared with the full placement and was left too.
 The full placement runs ``repair_design`` after stitching and may meet the
 same propagation, which was not measured.

@@ -108,3 +108,4 @@ route-frame-1,059cef7,route,,,,,1398,,on groute-frame-1 (8 threads): pin access 
 place-frame-6,31c940e,place,-11.247,-66046.176,,,,7884219,make place on 4 threads with the current stage (trees on every signal net over 8 loads but clock nets: 5149 nets and 30418 buffers; fused members in their bands): 11864 failing endpoints; 266313 instances; floorplan check 0 misses
 ci-frame-6,31c940e,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement (load 10 to 14): passed in 27 min 12 s; every check passes
 groute-frame-2,ee778ab,groute,-18.638,-120988.614,-0.727,1122,,,uncommitted trial on cts-frame-4 (4 threads): Metal4 obstruction over F0 and F1 but 12 um at their pin edges; overflow unchanged at 1122
+ci-landing-1,b17c1db,ci,,,,,,,.ci/run on a clean checkout of main with no other job on the machine (landing run): passed in 1337 s (22 min 17 s)

@@ -60,7 +60,7 @@ in `runs/runs.csv`.
 | Timing, IR, DRC, LVS, antennas | as locked | not run on the frame RTL | | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 24 min 7 s and 27 min 12 s on 6 threads on fresh clones, each beside an 8-thread route and a 4-thread placement (35 min 26 s before) | ci-frame-5, ci-frame-6 | not shown on an idle machine |
+| CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 24 min 7 s and 27 min 12 s on fresh clones beside layout runs | ci-landing-1, ci-frame-5, ci-frame-6 | met |
 
 ## Closed and open
 
