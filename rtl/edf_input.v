@@ -188,32 +188,73 @@ module edf_input (
     // Pair slot
     // ========================================================================
 
-    // Slot of the next cycle. Pair slots are cycles 0 and 2 of the turns
-    // with d = 1 and 3, in every period.
-    wire       iota_wrap   = frame_iota == 3'd5;
-    wire       turn_wrap   = iota_wrap && (frame_turn == 2'd3);
-    wire [2:0] next_iota   = iota_wrap ? 3'd0 : frame_iota + 3'd1;
-    wire [1:0] next_turn   = iota_wrap ? frame_turn + 2'd1 : frame_turn;
-    wire [2:0] next_period = turn_wrap ? frame_period + 3'd1 : frame_period;
+    // A copy of the frame count two cycles ahead, from which the decodes of
+    // the next cycle's slot are registered. Pair slots are cycles 0 and 2 of
+    // the turns with d = 1 and 3, in every period.
+    wire [2:0] ahead_period;
+    wire [1:0] ahead_turn;
+    wire [2:0] ahead_iota;
+    wire       ahead_last;
 
-    wire       turn_odd  = next_turn[0] ^ head_plane[0];
-    wire       pair_slot = turn_odd && !next_iota[0] && (next_iota < 3'd3);
+    edf_frame_timer #(
+        .LEAD (2)
+    ) u_timer (
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .frame_cycle  (),
+        .frame_period (ahead_period),
+        .frame_turn   (ahead_turn),
+        .frame_iota   (ahead_iota),
+        .frame_last   (ahead_last)
+    );
+
+    wire ahead_pair_cycle = (ahead_iota == 3'd0) || (ahead_iota == 3'd2);
+
+    // Reset values are those of the slot in cycle 1 of a frame
+    reg       slot_even_turn;
+    reg       slot_odd_turn;
+    reg [2:0] window_slot;
+    reg [1:0] window_plane;
+    reg       next_last;
+    reg [2:0] slot_number;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            slot_even_turn <= 1'b0;
+            slot_odd_turn  <= 1'b0;
+            window_slot    <= 3'd0;
+            window_plane   <= 2'd0;
+            next_last      <= 1'b0;
+            slot_number    <= 3'd0;
+        end else begin
+            slot_even_turn <= ahead_pair_cycle && !ahead_turn[0];
+            slot_odd_turn  <= ahead_pair_cycle && ahead_turn[0];
+            window_slot    <= {ahead_period[0], ahead_turn[1], ahead_iota[1]};
+            window_plane   <= ahead_period[2:1];
+            next_last      <= ahead_last;
+            if (next_last && frame_work_next) begin
+                slot_number <= slot_number + 3'd1;
+            end
+        end
+    end
+
+    wire pair_slot = head_plane[0] ? slot_even_turn : slot_odd_turn;
 
     // Rows are at most four frames ahead of the frame count and at most one
     // behind, so the low three bits order them. A slot in cycle 0 belongs to
-    // the next frame, whose number and work flag are already known.
-    wire [2:0] slot_number = frame_last ? frame_number + {2'd0, frame_work} : frame_number;
-    wire       slot_work   = frame_last ? frame_work_next : frame_work;
-    wire [2:0] head_lead   = slot_number - head_ring;
-    wire       head_early  = head_lead[2];
-    wire       head_now    = head_lead == 3'd0;
-    wire       head_late   = !head_early && !head_now;
+    // the next frame. The slot's frame number is counted here, and its work
+    // flag is frame_work_next, which differs from frame_work only in cycle
+    // 191, where it gives the next frame's flag.
+    wire       slot_work  = frame_work_next;
+    wire [2:0] head_lead  = slot_number - head_ring;
+    wire       head_early = head_lead[2];
+    wire       head_now   = head_lead == 3'd0;
+    wire       head_late  = !head_early && !head_now;
 
     // In the row's working frame pair j takes the j-th slot of the plane's
     // window or a later slot.
-    wire [2:0] window_slot   = {next_period[0], next_turn[1], next_iota[1]};
-    wire       window_now    = next_period[2:1] == head_plane;
-    wire       window_past   = next_period[2:1] > head_plane;
+    wire       window_now    = window_plane == head_plane;
+    wire       window_past   = window_plane > head_plane;
     wire       slot_reached  = window_past || (window_now && (head_pair <= window_slot));
     wire       row_allowed   = head_late || (head_now && (!slot_work || slot_reached));
 
@@ -279,8 +320,25 @@ module edf_input (
     // Assertions
     // ========================================================================
 
+    // Slot of the next cycle from the frame count
+    wire       iota_wrap   = frame_iota == 3'd5;
+    wire       turn_wrap   = iota_wrap && (frame_turn == 2'd3);
+    wire [2:0] next_iota   = iota_wrap ? 3'd0 : frame_iota + 3'd1;
+    wire [1:0] next_turn   = iota_wrap ? frame_turn + 2'd1 : frame_turn;
+    wire [2:0] next_period = turn_wrap ? frame_period + 3'd1 : frame_period;
+    wire       next_pair   = !next_iota[0] && (next_iota < 3'd3);
+    wire [2:0] next_number = frame_last ? frame_number + {2'd0, frame_work} : frame_number;
+    wire       next_work   = frame_last ? frame_work_next : frame_work;
+
     always @(posedge clk) begin
         if (reset_n) begin
+            // Registered slot decodes equal those of the frame count
+            assert (slot_even_turn == (next_pair && !next_turn[0]));
+            assert (slot_odd_turn == (next_pair && next_turn[0]));
+            assert (window_slot == {next_period[0], next_turn[1], next_iota[1]});
+            assert (window_plane == next_period[2:1]);
+            assert (slot_number == next_number);
+            assert (slot_work == next_work);
             assert (held_beats <= BUFFER_BEATS);
             assert (complete_pairs <= BUFFER_PAIRS);
             assert (!accept || (held_beats < BUFFER_BEATS));
