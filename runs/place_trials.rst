@@ -179,3 +179,44 @@ Not tried and open
 * Global placement still ends by reverting to its snapshot at an overflow
   of 0.22 after a divergence (GPL-0998), as it did in place-frame-4.
 * The fused members have not been through clock tree synthesis or routing.
+
+Nets across F1
+==============
+
+Global route of the placed database of place-frame-6 alone, without the
+clock tree, with the flow's layers and adjustments and 10 congestion
+iterations (groute-probe-1, 3 threads), overflowed on 595 edges. Over F1
+itself the router sees no vertical capacity at all, and 329 edges there
+carried one net each over a capacity of 0:
+
+.. code-block:: text
+
+   329 ('Vertical congestion', capacity 0, overflow 1)   x 2300 to 2700 um, y 1830 to 2010 um
+
+Only 14 nets made those edges, each across the whole height of the macro.
+They run from a repair buffer (``wireNNNN``) just south of F1 to a gate in
+the band of fused members on its north pin edge, about 230 um away in a
+straight line. A scan of every net found 325 whose pins all lie within F1's
+width with the driver on one side and every load on the other. The router
+takes such a net straight across the macro, and detailed route then shorts
+it against the SRAM's Metal4 supply pins, as in route-frame-1.
+
+Three changes were judged at this stage and none was kept:
+
+==============================================  ===========  =========================================
+Trial                                           Overflow     Where
+==============================================  ===========  =========================================
+place-frame-6 as it is (groute-probe-1)         595          over F1 and at its north corners
+F1 turned to R0, pins south (place-f1-r0)       726          over F1 and its south corners
+A buffer beside F1 for each of the 325 nets     1,455        a pile at the east edge
+The same buffers in a grid of 8 columns         807          east of F1, north half
+==============================================  ===========  =========================================
+
+F1 in R0 moved the fused members to the south edge, where the fused logic
+stood, but then the nets between the members and the hub crossed instead.
+Its placement gave -9.915 ns against -11.247 ns, which was not followed
+further since the plan faces F1 north. The detour buffers opened the nets'
+boxes past the macro edge, but 325 nets round one corner of F1 made more
+overflow than they removed. The nets across F1 come from logic that talks
+to F1's pins from the south, so the next step is on the placement of the
+fused unit and of the repair buffers, with the frame netlist's new RTL.

@@ -109,3 +109,5 @@ place-frame-6,31c940e,place,-11.247,-66046.176,,,,7884219,make place on 4 thread
 ci-frame-6,31c940e,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement (load 10 to 14): passed in 27 min 12 s; every check passes
 groute-frame-2,ee778ab,groute,-18.638,-120988.614,-0.727,1122,,,uncommitted trial on cts-frame-4 (4 threads): Metal4 obstruction over F0 and F1 but 12 um at their pin edges; overflow unchanged at 1122
 ci-landing-1,b17c1db,ci,,,,,,,.ci/run on a clean checkout of main with no other job on the machine (landing run): passed in 1337 s (22 min 17 s)
+groute-probe-1,b17c1db,groute,,,,595,,,global route of place-frame-6 without the tree (3 threads): 329 of the overflowing edges over F1 at capacity 0; 325 nets found across F1
+place-f1-r0,b17c1db,place,-9.915,-53955.968,,726,,7889358,F1 turned to R0 (pins south); groute probe overflow 726; not kept
