@@ -367,6 +367,15 @@ module edf_level2_tb;
     integer search;
     integer found;
 
+    integer clear;
+
+    initial begin
+        for (clear = 0; clear < 65536; clear = clear + 1) begin
+            activity_used[clear] = 1'b0;
+            value_used[clear]    = 1'b0;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset_n && coarse_activity_valid) begin
             found = -1;
