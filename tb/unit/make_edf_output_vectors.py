@@ -40,7 +40,7 @@ def main():
     map_rows = []
     for index, (first, planes) in enumerate(STRIPS):
         stack = make_cases.focus_stack(ROWS, planes, 11 + index)
-        fused, height = edf_model.fuse(stack)
+        fused, height, _ = edf_model.fuse(stack)
         for n in range(ROWS):
             pixels[first + n] = fused[n]
             for b in range(24):
