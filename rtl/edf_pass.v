@@ -93,25 +93,74 @@ module edf_pass (
         end
     endfunction
 
-    wire [4:0] cycle_now  = {frame_turn, 2'b00} + {1'b0, frame_turn, 1'b0} + {2'b00, frame_iota};
-    wire [4:0] period_now = {frame_number[1:0], frame_period} + 5'd16;
-    wire [2:0] step_now   = step_of(period_now);
-    wire [6:0] time_now   = step_cycle(period_now, step_now, cycle_now);
+    // Frame position as the inputs show it
+    wire [4:0] input_cycle       = {frame_turn, 2'b00} + {1'b0, frame_turn, 1'b0} + {2'b00, frame_iota};
+    wire [4:0] input_period      = {frame_number[1:0], frame_period} + 5'd16;
+    wire [2:0] input_step        = step_of(input_period);
+    wire [6:0] input_time        = step_cycle(input_period, input_step, input_cycle);
+    wire       input_period_end  = input_cycle == 5'd23;
+    wire       input_frame_end   = input_period_end && (frame_period == 3'd7);
+    wire [4:0] input_cycle_next  = input_period_end ? 5'd0 : input_cycle + 5'd1;
+    wire [2:0] input_frame_next  = input_period_end ? frame_period + 3'd1 : frame_period;
+    wire [15:0] input_number_next = frame_number + {15'd0, input_frame_end && frame_work};
+    wire       input_work_next   = input_frame_end ? frame_work_next : frame_work;
+    wire [4:0] input_period_next = {input_number_next[1:0], input_frame_next} + 5'd16;
+    wire [2:0] input_step_next   = step_of(input_period_next);
+    wire [6:0] input_time_next   = step_cycle(input_period_next, input_step_next, input_cycle_next);
 
-    wire       period_end  = cycle_now == 5'd23;
-    wire       frame_end   = period_end && (frame_period == 3'd7);
-    wire [4:0] cycle_next  = period_end ? 5'd0 : cycle_now + 5'd1;
-    wire [2:0] frame_next  = period_end ? frame_period + 3'd1 : frame_period;
-    wire [1:0] number_next = frame_number[1:0] + {1'b0, frame_end && frame_work};
-    wire       work_next   = frame_end ? frame_work_next : frame_work;
-    wire [4:0] period_next = {number_next, frame_next} + 5'd16;
-    wire [2:0] step_next   = step_of(period_next);
-    wire [6:0] time_next   = step_cycle(period_next, step_next, cycle_next);
+    // Position two cycles ahead. Whether that cycle works is only known
+    // from frame_work_next in the frame's last cycle, so it stays out.
+    wire       ahead_frame_end   = (input_cycle == 5'd22) && (frame_period == 3'd7);
+    wire       ahead_period_end  = input_cycle_next == 5'd23;
+    wire [4:0] later_cycle       = ahead_period_end ? 5'd0 : input_cycle_next + 5'd1;
+    wire [2:0] later_frame       = ahead_period_end ? input_frame_next + 3'd1 : input_frame_next;
+    wire [1:0] later_number      = input_number_next[1:0] + {1'b0, ahead_frame_end && input_work_next};
+    wire [4:0] later_period      = {later_number, later_frame} + 5'd16;
+    wire [2:0] later_step        = step_of(later_period);
+    wire [6:0] later_time        = step_cycle(later_period, later_step, later_cycle);
 
-    wire step_begin_next = work_next && (time_next == 7'd0);
-    wire pass_begin_next = step_begin_next && (step_next == 3'd0);
-    wire step_begin      = frame_work && (time_now == 7'd0);
-    wire pass_begin      = step_begin && (step_now == 3'd0);
+    // Slot decodes, registered a cycle ahead. These flops have no reset:
+    // they load through reset, when the frame counter stands at its start,
+    // so that they are right in the first cycle after it.
+    reg        work_now;
+    reg        frame_end_now;
+    reg        frame_count;
+    reg        quarter_count;
+    reg  [2:0] step_now;
+    reg        step_begin;
+    reg        pass_begin;
+    reg        plan_time;
+    reg        plan_take;
+    reg [13:0] plan_cycle;
+    reg  [2:0] step_next;
+    reg        step_soon;
+    reg        pass_soon;
+    reg        window_soon;
+    reg  [1:0] detail_soon;
+
+    always @(posedge clk) begin
+        work_now      <= input_work_next;
+        frame_end_now <= ahead_frame_end;
+        frame_count   <= ahead_frame_end && input_work_next;
+        quarter_count <= ahead_frame_end && input_work_next && (input_number_next[1:0] == 2'd3);
+        step_now      <= input_step_next;
+        step_begin    <= input_work_next && (input_time_next == 7'd0);
+        pass_begin    <= input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0);
+        plan_time     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
+        plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
+        plan_cycle    <= input_number_next[15:2];
+        step_next     <= later_step;
+        step_soon     <= later_time == 7'd0;
+        pass_soon     <= (later_time == 7'd0) && (later_step == 3'd0);
+        window_soon   <= (later_cycle == 5'd0) || (later_cycle == 5'd2) || (later_cycle == 5'd4)
+                         || (later_cycle == 5'd6) || (later_cycle == 5'd12) || (later_cycle == 5'd18);
+        detail_soon   <= {(later_cycle == 5'd3) || (later_cycle == 5'd10),
+                          (later_cycle == 5'd3) || (later_cycle == 5'd16)};
+    end
+
+    wire work_next       = frame_end_now ? frame_work_next : work_now;
+    wire step_begin_next = work_next && step_soon;
+    wire pass_begin_next = work_next && pass_soon;
 
     // Free-running time stamp for the order of the pushes
     reg [7:0] tick;
@@ -134,10 +183,10 @@ module edf_pass (
             frame_mod7  <= 3'd0;
             frame_mod21 <= 5'd0;
             cycle_mod5  <= 3'd0;
-        end else if (frame_end && frame_work) begin
+        end else if (frame_count) begin
             frame_mod7  <= (frame_mod7 == 3'd6) ? 3'd0 : frame_mod7 + 3'd1;
             frame_mod21 <= (frame_mod21 == 5'd20) ? 5'd0 : frame_mod21 + 5'd1;
-            if (frame_number[1:0] == 2'd3) begin
+            if (quarter_count) begin
                 cycle_mod5 <= (cycle_mod5 == 3'd4) ? 3'd0 : cycle_mod5 + 3'd1;
             end
         end
@@ -150,11 +199,6 @@ module edf_pass (
     // The next pass is set up in period 31 of the current one, into the bank
     // that the current pass does not use. Pass j of a strip starting in
     // frame F is the one of 4-frame cycle F/4 + j + 6.
-    wire plan_time = frame_work && (period_now == 5'd31) && (cycle_now == 5'd0);
-    wire plan_take = frame_work && (period_now == 5'd31) && (cycle_now == 5'd1);
-
-    wire [13:0] plan_cycle = frame_number[15:2];
-
     reg [7:0]  plan_active;
     reg [7:0]  plan_raw;
     reg [7:0]  plan_synth;
@@ -472,8 +516,7 @@ module edf_pass (
     // Per macro: the raw group's words first (5 on F0, 4 on F1), then word
     // by word the synthesised rows. Requests go out in order at the window
     // slots 0, 2, 4, 6, 12 and 18 of each period.
-    wire window_slot = work_next && ((cycle_next == 5'd0) || (cycle_next == 5'd2) || (cycle_next == 5'd4)
-                                  || (cycle_next == 5'd6) || (cycle_next == 5'd12) || (cycle_next == 5'd18));
+    wire window_slot = work_next && window_soon;
 
     reg  [4:0]  read_count [0:1];
     wire [2:0]  read_word_now [0:1];
@@ -624,6 +667,32 @@ module edf_pass (
         end
     end
 
+    // Copies of the tail-step flag, one per word of the raw step vector and
+    // one for the column select. Each copy loads from its neighbour when
+    // held, so that synthesis keeps them apart.
+    reg [12:0] event_tail;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            event_tail <= 13'd0;
+        end else if (step_begin_next) begin
+            event_tail <= {13{step_next == 3'd6}};
+        end else begin
+            event_tail <= {event_tail[0], event_tail[12:1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (event_tail == {13{event_step == 3'd6}});
+        end
+    end
+
+    wire [2:0] event_step_ahead    = step_begin_next ? step_next : event_step;
+    wire       event_raw_ahead     = step_begin_next ? config_raw[next_bank] : event_raw;
+    wire [3:0] event_columns_ahead = step_begin_next ? (((step_next == 3'd0) || (step_next == 3'd6)) ? 4'd4 : 4'd8)
+                                                     : event_columns;
+
     // ========================================================================
     // Word completion of the synthesised rows
     // ========================================================================
@@ -650,7 +719,7 @@ module edf_pass (
             if (step_begin_next) begin
                 word_read_late[0] <= 12'd0;
                 word_read_late[1] <= 12'd0;
-            end else if (frame_work) begin
+            end else if (work_now) begin
                 word_read_late[0] <= word_read;
                 word_read_late[1] <= word_read_late[0];
             end
@@ -690,21 +759,39 @@ module edf_pass (
             localparam [6:0] ORIGIN = 22 + 2 * g;
             localparam [3:0] COLUMN = g;
 
-            wire [6:0] spaced    = (event_step == 3'd0) ? SPACED_FIRST : (event_step == 3'd6) ? SPACED_TAIL : SPACED_STEP;
-            wire [6:0] origin    = ORIGIN;
-            wire       in_step   = COLUMN < event_columns;
-            wire [6:0] time_soon = time_now + 7'd1;
-            wire       soon_ok   = ((event_step == 3'd6) || (time_soon >= origin)) && (time_soon >= spaced);
+            wire [6:0] spaced     = (event_step == 3'd0) ? SPACED_FIRST : (event_step == 3'd6) ? SPACED_TAIL : SPACED_STEP;
+            wire       in_step    = COLUMN < event_columns;
+            wire [6:0] time_soon  = input_time + 7'd1;
+            wire       soon_ok    = ((event_step == 3'd6) || (time_soon >= ORIGIN)) && (time_soon >= spaced);
+            wire       last_cycle = (event_step == 3'd6) ? (input_time == 7'd47) : (input_time == 7'd119);
+            wire       time_check = frame_work && event_raw && in_step && !last_cycle && soon_ok;
+
+            // Time window of the column, a cycle ahead
+            wire [6:0] spaced_ahead = (event_step_ahead == 3'd0) ? SPACED_FIRST
+                                    : (event_step_ahead == 3'd6) ? SPACED_TAIL : SPACED_STEP;
+            wire [6:0] soon_ahead   = input_time_next + 7'd1;
+            wire       last_ahead   = (event_step_ahead == 3'd6) ? (input_time_next == 7'd47) : (input_time_next == 7'd119);
+            reg        column_time;
+
+            always @(posedge clk) begin
+                column_time <= input_work_next && event_raw_ahead && (COLUMN < event_columns_ahead) && !last_ahead
+                               && ((event_step_ahead == 3'd6) || (soon_ahead >= ORIGIN)) && (soon_ahead >= spaced_ahead);
+            end
+
             wire [1:0] words_soon = column_words(word_read_next, g[2:0]);
             wire [1:0] words_late = column_words(word_read_late[1], g[2:0]);
             wire       paced_soon = !event_paced || (words_soon == 2'b11);
-            wire       last_cycle = (event_step == 3'd6) ? (time_now == 7'd47) : (time_now == 7'd119);
 
-            assign raw_ready_set[g] = frame_work && event_raw && in_step && !raw_ready_done[g]
-                                      && !last_cycle && soon_ok && paced_soon;
+            assign raw_ready_set[g] = column_time && !raw_ready_done[g] && paced_soon;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (column_time == time_check);
+                end
+            end
 
             always @(*) begin
-                release_now[g]   = frame_work && event_synth && in_step && !release_done[g]
+                release_now[g]   = work_now && event_synth && in_step && !release_done[g]
                                    && (!event_paced || raw_ready_done[g]) && (words_late == 2'b11);
             end
         end
@@ -719,7 +806,7 @@ module edf_pass (
         end else if (step_begin_next) begin
             raw_ready_done <= 8'd0;
             release_done   <= 8'd0;
-        end else if (frame_work) begin
+        end else if (work_now) begin
             raw_ready_done <= raw_ready_done | raw_ready_set;
             release_done   <= release_done | release_now;
         end
@@ -764,7 +851,9 @@ module edf_pass (
             if (raw_arrive_a && (arrive_index[0][2] == i[2:0])) begin
                 raw_group_next[128*i +: 64] = read_data_f0;
             end
-            if (raw_arrive_b && (arrive_index[1][2] == i[2:0]) && (i < 4)) begin
+        end
+        for (i = 0; i < 4; i = i + 1) begin
+            if (raw_arrive_b && (arrive_index[1][2] == i[2:0])) begin
                 raw_group_next[128*i+64 +: 64] = read_data_f1;
             end
         end
@@ -963,10 +1052,16 @@ module edf_pass (
     end
 
     // Word rw of the step is bits 64 rw of the step's columns
-    wire [767:0] raw_step_vector = (event_step == 3'd6)
-        ? {384'd0, raw_column[11], raw_column[10], raw_column[9], raw_column[8]}
-        : {raw_column[7], raw_column[6], raw_column[5], raw_column[4],
-           raw_column[3], raw_column[2], raw_column[1], raw_column[0]};
+    wire [767:0] raw_tail_vector = {384'd0, raw_column[11], raw_column[10], raw_column[9], raw_column[8]};
+    wire [767:0] raw_body_vector = {raw_column[7], raw_column[6], raw_column[5], raw_column[4],
+                                    raw_column[3], raw_column[2], raw_column[1], raw_column[0]};
+    wire [767:0] raw_step_vector;
+
+    generate
+        for (g = 0; g < 12; g = g + 1) begin : g_raw_step_word
+            assign raw_step_vector[64*g +: 64] = event_tail[g] ? raw_tail_vector[64*g +: 64] : raw_body_vector[64*g +: 64];
+        end
+    endgenerate
     wire [8:0] raw_word_base = window_row(config_raw_slot[event_bank]) + {3'd0, word_half_of(event_step)};
 
     // ========================================================================
@@ -1026,7 +1121,7 @@ module edf_pass (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             stage_arrived <= 12'd0;
-        end else if (frame_work) begin
+        end else if (work_now) begin
             stage_arrived <= stage_arrived_next;
         end
     end
@@ -1041,10 +1136,10 @@ module edf_pass (
     // and 2j+1 of all trees are out six cycles later.
     reg [3:0] column_next;
 
-    wire [3:0] column_raw_entry = (event_step == 3'd6) ? column_next + 4'd8 : column_next;
+    wire [3:0] column_raw_entry = event_tail[12] ? column_next + 4'd8 : column_next;
     wire [1:0] column_have      = column_words(stage_arrived_next, column_next[2:0]);
     wire       column_raw       = !event_paced || raw_column_done[column_raw_entry];
-    wire       column_start     = frame_work && event_synth && (column_next < event_columns)
+    wire       column_start     = work_now && event_synth && (column_next < event_columns)
                                   && (column_have == 2'b11) && column_raw && !step_begin;
 
     always @(posedge clk or negedge reset_n) begin
@@ -1057,21 +1152,61 @@ module edf_pass (
         end
     end
 
-    // Column k of the step from synthesised row r: 96 bits from word a_k
-    reg [95:0] synth_column [0:3];
+    // Copies of the column count, one per 32-bit lane of the column
+    // selects: lanes 0 to 11 for the synthesised rows, 12 to 14 for the raw
+    // column. Each copy counts from its own value, so that synthesis keeps
+    // them apart.
+    reg [3:0] column_lane [0:14];
 
-    always @(*) begin
-        for (r = 0; r < 4; r = r + 1) begin
-            case (column_next[1:0])
-                2'd0:    synth_column[r] = {stage_next[r][1][31:0], stage_next[r][0]};
-                2'd1:    synth_column[r] = {stage_next[r][2], stage_next[r][1][63:32]};
-                2'd2:    synth_column[r] = {stage_next[r][4][31:0], stage_next[r][3]};
-                default: synth_column[r] = {stage_next[r][5], stage_next[r][4][63:32]};
-            endcase
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (i = 0; i < 15; i = i + 1) begin
+                column_lane[i] <= 4'd0;
+            end
+        end else if (step_begin) begin
+            for (i = 0; i < 15; i = i + 1) begin
+                column_lane[i] <= 4'd0;
+            end
+        end else if (column_start) begin
+            for (i = 0; i < 15; i = i + 1) begin
+                column_lane[i] <= column_lane[i] + 4'd1;
+            end
         end
     end
 
-    wire [95:0] raw_use_column = raw_column[column_raw_entry];
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (i = 0; i < 15; i = i + 1) begin
+                assert (column_lane[i] == column_next);
+            end
+        end
+    end
+
+    // Column k of the step from synthesised row r: 96 bits from word a_k
+    reg [95:0] synth_column [0:3];
+    reg [95:0] raw_use_column;
+    reg [95:0] column_choice;
+    reg [3:0]  raw_entry_lane;
+    integer    lane;
+
+    always @(*) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            for (lane = 0; lane < 3; lane = lane + 1) begin
+                case (column_lane[3*r+lane][1:0])
+                    2'd0:    column_choice = {stage_next[r][1][31:0], stage_next[r][0]};
+                    2'd1:    column_choice = {stage_next[r][2], stage_next[r][1][63:32]};
+                    2'd2:    column_choice = {stage_next[r][4][31:0], stage_next[r][3]};
+                    default: column_choice = {stage_next[r][5], stage_next[r][4][63:32]};
+                endcase
+                synth_column[r][32*lane +: 32] = column_choice[32*lane +: 32];
+            end
+        end
+        for (lane = 0; lane < 3; lane = lane + 1) begin
+            raw_entry_lane = event_tail[12] ? column_lane[12+lane] + 4'd8 : column_lane[12+lane];
+            column_choice  = raw_column[raw_entry_lane];
+            raw_use_column[32*lane +: 32] = column_choice[32*lane +: 32];
+        end
+    end
     wire [14:0] source_now     = config_source[event_bank];
 
     reg [95:0] column_row [0:4];
@@ -1223,24 +1358,77 @@ module edf_pass (
     reg [3:0]  fresh_count;
     wire       kept_pop;
     wire       fresh_pop;
+    wire       kept_start;
+    wire       fresh_start;
+    reg  [2:0] kept_drop;
+    reg  [2:0] fresh_drop;
 
     wire       column_twice = (column_out_number == 6'd0) || (column_out_number == 6'd47);
     wire [5:0] kept_base    = kept_count - {5'd0, kept_pop};
     wire [3:0] fresh_base   = fresh_count - {3'd0, fresh_pop};
+    wire [5:0] kept_count_next  = kept_base + (column_out ? (column_twice ? 6'd2 : 6'd1) : 6'd0);
+    wire [3:0] fresh_count_next = fresh_base + (column_out ? (column_twice ? 4'd2 : 4'd1) : 4'd0);
+
+    // Shift enables, one flop per entry (per half entry of the new-row
+    // window) so that no gate drives a whole queue. Each copy follows its
+    // own value, which keeps synthesis from merging the copies.
+    reg [KEPT_DEPTH-1:0]    kept_shift;
+    reg [2*FRESH_DEPTH-1:0] fresh_shift;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            kept_shift  <= {KEPT_DEPTH{1'b0}};
+            fresh_shift <= {2*FRESH_DEPTH{1'b0}};
+        end else begin
+            kept_shift  <= {KEPT_DEPTH{kept_start}} | (kept_shift & {KEPT_DEPTH{kept_drop != 3'd1}});
+            fresh_shift <= {2*FRESH_DEPTH{fresh_start}} | (fresh_shift & {2*FRESH_DEPTH{fresh_drop != 3'd1}});
+        end
+    end
+
+    // Entries that take the next column, a cycle ahead
+    wire       column_ahead       = column_tag[4][7];
+    wire       column_twice_ahead = (column_tag[4][5:0] == 6'd0) || (column_tag[4][5:0] == 6'd47);
+    wire       kept_pop_ahead     = kept_start || (kept_pop && (kept_drop != 3'd1));
+    wire       fresh_pop_ahead    = fresh_start || (fresh_pop && (fresh_drop != 3'd1));
+    wire [5:0] kept_base_ahead    = kept_count_next - {5'd0, kept_pop_ahead};
+    wire [3:0] fresh_base_ahead   = fresh_count_next - {3'd0, fresh_pop_ahead};
+    reg  [KEPT_DEPTH-1:0]  kept_load;
+    reg  [FRESH_DEPTH-1:0] fresh_load;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            kept_load  <= {KEPT_DEPTH{1'b0}};
+            fresh_load <= {FRESH_DEPTH{1'b0}};
+        end else begin
+            for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
+                kept_load[i] <= column_ahead && ((kept_base_ahead == i[5:0])
+                                                 || (column_twice_ahead && (kept_base_ahead + 6'd1 == i[5:0])));
+            end
+            for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
+                fresh_load[i] <= column_ahead && ((fresh_base_ahead == i[3:0])
+                                                  || (column_twice_ahead && (fresh_base_ahead + 4'd1 == i[3:0])));
+            end
+        end
+    end
 
     always @(posedge clk) begin
         for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
-            if (column_out && ((kept_base == i[5:0]) || (column_twice && (kept_base + 6'd1 == i[5:0])))) begin
+            if (kept_load[i]) begin
                 kept[i] <= column_out_odd;
-            end else if (kept_pop && (i < KEPT_DEPTH - 1)) begin
+            end else if (kept_shift[i] && (i < KEPT_DEPTH - 1)) begin
                 kept[i] <= kept[(i < KEPT_DEPTH - 1) ? i + 1 : i];
             end
         end
         for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
-            if (column_out && ((fresh_base == i[3:0]) || (column_twice && (fresh_base + 4'd1 == i[3:0])))) begin
-                fresh[i] <= {column_out_bank, column_out_odd, column_out_even};
-            end else if (fresh_pop && (i < FRESH_DEPTH - 1)) begin
-                fresh[i] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i];
+            if (fresh_load[i]) begin
+                fresh[i][47:0] <= column_out_even;
+            end else if (fresh_shift[2*i] && (i < FRESH_DEPTH - 1)) begin
+                fresh[i][47:0] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i][47:0];
+            end
+            if (fresh_load[i]) begin
+                fresh[i][96:48] <= {column_out_bank, column_out_odd};
+            end else if (fresh_shift[2*i+1] && (i < FRESH_DEPTH - 1)) begin
+                fresh[i][96:48] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i][96:48];
             end
         end
     end
@@ -1250,8 +1438,23 @@ module edf_pass (
             kept_count  <= 6'd0;
             fresh_count <= 4'd0;
         end else begin
-            kept_count  <= kept_base + (column_out ? (column_twice ? 6'd2 : 6'd1) : 6'd0);
-            fresh_count <= fresh_base + (column_out ? (column_twice ? 4'd2 : 4'd1) : 4'd0);
+            kept_count  <= kept_count_next;
+            fresh_count <= fresh_count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (kept_shift == {KEPT_DEPTH{kept_pop}});
+            assert (fresh_shift == {2*FRESH_DEPTH{fresh_pop}});
+            for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
+                assert (kept_load[i] == (column_out && ((kept_base == i[5:0])
+                                                        || (column_twice && (kept_base + 6'd1 == i[5:0])))));
+            end
+            for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
+                assert (fresh_load[i] == (column_out && ((fresh_base == i[3:0])
+                                                         || (column_twice && (fresh_base + 4'd1 == i[3:0])))));
+            end
         end
     end
 
@@ -1266,13 +1469,36 @@ module edf_pass (
     // cycle as the strip with new rows, which then owns slots 1 to 3.
     reg [3:0] fresh_word;
     reg [3:0] kept_word;
-    reg [2:0] fresh_drop;
-    reg [2:0] kept_drop;
     reg       kept_bank;
     reg [4:0] kept_word_left;
     wire [3:0] low_room;
 
-    wire fresh_bank      = (fresh_count != 4'd0) ? fresh[0][96] : event_bank;
+    // Bank of the oldest column in the new-row window, and its top-row
+    // flag, a cycle ahead
+    wire fresh_first_bank = fresh_load[0] ? column_out_bank : fresh_shift[1] ? fresh[1][96] : fresh[0][96];
+    wire event_bank_ahead = pass_begin ? !event_bank : event_bank;
+    wire fresh_bank_ahead = (fresh_count_next != 4'd0) ? fresh_first_bank : event_bank_ahead;
+    wire top_ahead        = (plan_take && (plan_bank == fresh_bank_ahead)) ? plan_top : config_top[fresh_bank_ahead];
+    reg  fresh_bank;
+    reg  fresh_top;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            fresh_bank <= 1'b0;
+            fresh_top  <= 1'b0;
+        end else begin
+            fresh_bank <= fresh_bank_ahead;
+            fresh_top  <= top_ahead;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (fresh_bank == ((fresh_count != 4'd0) ? fresh[0][96] : event_bank));
+            assert (fresh_top == config_top[fresh_bank]);
+        end
+    end
+
     wire fresh_kept_pop  = config_kept_pop[fresh_bank] && !config_kept_only[fresh_bank];
     wire [3:0] fresh_slots = config_slot_valid[fresh_bank] & {3'b111, !config_kept_only[fresh_bank]};
 
@@ -1307,7 +1533,7 @@ module edf_pass (
             end else if (fresh_drop != 3'd0) begin
                 fresh_drop <= fresh_drop - 3'd1;
             end
-            if ((fresh_go && fresh_kept_pop) || kept_go) begin
+            if (kept_start) begin
                 kept_drop <= (kept_word == 4'd15) ? 3'd5 : 3'd3;
                 kept_word <= kept_word + 4'd1;
             end else if (kept_drop != 3'd0) begin
@@ -1316,8 +1542,10 @@ module edf_pass (
         end
     end
 
-    assign fresh_pop = fresh_drop != 3'd0;
-    assign kept_pop  = kept_drop != 3'd0;
+    assign fresh_start = fresh_go;
+    assign kept_start  = (fresh_go && fresh_kept_pop) || kept_go;
+    assign fresh_pop   = fresh_drop != 3'd0;
+    assign kept_pop    = kept_drop != 3'd0;
 
     wire [239:0] window_kept;
     wire [239:0] window_even;
@@ -1342,7 +1570,7 @@ module edf_pass (
             edf_pass_lowpass u_lowpass (
                 .clk          (clk),
                 .row_type     (g[1:0]),
-                .row_top      ((g == 1) && config_top[fresh_bank]),
+                .row_top      ((g == 1) && fresh_top),
                 .row_bottom   ((g == 0) && kept_go),
                 .kept_columns (window_kept),
                 .even_columns (window_even),
@@ -1467,8 +1695,7 @@ module edf_pass (
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_detail
-            wire       slot_time  = work_next && ((cycle_next == 5'd3) || ((g == 0) ? (cycle_next == 5'd16)
-                                                                                   : (cycle_next == 5'd10)));
+            wire       slot_time  = work_next && detail_soon[g];
             wire [4:0] first_word = issue_detail_first + {4'd0, issue_detail_first[0] ^ g[0]};
             wire [1:0] slot       = issue_slot0_last ? detail_order[g] + 2'd1 : detail_order[g];
             wire [4:0] word_now   = (detail_word[g] == 5'd0) ? first_word : detail_word[g];
@@ -1480,6 +1707,13 @@ module edf_pass (
             assign detail_slot[g]    = slot;
             assign detail_number[g]  = word_now;
             assign detail_issue[g]   = slot_time && live && issue_slot_valid[slot] && in_range;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (slot_time == (input_work_next && ((input_cycle_next == 5'd3)
+                                                              || (input_cycle_next == ((g == 0) ? 5'd16 : 5'd10)))));
+                end
+            end
             assign detail_address[g] = DETAIL_BASE + {1'b0, ring, 3'b000} + {3'd0, ring, 1'b0} + {5'd0, word_now[4:1]};
 
             always @(posedge clk or negedge reset_n) begin
@@ -1564,12 +1798,39 @@ module edf_pass (
     endgenerate
 
     // F0 reads the even words and F1 the odd ones, so entry e of a row
-    // only takes words from macro e mod 2.
+    // only takes words from macro e mod 2. The entry strobes are decoded a
+    // cycle before the data arrives.
+    reg [7:0] detail_hit [0:3];
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (r = 0; r < 4; r = r + 1) begin
+                detail_hit[r] <= 8'd0;
+            end
+        end else begin
+            for (r = 0; r < 4; r = r + 1) begin
+                for (e = 0; e < 8; e = e + 1) begin
+                    detail_hit[r][e] <= arrive_detail[e%2][1] && (arrive_detail_slot[e%2][1] == r[1:0])
+                                        && (arrive_detail_tag[e%2][1][2:0] == e[2:0]);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (r = 0; r < 4; r = r + 1) begin
+                for (e = 0; e < 8; e = e + 1) begin
+                    assert (detail_hit[r][e] == (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
+                                                 && (arrive_detail_tag[e%2][2][2:0] == e[2:0])));
+                end
+            end
+        end
+    end
     always @(posedge clk) begin
         for (r = 0; r < 4; r = r + 1) begin
             for (e = 0; e < 8; e = e + 1) begin
-                if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
-                    && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
+                if (detail_hit[r][e]) begin
                     detail_store[r][e] <= (e % 2 == 1) ? read_data_f1 : read_data_f0;
                 end
             end
@@ -1586,8 +1847,7 @@ module edf_pass (
         end else begin
             for (r = 0; r < 4; r = r + 1) begin
                 for (e = 0; e < 8; e = e + 1) begin
-                    if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
-                        && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
+                    if (detail_hit[r][e]) begin
                         detail_tag[r][e] <= arrive_detail_tag[e%2][2];
                     end
                 end
@@ -1632,8 +1892,7 @@ module edf_pass (
         for (r = 0; r < 4; r = r + 1) begin
             for (e = 0; e < 8; e = e + 1) begin
                 tag_view[r][e] = detail_tag[r][e];
-                if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
-                    && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
+                if (detail_hit[r][e]) begin
                     tag_view[r][e] = arrive_detail_tag[e%2][2];
                 end
             end
@@ -1944,6 +2203,8 @@ module edf_pass (
     reg [72:0] finished_entry [0:1][0:QUEUE_DEPTH-1];
     reg [7:0]  finished_ready [0:1][0:QUEUE_DEPTH-1];
     reg [2:0]  finished_count [0:1];
+    reg [1:0]  place_stored;
+    reg [1:0]  finished_stored;
 
     // New in-place words of a macro, their order among this cycle's words
     // and the first of them
@@ -1980,10 +2241,10 @@ module edf_pass (
             wire       pending_valid = extract_valid[g] || final_valid[g];
             wire [7:0] pending_ready = extract_valid[g] ? extract_ready_stamp[g] : final_ready_stamp[g];
 
-            wire       place_head_valid = (place_count[g] != 3'd0) || (place_in_count[g] != 3'd0);
-            wire [72:0] place_head      = (place_count[g] != 3'd0) ? place_entry[g][0] : place_first[g];
-            wire [7:0] place_head_ready = (place_count[g] != 3'd0) ? place_ready[g][0] : tick + 8'd2;
-            wire        pixel_stored     = finished_count[g] != 3'd0;
+            wire       place_head_valid = place_stored[g] || (place_in_count[g] != 3'd0);
+            wire [72:0] place_head      = place_stored[g] ? place_entry[g][0] : place_first[g];
+            wire [7:0] place_head_ready = place_stored[g] ? place_ready[g][0] : tick + 8'd2;
+            wire        pixel_stored     = finished_stored[g];
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
             wire [72:0] pixel_head       = pixel_stored ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
             wire [7:0]  pixel_head_ready = pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g];
@@ -1996,9 +2257,9 @@ module edf_pass (
             assign push_word[g]  = take_place[g] ? place_head : pixel_head;
 
             // In-place queue: entries after the pop, then this cycle's words
-            wire [2:0] place_kept = place_count[g] - {2'd0, take_place[g] && (place_count[g] != 3'd0)};
-            wire [2:0] place_skip = {2'd0, take_place[g] && (place_count[g] == 3'd0)};
-            wire       place_pop  = take_place[g] && (place_count[g] != 3'd0);
+            wire [2:0] place_kept = place_count[g] - {2'd0, take_place[g] && place_stored[g]};
+            wire [2:0] place_skip = {2'd0, take_place[g] && !place_stored[g]};
+            wire       place_pop  = take_place[g] && place_stored[g];
 
             // New word e goes to entry place_rank + place_kept - place_skip
             // (15 for the one that leaves at once). At most one word hits
@@ -2023,13 +2284,28 @@ module edf_pass (
                 end
             end
 
+            wire [2:0] place_count_next    = place_kept + place_in_count[g] - place_skip;
+            wire [2:0] finished_count_next = finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
+
+            // Queue heads select from a flop, not from the counts
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
-                    place_count[g] <= 3'd0;
-                    finished_count[g] <= 3'd0;
+                    place_count[g]     <= 3'd0;
+                    finished_count[g]  <= 3'd0;
+                    place_stored[g]    <= 1'b0;
+                    finished_stored[g] <= 1'b0;
                 end else begin
-                    place_count[g] <= place_kept + place_in_count[g] - place_skip;
-                    finished_count[g] <= finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
+                    place_count[g]     <= place_count_next;
+                    finished_count[g]  <= finished_count_next;
+                    place_stored[g]    <= place_count_next != 3'd0;
+                    finished_stored[g] <= finished_count_next != 3'd0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (place_stored[g] == (place_count[g] != 3'd0));
+                    assert (finished_stored[g] == (finished_count[g] != 3'd0));
                 end
             end
 
@@ -2079,6 +2355,29 @@ module edf_pass (
     // ========================================================================
     // Checks
     // ========================================================================
+
+    // Registered decodes against the frame inputs
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (work_now == frame_work);
+            assert (frame_end_now == input_frame_end);
+            assert (frame_count == (input_frame_end && frame_work));
+            assert (quarter_count == (input_frame_end && frame_work && (frame_number[1:0] == 2'd3)));
+            assert (step_now == input_step);
+            assert (step_begin == (frame_work && (input_time == 7'd0)));
+            assert (pass_begin == (frame_work && (input_time == 7'd0) && (input_step == 3'd0)));
+            assert (plan_time == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd0)));
+            assert (plan_take == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd1)));
+            assert (plan_cycle == frame_number[15:2]);
+            assert (step_next == input_step_next);
+            assert (work_next == input_work_next);
+            assert (step_begin_next == (input_work_next && (input_time_next == 7'd0)));
+            assert (pass_begin_next == (input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0)));
+            assert (window_slot == (input_work_next && ((input_cycle_next == 5'd0) || (input_cycle_next == 5'd2)
+                                                        || (input_cycle_next == 5'd4) || (input_cycle_next == 5'd6)
+                                                        || (input_cycle_next == 5'd12) || (input_cycle_next == 5'd18))));
+        end
+    end
 
     always @(posedge clk) begin
         if (reset_n) begin
