@@ -504,10 +504,28 @@ module edf_level2 (
         end
     end
 
+    // Each token also keeps the row of its slice's first entry and the type
+    // and group of the word that holds it and of the word after it, so that
+    // a capture only picks them with the frame bus
+    wire [8:0] request_start = slice_entry(request_slice, 3'd0);
+    wire [5:0] request_word  = request_start[8:3];
+    wire [5:0] request_after = request_word + 6'd1;
+    wire [1:0] start_type    = request_word % 6'd3;
+    wire [1:0] after_type    = request_after % 6'd3;
+    wire [3:0] start_group   = request_word / 6'd3;
+    wire [3:0] after_group   = request_after / 6'd3;
+
+    reg  [2:0] token_row   [0:3];
+    reg  [3:0] token_type  [0:3];
+    reg  [7:0] token_group [0:3];
+
     always @(posedge clk) begin
         if (request_live && request_first) begin
             token_slice[request_plane]  <= request_slice;
             token_parity[request_plane] <= request_parity;
+            token_row[request_plane]    <= request_start[2:0];
+            token_type[request_plane]   <= {after_type, start_type};
+            token_group[request_plane]  <= {after_group, start_group};
         end
     end
 
@@ -520,22 +538,60 @@ module edf_level2 (
     // the next cycle is decoded now and registered. Its tokens are written
     // only at the end of a turn, and never for the plane of that capture.
     wire       soon_early    = (early_iota < 3'd2);
-    wire [2:0] soon_iota     = soon_early ? early_iota + 3'd4 : early_iota - 3'd2;
     wire [1:0] soon_plane    = early_turn - {1'b0, soon_early} - 2'd2;
-    wire       soon_valid    = token_valid[soon_plane];
-    wire [8:0] soon_first    = slice_entry(token_slice[soon_plane], soon_iota);
-    wire [8:0] soon_next     = soon_first + 9'd1;
+
+    // The rest of the decode starts from the frame bus registered two cycles
+    // ahead. Its reset value is exact when the bus leaves reset together with
+    // this unit. When the bus runs a cycle earlier, as in the unit
+    // testbench, only the first decode after reset is off, and it is cleared
+    // because no token is valid yet.
+    function [4:0] frame_ahead;
+        input [1:0] turn;
+        input [2:0] iota;
+        input [2:0] steps;
+        reg   [3:0] sum;
+        reg         carry;
+        begin
+            sum         = {1'b0, iota} + {1'b0, steps};
+            carry       = (sum >= 4'd6);
+            frame_ahead = {turn + {1'b0, carry}, carry ? sum[2:0] - 3'd6 : sum[2:0]};
+        end
+    endfunction
+
+    reg  [1:0] ahead_turn;
+    reg  [2:0] ahead_iota;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            ahead_turn <= 2'd0;
+            ahead_iota <= 3'd1;
+        end else begin
+            {ahead_turn, ahead_iota} <= frame_ahead(frame_turn, frame_iota, 3'd2);
+        end
+    end
+
+    wire       ahead_early   = (ahead_iota < 3'd2);
+    wire [2:0] soon_iota     = ahead_early ? ahead_iota + 3'd4 : ahead_iota - 3'd2;
+    wire [1:0] ahead_plane   = ahead_turn - {1'b0, ahead_early} - 2'd2;
+    wire       soon_valid    = token_valid[ahead_plane];
     wire       soon_pair     = soon_valid && (soon_iota < 3'd3);
 
     // Entry e sits in macro e mod 2 and is row e mod 8 of word e div 8. The
     // word is complete when its row 7 arrives, and a pair that completes it
     // brings row 6 as well.
-    wire       soon_second   = soon_pair && (soon_first[2:0] == 3'd6);
-    wire       soon_complete = (soon_valid && (soon_first[2:0] == 3'd7)) || soon_second;
-    wire [5:0] soon_index    = soon_first[8:3];
-    wire [1:0] soon_type     = soon_index % 6'd3;
-    wire [7:0] soon_rows     = (soon_valid ? (8'd1 << soon_first[2:0]) : 8'd0)
-                             | (soon_pair ? (8'd1 << soon_next[2:0]) : 8'd0);
+    wire [3:0] soon_offset   = (soon_iota < 3'd3) ? {soon_iota, 1'b0} : {1'b0, soon_iota} + 4'd3;
+    wire [3:0] soon_sum      = {1'b0, token_row[ahead_plane]} + soon_offset;
+    wire       soon_carry    = soon_sum[3];
+    wire [2:0] soon_row      = soon_sum[2:0];
+    wire [2:0] soon_row_next = soon_row + 3'd1;
+    wire       soon_second   = soon_pair && (soon_row == 3'd6);
+    wire       soon_complete = (soon_valid && (soon_row == 3'd7)) || soon_second;
+    wire [3:0] soon_types    = token_type[ahead_plane];
+    wire [7:0] soon_groups   = token_group[ahead_plane];
+    wire [1:0] soon_type     = soon_carry ? soon_types[3:2] : soon_types[1:0];
+    wire [3:0] soon_group    = soon_carry ? soon_groups[7:4] : soon_groups[3:0];
+    wire [7:0] soon_rows     = (soon_valid ? (8'd1 << soon_row) : 8'd0)
+                             | (soon_pair ? (8'd1 << soon_row_next) : 8'd0);
 
     reg  [1:0]  capture_plane;
     reg  [27:0] row_load;
@@ -565,7 +621,7 @@ module edf_level2 (
 
     always @(posedge clk) begin
         word_type   <= soon_type;
-        word_group  <= soon_index / 6'd3;
+        word_group  <= soon_group;
         word_parity <= token_parity[soon_plane];
     end
 
@@ -1167,58 +1223,92 @@ module edf_level2 (
     reg        pick_valid;
     integer    entry;
 
-    // Compact the queue around the picked entry, then append new ones
+    // Entries fill the queue from entry 0 up, so taking out the picked one
+    // moves each entry above it down by one. Every entry chooses between its
+    // own and the next register in parallel, instead of a scan.
     reg  [5:0] kept_valid;
     reg  [1:0] kept_plane  [0:5];
     reg  [4:0] kept_n      [0:5];
     reg        kept_parity [0:5];
     reg        kept_urgent [0:5];
     reg  [2:0] kept_wait   [0:5];
+    reg  [5:0] kept_ready;
+    reg  [5:0] kept_first;
     reg  [2:0] kept_count;
-    integer    source;
+    reg  [5:0] queue_ready;
 
     always @(*) begin
-        kept_valid = 6'd0;
         kept_count = 3'd0;
         for (entry = 0; entry < 6; entry = entry + 1) begin
+            queue_ready[entry] = queue_valid[entry] && (queue_wait[entry] <= 3'd1);
+        end
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            kept_valid[entry]  = 1'b0;
+            kept_ready[entry]  = 1'b0;
             kept_plane[entry]  = 2'd0;
             kept_n[entry]      = 5'd0;
             kept_parity[entry] = 1'b0;
             kept_urgent[entry] = 1'b0;
             kept_wait[entry]   = 3'd0;
-        end
-        for (source = 0; source < 6; source = source + 1) begin
-            if (queue_valid[source] && !(pick_valid && (pick == source))) begin
-                kept_valid[kept_count]  = 1'b1;
-                kept_plane[kept_count]  = queue_plane[source];
-                kept_n[kept_count]      = queue_n[source];
-                kept_parity[kept_count] = queue_parity[source];
-                kept_urgent[kept_count] = queue_urgent[source];
-                kept_wait[kept_count]   = (queue_wait[source] == 3'd0) ? 3'd0 : queue_wait[source] - 3'd1;
-                kept_count = kept_count + 3'd1;
+            if (pick_valid && (pick <= entry)) begin
+                if ((entry < 5) && queue_valid[(entry < 5) ? entry + 1 : 5]) begin
+                    kept_valid[entry]  = 1'b1;
+                    kept_ready[entry]  = queue_ready[(entry < 5) ? entry + 1 : 5];
+                    kept_plane[entry]  = queue_plane[(entry < 5) ? entry + 1 : 5];
+                    kept_n[entry]      = queue_n[(entry < 5) ? entry + 1 : 5];
+                    kept_parity[entry] = queue_parity[(entry < 5) ? entry + 1 : 5];
+                    kept_urgent[entry] = queue_urgent[(entry < 5) ? entry + 1 : 5];
+                    kept_wait[entry]   = queue_wait[(entry < 5) ? entry + 1 : 5];
+                end
+            end else if (queue_valid[entry]) begin
+                kept_valid[entry]  = 1'b1;
+                kept_ready[entry]  = queue_ready[entry];
+                kept_plane[entry]  = queue_plane[entry];
+                kept_n[entry]      = queue_n[entry];
+                kept_parity[entry] = queue_parity[entry];
+                kept_urgent[entry] = queue_urgent[entry];
+                kept_wait[entry]   = queue_wait[entry];
             end
+            if (kept_wait[entry] != 3'd0) begin
+                kept_wait[entry] = kept_wait[entry] - 3'd1;
+            end
+            kept_count = kept_count + {2'd0, kept_valid[entry]};
+        end
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            kept_first[entry] = !kept_valid[entry] && ((entry == 0) || kept_valid[(entry > 0) ? entry - 1 : 0]);
         end
     end
 
-    // The next cycle's pick is made from the compacted queue, so that the
+    // The next cycle's pick is made from the kept entries, so that the
     // window selects start from registers. Entries appended now wait at
     // least four cycles and never take part. Oldest entries sit lowest; an
     // urgent entry that is due goes first.
+    reg  [5:0] pick_urgent;
+    reg  [5:0] pick_among;
+    reg  [5:0] pick_choice;
     reg  [2:0] pick_next;
     reg        pick_next_valid;
+    reg  [1:0] pick_plane;
+    reg  [4:0] pick_n;
+    reg        pick_parity;
 
     always @(*) begin
-        pick_next_valid = 1'b0;
-        pick_next       = 3'd0;
-        for (entry = 5; entry >= 0; entry = entry - 1) begin
-            if (kept_valid[entry] && (kept_wait[entry] == 3'd0)) begin
-                pick_next_valid = 1'b1;
-                pick_next       = entry[2:0];
-            end
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            pick_urgent[entry] = kept_ready[entry] && kept_urgent[entry];
         end
-        for (entry = 5; entry >= 0; entry = entry - 1) begin
-            if (kept_valid[entry] && (kept_wait[entry] == 3'd0) && kept_urgent[entry]) begin
-                pick_next = entry[2:0];
+        pick_next_valid = (kept_ready != 6'd0);
+        pick_among      = (pick_urgent != 6'd0) ? pick_urgent : kept_ready;
+        pick_choice     = pick_next_valid ? (pick_among & (~pick_among + 6'd1)) : 6'd1;
+        pick_next       = 3'd0;
+        pick_plane      = 2'd0;
+        pick_n          = 5'd0;
+        pick_parity     = 1'b0;
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            if (pick_choice[entry]) begin
+                pick_next   = pick_next | entry[2:0];
+                pick_plane  = pick_plane | kept_plane[entry];
+                pick_n      = pick_n | kept_n[entry];
+                pick_parity = pick_parity | kept_parity[entry];
             end
         end
     end
@@ -1237,9 +1327,9 @@ module edf_level2 (
 
     always @(posedge clk) begin
         pick         <= pick_next;
-        start_plane  <= kept_plane[pick_next];
-        start_n      <= kept_n[pick_next];
-        start_parity <= kept_parity[pick_next];
+        start_plane  <= pick_plane;
+        start_n      <= pick_n;
+        start_parity <= pick_parity;
     end
 
     // Tap j of position n takes window slot tap_slot(j, tap_code(j, n)). The
@@ -1282,7 +1372,7 @@ module edf_level2 (
 
             (* keep *)
             always @(posedge clk) begin
-                select <= kept_plane[pick_next];
+                select <= pick_plane;
             end
 
             assign start_select[2*copy +: 2] = select;
@@ -1293,53 +1383,53 @@ module edf_level2 (
 
             (* keep *)
             always @(posedge clk) begin
-                code <= tap_code(copy / 4, kept_n[pick_next]);
+                code <= tap_code(copy / 4, pick_n);
             end
 
             assign tap_select[2*copy +: 2] = code;
         end
     endgenerate
 
+    // New entries go to the first free places of the kept queue
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             queue_valid <= 6'd0;
         end else begin
-            queue_valid <= kept_valid;
-            if (head_due) begin
-                queue_valid[kept_count] <= 1'b1;
-                if (head_end) begin
-                    queue_valid[kept_count + 3'd1] <= 1'b1;
-                    queue_valid[kept_count + 3'd2] <= 1'b1;
-                end
+            for (entry = 0; entry < 6; entry = entry + 1) begin
+                queue_valid[entry] <= kept_valid[entry]
+                                   || (head_due && kept_first[entry])
+                                   || (head_due && head_end && (entry >= 1) && kept_first[(entry >= 1) ? entry - 1 : 0])
+                                   || (head_due && head_end && (entry >= 2) && kept_first[(entry >= 2) ? entry - 2 : 0]);
             end
         end
     end
 
     always @(posedge clk) begin
         for (entry = 0; entry < 6; entry = entry + 1) begin
-            queue_plane[entry]  <= kept_plane[entry];
-            queue_n[entry]      <= kept_n[entry];
-            queue_parity[entry] <= kept_parity[entry];
-            queue_urgent[entry] <= kept_urgent[entry];
-            queue_wait[entry]   <= kept_wait[entry];
-        end
-        if (head_due) begin
-            queue_plane[kept_count]  <= window_plane;
-            queue_n[kept_count]      <= head_n;
-            queue_parity[kept_count] <= column_parity[4];
-            queue_urgent[kept_count] <= head_urgent;
-            queue_wait[kept_count]   <= window_late ? 3'd3 : 3'd4;
-            if (head_end) begin
-                queue_plane[kept_count + 3'd1]  <= window_plane;
-                queue_n[kept_count + 3'd1]      <= 5'd22;
-                queue_parity[kept_count + 3'd1] <= column_parity[4];
-                queue_urgent[kept_count + 3'd1] <= 1'b0;
-                queue_wait[kept_count + 3'd1]   <= window_late ? 3'd4 : 3'd5;
-                queue_plane[kept_count + 3'd2]  <= window_plane;
-                queue_n[kept_count + 3'd2]      <= 5'd23;
-                queue_parity[kept_count + 3'd2] <= column_parity[4];
-                queue_urgent[kept_count + 3'd2] <= 1'b0;
-                queue_wait[kept_count + 3'd2]   <= window_late ? 3'd5 : 3'd6;
+            if (head_due && kept_first[entry]) begin
+                queue_plane[entry]  <= window_plane;
+                queue_n[entry]      <= head_n;
+                queue_parity[entry] <= column_parity[4];
+                queue_urgent[entry] <= head_urgent;
+                queue_wait[entry]   <= window_late ? 3'd3 : 3'd4;
+            end else if (head_due && head_end && (entry >= 1) && kept_first[(entry >= 1) ? entry - 1 : 0]) begin
+                queue_plane[entry]  <= window_plane;
+                queue_n[entry]      <= 5'd22;
+                queue_parity[entry] <= column_parity[4];
+                queue_urgent[entry] <= 1'b0;
+                queue_wait[entry]   <= window_late ? 3'd4 : 3'd5;
+            end else if (head_due && head_end && (entry >= 2) && kept_first[(entry >= 2) ? entry - 2 : 0]) begin
+                queue_plane[entry]  <= window_plane;
+                queue_n[entry]      <= 5'd23;
+                queue_parity[entry] <= column_parity[4];
+                queue_urgent[entry] <= 1'b0;
+                queue_wait[entry]   <= window_late ? 3'd5 : 3'd6;
+            end else begin
+                queue_plane[entry]  <= kept_plane[entry];
+                queue_n[entry]      <= kept_n[entry];
+                queue_parity[entry] <= kept_parity[entry];
+                queue_urgent[entry] <= kept_urgent[entry];
+                queue_wait[entry]   <= kept_wait[entry];
             end
         end
     end
@@ -1923,6 +2013,54 @@ module edf_level2 (
     assign bus_take[0] = queue_take(bus_word_valid & ~bus_word_letter);
     assign bus_take[1] = queue_take(bus_word_valid & bus_word_letter);
 
+    // Former serial compaction and pick of the position queue
+    reg  [5:0] serial_valid;
+    reg  [1:0] serial_plane  [0:5];
+    reg  [4:0] serial_n      [0:5];
+    reg        serial_parity [0:5];
+    reg        serial_urgent [0:5];
+    reg  [2:0] serial_wait   [0:5];
+    reg  [2:0] serial_count;
+    reg  [2:0] serial_pick;
+    reg        serial_pick_valid;
+    integer    serial_source;
+
+    always @(*) begin
+        serial_valid = 6'd0;
+        serial_count = 3'd0;
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            serial_plane[entry]  = 2'd0;
+            serial_n[entry]      = 5'd0;
+            serial_parity[entry] = 1'b0;
+            serial_urgent[entry] = 1'b0;
+            serial_wait[entry]   = 3'd0;
+        end
+        for (serial_source = 0; serial_source < 6; serial_source = serial_source + 1) begin
+            if (queue_valid[serial_source] && !(pick_valid && (pick == serial_source))) begin
+                serial_valid[serial_count]  = 1'b1;
+                serial_plane[serial_count]  = queue_plane[serial_source];
+                serial_n[serial_count]      = queue_n[serial_source];
+                serial_parity[serial_count] = queue_parity[serial_source];
+                serial_urgent[serial_count] = queue_urgent[serial_source];
+                serial_wait[serial_count]   = (queue_wait[serial_source] == 3'd0) ? 3'd0 : queue_wait[serial_source] - 3'd1;
+                serial_count = serial_count + 3'd1;
+            end
+        end
+        serial_pick_valid = 1'b0;
+        serial_pick       = 3'd0;
+        for (entry = 5; entry >= 0; entry = entry - 1) begin
+            if (serial_valid[entry] && (serial_wait[entry] == 3'd0)) begin
+                serial_pick_valid = 1'b1;
+                serial_pick       = entry[2:0];
+            end
+        end
+        for (entry = 5; entry >= 0; entry = entry - 1) begin
+            if (serial_valid[entry] && (serial_wait[entry] == 3'd0) && serial_urgent[entry]) begin
+                serial_pick = entry[2:0];
+            end
+        end
+    end
+
     // The registered decodes hold their values for count 0 in the first
     // cycle after reset. The unit testbench starts its frame bus at that
     // edge, so they are compared from the second cycle on.
@@ -1942,6 +2080,26 @@ module edf_level2 (
         if (reset_n) begin
             assert (!(word_complete && first_due));
             assert (!(head_due && ({1'b0, kept_count} + (head_end ? 4'd3 : 4'd1) > 4'd6)));
+
+            // Position queue filled from entry 0, picks a valid entry, and
+            // compacts and picks as the serial form
+            assert ((queue_valid & (queue_valid + 6'd1)) == 6'd0);
+            assert (!pick_valid || queue_valid[pick]);
+            assert (kept_valid == serial_valid);
+            assert (kept_count == serial_count);
+            assert (pick_next_valid == serial_pick_valid);
+            assert (pick_next == serial_pick);
+            for (entry = 0; entry < 6; entry = entry + 1) begin
+                assert (kept_first[entry] == (entry == serial_count));
+                assert (kept_plane[entry] == serial_plane[entry]);
+                assert (kept_n[entry] == serial_n[entry]);
+                assert (kept_parity[entry] == serial_parity[entry]);
+                assert (kept_urgent[entry] == serial_urgent[entry]);
+                assert (kept_wait[entry] == serial_wait[entry]);
+            end
+            assert (pick_plane == serial_plane[serial_pick]);
+            assert (pick_n == serial_n[serial_pick]);
+            assert (pick_parity == serial_parity[serial_pick]);
             for (entry = 0; entry < 6; entry = entry + 1) begin
                 assert (!(window_move && kept_valid[entry] && (kept_plane[entry] == window_plane)));
             end
@@ -1949,6 +2107,7 @@ module edf_level2 (
         end
         if (reset_n && checks_on) begin
             // Frame count and lookup
+            assert ({ahead_turn, ahead_iota} == frame_ahead(frame_turn, frame_iota, 3'd1));
             assert (local_last == frame_last);
             assert (lookup_pointer == {2{next_pointer}});
 
