@@ -133,7 +133,7 @@ puts "eco: [expr {$delay_count - $removed_delays}] delay cells inserted, $remove
 
 set finish_route_arguments [list \
   -output_drc           $build_dir/eco_finish_drc.rpt \
-  -droute_end_iter      64 \
+  -droute_end_iter      20 \
   -verbose              1]
 eco_legalise $before
 eco_reroute $before $finish_route_arguments

@@ -24,9 +24,12 @@ eco_legalise $before
 # ----------------------------------------------------------------------------
 # Reroute of the changed nets
 # ----------------------------------------------------------------------------
+# The reroute ends after 20 iterations, as the detailed route does. On the
+# frame netlist its violations lay at F1 and stood between 550 and 700 from
+# the tenth iteration on (gds-frame-5, stopped in the 21st after two hours).
 set eco_route_arguments [list \
   -output_drc           $build_dir/eco_drc.rpt \
-  -droute_end_iter      64 \
+  -droute_end_iter      20 \
   -verbose              1]
 eco_reroute $before $eco_route_arguments
 
