@@ -1,0 +1,114 @@
+.. ============================================================================
+.. timing_rtl.rst : record of the RTL timing rework of the frame engine
+.. ============================================================================
+
+==========================================
+RTL timing rework
+==========================================
+
+.. sectnum::
+
+Cause
+=====
+
+The placed trial netlist of the frame engine missed setup by 11.247 ns at
+the slow corner (place-frame-6, 11,864 failing endpoints). A scan of every
+failing path (``find_timing_paths`` on ``place.odb``, slack below -0.42 ns)
+gave 11,599 endpoints, and 11,178 of their worst paths started at the frame
+counter flops in ``u_frame``. Along a typical path the counter bit and its
+decodes passed through four to six nets of 60 to 3,000 loads, each a buffer
+tree of 1 to 3 ns, before a select of tens to hundreds of bits.
+
+=================== ========== ===========
+Unit                Endpoints  Worst (ns)
+=================== ========== ===========
+``u_pass``          1,688      -11.247
+``u_plane0`` to 3   4,762      -9.553
+``u_level2``        2,929      -8.772
+``u_fused``         162        -8.506
+``u_level1``        1,806      -6.606
+``u_select``        41         -4.706
+``u_input``         10         -2.423
+``u_detail``        38         -1.400
+clock gate enables  about 160  -10.666
+=================== ========== ===========
+
+Change
+======
+
+The frame counters run freely from the core reset and nothing else loads
+them. ``rtl/edf_frame_timer.v`` holds the counter as a module, and an
+instance with ``LEAD = n`` holds in every cycle the count that ``u_frame``
+will hold n cycles later. Every unit now takes its slot decodes one or two
+cycles ahead and registers them, either from such a copy (plane and fused
+memories, selector, input sequencer) or from the frame bus of the previous
+cycle where the unit bench runs its own frame counter out of step with the
+reset (pass, level 1, level 2, detail). Selects and enables of more than
+about 64 loads were split into registered copies, with inputs that differ
+so that synthesis keeps them apart. Level 2's position queue now picks in
+one step, and the pass registers its queue shift enables per entry. Each
+new register has an assertion against the expression it replaced, so every
+bench run compares the two in every cycle; Verilator's ``--binary`` build
+of the bench evaluates these immediate assertions. No port of any unit
+moved by a cycle: the unit benches pass with unchanged vectors, and the
+pass and level 2 were also run beside their old RTL with a comparison of
+every output in every cycle (0 differences).
+
+Each unit was timed alone with Yosys and ABC at the slow corner and OpenSTA
+with ideal wires, inputs at 2.0 ns (unit proxy). The figures are the worst
+slack over all paths of a unit, leaving out the SRAM's own read path to its
+capture flop in the memory units (+1.46 ns before and after).
+
+=================== ============ ============
+Unit                Before (ns)  After (ns)
+=================== ============ ============
+``edf_pass``        -36.48       -11.04
+``edf_level2``      -38.00       +1.89
+``edf_level1``      +0.10        +2.76
+``edf_detail``      +0.405       +1.83
+``edf_select``      +2.692       +2.742
+``edf_input``       +3.713       +4.160
+plane memory        +3.34        +4.55
+fused memory        +3.72        +4.34
+=================== ============ ============
+
+Placement
+=========
+
+Run place-frame-7 (commit 38f9653, ``make place``, 4 threads) placed the
+reworked netlist (218,454 cells without ABC's buffers, 60,369 flip-flops).
+It does not yet carry the second round on level 2.
+
+.. code-block:: text
+
+   place: 5794 nets buffered by 31643 tree buffers
+   place: WNS -8.112 ns, TNS -9460.812 ns, 2622 failing endpoints, cell area 8007203 um2, 271572 instances
+   check_floorplan: 0 misses
+
+=================== ================= =================
+Figure              place-frame-6     place-frame-7
+=================== ================= =================
+WNS (ns)            -11.247           -8.112
+TNS (ns)            -66,046           -9,461
+failing endpoints   11,864            2,622
+flip-flops          58,936            60,369
+=================== ================= =================
+
+The failing paths of place-frame-7 start at:
+
+* ``u_frame.frame_work_next`` into ``u_pass`` (1,198 endpoints, -8.112 ns),
+  through the pass's window read logic, the ranks of the in-place words and
+  the 73-bit queue select;
+* ``u_input.head_pointer`` into the four plane memories (658, -5.670 ns):
+  the input sequencer decides its pop through its store multiplexers, and
+  the write strobe then crosses about 2 mm to the plane channels through 15
+  repair buffers;
+* ``u_pass.kept_count`` and ``u_pass.extract_slot`` inside the pass (279);
+* the frame bus and ``pick_valid`` into level 2 (194), which the second
+  round on level 2 addresses.
+
+Open
+====
+
+The gate of -0.42 ns for the placed trial netlist is not met. The pass
+and the input sequencer's pop are the next steps.
