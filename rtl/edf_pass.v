@@ -119,6 +119,11 @@ module edf_pass (
     wire [2:0] later_step        = step_of(later_period);
     wire [6:0] later_time        = step_cycle(later_period, later_step, later_cycle);
 
+    wire       step_soon_ahead   = later_time == 7'd0;
+    wire       pass_soon_ahead   = (later_time == 7'd0) && (later_step == 3'd0);
+    wire       window_soon_ahead = (later_cycle == 5'd0) || (later_cycle == 5'd2) || (later_cycle == 5'd4)
+                                   || (later_cycle == 5'd6) || (later_cycle == 5'd12) || (later_cycle == 5'd18);
+
     // Slot decodes, registered a cycle ahead. These flops have no reset:
     // they load through reset, when the frame counter stands at its start,
     // so that they are right in the first cycle after it.
@@ -150,15 +155,31 @@ module edf_pass (
         plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
         plan_cycle    <= input_number_next[15:2];
         step_next     <= later_step;
-        step_soon     <= later_time == 7'd0;
-        pass_soon     <= (later_time == 7'd0) && (later_step == 3'd0);
-        window_soon   <= (later_cycle == 5'd0) || (later_cycle == 5'd2) || (later_cycle == 5'd4)
-                         || (later_cycle == 5'd6) || (later_cycle == 5'd12) || (later_cycle == 5'd18);
+        step_soon     <= step_soon_ahead;
+        pass_soon     <= pass_soon_ahead;
+        window_soon   <= window_soon_ahead;
         detail_soon   <= {(later_cycle == 5'd3) || (later_cycle == 5'd10),
                           (later_cycle == 5'd3) || (later_cycle == 5'd16)};
     end
 
     wire work_next       = frame_end_now ? frame_work_next : work_now;
+
+    // Step start for the read request ports only, from a flop of its own
+    // so that the ports stay off the wide step_begin_next net
+    reg  step_soon_working;
+
+    always @(posedge clk) begin
+        step_soon_working <= input_work_next && step_soon_ahead;
+    end
+
+    wire step_begin_read = frame_end_now ? (frame_work_next && step_soon) : step_soon_working;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (step_begin_read == (work_next && step_soon));
+        end
+    end
+
     wire step_begin_next = work_next && step_soon;
     wire pass_begin_next = work_next && pass_soon;
 
@@ -170,6 +191,23 @@ module edf_pass (
             tick <= 8'd0;
         end else begin
             tick <= tick + 8'd1;
+        end
+    end
+
+    // Ready stamp of an in-place word that enters now
+    reg [7:0] tick_place;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tick_place <= 8'd2;
+        end else begin
+            tick_place <= tick + 8'd3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (tick_place == tick + 8'd2);
         end
     end
 
@@ -531,6 +569,118 @@ module edf_pass (
     wire [2:0]  issue_raw_slot   = config_raw_slot[issue_bank];
     wire [11:0] issue_synth_slot = config_synth_slot[issue_bank];
 
+    // ------------------------------------------------------------------------
+    // Words completed by the reads, a cycle ahead
+    // ------------------------------------------------------------------------
+
+    // The reads of a cycle in which the next cycle works, from the read
+    // state: issue, word done, its word number, and the state after it.
+    function [14:0] read_plan;
+        input       macro;
+        input       begin_step;
+        input       window;
+        input [4:0] count_held;
+        input [2:0] word_held;
+        input [1:0] row_held;
+        input       raw_begin;
+        input [2:0] rows_begin;
+        input [2:0] words_begin;
+        input       raw_held;
+        input [2:0] rows_held;
+        input [2:0] words_held;
+        reg   [4:0] count;
+        reg   [2:0] word;
+        reg   [1:0] row;
+        reg   [2:0] rows;
+        reg   [4:0] raw_words;
+        reg         synth_part;
+        reg         issue;
+        reg         done;
+        reg   [4:0] count_after;
+        reg   [2:0] word_after;
+        reg   [1:0] row_after;
+        begin
+            count      = begin_step ? 5'd0 : count_held;
+            word       = begin_step ? 3'd0 : word_held;
+            row        = begin_step ? 2'd0 : row_held;
+            rows       = begin_step ? rows_begin : rows_held;
+            raw_words  = (begin_step ? raw_begin : raw_held) ? (macro ? 5'd4 : 5'd5) : 5'd0;
+            synth_part = count >= raw_words;
+            issue      = window && (!synth_part || ((rows != 3'd0)
+                                                    && (word < (begin_step ? words_begin : words_held))));
+            done       = issue && synth_part && ({1'b0, row} == rows - 3'd1);
+            count_after = count_held;
+            word_after  = word_held;
+            row_after   = row_held;
+            if (begin_step || issue) begin
+                count_after = count + {4'd0, issue};
+                word_after  = word;
+                row_after   = row;
+                if (issue && synth_part) begin
+                    if ({1'b0, row} == rows - 3'd1) begin
+                        row_after  = 2'd0;
+                        word_after = word + 3'd1;
+                    end else begin
+                        row_after = row + 2'd1;
+                    end
+                end
+            end
+            read_plan = {issue, done, word, count_after, word_after, row_after};
+        end
+    endfunction
+
+    // Bank and step settings of this cycle when it works, and of the next
+    // cycle after it
+    wire       work_bank        = pass_soon ? !issue_bank : issue_bank;
+    wire [2:0] words_of_step    = ((step_next == 3'd0) || (step_next == 3'd6)) ? 3'd3 : 3'd6;
+    wire       raw_of_step      = config_raw[work_bank] && (step_next != 3'd6);
+    wire [2:0] words_ahead      = ((later_step == 3'd0) || (later_step == 3'd6)) ? 3'd3 : 3'd6;
+    wire       plan_write_raw   = plan_take ? role_raw : config_raw[plan_bank];
+    wire [2:0] plan_write_count = plan_take ? (role_synth ? synth_count[2:0] : 3'd0) : config_count[plan_bank];
+    wire       next_bank_work   = pass_soon_ahead ? !work_bank : work_bank;
+    wire       raw_next_work    = ((next_bank_work == plan_bank) ? plan_write_raw : config_raw[next_bank_work])
+                                  && (later_step != 3'd6);
+    wire [2:0] rows_next_work   = (next_bank_work == plan_bank) ? plan_write_count : config_count[next_bank_work];
+    wire       issue_raw_work   = step_soon ? raw_of_step : issue_raw;
+    wire [2:0] issue_count_work = step_soon ? config_count[work_bank] : issue_count;
+    wire [2:0] issue_words_work = step_soon ? words_of_step : issue_words;
+
+    reg  [11:0] word_done_ahead;
+    reg  [11:0] word_done_work;
+    reg  [11:0] word_done_next_work;
+    reg  [14:0] plan_now [0:1];
+    reg  [14:0] plan_after_work [0:1];
+
+    always @(*) begin
+        word_done_work      = 12'd0;
+        word_done_next_work = 12'd0;
+        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+            plan_now[g2] = read_plan(g2[0], step_soon, window_soon, read_count[g2], read_word[g2], read_row[g2],
+                                     raw_of_step, config_count[work_bank], words_of_step,
+                                     issue_raw, issue_count, issue_words);
+            plan_after_work[g2] = read_plan(g2[0], step_soon_ahead, window_soon_ahead,
+                                            plan_now[g2][9:5], plan_now[g2][4:2], plan_now[g2][1:0],
+                                            raw_next_work, rows_next_work, words_ahead,
+                                            issue_raw_work, issue_count_work, issue_words_work);
+            word_done_work      = word_done_work
+                                  | ({11'd0, plan_now[g2][13]} << {plan_now[g2][12:10], g2[0]});
+            word_done_next_work = word_done_next_work
+                                  | ({11'd0, plan_after_work[g2][13]} << {plan_after_work[g2][12:10], g2[0]});
+        end
+    end
+
+    // The value is used only in a working cycle. After an idle cycle that
+    // is cycle 191, and cycle 190 before it has no read and no step start,
+    // so the state after it is the same whether it works or not. No word
+    // is done in the reset state.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            word_done_ahead <= 12'd0;
+        end else begin
+            word_done_ahead <= word_done_next_work;
+        end
+    end
+
     function [8:0] window_row;
         input [2:0] slot;
         begin
@@ -556,11 +706,31 @@ module edf_pass (
             wire       more_rows  = {2'b00, word} < words;
             wire [2:0] row_slot   = row_slots[3*row +: 3];
 
+            // The request ports take both addresses (step start, held step)
+            // and the issue of a working cycle from registers, and only the
+            // work flag and its own step start select after them.
+            wire       raw_held        = issue_raw && (read_count[g] < ((g == 0) ? 5'd5 : 5'd4));
+            wire [8:0] address_begin   = raw_of_step
+                                         ? window_row(config_raw_slot[work_bank]) + {4'd0, step_next, 2'b00}
+                                           + {5'd0, step_next, 1'b0}
+                                         : window_row(config_synth_slot[work_bank][2:0]) + {3'd0, word_half_of(step_next)};
+            wire [8:0] address_held    = raw_held
+                                         ? window_row(issue_raw_slot) + {3'd0, issue_raw_half} + {4'd0, read_count[g]}
+                                         : window_row(issue_synth_slot[3*read_row[g] +: 3]) + {3'd0, issue_word_half}
+                                           + {6'd0, read_word[g]};
+
             assign read_word_now[g]  = word;
             assign read_raw[g]       = !synth_part;
-            assign read_issue[g]     = window_slot && (!synth_part || ((rows != 3'd0) && more_rows));
-            assign read_address[g]   = !synth_part ? window_row(raw_slot) + {3'd0, raw_half} + {4'd0, count}
-                                                   : window_row(row_slot) + {3'd0, word_half} + {6'd0, word};
+            assign read_issue[g]     = work_next && plan_now[g][14];
+            assign read_address[g]   = step_begin_read ? address_begin : address_held;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (read_issue[g] == (window_slot && (!synth_part || ((rows != 3'd0) && more_rows))));
+                    assert (read_address[g] == (!synth_part ? window_row(raw_slot) + {3'd0, raw_half} + {4'd0, count}
+                                                            : window_row(row_slot) + {3'd0, word_half} + {6'd0, word}));
+                end
+            end
             assign read_word_done[g] = read_issue[g] && synth_part && ({1'b0, row} == rows - 3'd1);
 
             always @(posedge clk or negedge reset_n) begin
@@ -590,8 +760,20 @@ module edf_pass (
     assign window_address_a = read_address[0];
     assign window_address_b = read_address[1];
 
-    // The means of the raw group are taken with its first read
-    assign mean_take = read_issue[0] && read_raw[0] && (step_begin_next ? 1'b1 : (read_count[0] == 5'd0));
+    // The means of the raw group are taken with its first read. Only the
+    // work flag passes through after frame_work_next, and the rest comes
+    // straight from registers because the selector's valid depends on it.
+    wire mean_raw_begin = config_raw[pass_soon ? !issue_bank : issue_bank] && (step_next != 3'd6);
+    wire mean_raw_later = issue_raw && (read_count[0] == 5'd0);
+    wire mean_ready     = window_soon && (step_soon ? mean_raw_begin : mean_raw_later);
+
+    assign mean_take = work_next && mean_ready;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (mean_take == (read_issue[0] && read_raw[0] && (step_begin_next ? 1'b1 : (read_count[0] == 5'd0))));
+        end
+    end
 
     reg [191:0] group_means;
 
@@ -703,9 +885,16 @@ module edf_pass (
     reg [11:0] word_read_late [0:1];
     wire [11:0] word_read_next;
 
-    assign word_read_next = (step_begin_next ? 12'd0 : word_read)
-                          | ({11'd0, read_word_done[0]} << {read_word_now[0], 1'b0})
-                          | ({11'd0, read_word_done[1]} << {read_word_now[1], 1'b1});
+    assign word_read_next = work_next ? ((step_soon ? 12'd0 : word_read) | word_done_ahead) : word_read;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (word_read_next == ((step_begin_next ? 12'd0 : word_read)
+                                       | ({11'd0, read_word_done[0]} << {read_word_now[0], 1'b0})
+                                       | ({11'd0, read_word_done[1]} << {read_word_now[1], 1'b1})));
+            assert (!work_next || (word_done_ahead == word_done_work));
+        end
+    end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -910,7 +1099,7 @@ module edf_pass (
     reg [4:0]   row_pair;
 
     wire         raw_group_start  = raw_arrive_a && (arrive_index[0][2] == 3'd0);
-    wire [191:0] row_new_position = position_values(raw_group_next, group_means, row_taken[1:0]);
+    reg  [191:0] row_new_position;
     wire         row_new_ready    = (row_taken < 3'd4) && ({1'b0, row_taken} < position_count_next) && !raw_group_start;
     wire         row_extra_ready  = (row_taken == 3'd4) && (row_step == 3'd5) && (row_extra != 2'd2);
     wire         row_shift        = !row_busy && (row_new_ready || row_extra_ready);
@@ -950,6 +1139,48 @@ module edf_pass (
                     row_busy <= 1'b0;
                 end
             end
+        end
+    end
+
+    // The new position is picked by one-hot copies of row_taken[1:0], one
+    // per tree. Each copy advances on its own, so that no flop drives the
+    // whole 192-bit select.
+    reg [3:0] row_pick [0:3];
+    integer   position;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                row_pick[i] <= 4'b0001;
+            end
+        end else begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if (raw_group_start) begin
+                    row_pick[i] <= 4'b0001;
+                end else if (row_shift && row_new_ready) begin
+                    row_pick[i] <= {row_pick[i][2:0], row_pick[i][3]};
+                end
+            end
+        end
+    end
+
+    always @(*) begin
+        row_new_position = 192'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            for (position = 0; position < 4; position = position + 1) begin
+                row_new_position[48*i +: 48] = row_new_position[48*i +: 48]
+                                               | ({48{row_pick[i][position]}}
+                                                  & {raw_group_next[144*position+36*i +: 36], group_means[48*position+12*i +: 12]});
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                assert (row_pick[i] == (4'b0001 << row_taken[1:0]));
+            end
+            assert (row_new_position === position_values(raw_group_next, group_means, row_taken[1:0]));
         end
     end
 
@@ -1615,6 +1846,12 @@ module edf_pass (
     wire [4:0] low_new_word [0:3];
     wire       low_write_taken [0:3];
 
+    // Store state and new word of each slot as they will be next cycle,
+    // for the take selects below
+    reg  [2:0] low_valid_ahead [0:3];
+    reg  [4:0] low_word_ahead [0:3][0:2];
+    wire [4:0] low_new_word_ahead [0:3];
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_low_store
             wire       write = low_write[1][g] && !low_write_taken[g];
@@ -1623,6 +1860,22 @@ module edf_pass (
             wire       parity = low_parity[g] ^ (low_write_word[1][g] < low_last_word[g]);
 
             assign low_new_word[g] = {parity, low_write_word[1][g]};
+
+            wire       parity_kept = low_write[1][g] ? parity : low_parity[g];
+            wire [3:0] last_kept   = low_write[1][g] ? low_write_word[1][g] : low_last_word[g];
+
+            assign low_new_word_ahead[g] = {parity_kept ^ (low_write_word[0][g] < last_kept), low_write_word[0][g]};
+
+            always @(*) begin
+                for (e = 0; e < 3; e = e + 1) begin
+                    low_valid_ahead[g][e] = low_store_valid[g][e] && !low_take[g][e];
+                    low_word_ahead[g][e]  = low_store_word[g][e];
+                    if (write && (free == e[1:0])) begin
+                        low_valid_ahead[g][e] = 1'b1;
+                        low_word_ahead[g][e]  = low_new_word[g];
+                    end
+                end
+            end
 
             always @(*) begin
                 free = 2'd0;
@@ -1651,13 +1904,7 @@ module edf_pass (
                     low_parity[g]      <= 1'b0;
                     low_last_word[g]   <= 4'd0;
                 end else begin
-                    for (e = 0; e < 3; e = e + 1) begin
-                        if (write && (free == e[1:0])) begin
-                            low_store_valid[g][e] <= 1'b1;
-                        end else if (low_take[g][e]) begin
-                            low_store_valid[g][e] <= 1'b0;
-                        end
-                    end
+                    low_store_valid[g] <= low_valid_ahead[g];
                     if (low_write[1][g]) begin
                         low_parity[g]    <= parity;
                         low_last_word[g] <= low_write_word[1][g];
@@ -2085,44 +2332,136 @@ module edf_pass (
     // ========================================================================
 
     // The lowpass comes from the slot's store or, in the cycle it is
-    // written, straight from the datapath.
+    // written, straight from the datapath. The selects are registered a
+    // cycle ahead from the entry that leaves the wait queue and from the
+    // store state of the next cycle, so extract_slot drives no wide select.
     reg [71:0] take_value [0:1];
     reg        take_bank [0:1];
     reg        take_found [0:1];
     reg        take_direct [0:1];
 
+    reg [3:0]  take_low [0:1];
+    reg [11:0] take_store [0:1];
+    reg [11:0] take_clear [0:1];
+    reg [3:0]  take_bypass [0:1];
+    reg        take_hit [0:1];
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_take_ahead
+            wire [1:0] slot = final_entry[g][6:5];
+            wire [4:0] word = final_entry[g][4:0];
+            reg  [3:0]  low_ahead;
+            reg  [11:0] store_ahead;
+            reg  [11:0] match_ahead;
+            reg  [3:0]  bypass_ahead;
+
+            always @(*) begin
+                for (r = 0; r < 4; r = r + 1) begin
+                    for (e = 0; e < 3; e = e + 1) begin
+                        match_ahead[3*r+e] = (slot == r[1:0]) && low_valid_ahead[r][e]
+                                             && (low_word_ahead[r][e] == word);
+                    end
+                    store_ahead[3*r+2] = match_ahead[3*r+2];
+                    store_ahead[3*r+1] = match_ahead[3*r+1] && !match_ahead[3*r+2];
+                    store_ahead[3*r]   = match_ahead[3*r] && !match_ahead[3*r+1] && !match_ahead[3*r+2];
+                    low_ahead[r]       = (slot == r[1:0]) && (match_ahead[3*r +: 3] == 3'd0);
+                    bypass_ahead[r]    = (slot == r[1:0]) && low_write[0][r] && (low_new_word_ahead[r] == word);
+                end
+            end
+
+            always @(posedge clk) begin
+                take_low[g]   <= low_ahead;
+                take_store[g] <= store_ahead;
+            end
+
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    take_clear[g]  <= 12'd0;
+                    take_bypass[g] <= 4'd0;
+                    take_hit[g]    <= 1'b0;
+                end else begin
+                    take_clear[g]  <= final_valid[g] ? match_ahead : 12'd0;
+                    take_bypass[g] <= final_valid[g] ? bypass_ahead : 4'd0;
+                    take_hit[g]    <= bypass_ahead != 4'd0;
+                end
+            end
+        end
+    endgenerate
+
     always @(*) begin
         for (r = 0; r < 4; r = r + 1) begin
-            low_take[r] = 3'd0;
+            low_take[r] = take_clear[0][3*r +: 3] | take_clear[1][3*r +: 3];
         end
         for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-            take_value[g2]  = low_value[extract_slot[g2]];
-            take_bank[g2]   = low_write_bank[1][extract_slot[g2]];
-            take_found[g2]  = 1'b0;
-            take_direct[g2] = 1'b0;
+            take_value[g2]  = 72'd0;
+            take_bank[g2]   = 1'b0;
+            for (r = 0; r < 4; r = r + 1) begin
+                take_value[g2] = take_value[g2] | ({72{take_low[g2][r]}} & low_value[r]);
+                take_bank[g2]  = take_bank[g2] | (take_low[g2][r] & low_write_bank[1][r]);
+                for (e = 0; e < 3; e = e + 1) begin
+                    take_value[g2] = take_value[g2] | ({72{take_store[g2][3*r+e]}} & low_store[r][e]);
+                    take_bank[g2]  = take_bank[g2] | (take_store[g2][3*r+e] & low_store_bank[r][e]);
+                end
+            end
+            take_direct[g2] = take_hit[g2];
+            take_found[g2]  = take_hit[g2] || (take_low[g2] == 4'd0);
+        end
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_taken
+            assign low_write_taken[g] = take_bypass[0][g] || take_bypass[1][g];
+        end
+    endgenerate
+
+    // Old form of the take, against which the registered selects are checked
+    reg [71:0] check_value [0:1];
+    reg        check_bank [0:1];
+    reg        check_found [0:1];
+    reg        check_direct [0:1];
+    reg [2:0]  check_take [0:3];
+
+    always @(*) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            check_take[r] = 3'd0;
+        end
+        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+            check_value[g2]  = low_value[extract_slot[g2]];
+            check_bank[g2]   = low_write_bank[1][extract_slot[g2]];
+            check_found[g2]  = 1'b0;
+            check_direct[g2] = 1'b0;
             if (low_write[1][extract_slot[g2]] && (low_new_word[extract_slot[g2]] == extract_word[g2])) begin
-                take_found[g2]  = 1'b1;
-                take_direct[g2] = 1'b1;
+                check_found[g2]  = 1'b1;
+                check_direct[g2] = 1'b1;
             end
             for (e = 0; e < 3; e = e + 1) begin
                 if (low_store_valid[extract_slot[g2]][e] && (low_store_word[extract_slot[g2]][e] == extract_word[g2])) begin
-                    take_value[g2] = low_store[extract_slot[g2]][e];
-                    take_bank[g2]  = low_store_bank[extract_slot[g2]][e];
-                    take_found[g2] = 1'b1;
+                    check_value[g2] = low_store[extract_slot[g2]][e];
+                    check_bank[g2]  = low_store_bank[extract_slot[g2]][e];
+                    check_found[g2] = 1'b1;
                     if (extract_valid[g2]) begin
-                        low_take[extract_slot[g2]][e] = 1'b1;
+                        check_take[extract_slot[g2]][e] = 1'b1;
                     end
                 end
             end
         end
     end
 
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : g_taken
-            assign low_write_taken[g] = (extract_valid[0] && take_direct[0] && (extract_slot[0] == g))
-                                        || (extract_valid[1] && take_direct[1] && (extract_slot[1] == g));
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+                assert (take_value[g2] === check_value[g2]);
+                assert (take_bank[g2] == check_bank[g2]);
+                assert (take_found[g2] == check_found[g2]);
+                assert (take_direct[g2] == check_direct[g2]);
+            end
+            for (r = 0; r < 4; r = r + 1) begin
+                assert (low_take[r] == check_take[r]);
+                assert (low_write_taken[r] == ((extract_valid[0] && check_direct[0] && (extract_slot[0] == r))
+                                               || (extract_valid[1] && check_direct[1] && (extract_slot[1] == r))));
+            end
         end
-    endgenerate
+    end
 
     reg        pixel_valid [0:1];
     reg [7:0]  pixel_ready_stamp [0:1];
@@ -2205,6 +2544,8 @@ module edf_pass (
     reg [2:0]  finished_count [0:1];
     reg [1:0]  place_stored;
     reg [1:0]  finished_stored;
+    reg [1:0]  place_head_stored;
+    reg [3:0]  finished_fill [0:1];
 
     // New in-place words of a macro, their order among this cycle's words
     // and the first of them
@@ -2242,16 +2583,30 @@ module edf_pass (
             wire [7:0] pending_ready = extract_valid[g] ? extract_ready_stamp[g] : final_ready_stamp[g];
 
             wire       place_head_valid = place_stored[g] || (place_in_count[g] != 3'd0);
-            wire [72:0] place_head      = place_stored[g] ? place_entry[g][0] : place_first[g];
-            wire [7:0] place_head_ready = place_stored[g] ? place_ready[g][0] : tick + 8'd2;
+            wire [72:0] place_head      = place_head_stored[g] ? place_entry[g][0] : place_first[g];
             wire        pixel_stored     = finished_stored[g];
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
-            wire [72:0] pixel_head       = pixel_stored ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
-            wire [7:0]  pixel_head_ready = pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g];
+            wire [72:0] pixel_head       = finished_fill[g][0] ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
 
-            assign take_place[g] = place_head_valid
-                                   && (!pixel_head_valid || !later(place_head_ready, pixel_head_ready))
-                                   && (!pending_valid || !later(place_head_ready, pending_ready));
+            // Ready compares for every choice of heads, picked by the
+            // stored flags afterwards
+            wire [7:0] place_new_ready = tick_place;
+            wire [3:0] after_pixel     = {later(place_ready[g][0], finished_ready[g][0]),
+                                          later(place_ready[g][0], pixel_ready_stamp[g]),
+                                          later(place_new_ready, finished_ready[g][0]),
+                                          later(place_new_ready, pixel_ready_stamp[g])};
+            wire [2:0] after_stored    = {later(place_ready[g][0], extract_ready_stamp[g]),
+                                          later(place_ready[g][0], wait_entry[g][0][14:7]),
+                                          later(place_ready[g][0], ready_line_stamp[g][1])};
+            wire [2:0] after_new       = {later(place_new_ready, extract_ready_stamp[g]),
+                                          later(place_new_ready, wait_entry[g][0][14:7]),
+                                          later(place_new_ready, ready_line_stamp[g][1])};
+            wire [2:0] after_pending   = place_stored[g] ? after_stored : after_new;
+            wire       place_behind    = pixel_head_valid && after_pixel[{place_stored[g], pixel_stored}];
+            wire       place_waits     = pending_valid && (extract_valid[g] ? after_pending[2]
+                                                           : (wait_count[g] != 3'd0) ? after_pending[1] : after_pending[0]);
+
+            assign take_place[g] = place_head_valid && !place_behind && !place_waits;
             assign take_pixel[g] = !take_place[g] && pixel_head_valid;
             assign push_valid[g] = take_place[g] || take_pixel[g];
             assign push_word[g]  = take_place[g] ? place_head : pixel_head;
@@ -2269,15 +2624,21 @@ module edf_pass (
             reg [QUEUE_DEPTH-1:0] place_load;
             reg [72:0]            place_load_word [0:QUEUE_DEPTH-1];
 
+            // The slot is place_rank + place_count - take_place, so both
+            // compares are made before take_place is known.
+            reg [3:0] place_stay [0:5];
+
             always @(*) begin
                 for (e = 0; e < 6; e = e + 1) begin
                     place_slot[e] = {1'b0, place_rank[g][e]} + {1'b0, place_kept} - {1'b0, place_skip};
+                    place_stay[e] = {1'b0, place_rank[g][e]} + {1'b0, place_count[g]};
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                     place_load[i]      = 1'b0;
                     place_load_word[i] = 73'd0;
                     for (e = 0; e < 6; e = e + 1) begin
-                        place_hit          = inplace_words[2*e+g] && (place_slot[e] == i[3:0]);
+                        place_hit          = inplace_words[2*e+g]
+                                             && (take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]));
                         place_load[i]      = place_load[i] || place_hit;
                         place_load_word[i] = place_load_word[i] | ({73{place_hit}} & place_word[g][e]);
                     end
@@ -2287,18 +2648,32 @@ module edf_pass (
             wire [2:0] place_count_next    = place_kept + place_in_count[g] - place_skip;
             wire [2:0] finished_count_next = finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
 
-            // Queue heads select from a flop, not from the counts
+            // Queue heads select from a flop, not from the counts. The wide
+            // head selects have their own flops (place_head_stored, and the
+            // fill of the finished queue), built from other terms so that
+            // synthesis keeps them apart from the stored flags.
+            wire pixel_in  = pixel_valid[g] && !take_pixel[g];
+            wire pixel_out = take_pixel[g] && !pixel_valid[g];
+
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
-                    place_count[g]     <= 3'd0;
-                    finished_count[g]  <= 3'd0;
-                    place_stored[g]    <= 1'b0;
-                    finished_stored[g] <= 1'b0;
+                    place_count[g]       <= 3'd0;
+                    finished_count[g]    <= 3'd0;
+                    place_stored[g]      <= 1'b0;
+                    finished_stored[g]   <= 1'b0;
+                    place_head_stored[g] <= 1'b0;
+                    finished_fill[g]     <= 4'd0;
                 end else begin
-                    place_count[g]     <= place_count_next;
-                    finished_count[g]  <= finished_count_next;
-                    place_stored[g]    <= place_count_next != 3'd0;
-                    finished_stored[g] <= finished_count_next != 3'd0;
+                    place_count[g]       <= place_count_next;
+                    finished_count[g]    <= finished_count_next;
+                    place_stored[g]      <= place_count_next != 3'd0;
+                    finished_stored[g]   <= finished_count_next != 3'd0;
+                    place_head_stored[g] <= (place_kept != 3'd0) || (place_in_count[g] > place_skip);
+                    if (pixel_in) begin
+                        finished_fill[g] <= {finished_fill[g][2:0], 1'b1};
+                    end else if (pixel_out) begin
+                        finished_fill[g] <= {1'b0, finished_fill[g][3:1]};
+                    end
                 end
             end
 
@@ -2306,6 +2681,19 @@ module edf_pass (
                 if (reset_n) begin
                     assert (place_stored[g] == (place_count[g] != 3'd0));
                     assert (finished_stored[g] == (finished_count[g] != 3'd0));
+                    assert (place_head_stored[g] == place_stored[g]);
+                    assert (finished_fill[g] == ~(4'hf << finished_count[g]));
+                    assert (take_place[g] == (place_head_valid
+                                              && (!pixel_head_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
+                                                                              pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g]))
+                                              && (!pending_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
+                                                                           pending_ready))));
+                    for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                        for (e = 0; e < 6; e = e + 1) begin
+                            assert ((take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]))
+                                    == (place_slot[e] == i[3:0]));
+                        end
+                    end
                 end
             end
 
@@ -2318,7 +2706,7 @@ module edf_pass (
                         end
                     end else if (place_load[i]) begin
                         place_entry[g][i] <= place_load_word[i];
-                        place_ready[g][i] <= tick + 8'd2;
+                        place_ready[g][i] <= tick_place;
                     end
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
