@@ -107,8 +107,59 @@ The failing paths of place-frame-7 start at:
 * the frame bus and ``pick_valid`` into level 2 (194), which the second
   round on level 2 addresses.
 
+Second round
+============
+
+The pass then took the rest of its decodes a cycle ahead: the lowpass take
+selects, the words that each cycle's reads complete, ``mean_take`` and the
+queue head compares (unit proxy -11.04 to -2.36 ns). Level 2 picks its next
+position in one step (+0.80 to +1.89 ns). The input sequencer decides its
+pop a cycle ahead and keeps the head entry in registers, so the pair write
+strobe leaves it through one gate (2.05 to 0.41 ns from a register to
+``pair_write``). Run place-frame-8 (commit b0c4839, 4 threads) placed the
+result (223,520 cells without ABC's buffers).
+
+.. code-block:: text
+
+   place: 5809 nets buffered by 31838 tree buffers
+   place: WNS -6.526 ns, TNS -4997.412 ns, 2246 failing endpoints, cell area 8065157 um2, 277248 instances
+
+=================== ================= ================= =================
+Figure              place-frame-6     place-frame-7     place-frame-8
+=================== ================= ================= =================
+WNS (ns)            -11.247           -8.112            -6.526
+TNS (ns)            -66,046           -9,461            -4,997
+failing endpoints   11,864            2,622             2,246
+=================== ================= ================= =================
+
+The failing paths of place-frame-8, by start and end:
+
+=============================================== ========= ==========
+Start into unit                                 Endpoints Worst (ns)
+=============================================== ========= ==========
+``u_pass.kept_drop`` into ``u_pass``            125       -6.526
+``u_frame.frame_work_next`` into ``u_pass``     1,203     -4.954
+``u_level2.ahead_iota`` into ``u_level1``       47        -4.138
+``u_frame.frame_work_next`` into clock gates    20        -4.067
+``u_pass.plan_active`` into ``u_pass``          32        -3.694
+``in_valid`` into ``u_input``                   138       -3.311
+all others                                      681       -1.550
+=============================================== ========= ==========
+
+``u_level2.ahead_iota`` feeds level 1 because synthesis merged level 1's
+register of the coming count with level 2's, which holds the same value, so
+one flop drives both units across the hub. The input port path comes from
+the sequencer's new look-ahead, which now takes the accept of the same
+cycle into the next cycle's head and pop. ``frame_work_next`` is decided in
+``u_frame`` in cycle 190 and reaches the pass and the clock gate enables
+from one flop.
+
 Open
 ====
 
-The gate of -0.42 ns for the placed trial netlist is not met. The pass
-and the input sequencer's pop are the next steps.
+The gate of -0.42 ns for the placed trial netlist is not met. The next
+steps are local copies of ``frame_work_next`` (the register is decided a
+cycle ahead in ``u_frame`` and can be repeated beside its loads), the
+``kept_drop`` and ``plan_active`` chains of the pass, level 1's own
+register of the coming count kept apart from level 2's, and the input
+sequencer's path from ``in_valid``.
