@@ -293,10 +293,25 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Open. The frame counters run freely from reset, so each unit can take its slot decodes one cycle ahead from a local copy of the count and register them without changing any cycle. Wide selects are to be split at their registers, and the fused and plane interface cells kept beside their macros.
-     - place-frame-4 and place-frame-5 (``runs/place_frame.rst``).
+     - Partly fixed, open. Every unit now registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. The pass's paths from ``frame_work_next`` and ``kept_drop``, a register of the coming count that synthesis shares between level 1 and level 2, and the input sequencer's path from ``in_valid`` remain (``runs/timing_rtl.rst``).
+     - place-frame-4 to place-frame-8; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences).
    * - F9
      - low
      - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
      - Open. Neither moves a write slot, since the model never writes those words in their ready cycle, and the select bench passes.
      - Select and level 2 unit benches.
+   * - F10
+     - medium
+     - Two unit benches failed for any RTL. In Icarus the level 2 bench's flags of matched activities and values started unknown and were never cleared, so no output was ever matched, and the output bench's vector generator still unpacked two results from the model's ``fuse``, which now returns the clip flag as a third.
+     - Both fixed in the benches. The level 2 bench passes every case and fails with ``--flip``; so does the output bench.
+     - Level 2 and output unit benches.
+   * - F11
+     - high
+     - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
+     - Open. F1 in R0 and detour buffers beside F1 made more overflow (``runs/place_trials.rst``).
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline).
+   * - F12
+     - medium
+     - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
+     - Open. Copies that must stay apart need inputs that differ.
+     - place-frame-8; ``synth.v`` of that run has no flop of ``u_level1.lead_iota``.
