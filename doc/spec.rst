@@ -899,21 +899,26 @@ between the two levels and the capture flops counted with their memory
 unit. The budget counts state only, and the pipelines were estimated at
 about 9,000 more.
 
-================ =========== ===========
-Unit             Budget      Synthesis
-================ =========== ===========
-edf_pass         4,568       20,046
-edf_level2       5,884       11,548
-edf_detail       7,710       9,436
-edf_level1       1,836       4,562
-plane memories   4,600       5,274
-edf_output       2,208       2,646
-edf_select       2,379       2,623
-edf_fused_memory 1,588       1,771
-edf_input        872         555
-others           -           475
-total            31,645      58,936
-================ =========== ===========
+================ =========== =========== ===========
+Unit             Budget      Synthesis   Reworked
+================ =========== =========== ===========
+edf_pass         4,568       20,046      20,596
+edf_level2       5,884       11,548      12,184
+edf_detail       7,710       9,436       9,580
+edf_level1       1,836       4,562       4,712
+plane memories   4,600       5,274       5,390
+edf_output       2,208       2,646       2,646
+edf_select       2,379       2,623       2,700
+edf_fused_memory 1,588       1,771       1,791
+edf_input        872         555         716
+others           -           475         486
+total            31,645      58,936      60,801
+================ =========== =========== ===========
+
+The column Reworked gives the synthesis of the RTL whose units register
+their slot decodes ahead and split their wide selects for timing (commit
+b0c4839, run place-frame-8: 223,520 cells without buffers and ties). The
+registers of the look-ahead add 1,865 flip-flops, 3.2% of the total.
 
 The excess lies mainly in the pass and in level 2. The exact latencies of
 section Latency leave the pass four column syntheses and four lowpass
