@@ -735,7 +735,11 @@ drains.
 Flow control
 ------------
 
-The frame counter runs without pause, and each frame either works or idles.
+The frame counter runs without pause from the core reset, and each frame
+either works or idles. Nothing else loads it, so a unit may keep its own
+copy of the count, or one that runs a fixed number of cycles ahead, and
+register its slot decodes from it. Every such register is asserted equal
+to the decode of the frame counter in every cycle.
 A frame works when the input row of the previous working frame is complete
 (if it had one), the output buffer has room for 24 beats, and, when a
 height-map row is due, the map buffer has room for 6 beats. The decision is
