@@ -439,6 +439,10 @@ def check_clip(strips, results):
 # after reset, in strip table entry 5.
 LONG_ROWS = 264
 
+# The fourth extremes strip is the eighth after reset in the oneplane run, so
+# it lands in strip table entry 7. Its row count has bit 6 set.
+RING_ROWS = 72
+
 # Revisions in which STATUS.CLIP reports saturation
 CLIP_REVISIONS = ("eco2",)
 
@@ -458,7 +462,7 @@ def main():
     check_one_plane(strips, [2, 3, 0, 1])
     write_case(root, "markers", [focus_stack(12, 4, 11)], corrupt=break_markers)
     write_case(root, "extremes", [ranking_stack(8, 17), block_stack(8, 4, 2, 0), block_stack(8, 4, 2, 29),
-                                  block_stack(8, 3, 2, 3029), block_stack(8, 2, 2, 33), block_stack(8, 2, 2, 1006),
+                                  block_stack(RING_ROWS, 3, 2, 3029), block_stack(8, 2, 2, 33), block_stack(8, 2, 2, 1006),
                                   synthesis_stack(16, (0, 0), ("row", 2, 20, 0), [0, 1, 1, 0], 1, 0),
                                   synthesis_stack(16, (1, 0), ("row", 1, 20, 1), [1, 2, 0, 1], -1, 0),
                                   synthesis_stack(16, (0, 0), ("column", 3, 20), [2, 1, 0, 0, 0, 2, 1, 0, 2, 1, 0, 2],

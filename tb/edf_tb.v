@@ -1235,7 +1235,8 @@ module edf_tb;
   // plane. The extremes case follows: a sharpest plane ahead of a flat one
   // and a weaker textured one, block images whose lowpass nears saturation,
   // and strips whose level 2 row and column synthesis saturates both ways.
-  // Its last strip of 264 rows is the fourteenth since reset.
+  // Its fourth strip, of 72 rows, is the eighth since reset and so fills
+  // strip table entry 7. Its last strip of 264 rows is the fourteenth.
   task automatic run_oneplane;
     integer strips;
     begin
