@@ -8,7 +8,6 @@
     "rtl/edf_core_status.v",
     "rtl/edf_detail.v",
     "rtl/edf_frame.v",
-    "rtl/edf_frame_timer.v",
     "rtl/edf_fused_memory.v",
     "rtl/edf_group_table.v",
     "rtl/edf_input.v",

@@ -293,7 +293,7 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Partly fixed, open. Every unit now registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. The pass's paths from ``frame_work_next`` and ``kept_drop``, a register of the coming count that synthesis shares between level 1 and level 2, and the input sequencer's path from ``in_valid`` remain (``runs/timing_rtl.rst``).
+     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. The pass's paths from ``frame_work_next`` and ``kept_drop``, a register of the coming count that synthesis shares between level 1 and level 2, and the input sequencer's path from ``in_valid`` remain. The branch's mutant draw catches 25 of 30 against 26, so main keeps the earlier RTL (``runs/timing_rtl.rst``).
      - place-frame-4 to place-frame-8; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences).
    * - F9
      - low

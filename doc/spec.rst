@@ -738,8 +738,9 @@ Flow control
 The frame counter runs without pause from the core reset, and each frame
 either works or idles. Nothing else loads it, so a unit may keep its own
 copy of the count, or one that runs a fixed number of cycles ahead, and
-register its slot decodes from it. Every such register is asserted equal
-to the decode of the frame counter in every cycle.
+register its slot decodes from it, with every such register asserted equal
+to the decode of the frame counter in every cycle. The RTL of branch
+``rtl-timing`` does so.
 A frame works when the input row of the previous working frame is complete
 (if it had one), the output buffer has room for 24 beats, and, when a
 height-map row is due, the map buffer has room for 6 beats. The decision is
@@ -920,8 +921,9 @@ total            31,645      58,936      60,801
 ================ =========== =========== ===========
 
 The column Reworked gives the synthesis of the RTL whose units register
-their slot decodes ahead and split their wide selects for timing (commit
-b0c4839, run place-frame-8: 223,520 cells without buffers and ties). The
+their slot decodes ahead and split their wide selects for timing (branch
+``rtl-timing``, commit b0c4839, run place-frame-8: 223,520 cells without
+buffers and ties). That RTL is not yet on main. The
 registers of the look-ahead add 1,865 flip-flops, 3.2% of the total.
 
 The excess lies mainly in the pass and in level 2. The exact latencies of

@@ -59,86 +59,31 @@ module edf_detail (
         .read_parity  (unused_parity)
     );
 
-    // ========================================================================
-    // Slot decodes
-    // ========================================================================
+    wire period_start = (frame_turn == 2'd0) && (frame_iota == 3'd0);
+    wire period_match = (frame_turn == 2'd0) && (frame_iota == 3'd1);
+    wire period_end   = (frame_turn == 2'd3) && (frame_iota == 3'd5);
 
-    // Decodes are registered from the frame count of the next cycle, so that
-    // they come straight from flip-flops. Their reset values are those of
-    // cycle 0 of a frame.
-    wire       iota_wrap      = frame_iota == 3'd5;
-    wire       turn_wrap      = iota_wrap && (frame_turn == 2'd3);
-    wire [2:0] next_iota      = iota_wrap ? 3'd0 : frame_iota + 3'd1;
-    wire [1:0] next_turn      = iota_wrap ? frame_turn + 2'd1 : frame_turn;
-    wire [2:0] next_period    = turn_wrap ? frame_period + 3'd1 : frame_period;
-    wire [1:0] next_turn_less = next_turn - 2'd1;
-    wire [1:0] next_iota_less = next_iota[1:0] - 2'd1;
-
-    reg       period_start;
-    reg       period_match;
-    reg       period_check;
-    reg       period_end;
-    reg       frame_end;
-    reg       read_cycle;
-    reg [3:0] read_word;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            period_start <= 1'b1;
-            period_match <= 1'b0;
-            period_check <= 1'b0;
-            period_end   <= 1'b0;
-            frame_end    <= 1'b0;
-            read_cycle   <= 1'b0;
-            read_word    <= 4'd12;
-        end else begin
-            period_start <= (next_turn == 2'd0) && (next_iota == 3'd0);
-            period_match <= (next_turn == 2'd0) && (next_iota == 3'd1);
-            period_check <= (next_turn == 2'd0) && (next_iota == 3'd2);
-            period_end   <= (next_turn == 2'd3) && (next_iota == 3'd5);
-            frame_end    <= (next_period == 3'd7) && (next_turn == 2'd3) && (next_iota == 3'd5);
-            read_cycle   <= (next_turn != 2'd0) && (next_iota != 3'd0) && (next_iota < 3'd4);
-            read_word    <= {next_turn_less, 1'b0} + {2'd0, next_turn_less} + {2'd0, next_iota_less};
-        end
-    end
-
-    // ========================================================================
-    // Fine row of the step
-    // ========================================================================
-
-    // Global fine row K of the group: the reference period is 16 K + 48.
-    // Rows K - 1, K + 1 and K + 2 are kept beside it, so that the strip
-    // lookup compares against registers instead of adding to them.
+    // Global fine row K of the group: the reference period is 16 K + 48
     reg        step_fine;
     reg [3:0]  step_group;
-    reg [15:0] step_row;
-    reg [15:0] step_row_before;
-    reg [15:0] step_row_after;
-    reg [15:0] step_row_later;
+    reg [19:0] step_reference;
 
     wire [19:0] global_period = {1'b0, frame_number, frame_period};
-    wire [19:0] period_back   = global_period - {14'd0, group_offset};
-    wire [15:0] period_row    = period_back[19:4];
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            step_fine       <= 1'b0;
-            step_group      <= 4'd0;
-            step_row        <= 16'd0;
-            step_row_before <= 16'hffff;
-            step_row_after  <= 16'd1;
-            step_row_later  <= 16'd2;
+            step_fine      <= 1'b0;
+            step_group     <= 4'd0;
+            step_reference <= 20'd0;
         end else if (period_start) begin
-            step_fine       <= group_valid && !group_coarse;
-            step_group      <= group_index;
-            step_row        <= period_row - 16'd3;
-            step_row_before <= period_row - 16'd4;
-            step_row_after  <= period_row - 16'd2;
-            step_row_later  <= period_row - 16'd1;
+            step_fine      <= group_valid && !group_coarse;
+            step_group     <= group_index;
+            step_reference <= global_period - {14'd0, group_offset} - 20'd48;
         end
     end
 
-    wire step_negative = step_row[15];
+    wire        step_negative = step_reference[19];
+    wire [15:0] step_row      = step_reference[19:4];
 
     // ========================================================================
     // Strip of the row
@@ -155,54 +100,23 @@ module edf_detail (
 
     genvar e;
 
-    // Every use of a row flag requires the row to lie at or after the
-    // strip's start, where the row count of the strip is a plain difference
-    // from its end row. Rows before the start wrap the 16-bit relative row
-    // into its upper half.
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
-            wire [15:0] start     = {1'b0, strip_table_start_frame[16*e+1 +: 15]};
+            wire [15:0] relative  = step_row - {1'b0, strip_table_start_frame[16*e+1 +: 15]};
             wire [15:0] half_rows = {1'b0, strip_table_rows[16*e+1 +: 15]};
-            wire [15:0] end_row   = start + half_rows;
             wire        known     = strip_table_rows_known[e];
-            wire [15:0] relative  = step_row - start;
-            wire        reached   = strip_table_valid[e] && !relative[15];
+            wire [16:0] rows_left = {1'b0, half_rows} - {1'b0, relative};
 
-            assign entry_row[e]          = reached && (!known || (step_row < end_row));
-            assign entry_emit[e]         = reached && (step_row != start) && (!known || (step_row <= end_row));
-            assign entry_top[e]          = step_row == start;
-            assign entry_second[e]       = step_row_before == start;
-            assign entry_last_but_one[e] = known && (end_row == step_row_later);
-            assign entry_last[e]         = known && (end_row == step_row_after);
+            assign entry_row[e]          = strip_table_valid[e] && !relative[15]
+                                           && (!known || (!rows_left[16] && (rows_left != 17'd0)));
+            assign entry_emit[e]         = strip_table_valid[e] && !relative[15] && (relative != 16'd0)
+                                           && (!known || !rows_left[16]);
+            assign entry_top[e]          = relative == 16'd0;
+            assign entry_second[e]       = relative == 16'd1;
+            assign entry_last_but_one[e] = known && (rows_left[15:0] == 16'd2);
+            assign entry_last[e]         = known && (rows_left[15:0] == 16'd1);
         end
     endgenerate
-
-    // The step flags are first read in turn 1, so the lookup is registered
-    // per entry in cycle 1 of the period and reduced in cycle 2.
-    reg [7:0] found_row;
-    reg [7:0] found_emit;
-    reg [7:0] found_top;
-    reg [7:0] found_second;
-    reg [7:0] found_last_but_one;
-    reg [7:0] found_last;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            found_row          <= 8'd0;
-            found_emit         <= 8'd0;
-            found_top          <= 8'd0;
-            found_second       <= 8'd0;
-            found_last_but_one <= 8'd0;
-            found_last         <= 8'd0;
-        end else if (period_match) begin
-            found_row          <= entry_row;
-            found_emit         <= entry_emit;
-            found_top          <= entry_row & entry_top;
-            found_second       <= entry_row & entry_second;
-            found_last_but_one <= entry_row & entry_last_but_one;
-            found_last         <= entry_row & entry_last;
-        end
-    end
 
     reg step_real;
     reg step_emit;
@@ -219,13 +133,13 @@ module edf_detail (
             step_second       <= 1'b0;
             step_last_but_one <= 1'b0;
             step_last         <= 1'b0;
-        end else if (period_check) begin
-            step_real         <= step_fine && !step_negative && (found_row != 8'd0);
-            step_emit         <= step_fine && !step_negative && (found_emit != 8'd0);
-            step_top          <= found_top != 8'd0;
-            step_second       <= found_second != 8'd0;
-            step_last_but_one <= found_last_but_one != 8'd0;
-            step_last         <= found_last != 8'd0;
+        end else if (period_match) begin
+            step_real         <= step_fine && !step_negative && (entry_row != 8'd0);
+            step_emit         <= step_fine && !step_negative && (entry_emit != 8'd0);
+            step_top          <= (entry_row & entry_top) != 8'd0;
+            step_second       <= (entry_row & entry_second) != 8'd0;
+            step_last_but_one <= (entry_row & entry_last_but_one) != 8'd0;
+            step_last         <= (entry_row & entry_last) != 8'd0;
         end
     end
 
@@ -245,6 +159,7 @@ module edf_detail (
     wire [5:0] reference_back = group_offset - {3'd0, frame_period};
     wire [5:0] ring_sum       = {1'b0, frame_mod21} + 6'd13 - {3'd0, reference_back[5:3]};
     wire [4:0] ring_row       = (ring_sum >= 6'd21) ? ring_sum[4:0] - 5'd21 : ring_sum[4:0];
+    wire       frame_end      = (frame_period == 3'd7) && (frame_turn == 2'd3) && (frame_iota == 3'd5);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -270,7 +185,12 @@ module edf_detail (
 
     // Word w of the group is read one cycle after its held write, in slot
     // 6 (w div 3) + 8 + w mod 3 of the period.
-    wire read_slot = step_on && read_cycle;
+    wire       read_turn = (frame_turn != 2'd0);
+    wire       read_iota = (frame_iota != 3'd0) && (frame_iota < 3'd4);
+    wire       read_slot = step_on && read_turn && read_iota;
+    wire [1:0] turn_less = frame_turn - 2'd1;
+    wire [1:0] iota_less = frame_iota[1:0] - 2'd1;
+    wire [3:0] read_word = {turn_less, 1'b0} + {2'd0, turn_less} + {2'd0, iota_less};
 
     assign detail_read    = read_slot && step_real;
     assign detail_letter  = read_word[0];
@@ -374,60 +294,15 @@ module edf_detail (
     wire       pair_needed    = !((column_group == 4'd0) && (word_index == 4'd2));
     wire       pair_last      = (pair_index == 6'd46) && pair_second;
 
-    // At the strip's left and right columns the window takes the mirrored
-    // neighbours in place of positions -1 and 48, so that stage 1 adds
-    // registers without an edge select. Both shifts are known a cycle ahead
-    // from the word in the last capture stage.
-    reg shift_left;
-    reg shift_right;
-
-    wire       ahead_done = arrive_valid[1] && !arrive_word[1][0] && (arrive_word[1] != 4'd0);
-    wire [5:0] pair_next  = position_done ? pair_from_word : pair_last ? 6'd47 : pair_index;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            shift_left  <= 1'b0;
-            shift_right <= 1'b0;
-        end else begin
-            shift_left  <= ahead_done && (arrive_word[1] == 4'd4) && (column_group == 4'd0);
-            shift_right <= !ahead_done && pair_go && (pair_next == 6'd46);
-        end
-    end
-
-    // At the left edge row tree a takes position 0 for LH and HH and
-    // position 1 for HL, and row tree b the reverse. At the right edge row
-    // tree a takes position 46 for LH and HH and 47 for HL, and row tree b
-    // the reverse.
-    wire [143:0] left_mirror;
-    wire [143:0] right_mirror;
-
-    genvar m;
-
-    generate
-        for (m = 0; m < 4; m = m + 1) begin : g_mirror
-            if (m % 2 == 0) begin : g_row_tree_a
-                assign left_mirror[36*m +: 36]  = {window_high[36*m+24 +: 12], position_new[36*m+12 +: 12],
-                                                   window_high[36*m +: 12]};
-                assign right_mirror[36*m +: 36] = {window_center[36*m+24 +: 12], window_high[36*m+12 +: 12],
-                                                   window_center[36*m +: 12]};
-            end else begin : g_row_tree_b
-                assign left_mirror[36*m +: 36]  = {position_new[36*m+24 +: 12], window_high[36*m+12 +: 12],
-                                                   position_new[36*m +: 12]};
-                assign right_mirror[36*m +: 36] = {window_high[36*m+24 +: 12], window_center[36*m+12 +: 12],
-                                                   window_high[36*m +: 12]};
-            end
-        end
-    endgenerate
-
     always @(posedge clk) begin
         if (word_valid) begin
             word_before <= word_last;
             word_last   <= word_data;
         end
         if (position_done || pair_last) begin
-            window_low    <= shift_left ? left_mirror : window_center;
+            window_low    <= window_center;
             window_center <= window_high;
-            window_high   <= shift_right ? right_mirror : position_new;
+            window_high   <= position_new;
         end
     end
 
@@ -437,8 +312,12 @@ module edf_detail (
             pair_index  <= 6'd0;
             pair_second <= 1'b0;
         end else begin
-            pair_go     <= (position_done && pair_needed) || pair_last;
-            pair_index  <= pair_next;
+            pair_go    <= (position_done && pair_needed) || pair_last;
+            if (position_done) begin
+                pair_index <= pair_from_word;
+            end else if (pair_last) begin
+                pair_index <= 6'd47;
+            end
             pair_second <= pair_go;
         end
     end
@@ -453,6 +332,8 @@ module edf_detail (
     // parity. Positions -1 and 48 are mirrored per row tree and band.
     wire column_valid = pair_go || pair_second;
     wire column_upper = pair_second;
+    wire edge_left    = pair_index == 6'd0;
+    wire edge_right   = pair_index == 6'd47;
     wire [6:0] column_number = {pair_index, column_upper};
 
     reg [12:0] lh_outer    [0:3];
@@ -460,7 +341,7 @@ module edf_detail (
     reg [12:0] hl_pair     [0:3];
     reg [12:0] hh_outer    [0:3];
     reg [12:0] hh_pair     [0:3];
-    reg [14:0] lh_six      [0:3];
+    reg [11:0] lh_middle   [0:3];
     reg [11:0] hl_middle   [0:3];
     reg [11:0] hh_middle   [0:3];
     reg [3:0]  centre_form;
@@ -471,17 +352,23 @@ module edf_detail (
         for (t = 0; t < 4; t = t + 1) begin : g_row_tree
             localparam ROW_TREE = t % 2;
 
-            wire [11:0] lh_before = window_low[36*t +: 12];
-            wire [11:0] hl_before = window_low[36*t+12 +: 12];
-            wire [11:0] hh_before = window_low[36*t+24 +: 12];
+            wire [11:0] lh_low    = window_low[36*t +: 12];
+            wire [11:0] hl_low    = window_low[36*t+12 +: 12];
+            wire [11:0] hh_low    = window_low[36*t+24 +: 12];
             wire [11:0] lh_center = window_center[36*t +: 12];
             wire [11:0] hl_center = window_center[36*t+12 +: 12];
             wire [11:0] hh_center = window_center[36*t+24 +: 12];
-            wire [11:0] lh_after  = window_high[36*t +: 12];
-            wire [11:0] hl_after  = window_high[36*t+12 +: 12];
-            wire [11:0] hh_after  = window_high[36*t+24 +: 12];
+            wire [11:0] lh_high   = window_high[36*t +: 12];
+            wire [11:0] hl_high   = window_high[36*t+12 +: 12];
+            wire [11:0] hh_high   = window_high[36*t+24 +: 12];
 
-            wire [14:0] lh_center_wide = {{3{lh_center[11]}}, lh_center};
+            // Mirrored neighbours at the strip's left and right columns
+            wire [11:0] lh_before = !edge_left ? lh_low : (ROW_TREE == 0) ? lh_center : lh_high;
+            wire [11:0] hh_before = !edge_left ? hh_low : (ROW_TREE == 0) ? hh_center : hh_high;
+            wire [11:0] hl_before = !edge_left ? hl_low : (ROW_TREE == 0) ? hl_high : hl_center;
+            wire [11:0] lh_after  = !edge_right ? lh_high : (ROW_TREE == 0) ? lh_low : lh_center;
+            wire [11:0] hh_after  = !edge_right ? hh_high : (ROW_TREE == 0) ? hh_low : hh_center;
+            wire [11:0] hl_after  = !edge_right ? hl_high : (ROW_TREE == 0) ? hl_center : hl_low;
 
             wire [11:0] lh_side = column_upper ? lh_after : lh_before;
             wire [11:0] hl_side = column_upper ? hl_after : hl_before;
@@ -493,7 +380,7 @@ module edf_detail (
                 lh_pair[t]     <= {lh_center[11], lh_center} + {lh_side[11], lh_side};
                 hl_pair[t]     <= {hl_center[11], hl_center} + {hl_side[11], hl_side};
                 hh_pair[t]     <= {hh_center[11], hh_center} + {hh_side[11], hh_side};
-                lh_six[t]      <= (lh_center_wide <<< 2) + (lh_center_wide <<< 1);
+                lh_middle[t]   <= lh_center;
                 hl_middle[t]   <= hl_center;
                 hh_middle[t]   <= hh_center;
                 centre_form[t] <= (ROW_TREE == 1) ^ column_upper;
@@ -535,7 +422,7 @@ module edf_detail (
 
     generate
         for (t = 0; t < 4; t = t + 1) begin : g_band
-            wire signed [15:0] lh_six_wide    = {lh_six[t][14], lh_six[t]};
+            wire signed [15:0] lh_middle_wide = {{4{lh_middle[t][11]}}, lh_middle[t]};
             wire signed [16:0] hl_middle_wide = {{5{hl_middle[t][11]}}, hl_middle[t]};
             wire signed [16:0] hh_middle_wide = {{5{hh_middle[t][11]}}, hh_middle[t]};
             wire signed [15:0] lh_outer_wide  = {{3{lh_outer[t][12]}}, lh_outer[t]};
@@ -546,7 +433,7 @@ module edf_detail (
 
             always @(posedge clk) begin
                 if (centre_form[t]) begin
-                    low_band[t]  <= lh_six_wide - lh_outer_wide;
+                    low_band[t]  <= (lh_middle_wide <<< 2) + (lh_middle_wide <<< 1) - lh_outer_wide;
                     high_part[t] <= (hl_pair_wide <<< 2) + (hh_middle_wide <<< 2);
                     high_rest[t] <= (hh_middle_wide <<< 1) - hh_outer_wide;
                 end else begin
@@ -598,25 +485,19 @@ module edf_detail (
     reg signed [18:0] row1_rest;
     reg signed [18:0] row2_part;
     reg signed [18:0] row2_rest;
-    reg signed [18:0] row2_last;
     reg signed [18:0] row3_part;
     reg signed [18:0] row3_rest;
-    reg signed [18:0] row3_top;
     reg signed [18:0] row4_part;
     reg signed [18:0] row4_rest;
     reg signed [18:0] row5_part;
 
-    // The third terms of rows 2 and 3 are added in stage 6, which has no
-    // select in front of its adder.
     always @(posedge clk) begin
         row0_part <= tag5_top ? 19'sd0 : tag5_second ? -(bh <<< 1) : -bh;
         row1_part <= tag5_top ? 19'sd0 : (al <<< 2) - ah;
         row1_rest <= tag5_top ? 19'sd0 : -(bh <<< 1);
         row2_part <= (al <<< 3) - (tag5_top ? (ah <<< 2) : (ah <<< 1));
-        row2_rest <= (tag5_top ? (bl <<< 3) : (bl <<< 2)) + (bh <<< 2);
-        row2_last <= tag5_last ? bh : (bh <<< 1);
-        row3_part <= (tag5_last ? (al <<< 3) : (al <<< 2)) + (ah <<< 2);
-        row3_top  <= tag5_top ? ah : (ah <<< 1);
+        row2_rest <= (tag5_top ? (bl <<< 3) : (bl <<< 2)) + (bh <<< 2) + (tag5_last ? bh : (bh <<< 1));
+        row3_part <= (tag5_last ? (al <<< 3) : (al <<< 2)) + (ah <<< 2) + (tag5_top ? ah : (ah <<< 1));
         row3_rest <= (bl <<< 3) - (tag5_last ? (bh <<< 2) : (bh <<< 1));
         row4_part <= tag5_last ? 19'sd0 : (bl <<< 2) - (ah <<< 1);
         row4_rest <= tag5_last ? 19'sd0 : -bh;
@@ -628,8 +509,8 @@ module edf_detail (
     always @(posedge clk) begin
         contribution[0] <= row0_part;
         contribution[1] <= row1_part + row1_rest;
-        contribution[2] <= row2_part + row2_rest + row2_last;
-        contribution[3] <= row3_part + row3_rest + row3_top;
+        contribution[2] <= row2_part + row2_rest;
+        contribution[3] <= row3_part + row3_rest;
         contribution[4] <= row4_part + row4_rest;
         contribution[5] <= row5_part;
     end
@@ -854,78 +735,8 @@ module edf_detail (
     // Checks
     // ========================================================================
 
-    // Frame decodes and strip lookup as first written, against which the
-    // registered decodes and the lookup are checked. The first cycle after
-    // reset is left out, since a frame bus that was not reset with the unit
-    // may start in any cycle of the frame.
-    reg checks_armed;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            checks_armed <= 1'b0;
-        end else begin
-            checks_armed <= 1'b1;
-        end
-    end
-
-    wire       frame_start     = (frame_turn == 2'd0) && (frame_iota == 3'd0);
-    wire       frame_match     = (frame_turn == 2'd0) && (frame_iota == 3'd1);
-    wire       frame_close     = (frame_turn == 2'd3) && (frame_iota == 3'd5);
-    wire       frame_turn_read = frame_turn != 2'd0;
-    wire       frame_iota_read = (frame_iota != 3'd0) && (frame_iota < 3'd4);
-    wire [1:0] turn_less       = frame_turn - 2'd1;
-    wire [1:0] iota_less       = frame_iota[1:0] - 2'd1;
-    wire [3:0] frame_word      = {turn_less, 1'b0} + {2'd0, turn_less} + {2'd0, iota_less};
-
-    wire [19:0] frame_reference = global_period - {14'd0, group_offset} - 20'd48;
-
-    wire [7:0] first_row;
-    wire [7:0] first_emit;
-    wire [7:0] first_top;
-    wire [7:0] first_second;
-    wire [7:0] first_last_but_one;
-    wire [7:0] first_last;
-
-    generate
-        for (e = 0; e < 8; e = e + 1) begin : g_first_entry
-            wire [15:0] relative  = step_row - {1'b0, strip_table_start_frame[16*e+1 +: 15]};
-            wire [15:0] half_rows = {1'b0, strip_table_rows[16*e+1 +: 15]};
-            wire        known     = strip_table_rows_known[e];
-            wire [16:0] rows_left = {1'b0, half_rows} - {1'b0, relative};
-
-            assign first_row[e]          = strip_table_valid[e] && !relative[15]
-                                           && (!known || (!rows_left[16] && (rows_left != 17'd0)));
-            assign first_emit[e]         = strip_table_valid[e] && !relative[15] && (relative != 16'd0)
-                                           && (!known || !rows_left[16]);
-            assign first_top[e]          = relative == 16'd0;
-            assign first_second[e]       = relative == 16'd1;
-            assign first_last_but_one[e] = known && (rows_left[15:0] == 16'd2);
-            assign first_last[e]         = known && (rows_left[15:0] == 16'd1);
-        end
-    endgenerate
-
     always @(posedge clk) begin
-        if (reset_n && checks_armed) begin
-            assert (period_start == frame_start);
-            assert (period_match == frame_match);
-            assert (period_check == ((frame_turn == 2'd0) && (frame_iota == 3'd2)));
-            assert (period_end == frame_close);
-            assert (frame_end == ((frame_period == 3'd7) && frame_close));
-            assert (read_cycle == (frame_turn_read && frame_iota_read));
-            assert (read_word == frame_word);
-        end
         if (reset_n) begin
-            assert (shift_left == (position_done && (pair_from_word == 6'd0)));
-            assert (shift_right == (pair_last && !position_done));
-            assert (!period_start || ((period_row - 16'd3) == frame_reference[19:4]));
-            assert (!period_match || ((step_row_before == step_row - 16'd1) && (step_row_after == step_row + 16'd1)
-                                      && (step_row_later == step_row + 16'd2)));
-            assert (!period_match || (entry_row == first_row));
-            assert (!period_match || (entry_emit == first_emit));
-            assert (!period_match || (entry_top == first_top));
-            assert (!period_match || (entry_second == first_second));
-            assert (!period_match || (entry_last_but_one == first_last_but_one));
-            assert (!period_match || (entry_last == first_last));
             assert (!(tag9_valid && pack_full && push_active));
             assert (!(tag9_valid && pack_full && (hold_fill == 2'd3)));
             assert (!tag7_valid || (contribution[4][18] == contribution[4][17]));

@@ -20,14 +20,14 @@ module edf_frame (
     input  wire         strip_marker_error,
     input  wire         strip_done,
 
-    output wire [7:0]   frame_cycle,
-    output wire [2:0]   frame_period,
-    output wire [1:0]   frame_turn,
-    output wire [2:0]   frame_iota,
+    output reg  [7:0]   frame_cycle,
+    output reg  [2:0]   frame_period,
+    output reg  [1:0]   frame_turn,
+    output reg  [2:0]   frame_iota,
     output reg          frame_work,
     output reg          frame_work_next,
     output reg  [15:0]  frame_number,
-    output wire         frame_last,
+    output reg          frame_last,
 
     output wire [7:0]   strip_table_valid,
     output wire [23:0]  strip_table_planes,
@@ -40,20 +40,45 @@ module edf_frame (
 
     localparam [7:0] LAST_CYCLE   = 8'd191;
     localparam [7:0] LAST_BUT_ONE = 8'd190;
+    localparam [2:0] LAST_IOTA    = 3'd5;
+    localparam [1:0] LAST_TURN    = 2'd3;
 
     // ========================================================================
     // Frame counters
     // ========================================================================
 
-    edf_frame_timer u_timer (
-        .clk          (clk),
-        .reset_n      (reset_n),
-        .frame_cycle  (frame_cycle),
-        .frame_period (frame_period),
-        .frame_turn   (frame_turn),
-        .frame_iota   (frame_iota),
-        .frame_last   (frame_last)
-    );
+    wire iota_wrap = frame_iota == LAST_IOTA;
+    wire turn_wrap = iota_wrap && (frame_turn == LAST_TURN);
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            frame_cycle  <= 8'd0;
+            frame_period <= 3'd0;
+            frame_turn   <= 2'd0;
+            frame_iota   <= 3'd0;
+            frame_last   <= 1'b0;
+        end else begin
+            if (frame_last) begin
+                frame_cycle <= 8'd0;
+            end else begin
+                frame_cycle <= frame_cycle + 8'd1;
+            end
+            frame_last <= frame_cycle == LAST_BUT_ONE;
+            if (iota_wrap) begin
+                frame_iota <= 3'd0;
+            end else begin
+                frame_iota <= frame_iota + 3'd1;
+            end
+            if (iota_wrap) begin
+                frame_turn <= frame_turn + 2'd1;
+            end
+            if (frame_last) begin
+                frame_period <= 3'd0;
+            end else if (turn_wrap) begin
+                frame_period <= frame_period + 3'd1;
+            end
+        end
+    end
 
     // ========================================================================
     // Work decision

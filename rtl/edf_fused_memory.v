@@ -53,145 +53,96 @@ module edf_fused_memory #(
 );
 
     // ========================================================================
-    // Slot decode
+    // Slot of the next cycle
     // ========================================================================
 
-    // Requests arrive one cycle ahead of their slot, so the classes of a
-    // cycle describe the slot of the next cycle. They are decoded from a
-    // frame count two cycles ahead and registered, so no select below waits
-    // on the frame counter.
-
-    // Class bits
-    localparam CLASS_WINDOW       = 0;
-    localparam CLASS_PASS_WRITE   = 2;
-    localparam CLASS_PASS_DETAIL  = 4;
-    localparam CLASS_OUTPUT       = 6;
-    localparam CLASS_DETAIL_WRITE = 8;
-    localparam CLASS_HELD         = 10;
-    localparam CLASS_DETAIL_READ  = 12;
-    localparam CLASS_BITS         = 14;
+    wire       iota_wrap = frame_iota == 3'd5;
+    wire [2:0] next_iota = iota_wrap ? 3'd0 : frame_iota + 3'd1;
+    wire [1:0] next_turn = iota_wrap ? frame_turn + 2'd1 : frame_turn;
 
     // Classes per macro, bit 0 for F0 and bit 1 for F1
-    function [CLASS_BITS-1:0] slot_classes;
-        input [1:0] turn;
-        input [2:0] iota;
-        reg   [1:0] window_slot;
-        reg   [1:0] pass_write_slot;
-        reg   [1:0] pass_detail_slot;
-        reg   [1:0] output_slot;
-        reg   [1:0] detail_write_slot;
-        reg   [1:0] held_slot;
-        reg   [1:0] detail_read_slot;
-        begin
-            window_slot       = 2'b00;
-            pass_write_slot   = 2'b00;
-            pass_detail_slot  = 2'b00;
-            output_slot       = 2'b00;
-            detail_write_slot = 2'b00;
-            held_slot         = 2'b00;
-            detail_read_slot  = 2'b00;
-            case ({turn, iota})
-                {2'd0, 3'd0}: window_slot       = 2'b11;
-                {2'd0, 3'd1}: pass_write_slot   = 2'b11;
-                {2'd0, 3'd2}: window_slot       = 2'b11;
-                {2'd0, 3'd3}: pass_detail_slot  = 2'b11;
-                {2'd0, 3'd4}: window_slot       = 2'b11;
-                {2'd0, 3'd5}: pass_write_slot   = 2'b11;
-                {2'd1, 3'd0}: window_slot       = 2'b11;
-                {2'd1, 3'd1}: begin
-                    held_slot       = 2'b01;
-                    pass_write_slot = 2'b10;
-                end
-                {2'd1, 3'd2}: begin
-                    detail_read_slot = 2'b01;
-                    held_slot        = 2'b10;
-                end
-                {2'd1, 3'd3}: begin
-                    held_slot        = 2'b01;
-                    detail_read_slot = 2'b10;
-                end
-                {2'd1, 3'd4}: begin
-                    detail_read_slot = 2'b01;
-                    pass_detail_slot = 2'b10;
-                end
-                {2'd1, 3'd5}: output_slot       = 2'b11;
-                {2'd2, 3'd0}: window_slot       = 2'b11;
-                {2'd2, 3'd1}: begin
-                    pass_write_slot = 2'b01;
-                    held_slot       = 2'b10;
-                end
-                {2'd2, 3'd2}: begin
-                    held_slot        = 2'b01;
-                    detail_read_slot = 2'b10;
-                end
-                {2'd2, 3'd3}: begin
-                    detail_read_slot = 2'b01;
-                    held_slot        = 2'b10;
-                end
-                {2'd2, 3'd4}: begin
-                    pass_detail_slot = 2'b01;
-                    detail_read_slot = 2'b10;
-                end
-                {2'd2, 3'd5}: detail_write_slot = 2'b11;
-                {2'd3, 3'd0}: window_slot       = 2'b11;
-                {2'd3, 3'd1}: begin
-                    held_slot       = 2'b01;
-                    pass_write_slot = 2'b10;
-                end
-                {2'd3, 3'd2}: begin
-                    detail_read_slot = 2'b01;
-                    held_slot        = 2'b10;
-                end
-                {2'd3, 3'd3}: begin
-                    held_slot        = 2'b01;
-                    detail_read_slot = 2'b10;
-                end
-                {2'd3, 3'd4}: begin
-                    detail_read_slot = 2'b01;
-                    pass_write_slot  = 2'b10;
-                end
-                {2'd3, 3'd5}: detail_write_slot = 2'b11;
-            endcase
-            slot_classes = {detail_read_slot, held_slot, detail_write_slot, output_slot,
-                            pass_detail_slot, pass_write_slot, window_slot};
-        end
-    endfunction
+    reg [1:0] class_window;
+    reg [1:0] class_pass_write;
+    reg [1:0] class_pass_detail;
+    reg [1:0] class_output;
+    reg [1:0] class_detail_write;
+    reg [1:0] class_held;
+    reg [1:0] class_detail_read;
 
-    localparam [CLASS_BITS-1:0] FIRST_CLASSES = slot_classes(2'd0, 3'd1);
-
-    wire [1:0] ahead_turn;
-    wire [2:0] ahead_iota;
-
-    edf_frame_timer #(
-        .LEAD (2)
-    ) u_timer (
-        .clk          (clk),
-        .reset_n      (reset_n),
-        .frame_cycle  (),
-        .frame_period (),
-        .frame_turn   (ahead_turn),
-        .frame_iota   (ahead_iota),
-        .frame_last   ()
-    );
-
-    wire [CLASS_BITS-1:0] ahead_classes = slot_classes(ahead_turn, ahead_iota);
-    reg  [CLASS_BITS-1:0] classes;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            classes <= FIRST_CLASSES;
-        end else begin
-            classes <= ahead_classes;
-        end
+    always @(*) begin
+        class_window       = 2'b00;
+        class_pass_write   = 2'b00;
+        class_pass_detail  = 2'b00;
+        class_output       = 2'b00;
+        class_detail_write = 2'b00;
+        class_held         = 2'b00;
+        class_detail_read  = 2'b00;
+        case ({next_turn, next_iota})
+            {2'd0, 3'd0}: class_window       = 2'b11;
+            {2'd0, 3'd1}: class_pass_write   = 2'b11;
+            {2'd0, 3'd2}: class_window       = 2'b11;
+            {2'd0, 3'd3}: class_pass_detail  = 2'b11;
+            {2'd0, 3'd4}: class_window       = 2'b11;
+            {2'd0, 3'd5}: class_pass_write   = 2'b11;
+            {2'd1, 3'd0}: class_window       = 2'b11;
+            {2'd1, 3'd1}: begin
+                class_held       = 2'b01;
+                class_pass_write = 2'b10;
+            end
+            {2'd1, 3'd2}: begin
+                class_detail_read = 2'b01;
+                class_held        = 2'b10;
+            end
+            {2'd1, 3'd3}: begin
+                class_held        = 2'b01;
+                class_detail_read = 2'b10;
+            end
+            {2'd1, 3'd4}: begin
+                class_detail_read = 2'b01;
+                class_pass_detail = 2'b10;
+            end
+            {2'd1, 3'd5}: class_output       = 2'b11;
+            {2'd2, 3'd0}: class_window       = 2'b11;
+            {2'd2, 3'd1}: begin
+                class_pass_write = 2'b01;
+                class_held       = 2'b10;
+            end
+            {2'd2, 3'd2}: begin
+                class_held        = 2'b01;
+                class_detail_read = 2'b10;
+            end
+            {2'd2, 3'd3}: begin
+                class_detail_read = 2'b01;
+                class_held        = 2'b10;
+            end
+            {2'd2, 3'd4}: begin
+                class_pass_detail = 2'b01;
+                class_detail_read = 2'b10;
+            end
+            {2'd2, 3'd5}: class_detail_write = 2'b11;
+            {2'd3, 3'd0}: class_window       = 2'b11;
+            {2'd3, 3'd1}: begin
+                class_held       = 2'b01;
+                class_pass_write = 2'b10;
+            end
+            {2'd3, 3'd2}: begin
+                class_detail_read = 2'b01;
+                class_held        = 2'b10;
+            end
+            {2'd3, 3'd3}: begin
+                class_held        = 2'b01;
+                class_detail_read = 2'b10;
+            end
+            {2'd3, 3'd4}: begin
+                class_detail_read = 2'b01;
+                class_pass_write  = 2'b10;
+            end
+            {2'd3, 3'd5}: class_detail_write = 2'b11;
+            default: begin
+                class_window = 2'b00;
+            end
+        endcase
     end
-
-    wire [1:0] class_window       = classes[CLASS_WINDOW +: 2];
-    wire [1:0] class_pass_write   = classes[CLASS_PASS_WRITE +: 2];
-    wire [1:0] class_pass_detail  = classes[CLASS_PASS_DETAIL +: 2];
-    wire [1:0] class_output       = classes[CLASS_OUTPUT +: 2];
-    wire [1:0] class_detail_write = classes[CLASS_DETAIL_WRITE +: 2];
-    wire [1:0] class_held         = classes[CLASS_HELD +: 2];
-    wire [1:0] class_detail_read  = classes[CLASS_DETAIL_READ +: 2];
 
     // ========================================================================
     // Write queues
@@ -363,107 +314,6 @@ module edf_fused_memory #(
     // ========================================================================
     // Assertions
     // ========================================================================
-
-    // Reference decode from the frame counter
-    wire       iota_wrap = frame_iota == 3'd5;
-    wire [2:0] next_iota = iota_wrap ? 3'd0 : frame_iota + 3'd1;
-    wire [1:0] next_turn = iota_wrap ? frame_turn + 2'd1 : frame_turn;
-
-    reg [1:0] check_window;
-    reg [1:0] check_pass_write;
-    reg [1:0] check_pass_detail;
-    reg [1:0] check_output;
-    reg [1:0] check_detail_write;
-    reg [1:0] check_held;
-    reg [1:0] check_detail_read;
-
-    always @(*) begin
-        check_window       = 2'b00;
-        check_pass_write   = 2'b00;
-        check_pass_detail  = 2'b00;
-        check_output       = 2'b00;
-        check_detail_write = 2'b00;
-        check_held         = 2'b00;
-        check_detail_read  = 2'b00;
-        case ({next_turn, next_iota})
-            {2'd0, 3'd0}: check_window       = 2'b11;
-            {2'd0, 3'd1}: check_pass_write   = 2'b11;
-            {2'd0, 3'd2}: check_window       = 2'b11;
-            {2'd0, 3'd3}: check_pass_detail  = 2'b11;
-            {2'd0, 3'd4}: check_window       = 2'b11;
-            {2'd0, 3'd5}: check_pass_write   = 2'b11;
-            {2'd1, 3'd0}: check_window       = 2'b11;
-            {2'd1, 3'd1}: begin
-                check_held       = 2'b01;
-                check_pass_write = 2'b10;
-            end
-            {2'd1, 3'd2}: begin
-                check_detail_read = 2'b01;
-                check_held        = 2'b10;
-            end
-            {2'd1, 3'd3}: begin
-                check_held        = 2'b01;
-                check_detail_read = 2'b10;
-            end
-            {2'd1, 3'd4}: begin
-                check_detail_read = 2'b01;
-                check_pass_detail = 2'b10;
-            end
-            {2'd1, 3'd5}: check_output       = 2'b11;
-            {2'd2, 3'd0}: check_window       = 2'b11;
-            {2'd2, 3'd1}: begin
-                check_pass_write = 2'b01;
-                check_held       = 2'b10;
-            end
-            {2'd2, 3'd2}: begin
-                check_held        = 2'b01;
-                check_detail_read = 2'b10;
-            end
-            {2'd2, 3'd3}: begin
-                check_detail_read = 2'b01;
-                check_held        = 2'b10;
-            end
-            {2'd2, 3'd4}: begin
-                check_pass_detail = 2'b01;
-                check_detail_read = 2'b10;
-            end
-            {2'd2, 3'd5}: check_detail_write = 2'b11;
-            {2'd3, 3'd0}: check_window       = 2'b11;
-            {2'd3, 3'd1}: begin
-                check_held       = 2'b01;
-                check_pass_write = 2'b10;
-            end
-            {2'd3, 3'd2}: begin
-                check_detail_read = 2'b01;
-                check_held        = 2'b10;
-            end
-            {2'd3, 3'd3}: begin
-                check_held        = 2'b01;
-                check_detail_read = 2'b10;
-            end
-            {2'd3, 3'd4}: begin
-                check_detail_read = 2'b01;
-                check_pass_write  = 2'b10;
-            end
-            {2'd3, 3'd5}: check_detail_write = 2'b11;
-            default: begin
-                check_window = 2'b00;
-            end
-        endcase
-    end
-
-    // The registered classes must match the frame counter in every cycle.
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (class_window == check_window);
-            assert (class_pass_write == check_pass_write);
-            assert (class_pass_detail == check_pass_detail);
-            assert (class_output == check_output);
-            assert (class_detail_write == check_detail_write);
-            assert (class_held == check_held);
-            assert (class_detail_read == check_detail_read);
-        end
-    end
 
     wire [1:0] held_requests   = {2{held_write}} & {held_letter, !held_letter};
     wire [1:0] detail_requests = {2{detail_read}} & {detail_letter, !detail_letter};

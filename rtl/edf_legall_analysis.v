@@ -3,8 +3,7 @@
 // ============================================================================
 
 module edf_legall_analysis #(
-    parameter WIDTH = 12,
-    parameter DELAY = 2
+    parameter WIDTH = 12
 ) (
     input  wire             clk,
     input  wire [WIDTH-1:0] sample0,
@@ -21,8 +20,8 @@ module edf_legall_analysis #(
 
     // Samples are two's complement positions 2n-2 to 2n+3 of output n. Tree a
     // takes its lowpass at 2n and its highpass at 2n+1, tree b the reverse.
-    // Each lifting step is two narrow adds in one stage, and the last DELAY
-    // stages (1 or 2) only delay the results, where they are narrowest.
+    // Each lifting step is two narrow adds in one stage, and the last two
+    // stages only delay the results, where they are narrowest.
 
     // ========================================================================
     // Predict
@@ -35,19 +34,10 @@ module edf_legall_analysis #(
     wire signed [WIDTH:0] x4 = {sample4[WIDTH-1], sample4};
     wire signed [WIDTH:0] x5 = {sample5[WIDTH-1], sample5};
 
-    // x1 - ((x0 + x2) >> 1) is taken as (2 x1 - x0 - x2 + lsb) / 2, where lsb
-    // is the low bit of x0 + x2. The sum is even and fits WIDTH+2 bits, and
-    // its terms reduce in carry-save form ahead of a single adder.
-    function [WIDTH:0] predict;
-        input [WIDTH:0] left;
-        input [WIDTH:0] middle;
-        input [WIDTH:0] right;
-        reg   [WIDTH+1:0] total;
-        begin
-            total   = {middle, 1'b0} - {left[WIDTH], left} - {right[WIDTH], right} + {{(WIDTH+1){1'b0}}, left[0] ^ right[0]};
-            predict = total[WIDTH+1:1];
-        end
-    endfunction
+    wire signed [WIDTH:0] sum02 = x0 + x2;
+    wire signed [WIDTH:0] sum13 = x1 + x3;
+    wire signed [WIDTH:0] sum24 = x2 + x4;
+    wire signed [WIDTH:0] sum35 = x3 + x5;
 
     reg [WIDTH:0]   detail1;
     reg [WIDTH:0]   detail2;
@@ -57,10 +47,10 @@ module edf_legall_analysis #(
     reg [WIDTH-1:0] detail_sample3;
 
     always @(posedge clk) begin
-        detail1        <= predict(x0, x1, x2);
-        detail2        <= predict(x1, x2, x3);
-        detail3        <= predict(x2, x3, x4);
-        detail4        <= predict(x3, x4, x5);
+        detail1        <= x1 - (sum02 >>> 1);
+        detail2        <= x2 - (sum13 >>> 1);
+        detail3        <= x3 - (sum24 >>> 1);
+        detail4        <= x4 - (sum35 >>> 1);
         detail_sample2 <= sample2;
         detail_sample3 <= sample3;
     end
@@ -92,31 +82,20 @@ module edf_legall_analysis #(
     // Output delay
     // ========================================================================
 
-    generate
-        if (DELAY == 2) begin : twice
-            reg [WIDTH:0] delay_low_a;
-            reg [WIDTH:0] delay_high_a;
-            reg [WIDTH:0] delay_low_b;
-            reg [WIDTH:0] delay_high_b;
+    reg [WIDTH:0] delay_low_a;
+    reg [WIDTH:0] delay_high_a;
+    reg [WIDTH:0] delay_low_b;
+    reg [WIDTH:0] delay_high_b;
 
-            always @(posedge clk) begin
-                delay_low_a  <= update_low_a;
-                delay_high_a <= update_high_a;
-                delay_low_b  <= update_low_b;
-                delay_high_b <= update_high_b;
-                low_a        <= delay_low_a;
-                high_a       <= delay_high_a;
-                low_b        <= delay_low_b;
-                high_b       <= delay_high_b;
-            end
-        end else begin : once
-            always @(posedge clk) begin
-                low_a  <= update_low_a;
-                high_a <= update_high_a;
-                low_b  <= update_low_b;
-                high_b <= update_high_b;
-            end
-        end
-    endgenerate
+    always @(posedge clk) begin
+        delay_low_a  <= update_low_a;
+        delay_high_a <= update_high_a;
+        delay_low_b  <= update_low_b;
+        delay_high_b <= update_high_b;
+        low_a        <= delay_low_a;
+        high_a       <= delay_high_a;
+        low_b        <= delay_low_b;
+        high_b       <= delay_high_b;
+    end
 
 endmodule

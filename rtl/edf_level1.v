@@ -41,218 +41,6 @@ module edf_level1 (
     localparam [8:0] FINE_BASE = 9'd64;
 
     // ========================================================================
-    // Slot decodes
-    // ========================================================================
-
-    // Frame count a given number of cycles on, within the 192-cycle frame
-    function [7:0] count_after;
-        input [2:0] period;
-        input [1:0] turn;
-        input [2:0] iota;
-        input [2:0] steps;
-        reg   [3:0] sum;
-        reg         carry;
-        reg         roll;
-        begin
-            sum         = {1'b0, iota} + {1'b0, steps};
-            carry       = (sum >= 4'd6);
-            roll        = carry && (turn == 2'd3);
-            count_after = {period + {2'b00, roll}, turn + {1'b0, carry}, carry ? sum[2:0] - 3'd6 : sum[2:0]};
-        end
-    endfunction
-
-    // Column of the slice word that enters the column lifting
-    function [2:0] column_of;
-        input [2:0] iota;
-        begin
-            column_of = (iota >= 3'd4) ? iota - 3'd4 : iota + 3'd2;
-        end
-    endfunction
-
-    // Position leaving the row lifting, by plane and order in the slice
-    function position_event;
-        input [2:0] iota;
-        begin
-            position_event = (iota == 3'd1) || (iota == 3'd3) || (iota == 3'd5) || (iota == 3'd0);
-        end
-    endfunction
-
-    function [1:0] position_plane;
-        input [1:0] turn;
-        input [2:0] iota;
-        begin
-            position_plane = (iota == 3'd0) ? turn - 2'd3 : turn - 2'd2;
-        end
-    endfunction
-
-    function [1:0] position_order;
-        input [2:0] iota;
-        begin
-            position_order = (iota == 3'd0) ? 2'd3 : iota[2:1];
-        end
-    endfunction
-
-    function [5:0] position_of;
-        input [3:0] slice;
-        input [1:0] order;
-        reg   [5:0] triple;
-        begin
-            triple      = {slice, 1'b0} + {2'b00, slice};
-            position_of = (order == 2'd3) ? 6'd47 : triple + {4'd0, order} - 6'd1;
-        end
-    endfunction
-
-    function position_valid;
-        input       leaving;
-        input       token;
-        input [3:0] slice;
-        input [1:0] order;
-        begin
-            position_valid = leaving && token
-                             && !((order == 2'd0) && (slice == 4'd0))
-                             && !((order == 2'd3) && (slice != 4'd15));
-        end
-    endfunction
-
-    // Word j of a group: index 0 0 1 2 1 3 2 4 3 in its macro
-    function [2:0] group_word_index;
-        input [3:0] word;
-        begin
-            case (word)
-                4'd0:    group_word_index = 3'd0;
-                4'd1:    group_word_index = 3'd0;
-                4'd2:    group_word_index = 3'd1;
-                4'd3:    group_word_index = 3'd2;
-                4'd4:    group_word_index = 3'd1;
-                4'd5:    group_word_index = 3'd3;
-                4'd6:    group_word_index = 3'd2;
-                4'd7:    group_word_index = 3'd4;
-                default: group_word_index = 3'd3;
-            endcase
-        end
-    endfunction
-
-    // Address of word slot w completed by a position: slots 0 to 2 hold
-    // detail words and slot 3 the lowpass word w = 3 (q div 4) + (q mod 4) - 1,
-    // which lies at 184 + 36 (slot of the row) + w.
-    function [8:0] word_address_of;
-        input [1:0] word;
-        input       parity;
-        input [5:0] position;
-        input [2:0] slot;
-        reg   [8:0] group_base;
-        reg   [8:0] lowpass_base;
-        reg   [5:0] lowpass_word;
-        begin
-            group_base   = FINE_BASE + (parity ? 9'd60 : 9'd0) + {3'b000, position[5:2], 2'b00} + {5'd0, position[5:2]};
-            lowpass_word = {position[5:2], 1'b0} + {2'b00, position[5:2]} + {4'd0, position[1:0]} - 6'd1;
-            case (slot)
-                3'd0:    lowpass_base = 9'd184;
-                3'd1:    lowpass_base = 9'd220;
-                3'd2:    lowpass_base = 9'd256;
-                3'd3:    lowpass_base = 9'd292;
-                3'd4:    lowpass_base = 9'd328;
-                default: lowpass_base = 9'd364;
-            endcase
-            case (word)
-                2'd0:    word_address_of = group_base + {6'd0, group_word_index({1'b0, position[1:0], 1'b0})};
-                2'd1:    word_address_of = group_base + {6'd0, group_word_index({1'b0, position[1:0], 1'b1})};
-                2'd2:    word_address_of = group_base + {6'd0, group_word_index(4'd8)};
-                default: word_address_of = lowpass_base + {3'b000, lowpass_word};
-            endcase
-        end
-    endfunction
-
-    // Word slots of one letter completed by a position of the given phase
-    function [3:0] queue_take;
-        input       letter;
-        input [1:0] phase;
-        input       group_parity;
-        input       parity;
-        reg   [3:0] valid;
-        reg   [2:0] base;
-        reg   [3:0] letters;
-        begin
-            case (phase)
-                2'd0: begin
-                    valid = 4'b0011;
-                    base  = 3'b010;
-                end
-                2'd1: begin
-                    valid = 4'b1011;
-                    base  = 3'b000;
-                end
-                2'd2: begin
-                    valid = 4'b1011;
-                    base  = 3'b001;
-                end
-                default: begin
-                    valid = 4'b1111;
-                    base  = 3'b101;
-                end
-            endcase
-            letters    = {parity, base ^ {3{group_parity}}};
-            queue_take = valid & (letter ? letters : ~letters);
-        end
-    endfunction
-
-    // First, second and third word taken, one-hot, slot 3 when absent
-    function [11:0] queue_pick;
-        input [3:0] take;
-        reg   [1:0] count;
-        integer     index;
-        begin
-            queue_pick = {4'b1000, 4'b1000, 4'b1000};
-            count      = 2'd0;
-            for (index = 0; index < 4; index = index + 1) begin
-                if (take[index]) begin
-                    if (count == 2'd0) begin
-                        queue_pick[3:0] = 4'b0001 << index;
-                    end else if (count == 2'd1) begin
-                        queue_pick[7:4] = 4'b0001 << index;
-                    end else begin
-                        queue_pick[11:8] = 4'b0001 << index;
-                    end
-                    count = count + 2'd1;
-                end
-            end
-        end
-    endfunction
-
-    function [1:0] queue_count;
-        input [3:0] take;
-        begin
-            queue_count = {1'b0, take[0]} + {1'b0, take[1]} + {1'b0, take[2]} + {1'b0, take[3]};
-        end
-    endfunction
-
-    // ========================================================================
-    // Coming slot
-    // ========================================================================
-
-    // The count of the coming cycle is held in local registers, loaded from
-    // the frame counter two steps on, so the frame counter's outputs drive
-    // only this step. Slot decodes are formed from it and registered, so each
-    // decode leaves a flip-flop in its own cycle.
-    wire [7:0] frame_ahead = count_after(frame_period, frame_turn, frame_iota, 3'd2);
-
-    reg  [2:0] lead_period;
-    reg  [1:0] lead_turn;
-    reg  [2:0] lead_iota;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            lead_period <= 3'd0;
-            lead_turn   <= 2'd0;
-            lead_iota   <= 3'd1;
-        end else begin
-            lead_period <= frame_ahead[7:5];
-            lead_turn   <= frame_ahead[4:3];
-            lead_iota   <= frame_ahead[2:0];
-        end
-    end
-
-    // ========================================================================
     // Fine row of the next working frame
     // ========================================================================
 
@@ -317,25 +105,13 @@ module edf_level1 (
 
     wire [16:0] relative_excess = {1'b0, relative} - {1'b0, relative_rows};
 
-    // The strip pointer moves only at the end of a frame, so its registered
-    // copy selects the table entry from cycle 1 on.
-    reg  [2:0]  lookup_pointer;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            lookup_pointer <= 3'd0;
-        end else begin
-            lookup_pointer <= next_pointer;
-        end
-    end
-
     always @(posedge clk) begin
         lookup_number   <= next_number;
-        lookup_start    <= strip_table_start_frame[16*lookup_pointer +: 16];
-        lookup_rows     <= strip_table_rows[16*lookup_pointer +: 16];
-        lookup_known    <= strip_table_rows_known[lookup_pointer];
-        lookup_valid    <= strip_table_valid[lookup_pointer];
-        lookup_planes   <= strip_table_planes[3*lookup_pointer +: 3];
+        lookup_start    <= strip_table_start_frame[16*next_pointer +: 16];
+        lookup_rows     <= strip_table_rows[16*next_pointer +: 16];
+        lookup_known    <= strip_table_rows_known[next_pointer];
+        lookup_valid    <= strip_table_valid[next_pointer];
+        lookup_planes   <= strip_table_planes[3*next_pointer +: 3];
         lookup_slot     <= fine_mod12[3:1];
 
         relative        <= lookup_number - lookup_start;
@@ -402,28 +178,12 @@ module edf_level1 (
     // The request register of slot t is loaded two cycles ahead, in t-2, and
     // presented in t-1. A slot of the next frame uses the next row and is
     // dropped in cycle 191 when the next frame idles.
-    // The slot two cycles on is registered from the coming count. It lies in
-    // the next frame in cycles 190 and 191.
-    wire [7:0] ahead_count = count_after(lead_period, lead_turn, lead_iota, 3'd2);
-
-    reg  [2:0] ahead_period;
-    reg  [1:0] ahead_turn;
-    reg  [2:0] ahead_iota;
-    reg        ahead_next;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            ahead_period <= 3'd0;
-            ahead_turn   <= 2'd0;
-            ahead_iota   <= 3'd2;
-            ahead_next   <= 1'b0;
-        end else begin
-            ahead_period <= ahead_count[7:5];
-            ahead_turn   <= ahead_count[4:3];
-            ahead_iota   <= ahead_count[2:0];
-            ahead_next   <= (lead_period == 3'd7) && (lead_turn == 2'd3) && (lead_iota >= 3'd4);
-        end
-    end
+    wire       ahead_carry  = (frame_iota >= 3'd4);
+    wire [2:0] ahead_iota   = ahead_carry ? frame_iota - 3'd4 : frame_iota + 3'd2;
+    wire [1:0] ahead_turn   = frame_turn + {1'b0, ahead_carry};
+    wire       ahead_roll   = ahead_carry && (frame_turn == 2'd3);
+    wire [2:0] ahead_period = frame_period + {2'b00, ahead_roll};
+    wire       ahead_next   = ahead_roll && (frame_period == 3'd7);
 
     wire       ahead_valid  = ahead_next ? next_valid : job_valid;
     wire       ahead_half   = ahead_next ? next_half : job_half;
@@ -517,28 +277,16 @@ module edf_level1 (
     reg       token_last   [0:3];
 
     // The first request of a turn is presented in cycle 5 of the turn before
-    reg [3:0] token_load;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            token_load <= 4'd0;
-        end else begin
-            token_load <= (lead_iota == 3'd5) ? 4'b0001 << (lead_turn + 2'd1) : 4'd0;
-        end
-    end
-
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             token_valid <= 4'd0;
-        end else begin
-            token_valid <= (token_valid & ~token_load) | (token_load & {4{request_live}});
+        end else if (frame_iota == 3'd5) begin
+            token_valid[frame_turn + 2'd1] <= request_live;
         end
     end
 
-    wire token_take = request_live && request_first;
-
     always @(posedge clk) begin
-        if (token_take) begin
+        if (request_live && request_first) begin
             token_slice[request_plane]  <= request_slice;
             token_swap[request_plane]   <= request_swap;
             token_parity[request_plane] <= request_parity;
@@ -554,102 +302,42 @@ module edf_level1 (
     // Rows 0 to 5 are pixel rows 2k-2 to 2k+3 of the slice word. The next
     // plane overwrites rows 0 and 1 before column 5 is lifted, so their
     // column 5 is kept aside for one cycle.
-    reg  [7:0] even_select;
-    reg  [7:0] odd_select;
-    reg  [2:0] capture_write;
-    reg        spare_load;
-    reg  [5:0] column_select;
-
-    // Rows of the turn's plane come from its macro a or b (selects 0 to 3 and
-    // 4 to 7) by its swap. The swap is written in cycle 5 of the turn before,
-    // so it is passed on directly when the coming turn is that plane's.
-    wire       coming_swap = (token_take && (request_plane == lead_turn)) ? request_swap : token_swap[lead_turn];
-    wire [3:0] coming_turn = 4'b0001 << lead_turn;
-
-    // Row pairs 0, 1 and 2 are written in cycles 2, 3 and 4 of the turn
-    wire       coming_capture = token_valid[lead_turn] && (lead_iota >= 3'd2) && (lead_iota <= 3'd4);
-    wire [2:0] coming_column  = column_of(lead_iota);
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            capture_write <= 3'd0;
-            spare_load    <= 1'b0;
-            column_select <= 6'b000100;
-        end else begin
-            capture_write <= coming_capture ? 3'b001 << (lead_iota - 3'd2) : 3'd0;
-            spare_load    <= (lead_iota == 3'd2);
-            column_select <= 6'b000001 << coming_column;
-        end
-    end
-
-    // The swaps are not reset, and neither are these selects. The coming
-    // turn is 0 in reset and in the first cycle after it.
-    always @(posedge clk) begin
-        even_select <= coming_swap ? {coming_turn, 4'd0} : {4'd0, coming_turn};
-        odd_select  <= coming_swap ? {4'd0, coming_turn} : {coming_turn, 4'd0};
-    end
-
-    reg  [59:0] capture_even;
-    reg  [59:0] capture_odd;
-
-    integer source;
-
-    always @(*) begin
-        capture_even = 60'd0;
-        capture_odd  = 60'd0;
-        for (source = 0; source < 4; source = source + 1) begin
-            if (even_select[source]) begin
-                capture_even = capture_even | read_data_a[64*source +: 60];
-            end
-            if (even_select[4+source]) begin
-                capture_even = capture_even | read_data_b[64*source +: 60];
-            end
-            if (odd_select[source]) begin
-                capture_odd = capture_odd | read_data_a[64*source +: 60];
-            end
-            if (odd_select[4+source]) begin
-                capture_odd = capture_odd | read_data_b[64*source +: 60];
-            end
-        end
-    end
+    wire [1:0]  capture_plane = frame_turn;
+    wire        capture_swap  = token_swap[capture_plane];
+    wire [63:0] capture_a     = read_data_a[64*capture_plane +: 64];
+    wire [63:0] capture_b     = read_data_b[64*capture_plane +: 64];
+    wire [59:0] capture_even  = capture_swap ? capture_b[59:0] : capture_a[59:0];
+    wire [59:0] capture_odd   = capture_swap ? capture_a[59:0] : capture_b[59:0];
+    wire        capture_write = token_valid[capture_plane] && (frame_iota >= 3'd2) && (frame_iota <= 3'd4);
 
     reg  [59:0] column_buffer [0:5];
     reg  [19:0] column_spare;
 
-    integer pair;
-
     always @(posedge clk) begin
-        for (pair = 0; pair < 3; pair = pair + 1) begin
-            if (capture_write[pair]) begin
-                column_buffer[2*pair]   <= capture_even;
-                column_buffer[2*pair+1] <= capture_odd;
-            end
+        if (capture_write) begin
+            column_buffer[{frame_iota[1:0] - 2'd2, 1'b0}] <= capture_even;
+            column_buffer[{frame_iota[1:0] - 2'd2, 1'b1}] <= capture_odd;
         end
-        if (spare_load) begin
+        if (frame_iota == 3'd2) begin
             column_spare <= {column_buffer[1][59:50], column_buffer[0][59:50]};
         end
     end
 
     // Column c of the word enters the lifting in cycle 4 + c of the turn
+    wire [2:0]  column_index = (frame_iota >= 3'd4) ? frame_iota - 3'd4 : frame_iota + 3'd2;
     reg  [9:0]  column_sample [0:5];
 
     integer row;
-    integer column;
 
     always @(*) begin
         for (row = 0; row < 6; row = row + 1) begin
-            column_sample[row] = 10'd0;
-            for (column = 0; column < 6; column = column + 1) begin
-                if (column_select[column]) begin
-                    column_sample[row] = column_sample[row] | column_buffer[row][10*column +: 10];
-                end
-            end
+            column_sample[row] = column_buffer[row][10*column_index +: 10];
         end
-        if (column_select[0]) begin
+        if (column_index == 3'd0) begin
             column_sample[4] = capture_even[9:0];
             column_sample[5] = capture_odd[9:0];
         end
-        if (column_select[5]) begin
+        if (column_index == 3'd5) begin
             column_sample[0] = column_spare[9:0];
             column_sample[1] = column_spare[19:10];
         end
@@ -659,35 +347,21 @@ module edf_level1 (
     // Column lifting
     // ========================================================================
 
-    // The samples are registered ahead of the column lifting, which keeps
-    // one output delay instead of two, so its results leave in the same
-    // cycle. Rows 4 and 5 of column 0 come straight from the macros.
-    reg  [9:0]  column_held [0:5];
-
-    integer held;
-
-    always @(posedge clk) begin
-        for (held = 0; held < 6; held = held + 1) begin
-            column_held[held] <= column_sample[held];
-        end
-    end
-
     wire [11:0] vertical_low_a;
     wire [11:0] vertical_high_a;
     wire [11:0] vertical_low_b;
     wire [11:0] vertical_high_b;
 
     edf_legall_analysis #(
-        .WIDTH (11),
-        .DELAY (1)
+        .WIDTH (11)
     ) u_column (
         .clk     (clk),
-        .sample0 ({1'b0, column_held[0]}),
-        .sample1 ({1'b0, column_held[1]}),
-        .sample2 ({1'b0, column_held[2]}),
-        .sample3 ({1'b0, column_held[3]}),
-        .sample4 ({1'b0, column_held[4]}),
-        .sample5 ({1'b0, column_held[5]}),
+        .sample0 ({1'b0, column_sample[0]}),
+        .sample1 ({1'b0, column_sample[1]}),
+        .sample2 ({1'b0, column_sample[2]}),
+        .sample3 ({1'b0, column_sample[3]}),
+        .sample4 ({1'b0, column_sample[4]}),
+        .sample5 ({1'b0, column_sample[5]}),
         .low_a   (vertical_low_a),
         .high_a  (vertical_high_a),
         .low_b   (vertical_low_b),
@@ -707,45 +381,16 @@ module edf_level1 (
     reg  [47:0]  window  [0:4];
     reg  [191:0] row_context [0:3];
 
-    reg         context_swap;
-    reg  [3:0]  context_read;
-    reg  [3:0]  context_write;
-    reg  [191:0] context_view;
-
-    // The context of plane turn-1 is loaded and that of plane turn-2 stored
-    wire [1:0] coming_store = lead_turn - 2'd2;
-    wire       coming_context_swap = (lead_iota == 3'd2);
-
-    integer fetch;
-    integer keep;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            context_swap  <= 1'b0;
-            context_read  <= 4'b1000;
-            context_write <= 4'd0;
-        end else begin
-            context_swap  <= coming_context_swap;
-            context_read  <= 4'b0001 << (lead_turn - 2'd1);
-            context_write <= (coming_context_swap && token_valid[coming_store]) ? 4'b0001 << coming_store : 4'd0;
-        end
-    end
-
-    always @(*) begin
-        context_view = 192'd0;
-        for (fetch = 0; fetch < 4; fetch = fetch + 1) begin
-            if (context_read[fetch]) begin
-                context_view = context_view | row_context[fetch];
-            end
-        end
-    end
+    wire [1:0] context_load  = frame_turn - 2'd1;
+    wire [1:0] context_store = frame_turn - 2'd2;
+    wire       context_swap  = (frame_iota == 3'd2);
 
     always @(posedge clk) begin
         if (context_swap) begin
-            window[0] <= context_view[47:0];
-            window[1] <= context_view[95:48];
-            window[2] <= context_view[143:96];
-            window[3] <= context_view[191:144];
+            window[0] <= row_context[context_load][47:0];
+            window[1] <= row_context[context_load][95:48];
+            window[2] <= row_context[context_load][143:96];
+            window[3] <= row_context[context_load][191:144];
         end else begin
             window[0] <= window[1];
             window[1] <= window[2];
@@ -753,28 +398,15 @@ module edf_level1 (
             window[3] <= window[4];
         end
         window[4] <= live;
-        for (keep = 0; keep < 4; keep = keep + 1) begin
-            if (context_write[keep]) begin
-                row_context[keep] <= {window[4], window[3], window[2], window[1]};
-            end
+        if (context_swap && token_valid[context_store]) begin
+            row_context[context_store] <= {window[4], window[3], window[2], window[1]};
         end
     end
 
     // Position 3s-1 enters in cycle 9, 3s in 11, 3s+1 in 13 and 47 in 14
-    reg lift_first;
-    reg lift_last;
-
-    // lift_last is decoded from the request slot so that synthesis keeps it
-    // apart from context_swap, which decodes the same cycle.
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            lift_first <= 1'b0;
-            lift_last  <= 1'b0;
-        end else begin
-            lift_first <= (lead_iota == 3'd5) && (token_slice[lead_turn - 2'd1] == 4'd0);
-            lift_last  <= (ahead_iota == 3'd3);
-        end
-    end
+    wire [1:0] lift_plane = (frame_iota == 3'd3 || frame_iota == 3'd5) ? frame_turn - 2'd1 : frame_turn - 2'd2;
+    wire       lift_first = (frame_iota == 3'd5) && (token_slice[lift_plane] == 4'd0);
+    wire       lift_last  = (frame_iota == 3'd2);
 
     reg  [47:0] lift_sample [0:5];
 
@@ -840,36 +472,18 @@ module edf_level1 (
     // Position out
     // ========================================================================
 
-    // Positions leave the row lifting in cycles 13, 15, 17 and 18 of the turn.
-    // The position of the coming cycle is formed from the local count and
-    // registered. A token is written only in cycle 5 of a turn, and never
-    // for the plane whose position leaves in the cycle after.
-    wire       coming_event    = position_event(lead_iota);
-    wire [1:0] coming_plane    = position_plane(lead_turn, lead_iota);
-    wire [1:0] coming_order    = position_order(lead_iota);
-    wire [3:0] coming_slice    = token_slice[coming_plane];
-    wire [5:0] coming_position = position_of(coming_slice, coming_order);
-    wire       coming_valid    = position_valid(coming_event, token_valid[coming_plane], coming_slice, coming_order);
-    wire       coming_parity   = token_parity[coming_plane];
-    wire [2:0] coming_slot     = token_slot[coming_plane];
-
-    reg        out_valid;
-    reg  [1:0] out_plane;
-    reg  [5:0] out_position;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            out_valid    <= 1'b0;
-            out_plane    <= 2'd1;
-            out_position <= 6'd47;
-        end else begin
-            out_valid    <= coming_valid;
-            out_plane    <= coming_plane;
-            out_position <= coming_position;
-        end
-    end
-
-    wire [1:0] out_phase = out_position[1:0];
+    // Positions leave the row lifting in cycles 13, 15, 17 and 18 of the turn
+    wire       out_event = (frame_iota == 3'd1) || (frame_iota == 3'd3) || (frame_iota == 3'd5) || (frame_iota == 3'd0);
+    wire [1:0] out_plane = (frame_iota == 3'd0) ? frame_turn - 2'd3 : frame_turn - 2'd2;
+    wire [1:0] out_order = (frame_iota == 3'd0) ? 2'd3 : frame_iota[2:1];
+    wire [3:0] out_slice = token_slice[out_plane];
+    wire [5:0] out_triple = {out_slice, 1'b0} + {2'b00, out_slice};
+    wire [5:0] out_position = (out_order == 2'd3) ? 6'd47 : out_triple + {4'd0, out_order} - 6'd1;
+    wire       out_valid = out_event && token_valid[out_plane]
+                           && !((out_order == 2'd0) && (out_slice == 4'd0))
+                           && !((out_order == 2'd3) && (out_slice != 4'd15));
+    wire       out_parity = token_parity[out_plane];
+    wire [2:0] out_slot   = token_slot[out_plane];
 
     // Detail values: tree t = 2 (column tree) + (row tree), band LH, HL, HH
     wire [143:0] detail = {
@@ -931,50 +545,79 @@ module edf_level1 (
     reg  [47:0] detail_partial  [0:3];
     reg  [47:0] lowpass_partial [0:3];
 
-    wire [47:0] detail_carry  = detail_partial[out_plane];
-    wire [47:0] lowpass_carry = lowpass_partial[out_plane];
+    wire [1:0]  out_phase         = out_position[1:0];
+    wire [3:0]  out_group         = out_position[5:2];
+    wire [47:0] detail_carry      = detail_partial[out_plane];
+    wire [47:0] lowpass_carry     = lowpass_partial[out_plane];
 
-    reg  [63:0] word_data [0:3];
+    reg  [63:0] word_data  [0:3];
+    reg  [3:0]  word_valid;
+    reg  [3:0]  word_index [0:2];
+    reg  [2:0]  word_base;
     reg  [47:0] detail_rest;
     reg  [47:0] lowpass_rest;
 
     always @(*) begin
-        word_data[2] = detail[143:80];
+        word_data[2]  = detail[143:80];
+        word_valid    = 4'b0011;
         case (out_phase)
             2'd0: begin
-                word_data[0] = detail[63:0];
-                word_data[1] = detail[127:64];
-                detail_rest  = {32'd0, detail[143:128]};
-                word_data[3] = 64'd0;
-                lowpass_rest = lowpass;
+                word_data[0]  = detail[63:0];
+                word_data[1]  = detail[127:64];
+                word_index[0] = 4'd0;
+                word_index[1] = 4'd1;
+                word_base     = 3'b010;
+                detail_rest   = {32'd0, detail[143:128]};
+                word_data[3]  = 64'd0;
+                lowpass_rest  = lowpass;
             end
             2'd1: begin
-                word_data[0] = {detail[47:0], detail_carry[15:0]};
-                word_data[1] = detail[111:48];
-                detail_rest  = {16'd0, detail[143:112]};
-                word_data[3] = {lowpass[15:0], lowpass_carry[47:0]};
-                lowpass_rest = {16'd0, lowpass[47:16]};
+                word_data[0]  = {detail[47:0], detail_carry[15:0]};
+                word_data[1]  = detail[111:48];
+                word_index[0] = 4'd2;
+                word_index[1] = 4'd3;
+                word_base     = 3'b000;
+                detail_rest   = {16'd0, detail[143:112]};
+                word_data[3]  = {lowpass[15:0], lowpass_carry[47:0]};
+                lowpass_rest  = {16'd0, lowpass[47:16]};
+                word_valid[3] = 1'b1;
             end
             2'd2: begin
-                word_data[0] = {detail[31:0], detail_carry[31:0]};
-                word_data[1] = detail[95:32];
-                detail_rest  = detail[143:96];
-                word_data[3] = {lowpass[31:0], lowpass_carry[31:0]};
-                lowpass_rest = {32'd0, lowpass[47:32]};
+                word_data[0]  = {detail[31:0], detail_carry[31:0]};
+                word_data[1]  = detail[95:32];
+                word_index[0] = 4'd4;
+                word_index[1] = 4'd5;
+                word_base     = 3'b001;
+                detail_rest   = detail[143:96];
+                word_data[3]  = {lowpass[31:0], lowpass_carry[31:0]};
+                lowpass_rest  = {32'd0, lowpass[47:32]};
+                word_valid[3] = 1'b1;
             end
             default: begin
-                word_data[0] = {detail[15:0], detail_carry[47:0]};
-                word_data[1] = detail[79:16];
-                detail_rest  = 48'd0;
-                word_data[3] = {lowpass, lowpass_carry[15:0]};
-                lowpass_rest = 48'd0;
+                word_data[0]  = {detail[15:0], detail_carry[47:0]};
+                word_data[1]  = detail[79:16];
+                word_index[0] = 4'd6;
+                word_index[1] = 4'd7;
+                word_base     = 3'b101;
+                detail_rest   = 48'd0;
+                word_data[3]  = {lowpass, lowpass_carry[15:0]};
+                lowpass_rest  = 48'd0;
+                word_valid[2] = 1'b1;
+                word_valid[3] = 1'b1;
             end
         endcase
+        word_index[2] = 4'd8;
+    end
+
+    always @(posedge clk) begin
+        if (out_valid) begin
+            detail_partial[out_plane]  <= detail_rest;
+            lowpass_partial[out_plane] <= lowpass_rest;
+        end
     end
 
     // Placement of a group's words by the parity of its read period
-    wire [3:0] coming_group = coming_position[5:2];
-    wire       coming_group_parity;
+    wire group_parity;
 
     edf_group_table u_group_table (
         .cycle_period (5'd0),
@@ -984,51 +627,59 @@ module edf_level1 (
         .group_index  (),
         .group_offset (),
         .read_coarse  (1'b0),
-        .read_half    (~coming_parity),
-        .read_index   (coming_group),
-        .read_parity  (coming_group_parity)
+        .read_half    (~out_parity),
+        .read_index   (out_group),
+        .read_parity  (group_parity)
     );
 
-    // Words of each queue letter
-    reg  [15:0] coming_take;
+    // Word j of a group: index 0 0 1 2 1 3 2 4 3 in its macro
+    function [2:0] group_word_index;
+        input [3:0] word;
+        begin
+            case (word)
+                4'd0:    group_word_index = 3'd0;
+                4'd1:    group_word_index = 3'd0;
+                4'd2:    group_word_index = 3'd1;
+                4'd3:    group_word_index = 3'd2;
+                4'd4:    group_word_index = 3'd1;
+                4'd5:    group_word_index = 3'd3;
+                4'd6:    group_word_index = 3'd2;
+                4'd7:    group_word_index = 3'd4;
+                default: group_word_index = 3'd3;
+            endcase
+        end
+    endfunction
 
-    integer taker;
+    wire [8:0] group_base = FINE_BASE + (out_parity ? 9'd60 : 9'd0) + {3'b000, out_group, 2'b00} + {5'd0, out_group};
+
+    reg  [8:0] word_address [0:3];
+    reg  [3:0] word_letter;
+
+    // Lowpass word w = 3 (q div 4) + (q mod 4) - 1 at 184 + 36 slot + w
+    reg  [8:0] lowpass_base;
 
     always @(*) begin
-        for (taker = 0; taker < 4; taker = taker + 1) begin
-            coming_take[4*taker +: 4] = queue_take(taker[0], coming_position[1:0], coming_group_parity, coming_parity);
-        end
+        case (out_slot)
+            3'd0:    lowpass_base = 9'd184;
+            3'd1:    lowpass_base = 9'd220;
+            3'd2:    lowpass_base = 9'd256;
+            3'd3:    lowpass_base = 9'd292;
+            3'd4:    lowpass_base = 9'd328;
+            default: lowpass_base = 9'd364;
+        endcase
     end
 
-    // Addresses and partial writes of the coming position
-    reg  [8:0] word_address [0:3];
-    reg  [3:0] partial_write;
+    wire [5:0] lowpass_word = {out_group, 1'b0} + {2'b00, out_group} + {4'd0, out_phase} - 6'd1;
 
-    integer word;
-
-    always @(posedge clk) begin
-        for (word = 0; word < 4; word = word + 1) begin
-            word_address[word] <= word_address_of(word[1:0], coming_parity, coming_position, coming_slot);
-        end
-    end
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            partial_write <= 4'd0;
-        end else begin
-            partial_write <= coming_valid ? 4'b0001 << coming_plane : 4'd0;
-        end
-    end
-
-    integer carry;
-
-    always @(posedge clk) begin
-        for (carry = 0; carry < 4; carry = carry + 1) begin
-            if (partial_write[carry]) begin
-                detail_partial[carry]  <= detail_rest;
-                lowpass_partial[carry] <= lowpass_rest;
-            end
-        end
+    always @(*) begin
+        word_address[0] = group_base + {6'd0, group_word_index(word_index[0])};
+        word_address[1] = group_base + {6'd0, group_word_index(word_index[1])};
+        word_address[2] = group_base + {6'd0, group_word_index(word_index[2])};
+        word_address[3] = lowpass_base + {3'b000, lowpass_word};
+        word_letter[0]  = word_base[0] ^ group_parity;
+        word_letter[1]  = word_base[1] ^ group_parity;
+        word_letter[2]  = word_base[2] ^ group_parity;
+        word_letter[3]  = out_parity;
     end
 
     // ========================================================================
@@ -1053,60 +704,37 @@ module edf_level1 (
     wire [73:0] backlog_head [0:3];
     wire [3:0]  backlog_pop;
 
-    // Queue q = 2 (plane mod 2) + letter takes the words of its letter. The
-    // pushes, counts and one-hot word picks of the coming position are
-    // registered, as each pick selects 74 bits.
-    reg  [1:0]  bank_push;
-    reg  [3:0]  pick_first  [0:3];
-    reg  [3:0]  pick_second [0:3];
-    reg  [3:0]  pick_third  [0:3];
-    reg  [1:0]  pick_count  [0:3];
-
-    integer queue;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            bank_push <= 2'd0;
-        end else begin
-            bank_push <= coming_valid ? 2'b01 << coming_plane[0] : 2'd0;
-        end
-    end
-
-    always @(posedge clk) begin
-        for (queue = 0; queue < 4; queue = queue + 1) begin
-            {pick_third[queue], pick_second[queue], pick_first[queue]} <= queue_pick(coming_take[4*queue +: 4]);
-            pick_count[queue] <= queue_count(coming_take[4*queue +: 4]);
-        end
-    end
-
     genvar bank;
     genvar letter;
 
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             for (letter = 0; letter < 2; letter = letter + 1) begin : letters
-                localparam QUEUE = 2 * bank + letter;
+                wire [3:0] take = word_valid & (letter ? word_letter : ~word_letter);
 
                 // Words of this macro in production order
                 reg  [73:0] first;
                 reg  [73:0] second;
                 reg  [73:0] third;
+                reg  [1:0]  count;
 
                 integer index;
 
                 always @(*) begin
-                    first  = 74'd0;
-                    second = 74'd0;
-                    third  = 74'd0;
+                    first  = new_word[3];
+                    second = new_word[3];
+                    third  = new_word[3];
+                    count  = 2'd0;
                     for (index = 0; index < 4; index = index + 1) begin
-                        if (pick_first[QUEUE][index]) begin
-                            first = first | new_word[index];
-                        end
-                        if (pick_second[QUEUE][index]) begin
-                            second = second | new_word[index];
-                        end
-                        if (pick_third[QUEUE][index]) begin
-                            third = third | new_word[index];
+                        if (take[index]) begin
+                            if (count == 2'd0) begin
+                                first = new_word[index];
+                            end else if (count == 2'd1) begin
+                                second = new_word[index];
+                            end else begin
+                                third = new_word[index];
+                            end
+                            count = count + 2'd1;
                         end
                     end
                 end
@@ -1114,13 +742,13 @@ module edf_level1 (
                 edf_word_backlog u_backlog (
                     .clk        (clk),
                     .reset_n    (reset_n),
-                    .push       (bank_push[bank]),
-                    .push_count (pick_count[QUEUE]),
+                    .push       (out_valid && (out_plane[0] == bank)),
+                    .push_count (count),
                     .word0      (first),
                     .word1      (second),
                     .word2      (third),
-                    .pop        (backlog_pop[QUEUE]),
-                    .head       (backlog_head[QUEUE])
+                    .pop        (backlog_pop[2*bank+letter]),
+                    .head       (backlog_head[2*bank+letter])
                 );
             end
         end
@@ -1138,105 +766,5 @@ module edf_level1 (
             assign word_data_l1[64*target +: 64]   = backlog_head[QUEUE][63:0];
         end
     endgenerate
-
-    // ========================================================================
-    // Assertions
-    // ========================================================================
-
-    // Every registered decode equals the decode of the frame inputs in the
-    // same cycle. Token fields can be unknown before their first write, so
-    // they compare with ===. Word fields count only when a position leaves.
-    // The unit testbench releases reset at a clock edge, where a register
-    // may or may not take its first step, so the checks start three cycles
-    // later, once the coming count has been loaded twice.
-    reg [2:0] check_armed;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            check_armed <= 3'd0;
-        end else begin
-            check_armed <= {check_armed[1:0], 1'b1};
-        end
-    end
-
-    wire [7:0] check_lead   = count_after(frame_period, frame_turn, frame_iota, 3'd1);
-    wire [3:0] check_turn_select = 4'b0001 << frame_turn;
-
-    wire       check_carry  = (frame_iota >= 3'd4);
-    wire [2:0] check_iota   = check_carry ? frame_iota - 3'd4 : frame_iota + 3'd2;
-    wire [1:0] check_turn   = frame_turn + {1'b0, check_carry};
-    wire       check_roll   = check_carry && (frame_turn == 2'd3);
-    wire [2:0] check_period = frame_period + {2'b00, check_roll};
-    wire       check_next   = check_roll && (frame_period == 3'd7);
-
-    wire       check_capture = token_valid[frame_turn] && (frame_iota >= 3'd2) && (frame_iota <= 3'd4);
-    wire [1:0] check_store   = frame_turn - 2'd2;
-    wire [1:0] check_lift    = (frame_iota == 3'd3 || frame_iota == 3'd5) ? frame_turn - 2'd1 : frame_turn - 2'd2;
-
-    wire [1:0] check_plane    = position_plane(frame_turn, frame_iota);
-    wire [1:0] check_order    = position_order(frame_iota);
-    wire [3:0] check_slice    = token_slice[check_plane];
-    wire [5:0] check_position = position_of(check_slice, check_order);
-    wire       check_valid    = position_valid(position_event(frame_iota), token_valid[check_plane], check_slice, check_order);
-    wire       check_parity   = token_parity[check_plane];
-    wire [2:0] check_slot     = token_slot[check_plane];
-    wire       check_group_parity;
-
-    edf_group_table u_group_check (
-        .cycle_period (5'd0),
-        .group_valid  (),
-        .group_coarse (),
-        .group_half   (),
-        .group_index  (),
-        .group_offset (),
-        .read_coarse  (1'b0),
-        .read_half    (~check_parity),
-        .read_index   (check_position[5:2]),
-        .read_parity  (check_group_parity)
-    );
-
-    integer checked;
-
-    always @(posedge clk) begin
-        if (reset_n && check_armed[2]) begin
-            // Coming count, table entry and request slot
-            assert (lead_period == check_lead[7:5]);
-            assert (lead_turn == check_lead[4:3]);
-            assert (lead_iota == check_lead[2:0]);
-            assert ((lookup_pointer == next_pointer) || ((frame_period == 3'd0) && (frame_turn == 2'd0) && (frame_iota == 3'd0)));
-            assert (ahead_iota == check_iota);
-            assert (ahead_turn == check_turn);
-            assert (ahead_period == check_period);
-            assert (ahead_next == check_next);
-            assert (token_load == ((frame_iota == 3'd5) ? 4'b0001 << (frame_turn + 2'd1) : 4'd0));
-
-            // Column buffer and windows
-            assert (even_select === (token_swap[frame_turn] ? {check_turn_select, 4'd0} : {4'd0, check_turn_select}));
-            assert (odd_select === (token_swap[frame_turn] ? {4'd0, check_turn_select} : {check_turn_select, 4'd0}));
-            assert (capture_write == (check_capture ? 3'b001 << (frame_iota - 3'd2) : 3'd0));
-            assert (spare_load == (frame_iota == 3'd2));
-            assert (column_select == 6'b000001 << column_of(frame_iota));
-            assert (context_swap == (frame_iota == 3'd2));
-            assert (context_read == 4'b0001 << (frame_turn - 2'd1));
-            assert (context_write == (((frame_iota == 3'd2) && token_valid[check_store]) ? 4'b0001 << check_store : 4'd0));
-            assert (lift_first === ((frame_iota == 3'd5) && (token_slice[check_lift] == 4'd0)));
-            assert (lift_last == (frame_iota == 3'd2));
-
-            // Position out
-            assert (out_valid == check_valid);
-            assert (out_plane == check_plane);
-            assert (out_position === check_position);
-            assert (partial_write == (check_valid ? 4'b0001 << check_plane : 4'd0));
-            assert (bank_push == (check_valid ? 2'b01 << check_plane[0] : 2'd0));
-            if (out_valid) begin
-                for (checked = 0; checked < 4; checked = checked + 1) begin
-                    assert (word_address[checked] == word_address_of(checked[1:0], check_parity, check_position, check_slot));
-                    assert ({pick_third[checked], pick_second[checked], pick_first[checked]}
-                            == queue_pick(queue_take(checked[0], check_position[1:0], check_group_parity, check_parity)));
-                    assert (pick_count[checked] == queue_count(queue_take(checked[0], check_position[1:0], check_group_parity, check_parity)));
-                end
-            end
-        end
-    end
 
 endmodule

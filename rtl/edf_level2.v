@@ -46,36 +46,6 @@ module edf_level2 (
     localparam [8:0] COARSE_BASE = 9'd400;
 
     // ========================================================================
-    // Count ahead
-    // ========================================================================
-
-    // Slot decodes are registered a cycle before their use. They are made
-    // from the count that the frame bus will show in the next cycle, and the
-    // request plan from the slot that the next request names, three cycles
-    // ahead of the bus.
-    wire       early_wrap  = (frame_iota == 3'd5);
-    wire [2:0] early_iota  = early_wrap ? 3'd0 : frame_iota + 3'd1;
-    wire [1:0] early_turn  = frame_turn + {1'b0, early_wrap};
-    wire       early_last  = (frame_period == 3'd7) && (frame_turn == 2'd3) && (frame_iota == 3'd4);
-
-    wire       slot_carry  = (frame_iota >= 3'd3);
-    wire [2:0] slot_iota   = slot_carry ? frame_iota - 3'd3 : frame_iota + 3'd3;
-    wire [1:0] slot_turn   = frame_turn + {1'b0, slot_carry};
-    wire       slot_roll   = slot_carry && (frame_turn == 2'd3);
-    wire [2:0] slot_period = frame_period + {2'b00, slot_roll};
-    wire       slot_late   = slot_roll && (frame_period == 3'd7);
-
-    reg local_last;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            local_last <= 1'b0;
-        end else begin
-            local_last <= early_last;
-        end
-    end
-
-    // ========================================================================
     // Coarse row of the next frame group
     // ========================================================================
 
@@ -116,7 +86,7 @@ module edf_level2 (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             number_mod24 <= 5'd0;
-        end else if (local_last && frame_work) begin
+        end else if (frame_last && frame_work) begin
             number_mod24 <= next_mod24;
         end
     end
@@ -158,49 +128,13 @@ module edf_level2 (
 
     wire [16:0] row_room = {1'b0, coarse_rows[15:1]} - {2'b00, coarse_row, 1'b0};
 
-    // The lookup pointer is registered. Its inputs change only at the frame
-    // boundary, so it is worked out from the values that they take there.
-    wire        group_start;
-    wire [15:0] number_after  = local_last ? next_number : frame_number;
-    wire        work_after    = local_last ? frame_work_next : frame_work;
-    wire [1:0]  group_after   = number_after[1:0] + {1'b0, work_after};
-    wire [2:0]  pointer_after = group_start ? next_pointer : strip_pointer;
-    wire        valid_after   = group_start ? next_valid : job_valid;
-    wire        last_after    = group_start ? next_last : job_last;
-    wire        ends_after    = valid_after && last_after && (group_after == 2'd0);
-
-    // One copy of the pointer reads the start frames, the other the rest
-    wire [5:0]  lookup_pointer;
-
-    genvar copy;
-
-    generate
-        for (copy = 0; copy < 2; copy = copy + 1) begin : lookup_copies
-            reg [2:0] pointer;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    pointer <= 3'd0;
-                end else begin
-                    pointer <= pointer_after + {2'b00, ends_after};
-                end
-            end
-
-            assign lookup_pointer[3*copy +: 3] = pointer;
-        end
-    endgenerate
-
-    wire [2:0]  start_pointer = lookup_pointer[2:0];
-    wire [2:0]  table_pointer = lookup_pointer[5:3];
-
     always @(posedge clk) begin
         lookup_number   <= next_number;
-        lookup_start    <= strip_table_start_frame[16*start_pointer +: 16];
-        lookup_rows     <= strip_table_rows[16*table_pointer +: 16];
-        lookup_known    <= strip_table_rows_known[table_pointer];
-        lookup_valid    <= strip_table_valid[table_pointer];
-        lookup_planes   <= strip_table_planes[3*table_pointer +: 3];
+        lookup_start    <= strip_table_start_frame[16*next_pointer +: 16];
+        lookup_rows     <= strip_table_rows[16*next_pointer +: 16];
+        lookup_known    <= strip_table_rows_known[next_pointer];
+        lookup_valid    <= strip_table_valid[next_pointer];
+        lookup_planes   <= strip_table_planes[3*next_pointer +: 3];
         lookup_mod6     <= coarse_mod6;
 
         relative        <= lookup_number - lookup_start;
@@ -291,7 +225,7 @@ module edf_level2 (
         end
     end
 
-    assign group_start = local_last && frame_work_next && (next_number[1:0] == 2'd0);
+    wire group_start = frame_last && frame_work_next && (next_number[1:0] == 2'd0);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -326,91 +260,32 @@ module edf_level2 (
     // The request register of slot t is loaded in t-2 and presented in t-1.
     // Plane p reads in turn p+2. Planes 2 and 3 run one period behind, so in
     // period 0 of a group's first frame they finish the previous row.
+    wire       ahead_carry  = (frame_iota >= 3'd4);
+    wire [2:0] ahead_iota   = ahead_carry ? frame_iota - 3'd4 : frame_iota + 3'd2;
+    wire [1:0] ahead_turn   = frame_turn + {1'b0, ahead_carry};
+    wire       ahead_roll   = ahead_carry && (frame_turn == 2'd3);
+    wire [2:0] ahead_period = frame_period + {2'b00, ahead_roll};
+    wire       ahead_next   = ahead_roll && (frame_period == 3'd7);
+    wire [1:0] ahead_group  = ahead_next ? next_number[1:0] : group_frame;
+    wire [1:0] ahead_plane  = ahead_turn - 2'd2;
+    wire       ahead_behind = ahead_plane[1];
+    wire       ahead_old    = ahead_behind && (ahead_group == 2'd0) && (ahead_period == 3'd0) && !ahead_next;
+
+    wire        ahead_valid  = ahead_old ? previous_valid : job_valid;
+    wire [2:0]  ahead_planes = ahead_old ? previous_planes : job_planes;
+    wire        ahead_parity = ahead_old ? previous_parity : job_parity;
+    wire [23:0] ahead_slots  = ahead_old ? previous_slots : job_slots;
+    wire [4:0]  ahead_slice  = {ahead_group, ahead_period} - {4'd0, ahead_behind};
 
     // Entries k of the slice: 0 to 5 in pairs in cycles 0 to 2, then 6, 7, 8
-    function [8:0] slice_entry;
-        input [4:0] slice;
-        input [2:0] iota;
-        reg   [3:0] k;
-        begin
-            k           = (iota < 3'd3) ? {iota, 1'b0} : {1'b0, iota} + 4'd3;
-            slice_entry = {slice, 3'b000} + {4'd0, slice} + {5'd0, k};
-        end
-    endfunction
-
-    // Slot decode: old row, plane, first slot, macro a and b, slice, and the
-    // row and word of the even and the odd entry
-    function [28:0] request_plan;
-        input [2:0] period;
-        input [1:0] turn;
-        input [2:0] iota;
-        input [1:0] group;
-        input       next;
-        reg   [1:0] plane;
-        reg         behind;
-        reg   [4:0] slice;
-        reg   [8:0] first;
-        reg   [8:0] second;
-        reg         pair;
-        reg   [8:0] even;
-        reg   [8:0] odd;
-        begin
-            plane        = turn - 2'd2;
-            behind       = plane[1];
-            slice        = {group, period} - {4'd0, behind};
-            first        = slice_entry(slice, iota);
-            second       = first + 9'd1;
-            pair         = (iota < 3'd3);
-            even         = first[0] ? second : first;
-            odd          = first[0] ? first : second;
-            request_plan = {
-                behind && (group == 2'd0) && (period == 3'd0) && !next,
-                plane,
-                iota == 3'd0,
-                pair || !first[0],
-                pair || first[0],
-                slice,
-                even[2:0],
-                even[8:3],
-                odd[2:0],
-                odd[8:3]
-            };
-        end
-    endfunction
-
-    // The frame number of the slot moves on in the last three cycles of a
-    // frame. The slot is in the frame after that of the request in its
-    // first two.
-    wire [1:0]  slot_group = slot_late ? next_number[1:0] : group_frame;
-    wire        slot_next  = slot_late && !early_wrap;
-
-    reg  [28:0] plan;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            plan <= request_plan(3'd0, 2'd0, 3'd2, 2'd0, 1'b0);
-        end else begin
-            plan <= request_plan(slot_period, slot_turn, slot_iota, slot_group, slot_next);
-        end
-    end
-
-    wire        plan_old       = plan[28];
-    wire [1:0]  plan_plane     = plan[27:26];
-    wire        plan_first     = plan[25];
-    wire        plan_a         = plan[24];
-    wire        plan_b         = plan[23];
-    wire [4:0]  plan_slice     = plan[22:18];
-    wire [2:0]  plan_even_row  = plan[17:15];
-    wire [5:0]  plan_even_word = plan[14:9];
-    wire [2:0]  plan_odd_row   = plan[8:6];
-    wire [5:0]  plan_odd_word  = plan[5:0];
-
-    wire        ahead_valid  = plan_old ? previous_valid : job_valid;
-    wire [2:0]  ahead_planes = plan_old ? previous_planes : job_planes;
-    wire        ahead_parity = plan_old ? previous_parity : job_parity;
-    wire [23:0] ahead_slots  = plan_old ? previous_slots : job_slots;
-    wire [2:0]  slot_even    = ahead_slots[3*plan_even_row +: 3];
-    wire [2:0]  slot_odd     = ahead_slots[3*plan_odd_row +: 3];
+    wire [3:0]  entry_k      = (ahead_iota < 3'd3) ? {ahead_iota, 1'b0} : {1'b0, ahead_iota} + 4'd3;
+    wire [8:0]  entry_first  = {ahead_slice, 3'b000} + {4'd0, ahead_slice} + {5'd0, entry_k};
+    wire [8:0]  entry_second = entry_first + 9'd1;
+    wire        entry_pair   = (ahead_iota < 3'd3);
+    wire [8:0]  entry_even   = entry_first[0] ? entry_second : entry_first;
+    wire [8:0]  entry_odd    = entry_first[0] ? entry_first : entry_second;
+    wire [2:0]  slot_even    = ahead_slots[3*entry_even[2:0] +: 3];
+    wire [2:0]  slot_odd     = ahead_slots[3*entry_odd[2:0] +: 3];
 
     function [8:0] lowpass_address;
         input [2:0] slot;
@@ -429,7 +304,7 @@ module edf_level2 (
         end
     endfunction
 
-    wire ahead_issue = ahead_valid && ({1'b0, plan_plane} < ahead_planes);
+    wire ahead_issue = ahead_valid && ({1'b0, ahead_plane} < ahead_planes);
 
     reg        request_valid;
     reg        request_a;
@@ -448,21 +323,21 @@ module edf_level2 (
             request_b     <= 1'b0;
         end else begin
             request_valid <= ahead_issue;
-            request_a     <= ahead_issue && plan_a;
-            request_b     <= ahead_issue && plan_b;
+            request_a     <= ahead_issue && (entry_pair || !entry_first[0]);
+            request_b     <= ahead_issue && (entry_pair || entry_first[0]);
         end
     end
 
     always @(posedge clk) begin
-        request_first     <= plan_first;
-        request_plane     <= plan_plane;
-        request_address_a <= lowpass_address(slot_even, plan_even_word);
-        request_address_b <= lowpass_address(slot_odd, plan_odd_word);
-        request_slice     <= plan_slice;
+        request_first     <= (ahead_iota == 3'd0);
+        request_plane     <= ahead_plane;
+        request_address_a <= lowpass_address(slot_even, entry_even[8:3]);
+        request_address_b <= lowpass_address(slot_odd, entry_odd[8:3]);
+        request_slice     <= ahead_slice;
         request_parity    <= ahead_parity;
     end
 
-    wire request_gate = local_last ? frame_work_next : frame_work;
+    wire request_gate = frame_last ? frame_work_next : frame_work;
     wire request_live = request_valid && request_gate;
 
     genvar plane;
@@ -480,52 +355,22 @@ module edf_level2 (
     // Turn tokens
     // ========================================================================
 
-    reg       token_write;
-    reg [1:0] token_entry;
     reg [3:0] token_valid;
     reg [4:0] token_slice  [0:3];
     reg       token_parity [0:3];
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            token_write <= 1'b0;
-            token_entry <= 2'd3;
-        end else begin
-            token_write <= (early_iota == 3'd5);
-            token_entry <= early_turn - 2'd1;
-        end
-    end
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
             token_valid <= 4'd0;
-        end else if (token_write) begin
-            token_valid[token_entry] <= request_live;
+        end else if (frame_iota == 3'd5) begin
+            token_valid[frame_turn - 2'd1] <= request_live;
         end
     end
-
-    // Each token also keeps the row of its slice's first entry and the type
-    // and group of the word that holds it and of the word after it, so that
-    // a capture only picks them with the frame bus
-    wire [8:0] request_start = slice_entry(request_slice, 3'd0);
-    wire [5:0] request_word  = request_start[8:3];
-    wire [5:0] request_after = request_word + 6'd1;
-    wire [1:0] start_type    = request_word % 6'd3;
-    wire [1:0] after_type    = request_after % 6'd3;
-    wire [3:0] start_group   = request_word / 6'd3;
-    wire [3:0] after_group   = request_after / 6'd3;
-
-    reg  [2:0] token_row   [0:3];
-    reg  [3:0] token_type  [0:3];
-    reg  [7:0] token_group [0:3];
 
     always @(posedge clk) begin
         if (request_live && request_first) begin
             token_slice[request_plane]  <= request_slice;
             token_parity[request_plane] <= request_parity;
-            token_row[request_plane]    <= request_start[2:0];
-            token_type[request_plane]   <= {after_type, start_type};
-            token_group[request_plane]  <= {after_group, start_group};
         end
     end
 
@@ -534,153 +379,31 @@ module edf_level2 (
     // ========================================================================
 
     // The entries of a turn's slots are captured two cycles later, so the
-    // plane of a capture is that of the turn two cycles back. The capture of
-    // the next cycle is decoded now and registered. Its tokens are written
-    // only at the end of a turn, and never for the plane of that capture.
-    wire       soon_early    = (early_iota < 3'd2);
-    wire [1:0] soon_plane    = early_turn - {1'b0, soon_early} - 2'd2;
+    // plane of a capture is that of the turn two cycles back.
+    wire       capture_early = (frame_iota < 3'd2);
+    wire [2:0] capture_iota  = capture_early ? frame_iota + 3'd4 : frame_iota - 3'd2;
+    wire [1:0] capture_plane = frame_turn - {1'b0, capture_early} - 2'd2;
+    wire       capture_valid = token_valid[capture_plane];
+    wire [4:0] capture_slice = token_slice[capture_plane];
 
-    // The rest of the decode starts from the frame bus registered two cycles
-    // ahead. Its reset value is exact when the bus leaves reset together with
-    // this unit. When the bus runs a cycle earlier, as in the unit
-    // testbench, only the first decode after reset is off, and it is cleared
-    // because no token is valid yet.
-    function [4:0] frame_ahead;
-        input [1:0] turn;
-        input [2:0] iota;
-        input [2:0] steps;
-        reg   [3:0] sum;
-        reg         carry;
-        begin
-            sum         = {1'b0, iota} + {1'b0, steps};
-            carry       = (sum >= 4'd6);
-            frame_ahead = {turn + {1'b0, carry}, carry ? sum[2:0] - 3'd6 : sum[2:0]};
-        end
-    endfunction
+    wire [3:0] capture_k     = (capture_iota < 3'd3) ? {capture_iota, 1'b0} : {1'b0, capture_iota} + 4'd3;
+    wire [8:0] capture_first = {capture_slice, 3'b000} + {4'd0, capture_slice} + {5'd0, capture_k};
+    wire [8:0] capture_next  = capture_first + 9'd1;
+    wire       capture_pair  = (capture_iota < 3'd3);
 
-    reg  [1:0] ahead_turn;
-    reg  [2:0] ahead_iota;
+    wire [63:0] data_a = read_data_a[64*capture_plane +: 64];
+    wire [63:0] data_b = read_data_b[64*capture_plane +: 64];
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            ahead_turn <= 2'd0;
-            ahead_iota <= 3'd1;
-        end else begin
-            {ahead_turn, ahead_iota} <= frame_ahead(frame_turn, frame_iota, 3'd2);
-        end
-    end
+    // Entry e sits in macro e mod 2
+    wire [2:0]  first_row   = capture_first[2:0];
+    wire [2:0]  second_row  = capture_next[2:0];
+    wire        second_live = capture_valid && capture_pair;
 
-    wire       ahead_early   = (ahead_iota < 3'd2);
-    wire [2:0] soon_iota     = ahead_early ? ahead_iota + 3'd4 : ahead_iota - 3'd2;
-    wire [1:0] ahead_plane   = ahead_turn - {1'b0, ahead_early} - 2'd2;
-    wire       soon_valid    = token_valid[ahead_plane];
-    wire       soon_pair     = soon_valid && (soon_iota < 3'd3);
-
-    // Entry e sits in macro e mod 2 and is row e mod 8 of word e div 8. The
-    // word is complete when its row 7 arrives, and a pair that completes it
-    // brings row 6 as well.
-    wire [3:0] soon_offset   = (soon_iota < 3'd3) ? {soon_iota, 1'b0} : {1'b0, soon_iota} + 4'd3;
-    wire [3:0] soon_sum      = {1'b0, token_row[ahead_plane]} + soon_offset;
-    wire       soon_carry    = soon_sum[3];
-    wire [2:0] soon_row      = soon_sum[2:0];
-    wire [2:0] soon_row_next = soon_row + 3'd1;
-    wire       soon_second   = soon_pair && (soon_row == 3'd6);
-    wire       soon_complete = (soon_valid && (soon_row == 3'd7)) || soon_second;
-    wire [3:0] soon_types    = token_type[ahead_plane];
-    wire [7:0] soon_groups   = token_group[ahead_plane];
-    wire [1:0] soon_type     = soon_carry ? soon_types[3:2] : soon_types[1:0];
-    wire [3:0] soon_group    = soon_carry ? soon_groups[7:4] : soon_groups[3:0];
-    wire [7:0] soon_rows     = (soon_valid ? (8'd1 << soon_row) : 8'd0)
-                             | (soon_pair ? (8'd1 << soon_row_next) : 8'd0);
-
-    reg  [1:0]  capture_plane;
-    reg  [27:0] row_load;
-    reg         word_complete;
-    reg  [1:0]  word_type;
-    reg  [3:0]  word_group;
-    reg         word_parity;
-
-    integer load_plane;
-    integer load_row;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            capture_plane <= 2'd1;
-            row_load      <= 28'd0;
-            word_complete <= 1'b0;
-        end else begin
-            capture_plane <= soon_plane;
-            for (load_plane = 0; load_plane < 4; load_plane = load_plane + 1) begin
-                for (load_row = 0; load_row < 7; load_row = load_row + 1) begin
-                    row_load[7*load_plane + load_row] <= (soon_plane == load_plane) && soon_rows[load_row];
-                end
-            end
-            word_complete <= soon_complete;
-        end
-    end
-
-    always @(posedge clk) begin
-        word_type   <= soon_type;
-        word_group  <= soon_group;
-        word_parity <= token_parity[soon_plane];
-    end
-
-    // Copies of the selects, each in its own register so that synthesis
-    // keeps them apart: the plane for every 32 bits of the selected data,
-    // the straddle load for every 32 bits of each plane, and the direct row 6
-    // for every 16 bits.
-    localparam SELECTS = 20;
-
-    wire [2*SELECTS-1:0] capture_select;
-    wire [7:0]           straddle_load;
-    wire [3:0]           row_six;
-
-    generate
-        for (copy = 0; copy < SELECTS; copy = copy + 1) begin : capture_copies
-            reg [1:0] select;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    select <= 2'd1;
-                end else begin
-                    select <= soon_plane;
-                end
-            end
-
-            assign capture_select[2*copy +: 2] = select;
-        end
-
-        for (copy = 0; copy < 8; copy = copy + 1) begin : straddle_copies
-            reg load;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    load <= 1'b0;
-                end else begin
-                    load <= (soon_plane == copy / 2) && soon_complete;
-                end
-            end
-
-            assign straddle_load[copy] = load;
-        end
-
-        for (copy = 0; copy < 4; copy = copy + 1) begin : row_six_copies
-            reg direct;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    direct <= 1'b0;
-                end else begin
-                    direct <= soon_second;
-                end
-            end
-
-            assign row_six[copy] = direct;
-        end
-    endgenerate
+    // The word is complete when its row 7 arrives
+    wire        complete_first  = capture_valid && (first_row == 3'd7);
+    wire        complete_second = second_live && (second_row == 3'd7);
+    wire        word_complete   = complete_first || complete_second;
+    wire [5:0]  word_index      = complete_second ? capture_next[8:3] : capture_first[8:3];
 
     // ========================================================================
     // Word staging
@@ -689,72 +412,54 @@ module edf_level2 (
     // Rows 0 to 6 of each plane's unfinished word, and the top byte of each
     // row of its previous word, where a field may start. Row r of a word is
     // entry r mod 8, so it always comes from macro r mod 2.
-    wire [639:0] capture_source [0:3];
-    wire [639:0] capture_data;
-    wire [63:0]  data_a = capture_data[575:512];
-    wire [63:0]  data_b = capture_data[639:576];
-    reg  [63:0]  straddle_next;
+    reg  [63:0]  straddle [0:3];
+    wire [447:0] staging  [0:3];
+
+    wire [7:0] load_first  = capture_valid ? (8'd1 << first_row) : 8'd0;
+    wire [7:0] load_second = second_live ? (8'd1 << second_row) : 8'd0;
 
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : stages
             reg [63:0] rows [0:6];
-            reg [63:0] straddle;
 
             integer index;
 
             always @(posedge clk) begin
                 for (index = 0; index < 7; index = index + 1) begin
-                    if (row_load[7*plane + index]) begin
+                    if ((capture_plane == plane) && (load_first[index] || load_second[index])) begin
                         rows[index] <= index[0] ? data_b : data_a;
                     end
                 end
-                if (straddle_load[2*plane]) begin
-                    straddle[31:0] <= straddle_next[31:0];
-                end
-                if (straddle_load[2*plane+1]) begin
-                    straddle[63:32] <= straddle_next[63:32];
-                end
             end
 
-            assign capture_source[plane] = {
-                read_data_b[64*plane +: 64], read_data_a[64*plane +: 64], straddle,
-                rows[6], rows[5], rows[4], rows[3], rows[2], rows[1], rows[0]
-            };
+            assign staging[plane] = {rows[6], rows[5], rows[4], rows[3], rows[2], rows[1], rows[0]};
         end
     endgenerate
 
-    genvar part;
-
-    generate
-        for (part = 0; part < SELECTS; part = part + 1) begin : selects
-            wire [1:0] select = capture_select[2*part +: 2];
-
-            assign capture_data[32*part +: 32] = select[1]
-                ? (select[0] ? capture_source[3][32*part +: 32] : capture_source[2][32*part +: 32])
-                : (select[0] ? capture_source[1][32*part +: 32] : capture_source[0][32*part +: 32]);
-        end
-    endgenerate
-
-    wire [447:0] plane_staging  = capture_data[447:0];
-    wire [63:0]  plane_straddle = capture_data[511:448];
+    wire [447:0] plane_staging  = staging[capture_plane];
+    wire [63:0]  plane_straddle = straddle[capture_plane];
 
     reg [63:0] word_rows [0:7];
 
     integer row;
 
     always @(*) begin
-        for (row = 0; row < 6; row = row + 1) begin
+        for (row = 0; row < 7; row = row + 1) begin
             word_rows[row] = plane_staging[64*row +: 64];
         end
-        word_rows[6][15:0]  = row_six[0] ? data_a[15:0] : plane_staging[399:384];
-        word_rows[6][31:16] = row_six[1] ? data_a[31:16] : plane_staging[415:400];
-        word_rows[6][47:32] = row_six[2] ? data_a[47:32] : plane_staging[431:416];
-        word_rows[6][63:48] = row_six[3] ? data_a[63:48] : plane_staging[447:432];
-        word_rows[7]        = data_b;
-        straddle_next       = {
-            word_rows[7][63:56], word_rows[6][63:56], word_rows[5][63:56], word_rows[4][63:56],
-            word_rows[3][63:56], word_rows[2][63:56], word_rows[1][63:56], word_rows[0][63:56]
-        };
+        if (complete_second && (first_row == 3'd6)) begin
+            word_rows[6] = data_a;
+        end
+        word_rows[7] = data_b;
+    end
+
+    always @(posedge clk) begin
+        if (word_complete) begin
+            straddle[capture_plane] <= {
+                word_rows[7][63:56], word_rows[6][63:56], word_rows[5][63:56], word_rows[4][63:56],
+                word_rows[3][63:56], word_rows[2][63:56], word_rows[1][63:56], word_rows[0][63:56]
+            };
+        end
     end
 
     // ========================================================================
@@ -764,6 +469,9 @@ module edf_level2 (
     // Words 3g, 3g+1 and 3g+2 complete fields 16g to 16g+4, 16g+5 to 16g+9
     // and 16g+10 to 16g+15. Field slot i of the word starts at bit
     // 8 - 4 (w mod 3) + 12i of the row with the previous top byte below it.
+    wire [3:0] word_group = word_index / 3;
+    wire [1:0] word_type  = word_index % 3;
+
 
     // Rows 0 to 7 hold fine rows 2m-4, 2m-1, 2m-2, 2m+1, 2m, 2m+3, 2m+2,
     // 2m+5, the taps 0, 3, 2, 5, 4, 7, 6 and 9. Field 16g + i takes tree
@@ -791,28 +499,8 @@ module edf_level2 (
         end
     endfunction
 
-    // Taps go in lanes of 24 bits (two taps of a field slot), and every lane
-    // has its own copy of the word type and of the hold and filter selects.
-    localparam LANES = 12;
-
-    wire [4*LANES-1:0] tap_type;
-
-    generate
-        for (copy = 0; copy < 2 * LANES; copy = copy + 1) begin : type_copies
-            reg [1:0] word_type_copy;
-
-            (* keep *)
-            always @(posedge clk) begin
-                word_type_copy <= soon_type;
-            end
-
-            assign tap_type[2*copy +: 2] = word_type_copy;
-        end
-    endgenerate
-
     integer slot;
     integer tap;
-    integer lane;
 
     always @(*) begin
         for (row = 0; row < 8; row = row + 1) begin
@@ -820,8 +508,7 @@ module edf_level2 (
         end
         for (slot = 0; slot < 6; slot = slot + 1) begin
             for (tap = 0; tap < 8; tap = tap + 1) begin
-                lane = 4 * slot + tap / 2;
-                case (tap_type[2*lane +: 2])
+                case (word_type)
                     2'd0:    field_value = field_rows[tap_row(slot[1:0], tap[2:0])][12*slot+8 +: 12];
                     2'd1:    field_value = field_rows[tap_row(slot[1:0] + 2'd1, tap[2:0])][12*slot+4 +: 12];
                     default: field_value = field_rows[tap_row(slot[1:0] + 2'd2, tap[2:0])][12*slot +: 12];
@@ -873,72 +560,24 @@ module edf_level2 (
         end
     end
 
-    // Lane copies of the hold loads and of the dues. The first half is held
-    // when a word completes with the second due in the next cycle.
-    wire [LANES-1:0] hold_first_load;
-    wire [LANES-1:0] hold_second_load;
-    wire [LANES-1:0] held_first;
-    wire [LANES-1:0] held_any;
-
-    generate
-        for (copy = 0; copy < LANES; copy = copy + 1) begin : lane_copies
-            reg first_load;
-            reg second_load;
-            reg first;
-            reg any;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    first_load  <= 1'b0;
-                    second_load <= 1'b0;
-                    first       <= 1'b0;
-                    any         <= 1'b0;
-                end else begin
-                    first_load  <= soon_complete && (start_direct || first_due);
-                    second_load <= soon_complete;
-                    first       <= start_held;
-                    any         <= first_due || word_complete;
-                end
-            end
-
-            assign hold_first_load[copy]  = first_load;
-            assign hold_second_load[copy] = second_load;
-            assign held_first[copy]       = first;
-            assign held_any[copy]         = any;
-        end
-    endgenerate
-
-    // The held taps are chosen from registers, so a word that starts at once
-    // passes a single multiplexer
-    wire [287:0] filter_taps;
-
-    generate
-        for (part = 0; part < LANES; part = part + 1) begin : lanes
-            always @(posedge clk) begin
-                if (hold_first_load[part]) begin
-                    hold_first[24*part +: 24] <= direct_first[24*part +: 24];
-                end
-                if (hold_second_load[part]) begin
-                    hold_second[24*part +: 24] <= direct_second[24*part +: 24];
-                end
-            end
-
-            assign filter_taps[24*part +: 24] = !held_any[part] ? direct_first[24*part +: 24]
-                                              : held_first[part] ? hold_first[24*part +: 24]
-                                              : hold_second[24*part +: 24];
-        end
-    endgenerate
-
     always @(posedge clk) begin
+        if (start_held) begin
+            hold_first <= direct_first;
+        end
         if (word_complete) begin
+            hold_second <= direct_second;
             hold_late   <= start_held;
             hold_plane  <= capture_plane;
             hold_type   <= word_type;
             hold_group  <= word_group;
-            hold_parity <= word_parity;
+            hold_parity <= token_parity[capture_plane];
         end
     end
+
+    // The held taps are chosen from registers, so a word that starts at once
+    // passes a single multiplexer
+    wire [287:0] held_taps   = first_due ? hold_first : hold_second;
+    wire [287:0] filter_taps = (first_due || second_due) ? held_taps : direct_first;
 
     wire [25:0] filter_out [0:2];
 
@@ -1025,174 +664,55 @@ module edf_level2 (
     wire [1:0]  window_type  = column_type[4];
     wire [3:0]  window_group = column_group[4];
     wire        window_late  = column_late[4];
-    wire        window_move  = window_event && (window_type != 2'd0);
 
-    // Window controls are decoded from the tags of the stage before, each
-    // copy in its own register: the type for every 26 bits of the new
-    // columns, the plane for every 39 bits of the held ones, and the loads
-    // and shifts of every plane for every 26 or 52 bits that they enable.
-    localparam SHIFTS = 18;
+    reg  [103:0] pending [0:3];
+    reg  [51:0]  partial [0:3];
 
-    wire [7:0]          window_odd;
-    wire [7:0]          window_select;
-    wire [11:0]         first_load;
-    wire [7:0]          second_load;
-    wire [4*SHIFTS-1:0] window_shift;
+    wire [103:0] plane_pending = pending[window_plane];
+    wire [51:0]  plane_partial = partial[window_plane];
 
-    wire tag_first  = column_valid[3] && (column_type[3] == 2'd0);
-    wire tag_second = column_valid[3] && (column_type[3] == 2'd1);
-    wire tag_move   = column_valid[3] && (column_type[3] != 2'd0);
+    wire [103:0] column_low  = (window_type == 2'd1)
+                             ? {field_out[2], field_out[1], field_out[0], plane_partial[25:0]}
+                             : {field_out[1], field_out[0], plane_partial};
+    wire [103:0] column_high = (window_type == 2'd1) ? column_low : {field_out[5], field_out[4], field_out[3], field_out[2]};
+    wire [103:0] column_next = (window_type == 2'd1) ? plane_pending : column_low;
+    wire         window_move = window_event && (window_type != 2'd0);
 
-    generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : odd_copies
-            reg odd;
-
-            (* keep *)
-            always @(posedge clk) begin
-                odd <= (column_type[3] == 2'd1);
-            end
-
-            assign window_odd[copy] = odd;
+    always @(posedge clk) begin
+        if (window_event && (window_type == 2'd0)) begin
+            pending[window_plane]       <= {field_out[3], field_out[2], field_out[1], field_out[0]};
+            partial[window_plane][25:0] <= field_out[4];
         end
-
-        for (copy = 0; copy < 4; copy = copy + 1) begin : select_copies
-            reg [1:0] select;
-
-            (* keep *)
-            always @(posedge clk) begin
-                select <= column_plane[3];
-            end
-
-            assign window_select[2*copy +: 2] = select;
+        if (window_event && (window_type == 2'd1)) begin
+            partial[window_plane] <= {field_out[4], field_out[3]};
         end
-
-        for (copy = 0; copy < 12; copy = copy + 1) begin : first_copies
-            reg load;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    load <= 1'b0;
-                end else begin
-                    load <= tag_first && (column_plane[3] == copy / 3);
-                end
-            end
-
-            assign first_load[copy] = load;
-        end
-
-        for (copy = 0; copy < 8; copy = copy + 1) begin : second_copies
-            reg load;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    load <= 1'b0;
-                end else begin
-                    load <= tag_second && (column_plane[3] == copy / 2);
-                end
-            end
-
-            assign second_load[copy] = load;
-        end
-
-        for (copy = 0; copy < 4 * SHIFTS; copy = copy + 1) begin : shift_copies
-            reg shift;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    shift <= 1'b0;
-                end else begin
-                    shift <= tag_move && (column_plane[3] == copy / SHIFTS);
-                end
-            end
-
-            assign window_shift[copy] = shift;
-        end
-    endgenerate
-
-    // Pending columns of each plane, then the two halves of its partial one
-    wire [155:0] held_columns [0:3];
-
-    generate
-        for (plane = 0; plane < 4; plane = plane + 1) begin : holds
-            reg [103:0] pending;
-            reg [25:0]  partial_low;
-            reg [25:0]  partial_high;
-
-            always @(posedge clk) begin
-                if (first_load[3*plane]) begin
-                    pending[51:0] <= {field_out[1], field_out[0]};
-                end
-                if (first_load[3*plane+1]) begin
-                    pending[103:52] <= {field_out[3], field_out[2]};
-                end
-                if (first_load[3*plane+2] || second_load[2*plane]) begin
-                    partial_low <= second_load[2*plane] ? field_out[3] : field_out[4];
-                end
-                if (second_load[2*plane+1]) begin
-                    partial_high <= field_out[4];
-                end
-            end
-
-            assign held_columns[plane] = {partial_high, partial_low, pending};
-        end
-    endgenerate
-
-    wire [155:0] plane_held;
-
-    generate
-        for (part = 0; part < 4; part = part + 1) begin : held
-            wire [1:0] select = window_select[2*part +: 2];
-
-            assign plane_held[39*part +: 39] = select[1]
-                ? (select[0] ? held_columns[3][39*part +: 39] : held_columns[2][39*part +: 39])
-                : (select[0] ? held_columns[1][39*part +: 39] : held_columns[0][39*part +: 39]);
-        end
-    endgenerate
-
-    wire [103:0] plane_pending = plane_held[103:0];
-    wire [25:0]  plane_low     = plane_held[129:104];
-    wire [25:0]  plane_high    = plane_held[155:130];
-
-    // A type 1 word brings one column and the pending one moves in behind
-    // it. Types 0 and 2 bring two.
-    wire [103:0] even_high = {field_out[5], field_out[4], field_out[3], field_out[2]};
-    wire [103:0] odd_high  = {field_out[2], field_out[1], field_out[0], plane_low};
-    wire [103:0] even_next = {field_out[1], field_out[0], plane_high, plane_low};
-
-    wire [103:0] column_high;
-    wire [103:0] column_next;
-
-    generate
-        for (part = 0; part < 4; part = part + 1) begin : new_columns
-            assign column_high[26*part +: 26] = window_odd[part] ? odd_high[26*part +: 26] : even_high[26*part +: 26];
-            assign column_next[26*part +: 26] = window_odd[part+4] ? plane_pending[26*part +: 26] : even_next[26*part +: 26];
-        end
-    endgenerate
+    end
 
     // Column 1 is never a tap, so it is not kept
     wire [1039:0] window [0:3];
 
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : windows
-            reg  [1039:0] slots;
-            wire [1039:0] shifted = {column_high, column_next, slots[1039:208]};
+            reg [103:0] slots [0:9];
 
-            for (part = 0; part < 20; part = part + 1) begin : groups
-                if (part / 2 != 1) begin : kept
-                    localparam SHIFT = (part < 2) ? part : part - 2;
-
-                    always @(posedge clk) begin
-                        if (window_shift[SHIFTS*plane + SHIFT]) begin
-                            slots[52*part +: 52] <= shifted[52*part +: 52];
-                        end
-                    end
+            always @(posedge clk) begin
+                if (window_move && (window_plane == plane)) begin
+                    slots[0] <= slots[2];
+                    slots[2] <= slots[4];
+                    slots[3] <= slots[5];
+                    slots[4] <= slots[6];
+                    slots[5] <= slots[7];
+                    slots[6] <= slots[8];
+                    slots[7] <= slots[9];
+                    slots[8] <= column_next;
+                    slots[9] <= column_high;
                 end
             end
 
-            assign window[plane] = {slots[1039:208], 104'd0, slots[103:0]};
+            assign window[plane] = {
+                slots[9], slots[8], slots[7], slots[6], slots[5],
+                slots[4], slots[3], slots[2], 104'd0, slots[0]
+            };
         end
     endgenerate
 
@@ -1223,92 +743,58 @@ module edf_level2 (
     reg        pick_valid;
     integer    entry;
 
-    // Entries fill the queue from entry 0 up, so taking out the picked one
-    // moves each entry above it down by one. Every entry chooses between its
-    // own and the next register in parallel, instead of a scan.
+    // Compact the queue around the picked entry, then append new ones
     reg  [5:0] kept_valid;
     reg  [1:0] kept_plane  [0:5];
     reg  [4:0] kept_n      [0:5];
     reg        kept_parity [0:5];
     reg        kept_urgent [0:5];
     reg  [2:0] kept_wait   [0:5];
-    reg  [5:0] kept_ready;
-    reg  [5:0] kept_first;
     reg  [2:0] kept_count;
-    reg  [5:0] queue_ready;
+    integer    source;
 
     always @(*) begin
+        kept_valid = 6'd0;
         kept_count = 3'd0;
         for (entry = 0; entry < 6; entry = entry + 1) begin
-            queue_ready[entry] = queue_valid[entry] && (queue_wait[entry] <= 3'd1);
-        end
-        for (entry = 0; entry < 6; entry = entry + 1) begin
-            kept_valid[entry]  = 1'b0;
-            kept_ready[entry]  = 1'b0;
             kept_plane[entry]  = 2'd0;
             kept_n[entry]      = 5'd0;
             kept_parity[entry] = 1'b0;
             kept_urgent[entry] = 1'b0;
             kept_wait[entry]   = 3'd0;
-            if (pick_valid && (pick <= entry)) begin
-                if ((entry < 5) && queue_valid[(entry < 5) ? entry + 1 : 5]) begin
-                    kept_valid[entry]  = 1'b1;
-                    kept_ready[entry]  = queue_ready[(entry < 5) ? entry + 1 : 5];
-                    kept_plane[entry]  = queue_plane[(entry < 5) ? entry + 1 : 5];
-                    kept_n[entry]      = queue_n[(entry < 5) ? entry + 1 : 5];
-                    kept_parity[entry] = queue_parity[(entry < 5) ? entry + 1 : 5];
-                    kept_urgent[entry] = queue_urgent[(entry < 5) ? entry + 1 : 5];
-                    kept_wait[entry]   = queue_wait[(entry < 5) ? entry + 1 : 5];
-                end
-            end else if (queue_valid[entry]) begin
-                kept_valid[entry]  = 1'b1;
-                kept_ready[entry]  = queue_ready[entry];
-                kept_plane[entry]  = queue_plane[entry];
-                kept_n[entry]      = queue_n[entry];
-                kept_parity[entry] = queue_parity[entry];
-                kept_urgent[entry] = queue_urgent[entry];
-                kept_wait[entry]   = queue_wait[entry];
-            end
-            if (kept_wait[entry] != 3'd0) begin
-                kept_wait[entry] = kept_wait[entry] - 3'd1;
-            end
-            kept_count = kept_count + {2'd0, kept_valid[entry]};
         end
-        for (entry = 0; entry < 6; entry = entry + 1) begin
-            kept_first[entry] = !kept_valid[entry] && ((entry == 0) || kept_valid[(entry > 0) ? entry - 1 : 0]);
+        for (source = 0; source < 6; source = source + 1) begin
+            if (queue_valid[source] && !(pick_valid && (pick == source))) begin
+                kept_valid[kept_count]  = 1'b1;
+                kept_plane[kept_count]  = queue_plane[source];
+                kept_n[kept_count]      = queue_n[source];
+                kept_parity[kept_count] = queue_parity[source];
+                kept_urgent[kept_count] = queue_urgent[source];
+                kept_wait[kept_count]   = (queue_wait[source] == 3'd0) ? 3'd0 : queue_wait[source] - 3'd1;
+                kept_count = kept_count + 3'd1;
+            end
         end
     end
 
-    // The next cycle's pick is made from the kept entries, so that the
+    // The next cycle's pick is made from the compacted queue, so that the
     // window selects start from registers. Entries appended now wait at
     // least four cycles and never take part. Oldest entries sit lowest; an
     // urgent entry that is due goes first.
-    reg  [5:0] pick_urgent;
-    reg  [5:0] pick_among;
-    reg  [5:0] pick_choice;
     reg  [2:0] pick_next;
     reg        pick_next_valid;
-    reg  [1:0] pick_plane;
-    reg  [4:0] pick_n;
-    reg        pick_parity;
 
     always @(*) begin
-        for (entry = 0; entry < 6; entry = entry + 1) begin
-            pick_urgent[entry] = kept_ready[entry] && kept_urgent[entry];
-        end
-        pick_next_valid = (kept_ready != 6'd0);
-        pick_among      = (pick_urgent != 6'd0) ? pick_urgent : kept_ready;
-        pick_choice     = pick_next_valid ? (pick_among & (~pick_among + 6'd1)) : 6'd1;
+        pick_next_valid = 1'b0;
         pick_next       = 3'd0;
-        pick_plane      = 2'd0;
-        pick_n          = 5'd0;
-        pick_parity     = 1'b0;
-        for (entry = 0; entry < 6; entry = entry + 1) begin
-            if (pick_choice[entry]) begin
-                pick_next   = pick_next | entry[2:0];
-                pick_plane  = pick_plane | kept_plane[entry];
-                pick_n      = pick_n | kept_n[entry];
-                pick_parity = pick_parity | kept_parity[entry];
+        for (entry = 5; entry >= 0; entry = entry - 1) begin
+            if (kept_valid[entry] && (kept_wait[entry] == 3'd0)) begin
+                pick_next_valid = 1'b1;
+                pick_next       = entry[2:0];
+            end
+        end
+        for (entry = 5; entry >= 0; entry = entry - 1) begin
+            if (kept_valid[entry] && (kept_wait[entry] == 3'd0) && kept_urgent[entry]) begin
+                pick_next = entry[2:0];
             end
         end
     end
@@ -1316,6 +802,10 @@ module edf_level2 (
     reg  [1:0] start_plane;
     reg  [4:0] start_n;
     reg        start_parity;
+    reg        edge_zero;
+    reg        edge_one;
+    reg        edge_late;
+    reg        edge_last;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1327,109 +817,55 @@ module edf_level2 (
 
     always @(posedge clk) begin
         pick         <= pick_next;
-        start_plane  <= pick_plane;
-        start_n      <= pick_n;
-        start_parity <= pick_parity;
+        start_plane  <= kept_plane[pick_next];
+        start_n      <= kept_n[pick_next];
+        start_parity <= kept_parity[pick_next];
+        edge_zero    <= (kept_n[pick_next] == 5'd0);
+        edge_one     <= (kept_n[pick_next] == 5'd1);
+        edge_late    <= (kept_n[pick_next] == 5'd22);
+        edge_last    <= (kept_n[pick_next] == 5'd23);
     end
 
-    // Tap j of position n takes window slot tap_slot(j, tap_code(j, n)). The
-    // codes tell apart the positions at the edges of the row, 0, 1, 22 and
-    // 23, that mirror some taps.
-    function [1:0] tap_code;
-        input [2:0] tap;
-        input [4:0] n;
-        reg         zero;
-        reg         one;
-        reg         late;
-        reg         last;
-        begin
-            zero = (n == 5'd0);
-            one  = (n == 5'd1);
-            late = (n == 5'd22);
-            last = (n == 5'd23);
-            case (tap)
-                3'd0:    tap_code = zero ? 2'd1 : late ? 2'd2 : (one || last) ? 2'd3 : 2'd0;
-                3'd1:    tap_code = (zero || last) ? 2'd1 : late ? 2'd2 : 2'd0;
-                3'd2:    tap_code = (zero || late) ? 2'd1 : last ? 2'd2 : 2'd0;
-                3'd5:    tap_code = (late || last) ? 2'd1 : 2'd0;
-                3'd6:    tap_code = late ? 2'd1 : 2'd0;
-                default: tap_code = late ? 2'd1 : last ? 2'd2 : 2'd0;
-            endcase
-        end
-    endfunction
-
-    // Plane and tap selects of the next start, each copy in its own
-    // register: the plane for every 52 bits of the window and the code of a
-    // tap for every 26 bits of its column
-    localparam STARTS = 18;
-
-    wire [2*STARTS-1:0] start_select;
-    wire [63:0]         tap_select;
-
-    generate
-        for (copy = 0; copy < STARTS; copy = copy + 1) begin : start_copies
-            reg [1:0] select;
-
-            (* keep *)
-            always @(posedge clk) begin
-                select <= pick_plane;
-            end
-
-            assign start_select[2*copy +: 2] = select;
-        end
-
-        for (copy = 0; copy < 32; copy = copy + 1) begin : tap_copies
-            reg [1:0] code;
-
-            (* keep *)
-            always @(posedge clk) begin
-                code <= tap_code(copy / 4, pick_n);
-            end
-
-            assign tap_select[2*copy +: 2] = code;
-        end
-    endgenerate
-
-    // New entries go to the first free places of the kept queue
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             queue_valid <= 6'd0;
         end else begin
-            for (entry = 0; entry < 6; entry = entry + 1) begin
-                queue_valid[entry] <= kept_valid[entry]
-                                   || (head_due && kept_first[entry])
-                                   || (head_due && head_end && (entry >= 1) && kept_first[(entry >= 1) ? entry - 1 : 0])
-                                   || (head_due && head_end && (entry >= 2) && kept_first[(entry >= 2) ? entry - 2 : 0]);
+            queue_valid <= kept_valid;
+            if (head_due) begin
+                queue_valid[kept_count] <= 1'b1;
+                if (head_end) begin
+                    queue_valid[kept_count + 3'd1] <= 1'b1;
+                    queue_valid[kept_count + 3'd2] <= 1'b1;
+                end
             end
         end
     end
 
     always @(posedge clk) begin
         for (entry = 0; entry < 6; entry = entry + 1) begin
-            if (head_due && kept_first[entry]) begin
-                queue_plane[entry]  <= window_plane;
-                queue_n[entry]      <= head_n;
-                queue_parity[entry] <= column_parity[4];
-                queue_urgent[entry] <= head_urgent;
-                queue_wait[entry]   <= window_late ? 3'd3 : 3'd4;
-            end else if (head_due && head_end && (entry >= 1) && kept_first[(entry >= 1) ? entry - 1 : 0]) begin
-                queue_plane[entry]  <= window_plane;
-                queue_n[entry]      <= 5'd22;
-                queue_parity[entry] <= column_parity[4];
-                queue_urgent[entry] <= 1'b0;
-                queue_wait[entry]   <= window_late ? 3'd4 : 3'd5;
-            end else if (head_due && head_end && (entry >= 2) && kept_first[(entry >= 2) ? entry - 2 : 0]) begin
-                queue_plane[entry]  <= window_plane;
-                queue_n[entry]      <= 5'd23;
-                queue_parity[entry] <= column_parity[4];
-                queue_urgent[entry] <= 1'b0;
-                queue_wait[entry]   <= window_late ? 3'd5 : 3'd6;
-            end else begin
-                queue_plane[entry]  <= kept_plane[entry];
-                queue_n[entry]      <= kept_n[entry];
-                queue_parity[entry] <= kept_parity[entry];
-                queue_urgent[entry] <= kept_urgent[entry];
-                queue_wait[entry]   <= kept_wait[entry];
+            queue_plane[entry]  <= kept_plane[entry];
+            queue_n[entry]      <= kept_n[entry];
+            queue_parity[entry] <= kept_parity[entry];
+            queue_urgent[entry] <= kept_urgent[entry];
+            queue_wait[entry]   <= kept_wait[entry];
+        end
+        if (head_due) begin
+            queue_plane[kept_count]  <= window_plane;
+            queue_n[kept_count]      <= head_n;
+            queue_parity[kept_count] <= column_parity[4];
+            queue_urgent[kept_count] <= head_urgent;
+            queue_wait[kept_count]   <= window_late ? 3'd3 : 3'd4;
+            if (head_end) begin
+                queue_plane[kept_count + 3'd1]  <= window_plane;
+                queue_n[kept_count + 3'd1]      <= 5'd22;
+                queue_parity[kept_count + 3'd1] <= column_parity[4];
+                queue_urgent[kept_count + 3'd1] <= 1'b0;
+                queue_wait[kept_count + 3'd1]   <= window_late ? 3'd4 : 3'd5;
+                queue_plane[kept_count + 3'd2]  <= window_plane;
+                queue_n[kept_count + 3'd2]      <= 5'd23;
+                queue_parity[kept_count + 3'd2] <= column_parity[4];
+                queue_urgent[kept_count + 3'd2] <= 1'b0;
+                queue_wait[kept_count + 3'd2]   <= window_late ? 3'd5 : 3'd6;
             end
         end
     end
@@ -1440,61 +876,28 @@ module edf_level2 (
 
     // Window slot of each tap: columns 2n-4, 2n-2 .. 2n+3, 2n+5 are slots
     // 0, 2 .. 7, 9, mirrored at both edges of the row
-    function [3:0] tap_slot;
-        input [2:0]  tap;
-        input [1:0]  code;
-        reg   [15:0] slots;
-        begin
-            // Slots of codes 3, 2, 1 and 0
-            case (tap)
-                3'd0:    slots = {4'd4, 4'd2, 4'd8, 4'd0};
-                3'd1:    slots = {4'd4, 4'd4, 4'd6, 4'd2};
-                3'd2:    slots = {4'd7, 4'd7, 4'd5, 4'd3};
-                3'd3:    slots = {4'd8, 4'd8, 4'd6, 4'd4};
-                3'd4:    slots = {4'd9, 4'd9, 4'd7, 4'd5};
-                3'd5:    slots = {4'd8, 4'd6, 4'd8, 4'd6};
-                3'd6:    slots = {4'd9, 4'd7, 4'd9, 4'd7};
-                default: slots = {4'd5, 4'd5, 4'd7, 4'd9};
-            endcase
-            tap_slot = slots[4*code +: 4];
+
+    wire [1039:0] start_window = window[start_plane];
+
+    reg [103:0] plane_window [0:9];
+    reg [103:0] tap_column   [0:7];
+
+    integer column;
+
+    always @(*) begin
+        for (column = 0; column < 10; column = column + 1) begin
+            plane_window[column] = start_window[104*column +: 104];
         end
-    endfunction
-
-    wire [1039:0] start_window;
-    wire [831:0]  tap_columns;
-
-    genvar quarter;
-
-    generate
-        for (part = 0; part < 20; part = part + 1) begin : starts
-            if (part / 2 == 1) begin : unused
-                assign start_window[52*part +: 52] = 52'd0;
-            end else begin : used
-                localparam COPY = (part < 2) ? part : part - 2;
-
-                wire [1:0] select = start_select[2*COPY +: 2];
-
-                assign start_window[52*part +: 52] = select[1]
-                    ? (select[0] ? window[3][52*part +: 52] : window[2][52*part +: 52])
-                    : (select[0] ? window[1][52*part +: 52] : window[0][52*part +: 52]);
-            end
-        end
-
-        for (tap_index = 0; tap_index < 8; tap_index = tap_index + 1) begin : tap_columns_of
-            localparam [3:0] SLOT0 = tap_slot(tap_index, 2'd0);
-            localparam [3:0] SLOT1 = tap_slot(tap_index, 2'd1);
-            localparam [3:0] SLOT2 = tap_slot(tap_index, 2'd2);
-            localparam [3:0] SLOT3 = tap_slot(tap_index, 2'd3);
-
-            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : quarters
-                wire [1:0] code = tap_select[8*tap_index + 2*quarter +: 2];
-
-                assign tap_columns[104*tap_index + 26*quarter +: 26] = code[1]
-                    ? (code[0] ? start_window[104*SLOT3 + 26*quarter +: 26] : start_window[104*SLOT2 + 26*quarter +: 26])
-                    : (code[0] ? start_window[104*SLOT1 + 26*quarter +: 26] : start_window[104*SLOT0 + 26*quarter +: 26]);
-            end
-        end
-    endgenerate
+        tap_column[0] = (edge_late || edge_one || edge_last) ? (edge_late ? plane_window[2] : plane_window[4])
+                                                             : (edge_zero ? plane_window[8] : plane_window[0]);
+        tap_column[1] = edge_late ? plane_window[4] : ((edge_zero || edge_last) ? plane_window[6] : plane_window[2]);
+        tap_column[2] = edge_last ? plane_window[7] : ((edge_zero || edge_late) ? plane_window[5] : plane_window[3]);
+        tap_column[3] = edge_last ? plane_window[8] : (edge_late ? plane_window[6] : plane_window[4]);
+        tap_column[4] = edge_last ? plane_window[9] : (edge_late ? plane_window[7] : plane_window[5]);
+        tap_column[5] = (edge_late || edge_last) ? plane_window[8] : plane_window[6];
+        tap_column[6] = edge_late ? plane_window[9] : plane_window[7];
+        tap_column[7] = edge_last ? plane_window[5] : (edge_late ? plane_window[7] : plane_window[9]);
+    end
 
     // Filter 2t + s takes tree t, lowpass (s = 0) or highpass (s = 1)
     wire [13:0] row_low  [0:7];
@@ -1512,14 +915,14 @@ module edf_level2 (
                 .DELAY (1)
             ) u_row (
                 .clk     (clk),
-                .sample0 (tap_columns[104*LAST + OFFSET +: 13]),
-                .sample2 (tap_columns[104*(LAST ^ 1) + OFFSET +: 13]),
-                .sample3 (tap_columns[104*(LAST ^ 2) + OFFSET +: 13]),
-                .sample4 (tap_columns[104*(LAST ^ 3) + OFFSET +: 13]),
-                .sample5 (tap_columns[104*(LAST ^ 4) + OFFSET +: 13]),
-                .sample6 (tap_columns[104*(LAST ^ 5) + OFFSET +: 13]),
-                .sample7 (tap_columns[104*(LAST ^ 6) + OFFSET +: 13]),
-                .sample9 (tap_columns[104*(LAST ^ 7) + OFFSET +: 13]),
+                .sample0 (tap_column[LAST][OFFSET +: 13]),
+                .sample2 (tap_column[LAST ^ 1][OFFSET +: 13]),
+                .sample3 (tap_column[LAST ^ 2][OFFSET +: 13]),
+                .sample4 (tap_column[LAST ^ 3][OFFSET +: 13]),
+                .sample5 (tap_column[LAST ^ 4][OFFSET +: 13]),
+                .sample6 (tap_column[LAST ^ 5][OFFSET +: 13]),
+                .sample7 (tap_column[LAST ^ 6][OFFSET +: 13]),
+                .sample9 (tap_column[LAST ^ 7][OFFSET +: 13]),
                 .low     (row_low[filter]),
                 .high    (row_high[filter])
             );
@@ -1631,17 +1034,66 @@ module edf_level2 (
     // Word packing
     // ========================================================================
 
-    // Position n packs its 144 detail bits after the 48n bits before it, so
-    // n mod 4 sets the words and the part left for the next position. The
-    // selects and the queue choices are decoded a stage early, with a
-    // register for every group of about 44 loads.
-    wire [1:0] coming_phase  = filter_n[3][1:0];
-    wire [2:0] coming_base   = (coming_phase == 2'd0) ? 3'b010
-                             : (coming_phase == 2'd1) ? 3'b000
-                             : (coming_phase == 2'd2) ? 3'b001 : 3'b101;
-    wire [2:0] coming_valid  = (coming_phase == 2'd3) ? 3'b111 : 3'b011;
-    wire       coming_parity;
-    wire [2:0] coming_letter = coming_base ^ {3{coming_parity}};
+    reg  [47:0] detail_partial [0:3];
+
+    wire [1:0]  out_phase    = out_position[1:0];
+    wire [2:0]  out_group    = out_position[4:2];
+    wire [47:0] detail_carry = detail_partial[out_plane];
+
+    reg  [63:0] word_data  [0:2];
+    reg  [2:0]  word_valid;
+    reg  [3:0]  pack_index [0:2];
+    reg  [2:0]  word_base;
+    reg  [47:0] detail_rest;
+
+    always @(*) begin
+        word_data[2]  = detail[143:80];
+        word_valid    = 3'b011;
+        pack_index[2] = 4'd8;
+        case (out_phase)
+            2'd0: begin
+                word_data[0]  = detail[63:0];
+                word_data[1]  = detail[127:64];
+                pack_index[0] = 4'd0;
+                pack_index[1] = 4'd1;
+                word_base     = 3'b010;
+                detail_rest   = {32'd0, detail[143:128]};
+            end
+            2'd1: begin
+                word_data[0]  = {detail[47:0], detail_carry[15:0]};
+                word_data[1]  = detail[111:48];
+                pack_index[0] = 4'd2;
+                pack_index[1] = 4'd3;
+                word_base     = 3'b000;
+                detail_rest   = {16'd0, detail[143:112]};
+            end
+            2'd2: begin
+                word_data[0]  = {detail[31:0], detail_carry[31:0]};
+                word_data[1]  = detail[95:32];
+                pack_index[0] = 4'd4;
+                pack_index[1] = 4'd5;
+                word_base     = 3'b001;
+                detail_rest   = detail[143:96];
+            end
+            default: begin
+                word_data[0]  = {detail[15:0], detail_carry[47:0]};
+                word_data[1]  = detail[79:16];
+                pack_index[0] = 4'd6;
+                pack_index[1] = 4'd7;
+                word_base     = 3'b101;
+                detail_rest   = 48'd0;
+                word_valid[2] = 1'b1;
+            end
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (out_valid) begin
+            detail_partial[out_plane] <= detail_rest;
+        end
+    end
+
+    wire group_parity;
 
     edf_group_table u_group_table (
         .cycle_period (5'd0),
@@ -1652,167 +1104,9 @@ module edf_level2 (
         .group_offset (),
         .read_coarse  (1'b1),
         .read_half    (1'b0),
-        .read_index   ({1'b0, filter_n[3][4:2]}),
-        .read_parity  (coming_parity)
+        .read_index   ({1'b0, out_group}),
+        .read_parity  (group_parity)
     );
-
-    // Words that a queue takes from a position: the count, then the second
-    // and the first as one-hot choices among words 0 to 2
-    function [7:0] queue_take;
-        input [2:0] take;
-        reg   [1:0] count;
-        reg   [2:0] first;
-        reg   [2:0] second;
-        integer     index;
-        begin
-            first  = 3'b100;
-            second = 3'b100;
-            count  = 2'd0;
-            for (index = 0; index < 3; index = index + 1) begin
-                if (take[index]) begin
-                    if (count == 2'd0) begin
-                        first = 3'b001 << index;
-                    end else begin
-                        second = 3'b001 << index;
-                    end
-                    count = count + 2'd1;
-                end
-            end
-            queue_take = {count, second, first};
-        end
-    endfunction
-
-    wire [7:0] coming_take [0:1];
-
-    assign coming_take[0] = queue_take(coming_valid & ~coming_letter);
-    assign coming_take[1] = queue_take(coming_valid & coming_letter);
-
-    wire [7:0]  pack_phase;
-    wire [3:0]  pack_plane;
-    wire [23:0] take_first;
-    wire [23:0] take_second;
-    wire [7:0]  carry_load;
-    reg  [3:0]  take_count;
-
-    always @(posedge clk) begin
-        take_count <= {coming_take[1][7:6], coming_take[0][7:6]};
-    end
-
-    generate
-        for (copy = 0; copy < 4; copy = copy + 1) begin : phase_copies
-            reg [1:0] phase;
-
-            (* keep *)
-            always @(posedge clk) begin
-                phase <= coming_phase;
-            end
-
-            assign pack_phase[2*copy +: 2] = phase;
-        end
-
-        for (copy = 0; copy < 2; copy = copy + 1) begin : plane_copies
-            reg [1:0] select;
-
-            (* keep *)
-            always @(posedge clk) begin
-                select <= filter_plane[3];
-            end
-
-            assign pack_plane[2*copy +: 2] = select;
-        end
-
-        for (copy = 0; copy < 8; copy = copy + 1) begin : take_copies
-            reg [2:0] first;
-            reg [2:0] second;
-
-            (* keep *)
-            always @(posedge clk) begin
-                first  <= coming_take[copy / 4][2:0];
-                second <= coming_take[copy / 4][5:3];
-            end
-
-            assign take_first[3*copy +: 3]  = first;
-            assign take_second[3*copy +: 3] = second;
-        end
-
-        for (copy = 0; copy < 8; copy = copy + 1) begin : carry_copies
-            reg load;
-
-            (* keep *)
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    load <= 1'b0;
-                end else begin
-                    load <= filter_valid[3] && (filter_plane[3] == copy / 2);
-                end
-            end
-
-            assign carry_load[copy] = load;
-        end
-    endgenerate
-
-    // Words 0 and 1 of a position and the detail left for the next one
-    function [175:0] pack_words;
-        input [1:0]   phase;
-        input [143:0] values;
-        input [47:0]  carry;
-        begin
-            case (phase)
-                2'd0:    pack_words = {32'd0, values[143:128], values[127:64], values[63:0]};
-                2'd1:    pack_words = {16'd0, values[143:112], values[111:48], values[47:0], carry[15:0]};
-                2'd2:    pack_words = {values[143:96], values[95:32], values[31:0], carry[31:0]};
-                default: pack_words = {48'd0, values[79:16], values[15:0], carry[47:0]};
-            endcase
-        end
-    endfunction
-
-    wire [47:0]  detail_partial [0:3];
-    wire [47:0]  detail_carry;
-    wire [175:0] pack_out;
-
-    generate
-        for (plane = 0; plane < 4; plane = plane + 1) begin : carries
-            reg [47:0] rest;
-
-            always @(posedge clk) begin
-                if (carry_load[2*plane]) begin
-                    rest[23:0] <= pack_out[151:128];
-                end
-                if (carry_load[2*plane+1]) begin
-                    rest[47:24] <= pack_out[175:152];
-                end
-            end
-
-            assign detail_partial[plane] = rest;
-        end
-
-        for (part = 0; part < 2; part = part + 1) begin : carry_parts
-            wire [1:0] select = pack_plane[2*part +: 2];
-
-            assign detail_carry[24*part +: 24] = select[1]
-                ? (select[0] ? detail_partial[3][24*part +: 24] : detail_partial[2][24*part +: 24])
-                : (select[0] ? detail_partial[1][24*part +: 24] : detail_partial[0][24*part +: 24]);
-        end
-
-        for (part = 0; part < 4; part = part + 1) begin : pack_parts
-            wire [175:0] choice = pack_words(pack_phase[2*part +: 2], detail, detail_carry);
-
-            assign pack_out[44*part +: 44] = choice[44*part +: 44];
-        end
-    endgenerate
-
-    wire [1:0]  out_phase = out_position[1:0];
-    wire [2:0]  out_group = out_position[4:2];
-
-    wire [63:0] word_data  [0:2];
-    wire [3:0]  pack_index [0:2];
-
-    assign word_data[0]  = pack_out[63:0];
-    assign word_data[1]  = pack_out[127:64];
-    assign word_data[2]  = detail[143:80];
-    assign pack_index[0] = {1'b0, out_phase, 1'b0};
-    assign pack_index[1] = {1'b0, out_phase, 1'b1};
-    assign pack_index[2] = 4'd8;
 
     function [2:0] group_pack_index;
         input [3:0] word;
@@ -1834,10 +1128,12 @@ module edf_level2 (
     wire [8:0] group_base = COARSE_BASE + (out_parity ? 9'd30 : 9'd0) + {4'd0, out_group, 2'b00} + {6'd0, out_group};
 
     reg  [8:0] word_address [0:2];
+    reg  [2:0] word_letter;
 
     always @(*) begin
         for (slot = 0; slot < 3; slot = slot + 1) begin
             word_address[slot] = group_base + {6'd0, group_pack_index(pack_index[slot])};
+            word_letter[slot]  = word_base[slot] ^ group_parity;
         end
     end
 
@@ -1858,59 +1154,50 @@ module edf_level2 (
 
     genvar bank;
     genvar letter;
-    genvar half;
-    genvar slice;
 
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             for (letter = 0; letter < 2; letter = letter + 1) begin : letters
-                wire [73:0] first;
-                wire [73:0] second;
-                wire [73:0] head;
-                wire [5:0]  pops;
+                wire [2:0] take = word_valid & (letter ? word_letter : ~word_letter);
 
-                for (half = 0; half < 2; half = half + 1) begin : halves
-                    localparam COPY = 12 * letter + 6 * bank + 3 * half;
+                reg  [73:0] first;
+                reg  [73:0] second;
+                reg  [1:0]  count;
 
-                    wire [2:0] first_pick  = take_first[COPY +: 3];
-                    wire [2:0] second_pick = take_second[COPY +: 3];
+                integer index;
 
-                    assign first[37*half +: 37] = ({37{first_pick[0]}} & new_word[0][37*half +: 37])
-                                                | ({37{first_pick[1]}} & new_word[1][37*half +: 37])
-                                                | ({37{first_pick[2]}} & new_word[2][37*half +: 37]);
-
-                    assign second[37*half +: 37] = ({37{second_pick[0]}} & new_word[0][37*half +: 37])
-                                                 | ({37{second_pick[1]}} & new_word[1][37*half +: 37])
-                                                 | ({37{second_pick[2]}} & new_word[2][37*half +: 37]);
+                always @(*) begin
+                    first  = new_word[2];
+                    second = new_word[2];
+                    count  = 2'd0;
+                    for (index = 0; index < 3; index = index + 1) begin
+                        if (take[index]) begin
+                            if (count == 2'd0) begin
+                                first = new_word[index];
+                            end else begin
+                                second = new_word[index];
+                            end
+                            count = count + 2'd1;
+                        end
+                    end
                 end
 
                 // Two entries are enough, because a queue takes at most two
                 // words of a position and positions of its two planes leave
-                // it room (seen in the unit testbench over every strip mix).
-                // The queue is kept as six slices of the word, each with its
-                // own pointers, so that a pointer selects about 50 bits.
-                for (slice = 0; slice < 6; slice = slice + 1) begin : slices
-                    localparam LOW  = 74 * slice / 6;
-                    localparam HIGH = 74 * (slice + 1) / 6;
-
-                    edf_word_backlog #(
-                        .WIDTH (HIGH - LOW),
-                        .DEPTH (2)
-                    ) u_backlog (
-                        .clk        (clk),
-                        .reset_n    (reset_n),
-                        .push       (out_valid && (out_plane[0] == bank)),
-                        .push_count (take_count[2*letter +: 2]),
-                        .word0      (first[HIGH-1:LOW]),
-                        .word1      (second[HIGH-1:LOW]),
-                        .word2      (second[HIGH-1:LOW]),
-                        .pop        (pops[slice]),
-                        .head       (head[HIGH-1:LOW])
-                    );
-                end
-
-                assign backlog_pop[2*bank+letter]  = pops[0];
-                assign backlog_head[2*bank+letter] = head;
+                // it room (seen in the unit testbench over every strip mix)
+                edf_word_backlog #(
+                    .DEPTH (2)
+                ) u_backlog (
+                    .clk        (clk),
+                    .reset_n    (reset_n),
+                    .push       (out_valid && (out_plane[0] == bank)),
+                    .push_count (count),
+                    .word0      (first),
+                    .word1      (second),
+                    .word2      (second),
+                    .pop        (backlog_pop[2*bank+letter]),
+                    .head       (backlog_head[2*bank+letter])
+                );
             end
         end
     endgenerate
@@ -1931,253 +1218,12 @@ module edf_level2 (
     // Assertions
     // ========================================================================
 
-    // Slot decodes from the frame bus, as the registered ones must be
-    wire       bus_carry         = (frame_iota >= 3'd4);
-    wire [2:0] bus_slot_iota     = bus_carry ? frame_iota - 3'd4 : frame_iota + 3'd2;
-    wire [1:0] bus_slot_turn     = frame_turn + {1'b0, bus_carry};
-    wire       bus_roll          = bus_carry && (frame_turn == 2'd3);
-    wire [2:0] bus_slot_period   = frame_period + {2'b00, bus_roll};
-    wire       bus_slot_next     = bus_roll && (frame_period == 3'd7);
-    wire [1:0] bus_slot_group    = bus_slot_next ? next_number[1:0] : group_frame;
-    wire [1:0] bus_slot_plane    = bus_slot_turn - 2'd2;
-    wire       bus_slot_behind   = bus_slot_plane[1];
-    wire       bus_slot_old      = bus_slot_behind && (bus_slot_group == 2'd0) && (bus_slot_period == 3'd0) && !bus_slot_next;
-    wire [4:0] bus_slot_slice    = {bus_slot_group, bus_slot_period} - {4'd0, bus_slot_behind};
-    wire [3:0] bus_entry_k       = (bus_slot_iota < 3'd3) ? {bus_slot_iota, 1'b0} : {1'b0, bus_slot_iota} + 4'd3;
-    wire [8:0] bus_entry_first   = {bus_slot_slice, 3'b000} + {4'd0, bus_slot_slice} + {5'd0, bus_entry_k};
-    wire [8:0] bus_entry_second  = bus_entry_first + 9'd1;
-    wire       bus_entry_pair    = (bus_slot_iota < 3'd3);
-    wire [8:0] bus_entry_even    = bus_entry_first[0] ? bus_entry_second : bus_entry_first;
-    wire [8:0] bus_entry_odd     = bus_entry_first[0] ? bus_entry_first : bus_entry_second;
-
-    wire       bus_early         = (frame_iota < 3'd2);
-    wire [2:0] bus_iota          = bus_early ? frame_iota + 3'd4 : frame_iota - 3'd2;
-    wire [1:0] bus_plane         = frame_turn - {1'b0, bus_early} - 2'd2;
-    wire       bus_valid         = token_valid[bus_plane];
-    wire [4:0] bus_slice         = token_slice[bus_plane];
-    wire [3:0] bus_k             = (bus_iota < 3'd3) ? {bus_iota, 1'b0} : {1'b0, bus_iota} + 4'd3;
-    wire [8:0] bus_first         = {bus_slice, 3'b000} + {4'd0, bus_slice} + {5'd0, bus_k};
-    wire [8:0] bus_next          = bus_first + 9'd1;
-    wire       bus_pair          = (bus_iota < 3'd3);
-    wire       bus_second_live   = bus_valid && bus_pair;
-    wire       bus_complete_one  = bus_valid && (bus_first[2:0] == 3'd7);
-    wire       bus_complete_two  = bus_second_live && (bus_next[2:0] == 3'd7);
-    wire       bus_complete      = bus_complete_one || bus_complete_two;
-    wire [5:0] bus_index         = bus_complete_two ? bus_next[8:3] : bus_first[8:3];
-    wire [7:0] bus_load_first    = bus_valid ? (8'd1 << bus_first[2:0]) : 8'd0;
-    wire [7:0] bus_load_second   = bus_second_live ? (8'd1 << bus_next[2:0]) : 8'd0;
-    wire [7:0] bus_rows          = bus_load_first | bus_load_second;
-    wire [1:0] bus_type          = bus_index % 6'd3;
-
-    // Former selects of the row filter and of the word queues
-    wire [1039:0] bus_window     = window[start_plane];
-    wire          bus_zero       = (start_n == 5'd0);
-    wire          bus_one        = (start_n == 5'd1);
-    wire          bus_late       = (start_n == 5'd22);
-    wire          bus_last       = (start_n == 5'd23);
-    reg  [103:0]  bus_tap [0:7];
-
-    always @(*) begin
-        bus_tap[0] = (bus_late || bus_one || bus_last) ? (bus_late ? bus_window[208 +: 104] : bus_window[416 +: 104])
-                                                       : (bus_zero ? bus_window[832 +: 104] : bus_window[0 +: 104]);
-        bus_tap[1] = bus_late ? bus_window[416 +: 104] : ((bus_zero || bus_last) ? bus_window[624 +: 104] : bus_window[208 +: 104]);
-        bus_tap[2] = bus_last ? bus_window[728 +: 104] : ((bus_zero || bus_late) ? bus_window[520 +: 104] : bus_window[312 +: 104]);
-        bus_tap[3] = bus_last ? bus_window[832 +: 104] : (bus_late ? bus_window[624 +: 104] : bus_window[416 +: 104]);
-        bus_tap[4] = bus_last ? bus_window[936 +: 104] : (bus_late ? bus_window[728 +: 104] : bus_window[520 +: 104]);
-        bus_tap[5] = (bus_late || bus_last) ? bus_window[832 +: 104] : bus_window[624 +: 104];
-        bus_tap[6] = bus_late ? bus_window[936 +: 104] : bus_window[728 +: 104];
-        bus_tap[7] = bus_last ? bus_window[520 +: 104] : (bus_late ? bus_window[728 +: 104] : bus_window[936 +: 104]);
-    end
-
-    wire group_parity;
-
-    edf_group_table u_group_check (
-        .cycle_period (5'd0),
-        .group_valid  (),
-        .group_coarse (),
-        .group_half   (),
-        .group_index  (),
-        .group_offset (),
-        .read_coarse  (1'b1),
-        .read_half    (1'b0),
-        .read_index   ({1'b0, out_group}),
-        .read_parity  (group_parity)
-    );
-
-    wire [2:0] bus_word_base   = (out_phase == 2'd0) ? 3'b010 : (out_phase == 2'd1) ? 3'b000
-                               : (out_phase == 2'd2) ? 3'b001 : 3'b101;
-    wire [2:0] bus_word_valid  = (out_phase == 2'd3) ? 3'b111 : 3'b011;
-    wire [2:0] bus_word_letter = bus_word_base ^ {3{group_parity}};
-    wire [7:0] bus_take [0:1];
-
-    assign bus_take[0] = queue_take(bus_word_valid & ~bus_word_letter);
-    assign bus_take[1] = queue_take(bus_word_valid & bus_word_letter);
-
-    // Former serial compaction and pick of the position queue
-    reg  [5:0] serial_valid;
-    reg  [1:0] serial_plane  [0:5];
-    reg  [4:0] serial_n      [0:5];
-    reg        serial_parity [0:5];
-    reg        serial_urgent [0:5];
-    reg  [2:0] serial_wait   [0:5];
-    reg  [2:0] serial_count;
-    reg  [2:0] serial_pick;
-    reg        serial_pick_valid;
-    integer    serial_source;
-
-    always @(*) begin
-        serial_valid = 6'd0;
-        serial_count = 3'd0;
-        for (entry = 0; entry < 6; entry = entry + 1) begin
-            serial_plane[entry]  = 2'd0;
-            serial_n[entry]      = 5'd0;
-            serial_parity[entry] = 1'b0;
-            serial_urgent[entry] = 1'b0;
-            serial_wait[entry]   = 3'd0;
-        end
-        for (serial_source = 0; serial_source < 6; serial_source = serial_source + 1) begin
-            if (queue_valid[serial_source] && !(pick_valid && (pick == serial_source))) begin
-                serial_valid[serial_count]  = 1'b1;
-                serial_plane[serial_count]  = queue_plane[serial_source];
-                serial_n[serial_count]      = queue_n[serial_source];
-                serial_parity[serial_count] = queue_parity[serial_source];
-                serial_urgent[serial_count] = queue_urgent[serial_source];
-                serial_wait[serial_count]   = (queue_wait[serial_source] == 3'd0) ? 3'd0 : queue_wait[serial_source] - 3'd1;
-                serial_count = serial_count + 3'd1;
-            end
-        end
-        serial_pick_valid = 1'b0;
-        serial_pick       = 3'd0;
-        for (entry = 5; entry >= 0; entry = entry - 1) begin
-            if (serial_valid[entry] && (serial_wait[entry] == 3'd0)) begin
-                serial_pick_valid = 1'b1;
-                serial_pick       = entry[2:0];
-            end
-        end
-        for (entry = 5; entry >= 0; entry = entry - 1) begin
-            if (serial_valid[entry] && (serial_wait[entry] == 3'd0) && serial_urgent[entry]) begin
-                serial_pick = entry[2:0];
-            end
-        end
-    end
-
-    // The registered decodes hold their values for count 0 in the first
-    // cycle after reset. The unit testbench starts its frame bus at that
-    // edge, so they are compared from the second cycle on.
-    reg checks_on;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            checks_on <= 1'b0;
-        end else begin
-            checks_on <= 1'b1;
-        end
-    end
-
-    integer check;
-
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(word_complete && first_due));
             assert (!(head_due && ({1'b0, kept_count} + (head_end ? 4'd3 : 4'd1) > 4'd6)));
-
-            // Position queue filled from entry 0, picks a valid entry, and
-            // compacts and picks as the serial form
-            assert ((queue_valid & (queue_valid + 6'd1)) == 6'd0);
-            assert (!pick_valid || queue_valid[pick]);
-            assert (kept_valid == serial_valid);
-            assert (kept_count == serial_count);
-            assert (pick_next_valid == serial_pick_valid);
-            assert (pick_next == serial_pick);
-            for (entry = 0; entry < 6; entry = entry + 1) begin
-                assert (kept_first[entry] == (entry == serial_count));
-                assert (kept_plane[entry] == serial_plane[entry]);
-                assert (kept_n[entry] == serial_n[entry]);
-                assert (kept_parity[entry] == serial_parity[entry]);
-                assert (kept_urgent[entry] == serial_urgent[entry]);
-                assert (kept_wait[entry] == serial_wait[entry]);
-            end
-            assert (pick_plane == serial_plane[serial_pick]);
-            assert (pick_n == serial_n[serial_pick]);
-            assert (pick_parity == serial_parity[serial_pick]);
             for (entry = 0; entry < 6; entry = entry + 1) begin
                 assert (!(window_move && kept_valid[entry] && (kept_plane[entry] == window_plane)));
-            end
-
-        end
-        if (reset_n && checks_on) begin
-            // Frame count and lookup
-            assert ({ahead_turn, ahead_iota} == frame_ahead(frame_turn, frame_iota, 3'd1));
-            assert (local_last == frame_last);
-            assert (lookup_pointer == {2{next_pointer}});
-
-            // Requests and tokens
-            assert (plan_old == bus_slot_old);
-            assert (plan_plane == bus_slot_plane);
-            assert (plan_first == (bus_slot_iota == 3'd0));
-            assert (plan_a == (bus_entry_pair || !bus_entry_first[0]));
-            assert (plan_b == (bus_entry_pair || bus_entry_first[0]));
-            assert (plan_slice == bus_slot_slice);
-            assert ({plan_even_word, plan_even_row} == bus_entry_even);
-            assert ({plan_odd_word, plan_odd_row} == bus_entry_odd);
-            assert (token_write == (frame_iota == 3'd5));
-            assert (token_entry == frame_turn - 2'd1);
-
-            // Captures
-            assert (capture_plane == bus_plane);
-            for (check = 0; check < SELECTS; check = check + 1) begin
-                assert (capture_select[2*check +: 2] == bus_plane);
-            end
-            for (check = 0; check < 28; check = check + 1) begin
-                assert (row_load[check] == ((bus_plane == check / 7) && bus_rows[check % 7]));
-            end
-            for (check = 0; check < 8; check = check + 1) begin
-                assert (straddle_load[check] == ((bus_plane == check / 2) && bus_complete));
-            end
-            assert (word_complete == bus_complete);
-            assert (row_six == {4{bus_complete_two && (bus_first[2:0] == 3'd6)}});
-            if (bus_complete) begin
-                assert (word_type == bus_type);
-                assert (word_group == bus_index / 6'd3);
-                assert (word_parity == token_parity[bus_plane]);
-                assert (tap_type == {2*LANES{bus_type}});
-            end
-
-            // Column filter lanes
-            assert (hold_first_load == {LANES{bus_complete && second_due}});
-            assert (hold_second_load == {LANES{bus_complete}});
-            assert (held_first == {LANES{first_due}});
-            assert (held_any == {LANES{first_due || second_due}});
-
-            // Window controls
-            for (check = 0; check < 4; check = check + 1) begin
-                assert (first_load[3*check +: 3] == {3{window_event && (window_type == 2'd0) && (window_plane == check)}});
-                assert (second_load[2*check +: 2] == {2{window_event && (window_type == 2'd1) && (window_plane == check)}});
-                assert (window_shift[SHIFTS*check +: SHIFTS] == {SHIFTS{window_move && (window_plane == check)}});
-            end
-            if (window_event) begin
-                assert (window_odd == {8{window_type == 2'd1}});
-                assert (window_select == {4{window_plane}});
-            end
-
-            // Row filter selects
-            if (pick_valid) begin
-                assert (start_select == {STARTS{start_plane}});
-                for (check = 0; check < 8; check = check + 1) begin
-                    assert (tap_columns[104*check +: 104] === bus_tap[check]);
-                end
-            end
-
-            // Packing selects and queue choices
-            for (check = 0; check < 8; check = check + 1) begin
-                assert (carry_load[check] == (out_valid && (out_plane == check / 2)));
-            end
-            if (out_valid) begin
-                assert (pack_phase == {4{out_phase}});
-                assert (pack_plane == {2{out_plane}});
-                assert (take_first == {{4{bus_take[1][2:0]}}, {4{bus_take[0][2:0]}}});
-                assert (take_second == {{4{bus_take[1][5:3]}}, {4{bus_take[0][5:3]}}});
-                assert (take_count == {bus_take[1][7:6], bus_take[0][7:6]});
             end
         end
     end

@@ -93,95 +93,25 @@ module edf_pass (
         end
     endfunction
 
-    // Frame position as the inputs show it
-    wire [4:0] input_cycle       = {frame_turn, 2'b00} + {1'b0, frame_turn, 1'b0} + {2'b00, frame_iota};
-    wire [4:0] input_period      = {frame_number[1:0], frame_period} + 5'd16;
-    wire [2:0] input_step        = step_of(input_period);
-    wire [6:0] input_time        = step_cycle(input_period, input_step, input_cycle);
-    wire       input_period_end  = input_cycle == 5'd23;
-    wire       input_frame_end   = input_period_end && (frame_period == 3'd7);
-    wire [4:0] input_cycle_next  = input_period_end ? 5'd0 : input_cycle + 5'd1;
-    wire [2:0] input_frame_next  = input_period_end ? frame_period + 3'd1 : frame_period;
-    wire [15:0] input_number_next = frame_number + {15'd0, input_frame_end && frame_work};
-    wire       input_work_next   = input_frame_end ? frame_work_next : frame_work;
-    wire [4:0] input_period_next = {input_number_next[1:0], input_frame_next} + 5'd16;
-    wire [2:0] input_step_next   = step_of(input_period_next);
-    wire [6:0] input_time_next   = step_cycle(input_period_next, input_step_next, input_cycle_next);
+    wire [4:0] cycle_now  = {frame_turn, 2'b00} + {1'b0, frame_turn, 1'b0} + {2'b00, frame_iota};
+    wire [4:0] period_now = {frame_number[1:0], frame_period} + 5'd16;
+    wire [2:0] step_now   = step_of(period_now);
+    wire [6:0] time_now   = step_cycle(period_now, step_now, cycle_now);
 
-    // Position two cycles ahead. Whether that cycle works is only known
-    // from frame_work_next in the frame's last cycle, so it stays out.
-    wire       ahead_frame_end   = (input_cycle == 5'd22) && (frame_period == 3'd7);
-    wire       ahead_period_end  = input_cycle_next == 5'd23;
-    wire [4:0] later_cycle       = ahead_period_end ? 5'd0 : input_cycle_next + 5'd1;
-    wire [2:0] later_frame       = ahead_period_end ? input_frame_next + 3'd1 : input_frame_next;
-    wire [1:0] later_number      = input_number_next[1:0] + {1'b0, ahead_frame_end && input_work_next};
-    wire [4:0] later_period      = {later_number, later_frame} + 5'd16;
-    wire [2:0] later_step        = step_of(later_period);
-    wire [6:0] later_time        = step_cycle(later_period, later_step, later_cycle);
+    wire       period_end  = cycle_now == 5'd23;
+    wire       frame_end   = period_end && (frame_period == 3'd7);
+    wire [4:0] cycle_next  = period_end ? 5'd0 : cycle_now + 5'd1;
+    wire [2:0] frame_next  = period_end ? frame_period + 3'd1 : frame_period;
+    wire [1:0] number_next = frame_number[1:0] + {1'b0, frame_end && frame_work};
+    wire       work_next   = frame_end ? frame_work_next : frame_work;
+    wire [4:0] period_next = {number_next, frame_next} + 5'd16;
+    wire [2:0] step_next   = step_of(period_next);
+    wire [6:0] time_next   = step_cycle(period_next, step_next, cycle_next);
 
-    wire       step_soon_ahead   = later_time == 7'd0;
-    wire       pass_soon_ahead   = (later_time == 7'd0) && (later_step == 3'd0);
-    wire       window_soon_ahead = (later_cycle == 5'd0) || (later_cycle == 5'd2) || (later_cycle == 5'd4)
-                                   || (later_cycle == 5'd6) || (later_cycle == 5'd12) || (later_cycle == 5'd18);
-
-    // Slot decodes, registered a cycle ahead. These flops have no reset:
-    // they load through reset, when the frame counter stands at its start,
-    // so that they are right in the first cycle after it.
-    reg        work_now;
-    reg        frame_end_now;
-    reg        frame_count;
-    reg        quarter_count;
-    reg  [2:0] step_now;
-    reg        step_begin;
-    reg        pass_begin;
-    reg        plan_time;
-    reg        plan_take;
-    reg [13:0] plan_cycle;
-    reg  [2:0] step_next;
-    reg        step_soon;
-    reg        pass_soon;
-    reg        window_soon;
-    reg  [1:0] detail_soon;
-
-    always @(posedge clk) begin
-        work_now      <= input_work_next;
-        frame_end_now <= ahead_frame_end;
-        frame_count   <= ahead_frame_end && input_work_next;
-        quarter_count <= ahead_frame_end && input_work_next && (input_number_next[1:0] == 2'd3);
-        step_now      <= input_step_next;
-        step_begin    <= input_work_next && (input_time_next == 7'd0);
-        pass_begin    <= input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0);
-        plan_time     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
-        plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
-        plan_cycle    <= input_number_next[15:2];
-        step_next     <= later_step;
-        step_soon     <= step_soon_ahead;
-        pass_soon     <= pass_soon_ahead;
-        window_soon   <= window_soon_ahead;
-        detail_soon   <= {(later_cycle == 5'd3) || (later_cycle == 5'd10),
-                          (later_cycle == 5'd3) || (later_cycle == 5'd16)};
-    end
-
-    wire work_next       = frame_end_now ? frame_work_next : work_now;
-
-    // Step start for the read request ports only, from a flop of its own
-    // so that the ports stay off the wide step_begin_next net
-    reg  step_soon_working;
-
-    always @(posedge clk) begin
-        step_soon_working <= input_work_next && step_soon_ahead;
-    end
-
-    wire step_begin_read = frame_end_now ? (frame_work_next && step_soon) : step_soon_working;
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (step_begin_read == (work_next && step_soon));
-        end
-    end
-
-    wire step_begin_next = work_next && step_soon;
-    wire pass_begin_next = work_next && pass_soon;
+    wire step_begin_next = work_next && (time_next == 7'd0);
+    wire pass_begin_next = step_begin_next && (step_next == 3'd0);
+    wire step_begin      = frame_work && (time_now == 7'd0);
+    wire pass_begin      = step_begin && (step_now == 3'd0);
 
     // Free-running time stamp for the order of the pushes
     reg [7:0] tick;
@@ -191,23 +121,6 @@ module edf_pass (
             tick <= 8'd0;
         end else begin
             tick <= tick + 8'd1;
-        end
-    end
-
-    // Ready stamp of an in-place word that enters now
-    reg [7:0] tick_place;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            tick_place <= 8'd2;
-        end else begin
-            tick_place <= tick + 8'd3;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (tick_place == tick + 8'd2);
         end
     end
 
@@ -221,10 +134,10 @@ module edf_pass (
             frame_mod7  <= 3'd0;
             frame_mod21 <= 5'd0;
             cycle_mod5  <= 3'd0;
-        end else if (frame_count) begin
+        end else if (frame_end && frame_work) begin
             frame_mod7  <= (frame_mod7 == 3'd6) ? 3'd0 : frame_mod7 + 3'd1;
             frame_mod21 <= (frame_mod21 == 5'd20) ? 5'd0 : frame_mod21 + 5'd1;
-            if (quarter_count) begin
+            if (frame_number[1:0] == 2'd3) begin
                 cycle_mod5 <= (cycle_mod5 == 3'd4) ? 3'd0 : cycle_mod5 + 3'd1;
             end
         end
@@ -237,6 +150,11 @@ module edf_pass (
     // The next pass is set up in period 31 of the current one, into the bank
     // that the current pass does not use. Pass j of a strip starting in
     // frame F is the one of 4-frame cycle F/4 + j + 6.
+    wire plan_time = frame_work && (period_now == 5'd31) && (cycle_now == 5'd0);
+    wire plan_take = frame_work && (period_now == 5'd31) && (cycle_now == 5'd1);
+
+    wire [13:0] plan_cycle = frame_number[15:2];
+
     reg [7:0]  plan_active;
     reg [7:0]  plan_raw;
     reg [7:0]  plan_synth;
@@ -554,7 +472,8 @@ module edf_pass (
     // Per macro: the raw group's words first (5 on F0, 4 on F1), then word
     // by word the synthesised rows. Requests go out in order at the window
     // slots 0, 2, 4, 6, 12 and 18 of each period.
-    wire window_slot = work_next && window_soon;
+    wire window_slot = work_next && ((cycle_next == 5'd0) || (cycle_next == 5'd2) || (cycle_next == 5'd4)
+                                  || (cycle_next == 5'd6) || (cycle_next == 5'd12) || (cycle_next == 5'd18));
 
     reg  [4:0]  read_count [0:1];
     wire [2:0]  read_word_now [0:1];
@@ -568,118 +487,6 @@ module edf_pass (
     wire        raw_take_next = step_begin_next && config_raw[next_bank] && (step_next != 3'd6);
     wire [2:0]  issue_raw_slot   = config_raw_slot[issue_bank];
     wire [11:0] issue_synth_slot = config_synth_slot[issue_bank];
-
-    // ------------------------------------------------------------------------
-    // Words completed by the reads, a cycle ahead
-    // ------------------------------------------------------------------------
-
-    // The reads of a cycle in which the next cycle works, from the read
-    // state: issue, word done, its word number, and the state after it.
-    function [14:0] read_plan;
-        input       macro;
-        input       begin_step;
-        input       window;
-        input [4:0] count_held;
-        input [2:0] word_held;
-        input [1:0] row_held;
-        input       raw_begin;
-        input [2:0] rows_begin;
-        input [2:0] words_begin;
-        input       raw_held;
-        input [2:0] rows_held;
-        input [2:0] words_held;
-        reg   [4:0] count;
-        reg   [2:0] word;
-        reg   [1:0] row;
-        reg   [2:0] rows;
-        reg   [4:0] raw_words;
-        reg         synth_part;
-        reg         issue;
-        reg         done;
-        reg   [4:0] count_after;
-        reg   [2:0] word_after;
-        reg   [1:0] row_after;
-        begin
-            count      = begin_step ? 5'd0 : count_held;
-            word       = begin_step ? 3'd0 : word_held;
-            row        = begin_step ? 2'd0 : row_held;
-            rows       = begin_step ? rows_begin : rows_held;
-            raw_words  = (begin_step ? raw_begin : raw_held) ? (macro ? 5'd4 : 5'd5) : 5'd0;
-            synth_part = count >= raw_words;
-            issue      = window && (!synth_part || ((rows != 3'd0)
-                                                    && (word < (begin_step ? words_begin : words_held))));
-            done       = issue && synth_part && ({1'b0, row} == rows - 3'd1);
-            count_after = count_held;
-            word_after  = word_held;
-            row_after   = row_held;
-            if (begin_step || issue) begin
-                count_after = count + {4'd0, issue};
-                word_after  = word;
-                row_after   = row;
-                if (issue && synth_part) begin
-                    if ({1'b0, row} == rows - 3'd1) begin
-                        row_after  = 2'd0;
-                        word_after = word + 3'd1;
-                    end else begin
-                        row_after = row + 2'd1;
-                    end
-                end
-            end
-            read_plan = {issue, done, word, count_after, word_after, row_after};
-        end
-    endfunction
-
-    // Bank and step settings of this cycle when it works, and of the next
-    // cycle after it
-    wire       work_bank        = pass_soon ? !issue_bank : issue_bank;
-    wire [2:0] words_of_step    = ((step_next == 3'd0) || (step_next == 3'd6)) ? 3'd3 : 3'd6;
-    wire       raw_of_step      = config_raw[work_bank] && (step_next != 3'd6);
-    wire [2:0] words_ahead      = ((later_step == 3'd0) || (later_step == 3'd6)) ? 3'd3 : 3'd6;
-    wire       plan_write_raw   = plan_take ? role_raw : config_raw[plan_bank];
-    wire [2:0] plan_write_count = plan_take ? (role_synth ? synth_count[2:0] : 3'd0) : config_count[plan_bank];
-    wire       next_bank_work   = pass_soon_ahead ? !work_bank : work_bank;
-    wire       raw_next_work    = ((next_bank_work == plan_bank) ? plan_write_raw : config_raw[next_bank_work])
-                                  && (later_step != 3'd6);
-    wire [2:0] rows_next_work   = (next_bank_work == plan_bank) ? plan_write_count : config_count[next_bank_work];
-    wire       issue_raw_work   = step_soon ? raw_of_step : issue_raw;
-    wire [2:0] issue_count_work = step_soon ? config_count[work_bank] : issue_count;
-    wire [2:0] issue_words_work = step_soon ? words_of_step : issue_words;
-
-    reg  [11:0] word_done_ahead;
-    reg  [11:0] word_done_work;
-    reg  [11:0] word_done_next_work;
-    reg  [14:0] plan_now [0:1];
-    reg  [14:0] plan_after_work [0:1];
-
-    always @(*) begin
-        word_done_work      = 12'd0;
-        word_done_next_work = 12'd0;
-        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-            plan_now[g2] = read_plan(g2[0], step_soon, window_soon, read_count[g2], read_word[g2], read_row[g2],
-                                     raw_of_step, config_count[work_bank], words_of_step,
-                                     issue_raw, issue_count, issue_words);
-            plan_after_work[g2] = read_plan(g2[0], step_soon_ahead, window_soon_ahead,
-                                            plan_now[g2][9:5], plan_now[g2][4:2], plan_now[g2][1:0],
-                                            raw_next_work, rows_next_work, words_ahead,
-                                            issue_raw_work, issue_count_work, issue_words_work);
-            word_done_work      = word_done_work
-                                  | ({11'd0, plan_now[g2][13]} << {plan_now[g2][12:10], g2[0]});
-            word_done_next_work = word_done_next_work
-                                  | ({11'd0, plan_after_work[g2][13]} << {plan_after_work[g2][12:10], g2[0]});
-        end
-    end
-
-    // The value is used only in a working cycle. After an idle cycle that
-    // is cycle 191, and cycle 190 before it has no read and no step start,
-    // so the state after it is the same whether it works or not. No word
-    // is done in the reset state.
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            word_done_ahead <= 12'd0;
-        end else begin
-            word_done_ahead <= word_done_next_work;
-        end
-    end
 
     function [8:0] window_row;
         input [2:0] slot;
@@ -706,31 +513,11 @@ module edf_pass (
             wire       more_rows  = {2'b00, word} < words;
             wire [2:0] row_slot   = row_slots[3*row +: 3];
 
-            // The request ports take both addresses (step start, held step)
-            // and the issue of a working cycle from registers, and only the
-            // work flag and its own step start select after them.
-            wire       raw_held        = issue_raw && (read_count[g] < ((g == 0) ? 5'd5 : 5'd4));
-            wire [8:0] address_begin   = raw_of_step
-                                         ? window_row(config_raw_slot[work_bank]) + {4'd0, step_next, 2'b00}
-                                           + {5'd0, step_next, 1'b0}
-                                         : window_row(config_synth_slot[work_bank][2:0]) + {3'd0, word_half_of(step_next)};
-            wire [8:0] address_held    = raw_held
-                                         ? window_row(issue_raw_slot) + {3'd0, issue_raw_half} + {4'd0, read_count[g]}
-                                         : window_row(issue_synth_slot[3*read_row[g] +: 3]) + {3'd0, issue_word_half}
-                                           + {6'd0, read_word[g]};
-
             assign read_word_now[g]  = word;
             assign read_raw[g]       = !synth_part;
-            assign read_issue[g]     = work_next && plan_now[g][14];
-            assign read_address[g]   = step_begin_read ? address_begin : address_held;
-
-            always @(posedge clk) begin
-                if (reset_n) begin
-                    assert (read_issue[g] == (window_slot && (!synth_part || ((rows != 3'd0) && more_rows))));
-                    assert (read_address[g] == (!synth_part ? window_row(raw_slot) + {3'd0, raw_half} + {4'd0, count}
-                                                            : window_row(row_slot) + {3'd0, word_half} + {6'd0, word}));
-                end
-            end
+            assign read_issue[g]     = window_slot && (!synth_part || ((rows != 3'd0) && more_rows));
+            assign read_address[g]   = !synth_part ? window_row(raw_slot) + {3'd0, raw_half} + {4'd0, count}
+                                                   : window_row(row_slot) + {3'd0, word_half} + {6'd0, word};
             assign read_word_done[g] = read_issue[g] && synth_part && ({1'b0, row} == rows - 3'd1);
 
             always @(posedge clk or negedge reset_n) begin
@@ -760,20 +547,8 @@ module edf_pass (
     assign window_address_a = read_address[0];
     assign window_address_b = read_address[1];
 
-    // The means of the raw group are taken with its first read. Only the
-    // work flag passes through after frame_work_next, and the rest comes
-    // straight from registers because the selector's valid depends on it.
-    wire mean_raw_begin = config_raw[pass_soon ? !issue_bank : issue_bank] && (step_next != 3'd6);
-    wire mean_raw_later = issue_raw && (read_count[0] == 5'd0);
-    wire mean_ready     = window_soon && (step_soon ? mean_raw_begin : mean_raw_later);
-
-    assign mean_take = work_next && mean_ready;
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (mean_take == (read_issue[0] && read_raw[0] && (step_begin_next ? 1'b1 : (read_count[0] == 5'd0))));
-        end
-    end
+    // The means of the raw group are taken with its first read
+    assign mean_take = read_issue[0] && read_raw[0] && (step_begin_next ? 1'b1 : (read_count[0] == 5'd0));
 
     reg [191:0] group_means;
 
@@ -849,32 +624,6 @@ module edf_pass (
         end
     end
 
-    // Copies of the tail-step flag, one per word of the raw step vector and
-    // one for the column select. Each copy loads from its neighbour when
-    // held, so that synthesis keeps them apart.
-    reg [12:0] event_tail;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            event_tail <= 13'd0;
-        end else if (step_begin_next) begin
-            event_tail <= {13{step_next == 3'd6}};
-        end else begin
-            event_tail <= {event_tail[0], event_tail[12:1]};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (event_tail == {13{event_step == 3'd6}});
-        end
-    end
-
-    wire [2:0] event_step_ahead    = step_begin_next ? step_next : event_step;
-    wire       event_raw_ahead     = step_begin_next ? config_raw[next_bank] : event_raw;
-    wire [3:0] event_columns_ahead = step_begin_next ? (((step_next == 3'd0) || (step_next == 3'd6)) ? 4'd4 : 4'd8)
-                                                     : event_columns;
-
     // ========================================================================
     // Word completion of the synthesised rows
     // ========================================================================
@@ -885,16 +634,9 @@ module edf_pass (
     reg [11:0] word_read_late [0:1];
     wire [11:0] word_read_next;
 
-    assign word_read_next = work_next ? ((step_soon ? 12'd0 : word_read) | word_done_ahead) : word_read;
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (word_read_next == ((step_begin_next ? 12'd0 : word_read)
-                                       | ({11'd0, read_word_done[0]} << {read_word_now[0], 1'b0})
-                                       | ({11'd0, read_word_done[1]} << {read_word_now[1], 1'b1})));
-            assert (!work_next || (word_done_ahead == word_done_work));
-        end
-    end
+    assign word_read_next = (step_begin_next ? 12'd0 : word_read)
+                          | ({11'd0, read_word_done[0]} << {read_word_now[0], 1'b0})
+                          | ({11'd0, read_word_done[1]} << {read_word_now[1], 1'b1});
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -908,7 +650,7 @@ module edf_pass (
             if (step_begin_next) begin
                 word_read_late[0] <= 12'd0;
                 word_read_late[1] <= 12'd0;
-            end else if (work_now) begin
+            end else if (frame_work) begin
                 word_read_late[0] <= word_read;
                 word_read_late[1] <= word_read_late[0];
             end
@@ -948,39 +690,21 @@ module edf_pass (
             localparam [6:0] ORIGIN = 22 + 2 * g;
             localparam [3:0] COLUMN = g;
 
-            wire [6:0] spaced     = (event_step == 3'd0) ? SPACED_FIRST : (event_step == 3'd6) ? SPACED_TAIL : SPACED_STEP;
-            wire       in_step    = COLUMN < event_columns;
-            wire [6:0] time_soon  = input_time + 7'd1;
-            wire       soon_ok    = ((event_step == 3'd6) || (time_soon >= ORIGIN)) && (time_soon >= spaced);
-            wire       last_cycle = (event_step == 3'd6) ? (input_time == 7'd47) : (input_time == 7'd119);
-            wire       time_check = frame_work && event_raw && in_step && !last_cycle && soon_ok;
-
-            // Time window of the column, a cycle ahead
-            wire [6:0] spaced_ahead = (event_step_ahead == 3'd0) ? SPACED_FIRST
-                                    : (event_step_ahead == 3'd6) ? SPACED_TAIL : SPACED_STEP;
-            wire [6:0] soon_ahead   = input_time_next + 7'd1;
-            wire       last_ahead   = (event_step_ahead == 3'd6) ? (input_time_next == 7'd47) : (input_time_next == 7'd119);
-            reg        column_time;
-
-            always @(posedge clk) begin
-                column_time <= input_work_next && event_raw_ahead && (COLUMN < event_columns_ahead) && !last_ahead
-                               && ((event_step_ahead == 3'd6) || (soon_ahead >= ORIGIN)) && (soon_ahead >= spaced_ahead);
-            end
-
+            wire [6:0] spaced    = (event_step == 3'd0) ? SPACED_FIRST : (event_step == 3'd6) ? SPACED_TAIL : SPACED_STEP;
+            wire [6:0] origin    = ORIGIN;
+            wire       in_step   = COLUMN < event_columns;
+            wire [6:0] time_soon = time_now + 7'd1;
+            wire       soon_ok   = ((event_step == 3'd6) || (time_soon >= origin)) && (time_soon >= spaced);
             wire [1:0] words_soon = column_words(word_read_next, g[2:0]);
             wire [1:0] words_late = column_words(word_read_late[1], g[2:0]);
             wire       paced_soon = !event_paced || (words_soon == 2'b11);
+            wire       last_cycle = (event_step == 3'd6) ? (time_now == 7'd47) : (time_now == 7'd119);
 
-            assign raw_ready_set[g] = column_time && !raw_ready_done[g] && paced_soon;
-
-            always @(posedge clk) begin
-                if (reset_n) begin
-                    assert (column_time == time_check);
-                end
-            end
+            assign raw_ready_set[g] = frame_work && event_raw && in_step && !raw_ready_done[g]
+                                      && !last_cycle && soon_ok && paced_soon;
 
             always @(*) begin
-                release_now[g]   = work_now && event_synth && in_step && !release_done[g]
+                release_now[g]   = frame_work && event_synth && in_step && !release_done[g]
                                    && (!event_paced || raw_ready_done[g]) && (words_late == 2'b11);
             end
         end
@@ -995,7 +719,7 @@ module edf_pass (
         end else if (step_begin_next) begin
             raw_ready_done <= 8'd0;
             release_done   <= 8'd0;
-        end else if (work_now) begin
+        end else if (frame_work) begin
             raw_ready_done <= raw_ready_done | raw_ready_set;
             release_done   <= release_done | release_now;
         end
@@ -1040,9 +764,7 @@ module edf_pass (
             if (raw_arrive_a && (arrive_index[0][2] == i[2:0])) begin
                 raw_group_next[128*i +: 64] = read_data_f0;
             end
-        end
-        for (i = 0; i < 4; i = i + 1) begin
-            if (raw_arrive_b && (arrive_index[1][2] == i[2:0])) begin
+            if (raw_arrive_b && (arrive_index[1][2] == i[2:0]) && (i < 4)) begin
                 raw_group_next[128*i+64 +: 64] = read_data_f1;
             end
         end
@@ -1099,7 +821,7 @@ module edf_pass (
     reg [4:0]   row_pair;
 
     wire         raw_group_start  = raw_arrive_a && (arrive_index[0][2] == 3'd0);
-    reg  [191:0] row_new_position;
+    wire [191:0] row_new_position = position_values(raw_group_next, group_means, row_taken[1:0]);
     wire         row_new_ready    = (row_taken < 3'd4) && ({1'b0, row_taken} < position_count_next) && !raw_group_start;
     wire         row_extra_ready  = (row_taken == 3'd4) && (row_step == 3'd5) && (row_extra != 2'd2);
     wire         row_shift        = !row_busy && (row_new_ready || row_extra_ready);
@@ -1139,48 +861,6 @@ module edf_pass (
                     row_busy <= 1'b0;
                 end
             end
-        end
-    end
-
-    // The new position is picked by one-hot copies of row_taken[1:0], one
-    // per tree. Each copy advances on its own, so that no flop drives the
-    // whole 192-bit select.
-    reg [3:0] row_pick [0:3];
-    integer   position;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                row_pick[i] <= 4'b0001;
-            end
-        end else begin
-            for (i = 0; i < 4; i = i + 1) begin
-                if (raw_group_start) begin
-                    row_pick[i] <= 4'b0001;
-                end else if (row_shift && row_new_ready) begin
-                    row_pick[i] <= {row_pick[i][2:0], row_pick[i][3]};
-                end
-            end
-        end
-    end
-
-    always @(*) begin
-        row_new_position = 192'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            for (position = 0; position < 4; position = position + 1) begin
-                row_new_position[48*i +: 48] = row_new_position[48*i +: 48]
-                                               | ({48{row_pick[i][position]}}
-                                                  & {raw_group_next[144*position+36*i +: 36], group_means[48*position+12*i +: 12]});
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                assert (row_pick[i] == (4'b0001 << row_taken[1:0]));
-            end
-            assert (row_new_position === position_values(raw_group_next, group_means, row_taken[1:0]));
         end
     end
 
@@ -1283,16 +963,10 @@ module edf_pass (
     end
 
     // Word rw of the step is bits 64 rw of the step's columns
-    wire [767:0] raw_tail_vector = {384'd0, raw_column[11], raw_column[10], raw_column[9], raw_column[8]};
-    wire [767:0] raw_body_vector = {raw_column[7], raw_column[6], raw_column[5], raw_column[4],
-                                    raw_column[3], raw_column[2], raw_column[1], raw_column[0]};
-    wire [767:0] raw_step_vector;
-
-    generate
-        for (g = 0; g < 12; g = g + 1) begin : g_raw_step_word
-            assign raw_step_vector[64*g +: 64] = event_tail[g] ? raw_tail_vector[64*g +: 64] : raw_body_vector[64*g +: 64];
-        end
-    endgenerate
+    wire [767:0] raw_step_vector = (event_step == 3'd6)
+        ? {384'd0, raw_column[11], raw_column[10], raw_column[9], raw_column[8]}
+        : {raw_column[7], raw_column[6], raw_column[5], raw_column[4],
+           raw_column[3], raw_column[2], raw_column[1], raw_column[0]};
     wire [8:0] raw_word_base = window_row(config_raw_slot[event_bank]) + {3'd0, word_half_of(event_step)};
 
     // ========================================================================
@@ -1352,7 +1026,7 @@ module edf_pass (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             stage_arrived <= 12'd0;
-        end else if (work_now) begin
+        end else if (frame_work) begin
             stage_arrived <= stage_arrived_next;
         end
     end
@@ -1367,10 +1041,10 @@ module edf_pass (
     // and 2j+1 of all trees are out six cycles later.
     reg [3:0] column_next;
 
-    wire [3:0] column_raw_entry = event_tail[12] ? column_next + 4'd8 : column_next;
+    wire [3:0] column_raw_entry = (event_step == 3'd6) ? column_next + 4'd8 : column_next;
     wire [1:0] column_have      = column_words(stage_arrived_next, column_next[2:0]);
     wire       column_raw       = !event_paced || raw_column_done[column_raw_entry];
-    wire       column_start     = work_now && event_synth && (column_next < event_columns)
+    wire       column_start     = frame_work && event_synth && (column_next < event_columns)
                                   && (column_have == 2'b11) && column_raw && !step_begin;
 
     always @(posedge clk or negedge reset_n) begin
@@ -1383,61 +1057,21 @@ module edf_pass (
         end
     end
 
-    // Copies of the column count, one per 32-bit lane of the column
-    // selects: lanes 0 to 11 for the synthesised rows, 12 to 14 for the raw
-    // column. Each copy counts from its own value, so that synthesis keeps
-    // them apart.
-    reg [3:0] column_lane [0:14];
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            for (i = 0; i < 15; i = i + 1) begin
-                column_lane[i] <= 4'd0;
-            end
-        end else if (step_begin) begin
-            for (i = 0; i < 15; i = i + 1) begin
-                column_lane[i] <= 4'd0;
-            end
-        end else if (column_start) begin
-            for (i = 0; i < 15; i = i + 1) begin
-                column_lane[i] <= column_lane[i] + 4'd1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            for (i = 0; i < 15; i = i + 1) begin
-                assert (column_lane[i] == column_next);
-            end
-        end
-    end
-
     // Column k of the step from synthesised row r: 96 bits from word a_k
     reg [95:0] synth_column [0:3];
-    reg [95:0] raw_use_column;
-    reg [95:0] column_choice;
-    reg [3:0]  raw_entry_lane;
-    integer    lane;
 
     always @(*) begin
         for (r = 0; r < 4; r = r + 1) begin
-            for (lane = 0; lane < 3; lane = lane + 1) begin
-                case (column_lane[3*r+lane][1:0])
-                    2'd0:    column_choice = {stage_next[r][1][31:0], stage_next[r][0]};
-                    2'd1:    column_choice = {stage_next[r][2], stage_next[r][1][63:32]};
-                    2'd2:    column_choice = {stage_next[r][4][31:0], stage_next[r][3]};
-                    default: column_choice = {stage_next[r][5], stage_next[r][4][63:32]};
-                endcase
-                synth_column[r][32*lane +: 32] = column_choice[32*lane +: 32];
-            end
-        end
-        for (lane = 0; lane < 3; lane = lane + 1) begin
-            raw_entry_lane = event_tail[12] ? column_lane[12+lane] + 4'd8 : column_lane[12+lane];
-            column_choice  = raw_column[raw_entry_lane];
-            raw_use_column[32*lane +: 32] = column_choice[32*lane +: 32];
+            case (column_next[1:0])
+                2'd0:    synth_column[r] = {stage_next[r][1][31:0], stage_next[r][0]};
+                2'd1:    synth_column[r] = {stage_next[r][2], stage_next[r][1][63:32]};
+                2'd2:    synth_column[r] = {stage_next[r][4][31:0], stage_next[r][3]};
+                default: synth_column[r] = {stage_next[r][5], stage_next[r][4][63:32]};
+            endcase
         end
     end
+
+    wire [95:0] raw_use_column = raw_column[column_raw_entry];
     wire [14:0] source_now     = config_source[event_bank];
 
     reg [95:0] column_row [0:4];
@@ -1589,77 +1223,24 @@ module edf_pass (
     reg [3:0]  fresh_count;
     wire       kept_pop;
     wire       fresh_pop;
-    wire       kept_start;
-    wire       fresh_start;
-    reg  [2:0] kept_drop;
-    reg  [2:0] fresh_drop;
 
     wire       column_twice = (column_out_number == 6'd0) || (column_out_number == 6'd47);
     wire [5:0] kept_base    = kept_count - {5'd0, kept_pop};
     wire [3:0] fresh_base   = fresh_count - {3'd0, fresh_pop};
-    wire [5:0] kept_count_next  = kept_base + (column_out ? (column_twice ? 6'd2 : 6'd1) : 6'd0);
-    wire [3:0] fresh_count_next = fresh_base + (column_out ? (column_twice ? 4'd2 : 4'd1) : 4'd0);
-
-    // Shift enables, one flop per entry (per half entry of the new-row
-    // window) so that no gate drives a whole queue. Each copy follows its
-    // own value, which keeps synthesis from merging the copies.
-    reg [KEPT_DEPTH-1:0]    kept_shift;
-    reg [2*FRESH_DEPTH-1:0] fresh_shift;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            kept_shift  <= {KEPT_DEPTH{1'b0}};
-            fresh_shift <= {2*FRESH_DEPTH{1'b0}};
-        end else begin
-            kept_shift  <= {KEPT_DEPTH{kept_start}} | (kept_shift & {KEPT_DEPTH{kept_drop != 3'd1}});
-            fresh_shift <= {2*FRESH_DEPTH{fresh_start}} | (fresh_shift & {2*FRESH_DEPTH{fresh_drop != 3'd1}});
-        end
-    end
-
-    // Entries that take the next column, a cycle ahead
-    wire       column_ahead       = column_tag[4][7];
-    wire       column_twice_ahead = (column_tag[4][5:0] == 6'd0) || (column_tag[4][5:0] == 6'd47);
-    wire       kept_pop_ahead     = kept_start || (kept_pop && (kept_drop != 3'd1));
-    wire       fresh_pop_ahead    = fresh_start || (fresh_pop && (fresh_drop != 3'd1));
-    wire [5:0] kept_base_ahead    = kept_count_next - {5'd0, kept_pop_ahead};
-    wire [3:0] fresh_base_ahead   = fresh_count_next - {3'd0, fresh_pop_ahead};
-    reg  [KEPT_DEPTH-1:0]  kept_load;
-    reg  [FRESH_DEPTH-1:0] fresh_load;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            kept_load  <= {KEPT_DEPTH{1'b0}};
-            fresh_load <= {FRESH_DEPTH{1'b0}};
-        end else begin
-            for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
-                kept_load[i] <= column_ahead && ((kept_base_ahead == i[5:0])
-                                                 || (column_twice_ahead && (kept_base_ahead + 6'd1 == i[5:0])));
-            end
-            for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
-                fresh_load[i] <= column_ahead && ((fresh_base_ahead == i[3:0])
-                                                  || (column_twice_ahead && (fresh_base_ahead + 4'd1 == i[3:0])));
-            end
-        end
-    end
 
     always @(posedge clk) begin
         for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
-            if (kept_load[i]) begin
+            if (column_out && ((kept_base == i[5:0]) || (column_twice && (kept_base + 6'd1 == i[5:0])))) begin
                 kept[i] <= column_out_odd;
-            end else if (kept_shift[i] && (i < KEPT_DEPTH - 1)) begin
+            end else if (kept_pop && (i < KEPT_DEPTH - 1)) begin
                 kept[i] <= kept[(i < KEPT_DEPTH - 1) ? i + 1 : i];
             end
         end
         for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
-            if (fresh_load[i]) begin
-                fresh[i][47:0] <= column_out_even;
-            end else if (fresh_shift[2*i] && (i < FRESH_DEPTH - 1)) begin
-                fresh[i][47:0] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i][47:0];
-            end
-            if (fresh_load[i]) begin
-                fresh[i][96:48] <= {column_out_bank, column_out_odd};
-            end else if (fresh_shift[2*i+1] && (i < FRESH_DEPTH - 1)) begin
-                fresh[i][96:48] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i][96:48];
+            if (column_out && ((fresh_base == i[3:0]) || (column_twice && (fresh_base + 4'd1 == i[3:0])))) begin
+                fresh[i] <= {column_out_bank, column_out_odd, column_out_even};
+            end else if (fresh_pop && (i < FRESH_DEPTH - 1)) begin
+                fresh[i] <= fresh[(i < FRESH_DEPTH - 1) ? i + 1 : i];
             end
         end
     end
@@ -1669,23 +1250,8 @@ module edf_pass (
             kept_count  <= 6'd0;
             fresh_count <= 4'd0;
         end else begin
-            kept_count  <= kept_count_next;
-            fresh_count <= fresh_count_next;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (kept_shift == {KEPT_DEPTH{kept_pop}});
-            assert (fresh_shift == {2*FRESH_DEPTH{fresh_pop}});
-            for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
-                assert (kept_load[i] == (column_out && ((kept_base == i[5:0])
-                                                        || (column_twice && (kept_base + 6'd1 == i[5:0])))));
-            end
-            for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
-                assert (fresh_load[i] == (column_out && ((fresh_base == i[3:0])
-                                                         || (column_twice && (fresh_base + 4'd1 == i[3:0])))));
-            end
+            kept_count  <= kept_base + (column_out ? (column_twice ? 6'd2 : 6'd1) : 6'd0);
+            fresh_count <= fresh_base + (column_out ? (column_twice ? 4'd2 : 4'd1) : 4'd0);
         end
     end
 
@@ -1700,36 +1266,13 @@ module edf_pass (
     // cycle as the strip with new rows, which then owns slots 1 to 3.
     reg [3:0] fresh_word;
     reg [3:0] kept_word;
+    reg [2:0] fresh_drop;
+    reg [2:0] kept_drop;
     reg       kept_bank;
     reg [4:0] kept_word_left;
     wire [3:0] low_room;
 
-    // Bank of the oldest column in the new-row window, and its top-row
-    // flag, a cycle ahead
-    wire fresh_first_bank = fresh_load[0] ? column_out_bank : fresh_shift[1] ? fresh[1][96] : fresh[0][96];
-    wire event_bank_ahead = pass_begin ? !event_bank : event_bank;
-    wire fresh_bank_ahead = (fresh_count_next != 4'd0) ? fresh_first_bank : event_bank_ahead;
-    wire top_ahead        = (plan_take && (plan_bank == fresh_bank_ahead)) ? plan_top : config_top[fresh_bank_ahead];
-    reg  fresh_bank;
-    reg  fresh_top;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            fresh_bank <= 1'b0;
-            fresh_top  <= 1'b0;
-        end else begin
-            fresh_bank <= fresh_bank_ahead;
-            fresh_top  <= top_ahead;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (fresh_bank == ((fresh_count != 4'd0) ? fresh[0][96] : event_bank));
-            assert (fresh_top == config_top[fresh_bank]);
-        end
-    end
-
+    wire fresh_bank      = (fresh_count != 4'd0) ? fresh[0][96] : event_bank;
     wire fresh_kept_pop  = config_kept_pop[fresh_bank] && !config_kept_only[fresh_bank];
     wire [3:0] fresh_slots = config_slot_valid[fresh_bank] & {3'b111, !config_kept_only[fresh_bank]};
 
@@ -1764,7 +1307,7 @@ module edf_pass (
             end else if (fresh_drop != 3'd0) begin
                 fresh_drop <= fresh_drop - 3'd1;
             end
-            if (kept_start) begin
+            if ((fresh_go && fresh_kept_pop) || kept_go) begin
                 kept_drop <= (kept_word == 4'd15) ? 3'd5 : 3'd3;
                 kept_word <= kept_word + 4'd1;
             end else if (kept_drop != 3'd0) begin
@@ -1773,10 +1316,8 @@ module edf_pass (
         end
     end
 
-    assign fresh_start = fresh_go;
-    assign kept_start  = (fresh_go && fresh_kept_pop) || kept_go;
-    assign fresh_pop   = fresh_drop != 3'd0;
-    assign kept_pop    = kept_drop != 3'd0;
+    assign fresh_pop = fresh_drop != 3'd0;
+    assign kept_pop  = kept_drop != 3'd0;
 
     wire [239:0] window_kept;
     wire [239:0] window_even;
@@ -1801,7 +1342,7 @@ module edf_pass (
             edf_pass_lowpass u_lowpass (
                 .clk          (clk),
                 .row_type     (g[1:0]),
-                .row_top      ((g == 1) && fresh_top),
+                .row_top      ((g == 1) && config_top[fresh_bank]),
                 .row_bottom   ((g == 0) && kept_go),
                 .kept_columns (window_kept),
                 .even_columns (window_even),
@@ -1846,12 +1387,6 @@ module edf_pass (
     wire [4:0] low_new_word [0:3];
     wire       low_write_taken [0:3];
 
-    // Store state and new word of each slot as they will be next cycle,
-    // for the take selects below
-    reg  [2:0] low_valid_ahead [0:3];
-    reg  [4:0] low_word_ahead [0:3][0:2];
-    wire [4:0] low_new_word_ahead [0:3];
-
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_low_store
             wire       write = low_write[1][g] && !low_write_taken[g];
@@ -1860,22 +1395,6 @@ module edf_pass (
             wire       parity = low_parity[g] ^ (low_write_word[1][g] < low_last_word[g]);
 
             assign low_new_word[g] = {parity, low_write_word[1][g]};
-
-            wire       parity_kept = low_write[1][g] ? parity : low_parity[g];
-            wire [3:0] last_kept   = low_write[1][g] ? low_write_word[1][g] : low_last_word[g];
-
-            assign low_new_word_ahead[g] = {parity_kept ^ (low_write_word[0][g] < last_kept), low_write_word[0][g]};
-
-            always @(*) begin
-                for (e = 0; e < 3; e = e + 1) begin
-                    low_valid_ahead[g][e] = low_store_valid[g][e] && !low_take[g][e];
-                    low_word_ahead[g][e]  = low_store_word[g][e];
-                    if (write && (free == e[1:0])) begin
-                        low_valid_ahead[g][e] = 1'b1;
-                        low_word_ahead[g][e]  = low_new_word[g];
-                    end
-                end
-            end
 
             always @(*) begin
                 free = 2'd0;
@@ -1904,7 +1423,13 @@ module edf_pass (
                     low_parity[g]      <= 1'b0;
                     low_last_word[g]   <= 4'd0;
                 end else begin
-                    low_store_valid[g] <= low_valid_ahead[g];
+                    for (e = 0; e < 3; e = e + 1) begin
+                        if (write && (free == e[1:0])) begin
+                            low_store_valid[g][e] <= 1'b1;
+                        end else if (low_take[g][e]) begin
+                            low_store_valid[g][e] <= 1'b0;
+                        end
+                    end
                     if (low_write[1][g]) begin
                         low_parity[g]    <= parity;
                         low_last_word[g] <= low_write_word[1][g];
@@ -1942,7 +1467,8 @@ module edf_pass (
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_detail
-            wire       slot_time  = work_next && detail_soon[g];
+            wire       slot_time  = work_next && ((cycle_next == 5'd3) || ((g == 0) ? (cycle_next == 5'd16)
+                                                                                   : (cycle_next == 5'd10)));
             wire [4:0] first_word = issue_detail_first + {4'd0, issue_detail_first[0] ^ g[0]};
             wire [1:0] slot       = issue_slot0_last ? detail_order[g] + 2'd1 : detail_order[g];
             wire [4:0] word_now   = (detail_word[g] == 5'd0) ? first_word : detail_word[g];
@@ -1954,13 +1480,6 @@ module edf_pass (
             assign detail_slot[g]    = slot;
             assign detail_number[g]  = word_now;
             assign detail_issue[g]   = slot_time && live && issue_slot_valid[slot] && in_range;
-
-            always @(posedge clk) begin
-                if (reset_n) begin
-                    assert (slot_time == (input_work_next && ((input_cycle_next == 5'd3)
-                                                              || (input_cycle_next == ((g == 0) ? 5'd16 : 5'd10)))));
-                end
-            end
             assign detail_address[g] = DETAIL_BASE + {1'b0, ring, 3'b000} + {3'd0, ring, 1'b0} + {5'd0, word_now[4:1]};
 
             always @(posedge clk or negedge reset_n) begin
@@ -2045,39 +1564,12 @@ module edf_pass (
     endgenerate
 
     // F0 reads the even words and F1 the odd ones, so entry e of a row
-    // only takes words from macro e mod 2. The entry strobes are decoded a
-    // cycle before the data arrives.
-    reg [7:0] detail_hit [0:3];
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            for (r = 0; r < 4; r = r + 1) begin
-                detail_hit[r] <= 8'd0;
-            end
-        end else begin
-            for (r = 0; r < 4; r = r + 1) begin
-                for (e = 0; e < 8; e = e + 1) begin
-                    detail_hit[r][e] <= arrive_detail[e%2][1] && (arrive_detail_slot[e%2][1] == r[1:0])
-                                        && (arrive_detail_tag[e%2][1][2:0] == e[2:0]);
-                end
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            for (r = 0; r < 4; r = r + 1) begin
-                for (e = 0; e < 8; e = e + 1) begin
-                    assert (detail_hit[r][e] == (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
-                                                 && (arrive_detail_tag[e%2][2][2:0] == e[2:0])));
-                end
-            end
-        end
-    end
+    // only takes words from macro e mod 2.
     always @(posedge clk) begin
         for (r = 0; r < 4; r = r + 1) begin
             for (e = 0; e < 8; e = e + 1) begin
-                if (detail_hit[r][e]) begin
+                if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
+                    && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
                     detail_store[r][e] <= (e % 2 == 1) ? read_data_f1 : read_data_f0;
                 end
             end
@@ -2094,7 +1586,8 @@ module edf_pass (
         end else begin
             for (r = 0; r < 4; r = r + 1) begin
                 for (e = 0; e < 8; e = e + 1) begin
-                    if (detail_hit[r][e]) begin
+                    if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
+                        && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
                         detail_tag[r][e] <= arrive_detail_tag[e%2][2];
                     end
                 end
@@ -2139,7 +1632,8 @@ module edf_pass (
         for (r = 0; r < 4; r = r + 1) begin
             for (e = 0; e < 8; e = e + 1) begin
                 tag_view[r][e] = detail_tag[r][e];
-                if (detail_hit[r][e]) begin
+                if (arrive_detail[e%2][2] && (arrive_detail_slot[e%2][2] == r[1:0])
+                    && (arrive_detail_tag[e%2][2][2:0] == e[2:0])) begin
                     tag_view[r][e] = arrive_detail_tag[e%2][2];
                 end
             end
@@ -2332,136 +1826,44 @@ module edf_pass (
     // ========================================================================
 
     // The lowpass comes from the slot's store or, in the cycle it is
-    // written, straight from the datapath. The selects are registered a
-    // cycle ahead from the entry that leaves the wait queue and from the
-    // store state of the next cycle, so extract_slot drives no wide select.
+    // written, straight from the datapath.
     reg [71:0] take_value [0:1];
     reg        take_bank [0:1];
     reg        take_found [0:1];
     reg        take_direct [0:1];
 
-    reg [3:0]  take_low [0:1];
-    reg [11:0] take_store [0:1];
-    reg [11:0] take_clear [0:1];
-    reg [3:0]  take_bypass [0:1];
-    reg        take_hit [0:1];
-
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : g_take_ahead
-            wire [1:0] slot = final_entry[g][6:5];
-            wire [4:0] word = final_entry[g][4:0];
-            reg  [3:0]  low_ahead;
-            reg  [11:0] store_ahead;
-            reg  [11:0] match_ahead;
-            reg  [3:0]  bypass_ahead;
-
-            always @(*) begin
-                for (r = 0; r < 4; r = r + 1) begin
-                    for (e = 0; e < 3; e = e + 1) begin
-                        match_ahead[3*r+e] = (slot == r[1:0]) && low_valid_ahead[r][e]
-                                             && (low_word_ahead[r][e] == word);
-                    end
-                    store_ahead[3*r+2] = match_ahead[3*r+2];
-                    store_ahead[3*r+1] = match_ahead[3*r+1] && !match_ahead[3*r+2];
-                    store_ahead[3*r]   = match_ahead[3*r] && !match_ahead[3*r+1] && !match_ahead[3*r+2];
-                    low_ahead[r]       = (slot == r[1:0]) && (match_ahead[3*r +: 3] == 3'd0);
-                    bypass_ahead[r]    = (slot == r[1:0]) && low_write[0][r] && (low_new_word_ahead[r] == word);
-                end
-            end
-
-            always @(posedge clk) begin
-                take_low[g]   <= low_ahead;
-                take_store[g] <= store_ahead;
-            end
-
-            always @(posedge clk or negedge reset_n) begin
-                if (!reset_n) begin
-                    take_clear[g]  <= 12'd0;
-                    take_bypass[g] <= 4'd0;
-                    take_hit[g]    <= 1'b0;
-                end else begin
-                    take_clear[g]  <= final_valid[g] ? match_ahead : 12'd0;
-                    take_bypass[g] <= final_valid[g] ? bypass_ahead : 4'd0;
-                    take_hit[g]    <= bypass_ahead != 4'd0;
-                end
-            end
-        end
-    endgenerate
-
     always @(*) begin
         for (r = 0; r < 4; r = r + 1) begin
-            low_take[r] = take_clear[0][3*r +: 3] | take_clear[1][3*r +: 3];
+            low_take[r] = 3'd0;
         end
         for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-            take_value[g2]  = 72'd0;
-            take_bank[g2]   = 1'b0;
-            for (r = 0; r < 4; r = r + 1) begin
-                take_value[g2] = take_value[g2] | ({72{take_low[g2][r]}} & low_value[r]);
-                take_bank[g2]  = take_bank[g2] | (take_low[g2][r] & low_write_bank[1][r]);
-                for (e = 0; e < 3; e = e + 1) begin
-                    take_value[g2] = take_value[g2] | ({72{take_store[g2][3*r+e]}} & low_store[r][e]);
-                    take_bank[g2]  = take_bank[g2] | (take_store[g2][3*r+e] & low_store_bank[r][e]);
+            take_value[g2]  = low_value[extract_slot[g2]];
+            take_bank[g2]   = low_write_bank[1][extract_slot[g2]];
+            take_found[g2]  = 1'b0;
+            take_direct[g2] = 1'b0;
+            if (low_write[1][extract_slot[g2]] && (low_new_word[extract_slot[g2]] == extract_word[g2])) begin
+                take_found[g2]  = 1'b1;
+                take_direct[g2] = 1'b1;
+            end
+            for (e = 0; e < 3; e = e + 1) begin
+                if (low_store_valid[extract_slot[g2]][e] && (low_store_word[extract_slot[g2]][e] == extract_word[g2])) begin
+                    take_value[g2] = low_store[extract_slot[g2]][e];
+                    take_bank[g2]  = low_store_bank[extract_slot[g2]][e];
+                    take_found[g2] = 1'b1;
+                    if (extract_valid[g2]) begin
+                        low_take[extract_slot[g2]][e] = 1'b1;
+                    end
                 end
             end
-            take_direct[g2] = take_hit[g2];
-            take_found[g2]  = take_hit[g2] || (take_low[g2] == 4'd0);
         end
     end
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_taken
-            assign low_write_taken[g] = take_bypass[0][g] || take_bypass[1][g];
+            assign low_write_taken[g] = (extract_valid[0] && take_direct[0] && (extract_slot[0] == g))
+                                        || (extract_valid[1] && take_direct[1] && (extract_slot[1] == g));
         end
     endgenerate
-
-    // Old form of the take, against which the registered selects are checked
-    reg [71:0] check_value [0:1];
-    reg        check_bank [0:1];
-    reg        check_found [0:1];
-    reg        check_direct [0:1];
-    reg [2:0]  check_take [0:3];
-
-    always @(*) begin
-        for (r = 0; r < 4; r = r + 1) begin
-            check_take[r] = 3'd0;
-        end
-        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-            check_value[g2]  = low_value[extract_slot[g2]];
-            check_bank[g2]   = low_write_bank[1][extract_slot[g2]];
-            check_found[g2]  = 1'b0;
-            check_direct[g2] = 1'b0;
-            if (low_write[1][extract_slot[g2]] && (low_new_word[extract_slot[g2]] == extract_word[g2])) begin
-                check_found[g2]  = 1'b1;
-                check_direct[g2] = 1'b1;
-            end
-            for (e = 0; e < 3; e = e + 1) begin
-                if (low_store_valid[extract_slot[g2]][e] && (low_store_word[extract_slot[g2]][e] == extract_word[g2])) begin
-                    check_value[g2] = low_store[extract_slot[g2]][e];
-                    check_bank[g2]  = low_store_bank[extract_slot[g2]][e];
-                    check_found[g2] = 1'b1;
-                    if (extract_valid[g2]) begin
-                        check_take[extract_slot[g2]][e] = 1'b1;
-                    end
-                end
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-                assert (take_value[g2] === check_value[g2]);
-                assert (take_bank[g2] == check_bank[g2]);
-                assert (take_found[g2] == check_found[g2]);
-                assert (take_direct[g2] == check_direct[g2]);
-            end
-            for (r = 0; r < 4; r = r + 1) begin
-                assert (low_take[r] == check_take[r]);
-                assert (low_write_taken[r] == ((extract_valid[0] && check_direct[0] && (extract_slot[0] == r))
-                                               || (extract_valid[1] && check_direct[1] && (extract_slot[1] == r))));
-            end
-        end
-    end
 
     reg        pixel_valid [0:1];
     reg [7:0]  pixel_ready_stamp [0:1];
@@ -2542,10 +1944,6 @@ module edf_pass (
     reg [72:0] finished_entry [0:1][0:QUEUE_DEPTH-1];
     reg [7:0]  finished_ready [0:1][0:QUEUE_DEPTH-1];
     reg [2:0]  finished_count [0:1];
-    reg [1:0]  place_stored;
-    reg [1:0]  finished_stored;
-    reg [1:0]  place_head_stored;
-    reg [3:0]  finished_fill [0:1];
 
     // New in-place words of a macro, their order among this cycle's words
     // and the first of them
@@ -2582,39 +1980,25 @@ module edf_pass (
             wire       pending_valid = extract_valid[g] || final_valid[g];
             wire [7:0] pending_ready = extract_valid[g] ? extract_ready_stamp[g] : final_ready_stamp[g];
 
-            wire       place_head_valid = place_stored[g] || (place_in_count[g] != 3'd0);
-            wire [72:0] place_head      = place_head_stored[g] ? place_entry[g][0] : place_first[g];
-            wire        pixel_stored     = finished_stored[g];
+            wire       place_head_valid = (place_count[g] != 3'd0) || (place_in_count[g] != 3'd0);
+            wire [72:0] place_head      = (place_count[g] != 3'd0) ? place_entry[g][0] : place_first[g];
+            wire [7:0] place_head_ready = (place_count[g] != 3'd0) ? place_ready[g][0] : tick + 8'd2;
+            wire        pixel_stored     = finished_count[g] != 3'd0;
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
-            wire [72:0] pixel_head       = finished_fill[g][0] ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
+            wire [72:0] pixel_head       = pixel_stored ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
+            wire [7:0]  pixel_head_ready = pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g];
 
-            // Ready compares for every choice of heads, picked by the
-            // stored flags afterwards
-            wire [7:0] place_new_ready = tick_place;
-            wire [3:0] after_pixel     = {later(place_ready[g][0], finished_ready[g][0]),
-                                          later(place_ready[g][0], pixel_ready_stamp[g]),
-                                          later(place_new_ready, finished_ready[g][0]),
-                                          later(place_new_ready, pixel_ready_stamp[g])};
-            wire [2:0] after_stored    = {later(place_ready[g][0], extract_ready_stamp[g]),
-                                          later(place_ready[g][0], wait_entry[g][0][14:7]),
-                                          later(place_ready[g][0], ready_line_stamp[g][1])};
-            wire [2:0] after_new       = {later(place_new_ready, extract_ready_stamp[g]),
-                                          later(place_new_ready, wait_entry[g][0][14:7]),
-                                          later(place_new_ready, ready_line_stamp[g][1])};
-            wire [2:0] after_pending   = place_stored[g] ? after_stored : after_new;
-            wire       place_behind    = pixel_head_valid && after_pixel[{place_stored[g], pixel_stored}];
-            wire       place_waits     = pending_valid && (extract_valid[g] ? after_pending[2]
-                                                           : (wait_count[g] != 3'd0) ? after_pending[1] : after_pending[0]);
-
-            assign take_place[g] = place_head_valid && !place_behind && !place_waits;
+            assign take_place[g] = place_head_valid
+                                   && (!pixel_head_valid || !later(place_head_ready, pixel_head_ready))
+                                   && (!pending_valid || !later(place_head_ready, pending_ready));
             assign take_pixel[g] = !take_place[g] && pixel_head_valid;
             assign push_valid[g] = take_place[g] || take_pixel[g];
             assign push_word[g]  = take_place[g] ? place_head : pixel_head;
 
             // In-place queue: entries after the pop, then this cycle's words
-            wire [2:0] place_kept = place_count[g] - {2'd0, take_place[g] && place_stored[g]};
-            wire [2:0] place_skip = {2'd0, take_place[g] && !place_stored[g]};
-            wire       place_pop  = take_place[g] && place_stored[g];
+            wire [2:0] place_kept = place_count[g] - {2'd0, take_place[g] && (place_count[g] != 3'd0)};
+            wire [2:0] place_skip = {2'd0, take_place[g] && (place_count[g] == 3'd0)};
+            wire       place_pop  = take_place[g] && (place_count[g] != 3'd0);
 
             // New word e goes to entry place_rank + place_kept - place_skip
             // (15 for the one that leaves at once). At most one word hits
@@ -2624,76 +2008,28 @@ module edf_pass (
             reg [QUEUE_DEPTH-1:0] place_load;
             reg [72:0]            place_load_word [0:QUEUE_DEPTH-1];
 
-            // The slot is place_rank + place_count - take_place, so both
-            // compares are made before take_place is known.
-            reg [3:0] place_stay [0:5];
-
             always @(*) begin
                 for (e = 0; e < 6; e = e + 1) begin
                     place_slot[e] = {1'b0, place_rank[g][e]} + {1'b0, place_kept} - {1'b0, place_skip};
-                    place_stay[e] = {1'b0, place_rank[g][e]} + {1'b0, place_count[g]};
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                     place_load[i]      = 1'b0;
                     place_load_word[i] = 73'd0;
                     for (e = 0; e < 6; e = e + 1) begin
-                        place_hit          = inplace_words[2*e+g]
-                                             && (take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]));
+                        place_hit          = inplace_words[2*e+g] && (place_slot[e] == i[3:0]);
                         place_load[i]      = place_load[i] || place_hit;
                         place_load_word[i] = place_load_word[i] | ({73{place_hit}} & place_word[g][e]);
                     end
                 end
             end
 
-            wire [2:0] place_count_next    = place_kept + place_in_count[g] - place_skip;
-            wire [2:0] finished_count_next = finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
-
-            // Queue heads select from a flop, not from the counts. The wide
-            // head selects have their own flops (place_head_stored, and the
-            // fill of the finished queue), built from other terms so that
-            // synthesis keeps them apart from the stored flags.
-            wire pixel_in  = pixel_valid[g] && !take_pixel[g];
-            wire pixel_out = take_pixel[g] && !pixel_valid[g];
-
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
-                    place_count[g]       <= 3'd0;
-                    finished_count[g]    <= 3'd0;
-                    place_stored[g]      <= 1'b0;
-                    finished_stored[g]   <= 1'b0;
-                    place_head_stored[g] <= 1'b0;
-                    finished_fill[g]     <= 4'd0;
+                    place_count[g] <= 3'd0;
+                    finished_count[g] <= 3'd0;
                 end else begin
-                    place_count[g]       <= place_count_next;
-                    finished_count[g]    <= finished_count_next;
-                    place_stored[g]      <= place_count_next != 3'd0;
-                    finished_stored[g]   <= finished_count_next != 3'd0;
-                    place_head_stored[g] <= (place_kept != 3'd0) || (place_in_count[g] > place_skip);
-                    if (pixel_in) begin
-                        finished_fill[g] <= {finished_fill[g][2:0], 1'b1};
-                    end else if (pixel_out) begin
-                        finished_fill[g] <= {1'b0, finished_fill[g][3:1]};
-                    end
-                end
-            end
-
-            always @(posedge clk) begin
-                if (reset_n) begin
-                    assert (place_stored[g] == (place_count[g] != 3'd0));
-                    assert (finished_stored[g] == (finished_count[g] != 3'd0));
-                    assert (place_head_stored[g] == place_stored[g]);
-                    assert (finished_fill[g] == ~(4'hf << finished_count[g]));
-                    assert (take_place[g] == (place_head_valid
-                                              && (!pixel_head_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
-                                                                              pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g]))
-                                              && (!pending_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
-                                                                           pending_ready))));
-                    for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                        for (e = 0; e < 6; e = e + 1) begin
-                            assert ((take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]))
-                                    == (place_slot[e] == i[3:0]));
-                        end
-                    end
+                    place_count[g] <= place_kept + place_in_count[g] - place_skip;
+                    finished_count[g] <= finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
                 end
             end
 
@@ -2706,7 +2042,7 @@ module edf_pass (
                         end
                     end else if (place_load[i]) begin
                         place_entry[g][i] <= place_load_word[i];
-                        place_ready[g][i] <= tick_place;
+                        place_ready[g][i] <= tick + 8'd2;
                     end
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
@@ -2743,29 +2079,6 @@ module edf_pass (
     // ========================================================================
     // Checks
     // ========================================================================
-
-    // Registered decodes against the frame inputs
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (work_now == frame_work);
-            assert (frame_end_now == input_frame_end);
-            assert (frame_count == (input_frame_end && frame_work));
-            assert (quarter_count == (input_frame_end && frame_work && (frame_number[1:0] == 2'd3)));
-            assert (step_now == input_step);
-            assert (step_begin == (frame_work && (input_time == 7'd0)));
-            assert (pass_begin == (frame_work && (input_time == 7'd0) && (input_step == 3'd0)));
-            assert (plan_time == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd0)));
-            assert (plan_take == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd1)));
-            assert (plan_cycle == frame_number[15:2]);
-            assert (step_next == input_step_next);
-            assert (work_next == input_work_next);
-            assert (step_begin_next == (input_work_next && (input_time_next == 7'd0)));
-            assert (pass_begin_next == (input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0)));
-            assert (window_slot == (input_work_next && ((input_cycle_next == 5'd0) || (input_cycle_next == 5'd2)
-                                                        || (input_cycle_next == 5'd4) || (input_cycle_next == 5'd6)
-                                                        || (input_cycle_next == 5'd12) || (input_cycle_next == 5'd18))));
-        end
-    end
 
     always @(posedge clk) begin
         if (reset_n) begin

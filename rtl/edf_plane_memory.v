@@ -48,100 +48,41 @@ module edf_plane_memory #(
     localparam [1:0] WINDOW     = PLANE;
 
     // ========================================================================
-    // Slot decode
+    // Slot of the next cycle
     // ========================================================================
 
-    // Requests arrive one cycle ahead of their slot, so the classes of a
-    // cycle describe the slot of the next cycle. They are decoded from a
-    // frame count two cycles ahead and registered, so no select below waits
-    // on the frame counter.
+    // Requests arrive one cycle ahead of their slot, so the decode looks at
+    // the frame position of the next cycle.
+    wire       iota_wrap   = frame_iota == 3'd5;
+    wire       turn_wrap   = iota_wrap && (frame_turn == 2'd3);
+    wire [2:0] next_iota   = iota_wrap ? 3'd0 : frame_iota + 3'd1;
+    wire [1:0] next_turn   = iota_wrap ? frame_turn + 2'd1 : frame_turn;
+    wire [2:0] next_period = turn_wrap ? frame_period + 3'd1 : frame_period;
 
-    // Class bits
-    localparam CLASS_LEVEL1 = 0;
-    localparam CLASS_LEVEL2 = 1;
-    localparam CLASS_FINAL  = 3;
-    localparam CLASS_WINDOW = 5;
-    localparam CLASS_PAIR   = 6;
-    localparam CLASS_LATE   = 7;
-    localparam CLASS_QUEUE  = 8;
-    localparam CLASS_BITS   = 10;
+    wire [1:0] relative    = next_turn - PLANE_TURN;
+    wire       early_cycle = next_iota < 3'd3;
 
-    function [CLASS_BITS-1:0] slot_classes;
-        input [2:0] period;
-        input [1:0] turn;
-        input [2:0] iota;
-        reg   [1:0] offset;
-        reg         early;
-        reg         even_slice;
-        reg         macro;
-        reg         level1;
-        reg   [1:0] level2;
-        reg   [1:0] final_read;
-        reg         pair;
-        reg         window;
-        begin
-            offset     = turn - PLANE_TURN;
-            early      = iota < 3'd3;
+    // Final reads use b, a, b in cycles 3 to 5 when the level 2 slice of the
+    // turn is even and a, b, a when it is odd.
+    wire slice_even   = next_turn[1] ? !next_period[0] : next_period[0];
+    wire final_turn   = next_turn != 2'd3;
+    wire final_macro  = slice_even ^ (next_iota == 3'd4);
 
-            // Final reads use b, a, b in cycles 3 to 5 when the level 2
-            // slice of the turn is even and a, b, a when it is odd.
-            even_slice = turn[1] ? !period[0] : period[0];
-            macro      = even_slice ^ (iota == 3'd4);
+    wire slot_level1  = (relative == 2'd0) && early_cycle;
+    wire slot_level2  = (relative == 2'd2) && early_cycle;
+    wire slot_single  = (relative == 2'd2) && !early_cycle;
+    wire slot_final   = final_turn && !early_cycle;
+    wire slot_pair    = relative[0] && !next_iota[0] && early_cycle;
+    wire slot_window  = slot_pair && (next_period[2:1] == WINDOW);
 
-            level1     = (offset == 2'd0) && early;
-            level2     = {2{(offset == 2'd2) && early}} |
-                         ({2{(offset == 2'd2) && !early}} & {!macro, macro});
-            final_read = {2{(turn != 2'd3) && !early}} & {macro, !macro};
-            pair       = offset[0] && !iota[0] && early;
-            window     = pair && (period[2:1] == WINDOW);
-            slot_classes = {~({2{level1}} | level2 | final_read | {2{window}}),
-                            pair && !window, pair, window, final_read, level2, level1};
-        end
-    endfunction
-
-    localparam [CLASS_BITS-1:0] FIRST_CLASSES = slot_classes(3'd0, 2'd0, 3'd1);
-
-    wire [2:0] ahead_period;
-    wire [1:0] ahead_turn;
-    wire [2:0] ahead_iota;
-
-    edf_frame_timer #(
-        .LEAD (2)
-    ) u_timer (
-        .clk          (clk),
-        .reset_n      (reset_n),
-        .frame_cycle  (),
-        .frame_period (ahead_period),
-        .frame_turn   (ahead_turn),
-        .frame_iota   (ahead_iota),
-        .frame_last   ()
-    );
-
-    wire [CLASS_BITS-1:0] ahead_classes = slot_classes(ahead_period, ahead_turn, ahead_iota);
-    reg  [CLASS_BITS-1:0] classes;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            classes <= FIRST_CLASSES;
-        end else begin
-            classes <= ahead_classes;
-        end
-    end
-
-    wire       slot_level1  = classes[CLASS_LEVEL1];
-    wire [1:0] class_level2 = classes[CLASS_LEVEL2 +: 2];
-    wire [1:0] class_final  = classes[CLASS_FINAL +: 2];
-    wire       slot_window  = classes[CLASS_WINDOW];
-    wire       slot_pair    = classes[CLASS_PAIR];
-    wire       slot_late    = classes[CLASS_LATE];
-    wire [1:0] slot_queue   = classes[CLASS_QUEUE +: 2];
-
-    // A late pair may also take a pair slot outside its window, ahead of the
-    // queue.
-    wire       pair_late    = slot_late && pair_write;
+    // Classes per macro: level 1, level 2, final read, input pair. A late
+    // pair may also take a pair slot outside its window, ahead of the queue.
+    wire       pair_late    = slot_pair && !slot_window && pair_write;
     wire [1:0] class_level1 = {2{slot_level1}};
+    wire [1:0] class_level2 = {2{slot_level2}} | ({2{slot_single}} & {!final_macro, final_macro});
+    wire [1:0] class_final  = {2{slot_final}} & {final_macro, !final_macro};
     wire [1:0] class_input  = {2{slot_window || pair_late}};
-    wire [1:0] class_queue  = slot_queue & {2{!pair_late}};
+    wire [1:0] class_queue  = ~(class_level1 | class_level2 | class_final | class_input);
 
     // ========================================================================
     // Write queues
@@ -196,7 +137,7 @@ module edf_plane_memory #(
     wire [1:0] level1_select = class_level1 & {2{l1_request}};
     wire [1:0] level2_select = class_level2 & {l2_request_b, l2_request_a};
     wire [1:0] final_select  = class_final & {2{final_request}} & {final_letter, !final_letter};
-    wire [1:0] input_select  = {2{slot_pair && pair_write}};
+    wire [1:0] input_select  = class_input & {2{pair_write}};
 
     wire [1:0] enable_next = level1_select | level2_select | final_select | input_select | queue_pop;
     wire [1:0] write_next  = input_select | queue_pop;
@@ -212,11 +153,8 @@ module edf_plane_memory #(
                                 class_input[1]  ? pair_address :
                                                   queue_head_b[72:64];
 
-    // Pairs come only in pair slots (see the checks below), and a window
-    // slot without a pair writes nothing, so pair_write alone selects the
-    // write data. This keeps the slot decode off the 64-bit select.
-    wire [63:0] data_next_a = pair_write ? pair_data_a : queue_head_a[63:0];
-    wire [63:0] data_next_b = pair_write ? pair_data_b : queue_head_b[63:0];
+    wire [63:0] data_next_a = class_input[0] ? pair_data_a : queue_head_a[63:0];
+    wire [63:0] data_next_b = class_input[1] ? pair_data_b : queue_head_b[63:0];
 
     reg  [1:0]  request_enable;
     reg  [1:0]  request_write;
@@ -275,48 +213,6 @@ module edf_plane_memory #(
     // ========================================================================
     // Assertions
     // ========================================================================
-
-    // Reference decode from the frame counter
-    wire       iota_wrap   = frame_iota == 3'd5;
-    wire       turn_wrap   = iota_wrap && (frame_turn == 2'd3);
-    wire [2:0] next_iota   = iota_wrap ? 3'd0 : frame_iota + 3'd1;
-    wire [1:0] next_turn   = iota_wrap ? frame_turn + 2'd1 : frame_turn;
-    wire [2:0] next_period = turn_wrap ? frame_period + 3'd1 : frame_period;
-
-    wire [1:0] relative    = next_turn - PLANE_TURN;
-    wire       early_cycle = next_iota < 3'd3;
-
-    wire slice_even  = next_turn[1] ? !next_period[0] : next_period[0];
-    wire final_turn  = next_turn != 2'd3;
-    wire final_macro = slice_even ^ (next_iota == 3'd4);
-
-    wire check_level1 = (relative == 2'd0) && early_cycle;
-    wire check_level2 = (relative == 2'd2) && early_cycle;
-    wire check_single = (relative == 2'd2) && !early_cycle;
-    wire check_final  = final_turn && !early_cycle;
-    wire check_pair   = relative[0] && !next_iota[0] && early_cycle;
-    wire check_window = check_pair && (next_period[2:1] == WINDOW);
-
-    wire       check_late         = check_pair && !check_window && pair_write;
-    wire [1:0] check_class_level1 = {2{check_level1}};
-    wire [1:0] check_class_level2 = {2{check_level2}} | ({2{check_single}} & {!final_macro, final_macro});
-    wire [1:0] check_class_final  = {2{check_final}} & {final_macro, !final_macro};
-    wire [1:0] check_class_input  = {2{check_window || check_late}};
-    wire [1:0] check_class_queue  = ~(check_class_level1 | check_class_level2 | check_class_final | check_class_input);
-
-    // The registered classes must match the frame counter in every cycle.
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (slot_level1 == check_level1);
-            assert (class_level2 == check_class_level2);
-            assert (class_final == check_class_final);
-            assert (slot_window == check_window);
-            assert (slot_pair == check_pair);
-            assert (class_input == check_class_input);
-            assert (class_queue == check_class_queue);
-            assert (input_select == (check_class_input & {2{pair_write}}));
-        end
-    end
 
     // Every request must fall in a slot of its class, so no macro ever sees
     // two requests in one cycle.

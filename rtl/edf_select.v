@@ -529,10 +529,9 @@ module edf_select (
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_sum
             wire [13:0] value = {{2{lowpass_values[12*p+11]}}, lowpass_values[12*p +: 12]};
-            wire [13:0] total = sum_current[14*p +: 14] + value;
+            wire [13:0] base  = (lowpass_plane == 2'd0) ? 14'd0 : sum_current[14*p +: 14];
 
-            // The first plane is selected after the adder, off the carry path
-            assign sum_next[14*p +: 14] = (lowpass_plane == 2'd0) ? value : total;
+            assign sum_next[14*p +: 14] = base + value;
         end
     endgenerate
 
@@ -730,31 +729,29 @@ module edf_select (
     assign mean_values = mean_slot[192*mean_head +: 192];
 
     // ========================================================================
-    // Local frame count
-    // ========================================================================
-
-    // A copy of the frame count one cycle ahead. The slot decodes of the
-    // group and request logic are taken from it and registered, so that
-    // they equal the decodes of the frame count in every cycle.
-    wire [2:0] ahead_period;
-    wire [1:0] ahead_turn;
-    wire [2:0] ahead_iota;
-
-    edf_frame_timer #(
-        .LEAD (1)
-    ) u_timer (
-        .clk          (clk),
-        .reset_n      (reset_n),
-        .frame_cycle  (),
-        .frame_period (ahead_period),
-        .frame_turn   (ahead_turn),
-        .frame_iota   (ahead_iota),
-        .frame_last   ()
-    );
-
-    // ========================================================================
     // Group of the period
     // ========================================================================
+
+    wire [4:0] cycle_period = {frame_number[1:0], frame_period};
+
+    wire       group_valid;
+    wire       group_coarse;
+    wire       group_half;
+    wire [3:0] group_index;
+    wire [5:0] group_offset;
+
+    edf_group_table u_group_table (
+        .cycle_period (cycle_period),
+        .group_valid  (group_valid),
+        .group_coarse (group_coarse),
+        .group_half   (group_half),
+        .group_index  (group_index),
+        .group_offset (group_offset),
+        .read_coarse  (1'b0),
+        .read_half    (1'b0),
+        .read_index   (4'd0),
+        .read_parity  ()
+    );
 
     // Coarse window slot of the coarse row whose level 2 starts in this
     // 4-frame cycle, kept as a counter so that it survives the wrap of the
@@ -769,93 +766,26 @@ module edf_select (
         end
     end
 
-    // The lookup is registered in every cycle and used only in cycle 1 of a
-    // period. Frame number, work flag and window slot change only at the end
-    // of cycle 191, so cycles 0 and 1 of a period see the same values.
-    wire [4:0] ahead_cycle_period = {frame_number[1:0], ahead_period};
-
-    wire       ahead_valid;
-    wire       ahead_coarse;
-    wire       ahead_half;
-    wire [3:0] ahead_index;
-    wire [5:0] ahead_offset;
-
-    edf_group_table u_ahead_table (
-        .cycle_period (ahead_cycle_period),
-        .group_valid  (ahead_valid),
-        .group_coarse (ahead_coarse),
-        .group_half   (ahead_half),
-        .group_index  (ahead_index),
-        .group_offset (ahead_offset),
-        .read_coarse  (1'b0),
-        .read_half    (1'b0),
-        .read_index   (4'd0),
-        .read_parity  ()
-    );
-
     // A group whose offset reaches past the start of this 4-frame cycle
     // belongs to the row of the previous cycle.
-    wire       ahead_earlier     = ahead_offset > {1'b0, ahead_cycle_period};
-    wire       ahead_parity      = frame_number[2] ^ ahead_earlier;
-    wire [2:0] ahead_window      = !ahead_earlier ? cycle_window :
-                                   (cycle_window == 3'd0) ? 3'd4 : cycle_window - 3'd1;
-    wire       ahead_slot        = !ahead_half;
-    wire [2:0] ahead_group       = ahead_index[2:0];
-    wire [8:0] ahead_fine_base   = 9'd64 + (ahead_slot ? 9'd60 : 9'd0) + {3'd0, ahead_index, 2'd0} + {5'd0, ahead_index};
-    wire [8:0] ahead_coarse_base = 9'd400 + (ahead_parity ? 9'd30 : 9'd0) + {4'd0, ahead_group, 2'd0} + {6'd0, ahead_group};
-    wire [8:0] ahead_window_base = 9'd5 + {1'b0, ahead_window, 5'd0} + {4'd0, ahead_window, 2'd0} +
-                                   {4'd0, ahead_group, 2'd0} + {5'd0, ahead_group, 1'b0};
-    wire       ahead_load        = (ahead_turn == 2'd0) && (ahead_iota == 3'd1);
-    wire       ahead_fine_take   = frame_work && ahead_valid && !ahead_coarse;
-    wire       ahead_coarse_take = frame_work && ahead_valid && ahead_coarse;
+    wire       group_earlier  = group_offset > {1'b0, cycle_period};
+    wire       coarse_parity  = frame_number[2] ^ group_earlier;
+    wire [2:0] coarse_window  = !group_earlier ? cycle_window :
+                                (cycle_window == 3'd0) ? 3'd4 : cycle_window - 3'd1;
+    wire       fine_slot      = !group_half;
+    wire [2:0] coarse_group   = group_index[2:0];
 
-    // One-hot selects of the group's pending flag and decisions, zero when
-    // the period reads no group
-    reg        group_load;
-    reg [23:0] group_fine_select;
-    reg [5:0]  group_coarse_select;
-    reg [8:0]  group_read_base;
-    reg [8:0]  group_held_base;
+    wire       group_pending  = group_coarse ? coarse_pending[coarse_group] : fine_pending[12*fine_slot+group_index];
+    wire [7:0] group_planes   = group_coarse ? height_row[8*coarse_group +: 8] : fine_decision[96*fine_slot+8*group_index +: 8];
+    wire [8:0] fine_base      = 9'd64 + (fine_slot ? 9'd60 : 9'd0) + {3'd0, group_index, 2'd0} + {5'd0, group_index};
+    wire [8:0] coarse_base    = 9'd400 + (coarse_parity ? 9'd30 : 9'd0) + {4'd0, coarse_group, 2'd0} + {6'd0, coarse_group};
+    wire [8:0] window_base    = 9'd5 + {1'b0, coarse_window, 5'd0} + {4'd0, coarse_window, 2'd0} +
+                                {4'd0, coarse_group, 2'd0} + {5'd0, coarse_group, 1'b0};
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            group_load          <= 1'b0;
-            group_fine_select   <= 24'd0;
-            group_coarse_select <= 6'd0;
-            group_read_base     <= 9'd0;
-            group_held_base     <= 9'd0;
-        end else begin
-            group_load <= ahead_load;
-            for (i = 0; i < 24; i = i + 1) begin
-                group_fine_select[i] <= ahead_fine_take && (ahead_slot == (i >= 12)) && (ahead_index == i % 12);
-            end
-            for (i = 0; i < 6; i = i + 1) begin
-                group_coarse_select[i] <= ahead_coarse_take && (ahead_group == i[2:0]);
-            end
-            group_read_base <= ahead_coarse ? ahead_coarse_base : ahead_fine_base;
-            group_held_base <= ahead_coarse ? ahead_window_base : 9'd0;
-        end
-    end
-
-    // The group is taken when its flag is pending
-    reg [7:0] group_planes;
-
-    wire group_taken = group_load && (((fine_pending & group_fine_select) != 24'd0) ||
-                                      ((coarse_pending & group_coarse_select) != 6'd0));
-
-    always @(*) begin
-        group_planes = 8'd0;
-        for (i = 0; i < 24; i = i + 1) begin
-            if (group_fine_select[i]) begin
-                group_planes = group_planes | fine_decision[96*(i/12)+8*(i%12) +: 8];
-            end
-        end
-        for (i = 0; i < 6; i = i + 1) begin
-            if (group_coarse_select[i]) begin
-                group_planes = group_planes | height_row[8*i +: 8];
-            end
-        end
-    end
+    // The group register is loaded in cycle 1 of the period, one cycle
+    // before the first read request.
+    wire group_load  = (frame_turn == 2'd0) && (frame_iota == 3'd1);
+    wire group_taken = group_load && frame_work && group_valid && group_pending;
 
     reg       read_active;
     reg [7:0] read_planes;
@@ -873,13 +803,12 @@ module edf_select (
     always @(posedge clk) begin
         if (group_taken) begin
             read_planes <= group_planes;
-            read_base   <= group_read_base;
-            held_base   <= group_held_base;
+            read_base   <= group_coarse ? coarse_base : fine_base;
+            held_base   <= group_coarse ? window_base : 9'd0;
         end
     end
 
-    // Pending flags. A fine flag set in the cycle of its group's read stays
-    // set, so its clear depends on the flag as well.
+    // Pending flags
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             fine_pending    <= 24'd0;
@@ -892,16 +821,14 @@ module edf_select (
                 if (lower_write && group_end && (vote_group == i)) begin
                     fine_pending[12*lower_slot+i] <= 1'b1;
                 end
-            end
-            for (i = 0; i < 24; i = i + 1) begin
-                if (group_load && group_fine_select[i] && fine_pending[i]) begin
-                    fine_pending[i] <= 1'b0;
+                if (group_taken && !group_coarse && (group_index == i)) begin
+                    fine_pending[12*fine_slot+i] <= 1'b0;
                 end
             end
             for (i = 0; i < 6; i = i + 1) begin
                 if (coarse_final && (candidate_position[1:0] == 2'd3) && (candidate_position[4:2] == i)) begin
                     coarse_pending[i] <= 1'b1;
-                end else if (group_load && group_coarse_select[i]) begin
+                end else if (group_taken && group_coarse && (coarse_group == i)) begin
                     coarse_pending[i] <= 1'b0;
                 end
             end
@@ -913,56 +840,30 @@ module edf_select (
     // ========================================================================
 
     // Word w is read in turn w div 3, cycle 3 + w mod 3, so its request is
-    // presented in cycles 2 to 4 of turns 0 to 2. Each word has its index,
-    // letter and the two positions that it covers.
-    function [7:0] word_place;
-        input [3:0] word;
-        begin
-            case (word)
-                4'd0:    word_place = {3'd0, 1'b0, 2'd0, 2'd0};
-                4'd1:    word_place = {3'd0, 1'b1, 2'd0, 2'd0};
-                4'd2:    word_place = {3'd1, 1'b0, 2'd0, 2'd1};
-                4'd3:    word_place = {3'd2, 1'b0, 2'd1, 2'd1};
-                4'd4:    word_place = {3'd1, 1'b1, 2'd1, 2'd2};
-                4'd5:    word_place = {3'd3, 1'b0, 2'd2, 2'd2};
-                4'd6:    word_place = {3'd2, 1'b1, 2'd2, 2'd3};
-                4'd7:    word_place = {3'd4, 1'b0, 2'd3, 2'd3};
-                default: word_place = {3'd3, 1'b1, 2'd3, 2'd3};
-            endcase
-        end
-    endfunction
+    // presented in cycles 2 to 4 of turns 0 to 2.
+    wire       request_cycle = (frame_turn != 2'd3) && (frame_iota >= 3'd2) && (frame_iota <= 3'd4);
+    wire       request_word_valid = read_active && request_cycle;
+    wire [3:0] request_word  = {1'b0, frame_turn, 1'b0} + {2'd0, frame_turn} + {1'b0, frame_iota} - 4'd2;
 
-    wire       ahead_request = (ahead_turn != 2'd3) && (ahead_iota >= 3'd2) && (ahead_iota <= 3'd4);
-    wire [3:0] ahead_word    = {1'b0, ahead_turn, 1'b0} + {2'd0, ahead_turn} + {1'b0, ahead_iota} - 4'd2;
-    wire [7:0] ahead_place   = word_place(ahead_word);
-
-    // Reset values are those of cycle 0 of a frame
-    reg       request_cycle;
-    reg [3:0] request_word;
+    // Placement of the nine words, and the positions that each word covers
     reg [2:0] word_index;
-    reg       word_letter;
+    reg       word_letter_even;
     reg [1:0] word_first;
     reg [1:0] word_second;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            request_cycle <= 1'b0;
-            request_word  <= 4'd14;
-            word_index    <= 3'd3;
-            word_letter   <= 1'b1;
-            word_first    <= 2'd3;
-            word_second   <= 2'd3;
-        end else begin
-            request_cycle <= ahead_request;
-            request_word  <= ahead_word;
-            word_index    <= ahead_place[7:5];
-            word_letter   <= ahead_place[4] ^ ahead_period[0];
-            word_first    <= ahead_place[3:2];
-            word_second   <= ahead_place[1:0];
-        end
+    always @(*) begin
+        case (request_word)
+            4'd0: begin word_index = 3'd0; word_letter_even = 1'b0; word_first = 2'd0; word_second = 2'd0; end
+            4'd1: begin word_index = 3'd0; word_letter_even = 1'b1; word_first = 2'd0; word_second = 2'd0; end
+            4'd2: begin word_index = 3'd1; word_letter_even = 1'b0; word_first = 2'd0; word_second = 2'd1; end
+            4'd3: begin word_index = 3'd2; word_letter_even = 1'b0; word_first = 2'd1; word_second = 2'd1; end
+            4'd4: begin word_index = 3'd1; word_letter_even = 1'b1; word_first = 2'd1; word_second = 2'd2; end
+            4'd5: begin word_index = 3'd3; word_letter_even = 1'b0; word_first = 2'd2; word_second = 2'd2; end
+            4'd6: begin word_index = 3'd2; word_letter_even = 1'b1; word_first = 2'd2; word_second = 2'd3; end
+            4'd7: begin word_index = 3'd4; word_letter_even = 1'b0; word_first = 2'd3; word_second = 2'd3; end
+            default: begin word_index = 3'd3; word_letter_even = 1'b1; word_first = 2'd3; word_second = 2'd3; end
+        endcase
     end
-
-    wire request_word_valid = read_active && request_cycle;
 
     wire [1:0] first_plane  = read_planes[2*word_first +: 2];
     wire [1:0] second_plane = read_planes[2*word_second +: 2];
@@ -977,7 +878,7 @@ module edf_select (
     endgenerate
 
     assign final_request = plane_reads;
-    assign final_letter  = word_letter;
+    assign final_letter  = word_letter_even ^ frame_period[0];
     assign final_address = read_base + {6'd0, word_index};
 
     // ========================================================================
@@ -1087,66 +988,11 @@ module edf_select (
         end
     end
 
-    // Frame decodes of the group and request logic, against which their
-    // registered copies are checked
-    wire [4:0] cycle_period = {frame_number[1:0], frame_period};
-
-    wire       group_valid;
-    wire       group_coarse;
-    wire       group_half;
-    wire [3:0] group_index;
-    wire [5:0] group_offset;
-
-    edf_group_table u_group_table (
-        .cycle_period (cycle_period),
-        .group_valid  (group_valid),
-        .group_coarse (group_coarse),
-        .group_half   (group_half),
-        .group_index  (group_index),
-        .group_offset (group_offset),
-        .read_coarse  (1'b0),
-        .read_half    (1'b0),
-        .read_index   (4'd0),
-        .read_parity  ()
-    );
-
-    wire        group_earlier  = group_offset > {1'b0, cycle_period};
-    wire        coarse_parity  = frame_number[2] ^ group_earlier;
-    wire [2:0]  coarse_window  = !group_earlier ? cycle_window :
-                                 (cycle_window == 3'd0) ? 3'd4 : cycle_window - 3'd1;
-    wire        fine_slot      = !group_half;
-    wire [2:0]  coarse_group   = group_index[2:0];
-    wire        group_pending  = group_coarse ? coarse_pending[coarse_group] : fine_pending[12*fine_slot+group_index];
-    wire [7:0]  frame_planes   = group_coarse ? height_row[8*coarse_group +: 8] : fine_decision[96*fine_slot+8*group_index +: 8];
-    wire [8:0]  fine_base      = 9'd64 + (fine_slot ? 9'd60 : 9'd0) + {3'd0, group_index, 2'd0} + {5'd0, group_index};
-    wire [8:0]  coarse_base    = 9'd400 + (coarse_parity ? 9'd30 : 9'd0) + {4'd0, coarse_group, 2'd0} + {6'd0, coarse_group};
-    wire [8:0]  window_base    = 9'd5 + {1'b0, coarse_window, 5'd0} + {4'd0, coarse_window, 2'd0} +
-                                 {4'd0, coarse_group, 2'd0} + {5'd0, coarse_group, 1'b0};
-    wire        frame_load     = (frame_turn == 2'd0) && (frame_iota == 3'd1);
-    wire        frame_taken    = frame_load && frame_work && group_valid && group_pending;
-    wire [23:0] frame_fine     = (frame_work && group_valid && !group_coarse) ? 24'd1 << (12*fine_slot + group_index) : 24'd0;
-    wire [5:0]  frame_coarse   = (frame_work && group_valid && group_coarse) ? 6'd1 << coarse_group : 6'd0;
-    wire        frame_request  = (frame_turn != 2'd3) && (frame_iota >= 3'd2) && (frame_iota <= 3'd4);
-    wire [3:0]  frame_word     = {1'b0, frame_turn, 1'b0} + {2'd0, frame_turn} + {1'b0, frame_iota} - 4'd2;
-    wire [7:0]  frame_place    = word_place(frame_word);
-
     wire [5:0] formed_count = fine_slot ? formed_odd : formed_even;
     wire [4:0] held_cycle = {1'b0, frame_turn, 2'd0} + {2'd0, frame_turn, 1'b0} + {2'd0, frame_iota};
 
     always @(posedge clk) begin
         if (reset_n) begin
-            // Registered slot decodes equal the frame decodes
-            assert (group_load == frame_load);
-            assert (group_taken == frame_taken);
-            assert (!frame_load || (group_fine_select == frame_fine));
-            assert (!frame_load || (group_coarse_select == frame_coarse));
-            assert (!frame_taken || (group_planes == frame_planes));
-            assert (!frame_taken || (group_read_base == (group_coarse ? coarse_base : fine_base)));
-            assert (!frame_taken || (group_held_base == (group_coarse ? window_base : 9'd0)));
-            assert (request_cycle == frame_request);
-            assert (request_word == frame_word);
-            assert ({word_index, word_first, word_second} == {frame_place[7:5], frame_place[3:0]});
-            assert (word_letter == (frame_place[4] ^ frame_period[0]));
             // Queues of the running bests
             assert (!(fine_pop && (fine_best_count == 3'd0)));
             assert (!(fine_push && !fine_pop && (fine_best_count == 3'd4)));
@@ -1163,7 +1009,7 @@ module edf_select (
             // Decisions in place before the first request of their group: a
             // group still being filtered at its read is late, and a late group
             // left pending is caught when its row slot is formed again.
-            assert (!(frame_load && frame_work && group_valid && !group_coarse && !group_pending &&
+            assert (!(group_load && frame_work && group_valid && !group_coarse && !group_pending &&
                       (formed_count > {group_index, 2'd0}) && (formed_count < {group_index, 2'd0} + 6'd4)));
             // Fine ring overwrite window: row r-2 of a group has been read
             // when level 1 of row r writes the group.

@@ -26,14 +26,10 @@ module edf_word_backlog #(
     reg [POINTER-1:0] read_pointer;
     reg [POINTER-1:0] write_pointer;
     reg [2:0]         count;
-    reg               held;
 
-    wire [1:0] added      = push ? push_count : 2'd0;
-    wire [2:0] count_next = count + {1'b0, added} - {2'd0, held};
+    wire [1:0] added = push ? push_count : 2'd0;
 
-    // The pop leaves the unit as a push into the plane memories, so it comes
-    // straight from a flag register rather than from a compare of count.
-    assign pop  = held;
+    assign pop  = (count != 3'd0);
     assign head = store[read_pointer];
 
     always @(posedge clk or negedge reset_n) begin
@@ -41,14 +37,12 @@ module edf_word_backlog #(
             read_pointer  <= {POINTER{1'b0}};
             write_pointer <= {POINTER{1'b0}};
             count         <= 3'd0;
-            held          <= 1'b0;
         end else begin
-            if (held) begin
+            if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
             write_pointer <= write_pointer + added[POINTER-1:0];
-            count         <= count_next;
-            held          <= count_next != 3'd0;
+            count         <= count + {1'b0, added} - {2'd0, pop};
         end
     end
 
@@ -76,7 +70,6 @@ module edf_word_backlog #(
     always @(posedge clk) begin
         if (reset_n) begin
             assert (count + {1'b0, added} <= DEPTH + {2'd0, pop});
-            assert (held == (count != 3'd0));
         end
     end
 

@@ -46,75 +46,70 @@ module edf_write_queue #(
     localparam [COUNT_BITS-1:0]   COUNT_FULL   = DEPTH_SIZE[COUNT_BITS-1:0];
 
     // ========================================================================
-    // Pointers
+    // Store
     // ========================================================================
 
     reg [WIDTH-1:0]        store [0:DEPTH-1];
     reg [POINTER_BITS-1:0] read_pointer;
     reg [POINTER_BITS-1:0] write_pointer;
     reg [COUNT_BITS-1:0]   count;
-    reg                    held;
 
-    wire             push_any  = push_first || push_second;
-    wire             push_both = push_first && push_second;
-    wire [WIDTH-1:0] lead_word = push_first ? first_word : second_word;
+    wire held = count != {COUNT_BITS{1'b0}};
 
     // An empty queue hands a word pushed in this cycle straight to the pop,
     // so a word can reach the macro in the slot after its push.
-    assign head_valid = held || push_any;
-    assign head_word  = held ? store[read_pointer] : lead_word;
+    wire bypass_pop = pop && !held;
 
-    wire take = pop && head_valid;
+    assign head_valid = held || push_first || push_second;
+    assign head_word  = held       ? store[read_pointer] :
+                        push_first ? first_word :
+                                     second_word;
 
-    wire [POINTER_BITS-1:0] write_next  = (write_pointer == POINTER_LAST) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
-    wire [POINTER_BITS-1:0] write_after = (write_next == POINTER_LAST) ? {POINTER_BITS{1'b0}} : write_next + 1'b1;
-    wire [POINTER_BITS-1:0] read_next   = (read_pointer == POINTER_LAST) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+    // Words kept in this cycle, in order
+    wire             keep_first       = bypass_pop ? (push_first && push_second) : (push_first || push_second);
+    wire [WIDTH-1:0] keep_first_word  = (bypass_pop || !push_first) ? second_word : first_word;
+    wire             keep_second      = !bypass_pop && push_first && push_second;
 
-    wire [COUNT_BITS-1:0] pushed     = {{(COUNT_BITS - 1){1'b0}}, push_first} + {{(COUNT_BITS - 1){1'b0}}, push_second};
-    wire [COUNT_BITS-1:0] count_next = count + pushed - {{(COUNT_BITS - 1){1'b0}}, take};
+    wire [POINTER_BITS-1:0] write_next   = (write_pointer == POINTER_LAST) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+    wire [POINTER_BITS-1:0] write_after  = (write_next == POINTER_LAST) ? {POINTER_BITS{1'b0}} : write_next + 1'b1;
+    wire [POINTER_BITS-1:0] read_next    = (read_pointer == POINTER_LAST) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+    wire                    store_pop    = pop && held;
+
+    wire [COUNT_BITS-1:0] kept_count = {{(COUNT_BITS - 1){1'b0}}, keep_first} + {{(COUNT_BITS - 1){1'b0}}, keep_second};
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             read_pointer  <= {POINTER_BITS{1'b0}};
             write_pointer <= {POINTER_BITS{1'b0}};
             count         <= {COUNT_BITS{1'b0}};
-            held          <= 1'b0;
         end else begin
-            if (take) begin
+            if (store_pop) begin
                 read_pointer <= read_next;
             end
-            if (push_both) begin
+            if (keep_second) begin
                 write_pointer <= write_after;
-            end else if (push_any) begin
+            end else if (keep_first) begin
                 write_pointer <= write_next;
             end
-            count <= count_next;
-            held  <= count_next != {COUNT_BITS{1'b0}};
+            count <= count + kept_count - {{(COUNT_BITS - 1){1'b0}}, store_pop};
         end
     end
 
-    // ========================================================================
-    // Store
-    // ========================================================================
+    // Two words kept in one cycle land in entries of opposite parity, so
+    // each parity needs one data select rather than one per entry. With an
+    // odd depth the pair can also wrap from the last entry to entry 0, both
+    // even, so entry 0 then has a select of its own.
+    wire             first_even = !write_pointer[0];
+    wire [WIDTH-1:0] even_word  = first_even ? keep_first_word : second_word;
+    wire [WIDTH-1:0] odd_word   = first_even ? second_word : keep_first_word;
+    wire [WIDTH-1:0] wrap_word  = (write_pointer == POINTER_LAST) ? second_word : even_word;
 
-    // A pair lands in entries of opposite parity, so one select per parity
-    // follows the write pointer. With an odd depth the pair can also wrap
-    // from the last entry to entry 0, both even, and entry 0 then tells the
-    // two cases apart by the top pointer bit, which is set only at the last.
-    wire             first_odd = write_pointer[0];
-    wire [WIDTH-1:0] even_word = first_odd ? second_word : lead_word;
-    wire [WIDTH-1:0] odd_word  = first_odd ? lead_word : second_word;
-    wire [WIDTH-1:0] wrap_word = write_pointer[POINTER_BITS-1] ? second_word : lead_word;
-
-    // Every pushed word is written, even one that the pop takes in the same
-    // cycle, so the store writes never wait for the slot decode behind the
-    // pop. The read pointer then steps over the word taken.
     integer e;
 
     always @(posedge clk) begin
         for (e = 0; e < DEPTH; e = e + 1) begin
-            if ((push_any && (write_pointer == e[POINTER_BITS-1:0])) ||
-                (push_both && (write_next == e[POINTER_BITS-1:0]))) begin
+            if ((keep_first && (write_pointer == e[POINTER_BITS-1:0])) ||
+                (keep_second && (write_next == e[POINTER_BITS-1:0]))) begin
                 if (e % 2 == 1) begin
                     store[e] <= odd_word;
                 end else if ((e == 0) && (DEPTH % 2 == 1)) begin
@@ -130,12 +125,11 @@ module edf_write_queue #(
     // Assertions
     // ========================================================================
 
-    wire [COUNT_BITS:0] count_after = {1'b0, count} + {1'b0, pushed} - {{COUNT_BITS{1'b0}}, take};
+    wire [COUNT_BITS:0] count_after = {1'b0, count} + {1'b0, kept_count} - {{COUNT_BITS{1'b0}}, store_pop};
 
     always @(posedge clk) begin
         if (reset_n) begin
             assert (count_after <= {1'b0, COUNT_FULL});
-            assert (held == (count != {COUNT_BITS{1'b0}}));
         end
     end
 

@@ -114,3 +114,4 @@ place-f1-r0,b17c1db,place,-9.915,-53955.968,,726,,7889358,F1 turned to R0 (pins 
 place-frame-7,38f9653,place,-8.112,-9460.812,,,,8007203,RTL with registered slot decodes in every unit (synth 218454 cells; 60369 flops); 2622 failing endpoints (11864 before); floorplan check 0 misses
 gds-frame-5,059cef7,eco,,,,,,,ECO stage on route-frame-1 (8 threads): hold repair added 2027 buffers and rerouted 9161 nets; detailed route violations 1527 -> 549 by iteration 14 then 659 at 17 to 20; stopped in the 21st of 64 iterations after about 2 h as not converging
 place-frame-8,b0c4839,place,-6.526,-4997.412,,,,8065157,second RTL round (pass level 2 input sequencer); synth 223520 cells; 2246 failing endpoints
+mutants-rtl-timing-1,b0c4839,mutants,,,,,,,reworked RTL: all draw 24 of 30 (26 needed) control 15 of 20; with the 72-row extremes strip (9d66f65) 25 of 30; main keeps the RTL of b17c1db

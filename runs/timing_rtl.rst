@@ -8,6 +8,11 @@ RTL timing rework
 
 .. sectnum::
 
+The reworked RTL is kept on branch ``rtl-timing`` (commit 9d66f65) and is
+not on main. Its mutant draw catches 25 of 30 mutants against the 26 that
+the configuration asks for (section Mutants), so CI fails on it, and main
+keeps the RTL of commit b17c1db until that is settled.
+
 Cause
 =====
 
@@ -153,6 +158,32 @@ the sequencer's new look-ahead, which now takes the accept of the same
 cycle into the next cycle's head and pop. ``frame_work_next`` is decided in
 ``u_frame`` in cycle 190 and reaches the pass and the clock gate enables
 from one flop.
+
+Mutants
+=======
+
+``signoff run --only bench,coverage,mutants`` on the reworked RTL (commit
+b0c4839, run mutants-rtl-timing-1) caught 24 of 30 mutants of the draw
+over all modules, and the control draw 15 of 20. A 72-row strip in the
+extremes case, so that the eighth strip of the oneplane run fills strip
+table entry 7 with a height whose bit 6 is set, caught one more (commit
+9d66f65, 25 of 30). For each of the other five survivors a bench run
+instrumented with the queue depths gave the reason it is not seen:
+
+============================================= ==========================================
+Survivor                                      Why no run sees it
+============================================= ==========================================
+activity carry bit 12 inverted (level 1)      adds 8,192 to every plane's activity, which keeps their order
+plane 2 level 2 class bit stuck at 1          level 2 requests come only in level 2 slots (asserted)
+pass fresh queue entry 7 shift stuck at 1     the fresh queue held at most 6 entries in every run
+pass first fresh bank stuck at 0              wrong for one cycle on an empty queue, read only at 5 entries
+pass finished queue fill bit stuck at 1       the finished queue held at most 1 entry in every run
+============================================= ==========================================
+
+The queue depths come from the fixed schedule, not from the data: all ten
+runs and the backpressure run with seeds 1 to 30 gave the same largest
+occupancies. None of the five was proved unreachable, and the design was
+not changed to remove them.
 
 Open
 ====
