@@ -220,3 +220,18 @@ boxes past the macro edge, but 325 nets round one corner of F1 made more
 overflow than they removed. The nets across F1 come from logic that talks
 to F1's pins from the south, so the next step is on the placement of the
 fused unit and of the repair buffers, with the frame netlist's new RTL.
+
+F1 beside F0
+------------
+
+With the reworked RTL of branch ``rtl-timing`` (netlist of place-frame-7),
+F1 was also placed at the north edge beside F0, in R0 with its pins facing
+the hub, so that both fused macros have all their partners to the south
+(place-f1-north, commit 38f9653 with the trial's floorplan and band
+changes, not kept). No net then crossed F1, but 102 crossed the lowest
+plane macros P1b and P3b, whose partners now lay further north. The
+placement was worse than with F1 in the centre (WNS -10.214 ns against
+-8.112 ns, 299,140 instances against 271,572, the difference in repair
+buffers), and its global route probe was stopped after 40 minutes in its
+fifth extra iteration, without a figure. The centre place of F1 that the
+plan gives stays.

@@ -115,3 +115,4 @@ place-frame-7,38f9653,place,-8.112,-9460.812,,,,8007203,RTL with registered slot
 gds-frame-5,059cef7,eco,,,,,,,ECO stage on route-frame-1 (8 threads): hold repair added 2027 buffers and rerouted 9161 nets; detailed route violations 1527 -> 549 by iteration 14 then 659 at 17 to 20; stopped in the 21st of 64 iterations after about 2 h as not converging
 place-frame-8,b0c4839,place,-6.526,-4997.412,,,,8065157,second RTL round (pass level 2 input sequencer); synth 223520 cells; 2246 failing endpoints
 mutants-rtl-timing-1,b0c4839,mutants,,,,,,,reworked RTL: all draw 24 of 30 (26 needed) control 15 of 20; with the 72-row extremes strip (9d66f65) 25 of 30; main keeps the RTL of b17c1db
+place-f1-north,38f9653,place,-10.214,-24766.302,,,,8595332,F1 at the north edge beside F0 (R0) with the reworked netlist; no net across F1 but 102 across P1b and P3b; groute probe stopped after 40 min; not kept
