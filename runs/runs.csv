@@ -116,3 +116,5 @@ gds-frame-5,059cef7,eco,,,,,,,ECO stage on route-frame-1 (8 threads): hold repai
 place-frame-8,b0c4839,place,-6.526,-4997.412,,,,8065157,second RTL round (pass level 2 input sequencer); synth 223520 cells; 2246 failing endpoints
 mutants-rtl-timing-1,b0c4839,mutants,,,,,,,reworked RTL: all draw 24 of 30 (26 needed) control 15 of 20; with the 72-row extremes strip (9d66f65) 25 of 30; main keeps the RTL of b17c1db
 place-f1-north,38f9653,place,-10.214,-24766.302,,,,8595332,F1 at the north edge beside F0 (R0) with the reworked netlist; no net across F1 but 102 across P1b and P3b; groute probe stopped after 40 min; not kept
+final-frame-1,b17c1db,final,-22.856,-158453.496,-0.569,,,8378438,final stage on route-frame-1's database without the ECO stage (scripts of 059cef7; 8 threads); GDS streamed; scan shift passes (58936 flops on 8 chains); floorplan check 0 misses
+signoff-frame-1,b17c1db,signoff,,,,,,,full signoff run on final-frame-1 (-j 6) ended by the out-of-memory killer after 42 min; design bench structure placement equiv coverage crossings pass; size open; antenna fails (50 nets)
