@@ -328,3 +328,17 @@ same propagation, which was not measured.
 Five runs of the same placement stage gave the same positions, but 12 to
 19 cells differed in orientation, so ``optimize_mirroring`` does not repeat
 exactly.
+
+The rehearsal before this record's last landing (ci-frame-7, ``.ci/run`` on
+a fresh clone of commit 20d5749 with an empty HOME, 6 threads) passed in
+24 min 12 s, beside a 4-thread sign-off run of the frame RTL's final
+database. Its bench carries the 72-row extremes strip:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 431 s      (all: 27 of 30, control: 19 of 20)
+   FOUR STATE PASS
+   real	24m11.646s
+

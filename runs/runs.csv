@@ -118,3 +118,4 @@ mutants-rtl-timing-1,b0c4839,mutants,,,,,,,reworked RTL: all draw 24 of 30 (26 n
 place-f1-north,38f9653,place,-10.214,-24766.302,,,,8595332,F1 at the north edge beside F0 (R0) with the reworked netlist; no net across F1 but 102 across P1b and P3b; groute probe stopped after 40 min; not kept
 final-frame-1,b17c1db,final,-22.856,-158453.496,-0.569,,,8378438,final stage on route-frame-1's database without the ECO stage (scripts of 059cef7; 8 threads); GDS streamed; scan shift passes (58936 flops on 8 chains); floorplan check 0 misses
 signoff-frame-1,b17c1db,signoff,,,,,,,full signoff run on final-frame-1 (-j 6) ended by the out-of-memory killer after 42 min; design bench structure placement equiv coverage crossings pass; size open; antenna fails (50 nets)
+ci-frame-7,20d5749,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a 4-thread signoff run: passed in 24 min 12 s; mutants all 27 of 30 control 19 of 20; four-state floorplan check and early run pass

@@ -54,7 +54,7 @@ scripts were rehearsed on that routed database. Every run is listed in
 | Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0 | bench-frame-1 | met in the bench; no sign-off run |
 | LANES | 2 to 4 | 2 | bench-frame-1 | met |
 | Coverage | 90% of lines and branches | 99.44% and 99.34%, no exclusion | bench-frame-1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 25 of 30, 15 of 20 on branch `rtl-timing` | bench-frame-1, ci-landing-1, mutants-rtl-timing-1 | met on main; the branch misses |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 25 of 30, 15 of 20 on branch `rtl-timing` | ci-frame-7, mutants-rtl-timing-1 | met on main; the branch misses |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 214,904 (58,936 flip-flops) | synth-frame-3 | open (3.4 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | place-frame-5 | open (no freeze) |
@@ -66,7 +66,7 @@ scripts were rehearsed on that routed database. Every run is listed in
 | Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage: setup -22.856 ns, hold -0.569 ns (flow's report); sign-off run ended by lack of memory after design, bench, structure, placement, equiv, coverage and crossings passed, size open and antenna failed (50 nets); scan shift and floorplan check pass | final-frame-1, signoff-frame-1 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 24 min 7 s and 27 min 12 s on fresh clones beside layout runs | ci-landing-1, ci-frame-5, ci-frame-6 | met |
+| CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 24 min 12 s on a fresh clone of 20d5749 beside a sign-off run | ci-landing-1, ci-frame-7 | met |
 
 ## Closed and open
 
