@@ -329,7 +329,7 @@ Five runs of the same placement stage gave the same positions, but 12 to
 19 cells differed in orientation, so ``optimize_mirroring`` does not repeat
 exactly.
 
-The rehearsal before this record's last landing (ci-frame-7, ``.ci/run`` on
+A later rehearsal (ci-frame-7, ``.ci/run`` on
 a fresh clone of commit 20d5749 with an empty HOME, 6 threads) passed in
 24 min 12 s, beside a 4-thread sign-off run of the frame RTL's final
 database. Its bench carries the 72-row extremes strip:
