@@ -506,6 +506,11 @@ the built tree the repair did not end its first ten iterations in 7 minutes
 (cts-frame-2), nor in 10 minutes without buffer removal (cts-frame-3).
 Hold is repaired as before, and cts-frame-4 inserted 6,878 hold buffers
 for -0.025 ns of hold at the fast corner and 0.050 ns at the slow one.
+The ECO round's and the finish's detailed routes end after 20 iterations,
+as the route stage's does. On the frame netlist their violations lay at F1
+and stopped falling after the tenth iteration (gds-frame-5), and the first
+GDS of the frame RTL was made from the routed database without the ECO
+stage (final-frame-1, ``runs/signoff_frame.rst``).
 
 The last run of each stage on each netlist is given in the following table.
 The clock tree and route runs of the frame netlist were made on
