@@ -119,3 +119,5 @@ place-f1-north,38f9653,place,-10.214,-24766.302,,,,8595332,F1 at the north edge 
 final-frame-1,b17c1db,final,-22.856,-158453.496,-0.569,,,8378438,final stage on route-frame-1's database without the ECO stage (scripts of 059cef7; 8 threads); GDS streamed; scan shift passes (58936 flops on 8 chains); floorplan check 0 misses
 signoff-frame-1,b17c1db,signoff,,,,,,,full signoff run on final-frame-1 (-j 6) ended by the out-of-memory killer after 42 min; design bench structure placement equiv coverage crossings pass; size open; antenna fails (50 nets)
 ci-frame-7,20d5749,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a 4-thread signoff run: passed in 24 min 12 s; mutants all 27 of 30 control 19 of 20; four-state floorplan check and early run pass
+cts-frame-5,b0c4839,cts,-7.491,-6800.365,-0.319,,,8784590,branch rtl-timing on place-frame-8 (6 threads): clk skew 0.918 ns over 60721 registers; hold repair left -0.319 ns fast
+groute-frame-3,b0c4839,groute,-6.854,-7056.575,-2.770,5665,,,branch rtl-timing: overflow 5665 all over and around F1

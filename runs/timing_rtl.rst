@@ -185,6 +185,23 @@ runs and the backpressure run with seeds 1 to 30 gave the same largest
 occupancies. None of the five was proved unreachable, and the design was
 not changed to remove them.
 
+Clock tree and global route of the branch
+=========================================
+
+The placed database of place-frame-8 went on through ``make groute`` with
+6 threads (cts-frame-5, groute-frame-3, scripts of main).
+
+.. code-block:: text
+
+   cts: setup WNS -7.491 ns TNS -6800.365 ns (slow), hold WNS -0.319 ns TNS -9.338 ns (fast), -0.692 ns (slow), cell area 8784590 um2
+   clk   registers  60721  latency min 6.154 mean 6.487 max 7.072  skew 0.918 ns (slow, late)
+   groute: overflow 5665, setup WNS -6.854 ns TNS -7056.575 ns (slow), hold WNS -2.770 ns TNS -570.759 ns (fast), -2.855 ns (slow)
+
+Global route overflowed on 5,665 edges, all of them over F1 and around its
+corners, against 1,122 for main's netlist in groute-frame-1. The reworked
+units move more of their logic between the pass and F1's north pin edge,
+so review row F11 binds harder on the branch than on main.
+
 Open
 ====
 
