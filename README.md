@@ -105,7 +105,9 @@ Open, in `signoff/pending` or below:
   300 nets between the pass to the south and F1's north pin edge cross
   it, where detailed route shorts them against the SRAM's supply pins. F1
   in R0, detour buffers beside it and F1 beside F0 were tried and were
-  worse (`runs/place_trials.rst`).
+  worse (`runs/place_trials.rst`). The branch's netlist overflows on 5,665
+  edges there after its clock tree (groute-frame-3), so this comes before
+  any further detailed route.
 * Size. 214,904 cells and 58,936 flip-flops against 64,000 cells and a
   register budget of about 40,600 (rows `edf:size` and `cell_count`). The
   exact latencies leave the pass and level 2 with filters that are busy in
