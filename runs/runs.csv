@@ -121,3 +121,4 @@ signoff-frame-1,b17c1db,signoff,,,,,,,full signoff run on final-frame-1 (-j 6) e
 ci-frame-7,20d5749,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a 4-thread signoff run: passed in 24 min 12 s; mutants all 27 of 30 control 19 of 20; four-state floorplan check and early run pass
 cts-frame-5,b0c4839,cts,-7.491,-6800.365,-0.319,,,8784590,branch rtl-timing on place-frame-8 (6 threads): clk skew 0.918 ns over 60721 registers; hold repair left -0.319 ns fast
 groute-frame-3,b0c4839,groute,-6.854,-7056.575,-2.770,5665,,,branch rtl-timing: overflow 5665 all over and around F1
+signoff-frame-2,b17c1db,signoff,-22.856,,-0.758,,,,timing macros grid routing power ir rtl project groups on final-frame-1 (-j 4): grid passes; timing reports written for func slow typ fast and shift slow fast; ended with the session

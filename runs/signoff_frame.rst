@@ -68,10 +68,37 @@ The project's own checks on the same database:
 
 The four-state run reads the RTL, which is that of every CI run of main.
 
+Second run
+==========
+
+A second run with 4 parallel checks and only the timing, macro, grid,
+routing, power, IR, RTL and project groups (signoff-frame-2) had, after
+65 minutes, ended one check and written the timing reports of five of its
+six mode and corner runs. The session ended before the run did, so these
+figures come from its reports, not from its verdicts:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 882 s
+
+============ ============== ============ ============
+Mode         Corner         Setup (ns)   Hold (ns)
+============ ============== ============ ============
+func         slow 1.08 V    -22.856      -0.758
+func         typical 1.2 V  -9.660       -0.658
+func         fast 1.32 V    -2.514       -0.569
+shift        slow 1.08 V    +3.366       -0.758
+shift        fast 1.32 V    +6.433       -0.569
+============ ============== ============ ============
+
+They agree with the final stage's own report. The hold misses are those
+that the ECO stage's hold repair would have mended.
+
 Not run
 =======
 
-The ECO stage's hold repair, the DRC and LVS decks, gate-level simulation
-and mutants of a full run on this database did not end in the session.
-The checks that a full run adds are listed in section Second run when they
-ended.
+The ECO stage's hold repair, the DRC and LVS decks, gate-level simulation,
+mutants, routing, power and IR of a full run on this database did not end
+in the session. A full run of this design needs its checks spread so that
+the command's own process (31.8 GB) and a DRC deck (18.6 GB) do not run at
+once on the machine's 47 GB.
