@@ -63,7 +63,7 @@ scripts were rehearsed on that routed database. Every run is listed in
 | Placed setup, slow corner | -0.42 ns at the placed trial | -11.247 ns (11,864 failing endpoints) on main's RTL; -6.526 ns (2,246) with the timing rework of branch `rtl-timing` | place-frame-6, place-frame-8 | open |
 | Clock tree | port register skew under 0.5 ns | clk insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | cts-frame-4 | port skew not yet measured |
 | Global and detailed route | no overflow, no violation | global route overflow 1,122 over and above F1; detailed route 697 violations after 20 iterations and 1,398 after its antenna round, all inside F1's outline (mostly Metal4 shorts); about 300 nets cross F1, where the router has no vertical capacity (review row F11) | groute-frame-1, route-frame-1, groute-probe-1 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage: setup -22.856 ns, hold -0.569 ns (flow's report); sign-off run ended by lack of memory after design, bench, structure, placement, equiv, coverage and crossings passed, size open and antenna failed (50 nets); scan shift and floorplan check pass | final-frame-1, signoff-frame-1 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage: setup -22.856 ns, hold -0.569 ns (flow's report); sign-off run ended by lack of memory after design, bench, structure, placement, equiv, coverage and crossings passed, size open and antenna failed (50 nets); a second run passed grid and wrote setup -22.856 ns (func, slow) and hold -0.758 ns before the session ended; scan shift and floorplan check pass | final-frame-1, signoff-frame-1, signoff-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
 | CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 24 min 12 s on a fresh clone of 20d5749 beside a sign-off run | ci-landing-1, ci-frame-7 | met |
