@@ -293,8 +293,8 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. The pass's paths from ``frame_work_next`` and ``kept_drop``, a register of the coming count that synthesis shares between level 1 and level 2, and the input sequencer's path from ``in_valid`` remain. The branch's mutant draw catches 25 of 30 against 26, so main keeps the earlier RTL (``runs/timing_rtl.rst``).
-     - place-frame-4 to place-frame-8; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences).
+     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. A third round took the pass's queue decisions after ``frame_work_next`` and its window fills, level 2's pick, level 1's look-ahead and lifting, the input port and the detail unit's pack decodes to registers: -5.689 ns and 1,782 failing endpoints (place-frame-9, with the keep-out below F1). The pass's in-place queue, plan and take paths remain. The branch's mutant draw catches 24 of 30 against 26, so main keeps the earlier RTL (``runs/timing_rtl.rst``).
+     - place-frame-4 to place-frame-9; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
    * - F9
      - low
      - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
@@ -308,10 +308,10 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. F1 in R0 and detour buffers beside F1 made more overflow (``runs/place_trials.rst``).
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline).
+     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``).
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree).
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
-     - Open. Copies that must stay apart need inputs that differ.
-     - place-frame-8; ``synth.v`` of that run has no flop of ``u_level1.lead_iota``.
+     - Fixed on branch ``rtl-timing``. Level 1's look-ahead registers are written in always blocks marked keep, which stops the merge in this Yosys (a keep attribute on the register's declaration does not). Every copy that must stay apart in another unit is written so too. Main's RTL has no such register.
+     - place-frame-8 (merged); the flow's synthesis of the third RTL round (synth-frame-4) has ``u_level1.lead_iota``, ``u_level1.ahead_*`` and ``u_level2.ahead_*`` as flops of their own.

@@ -122,3 +122,16 @@ ci-frame-7,20d5749,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threa
 cts-frame-5,b0c4839,cts,-7.491,-6800.365,-0.319,,,8784590,branch rtl-timing on place-frame-8 (6 threads): clk skew 0.918 ns over 60721 registers; hold repair left -0.319 ns fast
 groute-frame-3,b0c4839,groute,-6.854,-7056.575,-2.770,5665,,,branch rtl-timing: overflow 5665 all over and around F1
 signoff-frame-2,b17c1db,signoff,-22.856,,-0.758,,,,timing macros grid routing power ir rtl project groups on final-frame-1 (-j 4): grid passes; timing reports written for func slow typ fast and shift slow fast; ended with the session
+groute-probe-2,b0c4839,groute,,,,2270,,,global route probe of place-frame-8 without the tree (3 threads): 1495 of the overflow on edges of capacity 0 over F1
+groute-probe-3,b0c4839,groute,,,,5573,,,global route probe of cts-frame-5 (3 threads): overflow over and around F1
+groute-probe-4,b0c4839,groute,,,,891,,,the probe of groute-probe-3 with TopMetal1 open to signals (3 threads): TopMetal1 at 4.8% use; a measure of the cause only since signals stay on Metal1 to Metal5
+place-under-1,b0c4839,place,-8.557,-6926.293,,,,8139748,uncommitted trial: soft keep-out below F1 over its full width down to the core edge (4 threads); 2216 failing endpoints; the pass split into two halves; not kept
+groute-probe-5,b0c4839,groute,,,,106,,,global route probe of place-under-1 (3 threads): 32 on edges of capacity 0
+place-under-2,b0c4839,place,-7.054,-6340.321,,,,8107753,uncommitted trial: soft keep-out below F1 150 um short of each corner down to the core edge (3 threads); 2231 failing endpoints; taken into the flow
+groute-probe-6,b0c4839,groute,,,,253,,,global route probe of place-under-2 (3 threads): 87 on edges of capacity 0
+place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); 5447 failing endpoints; not kept
+synth-frame-4,ba8c603,synth,,,,,,9008138,branch rtl-timing third RTL round (pass queue decisions and window fills; level 2 pick; level 1 look-ahead kept apart and lifting; input port; detail pack decodes) (5 threads): 229076 cells without buffers and ties; 477806 with them
+place-frame-9,ba8c603,place,-5.689,-4643.782,,,,8247620,branch rtl-timing third RTL round with the keep-out below F1 (6 threads): 1782 failing endpoints; 287415 instances; floorplan check 0 misses
+mutants-rtl-timing-2,ba8c603,mutants,,,,,,,third RTL round: bench and coverage pass; all draw 24 of 30 (26 needed) and control 18 of 20; survivors as in mutants-rtl-timing-1 plus one in the input unit's idle-slot pop
+cts-frame-6,ba8c603,cts,-8.180,-5881.125,-0.242,,,8971994,branch rtl-timing on place-frame-9 (6 threads): clk skew 0.884 ns over 61787 registers with latency 6.663 to 7.547 ns
+groute-frame-4,ba8c603,groute,-8.296,-5222.772,-1.058,2379,,,branch rtl-timing with the keep-out below F1 (6 threads): 1767 of the overflow on edges of capacity 0 over F1 from 123 nets (F1's captured read data to the pass and repair buffers on them)

@@ -202,12 +202,84 @@ corners, against 1,122 for main's netlist in groute-frame-1. The reworked
 units move more of their logic between the pass and F1's north pin edge,
 so review row F11 binds harder on the branch than on main.
 
+Third round
+===========
+
+A third round on the branch took the remaining groups of place-frame-8
+unit by unit, each with the unit proxy of the first rounds and with every
+changed unit beside its old copy in the top-level bench (Verilator and
+Icarus, ports compared every cycle, 0 differences):
+
+* pass: the go decisions of the kept and new-row windows are registered a
+  cycle ahead, with one copy per group of entries and one-hot fills; the
+  queue decisions after ``frame_work_next`` are made for both of its values
+  and picked at the flops; the plan-time configuration writes come from
+  held registers; the step-start window address takes its bank settings
+  from registers;
+* level 1: its look-ahead registers are written in always blocks marked
+  keep, so that synthesis no longer merges them with level 2's (review row
+  F12); token fields are picked a cycle early; the lifting samples are
+  registered ahead of the row lifters;
+* level 2: the next pick is found a cycle ahead, so that the tap codes and
+  start selects come from registers;
+* write queue and word backlog: one-hot copies of the read pointer, one
+  per 25 bits of the head word;
+* input sequencer: the port beat lands in a register, and ``in_valid``
+  only picks between the next states prepared from registers, so
+  ``in_ready`` comes from flops;
+* detail unit: pack decodes registered a stage ahead in copies per 32-bit
+  group, and the strip lookup by registered rows left.
+
+With the keep-out below F1 (``runs/place_trials.rst``) the whole chip
+placed at (place-frame-9, synth-frame-4, 6 threads):
+
+.. code-block:: text
+
+   place: WNS -5.689 ns, TNS -4643.782 ns, 1782 failing endpoints, cell area 8247620 um2, 287415 instances
+
+=================  ===========  ===========  ===========
+Run                WNS (ns)     TNS (ns)     Failing
+=================  ===========  ===========  ===========
+place-frame-6      -11.247      -66,046      11,864
+place-frame-8      -6.526       -4,997       2,246
+place-frame-9      -5.689       -4,644       1,782
+=================  ===========  ===========  ===========
+
+Of the 1,605 endpoints worse than -0.42 ns, about 1,500 now start at the
+pass's ``step_soon`` and end in its in-place and finished queues, their
+push outputs and the clock-gate enables of those queues: the stamp
+compares and take decisions between the step start and the queue loads,
+with 2.3 ns of wire on the worst path. The rest are the pass's
+``wait_count`` to ``extract_detail`` (-3.05 ns), its plan and take paths,
+and level 1 to plane request enables (-1.45 ns).
+
+The clock tree and global route of this placement (cts-frame-6,
+groute-frame-4) gave:
+
+.. code-block:: text
+
+   clk   registers  61787  latency min 6.663 mean 6.989 max 7.547  skew 0.884 ns (slow, late)
+   cts: setup WNS -8.180 ns TNS -5881.125 ns (slow), hold WNS -0.242 ns TNS -16.264 ns (fast), -0.567 ns (slow), cell area 8971994 um2
+   groute: overflow 2379, setup WNS -8.296 ns TNS -5222.772 ns (slow), hold WNS -1.058 ns TNS -87.794 ns (fast), -0.886 ns (slow)
+
+The tree's 0.884 ns of skew over an insertion delay of 7 ns costs about
+2.5 ns of setup against the placement. Global route overflowed by 2,379
+against 5,665 for place-frame-8, but 1,767 of it still lies on edges of
+capacity 0 over F1, from 123 nets: F1's captured read data
+(``read_data_f1``) from its north pin edge to the pass south of it, and
+77 buffer nets (``netNNNN``), whose drivers and loads were not traced
+further (review row F11).
+
+The third round's mutant draw (mutants-rtl-timing-2) catches 24 of 30:
+the five survivors of the earlier draw and one in the input sequencer's
+new idle-slot pop (``now_next`` stuck at 1 in the outcome without a beat),
+which has not been analysed further. Main therefore still keeps the RTL of
+b17c1db.
+
 Open
 ====
 
 The gate of -0.42 ns for the placed trial netlist is not met. The next
-steps are local copies of ``frame_work_next`` (the register is decided a
-cycle ahead in ``u_frame`` and can be repeated beside its loads), the
-``kept_drop`` and ``plan_active`` chains of the pass, level 1's own
-register of the coming count kept apart from level 2's, and the input
-sequencer's path from ``in_valid``.
+steps are the pass's in-place and finished queues after ``step_soon``, its
+``wait_count`` and plan paths, a clock tree with less skew than 0.884 ns,
+and F1's read data, which must round F1's corners to reach the pass.
