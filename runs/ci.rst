@@ -342,3 +342,18 @@ database. Its bench carries the 72-row extremes strip:
    FOUR STATE PASS
    real	24m11.646s
 
+
+With the keep-out below F1 in the placement stage, a rehearsal on a fresh
+clone of commit 166ec7f with an empty HOME and 6 threads (ci-frame-8)
+passed in 1,288 s, or 21 min 28 s, beside two sign-off runs, two unit
+timing jobs and a DRC deck. The floorplan check found 0 misses on the
+globally placed database, the new keep-out row included:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 497 s      (all: 27 of 30, control: 19 of 20)
+   FOUR STATE PASS
+   check_floorplan: 0 misses
+   CI rc=0 seconds=1288

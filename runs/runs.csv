@@ -135,3 +135,4 @@ place-frame-9,ba8c603,place,-5.689,-4643.782,,,,8247620,branch rtl-timing third 
 mutants-rtl-timing-2,ba8c603,mutants,,,,,,,third RTL round: bench and coverage pass; all draw 24 of 30 (26 needed) and control 18 of 20; survivors as in mutants-rtl-timing-1 plus one in the input unit's idle-slot pop
 cts-frame-6,ba8c603,cts,-8.180,-5881.125,-0.242,,,8971994,branch rtl-timing on place-frame-9 (6 threads): clk skew 0.884 ns over 61787 registers with latency 6.663 to 7.547 ns
 groute-frame-4,ba8c603,groute,-8.296,-5222.772,-1.058,2379,,,branch rtl-timing with the keep-out below F1 (6 threads): 1767 of the overflow on edges of capacity 0 over F1 from 123 nets (F1's captured read data to the pass and repair buffers on them)
+ci-frame-8,166ec7f,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside sign-off runs and a DRC deck: passed in 1288 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses with the keep-out below F1
