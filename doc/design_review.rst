@@ -315,3 +315,8 @@ gives what that work found against the specification, and its outcome.
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
      - Fixed on branch ``rtl-timing``. Level 1's look-ahead registers are written in always blocks marked keep, which stops the merge in this Yosys (a keep attribute on the register's declaration does not). Every copy that must stay apart in another unit is written so too. Main's RTL has no such register.
      - place-frame-8 (merged); the flow's synthesis of the third RTL round (synth-frame-4) has ``u_level1.lead_iota``, ``u_level1.ahead_*`` and ``u_level2.ahead_*`` as flops of their own.
+   * - F13
+     - high
+     - Global placement of the frame netlist mostly stops short of its overflow target of 0.10 at a target density of 0.60. Most runs detected a divergence near iteration 480 to 500 and went back to a snapshot at an overflow of 0.21 to 0.23 (place-frame-4, place-frame-8, place-frame-9, place-under-2); place-under-1 reached 0.10 at iteration 543. Two runs detected none and ran the 5,000 iterations at an overflow of about 0.23 to 0.25 with the wire length oscillating around 7e7 um, and their units ended mixed over the die (place-under-3, -13.138 ns; place-frame-10 on the branch's commit 8fbbef1, -11.269 ns).
+     - Open. The netlist of place-frame-10 at a target density of 0.66 detected the divergence at iteration 500 again and kept that snapshot (overflow 0.174). The cause is not known.
+     - place-frame-4 to place-frame-10, place-under-1 to place-under-3, place-d66-1 (density 0.66).

@@ -229,6 +229,16 @@ logic, up to 2 mm from F0, and each of the 64 read data nets of F0 needed a
 repair buffer (place-frame-4, -0.51 ns on that path). With the band no such
 net has a buffer (place-trial-1, +0.99 ns).
 
+Logic straight south of F1 that talks to the members on its north pin
+edge takes its nets across the macro, where global route has no vertical
+capacity (review row F11). A soft placement blockage therefore covers the
+column below F1 from the core edge up to the macro, 150 um short of each of
+its corners (``f1_keepout_margin``). The placer keeps its cells out of it,
+and repair buffers may still stand in it. The floorplan check holds the
+placed design to this blockage. On the branch netlist of place-frame-8 it
+cut the global route probe's overflow from 2,270 to 253, of which 87 over
+F1 (``runs/place_trials.rst``).
+
 Global placement
 ----------------
 

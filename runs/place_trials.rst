@@ -265,8 +265,9 @@ full width, 600 um deep                  place-under-3   -13.138    5,447  not r
 =======================================  ==============  =========  =====  ===============  ========  ==========
 
 The full-width column split the pass into two halves 784 um apart, whose
-nets then took repair buffers across the gap, and the 600 um deep block
-made a wall that the pass's nets ran round. The column 150 um short of
+nets then took repair buffers across the gap. The global placement of the
+600 um deep block did not converge (5,000 iterations at an overflow of
+about 0.23, review row F13), so its figures judge nothing. The column 150 um short of
 F1's corners keeps nearly all of the gain with less of the split: the
 flow takes it (``f1_keepout_margin``), and the floorplan check holds the
 placed design to it (seen to fail on place-frame-8 and on the full-width

@@ -129,10 +129,14 @@ place-under-1,b0c4839,place,-8.557,-6926.293,,,,8139748,uncommitted trial: soft 
 groute-probe-5,b0c4839,groute,,,,106,,,global route probe of place-under-1 (3 threads): 32 on edges of capacity 0
 place-under-2,b0c4839,place,-7.054,-6340.321,,,,8107753,uncommitted trial: soft keep-out below F1 150 um short of each corner down to the core edge (3 threads); 2231 failing endpoints; taken into the flow
 groute-probe-6,b0c4839,groute,,,,253,,,global route probe of place-under-2 (3 threads): 87 on edges of capacity 0
-place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); 5447 failing endpoints; not kept
+place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); global placement did not converge (5000 iterations; overflow about 0.23); 5447 failing endpoints; not kept
 synth-frame-4,ba8c603,synth,,,,,,9008138,branch rtl-timing third RTL round (pass queue decisions and window fills; level 2 pick; level 1 look-ahead kept apart and lifting; input port; detail pack decodes) (5 threads): 229076 cells without buffers and ties; 477806 with them
 place-frame-9,ba8c603,place,-5.689,-4643.782,,,,8247620,branch rtl-timing third RTL round with the keep-out below F1 (6 threads): 1782 failing endpoints; 287415 instances; floorplan check 0 misses
 mutants-rtl-timing-2,ba8c603,mutants,,,,,,,third RTL round: bench and coverage pass; all draw 24 of 30 (26 needed) and control 18 of 20; survivors as in mutants-rtl-timing-1 plus one in the input unit's idle-slot pop
 cts-frame-6,ba8c603,cts,-8.180,-5881.125,-0.242,,,8971994,branch rtl-timing on place-frame-9 (6 threads): clk skew 0.884 ns over 61787 registers with latency 6.663 to 7.547 ns
 groute-frame-4,ba8c603,groute,-8.296,-5222.772,-1.058,2379,,,branch rtl-timing with the keep-out below F1 (6 threads): 1767 of the overflow on edges of capacity 0 over F1 from 123 nets (F1's captured read data to the pass and repair buffers on them)
 ci-frame-8,166ec7f,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside sign-off runs and a DRC deck: passed in 1288 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses with the keep-out below F1
+mutants-rtl-timing-3,8fbbef1,mutants,,,,,,,third RTL round with the pass's in-place queue and the level 1 arithmetic: bench and coverage pass; all draw 24 of 30 and control 17 of 20; the command could not try the survivors for equivalence (yosys-abc assertion) or for unused differences (a loop or a net with two drivers in its model; Yosys's check of the RTL finds none)
+place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,branch rtl-timing with the pass's in-place queue and the level 1 arithmetic (5 threads): global placement did not converge (5000 Nesterov iterations, overflow about 0.25, HPWL 7.8e7 um against 1.7e7 um at the snapshot of place-under-2) and left the units mixed over the die; 7676 failing endpoints, 336625 instances; figures not usable to judge the RTL
+place-d66-1,8fbbef1,place,-4.387,-832.382,,,,8226491,uncommitted trial on the netlist of place-frame-10 with a target density of 0.66 (4 threads): divergence detected at iteration 500 and that snapshot kept (overflow 0.174); 1364 failing endpoints; 283878 instances
+signoff-frame-3,6d2bd01,signoff,-22.856,,-0.758,,58,,final-frame-1 checked group by group (-j 2 each; largest process 19.6 GB in drc): pass on parasitics corners exceptions constrained clocks sdc macros power ir mutants lock bench goals (strip_row_lane_cycles 384); fail on electrical drc rtl lvs (1 short); open on slack routing; record gives no figure when split; gatesim not finished

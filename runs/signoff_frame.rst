@@ -94,11 +94,118 @@ shift        fast 1.32 V    +6.433       -0.569
 They agree with the final stage's own report. The hold misses are those
 that the ECO stage's hold repair would have mended.
 
+Third run
+=========
+
+The third run (signoff-frame-3) took the same database one group of checks
+at a time, each ``signoff run signoff/edf.toml --only GROUP -j 2`` with an
+output folder of its own, from a checkout of commit 6d2bd01 beside the
+repository, so that the locked limits were compared. The groups ran one
+after another, and the DRC and LVS decks later in a second sequence beside
+the remaining groups. The largest process of the timing group held 8.3 GB
+and that of the routing group 13.2 GB.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 2725 s
+   FAIL  electrical   7 of 19 items passed, 2726 s
+   PASS  corners      12 of 12 items passed, 2735 s
+   OPEN  slack        30 of 39 items passed, 2737 s
+   PASS  exceptions   3 of 3 items passed, 3965 s
+   PASS  constrained  19 of 19 items passed, 3968 s
+   PASS  clocks       16 of 16 items passed, 3969 s
+   PASS  sdc          21 of 21 items passed, 3969 s
+   PASS  macros       7 of 7 items passed, 1691 s
+   OPEN  routing      4 of 11 items passed, 4451 s
+   PASS  power        4 of 4 items passed, 1384 s
+   PASS  ir           2 of 2 items passed, 2658 s
+
+Setup and hold of both modes, from the slack check:
+
+============ ============== ============ ============ ==============================
+Mode         Corner         Setup (ns)   Hold (ns)    Failing (setup / hold)
+============ ============== ============ ============ ==============================
+func         slow 1.08 V    -22.856      -0.758       19,448 / 613
+func         typical 1.2 V  -9.660       -0.658       11,205 / 648
+func         fast 1.32 V    -2.514       -0.569       4,744 / 1,019
+shift        slow 1.08 V    +3.366       -0.758       0 / 613
+shift        typical 1.2 V  +5.333       -0.658       0 / 648
+shift        fast 1.32 V    +6.433       -0.569       0 / 1,018
+============ ============== ============ ============ ==============================
+
+Recovery, removal, output budgets and pulse width pass at every corner.
+The worst hold paths end at F1's write enable and address registers, whose
+repair the skipped ECO stage would have made. The clock check passes: the
+port registers of ``clk`` lie within 0.322 ns of their mean arrival at the
+slow corner (limit 0.5 ns), and those of ``pclk`` within 0.055 ns.
+
+The electrical check fails with 6,322 pins over the slew limit at the slow
+corner, worst ``u_fused.u_mem_f1.u_macro/A_ADDR[5]`` (5.181 ns against
+0.595 ns). Twenty-nine of them are F1's pins, and the others are cell pins
+over the SDC's 1.0 ns, which were not analysed further. Of the 75 pins over
+the capacitance limit, 40 are the macros' ``A_DOUT`` pins (36 of them F1's,
+worst ``A_DOUT[43]`` at 621.5 fF against 64 fF), although each should reach
+one capture flop beside its pin. Those nets were not analysed further. The routing check finds 0 opens in
+291,644 signal nets and nothing above Metal5, but 744 router violations and
+47 shorts against VDD and VSS, all within F1's outline (605 Metal4 shorts).
+Power on the workload run at the typical corner is 345.5 mW (clock 99.8 mW,
+macros 47.5 mW), and the static drop is 0.33% on VDD and 0.28% on VSS
+against 3%.
+
+The DRC deck (590 KLayout rules, 4,993 s, 19.6 GB) found the GDS equal
+to the database and 58 markers, all within F1's outline, where detailed
+route left its shorts:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 8 items passed, 4993 s
+           fail rule/M4.b : 30   fail rule/M5.b : 13   fail rule/M4.e : 10
+           fail rule/V4.b : 4    fail rule/M2.b : 1
+
+The RTL check proved all 93 outputs, 2,840 macro inputs and every
+register's clock and reset equal to the RTL, but 340 of 60,162 registers'
+next states differ from the RTL and 32 are undecided. They lie around
+registers that have no partner on one side (271 in the RTL, among them
+``u_level1.row_context``, plane write-queue store entries and
+``u_level1.column_spare``; 60 in the final netlist, ``u_level1.column_buffer``
+entries), which synthesis removed or renamed. This was not analysed
+further.
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 3322 s
+
+The function and project groups of the same run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1093 s      (all: 27 of 30, control: 19 of 20)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 42 s
+   PASS  goals        3 of 3 items passed, 0 s         (bench_lanes 2, strip_row_lane_cycles 384)
+   N/A   frozen, rebuilt, levels, faults
+
+The goals need the bench's figures, so they ran again together with the
+bench.
+
+LVS (2,414 s) found the GDS equal to the database, no open, no port fault
+and 1,700,403 instances compared, but one short that joins VDD, VSS and the
+signal net ``net9037``, whose load stands on F1's north edge:
+
+.. code-block:: text
+
+   FAIL  lvs          fail shorts : 1 shorts: VDD [_377656_/VDD (673.68, 946.89)] with VSS [_377656_/VSS (673.68, 946.89)] with net9037 [_470431_/A1 (2438.88, 2050.65)]
+
+Gate-level simulation had not ended when this record was written: all 40
+runs (ten bench runs, three random starts and all ones) had passed on the
+synthesised netlist, and 26 of 40 on the final netlist, with none failed
+and the core reset and random reset runs still going. It has no verdict.
+
 Not run
 =======
 
-The ECO stage's hold repair, the DRC and LVS decks, gate-level simulation,
-mutants, routing, power and IR of a full run on this database did not end
-in the session. A full run of this design needs its checks spread so that
-the command's own process (31.8 GB) and a DRC deck (18.6 GB) do not run at
-once on the machine's 47 GB.
+The record check compares the figures of a whole run with
+``runs/signoff.csv`` and gives none when the checks run group by group, so
+it has no verdict here (``ERROR record``). The ECO stage's hold repair did
+not run on this database, and neither did the ECO revisions or the
+hand-off views.

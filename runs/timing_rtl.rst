@@ -245,6 +245,12 @@ place-frame-8      -6.526       -4,997       2,246
 place-frame-9      -5.689       -4,644       1,782
 =================  ===========  ===========  ===========
 
+.. figure:: place_branch.png
+
+   place-frame-9 by unit: the keep-out below F1 holds only buffers (grey),
+   and the pass (brown) stands on both sides of it. Made by
+   ``scripts/layout_picture.py --units`` from a DEF of ``place.odb``.
+
 Of the 1,605 endpoints worse than -0.42 ns, about 1,500 now start at the
 pass's ``step_soon`` and end in its in-place and finished queues, their
 push outputs and the clock-gate enables of those queues: the stamp
@@ -269,6 +275,30 @@ capacity 0 over F1, from 123 nets: F1's captured read data
 (``read_data_f1``) from its north pin edge to the pass south of it, and
 77 buffer nets (``netNNNN``), whose drivers and loads were not traced
 further (review row F11).
+
+Two more changes followed on the branch: the pass's in-place queue written
+for both outcomes of the take, with the take's stamp compares registered a
+cycle ahead (unit proxy to ``place_entry`` 8.61 to 6.50 ns), and level 1's
+lifting adds split with their low part registered a stage ahead (level 1's
+worst proxy path 4.89 to 3.94 ns). Their placement (place-frame-10, commit
+8fbbef1) is not a measure of them: global placement ran its 5,000
+iterations with the overflow between 0.24 and 0.26 and the wire length
+oscillating around 7.8e7 um, and left the units mixed over the whole die
+(-11.269 ns, 7,676 failing endpoints). The earlier placements of the frame
+netlist never went below an overflow of about 0.2 either, but each detected
+a divergence near iteration 490 and went back to its snapshot (review row
+F13, ``doc/implementation.rst``); this one detected none. The same netlist
+placed with a target density of 0.66 in place of 0.60 (place-d66-1, a trial
+outside the flow's settings, 4 threads) detected the divergence at
+iteration 500 and kept that snapshot:
+
+.. code-block:: text
+
+   place: WNS -4.387 ns, TNS -832.382 ns, 1364 failing endpoints, cell area 8226491 um2, 283878 instances
+
+That is the best placed figure of the branch so far, but it mixes the RTL
+changes with the density, and it has had no clock tree. The mutant draw of
+commit 8fbbef1 (mutants-rtl-timing-3) catches 24 of 30.
 
 The third round's mutant draw (mutants-rtl-timing-2) catches 24 of 30:
 the five survivors of the earlier draw and one in the input sequencer's

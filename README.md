@@ -17,12 +17,14 @@ Architecture). It meets the throughput in the bench, 192 cycles a
 four-plane strip row at `LANES` = 2, bit-exact against the model, but it
 synthesises to 214,904 cells against the specification's ceiling of 64,000.
 Its first pass reached a GDS (final stage on the routed database, without
-the ECO stage) and a sign-off run that the machine's memory ended part way
+the ECO stage), and its sign-off run has now been taken check by check
 (`runs/signoff_frame.rst`). It misses setup by 11.2 ns at placement. A
-rework that registers every unit's slot decodes ahead brought that to
-6.5 ns; it lives on branch `rtl-timing` and is not on main, because its
-mutant draw catches 25 of 30 against the 26 required
-(`runs/timing_rtl.rst`).
+rework that registers every unit's slot decodes ahead, in three rounds,
+brought that to 5.7 ns; it lives on branch `rtl-timing` and is not on main,
+because its mutant draw catches 24 of 30 against the 26 required
+(`runs/timing_rtl.rst`). A keep-out below the fused macro F1 is in the
+flow of main; it cut the nets that cross F1, but not all of them
+(`runs/place_trials.rst`).
 
 ![Placed layout by unit](runs/place.png)
 
@@ -40,9 +42,11 @@ unchanged since, and from the CI runs. The synthesis comes from commit
 e6b6303 (synth-frame-3). The layout pass ran with the scripts of commit
 059cef7 (place-frame-5 to route-frame-1, final-frame-1, signoff-frame-1),
 and the current placement stage of commit 31c940e on the same netlist
-(place-frame-6). The timing rework's figures come from branch
-`rtl-timing` (place-frame-7 and place-frame-8, commits 38f9653 and
-b0c4839). The layout figures of the previous, sequential RTL (commit
+(place-frame-6). The sign-off figures of that final database come from
+signoff-frame-3, run check by check from commit 6d2bd01. The timing
+rework's figures come from branch `rtl-timing` (place-frame-7 to
+place-frame-9, cts-frame-6 and groute-frame-4, commits 38f9653, b0c4839
+and ba8c603), with the keep-out below F1 of commit 166ec7f in the last. The layout figures of the previous, sequential RTL (commit
 77f8705, routed database final-5, sign-off run signoff-6) are kept in
 `runs/signoff.rst` and `runs/route.rst`. The hand-off views and both ECO
 scripts were rehearsed on that routed database. Every run is listed in
@@ -51,22 +55,22 @@ scripts were rehearsed on that routed database. Every run is listed in
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Function against the model | bit-exact | 10 of 10 bench runs pass; the same 10 runs from three random starts and from all ones pass on the synthesised netlist | bench-frame-1, gatesim-frame-1 | met |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0 | bench-frame-1 | met in the bench; no sign-off run |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 | bench-frame-1, signoff-frame-3 | met |
 | LANES | 2 to 4 | 2 | bench-frame-1 | met |
 | Coverage | 90% of lines and branches | 99.44% and 99.34%, no exclusion | bench-frame-1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 25 of 30, 15 of 20 on branch `rtl-timing` | ci-frame-7, mutants-rtl-timing-1 | met on main; the branch misses |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 24 of 30, 18 of 20 on branch `rtl-timing` | ci-frame-8, mutants-rtl-timing-2 | met on main; the branch misses |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 214,904 (58,936 flip-flops) | synth-frame-3 | open (3.4 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | place-frame-5 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses; 58,936 of 58,936 scan flops in 8 chains | place-frame-4, ci-frame-5 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses, the keep-out below F1 included; 58,936 of 58,936 scan flops in 8 chains | ci-frame-8 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-5 | met |
-| Placed setup, slow corner | -0.42 ns at the placed trial | -11.247 ns (11,864 failing endpoints) on main's RTL; -6.526 ns (2,246) with the timing rework of branch `rtl-timing` | place-frame-6, place-frame-8 | open |
-| Clock tree | port register skew under 0.5 ns | clk insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | cts-frame-4 | port skew not yet measured |
-| Global and detailed route | no overflow, no violation | global route overflow 1,122 over and above F1; detailed route 697 violations after 20 iterations and 1,398 after its antenna round, all inside F1's outline (mostly Metal4 shorts); about 300 nets cross F1, where the router has no vertical capacity (review row F11) | groute-frame-1, route-frame-1, groute-probe-1 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage: setup -22.856 ns, hold -0.569 ns (flow's report); sign-off run ended by lack of memory after design, bench, structure, placement, equiv, coverage and crossings passed, size open and antenna failed (50 nets); a second run passed grid and wrote setup -22.856 ns (func, slow) and hold -0.758 ns before the session ended; scan shift and floorplan check pass | final-frame-1, signoff-frame-1, signoff-frame-2 | open |
+| Placed setup, slow corner | -0.42 ns at the placed trial | -11.247 ns (11,864 failing endpoints) on main's RTL; -5.689 ns (1,782) with the timing rework of branch `rtl-timing`, and -4.387 ns (1,364) for its latest commit in a trial at a placement density of 0.66 | place-frame-6, place-frame-9, place-d66-1 | open |
+| Clock tree | port register skew under 0.5 ns | clk port registers within 0.322 ns of their mean (slow), pclk 0.055 ns; insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | signoff-frame-3, cts-frame-4 | met |
+| Global and detailed route | no overflow, no violation | main's RTL: global route overflow 1,122 over and above F1; detailed route 1,398 violations after its antenna round, all inside F1's outline; sign-off finds 744 router violations and 47 shorts there (review row F11). With the keep-out below F1, the branch's global route overflows by 2,379 (1,767 over F1) against 5,665 | groute-frame-1, route-frame-1, signoff-frame-3, groute-frame-4 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage, sign-off check by check: design, bench, structure, placement, equiv, coverage, crossings, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, power (345.5 mW) and IR (0.33%) pass; slack open (setup -22.856 ns func slow, hold -0.758 ns), electrical fails (6,322 slew pins), routing open (744 violations at F1), antenna fails (50 nets), size open; DRC fails (58 markers, all at F1); the RTL check proves every output equal but 340 registers' next states differ; mutants 27 of 30 and goals (strip_row_lane_cycles 384) pass; LVS fails (one short of VDD, VSS and a signal at F1; 1,700,403 instances compared); gate-level simulation passed 40 of 40 runs on the synthesised netlist and 26 of 40 on the final one before the session's end, without a verdict | signoff-frame-1, signoff-frame-3 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs | eco1-2, eco2-2, bench-eco-frame-1 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view written and read back; model within 0.32 ns of flat timing | handoff-2 (final-5) | met on the previous RTL |
-| CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 24 min 12 s on a fresh clone of 20d5749 beside a sign-off run | ci-landing-1, ci-frame-7 | met |
+| CI time | under 25 minutes | 22 min 17 s for the landing run of b17c1db with no other job on the machine; 21 min 28 s on a fresh clone of 166ec7f beside sign-off runs | ci-landing-1, ci-frame-8 | met |
 
 ## Closed and open
 
@@ -88,26 +92,32 @@ Open, in `signoff/pending` or below:
 * Timing (review row F8). Main's RTL misses setup by 11.2 ns at
   placement. On branch `rtl-timing` every unit takes its slot decodes one
   or two cycles ahead into registers, from a copy of the free-running
-  frame count (`rtl/edf_frame_timer.v` there) or from the frame bus, and
-  splits its wide selects, with an assertion against the old expression
-  for every new register and no port moved by a cycle. Placed, that RTL
-  misses by 6.5 ns with 2,246 failing endpoints against 11,864. What is
-  left: the pass's paths from `frame_work_next` and `kept_drop`, a
-  register that synthesis shares between level 1 and level 2 (row F12),
-  and the input sequencer's path from `in_valid` (`runs/timing_rtl.rst`).
-* Mutants of the rework. The branch's draw catches 25 of 30 against 26.
-  The five survivors sit in logic that no run reaches (queue entries
-  beyond the schedule's largest occupancy, a slot class that requests
-  never leave, a carry bit that moves every plane's activity alike), so
-  the branch is not merged until the bar is met with the bench as it
-  stands or with a better one.
-* Routing (row F11). The router gives F1 no vertical capacity, and about
-  300 nets between the pass to the south and F1's north pin edge cross
-  it, where detailed route shorts them against the SRAM's supply pins. F1
-  in R0, detour buffers beside it and F1 beside F0 were tried and were
-  worse (`runs/place_trials.rst`). The branch's netlist overflows on 5,665
-  edges there after its clock tree (groute-frame-3), so this comes before
-  any further detailed route.
+  frame count or from the frame bus, splits its wide selects, and in a
+  third round takes the pass's queue decisions, level 2's pick, the input
+  port and the detail unit's decodes to registers, with an assertion
+  against the old expression for every new register and no port moved by
+  a cycle. Placed, that RTL misses by 5.7 ns with 1,782 failing endpoints
+  against 11,864; the pass's in-place and finished queues after the step
+  start were most of what was left, and the clock tree adds 0.88 ns of
+  skew. The latest commit of the branch (8fbbef1) misses by 4.4 ns in a
+  placement trial at a density of 0.66; at the flow's 0.60 its global
+  placement did not converge (review row F13, `runs/timing_rtl.rst`).
+* Mutants of the rework. The branch's draw catches 24 of 30 against 26.
+  The survivors sit in logic that no run reaches (queue entries beyond
+  the schedule's largest occupancy, a slot class that requests never
+  leave, a carry bit that moves every plane's activity alike) and in two
+  new terms of the rework that have not been analysed, so the branch is
+  not merged until the bar is met with the bench as it stands or with a
+  better one. The mutants check runs only the top-level bench, so unit
+  bench cases do not count towards it.
+* Routing (row F11). The router gives F1 no vertical capacity. F1 is
+  written from the hub and read by the pass to the south, so some of its
+  nets must round its corners. A soft keep-out below F1 is now in the
+  flow and in the floorplan check: on the branch's netlist it cut the
+  placed overflow from 2,270 to 253, but after the clock tree 1,767 of
+  2,379 still lie over F1, from 123 nets, among them F1's captured read
+  data (`runs/place_trials.rst`). F1 in R0, detour buffers, F1 beside F0
+  and wider or shallower keep-outs were worse.
 * Size. 214,904 cells and 58,936 flip-flops against 64,000 cells and a
   register budget of about 40,600 (rows `edf:size` and `cell_count`). The
   exact latencies leave the pass and level 2 with filters that are busy in
@@ -115,11 +125,13 @@ Open, in `signoff/pending` or below:
 * Full pass. The clock tree stage and the ECO round repair hold only,
   because setup repair did not end its first iterations on the built tree.
   The ECO stage's detailed route did not converge at F1 and was stopped,
-  so the first GDS comes from the routed database directly. A full
-  sign-off run of it needs more memory than the 47 GB of this machine at
-  six parallel checks; DRC, LVS, timing, power and IR of the frame RTL have
-  no sign-off figure yet. The ECO stages and the hand-off have not run on
-  its database, and the ECO configurations still name final-5's gates in
+  so the first GDS comes from the routed database directly. Its sign-off
+  run was taken check by check to stay within the machine's 47 GB
+  (`runs/signoff_frame.rst`). Slack, electrical, routing, antenna, DRC
+  and LVS miss there, and the routing, DRC and LVS misses all lie at F1's
+  shorts. The RTL check leaves 340 registers unproved although every
+  output is proved, and size is open. The ECO stages and the hand-off have not run on its
+  database, and the ECO configurations still name final-5's gates in
   their frozen exceptions.
 * RTL freeze. It follows once timing is met, the layout is routed and a
   full sign-off run is recorded. The outline is then fixed in
