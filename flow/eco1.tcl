@@ -42,9 +42,12 @@ eco_legalise $before
 # ----------------------------------------------------------------------------
 # Reroute and antennas
 # ----------------------------------------------------------------------------
+# The router ends after 20 iterations, as the route stage does: on the frame
+# database the violations left at F1 stay dirty, and the ECO stage's route
+# there did not converge in 21 iterations (gds-frame-5).
 set route_arguments [list \
   -output_drc           $build_dir/eco_drc.rpt \
-  -droute_end_iter      64 \
+  -droute_end_iter      20 \
   -verbose              1]
 eco::clear_wires
 eco_reroute $before $route_arguments
