@@ -1,5 +1,5 @@
 .. ============================================================================
-.. handoff.rst : record of the hand-off rehearsal on final-5
+.. handoff.rst : record of the hand-off runs on final-5 and final-frame-1
 .. ============================================================================
 
 =============================================
@@ -166,11 +166,59 @@ Liberty without pin ``in_valid``                  error "lacks 1 of the 211 port
 SPEF without every 100th net (868 nets)           unannotated 868, make rule fails
 ================================================= =========================================
 
+Frame database (handoff-3)
+==========================
+
+``make handoff THREADS=2`` ran unchanged on the final database of run
+final-frame-1 (the frame RTL of b17c1db, without the ECO stage), from a
+checkout of commit 9c54e24 whose build folder held links to that run's
+final files. It took 19 min 18 s, with 4.3 GB at most, and gave no miss in
+the read-back:
+
+.. code-block:: text
+
+   pass  size 4705.92 x 2952.18 um equals the final die 4705.92 x 2952.18 um
+   pass  211 signal pins, the 211 port bits of the netlist
+   pass  VDD joined from TopMetal2: 2928 vias at 2928 strap crossings
+   pass  VSS joined from TopMetal2: 3038 vias at 3038 strap crossings
+   pass  1700403 cell instances, the 1700403 components of the final DEF
+   pass  netlist equals final.v
+
+Each Liberty view has 247 timing arcs. The comparison of model and flat
+timing is given in the following table (ns, worst port path of each kind).
+
+================= ========== ======= ======= ==========
+Corner            Path       Model   Flat    Difference
+================= ========== ======= ======= ==========
+slow_1p08V_125C   in setup   -1.236  -1.773  0.537
+slow_1p08V_125C   in hold    0.430   0.105   0.325
+slow_1p08V_125C   out setup  0.796   0.844   -0.048
+slow_1p08V_125C   out hold   0.442   0.403   0.039
+typ_1p20V_25C     in setup   1.374   1.048   0.326
+typ_1p20V_25C     in hold    0.239   0.031   0.208
+typ_1p20V_25C     out setup  2.201   2.232   -0.031
+typ_1p20V_25C     out hold   0.264   0.233   0.031
+fast_1p32V_m40C   in setup   2.863   2.653   0.210
+fast_1p32V_m40C   in hold    0.126   -0.017  0.143
+fast_1p32V_m40C   out setup  3.028   3.048   -0.020
+fast_1p32V_m40C   out hold   0.156   0.137   0.019
+================= ========== ======= ======= ==========
+
+The differences have the same sign and cause as on final-5, and are larger
+at the inputs (0.537 ns against 0.316 ns in setup at the slow corner),
+because the frame database's clock arrives later (mean ``clk`` arrival
+5.956 ns at the slow corner against 3.568 ns) and the model leaves the 5%
+derate off a longer clock path. The flat figures of the internal paths
+(setup -22.856 ns and hold -0.758 ns at the slow corner) equal sign-off's
+of signoff-frame-3. The frame database misses its input setup at the slow
+corner and its input hold at the fast one in flat timing, so this model
+is not fit for release. It serves as a rehearsal of the views only.
+
 Not run
 =======
 
-The ECO revisions have no final database yet, so ``make handoff
-BUILD=build/edf_eco2`` was not run. No chip was routed against the
+The hand-off of the ECO revisions (``make handoff BUILD=build/edf_eco2``)
+was not run. No chip was routed against the
 abstract: the trial only joins the supply pins, and whether a chip router
 reaches the signal pins under the obstruction was not tried. The scan
 shift mode has no model and was read back at the slow corner only.

@@ -140,3 +140,4 @@ mutants-rtl-timing-3,8fbbef1,mutants,,,,,,,third RTL round with the pass's in-pl
 place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,branch rtl-timing with the pass's in-place queue and the level 1 arithmetic (5 threads): global placement did not converge (5000 Nesterov iterations, overflow about 0.25, HPWL 7.8e7 um against 1.7e7 um at the snapshot of place-under-2) and left the units mixed over the die; 7676 failing endpoints, 336625 instances; figures not usable to judge the RTL
 place-d66-1,8fbbef1,place,-4.387,-832.382,,,,8226491,uncommitted trial on the netlist of place-frame-10 with a target density of 0.66 (4 threads): divergence detected at iteration 500 and that snapshot kept (overflow 0.174); 1364 failing endpoints; 283878 instances
 signoff-frame-3,6d2bd01,signoff,-22.856,,-0.758,,58,,final-frame-1 checked group by group (-j 2 each; largest process 19.6 GB in drc): pass on parasitics corners exceptions constrained clocks sdc macros power ir mutants lock bench goals (strip_row_lane_cycles 384); fail on electrical drc rtl lvs (1 short); open on slack routing; record gives no figure when split; gatesim not finished
+handoff-3,9c54e24,handoff,-22.856,,-0.758,,,,views of final-frame-1 (linked) on 2 threads: every view written and read back with 0 misses in 19 min 18 s (4.3 GB); model minus flat at slow: input setup +0.537 hold +0.325 ns; output setup -0.048 hold +0.039 ns; flat equals signoff-frame-3; input setup -1.773 ns slow and input hold -0.017 ns fast in flat timing
