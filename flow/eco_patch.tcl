@@ -1197,6 +1197,18 @@ proc eco::repair_new_nets {} {
   foreach inst $created {
     unset_dont_touch [sta::find_instance [string map {\\ {}} [$inst getName]]]
   }
+
+  # A buffer ahead of a load stops the repair (RSZ-3006) when the load's
+  # cell is dont_touch, as the changed registers of the frame database were.
+  # Such loads are freed too. Their outputs drive old nets, which stay
+  # dont_touch, so they are not resized.
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $created} {
+        unset_dont_touch [sta::find_instance [string map {\\ {}} [[$iterm getInst] getName]]]
+      }
+    }
+  }
   estimate_parasitics -placement
   repair_design
   unset_dont_touch [get_nets *]
