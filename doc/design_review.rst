@@ -308,8 +308,8 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``).
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree).
+     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours).
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
@@ -318,5 +318,10 @@ gives what that work found against the specification, and its outcome.
    * - F13
      - high
      - Global placement of the frame netlist mostly stops short of its overflow target of 0.10 at a target density of 0.60. Most runs detected a divergence near iteration 480 to 500 and went back to a snapshot at an overflow of 0.21 to 0.23 (place-frame-4, place-frame-8, place-frame-9, place-under-2); place-under-1 reached 0.10 at iteration 543. Two runs detected none and ran the 5,000 iterations at an overflow of about 0.23 to 0.25 with the wire length oscillating around 7e7 um, and their units ended mixed over the die (place-under-3, -13.138 ns; place-frame-10 on the branch's commit 8fbbef1, -11.269 ns).
-     - Open. The netlist of place-frame-10 at a target density of 0.66 detected the divergence at iteration 500 again and kept that snapshot (overflow 0.174). The cause is not known.
-     - place-frame-4 to place-frame-10, place-under-1 to place-under-3, place-d66-1 (density 0.66).
+     - Worked round on branch ``rtl-timing``, cause not known. The netlist of place-frame-10 at a target density of 0.66 detected the divergence at iteration 500 again and kept that snapshot (overflow 0.174). The place stage now uses a target density of 0.66, which leaves 11 points above the 55% that the movable cells fill after the macros and blockages, and stops the placer at an overflow of 0.20, where every frame placement had diverged. Legalisation takes the rest. place-frame-11 stopped at iteration 489 (overflow 0.199) with -4.425 ns and 1,421 failing endpoints, against -11.269 ns for place-frame-10. A density map at 50 um tiles of a placement stopped at 0.25 shows 3.2% of the cell area over the target, so the placer's overflow lies in its own small bins rather than in a few crowded regions.
+     - place-frame-4 to place-frame-11, place-under-1 to place-under-3, place-d66-1 (density 0.66), gpl-probe-1 (density map).
+   * - F14
+     - medium
+     - The pass's time stamp compare ``later`` was a static function with a local variable, called from several continuous assignments. In a SystemVerilog reading the calls share that variable, so Yosys's ``check`` of the ``read_slang`` model found conflicting drivers on ``later.gap``, ``later.first`` and a candidate net (24 problems), and the mutation check could neither prove survivors equivalent (an ABC assertion on a signal defined twice) nor look for unused differences.
+     - Fixed on branch ``rtl-timing``: the function is automatic. The same check then finds no problem, and the mutation check proved two drawn mutants equivalent and replaced them (mutants-rtl-timing-4). Main's RTL has no such function.
+     - Yosys ``check`` after ``read_slang``, ``proc`` and ``flatten`` (24 problems before, 0 after); mutants-rtl-timing-3 and -4.

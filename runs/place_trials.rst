@@ -285,3 +285,51 @@ pass south of it. F1 is written from the hub and read by the pass, so
 some of its nets must round its corners whatever the keep-out, and the
 corners' edges over the macro carry the rest of the overflow at capacity
 0. Detailed routing of this database has not been run.
+
+Stop and density of the placer
+------------------------------
+
+Every frame placement since place-frame-4 detected a divergence of the
+placer once its overflow had fallen to about 0.2, and went back to a
+snapshot there, or ran all 5,000 iterations without going back
+(place-frame-10, review row F13). A placement of the branch's netlist
+stopped at an overflow of 0.25 (gpl-probe-1) was mapped in tiles of
+50 um: only 3.2% of the cell area stood above the target density, spread
+over the die, so the overflow lies in the placer's own bins of 9.3 x 5.8
+um and not in a few crowded regions. The stage therefore stops the placer
+at an overflow of 0.20 and leaves the rest to legalisation, at a target
+density of 0.66, which leaves 11 points above the 55% that the movable
+cells fill (place-frame-11, commit d22e978, 4 threads): iteration 489,
+-4.425 ns, 1,421 failing endpoints, against -11.269 ns and 7,676 for
+place-frame-10 at 0.60 without the stop.
+
+Detours round F1
+----------------
+
+In the probe of place-frame-11 (groute-probe-7), 25 nets still had
+guides across F1's interior on Metal2 or Metal4, where the macro leaves no
+track. Global route cannot leave a net's box, so a net whose pins north
+and south of F1 all lie within its width has no way round. The place
+stage now gives each such net two buffers beside the nearer end of F1,
+one at each corner, and hangs the pins on the far side on the second
+one. Each leg then runs along an edge of the macro or down its end.
+
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+Variant                                        Placement       WNS (ns)   Fail    Probe            Overflow  Capacity 0  Crossing
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+no detours                                     place-frame-11  -4.425     1,421   groute-probe-7   1,072     784         25
+detour buffers at the corners (217 nets)       place-frame-12  -4.425     1,419   groute-probe-8   583       364         9
+rows 15 um clear, 30% strips at F1's ends      place-frame-13  -4.665     1,608   groute-probe-9   688       431         12
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+
+All three used the synthesis of commit d22e978 and 4 threads; the probes
+ran without the clock tree. The crossing column counts the nets whose
+Metal2 or Metal4 guides span F1's interior 40 um clear of its edges. The
+buffers at the corners halved the overflow at no cost in slack, and the
+flow keeps them (commit f0b810c). Spreading them away from the macro,
+with strips of 30% density beside its ends, gave more overflow and less
+slack, and was not kept. In every variant most of what remains lies at
+F1's north-east corner (about 390 of it in the 250 um tile there), where
+F1's pin edge, the fused members and level 2 meet, in horizontal edges of
+the top gcell rows over the macro. The probes do not show whether
+detailed routing clears it.

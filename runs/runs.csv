@@ -141,3 +141,11 @@ place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,branch rtl-timing wit
 place-d66-1,8fbbef1,place,-4.387,-832.382,,,,8226491,uncommitted trial on the netlist of place-frame-10 with a target density of 0.66 (4 threads): divergence detected at iteration 500 and that snapshot kept (overflow 0.174); 1364 failing endpoints; 283878 instances
 signoff-frame-3,6d2bd01,signoff,-22.856,,-0.758,,58,,final-frame-1 checked group by group (-j 2 each; largest process 19.6 GB in drc): pass on parasitics corners exceptions constrained clocks sdc macros power ir mutants lock bench goals (strip_row_lane_cycles 384); fail on electrical drc rtl lvs (1 short); open on slack routing; record gives no figure when split; gatesim not finished
 handoff-3,9c54e24,handoff,-22.856,,-0.758,,,,views of final-frame-1 (linked) on 2 threads: every view written and read back with 0 misses in 19 min 18 s (4.3 GB); model minus flat at slow: input setup +0.537 hold +0.325 ns; output setup -0.048 hold +0.039 ns; flat equals signoff-frame-3; input setup -1.773 ns slow and input hold -0.017 ns fast in flat timing
+mutants-rtl-timing-4,4b545ea,mutants,,,,,,,the pass's time stamp compare made an automatic function (review row F14): the survivors' proofs now run and replaced 2 drawn mutants as equivalent; all draw 24 of 30 and control 18 of 20; bench and coverage pass
+gpl-probe-1,8fbbef1,place,,,,,,,global placement alone stopped at overflow 0.25 (4 threads) with a density map in 50 um tiles: 3.2% of the cell area above a density of 0.60
+place-frame-11,d22e978,place,-4.425,-854.897,,,,8228532,target density 0.66 and a stop at overflow 0.20 (iteration 489) (4 threads): 1421 failing endpoints; 283980 instances; synthesis 228496 cells without buffers and ties; floorplan check 0 misses
+groute-probe-7,d22e978,groute,,,,1072,,,global route probe of place-frame-11 (3 threads): 784 on edges of capacity 0; 25 nets with guides across F1's interior
+place-frame-12,f0b810c,place,-4.425,-842.883,,,,8217935,detour buffers round F1 on 217 nets (4 threads): 1419 failing endpoints; 283686 instances; floorplan check 0 misses
+groute-probe-8,f0b810c,groute,,,,583,,,global route probe of place-frame-12 (3 threads): 364 on edges of capacity 0; 9 nets across F1's interior; most of the rest at F1's north-east corner
+place-frame-13,45070f4,place,-4.665,-1007.472,,,,8218130,detour buffers in rows 15 um clear of F1 on 225 nets and strips of 30% density beside F1's ends (4 threads): 1608 failing endpoints; not kept
+groute-probe-9,45070f4,groute,,,,688,,,global route probe of place-frame-13 (4 threads): 431 on edges of capacity 0; 12 nets across F1's interior; not kept
