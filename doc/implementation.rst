@@ -243,7 +243,8 @@ Global placement
 ----------------
 
 Global placement is neither timing nor routability driven, and runs once at
-a target density of 0.60. On the frame netlist the routability mode held the
+a target density of 0.66, which leaves 11 points above the 55% that the
+movable cells fill once the macros and blockages are taken off. On the frame netlist the routability mode held the
 overflow at 0.21 for over 2,000 iterations, and the timing-driven mode runs
 the electrical repair over about 223,000 nets inside the placer at every
 timing step (place-frame-1). Without the timing-driven mode the placer adds
@@ -256,7 +257,19 @@ The placement diverges near its end. In place-frame-4 the overflow reached
 (GPL-0324) and went back to its snapshot of iteration 473 at an overflow of
 0.227. Detailed placement after the repair moves the cells by 3.5 um on
 average (220.7 um at most) and adds 4% to the wire length, so the snapshot
-is kept. The cause of the divergence is not known.
+is kept. The cause of the divergence is not known. Every later frame
+placement diverged at an overflow of about 0.2 too, and two ran all 5,000
+iterations without going back and left the units mixed over the die
+(review row F13). The placer is therefore stopped at an overflow of 0.20,
+and legalisation takes the rest (place-frame-11: iteration 489).
+
+After the scan chains are stitched, every net with pins both north and
+south of F1, all within its width, gets two ``sg13g2_buf_4`` beside the
+nearer end of F1, one at its north corner and one at its south corner.
+The pins on the far side from the driver hang on the second buffer. Global
+route cannot leave a net's box, so without them such a net had no way
+round the macro (review row F11). On the branch netlist 217 nets took
+detours, and the global route probe fell from 1,072 to 583 (place-frame-12).
 
 Electrical repair
 -----------------
