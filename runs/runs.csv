@@ -149,3 +149,10 @@ place-frame-12,f0b810c,place,-4.425,-842.883,,,,8217935,detour buffers round F1 
 groute-probe-8,f0b810c,groute,,,,583,,,global route probe of place-frame-12 (3 threads): 364 on edges of capacity 0; 9 nets across F1's interior; most of the rest at F1's north-east corner
 place-frame-13,45070f4,place,-4.665,-1007.472,,,,8218130,detour buffers in rows 15 um clear of F1 on 225 nets and strips of 30% density beside F1's ends (4 threads): 1608 failing endpoints; not kept
 groute-probe-9,45070f4,groute,,,,688,,,global route probe of place-frame-13 (4 threads): 431 on edges of capacity 0; 12 nets across F1's interior; not kept
+place-frame-14,7402d85,place,-5.394,-2159.053,,,,8258224,fourth RTL round without the pass: level 2 requests and lowpass ports; selector adders per entry; detail high sum; input by Shannon on in_valid and frame_work_next (4 threads): 1853 failing endpoints (1486 below -0.42 ns); synthesis 230356 cells without buffers and ties; floorplan check 0 misses
+mutants-rtl-timing-5,7402d85,mutants,,,,,,,all draw 25 of 30 (2 others proved equivalent) control 19 of 20; bench and coverage pass; the ten bench runs took 47 s in all on the loaded machine
+place-frame-15,ee6b1fb,place,-4.564,-521.781,,,,8207863,fourth round with the pass's plan load strobes go decisions from stored flags and finished queue as a ring (4 threads): 891 failing endpoints (531 below -0.42 ns); 282575 instances
+place-frame-16,9922d25,place,-3.540,-482.791,,,,8206109,as place-frame-15 with the input sequencer back to its third-round form (4 threads): 698 failing endpoints; synthesis 228047 cells without buffers and ties
+place-frame-17,abc0bfe,place,-3.495,-533.688,,,,8152028,as place-frame-16 with the pass's in-place words by word number and place_blocked per count of new words (4 threads): 507 failing endpoints (366 below -0.42 ns); 276756 instances; 181 nets round F1; synthesis 223203 cells without buffers and ties
+groute-probe-10,abc0bfe,groute,,,,679,,,global route probe of place-frame-17 (3 threads): 380 on edges of capacity 0; most at F1's north-east corner
+mutants-rtl-timing-6,abc0bfe,mutants,,,,,,,all draw 24 of 30 (2 others proved equivalent) control 16 of 20; the six survivors of d22e978 analysed as unable to change an output; bench and coverage pass; the ten bench runs took 55 s in all on the loaded machine

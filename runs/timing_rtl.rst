@@ -306,10 +306,118 @@ new idle-slot pop (``now_next`` stuck at 1 in the outcome without a beat),
 which has not been analysed further. Main therefore still keeps the RTL of
 b17c1db.
 
+Fourth round
+============
+
+The fourth round started from the placement of commit d22e978 with the
+flow's new placer stop and density (place-frame-11) and the detours round
+F1 (place-frame-12), and took the failing groups below -0.42 ns (782 at
+place-d66-1) unit by unit, with the same unit proxy and the same
+comparison of every changed unit with its old copy in the top-level bench
+under Verilator (all ten runs, ports compared every cycle, 0 differences):
+
+* level 2: its plane requests are registered per plane and macro a cycle
+  early with their work flag, and its lowpass port registers are kept
+  apart from the packing copy that synthesis had merged them into;
+* selector: every entry adds its own lowpass sum, so the position only
+  enables an entry;
+* detail unit: the high band's sum is added a stage earlier, and the next
+  stage is a plain register copy across the wire;
+* pass, first step: a load strobe per plan table entry replaces
+  ``plan_time`` (305 loads); the go decisions come from pass flags stored
+  with each entry, with the late plan bits choosing last; the finished
+  queue is a ring with one-hot head copies, so a take only moves the
+  heads;
+* pass, second step: the in-place words are kept by word number with their
+  write enable alone, and the queue holds one-hot word numbers only;
+  ``place_blocked`` is worked out for none, one and two or more new words;
+  ``column_time`` takes ``frame_work_next`` at the flop;
+* input sequencer: its head and outcome registers were computed for every
+  value of ``in_valid`` and ``frame_work_next``. Placed, that moved its
+  miss from ``frame_work_next`` (-0.99 ns) to the new ``beat_seen`` flop
+  (-2.29 ns, 120 endpoints), so the unit went back to its third-round
+  form (commit 9922d25).
+
+Every run below placed the whole chip on 4 threads with the flow of the
+branch (density 0.66, stop at 0.20, detours round F1). The failing
+endpoints are those below 0.
+
+===============  ========  ============================  ========  ========  =======  ===========
+Run              Commit    RTL                           WNS (ns)  TNS (ns)  Failing  Below -0.42
+===============  ========  ============================  ========  ========  =======  ===========
+place-frame-12   f0b810c   third round                   -4.425    -843      1,419    about 780
+place-frame-14   7402d85   + level 2, selector, detail,  -5.394    -2,159    1,853    1,486
+                           input
+place-frame-15   ee6b1fb   + pass, first step            -4.564    -522      891      531
+place-frame-16   9922d25   input back                    -3.540    -483      698      not read
+place-frame-17   abc0bfe   + pass, second step           -3.495    -534      507      366
+===============  ========  ============================  ========  ========  =======  ===========
+
+The count below -0.42 ns of place-frame-12 is that of place-d66-1 on the
+same RTL (782). In place-frame-14 the pass's finished queue, which that
+step did not touch, fell from -2.2 to -3.9 ns with 584 more endpoints,
+so part of each row's change is the placement's own spread. The worst
+groups of place-frame-17 are:
+
+.. code-block:: text
+
+   -3.49  12  u_frame.u_timer.frame_iota -> u_pass.word_done_ahead
+   -2.85  20  u_frame.frame_work_next -> u_input.write_*_outcome, pop_*_outcome
+   -2.01 120  u_frame.frame_work_next -> u_input.head_data_a, head_data_b
+   -1.94  40  u_pass.take_low -> u_pass.pixel_data
+   -1.80   4  u_frame.frame_work_next -> u_plane0, u_plane1 request_enable
+   -1.58  50  u_pass.wait_count -> u_pass.extract_detail
+   -1.57   7  u_frame.u_timer.frame_iota -> u_pass.bank_synth_slot, bank_raw*
+   -1.56   4  u_pass.column_tag -> u_pass.kept_start_group
+   -1.53   6  u_detail.high_rest -> u_detail.high_sum
+   -1.51  14  u_pass.arrive_index -> u_column_synthesis.h_before2
+
+.. figure:: place_frame17.png
+
+   place-frame-17 by unit: the pass (brown) on both sides of the keep-out
+   below F1, level 2 (green) beside F1, and buffers in grey. Made by ``scripts/layout_picture.py --units`` from a DEF
+   of ``place.odb``.
+
+The global route probe of place-frame-17 (groute-probe-10) overflows by
+679, 380 of it on edges of capacity 0, most at F1's north-east corner.
+
+The mutant draw of place-frame-14's RTL catches 25 of 30 (mutants-rtl-
+timing-5) and that of place-frame-17 24 of 30, 16 of 20 in control logic
+(mutants-rtl-timing-6). The six survivors of the latter are those of
+commit d22e978 (mutants-rtl-timing-4). None of them was caught by a
+better test. Worked through the RTL and the model, none can change an
+output:
+
+* ``compress.a[13]`` inverted (position activity): every fine activity
+  gains 8,192 alike unless two of the three magnitudes behind the bit
+  reach 4,096, which 10-bit pixels do not allow (the two HH magnitudes sum
+  below 8,192); searches over pixel patches with the model reached 4,092;
+* ``now_next`` stuck at 1 (input sequencer, idle pop): a row ahead of its
+  frame always has its first pair at the head, which always counts as
+  reached;
+* ``class_level2[0]`` stuck at 1 (plane memory): level 2 requests only in
+  its own class slot, which the unit's assertion also checks;
+* ``fresh_shift[12]``, ``inplace_work[1]`` in ``load_taken`` and
+  ``column_out_bank`` (pass): they need seven columns in the new-row
+  window (at most six), an in-place word queued when another arrives for
+  the same macro (a word waits at most 2 cycles, arrivals are at least 4
+  apart), and a kept go on a bank-1 window's first load (never closer than
+  2 cycles). These three rest on counters in all runs of the bench, 11
+  seeds of the random tests and 270 random strip sequences, not on a
+  proof.
+
+The command replaced two mutants as proved equivalent but left the
+input and plane memory survivors undecided within its time limit. The
+branch therefore still misses the bar of 26, and main keeps the RTL of
+b17c1db. The branch's ten bench runs now take 55 s in all on the loaded
+machine (47 s at place-frame-14, under 40 s at d22e978), over the 40 s
+that the command asks of a bench.
+
 Open
 ====
 
-The gate of -0.42 ns for the placed trial netlist is not met. The next
-steps are the pass's in-place and finished queues after ``step_soon``, its
-``wait_count`` and plan paths, a clock tree with less skew than 0.884 ns,
-and F1's read data, which must round F1's corners to reach the pass.
+The gate of -0.42 ns for the placed trial netlist is not met (-3.495 ns at
+place-frame-17). The next steps are the frame counter's fanout into the
+pass and input units (``frame_iota`` and ``frame_work_next``), the pass's
+take and ``wait_count`` paths, a clock tree with less skew than 0.884 ns,
+and the congestion at F1's north-east corner.
