@@ -293,8 +293,8 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. A third round took the pass's queue decisions after ``frame_work_next`` and its window fills, level 2's pick, level 1's look-ahead and lifting, the input port and the detail unit's pack decodes to registers: -5.689 ns and 1,782 failing endpoints (place-frame-9, with the keep-out below F1). The pass's in-place queue, plan and take paths remain. The branch's mutant draw catches 24 of 30 against 26, so main keeps the earlier RTL (``runs/timing_rtl.rst``).
-     - place-frame-4 to place-frame-9; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
+     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. A third round took the pass's queue decisions after ``frame_work_next`` and its window fills, level 2's pick, level 1's look-ahead and lifting, the input port and the detail unit's pack decodes to registers: -5.689 ns and 1,782 failing endpoints (place-frame-9, with the keep-out below F1). A fourth round registered level 2's plane requests a cycle early, gave the selector an adder per entry, split the detail unit's high sum, and turned the pass's plan time into per-entry strobes and its finished and in-place queues into forms where a take moves only heads: -3.495 ns, 507 failing endpoints and 366 below the gate (place-frame-17, with the placer's stop and the detours round F1). The frame counter's fanout into the pass and input units, the pass's take and ``wait_count`` paths remain. The branch's mutant draw catches 24 of 30 against 26 (row F15), so main keeps the earlier RTL (``runs/timing_rtl.rst``).
+     - place-frame-4 to place-frame-17; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
    * - F9
      - low
      - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
@@ -325,3 +325,8 @@ gives what that work found against the specification, and its outcome.
      - The pass's time stamp compare ``later`` was a static function with a local variable, called from several continuous assignments. In a SystemVerilog reading the calls share that variable, so Yosys's ``check`` of the ``read_slang`` model found conflicting drivers on ``later.gap``, ``later.first`` and a candidate net (24 problems), and the mutation check could neither prove survivors equivalent (an ABC assertion on a signal defined twice) nor look for unused differences.
      - Fixed on branch ``rtl-timing``: the function is automatic. The same check then finds no problem, and the mutation check proved two drawn mutants equivalent and replaced them (mutants-rtl-timing-4). Main's RTL has no such function.
      - Yosys ``check`` after ``read_slang``, ``proc`` and ``flatten`` (24 problems before, 0 after); mutants-rtl-timing-3 and -4.
+   * - F15
+     - high
+     - On branch ``rtl-timing`` six of the 30 drawn mutants survive the top-level bench, against the four that the bar allows: a carry bit of the position activity, the input sequencer's idle pop, a slot class of the plane memory, and three terms of the pass's window and in-place queue. No better test catches them. Worked through the RTL and the model, none can change an output: the carry bit needs two magnitudes of 4,096 that 10-bit pixels cannot give together, the pop and the class term are redundant with the schedule, and the pass terms need a queue occupancy or a spacing that the schedule never reaches. The command proved two other mutants equivalent but left these undecided within its time limit.
+     - Open. Main keeps the RTL of b17c1db, whose draw catches 27 of 30. The evidence for the three pass terms is counters in simulation (every bench run, 11 seeds of the random tests and 270 random strip sequences), not a proof. Neither the design nor the draw is changed to remove a survivor.
+     - mutants-rtl-timing-4 to -6; counters of each survivor's trigger in the bench and in random strips; searches over pixel patches with the model for the carry bit.
