@@ -357,3 +357,24 @@ globally placed database, the new keep-out row included:
    FOUR STATE PASS
    check_floorplan: 0 misses
    CI rc=0 seconds=1288
+
+With the placer's stop at an overflow of 0.20 and its density of 0.66, a
+rehearsal on a fresh clone of commit fb11eb4 with an empty HOME and 6
+threads (ci-frame-9) passed in 1,618 s, or 26 min 58 s. The machine was
+busier than for the earlier rehearsals: an ECO stage on the frame
+database (6 threads) and the full placement of the same netlist
+(4 threads) ran beside it for most of the time. The CI build stops after
+global placement, so the detours of the place stage do not run in it:
+
+.. code-block:: text
+
+   global_place: WNS -353.550 ns, TNS -21145117.136 ns without wires, cell area 7170240 um2, 222208 instances
+   check_floorplan: 0 misses
+   PASS  bench        14 of 14 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 474 s      (all: 27 of 30, control: 19 of 20)
+   rc=0 elapsed=1618
+
+That is over the 25 minutes of the target. The earlier rehearsals took
+21 to 24 minutes beside lighter loads, and the time of a run on an idle
+machine with this commit was not measured.

@@ -156,3 +156,6 @@ place-frame-16,9922d25,place,-3.540,-482.791,,,,8206109,as place-frame-15 with t
 place-frame-17,abc0bfe,place,-3.495,-533.688,,,,8152028,as place-frame-16 with the pass's in-place words by word number and place_blocked per count of new words (4 threads): 507 failing endpoints (366 below -0.42 ns); 276756 instances; 181 nets round F1; synthesis 223203 cells without buffers and ties
 groute-probe-10,abc0bfe,groute,,,,679,,,global route probe of place-frame-17 (3 threads): 380 on edges of capacity 0; most at F1's north-east corner
 mutants-rtl-timing-6,abc0bfe,mutants,,,,,,,all draw 24 of 30 (2 others proved equivalent) control 16 of 20; the six survivors of d22e978 analysed as unable to change an output; bench and coverage pass; the ten bench runs took 55 s in all on the loaded machine
+place-frame-18,937573e,place,-11.118,-66890.347,,,,7879471,main's RTL (synthesis 214904 cells without buffers and ties) with the placer's stop at 0.20 (iteration 484) density 0.66 and the detours round F1 on 134 nets (4 threads): 11853 failing endpoints against 11864 in place-frame-6; 266347 instances; floorplan check 0 misses
+groute-probe-11,937573e,groute,,,,107,,,global route probe of place-frame-18 (4 threads): 39 on edges of capacity 0; against 595 for place-frame-6 without the keep-out and the detours (groute-probe-1)
+ci-frame-9,fb11eb4,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an ECO stage and a full placement: passed in 1618 s (over 25 min on the loaded machine); mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
