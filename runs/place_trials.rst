@@ -333,3 +333,11 @@ F1's north-east corner (about 390 of it in the 250 um tile there), where
 F1's pin edge, the fused members and level 2 meet, in horizontal edges of
 the top gcell rows over the macro. The probes do not show whether
 detailed routing clears it.
+
+Main's netlist (RTL of b17c1db) was placed with the same stage
+(place-frame-18, 4 threads): the placer stopped at iteration 484, 134
+nets took detours, and the slack stayed where it was (-11.118 ns and
+11,853 failing endpoints, against -11.247 ns and 11,864 for
+place-frame-6). Its global route probe (groute-probe-11) overflows by
+107, 39 of it on edges of capacity 0, against 595 for place-frame-6
+without the keep-out and the detours (groute-probe-1).
