@@ -1369,41 +1369,52 @@ proc eco::size_paths {rounds margin} {
   foreach inst [concat $changed $new_flops] {
     lappend pins [sta::find_pin "[string map {\\ {}} [$inst getName]]/D"]
   }
-
-  # Only the new cells and their nets are free
-  set_dont_touch [get_nets *]
-  set_dont_touch [get_cells *]
-  foreach inst $created {
-    unset_dont_touch [sta::find_instance [string map {\\ {}} [$inst getName]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        unset_dont_touch [sta::find_net [string map {\\ {}} [$net getName]]]
-      }
-    }
-  }
-
-  # The resizer's repair of one endpoint keeps the estimates of the nets it
-  # changes. A full estimate after each trial size took most of a minute on
-  # the frame database.
-  estimate_parasitics -placement
   for {set round 0} {$round < $rounds} {incr round} {
     set improved 0
     foreach pin $pins {
-      set slack [get_property $pin slack_max]
+      set slack [eco::pin_slack $pin]
       if {$slack >= $margin} continue
-      if {[catch {rsz::repair_setup_pin_cmd $pin} message]} {
-        puts "eco: repair of [get_full_name $pin] stopped: $message"
+      set path [[lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] path]
+      set tried {}
+      foreach point [$path pins] {
+        if {[catch {sta::sta_to_db_inst [$point instance]} inst] || $inst ni $created || $inst in $tried} continue
+        lappend tried $inst
+        set best [[$inst getMaster] getName]
+        foreach master [eco::drive_variants $best] {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          set trial [eco::pin_slack $pin]
+          if {$trial > $slack + 0.001} {
+            set slack $trial
+            set best $master
+            set improved 1
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
       }
-      set after [get_property $pin slack_max]
-      if {$after > $slack + 0.001} {
-        set improved 1
-      }
-      puts [format "eco: %s at %.3f ns after round %d" [get_full_name $pin] $after [expr {$round + 1}]]
+      puts [format "eco: %s at %.3f ns after round %d" [get_full_name $pin] $slack [expr {$round + 1}]]
     }
     if {!$improved} break
   }
-  unset_dont_touch [get_nets *]
-  unset_dont_touch [get_cells *]
 }
 
+# A swap drops the estimates of the nets on the cell, so they are made
+# again before the slack is read.
+proc eco::pin_slack {pin} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [get_property $pin slack_max]
+}
+
+# Cells of the same function in other drive strengths, dont-use cells aside
+proc eco::drive_variants {master} {
+  global dont_use_cells
+  regsub {_[0-9]+$} $master {} base
+  set variants {}
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {$name ne $master && $name ni $variants && $name ni $dont_use_cells && [regexp "^${base}_\\d+$" $name]} {
+      lappend variants $name
+    }
+  }
+  return $variants
+}
