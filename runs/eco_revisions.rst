@@ -1,5 +1,5 @@
 .. ============================================================================
-.. eco_revisions.rst : rehearsal of the two ECO stages on final-5
+.. eco_revisions.rst : rehearsal of the two ECO stages on final-5 and the frame
 .. ============================================================================
 
 ==========================================
@@ -148,13 +148,54 @@ The setup and hold figures after eco2 are those of final-5 (-1.091 ns and
 compare keeps 1.669 ns of setup slack at the slow corner with the
 hysteresis added.
 
+Frame database
+==============
+
+ECO 1 was started three times on the final database of run final-frame-1
+(the frame RTL of b17c1db), with ``make eco1 THREADS=6`` and ``BASE_DB``
+set to that database, from checkouts of commits 9c54e24, 8c3e2d7 and
+35c2771. Both patched revisions had been synthesised beforehand in 9
+minutes (``make eco-synth``, 453,193 cells for ECO 1 with buffers and
+ties). None of the three reached the detailed route.
+
+On the frame RTL the selector's fine and coarse compares feed the
+best-value queues straight, without a register of their own, so the
+hysteresis changes the next state of 104 registers (every
+``fine_best_*``, ``coarse_best_*`` and ``fine_raw_plane`` register and two
+bits of ``height_row``), against one (``decision_wins``) on the sequential
+RTL. The stage swept 44 gates of the old cones and numbered its new cells
+up to 837 before any repair, against the goal of 150 added cells that the
+command's frozen check would measure (review row F16).
+
+=============  ========  ============================================================
+Run            Commit    Outcome
+=============  ========  ============================================================
+eco1-frame-1   9c54e24   stopped after 34 min in the repair of the new nets: a buffer
+                         ahead of a changed register, which was dont_touch, failed
+                         (RSZ-3006 at ``u_select.height_row[46]``)
+eco1-frame-2   8c3e2d7   loads of the new nets freed during that repair, which then
+                         resized 7 cells and added 30 buffers; the trial sizing of the
+                         new paths made a full estimate of the parasitics after each
+                         trial and took about 12 minutes a register, so the run was
+                         stopped after 4 of 104 registers and 2 hours
+eco1-frame-3   35c2771   sizing by the resizer's repair of each register's endpoint,
+                         with only the new cells and nets free: a segmentation fault
+                         in that repair at the third register, after 64 min
+=============  ========  ============================================================
+
+The repair of the new nets keeps its fix. The sizing went back to the
+trial sizes that ran to the end on final-5, so the stage is correct on the
+frame database but would take about 20 hours there. ECO 2, the sign-off
+of both revisions on the frame database and their frozen exceptions for
+it were not run.
+
 Not run
 =======
 
 The full sign-off runs of the two revisions (``make signoff-eco1``,
 ``make signoff-eco2``) were not run on eco1-2 and eco2-2, nor the hand-off
-of the ECO revision. The ECO stages have not run on the frame RTL, which
-has no routed database.
+of the ECO revision. On the frame database neither stage finished (see
+above).
 
 The stage finds a change only where the patterns tell the old and new
 values apart. A change whose effect the patterns never reach would not be

@@ -159,3 +159,6 @@ mutants-rtl-timing-6,abc0bfe,mutants,,,,,,,all draw 24 of 30 (2 others proved eq
 place-frame-18,937573e,place,-11.118,-66890.347,,,,7879471,main's RTL (synthesis 214904 cells without buffers and ties) with the placer's stop at 0.20 (iteration 484) density 0.66 and the detours round F1 on 134 nets (4 threads): 11853 failing endpoints against 11864 in place-frame-6; 266347 instances; floorplan check 0 misses
 groute-probe-11,937573e,groute,,,,107,,,global route probe of place-frame-18 (4 threads): 39 on edges of capacity 0; against 595 for place-frame-6 without the keep-out and the detours (groute-probe-1)
 ci-frame-9,fb11eb4,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an ECO stage and a full placement: passed in 1618 s (over 25 min on the loaded machine); mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
+eco1-frame-1,9c54e24,eco,,,,,,,ECO 1 on final-frame-1 (6 threads): 104 changed registers; stopped after 34 min in the repair of the new nets (RSZ-3006 at a dont_touch changed register)
+eco1-frame-2,8c3e2d7,eco,,,,,,,ECO 1 on final-frame-1 with the new nets' loads freed (6 threads): repair resized 7 and added 30 buffers; trial sizing with a full parasitic estimate per trial took about 12 min a register; stopped after 4 of 104 registers and 2 h
+eco1-frame-3,35c2771,eco,,,,,,,ECO 1 on final-frame-1 with sizing by the resizer's repair of each endpoint (6 threads): segmentation fault at the third register after 64 min; new cells numbered up to 837 before repair; 44 gates swept
