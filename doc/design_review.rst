@@ -330,3 +330,8 @@ gives what that work found against the specification, and its outcome.
      - On branch ``rtl-timing`` six of the 30 drawn mutants survive the top-level bench, against the four that the bar allows: a carry bit of the position activity, the input sequencer's idle pop, a slot class of the plane memory, and three terms of the pass's window and in-place queue. No better test catches them. Worked through the RTL and the model, none can change an output: the carry bit needs two magnitudes of 4,096 that 10-bit pixels cannot give together, the pop and the class term are redundant with the schedule, and the pass terms need a queue occupancy or a spacing that the schedule never reaches. The command proved two other mutants equivalent but left these undecided within its time limit.
      - Open. Main keeps the RTL of b17c1db, whose draw catches 27 of 30. The evidence for the three pass terms is counters in simulation (every bench run, 11 seeds of the random tests and 270 random strip sequences), not a proof. Neither the design nor the draw is changed to remove a survivor.
      - mutants-rtl-timing-4 to -6; counters of each survivor's trigger in the bench and in random strips; searches over pixel patches with the model for the carry bit.
+   * - F16
+     - medium
+     - The selector's fine and coarse compares feed its best-value queues straight, with no register for the result. The hysteresis of ECO 1 therefore changes the next state of 104 registers, every best value and plane of both queues, and the ECO stage copies their cones: about 840 new cells before repair, against the revision's goal of 150 added cells (130 on the sequential RTL, where the compare's result was a register of its own).
+     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required; the cost of the patch on the frame database has not been measured by the command, because no ECO 1 run reached its end there.
+     - eco1-frame-1 to eco1-frame-3 (``runs/eco_revisions.rst``).

@@ -155,7 +155,7 @@ ECO 1 was started three times on the final database of run final-frame-1
 (the frame RTL of b17c1db), with ``make eco1 THREADS=6`` and ``BASE_DB``
 set to that database, from checkouts of commits 9c54e24, 8c3e2d7 and
 35c2771. Both patched revisions had been synthesised beforehand in 9
-minutes (``make eco-synth``, 453,193 cells for ECO 1 with buffers and
+minutes (``make eco-synth``, 213,904 and 217,780 cells without buffers and
 ties). None of the three reached the detailed route.
 
 On the frame RTL the selector's fine and coarse compares feed the
