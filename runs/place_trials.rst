@@ -341,3 +341,21 @@ nets took detours, and the slack stayed where it was (-11.118 ns and
 place-frame-6). Its global route probe (groute-probe-11) overflows by
 107, 39 of it on edges of capacity 0, against 595 for place-frame-6
 without the keep-out and the detours (groute-probe-1).
+
+The clock tree and global route of place-frame-18 (cts-frame-7,
+groute-frame-5, 6 threads) gave:
+
+.. code-block:: text
+
+   clk   registers  58856  latency min 6.038 mean 6.423 max 6.998  skew 0.960 ns (slow, late)
+   cts: setup WNS -12.250 ns TNS -72257.690 ns (slow), hold WNS 0.025 ns TNS 0.000 ns (fast), 0.057 ns (slow), cell area 8571194 um2
+   groute: overflow 531, setup WNS -11.743 ns TNS -66209.484 ns (slow), hold WNS -0.652 ns TNS -16.568 ns (fast), -0.802 ns (slow)
+
+Global route after the tree overflows by 531, 246 of it on edges of
+capacity 0, against 1,122 for main's first pass (groute-frame-1), and
+all of it within 250 um of F1. Six nets still have guides across F1's
+interior, four of them wire buffers that the repair put beside F1's east
+end, and the edges at F1's ends and pin edge carry the rest, shared by
+repair buffers, tie nets, the detours, F1's read data and some clock nets.
+The probe before the tree had read 107, so the tree and the diodes at the
+macro pins add most of what is left. Detailed routing was not run.

@@ -162,3 +162,5 @@ ci-frame-9,fb11eb4,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threa
 eco1-frame-1,9c54e24,eco,,,,,,,ECO 1 on final-frame-1 (6 threads): 104 changed registers; stopped after 34 min in the repair of the new nets (RSZ-3006 at a dont_touch changed register)
 eco1-frame-2,8c3e2d7,eco,,,,,,,ECO 1 on final-frame-1 with the new nets' loads freed (6 threads): repair resized 7 and added 30 buffers; trial sizing with a full parasitic estimate per trial took about 12 min a register; stopped after 4 of 104 registers and 2 h
 eco1-frame-3,35c2771,eco,,,,,,,ECO 1 on final-frame-1 with sizing by the resizer's repair of each endpoint (6 threads): segmentation fault at the third register after 64 min; new cells numbered up to 837 before repair; 44 gates swept
+cts-frame-7,937573e,cts,-12.250,-72257.690,0.025,,,8571194,main's netlist on place-frame-18 (6 threads): clk skew 0.960 ns over 58856 registers with latency 6.038 to 6.998 ns; hold met at both corners after repair
+groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1
