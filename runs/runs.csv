@@ -164,3 +164,5 @@ eco1-frame-2,8c3e2d7,eco,,,,,,,ECO 1 on final-frame-1 with the new nets' loads f
 eco1-frame-3,35c2771,eco,,,,,,,ECO 1 on final-frame-1 with sizing by the resizer's repair of each endpoint (6 threads): segmentation fault at the third register after 64 min; new cells numbered up to 837 before repair; 44 gates swept
 cts-frame-7,937573e,cts,-12.250,-72257.690,0.025,,,8571194,main's netlist on place-frame-18 (6 threads): clk skew 0.960 ns over 58856 registers with latency 6.038 to 6.998 ns; hold met at both corners after repair
 groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1
+cts-frame-8,abc0bfe,cts,-3.688,-1223.508,-0.351,,,8894831,branch rtl-timing fourth round on place-frame-17 (8 threads): clk skew 0.921 ns over 62583 registers with latency 6.076 to 6.997 ns
+groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1

@@ -380,6 +380,19 @@ groups of place-frame-17 are:
 
 The global route probe of place-frame-17 (groute-probe-10) overflows by
 679, 380 of it on edges of capacity 0, most at F1's north-east corner.
+The clock tree and global route of place-frame-17 (cts-frame-8,
+groute-frame-6, 8 threads) gave:
+
+.. code-block:: text
+
+   clk   registers  62583  latency min 6.076 mean 6.402 max 6.997  skew 0.921 ns (slow, late)
+   cts: setup WNS -3.688 ns TNS -1223.508 ns (slow), hold WNS -0.351 ns TNS -8.802 ns (fast), -0.662 ns (slow), cell area 8894831 um2
+   groute: overflow 2126, setup WNS -3.864 ns TNS -1012.616 ns (slow), hold WNS -1.958 ns TNS -130.793 ns (fast), -2.129 ns (slow)
+
+The tree now costs 0.19 ns of setup against the placement, where it cost
+2.5 ns in the third round. Global route after the tree overflows by 2,126,
+1,274 of it on edges of capacity 0, all around F1, against 531 for main's
+netlist with the same stages (groute-frame-5).
 
 The mutant draw of place-frame-14's RTL catches 25 of 30 (mutants-rtl-
 timing-5) and that of place-frame-17 24 of 30, 16 of 20 in control logic
