@@ -308,8 +308,8 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form.
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours).
+     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6.
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).

@@ -47,8 +47,11 @@ final-frame-1, signoff-frame-1), and the current placement stage of commit
 937573e on the same netlist (place-frame-18, groute-probe-11). The sign-off
 figures of that final database come from signoff-frame-3, run check by
 check from commit 6d2bd01, and its hand-off views from handoff-3 (commit
-9c54e24). The timing rework's figures come from branch `rtl-timing`
-(place-frame-7 to place-frame-17; the last at commit abc0bfe). The layout
+9c54e24). The clock tree and global route of main's netlist with the
+current placement stage are cts-frame-7 and groute-frame-5. The timing
+rework's figures come from branch `rtl-timing` (place-frame-7 to
+place-frame-17 and cts-frame-8, groute-frame-6; the last at commit
+abc0bfe). The layout
 figures of the previous, sequential RTL (commit 77f8705, routed database
 final-5, sign-off run signoff-6) are kept in `runs/signoff.rst` and
 `runs/route.rst`; both ECO scripts were rehearsed on that routed database.
@@ -66,9 +69,9 @@ Every run is listed in `runs/runs.csv`.
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | place-frame-5 | open (no freeze) |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses, the keep-out below F1 included; 58,936 of 58,936 scan flops in 8 chains | ci-frame-9, place-frame-18 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-9 | met |
-| Placed setup, slow corner | -0.42 ns at the placed trial | -11.118 ns (11,853 failing endpoints) on main's RTL; -3.495 ns (507, 366 below the gate) with the fourth round of the timing rework on branch `rtl-timing` | place-frame-18, place-frame-17 | open |
+| Placed setup, slow corner | -0.42 ns at the placed trial | -11.118 ns (11,853 failing endpoints) on main's RTL; -3.495 ns (507, 366 below the gate) with the fourth round of the timing rework on branch `rtl-timing`, -3.688 ns after its clock tree | place-frame-18, place-frame-17, cts-frame-8 | open |
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.322 ns of their mean (slow), pclk 0.055 ns; insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | signoff-frame-3, cts-frame-4 | met |
-| Global and detailed route | no overflow, no violation | main's first pass: global route overflow 1,122 over and above F1; detailed route 1,398 violations after its antenna round, all inside F1's outline; sign-off finds 744 router violations and 47 shorts there (review row F11). With the keep-out and the detours the probe of main's placed netlist overflows by 107 (39 at capacity 0), against 595 before; on the branch's netlist 679, mostly at F1's north-east corner | groute-frame-1, route-frame-1, signoff-frame-3, groute-probe-11, groute-probe-10 | open |
+| Global and detailed route | no overflow, no violation | main's first pass: global route overflow 1,122 over and above F1; detailed route 1,398 violations after its antenna round, all inside F1's outline; sign-off finds 744 router violations and 47 shorts there (review row F11). With the keep-out and the detours, main's netlist overflows by 107 (39 at capacity 0) in the probe of the placement, against 595 before, and by 531 after the clock tree, against 1,122; the branch's netlist by 679 and 2,126, all around F1 | groute-frame-1, route-frame-1, signoff-frame-3, groute-probe-11, groute-frame-5, groute-probe-10, groute-frame-6 | open |
 | Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage, sign-off check by check: design, bench, structure, placement, equiv, coverage, crossings, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, power (345.5 mW) and IR (0.33%) pass; slack open (setup -22.856 ns func slow, hold -0.758 ns), electrical fails (6,322 slew pins), routing open (744 violations at F1), antenna fails (50 nets), size open; DRC fails (58 markers, all at F1); the RTL check proves every output equal but 340 registers' next states differ; mutants 27 of 30 and goals (strip_row_lane_cycles 384) pass; LVS fails (one short of VDD, VSS and a signal at F1; 1,700,403 instances compared); gate-level simulation passed 40 of 40 runs on the synthesised netlist and 26 of 40 on the final one before the session's end, without a verdict | signoff-frame-1, signoff-frame-3 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs. On the frame database ECO 1 changes about 110 registers of the selector and has not finished (`runs/eco_revisions.rst`) | eco1-2, eco2-2, bench-eco-frame-1, eco1-frame-1 to -3 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
@@ -111,9 +114,10 @@ Open, in `signoff/pending` or below:
 * Routing (row F11). F1 leaves no vertical track below Metal5, and its
   partners lie on both sides of it. The keep-out below F1 and the new
   detour buffers at its ends brought the global route probe of main's
-  placed netlist from 595 to 107 and that of the branch from 1,072 to
-  about 600. What is left lies at F1's north-east corner. No detailed
-  route has been run with them.
+  placed netlist from 595 to 107, and its global route after the clock
+  tree from 1,122 to 531. On the branch's netlist the same stages leave
+  2,126 after the tree. What is left lies at F1's ends and pin edge. No
+  detailed route has been run with them.
 * Placer (row F13). The placer diverged at an overflow of about 0.2 on
   every frame netlist, for a cause not found. It is now stopped there at a
   density of 0.66, and legalisation takes the rest.
