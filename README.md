@@ -73,7 +73,7 @@ Every run is listed in `runs/runs.csv`.
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.322 ns of their mean (slow), pclk 0.055 ns; insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | signoff-frame-3, cts-frame-4 | met |
 | Global and detailed route | no overflow, no violation | main's first pass: global route overflow 1,122 over and above F1; detailed route 1,398 violations after its antenna round, all inside F1's outline; sign-off finds 744 router violations and 47 shorts there (review row F11). With the keep-out and the detours, main's netlist overflows by 107 (39 at capacity 0) in the probe of the placement, against 595 before, and by 531 after the clock tree, against 1,122; the branch's netlist by 679 and 2,126, all around F1 | groute-frame-1, route-frame-1, signoff-frame-3, groute-probe-11, groute-frame-5, groute-probe-10, groute-frame-6 | open |
 | Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage, sign-off check by check: design, bench, structure, placement, equiv, coverage, crossings, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, power (345.5 mW) and IR (0.33%) pass; slack open (setup -22.856 ns func slow, hold -0.758 ns), electrical fails (6,322 slew pins), routing open (744 violations at F1), antenna fails (50 nets), size open; DRC fails (58 markers, all at F1); the RTL check proves every output equal but 340 registers' next states differ; mutants 27 of 30 and goals (strip_row_lane_cycles 384) pass; LVS fails (one short of VDD, VSS and a signal at F1; 1,700,403 instances compared); gate-level simulation passed 40 of 40 runs on the synthesised netlist and 26 of 40 on the final one before the session's end, without a verdict | signoff-frame-1, signoff-frame-3 | open |
-| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs. On the frame database ECO 1 changes about 110 registers of the selector and has not finished (`runs/eco_revisions.rst`) | eco1-2, eco2-2, bench-eco-frame-1, eco1-frame-1 to -3 | open (no full sign-off run) |
+| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs. On the frame database ECO 1 changes 104 registers of the selector and numbers about 840 new cells before repair; none of its three runs reached the detailed route (`runs/eco_revisions.rst`) | eco1-2, eco2-2, bench-eco-frame-1, eco1-frame-1 to -3 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
 | CI time | under 25 minutes | 26 min 58 s on a fresh clone of fb11eb4 beside an ECO stage and a placement; 21 min 28 s on 166ec7f beside lighter jobs; 22 min 17 s for the landing run of b17c1db on an idle machine | ci-frame-9, ci-frame-8, ci-landing-1 | open on a loaded machine |
 
@@ -134,13 +134,16 @@ Open, in `signoff/pending` or below:
   and LVS miss there, and the routing, DRC and LVS misses all lie at F1's
   shorts. The RTL check leaves 340 registers unproved although every
   output is proved, and size is open.
-* ECO revisions on the frame database. The hand-off views are written and
-  read back. ECO 1 changes the compare of every best-value register of the
-  selector (about 110 registers), far more than on the sequential RTL, and
-  its trial sizing took 12 minutes a register until the stage was changed
-  to the resizer's repair of each endpoint; that run had not finished, and
-  ECO 2, the revisions' sign-off and their frozen exceptions for the frame
-  database are still to come (`runs/eco_revisions.rst`).
+* ECO revisions on the frame database (row F16). The hand-off views are
+  written and read back. ECO 1 changes the next state of 104 registers of
+  the selector, since both compares feed its best-value queues straight,
+  and its new cells are numbered up to 837 before repair, against a goal
+  of 150. Its first run stopped in the repair of the new nets (fixed), the
+  second in trial sizing that takes about 12 minutes a register there, and
+  the third, with the resizer's repair of each endpoint, ended in a
+  segmentation fault; the stage keeps the trial sizing. ECO 2, the
+  revisions' sign-off and their frozen exceptions for the frame database
+  are still to come (`runs/eco_revisions.rst`).
 * CI time. 26 min 58 s in the last rehearsal, on a loaded machine.
 * RTL freeze. It follows once timing is met, the layout is routed and a
   full sign-off run is recorded. The outline is then fixed in
