@@ -378,3 +378,14 @@ global placement, so the detours of the place stage do not run in it:
 That is over the 25 minutes of the target. The earlier rehearsals took
 21 to 24 minutes beside lighter loads, and the time of a run on an idle
 machine with this commit was not measured.
+
+On an idle machine, a rehearsal on a fresh clone of commit 1d66bc1 with an
+empty HOME and 6 threads (ci-frame-10) passed in 1,068 s, or 17 min 48 s:
+
+.. code-block:: text
+
+   check_floorplan: 0 misses
+   PASS  bench        14 of 14 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 48 s
+   PASS  mutants      2 of 2 items passed, 390 s      (all: 27 of 30, control: 19 of 20)
+   rc=0 elapsed=1068

@@ -166,3 +166,4 @@ cts-frame-7,937573e,cts,-12.250,-72257.690,0.025,,,8571194,main's netlist on pla
 groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1
 cts-frame-8,abc0bfe,cts,-3.688,-1223.508,-0.351,,,8894831,branch rtl-timing fourth round on place-frame-17 (8 threads): clk skew 0.921 ns over 62583 registers with latency 6.076 to 6.997 ns
 groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1
+ci-frame-10,1d66bc1,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) on an idle machine: passed in 1068 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses

@@ -40,7 +40,7 @@ and grey for the buffers and ties, which carry no unit name. Made by
 
 The RTL of main is that of commit b17c1db, and its bench, coverage and
 mutant figures come from commit 2e998a7 (run bench-frame-1), whose RTL is
-unchanged since, and from the CI runs (ci-frame-9 on fb11eb4). The
+unchanged since, and from the CI runs (ci-frame-10 on 1d66bc1). The
 synthesis comes from commit e6b6303 (synth-frame-3). The layout pass ran
 with the scripts of commit 059cef7 (place-frame-5 to route-frame-1,
 final-frame-1, signoff-frame-1), and the current placement stage of commit
@@ -63,11 +63,11 @@ Every run is listed in `runs/runs.csv`.
 | Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 | bench-frame-1, signoff-frame-3 | met |
 | LANES | 2 to 4 | 2 | bench-frame-1 | met |
 | Coverage | 90% of lines and branches | 99.44% and 99.34%, no exclusion | bench-frame-1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 24 of 30, 16 of 20 on branch `rtl-timing` | ci-frame-9, mutants-rtl-timing-6 | met on main; the branch misses |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 on main; 24 of 30, 16 of 20 on branch `rtl-timing` | ci-frame-10, mutants-rtl-timing-6 | met on main; the branch misses |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 214,904 (58,936 flip-flops) | synth-frame-3 | open (3.4 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4686.72 x 2929.50 um, die 4705.92 x 2952.18 um, derived, not frozen | place-frame-5 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses, the keep-out below F1 included; 58,936 of 58,936 scan flops in 8 chains | ci-frame-9, place-frame-18 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses, the keep-out below F1 included; 58,936 of 58,936 scan flops in 8 chains | ci-frame-10, place-frame-18 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-9 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | -11.118 ns (11,853 failing endpoints) on main's RTL; -3.495 ns (507, 366 below the gate) with the fourth round of the timing rework on branch `rtl-timing`, -3.688 ns after its clock tree | place-frame-18, place-frame-17, cts-frame-8 | open |
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.322 ns of their mean (slow), pclk 0.055 ns; insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns | signoff-frame-3, cts-frame-4 | met |
@@ -75,7 +75,7 @@ Every run is listed in `runs/runs.csv`.
 | Timing, IR, DRC, LVS, antennas | as locked | final database without the ECO stage, sign-off check by check: design, bench, structure, placement, equiv, coverage, crossings, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, power (345.5 mW) and IR (0.33%) pass; slack open (setup -22.856 ns func slow, hold -0.758 ns), electrical fails (6,322 slew pins), routing open (744 violations at F1), antenna fails (50 nets), size open; DRC fails (58 markers, all at F1); the RTL check proves every output equal but 340 registers' next states differ; mutants 27 of 30 and goals (strip_row_lane_cycles 384) pass; LVS fails (one short of VDD, VSS and a signal at F1; 1,700,403 instances compared); gate-level simulation passed 40 of 40 runs on the synthesised netlist and 26 of 40 on the final one before the session's end, without a verdict | signoff-frame-1, signoff-frame-3 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5: ECO 1 130 cells added, 0 moved; ECO 2 42 added, 0 moved; structure, frozen, equiv and rtl pass for both; both patched frame revisions pass their 12 bench runs. On the frame database ECO 1 changes 104 registers of the selector and numbers about 840 new cells before repair; none of its three runs reached the detailed route (`runs/eco_revisions.rst`) | eco1-2, eco2-2, bench-eco-frame-1, eco1-frame-1 to -3 | open (no full sign-off run) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
-| CI time | under 25 minutes | 26 min 58 s on a fresh clone of fb11eb4 beside an ECO stage and a placement; 21 min 28 s on 166ec7f beside lighter jobs; 22 min 17 s for the landing run of b17c1db on an idle machine | ci-frame-9, ci-frame-8, ci-landing-1 | open on a loaded machine |
+| CI time | under 25 minutes | 17 min 48 s on a fresh clone of 1d66bc1 on an idle machine; 26 min 58 s on fb11eb4 beside an ECO stage and a placement | ci-frame-10, ci-frame-9 | met on an idle machine |
 
 ## Closed and open
 
@@ -144,7 +144,8 @@ Open, in `signoff/pending` or below:
   segmentation fault; the stage keeps the trial sizing. ECO 2, the
   revisions' sign-off and their frozen exceptions for the frame database
   are still to come (`runs/eco_revisions.rst`).
-* CI time. 26 min 58 s in the last rehearsal, on a loaded machine.
+* CI time. 17 min 48 s on an idle machine, but 26 min 58 s beside an ECO
+  stage and a placement.
 * RTL freeze. It follows once timing is met, the layout is routed and a
   full sign-off run is recorded. The outline is then fixed in
   `flow/settings.tcl`, whose frozen figures the floorplan check holds.
@@ -163,9 +164,9 @@ Open, in `signoff/pending` or below:
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). Its landing run took 22 min 17 s on six threads with no other job on
-the machine, and the last rehearsal 26 min 58 s beside other jobs
-(`runs/ci.rst`); synthesis is about half of that. `make signoff` rebuilds
+it). Its last rehearsal took 17 min 48 s on six threads with no other job
+on the machine, and 26 min 58 s beside other jobs (`runs/ci.rst`);
+synthesis is about half of that. `make signoff` rebuilds
 every result to GDS and runs outside CI. For the frame RTL on 8 threads,
 placement took 13 minutes, the clock tree 17, global route 12 and detailed
 route 98 before its antenna round (`runs/place_frame.rst`).
