@@ -21,9 +21,10 @@ the ECO stage), and its sign-off run was taken check by check
 (`runs/signoff_frame.rst`). Main's RTL misses setup by 11.1 ns at
 placement. A rework that registers the units' decisions ahead, in four
 rounds, brought that to 3.5 ns; it lives on branch `rtl-timing` and is not
-on main, because its mutant draw catches 24 of 30 against the 26 required
-and none of its six survivors can change an output (`runs/timing_rtl.rst`,
-review row F15). The placement stage of main now stops the placer where
+on main, because its mutant draw catches 24 of 30 against the 26 required.
+No better test caught any of its six survivors, and by analysis none can
+change an output, three of them shown by simulation counters only
+(`runs/timing_rtl.rst`, review row F15). The placement stage of main now stops the placer where
 it diverged, and gives the nets that would cross the fused macro F1 a
 detour round its end; on main's netlist the global route probe fell from
 595 to 107 (`runs/place_trials.rst`).
