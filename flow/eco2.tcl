@@ -42,17 +42,15 @@ eco_legalise $before
 # ----------------------------------------------------------------------------
 # Reroute and antennas
 # ----------------------------------------------------------------------------
-# The router ends after 20 iterations, as the route stage does: on the frame
-# database the violations left at F1 stay dirty, and the ECO stage's route
-# there did not converge in 21 iterations (gds-frame-5).
+# The router's iterations and the antenna rounds are set in eco_lib.tcl.
 set route_arguments [list \
   -output_drc           $build_dir/eco_drc.rpt \
-  -droute_end_iter      20 \
+  -droute_end_iter      $eco_route_iterations \
   -verbose              1]
 eco::clear_wires
 eco_reroute $before $route_arguments
 
-set antenna_rounds [repair_antenna_rounds 3 $route_arguments $build_dir/eco_antennas.rpt]
+set antenna_rounds [repair_antenna_rounds $eco_antenna_rounds $route_arguments $build_dir/eco_antennas.rpt]
 puts "eco: $antenna_rounds antenna repair rounds"
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,20 @@ proc relax_scan_enable {} {
     -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
+# Router iterations and antenna rounds of the ECO stages
+# The router stops after 20 iterations, as the route stage does. On the
+# frame database the violations at F1 are older than the patch and never
+# clear, and each iteration there takes 5 to 12 minutes at 22 GB, so a
+# rehearsal there may set ECO_ROUTE_ITERATIONS and ECO_ANTENNA_ROUNDS lower.
+set eco_route_iterations 20
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  set eco_route_iterations $::env(ECO_ROUTE_ITERATIONS)
+}
+set eco_antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+
 proc slack_line {stage} {
   return [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
     $stage \

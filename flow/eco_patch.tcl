@@ -1360,7 +1360,9 @@ proc eco::clear_wires {} {
 # patched register has less setup slack than margin, each new cell on it
 # tries the other drive strengths of its function, and keeps the one that
 # leaves the most slack at that register. The margin covers the gap
-# between placement estimates and the routed wires.
+# between placement estimates and the routed wires. Registers are taken
+# worst first, and a cell is tried once a round, for the first register
+# whose path it lies on.
 proc eco::size_paths {rounds margin} {
   variable changed
   variable new_flops
@@ -1370,18 +1372,30 @@ proc eco::size_paths {rounds margin} {
     lappend pins [sta::find_pin "[string map {\\ {}} [$inst getName]]/D"]
   }
   for {set round 0} {$round < $rounds} {incr round} {
-    set improved 0
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set order {}
     foreach pin $pins {
+      lappend order [list $pin [get_property $pin slack_max]]
+    }
+    set improved 0
+    set tried {}
+    foreach pair [lsort -real -index 1 $order] {
+      set pin [lindex $pair 0]
       set slack [eco::pin_slack $pin]
       if {$slack >= $margin} continue
       set path [[lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] path]
-      set tried {}
+      set cells {}
       foreach point [$path pins] {
-        if {[catch {sta::sta_to_db_inst [$point instance]} inst] || $inst ni $created || $inst in $tried} continue
+        if {[catch {sta::sta_to_db_inst [$point instance]} inst] || $inst ni $created || $inst in $cells || $inst in $tried} continue
+        lappend cells $inst
+      }
+      foreach inst $cells {
         lappend tried $inst
         set best [[$inst getMaster] getName]
         foreach master [eco::drive_variants $best] {
           $inst swapMaster [[ord::get_db] findMaster $master]
+          eco::refresh $inst
           set trial [eco::pin_slack $pin]
           if {$trial > $slack + 0.001} {
             set slack $trial
@@ -1390,17 +1404,31 @@ proc eco::size_paths {rounds margin} {
           }
         }
         $inst swapMaster [[ord::get_db] findMaster $best]
+        eco::refresh $inst
       }
-      puts [format "eco: %s at %.3f ns after round %d" [get_full_name $pin] $slack [expr {$round + 1}]]
+      puts [format "eco: %s at %.3f ns in round %d" [get_full_name $pin] $slack [expr {$round + 1}]]
     }
     if {!$improved} break
   }
+  estimate_parasitics -placement
 }
 
-# A swap drops the estimates of the nets on the cell, so they are made
-# again before the slack is read.
+# A swap leaves the estimates of the cell's nets and the delays of their
+# drivers stale. Each net is estimated again, and a zero wire load on it
+# makes the timer update its driver. On the frame database five swaps
+# read the same slack as after a full estimate, in 10 to 30 ms against
+# 50 s.
+proc eco::refresh {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set timer_net [sta::find_net [string map {\\ {}} [$net getName]]]
+    est::estimate_parasitic_net $timer_net
+    set_load 0 $timer_net
+  }
+}
+
 proc eco::pin_slack {pin} {
-  estimate_parasitics -placement
   sta::worst_slack_cmd max
   return [get_property $pin slack_max]
 }
