@@ -443,133 +443,10 @@ proc buffer_tree {net} {
   }
 }
 
-# Clock nets, the gated ones behind clock gates too, are left to the tree
-# builder. Their loads are clock pins.
-proc clock_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      return 1
-    }
-  }
-  return 0
-}
+source $project_root/flow/detour.tcl
 
-# ----------------------------------------------------------------------------
-# Detours round F1
-# ----------------------------------------------------------------------------
-# F1's members stand on its north edge, and the placer puts part of their
-# logic straight south of the macro, where no vertical track is free below
-# Metal5. Global route cannot leave such a net's box to round a corner, so
-# it piled 1,767 overflow onto edges of capacity 0 over F1 (groute-frame-4).
-# A net with pins north and south of F1, both within its width, gets two
-# buffers beside the nearer end of F1, one at each corner. The far side's
-# pins hang on the second buffer, so that every leg runs along an edge or
-# down the side of the macro.
-proc detour_side {net macro_box} {
-  set north 0
-  set south 0
-  set sum_x 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found || $x < [$macro_box xMin] || $x > [$macro_box xMax]} continue
-    if {$y >= [$macro_box yMax] - $::detour_edge} {
-      incr north
-    } elseif {$y <= [$macro_box yMin] + $::detour_edge} {
-      incr south
-    } else {
-      continue
-    }
-    incr sum_x $x
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {!$found || $x < [$macro_box xMin] || $x > [$macro_box xMax]} continue
-    if {$y >= [$macro_box yMax]} {
-      incr north
-    } elseif {$y <= [$macro_box yMin]} {
-      incr south
-    } else {
-      continue
-    }
-    incr sum_x $x
-  }
-  if {!$north || !$south} {
-    return {}
-  }
-  set mean_x [expr {$sum_x / ($north + $south)}]
-  return [expr {2 * $mean_x < [$macro_box xMin] + [$macro_box xMax] ? "west" : "east"}]
-}
-
-set detour_edge   [ord::microns_to_dbu 5]
-set detour_gap    [ord::microns_to_dbu 4]
-set detour_buffer sg13g2_buf_4
-set detour_count  0
 if {$stage eq "place"} {
-  set detour_master [[ord::get_db] findMaster $detour_buffer]
-  set detour_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [clock_net $net] ||
-        [llength [$net getITerms]] > $detour_pin_limit} continue
-    set side [detour_side $net $lower]
-    if {$side ne ""} {
-      lappend detour_nets [list $net $side]
-    }
-  }
-  foreach entry $detour_nets {
-    lassign $entry net side
-    set driver_north 0
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set driver_north [expr {2 * $y > [$lower yMin] + [$lower yMax]}]
-        set driven 1
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        lassign [$bterm getFirstPinLocation] found x y
-        set driver_north [expr {2 * $y > [$lower yMin] + [$lower yMax]}]
-        set driven 1
-      }
-    }
-    if {!$driven} continue
-    set x [expr {$side eq "west" ? [$lower xMin] - $detour_gap - [$detour_master getWidth] : [$lower xMax] + $detour_gap}]
-    set y_north [expr {[$lower yMax] + $detour_gap}]
-    set y_south [expr {[$lower yMin] - $detour_gap - [$detour_master getHeight]}]
-    set near_y [expr {$driver_north ? $y_north : $y_south}]
-    set far_y  [expr {$driver_north ? $y_south : $y_north}]
-    incr detour_count
-    set near [odb::dbInst_create $block $detour_master f1_detour_near_$detour_count]
-    set far  [odb::dbInst_create $block $detour_master f1_detour_far_$detour_count]
-    set side_net [odb::dbNet_create $block f1_detour_side_$detour_count]
-    set far_net  [odb::dbNet_create $block f1_detour_net_$detour_count]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found load_x load_y
-      if {[expr {2 * $load_y > [$lower yMin] + [$lower yMax]}] != $driver_north} {
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] ne "OUTPUT"} continue
-      lassign [$bterm getFirstPinLocation] found load_x load_y
-      if {[expr {2 * $load_y > [$lower yMin] + [$lower yMax]}] != $driver_north} {
-        $bterm disconnect
-        $bterm connect $far_net
-      }
-    }
-    [$near findITerm A] connect $net
-    [$near findITerm X] connect $side_net
-    [$far findITerm A] connect $side_net
-    [$far findITerm X] connect $far_net
-    $near setLocation $x $near_y
-    $far setLocation $x $far_y
-    $near setPlacementStatus PLACED
-    $far setPlacementStatus PLACED
-  }
-  puts "place: $detour_count nets round F1 by detour buffers"
+  puts "place: [detour_round_f1 $block $lower] nets round F1 by detour buffers"
 }
 
 if {$stage eq "place"} {
@@ -593,6 +470,17 @@ if {$stage eq "place"} {
   set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
   set_dont_use $flop_masters
   repair_design
+
+  # Setup repair
+  # Two rounds, with legalisation between them, because legalising the
+  # first round's buffers and sizes took back 0.75 ns of its 2.8 ns on the
+  # branch netlist (place-frame-17: -3.495 ns, then -0.690 repaired and
+  # -1.441 legal; a second round gave -0.444).
+  repair_timing -setup -skip_last_gasp -max_passes 100
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -max_passes 100
+  puts "place: [detour_round_f1 $block $lower] nets round F1 after repair"
   unset_dont_use $flop_masters
   set_dont_use $dont_use_cells
 }
