@@ -445,6 +445,38 @@ proc buffer_tree {net} {
 
 source $project_root/flow/detour.tcl
 
+# Repair buffers that drive another or are driven by one. remove_buffers
+# with no name strips every buffer, the clock tree's too, so an empty list
+# is never passed.
+proc remove_buffer_chains {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set chained 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      set chained 1
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 if {$stage eq "place"} {
   puts "place: [detour_round_f1 $block $lower] nets round F1 by detour buffers"
 }
@@ -470,17 +502,22 @@ if {$stage eq "place"} {
   set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
   set_dont_use $flop_masters
   repair_design
+  puts "place: [detour_round_f1 $block $lower] nets round F1 after repair_design"
 
   # Setup repair
-  # Two rounds, with legalisation between them, because legalising the
-  # first round's buffers and sizes took back 0.75 ns of its 2.8 ns on the
-  # branch netlist (place-frame-17: -3.495 ns, then -0.690 repaired and
-  # -1.441 legal; a second round gave -0.444).
+  # The repair strings chains of rebuffer cells on side paths, which stand
+  # on one spot until legalisation spreads them and then cost up to 1 ns.
+  # On the netlist of place-frame-17 three rounds each lost 0.75 to 0.9 ns
+  # in legalisation, with a chain of 40 buffers on the worst path. With the
+  # 278 chained buffers removed legalisation cost nothing, and one more
+  # round ended at -0.041 ns (repair-trial-a to -c). Chains are therefore
+  # removed after each of two rounds.
   repair_timing -setup -skip_last_gasp -max_passes 100
+  puts "place: [remove_buffer_chains $block] chained repair buffers removed"
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp -max_passes 100
-  puts "place: [detour_round_f1 $block $lower] nets round F1 after repair"
+  puts "place: [remove_buffer_chains $block] chained repair buffers removed"
   unset_dont_use $flop_masters
   set_dont_use $dont_use_cells
 }
