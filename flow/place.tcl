@@ -510,7 +510,7 @@ if {$stage eq "place"} {
   # On the netlist of place-frame-17 three rounds each lost 0.75 to 0.9 ns
   # in legalisation, with a chain of 40 buffers on the worst path. With the
   # 278 chained buffers removed legalisation cost nothing, and one more
-  # round ended at -0.041 ns (repair-trial-a to -c). Chains are therefore
+  # round ended at -0.041 ns (setup-trial-a to -d). Chains are therefore
   # removed after each of two rounds.
   repair_timing -setup -skip_last_gasp -max_passes 100
   puts "place: [remove_buffer_chains $block] chained repair buffers removed"

@@ -359,3 +359,49 @@ end, and the edges at F1's ends and pin edge carry the rest, shared by
 repair buffers, tie nets, the detours, F1's read data and some clock nets.
 The probe before the tree had read 107, so the tree and the diodes at the
 macro pins add most of what is left. Detailed routing was not run.
+
+Setup repair at placement
+-------------------------
+
+Up to place-frame-17 the place stage repaired only slew, capacitance and
+long wires, and its slack was that of the RTL and the placement. A round
+of ``repair_timing -setup``, with the flop sizes held as in
+``repair_design``, was tried on place-frame-17's database (branch netlist
+of abc0bfe, 2 threads). Each round ended near the gate, but legalisation
+took back most of it:
+
+==============  ======================================  =============  ==============  ======
+Run             Step                                    WNS (ns)       Legalised (ns)  Fail
+==============  ======================================  =============  ==============  ======
+place-frame-17  placed, no setup repair                 -3.495         -3.495          507
+setup-trial-a   first round (7 min)                     -0.690         -1.441          34
+setup-trial-b   second round                            -0.444         -1.354          17
+setup-trial-c   third round                             -0.412         -1.284          --
+setup-trial-d   chained repair buffers removed, round   0.000          -0.041          --
+==============  ======================================  =============  ==============  ======
+
+The worst path of setup-trial-c carried a chain of 40 ``rebuffer`` cells
+on a side load of one net, all at one spot. They cost nothing until
+legalisation spread them. With the 278 cells that drive or are driven by
+another repair buffer removed, legalisation changed the slack by less
+than a picosecond, and one more round and removal ended at -0.041 ns.
+A fresh estimate of every net after the repair read the same slack as the
+repair's own, so the loss lies in the cells' new places alone.
+
+The place stage now runs two rounds, removes the chained buffers after
+each and legalises between them. The detours round F1 are made once more
+after ``repair_design``, whose long-wire buffers stand on the straight
+line between a net's pins and so put 167 nets across F1 again
+(place-ft-1), and once more after the hold repair of the clock tree stage.
+
+place-ft-1 ran an earlier form of the stage (commit a56bc56: two rounds,
+no removal, the second detours after the repair) on the same netlist and
+gave -2.700 ns with 21 failing endpoints. Its clock tree and global route
+(cts-ft-1, groute-ft-1) show what the second detours do: the overflow on
+F1's interior fell from 1,228 to 1,022 edges, but the edges north of F1's
+east end, where every detour of that end meets, rose from 777 to 1,028, so
+the total stayed at 2,188 against 2,126 (groute-frame-6).
+
+A setup repair after the tree did not report one iteration in 40 minutes
+on cts-ft-1's database (setup-trial-e), as on main's netlist before, so
+the clock tree stage still repairs hold only.

@@ -167,3 +167,11 @@ groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist aft
 cts-frame-8,abc0bfe,cts,-3.688,-1223.508,-0.351,,,8894831,branch rtl-timing fourth round on place-frame-17 (8 threads): clk skew 0.921 ns over 62583 registers with latency 6.076 to 6.997 ns
 groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1
 ci-frame-10,1d66bc1,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) on an idle machine: passed in 1068 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
+setup-trial-a,abc0bfe,place,-1.441,-5.5,,,,8156557,uncommitted trial on place-frame-17's database (2 threads): repair_timing -setup with flop sizes held took -3.495 ns to -0.690 ns (7 failing endpoints) in 7 min; legalisation then gave -1.441 ns and 34
+setup-trial-b,abc0bfe,place,-1.354,-7.9,,,,8156945,uncommitted trial: a second round on setup-trial-a's database: -0.444 ns repaired and -1.354 ns (17 failing endpoints) after legalisation
+setup-trial-c,abc0bfe,place,-1.284,,,,,,uncommitted trial: a third round on setup-trial-b's database: -0.412 ns repaired and the same after a fresh estimate; -1.284 ns after legalisation; the worst path's repaired side load was a chain of 40 rebuffer cells on one spot
+setup-trial-d,abc0bfe,place,-0.041,,,,,,uncommitted trial on setup-trial-c's repaired database: 278 chained rebuffer cells removed (-0.562 ns); legalisation -0.563 ns; another round 0.000 ns; 20 chained cells removed and legalisation: -0.041 ns
+place-ft-1,a56bc56,place,-2.700,-17.733,,,,8163149,place stage with two repair rounds but no chain removal and detours after the repair (181 nets before and 167 after) on the netlist of place-frame-17 (4 threads): 21 failing endpoints; legalisation took the first round from -0.884 to -1.926 ns
+cts-ft-1,a56bc56,cts,-3.393,-545.904,-0.338,,,8906084,clock tree of place-ft-1 (4 threads): clk skew 0.879 ns over 62583 registers; 3 nets round F1 after hold repair
+groute-ft-1,a56bc56,groute,-3.717,-529.381,-0.499,2188,,,global route of cts-ft-1 (4 threads): 1022 of the overflow on edges of capacity 0 inside F1 (against 1228) and 1028 north of F1's east end (against 777)
+setup-trial-e,a56bc56,cts,,,,,,,uncommitted trial: repair_timing -setup on cts-ft-1's database with scan_en relaxed as in the ECO stages (3 threads): 496 failing endpoints and no iteration reported in 40 min; stopped
