@@ -65,9 +65,13 @@ synth: $(BUILD)/synth.v
 $(BUILD)/synth.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard $(DESIGN_JSON)) flow/config.mk flow/synth.tcl,$(DONT_USE))
 
+# Yosys runs on one thread. On the RTL of the fifth timing round its
+# threaded opt_clean stayed in rmunused_module_cells for 70 minutes in one
+# run and 11 in another before they were stopped, and on one thread
+# synthesis passed that point in 3 minutes (synth-frame-5).
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	rm -rf $(ORFS_SYNTH) $(ORFS_WORK)/logs
-	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	YOSYS_MAX_THREADS=1 $(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
 	cp $(ORFS_SYNTH)/1_2_yosys.v $@
 	tclsh flow/synth_figures.tcl $(ORFS_WORK)/reports/ihp-sg13g2/edf/base/synth_stat.json | tee $(BUILD)/synth_figures.txt
 

@@ -270,6 +270,11 @@ The pins on the far side from the driver hang on the second buffer. Global
 route cannot leave a net's box, so without them such a net had no way
 round the macro (review row F11). On the branch netlist 217 nets took
 detours, and the global route probe fell from 1,072 to 583 (place-frame-12).
+The long-wire buffers of ``repair_design`` and the hold buffers of the
+clock tree stage stand on the straight line between a net's pins, so the
+same detours are made again after each (``flow/detour.tcl``). On the
+netlist of place-frame-17 the second pass took 167 nets round F1 and the
+third 3 (place-ft-1, cts-ft-1).
 
 Electrical repair
 -----------------
@@ -295,6 +300,20 @@ finish on the frame netlist:
   every sink's slew and every register's arrival were computed again after
   each step, and the repair made no progress on its first 1,000 nets in 15
   minutes (place-frame-3). With the sizes held it takes 4 minutes.
+
+Setup repair
+------------
+
+Two rounds of ``repair_timing -setup`` follow, with the flop sizes held
+and a legalisation between them. The repair strings chains of buffers on
+the side loads of a critical net, all on one spot, which cost nothing
+until legalisation spreads them: on the netlist of place-frame-17 each of
+three rounds ended between -0.69 and -0.41 ns and lost 0.75 to 0.9 ns in
+legalisation, with a chain of 40 buffers on the worst path. Every repair
+buffer that drives another or is driven by one is therefore removed after
+each round (278 after the first). Legalisation then cost nothing, and a
+further round ended at -0.041 ns (setup-trial-a to -d,
+``runs/place_trials.rst``).
 
 Clock nets, the gated ones behind clock gates included, are left to the
 tree builder, and a net whose loads are clock pins counts as one. In
@@ -497,13 +516,14 @@ place       ``flow/place.tcl``       selector padding, channel members at their
                                      mouth proxies, global placement, members
                                      to their bands, scan chains, buffer trees
                                      on wide nets, port buffers, repair with
-                                     flop sizes held, detailed placement,
+                                     flop sizes held, detours round F1, two
+                                     setup repair rounds with chained repair
+                                     buffers removed, detailed placement,
                                      checks, timing report
 cts         ``flow/cts.tcl``         clock tree, fanout split, clock cells off
                                      macros, buffers beside far sinks, macro
                                      clocks ahead of their capture flops, SDC
-                                     read again, setup repair of at most 1,000
-                                     iterations, hold repair
+                                     read again, hold repair, detours round F1
 groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
                                      mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
@@ -520,9 +540,10 @@ final       ``flow/final.tcl``       fill cells without decap, final database,
 gds         ``Makefile``             GDS streamed by KLayout from the final DEF
 =========== ======================== =============================================
 
-Setup is not repaired after the clock tree or in an ECO round while the
-frame netlist misses it by over 15 ns, which the RTL and the placement must
-mend. On CI's placement after the same electrical repair, 490 iterations of
+Setup is repaired at placement only. It is not repaired after the clock
+tree or in an ECO round, where the repair made no progress: on the branch
+netlist after the tree (cts-ft-1) it reported no iteration in 40 minutes
+(setup-trial-e). On CI's placement after the same electrical repair, 490 iterations of
 ``repair_timing -setup`` took the worst slack from -14.4 ns to -7.3 ns in 6
 minutes and 1,300 iterations to -4.8 ns in 15 minutes (repair-frame-1). On
 the built tree the repair did not end its first ten iterations in 7 minutes
