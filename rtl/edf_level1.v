@@ -233,13 +233,16 @@ module edf_level1 (
     // The count of the coming cycle is held in local registers, loaded from
     // the frame counter two steps on, so the frame counter's outputs drive
     // only this step. Slot decodes are formed from it and registered, so each
-    // decode leaves a flip-flop in its own cycle.
+    // decode leaves a flip-flop in its own cycle. Level 2 keeps a register of
+    // the same count, so this one is marked keep to stop synthesis merging
+    // the two and driving this unit from the other across the die.
     wire [7:0] frame_ahead = count_after(frame_period, frame_turn, frame_iota, 3'd2);
 
     reg  [2:0] lead_period;
     reg  [1:0] lead_turn;
     reg  [2:0] lead_iota;
 
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lead_period <= 3'd0;
@@ -411,6 +414,9 @@ module edf_level1 (
     reg  [2:0] ahead_iota;
     reg        ahead_next;
 
+    // The position decode below keeps its own copy of this count, so both
+    // are marked keep.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             ahead_period <= 3'd0;
@@ -493,11 +499,32 @@ module edf_level1 (
     wire request_gate = frame_last ? frame_work_next : frame_work;
     wire request_live = request_valid && request_gate;
 
+    // The plane requests leave from registers, one for a request inside a
+    // working frame and one for a request in cycle 191. The decision on the
+    // next frame arrives in cycle 191 itself, so it only gates the second at
+    // the output.
+    wire       coming_last = (lead_period == 3'd7) && (lead_turn == 2'd3) && (lead_iota == 3'd5);
+    wire       coming_work = frame_last ? frame_work_next : frame_work;
+    wire [3:0] ahead_plane = 4'b0001 << ahead_turn;
+
+    reg  [3:0] request_work;
+    reg  [3:0] request_turn;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            request_work <= 4'd0;
+            request_turn <= 4'd0;
+        end else begin
+            request_work <= (ahead_issue && !coming_last && coming_work) ? ahead_plane : 4'd0;
+            request_turn <= (ahead_issue && coming_last) ? ahead_plane : 4'd0;
+        end
+    end
+
     genvar plane;
 
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : requests
-            assign l1_request[plane]           = request_live && (request_plane == plane);
+            assign l1_request[plane]           = request_work[plane] || (request_turn[plane] && frame_work_next);
             assign l1_address_a[9*plane +: 9] = request_address_a;
             assign l1_address_b[9*plane +: 9] = request_address_b;
         end
@@ -841,17 +868,64 @@ module edf_level1 (
     // ========================================================================
 
     // Positions leave the row lifting in cycles 13, 15, 17 and 18 of the turn.
-    // The position of the coming cycle is formed from the local count and
-    // registered. A token is written only in cycle 5 of a turn, and never
-    // for the plane whose position leaves in the cycle after.
-    wire       coming_event    = position_event(lead_iota);
-    wire [1:0] coming_plane    = position_plane(lead_turn, lead_iota);
+    // The token fields of the coming position's plane are selected a cycle
+    // earlier, from a count two cycles ahead, and registered. A token is
+    // written only in cycle 5 of a turn, and never for the plane whose
+    // position leaves in either of the two cycles after.
+    reg  [1:0] place_turn;
+    reg  [2:0] place_iota;
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            place_turn <= 2'd0;
+            place_iota <= 3'd2;
+        end else begin
+            place_turn <= ahead_count[4:3];
+            place_iota <= ahead_count[2:0];
+        end
+    end
+
+    wire       place_event = position_event(place_iota);
+    wire [1:0] place_plane = position_plane(place_turn, place_iota);
+    wire [1:0] place_order = position_order(place_iota);
+    wire [3:0] place_slice = token_slice[place_plane];
+
+    reg        coming_valid;
+    reg  [1:0] coming_plane;
+    reg  [3:0] coming_slice;
+    reg        coming_parity;
+    reg  [2:0] coming_slot;
+
+    // The plane of the count after reset is that of the first count, so the
+    // selected fields match from reset on.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            coming_valid <= 1'b0;
+            coming_plane <= 2'd2;
+        end else begin
+            coming_valid <= position_valid(place_event, token_valid[place_plane], place_slice, place_order);
+            coming_plane <= place_plane;
+        end
+    end
+
+    always @(posedge clk) begin
+        coming_slice  <= place_slice;
+        coming_parity <= token_parity[place_plane];
+        coming_slot   <= token_slot[place_plane];
+    end
+
     wire [1:0] coming_order    = position_order(lead_iota);
-    wire [3:0] coming_slice    = token_slice[coming_plane];
     wire [5:0] coming_position = position_of(coming_slice, coming_order);
-    wire       coming_valid    = position_valid(coming_event, token_valid[coming_plane], coming_slice, coming_order);
-    wire       coming_parity   = token_parity[coming_plane];
-    wire [2:0] coming_slot     = token_slot[coming_plane];
+
+    // The word addresses and picks start from the position registered a
+    // cycle early. It differs from the coming position only in the first
+    // cycle after reset, when no position is valid.
+    reg  [5:0] coming_place;
+
+    always @(posedge clk) begin
+        coming_place <= position_of(place_slice, place_order);
+    end
 
     reg        out_valid;
     reg  [1:0] out_plane;
@@ -973,7 +1047,7 @@ module edf_level1 (
     end
 
     // Placement of a group's words by the parity of its read period
-    wire [3:0] coming_group = coming_position[5:2];
+    wire [3:0] coming_group = coming_place[5:2];
     wire       coming_group_parity;
 
     edf_group_table u_group_table (
@@ -996,7 +1070,7 @@ module edf_level1 (
 
     always @(*) begin
         for (taker = 0; taker < 4; taker = taker + 1) begin
-            coming_take[4*taker +: 4] = queue_take(taker[0], coming_position[1:0], coming_group_parity, coming_parity);
+            coming_take[4*taker +: 4] = queue_take(taker[0], coming_place[1:0], coming_group_parity, coming_parity);
         end
     end
 
@@ -1008,7 +1082,7 @@ module edf_level1 (
 
     always @(posedge clk) begin
         for (word = 0; word < 4; word = word + 1) begin
-            word_address[word] <= word_address_of(word[1:0], coming_parity, coming_position, coming_slot);
+            word_address[word] <= word_address_of(word[1:0], coming_parity, coming_place, coming_slot);
         end
     end
 
@@ -1195,6 +1269,12 @@ module edf_level1 (
         .read_parity  (check_group_parity)
     );
 
+    // Fields of the coming position as decoded from the coming count
+    wire [1:0] check_coming_plane = position_plane(lead_turn, lead_iota);
+    wire [3:0] check_coming_slice = token_slice[check_coming_plane];
+    wire       check_coming_valid = position_valid(position_event(lead_iota), token_valid[check_coming_plane],
+                                                   check_coming_slice, coming_order);
+
     integer checked;
 
     always @(posedge clk) begin
@@ -1221,6 +1301,21 @@ module edf_level1 (
             assert (context_write == (((frame_iota == 3'd2) && token_valid[check_store]) ? 4'b0001 << check_store : 4'd0));
             assert (lift_first === ((frame_iota == 3'd5) && (token_slice[check_lift] == 4'd0)));
             assert (lift_last == (frame_iota == 3'd2));
+
+            // Requests and coming position
+            for (checked = 0; checked < 4; checked = checked + 1) begin
+                assert (l1_request[checked] == (request_live && (request_plane == checked)));
+            end
+            assert (place_turn == check_turn);
+            assert (place_iota == check_iota);
+            assert (coming_valid == check_coming_valid);
+            assert (coming_plane == check_coming_plane);
+            assert (coming_slice === check_coming_slice);
+            assert (coming_parity === token_parity[check_coming_plane]);
+            assert (coming_slot === token_slot[check_coming_plane]);
+            if (coming_valid) begin
+                assert (coming_place == coming_position);
+            end
 
             // Position out
             assert (out_valid == check_valid);

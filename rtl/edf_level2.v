@@ -561,6 +561,9 @@ module edf_level2 (
     reg  [1:0] ahead_turn;
     reg  [2:0] ahead_iota;
 
+    // Level 1 holds the same count, and synthesis would drive both units
+    // from one register without keep.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             ahead_turn <= 2'd0;

@@ -33,8 +33,7 @@ module edf_word_backlog #(
 
     // The pop leaves the unit as a push into the plane memories, so it comes
     // straight from a flag register rather than from a compare of count.
-    assign pop  = held;
-    assign head = store[read_pointer];
+    assign pop = held;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -68,6 +67,60 @@ module edf_word_backlog #(
             end
         end
     end
+
+    // ========================================================================
+    // Head
+    // ========================================================================
+
+    // The head is store[read_pointer]. Each group of head bits is selected
+    // by its own one-hot copy of the read pointer, so that the head crosses
+    // to the plane memories from registers and a single AND-OR. The copies
+    // are marked keep, or synthesis would merge them. The binary pointer
+    // remains as the reference of the checks.
+    localparam GROUP  = 25;
+    localparam GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+    localparam [DEPTH-1:0] FIRST_ENTRY = 1;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : groups
+            localparam LOW  = GROUP * group;
+            localparam HIGH = (GROUP * (group + 1) > WIDTH) ? WIDTH : GROUP * (group + 1);
+
+            reg [DEPTH-1:0]    select;
+            reg [HIGH-LOW-1:0] bits;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    select <= FIRST_ENTRY;
+                end else if (held) begin
+                    select <= {select[DEPTH-2:0], select[DEPTH-1]};
+                end
+            end
+
+            integer source;
+
+            always @(*) begin
+                bits = {(HIGH - LOW){1'b0}};
+                for (source = 0; source < DEPTH; source = source + 1) begin
+                    if (select[source]) begin
+                        bits = bits | store[source][HIGH-1:LOW];
+                    end
+                end
+            end
+
+            assign head[HIGH-1:LOW] = bits;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (select == (FIRST_ENTRY << read_pointer));
+                end
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Assertions

@@ -61,8 +61,10 @@ module edf_write_queue #(
 
     // An empty queue hands a word pushed in this cycle straight to the pop,
     // so a word can reach the macro in the slot after its push.
+    wire [WIDTH-1:0] held_word;
+
     assign head_valid = held || push_any;
-    assign head_word  = held ? store[read_pointer] : lead_word;
+    assign head_word  = held ? held_word : lead_word;
 
     wire take = pop && head_valid;
 
@@ -125,6 +127,60 @@ module edf_write_queue #(
             end
         end
     end
+
+    // ========================================================================
+    // Head
+    // ========================================================================
+
+    // The held word is store[read_pointer]. Each group of its bits is
+    // selected by its own one-hot copy of the read pointer, so that no
+    // pointer bit drives the whole word. The copies are marked keep, or
+    // synthesis would merge them. The binary pointer remains as the
+    // reference of the checks.
+    localparam GROUP  = 25;
+    localparam GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+    localparam [DEPTH-1:0] FIRST_ENTRY = 1;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : groups
+            localparam LOW  = GROUP * group;
+            localparam HIGH = (GROUP * (group + 1) > WIDTH) ? WIDTH : GROUP * (group + 1);
+
+            reg [DEPTH-1:0]    select;
+            reg [HIGH-LOW-1:0] bits;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    select <= FIRST_ENTRY;
+                end else if (take) begin
+                    select <= {select[DEPTH-2:0], select[DEPTH-1]};
+                end
+            end
+
+            integer source;
+
+            always @(*) begin
+                bits = {(HIGH - LOW){1'b0}};
+                for (source = 0; source < DEPTH; source = source + 1) begin
+                    if (select[source]) begin
+                        bits = bits | store[source][HIGH-1:LOW];
+                    end
+                end
+            end
+
+            assign held_word[HIGH-1:LOW] = bits;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (select == (FIRST_ENTRY << read_pointer));
+                end
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Assertions
