@@ -77,6 +77,7 @@ module edf_detail (
     reg       period_start;
     reg       period_match;
     reg       period_check;
+    reg       period_found;
     reg       period_end;
     reg       frame_end;
     reg       read_cycle;
@@ -87,6 +88,7 @@ module edf_detail (
             period_start <= 1'b1;
             period_match <= 1'b0;
             period_check <= 1'b0;
+            period_found <= 1'b0;
             period_end   <= 1'b0;
             frame_end    <= 1'b0;
             read_cycle   <= 1'b0;
@@ -95,6 +97,7 @@ module edf_detail (
             period_start <= (next_turn == 2'd0) && (next_iota == 3'd0);
             period_match <= (next_turn == 2'd0) && (next_iota == 3'd1);
             period_check <= (next_turn == 2'd0) && (next_iota == 3'd2);
+            period_found <= (next_turn == 2'd0) && (next_iota == 3'd3);
             period_end   <= (next_turn == 2'd3) && (next_iota == 3'd5);
             frame_end    <= (next_period == 3'd7) && (next_turn == 2'd3) && (next_iota == 3'd5);
             read_cycle   <= (next_turn != 2'd0) && (next_iota != 3'd0) && (next_iota < 3'd4);
@@ -177,8 +180,59 @@ module edf_detail (
         end
     endgenerate
 
-    // The step flags are first read in turn 1, so the lookup is registered
-    // per entry in cycle 1 of the period and reduced in cycle 2.
+    // The strip table is sampled in cycle 1 of the period as the row of the
+    // step relative to each strip's start, together with the strip's height.
+    // The flags follow from the rows left in cycle 2 and are reduced in
+    // cycle 3, since the step flags are first read in turn 1. Only one adder
+    // then lies behind the table registers of the frame unit.
+    reg [15:0] match_relative [0:7];
+    reg [14:0] match_rows [0:7];
+    reg [7:0]  match_valid;
+    reg [7:0]  match_known;
+    integer    k;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                match_relative[k] <= 16'd0;
+                match_rows[k]     <= 15'd0;
+            end
+            match_valid <= 8'd0;
+            match_known <= 8'd0;
+        end else if (period_match) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                match_relative[k] <= step_row - {1'b0, strip_table_start_frame[16*k+1 +: 15]};
+                match_rows[k]     <= strip_table_rows[16*k+1 +: 15];
+            end
+            match_valid <= strip_table_valid;
+            match_known <= strip_table_rows_known;
+        end
+    end
+
+    wire [7:0] left_row;
+    wire [7:0] left_emit;
+    wire [7:0] left_top;
+    wire [7:0] left_second;
+    wire [7:0] left_last_but_one;
+    wire [7:0] left_last;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_left
+            wire [15:0] relative  = match_relative[e];
+            wire [16:0] rows_left = {2'b00, match_rows[e]} - {1'b0, relative};
+            wire        known     = match_known[e];
+            wire        reached   = match_valid[e] && !relative[15];
+            wire        in_strip    = reached && (!known || (!rows_left[16] && (rows_left != 17'd0)));
+
+            assign left_row[e]          = in_strip;
+            assign left_emit[e]         = reached && (relative != 16'd0) && (!known || !rows_left[16]);
+            assign left_top[e]          = in_strip && (relative == 16'd0);
+            assign left_second[e]       = in_strip && (relative == 16'd1);
+            assign left_last_but_one[e] = in_strip && known && (rows_left[15:0] == 16'd2);
+            assign left_last[e]         = in_strip && known && (rows_left[15:0] == 16'd1);
+        end
+    endgenerate
+
     reg [7:0] found_row;
     reg [7:0] found_emit;
     reg [7:0] found_top;
@@ -194,13 +248,13 @@ module edf_detail (
             found_second       <= 8'd0;
             found_last_but_one <= 8'd0;
             found_last         <= 8'd0;
-        end else if (period_match) begin
-            found_row          <= entry_row;
-            found_emit         <= entry_emit;
-            found_top          <= entry_row & entry_top;
-            found_second       <= entry_row & entry_second;
-            found_last_but_one <= entry_row & entry_last_but_one;
-            found_last         <= entry_row & entry_last;
+        end else if (period_check) begin
+            found_row          <= left_row;
+            found_emit         <= left_emit;
+            found_top          <= left_top;
+            found_second       <= left_second;
+            found_last_but_one <= left_last_but_one;
+            found_last         <= left_last;
         end
     end
 
@@ -219,7 +273,7 @@ module edf_detail (
             step_second       <= 1'b0;
             step_last_but_one <= 1'b0;
             step_last         <= 1'b0;
-        end else if (period_check) begin
+        end else if (period_found) begin
             step_real         <= step_fine && !step_negative && (found_row != 8'd0);
             step_emit         <= step_fine && !step_negative && (found_emit != 8'd0);
             step_top          <= found_top != 8'd0;
@@ -483,9 +537,27 @@ module edf_detail (
 
             wire [14:0] lh_center_wide = {{3{lh_center[11]}}, lh_center};
 
-            wire [11:0] lh_side = column_upper ? lh_after : lh_before;
-            wire [11:0] hl_side = column_upper ? hl_after : hl_before;
-            wire [11:0] hh_side = column_upper ? hh_after : hh_before;
+            // Own copy of the column parity for the 36 selects of the tree
+            reg upper;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    upper <= 1'b0;
+                end else begin
+                    upper <= pair_go;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (upper == column_upper);
+                end
+            end
+
+            wire [11:0] lh_side = upper ? lh_after : lh_before;
+            wire [11:0] hl_side = upper ? hl_after : hl_before;
+            wire [11:0] hh_side = upper ? hh_after : hh_before;
 
             always @(posedge clk) begin
                 lh_outer[t]    <= {lh_before[11], lh_before} + {lh_after[11], lh_after};
@@ -657,8 +729,30 @@ module edf_detail (
     wire               tag7_top   = tag_stage[6][4];
     wire signed [18:0] head0 = ring[0][18:0];
     wire signed [18:0] head1 = ring[1][18:0];
-    wire signed [18:0] head2 = tag7_top ? 19'sd0 : {ring_even[17], ring_even[17:0]};
-    wire signed [18:0] head3 = tag7_top ? 19'sd0 : {{2{ring_odd[16]}}, ring_odd[16:0]};
+    // Copies of the top-row flag for the two rings that move down
+    reg top_even;
+    reg top_odd;
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            top_even <= 1'b0;
+        end else begin
+            top_even <= tag_stage[5][4];
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            top_odd <= 1'b0;
+        end else begin
+            top_odd <= tag_stage[5][4];
+        end
+    end
+
+    wire signed [18:0] head2 = top_even ? 19'sd0 : {ring_even[17], ring_even[17:0]};
+    wire signed [18:0] head3 = top_odd ? 19'sd0 : {{2{ring_odd[16]}}, ring_odd[16:0]};
 
     reg signed [18:0] finished0;
     reg signed [18:0] finished1;
@@ -711,24 +805,18 @@ module edf_detail (
 
     // Column x takes bits 13x to 13x+12 of the row. A word leaves with the
     // column that ends in it, or with column 95.
+    wire       tag8_valid  = tag_stage[7][12];
+    wire [6:0] tag8_column = tag_stage[7][11:5];
     wire       tag9_valid  = tag_stage[8][12];
     wire [6:0] tag9_column = tag_stage[8][11:5];
     wire       tag9_emit   = tag_stage[8][0];
 
-    reg  [5:0]  pack_position;
-    reg  [4:0]  pack_word;
-    reg  [63:0] pack_low;
-    reg  [63:0] pack_high;
+    reg  [5:0]   pack_position;
+    reg  [4:0]   pack_word;
+    reg  [127:0] pack_words;
 
-    wire        pack_first    = tag9_column == 7'd0;
-    wire [5:0]  pack_bit      = pack_first ? 6'd0 : pack_position;
-    wire [63:0] pack_base_low  = pack_first ? 64'd0 : pack_low;
-    wire [63:0] pack_base_high = pack_first ? 64'd0 : pack_high;
-    wire [76:0] shifted_low   = {64'd0, field0} << pack_bit;
-    wire [76:0] shifted_high  = {64'd0, field1} << pack_bit;
-    wire [6:0]  pack_end      = {1'b0, pack_bit} + 7'd13;
-    wire        pack_full     = pack_end[6] || (tag9_column == 7'd95);
-    wire [4:0]  pack_index    = pack_first ? 5'd0 : pack_word;
+    wire [63:0] pack_low  = pack_words[63:0];
+    wire [63:0] pack_high = pack_words[127:64];
 
     // Up to three words per row and step wait for the push, row 2k-2 in
     // entries 0 to 2 and row 2k-1 in entries 3 to 5
@@ -740,45 +828,6 @@ module edf_detail (
     wire [2:0] hold_low  = {1'b0, hold_fill};
     wire [2:0] hold_high = {1'b0, hold_fill} + 3'd3;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            pack_position <= 6'd0;
-            pack_word     <= 5'd0;
-        end else if (tag9_valid) begin
-            pack_position <= pack_end[5:0];
-            if (pack_full) begin
-                pack_word <= pack_index + 5'd1;
-            end else begin
-                pack_word <= pack_index;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (tag9_valid) begin
-            if (pack_full) begin
-                pack_low  <= {51'd0, shifted_low[76:64]};
-                pack_high <= {51'd0, shifted_high[76:64]};
-            end else begin
-                pack_low  <= pack_base_low | shifted_low[63:0];
-                pack_high <= pack_base_high | shifted_high[63:0];
-            end
-        end
-        if (tag9_valid && pack_full) begin
-            hold_data[hold_low]  <= pack_base_low | shifted_low[63:0];
-            hold_word[hold_low]  <= pack_index;
-            hold_data[hold_high] <= pack_base_high | shifted_high[63:0];
-            hold_word[hold_high] <= pack_index;
-        end
-    end
-
-    // ========================================================================
-    // Pushes
-    // ========================================================================
-
-    // The words of a step are pushed from the cycle at which the schedule
-    // makes them ready, row 2k-2 first, so the queue writes them in the
-    // slots it reserves for them.
     reg [3:0] push_timer;
     reg [2:0] push_entry;
     reg       push_active;
@@ -789,6 +838,155 @@ module edf_detail (
     wire push_second    = push_entry >= 3'd3;
     wire push_last      = push_active && (push_entry == 3'd5);
 
+    // The stage 9 decodes are registered in stage 8 from the tag entering
+    // stage 9 and the pack state after this cycle. The shift, the clear and
+    // the load of the packed words have one copy for every 32 bits that
+    // they steer, and every hold entry has its own load per 32 bits, so
+    // that the words are steered from flip-flops placed beside them.
+    reg [5:0] pack_bit;
+    reg       pack_full;
+    reg [4:0] pack_index;
+    reg       pack_put;
+
+    wire [6:0] pack_end       = {1'b0, pack_bit} + 7'd13;
+    wire [5:0] position_after = tag9_valid ? pack_end[5:0] : pack_position;
+    wire [4:0] word_after     = !tag9_valid ? pack_word : (pack_full ? pack_index + 5'd1 : pack_index);
+    wire [1:0] fill_after     = push_last ? 2'd0 : (pack_put ? hold_fill + 2'd1 : hold_fill);
+
+    wire       first_ahead = tag8_column == 7'd0;
+    wire [5:0] bit_ahead   = first_ahead ? 6'd0 : position_after;
+    wire [6:0] end_ahead   = {1'b0, bit_ahead} + 7'd13;
+    wire       full_ahead  = end_ahead[6] || (tag8_column == 7'd95);
+    wire       put_ahead   = tag8_valid && full_ahead;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pack_bit   <= 6'd0;
+            pack_full  <= 1'b0;
+            pack_index <= 5'd0;
+            pack_put   <= 1'b0;
+        end else begin
+            pack_bit   <= bit_ahead;
+            pack_full  <= full_ahead;
+            pack_index <= first_ahead ? 5'd0 : word_after;
+            pack_put   <= put_ahead;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pack_position <= 6'd0;
+            pack_word     <= 5'd0;
+        end else if (tag9_valid) begin
+            pack_position <= pack_end[5:0];
+            pack_word     <= word_after;
+        end
+    end
+
+    // Packing per 32 bits, low word in groups 0 and 1
+    wire [127:0] group_packed;
+    wire [127:0] group_spill;
+    wire [3:0]   group_step;
+    wire [3:0]   group_full;
+    wire [11:0]  hold_load;
+
+    genvar c;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_pack_copy
+            reg [5:0] shift;
+            reg       clear;
+            reg       full;
+            reg       step;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    shift <= 6'd0;
+                    clear <= 1'b1;
+                    full  <= 1'b0;
+                    step  <= 1'b0;
+                end else begin
+                    shift <= bit_ahead;
+                    clear <= first_ahead;
+                    full  <= full_ahead;
+                    step  <= tag8_valid;
+                end
+            end
+
+            wire [12:0] field   = (c < 2) ? field0 : field1;
+            wire [76:0] shifted = {64'd0, field} << shift;
+            wire [31:0] base    = clear ? 32'd0 : pack_words[32*c +: 32];
+
+            assign group_packed[32*c +: 32] = base | shifted[32*(c%2) +: 32];
+            assign group_spill[32*c +: 32]  = (c % 2 == 0) ? {19'd0, shifted[76:64]} : 32'd0;
+            assign group_step[c]            = step;
+            assign group_full[c]            = full;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (shift == pack_bit);
+                    assert (clear == (tag9_column == 7'd0));
+                    assert (full == pack_full);
+                    assert (step == tag9_valid);
+                end
+            end
+        end
+
+        for (c = 0; c < 12; c = c + 1) begin : g_hold_copy
+            localparam [2:0] ENTRY = c / 2;
+            localparam [1:0] FILL  = (c < 6) ? c / 2 : c / 2 - 3;
+
+            reg load;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    load <= 1'b0;
+                end else begin
+                    load <= put_ahead && (fill_after == FILL);
+                end
+            end
+
+            assign hold_load[c] = load;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (load == (tag9_valid && pack_full && ((hold_low == ENTRY) || (hold_high == ENTRY))));
+                end
+            end
+        end
+    endgenerate
+
+    integer g;
+    integer h;
+    integer v;
+
+    always @(posedge clk) begin
+        for (g = 0; g < 4; g = g + 1) begin
+            if (group_step[g]) begin
+                pack_words[32*g +: 32] <= group_full[g] ? group_spill[32*g +: 32] : group_packed[32*g +: 32];
+            end
+        end
+        for (h = 0; h < 12; h = h + 1) begin
+            if (hold_load[h]) begin
+                hold_data[h/2][32*(h%2) +: 32] <= group_packed[64*(h/6) + 32*(h%2) +: 32];
+            end
+        end
+        for (h = 0; h < 6; h = h + 1) begin
+            if (hold_load[2*h]) begin
+                hold_word[h] <= pack_index;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Pushes
+    // ========================================================================
+
+    // The words of a step are pushed from the cycle at which the schedule
+    // makes them ready, row 2k-2 first, so the queue writes them in the
+    // slots it reserves for them.
     always @(*) begin
         push_ring_next = push_ring_row + 5'd1;
         if (push_second && (push_ring_row == 5'd20)) begin
@@ -820,7 +1018,7 @@ module edf_detail (
 
             if (push_last) begin
                 hold_fill <= 2'd0;
-            end else if (tag9_valid && pack_full) begin
+            end else if (pack_put) begin
                 hold_fill <= hold_fill + 2'd1;
             end
 
@@ -843,9 +1041,12 @@ module edf_detail (
 
             if (push_last) begin
                 hold_valid <= 6'd0;
-            end else if (tag9_valid && pack_full && tag9_emit) begin
-                hold_valid[hold_low]  <= 1'b1;
-                hold_valid[hold_high] <= 1'b1;
+            end else if (tag9_emit) begin
+                for (v = 0; v < 6; v = v + 1) begin
+                    if (hold_load[2*v]) begin
+                        hold_valid[v] <= 1'b1;
+                    end
+                end
             end
         end
     end
@@ -904,11 +1105,38 @@ module edf_detail (
         end
     endgenerate
 
+    // Lookup of cycle 1 in the form first written, held for cycle 2
+    reg [7:0] entry_row_seen;
+    reg [7:0] entry_emit_seen;
+    reg [7:0] entry_top_seen;
+    reg [7:0] entry_second_seen;
+    reg [7:0] entry_last_but_one_seen;
+    reg [7:0] entry_last_seen;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_row_seen          <= 8'd0;
+            entry_emit_seen         <= 8'd0;
+            entry_top_seen          <= 8'd0;
+            entry_second_seen       <= 8'd0;
+            entry_last_but_one_seen <= 8'd0;
+            entry_last_seen         <= 8'd0;
+        end else if (period_match) begin
+            entry_row_seen          <= entry_row;
+            entry_emit_seen         <= entry_emit;
+            entry_top_seen          <= entry_top;
+            entry_second_seen       <= entry_second;
+            entry_last_but_one_seen <= entry_last_but_one;
+            entry_last_seen         <= entry_last;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset_n && checks_armed) begin
             assert (period_start == frame_start);
             assert (period_match == frame_match);
             assert (period_check == ((frame_turn == 2'd0) && (frame_iota == 3'd2)));
+            assert (period_found == ((frame_turn == 2'd0) && (frame_iota == 3'd3)));
             assert (period_end == frame_close);
             assert (frame_end == ((frame_period == 3'd7) && frame_close));
             assert (read_cycle == (frame_turn_read && frame_iota_read));
@@ -920,14 +1148,26 @@ module edf_detail (
             assert (!period_start || ((period_row - 16'd3) == frame_reference[19:4]));
             assert (!period_match || ((step_row_before == step_row - 16'd1) && (step_row_after == step_row + 16'd1)
                                       && (step_row_later == step_row + 16'd2)));
+            assert (!period_check || (left_row == entry_row_seen));
+            assert (!period_check || (left_emit == entry_emit_seen));
+            assert (!period_check || (left_top == (entry_row_seen & entry_top_seen)));
+            assert (!period_check || (left_second == (entry_row_seen & entry_second_seen)));
+            assert (!period_check || (left_last_but_one == (entry_row_seen & entry_last_but_one_seen)));
+            assert (!period_check || (left_last == (entry_row_seen & entry_last_seen)));
             assert (!period_match || (entry_row == first_row));
             assert (!period_match || (entry_emit == first_emit));
             assert (!period_match || (entry_top == first_top));
             assert (!period_match || (entry_second == first_second));
             assert (!period_match || (entry_last_but_one == first_last_but_one));
             assert (!period_match || (entry_last == first_last));
+            assert (pack_bit == ((tag9_column == 7'd0) ? 6'd0 : pack_position));
+            assert (pack_index == ((tag9_column == 7'd0) ? 5'd0 : pack_word));
+            assert (pack_full == (pack_end[6] || (tag9_column == 7'd95)));
+            assert (pack_put == (tag9_valid && pack_full));
             assert (!(tag9_valid && pack_full && push_active));
             assert (!(tag9_valid && pack_full && (hold_fill == 2'd3)));
+            assert (top_even == tag7_top);
+            assert (top_odd == tag7_top);
             assert (!tag7_valid || (contribution[4][18] == contribution[4][17]));
             assert (!tag7_valid || (contribution[5][18:16] == {3{contribution[5][16]}}));
         end

@@ -10,7 +10,7 @@ module edf_input (
     input  wire [2:0]  config_planes,
 
     input  wire        in_valid,
-    output reg         in_ready,
+    output wire        in_ready,
     input  wire [39:0] in_data,
     input  wire [1:0]  in_plane,
     input  wire        in_sol,
@@ -52,14 +52,15 @@ module edf_input (
     // ========================================================================
 
     // A row is 8 pairs of 3 beats. Pair j holds pixel words 2j and 2j+1.
-    reg        receiving;
-    reg [1:0]  receive_sub;
-    reg [2:0]  receive_pair;
-    reg [1:0]  receive_plane;
-    reg [15:0] receive_row;
-    reg [2:0]  receive_ring;
-    reg [2:0]  receive_planes;
-    reg        marker_fault;
+    wire        receiving;
+    wire [1:0]  receive_sub;
+    wire [2:0]  receive_pair;
+    wire [1:0]  receive_plane;
+    wire [15:0] receive_row;
+    wire [2:0]  receive_ring;
+    wire [2:0]  receive_planes;
+    wire        marker_fault;
+    wire [1:0]  fill_pointer;
 
     wire       accept      = in_valid && in_ready;
     wire       first_beat  = !receiving;
@@ -86,49 +87,41 @@ module edf_input (
     // The first beat of a strip takes its ring slot from the start frame.
     wire [2:0] ring_now = first_beat ? strip_start_frame : receive_ring;
 
+    // Count state after an accepted beat
+    wire [1:0]  sub_taken    = pair_end ? 2'd0 : receive_sub + 2'd1;
+    wire [2:0]  pair_taken   = strip_end ? 3'd0 : (pair_end ? receive_pair + 3'd1 : receive_pair);
+    wire [1:0]  plane_taken  = (strip_end || row_end) ? 2'd0 : (beat_last ? receive_plane + 2'd1 : receive_plane);
+    wire [15:0] row_taken    = strip_end ? 16'd0 : (row_end ? receive_row + 16'd1 : receive_row);
+    wire [2:0]  ring_taken   = row_end ? ring_now + 3'd1 : ring_now;
+    wire        fault_taken  = (marker_fault && !first_beat) || beat_fault;
+    wire [1:0]  fill_taken   = pair_end ? fill_pointer + 2'd1 : fill_pointer;
+
+    // The count state is kept both as it was and as it becomes with a beat,
+    // and the accept of the previous cycle picks one after the flip-flops.
+    // An enable in front of the flip-flops would be merged into the count
+    // logic by the synthesis, and in_valid would then pass the whole of it.
+    localparam RECEIVE_BITS = 33;
+
+    localparam [RECEIVE_BITS-1:0] RECEIVE_RESET = {1'b0, 2'd0, 3'd0, 2'd0, 16'd0, 3'd0, 3'd4, 1'b0, 2'd0};
+
+    reg                     accept_seen;
+    reg  [RECEIVE_BITS-1:0] receive_held;
+    reg  [RECEIVE_BITS-1:0] receive_taken;
+    wire [RECEIVE_BITS-1:0] receive_state = accept_seen ? receive_taken : receive_held;
+
+    assign {receiving, receive_sub, receive_pair, receive_plane, receive_row, receive_ring, receive_planes,
+            marker_fault, fill_pointer} = receive_state;
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            receiving      <= 1'b0;
-            receive_sub    <= 2'd0;
-            receive_pair   <= 3'd0;
-            receive_plane  <= 2'd0;
-            receive_row    <= 16'd0;
-            receive_ring   <= 3'd0;
-            receive_planes <= 3'd4;
-            marker_fault   <= 1'b0;
-        end else if (accept) begin
-            receiving <= !strip_end;
-            if (first_beat) begin
-                receive_planes <= config_planes;
-            end
-            if (pair_end) begin
-                receive_sub <= 2'd0;
-            end else begin
-                receive_sub <= receive_sub + 2'd1;
-            end
-            if (strip_end) begin
-                receive_pair  <= 3'd0;
-                receive_plane <= 2'd0;
-                receive_row   <= 16'd0;
-            end else begin
-                if (pair_end) begin
-                    receive_pair <= receive_pair + 3'd1;
-                end
-                if (row_end) begin
-                    receive_plane <= 2'd0;
-                end else if (beat_last) begin
-                    receive_plane <= receive_plane + 2'd1;
-                end
-                if (row_end) begin
-                    receive_row <= receive_row + 16'd1;
-                end
-            end
-            if (row_end) begin
-                receive_ring <= ring_now + 3'd1;
-            end else begin
-                receive_ring <= ring_now;
-            end
-            marker_fault <= (marker_fault && !first_beat) || beat_fault;
+            accept_seen   <= 1'b0;
+            receive_held  <= RECEIVE_RESET;
+            receive_taken <= RECEIVE_RESET;
+        end else begin
+            accept_seen   <= accept;
+            receive_held  <= receive_state;
+            receive_taken <= {!strip_end, sub_taken, pair_taken, plane_taken, row_taken, ring_taken, planes_now,
+                              fault_taken, fill_taken};
         end
     end
 
@@ -151,93 +144,77 @@ module edf_input (
     reg [2:0]  store_pair  [0:3];
     reg [2:0]  store_ring  [0:3];
 
-    reg [1:0]  fill_pointer;
     reg [1:0]  head_pointer;
-    reg [2:0]  complete_pairs;
-    reg [3:0]  held_beats;
+    wire [2:0] complete_pairs;
+    wire [3:0] held_beats;
+
+    // The port beat lands in a register and is written into the store a
+    // cycle later, so that in_valid and in_data reach one flip-flop each
+    // instead of the store. Reads of the store take the landed beat in
+    // place of its slot. The landing flags have no reset, because a beat
+    // accepted just before a reset must still reach the store.
+    reg        land_write;
+    reg [1:0]  land_entry;
+    reg [1:0]  land_sub;
+    reg [39:0] land_data;
+    reg [1:0]  land_plane;
+    reg [2:0]  land_pair;
+    reg [2:0]  land_ring;
+
+    always @(posedge clk) begin
+        land_write <= accept;
+        land_entry <= fill_pointer;
+        land_sub   <= receive_sub;
+        land_data  <= in_data;
+        land_plane <= receive_plane;
+        land_pair  <= receive_pair;
+        land_ring  <= ring_now;
+    end
 
     integer e;
 
     always @(posedge clk) begin
         for (e = 0; e < 4; e = e + 1) begin
-            if (accept && (fill_pointer == e[1:0])) begin
-                if (receive_sub == 2'd0) begin
-                    store_beat0[e] <= in_data;
-                    store_plane[e] <= receive_plane;
-                    store_pair[e]  <= receive_pair;
-                    store_ring[e]  <= ring_now;
+            if (land_write && (land_entry == e[1:0])) begin
+                if (land_sub == 2'd0) begin
+                    store_beat0[e] <= land_data;
+                    store_plane[e] <= land_plane;
+                    store_pair[e]  <= land_pair;
+                    store_ring[e]  <= land_ring;
                 end
-                if (receive_sub == 2'd1) begin
-                    store_beat1[e] <= in_data;
+                if (land_sub == 2'd1) begin
+                    store_beat1[e] <= land_data;
                 end
-                if (receive_sub == LAST_SUB) begin
-                    store_beat2[e] <= in_data;
+                if (land_sub == LAST_SUB) begin
+                    store_beat2[e] <= land_data;
                 end
             end
         end
     end
 
-    // ========================================================================
-    // Head entry
-    // ========================================================================
+    // Store entries as seen after the landed write
+    wire [39:0] view_beat0 [0:3];
+    wire [39:0] view_beat1 [0:3];
+    wire [39:0] view_beat2 [0:3];
+    wire [1:0]  view_plane [0:3];
+    wire [2:0]  view_pair  [0:3];
+    wire [2:0]  view_ring  [0:3];
 
-    // The head entry is copied into registers, with its two words already
-    // in macro order, so that the pair ports come straight from flip-flops.
-    // The copy follows the pop and takes a beat that is written into the
-    // next head entry in the same cycle.
-    reg [1:0]  head_following;
-    reg [59:0] head_data_a;
-    reg [59:0] head_data_b;
-    reg [1:0]  head_plane;
-    reg [2:0]  head_pair;
-    reg [2:0]  head_ring;
+    genvar v;
 
-    wire       pop;
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_view
+            wire landed = land_write && (land_entry == v);
+            wire first  = landed && (land_sub == 2'd0);
 
-    wire [59:0] head_even  = head_ring[0] ? head_data_b : head_data_a;
-    wire [59:0] head_odd   = head_ring[0] ? head_data_a : head_data_b;
-    wire [39:0] head_beat0 = head_even[39:0];
-    wire [39:0] head_beat1 = {head_odd[19:0], head_even[59:40]};
-    wire [39:0] head_beat2 = head_odd[59:20];
-
-    wire fill_at_head      = fill_pointer == head_pointer;
-    wire fill_at_following = fill_pointer == head_following;
-    wire head_fill         = accept && (pop ? fill_at_following : fill_at_head);
-    wire head_fill0        = head_fill && (receive_sub == 2'd0);
-    wire head_fill1        = head_fill && (receive_sub == 2'd1);
-    wire head_fill2        = head_fill && (receive_sub == LAST_SUB);
-
-    wire [39:0] beat0_next = head_fill0 ? in_data : (pop ? store_beat0[head_following] : head_beat0);
-    wire [39:0] beat1_next = head_fill1 ? in_data : (pop ? store_beat1[head_following] : head_beat1);
-    wire [39:0] beat2_next = head_fill2 ? in_data : (pop ? store_beat2[head_following] : head_beat2);
-
-    wire [1:0]  head_plane_next = head_fill0 ? receive_plane : (pop ? store_plane[head_following] : head_plane);
-    wire [2:0]  head_pair_next  = head_fill0 ? receive_pair : (pop ? store_pair[head_following] : head_pair);
-    wire [2:0]  head_ring_next  = head_fill0 ? ring_now : (pop ? store_ring[head_following] : head_ring);
-
-    // Word 2j goes to macro (R + 2j) mod 2, that is the parity of the row.
-    wire [59:0] even_next   = {beat1_next[19:0], beat0_next};
-    wire [59:0] odd_next    = {beat2_next, beat1_next[39:20]};
-    wire [59:0] data_a_next = head_ring_next[0] ? odd_next : even_next;
-    wire [59:0] data_b_next = head_ring_next[0] ? even_next : odd_next;
-
-    // The copy loads entry 0 while the head pointer is held in reset, because
-    // the entries are kept through a reset and the ports show entry 0.
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            head_data_a <= store_ring[0][0] ? {store_beat2[0], store_beat1[0][39:20]} : {store_beat1[0][19:0], store_beat0[0]};
-            head_data_b <= store_ring[0][0] ? {store_beat1[0][19:0], store_beat0[0]} : {store_beat2[0], store_beat1[0][39:20]};
-            head_plane  <= store_plane[0];
-            head_pair   <= store_pair[0];
-            head_ring   <= store_ring[0];
-        end else begin
-            head_data_a <= data_a_next;
-            head_data_b <= data_b_next;
-            head_plane  <= head_plane_next;
-            head_pair   <= head_pair_next;
-            head_ring   <= head_ring_next;
+            assign view_beat0[v] = first ? land_data : store_beat0[v];
+            assign view_beat1[v] = (landed && (land_sub == 2'd1)) ? land_data : store_beat1[v];
+            assign view_beat2[v] = (landed && (land_sub == LAST_SUB)) ? land_data : store_beat2[v];
+            assign view_plane[v] = first ? land_plane : store_plane[v];
+            assign view_pair[v]  = first ? land_pair : store_pair[v];
+            assign view_ring[v]  = first ? land_ring : store_ring[v];
         end
-    end
+    endgenerate
 
     // ========================================================================
     // Pair slot
@@ -304,50 +281,180 @@ module edf_input (
     // 191, where it gives the next frame's flag.
     wire slot_work = frame_work_next;
 
-    // The pop is decided a cycle ahead from the next head entry, the next
-    // slot and the pair count after this cycle. Its work flag is not known
-    // a cycle ahead, because the flag of the slot in cycle 0 is decided in
-    // cycle 190 from other units' state. Pops that need an idle slot are
-    // therefore registered apart and gated by the flag in their own cycle.
-    wire       pair_done     = accept && pair_end;
-    wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, pop};
+    // ========================================================================
+    // Head entry and pop decision
+    // ========================================================================
 
-    wire       pair_slot_next = head_plane_next[0] ? even_turn_next : odd_turn_next;
-    wire [2:0] lead_next      = slot_number_next - head_ring_next;
-    wire       now_next       = lead_next == 3'd0;
-    wire       late_next      = !lead_next[2] && !now_next;
+    // The head entry is copied into registers, with its two words already
+    // in macro order, so that the pair ports come straight from flip-flops.
+    // The copy follows the pop and takes a beat that is written into the
+    // next head entry in the same cycle.
+    reg [1:0]  head_following;
+    reg [59:0] head_data_a;
+    reg [59:0] head_data_b;
+    reg [1:0]  head_plane;
+    reg [2:0]  head_pair;
+    reg [2:0]  head_ring;
 
-    // In the row's working frame pair j takes the j-th slot of the plane's
-    // window or a later slot.
-    wire window_now_next  = window_plane_next == head_plane_next;
-    wire window_past_next = window_plane_next > head_plane_next;
-    wire reached_next     = window_past_next || (window_now_next && (head_pair_next <= window_slot_next));
+    wire       pop_work;
+    wire       pop_idle;
+    wire [3:0] write_work;
+    wire [3:0] write_idle;
 
-    wire       due_next       = (complete_next != 3'd0) && pair_slot_next;
-    wire       pop_work_next  = due_next && (late_next || (now_next && reached_next));
-    wire       pop_idle_next  = due_next && now_next && !reached_next;
-    wire [3:0] plane_select   = 4'b0001 << head_plane_next;
+    wire pop = pop_work || (pop_idle && !slot_work);
 
-    reg        pop_work;
-    reg        pop_idle;
-    reg  [3:0] write_work;
-    reg  [3:0] write_idle;
+    wire [59:0] head_even  = head_ring[0] ? head_data_b : head_data_a;
+    wire [59:0] head_odd   = head_ring[0] ? head_data_a : head_data_b;
+    wire [39:0] head_beat0 = head_even[39:0];
+    wire [39:0] head_beat1 = {head_odd[19:0], head_even[59:40]};
+    wire [39:0] head_beat2 = head_odd[59:20];
 
-    always @(posedge clk or negedge reset_n) begin
+    wire fill_at_head      = fill_pointer == head_pointer;
+    wire fill_at_following = fill_pointer == head_following;
+
+    // Head entry without a beat
+    wire [39:0] kept_beat0 = pop ? view_beat0[head_following] : head_beat0;
+    wire [39:0] kept_beat1 = pop ? view_beat1[head_following] : head_beat1;
+    wire [39:0] kept_beat2 = pop ? view_beat2[head_following] : head_beat2;
+    wire [1:0]  kept_plane = pop ? view_plane[head_following] : head_plane;
+    wire [2:0]  kept_pair  = pop ? view_pair[head_following] : head_pair;
+    wire [2:0]  kept_ring  = pop ? view_ring[head_following] : head_ring;
+
+    // Next state is computed twice from registers, for a cycle without a
+    // beat (outcome 0) and one with a beat (outcome 1), so that in_valid
+    // only selects between them at the flip-flops.
+    genvar o;
+
+    generate
+        for (o = 0; o < 2; o = o + 1) begin : g_outcome
+            wire taken      = (o == 1) && in_ready;
+            wire head_fill  = taken && (pop ? fill_at_following : fill_at_head);
+            wire head_fill0 = head_fill && (receive_sub == 2'd0);
+            wire head_fill1 = head_fill && (receive_sub == 2'd1);
+            wire head_fill2 = head_fill && (receive_sub == LAST_SUB);
+
+            wire [39:0] beat0_next = head_fill0 ? in_data : kept_beat0;
+            wire [39:0] beat1_next = head_fill1 ? in_data : kept_beat1;
+            wire [39:0] beat2_next = head_fill2 ? in_data : kept_beat2;
+
+            wire [1:0] plane_next = head_fill0 ? receive_plane : kept_plane;
+            wire [2:0] pair_next  = head_fill0 ? receive_pair : kept_pair;
+            wire [2:0] ring_next  = head_fill0 ? ring_now : kept_ring;
+
+            // Word 2j goes to macro (R + 2j) mod 2, that is the parity of the row.
+            wire [59:0] even_next   = {beat1_next[19:0], beat0_next};
+            wire [59:0] odd_next    = {beat2_next, beat1_next[39:20]};
+            wire [59:0] data_a_next = ring_next[0] ? odd_next : even_next;
+            wire [59:0] data_b_next = ring_next[0] ? even_next : odd_next;
+
+            // The pop is decided a cycle ahead from the next head entry, the
+            // next slot and the pair count after this cycle. Its work flag is
+            // not known a cycle ahead, because the flag of the slot in cycle 0
+            // is decided in cycle 190 from other units' state. Pops that need
+            // an idle slot are therefore registered apart and gated by the
+            // flag in their own cycle.
+            wire       pair_done     = taken && pair_end;
+            wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, pop};
+
+            wire       pair_slot_next = plane_next[0] ? even_turn_next : odd_turn_next;
+            wire [2:0] lead_next      = slot_number_next - ring_next;
+            wire       now_next       = lead_next == 3'd0;
+            wire       late_next      = !lead_next[2] && !now_next;
+
+            // In the row's working frame pair j takes the j-th slot of the
+            // plane's window or a later slot.
+            wire window_now_next  = window_plane_next == plane_next;
+            wire window_past_next = window_plane_next > plane_next;
+            wire reached_next     = window_past_next || (window_now_next && (pair_next <= window_slot_next));
+
+            wire       due_next      = (complete_next != 3'd0) && pair_slot_next;
+            wire       pop_work_next = due_next && (late_next || (now_next && reached_next));
+            wire       pop_idle_next = due_next && now_next && !reached_next;
+            wire [3:0] plane_select  = 4'b0001 << plane_next;
+            wire [3:0] work_next     = {4{pop_work_next}} & plane_select;
+            wire [3:0] idle_next     = {4{pop_idle_next}} & plane_select;
+
+            wire [3:0] held_next  = held_beats + {3'd0, taken} - (pop ? 4'd3 : 4'd0);
+            wire       ready_next = config_valid && (held_next < BUFFER_BEATS);
+        end
+    endgenerate
+
+    // The copy loads entry 0 while the head pointer is held in reset, because
+    // the entries are kept through a reset and the ports show entry 0.
+    always @(posedge clk) begin
         if (!reset_n) begin
-            pop_work   <= 1'b0;
-            pop_idle   <= 1'b0;
-            write_work <= 4'd0;
-            write_idle <= 4'd0;
+            head_data_a <= view_ring[0][0] ? {view_beat2[0], view_beat1[0][39:20]} : {view_beat1[0][19:0], view_beat0[0]};
+            head_data_b <= view_ring[0][0] ? {view_beat1[0][19:0], view_beat0[0]} : {view_beat2[0], view_beat1[0][39:20]};
+            head_plane  <= view_plane[0];
+            head_pair   <= view_pair[0];
+            head_ring   <= view_ring[0];
+        end else if (in_valid) begin
+            head_data_a <= g_outcome[1].data_a_next;
+            head_data_b <= g_outcome[1].data_b_next;
+            head_plane  <= g_outcome[1].plane_next;
+            head_pair   <= g_outcome[1].pair_next;
+            head_ring   <= g_outcome[1].ring_next;
         end else begin
-            pop_work   <= pop_work_next;
-            pop_idle   <= pop_idle_next;
-            write_work <= {4{pop_work_next}} & plane_select;
-            write_idle <= {4{pop_idle_next}} & plane_select;
+            head_data_a <= g_outcome[0].data_a_next;
+            head_data_b <= g_outcome[0].data_b_next;
+            head_plane  <= g_outcome[0].plane_next;
+            head_pair   <= g_outcome[0].pair_next;
+            head_ring   <= g_outcome[0].ring_next;
         end
     end
 
-    assign pop = pop_work || (pop_idle && !slot_work);
+    // The pop flags and buffer counts keep both outcomes, and in_valid of
+    // the previous cycle picks one after the flip-flops. A mux in front of
+    // these flip-flops would be merged into the decision logic by the
+    // synthesis, and in_valid would then pass the whole decision.
+    reg        beat_seen;
+    reg  [1:0] pop_work_outcome;
+    reg  [1:0] pop_idle_outcome;
+    reg  [3:0] write_work_outcome [0:1];
+    reg  [3:0] write_idle_outcome [0:1];
+    reg  [2:0] complete_outcome [0:1];
+    reg  [3:0] held_outcome [0:1];
+    reg  [1:0] ready_outcome;
+    integer    c;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            beat_seen <= 1'b0;
+            for (c = 0; c < 2; c = c + 1) begin
+                pop_work_outcome[c]   <= 1'b0;
+                pop_idle_outcome[c]   <= 1'b0;
+                write_work_outcome[c] <= 4'd0;
+                write_idle_outcome[c] <= 4'd0;
+                complete_outcome[c]   <= 3'd0;
+                held_outcome[c]       <= 4'd0;
+                ready_outcome[c]      <= 1'b0;
+            end
+        end else begin
+            beat_seen             <= in_valid;
+            pop_work_outcome[0]   <= g_outcome[0].pop_work_next;
+            pop_work_outcome[1]   <= g_outcome[1].pop_work_next;
+            pop_idle_outcome[0]   <= g_outcome[0].pop_idle_next;
+            pop_idle_outcome[1]   <= g_outcome[1].pop_idle_next;
+            write_work_outcome[0] <= g_outcome[0].work_next;
+            write_work_outcome[1] <= g_outcome[1].work_next;
+            write_idle_outcome[0] <= g_outcome[0].idle_next;
+            write_idle_outcome[1] <= g_outcome[1].idle_next;
+            complete_outcome[0]   <= g_outcome[0].complete_next;
+            complete_outcome[1]   <= g_outcome[1].complete_next;
+            held_outcome[0]       <= g_outcome[0].held_next;
+            held_outcome[1]       <= g_outcome[1].held_next;
+            ready_outcome[0]      <= g_outcome[0].ready_next;
+            ready_outcome[1]      <= g_outcome[1].ready_next;
+        end
+    end
+
+    assign pop_work       = pop_work_outcome[beat_seen];
+    assign pop_idle       = pop_idle_outcome[beat_seen];
+    assign write_work     = write_work_outcome[beat_seen];
+    assign write_idle     = write_idle_outcome[beat_seen];
+    assign complete_pairs = complete_outcome[beat_seen];
+    assign held_beats     = held_outcome[beat_seen];
+    assign in_ready       = ready_outcome[beat_seen];
 
     assign pair_write   = write_work | (write_idle & {4{!slot_work}});
     assign pair_address = {3'b000, head_ring, head_pair};
@@ -358,27 +465,15 @@ module edf_input (
     // Buffer state and ready
     // ========================================================================
 
-    wire [3:0] held_after = held_beats + {3'd0, accept} - (pop ? 4'd3 : 4'd0);
-
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            fill_pointer   <= 2'd0;
             head_pointer   <= 2'd0;
             head_following <= 2'd1;
-            complete_pairs <= 3'd0;
-            held_beats     <= 4'd0;
-            in_ready       <= 1'b0;
         end else begin
-            if (accept && pair_end) begin
-                fill_pointer <= fill_pointer + 2'd1;
-            end
             if (pop) begin
                 head_pointer   <= head_following;
                 head_following <= head_following + 2'd1;
             end
-            complete_pairs <= complete_next;
-            held_beats <= held_after;
-            in_ready   <= config_valid && (held_after < BUFFER_BEATS);
         end
     end
 
@@ -413,11 +508,11 @@ module edf_input (
     wire       next_work   = frame_last ? frame_work_next : frame_work;
 
     // Pair decision from the head entry and the slot of this cycle
-    wire [1:0]  entry_plane    = store_plane[head_pointer];
-    wire [2:0]  entry_pair     = store_pair[head_pointer];
-    wire [2:0]  entry_ring     = store_ring[head_pointer];
-    wire [63:0] entry_even     = {4'd0, store_beat1[head_pointer][19:0], store_beat0[head_pointer]};
-    wire [63:0] entry_odd      = {4'd0, store_beat2[head_pointer], store_beat1[head_pointer][39:20]};
+    wire [1:0]  entry_plane    = view_plane[head_pointer];
+    wire [2:0]  entry_pair     = view_pair[head_pointer];
+    wire [2:0]  entry_ring     = view_ring[head_pointer];
+    wire [63:0] entry_even     = {4'd0, view_beat1[head_pointer][19:0], view_beat0[head_pointer]};
+    wire [63:0] entry_odd      = {4'd0, view_beat2[head_pointer], view_beat1[head_pointer][39:20]};
     wire        entry_slot     = entry_plane[0] ? slot_even_turn : slot_odd_turn;
     wire [2:0]  entry_lead     = slot_number - entry_ring;
     wire        entry_now      = entry_lead == 3'd0;
@@ -425,6 +520,53 @@ module edf_input (
     wire        entry_reached  = (window_plane > entry_plane) || ((window_plane == entry_plane) && (entry_pair <= window_slot));
     wire        entry_allowed  = entry_late || (entry_now && (!slot_work || entry_reached));
     wire        entry_pop      = (complete_pairs != 3'd0) && entry_slot && entry_allowed;
+
+    // Buffer counts as first written, from the accept of this cycle
+    wire [3:0] held_after    = held_beats + {3'd0, accept} - (pop ? 4'd3 : 4'd0);
+    wire [2:0] complete_after = complete_pairs + {2'd0, accept && pair_end} - {2'd0, pop};
+
+    reg [3:0] held_check;
+    reg [2:0] complete_check;
+    reg       ready_check;
+
+    reg [RECEIVE_BITS-1:0] receive_check;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            receive_check <= RECEIVE_RESET;
+        end else if (accept) begin
+            receive_check <= {!strip_end, sub_taken, pair_taken, plane_taken, row_taken, ring_taken, planes_now,
+                              fault_taken, fill_taken};
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            held_check     <= 4'd0;
+            complete_check <= 3'd0;
+            ready_check    <= 1'b0;
+        end else begin
+            held_check     <= held_after;
+            complete_check <= complete_after;
+            ready_check    <= config_valid && (held_after < BUFFER_BEATS);
+        end
+    end
+
+    // Landed beat of the previous cycle, which the store holds from this one
+    reg        landed_check;
+    reg [1:0]  landed_entry;
+    reg [1:0]  landed_sub;
+    reg [39:0] landed_data;
+
+    always @(posedge clk) begin
+        landed_check <= reset_n && land_write;
+        landed_entry <= land_entry;
+        landed_sub   <= land_sub;
+        landed_data  <= land_data;
+    end
+
+    wire [39:0] landed_beat = (landed_sub == 2'd0) ? store_beat0[landed_entry] :
+                              (landed_sub == 2'd1) ? store_beat1[landed_entry] : store_beat2[landed_entry];
 
     always @(posedge clk) begin
         if (reset_n) begin
@@ -436,6 +578,12 @@ module edf_input (
             assert (slot_number == next_number);
             assert (slot_work == next_work);
             assert (held_beats <= BUFFER_BEATS);
+            assert (receive_state == receive_check);
+            assert (held_beats == held_check);
+            assert (complete_pairs == complete_check);
+            assert (in_ready == ready_check);
+            assert (!land_write || (land_sub != 2'd3));
+            assert (!landed_check || (landed_beat === landed_data));
             assert (complete_pairs <= BUFFER_PAIRS);
             assert (!accept || (held_beats < BUFFER_BEATS));
             assert (!row_waiting || (oldest_lead != 3'd2 && oldest_lead != 3'd3));
