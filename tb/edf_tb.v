@@ -1686,12 +1686,17 @@ module edf_tb;
     real    seen_time;
     real    next_edge;
     begin
-      // In mid-traffic, long enough for two strips to end inside it
+      // In mid-traffic, long enough for two strips to end inside it. The
+      // second strip has 3 planes and 12 rows, so that the report of the
+      // first, which waits in the crossing while the second ends, is told
+      // apart from it.
       load_case(CASE_SMALL);
-      make_strip(4, 8, case_inputs, case_fused, case_maps);
+      make_strip(3, 12, case_inputs, case_fused, case_maps);
       clear_status;
-      sink_planes = 3'd4;
       load_streams(0, made_input_end, 0, made_fused_end, 0, made_map_end);
+      while (source_index == 0)
+        clk_tick;
+      set_planes(3'd3);
       wait_fused_beats(fused_seen + 20 + {$random(random_state)} % 150, strip_limit(8));
       apb_reset_fall;
       count       = strips_complete;
@@ -1720,10 +1725,34 @@ module edf_tb;
       pclk_ticks({$random(random_state)} % 10);
       apb_reset_rise;
       after_apb_reset;
+
+      // LAST gives the rows of the first strip before those of the second
+      seen = 0;
+      step = 0;
+      apb_read(ADDRESS_LAST);
+      while (apb_data !== 32'h0003_000C) begin
+        if (apb_data === 32'h0004_0008)
+          seen = 1;
+        else if (apb_data !== 32'd0 || seen) begin
+          $display("BENCH FAIL apb: LAST reads 0x%08h after prst_n, expected 0x00040008 and then 0x0003000C", apb_data);
+          fail;
+        end
+        step = step + 1;
+        if (step > 64) begin
+          $display("BENCH FAIL apb: LAST is 0x%08h after %0d reads, expected 0x0003000C", apb_data, step);
+          fail;
+        end
+        apb_read(ADDRESS_LAST);
+      end
+      if (!seen) begin
+        $display("BENCH FAIL apb: LAST gave the second strip's rows and planes without the first strip's");
+        fail;
+      end
       wait_reports(16'd2);
-      expect_register(ADDRESS_LAST, 32'h0004_0008);
+      expect_register(ADDRESS_LAST, 32'h0003_000C);
       expect_status(STRIP_DONE, CLIP_EITHER);
       wait_applied(3'd4);
+      planes_now = 4;
 
       // Swept over a configuration transfer and a status transfer. While
       // prst_n is low the core takes a strip that is complete with either
