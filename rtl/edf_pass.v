@@ -136,7 +136,7 @@ module edf_pass (
     reg        pass_begin;
     reg        plan_time;
     reg        plan_take;
-    reg [13:0] plan_cycle;
+    reg [13:0] plan_cycle_base;
     reg  [2:0] step_next;
     reg        step_soon;
     reg        pass_soon;
@@ -153,7 +153,7 @@ module edf_pass (
         pass_begin    <= input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0);
         plan_time     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
         plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
-        plan_cycle    <= input_number_next[15:2];
+        plan_cycle_base <= input_number_next[15:2] - 14'd6;
         step_next     <= later_step;
         step_soon     <= step_soon_ahead;
         pass_soon     <= pass_soon_ahead;
@@ -194,20 +194,24 @@ module edf_pass (
         end
     end
 
-    // Ready stamp of an in-place word that enters now
-    reg [7:0] tick_place;
+    // Ready stamp of an in-place word that enters now, one copy per macro
+    // that counts on its own
+    reg [7:0] tick_place [0:1];
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            tick_place <= 8'd2;
+            tick_place[0] <= 8'd2;
+            tick_place[1] <= 8'd2;
         end else begin
-            tick_place <= tick + 8'd3;
+            tick_place[0] <= tick_place[0] + 8'd1;
+            tick_place[1] <= tick_place[1] + 8'd1;
         end
     end
 
     always @(posedge clk) begin
         if (reset_n) begin
-            assert (tick_place == tick + 8'd2);
+            assert (tick_place[0] == tick + 8'd2);
+            assert (tick_place[1] == tick + 8'd2);
         end
     end
 
@@ -251,7 +255,7 @@ module edf_pass (
             wire [13:0] start_quarter = strip_table_start_frame[16*g+2 +: 14];
             wire [13:0] quarter       = strip_table_rows[16*g+2 +: 14];
             wire        known         = strip_table_rows_known[g];
-            wire [13:0] pass_index    = plan_cycle - start_quarter - 14'd6;
+            wire [13:0] pass_index    = plan_cycle_base - start_quarter;
             wire signed [13:0] j      = pass_index;
             wire signed [14:0] j_wide = {j[13], j};
             wire signed [14:0] q_wide = {1'b0, quarter};
@@ -316,10 +320,67 @@ module edf_pass (
     wire [13:0] synth_quarter = plan_quarter[role_synth_entry];
     wire        synth_known   = plan_known[role_synth_entry];
     wire        synth_j_small = synth_j < 14'd2;
-    wire [13:0] synth_low     = synth_j_small ? 14'd0 : synth_j - 14'd2;
-    wire [13:0] synth_high    = (synth_known && (synth_j + 14'd1 > synth_quarter - 14'd1))
-                                ? synth_quarter - 14'd1 : synth_j + 14'd1;
-    wire [13:0] synth_count   = synth_high - synth_low + 14'd1;
+
+    // Row range of the synthesised strip, held a cycle, and its ends a cycle
+    // later. The row count and row sources are written from these two
+    // cycles after plan_take, when no read side or event side looks at the
+    // plan bank.
+    reg        plan_store;
+    reg        plan_write;
+    reg        held_synth;
+    reg [13:0] held_j;
+    reg [13:0] held_quarter;
+    reg        held_known;
+    reg        range_synth;
+    reg [13:0] range_j;
+    reg [13:0] range_low;
+    reg [13:0] range_high;
+
+    wire        held_j_small = held_j < 14'd2;
+    wire [13:0] held_low     = held_j_small ? 14'd0 : held_j - 14'd2;
+    wire [13:0] held_high    = (held_known && (held_j + 14'd1 > held_quarter - 14'd1))
+                               ? held_quarter - 14'd1 : held_j + 14'd1;
+    wire [13:0] range_count  = range_high - range_low + 14'd1;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            plan_store   <= 1'b0;
+            plan_write   <= 1'b0;
+            held_synth   <= 1'b0;
+            held_j       <= 14'd0;
+            held_quarter <= 14'd0;
+            held_known   <= 1'b0;
+            range_synth  <= 1'b0;
+            range_j      <= 14'd0;
+            range_low    <= 14'd0;
+            range_high   <= 14'd1;
+        end else begin
+            plan_store   <= plan_take;
+            plan_write   <= plan_store;
+            held_synth   <= role_synth;
+            held_j       <= synth_j;
+            held_quarter <= synth_quarter;
+            held_known   <= synth_known;
+            range_synth  <= held_synth;
+            range_j      <= held_j;
+            range_low    <= held_low;
+            range_high   <= held_high;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && !plan_store) begin
+            assert ((range_synth == held_synth) && (range_j == held_j) && (range_low == held_low)
+                    && (range_high == held_high));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && !plan_take) begin
+            assert ((held_synth == role_synth) && (held_j == synth_j) && (held_quarter == synth_quarter)
+                    && (held_known == synth_known));
+        end
+    end
 
     // Row r of the column synthesis is coarse row j-2+r, replicated
     function [2:0] row_source;
@@ -410,10 +471,8 @@ module edf_pass (
                 config_synth[i]      <= 1'b0;
                 config_paced[i]      <= 1'b0;
                 config_kept_only[i]  <= 1'b0;
-                config_count[i]      <= 3'd0;
                 config_raw_slot[i]   <= 3'd0;
                 config_synth_slot[i] <= 12'd0;
-                config_source[i]     <= 15'd0;
                 config_slot_valid[i] <= 4'd0;
                 config_slot_entry[i] <= 12'd0;
                 config_top[i]        <= 1'b0;
@@ -427,17 +486,11 @@ module edf_pass (
             config_synth[plan_bank]      <= role_synth;
             config_paced[plan_bank]      <= role_synth && role_synth_has_raw;
             config_kept_only[plan_bank]  <= role_kept_only;
-            config_count[plan_bank]      <= role_synth ? synth_count[2:0] : 3'd0;
             config_raw_slot[plan_bank]   <= plan_raw_slot;
             config_synth_slot[plan_bank] <= {slot_back(plan_raw_slot, synth_back - 3'd3),
                                              slot_back(plan_raw_slot, synth_back - 3'd2),
                                              slot_back(plan_raw_slot, synth_back - 3'd1),
                                              slot_back(plan_raw_slot, synth_back)};
-            config_source[plan_bank]     <= {row_source(synth_j, synth_low, synth_high, 3'd4),
-                                             row_source(synth_j, synth_low, synth_high, 3'd3),
-                                             row_source(synth_j, synth_low, synth_high, 3'd2),
-                                             row_source(synth_j, synth_low, synth_high, 3'd1),
-                                             row_source(synth_j, synth_low, synth_high, 3'd0)};
             config_slot_valid[plan_bank] <= {{3{role_synth}}, plan_slot0};
             config_slot_entry[plan_bank] <= {role_synth_entry, role_synth_entry, role_synth_entry, plan_slot0_entry};
             config_top[plan_bank]        <= plan_top;
@@ -447,6 +500,22 @@ module edf_pass (
                                              add_mod7(plan_ring7, 3'd1), plan_ring7};
             config_ring21[plan_bank]     <= {add_mod21(plan_ring21, 5'd3), add_mod21(plan_ring21, 5'd2),
                                              add_mod21(plan_ring21, 5'd1), plan_ring21};
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            for (i = 0; i < 2; i = i + 1) begin
+                config_count[i]  <= 3'd0;
+                config_source[i] <= 15'd0;
+            end
+        end else if (plan_write) begin
+            config_count[plan_bank]  <= range_synth ? range_count[2:0] : 3'd0;
+            config_source[plan_bank] <= {row_source(range_j, range_low, range_high, 3'd4),
+                                         row_source(range_j, range_low, range_high, 3'd3),
+                                         row_source(range_j, range_low, range_high, 3'd2),
+                                         row_source(range_j, range_low, range_high, 3'd1),
+                                         row_source(range_j, range_low, range_high, 3'd0)};
         end
     end
 
@@ -496,6 +565,39 @@ module edf_pass (
     reg [4:0] issue_detail_last;
 
     wire next_bank = pass_begin_next ? !issue_bank : issue_bank;
+
+    // Settings of the issue bank, registered so that issue_bank drives no
+    // wide select. The plan bank is never the next bank while it is
+    // written, so these load from the settings as they stand.
+    reg [2:0]  issue_raw_slot;
+    reg [11:0] issue_synth_slot;
+    reg [3:0]  issue_slot_valid;
+    reg        issue_slot0_last;
+    reg [19:0] issue_ring21;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            issue_raw_slot   <= 3'd0;
+            issue_synth_slot <= 12'd0;
+            issue_slot_valid <= 4'd0;
+            issue_slot0_last <= 1'b0;
+            issue_ring21     <= 20'd0;
+        end else begin
+            issue_raw_slot   <= config_raw_slot[next_bank];
+            issue_synth_slot <= config_synth_slot[next_bank];
+            issue_slot_valid <= config_slot_valid[next_bank];
+            issue_slot0_last <= config_slot0_last[next_bank];
+            issue_ring21     <= config_ring21[next_bank];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert ((issue_raw_slot == config_raw_slot[issue_bank]) && (issue_synth_slot == config_synth_slot[issue_bank])
+                    && (issue_slot_valid == config_slot_valid[issue_bank])
+                    && (issue_slot0_last == config_slot0_last[issue_bank]) && (issue_ring21 == config_ring21[issue_bank]));
+        end
+    end
 
     function [5:0] word_half_of;
         input [2:0] step;
@@ -566,8 +668,6 @@ module edf_pass (
     wire        read_word_done [0:1];
 
     wire        raw_take_next = step_begin_next && config_raw[next_bank] && (step_next != 3'd6);
-    wire [2:0]  issue_raw_slot   = config_raw_slot[issue_bank];
-    wire [11:0] issue_synth_slot = config_synth_slot[issue_bank];
 
     // ------------------------------------------------------------------------
     // Words completed by the reads, a cycle ahead
@@ -635,12 +735,19 @@ module edf_pass (
     wire [2:0] words_of_step    = ((step_next == 3'd0) || (step_next == 3'd6)) ? 3'd3 : 3'd6;
     wire       raw_of_step      = config_raw[work_bank] && (step_next != 3'd6);
     wire [2:0] words_ahead      = ((later_step == 3'd0) || (later_step == 3'd6)) ? 3'd3 : 3'd6;
-    wire       plan_write_raw   = plan_take ? role_raw : config_raw[plan_bank];
-    wire [2:0] plan_write_count = plan_take ? (role_synth ? synth_count[2:0] : 3'd0) : config_count[plan_bank];
     wire       next_bank_work   = pass_soon_ahead ? !work_bank : work_bank;
-    wire       raw_next_work    = ((next_bank_work == plan_bank) ? plan_write_raw : config_raw[next_bank_work])
-                                  && (later_step != 3'd6);
-    wire [2:0] rows_next_work   = (next_bank_work == plan_bank) ? plan_write_count : config_count[next_bank_work];
+    wire       raw_next_work    = config_raw[next_bank_work] && (later_step != 3'd6);
+    wire [2:0] rows_next_work   = config_count[next_bank_work];
+
+    // The plan bank is written from plan_take to plan_write, in period 31
+    // while the pass start is still more than two cycles away, so these
+    // reads never need the value being written.
+    always @(posedge clk) begin
+        if (reset_n && (plan_take || plan_store || plan_write)) begin
+            assert ((next_bank_work != plan_bank) && (work_bank != plan_bank) && (next_bank != plan_bank)
+                    && (event_bank != plan_bank));
+        end
+    end
     wire       issue_raw_work   = step_soon ? raw_of_step : issue_raw;
     wire [2:0] issue_count_work = step_soon ? config_count[work_bank] : issue_count;
     wire [2:0] issue_words_work = step_soon ? words_of_step : issue_words;
@@ -829,6 +936,7 @@ module edf_pass (
 
     reg       event_raw;
     reg       event_paced;
+    reg       event_paced_row;
     reg       event_synth;
     reg [2:0] event_step;
     reg [3:0] event_columns;
@@ -846,6 +954,27 @@ module edf_pass (
             event_synth     <= config_synth[next_bank];
             event_step      <= step_next;
             event_columns   <= ((step_next == 3'd0) || (step_next == 3'd6)) ? 4'd4 : 4'd8;
+        end else begin
+            event_paced     <= event_paced_row;
+        end
+    end
+
+    // Copy of the paced flag for the raw column select of the column
+    // synthesis. The two flags swap when held, so that synthesis keeps
+    // them apart.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            event_paced_row <= 1'b0;
+        end else if (step_begin_next) begin
+            event_paced_row <= config_paced[next_bank];
+        end else begin
+            event_paced_row <= event_paced;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (event_paced_row == event_paced);
         end
     end
 
@@ -940,6 +1069,25 @@ module edf_pass (
     reg [7:0] release_now;
     wire [7:0] raw_ready_set;
 
+    // A column is only ready while its cycle works, and then the next cycle
+    // works too unless this is the frame's last cycle. The ready set is made
+    // for both choices, and frame_work_next picks one as late as possible:
+    // the pushes below are built from the working choice, and only the
+    // take of an in-place word depends on the pick. The columns that only
+    // the working choice has are above all others, so their words come
+    // last in every queue.
+    wire        late_idle      = frame_end_now && !frame_work_next;
+    wire [11:0] word_read_work = (step_soon ? 12'd0 : word_read) | word_done_ahead;
+    wire [7:0]  raw_ready_work;
+    wire [7:0]  raw_ready_idle;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert ((raw_ready_idle & ~raw_ready_work) == 8'd0);
+            assert (!late_idle || !step_soon || (raw_ready_work == 8'd0));
+        end
+    end
+
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_column_event
             localparam [6:0] SPACED_STEP = 15 * g + 10;
@@ -970,8 +1118,18 @@ module edf_pass (
             wire [1:0] words_soon = column_words(word_read_next, g[2:0]);
             wire [1:0] words_late = column_words(word_read_late[1], g[2:0]);
             wire       paced_soon = !event_paced || (words_soon == 2'b11);
+            wire [1:0] words_work = column_words(word_read_work, g[2:0]);
+            wire [1:0] words_idle = column_words(word_read, g[2:0]);
 
-            assign raw_ready_set[g] = column_time && !raw_ready_done[g] && paced_soon;
+            assign raw_ready_work[g] = column_time && !raw_ready_done[g] && (!event_paced || (words_work == 2'b11));
+            assign raw_ready_idle[g] = column_time && !raw_ready_done[g] && (!event_paced || (words_idle == 2'b11));
+            assign raw_ready_set[g]  = late_idle ? raw_ready_idle[g] : raw_ready_work[g];
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (raw_ready_set[g] == (column_time && !raw_ready_done[g] && paced_soon));
+                end
+            end
 
             always @(posedge clk) begin
                 if (reset_n) begin
@@ -1003,17 +1161,34 @@ module edf_pass (
 
     // Raw words pushed with column i: rw with last column i
     // (0: 0; 1: 1, 2; 2: 3; 3: 4, 5; 4: 6; 5: 7, 8; 6: 9; 7: 10, 11)
-    reg [11:0] inplace_words;
-
-    always @(*) begin
-        inplace_words = 12'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (raw_ready_set[i] && (i % 2 == 0)) begin
-                inplace_words[3*(i/2)] = 1'b1;
+    function [11:0] inplace_of;
+        input [7:0] ready;
+        integer     column;
+        begin
+            inplace_of = 12'd0;
+            for (column = 0; column < 8; column = column + 1) begin
+                if (ready[column] && (column % 2 == 0)) begin
+                    inplace_of[3*(column/2)] = 1'b1;
+                end
+                if (ready[column] && (column % 2 == 1)) begin
+                    inplace_of[3*(column/2)+1] = 1'b1;
+                    inplace_of[3*(column/2)+2] = 1'b1;
+                end
             end
-            if (raw_ready_set[i] && (i % 2 == 1)) begin
-                inplace_words[3*(i/2)+1] = 1'b1;
-                inplace_words[3*(i/2)+2] = 1'b1;
+        end
+    endfunction
+
+    wire [11:0] inplace_work = inplace_of(raw_ready_work);
+    wire [11:0] inplace_idle = inplace_of(raw_ready_idle);
+    wire [11:0] inplace_late = inplace_work & ~inplace_idle;
+
+    // Words that wait on frame_work_next come after the others of their macro
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (i = 0; i < 12; i = i + 1) begin
+                for (g2 = i + 2; g2 < 12; g2 = g2 + 2) begin
+                    assert (!inplace_late[i] || !inplace_idle[g2]);
+                end
             end
         end
     end
@@ -1444,7 +1619,7 @@ module edf_pass (
 
     always @(*) begin
         for (r = 0; r < 5; r = r + 1) begin
-            if ((r == 4) && event_paced) begin
+            if ((r == 4) && event_paced_row) begin
                 column_row[r] = raw_use_column;
             end else begin
                 column_row[r] = synth_column[source_now[3*r +: 2]];
@@ -1600,9 +1775,19 @@ module edf_pass (
     wire [5:0] kept_count_next  = kept_base + (column_out ? (column_twice ? 6'd2 : 6'd1) : 6'd0);
     wire [3:0] fresh_count_next = fresh_base + (column_out ? (column_twice ? 4'd2 : 4'd1) : 4'd0);
 
+    // The go decisions kept_start and fresh_start come from flops set a
+    // cycle ahead (below). Each group of queue entries has its own copy, and
+    // each copy clears itself after a go, so that synthesis keeps them apart.
+    localparam KEPT_GROUPS  = 4;
+    localparam FRESH_GROUPS = 2;
+
+    reg [KEPT_GROUPS-1:0]  kept_start_group;
+    reg [FRESH_GROUPS-1:0] fresh_start_group;
+    reg                    kept_start_now;
+    reg                    fresh_start_now;
+
     // Shift enables, one flop per entry (per half entry of the new-row
-    // window) so that no gate drives a whole queue. Each copy follows its
-    // own value, which keeps synthesis from merging the copies.
+    // window) so that no gate drives a whole queue
     reg [KEPT_DEPTH-1:0]    kept_shift;
     reg [2*FRESH_DEPTH-1:0] fresh_shift;
 
@@ -1611,20 +1796,146 @@ module edf_pass (
             kept_shift  <= {KEPT_DEPTH{1'b0}};
             fresh_shift <= {2*FRESH_DEPTH{1'b0}};
         end else begin
-            kept_shift  <= {KEPT_DEPTH{kept_start}} | (kept_shift & {KEPT_DEPTH{kept_drop != 3'd1}});
-            fresh_shift <= {2*FRESH_DEPTH{fresh_start}} | (fresh_shift & {2*FRESH_DEPTH{fresh_drop != 3'd1}});
+            for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
+                kept_shift[i] <= kept_start_group[i/16] || (kept_shift[i] && (kept_drop != 3'd1));
+            end
+            for (i = 0; i < 2*FRESH_DEPTH; i = i + 1) begin
+                fresh_shift[i] <= fresh_start_group[i/16] || (fresh_shift[i] && (fresh_drop != 3'd1));
+            end
         end
     end
 
-    // Entries that take the next column, a cycle ahead
+    // Fills as one-hot marks. The count moves by the new columns less the
+    // pop, from -1 to +2. The moves, and the offsets from the count to the
+    // entries of the next column, are decoded a cycle ahead from the column
+    // tag and the drop counters, so that the queue logic starts at flops.
+    reg  [63:0] kept_mark;
+    reg  [15:0] fresh_mark;
+    wire [1:0]  column_add  = column_out ? (column_twice ? 2'd2 : 2'd1) : 2'd0;
+    reg  [3:0]  kept_move;
+    reg  [3:0]  fresh_move;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            kept_mark  <= 64'd1;
+            fresh_mark <= 16'd1;
+        end else begin
+            kept_mark  <= ({64{kept_move[0]}} & {1'b0, kept_mark[63:1]}) | ({64{kept_move[1]}} & kept_mark)
+                          | ({64{kept_move[2]}} & {kept_mark[62:0], 1'b0}) | ({64{kept_move[3]}} & {kept_mark[61:0], 2'b00});
+            fresh_mark <= ({16{fresh_move[0]}} & {1'b0, fresh_mark[15:1]}) | ({16{fresh_move[1]}} & fresh_mark)
+                          | ({16{fresh_move[2]}} & {fresh_mark[14:0], 1'b0}) | ({16{fresh_move[3]}} & {fresh_mark[13:0], 2'b00});
+        end
+    end
+
+    // Entries that take the next column, a cycle ahead. The first entry of
+    // the column is the count after this cycle less the next cycle's pop,
+    // so it lies -2 to +2 from this cycle's count. Both choices of the next
+    // pop are decoded, and the group's copy of the go picks one. The
+    // offsets come as one-hot vectors, for a single column and for the
+    // second entry of a doubled one.
     wire       column_ahead       = column_tag[4][7];
     wire       column_twice_ahead = (column_tag[4][5:0] == 6'd0) || (column_tag[4][5:0] == 6'd47);
-    wire       kept_pop_ahead     = kept_start || (kept_pop && (kept_drop != 3'd1));
-    wire       fresh_pop_ahead    = fresh_start || (fresh_pop && (fresh_drop != 3'd1));
-    wire [5:0] kept_base_ahead    = kept_count_next - {5'd0, kept_pop_ahead};
-    wire [3:0] fresh_base_ahead   = fresh_count_next - {3'd0, fresh_pop_ahead};
+    wire       column_soon        = column_tag[3][7];
+    wire       column_twice_soon  = (column_tag[3][5:0] == 6'd0) || (column_tag[3][5:0] == 6'd47);
+    wire [1:0] column_add_ahead   = column_ahead ? (column_twice_ahead ? 2'd2 : 2'd1) : 2'd0;
+    wire       kept_pop_ahead     = kept_start_now || (kept_drop > 3'd1);
+    wire       kept_more_ahead    = kept_start_now || (kept_drop > 3'd2);
+    wire       fresh_pop_ahead    = fresh_start_now || (fresh_drop > 3'd1);
+    wire       fresh_more_ahead   = fresh_start_now || (fresh_drop > 3'd2);
+    wire [4:0] kept_go_offset     = 5'b00001 << ({2'd0, column_add_ahead} + 3'd1 - {2'd0, kept_pop_ahead});
+    wire [4:0] kept_held_offset   = 5'b00001 << ({2'd0, column_add_ahead} + 3'd2 - {2'd0, kept_pop_ahead}
+                                                 - {2'd0, kept_more_ahead});
+    wire [4:0] fresh_go_offset    = 5'b00001 << ({2'd0, column_add_ahead} + 3'd1 - {2'd0, fresh_pop_ahead});
+    wire [4:0] fresh_held_offset  = 5'b00001 << ({2'd0, column_add_ahead} + 3'd2 - {2'd0, fresh_pop_ahead}
+                                                 - {2'd0, fresh_more_ahead});
+    reg  [4:0] kept_reach_go;
+    reg  [4:0] kept_reach_held;
+    reg  [4:0] kept_second_go;
+    reg  [4:0] kept_second_held;
+    reg  [4:0] fresh_reach_go;
+    reg  [4:0] fresh_reach_held;
+    reg  [4:0] fresh_second_go;
+    reg  [4:0] fresh_second_held;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            kept_move         <= 4'b0010;
+            fresh_move        <= 4'b0010;
+            kept_reach_go     <= 5'd0;
+            kept_reach_held   <= 5'd0;
+            kept_second_go    <= 5'd0;
+            kept_second_held  <= 5'd0;
+            fresh_reach_go    <= 5'd0;
+            fresh_reach_held  <= 5'd0;
+            fresh_second_go   <= 5'd0;
+            fresh_second_held <= 5'd0;
+        end else begin
+            kept_move         <= 4'b0001 << ({1'b0, column_add_ahead} + 3'd1 - {2'd0, kept_pop_ahead});
+            fresh_move        <= 4'b0001 << ({1'b0, column_add_ahead} + 3'd1 - {2'd0, fresh_pop_ahead});
+            kept_reach_go     <= kept_go_offset & {5{column_soon}};
+            kept_reach_held   <= kept_held_offset & {5{column_soon}};
+            kept_second_go    <= kept_go_offset & {5{column_soon && column_twice_soon}};
+            kept_second_held  <= kept_held_offset & {5{column_soon && column_twice_soon}};
+            fresh_reach_go    <= fresh_go_offset & {5{column_soon}};
+            fresh_reach_held  <= fresh_held_offset & {5{column_soon}};
+            fresh_second_go   <= fresh_go_offset & {5{column_soon && column_twice_soon}};
+            fresh_second_held <= fresh_held_offset & {5{column_soon && column_twice_soon}};
+        end
+    end
+
+    // Old form of the offsets
+    wire [4:0] offset_kept_go    = 5'b00001 << ({2'd0, column_add} + 3'd1 - {2'd0, kept_pop});
+    wire [4:0] offset_kept_held  = 5'b00001 << ({2'd0, column_add} + 3'd2 - {2'd0, kept_pop} - {2'd0, kept_drop > 3'd1});
+    wire [4:0] offset_fresh_go   = 5'b00001 << ({2'd0, column_add} + 3'd1 - {2'd0, fresh_pop});
+    wire [4:0] offset_fresh_held = 5'b00001 << ({2'd0, column_add} + 3'd2 - {2'd0, fresh_pop} - {2'd0, fresh_drop > 3'd1});
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (kept_move == (4'b0001 << ({1'b0, column_add} + 3'd1 - {2'd0, kept_pop})));
+            assert (fresh_move == (4'b0001 << ({1'b0, column_add} + 3'd1 - {2'd0, fresh_pop})));
+            assert (kept_reach_go == (offset_kept_go & {5{column_ahead}}));
+            assert (kept_reach_held == (offset_kept_held & {5{column_ahead}}));
+            assert (kept_second_go == (offset_kept_go & {5{column_ahead && column_twice_ahead}}));
+            assert (kept_second_held == (offset_kept_held & {5{column_ahead && column_twice_ahead}}));
+            assert (fresh_reach_go == (offset_fresh_go & {5{column_ahead}}));
+            assert (fresh_reach_held == (offset_fresh_held & {5{column_ahead}}));
+            assert (fresh_second_go == (offset_fresh_go & {5{column_ahead && column_twice_ahead}}));
+            assert (fresh_second_held == (offset_fresh_held & {5{column_ahead && column_twice_ahead}}));
+        end
+    end
+
+    wire [68:0] kept_mark_wide    = {2'b00, kept_mark, 3'b000};
+    wire [20:0] fresh_mark_wide   = {2'b00, fresh_mark, 3'b000};
     reg  [KEPT_DEPTH-1:0]  kept_load;
     reg  [FRESH_DEPTH-1:0] fresh_load;
+    reg  [KEPT_DEPTH-1:0]  kept_hit_go;
+    reg  [KEPT_DEPTH-1:0]  kept_hit_held;
+    reg  [FRESH_DEPTH-1:0] fresh_hit_go;
+    reg  [FRESH_DEPTH-1:0] fresh_hit_held;
+    integer                shift;
+
+    always @(*) begin
+        for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
+            kept_hit_go[i]   = 1'b0;
+            kept_hit_held[i] = 1'b0;
+            for (shift = 0; shift < 5; shift = shift + 1) begin
+                kept_hit_go[i]   = kept_hit_go[i] || (kept_reach_go[shift] && kept_mark_wide[i+5-shift])
+                                   || (kept_second_go[shift] && kept_mark_wide[i+4-shift]);
+                kept_hit_held[i] = kept_hit_held[i] || (kept_reach_held[shift] && kept_mark_wide[i+5-shift])
+                                   || (kept_second_held[shift] && kept_mark_wide[i+4-shift]);
+            end
+        end
+        for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
+            fresh_hit_go[i]   = 1'b0;
+            fresh_hit_held[i] = 1'b0;
+            for (shift = 0; shift < 5; shift = shift + 1) begin
+                fresh_hit_go[i]   = fresh_hit_go[i] || (fresh_reach_go[shift] && fresh_mark_wide[i+5-shift])
+                                    || (fresh_second_go[shift] && fresh_mark_wide[i+4-shift]);
+                fresh_hit_held[i] = fresh_hit_held[i] || (fresh_reach_held[shift] && fresh_mark_wide[i+5-shift])
+                                    || (fresh_second_held[shift] && fresh_mark_wide[i+4-shift]);
+            end
+        end
+    end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1632,12 +1943,10 @@ module edf_pass (
             fresh_load <= {FRESH_DEPTH{1'b0}};
         end else begin
             for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
-                kept_load[i] <= column_ahead && ((kept_base_ahead == i[5:0])
-                                                 || (column_twice_ahead && (kept_base_ahead + 6'd1 == i[5:0])));
+                kept_load[i] <= kept_start_group[i/16] ? kept_hit_go[i] : kept_hit_held[i];
             end
             for (i = 0; i < FRESH_DEPTH; i = i + 1) begin
-                fresh_load[i] <= column_ahead && ((fresh_base_ahead == i[3:0])
-                                                  || (column_twice_ahead && (fresh_base_ahead + 4'd1 == i[3:0])));
+                fresh_load[i] <= fresh_start_group[i/8] ? fresh_hit_go[i] : fresh_hit_held[i];
             end
         end
     end
@@ -1678,6 +1987,8 @@ module edf_pass (
         if (reset_n) begin
             assert (kept_shift == {KEPT_DEPTH{kept_pop}});
             assert (fresh_shift == {2*FRESH_DEPTH{fresh_pop}});
+            assert (kept_mark == (64'd1 << kept_count));
+            assert (fresh_mark == (16'd1 << fresh_count));
             for (i = 0; i < KEPT_DEPTH; i = i + 1) begin
                 assert (kept_load[i] == (column_out && ((kept_base == i[5:0])
                                                         || (column_twice && (kept_base + 6'd1 == i[5:0])))));
@@ -1730,14 +2041,14 @@ module edf_pass (
         end
     end
 
-    wire fresh_kept_pop  = config_kept_pop[fresh_bank] && !config_kept_only[fresh_bank];
-    wire [3:0] fresh_slots = config_slot_valid[fresh_bank] & {3'b111, !config_kept_only[fresh_bank]};
+    // Slot settings of the new-row window's bank and the go decisions, all
+    // registered a cycle ahead (below)
+    reg       fresh_kept_pop;
+    reg [3:0] fresh_slots;
+    reg [3:0] low_go;
 
-    wire fresh_go = (fresh_count >= 4'd5) && (fresh_drop == 3'd0)
-                    && (!fresh_kept_pop || ((kept_count >= 6'd5) && (kept_drop == 3'd0)))
-                    && ((low_room & fresh_slots) == fresh_slots);
-    wire kept_go  = (kept_word_left != 5'd0) && (kept_count >= 6'd5) && (kept_drop == 3'd0)
-                    && !fresh_kept_pop && low_room[0];
+    wire fresh_go = fresh_start_now;
+    wire kept_go  = kept_start_now && !fresh_kept_pop;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1774,7 +2085,7 @@ module edf_pass (
     end
 
     assign fresh_start = fresh_go;
-    assign kept_start  = (fresh_go && fresh_kept_pop) || kept_go;
+    assign kept_start  = kept_start_now;
     assign fresh_pop   = fresh_drop != 3'd0;
     assign kept_pop    = kept_drop != 3'd0;
 
@@ -1809,7 +2120,7 @@ module edf_pass (
                 .lowpass      (low_value[g])
             );
 
-            wire go   = (g == 0) ? (kept_go || (fresh_go && fresh_slots[0])) : (fresh_go && fresh_slots[g]);
+            wire go   = low_go[g];
             wire kept_only = (g == 0) && kept_go;
 
             always @(posedge clk or negedge reset_n) begin
@@ -1919,6 +2230,90 @@ module edf_pass (
             end
         end
     endgenerate
+    // ------------------------------------------------------------------------
+    // Go decisions, a cycle ahead
+    // ------------------------------------------------------------------------
+
+    // The plan bank is written at plan_take, so the slot settings pass the
+    // written values through in that cycle.
+    wire       plan_writes_fresh     = plan_take && (plan_bank == fresh_bank_ahead);
+    wire       kept_pop_setting      = plan_writes_fresh ? plan_slot0 : config_kept_pop[fresh_bank_ahead];
+    wire       kept_only_setting     = plan_writes_fresh ? role_kept_only : config_kept_only[fresh_bank_ahead];
+    wire [3:0] slot_valid_setting    = plan_writes_fresh ? {{3{role_synth}}, plan_slot0} : config_slot_valid[fresh_bank_ahead];
+    wire       fresh_kept_pop_ahead  = kept_pop_setting && !kept_only_setting;
+    wire [3:0] fresh_slots_ahead     = slot_valid_setting & {3'b111, !kept_only_setting};
+
+    // Room of each slot after this cycle's writes and takes
+    reg  [3:0] room_ahead;
+    reg  [2:0] held_ahead;
+
+    always @(*) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            low_go[r]  = (r == 0) ? (kept_go || (fresh_go && fresh_slots[0])) : (fresh_go && fresh_slots[r]);
+            held_ahead = {2'd0, low_go[r]} + {2'd0, low_write[0][r]};
+            for (e = 0; e < 3; e = e + 1) begin
+                held_ahead = held_ahead + {2'd0, low_valid_ahead[r][e]};
+            end
+            room_ahead[r] = held_ahead <= 3'd2;
+        end
+    end
+
+    wire [4:0] kept_word_left_ahead = (pass_begin && config_kept_only[!event_bank]) ? 5'd16
+                                    : kept_go ? kept_word_left - 5'd1 : kept_word_left;
+    wire       kept_drop_clear      = !kept_start_now && (kept_drop <= 3'd1);
+    wire       fresh_drop_clear     = !fresh_start_now && (fresh_drop <= 3'd1);
+    wire       fresh_go_ahead       = (fresh_count_next >= 4'd5) && fresh_drop_clear
+                                      && (!fresh_kept_pop_ahead || ((kept_count_next >= 6'd5) && kept_drop_clear))
+                                      && ((room_ahead & fresh_slots_ahead) == fresh_slots_ahead);
+    wire       kept_go_ahead        = (kept_word_left_ahead != 5'd0) && (kept_count_next >= 6'd5) && kept_drop_clear
+                                      && !fresh_kept_pop_ahead && room_ahead[0];
+    wire       kept_start_ahead     = (fresh_go_ahead && fresh_kept_pop_ahead) || kept_go_ahead;
+
+    // A go is never followed by a go, so each group copy loads the decision
+    // only when it is clear itself
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            fresh_kept_pop    <= 1'b0;
+            fresh_slots       <= 4'd0;
+            fresh_start_now   <= 1'b0;
+            kept_start_now    <= 1'b0;
+            kept_start_group  <= {KEPT_GROUPS{1'b0}};
+            fresh_start_group <= {FRESH_GROUPS{1'b0}};
+        end else begin
+            fresh_kept_pop  <= fresh_kept_pop_ahead;
+            fresh_slots     <= fresh_slots_ahead;
+            fresh_start_now <= fresh_go_ahead;
+            kept_start_now  <= kept_start_ahead;
+            for (i = 0; i < KEPT_GROUPS; i = i + 1) begin
+                kept_start_group[i] <= kept_start_ahead && !kept_start_group[i];
+            end
+            for (i = 0; i < FRESH_GROUPS; i = i + 1) begin
+                fresh_start_group[i] <= fresh_go_ahead && !fresh_start_group[i];
+            end
+        end
+    end
+
+    // Old form of the go decisions
+    wire       check_kept_pop = config_kept_pop[fresh_bank] && !config_kept_only[fresh_bank];
+    wire [3:0] check_slots    = config_slot_valid[fresh_bank] & {3'b111, !config_kept_only[fresh_bank]};
+    wire       check_fresh_go = (fresh_count >= 4'd5) && (fresh_drop == 3'd0)
+                                && (!check_kept_pop || ((kept_count >= 6'd5) && (kept_drop == 3'd0)))
+                                && ((low_room & check_slots) == check_slots);
+    wire       check_kept_go  = (kept_word_left != 5'd0) && (kept_count >= 6'd5) && (kept_drop == 3'd0)
+                                && !check_kept_pop && low_room[0];
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (fresh_kept_pop == check_kept_pop);
+            assert (fresh_slots == check_slots);
+            assert (fresh_start_now == check_fresh_go);
+            assert (kept_start_now == ((check_fresh_go && check_kept_pop) || check_kept_go));
+            assert (kept_go == check_kept_go);
+            assert (kept_start_group == {KEPT_GROUPS{kept_start_now}});
+            assert (fresh_start_group == {FRESH_GROUPS{fresh_start_now}});
+        end
+    end
+
     // ========================================================================
     // Detail reads
     // ========================================================================
@@ -1936,9 +2331,6 @@ module edf_pass (
     wire [1:0] detail_slot [0:1];
     wire [4:0] detail_number [0:1];
 
-    wire [3:0]  issue_slot_valid = config_slot_valid[issue_bank];
-    wire        issue_slot0_last = config_slot0_last[issue_bank];
-    wire [19:0] issue_ring21     = config_ring21[issue_bank];
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_detail
@@ -2547,24 +2939,28 @@ module edf_pass (
     reg [1:0]  place_head_stored;
     reg [3:0]  finished_fill [0:1];
 
-    // New in-place words of a macro, their order among this cycle's words
-    // and the first of them
+    // New in-place words of a macro (of the working choice), their order
+    // among this cycle's words and the first of them, and the count of the
+    // idle choice
     reg [72:0] place_word [0:1][0:5];
     reg [2:0]  place_rank [0:1][0:5];
     reg [2:0]  place_in_count [0:1];
+    reg [2:0]  place_idle_count [0:1];
     reg [72:0] place_first [0:1];
 
     always @(*) begin
         for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
-            place_in_count[g2] = 3'd0;
-            place_first[g2]    = 73'd0;
+            place_in_count[g2]   = 3'd0;
+            place_idle_count[g2] = 3'd0;
+            place_first[g2]      = 73'd0;
             for (i = 0; i < 6; i = i + 1) begin
-                place_word[g2][i]  = {raw_word_base + i[8:0], raw_step_vector[64*(2*i+g2) +: 64]};
-                place_rank[g2][i]  = place_in_count[g2];
-                place_in_count[g2] = place_in_count[g2] + {2'd0, inplace_words[2*i+g2]};
+                place_word[g2][i]    = {raw_word_base + i[8:0], raw_step_vector[64*(2*i+g2) +: 64]};
+                place_rank[g2][i]    = place_in_count[g2];
+                place_in_count[g2]   = place_in_count[g2] + {2'd0, inplace_work[2*i+g2]};
+                place_idle_count[g2] = place_idle_count[g2] + {2'd0, inplace_idle[2*i+g2]};
             end
             for (i = 5; i >= 0; i = i - 1) begin
-                if (inplace_words[2*i+g2]) begin
+                if (inplace_work[2*i+g2]) begin
                     place_first[g2] = place_word[g2][i];
                 end
             end
@@ -2582,7 +2978,9 @@ module edf_pass (
             wire       pending_valid = extract_valid[g] || final_valid[g];
             wire [7:0] pending_ready = extract_valid[g] ? extract_ready_stamp[g] : final_ready_stamp[g];
 
-            wire       place_head_valid = place_stored[g] || (place_in_count[g] != 3'd0);
+            wire       place_head_work  = place_stored[g] || (place_in_count[g] != 3'd0);
+            wire       place_head_idle  = place_stored[g] || (place_idle_count[g] != 3'd0);
+            wire       place_head_valid = late_idle ? place_head_idle : place_head_work;
             wire [72:0] place_head      = place_head_stored[g] ? place_entry[g][0] : place_first[g];
             wire        pixel_stored     = finished_stored[g];
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
@@ -2590,7 +2988,7 @@ module edf_pass (
 
             // Ready compares for every choice of heads, picked by the
             // stored flags afterwards
-            wire [7:0] place_new_ready = tick_place;
+            wire [7:0] place_new_ready = tick_place[g];
             wire [3:0] after_pixel     = {later(place_ready[g][0], finished_ready[g][0]),
                                           later(place_ready[g][0], pixel_ready_stamp[g]),
                                           later(place_new_ready, finished_ready[g][0]),
@@ -2606,15 +3004,26 @@ module edf_pass (
             wire       place_waits     = pending_valid && (extract_valid[g] ? after_pending[2]
                                                            : (wait_count[g] != 3'd0) ? after_pending[1] : after_pending[0]);
 
-            assign take_place[g] = place_head_valid && !place_behind && !place_waits;
-            assign take_pixel[g] = !take_place[g] && pixel_head_valid;
+            // The choices differ only when the queue is empty and every new
+            // word waits on frame_work_next. Then the idle choice takes
+            // nothing and the queue stays empty, so the queue entries are
+            // loaded from the working choice alone.
+            wire take_place_work = place_head_work && !place_behind && !place_waits;
+            wire take_place_idle = place_head_idle && !place_behind && !place_waits;
+            wire take_pixel_work = !take_place_work && pixel_head_valid;
+            wire take_pixel_idle = !take_place_idle && pixel_head_valid;
+
+            assign take_place[g] = late_idle ? take_place_idle : take_place_work;
+            assign take_pixel[g] = late_idle ? take_pixel_idle : take_pixel_work;
             assign push_valid[g] = take_place[g] || take_pixel[g];
-            assign push_word[g]  = take_place[g] ? place_head : pixel_head;
+            assign push_word[g]  = late_idle ? (take_place_idle ? place_head : pixel_head)
+                                             : (take_place_work ? place_head : pixel_head);
 
             // In-place queue: entries after the pop, then this cycle's words
-            wire [2:0] place_kept = place_count[g] - {2'd0, take_place[g] && place_stored[g]};
-            wire [2:0] place_skip = {2'd0, take_place[g] && !place_stored[g]};
-            wire       place_pop  = take_place[g] && place_stored[g];
+            wire [2:0] place_kept = place_count[g] - {2'd0, take_place_work && place_stored[g]};
+            wire [2:0] place_skip = {2'd0, take_place_work && !place_stored[g]};
+            wire [2:0] skip_idle  = {2'd0, take_place_idle && !place_stored[g]};
+            wire       place_pop  = take_place_work && place_stored[g];
 
             // New word e goes to entry place_rank + place_kept - place_skip
             // (15 for the one that leaves at once). At most one word hits
@@ -2637,15 +3046,19 @@ module edf_pass (
                     place_load[i]      = 1'b0;
                     place_load_word[i] = 73'd0;
                     for (e = 0; e < 6; e = e + 1) begin
-                        place_hit          = inplace_words[2*e+g]
-                                             && (take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]));
+                        place_hit          = inplace_work[2*e+g]
+                                             && (take_place_work ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]));
                         place_load[i]      = place_load[i] || place_hit;
                         place_load_word[i] = place_load_word[i] | ({73{place_hit}} & place_word[g][e]);
                     end
                 end
             end
 
-            wire [2:0] place_count_next    = place_kept + place_in_count[g] - place_skip;
+            wire [2:0] place_next_work     = place_kept + place_in_count[g] - place_skip;
+            wire [2:0] place_next_idle     = place_kept + place_idle_count[g] - skip_idle;
+            wire [2:0] place_count_next    = late_idle ? place_next_idle : place_next_work;
+            wire       place_head_next     = late_idle ? ((place_kept != 3'd0) || (place_idle_count[g] > skip_idle))
+                                                       : ((place_kept != 3'd0) || (place_in_count[g] > place_skip));
             wire [2:0] finished_count_next = finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
 
             // Queue heads select from a flop, not from the counts. The wide
@@ -2666,9 +3079,9 @@ module edf_pass (
                 end else begin
                     place_count[g]       <= place_count_next;
                     finished_count[g]    <= finished_count_next;
-                    place_stored[g]      <= place_count_next != 3'd0;
+                    place_stored[g]      <= late_idle ? (place_next_idle != 3'd0) : (place_next_work != 3'd0);
                     finished_stored[g]   <= finished_count_next != 3'd0;
-                    place_head_stored[g] <= (place_kept != 3'd0) || (place_in_count[g] > place_skip);
+                    place_head_stored[g] <= place_head_next;
                     if (pixel_in) begin
                         finished_fill[g] <= {finished_fill[g][2:0], 1'b1};
                     end else if (pixel_out) begin
@@ -2690,9 +3103,36 @@ module edf_pass (
                                                                            pending_ready))));
                     for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                         for (e = 0; e < 6; e = e + 1) begin
-                            assert ((take_place[g] ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]))
+                            assert ((take_place_work ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]))
                                     == (place_slot[e] == i[3:0]));
                         end
+                    end
+                end
+            end
+
+            // Finished queue after a pixel take and without one. The take
+            // depends on frame_work_next, so it only picks at the flops.
+            reg [72:0] finished_taken [0:QUEUE_DEPTH-1];
+            reg [72:0] finished_held [0:QUEUE_DEPTH-1];
+            reg [7:0]  stamp_taken [0:QUEUE_DEPTH-1];
+            reg [7:0]  stamp_held [0:QUEUE_DEPTH-1];
+
+            always @(*) begin
+                for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                    finished_taken[i] = finished_entry[g][i];
+                    stamp_taken[i]    = finished_ready[g][i];
+                    finished_held[i]  = finished_entry[g][i];
+                    stamp_held[i]     = finished_ready[g][i];
+                    if (i + 1 < finished_count[g]) begin
+                        finished_taken[i] = finished_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
+                        stamp_taken[i]    = finished_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
+                    end else if (pixel_valid[g] && (i + 1 == finished_count[g])) begin
+                        finished_taken[i] = {pixel_address[g], pixel_data[g]};
+                        stamp_taken[i]    = pixel_ready_stamp[g];
+                    end
+                    if (pixel_valid[g] && (i == finished_count[g])) begin
+                        finished_held[i] = {pixel_address[g], pixel_data[g]};
+                        stamp_held[i]    = pixel_ready_stamp[g];
                     end
                 end
             end
@@ -2706,17 +3146,20 @@ module edf_pass (
                         end
                     end else if (place_load[i]) begin
                         place_entry[g][i] <= place_load_word[i];
-                        place_ready[g][i] <= tick_place;
+                        place_ready[g][i] <= tick_place[g];
                     end
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    if (take_pixel[g] && (i + 1 < finished_count[g])) begin
-                        finished_entry[g][i] <= finished_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                        finished_ready[g][i] <= finished_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                    end else if (pixel_valid[g] && (i == finished_count[g] - {2'd0, take_pixel[g]})) begin
-                        finished_entry[g][i] <= {pixel_address[g], pixel_data[g]};
-                        finished_ready[g][i] <= pixel_ready_stamp[g];
-                    end
+                    finished_entry[g][i] <= late_idle ? (take_pixel_idle ? finished_taken[i] : finished_held[i])
+                                                      : (take_pixel_work ? finished_taken[i] : finished_held[i]);
+                    finished_ready[g][i] <= late_idle ? (take_pixel_idle ? stamp_taken[i] : stamp_held[i])
+                                                      : (take_pixel_work ? stamp_taken[i] : stamp_held[i]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (take_pixel[g] == (late_idle ? take_pixel_idle : take_pixel_work));
                 end
             end
         end
@@ -2756,7 +3199,7 @@ module edf_pass (
             assert (pass_begin == (frame_work && (input_time == 7'd0) && (input_step == 3'd0)));
             assert (plan_time == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd0)));
             assert (plan_take == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd1)));
-            assert (plan_cycle == frame_number[15:2]);
+            assert (plan_cycle_base == frame_number[15:2] - 14'd6);
             assert (step_next == input_step_next);
             assert (work_next == input_work_next);
             assert (step_begin_next == (input_work_next && (input_time_next == 7'd0)));
@@ -2770,8 +3213,8 @@ module edf_pass (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!mean_take || (mean_valid && (mean_group == (step_begin_next ? step_next : issue_step))));
-            assert ({1'b0, place_count[0]} + {1'b0, place_in_count[0]} <= QUEUE_DEPTH + 1);
-            assert ({1'b0, place_count[1]} + {1'b0, place_in_count[1]} <= QUEUE_DEPTH + 1);
+            assert ({1'b0, place_count[0]} + {1'b0, late_idle ? place_idle_count[0] : place_in_count[0]} <= QUEUE_DEPTH + 1);
+            assert ({1'b0, place_count[1]} + {1'b0, late_idle ? place_idle_count[1] : place_in_count[1]} <= QUEUE_DEPTH + 1);
             assert (finished_count[0] <= QUEUE_DEPTH - 1);
             assert (finished_count[1] <= QUEUE_DEPTH - 1);
             assert ({1'b0, wait_count[0]} + {1'b0, wait_in_count[0]} <= WAIT_DEPTH + 1);

@@ -124,7 +124,9 @@ module edf_pass_lowpass (
     // ========================================================================
 
     // Trees 0 and 1 take the edge version for row type 0, trees 2 and 3
-    // for row type 1
+    // for row type 1. The pick is an AND-OR rather than a mux, because
+    // synthesis shares the adders of the two inputs of a mux and so puts
+    // the flag in front of them.
     generate
         for (k = 0; k < 6; k = k + 1) begin : g_sum
             wire signed [16:0] pair_a = {{3{row_value[k][13]}}, row_value[k]}
@@ -139,7 +141,7 @@ module edf_pass_lowpass (
             wire signed [16:0] edge_total = (row_type == 2'd0) ? edge_a + pair_b : pair_a + edge_b;
 
             always @(posedge clk) begin
-                lowpass[12*k +: 12] <= edge_late ? edge_total[15:4] : total[15:4];
+                lowpass[12*k +: 12] <= ({12{edge_late}} & edge_total[15:4]) | ({12{!edge_late}} & total[15:4]);
             end
         end
     endgenerate
