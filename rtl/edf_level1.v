@@ -834,6 +834,19 @@ module edf_level1 (
     // Row lifting
     // ========================================================================
 
+    // The selected samples are registered ahead of the lifters, which then
+    // keep one output delay instead of two. This takes the edge selects and
+    // their fanout out of the adders' cycle at the same latency.
+    reg  [47:0] lift_held [0:5];
+
+    integer sample;
+
+    always @(posedge clk) begin
+        for (sample = 0; sample < 6; sample = sample + 1) begin
+            lift_held[sample] <= lift_sample[sample];
+        end
+    end
+
     // Lifter 0 filters the column-a lowpass, 1 the column-a highpass, 2 the
     // column-b lowpass and 3 the column-b highpass. Each gives both row trees.
     wire [12:0] row_low_a  [0:3];
@@ -846,15 +859,16 @@ module edf_level1 (
     generate
         for (signal = 0; signal < 4; signal = signal + 1) begin : rows
             edf_legall_analysis #(
-                .WIDTH (12)
+                .WIDTH (12),
+                .DELAY (1)
             ) u_row (
                 .clk     (clk),
-                .sample0 (lift_sample[0][12*signal +: 12]),
-                .sample1 (lift_sample[1][12*signal +: 12]),
-                .sample2 (lift_sample[2][12*signal +: 12]),
-                .sample3 (lift_sample[3][12*signal +: 12]),
-                .sample4 (lift_sample[4][12*signal +: 12]),
-                .sample5 (lift_sample[5][12*signal +: 12]),
+                .sample0 (lift_held[0][12*signal +: 12]),
+                .sample1 (lift_held[1][12*signal +: 12]),
+                .sample2 (lift_held[2][12*signal +: 12]),
+                .sample3 (lift_held[3][12*signal +: 12]),
+                .sample4 (lift_held[4][12*signal +: 12]),
+                .sample5 (lift_held[5][12*signal +: 12]),
                 .low_a   (row_low_a[signal]),
                 .high_a  (row_high_a[signal]),
                 .low_b   (row_low_b[signal]),

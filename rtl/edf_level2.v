@@ -1224,6 +1224,8 @@ module edf_level2 (
 
     reg  [2:0] pick;
     reg        pick_valid;
+    reg  [5:0] pick_hot;
+    reg  [5:0] pick_below;
     integer    entry;
 
     // Entries fill the queue from entry 0 up, so taking out the picked one
@@ -1253,7 +1255,7 @@ module edf_level2 (
             kept_parity[entry] = 1'b0;
             kept_urgent[entry] = 1'b0;
             kept_wait[entry]   = 3'd0;
-            if (pick_valid && (pick <= entry)) begin
+            if (pick_below[entry]) begin
                 if ((entry < 5) && queue_valid[(entry < 5) ? entry + 1 : 5]) begin
                     kept_valid[entry]  = 1'b1;
                     kept_ready[entry]  = queue_ready[(entry < 5) ? entry + 1 : 5];
@@ -1282,10 +1284,10 @@ module edf_level2 (
         end
     end
 
-    // The next cycle's pick is made from the kept entries, so that the
-    // window selects start from registers. Entries appended now wait at
-    // least four cycles and never take part. Oldest entries sit lowest; an
-    // urgent entry that is due goes first.
+    // Pick among the kept entries, against which the look-ahead below is
+    // checked. Entries appended now wait at least four cycles and never
+    // take part. Oldest entries sit lowest; an urgent entry that is due
+    // goes first.
     reg  [5:0] pick_urgent;
     reg  [5:0] pick_among;
     reg  [5:0] pick_choice;
@@ -1316,40 +1318,99 @@ module edf_level2 (
         end
     end
 
-    reg  [1:0] start_plane;
-    reg  [4:0] start_n;
-    reg        start_parity;
+    // The entry that the next pick reads is found a cycle ahead, among the
+    // entries that are ready in the next cycle and taken by neither the
+    // current nor the coming pick, so that its fields and tap codes leave
+    // registers through one AND-OR level. With nothing ready the pick reads
+    // kept entry 0, or zero fields when that is empty, as the window
+    // selects must match in idle cycles too.
+    reg  [5:0] chosen_entry;
+    reg        chosen_found;
+    reg        chosen_empty;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            pick_valid <= 1'b0;
-        end else begin
-            pick_valid <= pick_next_valid;
+    reg  [5:0] soon_free;
+    reg  [5:0] soon_urgent;
+    reg  [5:0] soon_among;
+    reg  [5:0] soon_choice;
+    reg  [5:0] soon_entry;
+    reg        soon_found;
+    reg        soon_zero;
+    reg  [5:0] soon_first;
+    reg  [5:0] soon_next;
+    reg  [5:0] hot_next;
+    reg  [5:0] below_next;
+    reg  [2:0] index_next;
+    wire [5:0] queue_valid_next;
+
+    always @(*) begin
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            soon_free[entry]   = queue_valid[entry] && (queue_wait[entry] <= 3'd2) && !pick_hot[entry] && !(chosen_found && chosen_entry[entry]);
+            soon_urgent[entry] = soon_free[entry] && queue_urgent[entry];
+        end
+        soon_found  = (soon_free != 6'd0);
+        soon_among  = (soon_urgent != 6'd0) ? soon_urgent : soon_free;
+        soon_choice = soon_among & (~soon_among + 6'd1);
+
+        // Queue order of the next cycle
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            soon_entry[entry] = pick_below[entry] ? ((entry < 5) && soon_choice[(entry < 5) ? entry + 1 : 5]) : soon_choice[entry];
+            hot_next[entry]   = chosen_found && (pick_below[entry] ? ((entry < 5) && chosen_entry[(entry < 5) ? entry + 1 : 5]) : chosen_entry[entry]);
+        end
+        soon_zero  = hot_next[0];
+        soon_first = {4'd0, soon_zero && queue_valid_next[1], !soon_zero && queue_valid_next[0]};
+        soon_next  = soon_found ? soon_entry : soon_first;
+
+        index_next = 3'd0;
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            below_next[entry] = (hot_next & ~(6'b111110 << entry)) != 6'd0;
+            if (hot_next[entry]) begin
+                index_next = index_next | entry[2:0];
+            end
         end
     end
 
-    always @(posedge clk) begin
-        pick         <= pick_next;
-        start_plane  <= pick_plane;
-        start_n      <= pick_n;
-        start_parity <= pick_parity;
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            chosen_entry <= 6'd0;
+            chosen_found <= 1'b0;
+            chosen_empty <= 1'b1;
+            pick_valid   <= 1'b0;
+            pick_hot     <= 6'd0;
+            pick_below   <= 6'd0;
+            pick         <= 3'd0;
+        end else begin
+            chosen_entry <= soon_next;
+            chosen_found <= soon_found;
+            chosen_empty <= (soon_next == 6'd0);
+            pick_valid   <= chosen_found;
+            pick_hot     <= hot_next;
+            pick_below   <= below_next;
+            pick         <= index_next;
+        end
     end
 
-    // Tap j of position n takes window slot tap_slot(j, tap_code(j, n)). The
-    // codes tell apart the positions at the edges of the row, 0, 1, 22 and
-    // 23, that mirror some taps.
+    // Tap j of position n takes window slot tap_slot(j, tap_code(j, f)),
+    // where f flags the positions at the edges of the row, 0, 1, 22 and 23
+    // (from bit 0 up), that mirror some taps.
+    function [3:0] edge_of;
+        input [4:0] n;
+        begin
+            edge_of = {n == 5'd23, n == 5'd22, n == 5'd1, n == 5'd0};
+        end
+    endfunction
+
     function [1:0] tap_code;
         input [2:0] tap;
-        input [4:0] n;
+        input [3:0] flags;
         reg         zero;
         reg         one;
         reg         late;
         reg         last;
         begin
-            zero = (n == 5'd0);
-            one  = (n == 5'd1);
-            late = (n == 5'd22);
-            last = (n == 5'd23);
+            zero = flags[0];
+            one  = flags[1];
+            late = flags[2];
+            last = flags[3];
             case (tap)
                 3'd0:    tap_code = zero ? 2'd1 : late ? 2'd2 : (one || last) ? 2'd3 : 2'd0;
                 3'd1:    tap_code = (zero || last) ? 2'd1 : late ? 2'd2 : 2'd0;
@@ -1360,6 +1421,37 @@ module edf_level2 (
             endcase
         end
     endfunction
+
+    // Fields of the chosen entry
+    reg  [1:0] chosen_plane;
+    reg  [4:0] chosen_n;
+    reg        chosen_parity;
+    reg  [3:0] chosen_edge;
+
+    always @(*) begin
+        chosen_plane  = 2'd0;
+        chosen_n      = 5'd0;
+        chosen_parity = 1'b0;
+        chosen_edge   = {3'd0, chosen_empty};
+        for (entry = 0; entry < 6; entry = entry + 1) begin
+            if (chosen_entry[entry]) begin
+                chosen_plane  = chosen_plane | queue_plane[entry];
+                chosen_n      = chosen_n | queue_n[entry];
+                chosen_parity = chosen_parity | queue_parity[entry];
+                chosen_edge   = chosen_edge | edge_of(queue_n[entry]);
+            end
+        end
+    end
+
+    reg  [1:0] start_plane;
+    reg  [4:0] start_n;
+    reg        start_parity;
+
+    always @(posedge clk) begin
+        start_plane  <= chosen_plane;
+        start_n      <= chosen_n;
+        start_parity <= chosen_parity;
+    end
 
     // Plane and tap selects of the next start, each copy in its own
     // register: the plane for every 52 bits of the window and the code of a
@@ -1375,7 +1467,7 @@ module edf_level2 (
 
             (* keep *)
             always @(posedge clk) begin
-                select <= pick_plane;
+                select <= chosen_plane;
             end
 
             assign start_select[2*copy +: 2] = select;
@@ -1386,7 +1478,7 @@ module edf_level2 (
 
             (* keep *)
             always @(posedge clk) begin
-                code <= tap_code(copy / 4, pick_n);
+                code <= tap_code(copy / 4, chosen_edge);
             end
 
             assign tap_select[2*copy +: 2] = code;
@@ -1394,16 +1486,20 @@ module edf_level2 (
     endgenerate
 
     // New entries go to the first free places of the kept queue
+    generate
+        for (copy = 0; copy < 6; copy = copy + 1) begin : appends
+            assign queue_valid_next[copy] = kept_valid[copy]
+                                         || (head_due && kept_first[copy])
+                                         || (head_due && head_end && (copy >= 1) && kept_first[(copy >= 1) ? copy - 1 : 0])
+                                         || (head_due && head_end && (copy >= 2) && kept_first[(copy >= 2) ? copy - 2 : 0]);
+        end
+    endgenerate
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             queue_valid <= 6'd0;
         end else begin
-            for (entry = 0; entry < 6; entry = entry + 1) begin
-                queue_valid[entry] <= kept_valid[entry]
-                                   || (head_due && kept_first[entry])
-                                   || (head_due && head_end && (entry >= 1) && kept_first[(entry >= 1) ? entry - 1 : 0])
-                                   || (head_due && head_end && (entry >= 2) && kept_first[(entry >= 2) ? entry - 2 : 0]);
-            end
+            queue_valid <= queue_valid_next;
         end
     end
 
@@ -2103,6 +2199,18 @@ module edf_level2 (
             assert (pick_plane == serial_plane[serial_pick]);
             assert (pick_n == serial_n[serial_pick]);
             assert (pick_parity == serial_parity[serial_pick]);
+
+            // Pick found a cycle ahead
+            assert (chosen_found == pick_next_valid);
+            assert (chosen_empty == (chosen_entry == 6'd0));
+            assert (chosen_plane == pick_plane);
+            assert (chosen_n == pick_n);
+            assert (chosen_parity == pick_parity);
+            assert (chosen_edge == edge_of(pick_n));
+            for (entry = 0; entry < 6; entry = entry + 1) begin
+                assert (pick_hot[entry] == (pick_valid && (pick == entry)));
+                assert (pick_below[entry] == (pick_valid && (pick <= entry)));
+            end
             for (entry = 0; entry < 6; entry = entry + 1) begin
                 assert (!(window_move && kept_valid[entry] && (kept_plane[entry] == window_plane)));
             end
@@ -2164,8 +2272,11 @@ module edf_level2 (
             end
 
             // Row filter selects
+            assert (start_select == {STARTS{start_plane}});
+            for (check = 0; check < 32; check = check + 1) begin
+                assert (tap_select[2*check +: 2] == tap_code(check / 4, edge_of(start_n)));
+            end
             if (pick_valid) begin
-                assert (start_select == {STARTS{start_plane}});
                 for (check = 0; check < 8; check = check + 1) begin
                     assert (tap_columns[104*check +: 104] === bus_tap[check]);
                 end
