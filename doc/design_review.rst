@@ -308,10 +308,10 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. F1 in R0 and detour buffers beside F1 made more overflow (``runs/place_trials.rst``).
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline).
+     - Partly closed. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). Detailed routing with the keep-out has not been run.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (overflow 2,270 and 253, of which 1,495 and 87 over F1, on the same netlist).
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
-     - Open. Copies that must stay apart need inputs that differ.
-     - place-frame-8; ``synth.v`` of that run has no flop of ``u_level1.lead_iota``.
+     - Closed. Level 1's look-ahead registers are written in always blocks marked keep, which stops the merge in this Yosys (a keep attribute on the register's declaration does not). Every copy that must stay apart in another unit is written so too.
+     - place-frame-8 (merged); the flow's synthesis of the second RTL round (synth-frame-4) has ``u_level1.lead_iota``, ``u_level1.ahead_*`` and ``u_level2.ahead_*`` as flops of their own.

@@ -248,6 +248,21 @@ foreach side {upper lower} box [dict get $fused F bands] {
 puts "place: [dict size $fused_members] fused macro members in their bands"
 
 # ----------------------------------------------------------------------------
+# Keep-out south of F1
+# ----------------------------------------------------------------------------
+# Logic straight south of F1 that talks to the members on its north pin edge
+# takes its nets across the macro, where global route has no vertical
+# capacity (groute-probe-1). A soft blockage below F1, down to the core edge
+# and short of its corners by f1_keepout_margin, keeps the placer's cells
+# beside it, so those nets round the corners. Repair buffers may still stand
+# in it.
+set core_box [$block getCoreArea]
+set keepout_margin [ord::microns_to_dbu $f1_keepout_margin]
+set f1_keepout [odb::dbBlockage_create $block [expr {[$lower xMin] + $keepout_margin}] [$core_box yMin] \
+  [expr {[$lower xMax] - $keepout_margin}] [$lower yMin]]
+$f1_keepout setSoft
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # The placement is neither timing nor routability driven. On the frame

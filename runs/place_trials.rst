@@ -220,3 +220,41 @@ boxes past the macro edge, but 325 nets round one corner of F1 made more
 overflow than they removed. The nets across F1 come from logic that talks
 to F1's pins from the south, so the next step is on the placement of the
 fused unit and of the repair buffers, with the frame netlist's new RTL.
+
+Keep-out south of F1
+--------------------
+
+The branch's netlist (place-frame-8) made the crossing worse: a global
+route probe of its placed database, without the clock tree and with the
+flow's layers and adjustments (groute-probe-2, 3 threads), overflowed by
+2,270, of which 1,495 on edges of capacity 0 over F1. Its clock tree
+database overflowed by 5,573 in the same probe (groute-probe-3), as in the
+flow's own global route (groute-frame-3, 5,665).
+
+A probe with TopMetal1 open to signals (groute-probe-4) fell to 891, with
+TopMetal1 at 4.8% use. The requirements keep signals on Metal1 to Metal5,
+so that was a measure of the cause only and goes no further.
+
+The logic that crosses F1 stands straight south of it. A soft placement
+blockage below F1 keeps the placer's cells out of that column while
+repair buffers may still stand in it. Three shapes were placed from the
+same synthesis and floorplan (4 or 3 threads) and probed:
+
+=======================================  ==============  =========  =====  ===============  ========  ==========
+Keep-out below F1                        Placement       WNS (ns)   Fail   Probe            Overflow  Capacity 0
+=======================================  ==============  =========  =====  ===============  ========  ==========
+none                                     place-frame-8   -6.526     2,246  groute-probe-2   2,270     1,495
+full width, down to the core edge        place-under-1   -8.557     2,216  groute-probe-5   106       32
+150 um short of each corner              place-under-2   -7.054     2,231  groute-probe-6   253       87
+full width, 600 um deep                  place-under-3   -13.138    5,447  not run
+=======================================  ==============  =========  =====  ===============  ========  ==========
+
+The full-width column split the pass into two halves 784 um apart, whose
+nets then took repair buffers across the gap, and the 600 um deep block
+made a wall that the pass's nets ran round. The column 150 um short of
+F1's corners keeps nearly all of the gain with less of the split: the
+flow takes it (``f1_keepout_margin``), and the floorplan check holds the
+placed design to it (seen to fail on place-frame-8 and on the full-width
+trial). The worst paths of all three placements are the pass's paths
+from ``frame_work_next``, which the second RTL round changes, so the
+timing figures of this table judge the shapes only against each other.

@@ -114,3 +114,11 @@ place-f1-r0,b17c1db,place,-9.915,-53955.968,,726,,7889358,F1 turned to R0 (pins 
 place-frame-7,38f9653,place,-8.112,-9460.812,,,,8007203,RTL with registered slot decodes in every unit (synth 218454 cells; 60369 flops); 2622 failing endpoints (11864 before); floorplan check 0 misses
 gds-frame-5,059cef7,eco,,,,,,,ECO stage on route-frame-1 (8 threads): hold repair added 2027 buffers and rerouted 9161 nets; detailed route violations 1527 -> 549 by iteration 14 then 659 at 17 to 20; stopped in the 21st of 64 iterations after about 2 h as not converging
 place-frame-8,b0c4839,place,-6.526,-4997.412,,,,8065157,second RTL round (pass level 2 input sequencer); synth 223520 cells; 2246 failing endpoints
+groute-probe-2,b0c4839,groute,,,,2270,,,global route probe of place-frame-8 without the tree (3 threads): 1495 of the overflow on edges of capacity 0 over F1
+groute-probe-3,b0c4839,groute,,,,5573,,,global route probe of cts-frame-5 (3 threads): overflow over and around F1
+groute-probe-4,b0c4839,groute,,,,891,,,the probe of groute-probe-3 with TopMetal1 open to signals (3 threads): TopMetal1 at 4.8% use; a measure of the cause only since signals stay on Metal1 to Metal5
+place-under-1,b0c4839,place,-8.557,-6926.293,,,,8139748,uncommitted trial: soft keep-out below F1 over its full width down to the core edge (4 threads); 2216 failing endpoints; the pass split into two halves; not kept
+groute-probe-5,b0c4839,groute,,,,106,,,global route probe of place-under-1 (3 threads): 32 on edges of capacity 0
+place-under-2,b0c4839,place,-7.054,-6340.321,,,,8107753,uncommitted trial: soft keep-out below F1 150 um short of each corner down to the core edge (3 threads); 2231 failing endpoints; taken into the flow
+groute-probe-6,b0c4839,groute,,,,253,,,global route probe of place-under-2 (3 threads): 87 on edges of capacity 0
+place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); 5447 failing endpoints; not kept

@@ -180,6 +180,23 @@ foreach column {west east} {
 }
 verdict [expr {$mouths == 4}] "$mouths of 4 channel mouths held to $mouth_max_density% density"
 
+# Keep-out south of F1, from the core edge to the macro
+foreach {name wrapper column slot orientation} $macro_slots {
+  if {$name eq "F1"} {
+    set f1_box $slot_box($slot,$column)
+  }
+}
+set keepout_margin [ord::microns_to_dbu $f1_keepout_margin]
+set f1_keepouts 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {[$blockage isSoft] && [$area yMin] == [[$block getCoreArea] yMin] && [$area yMax] == [$f1_box yMin] &&
+      [$area xMin] == [$f1_box xMin] + $keepout_margin && [$area xMax] == [$f1_box xMax] - $keepout_margin} {
+    incr f1_keepouts
+  }
+}
+verdict [expr {$f1_keepouts == 1}] "keep-out south of F1, $f1_keepout_margin um short of its corners"
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
