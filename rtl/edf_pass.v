@@ -788,6 +788,33 @@ module edf_pass (
         end
     end
 
+    // Settings of the bank that the next cycle reads, registered a cycle
+    // ahead so that the step-start address does not select on work_bank.
+    // They can differ from the work_bank settings only in an idle cycle,
+    // where no read starts.
+    reg        bank_raw;
+    reg  [2:0] bank_raw_slot;
+    reg  [2:0] bank_synth_slot;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            bank_raw        <= 1'b0;
+            bank_raw_slot   <= 3'd0;
+            bank_synth_slot <= 3'd0;
+        end else begin
+            bank_raw        <= config_raw[next_bank_work];
+            bank_raw_slot   <= config_raw_slot[next_bank_work];
+            bank_synth_slot <= config_synth_slot[next_bank_work][2:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && work_now) begin
+            assert ((bank_raw == config_raw[work_bank]) && (bank_raw_slot == config_raw_slot[work_bank])
+                    && (bank_synth_slot == config_synth_slot[work_bank][2:0]));
+        end
+    end
+
     function [8:0] window_row;
         input [2:0] slot;
         begin
@@ -817,10 +844,9 @@ module edf_pass (
             // and the issue of a working cycle from registers, and only the
             // work flag and its own step start select after them.
             wire       raw_held        = issue_raw && (read_count[g] < ((g == 0) ? 5'd5 : 5'd4));
-            wire [8:0] address_begin   = raw_of_step
-                                         ? window_row(config_raw_slot[work_bank]) + {4'd0, step_next, 2'b00}
-                                           + {5'd0, step_next, 1'b0}
-                                         : window_row(config_synth_slot[work_bank][2:0]) + {3'd0, word_half_of(step_next)};
+            wire [8:0] address_begin   = (bank_raw && (step_next != 3'd6))
+                                         ? window_row(bank_raw_slot) + {4'd0, step_next, 2'b00} + {5'd0, step_next, 1'b0}
+                                         : window_row(bank_synth_slot) + {3'd0, word_half_of(step_next)};
             wire [8:0] address_held    = raw_held
                                          ? window_row(issue_raw_slot) + {3'd0, issue_raw_half} + {4'd0, read_count[g]}
                                          : window_row(issue_synth_slot[3*read_row[g] +: 3]) + {3'd0, issue_word_half}
