@@ -300,8 +300,11 @@ module edf_level1 (
         end
     end
 
-    // The next row is worked out in three register steps, one add each. Its
-    // inputs hold for the whole frame and it is used in cycle 190 or later.
+    // The next row is worked out in four register steps, one add each. Its
+    // inputs hold for the whole frame and it is used in cycle 190 or later,
+    // so the frame number is registered before its increment.
+    reg  [15:0] number_held;
+    reg         work_held;
     reg  [15:0] lookup_number;
     reg  [15:0] lookup_start;
     reg  [15:0] lookup_rows;
@@ -333,7 +336,9 @@ module edf_level1 (
     end
 
     always @(posedge clk) begin
-        lookup_number   <= next_number;
+        number_held     <= frame_number;
+        work_held       <= frame_work;
+        lookup_number   <= number_held + {15'd0, work_held};
         lookup_start    <= strip_table_start_frame[16*lookup_pointer +: 16];
         lookup_rows     <= strip_table_rows[16*lookup_pointer +: 16];
         lookup_known    <= strip_table_rows_known[lookup_pointer];
@@ -1298,6 +1303,7 @@ module edf_level1 (
             assert (lead_turn == check_lead[4:3]);
             assert (lead_iota == check_lead[2:0]);
             assert ((lookup_pointer == next_pointer) || ((frame_period == 3'd0) && (frame_turn == 2'd0) && (frame_iota == 3'd0)));
+            assert (!frame_last || (lookup_number == next_number));
             assert (ahead_iota == check_iota);
             assert (ahead_turn == check_turn);
             assert (ahead_period == check_period);

@@ -46,43 +46,52 @@ module edf_position_activity #(
     assign activity_tag   = stage_tag[5];
 
     // ========================================================================
-    // Absolute real and imaginary parts
+    // Real and imaginary parts
     // ========================================================================
 
-    // Both signs of each sum are formed side by side and the positive one is
-    // kept, so the stage holds one add and a mux.
-    reg [12:0] part [0:11];
+    // Part 4b is aa - bb, 4b+1 ab + ba, 4b+2 aa + bb and 4b+3 ab - ba, where
+    // aa to bb are the trees of band b. The sums are registered before their
+    // absolute values, so that the sign does not select in the adder's stage.
+    reg [12:0] part_sum [0:11];
 
     integer band;
 
     always @(posedge clk) begin
-        for (band = 0; band < 3; band = band + 1) begin : parts
-            reg signed [12:0] aa;
-            reg signed [12:0] ab;
-            reg signed [12:0] ba;
-            reg signed [12:0] bb;
-            reg signed [12:0] sum;
-            reg signed [12:0] negated;
+        for (band = 0; band < 3; band = band + 1) begin : sums
+            reg [12:0] aa;
+            reg [12:0] ab;
+            reg [12:0] ba;
+            reg [12:0] bb;
             aa = {values[12*band+11], values[12*band +: 12]};
             ab = {values[12*(band+3)+11], values[12*(band+3) +: 12]};
             ba = {values[12*(band+6)+11], values[12*(band+6) +: 12]};
             bb = {values[12*(band+9)+11], values[12*(band+9) +: 12]};
 
-            sum     = aa - bb;
-            negated = bb - aa;
-            part[4*band]   <= sum[12] ? negated : sum;
+            part_sum[4*band]   <= aa - bb;
+            part_sum[4*band+1] <= ab + ba;
+            part_sum[4*band+2] <= aa + bb;
+            part_sum[4*band+3] <= ab - ba;
+        end
+    end
 
-            sum     = ab + ba;
-            negated = -ab - ba;
-            part[4*band+1] <= sum[12] ? negated : sum;
+    // ========================================================================
+    // Absolute values
+    // ========================================================================
 
-            sum     = aa + bb;
-            negated = -aa - bb;
-            part[4*band+2] <= sum[12] ? negated : sum;
+    function [12:0] absolute;
+        input [12:0] sum;
+        begin
+            absolute = sum[12] ? 13'd0 - sum : sum;
+        end
+    endfunction
 
-            sum     = ab - ba;
-            negated = ba - ab;
-            part[4*band+3] <= sum[12] ? negated : sum;
+    reg [12:0] part [0:11];
+
+    integer item;
+
+    always @(posedge clk) begin
+        for (item = 0; item < 12; item = item + 1) begin
+            part[item] <= absolute(part_sum[item]);
         end
     end
 
@@ -109,8 +118,7 @@ module edf_position_activity #(
     // Sum of magnitudes
     // ========================================================================
 
-    // The six magnitudes are reduced in carry-save form, added once, and
-    // then delayed where the sum is narrow.
+    // The six magnitudes are reduced in carry-save form and added once.
 
     // Full adders on whole vectors: sum at [15:0], carry at [31:16]
     function [31:0] compress;
@@ -141,14 +149,67 @@ module edf_position_activity #(
     reg [15:0] total_save;
     reg [15:0] total_carry;
     reg [15:0] total;
-    reg [15:0] total_delay;
 
     always @(posedge clk) begin
         total_save  <= terms[12];
         total_carry <= terms[13];
         total       <= total_save + total_carry;
-        total_delay <= total;
-        activity    <= total_delay;
+        activity    <= total;
+    end
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    // Each part against its absolute sum formed in one stage
+    reg [143:0] check_values;
+
+    always @(posedge clk) begin
+        check_values <= values;
+    end
+
+    function [12:0] check_part;
+        input [143:0] held;
+        input [3:0]   number;
+        reg   [12:0]  aa;
+        reg   [12:0]  ab;
+        reg   [12:0]  ba;
+        reg   [12:0]  bb;
+        reg   [12:0]  sum;
+        begin
+            aa = {held[12*(number[3:2])+11], held[12*(number[3:2]) +: 12]};
+            ab = {held[12*(number[3:2]+3)+11], held[12*(number[3:2]+3) +: 12]};
+            ba = {held[12*(number[3:2]+6)+11], held[12*(number[3:2]+6) +: 12]};
+            bb = {held[12*(number[3:2]+9)+11], held[12*(number[3:2]+9) +: 12]};
+            case (number[1:0])
+                0: begin
+                    sum        = aa - bb;
+                    check_part = sum[12] ? bb - aa : sum;
+                end
+                1: begin
+                    sum        = ab + ba;
+                    check_part = sum[12] ? -ab - ba : sum;
+                end
+                2: begin
+                    sum        = aa + bb;
+                    check_part = sum[12] ? -aa - bb : sum;
+                end
+                default: begin
+                    sum        = ab - ba;
+                    check_part = sum[12] ? ba - ab : sum;
+                end
+            endcase
+        end
+    endfunction
+
+    integer checked;
+
+    always @(posedge clk) begin
+        if (reset_n && (^check_values !== 1'bx)) begin
+            for (checked = 0; checked < 12; checked = checked + 1) begin
+                assert (absolute(part_sum[checked]) == check_part(check_values, checked[3:0]));
+            end
+        end
     end
 
 endmodule
