@@ -1040,7 +1040,27 @@ module edf_pass (
     reg [11:0] word_read_late [0:1];
     wire [11:0] word_read_next;
 
-    assign word_read_next = work_next ? ((step_soon ? 12'd0 : word_read) | word_done_ahead) : word_read;
+    // Words read before this cycle that still count, cleared at a step
+    // start. Loaded from step_soon_ahead a cycle early, so that step_soon
+    // stays off the ready columns and the in-place queue behind them.
+    reg  [11:0] word_read_kept;
+    wire [11:0] word_read_work = word_read_kept | word_done_ahead;
+
+    assign word_read_next = work_next ? word_read_work : word_read;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            word_read_kept <= 12'd0;
+        end else begin
+            word_read_kept <= step_soon_ahead ? 12'd0 : word_read_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (word_read_kept == (step_soon ? 12'd0 : word_read));
+        end
+    end
 
     always @(posedge clk) begin
         if (reset_n) begin
@@ -1103,7 +1123,6 @@ module edf_pass (
     // the working choice has are above all others, so their words come
     // last in every queue.
     wire        late_idle      = frame_end_now && !frame_work_next;
-    wire [11:0] word_read_work = (step_soon ? 12'd0 : word_read) | word_done_ahead;
     wire [7:0]  raw_ready_work;
     wire [7:0]  raw_ready_idle;
 
@@ -3012,8 +3031,8 @@ module edf_pass (
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
             wire [72:0] pixel_head       = finished_fill[g][0] ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
 
-            // Ready compares for every choice of heads, picked by the
-            // stored flags afterwards
+            // Ready compares of this cycle's heads, the form against which
+            // place_blocked is checked
             wire [7:0] place_new_ready = tick_place[g];
             wire [3:0] after_pixel     = {later(place_ready[g][0], finished_ready[g][0]),
                                           later(place_ready[g][0], pixel_ready_stamp[g]),
@@ -3030,12 +3049,16 @@ module edf_pass (
             wire       place_waits     = pending_valid && (extract_valid[g] ? after_pending[2]
                                                            : (wait_count[g] != 3'd0) ? after_pending[1] : after_pending[0]);
 
+            // Whether the in-place head must wait, registered a cycle ahead
+            // (below), so that the take is one gate after the new words
+            reg place_blocked;
+
             // The choices differ only when the queue is empty and every new
             // word waits on frame_work_next. Then the idle choice takes
             // nothing and the queue stays empty, so the queue entries are
             // loaded from the working choice alone.
-            wire take_place_work = place_head_work && !place_behind && !place_waits;
-            wire take_place_idle = place_head_idle && !place_behind && !place_waits;
+            wire take_place_work = place_head_work && !place_blocked;
+            wire take_place_idle = place_head_idle && !place_blocked;
             wire take_pixel_work = !take_place_work && pixel_head_valid;
             wire take_pixel_idle = !take_place_idle && pixel_head_valid;
 
@@ -3045,23 +3068,24 @@ module edf_pass (
             assign push_word[g]  = late_idle ? (take_place_idle ? place_head : pixel_head)
                                              : (take_place_work ? place_head : pixel_head);
 
-            // In-place queue: entries after the pop, then this cycle's words
+            // In-place queue: entries after the pop, then this cycle's words.
+            // Every next state is made for both outcomes of the take, which
+            // only selects at the flops.
             wire [2:0] place_kept = place_count[g] - {2'd0, take_place_work && place_stored[g]};
             wire [2:0] place_skip = {2'd0, take_place_work && !place_stored[g]};
             wire [2:0] skip_idle  = {2'd0, take_place_idle && !place_stored[g]};
-            wire       place_pop  = take_place_work && place_stored[g];
 
-            // New word e goes to entry place_rank + place_kept - place_skip
-            // (15 for the one that leaves at once). At most one word hits
-            // an entry, so the words are simply ORed.
+            // New word e goes to entry place_rank + place_count, one lower
+            // after a take (15 for the one that leaves at once). At most one
+            // word hits an entry, so the words are simply ORed.
             reg [3:0]             place_slot [0:5];
-            reg                   place_hit;
-            reg [QUEUE_DEPTH-1:0] place_load;
-            reg [72:0]            place_load_word [0:QUEUE_DEPTH-1];
-
-            // The slot is place_rank + place_count - take_place, so both
-            // compares are made before take_place is known.
-            reg [3:0] place_stay [0:5];
+            reg [3:0]             place_stay [0:5];
+            reg                   hit_taken;
+            reg                   hit_held;
+            reg [QUEUE_DEPTH-1:0] load_taken;
+            reg [QUEUE_DEPTH-1:0] load_held;
+            reg [72:0]            word_taken [0:QUEUE_DEPTH-1];
+            reg [72:0]            word_held [0:QUEUE_DEPTH-1];
 
             always @(*) begin
                 for (e = 0; e < 6; e = e + 1) begin
@@ -3069,22 +3093,54 @@ module edf_pass (
                     place_stay[e] = {1'b0, place_rank[g][e]} + {1'b0, place_count[g]};
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    place_load[i]      = 1'b0;
-                    place_load_word[i] = 73'd0;
+                    load_taken[i] = 1'b0;
+                    load_held[i]  = 1'b0;
+                    word_taken[i] = 73'd0;
+                    word_held[i]  = 73'd0;
                     for (e = 0; e < 6; e = e + 1) begin
-                        place_hit          = inplace_work[2*e+g]
-                                             && (take_place_work ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]));
-                        place_load[i]      = place_load[i] || place_hit;
-                        place_load_word[i] = place_load_word[i] | ({73{place_hit}} & place_word[g][e]);
+                        hit_taken     = inplace_work[2*e+g] && (place_stay[e] == i[3:0] + 4'd1);
+                        hit_held      = inplace_work[2*e+g] && (place_stay[e] == i[3:0]);
+                        load_taken[i] = load_taken[i] || hit_taken;
+                        load_held[i]  = load_held[i] || hit_held;
+                        word_taken[i] = word_taken[i] | ({73{hit_taken}} & place_word[g][e]);
+                        word_held[i]  = word_held[i] | ({73{hit_held}} & place_word[g][e]);
                     end
                 end
             end
 
-            wire [2:0] place_next_work     = place_kept + place_in_count[g] - place_skip;
-            wire [2:0] place_next_idle     = place_kept + place_idle_count[g] - skip_idle;
-            wire [2:0] place_count_next    = late_idle ? place_next_idle : place_next_work;
-            wire       place_head_next     = late_idle ? ((place_kept != 3'd0) || (place_idle_count[g] > skip_idle))
-                                                       : ((place_kept != 3'd0) || (place_in_count[g] > place_skip));
+            // Counts and head flags for each outcome of the take. The idle
+            // choice takes only when the working one does.
+            wire [2:0] place_sum_work   = place_count[g] + place_in_count[g];
+            wire [2:0] place_sum_idle   = place_count[g] + place_idle_count[g];
+            wire [2:0] place_less_work  = place_sum_work - 3'd1;
+            wire [2:0] place_less_idle  = place_sum_idle - 3'd1;
+            wire [2:0] place_count_left = place_count[g] - {2'd0, place_stored[g]};
+            wire [2:0] place_new_skip   = {2'd0, !place_stored[g]};
+
+            wire [2:0] place_next_work  = take_place_work ? place_less_work : place_sum_work;
+            wire [2:0] place_next_idle  = take_place_idle ? place_less_idle : place_sum_idle;
+            wire [2:0] place_count_next = late_idle ? place_next_idle : place_next_work;
+
+            wire stored_work = take_place_work ? (place_less_work != 3'd0) : (place_sum_work != 3'd0);
+            wire stored_idle = take_place_idle ? (place_less_idle != 3'd0) : (place_sum_idle != 3'd0);
+
+            wire head_work_taken = (place_count_left != 3'd0) || (place_in_count[g] > place_new_skip);
+            wire head_idle_taken = (place_count_left != 3'd0) || (place_idle_count[g] > place_new_skip);
+            wire head_work_held  = (place_count[g] != 3'd0) || (place_in_count[g] != 3'd0);
+            wire head_idle_held  = (place_count[g] != 3'd0) || (place_idle_count[g] != 3'd0);
+            wire head_work_next  = take_place_work ? head_work_taken : head_work_held;
+            wire head_idle_next  = take_place_idle ? head_idle_taken : head_idle_held;
+            wire place_head_next = late_idle ? head_idle_next : head_work_next;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (place_next_work == place_kept + place_in_count[g] - place_skip);
+                    assert (place_next_idle == place_kept + place_idle_count[g] - skip_idle);
+                    assert (head_work_next == ((place_kept != 3'd0) || (place_in_count[g] > place_skip)));
+                    assert (head_idle_next == ((place_kept != 3'd0) || (place_idle_count[g] > skip_idle)));
+                end
+            end
+
             wire [2:0] finished_count_next = finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, take_pixel[g]};
 
             // Queue heads select from a flop, not from the counts. The wide
@@ -3105,7 +3161,7 @@ module edf_pass (
                 end else begin
                     place_count[g]       <= place_count_next;
                     finished_count[g]    <= finished_count_next;
-                    place_stored[g]      <= late_idle ? (place_next_idle != 3'd0) : (place_next_work != 3'd0);
+                    place_stored[g]      <= late_idle ? stored_idle : stored_work;
                     finished_stored[g]   <= finished_count_next != 3'd0;
                     place_head_stored[g] <= place_head_next;
                     if (pixel_in) begin
@@ -3132,6 +3188,35 @@ module edf_pass (
                             assert ((take_place_work ? (place_stay[e] == i[3:0] + 4'd1) : (place_stay[e] == i[3:0]))
                                     == (place_slot[e] == i[3:0]));
                         end
+                        assert (!load_held[i] || (i >= place_count[g]));
+                        assert (!load_taken[i] || (i + 1 >= place_count[g]));
+                    end
+                end
+            end
+
+            // Entries after a take (shift, then the new words one lower) and
+            // without one
+            reg [72:0] entry_taken [0:QUEUE_DEPTH-1];
+            reg [72:0] entry_held [0:QUEUE_DEPTH-1];
+            reg [7:0]  ready_taken [0:QUEUE_DEPTH-1];
+            reg [7:0]  ready_held [0:QUEUE_DEPTH-1];
+
+            always @(*) begin
+                for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                    entry_taken[i] = place_entry[g][i];
+                    ready_taken[i] = place_ready[g][i];
+                    entry_held[i]  = place_entry[g][i];
+                    ready_held[i]  = place_ready[g][i];
+                    if (i + 1 < place_count[g]) begin
+                        entry_taken[i] = place_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
+                        ready_taken[i] = place_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
+                    end else if (load_taken[i]) begin
+                        entry_taken[i] = word_taken[i];
+                        ready_taken[i] = tick_place[g];
+                    end
+                    if (load_held[i]) begin
+                        entry_held[i] = word_held[i];
+                        ready_held[i] = tick_place[g];
                     end
                 end
             end
@@ -3165,15 +3250,8 @@ module edf_pass (
 
             always @(posedge clk) begin
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    if (i < place_kept) begin
-                        if (place_pop) begin
-                            place_entry[g][i] <= place_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                            place_ready[g][i] <= place_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                        end
-                    end else if (place_load[i]) begin
-                        place_entry[g][i] <= place_load_word[i];
-                        place_ready[g][i] <= tick_place[g];
-                    end
+                    place_entry[g][i] <= take_place_work ? entry_taken[i] : entry_held[i];
+                    place_ready[g][i] <= take_place_work ? ready_taken[i] : ready_held[i];
                 end
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                     finished_entry[g][i] <= late_idle ? (take_pixel_idle ? finished_taken[i] : finished_held[i])
@@ -3186,6 +3264,102 @@ module edf_pass (
             always @(posedge clk) begin
                 if (reset_n) begin
                     assert (take_pixel[g] == (late_idle ? take_pixel_idle : take_pixel_work));
+                end
+            end
+
+            // Heads of the next cycle. Each stamp the head can take is
+            // compared with each the other side can take, and only the
+            // picks depend on this cycle's take and on frame_work_next.
+            wire [7:0] place_candidate [0:3];
+            wire [7:0] pixel_candidate [0:3];
+
+            assign place_candidate[0] = place_ready[g][1];
+            assign place_candidate[1] = tick_place[g];
+            assign place_candidate[2] = place_ready[g][0];
+            assign place_candidate[3] = tick_place[g] + 8'd1;
+            assign pixel_candidate[0] = finished_ready[g][1];
+            assign pixel_candidate[1] = pixel_ready_stamp[g];
+            assign pixel_candidate[2] = finished_ready[g][0];
+            assign pixel_candidate[3] = extract_ready_stamp[g];
+
+            // Oldest pixel word of the next cycle. With none in the pipeline
+            // now, the wait queue is empty, so it can only come from the
+            // ready line.
+            wire [7:0] pending_candidate [0:2];
+
+            assign pending_candidate[0] = wait_entry[g][0][14:7];
+            assign pending_candidate[1] = ready_line_stamp[g][1];
+            assign pending_candidate[2] = ready_line_stamp[g][0];
+
+            wire       pending_soon = final_valid[g] || (ready_line_mask[g][0] != 4'd0);
+            wire [2:0] pending_pick = !final_valid[g] ? 3'b100 : (wait_count[g] != 3'd0) ? 3'b001 : 3'b010;
+
+            reg [15:0] pixel_later;
+            reg [11:0] pending_later;
+
+            always @(*) begin
+                for (i = 0; i < 4; i = i + 1) begin
+                    for (e = 0; e < 4; e = e + 1) begin
+                        pixel_later[4*i+e] = later(place_candidate[i], pixel_candidate[e]);
+                    end
+                    for (e = 0; e < 3; e = e + 1) begin
+                        pending_later[3*i+e] = later(place_candidate[i], pending_candidate[e]);
+                    end
+                end
+            end
+
+            // Picks of the candidates
+            wire       place_stored_soon = late_idle ? stored_idle : stored_work;
+            wire       place_second      = take_place_work && (place_count[g] > 3'd1);
+            wire       place_new_first   = take_place_work ? load_taken[0] : load_held[0];
+            wire [3:0] place_pick        = !place_stored_soon ? 4'b1000
+                                           : place_second ? 4'b0001
+                                           : place_new_first ? 4'b0010 : 4'b0100;
+            wire       pixel_stored_soon = finished_count_next != 3'd0;
+            wire       pixel_second      = take_pixel[g] && (finished_count[g] > 3'd1);
+            wire       pixel_new_first   = pixel_valid[g] && (finished_count[g] == (take_pixel[g] ? 3'd1 : 3'd0));
+            wire [3:0] pixel_pick        = !pixel_stored_soon ? 4'b1000
+                                           : pixel_second ? 4'b0001
+                                           : pixel_new_first ? 4'b0010 : 4'b0100;
+            wire       pixel_head_soon   = pixel_stored_soon || extract_valid[g];
+
+            reg behind_soon;
+            reg waits_later;
+
+            always @(*) begin
+                behind_soon = 1'b0;
+                waits_later = 1'b0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    for (e = 0; e < 4; e = e + 1) begin
+                        behind_soon = behind_soon || (place_pick[i] && pixel_pick[e] && pixel_later[4*i+e]);
+                    end
+                    for (e = 0; e < 3; e = e + 1) begin
+                        waits_later = waits_later || (place_pick[i] && pending_pick[e] && pending_later[3*i+e]);
+                    end
+                end
+            end
+
+            wire waits_soon = pending_soon && waits_later;
+
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    place_blocked <= 1'b0;
+                end else begin
+                    place_blocked <= (pixel_head_soon && behind_soon) || waits_soon;
+                end
+            end
+
+            // Predicted pending word against the one that comes
+            reg       pending_valid_check;
+            reg [7:0] pending_ready_check;
+
+            always @(posedge clk) begin
+                pending_valid_check <= pending_soon;
+                pending_ready_check <= pending_candidate[(pending_pick == 3'b001) ? 0 : (pending_pick == 3'b010) ? 1 : 2];
+                if (reset_n) begin
+                    assert (place_blocked == (place_behind || place_waits));
+                    assert (pending_valid_check == pending_valid);
+                    assert (!pending_valid || (pending_ready == pending_ready_check));
                 end
             end
         end
