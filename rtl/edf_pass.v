@@ -2961,7 +2961,7 @@ module edf_pass (
     // has them ready, in-place words first on a tie: a pixel word that waits
     // behind other pixel words of its macro still goes ahead of a later
     // in-place word. Ready cycles are kept as 8-bit time stamps.
-    function later;
+    function automatic later;
         input [7:0] first;
         input [7:0] second;
         reg   [7:0] gap;
