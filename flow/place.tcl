@@ -280,7 +280,12 @@ set stage place
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   set stage global_place
 }
-global_placement -density $place_density
+# Every frame placement diverged once its overflow fell to about 0.2
+# (place-under-2 went back to 0.221, place-d66-1 to 0.174), and place-frame-10
+# wandered for all 5,000 iterations without going back. The placer therefore
+# stops at 0.2 and legalisation takes the rest. The density of 0.66 leaves
+# 11 points above the 55% that the movable cells fill.
+global_placement -density $place_density -overflow 0.20
 
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage

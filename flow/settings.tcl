@@ -83,7 +83,7 @@ set macro_strap_offset    15.00
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density         0.60
+set place_density         0.66
 set selector_pattern      u_select.*
 set selector_spare_cells  150
 set selector_padding      1
