@@ -454,6 +454,124 @@ proc clock_net {net} {
   return 0
 }
 
+# ----------------------------------------------------------------------------
+# Detours round F1
+# ----------------------------------------------------------------------------
+# F1's members stand on its north edge, and the placer puts part of their
+# logic straight south of the macro, where no vertical track is free below
+# Metal5. Global route cannot leave such a net's box to round a corner, so
+# it piled 1,767 overflow onto edges of capacity 0 over F1 (groute-frame-4).
+# A net with pins north and south of F1, both within its width, gets two
+# buffers beside the nearer end of F1, one at each corner. The far side's
+# pins hang on the second buffer, so that every leg runs along an edge or
+# down the side of the macro.
+proc detour_side {net macro_box} {
+  set north 0
+  set south 0
+  set sum_x 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found || $x < [$macro_box xMin] || $x > [$macro_box xMax]} continue
+    if {$y >= [$macro_box yMax] - $::detour_edge} {
+      incr north
+    } elseif {$y <= [$macro_box yMin] + $::detour_edge} {
+      incr south
+    } else {
+      continue
+    }
+    incr sum_x $x
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found || $x < [$macro_box xMin] || $x > [$macro_box xMax]} continue
+    if {$y >= [$macro_box yMax]} {
+      incr north
+    } elseif {$y <= [$macro_box yMin]} {
+      incr south
+    } else {
+      continue
+    }
+    incr sum_x $x
+  }
+  if {!$north || !$south} {
+    return {}
+  }
+  set mean_x [expr {$sum_x / ($north + $south)}]
+  return [expr {2 * $mean_x < [$macro_box xMin] + [$macro_box xMax] ? "west" : "east"}]
+}
+
+set detour_edge   [ord::microns_to_dbu 5]
+set detour_gap    [ord::microns_to_dbu 4]
+set detour_buffer sg13g2_buf_4
+set detour_count  0
+if {$stage eq "place"} {
+  set detour_master [[ord::get_db] findMaster $detour_buffer]
+  set detour_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [clock_net $net] ||
+        [llength [$net getITerms]] > $detour_pin_limit} continue
+    set side [detour_side $net $lower]
+    if {$side ne ""} {
+      lappend detour_nets [list $net $side]
+    }
+  }
+  foreach entry $detour_nets {
+    lassign $entry net side
+    set driver_north 0
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set driver_north [expr {2 * $y > [$lower yMin] + [$lower yMax]}]
+        set driven 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set driver_north [expr {2 * $y > [$lower yMin] + [$lower yMax]}]
+        set driven 1
+      }
+    }
+    if {!$driven} continue
+    set x [expr {$side eq "west" ? [$lower xMin] - $detour_gap - [$detour_master getWidth] : [$lower xMax] + $detour_gap}]
+    set y_north [expr {[$lower yMax] + $detour_gap}]
+    set y_south [expr {[$lower yMin] - $detour_gap - [$detour_master getHeight]}]
+    set near_y [expr {$driver_north ? $y_north : $y_south}]
+    set far_y  [expr {$driver_north ? $y_south : $y_north}]
+    incr detour_count
+    set near [odb::dbInst_create $block $detour_master f1_detour_near_$detour_count]
+    set far  [odb::dbInst_create $block $detour_master f1_detour_far_$detour_count]
+    set side_net [odb::dbNet_create $block f1_detour_side_$detour_count]
+    set far_net  [odb::dbNet_create $block f1_detour_net_$detour_count]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {[expr {2 * $load_y > [$lower yMin] + [$lower yMax]}] != $driver_north} {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      lassign [$bterm getFirstPinLocation] found load_x load_y
+      if {[expr {2 * $load_y > [$lower yMin] + [$lower yMax]}] != $driver_north} {
+        $bterm disconnect
+        $bterm connect $far_net
+      }
+    }
+    [$near findITerm A] connect $net
+    [$near findITerm X] connect $side_net
+    [$far findITerm A] connect $side_net
+    [$far findITerm X] connect $far_net
+    $near setLocation $x $near_y
+    $far setLocation $x $far_y
+    $near setPlacementStatus PLACED
+    $far setPlacementStatus PLACED
+  }
+  puts "place: $detour_count nets round F1 by detour buffers"
+}
+
 if {$stage eq "place"} {
   set tree_nets 0
   foreach net [$block getNets] {

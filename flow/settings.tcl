@@ -89,6 +89,7 @@ set selector_spare_cells  150
 set selector_padding      1
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set f1_keepout_margin     150.0
+set detour_pin_limit      64
 
 # ----------------------------------------------------------------------------
 # Scan
