@@ -632,6 +632,29 @@ module edf_detail (
         end
     endgenerate
 
+    // The highpass sums over the row trees are added in stage 3 straight
+    // from the band parts, so that in stage 4 they only cross to their
+    // loads, which are placed far from the band logic. Each tree's rounding
+    // becomes two carry bits: (p + r + 4) >>> 3 equals
+    // (p >>> 3) + (r >>> 3) + ((p mod 8 + r mod 8 + 4) >> 3).
+    reg signed [14:0] high_sum [0:1];
+
+    generate
+        for (t = 0; t < 2; t = t + 1) begin : g_high_sum
+            wire [14:0] part_first   = {high_part[2*t][16], high_part[2*t][16:3]};
+            wire [14:0] rest_first   = {high_rest[2*t][16], high_rest[2*t][16:3]};
+            wire [14:0] part_second  = {high_part[2*t+1][16], high_part[2*t+1][16:3]};
+            wire [14:0] rest_second  = {high_rest[2*t+1][16], high_rest[2*t+1][16:3]};
+            wire [4:0]  round_first  = {2'b00, high_part[2*t][2:0]} + {2'b00, high_rest[2*t][2:0]} + 5'd4;
+            wire [4:0]  round_second = {2'b00, high_part[2*t+1][2:0]} + {2'b00, high_rest[2*t+1][2:0]} + 5'd4;
+
+            always @(posedge clk) begin
+                high_sum[t] <= part_first + rest_first + part_second + rest_second +
+                               {13'd0, round_first[4:3]} + {13'd0, round_second[4:3]};
+            end
+        end
+    endgenerate
+
     // ========================================================================
     // Stage 4: sums over the row trees
     // ========================================================================
@@ -645,8 +668,8 @@ module edf_detail (
     always @(posedge clk) begin
         low_a  <= {low_round[0][15], low_round[0][15:3]} + {low_round[1][15], low_round[1][15:3]};
         low_b  <= {low_round[2][15], low_round[2][15:3]} + {low_round[3][15], low_round[3][15:3]};
-        high_a <= {high_round[0][16], high_round[0][16:3]} + {high_round[1][16], high_round[1][16:3]};
-        high_b <= {high_round[2][16], high_round[2][16:3]} + {high_round[3][16], high_round[3][16:3]};
+        high_a <= high_sum[0];
+        high_b <= high_sum[1];
     end
 
     // ========================================================================
@@ -1133,6 +1156,8 @@ module edf_detail (
 
     always @(posedge clk) begin
         if (reset_n && checks_armed) begin
+            assert (high_sum[0] === ({high_round[0][16], high_round[0][16:3]} + {high_round[1][16], high_round[1][16:3]}));
+            assert (high_sum[1] === ({high_round[2][16], high_round[2][16:3]} + {high_round[3][16], high_round[3][16:3]}));
             assert (period_start == frame_start);
             assert (period_match == frame_match);
             assert (period_check == ((frame_turn == 2'd0) && (frame_iota == 3'd2)));

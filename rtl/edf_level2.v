@@ -462,15 +462,49 @@ module edf_level2 (
         request_parity    <= ahead_parity;
     end
 
-    wire request_gate = local_last ? frame_work_next : frame_work;
-    wire request_live = request_valid && request_gate;
+    // Requests are registered per plane and macro with their work flag, so
+    // that they leave through one gate. The flag of a request in cycle 191
+    // is that of the next frame, which is decided in cycle 190, so such a
+    // request is registered apart and gated by frame_work_next in its own
+    // cycle.
+    wire [3:0] plan_hot    = 4'b0001 << plan_plane;
+    wire       ahead_work  = ahead_issue && !early_last && work_after;
+    wire       ahead_edge  = ahead_issue && early_last;
+
+    reg        request_work;
+    reg        request_edge;
+    reg  [3:0] work_a;
+    reg  [3:0] work_b;
+    reg  [3:0] edge_a;
+    reg  [3:0] edge_b;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            request_work <= 1'b0;
+            request_edge <= 1'b0;
+            work_a       <= 4'd0;
+            work_b       <= 4'd0;
+            edge_a       <= 4'd0;
+            edge_b       <= 4'd0;
+        end else begin
+            request_work <= ahead_work;
+            request_edge <= ahead_edge;
+            work_a       <= {4{ahead_work && plan_a}} & plan_hot;
+            work_b       <= {4{ahead_work && plan_b}} & plan_hot;
+            edge_a       <= {4{ahead_edge && plan_a}} & plan_hot;
+            edge_b       <= {4{ahead_edge && plan_b}} & plan_hot;
+        end
+    end
+
+    wire request_live = request_work || (request_edge && frame_work_next);
+
+    assign l2_request_a = work_a | (edge_a & {4{frame_work_next}});
+    assign l2_request_b = work_b | (edge_b & {4{frame_work_next}});
 
     genvar plane;
 
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : requests
-            assign l2_request_a[plane]        = request_live && request_a && (request_plane == plane);
-            assign l2_request_b[plane]        = request_live && request_b && (request_plane == plane);
             assign l2_address_a[9*plane +: 9] = request_address_a;
             assign l2_address_b[9*plane +: 9] = request_address_b;
         end
@@ -1675,21 +1709,42 @@ module edf_level2 (
 
     integer tree;
 
+    // The lowpass port and the packing selects keep their own registers,
+    // because the synthesis would otherwise merge the port into a packing
+    // copy with its 44 loads.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            out_valid     <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= filter_valid[3];
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             lowpass_valid <= 1'b0;
         end else begin
-            out_valid     <= filter_valid[3];
             lowpass_valid <= filter_valid[3];
         end
     end
 
-    // Value v = 3t + b: LH, HL, HH of tree t
+    (* keep *)
+    always @(posedge clk) begin
+        lowpass_plane    <= filter_plane[3];
+        lowpass_position <= filter_n[3];
+    end
+
+    (* keep *)
     always @(posedge clk) begin
         out_plane    <= filter_plane[3];
         out_position <= filter_n[3];
-        out_parity   <= filter_parity[3];
+    end
+
+    // Value v = 3t + b: LH, HL, HH of tree t
+    always @(posedge clk) begin
+        out_parity <= filter_parity[3];
         for (tree = 0; tree < 4; tree = tree + 1) begin
             detail[36*tree +: 12]      <= saturate(row_high[2*tree]);
             detail[36*tree + 12 +: 12] <= saturate(row_low[2*tree+1]);
@@ -1699,9 +1754,7 @@ module edf_level2 (
     end
 
     always @(*) begin
-        lowpass_values   = lowpass;
-        lowpass_plane    = out_plane;
-        lowpass_position = out_position;
+        lowpass_values = lowpass;
     end
 
     // ========================================================================
@@ -2232,6 +2285,11 @@ module edf_level2 (
             assert ({plan_even_word, plan_even_row} == bus_entry_even);
             assert ({plan_odd_word, plan_odd_row} == bus_entry_odd);
             assert (token_write == (frame_iota == 3'd5));
+            assert (request_live == (request_valid && (local_last ? frame_work_next : frame_work)));
+            for (check = 0; check < 4; check = check + 1) begin
+                assert (l2_request_a[check] == (request_live && request_a && (request_plane == check)));
+                assert (l2_request_b[check] == (request_live && request_b && (request_plane == check)));
+            end
             assert (token_entry == frame_turn - 2'd1);
 
             // Captures
@@ -2281,6 +2339,11 @@ module edf_level2 (
                     assert (tap_columns[104*check +: 104] === bus_tap[check]);
                 end
             end
+
+            // Lowpass port registers
+            assert (lowpass_valid == out_valid);
+            assert (lowpass_plane === out_plane);
+            assert (lowpass_position === out_position);
 
             // Packing selects and queue choices
             for (check = 0; check < 8; check = check + 1) begin

@@ -522,23 +522,28 @@ module edf_select (
     reg  [1:0]  lowpass_sum_planes   [0:3];
     reg  [3:0]  mean_pending;
 
-    wire [1:0]  sum_entry   = lowpass_position[1:0];
-    wire [55:0] sum_current = lowpass_sum[sum_entry];
-    wire [55:0] sum_next;
+    wire [1:0]  sum_entry = lowpass_position[1:0];
+    wire [55:0] sum_next [0:3];
 
+    // Every entry has its own adders, so that the position from level 2
+    // only enables the entry and never selects an adder operand.
     generate
-        for (p = 0; p < 4; p = p + 1) begin : g_sum
-            wire [13:0] value = {{2{lowpass_values[12*p+11]}}, lowpass_values[12*p +: 12]};
-            wire [13:0] total = sum_current[14*p +: 14] + value;
+        for (s = 0; s < 4; s = s + 1) begin : g_entry
+            for (p = 0; p < 4; p = p + 1) begin : g_sum
+                wire [13:0] value = {{2{lowpass_values[12*p+11]}}, lowpass_values[12*p +: 12]};
+                wire [13:0] total = lowpass_sum[s][14*p +: 14] + value;
 
-            // The first plane is selected after the adder, off the carry path
-            assign sum_next[14*p +: 14] = (lowpass_plane == 2'd0) ? value : total;
+                // The first plane is selected after the adder, off the carry path
+                assign sum_next[s][14*p +: 14] = (lowpass_plane == 2'd0) ? value : total;
+            end
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (lowpass_valid) begin
-            lowpass_sum[sum_entry] <= sum_next;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (lowpass_valid && (sum_entry == i)) begin
+                lowpass_sum[i] <= sum_next[i];
+            end
         end
         if (lowpass_final) begin
             lowpass_sum_position[sum_entry] <= lowpass_position;
