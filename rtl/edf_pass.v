@@ -134,7 +134,6 @@ module edf_pass (
     reg  [2:0] step_now;
     reg        step_begin;
     reg        pass_begin;
-    reg        plan_time;
     reg        plan_take;
     reg [13:0] plan_cycle_base;
     reg  [2:0] step_next;
@@ -142,6 +141,8 @@ module edf_pass (
     reg        pass_soon;
     reg        window_soon;
     reg  [1:0] detail_soon;
+
+    wire       plan_time_ahead = input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
 
     always @(posedge clk) begin
         work_now      <= input_work_next;
@@ -151,7 +152,6 @@ module edf_pass (
         step_now      <= input_step_next;
         step_begin    <= input_work_next && (input_time_next == 7'd0);
         pass_begin    <= input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0);
-        plan_time     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
         plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
         plan_cycle_base <= input_number_next[15:2] - 14'd6;
         step_next     <= later_step;
@@ -249,6 +249,19 @@ module edf_pass (
     reg [13:0] plan_pass [0:7];
     reg [13:0] plan_quarter [0:7];
     reg [7:0]  plan_known;
+    reg [7:0]  plan_start;
+    reg [7:0]  plan_second;
+
+    // Plan load strobes, one per entry so that no flop drives all eight
+    // entries. Each copy clears itself, so that synthesis keeps them apart,
+    // which is exact because the strobe is never set in two cycles in a row.
+    reg [7:0]  plan_load;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            plan_load[i] <= plan_time_ahead && !plan_load[i];
+        end
+    end
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_plan
@@ -269,15 +282,19 @@ module edf_pass (
                     plan_first[g]  <= 1'b0;
                     plan_last[g]   <= 1'b0;
                     plan_known[g]  <= 1'b0;
+                    plan_start[g]  <= 1'b1;
+                    plan_second[g] <= 1'b0;
                     plan_pass[g]   <= 14'd0;
                     plan_quarter[g] <= 14'd0;
-                end else if (plan_time) begin
+                end else if (plan_load[g]) begin
                     plan_active[g]  <= strip_table_valid[g] && (j_wide >= -15'sd2) && (!known || (passes_left >= 16'sd0));
                     plan_raw[g]     <= !known || (passes_left >= 16'sd3);
                     plan_synth[g]   <= (j_wide >= 15'sd0) && (!known || (passes_left >= 16'sd1));
                     plan_first[g]   <= j_wide == -15'sd2;
                     plan_last[g]    <= known && (passes_left == 16'sd0);
                     plan_known[g]   <= known;
+                    plan_start[g]   <= pass_index == 14'd0;
+                    plan_second[g]  <= pass_index == 14'd1;
                     plan_pass[g]    <= pass_index;
                     plan_quarter[g] <= quarter;
                 end
@@ -292,8 +309,12 @@ module edf_pass (
     reg       role_kept_only;
     reg [2:0] role_kept_entry;
     reg       role_synth_has_raw;
+    reg       role_synth_start;
+    reg       role_synth_second;
 
     always @(*) begin
+        role_synth_start   = plan_start[0];
+        role_synth_second  = plan_second[0];
         role_raw           = 1'b0;
         role_synth         = 1'b0;
         role_synth_entry   = 3'd0;
@@ -308,6 +329,8 @@ module edf_pass (
                 role_synth         = 1'b1;
                 role_synth_entry   = i[2:0];
                 role_synth_has_raw = plan_raw[i];
+                role_synth_start   = plan_start[i];
+                role_synth_second  = plan_second[i];
             end
             if (plan_active[i] && plan_last[i]) begin
                 role_kept_only  = 1'b1;
@@ -319,7 +342,13 @@ module edf_pass (
     wire [13:0] synth_j       = plan_pass[role_synth_entry];
     wire [13:0] synth_quarter = plan_quarter[role_synth_entry];
     wire        synth_known   = plan_known[role_synth_entry];
-    wire        synth_j_small = synth_j < 14'd2;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (role_synth_start == (synth_j == 14'd0));
+            assert (role_synth_second == (synth_j == 14'd1));
+        end
+    end
 
     // Row range of the synthesised strip, held a cycle, and its ends a cycle
     // later. The row count and row sources are written from these two
@@ -404,7 +433,7 @@ module edf_pass (
     // Coarse window slot of raw row G-4 is (4-frame cycles + 1) mod 5, and
     // synthesised row lo+r sits (2 + min(j, 2) - r) slots before it.
     wire [2:0] plan_raw_slot = (cycle_mod5 == 3'd4) ? 3'd0 : cycle_mod5 + 3'd1;
-    wire [2:0] synth_back    = synth_j_small ? synth_j[2:0] + 3'd2 : 3'd4;
+    wire [2:0] synth_back    = role_synth_start ? 3'd2 : role_synth_second ? 3'd3 : 3'd4;
 
     function [2:0] slot_back;
         input [2:0] slot;
@@ -458,9 +487,17 @@ module edf_pass (
 
     wire plan_bank = !issue_bank;
 
-    wire        plan_slot0     = role_kept_only || (role_synth && !synth_j_small) || (role_synth && (synth_j == 14'd1));
+    wire        plan_slot0     = role_kept_only || (role_synth && !role_synth_start);
     wire [2:0]  plan_slot0_entry = role_kept_only ? role_kept_entry : role_synth_entry;
-    wire        plan_top       = role_synth && (synth_j == 14'd0);
+    wire        plan_top       = role_synth && role_synth_start;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (synth_back == ((synth_j < 14'd2) ? synth_j[2:0] + 3'd2 : 3'd4));
+            assert (plan_slot0 == (role_kept_only || (role_synth && (synth_j >= 14'd2)) || (role_synth && (synth_j == 14'd1))));
+        end
+    end
+
     wire [2:0]  plan_ring7     = add_mod7(frame_mod7, 3'd2);
     wire [4:0]  plan_ring21    = add_mod21(frame_mod21, 5'd16);
 
@@ -2280,13 +2317,22 @@ module edf_pass (
     // ------------------------------------------------------------------------
 
     // The plan bank is written at plan_take, so the slot settings pass the
-    // written values through in that cycle.
+    // written values through in that cycle. The plan's roles come late, so
+    // the decisions below are made for the stored settings and for each
+    // value of the plan's two slot bits, which only select at the end.
     wire       plan_writes_fresh     = plan_take && (plan_bank == fresh_bank_ahead);
-    wire       kept_pop_setting      = plan_writes_fresh ? plan_slot0 : config_kept_pop[fresh_bank_ahead];
-    wire       kept_only_setting     = plan_writes_fresh ? role_kept_only : config_kept_only[fresh_bank_ahead];
-    wire [3:0] slot_valid_setting    = plan_writes_fresh ? {{3{role_synth}}, plan_slot0} : config_slot_valid[fresh_bank_ahead];
-    wire       fresh_kept_pop_ahead  = kept_pop_setting && !kept_only_setting;
-    wire [3:0] fresh_slots_ahead     = slot_valid_setting & {3'b111, !kept_only_setting};
+    wire       stored_kept_only      = config_kept_only[fresh_bank_ahead];
+    wire       stored_kept_pop       = config_kept_pop[fresh_bank_ahead] && !stored_kept_only;
+    wire [3:0] stored_slots          = config_slot_valid[fresh_bank_ahead] & {3'b111, !stored_kept_only};
+    wire       plan_kept_pop         = role_synth && !role_synth_start && !role_kept_only;
+    wire       fresh_kept_pop_ahead  = plan_writes_fresh ? plan_kept_pop : stored_kept_pop;
+    wire [3:0] fresh_slots_ahead     = plan_writes_fresh ? {{3{role_synth}}, plan_kept_pop} : stored_slots;
+
+    always @(posedge clk) begin
+        if (reset_n && plan_writes_fresh) begin
+            assert (plan_kept_pop == (plan_slot0 && !role_kept_only));
+        end
+    end
 
     // Room of each slot after this cycle's writes and takes
     reg  [3:0] room_ahead;
@@ -2307,12 +2353,35 @@ module edf_pass (
                                     : kept_go ? kept_word_left - 5'd1 : kept_word_left;
     wire       kept_drop_clear      = !kept_start_now && (kept_drop <= 3'd1);
     wire       fresh_drop_clear     = !fresh_start_now && (fresh_drop <= 3'd1);
-    wire       fresh_go_ahead       = (fresh_count_next >= 4'd5) && fresh_drop_clear
-                                      && (!fresh_kept_pop_ahead || ((kept_count_next >= 6'd5) && kept_drop_clear))
-                                      && ((room_ahead & fresh_slots_ahead) == fresh_slots_ahead);
-    wire       kept_go_ahead        = (kept_word_left_ahead != 5'd0) && (kept_count_next >= 6'd5) && kept_drop_clear
-                                      && !fresh_kept_pop_ahead && room_ahead[0];
-    wire       kept_start_ahead     = (fresh_go_ahead && fresh_kept_pop_ahead) || kept_go_ahead;
+    wire       fresh_fill_ready     = (fresh_count_next >= 4'd5) && fresh_drop_clear;
+    wire       kept_fill_ready      = (kept_count_next >= 6'd5) && kept_drop_clear;
+    wire       kept_word_ready      = (kept_word_left_ahead != 5'd0) && kept_fill_ready && room_ahead[0];
+
+    // Stored settings
+    wire       fresh_go_stored      = fresh_fill_ready && (!stored_kept_pop || kept_fill_ready)
+                                      && ((room_ahead & stored_slots) == stored_slots);
+    wire       kept_start_stored    = stored_kept_pop ? fresh_go_stored : kept_word_ready;
+
+    // Settings being written, for each value of plan_kept_pop
+    wire       fresh_room_plan      = !role_synth || (room_ahead[3:1] == 3'b111);
+    wire       fresh_go_pop         = fresh_fill_ready && kept_fill_ready && room_ahead[0] && fresh_room_plan;
+    wire       fresh_go_alone       = fresh_fill_ready && fresh_room_plan;
+    wire       fresh_go_plan        = plan_kept_pop ? fresh_go_pop : fresh_go_alone;
+    wire       kept_start_plan      = plan_kept_pop ? fresh_go_pop : kept_word_ready;
+
+    wire       fresh_go_ahead       = plan_writes_fresh ? fresh_go_plan : fresh_go_stored;
+    wire       kept_start_ahead     = plan_writes_fresh ? kept_start_plan : kept_start_stored;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (fresh_go_ahead == ((fresh_count_next >= 4'd5) && fresh_drop_clear
+                                       && (!fresh_kept_pop_ahead || ((kept_count_next >= 6'd5) && kept_drop_clear))
+                                       && ((room_ahead & fresh_slots_ahead) == fresh_slots_ahead)));
+            assert (kept_start_ahead == ((fresh_go_ahead && fresh_kept_pop_ahead)
+                                         || ((kept_word_left_ahead != 5'd0) && (kept_count_next >= 6'd5) && kept_drop_clear
+                                             && !fresh_kept_pop_ahead && room_ahead[0])));
+        end
+    end
 
     // A go is never followed by a go, so each group copy loads the decision
     // only when it is clear itself
@@ -2984,6 +3053,15 @@ module edf_pass (
     reg [1:0]  place_head_stored;
     reg [3:0]  finished_fill [0:1];
 
+    // The finished queue is a ring, so that a take moves only the head and
+    // never the entries. Head and tail are one-hot, one copy per group of
+    // loads (low data half, high data half, address and stamps). Each copy
+    // turns from its own value, so that synthesis keeps them apart. The
+    // write strobes of the entries are registered a cycle ahead.
+    reg [3:0]  finished_head [0:1][0:2];
+    reg [3:0]  finished_tail [0:1][0:2];
+    reg [3:0]  finished_write [0:1][0:2];
+
     // New in-place words of a macro (of the working choice), their order
     // among this cycle's words and the first of them, and the count of the
     // idle choice
@@ -3027,16 +3105,36 @@ module edf_pass (
             wire       place_head_idle  = place_stored[g] || (place_idle_count[g] != 3'd0);
             wire       place_head_valid = late_idle ? place_head_idle : place_head_work;
             wire [72:0] place_head      = place_head_stored[g] ? place_entry[g][0] : place_first[g];
+
+            // Head and second entry of the finished ring
+            reg  [72:0] finished_first;
+            reg  [7:0]  finished_first_ready;
+            reg  [7:0]  finished_second_ready;
+
+            always @(*) begin
+                finished_first        = 73'd0;
+                finished_first_ready  = 8'd0;
+                finished_second_ready = 8'd0;
+                for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                    finished_first[31:0]  = finished_first[31:0] | ({32{finished_head[g][0][i]}} & finished_entry[g][i][31:0]);
+                    finished_first[63:32] = finished_first[63:32] | ({32{finished_head[g][1][i]}} & finished_entry[g][i][63:32]);
+                    finished_first[72:64] = finished_first[72:64] | ({9{finished_head[g][2][i]}} & finished_entry[g][i][72:64]);
+                    finished_first_ready  = finished_first_ready | ({8{finished_head[g][2][i]}} & finished_ready[g][i]);
+                    finished_second_ready = finished_second_ready
+                                            | ({8{finished_head[g][2][(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]}} & finished_ready[g][i]);
+                end
+            end
+
             wire        pixel_stored     = finished_stored[g];
             wire        pixel_head_valid = pixel_stored || pixel_valid[g];
-            wire [72:0] pixel_head       = finished_fill[g][0] ? finished_entry[g][0] : {pixel_address[g], pixel_data[g]};
+            wire [72:0] pixel_head       = finished_fill[g][0] ? finished_first : {pixel_address[g], pixel_data[g]};
 
             // Ready compares of this cycle's heads, the form against which
             // place_blocked is checked
             wire [7:0] place_new_ready = tick_place[g];
-            wire [3:0] after_pixel     = {later(place_ready[g][0], finished_ready[g][0]),
+            wire [3:0] after_pixel     = {later(place_ready[g][0], finished_first_ready),
                                           later(place_ready[g][0], pixel_ready_stamp[g]),
-                                          later(place_new_ready, finished_ready[g][0]),
+                                          later(place_new_ready, finished_first_ready),
                                           later(place_new_ready, pixel_ready_stamp[g])};
             wire [2:0] after_stored    = {later(place_ready[g][0], extract_ready_stamp[g]),
                                           later(place_ready[g][0], wait_entry[g][0][14:7]),
@@ -3180,7 +3278,7 @@ module edf_pass (
                     assert (finished_fill[g] == ~(4'hf << finished_count[g]));
                     assert (take_place[g] == (place_head_valid
                                               && (!pixel_head_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
-                                                                              pixel_stored ? finished_ready[g][0] : pixel_ready_stamp[g]))
+                                                                              pixel_stored ? finished_first_ready : pixel_ready_stamp[g]))
                                               && (!pending_valid || !later(place_stored[g] ? place_ready[g][0] : tick + 8'd2,
                                                                            pending_ready))));
                     for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
@@ -3221,43 +3319,60 @@ module edf_pass (
                 end
             end
 
-            // Finished queue after a pixel take and without one. The take
-            // depends on frame_work_next, so it only picks at the flops.
-            reg [72:0] finished_taken [0:QUEUE_DEPTH-1];
-            reg [72:0] finished_held [0:QUEUE_DEPTH-1];
-            reg [7:0]  stamp_taken [0:QUEUE_DEPTH-1];
-            reg [7:0]  stamp_held [0:QUEUE_DEPTH-1];
-
-            always @(*) begin
-                for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    finished_taken[i] = finished_entry[g][i];
-                    stamp_taken[i]    = finished_ready[g][i];
-                    finished_held[i]  = finished_entry[g][i];
-                    stamp_held[i]     = finished_ready[g][i];
-                    if (i + 1 < finished_count[g]) begin
-                        finished_taken[i] = finished_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                        stamp_taken[i]    = finished_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
-                    end else if (pixel_valid[g] && (i + 1 == finished_count[g])) begin
-                        finished_taken[i] = {pixel_address[g], pixel_data[g]};
-                        stamp_taken[i]    = pixel_ready_stamp[g];
-                    end
-                    if (pixel_valid[g] && (i == finished_count[g])) begin
-                        finished_held[i] = {pixel_address[g], pixel_data[g]};
-                        stamp_held[i]    = pixel_ready_stamp[g];
-                    end
-                end
-            end
-
             always @(posedge clk) begin
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                     place_entry[g][i] <= take_place_work ? entry_taken[i] : entry_held[i];
                     place_ready[g][i] <= take_place_work ? ready_taken[i] : ready_held[i];
                 end
+            end
+
+            // Finished ring: the new pixel word goes to the tail, and a take
+            // only turns the head
+            always @(posedge clk) begin
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    finished_entry[g][i] <= late_idle ? (take_pixel_idle ? finished_taken[i] : finished_held[i])
-                                                      : (take_pixel_work ? finished_taken[i] : finished_held[i]);
-                    finished_ready[g][i] <= late_idle ? (take_pixel_idle ? stamp_taken[i] : stamp_held[i])
-                                                      : (take_pixel_work ? stamp_taken[i] : stamp_held[i]);
+                    if (finished_write[g][0][i]) begin
+                        finished_entry[g][i][31:0] <= pixel_data[g][31:0];
+                    end
+                    if (finished_write[g][1][i]) begin
+                        finished_entry[g][i][63:32] <= pixel_data[g][63:32];
+                    end
+                    if (finished_write[g][2][i]) begin
+                        finished_entry[g][i][72:64] <= pixel_address[g];
+                        finished_ready[g][i]        <= pixel_ready_stamp[g];
+                    end
+                end
+            end
+
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    for (i = 0; i < 3; i = i + 1) begin
+                        finished_head[g][i]  <= 4'b0001;
+                        finished_tail[g][i]  <= 4'b0001;
+                        finished_write[g][i] <= 4'b0000;
+                    end
+                end else begin
+                    for (i = 0; i < 3; i = i + 1) begin
+                        if (take_pixel[g]) begin
+                            finished_head[g][i] <= {finished_head[g][i][2:0], finished_head[g][i][3]};
+                        end
+                        if (pixel_valid[g]) begin
+                            finished_tail[g][i] <= {finished_tail[g][i][2:0], finished_tail[g][i][3]};
+                        end
+                        finished_write[g][i] <= {4{extract_valid[g]}}
+                                                & (pixel_valid[g] ? {finished_tail[g][i][2:0], finished_tail[g][i][3]}
+                                                                  : finished_tail[g][i]);
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    for (i = 0; i < 3; i = i + 1) begin
+                        assert (finished_head[g][i] == finished_head[g][0]);
+                        assert (finished_tail[g][i] == finished_tail[g][0]);
+                        assert (finished_write[g][i] == ({4{pixel_valid[g]}} & finished_tail[g][0]));
+                    end
+                    assert (finished_tail[g][0] == (({finished_head[g][0], finished_head[g][0]} << finished_count[g]) >> 4));
                 end
             end
 
@@ -3277,9 +3392,9 @@ module edf_pass (
             assign place_candidate[1] = tick_place[g];
             assign place_candidate[2] = place_ready[g][0];
             assign place_candidate[3] = tick_place[g] + 8'd1;
-            assign pixel_candidate[0] = finished_ready[g][1];
+            assign pixel_candidate[0] = finished_second_ready;
             assign pixel_candidate[1] = pixel_ready_stamp[g];
-            assign pixel_candidate[2] = finished_ready[g][0];
+            assign pixel_candidate[2] = finished_first_ready;
             assign pixel_candidate[3] = extract_ready_stamp[g];
 
             // Oldest pixel word of the next cycle. With none in the pipeline
@@ -3397,7 +3512,7 @@ module edf_pass (
             assert (step_now == input_step);
             assert (step_begin == (frame_work && (input_time == 7'd0)));
             assert (pass_begin == (frame_work && (input_time == 7'd0) && (input_step == 3'd0)));
-            assert (plan_time == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd0)));
+            assert (plan_load == {8{frame_work && (input_period == 5'd31) && (input_cycle == 5'd0)}});
             assert (plan_take == (frame_work && (input_period == 5'd31) && (input_cycle == 5'd1)));
             assert (plan_cycle_base == frame_number[15:2] - 14'd6);
             assert (step_next == input_step_next);
