@@ -249,17 +249,12 @@ module edf_input (
     reg [1:0] window_plane;
     reg       next_last;
     reg [2:0] slot_number;
-    reg       work_held;
 
-    // The frame number moves on after cycle 191 when that frame works. Its
-    // flag is taken from a register of frame_work_next, because the flag
-    // does not change between cycle 191 of one frame and cycle 190 of the
-    // next, and the count then stays off the path from the frame decision.
     wire       even_turn_next    = ahead_pair_cycle && !ahead_turn[0];
     wire       odd_turn_next     = ahead_pair_cycle && ahead_turn[0];
     wire [2:0] window_slot_next  = {ahead_period[0], ahead_turn[1], ahead_iota[1]};
     wire [1:0] window_plane_next = ahead_period[2:1];
-    wire [2:0] slot_number_next  = (next_last && work_held) ? slot_number + 3'd1 : slot_number;
+    wire [2:0] slot_number_next  = (next_last && frame_work_next) ? slot_number + 3'd1 : slot_number;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -269,7 +264,6 @@ module edf_input (
             window_plane   <= 2'd0;
             next_last      <= 1'b0;
             slot_number    <= 3'd0;
-            work_held      <= 1'b0;
         end else begin
             slot_even_turn <= even_turn_next;
             slot_odd_turn  <= odd_turn_next;
@@ -277,7 +271,6 @@ module edf_input (
             window_plane   <= window_plane_next;
             next_last      <= ahead_last;
             slot_number    <= slot_number_next;
-            work_held      <= frame_work_next;
         end
     end
 
@@ -319,27 +312,23 @@ module edf_input (
     wire fill_at_head      = fill_pointer == head_pointer;
     wire fill_at_following = fill_pointer == head_following;
 
-    // Next state is computed four times from registers, for a cycle without
-    // a beat (outcomes 0 and 2) or with one (1 and 3), for an idle slot
-    // (0 and 1) or a working one (2 and 3). in_valid and frame_work_next
-    // then only select between them at the flip-flops. The work flag counts
-    // only in cycle 191, where it is the next frame's, decided in cycle 190.
+    // Head entry without a beat
+    wire [39:0] kept_beat0 = pop ? view_beat0[head_following] : head_beat0;
+    wire [39:0] kept_beat1 = pop ? view_beat1[head_following] : head_beat1;
+    wire [39:0] kept_beat2 = pop ? view_beat2[head_following] : head_beat2;
+    wire [1:0]  kept_plane = pop ? view_plane[head_following] : head_plane;
+    wire [2:0]  kept_pair  = pop ? view_pair[head_following] : head_pair;
+    wire [2:0]  kept_ring  = pop ? view_ring[head_following] : head_ring;
+
+    // Next state is computed twice from registers, for a cycle without a
+    // beat (outcome 0) and one with a beat (outcome 1), so that in_valid
+    // only selects between them at the flip-flops.
     genvar o;
 
     generate
-        for (o = 0; o < 4; o = o + 1) begin : g_outcome
-            wire pop_here = pop_work || (pop_idle && (o < 2));
-
-            // Head entry without a beat
-            wire [39:0] kept_beat0 = pop_here ? view_beat0[head_following] : head_beat0;
-            wire [39:0] kept_beat1 = pop_here ? view_beat1[head_following] : head_beat1;
-            wire [39:0] kept_beat2 = pop_here ? view_beat2[head_following] : head_beat2;
-            wire [1:0]  kept_plane = pop_here ? view_plane[head_following] : head_plane;
-            wire [2:0]  kept_pair  = pop_here ? view_pair[head_following] : head_pair;
-            wire [2:0]  kept_ring  = pop_here ? view_ring[head_following] : head_ring;
-
-            wire taken      = (o % 2 == 1) && in_ready;
-            wire head_fill  = taken && (pop_here ? fill_at_following : fill_at_head);
+        for (o = 0; o < 2; o = o + 1) begin : g_outcome
+            wire taken      = (o == 1) && in_ready;
+            wire head_fill  = taken && (pop ? fill_at_following : fill_at_head);
             wire head_fill0 = head_fill && (receive_sub == 2'd0);
             wire head_fill1 = head_fill && (receive_sub == 2'd1);
             wire head_fill2 = head_fill && (receive_sub == LAST_SUB);
@@ -365,7 +354,7 @@ module edf_input (
             // an idle slot are therefore registered apart and gated by the
             // flag in their own cycle.
             wire       pair_done     = taken && pair_end;
-            wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, pop_here};
+            wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, pop};
 
             wire       pair_slot_next = plane_next[0] ? even_turn_next : odd_turn_next;
             wire [2:0] lead_next      = slot_number_next - ring_next;
@@ -385,12 +374,10 @@ module edf_input (
             wire [3:0] work_next     = {4{pop_work_next}} & plane_select;
             wire [3:0] idle_next     = {4{pop_idle_next}} & plane_select;
 
-            wire [3:0] held_next  = held_beats + {3'd0, taken} - (pop_here ? 4'd3 : 4'd0);
+            wire [3:0] held_next  = held_beats + {3'd0, taken} - (pop ? 4'd3 : 4'd0);
             wire       ready_next = config_valid && (held_next < BUFFER_BEATS);
         end
     endgenerate
-
-    wire [1:0] head_outcome = {frame_work_next, in_valid};
 
     // The copy loads entry 0 while the head pointer is held in reset, because
     // the entries are kept through a reset and the ports show entry 0.
@@ -401,61 +388,39 @@ module edf_input (
             head_plane  <= view_plane[0];
             head_pair   <= view_pair[0];
             head_ring   <= view_ring[0];
+        end else if (in_valid) begin
+            head_data_a <= g_outcome[1].data_a_next;
+            head_data_b <= g_outcome[1].data_b_next;
+            head_plane  <= g_outcome[1].plane_next;
+            head_pair   <= g_outcome[1].pair_next;
+            head_ring   <= g_outcome[1].ring_next;
         end else begin
-            case (head_outcome)
-                2'd0: begin
-                    head_data_a <= g_outcome[0].data_a_next;
-                    head_data_b <= g_outcome[0].data_b_next;
-                    head_plane  <= g_outcome[0].plane_next;
-                    head_pair   <= g_outcome[0].pair_next;
-                    head_ring   <= g_outcome[0].ring_next;
-                end
-                2'd1: begin
-                    head_data_a <= g_outcome[1].data_a_next;
-                    head_data_b <= g_outcome[1].data_b_next;
-                    head_plane  <= g_outcome[1].plane_next;
-                    head_pair   <= g_outcome[1].pair_next;
-                    head_ring   <= g_outcome[1].ring_next;
-                end
-                2'd2: begin
-                    head_data_a <= g_outcome[2].data_a_next;
-                    head_data_b <= g_outcome[2].data_b_next;
-                    head_plane  <= g_outcome[2].plane_next;
-                    head_pair   <= g_outcome[2].pair_next;
-                    head_ring   <= g_outcome[2].ring_next;
-                end
-                default: begin
-                    head_data_a <= g_outcome[3].data_a_next;
-                    head_data_b <= g_outcome[3].data_b_next;
-                    head_plane  <= g_outcome[3].plane_next;
-                    head_pair   <= g_outcome[3].pair_next;
-                    head_ring   <= g_outcome[3].ring_next;
-                end
-            endcase
+            head_data_a <= g_outcome[0].data_a_next;
+            head_data_b <= g_outcome[0].data_b_next;
+            head_plane  <= g_outcome[0].plane_next;
+            head_pair   <= g_outcome[0].pair_next;
+            head_ring   <= g_outcome[0].ring_next;
         end
     end
 
-    // The pop flags and buffer counts keep all four outcomes, and in_valid
-    // and frame_work_next of the previous cycle pick one after the
-    // flip-flops. A mux in front of these flip-flops would be merged into
-    // the decision logic by the synthesis, and the two late signals would
-    // then pass the whole decision.
+    // The pop flags and buffer counts keep both outcomes, and in_valid of
+    // the previous cycle picks one after the flip-flops. A mux in front of
+    // these flip-flops would be merged into the decision logic by the
+    // synthesis, and in_valid would then pass the whole decision.
     reg        beat_seen;
-    reg        work_seen;
-    reg  [3:0] pop_work_outcome;
-    reg  [3:0] pop_idle_outcome;
-    reg  [3:0] write_work_outcome [0:3];
-    reg  [3:0] write_idle_outcome [0:3];
-    reg  [2:0] complete_outcome [0:3];
-    reg  [3:0] held_outcome [0:3];
-    reg  [3:0] ready_outcome;
+    reg  [1:0] pop_work_outcome;
+    reg  [1:0] pop_idle_outcome;
+    reg  [3:0] write_work_outcome [0:1];
+    reg  [3:0] write_idle_outcome [0:1];
+    reg  [2:0] complete_outcome [0:1];
+    reg  [3:0] held_outcome [0:1];
+    reg  [1:0] ready_outcome;
     integer    c;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             beat_seen <= 1'b0;
-            work_seen <= 1'b0;
-            for (c = 0; c < 4; c = c + 1) begin
+            for (c = 0; c < 2; c = c + 1) begin
                 pop_work_outcome[c]   <= 1'b0;
                 pop_idle_outcome[c]   <= 1'b0;
                 write_work_outcome[c] <= 4'd0;
@@ -466,47 +431,30 @@ module edf_input (
             end
         end else begin
             beat_seen             <= in_valid;
-            work_seen             <= frame_work_next;
             pop_work_outcome[0]   <= g_outcome[0].pop_work_next;
             pop_work_outcome[1]   <= g_outcome[1].pop_work_next;
-            pop_work_outcome[2]   <= g_outcome[2].pop_work_next;
-            pop_work_outcome[3]   <= g_outcome[3].pop_work_next;
             pop_idle_outcome[0]   <= g_outcome[0].pop_idle_next;
             pop_idle_outcome[1]   <= g_outcome[1].pop_idle_next;
-            pop_idle_outcome[2]   <= g_outcome[2].pop_idle_next;
-            pop_idle_outcome[3]   <= g_outcome[3].pop_idle_next;
             write_work_outcome[0] <= g_outcome[0].work_next;
             write_work_outcome[1] <= g_outcome[1].work_next;
-            write_work_outcome[2] <= g_outcome[2].work_next;
-            write_work_outcome[3] <= g_outcome[3].work_next;
             write_idle_outcome[0] <= g_outcome[0].idle_next;
             write_idle_outcome[1] <= g_outcome[1].idle_next;
-            write_idle_outcome[2] <= g_outcome[2].idle_next;
-            write_idle_outcome[3] <= g_outcome[3].idle_next;
             complete_outcome[0]   <= g_outcome[0].complete_next;
             complete_outcome[1]   <= g_outcome[1].complete_next;
-            complete_outcome[2]   <= g_outcome[2].complete_next;
-            complete_outcome[3]   <= g_outcome[3].complete_next;
             held_outcome[0]       <= g_outcome[0].held_next;
             held_outcome[1]       <= g_outcome[1].held_next;
-            held_outcome[2]       <= g_outcome[2].held_next;
-            held_outcome[3]       <= g_outcome[3].held_next;
             ready_outcome[0]      <= g_outcome[0].ready_next;
             ready_outcome[1]      <= g_outcome[1].ready_next;
-            ready_outcome[2]      <= g_outcome[2].ready_next;
-            ready_outcome[3]      <= g_outcome[3].ready_next;
         end
     end
 
-    wire [1:0] seen = {work_seen, beat_seen};
-
-    assign pop_work       = pop_work_outcome[seen];
-    assign pop_idle       = pop_idle_outcome[seen];
-    assign write_work     = write_work_outcome[seen];
-    assign write_idle     = write_idle_outcome[seen];
-    assign complete_pairs = complete_outcome[seen];
-    assign held_beats     = held_outcome[seen];
-    assign in_ready       = ready_outcome[seen];
+    assign pop_work       = pop_work_outcome[beat_seen];
+    assign pop_idle       = pop_idle_outcome[beat_seen];
+    assign write_work     = write_work_outcome[beat_seen];
+    assign write_idle     = write_idle_outcome[beat_seen];
+    assign complete_pairs = complete_outcome[beat_seen];
+    assign held_beats     = held_outcome[beat_seen];
+    assign in_ready       = ready_outcome[beat_seen];
 
     assign pair_write   = write_work | (write_idle & {4{!slot_work}});
     assign pair_address = {3'b000, head_ring, head_pair};
@@ -629,7 +577,6 @@ module edf_input (
             assert (window_plane == next_period[2:1]);
             assert (slot_number == next_number);
             assert (slot_work == next_work);
-            assert (!next_last || (work_held == frame_work_next));
             assert (held_beats <= BUFFER_BEATS);
             assert (receive_state == receive_check);
             assert (held_beats == held_check);
