@@ -53,6 +53,7 @@ module edf_pass (
     integer i;
     integer g2;
     genvar  g;
+    genvar  outcome;
 
     // ========================================================================
     // Time in the pass
@@ -1062,11 +1063,6 @@ module edf_pass (
         end
     end
 
-    wire [2:0] event_step_ahead    = step_begin_next ? step_next : event_step;
-    wire       event_raw_ahead     = step_begin_next ? config_raw[next_bank] : event_raw;
-    wire [3:0] event_columns_ahead = step_begin_next ? (((step_next == 3'd0) || (step_next == 3'd6)) ? 4'd4 : 4'd8)
-                                                     : event_columns;
-
     // ========================================================================
     // Word completion of the synthesised rows
     // ========================================================================
@@ -1185,16 +1181,31 @@ module edf_pass (
             wire       last_cycle = (event_step == 3'd6) ? (input_time == 7'd47) : (input_time == 7'd119);
             wire       time_check = frame_work && event_raw && in_step && !last_cycle && soon_ok;
 
-            // Time window of the column, a cycle ahead
-            wire [6:0] spaced_ahead = (event_step_ahead == 3'd0) ? SPACED_FIRST
-                                    : (event_step_ahead == 3'd6) ? SPACED_TAIL : SPACED_STEP;
-            wire [6:0] soon_ahead   = input_time_next + 7'd1;
-            wire       last_ahead   = (event_step_ahead == 3'd6) ? (input_time_next == 7'd47) : (input_time_next == 7'd119);
+            // Time window of the column, a cycle ahead, for each value of
+            // frame_work_next, which comes from afar and only selects at
+            // the flop
+            wire [6:0] soon_ahead = input_time_next + 7'd1;
+            wire [1:0] time_for;
             reg        column_time;
 
+            for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : g_work
+                wire       works_in      = input_frame_end ? (outcome == 1) : frame_work;
+                wire       works_step    = frame_end_now ? (outcome == 1) : work_now;
+                wire       begins        = works_step && step_soon;
+                wire [2:0] step_ahead    = begins ? step_next : event_step;
+                wire       raw_ahead     = begins ? config_raw[next_bank] : event_raw;
+                wire [3:0] columns_ahead = begins ? (((step_next == 3'd0) || (step_next == 3'd6)) ? 4'd4 : 4'd8)
+                                                  : event_columns;
+                wire [6:0] spaced_ahead  = (step_ahead == 3'd0) ? SPACED_FIRST
+                                         : (step_ahead == 3'd6) ? SPACED_TAIL : SPACED_STEP;
+                wire       last_ahead    = (step_ahead == 3'd6) ? (input_time_next == 7'd47) : (input_time_next == 7'd119);
+
+                assign time_for[outcome] = works_in && raw_ahead && (COLUMN < columns_ahead) && !last_ahead
+                                           && ((step_ahead == 3'd6) || (soon_ahead >= ORIGIN)) && (soon_ahead >= spaced_ahead);
+            end
+
             always @(posedge clk) begin
-                column_time <= input_work_next && event_raw_ahead && (COLUMN < event_columns_ahead) && !last_ahead
-                               && ((event_step_ahead == 3'd6) || (soon_ahead >= ORIGIN)) && (soon_ahead >= spaced_ahead);
+                column_time <= frame_work_next ? time_for[1] : time_for[0];
             end
 
             wire [1:0] words_soon = column_words(word_read_next, g[2:0]);
@@ -3040,9 +3051,23 @@ module edf_pass (
         end
     endfunction
 
+    function automatic two_or_more;
+        input [5:0] flags;
+        integer     k;
+        reg         seen;
+        begin
+            seen        = 1'b0;
+            two_or_more = 1'b0;
+            for (k = 0; k < 6; k = k + 1) begin
+                two_or_more = two_or_more || (seen && flags[k]);
+                seen        = seen || flags[k];
+            end
+        end
+    endfunction
+
     localparam QUEUE_DEPTH = 4;
 
-    reg [72:0] place_entry [0:1][0:QUEUE_DEPTH-1];
+    reg [5:0]  place_order [0:1][0:QUEUE_DEPTH-1];
     reg [7:0]  place_ready [0:1][0:QUEUE_DEPTH-1];
     reg [2:0]  place_count [0:1];
     reg [72:0] finished_entry [0:1][0:QUEUE_DEPTH-1];
@@ -3090,6 +3115,22 @@ module edf_pass (
         end
     end
 
+    // Queued in-place words are kept by word number, and the queue holds
+    // only the one-hot word number, so that the take and the queue order
+    // stay off the 73-bit words. A word is written in the cycle its column
+    // is ready, whether it waits or leaves at once.
+    reg [72:0] place_saved [0:1][0:5];
+
+    always @(posedge clk) begin
+        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+            for (i = 0; i < 6; i = i + 1) begin
+                if (inplace_work[2*i+g2]) begin
+                    place_saved[g2][i] <= place_word[g2][i];
+                end
+            end
+        end
+    end
+
     wire        push_valid [0:1];
     wire [72:0] push_word [0:1];
     wire        take_place [0:1];
@@ -3104,7 +3145,16 @@ module edf_pass (
             wire       place_head_work  = place_stored[g] || (place_in_count[g] != 3'd0);
             wire       place_head_idle  = place_stored[g] || (place_idle_count[g] != 3'd0);
             wire       place_head_valid = late_idle ? place_head_idle : place_head_work;
-            wire [72:0] place_head      = place_head_stored[g] ? place_entry[g][0] : place_first[g];
+            reg  [72:0] place_saved_head;
+
+            always @(*) begin
+                place_saved_head = 73'd0;
+                for (i = 0; i < 6; i = i + 1) begin
+                    place_saved_head = place_saved_head | ({73{place_order[g][0][i]}} & place_saved[g][i]);
+                end
+            end
+
+            wire [72:0] place_head = place_head_stored[g] ? place_saved_head : place_first[g];
 
             // Head and second entry of the finished ring
             reg  [72:0] finished_first;
@@ -3182,8 +3232,8 @@ module edf_pass (
             reg                   hit_held;
             reg [QUEUE_DEPTH-1:0] load_taken;
             reg [QUEUE_DEPTH-1:0] load_held;
-            reg [72:0]            word_taken [0:QUEUE_DEPTH-1];
-            reg [72:0]            word_held [0:QUEUE_DEPTH-1];
+            reg [5:0]             word_taken [0:QUEUE_DEPTH-1];
+            reg [5:0]             word_held [0:QUEUE_DEPTH-1];
 
             always @(*) begin
                 for (e = 0; e < 6; e = e + 1) begin
@@ -3193,15 +3243,15 @@ module edf_pass (
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                     load_taken[i] = 1'b0;
                     load_held[i]  = 1'b0;
-                    word_taken[i] = 73'd0;
-                    word_held[i]  = 73'd0;
+                    word_taken[i] = 6'd0;
+                    word_held[i]  = 6'd0;
                     for (e = 0; e < 6; e = e + 1) begin
                         hit_taken     = inplace_work[2*e+g] && (place_stay[e] == i[3:0] + 4'd1);
                         hit_held      = inplace_work[2*e+g] && (place_stay[e] == i[3:0]);
                         load_taken[i] = load_taken[i] || hit_taken;
                         load_held[i]  = load_held[i] || hit_held;
-                        word_taken[i] = word_taken[i] | ({73{hit_taken}} & place_word[g][e]);
-                        word_held[i]  = word_held[i] | ({73{hit_held}} & place_word[g][e]);
+                        word_taken[i] = word_taken[i] | ({6{hit_taken}} & (6'd1 << e));
+                        word_held[i]  = word_held[i] | ({6{hit_held}} & (6'd1 << e));
                     end
                 end
             end
@@ -3294,19 +3344,19 @@ module edf_pass (
 
             // Entries after a take (shift, then the new words one lower) and
             // without one
-            reg [72:0] entry_taken [0:QUEUE_DEPTH-1];
-            reg [72:0] entry_held [0:QUEUE_DEPTH-1];
+            reg [5:0]  entry_taken [0:QUEUE_DEPTH-1];
+            reg [5:0]  entry_held [0:QUEUE_DEPTH-1];
             reg [7:0]  ready_taken [0:QUEUE_DEPTH-1];
             reg [7:0]  ready_held [0:QUEUE_DEPTH-1];
 
             always @(*) begin
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    entry_taken[i] = place_entry[g][i];
+                    entry_taken[i] = place_order[g][i];
                     ready_taken[i] = place_ready[g][i];
-                    entry_held[i]  = place_entry[g][i];
+                    entry_held[i]  = place_order[g][i];
                     ready_held[i]  = place_ready[g][i];
                     if (i + 1 < place_count[g]) begin
-                        entry_taken[i] = place_entry[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
+                        entry_taken[i] = place_order[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
                         ready_taken[i] = place_ready[g][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
                     end else if (load_taken[i]) begin
                         entry_taken[i] = word_taken[i];
@@ -3321,8 +3371,27 @@ module edf_pass (
 
             always @(posedge clk) begin
                 for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-                    place_entry[g][i] <= take_place_work ? entry_taken[i] : entry_held[i];
+                    place_order[g][i] <= take_place_work ? entry_taken[i] : entry_held[i];
                     place_ready[g][i] <= take_place_work ? ready_taken[i] : ready_held[i];
+                end
+            end
+
+            // A word number is never written again while its word waits
+            reg [5:0] place_waiting;
+
+            always @(*) begin
+                place_waiting = 6'd0;
+                for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                    if ((i < place_count[g]) && ((i != 0) || !take_place[g])) begin
+                        place_waiting = place_waiting | place_order[g][i];
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert ((inplace_work[g +: 11] & {place_waiting[5], 1'b0, place_waiting[4], 1'b0, place_waiting[3], 1'b0,
+                                                      place_waiting[2], 1'b0, place_waiting[1], 1'b0, place_waiting[0]}) == 11'd0);
                 end
             end
 
@@ -3456,11 +3525,68 @@ module edf_pass (
 
             wire waits_soon = pending_soon && waits_later;
 
+            // The same decision for none, one, and two or more new in-place
+            // words. The new words come late (from event_paced and the done
+            // words), so they only pick one of the three at the flop.
+            wire [5:0] new_work = {inplace_work[g+10], inplace_work[g+8], inplace_work[g+6],
+                                   inplace_work[g+4], inplace_work[g+2], inplace_work[g]};
+            wire [5:0] new_idle = {inplace_idle[g+10], inplace_idle[g+8], inplace_idle[g+6],
+                                   inplace_idle[g+4], inplace_idle[g+2], inplace_idle[g]};
+            wire       new_any  = late_idle ? (new_idle != 6'd0) : (new_work != 6'd0);
+            wire       new_two  = late_idle ? two_or_more(new_idle) : two_or_more(new_work);
+            wire [2:0] blocked_for;
+
+            for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : g_outcome
+                wire       any          = outcome >= 1;
+                wire       two          = outcome >= 2;
+                wire       take         = (place_stored[g] || any) && !place_blocked;
+                wire       stored_next  = take ? ((place_count[g] > 3'd1) || ((place_count[g] == 3'd1) && any) || two)
+                                               : ((place_count[g] != 3'd0) || any);
+                wire       second_next  = take && (place_count[g] > 3'd1);
+                wire       first_new    = take ? (((place_count[g] == 3'd1) && any) || ((place_count[g] == 3'd0) && two))
+                                               : ((place_count[g] == 3'd0) && any);
+                wire [3:0] place_choice = !stored_next ? 4'b1000
+                                          : second_next ? 4'b0001
+                                          : first_new ? 4'b0010 : 4'b0100;
+                wire       pixel_take   = !take && pixel_head_valid;
+                wire       pixel_next   = (finished_count[g] + {2'd0, pixel_valid[g]} - {2'd0, pixel_take}) != 3'd0;
+                wire       pixel_again  = pixel_take && (finished_count[g] > 3'd1);
+                wire       pixel_first  = pixel_valid[g] && (finished_count[g] == (pixel_take ? 3'd1 : 3'd0));
+                wire [3:0] pixel_choice = !pixel_next ? 4'b1000
+                                          : pixel_again ? 4'b0001
+                                          : pixel_first ? 4'b0010 : 4'b0100;
+                reg        behind;
+                reg        waits;
+
+                always @(*) begin
+                    behind = 1'b0;
+                    waits  = 1'b0;
+                    for (i = 0; i < 4; i = i + 1) begin
+                        for (e = 0; e < 4; e = e + 1) begin
+                            behind = behind || (place_choice[i] && pixel_choice[e] && pixel_later[4*i+e]);
+                        end
+                        for (e = 0; e < 3; e = e + 1) begin
+                            waits = waits || (place_choice[i] && pending_pick[e] && pending_later[3*i+e]);
+                        end
+                    end
+                end
+
+                assign blocked_for[outcome] = ((pixel_next || extract_valid[g]) && behind) || (pending_soon && waits);
+            end
+
+            wire blocked_next = new_two ? blocked_for[2] : new_any ? blocked_for[1] : blocked_for[0];
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (blocked_next == ((pixel_head_soon && behind_soon) || waits_soon));
+                end
+            end
+
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
                     place_blocked <= 1'b0;
                 end else begin
-                    place_blocked <= (pixel_head_soon && behind_soon) || waits_soon;
+                    place_blocked <= blocked_next;
                 end
             end
 
