@@ -293,8 +293,8 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Partly fixed, open. Every unit now registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. The pass's paths from ``frame_work_next`` and ``kept_drop``, a register of the coming count that synthesis shares between level 1 and level 2, and the input sequencer's path from ``in_valid`` remain (``runs/timing_rtl.rst``).
-     - place-frame-4 to place-frame-8; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences).
+     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. A third round took the pass's queue decisions after ``frame_work_next`` and its window fills, level 2's pick, level 1's look-ahead and lifting, the input port and the detail unit's pack decodes to registers: -5.689 ns and 1,782 failing endpoints (place-frame-9, with the keep-out below F1). A fourth round registered level 2's plane requests a cycle early, gave the selector an adder per entry, split the detail unit's high sum, and turned the pass's plan time into per-entry strobes and its finished and in-place queues into forms where a take moves only heads: -3.495 ns, 507 failing endpoints and 366 below the gate (place-frame-17, with the placer's stop and the detours round F1). The frame counter's fanout into the pass and input units, the pass's take and ``wait_count`` paths remain. The branch's mutant draw catches 24 of 30 against 26 (row F15), so main keeps the earlier RTL (``runs/timing_rtl.rst``).
+     - place-frame-4 to place-frame-17; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
    * - F9
      - low
      - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
@@ -308,10 +308,30 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Partly closed. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). Detailed routing with the keep-out has not been run.
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (overflow 2,270 and 253, of which 1,495 and 87 over F1, on the same netlist).
+     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6.
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
-     - Closed. Level 1's look-ahead registers are written in always blocks marked keep, which stops the merge in this Yosys (a keep attribute on the register's declaration does not). Every copy that must stay apart in another unit is written so too.
-     - place-frame-8 (merged); the flow's synthesis of the second RTL round (synth-frame-4) has ``u_level1.lead_iota``, ``u_level1.ahead_*`` and ``u_level2.ahead_*`` as flops of their own.
+     - Fixed on branch ``rtl-timing``. Level 1's look-ahead registers are written in always blocks marked keep, which stops the merge in this Yosys (a keep attribute on the register's declaration does not). Every copy that must stay apart in another unit is written so too. Main's RTL has no such register.
+     - place-frame-8 (merged); the flow's synthesis of the third RTL round (synth-frame-4) has ``u_level1.lead_iota``, ``u_level1.ahead_*`` and ``u_level2.ahead_*`` as flops of their own.
+   * - F13
+     - high
+     - Global placement of the frame netlist mostly stops short of its overflow target of 0.10 at a target density of 0.60. Most runs detected a divergence near iteration 480 to 500 and went back to a snapshot at an overflow of 0.21 to 0.23 (place-frame-4, place-frame-8, place-frame-9, place-under-2); place-under-1 reached 0.10 at iteration 543. Two runs detected none and ran the 5,000 iterations at an overflow of about 0.23 to 0.25 with the wire length oscillating around 7e7 um, and their units ended mixed over the die (place-under-3, -13.138 ns; place-frame-10 on the branch's commit 8fbbef1, -11.269 ns).
+     - Worked round on branch ``rtl-timing``, cause not known. The netlist of place-frame-10 at a target density of 0.66 detected the divergence at iteration 500 again and kept that snapshot (overflow 0.174). The place stage now uses a target density of 0.66, which leaves 11 points above the 55% that the movable cells fill after the macros and blockages, and stops the placer at an overflow of 0.20, where every frame placement had diverged. Legalisation takes the rest. place-frame-11 stopped at iteration 489 (overflow 0.199) with -4.425 ns and 1,421 failing endpoints, against -11.269 ns for place-frame-10. A density map at 50 um tiles of a placement stopped at 0.25 shows 3.2% of the cell area over the target, so the placer's overflow lies in its own small bins rather than in a few crowded regions.
+     - place-frame-4 to place-frame-11, place-under-1 to place-under-3, place-d66-1 (density 0.66), gpl-probe-1 (density map).
+   * - F14
+     - medium
+     - The pass's time stamp compare ``later`` was a static function with a local variable, called from several continuous assignments. In a SystemVerilog reading the calls share that variable, so Yosys's ``check`` of the ``read_slang`` model found conflicting drivers on ``later.gap``, ``later.first`` and a candidate net (24 problems), and the mutation check could neither prove survivors equivalent (an ABC assertion on a signal defined twice) nor look for unused differences.
+     - Fixed on branch ``rtl-timing``: the function is automatic. The same check then finds no problem, and the mutation check proved two drawn mutants equivalent and replaced them (mutants-rtl-timing-4). Main's RTL has no such function.
+     - Yosys ``check`` after ``read_slang``, ``proc`` and ``flatten`` (24 problems before, 0 after); mutants-rtl-timing-3 and -4.
+   * - F15
+     - high
+     - On branch ``rtl-timing`` six of the 30 drawn mutants survive the top-level bench, against the four that the bar allows: a carry bit of the position activity, the input sequencer's idle pop, a slot class of the plane memory, and three terms of the pass's window and in-place queue. No better test catches them. Worked through the RTL and the model, none can change an output: the carry bit needs two magnitudes of 4,096 that 10-bit pixels cannot give together, the pop and the class term are redundant with the schedule, and the pass terms need a queue occupancy or a spacing that the schedule never reaches. The command proved two other mutants equivalent but left these undecided within its time limit.
+     - Open. Main keeps the RTL of b17c1db, whose draw catches 27 of 30. The evidence for the three pass terms is counters in simulation (every bench run, 11 seeds of the random tests and 270 random strip sequences), not a proof. Neither the design nor the draw is changed to remove a survivor.
+     - mutants-rtl-timing-4 to -6; counters of each survivor's trigger in the bench and in random strips; searches over pixel patches with the model for the carry bit.
+   * - F16
+     - medium
+     - The selector's fine and coarse compares feed its best-value queues straight, with no register for the result. The hysteresis of ECO 1 therefore changes the next state of 104 registers, every best value and plane of both queues, and the ECO stage copies their cones: about 840 new cells before repair, against the revision's goal of 150 added cells (130 on the sequential RTL, where the compare's result was a register of its own).
+     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required; the cost of the patch on the frame database has not been measured by the command, because no ECO 1 run reached its end there.
+     - eco1-frame-1 to eco1-frame-3 (``runs/eco_revisions.rst``).

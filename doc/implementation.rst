@@ -229,11 +229,22 @@ logic, up to 2 mm from F0, and each of the 64 read data nets of F0 needed a
 repair buffer (place-frame-4, -0.51 ns on that path). With the band no such
 net has a buffer (place-trial-1, +0.99 ns).
 
+Logic straight south of F1 that talks to the members on its north pin
+edge takes its nets across the macro, where global route has no vertical
+capacity (review row F11). A soft placement blockage therefore covers the
+column below F1 from the core edge up to the macro, 150 um short of each of
+its corners (``f1_keepout_margin``). The placer keeps its cells out of it,
+and repair buffers may still stand in it. The floorplan check holds the
+placed design to this blockage. On the branch netlist of place-frame-8 it
+cut the global route probe's overflow from 2,270 to 253, of which 87 over
+F1 (``runs/place_trials.rst``).
+
 Global placement
 ----------------
 
 Global placement is neither timing nor routability driven, and runs once at
-a target density of 0.60. On the frame netlist the routability mode held the
+a target density of 0.66, which leaves 11 points above the 55% that the
+movable cells fill once the macros and blockages are taken off. On the frame netlist the routability mode held the
 overflow at 0.21 for over 2,000 iterations, and the timing-driven mode runs
 the electrical repair over about 223,000 nets inside the placer at every
 timing step (place-frame-1). Without the timing-driven mode the placer adds
@@ -246,7 +257,19 @@ The placement diverges near its end. In place-frame-4 the overflow reached
 (GPL-0324) and went back to its snapshot of iteration 473 at an overflow of
 0.227. Detailed placement after the repair moves the cells by 3.5 um on
 average (220.7 um at most) and adds 4% to the wire length, so the snapshot
-is kept. The cause of the divergence is not known.
+is kept. The cause of the divergence is not known. Every later frame
+placement diverged at an overflow of about 0.2 too, and two ran all 5,000
+iterations without going back and left the units mixed over the die
+(review row F13). The placer is therefore stopped at an overflow of 0.20,
+and legalisation takes the rest (place-frame-11: iteration 489).
+
+After the scan chains are stitched, every net with pins both north and
+south of F1, all within its width, gets two ``sg13g2_buf_4`` beside the
+nearer end of F1, one at its north corner and one at its south corner.
+The pins on the far side from the driver hang on the second buffer. Global
+route cannot leave a net's box, so without them such a net had no way
+round the macro (review row F11). On the branch netlist 217 nets took
+detours, and the global route probe fell from 1,072 to 583 (place-frame-12).
 
 Electrical repair
 -----------------
@@ -506,6 +529,11 @@ the built tree the repair did not end its first ten iterations in 7 minutes
 (cts-frame-2), nor in 10 minutes without buffer removal (cts-frame-3).
 Hold is repaired as before, and cts-frame-4 inserted 6,878 hold buffers
 for -0.025 ns of hold at the fast corner and 0.050 ns at the slow one.
+The ECO round's and the finish's detailed routes end after 20 iterations,
+as the route stage's does. On the frame netlist their violations lay at F1
+and stopped falling after the tenth iteration (gds-frame-5), and the first
+GDS of the frame RTL was made from the routed database without the ECO
+stage (final-frame-1, ``runs/signoff_frame.rst``).
 
 The last run of each stage on each netlist is given in the following table.
 The clock tree and route runs of the frame netlist were made on

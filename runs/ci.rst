@@ -328,3 +328,64 @@ same propagation, which was not measured.
 Five runs of the same placement stage gave the same positions, but 12 to
 19 cells differed in orientation, so ``optimize_mirroring`` does not repeat
 exactly.
+
+A later rehearsal (ci-frame-7, ``.ci/run`` on
+a fresh clone of commit 20d5749 with an empty HOME, 6 threads) passed in
+24 min 12 s, beside a 4-thread sign-off run of the frame RTL's final
+database. Its bench carries the 72-row extremes strip:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 431 s      (all: 27 of 30, control: 19 of 20)
+   FOUR STATE PASS
+   real	24m11.646s
+
+
+With the keep-out below F1 in the placement stage, a rehearsal on a fresh
+clone of commit 166ec7f with an empty HOME and 6 threads (ci-frame-8)
+passed in 1,288 s, or 21 min 28 s, beside two sign-off runs, two unit
+timing jobs and a DRC deck. The floorplan check found 0 misses on the
+globally placed database, the new keep-out row included:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 497 s      (all: 27 of 30, control: 19 of 20)
+   FOUR STATE PASS
+   check_floorplan: 0 misses
+   CI rc=0 seconds=1288
+
+With the placer's stop at an overflow of 0.20 and its density of 0.66, a
+rehearsal on a fresh clone of commit fb11eb4 with an empty HOME and 6
+threads (ci-frame-9) passed in 1,618 s, or 26 min 58 s. The machine was
+busier than for the earlier rehearsals: an ECO stage on the frame
+database (6 threads) and the full placement of the same netlist
+(4 threads) ran beside it for most of the time. The CI build stops after
+global placement, so the detours of the place stage do not run in it:
+
+.. code-block:: text
+
+   global_place: WNS -353.550 ns, TNS -21145117.136 ns without wires, cell area 7170240 um2, 222208 instances
+   check_floorplan: 0 misses
+   PASS  bench        14 of 14 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 474 s      (all: 27 of 30, control: 19 of 20)
+   rc=0 elapsed=1618
+
+That is over the 25 minutes of the target. The earlier rehearsals took
+21 to 24 minutes beside lighter loads, and the time of a run on an idle
+machine with this commit was not measured.
+
+On an idle machine, a rehearsal on a fresh clone of commit 1d66bc1 with an
+empty HOME and 6 threads (ci-frame-10) passed in 1,068 s, or 17 min 48 s:
+
+.. code-block:: text
+
+   check_floorplan: 0 misses
+   PASS  bench        14 of 14 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 48 s
+   PASS  mutants      2 of 2 items passed, 390 s      (all: 27 of 30, control: 19 of 20)
+   rc=0 elapsed=1068

@@ -221,6 +221,21 @@ overflow than they removed. The nets across F1 come from logic that talks
 to F1's pins from the south, so the next step is on the placement of the
 fused unit and of the repair buffers, with the frame netlist's new RTL.
 
+F1 beside F0
+------------
+
+With the reworked RTL of branch ``rtl-timing`` (netlist of place-frame-7),
+F1 was also placed at the north edge beside F0, in R0 with its pins facing
+the hub, so that both fused macros have all their partners to the south
+(place-f1-north, commit 38f9653 with the trial's floorplan and band
+changes, not kept). No net then crossed F1, but 102 crossed the lowest
+plane macros P1b and P3b, whose partners now lay further north. The
+placement was worse than with F1 in the centre (WNS -10.214 ns against
+-8.112 ns, 299,140 instances against 271,572, the difference in repair
+buffers), and its global route probe was stopped after 40 minutes in its
+fifth extra iteration, without a figure. The centre place of F1 that the
+plan gives stays.
+
 Keep-out south of F1
 --------------------
 
@@ -250,11 +265,97 @@ full width, 600 um deep                  place-under-3   -13.138    5,447  not r
 =======================================  ==============  =========  =====  ===============  ========  ==========
 
 The full-width column split the pass into two halves 784 um apart, whose
-nets then took repair buffers across the gap, and the 600 um deep block
-made a wall that the pass's nets ran round. The column 150 um short of
+nets then took repair buffers across the gap. The global placement of the
+600 um deep block did not converge (5,000 iterations at an overflow of
+about 0.23, review row F13), so its figures judge nothing. The column 150 um short of
 F1's corners keeps nearly all of the gain with less of the split: the
 flow takes it (``f1_keepout_margin``), and the floorplan check holds the
 placed design to it (seen to fail on place-frame-8 and on the full-width
 trial). The worst paths of all three placements are the pass's paths
 from ``frame_work_next``, which the second RTL round changes, so the
 timing figures of this table judge the shapes only against each other.
+
+The keep-out was then taken through the clock tree and global route with
+the third RTL round of the branch (place-frame-9, cts-frame-6,
+groute-frame-4). Global route overflowed by 2,379, against 5,665 without
+the keep-out (groute-frame-3), but 1,767 of it still lies over F1, from
+123 nets that cross the macro's full height. Among them are F1's captured
+read data, which leave the capture flops on F1's north pin edge for the
+pass south of it. F1 is written from the hub and read by the pass, so
+some of its nets must round its corners whatever the keep-out, and the
+corners' edges over the macro carry the rest of the overflow at capacity
+0. Detailed routing of this database has not been run.
+
+Stop and density of the placer
+------------------------------
+
+Every frame placement since place-frame-4 detected a divergence of the
+placer once its overflow had fallen to about 0.2, and went back to a
+snapshot there, or ran all 5,000 iterations without going back
+(place-frame-10, review row F13). A placement of the branch's netlist
+stopped at an overflow of 0.25 (gpl-probe-1) was mapped in tiles of
+50 um: only 3.2% of the cell area stood above the target density, spread
+over the die, so the overflow lies in the placer's own bins of 9.3 x 5.8
+um and not in a few crowded regions. The stage therefore stops the placer
+at an overflow of 0.20 and leaves the rest to legalisation, at a target
+density of 0.66, which leaves 11 points above the 55% that the movable
+cells fill (place-frame-11, commit d22e978, 4 threads): iteration 489,
+-4.425 ns, 1,421 failing endpoints, against -11.269 ns and 7,676 for
+place-frame-10 at 0.60 without the stop.
+
+Detours round F1
+----------------
+
+In the probe of place-frame-11 (groute-probe-7), 25 nets still had
+guides across F1's interior on Metal2 or Metal4, where the macro leaves no
+track. Global route cannot leave a net's box, so a net whose pins north
+and south of F1 all lie within its width has no way round. The place
+stage now gives each such net two buffers beside the nearer end of F1,
+one at each corner, and hangs the pins on the far side on the second
+one. Each leg then runs along an edge of the macro or down its end.
+
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+Variant                                        Placement       WNS (ns)   Fail    Probe            Overflow  Capacity 0  Crossing
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+no detours                                     place-frame-11  -4.425     1,421   groute-probe-7   1,072     784         25
+detour buffers at the corners (217 nets)       place-frame-12  -4.425     1,419   groute-probe-8   583       364         9
+rows 15 um clear, 30% strips at F1's ends      place-frame-13  -4.665     1,608   groute-probe-9   688       431         12
+=============================================  ==============  =========  ======  ===============  ========  ==========  =========
+
+All three used the synthesis of commit d22e978 and 4 threads; the probes
+ran without the clock tree. The crossing column counts the nets whose
+Metal2 or Metal4 guides span F1's interior 40 um clear of its edges. The
+buffers at the corners halved the overflow at no cost in slack, and the
+flow keeps them (commit f0b810c). Spreading them away from the macro,
+with strips of 30% density beside its ends, gave more overflow and less
+slack, and was not kept. In every variant most of what remains lies at
+F1's north-east corner (about 390 of it in the 250 um tile there), where
+F1's pin edge, the fused members and level 2 meet, in horizontal edges of
+the top gcell rows over the macro. The probes do not show whether
+detailed routing clears it.
+
+Main's netlist (RTL of b17c1db) was placed with the same stage
+(place-frame-18, 4 threads): the placer stopped at iteration 484, 134
+nets took detours, and the slack stayed where it was (-11.118 ns and
+11,853 failing endpoints, against -11.247 ns and 11,864 for
+place-frame-6). Its global route probe (groute-probe-11) overflows by
+107, 39 of it on edges of capacity 0, against 595 for place-frame-6
+without the keep-out and the detours (groute-probe-1).
+
+The clock tree and global route of place-frame-18 (cts-frame-7,
+groute-frame-5, 6 threads) gave:
+
+.. code-block:: text
+
+   clk   registers  58856  latency min 6.038 mean 6.423 max 6.998  skew 0.960 ns (slow, late)
+   cts: setup WNS -12.250 ns TNS -72257.690 ns (slow), hold WNS 0.025 ns TNS 0.000 ns (fast), 0.057 ns (slow), cell area 8571194 um2
+   groute: overflow 531, setup WNS -11.743 ns TNS -66209.484 ns (slow), hold WNS -0.652 ns TNS -16.568 ns (fast), -0.802 ns (slow)
+
+Global route after the tree overflows by 531, 246 of it on edges of
+capacity 0, against 1,122 for main's first pass (groute-frame-1), and
+all of it within 250 um of F1. Six nets still have guides across F1's
+interior, four of them wire buffers that the repair put beside F1's east
+end, and the edges at F1's ends and pin edge carry the rest, shared by
+repair buffers, tie nets, the detours, F1's read data and some clock nets.
+The probe before the tree had read 107, so the tree and the diodes at the
+macro pins add most of what is left. Detailed routing was not run.

@@ -114,6 +114,14 @@ place-f1-r0,b17c1db,place,-9.915,-53955.968,,726,,7889358,F1 turned to R0 (pins 
 place-frame-7,38f9653,place,-8.112,-9460.812,,,,8007203,RTL with registered slot decodes in every unit (synth 218454 cells; 60369 flops); 2622 failing endpoints (11864 before); floorplan check 0 misses
 gds-frame-5,059cef7,eco,,,,,,,ECO stage on route-frame-1 (8 threads): hold repair added 2027 buffers and rerouted 9161 nets; detailed route violations 1527 -> 549 by iteration 14 then 659 at 17 to 20; stopped in the 21st of 64 iterations after about 2 h as not converging
 place-frame-8,b0c4839,place,-6.526,-4997.412,,,,8065157,second RTL round (pass level 2 input sequencer); synth 223520 cells; 2246 failing endpoints
+mutants-rtl-timing-1,b0c4839,mutants,,,,,,,reworked RTL: all draw 24 of 30 (26 needed) control 15 of 20; with the 72-row extremes strip (9d66f65) 25 of 30; main keeps the RTL of b17c1db
+place-f1-north,38f9653,place,-10.214,-24766.302,,,,8595332,F1 at the north edge beside F0 (R0) with the reworked netlist; no net across F1 but 102 across P1b and P3b; groute probe stopped after 40 min; not kept
+final-frame-1,b17c1db,final,-22.856,-158453.496,-0.569,,,8378438,final stage on route-frame-1's database without the ECO stage (scripts of 059cef7; 8 threads); GDS streamed; scan shift passes (58936 flops on 8 chains); floorplan check 0 misses
+signoff-frame-1,b17c1db,signoff,,,,,,,full signoff run on final-frame-1 (-j 6) ended by the out-of-memory killer after 42 min; design bench structure placement equiv coverage crossings pass; size open; antenna fails (50 nets)
+ci-frame-7,20d5749,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a 4-thread signoff run: passed in 24 min 12 s; mutants all 27 of 30 control 19 of 20; four-state floorplan check and early run pass
+cts-frame-5,b0c4839,cts,-7.491,-6800.365,-0.319,,,8784590,branch rtl-timing on place-frame-8 (6 threads): clk skew 0.918 ns over 60721 registers; hold repair left -0.319 ns fast
+groute-frame-3,b0c4839,groute,-6.854,-7056.575,-2.770,5665,,,branch rtl-timing: overflow 5665 all over and around F1
+signoff-frame-2,b17c1db,signoff,-22.856,,-0.758,,,,timing macros grid routing power ir rtl project groups on final-frame-1 (-j 4): grid passes; timing reports written for func slow typ fast and shift slow fast; ended with the session
 groute-probe-2,b0c4839,groute,,,,2270,,,global route probe of place-frame-8 without the tree (3 threads): 1495 of the overflow on edges of capacity 0 over F1
 groute-probe-3,b0c4839,groute,,,,5573,,,global route probe of cts-frame-5 (3 threads): overflow over and around F1
 groute-probe-4,b0c4839,groute,,,,891,,,the probe of groute-probe-3 with TopMetal1 open to signals (3 threads): TopMetal1 at 4.8% use; a measure of the cause only since signals stay on Metal1 to Metal5
@@ -121,4 +129,41 @@ place-under-1,b0c4839,place,-8.557,-6926.293,,,,8139748,uncommitted trial: soft 
 groute-probe-5,b0c4839,groute,,,,106,,,global route probe of place-under-1 (3 threads): 32 on edges of capacity 0
 place-under-2,b0c4839,place,-7.054,-6340.321,,,,8107753,uncommitted trial: soft keep-out below F1 150 um short of each corner down to the core edge (3 threads); 2231 failing endpoints; taken into the flow
 groute-probe-6,b0c4839,groute,,,,253,,,global route probe of place-under-2 (3 threads): 87 on edges of capacity 0
-place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); 5447 failing endpoints; not kept
+place-under-3,b0c4839,place,-13.138,-13453.659,,,,8950112,uncommitted trial: soft keep-out below F1 over its full width and 600 um deep (3 threads); global placement did not converge (5000 iterations; overflow about 0.23); 5447 failing endpoints; not kept
+synth-frame-4,ba8c603,synth,,,,,,9008138,branch rtl-timing third RTL round (pass queue decisions and window fills; level 2 pick; level 1 look-ahead kept apart and lifting; input port; detail pack decodes) (5 threads): 229076 cells without buffers and ties; 477806 with them
+place-frame-9,ba8c603,place,-5.689,-4643.782,,,,8247620,branch rtl-timing third RTL round with the keep-out below F1 (6 threads): 1782 failing endpoints; 287415 instances; floorplan check 0 misses
+mutants-rtl-timing-2,ba8c603,mutants,,,,,,,third RTL round: bench and coverage pass; all draw 24 of 30 (26 needed) and control 18 of 20; survivors as in mutants-rtl-timing-1 plus one in the input unit's idle-slot pop
+cts-frame-6,ba8c603,cts,-8.180,-5881.125,-0.242,,,8971994,branch rtl-timing on place-frame-9 (6 threads): clk skew 0.884 ns over 61787 registers with latency 6.663 to 7.547 ns
+groute-frame-4,ba8c603,groute,-8.296,-5222.772,-1.058,2379,,,branch rtl-timing with the keep-out below F1 (6 threads): 1767 of the overflow on edges of capacity 0 over F1 from 123 nets (F1's captured read data to the pass and repair buffers on them)
+ci-frame-8,166ec7f,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside sign-off runs and a DRC deck: passed in 1288 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses with the keep-out below F1
+mutants-rtl-timing-3,8fbbef1,mutants,,,,,,,third RTL round with the pass's in-place queue and the level 1 arithmetic: bench and coverage pass; all draw 24 of 30 and control 17 of 20; the command could not try the survivors for equivalence (yosys-abc assertion) or for unused differences (a loop or a net with two drivers in its model; Yosys's check of the RTL finds none)
+place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,branch rtl-timing with the pass's in-place queue and the level 1 arithmetic (5 threads): global placement did not converge (5000 Nesterov iterations, overflow about 0.25, HPWL 7.8e7 um against 1.7e7 um at the snapshot of place-under-2) and left the units mixed over the die; 7676 failing endpoints, 336625 instances; figures not usable to judge the RTL
+place-d66-1,8fbbef1,place,-4.387,-832.382,,,,8226491,uncommitted trial on the netlist of place-frame-10 with a target density of 0.66 (4 threads): divergence detected at iteration 500 and that snapshot kept (overflow 0.174); 1364 failing endpoints; 283878 instances
+signoff-frame-3,6d2bd01,signoff,-22.856,,-0.758,,58,,final-frame-1 checked group by group (-j 2 each; largest process 19.6 GB in drc): pass on parasitics corners exceptions constrained clocks sdc macros power ir mutants lock bench goals (strip_row_lane_cycles 384); fail on electrical drc rtl lvs (1 short); open on slack routing; record gives no figure when split; gatesim not finished
+handoff-3,9c54e24,handoff,-22.856,,-0.758,,,,views of final-frame-1 (linked) on 2 threads: every view written and read back with 0 misses in 19 min 18 s (4.3 GB); model minus flat at slow: input setup +0.537 hold +0.325 ns; output setup -0.048 hold +0.039 ns; flat equals signoff-frame-3; input setup -1.773 ns slow and input hold -0.017 ns fast in flat timing
+mutants-rtl-timing-4,4b545ea,mutants,,,,,,,the pass's time stamp compare made an automatic function (review row F14): the survivors' proofs now run and replaced 2 drawn mutants as equivalent; all draw 24 of 30 and control 18 of 20; bench and coverage pass
+gpl-probe-1,8fbbef1,place,,,,,,,global placement alone stopped at overflow 0.25 (4 threads) with a density map in 50 um tiles: 3.2% of the cell area above a density of 0.60
+place-frame-11,d22e978,place,-4.425,-854.897,,,,8228532,target density 0.66 and a stop at overflow 0.20 (iteration 489) (4 threads): 1421 failing endpoints; 283980 instances; synthesis 228496 cells without buffers and ties; floorplan check 0 misses
+groute-probe-7,d22e978,groute,,,,1072,,,global route probe of place-frame-11 (3 threads): 784 on edges of capacity 0; 25 nets with guides across F1's interior
+place-frame-12,f0b810c,place,-4.425,-842.883,,,,8217935,detour buffers round F1 on 217 nets (4 threads): 1419 failing endpoints; 283686 instances; floorplan check 0 misses
+groute-probe-8,f0b810c,groute,,,,583,,,global route probe of place-frame-12 (3 threads): 364 on edges of capacity 0; 9 nets across F1's interior; most of the rest at F1's north-east corner
+place-frame-13,45070f4,place,-4.665,-1007.472,,,,8218130,detour buffers in rows 15 um clear of F1 on 225 nets and strips of 30% density beside F1's ends (4 threads): 1608 failing endpoints; not kept
+groute-probe-9,45070f4,groute,,,,688,,,global route probe of place-frame-13 (4 threads): 431 on edges of capacity 0; 12 nets across F1's interior; not kept
+place-frame-14,7402d85,place,-5.394,-2159.053,,,,8258224,fourth RTL round without the pass: level 2 requests and lowpass ports; selector adders per entry; detail high sum; input by Shannon on in_valid and frame_work_next (4 threads): 1853 failing endpoints (1486 below -0.42 ns); synthesis 230356 cells without buffers and ties; floorplan check 0 misses
+mutants-rtl-timing-5,7402d85,mutants,,,,,,,all draw 25 of 30 (2 others proved equivalent) control 19 of 20; bench and coverage pass; the ten bench runs took 47 s in all on the loaded machine
+place-frame-15,ee6b1fb,place,-4.564,-521.781,,,,8207863,fourth round with the pass's plan load strobes go decisions from stored flags and finished queue as a ring (4 threads): 891 failing endpoints (531 below -0.42 ns); 282575 instances
+place-frame-16,9922d25,place,-3.540,-482.791,,,,8206109,as place-frame-15 with the input sequencer back to its third-round form (4 threads): 698 failing endpoints; synthesis 228047 cells without buffers and ties
+place-frame-17,abc0bfe,place,-3.495,-533.688,,,,8152028,as place-frame-16 with the pass's in-place words by word number and place_blocked per count of new words (4 threads): 507 failing endpoints (366 below -0.42 ns); 276756 instances; 181 nets round F1; synthesis 223203 cells without buffers and ties
+groute-probe-10,abc0bfe,groute,,,,679,,,global route probe of place-frame-17 (3 threads): 380 on edges of capacity 0; most at F1's north-east corner
+mutants-rtl-timing-6,abc0bfe,mutants,,,,,,,all draw 24 of 30 (2 others proved equivalent) control 16 of 20; the six survivors of d22e978 analysed as unable to change an output; bench and coverage pass; the ten bench runs took 55 s in all on the loaded machine
+place-frame-18,937573e,place,-11.118,-66890.347,,,,7879471,main's RTL (synthesis 214904 cells without buffers and ties) with the placer's stop at 0.20 (iteration 484) density 0.66 and the detours round F1 on 134 nets (4 threads): 11853 failing endpoints against 11864 in place-frame-6; 266347 instances; floorplan check 0 misses
+groute-probe-11,937573e,groute,,,,107,,,global route probe of place-frame-18 (4 threads): 39 on edges of capacity 0; against 595 for place-frame-6 without the keep-out and the detours (groute-probe-1)
+ci-frame-9,fb11eb4,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an ECO stage and a full placement: passed in 1618 s (over 25 min on the loaded machine); mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
+eco1-frame-1,9c54e24,eco,,,,,,,ECO 1 on final-frame-1 (6 threads): 104 changed registers; stopped after 34 min in the repair of the new nets (RSZ-3006 at a dont_touch changed register)
+eco1-frame-2,8c3e2d7,eco,,,,,,,ECO 1 on final-frame-1 with the new nets' loads freed (6 threads): repair resized 7 and added 30 buffers; trial sizing with a full parasitic estimate per trial took about 12 min a register; stopped after 4 of 104 registers and 2 h
+eco1-frame-3,35c2771,eco,,,,,,,ECO 1 on final-frame-1 with sizing by the resizer's repair of each endpoint (6 threads): segmentation fault at the third register after 64 min; new cells numbered up to 837 before repair; 44 gates swept
+cts-frame-7,937573e,cts,-12.250,-72257.690,0.025,,,8571194,main's netlist on place-frame-18 (6 threads): clk skew 0.960 ns over 58856 registers with latency 6.038 to 6.998 ns; hold met at both corners after repair
+groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1
+cts-frame-8,abc0bfe,cts,-3.688,-1223.508,-0.351,,,8894831,branch rtl-timing fourth round on place-frame-17 (8 threads): clk skew 0.921 ns over 62583 registers with latency 6.076 to 6.997 ns
+groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1
+ci-frame-10,1d66bc1,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) on an idle machine: passed in 1068 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
