@@ -555,16 +555,21 @@ module edf_detail (
                 end
             end
 
-            wire [11:0] lh_side = upper ? lh_after : lh_before;
-            wire [11:0] hl_side = upper ? hl_after : hl_before;
-            wire [11:0] hh_side = upper ? hh_after : hh_before;
+            // Both pairs are added and the parity selects the sums, so that
+            // the copy's fanout tree runs beside the adders.
+            wire [12:0] lh_with_after  = {lh_center[11], lh_center} + {lh_after[11], lh_after};
+            wire [12:0] lh_with_before = {lh_center[11], lh_center} + {lh_before[11], lh_before};
+            wire [12:0] hl_with_after  = {hl_center[11], hl_center} + {hl_after[11], hl_after};
+            wire [12:0] hl_with_before = {hl_center[11], hl_center} + {hl_before[11], hl_before};
+            wire [12:0] hh_with_after  = {hh_center[11], hh_center} + {hh_after[11], hh_after};
+            wire [12:0] hh_with_before = {hh_center[11], hh_center} + {hh_before[11], hh_before};
 
             always @(posedge clk) begin
                 lh_outer[t]    <= {lh_before[11], lh_before} + {lh_after[11], lh_after};
                 hh_outer[t]    <= {hh_before[11], hh_before} + {hh_after[11], hh_after};
-                lh_pair[t]     <= {lh_center[11], lh_center} + {lh_side[11], lh_side};
-                hl_pair[t]     <= {hl_center[11], hl_center} + {hl_side[11], hl_side};
-                hh_pair[t]     <= {hh_center[11], hh_center} + {hh_side[11], hh_side};
+                lh_pair[t]     <= upper ? lh_with_after : lh_with_before;
+                hl_pair[t]     <= upper ? hl_with_after : hl_with_before;
+                hh_pair[t]     <= upper ? hh_with_after : hh_with_before;
                 lh_six[t]      <= (lh_center_wide <<< 2) + (lh_center_wide <<< 1);
                 hl_middle[t]   <= hl_center;
                 hh_middle[t]   <= hh_center;
@@ -602,8 +607,6 @@ module edf_detail (
     reg signed [15:0] low_band  [0:3];
     reg signed [16:0] high_part [0:3];
     reg signed [16:0] high_rest [0:3];
-    reg signed [15:0] low_round [0:3];
-    reg signed [16:0] high_round[0:3];
 
     generate
         for (t = 0; t < 4; t = t + 1) begin : g_band
@@ -626,31 +629,59 @@ module edf_detail (
                     high_part[t] <= hl_middle_wide <<< 3;
                     high_rest[t] <= -(hh_pair_wide <<< 1);
                 end
-                low_round[t]  <= low_band[t] + 16'sd4;
-                high_round[t] <= high_part[t] + high_rest[t] + 17'sd4;
             end
         end
     endgenerate
 
-    // The highpass sums over the row trees are added in stage 3 straight
-    // from the band parts, so that in stage 4 they only cross to their
-    // loads, which are placed far from the band logic. Each tree's rounding
-    // becomes two carry bits: (p + r + 4) >>> 3 equals
-    // (p >>> 3) + (r >>> 3) + ((p mod 8 + r mod 8 + 4) >> 3).
-    reg signed [14:0] high_sum [0:1];
+    // The sums over the row trees are split between stages 3 and 4, so that
+    // neither stage holds a whole carry chain and either can take the wire
+    // from the band logic to the row logic, which are placed far apart.
+    // Stage 3 reduces the four highpass parts to two vectors in carry-save
+    // form and adds their low seven bits, and stage 4 adds the upper bits
+    // with that carry. The lowpass sum is split at bit 5 in the same way.
+    // Each tree's rounding becomes a carry bit: (p + r + 4) >>> 3 equals
+    // (p >>> 3) + (r >>> 3) + ((p mod 8 + r mod 8 + 4) >> 3), which is at
+    // most 1 because p is a multiple of 4, and (b + 4) >>> 3 equals
+    // (b >>> 3) + b[2], since |b| stays below 2^14.
+    reg [6:0] high_lower [0:1];
+    reg       high_carry [0:1];
+    reg [7:0] high_upper [0:1];
+    reg [7:0] high_upper_carry [0:1];
+    reg [4:0] low_lower  [0:1];
+    reg [1:0] low_carry  [0:1];
+    reg [8:0] low_upper  [0:1];
 
     generate
-        for (t = 0; t < 2; t = t + 1) begin : g_high_sum
+        for (t = 0; t < 2; t = t + 1) begin : g_tree_sum
             wire [14:0] part_first   = {high_part[2*t][16], high_part[2*t][16:3]};
             wire [14:0] rest_first   = {high_rest[2*t][16], high_rest[2*t][16:3]};
             wire [14:0] part_second  = {high_part[2*t+1][16], high_part[2*t+1][16:3]};
             wire [14:0] rest_second  = {high_rest[2*t+1][16], high_rest[2*t+1][16:3]};
-            wire [4:0]  round_first  = {2'b00, high_part[2*t][2:0]} + {2'b00, high_rest[2*t][2:0]} + 5'd4;
-            wire [4:0]  round_second = {2'b00, high_part[2*t+1][2:0]} + {2'b00, high_rest[2*t+1][2:0]} + 5'd4;
+            wire [3:0]  round_first  = {1'b0, high_part[2*t][2:0]} + {1'b0, high_rest[2*t][2:0]} + 4'd4;
+            wire [3:0]  round_second = {1'b0, high_part[2*t+1][2:0]} + {1'b0, high_rest[2*t+1][2:0]} + 4'd4;
+
+            // Carry-save reduction, rounding carries in the free low bits
+            wire [14:0] save_sum    = part_first ^ rest_first ^ part_second;
+            wire [14:0] save_carry  = {(part_first[13:0] & rest_first[13:0]) | (part_first[13:0] & part_second[13:0]) |
+                                       (rest_first[13:0] & part_second[13:0]), round_first[3]};
+            wire [14:0] final_sum   = save_sum ^ save_carry ^ rest_second;
+            wire [14:0] final_carry = {(save_sum[13:0] & save_carry[13:0]) | (save_sum[13:0] & rest_second[13:0]) |
+                                       (save_carry[13:0] & rest_second[13:0]), round_second[3]};
+            wire [7:0]  high_bottom = {1'b0, final_sum[6:0]} + {1'b0, final_carry[6:0]};
+
+            wire [13:0] band_first  = {low_band[2*t][15], low_band[2*t][15:3]};
+            wire [13:0] band_second = {low_band[2*t+1][15], low_band[2*t+1][15:3]};
+            wire [6:0]  low_bottom  = {2'd0, band_first[4:0]} + {2'd0, band_second[4:0]} +
+                                      {6'd0, low_band[2*t][2]} + {6'd0, low_band[2*t+1][2]};
 
             always @(posedge clk) begin
-                high_sum[t] <= part_first + rest_first + part_second + rest_second +
-                               {13'd0, round_first[4:3]} + {13'd0, round_second[4:3]};
+                high_lower[t]       <= high_bottom[6:0];
+                high_carry[t]       <= high_bottom[7];
+                high_upper[t]       <= final_sum[14:7];
+                high_upper_carry[t] <= final_carry[14:7];
+                low_lower[t]        <= low_bottom[4:0];
+                low_carry[t]        <= low_bottom[6:5];
+                low_upper[t]        <= band_first[13:5] + band_second[13:5];
             end
         end
     endgenerate
@@ -666,10 +697,10 @@ module edf_detail (
     reg signed [14:0] high_b;
 
     always @(posedge clk) begin
-        low_a  <= {low_round[0][15], low_round[0][15:3]} + {low_round[1][15], low_round[1][15:3]};
-        low_b  <= {low_round[2][15], low_round[2][15:3]} + {low_round[3][15], low_round[3][15:3]};
-        high_a <= high_sum[0];
-        high_b <= high_sum[1];
+        low_a  <= {low_upper[0] + {7'd0, low_carry[0]}, low_lower[0]};
+        low_b  <= {low_upper[1] + {7'd0, low_carry[1]}, low_lower[1]};
+        high_a <= {high_upper[0] + high_upper_carry[0] + {7'd0, high_carry[0]}, high_lower[0]};
+        high_b <= {high_upper[1] + high_upper_carry[1] + {7'd0, high_carry[1]}, high_lower[1]};
     end
 
     // ========================================================================
@@ -1154,10 +1185,28 @@ module edf_detail (
         end
     end
 
+    // Rounded band sums of stage 3 as first written
+    reg signed [15:0] low_round [0:3];
+    reg signed [16:0] high_round [0:3];
+    integer           r;
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            low_round[r]  <= low_band[r] + 16'sd4;
+            high_round[r] <= high_part[r] + high_rest[r] + 17'sd4;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset_n && checks_armed) begin
-            assert (high_sum[0] === ({high_round[0][16], high_round[0][16:3]} + {high_round[1][16], high_round[1][16:3]}));
-            assert (high_sum[1] === ({high_round[2][16], high_round[2][16:3]} + {high_round[3][16], high_round[3][16:3]}));
+            assert ({high_upper[0] + high_upper_carry[0] + {7'd0, high_carry[0]}, high_lower[0]}
+                    === ({high_round[0][16], high_round[0][16:3]} + {high_round[1][16], high_round[1][16:3]}));
+            assert ({high_upper[1] + high_upper_carry[1] + {7'd0, high_carry[1]}, high_lower[1]}
+                    === ({high_round[2][16], high_round[2][16:3]} + {high_round[3][16], high_round[3][16:3]}));
+            assert ({low_upper[0] + {7'd0, low_carry[0]}, low_lower[0]}
+                    === ({low_round[0][15], low_round[0][15:3]} + {low_round[1][15], low_round[1][15:3]}));
+            assert ({low_upper[1] + {7'd0, low_carry[1]}, low_lower[1]}
+                    === ({low_round[2][15], low_round[2][15:3]} + {low_round[3][15], low_round[3][15:3]}));
             assert (period_start == frame_start);
             assert (period_match == frame_match);
             assert (period_check == ((frame_turn == 2'd0) && (frame_iota == 3'd2)));
