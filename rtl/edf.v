@@ -98,7 +98,10 @@ module edf (
     wire [1:0]   frame_turn;
     wire [2:0]   frame_iota;
     wire         frame_work;
-    wire         frame_work_next;
+    wire         frame_work_next_input;
+    wire         frame_work_next_level1;
+    wire         frame_work_next_level2;
+    wire         frame_work_next_pass;
     wire [15:0]  frame_number;
     wire         frame_last;
 
@@ -142,7 +145,11 @@ module edf (
         .frame_turn               (frame_turn),
         .frame_iota               (frame_iota),
         .frame_work               (frame_work),
-        .frame_work_next          (frame_work_next),
+        .frame_work_next          (),
+        .frame_work_next_input    (frame_work_next_input),
+        .frame_work_next_level1   (frame_work_next_level1),
+        .frame_work_next_level2   (frame_work_next_level2),
+        .frame_work_next_pass     (frame_work_next_pass),
         .frame_number             (frame_number),
         .frame_last               (frame_last),
         .strip_table_valid        (strip_table_valid),
@@ -180,7 +187,7 @@ module edf (
         .frame_turn         (frame_turn),
         .frame_iota         (frame_iota),
         .frame_work         (frame_work),
-        .frame_work_next    (frame_work_next),
+        .frame_work_next    (frame_work_next_input),
         .frame_last         (frame_last),
         .frame_number       (frame_number[2:0]),
         .strip_start_frame  (strip_start_frame[2:0]),
@@ -226,7 +233,7 @@ module edf (
         .frame_turn              (frame_turn),
         .frame_iota              (frame_iota),
         .frame_work              (frame_work),
-        .frame_work_next         (frame_work_next),
+        .frame_work_next         (frame_work_next_level1),
         .frame_number            (frame_number),
         .frame_last              (frame_last),
         .strip_table_valid       (strip_table_valid),
@@ -274,7 +281,7 @@ module edf (
         .frame_turn              (frame_turn),
         .frame_iota              (frame_iota),
         .frame_work              (frame_work),
-        .frame_work_next         (frame_work_next),
+        .frame_work_next         (frame_work_next_level2),
         .frame_number            (frame_number),
         .frame_last              (frame_last),
         .strip_table_valid       (strip_table_valid),
@@ -425,7 +432,7 @@ module edf (
         .frame_turn              (frame_turn),
         .frame_iota              (frame_iota),
         .frame_work              (frame_work),
-        .frame_work_next         (frame_work_next),
+        .frame_work_next         (frame_work_next_pass),
         .frame_number            (frame_number),
         .strip_table_valid       (strip_table_valid),
         .strip_table_start_frame (strip_table_start_frame),

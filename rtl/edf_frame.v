@@ -26,6 +26,10 @@ module edf_frame (
     output wire [2:0]   frame_iota,
     output reg          frame_work,
     output reg          frame_work_next,
+    output reg          frame_work_next_input,
+    output reg          frame_work_next_level1,
+    output reg          frame_work_next_level2,
+    output reg          frame_work_next_pass,
     output reg  [15:0]  frame_number,
     output wire         frame_last,
 
@@ -69,15 +73,31 @@ module edf_frame (
     wire map_clear   = !map_due || map_room;
     wire next_work   = config_valid && input_clear && output_room && map_clear;
 
+    // The flag is kept once for this unit and once for each unit that
+    // reads it, so that each copy can be placed beside its loads. The block
+    // is marked keep, because synthesis merges the equal flops otherwise.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            frame_work_next <= 1'b0;
-            frame_work      <= 1'b0;
-            frame_number    <= 16'd0;
+            frame_work_next        <= 1'b0;
+            frame_work_next_input  <= 1'b0;
+            frame_work_next_level1 <= 1'b0;
+            frame_work_next_level2 <= 1'b0;
+            frame_work_next_pass   <= 1'b0;
+        end else if (decide) begin
+            frame_work_next        <= next_work;
+            frame_work_next_input  <= next_work;
+            frame_work_next_level1 <= next_work;
+            frame_work_next_level2 <= next_work;
+            frame_work_next_pass   <= next_work;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            frame_work   <= 1'b0;
+            frame_number <= 16'd0;
         end else begin
-            if (decide) begin
-                frame_work_next <= next_work;
-            end
             if (frame_last) begin
                 frame_work <= frame_work_next;
                 if (frame_work) begin
@@ -178,6 +198,10 @@ module edf_frame (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (frame_last == (frame_cycle == LAST_CYCLE));
+            assert (frame_work_next_input == frame_work_next);
+            assert (frame_work_next_level1 == frame_work_next);
+            assert (frame_work_next_level2 == frame_work_next);
+            assert (frame_work_next_pass == frame_work_next);
             assert (!strip_first || !entry_valid[table_write]);
             assert (!strip_last || entry_valid[table_receive]);
             assert (!strip_done || entry_valid[table_retire]);

@@ -249,12 +249,16 @@ module edf_input (
     reg [1:0] window_plane;
     reg       next_last;
     reg [2:0] slot_number;
+    reg       work_held;
 
+    // The slot number moves on in cycle 190, where frame_work_next still
+    // holds the flag of the running frame. Its registered copy gives the
+    // same value there and keeps the count off the frame decision's path.
     wire       even_turn_next    = ahead_pair_cycle && !ahead_turn[0];
     wire       odd_turn_next     = ahead_pair_cycle && ahead_turn[0];
     wire [2:0] window_slot_next  = {ahead_period[0], ahead_turn[1], ahead_iota[1]};
     wire [1:0] window_plane_next = ahead_period[2:1];
-    wire [2:0] slot_number_next  = (next_last && frame_work_next) ? slot_number + 3'd1 : slot_number;
+    wire [2:0] slot_number_next  = (next_last && work_held) ? slot_number + 3'd1 : slot_number;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -264,6 +268,7 @@ module edf_input (
             window_plane   <= 2'd0;
             next_last      <= 1'b0;
             slot_number    <= 3'd0;
+            work_held      <= 1'b0;
         end else begin
             slot_even_turn <= even_turn_next;
             slot_odd_turn  <= odd_turn_next;
@@ -271,6 +276,7 @@ module edf_input (
             window_plane   <= window_plane_next;
             next_last      <= ahead_last;
             slot_number    <= slot_number_next;
+            work_held      <= frame_work_next;
         end
     end
 
@@ -312,70 +318,101 @@ module edf_input (
     wire fill_at_head      = fill_pointer == head_pointer;
     wire fill_at_following = fill_pointer == head_following;
 
-    // Head entry without a beat
-    wire [39:0] kept_beat0 = pop ? view_beat0[head_following] : head_beat0;
-    wire [39:0] kept_beat1 = pop ? view_beat1[head_following] : head_beat1;
-    wire [39:0] kept_beat2 = pop ? view_beat2[head_following] : head_beat2;
-    wire [1:0]  kept_plane = pop ? view_plane[head_following] : head_plane;
-    wire [2:0]  kept_pair  = pop ? view_pair[head_following] : head_pair;
-    wire [2:0]  kept_ring  = pop ? view_ring[head_following] : head_ring;
+    // Pop decision of the next cycle for each entry that can then be at the
+    // head: the head entry (0), the following entry after a pop (1) and the
+    // entry that a beat starts (2). In the row's working frame pair j takes
+    // the j-th slot of the plane's window or a later slot.
+    genvar k;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_entry
+            wire [1:0] plane = (k == 0) ? head_plane : (k == 1) ? view_plane[head_following] : receive_plane;
+            wire [2:0] pair  = (k == 0) ? head_pair : (k == 1) ? view_pair[head_following] : receive_pair;
+            wire [2:0] ring  = (k == 0) ? head_ring : (k == 1) ? view_ring[head_following] : ring_now;
+
+            wire       pair_slot  = plane[0] ? even_turn_next : odd_turn_next;
+            wire [2:0] lead       = slot_number_next - ring;
+            wire       now        = lead == 3'd0;
+            wire       late       = !lead[2] && !now;
+            wire       window_now = window_plane_next == plane;
+            wire       reached    = (window_plane_next > plane) || (window_now && (pair <= window_slot_next));
+            wire       work       = pair_slot && (late || (now && reached));
+            wire       idle       = pair_slot && now && !reached;
+            wire [3:0] select     = 4'b0001 << plane;
+        end
+    endgenerate
 
     // Next state is computed twice from registers, for a cycle without a
     // beat (outcome 0) and one with a beat (outcome 1), so that in_valid
-    // only selects between them at the flip-flops.
+    // only selects between them at the flip-flops. Each is also worked out
+    // for both values of the pop, which waits on the frame decision of cycle
+    // 190, so that the pop too only selects at the flip-flops.
     genvar o;
+    genvar q;
 
     generate
         for (o = 0; o < 2; o = o + 1) begin : g_outcome
-            wire taken      = (o == 1) && in_ready;
-            wire head_fill  = taken && (pop ? fill_at_following : fill_at_head);
-            wire head_fill0 = head_fill && (receive_sub == 2'd0);
-            wire head_fill1 = head_fill && (receive_sub == 2'd1);
-            wire head_fill2 = head_fill && (receive_sub == LAST_SUB);
+            for (q = 0; q < 2; q = q + 1) begin : g_pop
+                localparam POPPED = (q == 1);
 
-            wire [39:0] beat0_next = head_fill0 ? in_data : kept_beat0;
-            wire [39:0] beat1_next = head_fill1 ? in_data : kept_beat1;
-            wire [39:0] beat2_next = head_fill2 ? in_data : kept_beat2;
+                // Head entry without a beat
+                wire [39:0] kept_beat0 = POPPED ? view_beat0[head_following] : head_beat0;
+                wire [39:0] kept_beat1 = POPPED ? view_beat1[head_following] : head_beat1;
+                wire [39:0] kept_beat2 = POPPED ? view_beat2[head_following] : head_beat2;
 
-            wire [1:0] plane_next = head_fill0 ? receive_plane : kept_plane;
-            wire [2:0] pair_next  = head_fill0 ? receive_pair : kept_pair;
-            wire [2:0] ring_next  = head_fill0 ? ring_now : kept_ring;
+                wire taken      = (o == 1) && in_ready;
+                wire head_fill  = taken && (POPPED ? fill_at_following : fill_at_head);
+                wire head_fill0 = head_fill && (receive_sub == 2'd0);
+                wire head_fill1 = head_fill && (receive_sub == 2'd1);
+                wire head_fill2 = head_fill && (receive_sub == LAST_SUB);
 
-            // Word 2j goes to macro (R + 2j) mod 2, that is the parity of the row.
-            wire [59:0] even_next   = {beat1_next[19:0], beat0_next};
-            wire [59:0] odd_next    = {beat2_next, beat1_next[39:20]};
-            wire [59:0] data_a_next = ring_next[0] ? odd_next : even_next;
-            wire [59:0] data_b_next = ring_next[0] ? even_next : odd_next;
+                wire [39:0] beat0_next = head_fill0 ? in_data : kept_beat0;
+                wire [39:0] beat1_next = head_fill1 ? in_data : kept_beat1;
+                wire [39:0] beat2_next = head_fill2 ? in_data : kept_beat2;
 
-            // The pop is decided a cycle ahead from the next head entry, the
-            // next slot and the pair count after this cycle. Its work flag is
-            // not known a cycle ahead, because the flag of the slot in cycle 0
-            // is decided in cycle 190 from other units' state. Pops that need
-            // an idle slot are therefore registered apart and gated by the
-            // flag in their own cycle.
-            wire       pair_done     = taken && pair_end;
-            wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, pop};
+                wire [1:0] plane_next = head_fill0 ? g_entry[2].plane : g_entry[q].plane;
+                wire [2:0] pair_next  = head_fill0 ? g_entry[2].pair : g_entry[q].pair;
+                wire [2:0] ring_next  = head_fill0 ? g_entry[2].ring : g_entry[q].ring;
 
-            wire       pair_slot_next = plane_next[0] ? even_turn_next : odd_turn_next;
-            wire [2:0] lead_next      = slot_number_next - ring_next;
-            wire       now_next       = lead_next == 3'd0;
-            wire       late_next      = !lead_next[2] && !now_next;
+                // Word 2j goes to macro (R + 2j) mod 2, that is the parity of the row.
+                wire [59:0] even_next   = {beat1_next[19:0], beat0_next};
+                wire [59:0] odd_next    = {beat2_next, beat1_next[39:20]};
+                wire [59:0] data_a_next = ring_next[0] ? odd_next : even_next;
+                wire [59:0] data_b_next = ring_next[0] ? even_next : odd_next;
 
-            // In the row's working frame pair j takes the j-th slot of the
-            // plane's window or a later slot.
-            wire window_now_next  = window_plane_next == plane_next;
-            wire window_past_next = window_plane_next > plane_next;
-            wire reached_next     = window_past_next || (window_now_next && (pair_next <= window_slot_next));
+                // The pop is decided a cycle ahead from the next head entry,
+                // the next slot and the pair count after this cycle. Its work
+                // flag is not known a cycle ahead, so pops that need an idle
+                // slot are registered apart and gated by the flag in their
+                // own cycle.
+                wire       pair_done     = taken && pair_end;
+                wire [2:0] complete_next = complete_pairs + {2'd0, pair_done} - {2'd0, POPPED};
 
-            wire       due_next      = (complete_next != 3'd0) && pair_slot_next;
-            wire       pop_work_next = due_next && (late_next || (now_next && reached_next));
-            wire       pop_idle_next = due_next && now_next && !reached_next;
-            wire [3:0] plane_select  = 4'b0001 << plane_next;
-            wire [3:0] work_next     = {4{pop_work_next}} & plane_select;
-            wire [3:0] idle_next     = {4{pop_idle_next}} & plane_select;
+                wire       entry_work    = head_fill0 ? g_entry[2].work : g_entry[q].work;
+                wire       entry_idle    = head_fill0 ? g_entry[2].idle : g_entry[q].idle;
+                wire [3:0] entry_select  = head_fill0 ? g_entry[2].select : g_entry[q].select;
+                wire       due_next      = complete_next != 3'd0;
+                wire       pop_work_next = due_next && entry_work;
+                wire       pop_idle_next = due_next && entry_idle;
+                wire [3:0] work_next     = {4{pop_work_next}} & entry_select;
+                wire [3:0] idle_next     = {4{pop_idle_next}} & entry_select;
 
-            wire [3:0] held_next  = held_beats + {3'd0, taken} - (pop ? 4'd3 : 4'd0);
-            wire       ready_next = config_valid && (held_next < BUFFER_BEATS);
+                wire [3:0] held_next  = held_beats + {3'd0, taken} - (POPPED ? 4'd3 : 4'd0);
+                wire       ready_next = config_valid && (held_next < BUFFER_BEATS);
+            end
+
+            wire [59:0] data_a_next   = pop ? g_pop[1].data_a_next : g_pop[0].data_a_next;
+            wire [59:0] data_b_next   = pop ? g_pop[1].data_b_next : g_pop[0].data_b_next;
+            wire [1:0]  plane_next    = pop ? g_pop[1].plane_next : g_pop[0].plane_next;
+            wire [2:0]  pair_next     = pop ? g_pop[1].pair_next : g_pop[0].pair_next;
+            wire [2:0]  ring_next     = pop ? g_pop[1].ring_next : g_pop[0].ring_next;
+            wire [2:0]  complete_next = pop ? g_pop[1].complete_next : g_pop[0].complete_next;
+            wire        pop_work_next = pop ? g_pop[1].pop_work_next : g_pop[0].pop_work_next;
+            wire        pop_idle_next = pop ? g_pop[1].pop_idle_next : g_pop[0].pop_idle_next;
+            wire [3:0]  work_next     = pop ? g_pop[1].work_next : g_pop[0].work_next;
+            wire [3:0]  idle_next     = pop ? g_pop[1].idle_next : g_pop[0].idle_next;
+            wire [3:0]  held_next     = pop ? g_pop[1].held_next : g_pop[0].held_next;
+            wire        ready_next    = pop ? g_pop[1].ready_next : g_pop[0].ready_next;
         end
     endgenerate
 
@@ -419,7 +456,6 @@ module edf_input (
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            beat_seen <= 1'b0;
             for (c = 0; c < 2; c = c + 1) begin
                 pop_work_outcome[c]   <= 1'b0;
                 pop_idle_outcome[c]   <= 1'b0;
@@ -430,7 +466,6 @@ module edf_input (
                 ready_outcome[c]      <= 1'b0;
             end
         end else begin
-            beat_seen             <= in_valid;
             pop_work_outcome[0]   <= g_outcome[0].pop_work_next;
             pop_work_outcome[1]   <= g_outcome[1].pop_work_next;
             pop_idle_outcome[0]   <= g_outcome[0].pop_idle_next;
@@ -448,10 +483,26 @@ module edf_input (
         end
     end
 
+    // pair_write leaves for the plane memories across the die, so its write
+    // flags are picked by a copy of beat_seen of their own. The block is
+    // marked keep, because synthesis merges the two equal flops otherwise.
+    reg write_seen;
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            beat_seen  <= 1'b0;
+            write_seen <= 1'b0;
+        end else begin
+            beat_seen  <= in_valid;
+            write_seen <= in_valid;
+        end
+    end
+
     assign pop_work       = pop_work_outcome[beat_seen];
     assign pop_idle       = pop_idle_outcome[beat_seen];
-    assign write_work     = write_work_outcome[beat_seen];
-    assign write_idle     = write_idle_outcome[beat_seen];
+    assign write_work     = write_work_outcome[write_seen];
+    assign write_idle     = write_idle_outcome[write_seen];
     assign complete_pairs = complete_outcome[beat_seen];
     assign held_beats     = held_outcome[beat_seen];
     assign in_ready       = ready_outcome[beat_seen];
@@ -577,6 +628,8 @@ module edf_input (
             assert (window_plane == next_period[2:1]);
             assert (slot_number == next_number);
             assert (slot_work == next_work);
+            assert (!next_last || (work_held == frame_work_next));
+            assert (write_seen == beat_seen);
             assert (held_beats <= BUFFER_BEATS);
             assert (receive_state == receive_check);
             assert (held_beats == held_check);

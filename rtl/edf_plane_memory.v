@@ -196,10 +196,13 @@ module edf_plane_memory #(
     wire [1:0] level1_select = class_level1 & {2{l1_request}};
     wire [1:0] level2_select = class_level2 & {l2_request_b, l2_request_a};
     wire [1:0] final_select  = class_final & {2{final_request}} & {final_letter, !final_letter};
-    wire [1:0] input_select  = {2{slot_pair && pair_write}};
+    wire [1:0] queue_ready   = slot_queue & queue_valid;
 
-    wire [1:0] enable_next = level1_select | level2_select | final_select | input_select | queue_pop;
-    wire [1:0] write_next  = input_select | queue_pop;
+    // pair_write arrives late, so it enters the enables through one gate. A
+    // pair comes only in a pair slot, takes both macros, and keeps the queue
+    // from popping in that slot.
+    wire [1:0] enable_next = {2{pair_write}} | level1_select | level2_select | final_select | queue_ready;
+    wire [1:0] write_next  = {2{pair_write}} | queue_ready;
 
     wire [8:0] address_next_a = class_level1[0] ? l1_address_a :
                                 class_level2[0] ? l2_address_a :
@@ -303,6 +306,7 @@ module edf_plane_memory #(
     wire [1:0] check_class_final  = {2{check_final}} & {final_macro, !final_macro};
     wire [1:0] check_class_input  = {2{check_window || check_late}};
     wire [1:0] check_class_queue  = ~(check_class_level1 | check_class_level2 | check_class_final | check_class_input);
+    wire [1:0] check_input        = check_class_input & {2{pair_write}};
 
     // The registered classes must match the frame counter in every cycle.
     always @(posedge clk) begin
@@ -314,7 +318,8 @@ module edf_plane_memory #(
             assert (slot_pair == check_pair);
             assert (class_input == check_class_input);
             assert (class_queue == check_class_queue);
-            assert (input_select == (check_class_input & {2{pair_write}}));
+            assert (enable_next == (level1_select | level2_select | final_select | check_input | queue_pop));
+            assert (write_next == (check_input | queue_pop));
         end
     end
 
