@@ -120,10 +120,118 @@ module edf_pass (
     wire [2:0] later_step        = step_of(later_period);
     wire [6:0] later_time        = step_cycle(later_period, later_step, later_cycle);
 
-    wire       step_soon_ahead   = later_time == 7'd0;
-    wire       pass_soon_ahead   = (later_time == 7'd0) && (later_step == 3'd0);
+    // Relative period of a position a few cycles after the given one
+    function [4:0] period_after;
+        input [1:0] number;
+        input [2:0] period;
+        input [1:0] turn;
+        input [2:0] iota;
+        input       work;
+        input [2:0] cycles;
+        reg   [5:0] cycle;
+        reg         wrap;
+        reg   [2:0] period_new;
+        reg   [1:0] number_new;
+        begin
+            cycle        = {1'b0, turn, 2'b00} + {2'b00, turn, 1'b0} + {3'd0, iota} + {3'd0, cycles};
+            wrap         = cycle >= 6'd24;
+            period_new   = period + {2'd0, wrap};
+            number_new   = number + {1'b0, wrap && (period == 3'd7) && work};
+            period_after = {number_new, period_new} + 5'd16;
+        end
+    endfunction
+
+    // The frame bus of the cycle before, copied next to the pass. The block
+    // is marked keep, as the frame count copies of the other units are, so
+    // that synthesis never merges it with a register of the same value.
+    reg  [1:0] bus_number;
+    reg  [2:0] bus_period;
+    reg  [1:0] bus_turn;
+    reg  [2:0] bus_iota;
+    reg        bus_work;
+
+    (* keep *)
+    always @(posedge clk) begin
+        bus_number <= frame_number[1:0];
+        bus_period <= frame_period;
+        bus_turn   <= frame_turn;
+        bus_iota   <= frame_iota;
+        bus_work   <= frame_work;
+    end
+
+    // Step, place in the step and plan period of the next and the later
+    // cycle, registered from the copied bus. They change only with the
+    // period, and through reset the frame counter stands at the start of a
+    // period, so they are exact in every cycle.
+    wire [4:0] coming_next_period  = period_after(bus_number, bus_period, bus_turn, bus_iota, bus_work, 3'd3);
+    wire [4:0] coming_later_period = period_after(bus_number, bus_period, bus_turn, bus_iota, bus_work, 3'd4);
+    wire [2:0] coming_next_step    = step_of(coming_next_period);
+    wire [2:0] coming_later_step   = step_of(coming_later_period);
+    wire [4:0] coming_next_into    = coming_next_period - {coming_next_step, 2'b00} - {2'b00, coming_next_step};
+    wire [4:0] coming_later_into   = coming_later_period - {coming_later_step, 2'b00} - {2'b00, coming_later_step};
+
+    reg  [2:0] lead_next_step;
+    reg  [4:0] lead_next_place;
+    reg        lead_next_pass;
+    reg        lead_next_plan;
+    reg  [2:0] lead_later_step;
+    reg        lead_later_start;
+    reg        lead_later_pass;
+
+    always @(posedge clk) begin
+        lead_next_step   <= coming_next_step;
+        lead_next_place  <= 5'b00001 << coming_next_into[2:0];
+        lead_next_pass   <= (coming_next_into == 5'd0) && (coming_next_step == 3'd0);
+        lead_next_plan   <= coming_next_period == 5'd31;
+        lead_later_step  <= coming_later_step;
+        lead_later_start <= coming_later_into == 5'd0;
+        lead_later_pass  <= (coming_later_into == 5'd0) && (coming_later_step == 3'd0);
+    end
+
+    wire [4:0] input_place_next = 5'b00001 << (input_period_next - {input_step_next, 2'b00} - {2'b00, input_step_next});
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (lead_next_step == input_step_next);
+            assert (lead_next_place == input_place_next);
+            assert (lead_next_pass == ((input_place_next == 5'd1) && (input_step_next == 3'd0)));
+            assert (lead_next_plan == (input_period_next == 5'd31));
+            assert (lead_later_step == later_step);
+            assert (lead_later_start == (later_time < 7'd24));
+            assert (lead_later_pass == ((later_time < 7'd24) && (later_step == 3'd0)));
+        end
+    end
+
+    // Cycle in the period from the copied bus, so that the frame bus
+    // drives flops rather than the decodes. It runs one ahead of the bus
+    // only in the first cycle after a reset of the frame counter, when the
+    // frame does not work and every queue and read state of the pass is
+    // still in reset, so the decodes below are exact there too.
+    wire [4:0] bus_cycle         = {bus_turn, 2'b00} + {1'b0, bus_turn, 1'b0} + {2'b00, bus_iota};
+    wire [4:0] copy_cycle        = (bus_cycle == 5'd23) ? 5'd0 : bus_cycle + 5'd1;
+    wire [4:0] copy_cycle_next   = (bus_cycle >= 5'd22) ? bus_cycle - 5'd22 : bus_cycle + 5'd2;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert ((copy_cycle == input_cycle) || (!frame_work && (input_cycle == 5'd0) && (copy_cycle == 5'd1)));
+        end
+    end
+
+    wire       cycle_last        = copy_cycle == 5'd23;
+    wire       cycle_before_last = copy_cycle == 5'd22;
+    wire       step_soon_ahead   = cycle_before_last && lead_later_start;
+    wire       pass_soon_ahead   = cycle_before_last && lead_later_pass;
+    wire       window_soon_copy  = (copy_cycle == 5'd22) || (copy_cycle == 5'd0) || (copy_cycle == 5'd2)
+                                   || (copy_cycle == 5'd4) || (copy_cycle == 5'd10) || (copy_cycle == 5'd16);
     wire       window_soon_ahead = (later_cycle == 5'd0) || (later_cycle == 5'd2) || (later_cycle == 5'd4)
                                    || (later_cycle == 5'd6) || (later_cycle == 5'd12) || (later_cycle == 5'd18);
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (step_soon_ahead == (later_time == 7'd0));
+            assert (pass_soon_ahead == ((later_time == 7'd0) && (later_step == 3'd0)));
+        end
+    end
 
     // Slot decodes, registered a cycle ahead. These flops have no reset:
     // they load through reset, when the frame counter stands at its start,
@@ -143,19 +251,19 @@ module edf_pass (
     reg        window_soon;
     reg  [1:0] detail_soon;
 
-    wire       plan_time_ahead = input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd0);
+    wire       plan_time_ahead = input_work_next && cycle_last && lead_next_plan;
 
     always @(posedge clk) begin
         work_now      <= input_work_next;
         frame_end_now <= ahead_frame_end;
         frame_count   <= ahead_frame_end && input_work_next;
         quarter_count <= ahead_frame_end && input_work_next && (input_number_next[1:0] == 2'd3);
-        step_now      <= input_step_next;
-        step_begin    <= input_work_next && (input_time_next == 7'd0);
-        pass_begin    <= input_work_next && (input_time_next == 7'd0) && (input_step_next == 3'd0);
-        plan_take     <= input_work_next && (input_period_next == 5'd31) && (input_cycle_next == 5'd1);
+        step_now      <= lead_next_step;
+        step_begin    <= input_work_next && cycle_last && lead_next_place[0];
+        pass_begin    <= input_work_next && cycle_last && lead_next_pass;
+        plan_take     <= input_work_next && (input_cycle == 5'd0) && lead_next_plan;
         plan_cycle_base <= input_number_next[15:2] - 14'd6;
-        step_next     <= later_step;
+        step_next     <= lead_later_step;
         step_soon     <= step_soon_ahead;
         pass_soon     <= pass_soon_ahead;
         window_soon   <= window_soon_ahead;
@@ -713,7 +821,7 @@ module edf_pass (
 
     // The reads of a cycle in which the next cycle works, from the read
     // state: issue, word done, its word number, and the state after it.
-    function [14:0] read_plan;
+    function automatic [14:0] read_plan;
         input       macro;
         input       begin_step;
         input       window;
@@ -772,9 +880,9 @@ module edf_pass (
     wire       work_bank        = pass_soon ? !issue_bank : issue_bank;
     wire [2:0] words_of_step    = ((step_next == 3'd0) || (step_next == 3'd6)) ? 3'd3 : 3'd6;
     wire       raw_of_step      = config_raw[work_bank] && (step_next != 3'd6);
-    wire [2:0] words_ahead      = ((later_step == 3'd0) || (later_step == 3'd6)) ? 3'd3 : 3'd6;
+    wire [2:0] words_ahead      = ((lead_later_step == 3'd0) || (lead_later_step == 3'd6)) ? 3'd3 : 3'd6;
     wire       next_bank_work   = pass_soon_ahead ? !work_bank : work_bank;
-    wire       raw_next_work    = config_raw[next_bank_work] && (later_step != 3'd6);
+    wire       raw_next_work    = config_raw[next_bank_work] && (lead_later_step != 3'd6);
     wire [2:0] rows_next_work   = config_count[next_bank_work];
 
     // The plan bank is written from plan_take to plan_write, in period 31
@@ -814,6 +922,49 @@ module edf_pass (
         end
     end
 
+    // Words done in the next cycle if it is a window slot, made for a held
+    // step, a step start in the same bank and a pass start. The slot
+    // decodes from the copied frame bus only pick one of them at the flop.
+    reg  [11:0] word_done_held;
+    reg  [11:0] word_done_step;
+    reg  [11:0] word_done_pass;
+    reg  [14:0] after_held [0:1];
+    reg  [14:0] after_step [0:1];
+    reg  [14:0] after_pass [0:1];
+
+    wire        raw_step_work = config_raw[work_bank] && (lead_later_step != 3'd6);
+    wire        raw_pass_work = config_raw[!work_bank] && (lead_later_step != 3'd6);
+
+    always @(*) begin
+        word_done_held = 12'd0;
+        word_done_step = 12'd0;
+        word_done_pass = 12'd0;
+        for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+            after_held[g2] = read_plan(g2[0], 1'b0, 1'b1, plan_now[g2][9:5], plan_now[g2][4:2], plan_now[g2][1:0],
+                                       raw_step_work, config_count[work_bank], words_ahead,
+                                       issue_raw_work, issue_count_work, issue_words_work);
+            after_step[g2] = read_plan(g2[0], 1'b1, 1'b1, plan_now[g2][9:5], plan_now[g2][4:2], plan_now[g2][1:0],
+                                       raw_step_work, config_count[work_bank], words_ahead,
+                                       issue_raw_work, issue_count_work, issue_words_work);
+            after_pass[g2] = read_plan(g2[0], 1'b1, 1'b1, plan_now[g2][9:5], plan_now[g2][4:2], plan_now[g2][1:0],
+                                       raw_pass_work, config_count[!work_bank], words_ahead,
+                                       issue_raw_work, issue_count_work, issue_words_work);
+            word_done_held = word_done_held | ({11'd0, after_held[g2][13]} << {after_held[g2][12:10], g2[0]});
+            word_done_step = word_done_step | ({11'd0, after_step[g2][13]} << {after_step[g2][12:10], g2[0]});
+            word_done_pass = word_done_pass | ({11'd0, after_pass[g2][13]} << {after_pass[g2][12:10], g2[0]});
+        end
+    end
+
+    wire [11:0] word_done_pick = !window_soon_copy ? 12'd0
+                               : pass_soon_ahead ? word_done_pass
+                               : step_soon_ahead ? word_done_step : word_done_held;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (word_done_pick == word_done_next_work);
+        end
+    end
+
     // The value is used only in a working cycle. After an idle cycle that
     // is cycle 191, and cycle 190 before it has no read and no step start,
     // so the state after it is the same whether it works or not. No word
@@ -822,7 +973,7 @@ module edf_pass (
         if (!reset_n) begin
             word_done_ahead <= 12'd0;
         end else begin
-            word_done_ahead <= word_done_next_work;
+            word_done_ahead <= word_done_pick;
         end
     end
 
@@ -1166,6 +1317,25 @@ module edf_pass (
         end
     end
 
+    // Whether the next cycle's time in the step, given as its period in
+    // the step (one-hot) and its cycle in the period, is at least
+    // threshold - 1. The threshold is a constant, so each term is a small
+    // decode of the cycle.
+    function time_reached;
+        input [4:0] place;
+        input [4:0] cycle;
+        input [6:0] threshold;
+        integer     k;
+        begin
+            time_reached = 1'b0;
+            for (k = 0; k < 5; k = k + 1) begin
+                if (place[k] && (24 * k + cycle + 1 >= threshold)) begin
+                    time_reached = 1'b1;
+                end
+            end
+        end
+    endfunction
+
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_column_event
             localparam [6:0] SPACED_STEP = 15 * g + 10;
@@ -1173,6 +1343,8 @@ module edf_pass (
             localparam [6:0] SPACED_TAIL = 12 * g + 10;
             localparam [6:0] ORIGIN = 22 + 2 * g;
             localparam [3:0] COLUMN = g;
+            localparam [6:0] REACH_FIRST = (SPACED_FIRST > ORIGIN) ? SPACED_FIRST : ORIGIN;
+            localparam [6:0] REACH_STEP  = (SPACED_STEP > ORIGIN) ? SPACED_STEP : ORIGIN;
 
             wire [6:0] spaced     = (event_step == 3'd0) ? SPACED_FIRST : (event_step == 3'd6) ? SPACED_TAIL : SPACED_STEP;
             wire       in_step    = COLUMN < event_columns;
@@ -1188,8 +1360,14 @@ module edf_pass (
             wire [1:0] time_for;
             reg        column_time;
 
+            wire       reach_first = time_reached(lead_next_place, copy_cycle_next, REACH_FIRST);
+            wire       reach_step  = time_reached(lead_next_place, copy_cycle_next, REACH_STEP);
+            wire       reach_tail  = time_reached(lead_next_place, copy_cycle_next, SPACED_TAIL);
+            wire       end_step    = cycle_before_last && lead_next_place[4];
+            wire       end_tail    = cycle_before_last && lead_next_place[1];
+
             for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : g_work
-                wire       works_in      = input_frame_end ? (outcome == 1) : frame_work;
+                wire       works_in      = (cycle_last && (bus_period == 3'd7)) ? (outcome == 1) : frame_work;
                 wire       works_step    = frame_end_now ? (outcome == 1) : work_now;
                 wire       begins        = works_step && step_soon;
                 wire [2:0] step_ahead    = begins ? step_next : event_step;
@@ -1200,8 +1378,18 @@ module edf_pass (
                                          : (step_ahead == 3'd6) ? SPACED_TAIL : SPACED_STEP;
                 wire       last_ahead    = (step_ahead == 3'd6) ? (input_time_next == 7'd47) : (input_time_next == 7'd119);
 
-                assign time_for[outcome] = works_in && raw_ahead && (COLUMN < columns_ahead) && !last_ahead
-                                           && ((step_ahead == 3'd6) || (soon_ahead >= ORIGIN)) && (soon_ahead >= spaced_ahead);
+                wire       reach_ahead   = (step_ahead == 3'd0) ? reach_first : (step_ahead == 3'd6) ? reach_tail : reach_step;
+                wire       end_ahead     = (step_ahead == 3'd6) ? end_tail : end_step;
+
+                assign time_for[outcome] = works_in && raw_ahead && (COLUMN < columns_ahead) && !end_ahead && reach_ahead;
+
+                always @(posedge clk) begin
+                    if (reset_n) begin
+                        assert (time_for[outcome] == (works_in && raw_ahead && (COLUMN < columns_ahead) && !last_ahead
+                                                      && ((step_ahead == 3'd6) || (soon_ahead >= ORIGIN))
+                                                      && (soon_ahead >= spaced_ahead)));
+                    end
+                end
             end
 
             always @(posedge clk) begin
@@ -2112,7 +2300,8 @@ module edf_pass (
     // flag, a cycle ahead
     wire fresh_first_bank = fresh_load[0] ? column_out_bank : fresh_shift[1] ? fresh[1][96] : fresh[0][96];
     wire event_bank_ahead = pass_begin ? !event_bank : event_bank;
-    wire fresh_bank_ahead = (fresh_count_next != 4'd0) ? fresh_first_bank : event_bank_ahead;
+    wire fresh_empty_next = (fresh_move[0] && fresh_mark[1]) || (fresh_move[1] && fresh_mark[0]);
+    wire fresh_bank_ahead = !fresh_empty_next ? fresh_first_bank : event_bank_ahead;
     wire top_ahead        = (plan_take && (plan_bank == fresh_bank_ahead)) ? plan_top : config_top[fresh_bank_ahead];
     reg  fresh_bank;
     reg  fresh_top;
@@ -2364,8 +2553,24 @@ module edf_pass (
                                     : kept_go ? kept_word_left - 5'd1 : kept_word_left;
     wire       kept_drop_clear      = !kept_start_now && (kept_drop <= 3'd1);
     wire       fresh_drop_clear     = !fresh_start_now && (fresh_drop <= 3'd1);
-    wire       fresh_fill_ready     = (fresh_count_next >= 4'd5) && fresh_drop_clear;
-    wire       kept_fill_ready      = (kept_count_next >= 6'd5) && kept_drop_clear;
+
+    // Fills of at least five after this cycle, from the one-hot fills and
+    // moves rather than from the counts
+    wire       fresh_five_next      = (fresh_move[0] && (fresh_mark[5:0] == 6'd0)) || (fresh_move[1] && (fresh_mark[4:0] == 5'd0))
+                                      || (fresh_move[2] && (fresh_mark[3:0] == 4'd0)) || (fresh_move[3] && (fresh_mark[2:0] == 3'd0));
+    wire       kept_five_next       = (kept_move[0] && (kept_mark[5:0] == 6'd0)) || (kept_move[1] && (kept_mark[4:0] == 5'd0))
+                                      || (kept_move[2] && (kept_mark[3:0] == 4'd0)) || (kept_move[3] && (kept_mark[2:0] == 3'd0));
+    wire       fresh_fill_ready     = fresh_five_next && fresh_drop_clear;
+    wire       kept_fill_ready      = kept_five_next && kept_drop_clear;
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (fresh_empty_next == (fresh_count_next == 4'd0));
+            assert (fresh_five_next == (fresh_count_next >= 4'd5));
+            assert (kept_five_next == (kept_count_next >= 6'd5));
+        end
+    end
+
     wire       kept_word_ready      = (kept_word_left_ahead != 5'd0) && kept_fill_ready && room_ahead[0];
 
     // Stored settings
