@@ -1589,17 +1589,47 @@ module edf_pass (
     wire [2:0] synth_entry_a  = mod6(synth_word_a);
     wire [2:0] synth_entry_b  = mod6(synth_word_b);
 
+    // Load strobes of the entries, decoded a cycle ahead from the arrival
+    // pipeline, one copy per 32-bit half of the entry
+    reg [47:0] stage_load;
+
+    (* keep *)
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_load <= 48'd0;
+        end else begin
+            for (r = 0; r < 4; r = r + 1) begin
+                for (e = 0; e < 6; e = e + 1) begin
+                    stage_load[12*r+2*e +: 2] <= {2{arrive_valid[e%2][1] && !arrive_raw[e%2][1]
+                                                   && (arrive_row[e%2][1] == r[1:0])
+                                                   && (mod6({arrive_index[e%2][1], e[0]}) == e[2:0])}};
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            for (r = 0; r < 4; r = r + 1) begin
+                for (e = 0; e < 6; e = e + 1) begin
+                    assert (stage_load[12*r+2*e +: 2] == {2{(e % 2 == 0) ? (synth_arrive_a && (arrive_row[0][2] == r[1:0]) && (synth_entry_a == e[2:0]))
+                                                                          : (synth_arrive_b && (arrive_row[1][2] == r[1:0]) && (synth_entry_b == e[2:0]))}});
+                end
+            end
+        end
+    end
+
     reg [63:0] stage_next [0:3][0:5];
 
     always @(*) begin
         for (r = 0; r < 4; r = r + 1) begin
             for (e = 0; e < 6; e = e + 1) begin
                 stage_next[r][e] = stage_word[r][e];
-                if ((e % 2 == 0) && synth_arrive_a && (arrive_row[0][2] == r[1:0]) && (synth_entry_a == e[2:0])) begin
-                    stage_next[r][e] = read_data_f0;
+                if (stage_load[12*r+2*e]) begin
+                    stage_next[r][e][31:0] = (e % 2 == 0) ? read_data_f0[31:0] : read_data_f1[31:0];
                 end
-                if ((e % 2 == 1) && synth_arrive_b && (arrive_row[1][2] == r[1:0]) && (synth_entry_b == e[2:0])) begin
-                    stage_next[r][e] = read_data_f1;
+                if (stage_load[12*r+2*e+1]) begin
+                    stage_next[r][e][63:32] = (e % 2 == 0) ? read_data_f0[63:32] : read_data_f1[63:32];
                 end
             end
         end
@@ -2760,6 +2790,8 @@ module edf_pass (
     wire        final_valid [0:1];
     wire [14:0] final_entry [0:1];
     wire [7:0]  final_ready_stamp [0:1];
+    reg  [83:0] extract_select [0:1];
+    reg  [6:0]  final_place [0:1];
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_wait
@@ -2772,6 +2804,55 @@ module edf_pass (
                     wait_count[g] <= 3'd0;
                 end else begin
                     wait_count[g] <= wait_count[g] + wait_in_count[g] - {2'd0, final_valid[g]};
+                end
+            end
+
+            // Slot and word pair of the entry that goes on next cycle, from
+            // the queue's next state and the next cycle's arrivals. One copy
+            // per detail field drives the field selects below.
+            reg [2:0] count_ahead;
+            reg [6:0] queue_ahead;
+            reg [6:0] arrival_ahead;
+            reg [6:0] entry_ahead;
+            integer   order;
+            integer   slot_ahead;
+
+            always @(*) begin
+                count_ahead = wait_count[g] + wait_in_count[g] - {2'd0, final_valid[g]};
+                if (wait_count[g] > 3'd1) begin
+                    queue_ahead = wait_entry[g][1][6:0];
+                end else if ((wait_count[g] == 3'd1) && (wait_in_count[g] != 3'd0)) begin
+                    queue_ahead = wait_in[g][0][6:0];
+                end else if ((wait_count[g] == 3'd0) && (wait_in_count[g] > 3'd1)) begin
+                    queue_ahead = wait_in[g][1][6:0];
+                end else begin
+                    queue_ahead = wait_entry[g][0][6:0];
+                end
+                arrival_ahead = 7'd0;
+                for (order = 3; order >= 0; order = order - 1) begin
+                    slot_ahead = ready_line_last[g][0] ? ((order + 1) % 4) : order;
+                    if (ready_line_mask[g][0][slot_ahead]) begin
+                        arrival_ahead = {slot_ahead[1:0], ready_line_word[g][0][5*slot_ahead +: 5]};
+                    end
+                end
+                entry_ahead = (count_ahead != 3'd0) ? queue_ahead : arrival_ahead;
+            end
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    extract_select[g] <= 84'd0;
+                    final_place[g]    <= 7'd0;
+                end else begin
+                    extract_select[g] <= {6{entry_ahead[6:5], {4{entry_ahead[3:1]}}}};
+                    final_place[g]    <= entry_ahead;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (extract_select[g] == {6{final_entry[g][6:5], {4{final_entry[g][3:1]}}}});
+                    assert (final_place[g] == final_entry[g][6:0]);
                 end
             end
 
@@ -2807,24 +2888,44 @@ module edf_pass (
             // bit 78w of the row's stored words, which wrap every 512 bits.
             wire [1:0]   slot = final_entry[g][6:5];
             wire [4:0]   word = final_entry[g][4:0];
-            wire [511:0] row  = {detail_store[slot][7], detail_store[slot][6],
-                                 detail_store[slot][5], detail_store[slot][4],
-                                 detail_store[slot][3], detail_store[slot][2],
-                                 detail_store[slot][1], detail_store[slot][0]};
-            wire [1023:0] row_twice = {row, row};
-            reg  [77:0]  fields;
+            wire [77:0]  fields;
+            genvar       f;
 
-            always @(*) begin
-                case (word[3:1])
-                    3'd0:    fields = row_twice[(78 * (0 + g)) % 512 +: 78];
-                    3'd1:    fields = row_twice[(78 * (2 + g)) % 512 +: 78];
-                    3'd2:    fields = row_twice[(78 * (4 + g)) % 512 +: 78];
-                    3'd3:    fields = row_twice[(78 * (6 + g)) % 512 +: 78];
-                    3'd4:    fields = row_twice[(78 * (8 + g)) % 512 +: 78];
-                    3'd5:    fields = row_twice[(78 * (10 + g)) % 512 +: 78];
-                    3'd6:    fields = row_twice[(78 * (12 + g)) % 512 +: 78];
-                    default: fields = row_twice[(78 * (14 + g)) % 512 +: 78];
-                endcase
+            for (f = 0; f < 6; f = f + 1) begin : g_field
+                wire [1:0]  field_slot = extract_select[g][14*f+12 +: 2];
+                wire [51:0] slot_value;
+                genvar      n;
+
+                // Word pair first, in each slot with its own copy of the
+                // pair, then the slot
+                for (n = 0; n < 4; n = n + 1) begin : g_slot
+                    wire [2:0]    field_pair = extract_select[g][14*f+3*n +: 3];
+                    wire [511:0]  slot_row   = {detail_store[n][7], detail_store[n][6],
+                                                detail_store[n][5], detail_store[n][4],
+                                                detail_store[n][3], detail_store[n][2],
+                                                detail_store[n][1], detail_store[n][0]};
+                    wire [1023:0] slot_twice = {slot_row, slot_row};
+                    reg  [12:0]   pair_value;
+
+                    always @(*) begin
+                        case (field_pair)
+                            3'd0:    pair_value = slot_twice[(78 * (0 + g)) % 512 + 13 * f +: 13];
+                            3'd1:    pair_value = slot_twice[(78 * (2 + g)) % 512 + 13 * f +: 13];
+                            3'd2:    pair_value = slot_twice[(78 * (4 + g)) % 512 + 13 * f +: 13];
+                            3'd3:    pair_value = slot_twice[(78 * (6 + g)) % 512 + 13 * f +: 13];
+                            3'd4:    pair_value = slot_twice[(78 * (8 + g)) % 512 + 13 * f +: 13];
+                            3'd5:    pair_value = slot_twice[(78 * (10 + g)) % 512 + 13 * f +: 13];
+                            3'd6:    pair_value = slot_twice[(78 * (12 + g)) % 512 + 13 * f +: 13];
+                            default: pair_value = slot_twice[(78 * (14 + g)) % 512 + 13 * f +: 13];
+                        endcase
+                    end
+
+                    assign slot_value[13*n +: 13] = pair_value;
+                end
+
+                wire [12:0] field_value = slot_value[13*field_slot +: 13];
+
+                assign fields[13*f +: 13] = field_value;
             end
 
             always @(posedge clk or negedge reset_n) begin
@@ -2853,20 +2954,23 @@ module edf_pass (
     // cycle ahead from the entry that leaves the wait queue and from the
     // store state of the next cycle, so extract_slot drives no wide select.
     reg [71:0] take_value [0:1];
+    integer    part;
     reg        take_bank [0:1];
     reg        take_found [0:1];
     reg        take_direct [0:1];
 
     reg [3:0]  take_low [0:1];
     reg [11:0] take_store [0:1];
+    reg [23:0] take_low_copy [0:1];
+    reg [71:0] take_store_copy [0:1];
     reg [11:0] take_clear [0:1];
     reg [3:0]  take_bypass [0:1];
     reg        take_hit [0:1];
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_take_ahead
-            wire [1:0] slot = final_entry[g][6:5];
-            wire [4:0] word = final_entry[g][4:0];
+            wire [1:0] slot = final_place[g][6:5];
+            wire [4:0] word = final_place[g][4:0];
             reg  [3:0]  low_ahead;
             reg  [11:0] store_ahead;
             reg  [11:0] match_ahead;
@@ -2891,6 +2995,15 @@ module edf_pass (
                 take_store[g] <= store_ahead;
             end
 
+            // One copy of the selects per pixel of the word, marked keep so
+            // that synthesis does not merge them back into one driver of 72
+            // loads.
+            (* keep *)
+            always @(posedge clk) begin
+                take_low_copy[g]   <= {6{low_ahead}};
+                take_store_copy[g] <= {6{store_ahead}};
+            end
+
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
                     take_clear[g]  <= 12'd0;
@@ -2913,11 +3026,19 @@ module edf_pass (
             take_value[g2]  = 72'd0;
             take_bank[g2]   = 1'b0;
             for (r = 0; r < 4; r = r + 1) begin
-                take_value[g2] = take_value[g2] | ({72{take_low[g2][r]}} & low_value[r]);
-                take_bank[g2]  = take_bank[g2] | (take_low[g2][r] & low_write_bank[1][r]);
+                take_bank[g2] = take_bank[g2] | (take_low[g2][r] & low_write_bank[1][r]);
                 for (e = 0; e < 3; e = e + 1) begin
-                    take_value[g2] = take_value[g2] | ({72{take_store[g2][3*r+e]}} & low_store[r][e]);
-                    take_bank[g2]  = take_bank[g2] | (take_store[g2][3*r+e] & low_store_bank[r][e]);
+                    take_bank[g2] = take_bank[g2] | (take_store[g2][3*r+e] & low_store_bank[r][e]);
+                end
+            end
+            for (part = 0; part < 6; part = part + 1) begin
+                for (r = 0; r < 4; r = r + 1) begin
+                    take_value[g2][12*part +: 12] = take_value[g2][12*part +: 12]
+                        | ({12{take_low_copy[g2][4*part+r]}} & low_value[r][12*part +: 12]);
+                    for (e = 0; e < 3; e = e + 1) begin
+                        take_value[g2][12*part +: 12] = take_value[g2][12*part +: 12]
+                            | ({12{take_store_copy[g2][12*part+3*r+e]}} & low_store[r][e][12*part +: 12]);
+                    end
                 end
             end
             take_direct[g2] = take_hit[g2];
@@ -2967,6 +3088,8 @@ module edf_pass (
     always @(posedge clk) begin
         if (reset_n) begin
             for (g2 = 0; g2 < 2; g2 = g2 + 1) begin
+                assert (take_low_copy[g2] == {6{take_low[g2]}});
+                assert (take_store_copy[g2] == {6{take_store[g2]}});
                 assert (take_value[g2] === check_value[g2]);
                 assert (take_bank[g2] == check_bank[g2]);
                 assert (take_found[g2] == check_found[g2]);
@@ -2979,6 +3102,35 @@ module edf_pass (
             end
         end
     end
+
+    // Lowpass plus detail, clipped to 0 .. 1023, with the clip flag on top.
+    // Bits 5 to 9 and 10 to 13 of the sum are added for both carries in and
+    // picked by the carry, which halves the longest carry chain.
+    function [10:0] add_clip;
+        input [11:0] low;
+        input [12:0] detail;
+        reg   [5:0]  bottom;
+        reg   [5:0]  middle_plain;
+        reg   [5:0]  middle_carry;
+        reg   [3:0]  top_plain;
+        reg   [3:0]  top_carry;
+        reg          carry;
+        reg   [9:0]  total;
+        reg          fits;
+        reg          negative;
+        begin
+            bottom       = {1'b0, low[4:0]} + {1'b0, detail[4:0]};
+            middle_plain = {1'b0, low[9:5]} + {1'b0, detail[9:5]};
+            middle_carry = {1'b0, low[9:5]} + {1'b0, detail[9:5]} + 6'd1;
+            top_plain    = {{2{low[11]}}, low[11:10]} + {detail[12], detail[12:10]};
+            top_carry    = {{2{low[11]}}, low[11:10]} + {detail[12], detail[12:10]} + 4'd1;
+            carry        = bottom[5] ? middle_carry[5] : middle_plain[5];
+            total        = {bottom[5] ? middle_carry[4:0] : middle_plain[4:0], bottom[4:0]};
+            fits         = carry ? (top_carry == 4'd0) : (top_plain == 4'd0);
+            negative     = carry ? top_carry[3] : top_plain[3];
+            add_clip     = {!fits, fits ? total : {10{!negative}}};
+        end
+    endfunction
 
     reg        pixel_valid [0:1];
     reg [7:0]  pixel_ready_stamp [0:1];
@@ -2995,20 +3147,8 @@ module edf_pass (
             wire [2:0]  row7  = ring7[3*extract_slot[g] +: 3];
 
             always @(*) begin
-                for (i = 0; i < 6; i = i + 1) begin : pixel
-                    reg signed [13:0] sum;
-                    sum = {{2{take_value[g][12*i+11]}}, take_value[g][12*i +: 12]}
-                        + {extract_detail[g][13*i+12], extract_detail[g][13*i +: 13]};
-                    if (sum < 14'sd0) begin
-                        pixels_packed[10*i +: 10] = 10'd0;
-                        clipped[i]                = 1'b1;
-                    end else if (sum > 14'sd1023) begin
-                        pixels_packed[10*i +: 10] = 10'd1023;
-                        clipped[i]                = 1'b1;
-                    end else begin
-                        pixels_packed[10*i +: 10] = sum[9:0];
-                        clipped[i]                = 1'b0;
-                    end
+                for (i = 0; i < 6; i = i + 1) begin
+                    {clipped[i], pixels_packed[10*i +: 10]} = add_clip(take_value[g][12*i +: 12], extract_detail[g][13*i +: 13]);
                 end
             end
 
