@@ -124,12 +124,13 @@ module edf_pass_lowpass (
         end
     endfunction
 
+    // A carry vector's bit 0 is always 0 and is not stored.
     reg [15:0] plain_sum [0:5];
-    reg [15:0] plain_carry [0:5];
+    reg [15:1] plain_carry [0:5];
     reg [15:0] low_sum [0:5];
-    reg [15:0] low_carry [0:5];
+    reg [15:1] low_carry [0:5];
     reg [15:0] high_sum [0:5];
-    reg [15:0] high_carry [0:5];
+    reg [15:1] high_carry [0:5];
 
     generate
         for (k = 0; k < 6; k = k + 1) begin : g_pixel
@@ -221,10 +222,14 @@ module edf_pass_lowpass (
                 high_level4[2]  = high_level3[3];
             end
 
+            wire [31:0] plain_next = add3(plain_level4[0], plain_level4[1], plain_level4[2]);
+            wire [31:0] low_next   = add3(low_level4[0], low_level4[1], low_level4[2]);
+            wire [31:0] high_next  = add3(high_level4[0], high_level4[1], high_level4[2]);
+
             always @(posedge clk) begin
-                {plain_carry[k], plain_sum[k]} <= add3(plain_level4[0], plain_level4[1], plain_level4[2]);
-                {low_carry[k], low_sum[k]}     <= add3(low_level4[0], low_level4[1], low_level4[2]);
-                {high_carry[k], high_sum[k]}   <= add3(high_level4[0], high_level4[1], high_level4[2]);
+                {plain_carry[k], plain_sum[k]} <= {plain_next[31:17], plain_next[15:0]};
+                {low_carry[k], low_sum[k]}     <= {low_next[31:17], low_next[15:0]};
+                {high_carry[k], high_sum[k]}   <= {high_next[31:17], high_next[15:0]};
             end
         end
     endgenerate
@@ -255,9 +260,9 @@ module edf_pass_lowpass (
     // the flag in front of them.
     generate
         for (k = 0; k < 6; k = k + 1) begin : g_sum
-            wire [11:0] total      = scaled(plain_sum[k], plain_carry[k]);
-            wire [11:0] edge_total = (row_type == 2'd0) ? scaled(low_sum[k], low_carry[k])
-                                                         : scaled(high_sum[k], high_carry[k]);
+            wire [11:0] total      = scaled(plain_sum[k], {plain_carry[k], 1'b0});
+            wire [11:0] edge_total = (row_type == 2'd0) ? scaled(low_sum[k], {low_carry[k], 1'b0})
+                                                         : scaled(high_sum[k], {high_carry[k], 1'b0});
 
             always @(posedge clk) begin
                 lowpass[12*k +: 12] <= ({12{edge_late}} & edge_total) | ({12{!edge_late}} & total);
