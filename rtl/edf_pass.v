@@ -121,7 +121,7 @@ module edf_pass (
     wire [6:0] later_time        = step_cycle(later_period, later_step, later_cycle);
 
     // Relative period of a position a few cycles after the given one
-    function [4:0] period_after;
+    function automatic [4:0] period_after;
         input [1:0] number;
         input [2:0] period;
         input [1:0] turn;
@@ -1321,7 +1321,7 @@ module edf_pass (
     // the step (one-hot) and its cycle in the period, is at least
     // threshold - 1. The threshold is a constant, so each term is a small
     // decode of the cycle.
-    function time_reached;
+    function automatic time_reached;
         input [4:0] place;
         input [4:0] cycle;
         input [6:0] threshold;
@@ -3311,7 +3311,7 @@ module edf_pass (
     // Lowpass plus detail, clipped to 0 .. 1023, with the clip flag on top.
     // Bits 5 to 9 and 10 to 13 of the sum are added for both carries in and
     // picked by the carry, which halves the longest carry chain.
-    function [10:0] add_clip;
+    function automatic [10:0] add_clip;
         input [11:0] low;
         input [12:0] detail;
         reg   [5:0]  bottom;

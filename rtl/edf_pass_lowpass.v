@@ -103,7 +103,7 @@ module edf_pass_lowpass (
     // the edge version of trees 0 and 1, and that of trees 2 and 3.
     localparam TERMS = 13;
 
-    function [15:0] widen;
+    function automatic [15:0] widen;
         input [11:0] value;
         input        double;
         reg   [15:0] wide;
@@ -113,7 +113,7 @@ module edf_pass_lowpass (
         end
     endfunction
 
-    function [31:0] add3;
+    function automatic [31:0] add3;
         input [15:0] first;
         input [15:0] second;
         input [15:0] third;
@@ -240,7 +240,7 @@ module edf_pass_lowpass (
 
     // Bits 15 to 8 are added for both carries in and picked by the carry
     // out of bits 7 to 0, which halves the carry chain.
-    function [11:0] scaled;
+    function automatic [11:0] scaled;
         input [15:0] sum;
         input [15:0] carry;
         reg   [8:0]  bottom;

@@ -77,7 +77,7 @@ module edf_qshift_synthesis (
     localparam [22:0] EVEN_CONSTANT = 23'd532;
     localparam [22:0] ODD_CONSTANT  = 23'd1044;
 
-    function [22:0] term;
+    function automatic [22:0] term;
         input [11:0] value;
         input integer shift;
         input         negate;
@@ -146,7 +146,7 @@ module edf_qshift_synthesis (
     // Every level adds groups of three vectors into a sum and a carry
     // vector. Stage 1 takes 22 vectors to 7 in three levels, stage 2 takes
     // the 7 to 2 in four.
-    function [45:0] add3;
+    function automatic [45:0] add3;
         input [22:0] first;
         input [22:0] second;
         input [22:0] third;
