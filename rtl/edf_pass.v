@@ -1781,20 +1781,30 @@ module edf_pass (
     // pipeline, one copy per 32-bit half of the entry
     reg [47:0] stage_load;
 
-    (* keep *)
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            stage_load <= 48'd0;
-        end else begin
-            for (r = 0; r < 4; r = r + 1) begin
-                for (e = 0; e < 6; e = e + 1) begin
-                    stage_load[12*r+2*e +: 2] <= {2{arrive_valid[e%2][1] && !arrive_raw[e%2][1]
-                                                   && (arrive_row[e%2][1] == r[1:0])
-                                                   && (mod6({arrive_index[e%2][1], e[0]}) == e[2:0])}};
+    // Written per entry in a generate loop, because integer loop variables
+    // in a kept block become kept flops of constant value, which the
+    // synthesis check rejects as a second driver of a constant.
+    genvar stage_row, stage_entry;
+    generate
+        for (stage_row = 0; stage_row < 4; stage_row = stage_row + 1) begin : g_stage_row
+            for (stage_entry = 0; stage_entry < 6; stage_entry = stage_entry + 1) begin : g_stage_entry
+                localparam [1:0] ROW   = stage_row;
+                localparam [2:0] ENTRY = stage_entry;
+                localparam       SIDE  = stage_entry % 2;
+
+                (* keep *)
+                always @(posedge clk or negedge reset_n) begin
+                    if (!reset_n) begin
+                        stage_load[12*stage_row+2*stage_entry +: 2] <= 2'b00;
+                    end else begin
+                        stage_load[12*stage_row+2*stage_entry +: 2] <= {2{arrive_valid[SIDE][1] && !arrive_raw[SIDE][1]
+                                                                         && (arrive_row[SIDE][1] == ROW)
+                                                                         && (mod6({arrive_index[SIDE][1], ENTRY[0]}) == ENTRY)}};
+                    end
                 end
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset_n) begin
