@@ -20,14 +20,18 @@ module edf_frame (
     input  wire         strip_marker_error,
     input  wire         strip_done,
 
-    output reg  [7:0]   frame_cycle,
-    output reg  [2:0]   frame_period,
-    output reg  [1:0]   frame_turn,
-    output reg  [2:0]   frame_iota,
+    output wire [7:0]   frame_cycle,
+    output wire [2:0]   frame_period,
+    output wire [1:0]   frame_turn,
+    output wire [2:0]   frame_iota,
     output reg          frame_work,
     output reg          frame_work_next,
+    output reg          frame_work_next_input,
+    output reg          frame_work_next_level1,
+    output reg          frame_work_next_level2,
+    output reg          frame_work_next_pass,
     output reg  [15:0]  frame_number,
-    output reg          frame_last,
+    output wire         frame_last,
 
     output wire [7:0]   strip_table_valid,
     output wire [23:0]  strip_table_planes,
@@ -40,45 +44,20 @@ module edf_frame (
 
     localparam [7:0] LAST_CYCLE   = 8'd191;
     localparam [7:0] LAST_BUT_ONE = 8'd190;
-    localparam [2:0] LAST_IOTA    = 3'd5;
-    localparam [1:0] LAST_TURN    = 2'd3;
 
     // ========================================================================
     // Frame counters
     // ========================================================================
 
-    wire iota_wrap = frame_iota == LAST_IOTA;
-    wire turn_wrap = iota_wrap && (frame_turn == LAST_TURN);
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            frame_cycle  <= 8'd0;
-            frame_period <= 3'd0;
-            frame_turn   <= 2'd0;
-            frame_iota   <= 3'd0;
-            frame_last   <= 1'b0;
-        end else begin
-            if (frame_last) begin
-                frame_cycle <= 8'd0;
-            end else begin
-                frame_cycle <= frame_cycle + 8'd1;
-            end
-            frame_last <= frame_cycle == LAST_BUT_ONE;
-            if (iota_wrap) begin
-                frame_iota <= 3'd0;
-            end else begin
-                frame_iota <= frame_iota + 3'd1;
-            end
-            if (iota_wrap) begin
-                frame_turn <= frame_turn + 2'd1;
-            end
-            if (frame_last) begin
-                frame_period <= 3'd0;
-            end else if (turn_wrap) begin
-                frame_period <= frame_period + 3'd1;
-            end
-        end
-    end
+    edf_frame_timer u_timer (
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .frame_cycle  (frame_cycle),
+        .frame_period (frame_period),
+        .frame_turn   (frame_turn),
+        .frame_iota   (frame_iota),
+        .frame_last   (frame_last)
+    );
 
     // ========================================================================
     // Work decision
@@ -94,15 +73,31 @@ module edf_frame (
     wire map_clear   = !map_due || map_room;
     wire next_work   = config_valid && input_clear && output_room && map_clear;
 
+    // The flag is kept once for this unit and once for each unit that
+    // reads it, so that each copy can be placed beside its loads. The block
+    // is marked keep, because synthesis merges the equal flops otherwise.
+    (* keep *)
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            frame_work_next <= 1'b0;
-            frame_work      <= 1'b0;
-            frame_number    <= 16'd0;
+            frame_work_next        <= 1'b0;
+            frame_work_next_input  <= 1'b0;
+            frame_work_next_level1 <= 1'b0;
+            frame_work_next_level2 <= 1'b0;
+            frame_work_next_pass   <= 1'b0;
+        end else if (decide) begin
+            frame_work_next        <= next_work;
+            frame_work_next_input  <= next_work;
+            frame_work_next_level1 <= next_work;
+            frame_work_next_level2 <= next_work;
+            frame_work_next_pass   <= next_work;
+        end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            frame_work   <= 1'b0;
+            frame_number <= 16'd0;
         end else begin
-            if (decide) begin
-                frame_work_next <= next_work;
-            end
             if (frame_last) begin
                 frame_work <= frame_work_next;
                 if (frame_work) begin
@@ -203,6 +198,10 @@ module edf_frame (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (frame_last == (frame_cycle == LAST_CYCLE));
+            assert (frame_work_next_input == frame_work_next);
+            assert (frame_work_next_level1 == frame_work_next);
+            assert (frame_work_next_level2 == frame_work_next);
+            assert (frame_work_next_pass == frame_work_next);
             assert (!strip_first || !entry_valid[table_write]);
             assert (!strip_last || entry_valid[table_receive]);
             assert (!strip_done || entry_valid[table_retire]);

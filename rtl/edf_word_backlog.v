@@ -26,23 +26,28 @@ module edf_word_backlog #(
     reg [POINTER-1:0] read_pointer;
     reg [POINTER-1:0] write_pointer;
     reg [2:0]         count;
+    reg               held;
 
-    wire [1:0] added = push ? push_count : 2'd0;
+    wire [1:0] added      = push ? push_count : 2'd0;
+    wire [2:0] count_next = count + {1'b0, added} - {2'd0, held};
 
-    assign pop  = (count != 3'd0);
-    assign head = store[read_pointer];
+    // The pop leaves the unit as a push into the plane memories, so it comes
+    // straight from a flag register rather than from a compare of count.
+    assign pop = held;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             read_pointer  <= {POINTER{1'b0}};
             write_pointer <= {POINTER{1'b0}};
             count         <= 3'd0;
+            held          <= 1'b0;
         end else begin
-            if (pop) begin
+            if (held) begin
                 read_pointer <= read_pointer + 1'b1;
             end
             write_pointer <= write_pointer + added[POINTER-1:0];
-            count         <= count + {1'b0, added} - {2'd0, pop};
+            count         <= count_next;
+            held          <= count_next != 3'd0;
         end
     end
 
@@ -64,12 +69,67 @@ module edf_word_backlog #(
     end
 
     // ========================================================================
+    // Head
+    // ========================================================================
+
+    // The head is store[read_pointer]. Each group of head bits is selected
+    // by its own one-hot copy of the read pointer, so that the head crosses
+    // to the plane memories from registers and a single AND-OR. The copies
+    // are marked keep, or synthesis would merge them. The binary pointer
+    // remains as the reference of the checks.
+    localparam GROUP  = 25;
+    localparam GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+    localparam [DEPTH-1:0] FIRST_ENTRY = 1;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : groups
+            localparam LOW  = GROUP * group;
+            localparam HIGH = (GROUP * (group + 1) > WIDTH) ? WIDTH : GROUP * (group + 1);
+
+            reg [DEPTH-1:0]    select;
+            reg [HIGH-LOW-1:0] bits;
+
+            (* keep *)
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    select <= FIRST_ENTRY;
+                end else if (held) begin
+                    select <= {select[DEPTH-2:0], select[DEPTH-1]};
+                end
+            end
+
+            integer source;
+
+            always @(*) begin
+                bits = {(HIGH - LOW){1'b0}};
+                for (source = 0; source < DEPTH; source = source + 1) begin
+                    if (select[source]) begin
+                        bits = bits | store[source][HIGH-1:LOW];
+                    end
+                end
+            end
+
+            assign head[HIGH-1:LOW] = bits;
+
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (select == (FIRST_ENTRY << read_pointer));
+                end
+            end
+        end
+    endgenerate
+
+    // ========================================================================
     // Assertions
     // ========================================================================
 
     always @(posedge clk) begin
         if (reset_n) begin
             assert (count + {1'b0, added} <= DEPTH + {2'd0, pop});
+            assert (held == (count != 3'd0));
         end
     end
 
