@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backtoback",
+      "+test=pauses",
       "+test=oneplane",
       "+test=backpressure +seed=1",
       "+test=markers",

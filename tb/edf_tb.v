@@ -212,6 +212,7 @@ module edf_tb;
   reg  [15:0]     source_end;
   reg  [6:0]      source_gap;
   reg  [4:0]      source_pause;
+  reg  [4:0]      source_pause_beat;
   reg             source_pause_random;
   wire [15:0]     source_index;
   wire [31:0]     source_accepted;
@@ -329,6 +330,7 @@ module edf_tb;
     .seed         (seed * 7 + 1),
     .gap_percent  (source_gap),
     .row_pause    (source_pause),
+    .pause_beat   (source_pause_beat),
     .pause_random (source_pause_random),
     .load         (source_load),
     .load_index   (source_load_index),
@@ -1226,6 +1228,35 @@ module edf_tb;
     begin
       play_paced(CASE_BACKTOBACK, 1'b0, 0);
       expect_register(ADDRESS_STRIPS, case_strips);
+    end
+  endtask
+
+  // ---- pauses: a pause inside every plane row ------------------------------
+  // The small case twice, with a pause of ROW_PAUSE cycles after beat 2 and
+  // then after beat 9 of every plane row. Both keep within the 12-cycle rule,
+  // so every frame must still work and the input must keep one row a frame.
+  // This needs a beat in the cycle after each pair write, where the input
+  // buffer has just made room.
+  task automatic run_pauses;
+    integer trial;
+    integer rows;
+    integer cycles;
+    begin
+      source_pause = ROW_PAUSE;
+      for (trial = 0; trial < 2; trial = trial + 1) begin
+        source_pause_beat = trial == 0 ? 5'd2 : 5'd9;
+        load_case(CASE_SMALL);
+        rows = strip_rows(0);
+        start_measure;
+        play_loaded(1'b0, 1);
+        measure_on = 1'b0;
+        cycles     = (input_row_cycle[rows - 1] - input_row_cycle[1]) / (rows - 2);
+        $display("input rows 1 to %0d: %0d cycles a row, pauses of %0d cycles after beat %0d of every plane row",
+                 rows - 1, cycles, ROW_PAUSE, source_pause_beat);
+        check_rate("the input with pauses", cycles);
+      end
+      source_pause      = 5'd0;
+      source_pause_beat = 5'd23;
     end
   endtask
 
@@ -2262,6 +2293,7 @@ module edf_tb;
     source_end          = 16'd0;
     source_gap          = 7'd0;
     source_pause        = 5'd0;
+    source_pause_beat   = 5'd23;
     source_pause_random = 1'b0;
     sink_structure      = 1'b0;
     sink_planes         = 3'd4;
@@ -2346,6 +2378,8 @@ module edf_tb;
       run_backtoback;
     else if (test_name == "oneplane")
       run_oneplane;
+    else if (test_name == "pauses")
+      run_pauses;
     else if (test_name == "backpressure")
       run_backpressure;
     else if (test_name == "markers")

@@ -9,6 +9,7 @@ module edf_tb_source (
   input  wire [31:0] seed,
   input  wire [6:0]  gap_percent,
   input  wire [4:0]  row_pause,
+  input  wire [4:0]  pause_beat,
   input  wire        pause_random,
   input  wire        load,
   input  wire [15:0] load_index,
@@ -27,6 +28,7 @@ module edf_tb_source (
 );
 
   reg [45:0] presented;
+  reg [4:0]  presented_beat;
   reg        taken;
   integer    pause_left;
   integer    random_state;
@@ -39,13 +41,14 @@ module edf_tb_source (
   assign in_eos   = presented[45];
 
   initial begin
-    index        = 16'd0;
-    accepted     = 32'd0;
-    in_valid     = 1'b0;
-    presented    = 46'd0;
-    taken        = 1'b0;
-    pause_left   = 0;
-    random_state = 0;
+    index          = 16'd0;
+    accepted       = 32'd0;
+    in_valid       = 1'b0;
+    presented      = 46'd0;
+    presented_beat = 5'd0;
+    taken          = 1'b0;
+    pause_left     = 0;
+    random_state   = 0;
     wait (armed);
     random_state = seed;
   end
@@ -72,9 +75,10 @@ module edf_tb_source (
 
   // Drive at the rising edge
   // The block samples the previous values at this edge. A beat stays on the
-  // port, unchanged, until it has been taken.
+  // port, unchanged, until it has been taken. Streams start on a row, so the
+  // index gives the beat's place in its row.
   always @(posedge clk) begin
-    if (taken && presented[43])
+    if (taken && presented_beat == pause_beat)
       pause_left = pause_random ? {$random(random_state)} % (row_pause + 1) : row_pause;
     if (load) begin
       in_valid   <= 1'b0;
@@ -84,8 +88,9 @@ module edf_tb_source (
       pause_left = pause_left - 1;
     end else if (taken || !in_valid) begin
       if (index < end_index && {$random(random_state)} % 100 >= gap_percent) begin
-        in_valid  <= 1'b1;
-        presented <= beat[45:0];
+        in_valid       <= 1'b1;
+        presented      <= beat[45:0];
+        presented_beat <= index % 24;
       end else begin
         in_valid <= 1'b0;
       end
