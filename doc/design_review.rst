@@ -333,5 +333,10 @@ gives what that work found against the specification, and its outcome.
    * - F16
      - medium
      - The selector's fine and coarse compares feed its best-value queues straight, with no register for the result. The hysteresis of ECO 1 therefore changes the next state of 104 registers, every best value and plane of both queues, and the ECO stage copies their cones: about 840 new cells before repair, against the revision's goal of 150 added cells (130 on the sequential RTL, where the compare's result was a register of its own).
-     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required; the cost of the patch on the frame database has not been measured by the command, because no ECO 1 run reached its end there.
-     - eco1-frame-1 to eco1-frame-3 (``runs/eco_revisions.rst``).
+     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required. The stage's trial sizing now refreshes only the swapped cell's nets, and sized all 104 registers' paths in one run (eco1-frame-4), against about 12 minutes a register before. That run's antenna repair ended in a segmentation fault in ``repair_antennas``, and eco1-frame-5 runs without the antenna round. The command has not measured the patch on the frame database.
+     - eco1-frame-1 to eco1-frame-5 (``runs/eco_revisions.rst``).
+   * - F17
+     - high
+     - The place stage repaired slew, capacitance and long wires but not setup, so the placed figure was that of the RTL alone. A round of ``repair_timing -setup`` on place-frame-17 ended at -0.690 ns, and legalisation took it back to -1.441 ns. Each of three rounds lost 0.75 to 0.9 ns so, because the repair strings chains of buffers on the side loads of a critical net, all on one spot, which legalisation spreads (40 on the worst path of setup-trial-c).
+     - Fixed in the flow. The place stage runs two setup repair rounds with the flop sizes held, removes every repair buffer that drives another or is driven by one after each, and legalises between them. On place-frame-17's database that gave -0.041 ns. Setup is still not repaired after the clock tree, where the repair made no progress in 40 minutes (setup-trial-e).
+     - setup-trial-a to -e (``runs/place_trials.rst``).

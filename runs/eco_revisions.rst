@@ -181,13 +181,30 @@ eco1-frame-2   8c3e2d7   loads of the new nets freed during that repair, which t
 eco1-frame-3   35c2771   sizing by the resizer's repair of each register's endpoint,
                          with only the new cells and nets free: a segmentation fault
                          in that repair at the third register, after 64 min
+eco1-frame-4   da2f254   trial sizes with only the swapped cell's nets estimated
+                         again: 7 of the 104 registers were below the margin of
+                         1.0 ns and their paths ended between 0.062 and 1.758 ns;
+                         568 nets rerouted in 3 router iterations (1,944, 1,130,
+                         1,204 and 677 violations, most of them the base's at F1);
+                         the antenna round then ended in a segmentation fault in
+                         ``repair_antennas`` (``RepairAntennas::setDiodeLoc``),
+                         after 1 h 30 min
+eco1-frame-5   da2f254   as eco1-frame-4 without the antenna round
 =============  ========  ============================================================
 
-The repair of the new nets keeps its fix. The sizing went back to the
-trial sizes that ran to the end on final-5, so the stage is correct on the
-frame database but would take about 20 hours there. ECO 2, the sign-off
-of both revisions on the frame database and their frozen exceptions for
-it were not run.
+The sizing now estimates only the nets of the cell that a trial swaps and
+puts a zero wire load on each, so that the timer updates their drivers.
+On the frame database five such trials read the same slack as a full
+estimate, in 10 to 30 ms against 50 s. The registers are taken worst
+first, and a cell is tried once a round.
+
+eco1-frame-4 and -5 ran with ``ECO_ROUTE_ITERATIONS=3``, and -5 with
+``ECO_ANTENNA_ROUNDS=0`` as well, in place of the 20 iterations and 3
+rounds that the stage uses by default. On the frame database each router
+iteration took 5 to 12 minutes at 22 GB, and its violations at F1 are
+older than the patch and never clear, so 20 iterations and three antenna
+rounds would have taken most of a day. The revision's routing and antenna
+figures are therefore not those of the default stage.
 
 Not run
 =======

@@ -175,3 +175,6 @@ place-ft-1,a56bc56,place,-2.700,-17.733,,,,8163149,place stage with two repair r
 cts-ft-1,a56bc56,cts,-3.393,-545.904,-0.338,,,8906084,clock tree of place-ft-1 (4 threads): clk skew 0.879 ns over 62583 registers; 3 nets round F1 after hold repair
 groute-ft-1,a56bc56,groute,-3.717,-529.381,-0.499,2188,,,global route of cts-ft-1 (4 threads): 1022 of the overflow on edges of capacity 0 inside F1 (against 1228) and 1028 north of F1's east end (against 777)
 setup-trial-e,a56bc56,cts,,,,,,,uncommitted trial: repair_timing -setup on cts-ft-1's database with scan_en relaxed as in the ECO stages (3 threads): 496 failing endpoints and no iteration reported in 40 min; stopped
+mutants-rtl-timing-7,400bf61,mutants,,,,,,,fifth RTL round (make check with 3 threads): bench and coverage pass (bench runs 64 s on a loaded machine); all draw 24 of 30 (2 proved equivalent) and control 16 of 20; survivors of all: input held_next in ready_next (new) and the five of mutants-rtl-timing-6 other than the input pop
+mutants-rtl-timing-8,400bf61,mutants,,,,,,,the same RTL with the bench run pauses (source pauses after beats 2 and 9 of every plane row; 3 threads): all 25 of 30 and control 16 of 20; the input survivor caught; bench 50 s
+eco1-frame-4,da2f254,eco,,,,,,,ECO 1 on final-frame-1's database with incremental trial sizing (7 of 104 registers below the 1.0 ns margin) and ECO_ROUTE_ITERATIONS=3 (6 threads): 568 nets rerouted with 677 violations left; segmentation fault in repair_antennas after 1 h 30 min
