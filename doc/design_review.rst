@@ -337,6 +337,6 @@ gives what that work found against the specification, and its outcome.
      - eco1-frame-1 to eco1-frame-5 (``runs/eco_revisions.rst``).
    * - F17
      - high
-     - The place stage repaired slew, capacitance and long wires but not setup, so the placed figure was that of the RTL alone. A round of ``repair_timing -setup`` on place-frame-17 ended at -0.690 ns, and legalisation took it back to -1.441 ns. Each of three rounds lost 0.75 to 0.9 ns so, because the repair strings chains of buffers on the side loads of a critical net, all on one spot, which legalisation spreads (40 on the worst path of setup-trial-c).
+     - The place stage repaired slew, capacitance and long wires but not setup, so the placed figure was that of the RTL alone. A round of ``repair_timing -setup`` on place-frame-17 ended at -0.690 ns, and legalisation took it back to -1.441 ns. Each of three rounds lost 0.75 to 0.9 ns in legalisation, because the repair strings chains of buffers on the side loads of a critical net, all on one spot, which legalisation spreads (40 on the worst path of setup-trial-c).
      - Fixed in the flow. The place stage runs two setup repair rounds with the flop sizes held, removes every repair buffer that drives another or is driven by one after each, and legalises between them. On place-frame-17's database that gave -0.041 ns. Setup is still not repaired after the clock tree, where the repair made no progress in 40 minutes (setup-trial-e).
      - setup-trial-a to -e (``runs/place_trials.rst``).
