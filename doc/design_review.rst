@@ -293,8 +293,8 @@ gives what that work found against the specification, and its outcome.
    * - F8
      - high
      - The placed trial netlist misses setup by 15.8 ns at the slow corner, with 14,683 failing endpoints. Nearly every failing path starts at the frame counter registers and runs through a slot decode into a select of hundreds of bits, and most of its delay lies in the fanout trees that the fanout limit of 8 forces. Some registers drive about 940 loads (``u_level2.start_plane``).
-     - Partly fixed on branch ``rtl-timing``, open. There every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. The placed setup slack went from -11.247 ns to -6.526 ns, and the failing endpoints from 11,864 to 2,246. A third round took the pass's queue decisions after ``frame_work_next`` and its window fills, level 2's pick, level 1's look-ahead and lifting, the input port and the detail unit's pack decodes to registers: -5.689 ns and 1,782 failing endpoints (place-frame-9, with the keep-out below F1). A fourth round registered level 2's plane requests a cycle early, gave the selector an adder per entry, split the detail unit's high sum, and turned the pass's plan time into per-entry strobes and its finished and in-place queues into forms where a take moves only heads: -3.495 ns, 507 failing endpoints and 366 below the gate (place-frame-17, with the placer's stop and the detours round F1). The frame counter's fanout into the pass and input units, the pass's take and ``wait_count`` paths remain. The branch's mutant draw catches 24 of 30 against 26 (row F15), so main keeps the earlier RTL (``runs/timing_rtl.rst``).
-     - place-frame-4 to place-frame-17; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
+     - Partly fixed, open. Every unit registers its slot decodes one or two cycles ahead, from a copy of the frame count (``edf_frame_timer``) or from the frame bus of the cycle before, splits its wide selects into registered copies and keeps no port off its cycle. Four rounds on branch ``rtl-timing`` took the placed setup slack from -11.247 ns to -3.495 ns, with 507 failing endpoints against 11,864 (place-frame-17). A fifth round gave each unit its own copy of ``frame_work_next``, decided the input unit's pop per head entry, registered the pass's step and plan period ahead from a copy of the frame bus, and split the pass's synthesis filters, lowpass, take and extract paths and the detail unit's row sums over more stages. With the setup repair of row F17 in the place stage, the placed setup slack is -0.054 ns with one failing endpoint (place-frame-19), within the gate of -0.42 ns. The clock tree and routing of this RTL are still to be closed. This RTL is main's since the fifth round, with its mutant miss listed (row F15, ``runs/timing_rtl.rst``).
+     - place-frame-4 to place-frame-17 and place-frame-19; an assertion against the replaced expression for every new register, in every bench run; the pass, level 2 and input sequencer unit benches with the old unit beside the new one (0 port differences); in the third round every changed unit beside its old copy in the top-level bench (0 port differences, in all ten runs for the pass, input and detail units and in four for level 1 and level 2).
    * - F9
      - low
      - The select unit bench's vector generator times level 2 positions for four planes in every strip, so for strips of two and three planes it puts positions 22 and 23 of the last plane one cycle later than the RTL delivers them. Level 2 also pushes words 3 and 8 of each coarse group one cycle after the cycle in which ``model/schedule.py`` makes them ready.
@@ -308,8 +308,8 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1.
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6.
+     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1. Repair and hold buffers stand on the straight line between a net's pins and put 43 nets across F1 again, so the detours are now made after ``repair_design`` and after the hold repair too. On the fourth round's netlist that cut the overflow inside F1 from 1,228 to 1,022 edges, but the edges north of F1's east end, where every detour of that end meets, rose from 777 to 1,028, and the total stayed at 2,188 (groute-ft-1). Spreading the detours of each end along more of its length is the next step.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6; groute-ft-1.
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
@@ -327,16 +327,21 @@ gives what that work found against the specification, and its outcome.
      - Yosys ``check`` after ``read_slang``, ``proc`` and ``flatten`` (24 problems before, 0 after); mutants-rtl-timing-3 and -4.
    * - F15
      - high
-     - On branch ``rtl-timing`` six of the 30 drawn mutants survive the top-level bench, against the four that the bar allows: a carry bit of the position activity, the input sequencer's idle pop, a slot class of the plane memory, and three terms of the pass's window and in-place queue. No better test catches them. Worked through the RTL and the model, none can change an output: the carry bit needs two magnitudes of 4,096 that 10-bit pixels cannot give together, the pop and the class term are redundant with the schedule, and the pass terms need a queue occupancy or a spacing that the schedule never reaches. The command proved two other mutants equivalent but left these undecided within its time limit.
-     - Open. Main keeps the RTL of b17c1db, whose draw catches 27 of 30. The evidence for the three pass terms is counters in simulation (every bench run, 11 seeds of the random tests and 270 random strip sequences), not a proof. Neither the design nor the draw is changed to remove a survivor.
-     - mutants-rtl-timing-4 to -6; counters of each survivor's trigger in the bench and in random strips; searches over pixel patches with the model for the carry bit.
+     - On branch ``rtl-timing`` six of the 30 drawn mutants survived the top-level bench, against the four that the bar allows: a carry bit of the position activity, the input sequencer's idle pop, a slot class of the plane memory, and three terms of the pass's window and in-place queue. After the fifth round the draw gave the same five apart from the pop, and a new term of the input unit's ready (24 of 30). Worked through the RTL and the model, none of the five old ones can change an output: the carry bit needs two magnitudes of 4,096 that 10-bit pixels cannot give together, the class term is redundant with the schedule, and the pass terms need a queue occupancy or a spacing that the schedule never reaches.
+     - Open, listed in ``signoff/pending``. The bench run ``pauses`` (a source pause after the second and ninth beat of every plane row) catches the input unit's term: 25 of 30 and 16 of 20 in control logic (mutants-rtl-timing-8). The evidence for the three pass terms is counters in simulation, not a proof. Neither the design nor the draw is changed to remove a survivor. The reworked RTL went to main with this miss listed, because without it the placed design missed setup by 11 ns (row F8).
+     - mutants-rtl-timing-4 to -8 and mutants-rtl-timing-9; counters of each survivor's trigger in the bench and in random strips; searches over pixel patches with the model for the carry bit.
    * - F16
      - medium
      - The selector's fine and coarse compares feed its best-value queues straight, with no register for the result. The hysteresis of ECO 1 therefore changes the next state of 104 registers, every best value and plane of both queues, and the ECO stage copies their cones: about 840 new cells before repair, against the revision's goal of 150 added cells (130 on the sequential RTL, where the compare's result was a register of its own).
-     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required. The stage's trial sizing now refreshes only the swapped cell's nets, and sized all 104 registers' paths in one run (eco1-frame-4), against about 12 minutes a register before. That run's antenna repair ended in a segmentation fault in ``repair_antennas``, and eco1-frame-5 runs without the antenna round. The command has not measured the patch on the frame database.
-     - eco1-frame-1 to eco1-frame-5 (``runs/eco_revisions.rst``).
+     - Open. The late changes were specified against the compare module, and the frame RTL keeps that module with its best operand straight from a register, as required. The stage's trial sizing now refreshes only the swapped cell's nets, and sized all 104 registers' paths in one run (eco1-frame-4), against about 12 minutes a register before. That run's antenna repair ended in a segmentation fault in ``repair_antennas``, and eco1-frame-5 ran without the antenna round to its GDS. The command's frozen check counts 449 added cells, 44 removed and none moved, with the clock tree, pins and outline unchanged, but its equivalence check finds 90 registers whose next state differs from the patched synthesis, 46 of them ``height_row`` bits that the patch does not change. The copied cones are wrong on the frame database, for a cause not found.
+     - eco1-frame-1 to eco1-frame-5, so-eco1-frame-5 (``runs/eco_revisions.rst``).
    * - F17
      - high
      - The place stage repaired slew, capacitance and long wires but not setup, so the placed figure was that of the RTL alone. A round of ``repair_timing -setup`` on place-frame-17 ended at -0.690 ns, and legalisation took it back to -1.441 ns. Each of three rounds lost 0.75 to 0.9 ns in legalisation, because the repair strings chains of buffers on the side loads of a critical net, all on one spot, which legalisation spreads (40 on the worst path of setup-trial-c).
      - Fixed in the flow. The place stage runs two setup repair rounds with the flop sizes held, removes every repair buffer that drives another or is driven by one after each, and legalises between them. On place-frame-17's database that gave -0.041 ns. Setup is still not repaired after the clock tree, where the repair made no progress in 40 minutes (setup-trial-e).
      - setup-trial-a to -e (``runs/place_trials.rst``).
+   * - F18
+     - medium
+     - The fifth timing round's RTL passed its unit benches and the top-level bench in two simulators, yet three of its forms failed in other readers. The lowpass stored carry vectors whose bit 0 is always 0, and the mutation check's netlist writer put that constant on the left of an assignment, so its bench did not build. New static functions called from continuous assignments shared their variables in a SystemVerilog reading, as in row F14, so the read_slang model of the pass wrote X into F0 and F1. The integer loop variables of a kept always block became kept flops of constant value, which synthesis's ``check -assert`` rejected as second drivers of a constant, and its threaded ``opt_clean`` ran 70 minutes on that netlist without ending.
+     - Fixed. The lowpass stores the carry vectors without bit 0, the new functions are automatic, and the kept block is written per entry in a generate loop. Synthesis runs Yosys on one thread (``Makefile``).
+     - The pass unit bench on a read_slang model of the pass (written by Yosys as the mutation check reads it): X in the writes to F0 and F1 before, UNIT PASS after; the bench of mutants builds and passes with no mutant on (mutants-rtl-timing-9); synth-frame-5.

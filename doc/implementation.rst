@@ -557,22 +557,24 @@ GDS of the frame RTL was made from the routed database without the ECO
 stage (final-frame-1, ``runs/signoff_frame.rst``).
 
 The last run of each stage on each netlist is given in the following table.
-The clock tree and route runs of the frame netlist were made on
-place-frame-5, the placement of commit 059cef7. Every figure in this
-document from an ECO, final or sign-off run comes from the previous RTL's
-runs, whose last database is final-5.
+The reworked netlist is that of the fifth timing round (commit dcb8b17),
+main's RTL. The clock tree and route runs of the frame netlist before the
+timing work were made on place-frame-5, the placement of commit 059cef7.
+Every figure in this document from an ECO or sign-off run comes from the
+previous RTL's runs, whose last database is final-5, unless it names a
+frame run.
 
-================== ==================== =======================
-Stages             Frame netlist        Previous RTL
-================== ==================== =======================
-place, current     place-frame-6        place-15
-place, full pass   place-frame-5        place-15
-cts                cts-frame-4          cts-6
-groute             groute-frame-1       groute-13
-route              route-frame-1        route-6
-eco                not run              eco-4
-final              not run              final-5
-================== ==================== =======================
+================== ==================== ==================== =======================
+Stages             Reworked netlist     Frame netlist        Previous RTL
+================== ==================== ==================== =======================
+place, current     place-frame-19       place-frame-18       place-15
+place, full pass   place-frame-19       place-frame-5        place-15
+cts                cts-frame-9          cts-frame-4          cts-6
+groute             groute-frame-7       groute-frame-1       groute-13
+route              not run              route-frame-1        route-6
+eco                not run              gds-frame-5 stopped  eco-4
+final              not run              final-frame-1        final-5
+================== ==================== ==================== =======================
 
 Global route of the frame netlist (groute-frame-1) left 1,122 edges of
 overflow in the core, none at the channel mouths (336 to 359 nets each),

@@ -389,3 +389,25 @@ empty HOME and 6 threads (ci-frame-10) passed in 1,068 s, or 17 min 48 s:
    PASS  coverage     3 of 3 items passed, 48 s
    PASS  mutants      2 of 2 items passed, 390 s      (all: 27 of 30, control: 19 of 20)
    rc=0 elapsed=1068
+
+With the reworked RTL of the fifth timing round, synthesis on one Yosys
+thread and the mutant miss listed in ``signoff/pending``, a rehearsal on a
+fresh clone of commit a7962bc with an empty HOME and 6 threads
+(ci-frame-11) passed in 1,260 s, or 21 min. A clock tree and global route
+(4 threads) and an ECO stage (6 threads) ran beside it, so the machine's
+load stood at about 23 on 15 cores for much of the run:
+
+.. code-block:: text
+
+   global_place: WNS -372.898 ns, TNS -23664599.954 ns without wires, cell area 7489838 um2, 241353 instances
+   check_floorplan: 0 misses
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   OPEN  mutants      1 of 2 items passed, 727 s      (all: 25 of 30, control: 16 of 20)
+   SIGNOFF PARTIAL edf (not signed off): 3 passed; open: mutants
+   CI rc=0 in 1260 s
+
+The mutants check reads OPEN because its miss stands in
+``signoff/pending``, and the command then exits with 0. The four-state run
+passed. The time of a run on an idle machine with this commit was not
+measured.

@@ -189,7 +189,12 @@ eco1-frame-4   da2f254   trial sizes with only the swapped cell's nets estimated
                          the antenna round then ended in a segmentation fault in
                          ``repair_antennas`` (``RepairAntennas::setDiodeLoc``),
                          after 1 h 30 min
-eco1-frame-5   da2f254   as eco1-frame-4 without the antenna round
+eco1-frame-5   da2f254   as eco1-frame-4 without the antenna round: the same 568 nets
+                         rerouted with 677 violations left, fill, final views and
+                         GDS in 1 h 19 min at a peak of 24.4 GB; setup -22.911 ns
+                         (slow) and hold -0.569 ns (fast) after extraction, against
+                         -22.856 ns and -0.758 ns (slow) for the base in
+                         signoff-frame-3
 =============  ========  ============================================================
 
 The sizing now estimates only the nets of the cell that a trial swaps and
@@ -206,13 +211,48 @@ older than the patch and never clear, so 20 iterations and three antenna
 rounds would have taken most of a day. The revision's routing and antenna
 figures are therefore not those of the default stage.
 
+The sign-off command's frozen and structure checks were run on
+eco1-frame-5 from commit da2f254 (so-eco1-frame-5, ``signoff run
+signoff/edf_eco1.toml -D build=... --only frozen,structure``, with the base
+final database as ``$build/edf/final.odb``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 94 s
+   OPEN  frozen       6 of 9 items passed, 337 s
+         fail logic: 104 changes: u_select.coarse_best_plane[0][0] ... (the patched registers)
+         fail placement: 44 changes: _587001_ (removed), ... (the swept gates)
+         fail listed: 62 frozen.except names that match no change: u_select.decision_wins*, ...
+   cells_added 449, cells_removed 44, cells_resized 0, cells_moved 0, nets_rerouted 781
+
+The ECO keeps the clock tree, pins, pin order, outline and TopMetal1
+unchanged and moves no cell. It adds 449 cells against the goal of 150,
+because the frame RTL's compares feed 104 registers straight (review row
+F16). The logic and placement items list exactly the patched registers and
+the swept gates, which the except list, written for final-5, does not
+name.
+
+The equivalence check (``--only equiv``, 3 threads, 427 s) fails. 90 of
+58,934 registers' next states differ from the patched synthesis: bits 13
+to 15 of every ``coarse_best_value``, 29 bits of the ``fine_best_value``
+registers, three ``fine_best_plane`` bits and 46 bits of ``height_row``,
+of which the patch changes only two. The copied cones are therefore wrong
+on the frame database. The likely places are the stage's matching of
+patch nets to database nets by their values under random patterns, which
+found constants wrongly once before (section Constants in the copied
+cone), and the splits of the new nets' loads. The cause was not found,
+and no ECO 1 revision of the frame database is equivalent to its RTL.
+
 Not run
 =======
 
 The full sign-off runs of the two revisions (``make signoff-eco1``,
 ``make signoff-eco2``) were not run on eco1-2 and eco2-2, nor the hand-off
-of the ECO revision. On the frame database neither stage finished (see
-above).
+of the ECO revision. On the frame database ECO 1 finished without its
+antenna round (eco1-frame-5), and only the frozen, structure and
+equivalence checks were run on it. ECO 2 was started on eco1-frame-5 and
+stopped before its route, so neither its figures nor its sign-off exist
+for the frame database.
 
 The stage finds a change only where the patterns tell the old and new
 values apart. A change whose effect the patterns never reach would not be

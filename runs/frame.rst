@@ -92,8 +92,8 @@ floorplan check passes with the outline not yet frozen (core 4686.72 x
    PASS  sdc          21 of 21 items passed, 185 s
 
 The slack printed there is not a figure: ``scan_en`` and the other wide nets
-are not buffered before repair. The layout picture ``runs/place.png`` shows
-this kind of placement (run ci-frame-1): the plane macros and F0 stand at
+are not buffered before repair. The layout picture ``runs/place.png`` shows a
+later full placement of the same kind (place-frame-19): the plane macros and F0 stand at
 the north half of the die, and the pass and detail synthesis fill the south
 half, while the plane memory units sit between F0 and the east column
 rather than beside their own macros.

@@ -178,3 +178,11 @@ setup-trial-e,a56bc56,cts,,,,,,,uncommitted trial: repair_timing -setup on cts-f
 mutants-rtl-timing-7,400bf61,mutants,,,,,,,fifth RTL round (make check with 3 threads): bench and coverage pass (bench runs 64 s on a loaded machine); all draw 24 of 30 (2 proved equivalent) and control 16 of 20; survivors of all: input held_next in ready_next (new) and the five of mutants-rtl-timing-6 other than the input pop
 mutants-rtl-timing-8,400bf61,mutants,,,,,,,the same RTL with the bench run pauses (source pauses after beats 2 and 9 of every plane row; 3 threads): all 25 of 30 and control 16 of 20; the input survivor caught; bench 50 s
 eco1-frame-4,da2f254,eco,,,,,,,ECO 1 on final-frame-1's database with incremental trial sizing (7 of 104 registers below the 1.0 ns margin) and ECO_ROUTE_ITERATIONS=3 (6 threads): 568 nets rerouted with 677 violations left; segmentation fault in repair_antennas after 1 h 30 min
+synth-frame-5,dcb8b17,synth,,,,,,8925038,fifth RTL round (one Yosys thread; 13 min 38 s): 233988 cells without buffers and ties and 487069 with them; 61994 flip-flops; two earlier syntheses of the round with several threads stopped in opt_clean after 70 and 11 min
+place-frame-19,dcb8b17,place,-0.054,-0.054,,,,8288150,fifth RTL round with the setup repair rounds (5 threads; 14 min): 262 nets round F1 before and 33 after repair_design; first round 205 endpoints to +0.010 ns with 4 chained buffers removed; second round 14 endpoints to -0.072 ns; 1 failing endpoint (u_pass.fresh_move to kept_start_group); 292023 instances; floorplan check 0 misses
+mutants-rtl-timing-9,ec23a62,mutants,,,,,,,make check on the fifth round with the bench run pauses (3 threads): bench 15 of 15 (65 s on a loaded machine) and coverage pass; all 25 of 30 (2 proved equivalent) and control 16 of 20; four-state run passes
+cts-frame-9,dcb8b17,cts,-3.548,-471.532,-0.348,,,9022696,clock tree of place-frame-19 (4 threads, beside other jobs): clk skew 1.012 ns over 61914 registers with latency 6.202 to 7.214 ns; 1210 buffers beside far sinks; 60 nets round F1 after the hold repair; the setup figure is scan_en into pclk registers (held constant in sign-off); in clk the worst is in_valid into clock-gate enables (-1.884 ns)
+groute-frame-7,dcb8b17,groute,-7.360,-571.689,-1.871,3981,,,global route of cts-frame-9 (4 threads, beside other jobs): overflow 3981, 956 of it on edges of capacity 0 inside F1 and most of the rest north of F1 and at its north-east corner, where the detours of that end meet; clk worst u_level1.lead_turn to odd_select
+ci-frame-11,a7962bc,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a clock tree and global route (4 threads) and an ECO stage (6 threads): passed in 1260 s; synthesis on one Yosys thread; mutants all 25 of 30 (open in signoff/pending) control 16 of 20; floorplan check 0 misses; four-state run passes
+eco1-frame-5,da2f254,eco,-22.911,-159185.501,-0.569,,677,,ECO 1 on final-frame-1's database as eco1-frame-4 without the antenna round (6 threads): 568 nets rerouted with 677 router violations left (most of them the base's at F1); final views and GDS in 1 h 19 min at 24.4 GB
+so-eco1-frame-5,da2f254,signoff,,,,,,,signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-5: structure passes; equiv fails (90 of 58934 registers differ from the patched synthesis, 46 of them height_row bits); frozen open: cells_added 449 (goal 150), cells_removed 44, cells_moved 0 (goal 871), nets_rerouted 781, clock tree pins pin order outline and TopMetal1 unchanged; logic and placement list the 104 patched registers and 44 swept gates, which the except list of final-5 does not name

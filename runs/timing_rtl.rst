@@ -8,10 +8,11 @@ RTL timing rework
 
 .. sectnum::
 
-The reworked RTL is kept on branch ``rtl-timing`` (commit 9d66f65) and is
-not on main. Its mutant draw catches 25 of 30 mutants against the 26 that
-the configuration asks for (section Mutants), so CI fails on it, and main
-keeps the RTL of commit b17c1db until that is settled.
+The reworked RTL of five rounds is main's RTL since the fifth round
+(section Fifth round). Up to the fourth round it was kept on branch
+``rtl-timing``, because its mutant draw caught fewer than the 26 of 30 that
+the configuration asks for. It still does (25 of 30), and that miss stands
+in ``signoff/pending`` (section Mutants and review row F15).
 
 Cause
 =====
@@ -342,16 +343,15 @@ Every run below placed the whole chip on 4 threads with the flow of the
 branch (density 0.66, stop at 0.20, detours round F1). The failing
 endpoints are those below 0.
 
-===============  ========  ============================  ========  ========  =======  ===========
-Run              Commit    RTL                           WNS (ns)  TNS (ns)  Failing  Below -0.42
-===============  ========  ============================  ========  ========  =======  ===========
-place-frame-12   f0b810c   third round                   -4.425    -843      1,419    about 780
-place-frame-14   7402d85   + level 2, selector, detail,  -5.394    -2,159    1,853    1,486
-                           input
-place-frame-15   ee6b1fb   + pass, first step            -4.564    -522      891      531
-place-frame-16   9922d25   input back                    -3.540    -483      698      not read
-place-frame-17   abc0bfe   + pass, second step           -3.495    -534      507      366
-===============  ========  ============================  ========  ========  =======  ===========
+===============  ========  ====================================  ========  ========  =======  ===========
+Run              Commit    RTL                                   WNS (ns)  TNS (ns)  Failing  Below -0.42
+===============  ========  ====================================  ========  ========  =======  ===========
+place-frame-12   f0b810c   third round                           -4.425    -843      1,419    about 780
+place-frame-14   7402d85   + level 2, selector, detail, input    -5.394    -2,159    1,853    1,486
+place-frame-15   ee6b1fb   + pass, first step                    -4.564    -522      891      531
+place-frame-16   9922d25   input back                            -3.540    -483      698      not read
+place-frame-17   abc0bfe   + pass, second step                   -3.495    -534      507      366
+===============  ========  ====================================  ========  ========  =======  ===========
 
 The count below -0.42 ns of place-frame-12 is that of place-d66-1 on the
 same RTL (782). In place-frame-14 the pass's finished queue, which that
@@ -426,11 +426,105 @@ b17c1db. The branch's ten bench runs now take 55 s in all on the loaded
 machine (47 s at place-frame-14, under 40 s at d22e978), over the 40 s
 that the command asks of a bench.
 
+Fifth round
+===========
+
+The fifth round started from place-frame-17 (commit abc0bfe), merged with
+main's flow, and changed four units side by side, each against its unit
+proxy and with its unchanged copy beside it in the unit bench and in all
+ten top-level bench runs (0 port differences in each):
+
+* Detail unit: the row trees' high and low sums are split over stages 3
+  and 4. Stage 3 reduces the four highpass parts to two vectors and adds
+  the low bits, and stage 4 adds the high bits with that carry. The
+  proxy's worst stage fell from 4.06 to 3.66 ns.
+* Frame unit and input unit: ``frame_work_next`` is no longer one flop
+  for the whole die. The frame unit keeps a copy for each of the input
+  unit, level 1, level 2 and the pass, all five in one kept always block so
+  that synthesis merges none. The input unit works out its next-state
+  outcomes for both values of its pop and lets the pop choose at the flops,
+  and works out the pop for each entry that can become the head. The plane
+  memories take ``pair_write`` first in their enables. The input proxy's
+  path from ``frame_work_next`` fell from 4.61 to 3.80 ns.
+* Pass control: the frame bus is copied into kept flops, and the step,
+  the place in the step and the plan period are registered one and two
+  cycles ahead from the copy. ``word_done_ahead`` picks among three
+  candidates with the late slot decodes last, ``column_time`` uses a
+  one-hot place in the step, and the start queues' decisions use their
+  one-hot fills. No path from the frame bus into ``column_time``,
+  ``word_read_kept`` and the bank slots is longer than 4.9 ns in the
+  proxy, against up to 8.8 ns.
+* Pass data: the synthesis filters are carry-save sums of power-of-two
+  terms with the final add split over the last three stages, the lowpass
+  sums are carry-save with a split add, and the extract selects, staging
+  strobes and take selects are registered a cycle ahead in copies per
+  field or pixel. The column synthesis fell from 8.78 to 4.44 ns in the
+  proxy, the take to ``pixel_data`` from 8.01 to 5.56 ns and the lowpass
+  from 7.84 to 5.08 ns.
+
+Every new register has an immediate assertion against the expression it
+replaced. Three faults showed only at integration (review row F18):
+
+* The mutation check's netlist writer put a constant on the left of an
+  assignment for the lowpass carry vectors, whose bit 0 is always 0, so
+  the bench of mutants did not build. The lowpass stores them without
+  that bit.
+* A SystemVerilog reading shares the variables of a static function
+  between its calls from continuous assignments, as in review row F14, so
+  the read_slang model of the pass wrote X into F0 and F1 and failed the
+  workload run. The new functions are automatic, and the model then passed
+  the pass unit bench.
+* The integer loop variables of a kept always block became kept flops of
+  constant value. Synthesis rejected their outputs as second drivers of a
+  constant (``check -assert``), and its threaded ``opt_clean`` did not end
+  on that netlist in 70 minutes. The block is written per entry in a
+  generate loop, and synthesis now runs Yosys on one thread.
+
+The fifth round's RTL (commit dcb8b17) synthesised to 233,988 cells
+without buffers and ties and 61,994 flip-flops (synth-frame-5), against
+229,076 and 60,369 after the third round. It was placed with the place
+stage's new setup repair (review row F17, 5 threads):
+
+=================  =========  ===========================  =========  =========  =======
+Run                Commit     RTL                          WNS (ns)   TNS (ns)   Failing
+=================  =========  ===========================  =========  =========  =======
+place-frame-17     abc0bfe    fourth round, no repair      -3.495     -533.7     507
+setup-trial-d      abc0bfe    fourth round, repaired       -0.041     --         --
+place-frame-19     dcb8b17    fifth round, repaired        -0.054     -0.054     1
+=================  =========  ===========================  =========  =========  =======
+
+Before its first repair round 205 endpoints of place-frame-19 failed. The
+round ended at +0.010 ns with four chained repair buffers to remove, and
+after legalisation the second round took 14 endpoints to -0.072 ns. The
+one failing endpoint after the last legalisation runs from
+``u_pass.fresh_move`` to ``u_pass.kept_start_group``. The gate of -0.42 ns
+for the placed trial netlist is met. 262 nets took detours round F1 before
+``repair_design`` and 33 after it, and the floorplan check found no miss.
+
+The mutant draw of this RTL catches 24 of 30 (mutants-rtl-timing-7). The
+new bench run ``pauses`` pauses the source after the second and the ninth
+beat of every plane row and catches the input unit's new survivor, a term
+of its ready for the case of a pair write with a waiting beat. With that
+mutant in, ``in_ready`` drops in the cycle after such a write and the
+input row takes 256 cycles or more. With it the
+draw catches 25 of 30 and 16 of 20 in control logic (mutants-rtl-timing-9).
+The five others are those of the fourth round other than the input pop,
+and no test caught them (section Mutants). The bench's eleven runs take
+65 s on a loaded machine.
+
+The RTL went to main at this point, with the mutant miss listed in
+``signoff/pending``: it meets the placement gate, where main's RTL of
+b17c1db missed it by 11.1 ns.
+
 Open
 ====
 
-The gate of -0.42 ns for the placed trial netlist is not met (-3.495 ns at
-place-frame-17). The next steps are the frame counter's fanout into the
-pass and input units (``frame_iota`` and ``frame_work_next``), the pass's
-take and ``wait_count`` paths, a clock tree with less skew than 0.884 ns,
-and the congestion at F1's north-east corner.
+The routing and sign-off of the reworked RTL have not been run. Its clock
+tree (cts-frame-9, skew 1.012 ns over all registers) left -1.884 ns in
+``clk`` on paths from ``in_valid`` into clock-gate enables, whose gates
+sit early in the tree, and -3.548 ns on ``scan_en`` paths into pclk
+registers that only the flow times. The clock tree cost 0.19 ns of setup slack on
+place-frame-17 (cts-frame-8) and 0.69 ns on place-ft-1 (cts-ft-1), and setup repair after
+the tree made no progress (setup-trial-e), so the placed margin is thin.
+The congestion at F1's north-east corner (review row F11) and the five
+mutant survivors remain.
