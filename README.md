@@ -27,9 +27,11 @@ the five survivors, and by analysis none can change an output, three of
 them shown by simulation counters only (`runs/timing_rtl.rst`, review row
 F15). The first pass of the frame RTL, before the timing work, reached a
 GDS without the ECO stage, and its sign-off run was taken check by check
-(`runs/signoff_frame.rst`). The clock tree, routing and sign-off of the
-reworked RTL are still to come, and global route still overflows around
-the fused macro F1 (review row F11).
+(`runs/signoff_frame.rst`). On the reworked RTL the clock tree
+leaves -1.884 ns in `clk`, on paths from `in_valid` into clock-gate
+enables (cts-frame-9), and global route overflows by 3,981 around the
+fused macro F1 (groute-frame-7, review row F11); detailed routing and
+sign-off are still to come.
 
 ![Placed layout by unit](runs/place.png)
 
@@ -43,9 +45,11 @@ ties, which carry no unit name. Made by `scripts/layout_picture.py
 
 The RTL of main is that of the fifth timing round (commit dcb8b17), with
 the bench of commit ec23a62. Its bench, coverage and mutant figures come
-from mutants-rtl-timing-9 (commit ec23a62) and the CI rehearsal ci-frame-11 (commit a7962bc),
-its synthesis from synth-frame-5 and its placement from place-frame-19
-(commit dcb8b17, with the place stage of commit 7771ab0). The layout
+from mutants-rtl-timing-9 (commit ec23a62) and the CI rehearsal
+ci-frame-11 (commit a7962bc), its synthesis from synth-frame-5, and its
+placement, clock tree and global route from place-frame-19, cts-frame-9
+and groute-frame-7 (commit dcb8b17, with the place stage of commit
+7771ab0). The layout
 pass of the frame RTL before the timing work (commit b17c1db) ran with the
 scripts of commit 059cef7 (place-frame-5 to route-frame-1, final-frame-1,
 signoff-frame-1); its sign-off figures come from signoff-frame-3, run
