@@ -236,12 +236,17 @@ The equivalence check (``--only equiv``, 3 threads, 427 s) fails. 90 of
 58,934 registers' next states differ from the patched synthesis: bits 13
 to 15 of every ``coarse_best_value``, 29 bits of the ``fine_best_value``
 registers, three ``fine_best_plane`` bits and 46 bits of ``height_row``,
-of which the patch changes only two. The copied cones are therefore wrong
-on the frame database. The likely places are the stage's matching of
-patch nets to database nets by their values under random patterns, which
-found constants wrongly once before (section Constants in the copied
-cone), and the splits of the new nets' loads. The cause was not found,
-and no ECO 1 revision of the frame database is equivalent to its RTL.
+of which the patch changes only two. The frozen check finds the logic
+of every register but the 104 patched ones unchanged from the base
+database, and the base passed equivalence against its own synthesis
+(signoff-frame-1). So at least the 86 registers that the stage left alone
+differ between the base's synthesis and the patched synthesis in a way
+that the stage's 1,024 random patterns did not show: either the patch
+reaches them through logic that the patterns do not exercise, or the two
+syntheses treat states that no pattern reached differently. The stage
+finds a change only where its patterns tell old and new apart (section
+Not run), so it did not copy those cones. The cause was not settled, and
+no ECO 1 revision of the frame database is equivalent to its RTL.
 
 Not run
 =======

@@ -152,8 +152,10 @@ Open, in `signoff/pending` or below:
   449 cells added, 44 removed and none moved there, with the clock tree,
   pins and outline unchanged, but its equivalence check finds 90
   registers whose next state differs from the patched synthesis, 46 of
-  them bits that the patch does not change, so the copied cones are
-  wrong on that database; the cause was not found. ECO 2 and the
+  them bits that the patch does not change. Every other register's
+  logic is unchanged from the base, so the stage's random patterns missed
+  differences between the base's and the patched synthesis there; the
+  cause is not settled. ECO 2 and the
   revisions' full sign-off on the frame database are still to come
   (`runs/eco_revisions.rst`).
 * Repeated code. `duplicates` finds 162 pairs of places in the reworked
