@@ -65,15 +65,15 @@ database. Every run is listed in `runs/runs.csv`.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Function against the model | bit-exact | 11 of 11 bench runs pass; before the timing work the same runs from three random starts and from all ones passed on the synthesised netlist, which has not been simulated for the reworked RTL | mutants-rtl-timing-9, gatesim-frame-1 | met in RTL |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 | bench-frame-1, signoff-frame-3 | met |
-| LANES | 2 to 4 | 2 | bench-frame-1 | met |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0 (the same before the timing work); the sign-off goal `strip_row_lane_cycles` read 384 with `LANES` = 2 before the timing work | mutants-rtl-timing-9, ci-frame-11, signoff-frame-3 | met |
+| LANES | 2 to 4 | 2 | mutants-rtl-timing-9 | met |
 | Coverage | 90% of lines and branches | 99.61% and 99.12%, no exclusion | mutants-rtl-timing-9 | met |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 and 16 of 20; 27 of 30 and 19 of 20 for the RTL before the timing work | mutants-rtl-timing-9, ci-frame-10 | open (listed, review row F15) |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 233,988 (61,994 flip-flops); 214,904 before the timing work | synth-frame-5, synth-frame-3 | open (3.7 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4788.00 x 2993.76 um, die 4807.20 x 3016.44 um, derived, not frozen | place-frame-19 | open (no freeze) |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses, the keep-out below F1 included; 61,994 of 61,994 scan flops in 8 chains | place-frame-19 | met |
-| Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-9 | met |
+| Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-11 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | -0.054 ns (1 failing endpoint), after two setup repair rounds of the place stage; 205 endpoints failed before them | place-frame-19 | met |
 | Clock tree | port register skew under 0.5 ns | before the timing work: clk port registers within 0.322 ns of their mean (slow), pclk 0.055 ns; insertion 6.27 to 7.13 ns, skew 0.860 ns over all registers; macro leads 0.31 to 0.53 ns. Reworked RTL: skew 1.012 ns over 61,914 registers with latency 6.20 to 7.21 ns, macro leads 0.47 to 0.53 ns; port register skew not yet measured | signoff-frame-3, cts-frame-4, cts-frame-9 | met before the timing work; open for the reworked RTL |
 | Global and detailed route | no overflow, no violation | before the timing work: global route overflow 1,122 over and above F1, detailed route 1,398 violations after its antenna round, all inside F1's outline, and 744 router violations and 47 shorts there in sign-off; with the keep-out and the detours 531 after the clock tree. The fourth round's netlist with the detours made again after each repair overflows by 2,188 after the clock tree, all around F1 (review row F11). The fifth round's netlist overflows by 3,981 after the tree, 956 of it inside F1 and most of the rest north of F1 and at its north-east corner, where the detours of that end meet | route-frame-1, signoff-frame-3, groute-frame-5, groute-ft-1, groute-frame-7 | open |
