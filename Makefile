@@ -99,11 +99,11 @@ $(BUILD)/scan.hash: $(BUILD)/floorplan.hash FORCE
 $(BUILD)/pdn.hash: $(BUILD)/scan.hash FORCE
 	$(call stamp,$< $(COMMON) flow/pdn.tcl,)
 $(BUILD)/place.hash: $(BUILD)/pdn.hash FORCE
-	$(call stamp,$< $(COMMON) flow/place.tcl flow/detour.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/place.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/global_place.hash: $(BUILD)/pdn.hash FORCE
-	$(call stamp,$< $(COMMON) flow/place.tcl flow/detour.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/place.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
-	$(call stamp,$< $(COMMON) flow/cts.tcl flow/detour.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/cts.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
 	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/route.hash: $(BUILD)/groute.hash FORCE

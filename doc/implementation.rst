@@ -19,7 +19,9 @@ The figures are those of the frame netlist (synth-frame-3, 214,904 cells
 without ABC's buffers and ties, 58,936 flip-flops), placed in run
 place-frame-5 and given its clock tree in run cts-frame-4. Runs without
 "frame" in their name were made on the previous, sequential RTL's netlist
-(64,249 cells) and are cited where they gave a setting its reason.
+(64,249 cells) and are cited where they gave a setting its reason. Every
+run named here from placement on was made on the earlier floorplan, in
+which F0 and F1 stood in a centre column, F1 in slot 3.
 
 Floorplan
 =========
@@ -59,32 +61,60 @@ and the aspect to 1.6, and prints the outline as a note.
 Macros
 ------
 
-The macros stand in three columns that hang from the core top. The two plane
-columns are flush with the west and east core edges, and the fused column is
-centred. Slots are counted from the top. Each macro is found by its master
-and named by the wrapper that holds it (``u_macro`` inside the wrapper). The
-following table gives each macro's slot and orientation.
+The plane macros stand in two columns that hang from the core top, flush
+with the west and east core edges. The fused macros F0 and F1 stand side by
+side at the top of the hub between them, each in slot 0 of a column of its
+own (``pair_west`` and ``pair_east``), and the pair is centred on the core.
+Slots are counted from the top. Each macro is found by its master and named
+by the wrapper that holds it (``u_macro`` inside the wrapper). The following
+table gives each macro's column, slot and orientation.
 
-==== ================== ======== ==== =========== ===================
-Name Wrapper            Column   Slot Orientation Pin edge faces
-==== ================== ======== ==== =========== ===================
-P0a  u_plane0.u_mem_a   west     0    R0          channel P0 (south)
-P0b  u_plane0.u_mem_b   west     1    MX          channel P0 (north)
-P1a  u_plane1.u_mem_a   west     2    R0          channel P1 (south)
-P1b  u_plane1.u_mem_b   west     3    MX          channel P1 (north)
-P2a  u_plane2.u_mem_a   east     0    R0          channel P2 (south)
-P2b  u_plane2.u_mem_b   east     1    MX          channel P2 (north)
-P3a  u_plane3.u_mem_a   east     2    R0          channel P3 (south)
-P3b  u_plane3.u_mem_b   east     3    MX          channel P3 (north)
-F0   u_fused.u_mem_f0   centre   0    R0          hub (south)
-F1   u_fused.u_mem_f1   centre   3    MX          hub (north)
-==== ================== ======== ==== =========== ===================
+==== ================== ========== ==== =========== ===================
+Name Wrapper            Column     Slot Orientation Pin edge faces
+==== ================== ========== ==== =========== ===================
+P0a  u_plane0.u_mem_a   west       0    R0          channel P0 (south)
+P0b  u_plane0.u_mem_b   west       1    MX          channel P0 (north)
+P1a  u_plane1.u_mem_a   west       2    R0          channel P1 (south)
+P1b  u_plane1.u_mem_b   west       3    MX          channel P1 (north)
+P2a  u_plane2.u_mem_a   east       0    R0          channel P2 (south)
+P2b  u_plane2.u_mem_b   east       1    MX          channel P2 (north)
+P3a  u_plane3.u_mem_a   east       2    R0          channel P3 (south)
+P3b  u_plane3.u_mem_b   east       3    MX          channel P3 (north)
+F0   u_fused.u_mem_f0   pair_west  0    R0          hub (south)
+F1   u_fused.u_mem_f1   pair_east  0    R0          hub (south)
+==== ================== ========== ==== =========== ===================
 
 The macro pins all lie on the edge that is south in R0, so R0 and MX keep the
 Metal4 supply pins upright and turn each pin edge towards the logic. Each
 plane pair faces across a channel, and the backs of the two pairs of a
 column stand at least 40 um apart. Macro origins are snapped down to the row
-grid from the top, so each gap grows by up to one row.
+grid from the top, so each channel and back gap grows by up to one row.
+
+Both fused macros face the hub, and no logic stands north of either, so no
+net has to cross one. F1 stands at least ``pair_gap`` (40 um) east of F0.
+Its step from F0 is rounded up to the 0.48 um site, which gives a gap of
+40.16 um. Between the pair and each plane column lies a pocket of the hub,
+and the floorplan stage stops when a pocket would be narrower than 80 um.
+On the reworked netlist (core 4788.00 x 2993.76 um) the floorplan stage
+places the macros of slot 0 at the x positions in the following table, all
+at y 2812.32 to 3003.66 um.
+
+================ ============ ============ ============
+Item             x from (um)  x to (um)    Width (um)
+================ ============ ============ ============
+West column      9.60         794.08       784.48
+West pocket      794.08       1598.88      804.80
+F0               1598.88      2383.36      784.48
+Gap              2383.36      2423.52      40.16
+F1               2423.52      3208.00      784.48
+East pocket      3208.00      4012.80      804.80
+East column      4012.80      4797.28      784.48
+================ ============ ============ ============
+
+The gap between F0 and F1 is open only to the south, and pdngen could not
+place a TopMetal1 strap over it to feed the ``VDD`` rails there
+(PDN-0179). The row pieces in the gap are therefore removed (51 on the
+reworked netlist), and no cell can stand there.
 
 Channels
 --------
@@ -95,9 +125,9 @@ layers, Metal3 and Metal5. After the global-route adjustments of 0.50 and
 0.15 these give 3.2 tracks per um of channel width at the 0.42 um pitch. A
 channel is made wide enough for its mouth's nets to fill 75% of those
 tracks, and at least 150 um wide, rounded up to a whole row. Channels side
-by side take the width of the busier one, so the slots of the three columns
-stay level. The floorplan stage counts the mouth nets and derives the widths
-given in the following table.
+by side take the width of the busier one, so the slots of the two plane
+columns stay level. The floorplan stage counts the mouth nets and derives
+the widths given in the following table.
 
 ======== ============ ================ ===============
 Channel  Mouth nets   Width at 75%     Width set
@@ -111,19 +141,17 @@ P3       319          132.3 um         151.20 um
 Every channel is therefore held to the least width. After the snap to the
 row grid the placed floorplan has channels of 152.64 um, back gaps of
 43.02 um, a column height of 1113.66 um and a south band of 1814.40 um below
-the columns (at least 300 um required). The hub gaps between the plane
-columns and the fused column are 1166.24 um (west) and 1166.72 um (east)
-wide (at least 80 um required). Note that the channels of the previous RTL
-were 190 um wide, because at 150 um global route crossed its P1 and P3
-mouths with 507 and 474 nets against room for about 480 and overflowed
-there (groute-8). No global route of the frame netlist exists yet, so the
-width of 151.20 um is not yet confirmed by a route.
+the columns (at least 300 um required). Note that the channels of the
+previous RTL were 190 um wide, because at 150 um global route crossed its P1
+and P3 mouths with 507 and 474 nets against room for about 480 and
+overflowed there (groute-8). No global route of the frame netlist exists
+yet, so the width of 151.20 um is not yet confirmed by a route.
 
 The rows are cut 2 um around every macro. IHP SG13G2 has no well-tap cell,
-so no taps are placed. Each plane channel opens into the hub gap beside it.
-A partial placement blockage of 60 um by the channel height, at 30% density,
-sits in front of every channel mouth, so that the about 320 nets that leave
-a channel find room on Metal3 and Metal5.
+so no taps are placed. Each plane channel opens into the hub beside its
+column. A partial placement blockage of 60 um by the channel height, at 30%
+density, sits in front of every channel mouth, so that the about 320 nets
+that leave a channel find room on Metal3 and Metal5.
 
 The back gaps face no macro pin, and the macros block Metal1 to Metal4, so a
 cell placed there reaches its channel only by a wire over a whole macro
@@ -144,11 +172,13 @@ The floorplan stage reads that list from ``doc/interface.rst``. The 108 pins
 stand 7.20 um apart (15 tracks) and are centred on the die, a span of
 770.40 um.
 
-The 103 north pins are on Metal4 in the order of the same section. The first
-52 stand in the west gap beside F0 and the other 51 in the east gap, centred
-in each, at the widest multiple of the 0.48 um track up to 2.88 um that
-fits a gap with 10 um clear at each end. With hub gaps of over 1,100 um this
-is 2.88 um.
+The 103 north pins are on Metal4 in the order of the same section. All of
+them stand in the west pocket beside the fused pair, centred in it, at the
+widest multiple of the 0.48 um track up to 2.88 um that fits the pocket with
+10 um clear at each end. In the pocket of 804.80 um this is 2.88 um, a span
+of 293.76 um. No north pin stands over a macro or over the gap between F0
+and F1, and ``pclk``, ``prst_n`` and the APB pins enter on one side of the
+pair, so that none of their nets has to run past it.
 
 Power grid
 ==========
@@ -220,24 +250,24 @@ mean x of the macro pins that it serves, or of the members that it shares a
 net with. On the previous RTL this removed the overflow at the mouths
 (groute-10).
 
-The two fused macros face each other across the middle of the centre
-column like a plane channel without a mouth. Their members (334) stand
-fixed in a band of 40 um along each macro's pin edge while the other cells
-are placed, at the x of the pins that they serve, packed row by row from
-the pin edge. Left free, the fused interface went south with the synthesis
-logic, up to 2 mm from F0, and each of the 64 read data nets of F0 needed a
-repair buffer (place-frame-4, -0.51 ns on that path). With the band no such
-net has a buffer (place-trial-1, +0.99 ns).
+The fused macros have no channel. Their members (334) are found in the
+same way from the wrappers ``u_fused.u_mem_f0`` and ``u_mem_f1``. While the
+other cells are placed, they stand fixed in a band of 40 um below the pin
+edge of their own macro, F0's members below F0 and F1's below F1. Each
+member stands at the x of the pins that it serves, and each band is filled
+row by row from the pin edge down. After global placement the members are
+released to legalisation and repair like the other cells. Left free, the
+fused interface went south with the synthesis logic, up to 2 mm from F0,
+and each of the 64 read data nets of F0 needed a repair buffer
+(place-frame-4, -0.51 ns on that path). With the band no such net has a
+buffer (place-trial-1, +0.99 ns).
 
-Logic straight south of F1 that talks to the members on its north pin
-edge takes its nets across the macro, where global route has no vertical
-capacity (review row F11). A soft placement blockage therefore covers the
-column below F1 from the core edge up to the macro, 150 um short of each of
-its corners (``f1_keepout_margin``). The placer keeps its cells out of it,
-and repair buffers may still stand in it. The floorplan check holds the
-placed design to this blockage. On the branch netlist of place-frame-8 it
-cut the global route probe's overflow from 2,270 to 253, of which 87 over
-F1 (``runs/place_trials.rst``).
+In the earlier floorplan F1 faced north from slot 3 of the centre column,
+and a soft keep-out below it and detour buffers round its ends were meant
+to keep nets from crossing it. The move of the pair to the top of the hub
+replaced both, because the vertical demand across F1's 784 um had left
+global-route overflow and detailed-route violations there (review row F11
+and rows G1 to G11).
 
 Global placement
 ----------------
@@ -262,19 +292,6 @@ placement diverged at an overflow of about 0.2 too, and two ran all 5,000
 iterations without going back and left the units mixed over the die
 (review row F13). The placer is therefore stopped at an overflow of 0.20,
 and legalisation takes the rest (place-frame-11: iteration 489).
-
-After the scan chains are stitched, every net with pins both north and
-south of F1, all within its width, gets two ``sg13g2_buf_4`` beside the
-nearer end of F1, one at its north corner and one at its south corner.
-The pins on the far side from the driver hang on the second buffer. Global
-route cannot leave a net's box, so without them such a net had no way
-round the macro (review row F11). On the branch netlist 217 nets took
-detours, and the global route probe fell from 1,072 to 583 (place-frame-12).
-The long-wire buffers of ``repair_design`` and the hold buffers of the
-clock tree stage stand on the straight line between a net's pins, so the
-same detours are made again after each (``flow/detour.tcl``). On the
-netlist of place-frame-17 the second pass took 167 nets round F1 and the
-third 3 (place-ft-1, cts-ft-1).
 
 Electrical repair
 -----------------
@@ -543,14 +560,13 @@ place       ``flow/place.tcl``       selector padding, channel members at their
                                      mouth proxies, global placement, members
                                      to their bands, scan chains, buffer trees
                                      on wide nets, port buffers, repair with
-                                     flop sizes held, detours round F1, two
-                                     setup repair rounds with chained repair
-                                     buffers removed, detailed placement,
-                                     checks, timing report
+                                     flop sizes held, two setup repair rounds
+                                     with chained repair buffers removed,
+                                     detailed placement, checks, timing report
 cts         ``flow/cts.tcl``         clock tree, fanout split, clock cells off
                                      macros, buffers beside far sinks, macro
                                      clocks ahead of their capture flops, SDC
-                                     read again, hold repair, detours round F1
+                                     read again, hold repair
 groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
                                      mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
@@ -609,9 +625,9 @@ final              not run              final-frame-1        final-5
 Global route of the frame netlist (groute-frame-1) left 1,122 edges of
 overflow in the core, none at the channel mouths (336 to 359 nets each),
 with setup WNS -18.638 ns and hold WNS -0.727 ns at the fast corner. All of
-the overflow lies over and above F1, which stands in the middle of the die
-between level 1, level 2 and the selection in the north and the pass and
-the detail unit in the south. Detailed route (route-frame-1) left 697
+the overflow lies over and above F1, which then stood in the middle of the
+die between level 1, level 2 and the selection in the north and the pass
+and the detail unit in the south. Detailed route (route-frame-1) left 697
 violations after 20 iterations and 1,398 after its antenna round, every one
 within F1's outline, mostly Metal4 shorts against the macro's supply pins
 (``runs/place_frame.rst``).
@@ -645,7 +661,16 @@ that matches nothing, on a macro that overlaps another, leaves the core or
 is off the manufacturing grid, and on a supply net that
 ``check_power_grid`` finds open. It then runs ``scripts/check_floorplan.tcl``
 on the placed database, which holds it to the settings above and checks the
-scan chains.
+scan chains. For the fused pair the check requires the following:
+
+* F0 and F1 stand side by side at the core top, with a gap of at least
+  ``pair_gap`` (40 um) and less than 41 um between them, and no row in the
+  gap.
+* Every cell on a signal net of a fused macro pin, the clock pins excepted,
+  stands within ``pair_member_reach`` (100 um) of the nearest such pin that
+  it serves, counted along x and y from the pin to the cell's outline.
+* The north pins all lie on one side of the pair, and none stands over F0,
+  F1 or the gap.
 
 The SRAM views give ``A_DOUT`` a maximum capacitance of 6.4e-14 in a library
 whose unit is 1 pF, which stops electrical repair. The flow reads a copy in
@@ -663,8 +688,9 @@ project's own checks of what the command does not measure:
 ``scripts/scan_shift.sh`` (chain trace and shift simulation of the final
 netlist), ``scripts/four_state.sh`` (no unknown control output after reset)
 and ``scripts/check_floorplan.tcl`` on the final database (utilisation,
-outline, frozen once set, macro slots and orientation, pin sides and order,
-routing layers, scan chains).
+outline, frozen once set, macro slots and orientation, the fused pair and
+the reach of its interface cells, pin sides and order, routing layers, scan
+chains).
 
 The SRAM timing views are those of the kit at the slow and fast corners. Any
 figure that depends on the SRAM's internal behaviour (access time, power)

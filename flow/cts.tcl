@@ -595,16 +595,6 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $hold_margin
-
-source $project_root/flow/detour.tcl
-set macro_insts [find_macros $block]
-foreach {name wrapper column position orientation} $macro_slots {
-  if {$column eq "centre" && $orientation eq "MX"} {
-    set f1_box [[dict get $macro_insts $name] getBBox]
-  }
-}
-puts "cts: [detour_round_f1 $block $f1_box] nets round F1 after repair"
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

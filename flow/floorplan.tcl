@@ -164,9 +164,12 @@ set sram_master   [[dict get $macro_insts F0] getMaster]
 set macro_width   [ord::dbu_to_microns [$sram_master getWidth]]
 set macro_height  [ord::dbu_to_microns [$sram_master getHeight]]
 set column_height [expr {4 * $macro_height + $upper_channel + $plane_back_gap + $lower_channel}]
-set hub_gap [expr {($core_width - 3 * $macro_width) / 2}]
+# The fused pair stands between the plane columns at the top of the hub,
+# with a pocket of hub_gap on either side.
+set pair_width [expr {2 * $macro_width + $pair_gap}]
+set hub_gap [expr {($core_width - 2 * $macro_width - $pair_width) / 2}]
 if {$hub_gap < $hub_gap_min || $core_height - $column_height < $south_band_min} {
-  error "floorplan: $core_width x $core_height um leaves a hub gap of $hub_gap um\
+  error "floorplan: $core_width x $core_height um leaves $hub_gap um beside the fused pair\
     and a south band of [expr {$core_height - $column_height}] um"
 }
 
@@ -203,7 +206,11 @@ set_routing_layers -signal [join $signal_layers -]
 # Macros
 # ----------------------------------------------------------------------------
 # Columns hang from the core top. Slots 0 and 2 face down (R0) and slots 1
-# and 3 face up (MX), so each plane pair faces across its channel.
+# and 3 face up (MX), so each plane pair faces across its channel. The fused
+# pair takes slot 0 of its two columns, centred on the core, F1 at least
+# pair_gap east of F0. With both pin edges facing the hub, no logic stands
+# north of either fused macro, so no net has to cross one (route-frame-2:
+# the vertical demand across F1 in the centre column left 884 violations).
 proc snap {value pitch} {
   return [expr {$pitch * floor($value / $pitch + 1e-6)}]
 }
@@ -213,10 +220,13 @@ set core_left   [ord::dbu_to_microns [$core_box xMin]]
 set core_bottom [ord::dbu_to_microns [$core_box yMin]]
 set core_width  [ord::dbu_to_microns [$core_box dx]]
 set core_height [ord::dbu_to_microns [$core_box dy]]
+set pair_left [expr {$core_left + [snap [expr {($core_width - $pair_width) / 2}] $site_width]}]
+set pair_step [expr {$site_width * ceil(($macro_width + $pair_gap) / $site_width - 1e-6)}]
 set column_x [dict create \
-  west   $core_left \
-  centre [expr {$core_left + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}] \
-  east   [expr {$core_left + [snap [expr {$core_width - $macro_width}] $site_width]}]]
+  west      $core_left \
+  pair_west $pair_left \
+  pair_east [expr {$pair_left + $pair_step}] \
+  east      [expr {$core_left + [snap [expr {$core_width - $macro_width}] $site_width]}]]
 set slot_y {}
 set upper_edge [expr {$core_bottom + $core_height}]
 foreach gap [list 0 $upper_channel $plane_back_gap $lower_channel] {
@@ -238,7 +248,7 @@ foreach {name wrapper column position orientation} $macro_slots {
 # The kit has no well-tap cell, so the rows are only cut around the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Each plane channel opens into the hub gap beside the centre column. All of
+# Each plane channel opens into the hub beside its column. All of
 # its nets pass the mouth, so placement there is held to a low density.
 foreach {name wrapper column position orientation} $macro_slots {
   set slot_box($column,$position) [[dict get $macro_insts $name] getBBox]
@@ -256,6 +266,26 @@ foreach column {west east} {
       [expr {$mouth_left + $mouth_depth}] $channel_top] -max_density $mouth_max_density
   }
 }
+
+# The gap between F0 and F1 is open only to the south, so a cell placed
+# there would reach the hub only through the gap's mouth, and no TopMetal1
+# strap need fall on the gap to feed its rails (pdngen: PDN-0179 for VDD on
+# Metal1 between the macros). Its row pieces are removed.
+foreach {name wrapper column position orientation} $macro_slots {
+  if {$column in {pair_west pair_east}} {
+    set pair_box($column) [[dict get $macro_insts $name] getBBox]
+  }
+}
+set gap_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [$pair_box(pair_west) xMax] && [$box xMax] <= [$pair_box(pair_east) xMin] &&
+      [$box yMax] > [$pair_box(pair_west) yMin]} {
+    odb::dbRow_destroy $row
+    incr gap_rows
+  }
+}
+puts "floorplan: $gap_rows row pieces removed between F0 and F1"
 
 # The back gap between slots 1 and 2 faces no macro pin, and the macros block
 # Metal1 to Metal4, so a cell placed there reaches its channel only over a
@@ -300,30 +330,24 @@ foreach pin $south_pins {
   set x [expr {$x + $south_pin_pitch}]
 }
 
-# North: split between the two gaps beside F0, west half first. The pitch is
-# the widest track multiple up to north_pin_pitch that fits one gap.
-set fused_box   [[dict get $macro_insts F0] getBBox]
-set west_gap    [list [expr {$core_left + $macro_width}] [ord::dbu_to_microns [$fused_box xMin]]]
-set east_gap    [list [ord::dbu_to_microns [$fused_box xMax]] [dict get $column_x east]]
+# North: all in the pocket west of the fused pair, clear of its corner and
+# of the plane column, so that no north pin stands over a macro or the
+# pair's gap, and pclk, prst_n and the APB pins stay on one side, beside the
+# APB registers. The pitch is the widest track multiple up to
+# north_pin_pitch that fits the pocket.
+set north_gap   [list [expr {$core_left + $macro_width}] [ord::dbu_to_microns [$pair_box(pair_west) xMin]]]
 set north_pins  [dict get $pin_order north]
-set west_count  [expr {([llength $north_pins] + 1) / 2}]
-set gap_width   [expr {[lindex $west_gap 1] - [lindex $west_gap 0] - 2 * $north_pin_clearance}]
-set north_pitch [expr {min($north_pin_pitch, [snap [expr {$gap_width / $west_count}] $track_pitch_x])}]
+set gap_width   [expr {[lindex $north_gap 1] - [lindex $north_gap 0] - 2 * $north_pin_clearance}]
+set north_pitch [expr {min($north_pin_pitch, [snap [expr {$gap_width / [llength $north_pins]}] $track_pitch_x])}]
 if {$north_pitch < 2 * $track_pitch_x} {
-  error "floorplan: $west_count north pins do not fit a gap of $gap_width um"
+  error "floorplan: [llength $north_pins] north pins do not fit a gap of $gap_width um"
 }
-
-set north_groups [list \
-  $west_gap [lrange $north_pins 0 [expr {$west_count - 1}]] \
-  $east_gap [lrange $north_pins $west_count end]]
-foreach {gap pins} $north_groups {
-  set span [expr {([llength $pins] - 1) * $north_pitch}]
-  set x [snap [expr {([lindex $gap 0] + [lindex $gap 1] - $span) / 2}] $track_pitch_x]
-  foreach pin $pins {
-    place_pin -pin_name $pin -layer $pin_layer_north -location [list $x [expr {$die_height - $pin_length / 2}]] \
-      -pin_size $pin_size -force_to_die_boundary
-    set x [expr {$x + $north_pitch}]
-  }
+set span [expr {([llength $north_pins] - 1) * $north_pitch}]
+set x [snap [expr {([lindex $north_gap 0] + [lindex $north_gap 1] - $span) / 2}] $track_pitch_x]
+foreach pin $north_pins {
+  place_pin -pin_name $pin -layer $pin_layer_north -location [list $x [expr {$die_height - $pin_length / 2}]] \
+    -pin_size $pin_size -force_to_die_boundary
+  set x [expr {$x + $north_pitch}]
 }
 
 set unplaced {}

@@ -118,6 +118,17 @@ proc find_macros {block} {
   return $found
 }
 
+# Clock nets, the gated ones behind clock gates too, are left to the tree
+# builder. Their loads are clock pins.
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc signal_net {net} {
   global member_net_limit
   expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} &&

@@ -181,26 +181,27 @@ dict for {channel layout} $channels {
 # ----------------------------------------------------------------------------
 # Fused macro members
 # ----------------------------------------------------------------------------
-# The fused macros face each other across the middle of the centre column
-# like a plane channel, without a mouth. Left free, their interface went
-# south with the synthesis logic, up to 2 mm from F0, and each of the 64
-# read data nets of F0 reached its capture flop through a repair buffer
-# (place-frame-4: -0.51 ns). Their members therefore stand fixed in a band
-# along their macro's pin edge, beside the pins that they serve, while the
-# other cells are placed, and the placer draws their logic towards them
-# (place-trial-1: no buffer on those nets, +0.99 ns).
+# The fused macros stand side by side at the top of the hub, both with
+# their pin edges facing down. Left free, their interface went south with
+# the synthesis logic, up to 2 mm from F0, and each of the 64 read data nets
+# of F0 reached its capture flop through a repair buffer (place-frame-4:
+# -0.51 ns). Their members therefore stand fixed in a band along their
+# macro's pin edge, beside the pins that they serve, while the other cells
+# are placed, and the placer draws their logic towards them (place-trial-1:
+# no buffer on those nets, +0.99 ns). F0 takes the first band and F1 the
+# second.
 foreach {name wrapper column position orientation} $macro_slots {
-  if {$column eq "centre"} {
-    dict set centre_slot $orientation $name
+  if {$column in {pair_west pair_east}} {
+    dict set pair_slot $column $name
   }
 }
-set upper_slot [dict get $centre_slot R0]
-set lower_slot [dict get $centre_slot MX]
+set upper_slot [dict get $pair_slot pair_west]
+set lower_slot [dict get $pair_slot pair_east]
 set upper [[dict get $macro_insts $upper_slot] getBBox]
 set lower [[dict get $macro_insts $lower_slot] getBBox]
 set fused [dict create F [dict create upper $upper_slot lower $lower_slot \
   bands [list [list [$upper xMin] [expr {[$upper yMin] - $band}] [$upper xMax] [$upper yMin]] \
-              [list [$lower xMin] [$lower yMax] [$lower xMax] [expr {[$lower yMax] + $band}]]]]]
+              [list [$lower xMin] [expr {[$lower yMin] - $band}] [$lower xMax] [$lower yMin]]]]]
 
 set fused_members [dict create]
 dict for {inst_name member} [channel_members $fused] {
@@ -209,8 +210,8 @@ dict for {inst_name member} [channel_members $fused] {
   }
 }
 # The members of a band go in x order to the row where they stand nearest
-# their target, rows at the pin edge first, so that the placer sees no fixed
-# cells on top of each other.
+# their target, rows at the pin edge (the band's top) first, so that the
+# placer sees no fixed cells on top of each other.
 set targets [member_targets $fused_members $fused]
 set row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach side {upper lower} box [dict get $fused F bands] {
@@ -221,9 +222,7 @@ foreach side {upper lower} box [dict get $fused F bands] {
   for {set row 0} {$row < $row_count} {incr row} {
     lappend rows $row
   }
-  if {$side eq "upper"} {
-    set rows [lreverse $rows]
-  }
+  set rows [lreverse $rows]
   set queue {}
   dict for {inst_name member} $fused_members {
     if {[dict get $member side] eq $side} {
@@ -246,21 +245,6 @@ foreach side {upper lower} box [dict get $fused F bands] {
   }
 }
 puts "place: [dict size $fused_members] fused macro members in their bands"
-
-# ----------------------------------------------------------------------------
-# Keep-out south of F1
-# ----------------------------------------------------------------------------
-# Logic straight south of F1 that talks to the members on its north pin edge
-# takes its nets across the macro, where global route has no vertical
-# capacity (groute-probe-1). A soft blockage below F1, down to the core edge
-# and short of its corners by f1_keepout_margin, keeps the placer's cells
-# beside it, so those nets round the corners. Repair buffers may still stand
-# in it.
-set core_box [$block getCoreArea]
-set keepout_margin [ord::microns_to_dbu $f1_keepout_margin]
-set f1_keepout [odb::dbBlockage_create $block [expr {[$lower xMin] + $keepout_margin}] [$core_box yMin] \
-  [expr {[$lower xMax] - $keepout_margin}] [$lower yMin]]
-$f1_keepout setSoft
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -443,12 +427,6 @@ proc buffer_tree {net} {
   }
 }
 
-source $project_root/flow/detour.tcl
-
-if {$stage eq "place"} {
-  puts "place: [detour_round_f1 $block $lower] nets round F1 by detour buffers"
-}
-
 if {$stage eq "place"} {
   set tree_nets 0
   foreach net [$block getNets] {
@@ -470,7 +448,6 @@ if {$stage eq "place"} {
   set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
   set_dont_use $flop_masters
   repair_design
-  puts "place: [detour_round_f1 $block $lower] nets round F1 after repair_design"
 
   # Clock gate lead
   # A clock gate stands upstream in the tree, so its clock arrives earlier

@@ -22,11 +22,15 @@ set mouth_max_density     30
 set channel_band          40.0
 set member_net_limit      16
 set hub_gap_min           80.0
+set pair_gap              40.0
+set pair_member_reach     100.0
 set south_band_min        300.0
 set tie_fanout            8
 
 # Macro slots: name, wrapper instance, column, position from the top (0 to
-# 3) and orientation
+# 3) and orientation. The plane columns stand at the west and east core
+# edges; the fused pair stands side by side at the top of the hub, F0 west
+# of F1, both with their pin edges facing down.
 set macro_slots {
   P0a  u_plane0.u_mem_a   west    0  R0
   P0b  u_plane0.u_mem_b   west    1  MX
@@ -36,8 +40,8 @@ set macro_slots {
   P2b  u_plane2.u_mem_b   east    1  MX
   P3a  u_plane3.u_mem_a   east    2  R0
   P3b  u_plane3.u_mem_b   east    3  MX
-  F0   u_fused.u_mem_f0   centre  0  R0
-  F1   u_fused.u_mem_f1   centre  3  MX
+  F0   u_fused.u_mem_f0   pair_west  0  R0
+  F1   u_fused.u_mem_f1   pair_east  0  R0
 }
 
 # Plane channels: the macro above (R0) and the macro below (MX)
@@ -89,8 +93,6 @@ set selector_pattern      u_select.*
 set selector_spare_cells  150
 set selector_padding      1
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set f1_keepout_margin     150.0
-set detour_pin_limit      64
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -111,6 +111,7 @@ foreach {name wrapper column slot orientation} $macro_slots {
     continue
   }
   set slot_box($slot,$column) [$inst getBBox]
+  set named_inst($name) $inst
   verdict [expr {[$inst getOrient] eq $orientation}] "$name orientation [$inst getOrient]"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "$name fixed"
   verdict [expr {[$slot_box($slot,$column) xMin] % $grid == 0 && [$slot_box($slot,$column) yMin] % $grid == 0}] \
@@ -180,22 +181,66 @@ foreach column {west east} {
 }
 verdict [expr {$mouths == 4}] "$mouths of 4 channel mouths held to $mouth_max_density% density"
 
-# Keep-out south of F1, from the core edge to the macro
+# The fused pair: slot 0 of its two columns, side by side at the core top,
+# both facing the hub, at least pair_gap apart, with no row between them.
 foreach {name wrapper column slot orientation} $macro_slots {
-  if {$name eq "F1"} {
-    set f1_box $slot_box($slot,$column)
+  set named_box($name) $slot_box($slot,$column)
+}
+set core_top [[$block getCoreArea] yMax]
+set gap [um [expr {[$named_box(F1) xMin] - [$named_box(F0) xMax]}]]
+verdict [expr {[$named_box(F0) yMin] == [$named_box(F1) yMin] &&
+               [um [expr {$core_top - [$named_box(F0) yMax]}]] < $row_height &&
+               $gap >= $pair_gap && $gap < $pair_gap + 1.0}] \
+  [format "F0 and F1 side by side at the core top, %.2f um apart" $gap]
+set gap_box [list [$named_box(F0) xMax] [$named_box(F0) yMin] [$named_box(F1) xMin] $core_top]
+set gap_rows 0
+foreach row [$block getRows] {
+  if {[overlap [corners [$row getBBox]] $gap_box]} {
+    incr gap_rows
   }
 }
-set keepout_margin [ord::microns_to_dbu $f1_keepout_margin]
-set f1_keepouts 0
-foreach blockage [$block getBlockages] {
-  set area [$blockage getBBox]
-  if {[$blockage isSoft] && [$area yMin] == [[$block getCoreArea] yMin] && [$area yMax] == [$f1_box yMin] &&
-      [$area xMin] == [$f1_box xMin] + $keepout_margin && [$area xMax] == [$f1_box xMax] - $keepout_margin} {
-    incr f1_keepouts
+verdict [expr {$gap_rows == 0}] "$gap_rows rows between F0 and F1"
+
+# The driver of every fused macro input and each load of every fused macro
+# output stands within pair_member_reach of the nearest such pin that it
+# serves, so that the pair's request registers, ties and capture flops sit
+# at its face. Other loads of a request register, such as the next scan
+# flop, are not counted.
+set far_members 0
+set worst_reach 0.0
+set worst_member ""
+foreach name {F0 F1} {
+  if {![info exists named_inst($name)]} continue
+  foreach iterm [$named_inst($name) getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK* [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock] || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+      set box [$cell getBBox]
+      set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
+      set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
+      set reach [um [expr {$dx + $dy}]]
+      set key [$cell getName]
+      if {![info exists member_reach($key)] || $reach < $member_reach($key)} {
+        set member_reach($key) $reach
+      }
+    }
   }
 }
-verdict [expr {$f1_keepouts == 1}] "keep-out south of F1, $f1_keepout_margin um short of its corners"
+foreach key [array names member_reach] {
+  if {$member_reach($key) > $pair_member_reach} {
+    incr far_members
+  }
+  if {$member_reach($key) > $worst_reach} {
+    set worst_reach $member_reach($key)
+    set worst_member $key
+  }
+}
+verdict [expr {[array size member_reach] > 0 && $far_members == 0}] \
+  [format "%d of %d cells at fused macro pins beyond %.0f um of their pin, farthest %s at %.1f um" \
+    $far_members [array size member_reach] $pair_member_reach $worst_member $worst_reach]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -224,6 +269,28 @@ foreach edge {south north} {
   verdict [expr {![llength $misplaced]}] \
     "[llength [dict get $pin_order $edge]] $edge pins on $layer in order [lrange $misplaced 0 4]"
 }
+
+# The north pins stand in one pocket beside the fused pair, over neither
+# macro nor the gap between them.
+set pair_left  [$named_box(F0) xMin]
+set pair_right [$named_box(F1) xMax]
+set west_pins 0
+set east_pins 0
+set over_pair {}
+foreach name [dict get $pin_order north] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} continue
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$pin_box xMax] <= $pair_left} {
+    incr west_pins
+  } elseif {[$pin_box xMin] >= $pair_right} {
+    incr east_pins
+  } else {
+    lappend over_pair $name
+  }
+}
+verdict [expr {![llength $over_pair] && ($west_pins == 0 || $east_pins == 0)}] \
+  "north pins beside the fused pair: $west_pins west, $east_pins east, [llength $over_pair] over it [lrange $over_pair 0 4]"
 
 set listed [concat [dict get $pin_order south] [dict get $pin_order north]]
 set unlisted {}
