@@ -25,11 +25,19 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [$master getName]]} continue
   set output [$inst findITerm [expr {[$master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
   set net [$output getNet]
+  # A macro's pins are sorted by their place along the pin edge, so that
+  # each tie serves neighbouring pins. In name order A_BM[60] to A_BM[7]
+  # shared a tie, which stood 320 um from every pin it served (place run
+  # of the pair on the north edge).
   set loads {}
   foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+    if {$iterm eq $output} continue
+    set inst [$iterm getInst]
+    set key [$inst getName]/[[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set key [format "%s/%012d" [$inst getName] [[[$iterm getMTerm] getBBox] xMin]]
     }
+    lappend loads [list $key $iterm]
   }
   # A macro's pins take a group of their own, so that a tie never spans
   # two macros or a macro and the logic (signoff-2: macro inputs on tie nets
