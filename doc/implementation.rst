@@ -144,8 +144,10 @@ row grid the placed floorplan has channels of 152.64 um, back gaps of
 the columns (at least 300 um required). Note that the channels of the
 previous RTL were 190 um wide, because at 150 um global route crossed its P1
 and P3 mouths with 507 and 474 nets against room for about 480 and
-overflowed there (groute-8). No global route of the frame netlist exists
-yet, so the width of 151.20 um is not yet confirmed by a route.
+overflowed there (groute-8). On the frame netlist with the fused pair at
+the top of the hub, global route after the clock tree leaves no overflow
+at any of the four mouths, with 335 to 355 nets through each
+(groute-frame-12).
 
 The rows are cut 2 um around every macro. IHP SG13G2 has no well-tap cell,
 so no taps are placed. Each plane channel opens into the hub beside its
@@ -566,7 +568,8 @@ place       ``flow/place.tcl``       selector padding, channel members at their
 cts         ``flow/cts.tcl``         clock tree, fanout split, clock cells off
                                      macros, buffers beside far sinks, macro
                                      clocks ahead of their capture flops, SDC
-                                     read again, hold repair
+                                     read again, two setup repair rounds,
+                                     hold repair
 groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
                                      mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
@@ -583,10 +586,11 @@ final       ``flow/final.tcl``       fill cells without decap, final database,
 gds         ``Makefile``             GDS streamed by KLayout from the final DEF
 =========== ======================== =============================================
 
-Setup is repaired at placement only. It is not repaired after the clock
-tree or in an ECO round, where the repair made no progress: on the branch
-netlist after the tree (cts-ft-1) it reported no iteration in 40 minutes
-(setup-trial-e). On CI's placement after the same electrical repair, 490 iterations of
+Setup is repaired at placement and, in two rounds, after the clock tree.
+On the branch netlist after the tree (cts-ft-1) the repair reported no
+iteration in 40 minutes (setup-trial-e), because it worked on the setup of
+``scan_en`` into ``pclk``, which neither sign-off mode times and which the
+flow now leaves out. One round then took 261 s (repair-cts-1). On CI's placement after the same electrical repair, 490 iterations of
 ``repair_timing -setup`` took the worst slack from -14.4 ns to -7.3 ns in 6
 minutes and 1,300 iterations to -4.8 ns in 15 minutes (repair-frame-1). On
 the built tree the repair did not end its first ten iterations in 7 minutes

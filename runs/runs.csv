@@ -210,3 +210,7 @@ ci-frame-13,464aac4,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 thre
 eco1-patch-1,da2f254,eco,,,,,,,ECO 1's patch step alone (eco::patch and the sweep) on final-frame-1's database with the stage's procedure unchanged (2 threads; 20 min; 4.8 GB) and signoff run --only equiv on the patched unrouted database: 104 registers patched; 419 cells created; 44 swept; equiv fails on the same 90 registers as so-eco1-frame-5
 eco1-patch-2,56ba19f,eco,,,,,,,as eco1-patch-1 with the new procedure (source nets taken over; cones copied to registers; ports and macro outputs by name) (2 threads; 27 min): 194 registers covered by two source nets (the fine and the coarse compare; cones of 137 and 156 cells); 301 cells created; 127 swept; net +174; equiv passes (155 s)
 eco1-patch-3,56ba19f,eco,,,,,,,as eco1-patch-2 with the source nets switched off in a scratch override (2 threads; 28 min): 247 registers and 2 clock gate enables patched by copied cones; 1269 cells created; 679 swept; equiv passes (167 s)
+place-frame-23,97a176d,place,0.016,0.000,,,,8262936,place stage with F0 and F1 side by side at the top of the hub (6 threads; 13 min 38 s; 5.3 GB): 290451 instances; floorplan check 1 miss: 6 of 334 cells at the fused macro pins beyond 100 um; all ties whose tied pins were grouped by name (farthest 322.1 um)
+cts-frame-14,97a176d,cts,-0.081,-0.200,-0.262,,,9007763,clock tree of place-frame-23 (8 threads): -3.561 ns before the two repair rounds; skew 0.909 ns over 61914 registers; clk port registers -0.207 to +0.362 ns from the mean (margin 0.138 ns); pclk within 0.027 ns; macro leads 0.338 to 0.525 ns (F0 0.473; F1 0.419); hold -0.405 ns slow
+groute-frame-12,97a176d,groute,-0.289,-1.849,-0.346,324,,,global route of cts-frame-14 (8 threads; tree and route 26 min 37 s; 18.6 GB): 324 overflow on 291 edges; none within the pair's face strip or at F0 and F1; 171 in the south band among the pass's cells (x 1930 to 2500 um; y 820 to 1150 um); 100 in the hub; 53 beside the plane columns; no channel mouth overflow; hold -0.719 ns slow
+place-frame-24,33cb2f1,place,0.009,0.000,,,,8264034,place stage with the macro ties grouped along the pin edge (4 threads; 13 min 55 s): 290454 instances; floorplan check 0 misses (farthest cell at a fused macro pin 36.8 um)
