@@ -12,11 +12,11 @@ cts-1,a8b7834,cts,0.127,0.000,0.016,,,3465205,on the place-1 database; hold at t
 groute-1,a8b7834,groute,-0.845,-17.087,-0.344,10073,,,shortened variant (10 iterations); mouths 0 to 4; overflow over the macro columns
 coverage-1,933e0d9,coverage,,,,,,,lines 99.3% branches 98.8% (2657 of 2675 lines; 1261 of 1276 branches)
 place-3,1a2edf6,place,0.123,0.000,,,,3266566,placed; back gaps blocked; 78592 instances; floorplan check 0 misses
-cts-2,1a2edf6,cts,0.112,0.000,0.048,,,3462423,on place-3; clk skew 0.896 ns, insertion 3.71 to 4.61 ns; macro leads 0.49 to 0.61 ns
+cts-2,1a2edf6,cts,0.112,0.000,0.048,,,3462423,"on place-3; clk skew 0.896 ns, insertion 3.71 to 4.61 ns; macro leads 0.49 to 0.61 ns"
 groute-2,1a2edf6,groute,,,,,,,stopped after 70 min: the router dropped the clock nets' non-default rule one net at a time with ten extra iterations each
 groute-3,7033e83,groute,,,,5524,,,quick variant (10 iterations) on cts-2; mouths P0 0 P1 25 P2 0 P3 17; 4028 on zero-capacity edges over the P1 and P3 macros
 place-4,be3479a,place,0.044,0.000,,,,3266497,placed; channel middles and back gaps blocked; 78590 instances; floorplan check 0 misses
-cts-3,be3479a,cts,0.101,0.000,0.042,,,3467139,on place-4; clk skew 0.775 ns, insertion 3.63 to 4.41 ns
+cts-3,be3479a,cts,0.101,0.000,0.042,,,3467139,"on place-4; clk skew 0.775 ns, insertion 3.63 to 4.41 ns"
 groute-4,5606b70,groute,,,,2158,,,timing-driven 50 iterations on cts-3 (35 min); mouths P1 34 P3 37; stopped in antenna repair
 groute-5,5606b70,groute,,,,787,,,quick variant (10 plain iterations) on cts-3; mouths P1 29 P3 28; overflow at the east ends of the P1 and P3 channels
 groute-6,c88ff75,groute,,,,1492,,,region adjustments of 0.15 on Metal2/Metal3 under the hard blockages: Metal3 capacity fell (766248 to 750877) and overflow rose; reverted
@@ -44,7 +44,7 @@ groute-10,d7a11a4,groute,-0.671,-18.068,-0.910,3,,,on cts-4; mouths P0 0 P1 0 P2
 eco-2,d4930e7,eco,-2.420,-63.467,-0.030,,,,ECO round with antenna repair after the reroute on route-3 (final-3's route): 79 antenna nets after the reroute and 3 after one repair round; not used further
 place-9,d7a11a4,place,-0.105,-0.128,,,,3276886,uncommitted trial on d7a11a4: place-8 with macro straps at an offset of 15 um (settings.tcl)
 route-4,d7a11a4,route,,,,,0,,on groute-10 (8 threads); 0 router violations after one antenna round; 18 antenna nets left
-eco-3,d7a11a4,eco,-0.662,-6.927,-0.047,,0,,ECO round on route-4 (routed setup -0.008 ns, hold -0.286 ns fast); 1265 nets rerouted; antenna repair after the reroute (74 nets to 12); 0 router violations; flow's worst paths are scan_en to pclk clock gates, which sign-off holds constant
+eco-3,d7a11a4,eco,-0.662,-6.927,-0.047,,0,,"ECO round on route-4 (routed setup -0.008 ns, hold -0.286 ns fast); 1265 nets rerouted; antenna repair after the reroute (74 nets to 12); 0 router violations; flow's worst paths are scan_en to pclk clock gates, which sign-off holds constant"
 final-4,d7a11a4,final,-0.662,-6.927,-0.047,,0,3483851,final database of eco-3
 groute-11,d7a11a4,groute,-0.741,-18.670,-0.439,3,,,uncommitted trial: place-9 (macro straps at an offset of 15 um) after its clock tree; mouths 447 454 421 426 nets with no overflow
 route-5,d7a11a4,route,,,,,0,,uncommitted trial on groute-11 (5 threads): 0 router violations after one antenna round; not taken further
@@ -56,21 +56,21 @@ place-10,27d3277,place,-2.440,-265.751,,,,3304061,place-8's flow with scan_en gi
 cts-5,27d3277,cts,-1.139,-58.853,0.048,,,3525227,on place-10; 74 clock pins over 150 ps at the slow corner before routing (read capture flops on tree nets driven from up to 1.08 mm away; macro clock pins driven over up to 1.35 mm)
 groute-12,27d3277,groute,-1.427,-44.924,-0.450,10970,,,on cts-5; mouths P0 29 P1 18 P2 36 P3 21 (603 599 588 584 nets); stopped in detailed route
 cts-5b,55203e2,cts,-1.010,-50.976,0.048,,,3533509,trial on place-10 (4 threads): pin buffer at each macro clock pin (leads 0.343 to 0.527 ns) and 678 buffers beside far sinks; 2 clock pins over 150 ps at the slow corner before routing (74 in cts-5); an earlier trial with taps limited to 200 um gave leads down to -0.321 ns
-place-11,0612696,place,,,,,,,placer buffers on every net of a member or macro removed after the move (1847, wide fanout trees included): repair_design had not passed its first 6400 nets after 15 min; stopped
+place-11,0612696,place,,,,,,,"placer buffers on every net of a member or macro removed after the move (1847, wide fanout trees included): repair_design had not passed its first 6400 nets after 15 min; stopped"
 place-12,31a01c9,place,,,,,,,placer buffers removed only between nets of at most 16 pins (1543): remove_buffers reported 20606 buffers removed in its first call and repair_design had not passed its first 6400 nets after 10 min; stopped
 place-13,72c5cfd,place,,,,,,,the same 1543 buffers bypassed through odb: repair_design again did not pass its first 6400 nets in 6 min (the timer in ReduceToPi::reducePiDfs); stopped
-place-14,3eb3fe1,place,,,,,,,the 1847 placer buffers on member nets moved to the mean of their pins instead: repair_design again did not pass its first 6400 nets in 12 min (parasitic estimation of one net, memory unchanged); stopped; the flow went back to place-9's placement
+place-14,3eb3fe1,place,,,,,,,"the 1847 placer buffers on member nets moved to the mean of their pins instead: repair_design again did not pass its first 6400 nets in 12 min (parasitic estimation of one net, memory unchanged); stopped; the flow went back to place-9's placement"
 place-15,c297db9,place,-0.105,-0.128,,,,3276886,place-9's flow and settings on this machine (8 threads): the same figures as place-9
 cts-6,c297db9,cts,0.104,0.000,0.050,,,3469595,on place-15: pin buffer at each macro clock pin (leads 0.393 to 0.527 ns) and 301 buffers beside far sinks; clk skew 0.808 ns (slow); no clock pin over 150 ps at the slow corner before routing (max 0.138 ns)
 groute-13,c297db9,groute,-0.760,-24.955,-0.572,3,,,on cts-6; mouths P0 0 P1 0 P2 0 P3 0 (448 454 421 426 nets)
 route-6,c297db9,route,,,,,0,,on groute-13 (8 threads): 0 router violations; one antenna round took 316 antenna nets to 13
 eco-4,c297db9,eco,-1.091,-5.089,-0.046,,0,,two sessions on route-6 with corner capacitance 1.12 slow and 0.88 fast: routed setup -1.370 ns hold -0.437 ns fast -1.159 ns slow; round: 2378 nets rerouted to setup -1.094 ns hold -0.017 ns; finish: 22 slew buffers and 70 resized; 6 delay cells (hold to 0.062 ns or more); 238 nets rerouted; antennas 96 then 9 then 0 in two rounds; after it hold -0.046 ns fast and -0.110 ns slow; flow's worst setup path launched behind clock gate _233466_ (1.207 ns on its routed output net)
 final-5,c297db9,final,-1.091,-5.089,-0.046,,0,3492092,final database of eco-4
-cts-7,c297db9,cts,0.104,0.000,0.050,,,3469595,uncommitted trial on c297db9 and place-15 (7 threads): clock gates with a load over 100 um away moved to the mean of their loads after the tree is built; none moved, the same figures as cts-6; stopped
+cts-7,c297db9,cts,0.104,0.000,0.050,,,3469595,"uncommitted trial on c297db9 and place-15 (7 threads): clock gates with a load over 100 um away moved to the mean of their loads after the tree is built; none moved, the same figures as cts-6; stopped"
 cts-8,fa192ec,cts,0.102,0.000,0.049,,,3469614,on place-15 (4 threads): 406 clock cells placed over macros by the tree builder moved to their loads' side before legalisation; 295 far-sink buffers
 groute-14,fa192ec,groute,-0.747,-22.233,-0.201,3,,,on cts-8; mouths P0 0 P1 0 P2 0 P3 0 (447 451 421 426 nets)
 route-7,fa192ec,route,,,,,0,,on groute-14 (4 threads): 0 router violations; 12 antenna nets after one round
-eco-5,fa192ec,eco,-0.108,-0.369,-0.031,,0,,on route-7 (4 threads): routed setup -0.852 ns hold -0.181 ns fast -0.481 ns slow; round: 2020 nets rerouted to setup -0.108 ns hold -0.031 ns fast 0.034 ns slow; finish: 8 delay cells, 242 nets rerouted with 0 router violations, antenna rounds 71 then 10 then 1 net; stopped in the third antenna round at landing (no final database)
+eco-5,fa192ec,eco,-0.108,-0.369,-0.031,,0,,"on route-7 (4 threads): routed setup -0.852 ns hold -0.181 ns fast -0.481 ns slow; round: 2020 nets rerouted to setup -0.108 ns hold -0.031 ns fast 0.034 ns slow; finish: 8 delay cells, 242 nets rerouted with 0 router violations, antenna rounds 71 then 10 then 1 net; stopped in the third antenna round at landing (no final database)"
 handoff-1,9e0a398,handoff,-1.091,,-0.046,,,,views of final-5 (copied) on 3 threads: every view written and read back with 0 misses in 16 min 56 s after a first attempt stopped in the flat read-back (STA-0100); model minus flat at slow: input setup +0.316 hold +0.223 ns; output setup -0.048 hold +0.045 ns; flat equals signoff-6 at every corner
 handoff-2,98f955e,handoff,-1.091,,-0.046,,,,clean rerun of make handoff from an empty hand-off folder (3 threads): same views and figures; 0 misses; 6 min 34 s
 ci-2,9e0a398,ci,,,,,,,steps of make ci timed one at a time on 4 threads: 1599 s in all (port buffers and repair_design after global placement 752 s)
@@ -82,9 +82,9 @@ synth-frame-3,e6b6303,synth,,,,,,8175447,frame RTL after the level 2 and pass ar
 ci-frame-2,d229995,ci,,,,,,,make ci-layout on synth-frame-3 (4 threads): 1829 s; floorplan check 0 misses (core 4686.72 x 2929.50 um not frozen); early run passes sdc constrained exceptions; 222208 instances
 bench-frame-1,2e998a7,bench,,,,,,,signoff --only design bench coverage mutants on the frame RTL: 10 runs pass; row_cycles 192; strip_gap_cycles 0; paused_row_cycles 192; lines 99.4% branches 99.3%; mutants 27 of 30 and 19 of 20
 bench-eco-frame-1,2e998a7,bench,,,,,,,frame RTL with eco1 and with eco1 plus eco2 patches (Verilator directly): all 12 runs of each revision pass
-eco1-1,54c4f0d,eco,,,,,0,,ECO 1 on final-5 (6 threads): 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, equiv, frozen and rtl pass; decision_wins 1.669 ns setup slack
-eco2-1,54c4f0d,eco,-1.097,-5.173,-0.045,,0,,ECO 2 on eco1-1: 41 cells added, 2 removed, 0 moved, 118 nets rerouted; structure and frozen pass; equiv and rtl fail on u_control.u_apb.clip and read_data[2]
-ci-frame-3,809a185,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (8 threads, one other 8-thread run beside it): passed in 2126 s; synthesis 712 s; global placement stage 991 s; check part (bench coverage mutants four-state) passes
+eco1-1,54c4f0d,eco,,,,,0,,"ECO 1 on final-5 (6 threads): 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, equiv, frozen and rtl pass; decision_wins 1.669 ns setup slack"
+eco2-1,54c4f0d,eco,-1.097,-5.173,-0.045,,0,,"ECO 2 on eco1-1: 41 cells added, 2 removed, 0 moved, 118 nets rerouted; structure and frozen pass; equiv and rtl fail on u_control.u_apb.clip and read_data[2]"
+ci-frame-3,809a185,ci,,,,,,,".ci/run on a fresh clone with an empty HOME (8 threads, one other 8-thread run beside it): passed in 2126 s; synthesis 712 s; global placement stage 991 s; check part (bench coverage mutants four-state) passes"
 place-frame-2,6e930c8,place,,,,0.239,,,uncommitted trial on 6e930c8 (4 threads): placement neither timing nor routability driven diverged at overflow 0.178 and fell back to 0.239 (GPL-0998); repair_design on CI's placement of the same netlist made no progress on scan_en (59563 loads; its Steiner tree rebuilt after every buffer); stopped
 place-frame-3,6e930c8,place,,,,0.227,,,uncommitted trial (4 threads): buffer trees on nets over 1000 loads; repair_design made no progress on its first 1000 nets in 15 min (each resized flop reloads the unbuilt clock net of 16848 sinks); stopped
 place-frame-4,1b537e6,place,-15.845,-105169.503,,0.227,,7698504,make place on 4 threads: 16 min; flop sizes held during repair_design (4 min; 33134 buffers); 266102 instances; 14683 failing endpoints; floorplan check 0 misses
@@ -95,8 +95,8 @@ cts-frame-3,d43d1bb,cts,-18.819,-117792.7,,,,,uncommitted trial on d43d1bb: as c
 gatesim-frame-1,d43d1bb,bench,,,,,,,signoff --only gatesim before a final netlist exists: all 40 runs (10 runs x 3 random starts and all ones) pass on synth.v of synth-frame-3 in about 8 min; the final part fails for want of final.odb
 place-frame-5,059cef7,place,-15.845,-105169.859,,,,7683902,make place in the full pass (8 threads): clock nets behind clock gates no longer get a fanout tree; 265096 instances
 cts-frame-4,059cef7,cts,-18.775,-116990.606,-0.025,,,8366066,on place-frame-5 (8 threads): no setup repair; clk latency 6.267 to 7.127 ns (mean 6.604); skew 0.860 ns; pclk skew 0.232 ns; macro leads 0.308 to 0.531 ns; 6878 hold buffers; hold -0.025 ns fast and 0.050 ns slow
-eco1-2,4afa569,eco,-1.091,-5.089,-0.046,,0,,ECO 1 on final-5 with the corrected patch stage (4 threads): netlist equal to eco1-1's; 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, frozen, equiv and rtl pass
-eco2-2,4afa569,eco,-1.097,-5.170,-0.045,,0,,ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass
+eco1-2,4afa569,eco,-1.091,-5.089,-0.046,,0,,"ECO 1 on final-5 with the corrected patch stage (4 threads): netlist equal to eco1-1's; 130 cells added, 61 removed, 0 moved, 248 nets rerouted; structure, frozen, equiv and rtl pass"
+eco2-2,4afa569,eco,-1.097,-5.170,-0.045,,0,,"ECO 2 on eco1-2 with constants taken only from tie cells and rare values copied (4 threads): 42 cells added, 2 removed, 0 moved, 124 nets rerouted; structure, frozen, equiv and rtl pass"
 ci-frame-4,703eba9,ci,,,,,,,.ci/run in the working copy (6 threads; other jobs kept the load average at 2.3 to 20.4 on 15 cores): passed in 1377 s; synthesis 698 s; placement stage 400 s (VSS checked in a second session; constraint check 21 s against 322 s); floorplan check 15 s beside the early run 228 s; check part (bench coverage mutants four-state) passes
 ci-frame-5,e25659c,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement: passed in 24 min 7 s; bench coverage mutants four-state floorplan check and early run pass
 repair-trial-a,d43d1bb,place,-11.354,-65490.3,,,,7801312,uncommitted trial on d43d1bb: repair again on the placed DEF of place-frame-4 (4 threads) with sg13g2_buf_1 dont_use and no detailed placement: 13579 failing endpoints against 16736; fanout chains stay as sg13g2_buf_2
@@ -104,7 +104,7 @@ repair-trial-b,d43d1bb,place,-10.577,-58476.3,,,,7933667,uncommitted trial on d4
 place-trial-1,d43d1bb,place,-11.248,-66097.0,,,,7972965,uncommitted trial on d43d1bb: trees on every net over 8 loads and fused macro members in bands at their pin edges (4 threads): 11865 failing endpoints; 272427 instances; 825 s; no buffer on the F0 read data nets; floorplan check 0 misses
 place-trial-2,d43d1bb,place,-10.898,-61200.9,,,,7972473,uncommitted trial on d43d1bb: as place-trial-1 with timing-driven global placement (flops held and nets over 1000 loads dont_touch in the placer; 3 reweights): 11886 failing endpoints; 2153 s; left out of the flow; repair_timing -setup -max_iterations 500 after it: -3.924 ns TNS -23355 ns 9463 failing in 1405 s (on place-trial-1: -4.388 ns TNS -22984 ns 9495 failing in 1446 s)
 groute-frame-1,059cef7,groute,-18.638,-120988.614,-0.727,1122,,,on cts-frame-4 (8 threads): 2.5 min; all overflow over and above F1; channel mouths 336 to 359 nets with no overflow; 583 antenna nets
-route-frame-1,059cef7,route,,,,,1398,,on groute-frame-1 (8 threads): pin access 14 min and 20 iterations in 83 min; 108333 violations after the first; 697 left, all within F1's outline (576 Metal4 shorts, mostly against VDD and VSS); after its antenna round (diodes on 583 nets): 1398 violations, all within F1, 50 antenna nets; 1 h 58 min in all
+route-frame-1,059cef7,route,,,,,1398,,"on groute-frame-1 (8 threads): pin access 14 min and 20 iterations in 83 min; 108333 violations after the first; 697 left, all within F1's outline (576 Metal4 shorts, mostly against VDD and VSS); after its antenna round (diodes on 583 nets): 1398 violations, all within F1, 50 antenna nets; 1 h 58 min in all"
 place-frame-6,31c940e,place,-11.247,-66046.176,,,,7884219,make place on 4 threads with the current stage (trees on every signal net over 8 loads but clock nets: 5149 nets and 30418 buffers; fused members in their bands): 11864 failing endpoints; 266313 instances; floorplan check 0 misses
 ci-frame-6,31c940e,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside an 8-thread detailed route and a 4-thread placement (load 10 to 14): passed in 27 min 12 s; every check passes
 groute-frame-2,ee778ab,groute,-18.638,-120988.614,-0.727,1122,,,uncommitted trial on cts-frame-4 (4 threads): Metal4 obstruction over F0 and F1 but 12 um at their pin edges; overflow unchanged at 1122
@@ -137,7 +137,7 @@ cts-frame-6,ba8c603,cts,-8.180,-5881.125,-0.242,,,8971994,branch rtl-timing on p
 groute-frame-4,ba8c603,groute,-8.296,-5222.772,-1.058,2379,,,branch rtl-timing with the keep-out below F1 (6 threads): 1767 of the overflow on edges of capacity 0 over F1 from 123 nets (F1's captured read data to the pass and repair buffers on them)
 ci-frame-8,166ec7f,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside sign-off runs and a DRC deck: passed in 1288 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses with the keep-out below F1
 mutants-rtl-timing-3,8fbbef1,mutants,,,,,,,third RTL round with the pass's in-place queue and the level 1 arithmetic: bench and coverage pass; all draw 24 of 30 and control 17 of 20; the command could not try the survivors for equivalence (yosys-abc assertion) or for unused differences (a loop or a net with two drivers in its model; Yosys's check of the RTL finds none)
-place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,branch rtl-timing with the pass's in-place queue and the level 1 arithmetic (5 threads): global placement did not converge (5000 Nesterov iterations, overflow about 0.25, HPWL 7.8e7 um against 1.7e7 um at the snapshot of place-under-2) and left the units mixed over the die; 7676 failing endpoints, 336625 instances; figures not usable to judge the RTL
+place-frame-10,8fbbef1,place,-11.269,-18684.274,,,,9324107,"branch rtl-timing with the pass's in-place queue and the level 1 arithmetic (5 threads): global placement did not converge (5000 Nesterov iterations, overflow about 0.25, HPWL 7.8e7 um against 1.7e7 um at the snapshot of place-under-2) and left the units mixed over the die; 7676 failing endpoints, 336625 instances; figures not usable to judge the RTL"
 place-d66-1,8fbbef1,place,-4.387,-832.382,,,,8226491,uncommitted trial on the netlist of place-frame-10 with a target density of 0.66 (4 threads): divergence detected at iteration 500 and that snapshot kept (overflow 0.174); 1364 failing endpoints; 283878 instances
 signoff-frame-3,6d2bd01,signoff,-22.856,,-0.758,,58,,final-frame-1 checked group by group (-j 2 each; largest process 19.6 GB in drc): pass on parasitics corners exceptions constrained clocks sdc macros power ir mutants lock bench goals (strip_row_lane_cycles 384); fail on electrical drc rtl lvs (1 short); open on slack routing; record gives no figure when split; gatesim not finished
 handoff-3,9c54e24,handoff,-22.856,,-0.758,,,,views of final-frame-1 (linked) on 2 threads: every view written and read back with 0 misses in 19 min 18 s (4.3 GB); model minus flat at slow: input setup +0.537 hold +0.325 ns; output setup -0.048 hold +0.039 ns; flat equals signoff-frame-3; input setup -1.773 ns slow and input hold -0.017 ns fast in flat timing
@@ -163,9 +163,9 @@ eco1-frame-1,9c54e24,eco,,,,,,,ECO 1 on final-frame-1 (6 threads): 104 changed r
 eco1-frame-2,8c3e2d7,eco,,,,,,,ECO 1 on final-frame-1 with the new nets' loads freed (6 threads): repair resized 7 and added 30 buffers; trial sizing with a full parasitic estimate per trial took about 12 min a register; stopped after 4 of 104 registers and 2 h
 eco1-frame-3,35c2771,eco,,,,,,,ECO 1 on final-frame-1 with sizing by the resizer's repair of each endpoint (6 threads): segmentation fault at the third register after 64 min; new cells numbered up to 837 before repair; 44 gates swept
 cts-frame-7,937573e,cts,-12.250,-72257.690,0.025,,,8571194,main's netlist on place-frame-18 (6 threads): clk skew 0.960 ns over 58856 registers with latency 6.038 to 6.998 ns; hold met at both corners after repair
-groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1
+groute-frame-5,937573e,groute,-11.743,-66209.484,-0.652,531,,,"main's netlist after the tree (6 threads): 246 of the overflow on edges of capacity 0, all within 250 um of F1; 6 nets across F1's interior; against 1122 for groute-frame-1"
 cts-frame-8,abc0bfe,cts,-3.688,-1223.508,-0.351,,,8894831,branch rtl-timing fourth round on place-frame-17 (8 threads): clk skew 0.921 ns over 62583 registers with latency 6.076 to 6.997 ns
-groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1
+groute-frame-6,abc0bfe,groute,-3.864,-1012.616,-1.958,2126,,,"branch rtl-timing fourth round after the tree (8 threads): 1274 of the overflow on edges of capacity 0, all around F1"
 ci-frame-10,1d66bc1,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) on an idle machine: passed in 1068 s; mutants all 27 of 30 control 19 of 20; floorplan check 0 misses
 setup-trial-a,abc0bfe,place,-1.441,-5.5,,,,8156557,uncommitted trial on place-frame-17's database (2 threads): repair_timing -setup with flop sizes held took -3.495 ns to -0.690 ns (7 failing endpoints) in 7 min; legalisation then gave -1.441 ns and 34
 setup-trial-b,abc0bfe,place,-1.354,-7.9,,,,8156945,uncommitted trial: a second round on setup-trial-a's database: -0.444 ns repaired and -1.354 ns (17 failing endpoints) after legalisation
@@ -181,11 +181,11 @@ eco1-frame-4,da2f254,eco,,,,,,,ECO 1 on final-frame-1's database with incrementa
 synth-frame-5,dcb8b17,synth,,,,,,8925038,fifth RTL round (one Yosys thread; 13 min 38 s): 233988 cells without buffers and ties and 487069 with them; 61994 flip-flops; two earlier syntheses of the round with several threads stopped in opt_clean after 70 and 11 min
 place-frame-19,dcb8b17,place,-0.054,-0.054,,,,8288150,fifth RTL round with the setup repair rounds (5 threads; 14 min): 262 nets round F1 before and 33 after repair_design; first round 205 endpoints to +0.010 ns with 4 chained buffers removed; second round 14 endpoints to -0.072 ns; 1 failing endpoint (u_pass.fresh_move to kept_start_group); 292023 instances; floorplan check 0 misses
 mutants-rtl-timing-9,ec23a62,mutants,,,,,,,make check on the fifth round with the bench run pauses (3 threads): bench 15 of 15 (65 s on a loaded machine) and coverage pass; all 25 of 30 (2 proved equivalent) and control 16 of 20; four-state run passes
-cts-frame-9,dcb8b17,cts,-3.548,-471.532,-0.348,,,9022696,clock tree of place-frame-19 (4 threads, beside other jobs): clk skew 1.012 ns over 61914 registers with latency 6.202 to 7.214 ns; 1210 buffers beside far sinks; 60 nets round F1 after the hold repair; the setup figure is scan_en into pclk registers (held constant in sign-off); in clk the worst is in_valid into clock-gate enables (-1.884 ns)
-groute-frame-7,dcb8b17,groute,-7.360,-571.689,-1.871,3981,,,global route of cts-frame-9 (4 threads, beside other jobs): overflow 3981, 956 of it on edges of capacity 0 inside F1 and most of the rest north of F1 and at its north-east corner, where the detours of that end meet; clk worst u_level1.lead_turn to odd_select
+cts-frame-9,dcb8b17,cts,-3.548,-471.532,-0.348,,,9022696,"clock tree of place-frame-19 (4 threads, beside other jobs): clk skew 1.012 ns over 61914 registers with latency 6.202 to 7.214 ns; 1210 buffers beside far sinks; 60 nets round F1 after the hold repair; the setup figure is scan_en into pclk registers (held constant in sign-off); in clk the worst is in_valid into clock-gate enables (-1.884 ns)"
+groute-frame-7,dcb8b17,groute,-7.360,-571.689,-1.871,3981,,,"global route of cts-frame-9 (4 threads, beside other jobs): overflow 3981, 956 of it on edges of capacity 0 inside F1 and most of the rest north of F1 and at its north-east corner, where the detours of that end meet; clk worst u_level1.lead_turn to odd_select"
 ci-frame-11,a7962bc,ci,,,,,,,.ci/run on a fresh clone with an empty HOME (6 threads) beside a clock tree and global route (4 threads) and an ECO stage (6 threads): passed in 1260 s; synthesis on one Yosys thread; mutants all 25 of 30 (open in signoff/pending) control 16 of 20; floorplan check 0 misses; four-state run passes
 eco1-frame-5,da2f254,eco,-22.911,-159185.501,-0.569,,677,,ECO 1 on final-frame-1's database as eco1-frame-4 without the antenna round (6 threads): 568 nets rerouted with 677 router violations left (most of them the base's at F1); final views and GDS in 1 h 19 min at 24.4 GB
-so-eco1-frame-5,da2f254,signoff,,,,,,,signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-5: structure passes; equiv fails (90 of 58934 registers differ from the patched synthesis, 46 of them height_row bits); frozen open: cells_added 449 (goal 150), cells_removed 44, cells_moved 0 (goal 871), nets_rerouted 781, clock tree pins pin order outline and TopMetal1 unchanged; logic and placement list the 104 patched registers and 44 swept gates, which the except list of final-5 does not name
+so-eco1-frame-5,da2f254,signoff,,,,,,,"signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-5: structure passes; equiv fails (90 of 58934 registers differ from the patched synthesis, 46 of them height_row bits); frozen open: cells_added 449 (goal 150), cells_removed 44, cells_moved 0 (goal 871), nets_rerouted 781, clock tree pins pin order outline and TopMetal1 unchanged; logic and placement list the 104 patched registers and 44 swept gates, which the except list of final-5 does not name"
 place-frame-20,eec915d,place,0.024,0.000,,,,8287354,trial of the flow of e8fd5ea before the setup repair after the tree: place-frame-19's netlist with the clock gates' clock pins 1.2 ns early in the repair and the detour buffers in a fan (gap 12 um; 8 columns 6 um apart; at their pins' mean height within 150 um of F1) (6 threads): 262 nets round F1 before and 33 after repair_design; 0 failing endpoints with the gate lead counted
 place-frame-21,eec915d,place,-0.023,-0.023,,,,8286005,trial of the flow of e8fd5ea before the setup repair after the tree: place-frame-20 with a wider fan (gap 20 um; 12 columns 8 um apart; within 300 um) (6 threads): 1 failing endpoint
 cts-frame-10,eec915d,cts,-0.955,-147.220,-0.351,,,9021995,trial of the flow of e8fd5ea before the setup repair after the tree: clock tree of place-frame-20 with hold repair only and scan_en's crossing into pclk out of the flow's setup (6 threads): before repair -0.926 ns (TNS -108.733) against -3.546 ns (scan_en) and -1.884 ns (in_valid into clock gates) on cts-frame-9; clk skew 1.012 ns; port registers -0.333 to +0.380 ns from the mean (margin 0.120 ns to 0.5); 53 nets round F1 after the hold repair
