@@ -1,7 +1,7 @@
 # ============================================================================
 # edf_eco1.toml : sign-off configuration of the edf selection hysteresis revision
 # ============================================================================
-include  = "signoff/edf.limits.toml"
+include  = ["signoff/edf.limits.toml", "signoff/edf_eco1.frozen.toml"]
 design   = "$build/edf_eco1/design.json"
 patience = 4
 
@@ -22,28 +22,17 @@ gds   = "$build/edf_eco1/final.gds"
 # Only the patched registers, and for a new register the register after
 # it on its scan chain, may change their logic, and only new registers
 # join the clock tree. Placement holds the macros and every cell that
-# stays; the other names below are the gates of the replaced cones,
-# which the ECO log lists as swept. TopMetal1 and its vias hold the grid,
+# stays, apart from the gates of the replaced cones, which the ECO log
+# lists as swept. TopMetal1 and its vias hold the grid,
 # whose Metal5 straps share the layer with signals.
-# The except list and the move goal are those of the rehearsal on the
-# sequential RTL's routed database final-5 (runs/eco_revisions.rst). They
-# name that database's registers and gates, and are written again from the
-# ECO log once the frame RTL has a routed database.
+# The except list is generated from the ECO log into
+# signoff/edf_eco1.frozen.toml (scripts/frozen_except.py), because the
+# swept gates carry the names of the database that the ECO ran on.
 [frozen]
 start  = "$build/edf/final.odb"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_select.decision_wins*",
-          "_221999_", "_222004_", "_222008_", "_222012_", "_222014_", "_222020_", "_222022_",
-          "_222024_", "_222026_", "_222028_", "_222030_", "_222031_", "_222033_", "_222037_",
-          "_222040_", "_222042_", "_222044_", "_222047_", "_222051_", "_222057_", "_222058_",
-          "_222066_", "_222067_", "_222069_", "_222071_", "_222072_", "_222073_", "_222075_",
-          "_222077_", "_222078_", "_222080_", "_222082_", "_222084_", "_222086_", "_222088_",
-          "_222090_", "_222093_", "_222095_", "_222097_", "_222098_", "_222102_", "_222106_",
-          "_222108_", "_222110_", "_222112_", "_222114_", "_222115_", "_222116_", "_222118_",
-          "_222120_", "_222122_", "_222124_", "_222126_", "_222128_", "_222130_", "_222131_",
-          "_222133_", "_222135_", "_222136_", "_222138_", "_222140_"]
-reason = "decision_wins takes the hysteresis compare; the other names are the gates of the replaced compare, which the ECO removes"
+reason = "the registers that the patch changes or adds, the register after each new one on its scan chain, and the gates of the replaced cones, which the ECO sweeps"
 
 # The specification allows an ECO 150 added cells and moves of 1% of the
 # instances. The base's final database holds 737,949 instances, of which
