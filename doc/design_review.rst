@@ -357,9 +357,10 @@ against the requirements alone, with the measured outline, macro
 positions and overflow as facts, before anything was built. The review
 placed the pair at the centre of the north edge (F0 at x 1,599.12 to
 2,383.60 um, F1 at x 2,423.60 to 3,208.08 um, both at y 2,812.3 um), which
-leaves 805 um of north edge beside each side of the pair. The change is
-not built yet, so every finding is open, and each names the run that is
-to settle it.
+leaves 805 um of north edge beside each side of the pair. The change was
+then built (commit 97a176d, runs place-frame-23 to groute-frame-12) with
+the pair at x 1,598.88 to 2,383.36 um and 2,423.52 to 3,208.00 um, and each
+finding gives the run that settled it.
 
 .. list-table::
    :header-rows: 1
@@ -373,38 +374,38 @@ to settle it.
    * - G1
      - medium
      - Both pin edges lie in one strip along the top of the hub, 152.7 um deep at the height of the upper channel mouths. The strip holds 2 x 348 edge pins, the 128 read capture flops, the select and write registers and ties, while about 580 nets leave the P0 and P2 mouths at that height and about 280 nets leave the pair downwards. The strip has about 636 horizontal tracks on Metal3 and Metal5 before straps, so the overflow may move from F1's ends to this strip.
-     - Open. A region for the pair's interface logic (about x 1,550 to 3,260 um, y 2,700 to 2,812 um) with a partial blockage on the rest of the strip, and the selector and forward engine kept below y 2,650 um, are proposed.
-     - Global route after the clock tree with a congestion report of this window; zero overflow to pass.
+     - Closed without the proposed region. With the members fixed in a 40 um band below each macro and no other constraint, global route after the clock tree leaves no overflow in the window x 1,550 to 3,260 um, y 2,650 to 2,812 um, nor at F0 or F1 (groute-frame-12).
+     - groute-frame-12, congestion report sorted by window (``runs/route_frame.rst``).
    * - G2
      - medium
      - The plan does not say where the pair's interface logic stands. In the current layout the fused unit's logic is in the south band, so the write data of the 5-cycle path would run from a channel mouth to the band and back to the pair, and about 150 nets would cross the hub twice. Timing keeps about 4.5 ns of slack, so the cost is congestion.
-     - Open. Section 6 is to put every interface register and multiplexer of both macros at their faces, with requests from the band through at most one register that the schedule counts.
-     - The floorplan check, extended with each interface register's distance from its pin (about 100 um at most).
+     - Closed. The request registers, capture flops and wrapper cells of both macros stand fixed in a 40 um band below each pin edge while the rest is placed. The floorplan check holds the driver of every fused macro input and each load of every fused macro output within 100 um of its pin. It missed on six ties at first, whose tied pins were grouped by name (A_BM[60] to A_BM[7] on one tie, 322 um from every pin); the ties are now grouped along the pin edge, and the farthest cell stands 36.8 um from its pin.
+     - place-frame-23 (1 miss), place-frame-24 (0 misses), ``scripts/check_floorplan.tcl``.
    * - G3
      - low
      - The 5-cycle path from the channel mouths keeps its mean length (2,367 um) but its worst case grows by 413 um (P1 to F1, 3,069 um). After capture there are three register-to-register hops, and the worst bit costs about 1.5 ns of a 7 ns hop. No extra stage is needed.
-     - Open, expected to hold.
-     - Slow-corner timing with OCV of each hop on the placed design.
+     - Holds at placement and the clock tree: setup +0.016 ns placed and -0.081 ns after the tree over all paths. At global route the worst path into a fused request register (``u_pass.issue_slot0_last`` to ``u_fused.request_address_f0[7]``) stands at -0.223 ns, among the pass's own paths at -0.289 ns, both on nets that global route lengthens.
+     - place-frame-23, cts-frame-14, groute-frame-12.
    * - G4
      - low
      - The read data of F1 now runs 915 um straight down to the band, against about 390 um round F1's end. The capture flops must stay at the pins, whereas timing-driven placement pulls them toward their loads.
-     - Open. The capture flops are placed by the script along each face, as the members are now.
-     - Net length from each ``A_DOUT`` pin to its flop.
+     - Closed. The capture flops are members and stand in the band at their pins, within the 100 um of row G2.
+     - place-frame-24, the floorplan check.
    * - G5
      - low
      - The two ``A_CLK`` pins stand 825 um apart, so one early branch can serve both for the 0.5 ns lead.
-     - Open.
-     - The clock tree record: each macro's lead within 0.4 to 0.6 ns.
+     - Closed for the pair: F0 leads its capture flops by 0.473 ns and F1 by 0.419 ns. Plane macro P2a leads by 0.338 ns, under the range, and its inputs carry the worst hold at global route (-0.346 ns, fast), which the ECO stage's hold repair is to mend.
+     - cts-frame-14, ``cts_tree.rpt``; groute-frame-12.
    * - G6
      - low
      - The 103 north pins need 297 um at the 2.88 um pitch, which either side of the pair offers. A north pin above a macro could only escape along the 12.8 um strip above it, and APB pins split over both sides would run about 1,650 um past the pair.
-     - Open. The north pins are to avoid the macros' x spans and the gap between F0 and F1, with ``pclk``, ``prst_n`` and the APB pins on one side, beside the APB registers.
-     - The floorplan check asserts that every north pin lies beside the pair.
+     - Closed. All 103 north pins stand in the west pocket at 2.88 um, over neither macro nor the gap, and the floorplan check asserts it.
+     - place-frame-23 and place-frame-24.
    * - G7
      - low
      - The 40 um gap between F0 and F1 is a dead end open only to the south. The spacing rule binds facing backs only, so it is not broken.
-     - Open. A hard placement blockage over the gap.
-     - The floorplan check.
+     - Closed. The rows between F0 and F1 are removed rather than blocked, because pdngen found no TopMetal1 strap to feed their VDD rails (PDN-0179), and the floorplan check finds no row there.
+     - place-frame-23 and place-frame-24.
    * - G8
      - low
      - With no logic north of the pair, Metal5 over both macros carries no buses, so its strap pitch there can follow IR drop alone.
@@ -418,10 +419,10 @@ to settle it.
    * - G10
      - low
      - Section 6 still gives the trial netlist's outline (3,180 x 1,988 um) and a south band of 540 um, which do not follow from each other. The measured core is 4,788 x 2,993.76 um with a band of 1,878.7 um, and the pair's x positions are not stated.
-     - Open. Section 6 and the specification's floorplan are to be derived again with the pair's positions, and the floorplan check changed for F1 in R0.
-     - The floorplan check.
+     - Closed in the project's documents. The floorplan section of ``doc/implementation.rst`` derives the pair's positions, the pockets of 804.80 um beside it and the 40.16 um gap from the measured core, and the floorplan check holds F0 and F1 side by side, both R0.
+     - place-frame-24, the floorplan check.
    * - G11
      - medium
      - Not caused by the change. The placed cells (8.3 mm2) and macros (1.50 mm2) fill 68% of the 14.33 mm2 core, which the 46% rule would give for 5.09 mm2 of synthesised cells; placement grows the area or the outline lags the netlist.
-     - Open, to be compared at the next synthesis and placement.
-     - Synthesised against placed cell area, and the density of the hub, band and face strip.
+     - Closed as a misreading. The 8.3 mm2 is the timer's design area, which holds the macros. The placed standard cells take 6.77 mm2: 5.09 mm2 synthesised (after synthesis buffers are removed), 0.90 mm2 more for 61,994 scan flops in place of plain ones, 0.49 mm2 of fanout trees, 0.26 mm2 of repair buffers and 0.05 mm2 of ties. With the macros they fill 57.7% of the core. The floorplan stage applies the 46% rule to the synthesised cells.
+     - place-frame-24, cell area by kind from ``place.odb``.

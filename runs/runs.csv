@@ -214,3 +214,6 @@ place-frame-23,97a176d,place,0.016,0.000,,,,8262936,place stage with F0 and F1 s
 cts-frame-14,97a176d,cts,-0.081,-0.200,-0.262,,,9007763,clock tree of place-frame-23 (8 threads): -3.561 ns before the two repair rounds; skew 0.909 ns over 61914 registers; clk port registers -0.207 to +0.362 ns from the mean (margin 0.138 ns); pclk within 0.027 ns; macro leads 0.338 to 0.525 ns (F0 0.473; F1 0.419); hold -0.405 ns slow
 groute-frame-12,97a176d,groute,-0.289,-1.849,-0.346,324,,,global route of cts-frame-14 (8 threads; tree and route 26 min 37 s; 18.6 GB): 324 overflow on 291 edges; none within the pair's face strip or at F0 and F1; 171 in the south band among the pass's cells (x 1930 to 2500 um; y 820 to 1150 um); 100 in the hub; 53 beside the plane columns; no channel mouth overflow; hold -0.719 ns slow
 place-frame-24,33cb2f1,place,0.009,0.000,,,,8264034,place stage with the macro ties grouped along the pin edge (4 threads; 13 min 55 s): 290454 instances; floorplan check 0 misses (farthest cell at a fused macro pin 36.8 um)
+eco1-frame-6,9730613,eco,-22.871,-158990.476,-0.569,,,,"ECO 1 on final-frame-1's database with the patch step of 56ba19f and ECO_ROUTE_ITERATIONS=3, ECO_ANTENNA_ROUNDS=0 (3 threads; RTL of da2f254; 1 h 52 min; 23.3 GB): two source nets taken over (cones of 137 and 156 cells), 194 registers changed, 127 gates swept, 366 nets rerouted; final views and GDS written"
+so-eco1-frame-6,9730613,signoff,,,,,,,"signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-6: equiv passes (181 s); structure passes; frozen open on the except list of final-5 (logic 194 changes, placement 127 removed); cells_added 302, cells_removed 127, cells_moved 0, nets_rerouted 604"
+so-eco1-frame-7,89752a7,signoff,,,,,,,"signoff run --only frozen on eco1-frame-6 with the except list generated from its log by scripts/frozen_except.py: every item passes (logic 194 and placement 127 changes allowed); the check then fails only on the pending row edf_eco1:frozen, which is removed"
