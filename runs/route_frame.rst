@@ -156,3 +156,76 @@ reached its antenna round after 4 h 17 min, in its last (twentieth) iteration, w
 database, the final stage, the GDS and the sign-off run of this netlist
 were therefore not made.
 
+Fused pair at the top of the hub (place-frame-23 to route-frame-3)
+===================================================================
+
+The reviewed change of rows G1 to G11 was built at commit 97a176d. F0 and
+F1 stand side by side in slot 0 at the core top, both R0 with their pin
+edges facing the hub, F1 40.16 um east of F0, with the rows between them
+removed. The keep-out below F1 and the detour buffers are gone, and the 103
+north pins stand in the pocket west of the pair. The netlist, the channels
+and every other setting are those of groute-frame-11.
+
+.. code-block:: text
+
+   place: WNS 0.016 ns, TNS 0.000 ns, 0 failing endpoints, cell area 8262936 um2, 290451 instances
+   cts: setup WNS -0.081 ns TNS -0.200 ns (slow), hold WNS -0.262 ns TNS -41.519 ns (fast), -0.405 ns (slow)
+   groute: overflow 324, setup WNS -0.289 ns TNS -1.849 ns (slow), hold WNS -0.346 ns TNS -76.644 ns (fast)
+   route: 1 antenna rounds, 0 nets without wires, 0 router violations
+
+The following table compares the change with the centre-column floorplan
+on the same netlist.
+
+=========================== ================ ================
+Figure                      Centre column    Pair at the top
+=========================== ================ ================
+Placed setup (ns)           +0.024           +0.016
+Setup after the tree (ns)   -0.606           -0.081
+Global route overflow       4,280            324
+Setup at global route (ns)  -9.181           -0.289
+Router violations, iter. 0  142,366          125,866
+Router violations, iter. 3  1,760            275
+Router violations at end    884 (stopped)    0
+=========================== ================ ================
+
+Runs: place-frame-20, cts-frame-12, groute-frame-11 and route-frame-2
+against place-frame-23, cts-frame-14, groute-frame-12 and route-frame-3.
+
+No global-route overflow lies at F0, F1 or in the strip along their pin
+edges (x 1,550 to 3,260 um, y 2,650 to 2,812 um), where review row G1
+expected it. The 324 units are spread over 291 edges, at most 3 on one:
+171 in the south band among the pass's cells (x 1,930 to 2,500 um, y 820
+to 1,150 um), 100 in the hub and 53 beside the plane columns. The four
+channel mouths carry 335 to 355 nets each, with no overflow. Detailed
+route was started with this small, spread overflow and closed it.
+
+The placement check missed once (place-frame-23): six ties at the fused
+macros stood up to 322 um from the pins that they hold, because the tied
+pins were grouped by name (``A_BM[60]`` to ``A_BM[7]`` on one tie). The
+ties are now grouped along the pin edge, and place-frame-24 (commit
+33cb2f1) passes the check with the farthest cell 36.8 um from its pin.
+The routed database of this section is that of 97a176d, with those six
+ties.
+
+Detailed route (route-frame-3)
+==============================
+
+The route stage ran on groute-frame-12's database with 10 threads, beside
+an ECO stage of three threads. Pin access took 13 minutes and the first
+route 56 minutes, with the violations after each iteration as follows:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 125866.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 20845.
+   [INFO DRT-0199]   Number of violations = 17664.
+   [INFO DRT-0199]   Number of violations = 275.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 6)
+
+One antenna round followed: ``repair_antennas`` took 571 nets to 57, and
+the reroute after it went from 19,608 to 0 violations in five iterations.
+The stage took 1 h 57 min and 21.7 GB. 57 nets remain over the antenna
+ratio (``route_antennas.rpt``), for the ECO stage's antenna rounds.
+

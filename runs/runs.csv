@@ -217,3 +217,4 @@ place-frame-24,33cb2f1,place,0.009,0.000,,,,8264034,place stage with the macro t
 eco1-frame-6,9730613,eco,-22.871,-158990.476,-0.569,,,,"ECO 1 on final-frame-1's database with the patch step of 56ba19f and ECO_ROUTE_ITERATIONS=3, ECO_ANTENNA_ROUNDS=0 (3 threads; RTL of da2f254; 1 h 52 min; 23.3 GB): two source nets taken over (cones of 137 and 156 cells), 194 registers changed, 127 gates swept, 366 nets rerouted; final views and GDS written"
 so-eco1-frame-6,9730613,signoff,,,,,,,"signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-6: equiv passes (181 s); structure passes; frozen open on the except list of final-5 (logic 194 changes, placement 127 removed); cells_added 302, cells_removed 127, cells_moved 0, nets_rerouted 604"
 so-eco1-frame-7,89752a7,signoff,,,,,,,"signoff run --only frozen on eco1-frame-6 with the except list generated from its log by scripts/frozen_except.py: every item passes (logic 194 and placement 127 changes allowed); the check then fails only on the pending row edf_eco1:frozen, which is removed"
+route-frame-3,97a176d,route,,,,,0,,"detailed route of groute-frame-12 (10 threads; beside an ECO stage; 1 h 57 min; 21.7 GB): pin access 13 min; violations 125866 after iteration 0 then 20845; 17664; 275; 6; 6 and 0 after iteration 6 (first route 56 min); one antenna round (571 nets to 57) and its reroute 19608 to 0; 0 nets without wires; 0 router violations; 57 nets over the antenna ratio left"
