@@ -218,3 +218,4 @@ eco1-frame-6,9730613,eco,-22.871,-158990.476,-0.569,,,,"ECO 1 on final-frame-1's
 so-eco1-frame-6,9730613,signoff,,,,,,,"signoff run signoff/edf_eco1.toml --only frozen,structure (2 threads) and --only equiv (3 threads) on eco1-frame-6: equiv passes (181 s); structure passes; frozen open on the except list of final-5 (logic 194 changes, placement 127 removed); cells_added 302, cells_removed 127, cells_moved 0, nets_rerouted 604"
 so-eco1-frame-7,89752a7,signoff,,,,,,,"signoff run --only frozen on eco1-frame-6 with the except list generated from its log by scripts/frozen_except.py: every item passes (logic 194 and placement 127 changes allowed); the check then fails only on the pending row edf_eco1:frozen, which is removed"
 route-frame-3,97a176d,route,,,,,0,,"detailed route of groute-frame-12 (10 threads; beside an ECO stage; 1 h 57 min; 21.7 GB): pin access 13 min; violations 125866 after iteration 0 then 20845; 17664; 275; 6; 6 and 0 after iteration 6 (first route 56 min); one antenna round (571 nets to 57) and its reroute 19608 to 0; 0 nets without wires; 0 router violations; 57 nets over the antenna ratio left"
+final-frame-2,97a176d,final,-1.987,-382.132,-0.339,,,9019417,"final stage on route-frame-3's database without the ECO stage (10 threads; final and GDS 8 min 10 s; 7.9 GB): fill; extracted setup -1.987 ns slow on small gates driving routed wires (worst u_level1 backlog select to u_plane3.request_data_a[48] through sg13g2_a21oi_1 at 1.54 ns slew); hold -0.339 ns fast and -0.784 ns slow; GDS streamed"
