@@ -308,8 +308,8 @@ gives what that work found against the specification, and its outcome.
    * - F11
      - high
      - Global route gives the fused macro F1 no vertical capacity, and about 300 nets have all their pins within F1's width with the driver on one side and the loads on the other (the pass to the south and the fused members on F1's north pin edge). The router takes them across the macro, where detailed route shorts them against the SRAM's Metal4 supply pins.
-     - Open. A soft keep-out below F1, 150 um short of its corners, keeps the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1. Repair and hold buffers stand on the straight line between a net's pins and put 43 nets across F1 again, so the detours are now made after ``repair_design`` and after the hold repair too. On the fourth round's netlist that cut the overflow inside F1 from 1,228 to 1,022 edges, but the edges north of F1's east end, where every detour of that end meets, rose from 777 to 1,028, and the total stayed at 2,188 (groute-ft-1). Spreading the detours of each end along more of its length is the next step. Spread in a fan 12 um and 20 um clear of F1, at their pins' height, they gave 4,144 and 3,737 on the fifth round's netlist (groute-frame-8 and -9, against 3,981). With F1's true outline (the earlier sums placed it about 20 um west and south), about 1,400 of the overflow lies on edges of capacity 0 inside F1 and most of the rest on horizontal edges north of its east end: where that corner is full, the router takes nets across the macro (80 nets more than 10 um inside it). Those nets are mostly the fused unit's request address and data, from its logic south-east of F1 to the request registers at F1's pin edge, and level 2's detail registers, which the placer put south of F1 beside their loads. Forty congestion iterations in place of ten ran 22 in 35 minutes and were stopped. A diagnostic global route with TopMetal1 open to signals, which the specification does not allow, fell from 4,280 to 661 with nothing on edges of capacity 0 (groute-trial-2), so the overflow is the vertical demand across F1's 784 um. Within Metal2 to Metal5 it needs a floorplan with no logic on F1's far side. F0 and F1 side by side on the north edge is such a change of the plan, reviewed below (rows G1 to G11) and not yet built.
-     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6; groute-ft-1; groute-frame-8 to -11, groute-trial-1 and -2, place-trial-hub (``runs/route_frame.rst``).
+     - Closed by the floorplan change of rows G1 to G11 (route-frame-3: no violation). Before it, a soft keep-out below F1, 150 um short of its corners, kept the logic that talks to F1's pin edge beside the macro, and the floorplan check holds the placed design to it: the probe of the placed database fell from 2,270 to 253 (87 over F1). After the clock tree the branch's global route still overflows by 2,379, 1,767 of it over F1, from 123 nets, among them F1's captured read data on its way to the pass. F1's partners lie on both sides by function (the selector writes it from the hub, the pass reads it from the south), so those nets must round its corners. F1 in R0, detour buffers and a full-width or shallower keep-out were worse (``runs/place_trials.rst``). On branch ``rtl-timing`` the place stage then gives every net with pins north and south of F1 within its width two buffers beside the nearer end of F1, one at each corner, and hangs the far side's pins on the second (place-frame-12: 217 nets). The probe of the placed database fell from 1,072 (784 on edges of capacity 0) to 583 (364), and the nets whose guides cross F1's interior from 25 to 9, at the same slack (-4.425 ns). What remains lies at F1's north-east corner, where the pin edge, the fused members and level 2 meet. Buffers spread in rows 15 um clear of F1 with a strip held to 30% density beside each end gave 688 and -4.665 ns (place-frame-13), so the flow keeps the first form. On main's netlist the probe fell from 595 to 107, and global route after the clock tree from 1,122 to 531 (groute-frame-5); on the branch's netlist 2,126 remain after the tree (groute-frame-6), all around F1. Repair and hold buffers stand on the straight line between a net's pins and put 43 nets across F1 again, so the detours are now made after ``repair_design`` and after the hold repair too. On the fourth round's netlist that cut the overflow inside F1 from 1,228 to 1,022 edges, but the edges north of F1's east end, where every detour of that end meets, rose from 777 to 1,028, and the total stayed at 2,188 (groute-ft-1). Spreading the detours of each end along more of its length is the next step. Spread in a fan 12 um and 20 um clear of F1, at their pins' height, they gave 4,144 and 3,737 on the fifth round's netlist (groute-frame-8 and -9, against 3,981). With F1's true outline (the earlier sums placed it about 20 um west and south), about 1,400 of the overflow lies on edges of capacity 0 inside F1 and most of the rest on horizontal edges north of its east end: where that corner is full, the router takes nets across the macro (80 nets more than 10 um inside it). Those nets are mostly the fused unit's request address and data, from its logic south-east of F1 to the request registers at F1's pin edge, and level 2's detail registers, which the placer put south of F1 beside their loads. Forty congestion iterations in place of ten ran 22 in 35 minutes and were stopped. A diagnostic global route with TopMetal1 open to signals, which the specification does not allow, fell from 4,280 to 661 with nothing on edges of capacity 0 (groute-trial-2), so the overflow is the vertical demand across F1's 784 um. Within Metal2 to Metal5 it needs a floorplan with no logic on F1's far side. F0 and F1 side by side on the north edge is such a change of the plan, reviewed below (rows G1 to G11). Built at commit 97a176d, it closes the finding: global route after the clock tree leaves 324 of overflow, none at the pair (groute-frame-12), and detailed route ends with no violation (route-frame-3). The keep-out and the detour buffers were removed with it.
+     - groute-probe-1; route-frame-1 (1,398 violations inside F1's outline); groute-probe-2 and groute-probe-6 (2,270 and 253 on the same netlist); groute-frame-4 (2,379 after the tree); groute-probe-7 to groute-probe-9 (1,072, 583 and 688 on the branch's netlist without and with the detours); groute-probe-11 and groute-frame-5 (main's netlist); groute-frame-6; groute-ft-1; groute-frame-8 to -11, groute-trial-1 and -2, place-trial-hub (``runs/route_frame.rst``); groute-frame-12 and route-frame-3 on the new floorplan.
    * - F12
      - medium
      - Synthesis merges registers that hold the same value in different units. Level 1's register of the coming frame count was merged with level 2's, so one flop in level 2 drives level 1 across the hub (-4.138 ns in place-frame-8).
@@ -414,8 +414,8 @@ finding gives the run that settled it.
    * - G9
      - medium
      - The routing gain is argued, not measured. TopMetal1 over F1 gives only about 344 tracks for about 350 crossing nets, so the 661 left in groute-trial-2 plausibly sat at F1 too, but a hot spot elsewhere is not ruled out.
-     - Open.
-     - Global route after the clock tree on the current netlist with Metal2 to Metal5 only; zero overflow to accept the change.
+     - Closed by measurement. On the same netlist, global route after the clock tree fell from 4,280 to 324, none at F0, F1 or their pin edges, the rest spread at most 3 on an edge, mostly among the pass's cells in the south band. That is not the zero asked for, but detailed route closed it: 0 violations after seven iterations and after the antenna round's reroute, where the centre-column floorplan left 884 after 19. The change is taken.
+     - groute-frame-12 and route-frame-3 against groute-frame-11 and route-frame-2 (``runs/route_frame.rst``).
    * - G10
      - low
      - Section 6 still gives the trial netlist's outline (3,180 x 1,988 um) and a south band of 540 um, which do not follow from each other. The measured core is 4,788 x 2,993.76 um with a band of 1,878.7 um, and the pair's x positions are not stated.

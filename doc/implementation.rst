@@ -605,7 +605,8 @@ stage (final-frame-1, ``runs/signoff_frame.rst``).
 
 The last run of each stage on each netlist is given in the following table.
 The reworked netlist is that of the fifth timing round (commit dcb8b17),
-main's RTL. The clock tree and route runs of the frame netlist before the
+main's RTL, and its full pass runs on the floorplan with the fused pair at
+the top of the hub (commit 97a176d). The clock tree and route runs of the frame netlist before the
 timing work were made on place-frame-5, the placement of commit 059cef7.
 Every figure in this document from an ECO or sign-off run comes from the
 previous RTL's runs, whose last database is final-5, unless it names a
@@ -614,17 +615,19 @@ frame run.
 ================== ==================== ==================== =======================
 Stages             Reworked netlist     Frame netlist        Previous RTL
 ================== ==================== ==================== =======================
-place, current     place-frame-22       place-frame-18       place-15
-place, full pass   place-frame-20       place-frame-5        place-15
-cts                cts-frame-12         cts-frame-4          cts-6
-groute             groute-frame-11      groute-frame-1       groute-13
-route              route-frame-2 (1)    route-frame-1        route-6
-eco                not run              gds-frame-5 stopped  eco-4
-final              not run              final-frame-1        final-5
+place, current     place-frame-24       place-frame-18       place-15
+place, full pass   place-frame-23       place-frame-5        place-15
+cts                cts-frame-14         cts-frame-4          cts-6
+groute             groute-frame-12      groute-frame-1       groute-13
+route              route-frame-3        route-frame-1        route-6
+eco                not run (1)          gds-frame-5 stopped  eco-4
+final              final-frame-2        final-frame-1        final-5
 ================== ==================== ==================== =======================
 
-(1) Stopped in its detailed route with 884 violations, at F1
-(``runs/route_frame.rst``).
+(1) The final database of the reworked netlist was made from the routed
+database without the ECO stage, so that its sign-off run could start
+(``runs/route_frame.rst``). On the centre-column floorplan its detailed
+route was stopped with 884 violations at F1 (route-frame-2).
 
 Global route of the frame netlist (groute-frame-1) left 1,122 edges of
 overflow in the core, none at the channel mouths (336 to 359 nets each),
