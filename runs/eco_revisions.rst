@@ -332,14 +332,53 @@ eco1-patch-2 is the stage as committed. Its 301 cells are the two new
 compares as synthesised (293), one inverter and seven split buffers, so
 the goal of 150 added cells stays out of reach of any copy of this
 synthesis (``edf_eco1:goals:cells_added``). eco1-patch-3 switched the
-source nets off in a scratch override to test the copying alone. The rest
-of ``flow/eco1.tcl`` (placement, sizing, routing, views) has not run with
-the new procedure, and neither has the frozen check, whose except list is
-to be written from its log (194 registers, 127 swept gates). The change
+source nets off in a scratch override to test the copying alone. The whole
+stage ran with it afterwards (eco1-frame-6, below). The change
 detection still rests on the 1,024 random patterns: a change that shows
 under rare inputs only everywhere would be missed, and only the
 equivalence check proves the result. ``eco::join_scan`` still finds
 ``scan_en`` by its values.
+
+ECO 1 with the new patch step (eco1-frame-6)
+=============================================
+
+The whole ECO 1 stage ran with the patch step of 56ba19f on final-frame-1's
+database, with the frame RTL of da2f254 and the same two settings as
+eco1-frame-5 (three router iterations, no antenna round), on 3 threads in
+1 h 52 min and 23.3 GB. Its log:
+
+.. code-block:: text
+
+   eco: 1 database nets take net _024215_ of the patch netlist, which fixes 62 ends with a cone of 137 cells
+   eco: 2 database nets take net _185483_ of the patch netlist, which fixes 42 ends with a cone of 156 cells
+   eco: 366 nets rerouted
+   eco: after eco1, setup WNS -22.871 ns TNS -158990.476 ns (slow), hold WNS -0.569 ns TNS -91.067 ns (fast)
+
+The 194 changed registers are the selector's best values and planes of
+both queues (128 and 16), ``fine_raw_plane`` (2) and ``height_row`` (48),
+and 127 gates of the old compares were swept. The command's checks on the
+result, each with its own output folder:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 181 s                 (so-eco1-frame-6)
+   PASS  structure    7 of 7 items passed, 110 s                 (so-eco1-frame-6)
+   OPEN  frozen       6 of 9 items passed, 385 s                 (so-eco1-frame-6, final-5's list)
+   FAIL  frozen       9 of 10 items passed, 394 s                (so-eco1-frame-7, generated list)
+           fail pending/*: nothing fails under the pending row edf_eco1:frozen: remove the row
+
+With final-5's except list the logic item lists the 194 registers and the
+placement item the 127 swept gates. ``scripts/frozen_except.py`` now
+writes the list from the ECO log into ``signoff/edf_eco1.frozen.toml``,
+which ``signoff/edf_eco1.toml`` includes. With it every frozen item
+passes, and the pending row was removed. The frozen check counts 302 cells
+added, 127 removed, none moved and 604 nets rerouted, so the goal of 150
+added cells stays missed (``edf_eco1:goals:cells_added``). The script was
+seen to stop on a log line it does not understand.
+
+ECO 2 was started again on eco1-frame-6's database with the same settings
+(eco2-frame-2). The reworked RTL's patched syntheses of both revisions are
+built, but neither ECO has run on its routed database yet.
 
 Not run
 =======
@@ -348,8 +387,9 @@ The full sign-off runs of the two revisions (``make signoff-eco1``,
 ``make signoff-eco2``) were not run on eco1-2 and eco2-2, nor the hand-off
 of the ECO revision. On the frame database both revisions ran without
 their antenna rounds and with three router iterations (eco1-frame-5,
-eco2-frame-1), and only the frozen, structure and equivalence checks were
-run on them.
+eco1-frame-6, eco2-frame-1), and only the frozen, structure and
+equivalence checks were run on them. Neither ECO has run on the reworked
+RTL's routed database (final-frame-2).
 
 The stage finds a change only where the patterns tell the old and new
 values apart. A change whose effect the patterns never reach would not be
