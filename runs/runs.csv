@@ -219,3 +219,5 @@ so-eco1-frame-6,9730613,signoff,,,,,,,"signoff run signoff/edf_eco1.toml --only 
 so-eco1-frame-7,89752a7,signoff,,,,,,,"signoff run --only frozen on eco1-frame-6 with the except list generated from its log by scripts/frozen_except.py: every item passes (logic 194 and placement 127 changes allowed); the check then fails only on the pending row edf_eco1:frozen, which is removed"
 route-frame-3,97a176d,route,,,,,0,,"detailed route of groute-frame-12 (10 threads; beside an ECO stage; 1 h 57 min; 21.7 GB): pin access 13 min; violations 125866 after iteration 0 then 20845; 17664; 275; 6; 6 and 0 after iteration 6 (first route 56 min); one antenna round (571 nets to 57) and its reroute 19608 to 0; 0 nets without wires; 0 router violations; 57 nets over the antenna ratio left"
 final-frame-2,97a176d,final,-1.987,-382.132,-0.339,,,9019417,"final stage on route-frame-3's database without the ECO stage (10 threads; final and GDS 8 min 10 s; 7.9 GB): fill; extracted setup -1.987 ns slow on small gates driving routed wires (worst u_level1 backlog select to u_plane3.request_data_a[48] through sg13g2_a21oi_1 at 1.54 ns slew); hold -0.339 ns fast and -0.784 ns slow; GDS streamed"
+eco2-frame-2,9730613,eco,,,,,,,"ECO 2 on eco1-frame-6's database with the patch step of 56ba19f (3 threads; beside the route and sign-off groups): ended by the out-of-memory killer after 1 h 5 min in its sizing rounds (9.9 GB), so no database; its log had matched the pass's registers that the patched synthesis names apart from the base"
+ci-frame-14,d338d82,ci,,,,,,,".ci/run on a fresh clone with an empty HOME (6 threads) beside sign-off groups of signoff-frame-5: passed in 1348 s with the floorplan of the fused pair at the top of the hub; mutants open at 25 of 30 (listed); floorplan check 0 misses; four-state run passes"

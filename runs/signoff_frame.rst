@@ -209,3 +209,90 @@ The record check compares the figures of a whole run with
 it has no verdict here (``ERROR record``). The ECO stage's hold repair did
 not run on this database, and neither did the ECO revisions or the
 hand-off views.
+
+Reworked RTL (signoff-frame-5)
+==============================
+
+The RTL of the fifth timing round reached its first GDS on the floorplan
+with the fused pair at the top of the hub (route-frame-3, final-frame-2,
+``runs/route_frame.rst``). As for final-frame-1, the final stage ran on
+``route.odb`` in place of the ECO stage's database, so that the sign-off
+run could start the same day, and the ECO stage's repair rounds and
+antenna rounds are missing from it.
+
+.. code-block:: text
+
+   final: setup WNS -1.987 ns TNS -382.132 ns (slow), hold WNS -0.339 ns TNS -77.097 ns (fast), -0.784 ns (slow), cell area 9019417 um2
+
+The database was checked group by group from a checkout beside the
+repository (commit b725487 with the final views of 97a176d), so that the
+locked limits were compared, each group with ``-j 2`` and an output folder
+of its own. The command's own process holds about 14.5 GB for each group
+on this database, whose final netlist counts 1,392,090 fill instances.
+With two groups and an ECO stage beside them the kernel's out-of-memory
+killer ended the logic group in its RTL check and the decks group twice,
+so those parts ran again alone.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 307 s
+   PASS  coverage     3 of 3 items passed, 325 s
+   OPEN  mutants      1 of 2 items passed, 2008 s
+   OPEN  size         1 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  crossings    6 of 6 items passed, 281 s
+   PASS  parasitics   3 of 3 items passed, 2363 s
+   OPEN  electrical   7 of 19 items passed, 2363 s
+   PASS  corners      12 of 12 items passed, 2372 s
+   OPEN  slack        32 of 39 items passed, 2373 s
+   PASS  exceptions   3 of 3 items passed, 3526 s
+   PASS  constrained  19 of 19 items passed, 3528 s
+   FAIL  clocks       14 of 16 items passed, 3528 s
+   PASS  sdc          21 of 21 items passed, 3528 s
+   OPEN  antenna      0 of 1 items passed, 638 s
+   PASS  grid         7 of 7 items passed, 1222 s
+   PASS  placement    3 of 3 items passed, 1394 s
+   PASS  macros       7 of 7 items passed, 1859 s
+   PASS  power        4 of 4 items passed, 2080 s
+   PASS  ir           2 of 2 items passed, 3294 s
+
+Setup and hold of both modes, from the slack check, are given in the
+following table.
+
+============ ============== ============ ============ ==============================
+Mode         Corner         Setup (ns)   Hold (ns)    Failing (setup / hold)
+============ ============== ============ ============ ==============================
+func         slow 1.08 V    -1.987       -0.784       844 / 1,011
+func         typical 1.2 V  +1.738       -0.483       0 / 963
+func         fast 1.32 V    +2.939       -0.339       0 / 1,190
+shift        slow 1.08 V    +4.151       -0.784       0 / 1,011
+shift        typical 1.2 V  +5.779       -0.483       0 / 964
+shift        fast 1.32 V    +6.686       -0.339       0 / 1,190
+============ ============== ============ ============ ==============================
+
+Against the frame RTL before the timing work (signoff-frame-3), setup at
+the slow corner went from -22.856 to -1.987 ns and its failing endpoints
+from 19,448 to 844. The worst setup paths run from a level 1 backlog
+select through single-strength gates that drive routed wires at slews of
+0.9 to 1.5 ns, a repair that the ECO stage's round makes. The worst hold
+paths end at the data inputs of plane 2's macros, whose clock leads its
+capture flops by only 0.338 to 0.396 ns (cts-frame-14), so the hold margin
+of the SRAM's inputs is short there.
+
+The clock check fails on one item. The port registers of ``clk`` lie
+within 0.356 ns of their mean arrival at the slow corner (limit 0.5 ns)
+and those of ``pclk`` within 0.027 ns, but one clock pin
+(``u_pass.extract_select[0][7]``) sees a slew of 171 ps at the typical
+corner, over the limit of 150 ps. The skew over all registers is
+1.115 ns.
+
+The electrical check finds 7,002 pins over the slew limit at the slow
+corner (330 typical, 18 fast) and 30 over the capacitance limit, none of
+them a macro pin, where final-frame-1 had F1's address and read data pins
+among them. The 57 antenna nets are those that the route stage's one
+antenna round left. The power check passes, and static IR drop is 0.16% on
+VDD and 0.24% on VSS.
+
