@@ -377,8 +377,12 @@ added cells stays missed (``edf_eco1:goals:cells_added``). The script was
 seen to stop on a log line it does not understand.
 
 ECO 2 was started again on eco1-frame-6's database with the same settings
-(eco2-frame-2). The reworked RTL's patched syntheses of both revisions are
-built, but neither ECO has run on its routed database yet.
+(eco2-frame-2), beside the route and sign-off groups of the reworked RTL,
+and the kernel's out-of-memory killer ended it after 1 h 5 min in its
+sizing rounds, so ECO 2 has no result with the new patch step and its
+configuration keeps the written except list of final-5. The reworked
+RTL's patched syntheses of both revisions are built, but neither ECO has
+run on its routed database yet.
 
 Not run
 =======
