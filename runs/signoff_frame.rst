@@ -258,6 +258,15 @@ so those parts ran again alone.
    PASS  macros       7 of 7 items passed, 1859 s
    PASS  power        4 of 4 items passed, 2080 s
    PASS  ir           2 of 2 items passed, 3294 s
+   OPEN  routing      5 of 6 items passed, 5321 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 456 STEP 6614 ;; see .../layout/routing/tile46-4.log
+
+The routing check's rule item was not decided. Its router checker works
+tile by tile, and in the fourth part of tile 46 the kernel's out-of-memory
+killer ended it beside the DRC deck, after 88 minutes. Opens (none of
+319,023 signal nets), shorts (none), wires outside the die and layers
+above Metal5 pass. The route stage's own checker had left no violation
+(route-frame-3).
 
 Setup and hold of both modes, from the slack check, are given in the
 following table.
@@ -293,6 +302,14 @@ The electrical check finds 7,002 pins over the slew limit at the slow
 corner (330 typical, 18 fast) and 30 over the capacitance limit, none of
 them a macro pin, where final-frame-1 had F1's address and read data pins
 among them. The 57 antenna nets are those that the route stage's one
-antenna round left. The power check passes, and static IR drop is 0.16% on
-VDD and 0.24% on VSS.
+antenna round left. The power check passes at 379.48 mW on the workload, and static IR drop is
+0.16% on VDD and 0.24% on VSS.
+
+The project's own checks ran beside the groups on the same database. The
+scan-shift run traced the eight chains (61,994 flops) in the final netlist
+and shifted through each without a miss (``SCAN SHIFT PASS``), and the
+four-state run passed. The floorplan check missed once: 8 of 462 cells at
+the fused macro pins stand over 100 um from their pins, all of them ties
+(109 to 333 um), because this database predates the grouping of tied pins
+along the pin edge (commit 33cb2f1, place-frame-24: 0 misses).
 

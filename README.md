@@ -68,12 +68,12 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 233,988 (61,994 flip-flops); 214,904 before the timing work | synth-frame-5, synth-frame-3 | open (3.7 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4788.00 x 2993.76 um, die 4807.20 x 3016.44 um, derived, not frozen | place-frame-23 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses with the macro ties grouped along the pin edge (place-frame-24); on the routed database of 97a176d 1 miss, 8 of 462 cells at the fused macro pins over 100 um away, six of them the ties then grouped by name; 61,994 of 61,994 scan flops in 8 chains, and the scan-shift run passes on the final netlist | place-frame-24, final-frame-2 | met in the flow; the routed database predates the tie fix |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses with the macro ties grouped along the pin edge (place-frame-24); on the routed database of 97a176d 1 miss, 8 of 462 cells at the fused macro pins over 100 um away, all of them ties whose pins were then grouped by name; 61,994 of 61,994 scan flops in 8 chains, and the scan-shift run passes on the final netlist | place-frame-24, final-frame-2 | met in the flow; the routed database predates the tie fix |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-11 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.016 ns (0 failing endpoints) after two setup repair rounds with the clock gates' clock pins 1.2 ns early | place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
-| Global and detailed route | no overflow, no violation | global route after the tree 324 (none at the fused pair or the mouths; 4,280 on the centre-column floorplan); detailed route 0 violations after seven iterations and after the antenna round's reroute (884 left after 19 iterations on the centre-column floorplan) | groute-frame-12, route-frame-3, groute-frame-11, route-frame-2 | ROUTING |
-| Timing, IR, DRC, LVS, antennas | as locked | SIGNOFFROW | signoff-frame-5 | open |
+| Global and detailed route | no overflow, no violation | global route after the tree 324 (none at the fused pair or the mouths; 4,280 on the centre-column floorplan); detailed route 0 violations after seven iterations and after the antenna round's reroute (884 left after 19 iterations on the centre-column floorplan) | groute-frame-12, route-frame-3, groute-frame-11, route-frame-2 | met in the flow; the sign-off rule item undecided |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DECKS; the RTL check, gate-level simulation and project group were not run; the scan-shift and four-state runs pass | signoff-frame-5 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
 | CI time | under 25 minutes | 22 min 28 s on a fresh clone of d338d82 with an empty HOME, beside sign-off groups and an ECO stage; 21 min for 464aac4 | ci-frame-14, ci-frame-13 | met |
@@ -127,8 +127,8 @@ Open, in `signoff/pending` or below:
   group on this database, so only two groups fit the machine's 47 GB at
   a time. The record check has no verdict when the groups run apart.
 * Floorplan check on the routed database. final-frame-2 predates the
-  grouping of the macro ties along the pin edge, and its six ties at the
-  fused macros stand up to 333 um from their pins (8 of 462 cells over
+  grouping of the macro ties along the pin edge, and eight ties at the
+  fused macros stand 109 to 333 um from their pins (8 of 462 cells over
   100 um). The flow now passes the check (place-frame-24).
 * Placer (row F13). The placer diverged at an overflow of about 0.2 on
   every frame netlist, for a cause not found. It is stopped there at a
@@ -176,9 +176,12 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). Its last rehearsal took 21 min on six threads beside other jobs
 (`runs/ci.rst`); synthesis, on one Yosys thread, is about 14 minutes of
 that. `make signoff` rebuilds
-every result to GDS and runs outside CI. For the frame RTL on 8 threads,
-placement took 13 minutes, the clock tree 17, global route 12 and detailed
-route 98 before its antenna round (`runs/place_frame.rst`).
+every result to GDS and runs outside CI. For the reworked RTL, placement
+took 14 minutes on 6 threads, the clock tree and global route 27 on 8,
+detailed route with its antenna round 1 h 57 min on 10, and the final
+stage and GDS 8 minutes (`runs/route_frame.rst`). Each sign-off group
+holds about 14.5 GB in the command's own process, so the full run needs
+the machine's 47 GB for about two groups at a time.
 
 Tools needed: the `signoff` command (the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
