@@ -230,8 +230,11 @@ locked limits were compared, each group with ``-j 2`` and an output folder
 of its own. The command's own process holds about 14.5 GB for each group
 on this database, whose final netlist counts 1,392,090 fill instances.
 With two groups and an ECO stage beside them the kernel's out-of-memory
-killer ended the logic group in its RTL check and the decks group twice,
-so those parts ran again alone.
+killer ended the ECO stage, the logic group in its RTL check and the
+decks group twice. The decks group then ran again with the layout group,
+whose router checker the killer ended in its rule item, and the RTL check
+was started a second time and ended again beside the DRC deck, so it has
+no result.
 
 .. code-block:: text
 

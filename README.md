@@ -120,8 +120,8 @@ Open, in `signoff/pending` or below:
   changed for it. The bench runs take 50 to 65 s in all, over the 40 s
   that the command asks of a bench.
 * Sign-off checks not run on final-frame-2 (signoff-frame-5): the RTL
-  check, which the out-of-memory killer ended beside other groups and
-  which was then stopped to leave the memory to DRC and LVS; the
+  check, which the out-of-memory killer ended twice beside other groups;
+  the rule item of the routing check, ended the same way; the
   gate-level simulation and the project group (goals, record, rebuilt,
   levels, faults). The command's own process holds about 14.5 GB for each
   group on this database, so only two groups fit the machine's 47 GB at
