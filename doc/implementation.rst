@@ -19,9 +19,11 @@ The figures are those of the frame netlist (synth-frame-3, 214,904 cells
 without ABC's buffers and ties, 58,936 flip-flops), placed in run
 place-frame-5 and given its clock tree in run cts-frame-4. Runs without
 "frame" in their name were made on the previous, sequential RTL's netlist
-(64,249 cells) and are cited where they gave a setting its reason. Every
-run named here from placement on was made on the earlier floorplan, in
-which F0 and F1 stood in a centre column, F1 in slot 3.
+(64,249 cells) and are cited where they gave a setting its reason. Runs named
+here from placement on were made on the earlier floorplan, in which F0
+and F1 stood in a centre column with F1 in slot 3, except place-frame-23
+and -24, cts-frame-14, groute-frame-12, route-frame-3 and final-frame-2,
+which were made on the present one.
 
 Floorplan
 =========
