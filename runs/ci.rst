@@ -432,8 +432,8 @@ passed a further rehearsal in 1,287 s (ci-frame-13), beside the same
 detailed route.
 
 The floorplan with the fused pair at the top of the hub (commit d338d82)
-passed in 1,348 s (ci-frame-14), beside four sign-off groups of
-signoff-frame-5 and an ECO stage. The floorplan check of the globally
+passed in 1,348 s (ci-frame-14), beside three sign-off groups of
+signoff-frame-5. The floorplan check of the globally
 placed database, with the new items for the pair, its gap, the reach of
 its interface cells and the north pins, gave 0 misses.
 

@@ -30,8 +30,8 @@ it and detailed route was stopped with 884 violations there. With the
 pair at the top, global route after the clock tree leaves 324, none at the
 pair (groute-frame-12), and detailed route ends with no violation
 (route-frame-3). The reworked RTL thus has its first final database and
-GDS (final-frame-2, commit 97a176d), made without the ECO stage, whose
-extracted setup stands at -1.987 ns and hold at -0.339 ns. Its sign-off
+GDS (final-frame-2, commit 97a176d), made without the ECO stage. Its
+extracted setup stands at -1.987 ns and its hold at -0.339 ns (fast). Its sign-off
 run (signoff-frame-5) is given below.
 
 ![Routed layout by unit](runs/final_frame2.png)
@@ -76,7 +76,7 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC and LVS have no result, the deck still running when the run was stopped; the RTL check, gate-level simulation and project group were not run; the scan-shift and four-state runs pass | signoff-frame-5 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
-| CI time | under 25 minutes | 22 min 28 s on a fresh clone of d338d82 with an empty HOME, beside sign-off groups and an ECO stage; 21 min for 464aac4 | ci-frame-14, ci-frame-13 | met |
+| CI time | under 25 minutes | 22 min 28 s on a fresh clone of d338d82 with an empty HOME, beside sign-off groups; 21 min for 464aac4 | ci-frame-14, ci-frame-13 | met |
 
 ## Closed and open
 
