@@ -168,7 +168,7 @@ Open, in `signoff/pending` or below:
 | `make global-place` | the same, stopped after global placement and the scan chains |
 | `make ci` | the test command of CI: `make check` beside `make global-place`, then the floorplan check beside `signoff run --early` on the globally placed database |
 | `make gds` | clock tree, global and detailed route, ECO repair, fill, final views and GDS |
-| `make eco1`, `make eco2` | the two late changes as ECO stages on the routed database of the revision before (`flow/eco1.tcl`, `flow/eco2.tcl`), with the patched RTL of `eco/` |
+| `make eco1`, `make eco2` | the two late changes as ECO stages on the routed database of the revision before (`flow/eco1.tcl`, `flow/eco2.tcl`), with the patched RTL of `eco/`; a new base database needs the frozen except list written again from the stage's log (`python3 scripts/frozen_except.py eco1 RUN build/edf_eco1/eco.log > signoff/edf_eco1.frozen.toml`) |
 | `make handoff` | GDS, netlist, abstract LEF, Liberty and SPEF per corner, SDC per mode, each read back (`BUILD=build/edf_eco2` for the ECO revision) |
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
