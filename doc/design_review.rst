@@ -409,8 +409,8 @@ finding gives the run that settled it.
    * - G8
      - low
      - With no logic north of the pair, Metal5 over both macros carries no buses, so its strap pitch there can follow IR drop alone.
-     - Open.
-     - Static IR drop with the pair and P0a and P2a active, within 3% on each rail.
+     - Partly closed. The sign-off IR check on the workload's power passes with 0.16% on VDD and 0.24% on VSS, and the grid was left as it was. The case with the pair and P0a and P2a active at once was not run apart.
+     - signoff-frame-5 (ir, power).
    * - G9
      - medium
      - The routing gain is argued, not measured. TopMetal1 over F1 gives only about 344 tracks for about 350 crossing nets, so the 661 left in groute-trial-2 plausibly sat at F1 too, but a hot spot elsewhere is not ruled out.
