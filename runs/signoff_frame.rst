@@ -316,9 +316,11 @@ the fused macro pins stand over 100 um from their pins, all of them ties
 (109 to 333 um), because this database predates the grouping of tied pins
 along the pin edge (commit 33cb2f1, place-frame-24: 0 misses).
 
-The DRC deck of the decks group was still running, 80 minutes after its
-third start, and LVS had not begun its extraction when the run was
-stopped, so neither has a result for this database. The gate-level
+The DRC deck of the decks group had finished its front-end and well
+tables after about 60 and 37 minutes of its third start, and its
+back-end table was in the Metal1 rules, while the LVS extraction was
+running, when the run was stopped, so neither has a result for this
+database. The gate-level
 simulation, the RTL check and the project group (goals, record, rebuilt,
 levels, faults) were not run on it, the RTL check because the
 out-of-memory killer ended both of its starts. The ECO stage and the ECO
