@@ -317,7 +317,7 @@ the fused macro pins stand over 100 um from their pins, all of them ties
 along the pin edge (commit 33cb2f1, place-frame-24: 0 misses).
 
 The DRC deck of the decks group had finished its front-end and well
-tables after about 60 and 37 minutes of its third start, and its
+tables after about 36 and 37 minutes of its third start, and its
 back-end table was in the Metal1 rules, while the LVS extraction was
 running, when the run was stopped, so neither has a result for this
 database. The gate-level
