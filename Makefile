@@ -30,8 +30,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 
 ECO_ROUNDS   ?= 1
+# Antenna rounds and router iterations of the ECO stages (flow/eco_lib.tcl)
+ECO_ANTENNA_ROUNDS   ?= 3
+ECO_ROUTE_ITERATIONS ?= 20
 
 OPENROAD = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
+           ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
            FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan scan pdn place global-place cts groute route eco final gds check-floorplan check ci ci-layout signoff FORCE
@@ -109,7 +113,7 @@ $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
 $(BUILD)/route.hash: $(BUILD)/groute.hash FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/eco.hash: $(BUILD)/route.hash FORCE
-	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_finish.tcl flow/eco_lib.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_finish.tcl flow/eco_lib.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),$(ECO_ROUNDS) $(ECO_ANTENNA_ROUNDS) $(ECO_ROUTE_ITERATIONS))
 $(BUILD)/final.hash: $(BUILD)/eco.hash FORCE
 	$(call stamp,$< $(COMMON) flow/final.tcl flow/eco_lib.tcl $(wildcard constraints/*.sdc),)
 

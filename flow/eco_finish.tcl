@@ -29,6 +29,9 @@ set before [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 puts [slack_line "after repair_design"]
+# Setup once more on the parasitics extracted after the first reroute,
+# ahead of the delay cells, which keep setup met at their pins.
+eco_repair_setup "finish" 50
 
 # ----------------------------------------------------------------------------
 # Delay cells at the hold endpoints
@@ -132,7 +135,7 @@ puts "eco: [expr {$delay_count - $removed_delays}] delay cells inserted, $remove
 
 set finish_route_arguments [list \
   -output_drc           $build_dir/eco_finish_drc.rpt \
-  -droute_end_iter      20 \
+  -droute_end_iter      $eco_route_iterations \
   -verbose              1]
 eco_legalise $before
 eco_reroute $before $finish_route_arguments
@@ -143,8 +146,8 @@ eco_reroute $before $finish_route_arguments
 # Rerouted nets lose the route stage's diodes' protection where their new
 # wires are longer (signoff-2: 43 nets over the ratio after a round without
 # repair; signoff-5: 12 left after one repair), so repair and reroute repeat
-# up to three times.
-set antenna_rounds [repair_antenna_rounds 3 $finish_route_arguments $build_dir/eco_antennas.rpt]
+# up to ECO_ANTENNA_ROUNDS times (flow/eco_lib.tcl).
+set antenna_rounds [repair_antenna_rounds $eco_antenna_rounds $finish_route_arguments $build_dir/eco_antennas.rpt]
 puts "eco: $antenna_rounds antenna repair rounds"
 
 write_db $build_dir/eco.odb

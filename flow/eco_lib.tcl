@@ -24,6 +24,25 @@ proc slack_line {stage} {
     [sta::worst_slack -corner slow -min]]
 }
 
+# Setup repair on the routed database. The extracted final database of the
+# frame RTL without this stage missed setup by 1.987 ns at the slow corner
+# on 844 endpoints, through single-strength gates that drive routed wires
+# at slews of 0.9 to 1.5 ns (final-frame-2). Only moves that leave every
+# changed connection on a new or resized cell are allowed: eco_reroute
+# routes again only the nets of such cells, so a pin swap, a cloned gate or
+# a removed buffer would leave old wires on moved pins. The flop sizes are
+# held, as in the place and clock tree stages.
+proc eco_repair_setup {stage passes} {
+  global dont_use_cells
+  set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
+  set_dont_use $flop_masters
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_passes $passes
+  unset_dont_use $flop_masters
+  set_dont_use $dont_use_cells
+  puts [slack_line "$stage, after setup repair"]
+}
+
 # Name, location and master of every cell, taken before the edits
 proc eco_snapshot {} {
   set before [dict create]

@@ -16,7 +16,7 @@ global_route -start_incremental
 # resizing or buffers before timing is judged.
 repair_design -slew_margin 10 -cap_margin 10
 puts [slack_line "after repair_design"]
-# Setup is left to the RTL and the placement, as in the clock tree stage.
+eco_repair_setup "repair round" 50
 repair_timing -hold -hold_margin $hold_margin
 
 eco_legalise $before
@@ -29,7 +29,7 @@ eco_legalise $before
 # the tenth iteration on (gds-frame-5, stopped in the 21st after two hours).
 set eco_route_arguments [list \
   -output_drc           $build_dir/eco_drc.rpt \
-  -droute_end_iter      20 \
+  -droute_end_iter      $eco_route_iterations \
   -verbose              1]
 eco_reroute $before $eco_route_arguments
 
