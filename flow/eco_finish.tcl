@@ -27,6 +27,44 @@ puts [slack_line "repaired and rerouted"]
 # their 64 fF after one round).
 set before [eco_snapshot]
 global_route -start_incremental
+# Clock pins over the clock slew limit
+# Sign-off holds register clock pins to 150 ps of slew at the typical
+# corner, which the flow does not load. One pin was over it
+# (u_pass.extract_select[0][7], 171 ps in signoff-frame-5); at the slow
+# corner it read 299 ps, and every other register or macro clock pin under
+# 180 ps (route-frame-3). Its tree buffer drives five buffers over 450 um.
+# A tree buffer that drives a clock pin over clock_slew_select at the slow
+# corner takes the next larger buffer.
+set clock_slew_select 0.25
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsized [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_select} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set size [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1 || [dict exists $clock_upsized [$driver getName]]} {
+      puts [format "eco: clock pin %s at %.3f ns, driver %s left as it is" [get_full_name $pin] \
+        $slew [$driver getName]]
+      continue
+    }
+    set larger [lindex $clock_buffer_sizes [expr {$size + 1}]]
+    dict set clock_upsized [$driver getName] $larger
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    puts [format "eco: clock pin %s at %.3f ns, driver %s now %s (%.3f ns)" [get_full_name $pin] \
+      $slew [$driver getName] $larger [get_property $pin slew_max]]
+  }
+}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  if {[get_property $pin slew_max] > $clock_slew_select} {
+    puts [format "eco: clock pin %s left at %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+puts "eco: [dict size $clock_upsized] clock tree buffers upsized"
+
 repair_design -slew_margin 10 -cap_margin 10
 puts [slack_line "after repair_design"]
 # Setup once more on the parasitics extracted after the first reroute,
