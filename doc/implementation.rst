@@ -576,13 +576,15 @@ groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
                                      mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
 eco         ``flow/eco.tcl``,        routed parasitics, one round of slew and
-            ``flow/eco_round.tcl``   capacitance repair, setup repair of at most
-                                     500 iterations, hold repair and reroute
+            ``flow/eco_round.tcl``   capacitance repair, setup repair by sizing
+                                     and buffering, hold repair and reroute
                                      when either corner misses
             ``flow/eco_finish.tcl``  then, in a second session on the
-                                     extracted result, slew repair, a delay
-                                     cell at each hold endpoint left, reroute
-                                     and up to three antenna rounds
+                                     extracted result, a larger tree buffer
+                                     at each clock pin over 0.25 ns of slew,
+                                     slew and setup repair, a delay cell at
+                                     each hold endpoint left, reroute and up
+                                     to three antenna rounds
 final       ``flow/final.tcl``       fill cells without decap, final database,
                                      DEF and netlist, extracted timing
 gds         ``Makefile``             GDS streamed by KLayout from the final DEF
@@ -645,19 +647,31 @@ The ECO stage works on the routed database in two sessions. The first
 reads the route stage's extracted parasitics and, when either corner
 misses, runs one round: slew and capacitance repair, setup repair, hold
 repair, legalisation of the new and resized cells with every other cell
-locked, and a reroute of the nets whose cells changed. It writes
+locked, and a reroute of the nets whose cells changed. Setup repair may
+only size cells and add buffers, with the flop sizes held: the reroute
+takes only the nets of new and resized cells, so a pin swap, a cloned
+gate or a removed buffer would leave old wires on pins that changed nets.
+Before setup repair was added, the extracted database of the reworked
+netlist missed setup by 1.987 ns at the slow corner, through
+single-strength gates that drive routed wires at slews of 0.9 to 1.5 ns
+(final-frame-2). It writes
 ``eco_repair.odb`` and extracts it. The second session reads that
 extraction, so that it judges the routed state rather than the first
 round's estimate (eco-3 ended at -0.047 ns of hold on four macro write
-data inputs that its repair had passed). It repairs slew and capacitance
+data inputs that its repair had passed). It gives a clock tree buffer that drives a register or macro clock pin
+over 0.25 ns of slew at the slow corner the next larger size, since
+sign-off holds clock pins to 150 ps at the typical corner, which the flow
+does not load: the one pin over that limit in signoff-frame-5 read
+0.299 ns at the slow corner, and every other clock pin under 0.18 ns
+(route-frame-3). It repairs slew, capacitance and setup
 again and gives each data pin still under 10 ps of hold slack at either
 corner a delay cell in front of it (``insert_buffer -load_pins``), the
 smallest of ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that reaches 30 ps
 without breaking setup at that pin. A delay cell that leaves less slack
 than before is taken out again, since its sharp edge can raise the flop's
 hold time. The session then reroutes and repeats antenna repair and
-reroute up to three times, because one round left 12 antenna nets
-(signoff-5).
+reroute up to three times (``ECO_ANTENNA_ROUNDS``), because one round left
+12 antenna nets (signoff-5).
 
 The kit's extraction rules are nominal, and the sign-off timer scales their
 capacitance by 1.12 at the slow corner (max RC) and by 0.88 at the fast

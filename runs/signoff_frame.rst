@@ -320,9 +320,35 @@ The DRC deck of the decks group had finished its front-end and well
 tables after about 36 and 37 minutes of its third start, and its
 back-end table was in the Metal1 rules, while the LVS extraction was
 running, when the run was stopped, so neither has a result for this
-database. The gate-level
-simulation, the RTL check and the project group (goals, record, rebuilt,
-levels, faults) were not run on it, the RTL check because the
-out-of-memory killer ended both of its starts. The ECO stage and the ECO
-revisions have not run on this database.
+database. The RTL check was not run on it, because the out-of-memory
+killer ended both of its starts. The ECO revisions have not run on this
+database.
+
+Gate-level simulation and the project group on final-frame-2
+-------------------------------------------------------------
+
+The gate-level simulation and the project group then ran on the same
+database, each from a checkout of commit cc270f5 beside the repository,
+whose ``build/edf`` held final-frame-2's final files and synthesised
+netlist, while the ECO stage ran on route-frame-3 (below). The RTL and
+the sign-off configuration are those of main.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  goals        3 of 3 items passed, 0 s         (bench_lanes 2, strip_row_lane_cycles 384)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  gatesim      22 of 22 items passed, 7535 s
+
+The gate-level simulation (``-j 2``, 2 h 6 min, at most 4.9 GB in one
+process) ran all eleven bench runs on the synthesised netlist and on the
+final netlist, each from three random starts and from all ones, and every
+run ended with ``BENCH PASS``. The goals read the workload run's figures
+(``bench_row_cycles`` 192, ``bench_lanes`` 2, ``bench_strip_gap_cycles``
+0), so ``strip_row_lane_cycles`` is 384 against its bound of 384. The
+record check gives no verdict for a run split into groups, as before, and
+was not run.
 
