@@ -21,7 +21,7 @@ set eco::inserted_ports {scan_out*}
 
 remove_fillers
 set before [eco_snapshot]
-global_route -start_incremental
+eco_start_incremental
 
 eco::patch $build_dir/synth.v eco1
 eco::spread 30

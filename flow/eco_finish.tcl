@@ -26,7 +26,7 @@ puts [slack_line "repaired and rerouted"]
 # (signoff-5: 134 slew misses at the slow corner and two macro outputs over
 # their 64 fF after one round).
 set before [eco_snapshot]
-global_route -start_incremental
+eco_start_incremental
 # Clock pins over the clock slew limit
 # Sign-off holds register clock pins to 150 ps of slew at the typical
 # corner, which the flow does not load. One pin was over it

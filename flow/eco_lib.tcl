@@ -43,6 +43,21 @@ proc eco_repair_setup {stage passes} {
   puts [slack_line "$stage, after setup repair"]
 }
 
+# Incremental global route with the route stage's layers and capacity
+# adjustments (flow/groute.tcl), which a new session does not keep. Without
+# them the ECO round of the reworked netlist routed its 12,759 nets on the
+# full Metal2 capacity that the route stage leaves for pin access, and its
+# detailed route still had 16,553 violations after four iterations, 7,792
+# of them Metal2 shorts, when it was stopped (eco-frame-1).
+proc eco_start_incremental {} {
+  global signal_layers route_adjustments
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
 # Name, location and master of every cell, taken before the edits
 proc eco_snapshot {} {
   set before [dict create]
@@ -73,7 +88,7 @@ proc eco_legalise {before} {
 }
 
 # Nets of new, resized or moved cells lose their wires and are routed again;
-# global_route -start_incremental must have preceded the edits.
+# eco_start_incremental must have preceded the edits.
 proc eco_reroute {before route_arguments} {
   set changed_nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

@@ -10,7 +10,7 @@
 set before [eco_snapshot]
 
 set hold_margin  0.03
-global_route -start_incremental
+eco_start_incremental
 # Slew and capacitance first: the routed nets detoured round the crowded
 # channel mouths break the slow corner's limits, and their drivers need
 # resizing or buffers before timing is judged.
