@@ -624,13 +624,16 @@ place, full pass   place-frame-23       place-frame-5        place-15
 cts                cts-frame-14         cts-frame-4          cts-6
 groute             groute-frame-12      groute-frame-1       groute-13
 route              route-frame-3        route-frame-1        route-6
-eco                not run (1)          gds-frame-5 stopped  eco-4
+eco                eco-frame-1 stopped  gds-frame-5 stopped  eco-4
 final              final-frame-2        final-frame-1        final-5
 ================== ==================== ==================== =======================
 
 (1) The final database of the reworked netlist was made from the routed
 database without the ECO stage, so that its sign-off run could start
-(``runs/route_frame.rst``). On the centre-column floorplan its detailed
+(``runs/route_frame.rst``). The ECO stage on it (eco-frame-1) was stopped
+in its first reroute, whose violations fell only to 15,076 in four
+iterations, before the ECO sessions took over the route stage's layer
+adjustments. On the centre-column floorplan its detailed
 route was stopped with 884 violations at F1 (route-frame-2).
 
 Global route of the frame netlist (groute-frame-1) left 1,122 edges of

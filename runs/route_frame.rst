@@ -229,3 +229,55 @@ the reroute after it went from 19,608 to 0 violations in five iterations.
 The stage took 1 h 57 min and 21.7 GB. 57 nets remain over the antenna
 ratio (``route_antennas.rpt``), for the ECO stage's antenna rounds.
 
+
+ECO stage on route-frame-3 (eco-frame-1, stopped)
+=================================================
+
+The ECO stage of commit ad876fd (setup repair added to both sessions, and
+the clock buffer step of the second) ran on route-frame-3's database with
+14 threads and ``ECO_ANTENNA_ROUNDS=2``. Its first session gave:
+
+.. code-block:: text
+
+   eco: routed, setup WNS -1.987 ns TNS -382.132 ns (slow), hold WNS -0.339 ns TNS -77.097 ns (fast), -0.784 ns (slow)
+   eco: after repair_design, setup WNS -1.518 ns TNS -295.753 ns (slow), hold WNS -0.339 ns TNS -77.168 ns (fast), -0.784 ns (slow)
+   eco: repair round, after setup repair, setup WNS -1.066 ns TNS -13.492 ns (slow), hold WNS -0.339 ns TNS -77.168 ns (fast), -0.784 ns (slow)
+   [INFO RSZ-0032] Inserted 1736 hold buffers.
+   eco: 12759 nets rerouted
+
+These figures read the route stage's extraction for unchanged nets and no
+wire at all for the nets that the repair changed (``EST-0027``: no
+estimated parasitics), so they are the repair's own estimate. Setup
+repair upsized 1,581 cells and inserted no buffer: every rebuffering
+attempt failed (``RSZ-0075``), and 72 endpoints were left, the worst
+``u_plane0.request_data_a[31]`` behind a level 1 backlog select. Hold
+repair estimated +0.030 ns after its 1,736 buffers. Legalisation moved
+the 5,750 new and resized cells by 0.2 um on average and 124.4 um at
+most.
+
+The reroute of the 12,759 nets did not converge. Its violations after
+each iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 123038.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 36276.
+   [INFO DRT-0199]   Number of violations = 31219.
+   [INFO DRT-0199]   Number of violations = 16553.     (iteration 3: 7,792 Metal2 shorts, 3,356 Metal2 spacing)
+   15,076 at 90% of iteration 4
+
+Each iteration took 18 to 29 minutes at up to 26.0 GB, so the 20
+iterations and the second session could not end within the session, and
+the run was stopped after 2 h 42 min, without a database. The machine was
+given to the DRC and LVS decks of final-frame-2 instead.
+
+The ECO sessions ran their incremental global route without the route
+stage's layer list and capacity adjustments (0.65 on Metal2, 0.50 on
+Metal3), which a new session does not keep, so the reroute's guides used
+the full Metal2 capacity that the route stage leaves for pin access.
+That is the likely cause of the Metal2 shorts, but it is not shown: the
+route stage's own antenna reroute, in a session without the adjustments
+either, went from 19,608 violations to 0. The ECO sessions now set both
+before ``global_route -start_incremental`` (``eco_start_incremental`` in
+``flow/eco_lib.tcl``, commit 2bee8ac). The next ECO run shows whether its
+first iterations fall faster.
