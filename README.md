@@ -32,7 +32,12 @@ pair (groute-frame-12), and detailed route ends with no violation
 (route-frame-3). The reworked RTL thus has its first final database and
 GDS (final-frame-2, commit 97a176d), made without the ECO stage. Its
 extracted setup stands at -1.987 ns and its hold at -0.339 ns (fast). Its sign-off
-run (signoff-frame-5) is given below.
+run (signoff-frame-5) is given below; gate-level simulation of both
+netlists passes on it (gatesim-frame-2). The ECO stage, now with setup
+repair, was started on its routed database (eco-frame-1) but stopped in
+its first reroute, whose violations fell only to 15,076 in four
+iterations; the ECO sessions now take over the route stage's layer
+adjustments, the likely cause, for the next run.
 
 ![Routed layout by unit](runs/final_frame2.png)
 
@@ -50,9 +55,11 @@ its layout from the flow of commit 97a176d (place-frame-23, cts-frame-14,
 groute-frame-12, route-frame-3 and final-frame-2, `runs/route_frame.rst`),
 and its sign-off figures from signoff-frame-5, run group by group on
 final-frame-2 from commit b725487 with the locked limits compared
-(`runs/signoff_frame.rst`). The placement with the ties grouped along the
-macro pin edge is place-frame-24 (commit 33cb2f1), and CI was rehearsed on
-commit d338d82 (ci-frame-14). The ECO revisions were rehearsed on the
+(`runs/signoff_frame.rst`), with its gate-level simulation and project
+group from commit cc270f5 (gatesim-frame-2, project-frame-1). The
+placement with the ties grouped along the macro pin edge is
+place-frame-24 (commit 33cb2f1), and CI was rehearsed on commit ad876fd
+(ci-frame-15). The ECO revisions were rehearsed on the
 routed database of the frame RTL before the timing work (final-frame-1,
 eco1-frame-6, `runs/eco_revisions.rst`); the layout figures of the earlier
 sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
@@ -60,8 +67,8 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the model | bit-exact | 11 of 11 bench runs pass; before the timing work the same runs from three random starts and from all ones passed on the synthesised netlist, which has not been simulated for the reworked RTL | mutants-rtl-timing-9, gatesim-frame-1 | met in RTL |
-| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 and passes | mutants-rtl-timing-9, ci-frame-11, signoff-frame-4 | met |
+| Function against the model | bit-exact | 11 of 11 bench runs pass; the same runs from three random starts and from all ones pass on the synthesised netlist and on final-frame-2's final netlist | mutants-rtl-timing-9, gatesim-frame-2 | met |
+| Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 and passes | mutants-rtl-timing-9, ci-frame-11, project-frame-1 | met |
 | LANES | 2 to 4 | 2 | mutants-rtl-timing-9 | met |
 | Coverage | 90% of lines and branches | 99.61% and 99.12%, no exclusion | mutants-rtl-timing-9 | met |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 and 16 of 20; 27 of 30 and 19 of 20 for the RTL before the timing work | signoff-frame-5, ci-frame-14, mutants-rtl-timing-9 | open (listed, review row F15) |
@@ -76,7 +83,7 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC and LVS have no result, the DRC deck in its metal rules and the LVS extraction running when the run was stopped; the RTL check, gate-level simulation and project group were not run; the scan-shift and four-state runs pass | signoff-frame-5 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
-| CI time | under 25 minutes | 22 min 28 s on a fresh clone of d338d82 with an empty HOME, beside sign-off groups; 21 min for 464aac4 | ci-frame-14, ci-frame-13 | met |
+| CI time | under 25 minutes | 22 min 57 s on a fresh clone of ad876fd with an empty HOME, beside an ECO stage; 22 min 28 s for d338d82 | ci-frame-15, ci-frame-14 | met |
 
 ## Closed and open
 
@@ -107,8 +114,20 @@ Open, in `signoff/pending` or below:
   of plane 2's macros, whose clock leads their capture flops by only 0.34
   to 0.40 ns. 7,002 pins break the slew limit at the slow corner, 57 nets
   the antenna ratio and one clock pin the clock slew limit at the typical
-  corner. The ECO stage's repair and antenna rounds are made for these
-  and are the next run on this database.
+  corner. The ECO stage's repair and antenna rounds are made for these.
+  Its first run on this database (eco-frame-1, with setup repair now in
+  both sessions and a larger tree buffer at the one clock pin) estimated
+  -1.066 ns of setup on 72 endpoints after sizing alone, since every
+  rebuffering attempt failed, and hold met with 1,736 buffers, but its
+  reroute of 12,759 nets still had 15,076 violations in the fifth
+  iteration, at up to 29 minutes an iteration, and was stopped without a
+  database. Its incremental global route had run without the route
+  stage's layer adjustments, which leave Metal2 room for pin access, and
+  most violations were Metal2 shorts; the ECO sessions now set the
+  adjustments (`runs/route_frame.rst`). The setup that sizing leaves runs
+  from level 1's backlog selects to the planes' request data; on the worst
+  path of final-frame-2 the capturing register's clock arrives 1.134 ns
+  before the launching one's at the slow corner.
 * Mutants (row F15). The draw of the reworked RTL catches 25 of 30
   against 26, and 16 of 20 in control logic. No better test caught the
   five survivors, and worked through the RTL and the model none can
@@ -121,11 +140,13 @@ Open, in `signoff/pending` or below:
   that the command asks of a bench.
 * Sign-off checks not run on final-frame-2 (signoff-frame-5): the RTL
   check, which the out-of-memory killer ended twice beside other groups;
-  the rule item of the routing check, ended the same way; the
-  gate-level simulation and the project group (goals, record, rebuilt,
-  levels, faults). The command's own process holds about 14.5 GB for each
-  group on this database, so only two groups fit the machine's 47 GB at
-  a time. The record check has no verdict when the groups run apart.
+  the rule item of the routing check, ended the same way; and the record
+  check, which has no verdict when the groups run apart. The command's
+  own process holds about 14.5 GB for each group on this database, so
+  only two groups fit the machine's 47 GB at a time, and the DRC deck
+  alone holds about 19 GB beside it. The gate-level simulation and the
+  project group (goals; rebuilt, levels and faults N/A) pass
+  (gatesim-frame-2, project-frame-1).
 * Floorplan check on the routed database. final-frame-2 predates the
   grouping of the macro ties along the pin edge, and eight ties at the
   fused macros stand 109 to 333 um from their pins (8 of 462 cells over
@@ -173,7 +194,7 @@ Open, in `signoff/pending` or below:
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). Its last rehearsal took 21 min on six threads beside other jobs
+it). Its last rehearsal took 23 min on six threads beside other jobs
 (`runs/ci.rst`); synthesis, on one Yosys thread, is about 14 minutes of
 that. `make signoff` rebuilds
 every result to GDS and runs outside CI. For the reworked RTL, placement
