@@ -271,6 +271,14 @@ iterations and the second session could not end within the session, and
 the run was stopped after 2 h 42 min, without a database. The machine was
 given to the DRC and LVS decks of final-frame-2 instead.
 
+Before the run, the second session's clock buffer step was tried alone on
+route-frame-3 with its extracted parasitics (clock-slew-trial-1). Every
+register and macro clock pin read under 0.18 ns of slew at the slow
+corner but ``u_pass.extract_select[0][7]``, at 0.299 ns, whose tree net
+``clknet_9_117_0_clk_regs`` is driven by an ``sg13g2_buf_8`` that also
+drives five tree buffers over 450 um. With that driver an
+``sg13g2_buf_16`` the pin read 0.155 ns.
+
 The ECO sessions ran their incremental global route without the route
 stage's layer list and capacity adjustments (0.65 on Metal2, 0.50 on
 Metal3), which a new session does not keep, so the reroute's guides used
