@@ -320,9 +320,41 @@ The DRC deck of the decks group had finished its front-end and well
 tables after about 36 and 37 minutes of its third start, and its
 back-end table was in the Metal1 rules, while the LVS extraction was
 running, when the run was stopped, so neither has a result for this
-database. The RTL check was not run on it, because the out-of-memory
-killer ended both of its starts. The ECO revisions have not run on this
+database. The RTL check was not run on it then, because the
+out-of-memory killer ended both of its starts. The ECO revisions have not run on this
 database.
+
+DRC and LVS on final-frame-2
+----------------------------
+
+The decks group then ran alone on final-frame-2 (``--only decks -j 2``,
+from the checkout of commit cc270f5 beside the repository), after the ECO
+stage eco-frame-1 had been stopped, so that nothing else held memory.
+The command's own process held 14.5 GB, the DRC deck's largest KLayout
+process about 18.5 GB and the LVS extraction 9.4 GB. The command ran the
+deck's tables one after another (front end 37 minutes, wells, then the
+back end in 2,024 s) and the LVS extraction beside them.
+
+.. code-block:: text
+
+   FAIL  lvs          10 of 11 items passed, 5103 s
+           fail pending/*: nothing fails under the pending row edf:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 7060 s
+           fail pending/*: nothing fails under the pending row edf:drc: remove the row
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+
+Every item of both checks passes; each fails only on its pending row,
+which no longer has a miss to cover, and both rows are removed. The GDS
+equals the database (no shape missing, no cell differing). The deck ran
+its 590 KLayout rules with no marker (``drc_violations`` 0), against 58
+markers at F1 on the centre-column floorplan (signoff-frame-3). LVS
+compared 1,715,277 instances, 321,788 nets and 213 ports with no open, no
+short, no port fault and no device outside the netlist's cells, where the
+centre-column floorplan had one short of VDD with VSS at F1's north edge;
+the SRAM macros are black boxes whose edges show no fault. The kit's
+extra rules and the density rules were not run, as the configuration
+states.
 
 Gate-level simulation and the project group on final-frame-2
 -------------------------------------------------------------
