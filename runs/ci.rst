@@ -437,3 +437,10 @@ signoff-frame-5. The floorplan check of the globally
 placed database, with the new items for the pair, its gap, the reach of
 its interface cells and the north pins, gave 0 misses.
 
+
+With setup repair and the clock buffer step in the ECO stage (commit
+ad876fd), which CI does not run, a rehearsal passed in 1,377 s, or 23
+min (ci-frame-15), beside the ECO stage eco-frame-1 on 14 threads, with
+the same global placement figures, 0 floorplan check misses, the early
+sign-off's sdc, constrained and exceptions passing and mutants open at
+the listed 25 of 30.
