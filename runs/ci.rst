@@ -444,3 +444,11 @@ min (ci-frame-15), beside the ECO stage eco-frame-1 on 14 threads, with
 the same global placement figures, 0 floorplan check misses, the early
 sign-off's sdc, constrained and exceptions passing and mutants open at
 the listed 25 of 30.
+
+The rehearsal of commit e9e796d (ci-frame-16) passed in 1,596 s, or 26
+min 36 s, over the 25-minute target, beside the sign-off RTL check of
+final-frame-2 on two threads. Synthesis took about 14.5 minutes, and
+the early sign-off after global placement ended 27 minutes after the
+start. The figures were those of ci-frame-15. How much of the extra four
+minutes the check beside it took is not known, since no rehearsal of
+this commit ran alone.

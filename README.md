@@ -84,7 +84,7 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check was not run; the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
-| CI time | under 25 minutes | 22 min 57 s on a fresh clone of ad876fd with an empty HOME, beside an ECO stage; 22 min 28 s for d338d82 | ci-frame-15, ci-frame-14 | met |
+| CI time | under 25 minutes | 22 min 57 s on a fresh clone of ad876fd with an empty HOME, beside an ECO stage; 26 min 36 s for e9e796d beside the sign-off RTL check; 22 min 28 s for d338d82 | ci-frame-15, ci-frame-16, ci-frame-14 | open (one rehearsal over, beside another job) |
 
 ## Closed and open
 
@@ -196,7 +196,7 @@ Open, in `signoff/pending` or below:
 | `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). Its last rehearsal took 23 min on six threads beside other jobs
+it). Its last rehearsals took 23 and 27 min on six threads beside other jobs
 (`runs/ci.rst`); synthesis, on one Yosys thread, is about 14 minutes of
 that. `make signoff` rebuilds
 every result to GDS and runs outside CI. For the reworked RTL, placement
