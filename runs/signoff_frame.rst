@@ -356,6 +356,12 @@ the SRAM macros are black boxes whose edges show no fault. The kit's
 extra rules and the density rules were not run, as the configuration
 states.
 
+The RTL check was then started alone on the same database
+(``--only rtl -j 2``, 11:28). After 62 minutes, with the command's
+process at 11.5 GB, it had written its netlist and RTL readings and two
+rounds of ABC's equivalence search, and it was still running when the
+session's runs were stopped, so it has no result.
+
 Gate-level simulation and the project group on final-frame-2
 -------------------------------------------------------------
 

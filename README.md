@@ -81,7 +81,7 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.016 ns (0 failing endpoints) after two setup repair rounds with the clock gates' clock pins 1.2 ns early | place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
 | Global and detailed route | no overflow, no violation | global route after the tree 324 (none at the fused pair or the mouths; 4,280 on the centre-column floorplan); detailed route 0 violations after seven iterations and after the antenna round's reroute (884 left after 19 iterations on the centre-column floorplan) | groute-frame-12, route-frame-3, groute-frame-11, route-frame-2 | met in the flow; the sign-off rule item undecided |
-| Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check was not run; the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check has no result (its third start, alone, still running after 62 minutes at the stop); the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
 | CI time | under 25 minutes | 22 min 57 s on a fresh clone of ad876fd with an empty HOME, beside an ECO stage; 26 min 36 s for e9e796d beside the sign-off RTL check; 22 min 28 s for d338d82 | ci-frame-15, ci-frame-16, ci-frame-14 | open (one rehearsal over, beside another job) |
@@ -140,7 +140,9 @@ Open, in `signoff/pending` or below:
   changed for it. The bench runs take 50 to 65 s in all, over the 40 s
   that the command asks of a bench.
 * Sign-off checks not run on final-frame-2 (signoff-frame-5): the RTL
-  check, which the out-of-memory killer ended twice beside other groups;
+  check, which the out-of-memory killer ended twice beside other groups
+  and whose third start, alone, was still running after 62 minutes when
+  the runs were stopped (rtl-frame-1);
   the rule item of the routing check, ended the same way; and the record
   check, which has no verdict when the groups run apart. The command's
   own process holds about 14.5 GB for each group on this database, so
