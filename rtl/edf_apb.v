@@ -21,7 +21,7 @@ module edf_apb (
 
     input  wire        report_request,
     output wire        report_acknowledge,
-    input  wire [3:0]  report_count,
+    input  wire [15:0] report_count,
     input  wire        report_marker_error,
     input  wire        report_clip,
     input  wire [15:0] report_rows,
@@ -54,6 +54,7 @@ module edf_apb (
     reg  [15:0] last_rows;
     reg  [2:0]  last_planes;
 
+    reg         shadow_load;
     reg         request;
     reg         request_pending;
     reg  [1:0]  acknowledge_low_count;
@@ -194,15 +195,24 @@ module edf_apb (
     );
 
     // Four-phase sequence
-    // The shadow is loaded on the second low sample of the acknowledge.
+    // The shadow is loaded after the second low sample of the acknowledge.
     // After a reset the count starts at 0 instead of 2, because the first
     // two samples are the synchroniser's reset value and not the core's.
     wire transfer_done   = request & acknowledge_synced;
-    wire waiting_low     = ~request & ~request_pending;
+    wire waiting_low     = ~request & ~request_pending & ~shadow_load;
     wire acknowledge_low = waiting_low & ~acknowledge_synced;
     wire low_count_full  = acknowledge_low_count == 2'd3;
     wire low_count_start = transfer_done | (waiting_low & acknowledge_synced);
-    wire shadow_load     = acknowledge_low & low_count_full;
+
+    // The load enable is a register that the reset only clears, so that
+    // prst_n can close the load but never open it while the core captures.
+    always @(posedge pclk or negedge reset_n) begin
+        if (!reset_n) begin
+            shadow_load <= 1'b0;
+        end else begin
+            shadow_load <= acknowledge_low & low_count_full;
+        end
+    end
 
     always @(posedge pclk or negedge reset_n) begin
         if (!reset_n) begin
@@ -285,7 +295,7 @@ module edf_apb (
             last_rows   <= 16'd0;
             last_planes <= 3'd0;
         end else if (report_take) begin
-            strips      <= strips + {12'd0, report_count};
+            strips      <= strips + report_count;
             last_rows   <= report_rows;
             last_planes <= report_planes;
         end

@@ -36,7 +36,12 @@ module edf_control (
     wire apb_reset_n;
     wire status_reset_n;
 
-    edf_reset_sync u_core_reset_sync (
+    // The core reset asserts at a clk edge too, so that no core register
+    // changes between edges while the report sender, which rst_n alone does
+    // not clear, samples its strip ends.
+    edf_reset_sync #(
+        .ASYNC_ASSERT (0)
+    ) u_core_reset_sync (
         .clk         (clk),
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),
@@ -71,7 +76,7 @@ module edf_control (
 
     wire        report_request;
     wire        report_acknowledge;
-    wire [3:0]  report_count;
+    wire [15:0] report_count;
     wire        report_marker_error;
     wire        report_clip;
     wire [15:0] report_rows;

@@ -14,22 +14,21 @@ module edf_core_status (
 
     output wire        report_request,
     input  wire        report_acknowledge,
-    output wire [3:0]  report_count,
+    output wire [15:0] report_count,
     output wire        report_marker_error,
     output wire        report_clip,
     output wire [15:0] report_rows,
     output wire [2:0]  report_planes
 );
 
-    localparam [3:0] COUNT_LIMIT = 4'd15;
-
-    reg [3:0]  gathered_count;
+    reg        gathered_any;
+    reg [15:0] gathered_count;
     reg        gathered_marker_error;
     reg        gathered_clip;
     reg [15:0] gathered_rows;
     reg [2:0]  gathered_planes;
 
-    reg [3:0]  held_count;
+    reg [15:0] held_count;
     reg        held_marker_error;
     reg        held_clip;
     reg [15:0] held_rows;
@@ -54,8 +53,7 @@ module edf_core_status (
     // Four-phase sequence
     // The held report is loaded one cycle before the request rises and stays
     // unchanged until the acknowledge has fallen again.
-    wire gathered_any = gathered_count != 4'd0;
-    wire report_load  = gathered_any & ~request & ~request_pending & ~acknowledge_synced;
+    wire report_load = gathered_any & ~request & ~request_pending & ~acknowledge_synced;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -78,7 +76,7 @@ module edf_core_status (
     // Held report
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            held_count        <= 4'd0;
+            held_count        <= 16'd0;
             held_marker_error <= 1'b0;
             held_clip         <= 1'b0;
             held_rows         <= 16'd0;
@@ -93,17 +91,19 @@ module edf_core_status (
     end
 
     // Gathering
-    // A strip end in the cycle of a load starts the next report.
-    wire       count_full      = gathered_count == COUNT_LIMIT;
-    wire [3:0] count_increment = gathered_count + 4'd1;
-
+    // A strip end in the cycle of a load starts the next report. The count
+    // wraps with STRIPS, and gathered_any still sends a report when it has
+    // wrapped to 0.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            gathered_count <= 4'd0;
+            gathered_any   <= 1'b0;
+            gathered_count <= 16'd0;
         end else if (report_load) begin
-            gathered_count <= {3'd0, strip_end};
-        end else if (strip_end & ~count_full) begin
-            gathered_count <= count_increment;
+            gathered_any   <= strip_end;
+            gathered_count <= {15'd0, strip_end};
+        end else if (strip_end) begin
+            gathered_any   <= 1'b1;
+            gathered_count <= gathered_count + 16'd1;
         end
     end
 

@@ -282,12 +282,16 @@ module edf_output (
     // ========================================================================
 
     // A working frame writes at most 24 output and 6 map beats, all before
-    // cycle 190, in which the frame control samples the room.
+    // cycle 190. The room flags follow the counts after this cycle's beats,
+    // so in cycle 190 they hold the state at its start.
     reg [5:0] out_count;
     reg [3:0] map_count;
 
     wire out_leaves = out_valid && out_ready;
     wire map_leaves = map_valid && map_ready;
+
+    wire [5:0] out_count_next = out_count + {5'd0, beat_write} - {5'd0, out_leaves};
+    wire [3:0] map_count_next = map_count + {3'd0, map_write} - {3'd0, map_leaves};
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -296,10 +300,10 @@ module edf_output (
             output_room <= 1'b0;
             map_room    <= 1'b0;
         end else begin
-            out_count   <= out_count + {5'd0, beat_write} - {5'd0, out_leaves};
-            map_count   <= map_count + {3'd0, map_write} - {3'd0, map_leaves};
-            output_room <= out_count <= 6'd24;
-            map_room    <= map_count <= 4'd2;
+            out_count   <= out_count_next;
+            map_count   <= map_count_next;
+            output_room <= out_count_next <= 6'd24;
+            map_room    <= map_count_next <= 4'd2;
         end
     end
 
