@@ -142,7 +142,7 @@ With four planes it therefore accepts 96 beats and sends 24 fused beats
 every 192 cycles in steady state, and one map row of 6 beats every fourth
 frame. With fewer planes the row rate is the same and the missing planes'
 slots stay idle. The pixel input, the fused output and the map output each
-carry a beat in at most one cycle out of two for each row.
+carry beats in at most half of a row's cycles.
 
 The row rate of 192 cycles holds while the source and the consumers keep
 within the limits in the following table. Outside them a frame can wait as
@@ -162,10 +162,10 @@ height-map output               ``map_ready`` high for the 6 beats of a map
 =============================== =============================================
 
 A strip starts in a frame whose number is a multiple of 4. Back-to-back
-strips, whose first beat follows the previous strip's last beat within 28
+strips, whose first beat follows the previous strip's last beat within 29
 cycles, start with no gap. A strip that arrives later waits at most 768
-cycles for its start frame. Its first fused beat leaves 5,968 to 6,735
-cycles after its first input beat. The last rows of a strip leave while the
+cycles for its start frame. Its first fused beat is presented (``out_valid``
+1) 5,968 to 6,735 cycles after its first input beat is accepted. The last rows of a strip leave while the
 next strip's first rows arrive, so the source must keep sending a strip
 once it has started. When no further strip arrives, the block runs its
 frames without input and the last rows leave as well.
@@ -211,13 +211,19 @@ scan_in[7], scan_out[7]         pclk   3.0 ns     3.3 ns     0 ns
 Clocks and resets
 =================
 
-The two clocks are asynchronous. Each reset asserts asynchronously and is
-released through a two-flop synchroniser in its own clock domain, so its
-effect ends two edges of that clock after the port rises. In ``test_mode``
-the synchronisers are bypassed and the reset ports act directly.
+The two clocks are asynchronous. ``prst_n`` asserts asynchronously.
+``rst_n`` is taken through a two-flop synchroniser in the ``clk`` domain for
+both edges, so the core is cleared at the second or third ``clk`` edge after
+``rst_n`` falls and no core register changes between ``clk`` edges. Each
+reset is released through its synchroniser, so its effect ends two edges of
+its clock after the port rises. The report sender, which holds strip reports
+for the APB side, is cleared only while both resets are low. In
+``test_mode`` the synchronisers are bypassed and the reset ports act
+directly and asynchronously.
 
 The minimum lengths are given in the following table. They assume that both
-clocks run during the reset.
+clocks run during the reset. ``rst_n`` clears the core only at ``clk``
+edges, so ``clk`` must run for 4 periods while it is low.
 
 ================= ===================== ====================================
 Reset             Minimum low time      What it must clear
@@ -231,30 +237,36 @@ both together     4 ``pclk`` periods    everything
 
 What the ports do during and after each reset is given below.
 
-* During ``rst_n`` low, ``in_ready``, ``out_valid`` and ``map_valid`` are 0.
-  Beats in flight and strips in progress are lost. The APB side stays usable.
-  After ``rst_n`` rises, ``in_ready`` stays 0 until the core has received a
-  configuration from the APB side, which takes at most 16 ``pclk`` periods
-  while ``prst_n`` is high. The next beat accepted is taken as the first beat
-  of a strip.
+* From the edge at which the core is cleared until it is released,
+  ``in_ready``, ``out_valid`` and ``map_valid`` are 0. Beats transferred
+  before that edge are taken as usual. Beats in flight and strips in
+  progress are lost. The APB side stays usable. After ``rst_n`` rises,
+  ``in_ready`` stays 0 until the core has received a configuration from the
+  APB side, which takes at most 16 ``pclk`` periods from the later of the
+  rising edges of ``rst_n`` and ``prst_n``. The next beat accepted is taken
+  as the first beat of a strip.
 * During ``prst_n`` low, ``apb_pready`` is 0, so no APB transfer completes,
-  and ``apb_prdata`` and ``apb_pslverr`` are 0. The core keeps running with
-  the configuration that it last received. All registers return to their
-  reset values. After ``prst_n`` rises, the configuration held by the core is
-  not replaced until ``CONFIG`` has been sent again (``CONFIG.APPLIED``
-  shows when).
+  and ``apb_prdata`` and ``apb_pslverr`` are 0. ``apb_pready`` rises at the
+  third ``pclk`` edge after ``prst_n`` rises, and at the first in
+  ``test_mode``. The core keeps running with the configuration that it last
+  received. All registers return to their reset values. After ``prst_n``
+  rises, the configuration held by the core is not replaced until
+  ``CONFIG`` has been sent again (``CONFIG.APPLIED`` shows when).
 * A strip end that the core reports while ``prst_n`` is low is reported
-  once ``prst_n`` is high again. A report that had been taken just before
-  ``prst_n`` fell may be reported once more after it. No strip that did not
-  end is ever reported, and ``rst_n`` alone never clears a report that is
-  waiting.
+  once ``prst_n`` is high again. A report taken fewer than 3 ``clk`` periods
+  before ``prst_n`` falls may be reported once more after it. A strip whose
+  last beats were transferred is reported, also when ``rst_n`` falls in the
+  next cycle. No strip that did not end is ever reported, and ``rst_n``
+  alone never clears a report that is waiting.
 
 Registers
 =========
 
 Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is ignored.
 Every transfer completes with ``apb_pready`` = 1 in its access phase, so the
-slave has no wait states. Bits not listed read 0 and ignore writes.
+slave has no wait states. A read returns each register as it was in the
+transfer's setup phase. A write takes effect at the edge that completes the
+transfer. Bits not listed read 0 and ignore writes.
 
 The register map is given in the following table.
 
@@ -284,15 +296,18 @@ core acknowledged, and reads 0 until the first acknowledge after an APB
 reset. A strip uses the value that the core holds when the strip's first
 beat is accepted, and keeps it to its end even if ``PLANES`` changes
 meanwhile. Software that changes ``PLANES`` waits until ``APPLIED`` equals
-it before it sends the next strip.
+it before it sends the next strip. ``APPLIED`` equals a written ``PLANES``
+within 20 ``pclk`` periods while ``rst_n`` is high.
 
 STATUS
 ------
 
 ``STRIP_DONE`` is set when a strip has left the block completely, that is
 when the last beats of both its fused pixels and its map have been
-transferred. ``MARKER_ERR`` is set with it when the strip had a marker
-error. ``CONFIG_ERR`` is set by a bad ``CONFIG`` write. Writing 1 to a bit
+transferred. ``STRIP_DONE``, ``STRIPS`` and ``LAST`` show a strip within 20
+``pclk`` periods of its last beat, or of ``prst_n`` rising if it ended
+during the APB reset. ``MARKER_ERR`` is set with it when the strip had a
+marker error. ``CONFIG_ERR`` is set by a bad ``CONFIG`` write. Writing 1 to a bit
 clears it, and writing 0 leaves it unchanged. When a clear and a set of the
 same bit fall in one ``pclk`` cycle, the bit stays set.
 
@@ -314,8 +329,9 @@ the following.
   after ``prst_n`` rises, including one reported again (section Clocks and
   resets), sets it when its strips were clipped.
 * ``rst_n`` alone neither sets nor clears it. A report that is waiting in
-  the crossing keeps its clip flag. A strip lost to ``rst_n`` before its
-  report was formed sets neither ``STRIP_DONE`` nor ``CLIP``.
+  the crossing keeps its clip flag. A strip whose last beats were not
+  transferred before the core reset took effect sets neither
+  ``STRIP_DONE`` nor ``CLIP``.
 
 STRIPS and LAST
 ---------------
@@ -323,8 +339,7 @@ STRIPS and LAST
 ``STRIPS`` counts strip ends, modulo 65536. ``LAST`` gives the height and
 plane count of the most recent one. When several strips end while one
 report is crossing to the APB side, they arrive together: ``STRIPS`` then
-grows by their number and ``LAST`` gives the newest. A read in the cycle in
-which ``STRIPS`` or ``LAST`` changes returns the old value.
+grows by their number and ``LAST`` gives the newest.
 
 Crossings
 =========
@@ -337,15 +352,21 @@ acknowledge has fallen, and the receiver takes them while it sees the request
 high and its own acknowledge low.
 
 On the configuration path, the shadow registers that hold the data are not
-cleared by ``prst_n``. After ``prst_n`` rises, the APB side loads them again
-only once it has seen the acknowledge from the core low for two ``pclk``
-cycles, so a core capture already under way always reads stable data.
+cleared by ``prst_n``. Their load enable is a register that ``prst_n`` only
+clears, so the reset can stop a load but never start one. After ``prst_n``
+rises, the APB side loads them again only once it has seen the acknowledge
+from the core low for two ``pclk`` cycles, so a core capture already under
+way always reads stable data.
 
-A report carries the number of strips that it covers, the rows and planes
-of the newest, and the OR of their marker errors and of their clip flags.
+A report carries the number of strips that it covers, modulo 65536 like
+``STRIPS``, the rows and planes of the newest, and the OR of their marker
+errors and of their clip flags. A report is sent whenever a strip has ended
+since the last one, also when its count has wrapped to 0.
 The clip flag is 0 in the base revision and in ECO 1.
 
 On the report path, the core's request, its held report and the reports that
 gather while one is waiting are cleared only when ``rst_n`` and ``prst_n``
-are low together. The APB side leaves reset with its acknowledge low, so a
+are low together. The strip ends and their data come from core registers,
+which change only at ``clk`` edges also when ``rst_n`` falls, so a report is
+never formed from a register in the middle of its reset. The APB side leaves reset with its acknowledge low, so a
 request that is still high is taken as a new report.

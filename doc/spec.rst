@@ -77,7 +77,7 @@ The high taps are ``(-1)**t * low(9-t)``. Tree b uses both filters reversed in
 time. Output ``k`` of a filter is
 ``(sum over t of tap(t) * x(2k + t - 4) + 512) >> 10`` with ``x`` extended by
 whole-sample symmetry. Columns come first with the column tree, then rows with
-the row tree. All sixteen outputs (four trees of ``LL``, ``LH``, ``HL``,
+the row tree. The column results are not saturated. All sixteen outputs (four trees of ``LL``, ``LH``, ``HL``,
 ``HH``, each ``H/4 x 24``) are saturated to 12 bits.
 
 Activity
@@ -150,7 +150,8 @@ The fused pixel is the sum of a lowpass part and a detail part.
   the row synthesis of (0, ``LH``) and of (``HL``, ``HH``) is rounded to pixel
   scale by ``(x + 4) >> 3``, and the two row trees are added. The column
   synthesis of these two sums, added over both column trees, gives ``A_D``,
-  and the detail part is ``(A_D + 16) >> 5`` saturated to 14 bits.
+  and the detail part is ``(A_D + 16) >> 5`` saturated to 14 bits (-8192 to
+  8191).
 
 The fused pixel is the sum saturated to 0 to 1023.
 
@@ -713,13 +714,13 @@ next strip, and passes ``H/4-2`` and ``H/4-1`` fall with its passes -2 and
 -1, which only synthesise. The next strip may therefore start in the frame
 after the last row of a strip, and the gap between back-to-back strips is 0
 cycles when the next strip's first beat is accepted before that frame begins.
-With four planes and the source otherwise at full rate, a pause of up to 28
+With four planes and the source otherwise at full rate, a pause of up to 29
 cycles between two strips meets this.
 
 A strip whose first beat arrives later starts in the first frame that begins
 after that beat and whose number is a multiple of 4. This adds up to 4 frames
 (768 cycles), the most for a first beat in cycle 0 of working frame ``4q``,
-whose strip starts in frame ``4q + 4``. Strips of 8 rows with a pause of 29
+whose strip starts in frame ``4q + 4``. Strips of 8 rows with a pause of 30
 cycles between them take 12 frames each.
 
 A strip's tail, from its last input row to its last fused row and height-map
@@ -742,7 +743,8 @@ register its slot decodes from it, with every such register asserted equal
 to the decode of the frame counter in every cycle. The RTL of branch
 ``rtl-timing`` does so.
 A frame works when the input row of the previous working frame is complete
-(if it had one), the output buffer has room for 24 beats, and, when a
+(if it had one), that is, all of its pairs are written into the plane
+macros, the output buffer has room for 24 beats, and, when a
 height-map row is due, the map buffer has room for 6 beats. The decision is
 taken from the state at the start of cycle 190. An idle frame issues no
 engine access and does not count. In an idle frame the input completes its
@@ -760,7 +762,7 @@ strip boundaries included, and otherwise presents a beat whenever
 ``in_ready`` is 1. A pair that misses its own slot then catches up through
 the later pair slots of its plane. A source that never pauses would need 6
 beats. A longer pause costs whole frames. With a pause of 24 cycles after
-every plane row, each row takes two frames.
+every plane row, two rows take three frames.
 
 The output buffer holds 48 beats and the map buffer 8. A working frame
 writes three output beats per period and, in the frame of fused row
