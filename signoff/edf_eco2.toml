@@ -122,8 +122,9 @@ reason = "the shadow is held while its request is high, and the core loads it on
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.u_core_status.held_count", "u_control.u_core_status.held_marker_error",
-          "u_control.u_core_status.held_rows", "u_control.u_core_status.held_planes"]
-reason = "the status words are held while the report request is high, and the APB side loads them on the synchronised request"
+          "u_control.u_core_status.held_rows", "u_control.u_core_status.held_planes",
+          "u_control.u_core_status.held_clip"]
+reason = "the status words, the clip flag with them, are held while the report request is high, and the APB side loads them on the synchronised request"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
