@@ -150,7 +150,7 @@ timing-driven placer's virtual repair of 263,656 nets dominated the stage,
 and CI judges no slack. ``.ci/run`` was then rehearsed on a fresh clone of
 commit 809a185 with an empty ``HOME`` and ``THREADS=8`` (run ci-frame-3),
 with one other 8-thread placement run on the machine. It passed in 2,126 s
-(35 min 26 s), over the aim of 25 minutes. The steps are given in the
+(35 min 26 s), over the aim of 20 minutes. The steps are given in the
 following table.
 
 ================================== ===========
@@ -319,7 +319,7 @@ clone of commit 31c940e (ci-frame-6) under the same kind of load. It passed
 in 27 min 12 s, with mutants at 679 s against 620 s. Neither rehearsal ran
 on an idle machine. The landing run of commit b17c1db (``.ci/run`` on a
 clean checkout of main, with no other job on the machine, run ci-landing-1)
-passed in 1,337 s, or 22 min 17 s, which is under the 25 minutes asked for.
+passed in 1,337 s, or 22 min 17 s, over the 20 minutes asked for.
 Only its total time is known; each step's share is in the table above. Synthesis is now half of the time, and the netlist was left as
 it is. Scan stitching is shared with the full placement and was left too.
 The full placement runs ``repair_design`` after stitching and may meet the
@@ -375,7 +375,7 @@ global placement, so the detours of the place stage do not run in it:
    PASS  mutants      2 of 2 items passed, 474 s      (all: 27 of 30, control: 19 of 20)
    rc=0 elapsed=1618
 
-That is over the 25 minutes of the target. The earlier rehearsals took
+That is over the 20 minutes of the target. The earlier rehearsals took
 21 to 24 minutes beside lighter loads, and the time of a run on an idle
 machine with this commit was not measured.
 
@@ -446,9 +446,29 @@ sign-off's sdc, constrained and exceptions passing and mutants open at
 the listed 25 of 30.
 
 The rehearsal of commit e9e796d (ci-frame-16) passed in 1,596 s, or 26
-min 36 s, over the 25-minute target, beside the sign-off RTL check of
+min 36 s, over the 20-minute target, beside the sign-off RTL check of
 final-frame-2 on two threads. Synthesis took about 14.5 minutes, and
 the early sign-off after global placement ended 27 minutes after the
 start. The figures were those of ci-frame-15. How much of the extra four
 minutes the check beside it took is not known, since no rehearsal of
 this commit ran alone.
+
+The rehearsal of commit 7dacf2c (ci-frame-17) ran on a fresh clone with
+an empty ``HOME`` while the machine was otherwise nearly idle, and passed
+in 1,452 s, or 24 min 12 s. Its steps, from the file times of its build
+folder, are given in the following table.
+
+==================================== =========== ===========
+Step                                 Length      Ends at
+==================================== =========== ===========
+synthesis (Yosys on one thread)      14 min 31 s 14 min 31 s
+floorplan, scan swap and power grid  54 s        15 min 25 s
+global placement and chains          5 min 26 s  20 min 51 s
+early sign-off and floorplan check   3 min 21 s  24 min 12 s
+bench part (beside, at nice 10)      12 min 27 s 12 min 27 s
+==================================== =========== ===========
+
+Yosys spent 375 s in its two ABC calls and 134 s in ``opt_expr``. The
+steps after synthesis depend on each other, so CI misses its aim of 20
+minutes by about 4 minutes even alone. The miss is listed in
+``signoff/pending`` (``ci_time``).
