@@ -92,6 +92,9 @@ set pclk_period [get_property [get_clocks pclk] period]
 # two-flop synchronisers, or directly in test_mode, so each is bounded by one
 # period of its own clock instead of a recovery and removal check against a
 # port delay.
+# rst_n also reaches the core synchroniser's first flop as data. The input
+# delay only clocks its arrival, so that the bound below times that pin.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports prst_n]
