@@ -590,7 +590,19 @@ puts [format "cts: before repair, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS
 # -3.548 ns (setup-trial-e). With that path left out of the flow's
 # constraints one round took 261 s, from -0.955 to -0.537 ns after
 # legalisation (repair-cts-1).
-setup_repair_rounds $block cts 50
+# Buffer removal is left out at this stage. Its slew estimate walks the
+# whole timing graph for each candidate, and on the tree of cts-frame-15
+# the first pass had printed no progress after 37 minutes.
+set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
+set_dont_use $flop_masters
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 50
+puts "cts: [remove_buffer_chains $block] chained repair buffers removed"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 50
+puts "cts: [remove_buffer_chains $block] chained repair buffers removed"
+unset_dont_use $flop_masters
+set_dont_use $dont_use_cells
 detailed_placement
 estimate_parasitics -placement
 
