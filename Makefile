@@ -12,7 +12,8 @@
 # make gds         fill, final database, netlist, timing and GDS
 # make signoff     the full sign-off run, the project's own checks and the
 #                  sign-off runs of both ECO revisions
-# make check       model, bench, coverage, mutants, four-state run (no layout)
+# make check       model, bench, coverage, mutants, four-state and crossing runs
+#                  (no layout)
 # make ci          the README's test command: check beside global-place, then
 #                  the floorplan check beside the early sign-off on its database
 # make eco1, eco2  the late changes as ECOs on the routed database (flow/eco_revisions.mk)
@@ -186,12 +187,14 @@ check:
 	python3 model/schedule.py
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 	BUILD=$(BUILD) scripts/four_state.sh
+	BUILD=$(BUILD) scripts/crossing.sh
 
 # The project's own checks run after the command, whose verdict is kept.
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	BUILD=$(BUILD) scripts/scan_shift.sh $(BUILD)/final.v || status=1; \
 	BUILD=$(BUILD) scripts/four_state.sh || status=1; \
+	BUILD=$(BUILD) scripts/crossing.sh || status=1; \
 	CHECKED_DB=$(abspath $(BUILD))/final.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/check_floorplan_final.log || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 signoff-eco2 || status=1; \

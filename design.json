@@ -80,8 +80,7 @@
       "+test=apb",
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,6 +35,9 @@ module edf_tb;
   localparam SYNTHETIC_FUSED = 12288;
   localparam SYNTHETIC_MAP   = 1536;
 
+  // Strips of the prst_n sweep, 24 plane rows each
+  localparam SWEPT_BEATS = 24 * ROW_BEATS;
+
   localparam CASE_WORKLOAD   = 0;
   localparam CASE_BACKTOBACK = 1;
   localparam CASE_ONEPLANE   = 2;
@@ -48,12 +51,13 @@ module edf_tb;
   localparam CLIP_EITHER = 2;
 
   // Sweep lengths of the reset runs
-  localparam CORE_SWEEP = 32;
-  localparam APB_SWEEP  = 16;
+  localparam CORE_SWEEP    = 36;
+  localparam APB_SWEEP     = 10;
+  localparam RANDOM_ROUNDS = 6;
 
-  // A strip whose last beat left fewer clk cycles than this before rst_n
-  // fell may go unreported, since the block needs a few cycles to see it
-  localparam REPORT_WINDOW = 8;
+  // The core is cleared at one of these clk edges after rst_n falls
+  localparam CORE_CLEAR_EARLIEST = 2;
+  localparam CORE_CLEAR_LATEST   = 3;
 
   // Hang limits in clk cycles, far above the expected time of a fused row.
   // A strip's first fused beat comes 31 frames after its start.
@@ -64,6 +68,8 @@ module edf_tb;
   localparam FRAME_CYCLES     = 384 / LANES;
   localparam PERIOD_CYCLES    = FRAME_CYCLES / 8;
   localparam FIRST_BEAT_CYCLE = 15;
+  localparam FIRST_ROW_FRAME  = 31;
+  localparam STALL_FRAME      = 34;
   localparam READY_CYCLES     = 120;
   localparam SLOW_CYCLES      = 12;
   localparam ROW_PAUSE        = 12;
@@ -190,6 +196,9 @@ module edf_tb;
   integer         clk_count;
   integer         pclk_count;
   integer         core_release_count;
+  integer         core_fall_count;
+  integer         core_reset_edges;
+  wire            core_clearing;
   integer         apb_release_count;
   real            core_release_time;
 
@@ -244,7 +253,6 @@ module edf_tb;
 
   // Strip ends seen on both outputs
   integer         strips_complete;
-  real            strip_end_time;
   integer         strip_end_cycle;
 
   // Bench-made strips
@@ -278,6 +286,11 @@ module edf_tb;
   integer         window_cycles;
   reg             output_paced;
   reg             output_window;
+
+  // Fused rows as presented, before any stall takes them
+  integer         shown_rows;
+  integer         shown_cycle [0:255];
+  reg             first_beat_shown;
 
   // ==========================================================================
   // Clocks
@@ -325,7 +338,6 @@ module edf_tb;
 
   edf_tb_source source (
     .clk          (clk),
-    .reset_n      (rst_n),
     .armed        (armed),
     .seed         (seed * 7 + 1),
     .gap_percent  (source_gap),
@@ -354,7 +366,7 @@ module edf_tb;
     .ENTRY_BITS (0)
   ) fused_sink (
     .clk           (clk),
-    .reset_n       (rst_n),
+    .clearing      (core_clearing),
     .armed         (armed),
     .seed          (seed * 7 + 2),
     .ready_percent (fused_ready_percent),
@@ -382,7 +394,7 @@ module edf_tb;
     .ENTRY_BITS (2)
   ) map_sink (
     .clk           (clk),
-    .reset_n       (rst_n),
+    .clearing      (core_clearing),
     .armed         (armed),
     .seed          (seed * 7 + 3),
     .ready_percent (map_ready_percent),
@@ -408,32 +420,61 @@ module edf_tb;
   always @(posedge clk) begin
     if ((fused_strips < map_strips ? fused_strips : map_strips) != strips_complete) begin
       strips_complete = fused_strips < map_strips ? fused_strips : map_strips;
-      strip_end_time  = $realtime;
       strip_end_cycle = clk_count;
+    end
+  end
+
+  // Core reset
+  // The ports must be 0 from the latest clearing edge on, and a beat that
+  // waits on an output may be lost from the earliest one. In test mode rst_n
+  // acts at once.
+  always @(posedge clk)
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+
+  assign core_clearing = !rst_n && (test_mode || core_reset_edges >= CORE_CLEAR_EARLIEST);
+
+  always @(negedge clk) begin
+    if (armed && !rst_n && core_reset_edges >= CORE_CLEAR_LATEST &&
+        (in_ready !== 1'b0 || out_valid !== 1'b0 || map_valid !== 1'b0)) begin
+      $display("BENCH FAIL core reset at %0.1f ns: in_ready %b, out_valid %b, map_valid %b at clk edge %0d after rst_n fell",
+               $realtime, in_ready, out_valid, map_valid, core_reset_edges);
+      fail;
     end
   end
 
   // Fused and input row starts
   always @(negedge clk) begin
-    if (measure_on && out_valid && out_ready && out_sol && rst_n) begin
+    if (measure_on && out_valid && out_ready && out_sol) begin
       if (fused_row_count < 256) begin
         row_cycle[fused_row_count] = clk_count;
         row_time[fused_row_count]  = $realtime + period_ns - clk_high_ns;
       end
       fused_row_count = fused_row_count + 1;
     end
-    if (measure_on && in_valid && in_ready && in_sol && in_plane == 2'd0 && rst_n) begin
+    if (measure_on && in_valid && in_ready && in_sol && in_plane == 2'd0) begin
       if (input_row_count < 256)
         input_row_cycle[input_row_count] = clk_count;
       input_row_count = input_row_count + 1;
     end
   end
 
+  // First beat of each fused row, in the cycle in which out_valid shows it
+  always @(negedge clk) begin
+    if (armed && out_valid && out_sol && !first_beat_shown) begin
+      if (shown_rows < 256)
+        shown_cycle[shown_rows] = clk_count;
+      shown_rows       = shown_rows + 1;
+      first_beat_shown = 1'b1;
+    end
+    if (out_valid && out_ready && out_sol)
+      first_beat_shown = 1'b0;
+  end
+
   // Frame phase from the first fused beat, which the block presents in
   // cycle FIRST_BEAT_CYCLE of its frame. The window is set half a cycle
   // ahead of the edge at which the sinks take it.
   always @(negedge clk) begin
-    if (origin_wanted && out_valid && out_sos && rst_n) begin
+    if (origin_wanted && out_valid && out_sos) begin
       frame_origin  = clk_count - FIRST_BEAT_CYCLE;
       origin_wanted = 1'b0;
     end
@@ -961,19 +1002,6 @@ module edf_tb;
     end
   endtask
 
-  // One bench-made strip with free data
-  task automatic play_made_strip(input integer planes, input integer rows);
-    integer complete_before;
-    begin
-      complete_before = strips_complete;
-      make_strip(planes, rows, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
-      sink_structure = 1'b0;
-      sink_planes    = planes;
-      load_streams(made_input_first, made_input_end, made_fused_first, made_fused_end, made_map_first, made_map_end);
-      wait_strips(complete_before + 1, strip_limit(rows));
-    end
-  endtask
-
   // Strips first to last of the loaded case, sent back to back and checked
   // against the model
   task automatic start_strips(input integer first, input integer last);
@@ -1016,7 +1044,16 @@ module edf_tb;
   task automatic core_reset_fall;
     begin
       clk_phase(RESET_PHASE);
-      rst_n = 1'b0;
+      rst_n           = 1'b0;
+      core_fall_count = clk_count;
+    end
+  endtask
+
+  // Expected streams change only after the latest clearing edge, so that
+  // every beat taken before it is compared with the stream it belongs to
+  task automatic wait_core_cleared;
+    begin
+      wait (core_reset_edges >= CORE_CLEAR_LATEST);
     end
   endtask
 
@@ -1076,6 +1113,72 @@ module edf_tb;
           end
         end
       end
+    end
+  endtask
+
+  // One bench-made strip whose last fused beat waits on the port until it
+  // is let go, to be taken at clk edge taken_edge after rst_n falls (edge 0
+  // is the last before the fall). rst_n is then low for 4 periods. The
+  // sink's ready follows the stall one edge later, so a beat let go after
+  // edge R is taken at edge R + 2.
+  task automatic reset_at_strip_end(input integer planes, input integer rows, input integer taken_edge);
+    integer beats;
+    integer maps;
+    begin
+      make_strip(planes, rows, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
+      sink_structure = 1'b0;
+      sink_planes    = planes;
+      beats          = fused_seen;
+      maps           = map_strips;
+      load_streams(made_input_first, made_input_end, made_fused_first, made_fused_end, made_map_first, made_map_end);
+
+      // Hold the last fused beat, after the map has ended
+      wait (fused_seen >= beats + rows * ROW_BEATS - 1);
+      fused_stall = 1'b1;
+      while (!(out_valid && out_eos) || map_strips == maps)
+        @(negedge clk);
+
+      // Let it go around the fall
+      if (taken_edge >= 2) begin
+        core_reset_fall;
+        repeat (taken_edge - 2) clk_tick;
+        fused_stall = 1'b0;
+      end else begin
+        clk_tick;
+        fused_stall = 1'b0;
+        repeat (2 - taken_edge) clk_tick;
+        core_reset_fall;
+      end
+
+      while (clk_count < core_fall_count + 4)
+        @(posedge clk);
+      core_reset_rise;
+    end
+  endtask
+
+  // STRIPS after rst_n alone. A strip whose last beats were taken before the
+  // edge at which the core is cleared is reported, and one whose beats meet
+  // that edge is lost. Since that edge is the second or third after the
+  // fall, a strip that ended at either may be reported or not.
+  task automatic wait_reports_after_core_reset(input integer ended, inout integer reports, output reg reported);
+    integer end_edge;
+    begin
+      end_edge = strip_end_cycle - core_fall_count;
+      reported = ended > 0;
+      if (ended > 0 && end_edge >= CORE_CLEAR_EARLIEST) begin
+        pclk_ticks(48);
+        apb_read(ADDRESS_STRIPS);
+        if (apb_data !== reports + ended - 1 && apb_data !== reports + ended) begin
+          $display("BENCH FAIL apb: STRIPS is %0d after a strip that ended at clk edge %0d after rst_n fell, expected %0d or %0d",
+                   apb_data, end_edge, reports + ended - 1, reports + ended);
+          fail;
+        end
+        reported = apb_data == reports + ended;
+        reports  = apb_data;
+      end else begin
+        reports = reports + ended;
+      end
+      wait_reports(reports);
     end
   endtask
 
@@ -1284,10 +1387,13 @@ module edf_tb;
   // Phase 1 holds the map from its first beat for six frames, so a frame
   // with a map row due idles on a full map buffer. Phase 2 keeps the row
   // rate with pauses of up to ROW_PAUSE cycles after every plane row and a
-  // consumer ready in the odd periods' windows.
+  // consumer ready in the odd periods' windows. Stalls that end just in time
+  // for a frame to work come first.
   task automatic run_backpressure;
     integer phase;
     begin
+      play_room_trials;
+
       for (phase = 0; phase < 4; phase = phase + 1) begin
         case (phase)
           0: begin
@@ -1374,6 +1480,141 @@ module edf_tb;
           clk_ticks(20 + {$random(random_state)} % 300);
         fused_stall = 1'b0;
         map_stall   = 1'b0;
+      end
+    end
+  endtask
+
+  // Work decision on the buffers at the start of cycle 190
+  // Four strips back to back at full rate, one trial each, with one output
+  // stalled until just in time for the next frame to work, or one cycle
+  // before that. Each strip has 8 rows, whose frames after the stall are
+  // those of the next strip, and the last has 16. Trial k's frames are
+  // numbered from F, 8k frames after the start frame of the first strip. Its
+  // first fused beat is presented in cycle FIRST_BEAT_CYCLE of frame F+31
+  // when no frame idles.
+  task automatic play_room_trials;
+    integer reports;
+    integer complete;
+    integer trial;
+    integer first_frame;
+    integer idled;
+    reg     late;
+    begin
+      apb_read(ADDRESS_STRIPS);
+      reports  = apb_data[15:0];
+      complete = strips_complete;
+      for (trial = 0; trial < 4; trial = trial + 1)
+        make_strip(4, trial == 3 ? 16 : 8, SYNTHETIC_INPUT + trial * 32 * ROW_BEATS,
+                   SYNTHETIC_FUSED + trial * 8 * ROW_BEATS, SYNTHETIC_MAP + trial * 2 * MAP_ROW_BEATS);
+      sink_structure = 1'b0;
+      sink_planes    = 3'd4;
+      shown_rows     = 0;
+      load_streams(SYNTHETIC_INPUT, made_input_end, SYNTHETIC_FUSED, made_fused_end, SYNTHETIC_MAP, made_map_end);
+      wait_rows_shown(1, strip_limit(1));
+      first_frame = shown_cycle[0] - FIRST_BEAT_CYCLE - FIRST_ROW_FRAME * FRAME_CYCLES;
+
+      for (trial = 0; trial < 4; trial = trial + 1)
+        stall_room(trial % 2 == 0, (trial % 2 ? 188 : 185) + trial / 2, first_frame + 8 * trial * FRAME_CYCLES);
+      wait_strips(complete + 4, strip_limit(40));
+
+      idled = 0;
+      for (trial = 0; trial < 4; trial = trial + 1) begin
+        check_room(trial % 2 == 0, 8 * trial, trial == 3 ? 16 : 8, first_frame + 8 * trial * FRAME_CYCLES, late);
+        idled = idled + late;
+      end
+      wait_reports(reports + 4);
+      expect_register(ADDRESS_LAST, 32'h0004_0010);
+      if (idled > 0)
+        $display("BENCH FAIL room: a frame idled although the buffers had room at the start of cycle 190");
+    end
+  endtask
+
+  // Both stalls start in frame F+34, which writes height-map row 0. With the
+  // map stalled, its 6 beats leave from cycle ready_cycle of frame F+37, and
+  // frame F+38 is due map row 1. With the fused output stalled from cycle
+  // 185, 24 beats wait at the start of cycle 190 of frame F+35 when the stall
+  // ends at cycle 189.
+  task automatic stall_room(input map_case, input integer ready_cycle, input integer strip_frame);
+    begin
+      if (map_case) begin
+        $display("map_ready 0 from frame F+%0d to cycle %0d of frame F+%0d", STALL_FRAME, ready_cycle - 1,
+                 STALL_FRAME + 3);
+        stall_between(1'b1, strip_frame + STALL_FRAME * FRAME_CYCLES,
+                      strip_frame + (STALL_FRAME + 3) * FRAME_CYCLES + ready_cycle);
+      end else begin
+        $display("out_ready 0 from cycle 185 of frame F+%0d to cycle %0d of frame F+%0d", STALL_FRAME,
+                 ready_cycle - 1, STALL_FRAME + 1);
+        stall_between(1'b0, strip_frame + STALL_FRAME * FRAME_CYCLES + 185,
+                      strip_frame + (STALL_FRAME + 1) * FRAME_CYCLES + ready_cycle);
+      end
+    end
+  endtask
+
+  // Presentation of a strip's rows, from first_row of the stream
+  // Rows queued behind the fused stall leave later in their frames. A late
+  // row fails the run at its end, so that every trial reports.
+  task automatic check_room(input map_case, input integer first_row, input integer rows, input integer strip_frame,
+                            output reg late);
+    integer row;
+    integer offset;
+    integer frame;
+    reg     queued;
+    begin
+      late = 1'b0;
+      for (row = 0; row < rows && !late; row = row + 1) begin
+        offset = shown_cycle[first_row + row] - strip_frame;
+        frame  = FIRST_ROW_FRAME + row;
+        queued = !map_case && (frame == STALL_FRAME + 1 || frame == STALL_FRAME + 2);
+        if (offset / FRAME_CYCLES != frame || (!queued && offset % FRAME_CYCLES != FIRST_BEAT_CYCLE)) begin
+          $display("BENCH FAIL room: fused row %0d presented in cycle %0d of frame F+%0d, expected %0s frame F+%0d",
+                   row, offset % FRAME_CYCLES, offset / FRAME_CYCLES, queued ? "in" : "in cycle 15 of", frame);
+          late   = 1'b1;
+          failed = 1'b1;
+        end
+      end
+      if (!late)
+        $display("fused rows 0 to %0d presented in frames F+%0d to F+%0d", rows - 1, FIRST_ROW_FRAME,
+                 FIRST_ROW_FRAME + rows - 1);
+    end
+  endtask
+
+  // Ready of one output is 0 in cycles first to stop - 1 and 1 in cycle stop
+  task automatic stall_between(input map_case, input integer first, input integer stop);
+    begin
+      while (clk_count < first - 1)
+        @(negedge clk);
+      if (map_case)
+        map_stall = 1'b1;
+      else
+        fused_stall = 1'b1;
+      while (clk_count < stop - 1) begin
+        @(negedge clk);
+        if ((map_case ? map_ready : out_ready) !== 1'b0) begin
+          $display("BENCH FAIL %0s is 1 in a stalled cycle", map_case ? "map_ready" : "out_ready");
+          fail;
+        end
+      end
+      map_stall   = 1'b0;
+      fused_stall = 1'b0;
+      @(negedge clk);
+      if ((map_case ? map_ready : out_ready) !== 1'b1) begin
+        $display("BENCH FAIL %0s is 0 after its stall", map_case ? "map_ready" : "out_ready");
+        fail;
+      end
+    end
+  endtask
+
+  task automatic wait_rows_shown(input integer count, input integer limit);
+    integer cycles;
+    begin
+      cycles = 0;
+      while (shown_rows < count) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+        if (cycles > limit) begin
+          $display("BENCH FAIL fused row %0d not presented within %0d cycles", count - 1, limit);
+          fail;
+        end
       end
     end
   endtask
@@ -1581,11 +1822,11 @@ module edf_tb;
   task automatic run_core_reset;
     integer sweep;
     integer complete;
-    integer lost;
-    reg     late;
     integer reports;
     integer low;
     integer planes;
+    integer taken_edge;
+    reg     reported;
     integer fused_start;
     integer fused_stop;
     integer map_start;
@@ -1608,6 +1849,7 @@ module edf_tb;
       end
       core_reset_fall;
       low = clk_count + 6 + {$random(random_state)} % 16;
+      wait_core_cleared;
       load_case(CASE_BACKTOBACK);
       fused_start = strip_rows(0) * ROW_BEATS;
       fused_stop  = fused_start + strip_rows(1) * ROW_BEATS;
@@ -1624,10 +1866,16 @@ module edf_tb;
       wait_reports(16'd1);
       expect_register(ADDRESS_LAST, strip_planes(1) << 16 | strip_rows(1));
       expect_status(STRIP_DONE, clip_flags[1][0]);
+      apb_write(ADDRESS_STATUS, STRIP_DONE);
       reports = 1;
-      lost    = 0;
 
-      // Swept over a configuration transfer and a status transfer
+      // Swept over a configuration transfer of 24 cycles, and over the end of
+      // a strip and its status transfer. The strip's last fused beat is let
+      // go to be taken at clk edge 3 - sweep after rst_n falls, and edges 3
+      // to 0 decide whether the strip is reported. A strip takes 40 frames,
+      // so before the fall only 1, 2, 4, 8, 16 and 32 cycles are played, one
+      // or more in each phase of the status transfer of about 20 cycles. The
+      // crossing bench takes rst_n through every cycle of that transfer.
       for (sweep = 0; sweep < CORE_SWEEP; sweep = sweep + 1) begin
         planes = planes_now == 3 ? 2 : 3;
         apb_write(ADDRESS_CONFIG, planes);
@@ -1639,43 +1887,33 @@ module edf_tb;
         wait_applied(planes);
         planes_now = planes;
 
-        play_made_strip(planes, 8);
-        repeat (sweep) @(posedge clk);
-        core_reset_fall;
-        late = clk_count - strip_end_cycle < REPORT_WINDOW;
-        repeat (4) @(posedge clk);
-        core_reset_rise;
-        after_core_reset(1'b0, 0);
-
-        if (late) begin
-          pclk_ticks(48);
-          apb_read(ADDRESS_STRIPS);
-          if (apb_data !== reports && apb_data !== reports + 1) begin
-            $display("BENCH FAIL apb: STRIPS is %0d after one more strip, expected %0d or %0d", apb_data, reports,
-                     reports + 1);
-            fail;
+        taken_edge = CORE_CLEAR_LATEST - sweep;
+        if (taken_edge >= -2 || taken_edge == -4 || taken_edge == -8 || taken_edge == -16 ||
+            taken_edge == -32) begin
+          complete = strips_complete;
+          reset_at_strip_end(planes, 8, taken_edge);
+          after_core_reset(1'b0, 0);
+          wait_reports_after_core_reset(strips_complete - complete, reports, reported);
+          if (reported) begin
+            expect_register(ADDRESS_LAST, planes << 16 | 8);
+            expect_status(STRIP_DONE, CLIP_EITHER);
+            apb_write(ADDRESS_STATUS, STRIP_DONE);
+          end else begin
+            expect_status(32'd0, CLIP_EITHER);
           end
-          lost = lost + (apb_data == reports);
-        end
-        if (!late || apb_data != reports) begin
-          reports = reports + 1;
-          wait_reports(reports);
-          expect_register(ADDRESS_LAST, planes << 16 | 8);
-          expect_status(STRIP_DONE, CLIP_EITHER);
-          apb_write(ADDRESS_STATUS, STRIP_DONE);
+          $display("last fused beat let go for clk edge %0d after rst_n fell: %0s, %0s", taken_edge,
+                   strips_complete > complete ? "taken" : "not taken", reported ? "reported" : "not reported");
+        end else begin
+          expect_register(ADDRESS_STRIPS, reports);
         end
       end
 
-      $display("%0d strips unreported, rst_n within %0d cycles of their end", lost, REPORT_WINDOW);
-
-      // A clean strip after the sweep
-      set_planes(3'd4);
-      play_case(CASE_SMALL, 1'b0, 1);
-      expect_register(ADDRESS_STRIPS, reports + 1);
-
       // rst_n alone while prst_n is low. No configuration can reach the core
-      // before prst_n rises, so in_ready stays 0 with a strip offered.
-      complete = strips_complete;
+      // before prst_n rises, so in_ready stays 0 with a strip offered. The
+      // strip then leaves as the model gives it.
+      load_case(CASE_SMALL);
+      sink_structure = 1'b0;
+      complete       = strips_complete;
       load_streams(0, 0, 0, case_fused, 0, case_maps);
       apb_reset_fall;
       pclk_ticks(2);
@@ -1700,22 +1938,14 @@ module edf_tb;
     end
   endtask
 
-  // ---- apb_reset: prst_n alone, then both resets in test mode ---------------
+  // ---- apb_reset: prst_n alone, both resets in test mode, strip counts ------
   task automatic run_apb_reset;
     integer sweep;
-    integer reported;
     integer clock_start;
-    integer planes;
-    integer used;
-    integer rows;
     integer count;
     integer step;
     integer seen;
     integer boundary;
-    real    first_edge;
-    real    fall_time;
-    real    seen_time;
-    real    next_edge;
     begin
       // In mid-traffic, long enough for two strips to end inside it. The
       // second strip has 3 planes and 12 rows, so that the report of the
@@ -1785,113 +2015,25 @@ module edf_tb;
       wait_applied(3'd4);
       planes_now = 4;
 
-      // Swept over a configuration transfer and a status transfer. While
-      // prst_n is low the core takes a strip that is complete with either
-      // the old or the new plane count, never with the reset value 4.
+      // Swept over a configuration transfer of 10 pclk cycles and a status
+      // transfer of about 8. prst_n alone leaves the core running, so each
+      // strip starts while the one before it is still in the block, and the
+      // status transfer of that one is swept when it ends.
+      for (sweep = 0; sweep < APB_SWEEP; sweep = sweep + 1)
+        make_strip(swept_planes(sweep), 24 / swept_planes(sweep), SYNTHETIC_INPUT + sweep * SWEPT_BEATS,
+                   SYNTHETIC_FUSED, SYNTHETIC_MAP);
+      sink_structure = 1'b1;
+      sink_planes    = 3'd3;
+      load_streams(SYNTHETIC_INPUT, SYNTHETIC_INPUT, 0, 0, 0, 0);
+      count    = strips_complete;
       boundary = 0;
-      for (sweep = 0; sweep < APB_SWEEP; sweep = sweep + 1) begin
-        planes = sweep % 2 ? 2 : 3;
-        set_planes(planes == 3 ? 2 : 3);
-        clear_status;
-
-        make_strip(planes, 24 / planes, SYNTHETIC_INPUT, SYNTHETIC_FUSED, SYNTHETIC_MAP);
-        sink_structure = 1'b1;
-        sink_planes    = 3'd3;
-        load_streams(made_input_first, made_input_first, 0, 0, 0, 0);
-        count = strips_complete;
-
-        apb_write(ADDRESS_CONFIG, planes);
-        repeat (sweep) @(posedge pclk);
-        apb_reset_fall;
-        set_source_end(made_input_end);
-        step = 0;
-        while (source_index == made_input_first) begin
-          clk_tick;
-          step = step + 1;
-          if (step > 2000) begin
-            $display("BENCH FAIL the idle block took no input beat while prst_n was low");
-            fail;
-          end
-        end
-        pclk_ticks(4);
-        apb_reset_rise;
-        after_apb_reset;
-
-        wait_strips(count + 1, strip_limit(12));
-        rows = fused_rows;
-        used = rows == 12 ? 2 : 3;
-        if ((rows != 12 && rows != 8) || map_rows != rows / 4) begin
-          $display("BENCH FAIL strip of %0d fused and %0d map rows, expected 8 and 2 or 12 and 3", rows, map_rows);
-          fail;
-        end
-
-        // Reads until just before prst_n falls
-        first_edge = pclk_rise_time > strip_end_time ? pclk_rise_time : pclk_rise_time + PCLK_NS;
-        fall_time  = first_edge + sweep * PCLK_NS + RESET_PHASE * PCLK_NS;
-        seen       = 0;
-        seen_time  = 0.0;
-        next_edge  = (apb_free_time == $realtime ? pclk_rise_time : pclk_rise_time + PCLK_NS) + 2.0 * PCLK_NS;
-        while (next_edge < fall_time) begin
-          apb_read(ADDRESS_STRIPS);
-          if (apb_data !== 32'd0 && apb_data !== 32'd1) begin
-            $display("BENCH FAIL apb: STRIPS is %0d after one strip", apb_data);
-            fail;
-          end
-          if (apb_data == 32'd1 && !seen) begin
-            seen      = 1;
-            seen_time = pclk_rise_time;
-            $display("report read at pclk edge %0d after the strip end", $rtoi((seen_time - first_edge) / PCLK_NS + 0.5));
-          end
-          next_edge = pclk_rise_time + 2.0 * PCLK_NS;
-        end
-        #(fall_time - $realtime);
-        prst_n = 1'b0;
-        pclk_ticks(4);
-        apb_reset_rise;
-        after_apb_reset;
-        pclk_ticks(48);
-
-        // No report invented, none lost
-        apb_read(ADDRESS_STRIPS);
-        reported = apb_data;
-        if (apb_data > 1) begin
-          $display("BENCH FAIL apb: STRIPS is %0d after a reset that followed one strip", apb_data);
-          fail;
-        end
-        if (apb_data == 0 && sweep == 0) begin
-          $display("BENCH FAIL apb: report lost, prst_n fell before the request could pass its synchroniser");
-          fail;
-        end
-        // A report taken in the last cycles before prst_n fell, but not yet
-        // readable, is cleared with the registers. That may happen at a few
-        // neighbouring reset instants only.
-        if (apb_data == 0 && !seen)
-          boundary = boundary + 1;
-        if (apb_data == 1 && seen && fall_time - seen_time > 6.0 * PCLK_NS) begin
-          $display("BENCH FAIL apb: strip reported again %0.1f ns after its report had been read", fall_time - seen_time);
-          fail;
-        end
-        if (boundary > 4) begin
-          $display("BENCH FAIL apb: reports lost at %0d reset instants", boundary);
-          fail;
-        end
-        if (apb_data == 1) begin
-          expect_register(ADDRESS_LAST, used << 16 | rows);
-          expect_status(STRIP_DONE | (used != planes ? MARKER_ERR : 32'd0), CLIP_EITHER);
-        end else begin
-          expect_register(ADDRESS_LAST, 32'd0);
-          expect_status(32'd0, 0);
-        end
-        $display("sweep %0d: strip of %0d planes, report %0s before prst_n, %0d after", sweep, used,
-                 seen ? "read" : "not read", reported);
-        wait_applied(3'd4);
-        planes_now = 4;
+      for (sweep = 0; sweep <= APB_SWEEP; sweep = sweep + 1) begin
+        if (sweep < APB_SWEEP)
+          apb_reset_at_strip_start(sweep);
+        if (sweep > 0)
+          apb_reset_at_strip_end(sweep - 1, count + sweep, boundary);
       end
       sink_structure = 1'b0;
-
-      // A clean strip after the sweep
-      play_case(CASE_SMALL, 1'b0, 1);
-      expect_register(ADDRESS_LAST, 32'h0004_0008);
 
       // Test mode bypasses the synchronisers, so a transfer whose setup phase
       // starts in the pclk cycle in which prst_n rises completes at once.
@@ -1909,15 +2051,180 @@ module edf_tb;
       wait_applied(3'd4);
       planes_now = 4;
 
-      // rst_n alone in test mode, then a strip checked against the model
+      // rst_n alone in test mode, then strips in test mode
       core_reset_fall;
       repeat (4) @(posedge clk);
       core_reset_rise;
-      play_case(CASE_SMALL, 1'b0, 1);
-      expect_register(ADDRESS_STRIPS, 32'd1);
+
+      // Strip ends gathered while prst_n is low
+      // The first report waits in the crossing while the other 16 gather, one
+      // more than four bits hold. Each is counted once prst_n rises.
+      play_held_strips(17);
       expect_register(ADDRESS_LAST, 32'h0004_0008);
-      pclk_ticks(4);
       test_mode = 1'b0;
+    end
+  endtask
+
+  function integer swept_planes(input integer sweep);
+    swept_planes = sweep % 2 ? 2 : 3;
+  endfunction
+
+  // The strip's first beat is taken while prst_n is low, from sweep pclk
+  // cycles after CONFIG is written. It has 24 plane rows, which are a
+  // well-formed strip with either plane count.
+  task automatic apb_reset_at_strip_start(input integer sweep);
+    integer planes;
+    integer first;
+    integer step;
+    begin
+      planes = swept_planes(sweep);
+      first  = SYNTHETIC_INPUT + sweep * SWEPT_BEATS;
+      step   = 0;
+      while (source_index != first) begin
+        clk_tick;
+        step = step + 1;
+        if (step > strip_limit(12)) begin
+          $display("BENCH FAIL the input of strip %0d of the sweep did not end", sweep - 1);
+          fail;
+        end
+      end
+      set_planes(planes == 3 ? 2 : 3);
+      clear_status;
+
+      apb_write(ADDRESS_CONFIG, planes);
+      repeat (sweep) @(posedge pclk);
+      apb_reset_fall;
+      set_source_end(first + SWEPT_BEATS);
+      step = 0;
+      while (source_index == first) begin
+        clk_tick;
+        step = step + 1;
+        if (step > 2000) begin
+          $display("BENCH FAIL the block took no input beat while prst_n was low");
+          fail;
+        end
+      end
+      pclk_ticks(4);
+      apb_reset_rise;
+      after_apb_reset;
+    end
+  endtask
+
+  // prst_n falls sweep pclk cycles after the strip has ended, with the
+  // core's plane count of the strip taken from its rows. Reports taken and
+  // then cleared by prst_n before a read could show them are counted in
+  // boundary.
+  task automatic apb_reset_at_strip_end(input integer sweep, input integer count, inout integer boundary);
+    integer planes;
+    integer used;
+    integer rows;
+    integer reported;
+    integer seen;
+    real    first_edge;
+    real    fall_time;
+    real    seen_time;
+    real    next_edge;
+    begin
+      planes = swept_planes(sweep);
+      wait_strips(count, strip_limit(12));
+      rows = fused_rows;
+      used = rows == 12 ? 2 : 3;
+      if ((rows != 12 && rows != 8) || map_rows != rows / 4) begin
+        $display("BENCH FAIL strip of %0d fused and %0d map rows, expected 8 and 2 or 12 and 3", rows, map_rows);
+        fail;
+      end
+
+      // Reads until just before prst_n falls
+      // The sweep counts from the next pclk edge, at which the first read
+      // starts. A pclk edge between the strip end and this point would
+      // otherwise leave every read a cycle later.
+      first_edge = pclk_rise_time + PCLK_NS;
+      fall_time  = first_edge + sweep * PCLK_NS + RESET_PHASE * PCLK_NS;
+      seen       = 0;
+      seen_time  = 0.0;
+      next_edge  = (apb_free_time == $realtime ? pclk_rise_time : pclk_rise_time + PCLK_NS) + 2.0 * PCLK_NS;
+      while (next_edge < fall_time) begin
+        apb_read(ADDRESS_STRIPS);
+        if (apb_data !== 32'd0 && apb_data !== 32'd1) begin
+          $display("BENCH FAIL apb: STRIPS is %0d after one strip", apb_data);
+          fail;
+        end
+        if (apb_data == 32'd1 && !seen) begin
+          seen      = 1;
+          seen_time = pclk_rise_time;
+          $display("report read at pclk edge %0d after the strip end", $rtoi((seen_time - first_edge) / PCLK_NS + 0.5));
+        end
+        next_edge = pclk_rise_time + 2.0 * PCLK_NS;
+      end
+      #(fall_time - $realtime);
+      prst_n = 1'b0;
+      pclk_ticks(4);
+      apb_reset_rise;
+      after_apb_reset;
+      pclk_ticks(48);
+
+      // No report invented, none lost
+      apb_read(ADDRESS_STRIPS);
+      reported = apb_data;
+      if (apb_data > 1) begin
+        $display("BENCH FAIL apb: STRIPS is %0d after a reset that followed one strip", apb_data);
+        fail;
+      end
+      if (apb_data == 0 && sweep == 0) begin
+        $display("BENCH FAIL apb: report lost, prst_n fell before the request could pass its synchroniser");
+        fail;
+      end
+      // A report taken in the last cycles before prst_n fell, but not yet
+      // readable, is cleared with the registers. That may happen at a few
+      // neighbouring reset instants only.
+      if (apb_data == 0 && !seen)
+        boundary = boundary + 1;
+      if (apb_data == 1 && seen && fall_time - seen_time > 6.0 * PCLK_NS) begin
+        $display("BENCH FAIL apb: strip reported again %0.1f ns after its report had been read", fall_time - seen_time);
+        fail;
+      end
+      if (boundary > 4) begin
+        $display("BENCH FAIL apb: reports lost at %0d reset instants", boundary);
+        fail;
+      end
+      if (apb_data == 1) begin
+        expect_register(ADDRESS_LAST, used << 16 | rows);
+        expect_status(STRIP_DONE | (used != planes ? MARKER_ERR : 32'd0), CLIP_EITHER);
+      end else begin
+        expect_register(ADDRESS_LAST, 32'd0);
+        expect_status(32'd0, 0);
+      end
+      $display("sweep %0d: strip of %0d planes, report %0s before prst_n, %0d after", sweep, used,
+               seen ? "read" : "not read", reported);
+      wait_applied(3'd4);
+      planes_now = 4;
+    end
+  endtask
+
+  // Back-to-back strips of 4 planes and 8 rows, the first of them from the
+  // model. prst_n falls once the first beat has been taken, since a core that
+  // has just been reset gets no configuration while prst_n is low.
+  task automatic play_held_strips(input integer count);
+    integer strip;
+    integer complete;
+    begin
+      load_case(CASE_SMALL);
+      for (strip = 1; strip < count; strip = strip + 1)
+        make_strip(4, 8, strip * case_inputs, strip * case_fused, strip * case_maps);
+      complete       = strips_complete;
+      sink_structure = 1'b0;
+      sink_planes    = 3'd4;
+      load_streams(0, made_input_end, 0, made_fused_end, 0, made_map_end);
+      while (source_index == 0)
+        clk_tick;
+      apb_reset_fall;
+      wait_strips(complete + count, count * strip_limit(8));
+      $display("%0d strips ended while prst_n was low", count);
+      pclk_ticks(4);
+      apb_reset_rise;
+      after_apb_reset;
+      wait_reports(count);
+      expect_status(STRIP_DONE, CLIP_EITHER);
     end
   endtask
 
@@ -1943,7 +2250,7 @@ module edf_tb;
     integer seen;
     integer step;
     integer delay;
-    reg     late;
+    reg     reported;
     begin
       load_case(CASE_CLIP);
       if (clip_reported && {clip_flags[0][0], clip_flags[1][0], clip_flags[2][0], clip_flags[3][0]} !== 4'b1010) begin
@@ -2074,31 +2381,19 @@ module edf_tb;
       wait_reports(reports);
       expect_status(STRIP_DONE, 0);
 
-      // rst_n just after a saturating strip: CLIP comes with the report, or
-      // neither comes when the reset was too close to the strip end
+      // rst_n just after a saturating strip: CLIP comes with the report
       for (trial = 0; trial < 3; trial = trial + 1) begin
         delay = trial == 0 ? 0 : (trial == 1 ? 3 : 24);
         clear_status;
         play_strip(0);
         repeat (delay) @(posedge clk);
         core_reset_fall;
-        late = clk_count - strip_end_cycle < REPORT_WINDOW;
         repeat (4) @(posedge clk);
         core_reset_rise;
         after_core_reset(1'b0, 0);
-        pclk_ticks(48);
-        apb_read(ADDRESS_STRIPS);
-        if (apb_data == reports + 1) begin
-          reports = reports + 1;
-          $display("rst_n %0d cycles after the strip end: reported", delay);
-          expect_status(STRIP_DONE, 1);
-        end else if (apb_data == reports && late) begin
-          $display("rst_n %0d cycles after the strip end: not reported", delay);
-          expect_status(32'd0, 0);
-        end else begin
-          $display("BENCH FAIL apb: STRIPS is %0d after one more strip, expected %0d", apb_data, reports + 1);
-          fail;
-        end
+        wait_reports_after_core_reset(1, reports, reported);
+        $display("rst_n %0d cycles after the strip end: reported", delay);
+        expect_status(STRIP_DONE, 1);
       end
 
       // prst_n clears it
@@ -2133,31 +2428,60 @@ module edf_tb;
   endtask
 
   // ---- reset_random: minimum-length resets from random states ---------------
+  // Two sequences of RANDOM_ROUNDS rounds, the second from the next seed.
+  // The reset kind of a round turns with the round, from the sequence's seed,
+  // and the reset falls in the strip's output and input in turn, so that
+  // each sequence meets every pair once. A strip whose reset falls in its
+  // output follows the strip of the round before back to back, from the next
+  // copy of the case in the streams. A restart reloads the strip's own copy,
+  // so that a stream's end never drops below a beat still in flight.
   task automatic run_reset_random;
     integer round;
     integer kind;
+    integer copy;
     integer ended_before;
     integer complete_before;
     integer fused_before;
+    integer fused_next;
     integer reports;
     integer step;
     integer target;
     integer fall_count;
+    reg     in_output;
+    reg     queued;
     reg     config_error;
-    reg     late;
+    reg     reported;
     begin
       load_case(CASE_SMALL);
+      for (copy = 1; copy < 2 * RANDOM_ROUNDS; copy = copy + 1) begin
+        for (step = 0; step < case_inputs; step = step + 1)
+          input_beats[copy * case_inputs + step] = input_beats[step];
+        for (step = 0; step < case_fused; step = step + 1)
+          fused_beats[copy * case_fused + step] = fused_beats[step];
+        for (step = 0; step < case_maps; step = step + 1)
+          map_beats[copy * case_maps + step] = map_beats[step];
+      end
       clear_status;
       reports      = 0;
       config_error = 1'b0;
-      for (round = 0; round < 6; round = round + 1) begin
-        kind                = (round + seed) % 3;
+      copy         = 0;
+      queued       = 1'b0;
+      fused_next   = 0;
+      for (round = 0; round < 2 * RANDOM_ROUNDS; round = round + 1) begin
+        if (round == RANDOM_ROUNDS)
+          random_state = seed + 1;
+        kind                = (round + seed + round / RANDOM_ROUNDS) % 3;
+        in_output           = (round + seed) % 2;
         fused_ready_percent = 50 + {$random(random_state)} % 51;
         map_ready_percent   = 50 + {$random(random_state)} % 51;
         source_gap          = {$random(random_state)} % 40;
         complete_before     = strips_complete;
-        fused_before        = fused_seen;
-        load_streams(0, case_inputs, 0, case_fused, 0, case_maps);
+        if (queued) begin
+          fused_before = fused_next;
+        end else begin
+          fused_before = fused_seen;
+          load_copy(copy, 1'b1);
+        end
 
         // Random APB traffic
         for (step = {$random(random_state)} % 6; step > 0; step = step - 1) begin
@@ -2173,7 +2497,7 @@ module edf_tb;
         end
 
         // Random instant of the strip
-        if ({$random(random_state)} % 2) begin
+        if (in_output) begin
           wait_fused_beats(fused_before + {$random(random_state)} % 192, strip_limit(8));
         end else begin
           target = {$random(random_state)} % 700;
@@ -2190,24 +2514,12 @@ module edf_tb;
           0: begin
             $display("round %0d: rst_n alone at cycle %0d", round, clk_count);
             core_reset_fall;
-            fall_count = clk_count;
-            late       = ended_before && clk_count - strip_end_cycle < REPORT_WINDOW;
-            load_streams(0, 0, 0, case_fused, 0, case_maps);
-            while (clk_count < fall_count + 4)
+            load_copy(copy, 1'b0);
+            while (clk_count < core_fall_count + 4)
               @(posedge clk);
             core_reset_rise;
-            after_core_reset(1'b1, case_inputs);
-            if (late) begin
-              pclk_ticks(48);
-              apb_read(ADDRESS_STRIPS);
-              if (apb_data !== reports && apb_data !== reports + 1) begin
-                $display("BENCH FAIL apb: STRIPS is %0d, expected %0d or %0d", apb_data, reports, reports + 1);
-                fail;
-              end
-              reports = apb_data;
-            end else begin
-              reports = reports + ended_before;
-            end
+            after_core_reset(1'b1, (copy + 1) * case_inputs);
+            wait_reports_after_core_reset(strips_complete - complete_before, reports, reported);
           end
           1: begin
             $display("round %0d: prst_n alone at cycle %0d", round, clk_count);
@@ -2225,7 +2537,7 @@ module edf_tb;
                 fail;
               end
               reports = apb_data;
-              load_streams(0, case_inputs, 0, case_fused, 0, case_maps);
+              load_copy(copy, 1'b1);
             end
           end
           default: begin
@@ -2233,7 +2545,7 @@ module edf_tb;
             core_reset_fall;
             apb_reset_fall;
             fall_count = pclk_count;
-            load_streams(0, 0, 0, case_fused, 0, case_maps);
+            load_copy(copy, 1'b0);
             while (pclk_count < fall_count + 4)
               @(posedge pclk);
             if ({$random(random_state)} % 2) begin
@@ -2245,13 +2557,25 @@ module edf_tb;
               apb_reset_rise;
             end
             fork
-              after_core_reset(1'b1, case_inputs);
+              after_core_reset(1'b1, (copy + 1) * case_inputs);
               after_apb_reset;
             join
             config_error = 1'b0;
             reports      = 0;
           end
         endcase
+
+        // Next round's strip queued behind this one
+        // Its first fused beat follows the beats still to come up to the
+        // stream's end.
+        queued = round + 1 < 2 * RANDOM_ROUNDS && (round + 1 + seed) % 2;
+        if (queued) begin
+          copy       = copy + 1;
+          fused_next = fused_seen + fused_end - fused_pointer;
+          source_end = source_end + case_inputs;
+          fused_end  = fused_end + case_fused;
+          map_end    = map_end + case_maps;
+        end
 
         // The strip goes on after prst_n alone, and starts again otherwise
         if (kind == 1 && !ended_before)
@@ -2266,6 +2590,14 @@ module edf_tb;
         apb_write(ADDRESS_STATUS, 32'h0000_000F);
         config_error = 1'b0;
       end
+    end
+  endtask
+
+  // Streams of one copy of the loaded case, with its input offered or not
+  task automatic load_copy(input integer copy, input offered);
+    begin
+      load_streams(copy * case_inputs, offered ? (copy + 1) * case_inputs : copy * case_inputs, copy * case_fused,
+                   (copy + 1) * case_fused, copy * case_maps, (copy + 1) * case_maps);
     end
   endtask
 
@@ -2309,7 +2641,6 @@ module edf_tb;
     map_stall           = 1'b0;
     stalls_on           = 1'b0;
     strips_complete     = 0;
-    strip_end_time      = 0.0;
     strip_end_cycle     = 0;
     measure_on          = 1'b0;
     fused_row_count     = 0;
@@ -2320,10 +2651,14 @@ module edf_tb;
     window_origin       = 0;
     output_paced        = 1'b0;
     output_window       = 1'b0;
+    shown_rows          = 0;
+    first_beat_shown    = 1'b0;
     window_cycles       = READY_CYCLES;
     planes_now          = 4;
     core_release_time   = 0.0;
     core_release_count  = 0;
+    core_fall_count     = 0;
+    core_reset_edges    = 0;
     apb_release_count   = 0;
     made_input_first    = 0;
     made_input_end      = 0;

@@ -8,7 +8,7 @@ module edf_tb_sink #(
   parameter ENTRY_BITS = 0
 ) (
   input  wire                 clk,
-  input  wire                 reset_n,
+  input  wire                 clearing,
   input  wire                 armed,
   input  wire [31:0]          seed,
   input  wire [6:0]           ready_percent,
@@ -76,27 +76,22 @@ module edf_tb_sink #(
   end
 
   // Sample at the falling edge
+  // Beats are compared also while rst_n is low, up to the edge at which the
+  // core is cleared. A load takes effect after the beat of the same edge, so
+  // that a beat taken just after rst_n falls is compared with its own stream.
   always @(negedge clk) begin
-    if (armed && !reset_n && valid) begin
-      $display("BENCH FAIL %m at %0.1f ns: valid is 1 while rst_n is low", $realtime);
-      $finish;
-    end
-
-    if (load) begin
-      pointer  = load_pointer;
-      position = 16'd0;
-      pending  = 1'b0;
-    end else if (!reset_n || !armed) begin
+    if (!armed) begin
       pending = 1'b0;
     end else begin
 
       // Sender rules
-      if (pending && !valid) begin
+      // A waiting beat is lost when the core is cleared.
+      if (pending && !valid && !clearing) begin
         $display("BENCH FAIL %m at %0.1f ns: valid fell before the beat was taken (beat %0d)", $realtime,
                  beats);
         $finish;
       end
-      if (pending && word != held) begin
+      if (pending && valid && word != held) begin
         $display("BENCH FAIL %m at %0.1f ns: beat changed while stalled (beat %0d): %h then %h", $realtime,
                  beats, held, word);
         $finish;
@@ -160,6 +155,12 @@ module edf_tb_sink #(
       end else begin
         pending = 1'b0;
       end
+    end
+
+    if (load) begin
+      pointer  = load_pointer;
+      position = 16'd0;
+      pending  = 1'b0;
     end
   end
 
