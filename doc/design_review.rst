@@ -346,6 +346,27 @@ gives what that work found against the specification, and its outcome.
      - Fixed. The lowpass stores the carry vectors without bit 0, the new functions are automatic, and the kept block is written per entry in a generate loop. Synthesis runs Yosys on one thread (``Makefile``).
      - The pass unit bench on a read_slang model of the pass (written by Yosys as the mutation check reads it): X in the writes to F0 and F1 before, UNIT PASS after; the bench of mutants builds and passes with no mutant on (mutants-rtl-timing-9); synth-frame-5.
 
+   * - F19
+     - high
+     - The work decision of cycle 190 read room flags registered from the counts of cycle 189, so a fused or map beat taken in cycle 189 was not seen. A map consumer within the interface's limit (``map_ready`` high for the 6 beats of a map row before the next is due) lost a frame, and an output stall ending in cycle 189 cost 192 cycles to every later row.
+     - Fixed. ``output_room`` and ``map_room`` are registered from the counts after the cycle's writes and transfers.
+     - Bench run ``backpressure``: fused row 7 in cycle 15 of frame F+38 with ``map_ready`` low until cycle 185 of F+37, and frame F+36 working after an ``out_ready`` stall that ends in cycle 188; it failed on the RTL before the fix.
+   * - F20
+     - high
+     - Strip ends were gathered behind a crossing report in a 4-bit count that stopped at 15, so ``STRIPS`` lost every strip beyond 16 that ended while ``prst_n`` was low.
+     - Fixed. The gathered and held counts and the report's count are 16 bits and wrap with ``STRIPS``, and a flag beside the count sends a report also when it has wrapped to 0.
+     - Bench run ``apb_reset``: ``STRIPS`` reads 17 after 17 strips that ended under ``prst_n``; it read 16 before the fix.
+   * - F21
+     - high
+     - ``rst_n`` cleared ``strip_done`` asynchronously, while the report sender, which ``rst_n`` alone does not clear, sampled it into its count, rows and planes. A clear in a setup window could leave each bit of the count old or new, losing a gathered strip or reporting one that never ended.
+     - Fixed. The core's reset synchroniser asserts at a ``clk`` edge too, so no core register changes between edges, and the three handshake ports fall with the core (review rows R1 to R15). ``test_mode`` still bypasses it.
+     - ``scripts/crossing.sh``, a four-state model of ``edf_control`` in which a register that a reset changes between edges reads X until its next edge, with ``rst_n`` swept over a report: report request unknown before the fix, pass after. Bench run ``core_reset``: a strip whose last fused beat is taken at the first ``clk`` edge after ``rst_n`` falls is reported, and ``out_valid`` holds a waiting beat until the core is cleared.
+   * - F22
+     - high
+     - The shadow load enable was combinational, so the reset skew of ``prst_n`` could open it while a transfer waited, and load the unreset shadow from a ``PLANES`` that the same reset was changing, just before the core captured it.
+     - Fixed. The load enable is a register that ``prst_n`` only clears.
+     - ``scripts/crossing.sh``, ``prst_n`` swept over a configuration transfer: the core's plane count unknown before the fix, 3 after.
+
 Review of a floorplan with the fused pair on the north edge
 ===========================================================
 
@@ -426,3 +447,99 @@ finding gives the run that settled it.
      - Not caused by the change. The placed cells (8.3 mm2) and macros (1.50 mm2) fill 68% of the 14.33 mm2 core, which the 46% rule would give for 5.09 mm2 of synthesised cells; placement grows the area or the outline lags the netlist.
      - Closed as a misreading. The 8.3 mm2 is the timer's design area, which holds the macros. The placed standard cells take 6.77 mm2: 5.09 mm2 synthesised (after synthesis buffers are removed), 0.90 mm2 more for 61,994 scan flops in place of plain ones, 0.49 mm2 of fanout trees, 0.26 mm2 of repair buffers and 0.05 mm2 of ties. With the macros they fill 57.7% of the core. The floorplan stage applies the 46% rule to the synthesised cells.
      - place-frame-24, cell area by kind from ``place.odb``.
+
+Review of the reset change for the crossings
+============================================
+
+Findings F19 to F22 below changed how ``rst_n`` clears the core and how the
+configuration shadow is loaded. The changed plan, in which ``rst_n`` first
+dropped the three handshake ports through a gate at once and cleared the
+core two ``clk`` edges later, was reviewed against the requirements by
+working cases through it before it was built. Its first two findings
+changed it: the gate is gone, and the ports fall with the rest of the core
+at the synchronised edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Finding
+     - Outcome
+     - Covered by
+   * - R1
+     - high
+     - A gate from the raw ``rst_n`` on ``in_ready``, ``out_valid`` and ``map_valid`` changes them anywhere in the cycle, so the neighbour can take a beat that the block's own handshake saw refused, and the ports are no longer registered at the boundary.
+     - Changed before building. No gate: the three ports fall at the edge at which the core is cleared, and the raw ``rst_n`` reaches only the synchroniser's first flop and the ``test_mode`` bypass.
+     - The bench's reset runs (``core_reset``, ``reset_random``); the crossings check.
+   * - R2
+     - high
+     - With the gate, the strip-end pulse and the strip's data would sample the raw reset through the handshake at one edge, over wires of different lengths, and a report could be torn.
+     - Closed with R1. The pulse and the data registers are fed only by core registers, which change only at ``clk`` edges.
+     - The four-state crossing run, ``rst_n`` swept over a report.
+   * - R3
+     - medium
+     - OpenSTA times recovery and removal at the release of the core reset but not the paths through the clear pins at its assertion, which now follow a ``clk`` edge like data.
+     - Open. The release check bounds the arrival of the same reset net at every clear pin within the cycle; the clear-to-output arcs and the paths behind them are not timed.
+     - Listed in ``signoff/pending`` (``core_reset_assertion``).
+   * - R4
+     - medium
+     - ``prst_n`` alone during a status report could leave a request that the APB side never acknowledges.
+     - Not a fault of the RTL. The APB side takes a report while its synchronised request is 1 and its acknowledge 0, and leaves reset with the acknowledge low, so a request raised or left high during the reset is taken after it. A report whose acknowledge was lost is delivered again, as the interface states.
+     - The bench's ``apb_reset`` and ``reset_random`` runs; the four-state crossing run.
+   * - R5
+     - medium
+     - ``prst_n`` falling at the edge of a shadow load can leave each shadow bit old or new.
+     - Accepted. A load cut by the reset is never sent, because the request that would carry it is cleared with the reset, and after the reset the APB side loads the shadow again before its next request.
+     - The four-state crossing run, ``prst_n`` swept over a configuration transfer.
+   * - R6
+     - low
+     - No reset clears the shadow, so after power-up it is unknown.
+     - No change. The shadow is loaded before the first request.
+     - ``scripts/four_state.sh``.
+   * - R7
+     - low
+     - The outcome of a ``CONFIG`` write while a transfer is pending is not stated.
+     - No change. A write always completes into ``PLANES``, and the continuous transfers carry it (interface, CONFIG).
+     - The bench's ``apb`` run.
+   * - R8
+     - medium
+     - The core is now cleared only on running ``clk`` edges.
+     - Stated in the interface: ``clk`` must run for 4 periods while ``rst_n`` is low.
+     - Document.
+   * - R9
+     - low
+     - The first synchroniser flop may resolve late, so the core is cleared at the second or third edge.
+     - Stated in the interface.
+     - Document.
+   * - R10
+     - low
+     - An overlap of the two resets shorter than the table's 4 ``pclk`` periods clears the report sender for a moment only.
+     - No change. The table gives the length for both together, and a shorter overlap is outside it.
+     - Document.
+   * - R11
+     - low
+     - The plan's sentence on the status word reads as if ``rst_n`` could clear it.
+     - The interface states that the report sender is cleared only while both resets are low.
+     - Document.
+   * - R12
+     - low
+     - A count wrapped to 0 needs its own flag, and the bench cannot reach 65,536 strips.
+     - The sender keeps ``gathered_any`` beside the count. The wrap itself is argued, not simulated.
+     - The bench's ``apb_reset`` run (17 strips under ``prst_n``).
+   * - R13
+     - low
+     - The port state after release is not tied to the release edge.
+     - The interface ties the ports to the core's clear and release edges and gives the time to ``in_ready``.
+     - Document.
+   * - R14
+     - low
+     - In ``test_mode`` the bypassed resets act directly, so they must be held high during scan shift.
+     - No change in the RTL. The scan-shift run holds both resets high while it shifts; the ``shift`` SDC does not state it.
+     - The scan-shift run (``tb/edf_scan_shift_tb.v``).
+   * - R15
+     - low
+     - Data registers loading in every cycle would need a reason to stand outside clock gating.
+     - Moot. The strip data registers keep their enable.
+     - None needed.

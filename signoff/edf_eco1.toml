@@ -98,7 +98,7 @@ reason = "scan flops and chains are inserted after placement"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "prst_n"]
-reason = "asynchronous resets, released through two-flop synchronisers in each domain"
+reason = "asynchronous resets, each taken through a two-flop synchroniser of its domain, prst_n for its release and rst_n for both edges"
 
 [[crossing]]
 scheme = "synchroniser"
