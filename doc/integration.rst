@@ -128,9 +128,12 @@ at every input, the clock pins included. Driven so, the clock pins' loads
 add 0.20 ns (``clk``) and 0.37 ns (``pclk``) ahead of the tree at the slow
 corner, so a stronger clock driver is advisable.
 
-The resets ``rst_n`` and ``prst_n`` are active low and asynchronous, and
-each is released inside the block through a two-flop synchroniser of its
-own clock. Both clocks must run while either reset is low. The minimum low
+The resets ``rst_n`` and ``prst_n`` are active low and asynchronous.
+``prst_n`` asserts at once and is released through a two-flop
+synchroniser of ``pclk``. ``rst_n`` is taken through a two-flop
+synchroniser of ``clk`` for both edges, so the core is cleared at the
+second or third ``clk`` edge after it falls. Both clocks must run while
+either reset is low. The minimum low
 times of the interface specification (section "Clocks and resets") are
 given in the following table.
 
