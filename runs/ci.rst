@@ -472,3 +472,11 @@ Yosys spent 375 s in its two ABC calls and 134 s in ``opt_expr``. The
 steps after synthesis depend on each other, so CI misses its aim of 20
 minutes by about 4 minutes even alone. The miss is listed in
 ``signoff/pending`` (``ci_time``).
+
+The rehearsal of commit 39ed643 (ci-frame-18), with the mended RTL, the
+ten-run bench and the crossing run, ran beside a 12-thread detailed route
+and passed in 1,670 s, or 27 min 50 s. Its check part gave the bench
+runs in 44 s, coverage of 99.62% of lines and 99.13% of branches, and 25
+of 30 mutants and 16 of 20 in control logic, with the same survivors as
+before the mends. The early sign-off passed sdc, constrained and
+exceptions, and the floorplan check found no miss.

@@ -289,3 +289,76 @@ either, went from 19,608 violations to 0. The ECO sessions now set both
 before ``global_route -start_incremental`` (``eco_start_incremental`` in
 ``flow/eco_lib.tcl``, commit 2bee8ac). The next ECO run shows whether its
 first iterations fall faster.
+
+Layout of the mended RTL (place-frame-26 to route-frame-4)
+==========================================================
+
+The RTL of commit 84cce94 was laid out again from synthesis
+(synth-frame-6: 232,690 cells) with the flow of commit cc7b68a, on 12
+threads. Two stages stopped on the way and were mended.
+
+* The place stage stopped on its unconstrained-endpoint check
+  (place-frame-25). The core reset synchroniser's first flop now samples
+  ``rst_n`` on its D pin, and OpenROAD counts a setup check whose arrival
+  has no clock as unconstrained, although the one-period bound from
+  ``rst_n`` times it. ``rst_n`` got an input delay of 0 on ``clk`` (commit
+  3987b0b), and the stage then met setup (place-frame-26: +0.020 ns).
+* The clock tree stage's setup repair printed no progress line for 37
+  minutes (cts-frame-15). Every stack sample of the process lay in the slew
+  estimate of the buffer removal move, which walks the timing graph for
+  each candidate. Without that move (commit cc7b68a) the two rounds took
+  -3.851 ns to -0.356 ns in about 8 minutes (cts-frame-16).
+
+Global route then left 1,182 of overflow, against 324 for the RTL before
+the mends (groute-frame-12), and setup fell to -4.343 ns:
+
+.. code-block:: text
+
+   groute: overflow 1182, setup WNS -4.343 ns TNS -37.618 ns (slow), hold WNS -0.551 ns TNS -102.796 ns (fast), -0.923 ns (slow)
+
+   region        edges   overflow     nets
+   core            954       1182        -
+   P0                0          0      336
+
+Of the overflow, 617 lies in one 400 um window south of F1 (x 2800 to
+3200 um, y 2000 to 2400 um), none at the channel mouths. The worst setup
+paths end at clock gate enables. Each is driven by a single-strength gate
+(``sg13g2_nor3_1``, ``sg13g2_nor2_1``) over a routed wire of up to
+0.285 pF, at a slew of 5.5 ns, to a clock gate placed 467 um from its
+enable logic:
+
+.. code-block:: text
+
+     1    0.285    5.467    4.072   16.834 ^ _816614_/Y (sg13g2_nor3_1)
+                   5.494    0.337   17.171 ^ _829344_/GATE (sg13g2_slgcp_1)
+                                    -4.343   slack (VIOLATED)
+
+No repair runs between the clock tree and detailed route, so these
+drivers reach the routed database as they are. Detailed route was started
+nonetheless, so that the mended RTL would have a routed database in the
+time left. The overflow and the enables are the next work at global
+route: a repair of slew and capacitance on the global route's parasitics,
+and the density of the window south of F1.
+
+Detailed route (route-frame-4) took 2 h 2 min on 12 threads and up to
+22.8 GB. Its violations fell from 129,773 after the first iteration to
+365 after the fourth, where route-frame-3 had 275, and then stood between
+69 and 104 until the 20th. The antenna round took 540 nets to 28, and its
+reroute ended at 91:
+
+.. code-block:: text
+
+   route: 1 antenna rounds, 0 nets without wires, 91 router violations
+
+     36  srcs: net:fanout_tree_net_16400 net:VDD
+     22  srcs: net:fanout_tree_net_16400 net:VSS
+     15  srcs: net:clknet_9_511_0_clk_regs net:VDD
+      9  srcs: net:clknet_9_511_0_clk_regs net:VSS
+      6  srcs: net:clknet_9_511_0_clk_regs inst:u_plane3.u_mem_b.u_macro
+      3  srcs: net:fanout_tree_net_16400 inst:u_plane3.u_mem_a.u_macro
+
+All 91 are Metal4 shorts and spacing faults (two on Metal5) of those two
+nets at x 4706 um, over plane 3's macros in the east column. Two nets are
+a task for the ECO stage's reroute, which was not run.
+
+@@FINAL@@
