@@ -361,4 +361,20 @@ All 91 are Metal4 shorts and spacing faults (two on Metal5) of those two
 nets at x 4706 um, over plane 3's macros in the east column. Two nets are
 a task for the ECO stage's reroute, which was not run.
 
-@@FINAL@@
+The final stage ran on route-frame-4's database without the ECO stage
+(final-frame-3, 12 threads, 10 minutes), as for final-frame-2:
+
+.. code-block:: text
+
+   final: setup WNS -4.279 ns TNS -794.664 ns (slow), hold WNS -0.342 ns TNS -78.272 ns (fast), -0.770 ns (slow), cell area 9019121 um2
+
+     1    0.293    4.358    3.262   17.702 ^ _445703_/Y (sg13g2_o21ai_1)
+                   4.382    0.283   17.985 ^ wire406/A (sg13g2_buf_4)
+                   0.219    0.005   19.028 ^ u_pass.pass_push_data_b[26]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                    -4.279   slack (VIOLATED)
+
+Hold is as on final-frame-2 (-0.339 ns fast, -0.784 ns slow), but setup is
+2.3 ns worse. The worst paths end at a routed wire of about 0.29 pF behind
+a single-strength gate, the same fault as the clock gate enables at
+global route. Setup, hold, slew and antennas are the ECO stage's work,
+whose reroute did not converge on final-frame-2's database (eco-frame-1).

@@ -15,34 +15,39 @@ was rebuilt to a fixed frame of 192 cycles, in which every unit does one
 strip row's share of its work at a steady rate (specification, section
 Architecture). It meets the throughput in the bench, 192 cycles a
 four-plane strip row at `LANES` = 2, bit-exact against the model, but it
-synthesises to 233,988 cells against the specification's ceiling of 64,000.
-Five rounds of timing work registered the units' decisions ahead and
-split their long arithmetic, and the placed netlist meets the gate of
--0.42 ns (place-frame-23: +0.016 ns). Its mutant draw catches 25 of 30
-against 26; by analysis none of the five survivors can change an output,
-three of them shown by simulation counters only (review row F15).
+synthesises to 232,690 cells against the specification's ceiling of 64,000.
 
-The fused macros F0 and F1 now stand side by side at the top of the hub,
-both facing it, so that no logic stands on a fused macro's far side
-(review rows G1 to G11). On the centre-column floorplan, F1's 784 um left
-no vertical track below Metal5, global route overflowed by 4,280 around
-it and detailed route was stopped with 884 violations there. With the
-pair at the top, global route after the clock tree leaves 324, none at the
-pair (groute-frame-12), and detailed route ends with no violation
-(route-frame-3). The reworked RTL thus has its first final database and
-GDS (final-frame-2, commit 97a176d), made without the ECO stage. Its
-extracted setup stands at -1.987 ns and its hold at -0.339 ns (fast). Its sign-off
-run (signoff-frame-5) is given below. On it the DRC deck finds no marker,
-LVS finds no open, short or port fault (decks-frame-1), and gate-level
-simulation of both netlists passes (gatesim-frame-2). The ECO stage, now with setup
-repair, was started on its routed database (eco-frame-1) but stopped in
-its first reroute, whose violations fell only to 15,076 in four
-iterations; the ECO sessions now take over the route stage's layer
-adjustments, the likely cause, for the next run.
+Four RTL defects were mended in commit 84cce94 (`runs/rtl_mends.rst`): the
+work decision now takes the buffer room after the cycle's transfers, the
+strip count of reports gathered during an APB reset is 16 bits, the core
+reset asserts at a `clk` edge through its synchroniser, so that `rst_n`
+cannot tear a waiting report, and the configuration shadow's load enable
+is a register that `prst_n` only clears. Each has a test that fails before
+the mend, in the bench or in the four-state crossing run
+`scripts/crossing.sh`. The core synchroniser samples `rst_n` as data now,
+so `rst_n` has a `clk` input delay under its one-period bound.
 
-![Routed layout by unit](runs/final_frame2.png)
+The mended RTL has been laid out again from synthesis (synth-frame-6,
+flow of commit cc7b68a). It places with setup met (place-frame-26:
++0.020 ns) and reaches -0.356 ns after the clock tree (cts-frame-16), but
+global route leaves 1,182 of overflow, 617 of it in one window south of
+F1, and -4.343 ns of setup on clock gate enables that single-strength
+gates drive over long routed wires (groute-frame-13). Detailed route was
+started nonetheless and ends with 91 violations, all on two nets that
+short the supply straps over plane 3's macros, and 28 nets over the
+antenna ratio (route-frame-4). Its final database, made without the ECO
+stage (final-frame-3), stands at -4.279 ns of extracted setup, worst on
+single-strength gates that drive routed wires of about 0.29 pF, and
+-0.342 ns of hold (fast). Part of its sign-off ran group by group
+(signoff-frame-6, below). DRC, LVS, the routing and RTL checks and the
+gate-level simulation ran only on final-frame-2 (commit 97a176d), whose
+RTL predates the mends: there the DRC deck found no marker, LVS no open,
+short or port fault (decks-frame-1), and gate-level simulation of both
+netlists passed (gatesim-frame-2).
 
-*Final database of main's netlist (run final-frame-2): plane macros in the
+![Routed layout by unit](runs/final_frame3.png)
+
+*Final database of main's netlist (run final-frame-3): plane macros in the
 west and east columns, fused macros F0 and F1 side by side at the top of
 the hub, cells coloured by unit, and grey for the buffers and ties, which
 carry no unit name. Fill is not drawn. Made by `scripts/layout_picture.py
@@ -50,11 +55,15 @@ carry no unit name. Fill is not drawn. Made by `scripts/layout_picture.py
 
 ## Targets and results
 
-The RTL of main is that of the fifth timing round (commit dcb8b17), with
-the bench of commit ec23a62. Its synthesis figures come from synth-frame-5,
-its layout from the flow of commit 97a176d (place-frame-23, cts-frame-14,
-groute-frame-12, route-frame-3 and final-frame-2, `runs/route_frame.rst`),
-and its sign-off figures from signoff-frame-5, run group by group on
+The RTL of main is that of commit 84cce94 (the fifth timing round with
+the four mends of `runs/rtl_mends.rst`), with the bench of commit 042407c.
+Its synthesis figures come from synth-frame-6, its bench, coverage and
+mutant figures from ci-frame-18, and its own layout from the flow of
+commit cc7b68a (place-frame-26, cts-frame-16, groute-frame-13 and
+route-frame-4, `runs/route_frame.rst`). The layout and sign-off figures
+of the last final database are those of the RTL before the mends: the
+flow of commit 97a176d (place-frame-23, cts-frame-14, groute-frame-12,
+route-frame-3 and final-frame-2) and signoff-frame-5, run group by group on
 final-frame-2 from commit b725487 with the locked limits compared
 (`runs/signoff_frame.rst`), with its gate-level simulation and project
 group from commit cc270f5 (gatesim-frame-2, project-frame-1). The
@@ -68,23 +77,23 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the model | bit-exact | 11 of 11 bench runs pass; the same runs from three random starts and from all ones pass on the synthesised netlist and on final-frame-2's final netlist | mutants-rtl-timing-9, gatesim-frame-2 | met |
+| Function against the model | bit-exact | 10 of 10 bench runs pass on the mended RTL, with the room and strip-count cases that fail on the RTL before the mends; before the mends the same runs from three random starts and from all ones passed on the synthesised netlist and on final-frame-2's final netlist | bench-mends-1, ci-frame-18, gatesim-frame-2 | met on the RTL; gate-level runs not repeated on the mended RTL |
 | Throughput, four-plane strip row | 384 / LANES = 192 cycles | 192 cycles (`row_cycles`); 192 with 12-cycle source pauses and a consumer ready 120 of 192 cycles; strip gap 0; the sign-off goal `strip_row_lane_cycles` reads 384 with `LANES` = 2 and passes | mutants-rtl-timing-9, ci-frame-11, project-frame-1 | met |
 | LANES | 2 to 4 | 2 | mutants-rtl-timing-9 | met |
-| Coverage | 90% of lines and branches | 99.61% and 99.12%, no exclusion | mutants-rtl-timing-9 | met |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 and 16 of 20; 27 of 30 and 19 of 20 for the RTL before the timing work | signoff-frame-5, ci-frame-14, mutants-rtl-timing-9 | open (listed, review row F15) |
+| Coverage | 90% of lines and branches | 99.62% and 99.13%, no exclusion | ci-frame-18 | met |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 and 16 of 20 on the mended RTL, with the same five survivors as before the mends; 27 of 30 and 19 of 20 for the RTL before the timing work | ci-frame-18, mutants-rtl-timing-9 | open (listed, review row F15) |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
-| Standard cells | 32,000 planned, 64,000 ceiling | 233,988 (61,994 flip-flops); 214,904 before the timing work | synth-frame-5, synth-frame-3 | open (3.7 times the ceiling) |
+| Standard cells | 32,000 planned, 64,000 ceiling | 232,690 (62,019 flip-flops); 214,904 before the timing work | synth-frame-6, synth-frame-3 | open (3.6 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4788.00 x 2993.76 um, die 4807.20 x 3016.44 um, derived, not frozen | place-frame-23 | open (no freeze) |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses with the macro ties grouped along the pin edge (place-frame-24); on the routed database of 97a176d 1 miss, 8 of 462 cells at the fused macro pins over 100 um away, all of them ties whose pins were then grouped by name; 61,994 of 61,994 scan flops in 8 chains, and the scan-shift run passes on the final netlist | place-frame-24, final-frame-2 | met in the flow; the routed database predates the tie fix |
-| Constraints | `signoff run --early` | sdc, constrained, exceptions pass | ci-frame-11 | met |
-| Placed setup, slow corner | -0.42 ns at the placed trial | +0.016 ns (0 failing endpoints) after two setup repair rounds with the clock gates' clock pins 1.2 ns early | place-frame-23 | met |
+| Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
+| Placed setup, slow corner | -0.42 ns at the placed trial | +0.020 ns (0 failing endpoints) on the mended RTL; +0.016 ns before the mends | place-frame-26, place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
-| Global and detailed route | no overflow, no violation | global route after the tree 324 (none at the fused pair or the mouths; 4,280 on the centre-column floorplan); detailed route 0 violations after seven iterations and after the antenna round's reroute (884 left after 19 iterations on the centre-column floorplan) | groute-frame-12, route-frame-3, groute-frame-11, route-frame-2 | met in the flow; the sign-off rule item undecided |
-| Timing, IR, DRC, LVS, antennas | as locked | final-frame-2, without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check has no result (its third start, alone, still running after 62 minutes at the stop); the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
-| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Neither ECO has run on the reworked RTL's routed database | eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing | handoff-3 | views met; timing open |
-| CI time | under 25 minutes | 22 min 57 s on a fresh clone of ad876fd with an empty HOME, beside an ECO stage; 26 min 36 s for e9e796d beside the sign-off RTL check; 22 min 28 s for d338d82 | ci-frame-15, ci-frame-16, ci-frame-14 | open (one rehearsal over, beside another job) |
+| Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182, 617 of it in one window south of F1, none at the mouths; detailed route 91 violations after 20 iterations and the antenna round's reroute, all Metal4 shorts and spacing of two nets with the supply straps over plane 3's macros, and 28 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-13, route-frame-4, groute-frame-12, route-frame-3 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | not run on the mended RTL, whose global route leaves -4.343 ns at clock gate enables (groute-frame-13). final-frame-2 (RTL before the mends), without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check has no result (its third start, alone, still running after 62 minutes at the stop); the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
+| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-1), but neither ECO has run on a routed database of the reworked RTL, and the crossings check of ECO 2, with `held_clip` now listed, has not run | eco-synth-frame-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing. The figures of `doc/integration.rst` (outline, pins, clock arrivals, straps, IR share, model against flat timing) are still those of final-5, the sequential RTL | handoff-3 | open |
+| CI time | 20 minutes | 27 min 50 s for 39ed643 on a fresh clone with an empty HOME, beside a 12-thread detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-18, ci-frame-17 | open (`ci_time`) |
 
 ## Closed and open
 
@@ -92,22 +101,35 @@ Closed: the specification of the frame (slot tables of every macro, memory
 map, 5-cycle held path, register budget, strip gap and latency) with its
 cycle-by-cycle check `model/schedule.py`; two reviews of it
 (`doc/design_review.rst`, rows S1 to S5 and V1 to V9), the findings on its
-RTL (F1 to F18) and the review of the floorplan change (G1 to G11, all
+RTL (F1 to F22), the review of the reset change for the crossings (R1 to
+R15, all settled but R3, which `signoff/pending` lists) and the review of
+the floorplan change (G1 to G11, all
 settled but the IR drop of G8, which the sign-off IR check covers); the
 RTL of every unit to that schedule, with unit benches in `tb/unit/`; the
-bench and coverage; the placement gate of -0.42 ns (place-frame-23); the
+bench and coverage; the four RTL mends of commit 84cce94, each with a
+test that fails before it (`runs/rtl_mends.rst`); the placement gate of -0.42 ns (place-frame-23); the
 throughput goal `strip_row_lane_cycles` at 384 with `LANES` = 2 in a
 sign-off run (signoff-frame-4); routing of the reworked RTL with no
 violation (route-frame-3) and its first GDS (final-frame-2); both late
 changes as patches in `eco/` with their bench cases, and the ECO stage
 scripts, which give equivalent revisions on the routed database of the
 sequential RTL and, for ECO 1, on that of the frame RTL; the hand-off
-views, read back on the frame database too, and `doc/integration.rst`;
-CI through global placement.
+views, read back on the frame database too; CI through global placement.
 
 Open, in `signoff/pending` or below:
 
-* Timing of the routed database (rows F8 and F17). final-frame-2 was made
+* Layout of the mended RTL. Global route leaves 1,182 of overflow, 617 of
+  it in one window south of F1, and -4.343 ns of setup on clock gate
+  enables driven by single-strength gates over routed wires of up to
+  0.285 pF, because no repair runs between the clock tree and detailed
+  route (groute-frame-13). A slew and capacitance repair on the global
+  route's parasitics, and the density of that window, are the next
+  changes at global route. Detailed route ends with 91 violations, Metal4 shorts
+  and spacing of `fanout_tree_net_16400` and `clknet_9_511_0_clk_regs`
+  with VDD and VSS over plane 3's macros, and 28 nets over the antenna
+  ratio (route-frame-4). They are for the ECO stage's reroute.
+* Timing of the routed database (rows F8 and F17), on final-frame-2, whose
+  RTL predates the mends. final-frame-2 was made
   without the ECO stage, so that its sign-off run could start the same
   day. Setup misses by 1.987 ns at the slow corner only (844 endpoints),
   on single-strength gates that drive routed wires at slews up to 1.5 ns,
@@ -137,8 +159,9 @@ Open, in `signoff/pending` or below:
   terms of the pass that need a queue occupancy or spacing the schedule
   never reaches, these three shown by simulation counters only. The miss
   is listed in `signoff/pending`, and neither the design nor the draw was
-  changed for it. The bench runs take 50 to 65 s in all, over the 40 s
-  that the command asks of a bench.
+  changed for it. The ten bench runs take 41 s in all (bench-mends-1),
+  over the 40 s that the command asks of a bench, because the reset runs
+  play one strip for each reset instant of their sweeps.
 * Sign-off checks not run on final-frame-2 (signoff-frame-5): the RTL
   check, which the out-of-memory killer ended twice beside other groups
   and whose third start, alone, was still running after 62 minutes when
@@ -173,8 +196,22 @@ Open, in `signoff/pending` or below:
   killer (eco2-frame-2), so its configuration keeps final-5's except list
   until a finished log gives the generated one, and its earlier run
   (eco2-frame-1, old patch step) was not equivalent. Neither ECO has run on
-  the reworked RTL's routed database, for which both patched syntheses
-  are built (`runs/eco_revisions.rst`).
+  a routed database of the reworked RTL. Both patches apply to the
+  mended RTL, whose patched syntheses are built (eco-synth-frame-1). The
+  crossings check of ECO 2, whose configuration now lists `held_clip`
+  with the other held status words, has not run yet
+  (`runs/eco_revisions.rst`).
+* Integration notes. The outline, pin extents, clock arrivals and pin
+  loads, supply straps, IR share and the comparison of the model with
+  flat timing in `doc/integration.rst` are those of final-5, the
+  sequential RTL's database. They are to be written again from the
+  database that is handed off, with its run.
+* CI time (`ci_time`). The aim is 20 minutes. A fresh clone of 7dacf2c
+  took 24 min 12 s with the machine otherwise nearly idle (ci-frame-17),
+  and one of 39ed643 27 min 50 s beside a detailed route (ci-frame-18).
+  Synthesis on one Yosys thread takes 14.5 minutes of it, and global
+  placement and the early sign-off follow it one after the other
+  (`runs/ci.rst`).
 * Repeated code. `duplicates` finds 162 pairs of places in the reworked
   RTL that share six or more lines, most of them of the same shape only,
   among them 44 lines common to the word backlog and the write queue.
@@ -188,22 +225,23 @@ Open, in `signoff/pending` or below:
 
 | Command | What it does |
 |---|---|
-| `make check` | schedule check, `signoff run --only lock,design,bench,coverage,mutants`, four-state run |
+| `make check` | schedule check, `signoff run --only lock,design,bench,coverage,mutants`, four-state run, four-state crossing run (`scripts/crossing.sh`) |
 | `make place` | synthesis, floorplan, scan, power grid, full placement and the floorplan check |
 | `make global-place` | the same, stopped after global placement and the scan chains |
 | `make ci` | the test command of CI: `make check` beside `make global-place`, then the floorplan check beside `signoff run --early` on the globally placed database |
 | `make gds` | clock tree, global and detailed route, ECO repair, fill, final views and GDS |
 | `make eco1`, `make eco2` | the two late changes as ECO stages on the routed database of the revision before (`flow/eco1.tcl`, `flow/eco2.tcl`), with the patched RTL of `eco/`; a new base database needs the frozen except list written again from the stage's log (`python3 scripts/frozen_except.py eco1 RUN build/edf_eco1/eco.log > signoff/edf_eco1.frozen.toml`) |
 | `make handoff` | GDS, netlist, abstract LEF, Liberty and SPEF per corner, SDC per mode, each read back (`BUILD=build/edf_eco2` for the ECO revision) |
-| `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state run, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
+| `make signoff` | everything above, the full `signoff run`, the scan-shift simulation, the four-state and crossing runs, the floorplan check on the final database, and the sign-off runs of both ECO revisions |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). Its last rehearsals took 23 and 27 min on six threads beside other jobs
-(`runs/ci.rst`); synthesis, on one Yosys thread, is about 14 minutes of
-that. `make signoff` rebuilds
-every result to GDS and runs outside CI. For the reworked RTL, placement
-took 14 minutes on 6 threads, the clock tree and global route 27 on 8,
-detailed route with its antenna round 1 h 57 min on 10, and the final
+it). It aims at 20 minutes and takes about 24 on six threads with the
+machine otherwise idle (ci-frame-17, `runs/ci.rst`), of which synthesis,
+on one Yosys thread, is about 14.5 minutes. `make signoff` rebuilds
+every result to GDS and runs outside CI. For the mended RTL, synthesis
+took 15 minutes, placement 15 and the clock tree 19 on 12 threads, and
+global route 12. Before the mends, detailed route with its antenna round
+took 1 h 57 min on 10 threads, and the final
 stage and GDS 8 minutes (`runs/route_frame.rst`). Each sign-off group
 holds about 14.5 GB in the command's own process, so the full run needs
 the machine's 47 GB for about two groups at a time.
