@@ -390,3 +390,75 @@ run ended with ``BENCH PASS``. The goals read the workload run's figures
 record check gives no verdict for a run split into groups, as before, and
 was not run.
 
+
+Mended RTL (signoff-frame-6)
+============================
+
+final-frame-3, the final database of the mended RTL without the ECO stage,
+was checked group by group from a checkout of commit 39ed643 beside the
+repository, so that the locked limits were compared, each group with an
+output folder of its own. The command's own process held at most 5.9 GB
+for the structure, equivalence, crossing and layout groups on this
+database.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   OPEN  size         1 of 2 items passed, 64 s
+   PASS  bench        14 of 14 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 196 s
+   PASS  goals        3 of 3 items passed, 0 s         (bench_lanes 2, strip_row_lane_cycles 384)
+   PASS  structure    7 of 7 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   OPEN  antenna      0 of 1 items passed, 663 s
+   PASS  placement    3 of 3 items passed, 677 s
+   PASS  crossings    6 of 6 items passed, 779 s
+   PASS  grid         7 of 7 items passed, 972 s
+   PASS  macros       7 of 7 items passed, 981 s
+   PASS  power        4 of 4 items passed, 1940 s
+   PASS  ir           2 of 2 items passed, 3347 s
+   PASS  parasitics   3 of 3 items passed, 2999 s
+   OPEN  electrical   7 of 19 items passed, 2999 s
+   PASS  corners      12 of 12 items passed, 3010 s
+   OPEN  slack        32 of 39 items passed, 3012 s
+
+The clocks, sdc, constrained and exceptions checks of the timing group
+and the routing check were still running when the runs were stopped, so
+they have no result. Power reads 380.23 mW (379.48 mW on final-frame-2)
+and the static drop 0.35% (4.2 mV), within the limit but over the 0.3%
+share that the integration notes give the block.
+
+The crossings check passes with the core reset synchroniser now sampling
+``rst_n`` as data. The antenna check finds the 28 nets that the route
+stage's one antenna round left, worst ``net10078`` on Metal3 at a ratio of
+505.37 against 200.
+
+Setup and hold from the slack check are given in the following table.
+The shift mode gives the same hold figures, and its setup is met.
+
+============ ============== ============ ============ ==============================
+Mode         Corner         Setup (ns)   Hold (ns)    Failing (setup / hold)
+============ ============== ============ ============ ==============================
+func         slow 1.08 V    -4.279       -0.769       1,823 / 950
+func         typical 1.2 V  met          -0.454       0 / 941
+func         fast 1.32 V    met          -0.342       0 / 1,397
+============ ============== ============ ============ ==============================
+
+The worst setup path runs from ``u_pass.word_read_kept[10]`` to
+``u_pass.pass_push_data_b[26]`` through an ``sg13g2_o21ai_1`` that drives
+0.293 pF at a slew of 4.36 ns, and 7,163 pins break the slew limit at the
+slow corner, against 7,002 on final-frame-2. The worst hold paths end at
+the data inputs of plane 1's and F1's macros.
+
+The project's own checks on the same database:
+
+* ``scripts/check_floorplan.tcl`` on ``final.odb``: 62,019 of 62,019 scan
+  flops in the chains, 0 misses;
+* ``scripts/scan_shift.sh`` on ``final.v``: 62,019 flops on 8 chains
+  shifted with 0 misses, ``SCAN SHIFT PASS``.
+
+Not run on this database, for the session's time: mutants (run in CI on
+the same RTL, ci-frame-18), gate-level simulation, the RTL check, the
+routing check and the DRC and LVS decks. The record check has no verdict
+for a run split into groups.

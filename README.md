@@ -58,18 +58,14 @@ carry no unit name. Fill is not drawn. Made by `scripts/layout_picture.py
 The RTL of main is that of commit 84cce94 (the fifth timing round with
 the four mends of `runs/rtl_mends.rst`), with the bench of commit 042407c.
 Its synthesis figures come from synth-frame-6, its bench, coverage and
-mutant figures from ci-frame-18, and its own layout from the flow of
-commit cc7b68a (place-frame-26, cts-frame-16, groute-frame-13 and
-route-frame-4, `runs/route_frame.rst`). The layout and sign-off figures
-of the last final database are those of the RTL before the mends: the
-flow of commit 97a176d (place-frame-23, cts-frame-14, groute-frame-12,
-route-frame-3 and final-frame-2) and signoff-frame-5, run group by group on
-final-frame-2 from commit b725487 with the locked limits compared
-(`runs/signoff_frame.rst`), with its gate-level simulation and project
-group from commit cc270f5 (gatesim-frame-2, project-frame-1). The
-placement with the ties grouped along the macro pin edge is
-place-frame-24 (commit 33cb2f1), and CI was rehearsed on commit ad876fd
-(ci-frame-15). The ECO revisions were rehearsed on the
+mutant figures from ci-frame-18 (commit 39ed643), and its layout from
+the flow of commit cc7b68a (place-frame-26, cts-frame-16, groute-frame-13,
+route-frame-4 and final-frame-3, `runs/route_frame.rst`), checked group
+by group in signoff-frame-6 from a checkout of commit 39ed643 with the
+locked limits compared (`runs/signoff_frame.rst`). The DRC, LVS and
+gate-level figures are those of final-frame-2, the RTL before the mends
+(flow of commit 97a176d; signoff-frame-5, decks-frame-1 and
+gatesim-frame-2). The ECO revisions were rehearsed on the
 routed database of the frame RTL before the timing work (final-frame-1,
 eco1-frame-6, `runs/eco_revisions.rst`); the layout figures of the earlier
 sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
@@ -84,13 +80,13 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 and 16 of 20 on the mended RTL, with the same five survivors as before the mends; 27 of 30 and 19 of 20 for the RTL before the timing work | ci-frame-18, mutants-rtl-timing-9 | open (listed, review row F15) |
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 232,690 (62,019 flip-flops); 214,904 before the timing work | synth-frame-6, synth-frame-3 | open (3.6 times the ceiling) |
-| Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4788.00 x 2993.76 um, die 4807.20 x 3016.44 um, derived, not frozen | place-frame-23 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses with the macro ties grouped along the pin edge (place-frame-24); on the routed database of 97a176d 1 miss, 8 of 462 cells at the fused macro pins over 100 um away, all of them ties whose pins were then grouped by name; 61,994 of 61,994 scan flops in 8 chains, and the scan-shift run passes on the final netlist | place-frame-24, final-frame-2 | met in the flow; the routed database predates the tie fix |
+| Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4782.72 x 2989.98 um, die 4801.92 x 3012.66 um, derived from the synthesised area, not frozen | signoff-frame-6 | open (no freeze) |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on the final database of the mended RTL, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on its final netlist | final-frame-3, place-frame-24 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.020 ns (0 failing endpoints) on the mended RTL; +0.016 ns before the mends | place-frame-26, place-frame-23 | met |
-| Clock tree | port register skew under 0.5 ns | clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
+| Clock tree | port register skew under 0.5 ns | on final-frame-2 (the clocks check of final-frame-3 was still running at the stop): clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
 | Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182, 617 of it in one window south of F1, none at the mouths; detailed route 91 violations after 20 iterations and the antenna round's reroute, all Metal4 shorts and spacing of two nets with the supply straps over plane 3's macros, and 28 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-13, route-frame-4, groute-frame-12, route-frame-3 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | not run on the mended RTL, whose global route leaves -4.343 ns at clock gate enables (groute-frame-13). final-frame-2 (RTL before the mends), without the ECO stage, checked group by group: lock, design, bench, coverage, structure, equiv, crossings, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, power (379.48 mW) and IR (0.24%) pass; slack open (setup -1.987 ns func slow with 844 endpoints, typical and fast met; hold -0.784 ns slow and -0.339 ns fast, about 1,000 endpoints); electrical open (7,002 slew pins at the slow corner, 30 capacitance pins, no macro pin); clocks fail on one clock pin's slew; antenna open (57 nets); routing open (opens, shorts and layers pass; the rule item was ended by the out-of-memory killer); size and mutants open; DRC passes its 590 rules with no marker and LVS compares 1,715,277 instances with no open, short or port fault (run alone, decks-frame-1); gate-level simulation and goals pass; the RTL check has no result (its third start, alone, still running after 62 minutes at the stop); the scan-shift and four-state runs pass | signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-3 (mended RTL, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -4.279 ns func slow with 1,823 endpoints, typical and fast met; hold -0.769 ns slow, -0.454 ns typical and -0.342 ns fast, about 1,000 endpoints each); electrical open (7,163 slew pins at the slow corner, 78 capacitance pins); antenna open (28 nets); size open; power (380.23 mW) and IR (0.35%) pass; the clocks, sdc, constrained and exceptions checks and the routing check were still running at the stop; the routing check, DRC, LVS, gate-level simulation and the RTL check not run on it. On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift, four-state and crossing runs pass | signoff-frame-6, scan-shift-frame-3, signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-1), but neither ECO has run on a routed database of the reworked RTL, and the crossings check of ECO 2, with `held_clip` now listed, has not run | eco-synth-frame-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing. The figures of `doc/integration.rst` (outline, pins, clock arrivals, straps, IR share, model against flat timing) are still those of final-5, the sequential RTL | handoff-3 | open |
 | CI time | 20 minutes | 27 min 50 s for 39ed643 on a fresh clone with an empty HOME, beside a 12-thread detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-18, ci-frame-17 | open (`ci_time`) |
@@ -128,8 +124,14 @@ Open, in `signoff/pending` or below:
   and spacing of `fanout_tree_net_16400` and `clknet_9_511_0_clk_regs`
   with VDD and VSS over plane 3's macros, and 28 nets over the antenna
   ratio (route-frame-4). They are for the ECO stage's reroute.
-* Timing of the routed database (rows F8 and F17), on final-frame-2, whose
-  RTL predates the mends. final-frame-2 was made
+* Timing of the routed database (rows F8 and F17). final-frame-3, the
+  mended RTL's final database without the ECO stage, misses setup by
+  4.279 ns at the slow corner (1,823 endpoints) and hold by 0.769 ns slow
+  and 0.342 ns fast, and 7,163 pins break the slew limit at the slow
+  corner (signoff-frame-6). Its worst paths run through single-strength
+  gates that drive routed wires of about 0.29 pF, which no stage repairs
+  after the clock tree. On final-frame-2, whose RTL predates the mends,
+  the figures were as follows. final-frame-2 was made
   without the ECO stage, so that its sign-off run could start the same
   day. Setup misses by 1.987 ns at the slow corner only (844 endpoints),
   on single-strength gates that drive routed wires at slews up to 1.5 ns,
@@ -162,22 +164,14 @@ Open, in `signoff/pending` or below:
   changed for it. The ten bench runs take 41 s in all (bench-mends-1),
   over the 40 s that the command asks of a bench, because the reset runs
   play one strip for each reset instant of their sweeps.
-* Sign-off checks not run on final-frame-2 (signoff-frame-5): the RTL
-  check, which the out-of-memory killer ended twice beside other groups
-  and whose third start, alone, was still running after 62 minutes when
-  the runs were stopped (rtl-frame-1);
-  the rule item of the routing check, ended the same way; and the record
-  check, which has no verdict when the groups run apart. The command's
-  own process holds about 14.5 GB for each group on this database, so
-  only two groups fit the machine's 47 GB at a time, and the DRC deck
-  alone holds about 19 GB beside it. DRC and LVS, run alone, pass
-  (decks-frame-1), and so do the gate-level simulation and the project
-  group (goals; rebuilt, levels and faults N/A) (gatesim-frame-2,
-  project-frame-1).
-* Floorplan check on the routed database. final-frame-2 predates the
-  grouping of the macro ties along the pin edge, and eight ties at the
-  fused macros stand 109 to 333 um from their pins (8 of 462 cells over
-  100 um). The flow now passes the check (place-frame-24).
+* Sign-off checks not run on final-frame-3 (signoff-frame-6): the
+  gate-level simulation, the RTL check, the routing check and the DRC and
+  LVS decks, for want of time, and the record check, which has no verdict
+  when the groups run apart. Mutants ran in CI on the same RTL
+  (ci-frame-18). On final-frame-2, before the mends, DRC and LVS passed
+  (decks-frame-1) and so did the gate-level simulation (gatesim-frame-2),
+  while the RTL check and the routing check's rule item were ended by the
+  out-of-memory killer or stopped (signoff-frame-5, rtl-frame-1).
 * Placer (row F13). The placer diverged at an overflow of about 0.2 on
   every frame netlist, for a cause not found. It is stopped there at a
   density of 0.66, and legalisation takes the rest.
@@ -197,7 +191,10 @@ Open, in `signoff/pending` or below:
   until a finished log gives the generated one, and its earlier run
   (eco2-frame-1, old patch step) was not equivalent. Neither ECO has run on
   a routed database of the reworked RTL. Both patches apply to the
-  mended RTL, whose patched syntheses are built (eco-synth-frame-1). The
+  mended RTL, whose patched syntheses are built (eco-synth-frame-1 at
+  commit 84cce94). The ECO stage scripts (`flow/eco1.tcl`, `flow/eco2.tcl`
+  and `flow/eco_patch.tcl`) last ran at commit 9730613 (eco1-frame-6) and
+  stay in the tree, outside CI. The
   crossings check of ECO 2, whose configuration now lists `held_clip`
   with the other held status words, has not run yet
   (`runs/eco_revisions.rst`).
@@ -205,7 +202,9 @@ Open, in `signoff/pending` or below:
   loads, supply straps, IR share and the comparison of the model with
   flat timing in `doc/integration.rst` are those of final-5, the
   sequential RTL's database. They are to be written again from the
-  database that is handed off, with its run.
+  database that is handed off, with its run. The block's static drop on
+  final-frame-3 is 0.35% (signoff-frame-6), over the 0.3% share that the
+  notes give the block.
 * CI time (`ci_time`). The aim is 20 minutes. A fresh clone of 7dacf2c
   took 24 min 12 s with the machine otherwise nearly idle (ci-frame-17),
   and one of 39ed643 27 min 50 s beside a detailed route (ci-frame-18).
