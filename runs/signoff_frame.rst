@@ -458,7 +458,7 @@ The project's own checks on the same database:
 * ``scripts/scan_shift.sh`` on ``final.v``: 62,019 flops on 8 chains
   shifted with 0 misses, ``SCAN SHIFT PASS``.
 
-Not run on this database, for the session's time: mutants (run in CI on
+Not run on this database, for want of time: mutants (run in CI on
 the same RTL, ci-frame-18), gate-level simulation, the RTL check, the
 routing check and the DRC and LVS decks. The record check has no verdict
 for a run split into groups.
