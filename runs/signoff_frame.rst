@@ -422,10 +422,14 @@ database.
    OPEN  electrical   7 of 19 items passed, 2999 s
    PASS  corners      12 of 12 items passed, 3010 s
    OPEN  slack        32 of 39 items passed, 3012 s
+   PASS  exceptions   3 of 3 items passed, 4565 s
+   PASS  constrained  19 of 19 items passed, 4568 s
+   OPEN  clocks       14 of 16 items passed, 4568 s
+   PASS  sdc          21 of 21 items passed, 4568 s
 
-The clocks, sdc, constrained and exceptions checks of the timing group
-and the routing check were still running when the runs were stopped, so
-they have no result. Power reads 380.23 mW (379.48 mW on final-frame-2)
+The clocks check fails on one clock pin, ``u_pass.extract_select[1][22]``,
+at 182.12 ps of slew at the typical corner against 150 ps. The routing
+check was still running when the runs were stopped, so it has no result. Power reads 380.23 mW (379.48 mW on final-frame-2)
 and the static drop 0.35% (4.2 mV), within the limit but over the 0.3%
 share that the integration notes give the block.
 

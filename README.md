@@ -84,9 +84,9 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on the final database of the mended RTL, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on its final netlist | final-frame-3, place-frame-24 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.020 ns (0 failing endpoints) on the mended RTL; +0.016 ns before the mends | place-frame-26, place-frame-23 | met |
-| Clock tree | port register skew under 0.5 ns | on final-frame-2 (the clocks check of final-frame-3 was still running at the stop): clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
+| Clock tree | port register skew under 0.5 ns | final-frame-3 opens on one clock pin at 182 ps slew at the typical corner (signoff-frame-6). On final-frame-2: clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
 | Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182, 617 of it in one window south of F1, none at the mouths; detailed route 91 violations after 20 iterations and the antenna round's reroute, all Metal4 shorts and spacing of two nets with the supply straps over plane 3's macros, and 28 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-13, route-frame-4, groute-frame-12, route-frame-3 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | final-frame-3 (mended RTL, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -4.279 ns func slow with 1,823 endpoints, typical and fast met; hold -0.769 ns slow, -0.454 ns typical and -0.342 ns fast, about 1,000 endpoints each); electrical open (7,163 slew pins at the slow corner, 78 capacitance pins); antenna open (28 nets); size open; power (380.23 mW) and IR (0.35%) pass; the clocks, sdc, constrained and exceptions checks and the routing check were still running at the stop; the routing check, DRC, LVS, gate-level simulation and the RTL check not run on it. On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift, four-state and crossing runs pass | signoff-frame-6, scan-shift-frame-3, signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-3 (mended RTL, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -4.279 ns func slow with 1,823 endpoints, typical and fast met; hold -0.769 ns slow, -0.454 ns typical and -0.342 ns fast, about 1,000 endpoints each); electrical open (7,163 slew pins at the slow corner, 78 capacitance pins); antenna open (28 nets); size open; power (380.23 mW) and IR (0.35%) pass; sdc, constrained and exceptions pass; clocks open on one clock pin at 182 ps slew at the typical corner against 150 ps (u_pass.extract_select[1][22]); the routing check was still running at the stop; the routing check, DRC, LVS, gate-level simulation and the RTL check not run on it. On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift, four-state and crossing runs pass | signoff-frame-6, scan-shift-frame-3, signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-1), but neither ECO has run on a routed database of the reworked RTL, and the crossings check of ECO 2, with `held_clip` now listed, has not run | eco-synth-frame-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing. The figures of `doc/integration.rst` (outline, pins, clock arrivals, straps, IR share, model against flat timing) are still those of final-5, the sequential RTL | handoff-3 | open |
 | CI time | 20 minutes | 27 min 50 s for 39ed643 on a fresh clone with an empty HOME, beside a 12-thread detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-18, ci-frame-17 | open (`ci_time`) |
