@@ -106,6 +106,59 @@ set congestion_report $build_dir/groute_congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 10 -critical_nets_percentage 0 -verbose -allow_congestion \
   -congestion_report_file $congestion_report
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+# The placement estimate misses the detours of the routed wires: on the
+# mended RTL the clock tree stage ended at -0.356 ns, and the same database
+# read -4.343 ns after global route, through single-strength gates that
+# drive 0.2 to 0.3 pF of routed wire (groute-frame-13). Without a repair
+# here the detailed route kept them, and its final database broke the slew
+# limit on 7,163 pins at the slow corner (final-frame-3). Slew and
+# capacitance are repaired first, then setup with the flop sizes held and
+# without buffer removal (its slew estimate walks the whole timing graph,
+# flow/cts.tcl), then hold. Each step ends with a legalisation whose moved
+# nets the incremental route takes again.
+proc incremental_legalise {} {
+  global congestion_report
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+
+proc repair_line {step} {
+  return [format "groute: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), %.3f ns (slow)" \
+    $step \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+    [sta::worst_slack -corner slow -min]]
+}
+
+set hold_margin 0.05
+estimate_parasitics -global_routing
+puts [repair_line "before repair"]
+
+repair_design -slew_margin 10 -cap_margin 10
+incremental_legalise
+puts [repair_line "after repair_design"]
+
+set flop_masters [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
+set_dont_use $flop_masters
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 50
+puts "groute: [remove_buffer_chains $block] chained repair buffers removed"
+unset_dont_use $flop_masters
+set_dont_use $dont_use_cells
+incremental_legalise
+puts [repair_line "after setup repair"]
+
+repair_timing -hold -hold_margin $hold_margin
+incremental_legalise
+check_placement
+puts [repair_line "after hold repair"]
+
 if {![file exists $congestion_report]} {
   set report [open $congestion_report w]
   puts $report "no congested edge"
@@ -219,7 +272,6 @@ check_antennas -report_file $build_dir/groute_antennas.rpt
 # ----------------------------------------------------------------------------
 # Timing on global route parasitics
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 
 set timing_report $build_dir/groute_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 \
