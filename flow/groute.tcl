@@ -70,23 +70,6 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
-# Metal4 over the macros
-# ----------------------------------------------------------------------------
-# The SRAM's supply pins and obstructions fill its Metal4 in upright
-# stripes, yet the global router still counts tracks between them. Two nets
-# that joined plane 2's and plane 3's channels were routed upright over
-# P3a and P2b there, and detailed routing left them with 91 shorts and
-# spacing violations against VDD and VSS (route-frame-4). A Metal4
-# obstruction over each macro sends such nets round the macro ends. The
-# signal pins are on Metal2.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # Metal1 holds the rails and cell pins. The reductions leave room on Metal2
