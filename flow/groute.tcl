@@ -153,9 +153,37 @@ unset_dont_use $flop_masters
 set_dont_use $dont_use_cells
 incremental_legalise
 puts [repair_line "after setup repair"]
+write_db $build_dir/groute_setup.odb
 
+# Hold repair on global route parasitics reroutes the new cell's nets over
+# the whole grid after each delay cell, about 2 s a cell at this size (44
+# cells in 90 s with 2,118 endpoints to mend). The estimate is written as
+# SPEF and read back, so that the new nets are costed without a route, and
+# the incremental route takes them after legalisation.
+set estimate_stem $build_dir/groute_estimate
+foreach old [glob -nocomplain $estimate_stem*.spef] {
+  file delete $old
+}
+estimate_parasitics -global_routing -spef_file $estimate_stem.spef
+set estimates [glob -nocomplain $estimate_stem*.spef]
+foreach corner {slow fast} {
+  set spef [lsearch -all -inline $estimates *$corner*]
+  if {[llength $spef] != 1 && [llength $estimates] == 1} {
+    set spef $estimates
+  }
+  if {[llength $spef] != 1} {
+    error "groute: no estimate for the $corner corner among {$estimates}"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+puts [repair_line "on the estimate read back"]
+
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-incremental_legalise
+detailed_placement
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
 check_placement
 puts [repair_line "after hold repair"]
 
