@@ -6,7 +6,8 @@
 # make place       scan swap, power grid, placement and the floorplan check
 # make global-place the same, stopped after global placement and the chains
 # make cts         clock tree, early macro clocks, setup and hold repair
-# make groute      global route, congestion and channel mouth overflow
+# make groute      global route, slew, setup and hold repair, congestion and
+#                  channel mouth overflow
 # make route       detailed route and antenna repair
 # make eco         timing repair on the routed database
 # make gds         fill, final database, netlist, timing and GDS
@@ -110,7 +111,7 @@ $(BUILD)/global_place.hash: $(BUILD)/pdn.hash FORCE
 $(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
 	$(call stamp,$< $(COMMON) flow/cts.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/groute.hash: $(BUILD)/cts.hash FORCE
-	$(call stamp,$< $(COMMON) flow/groute.tcl $(wildcard constraints/*.sdc),)
+	$(call stamp,$< $(COMMON) flow/groute.tcl flow/groute_hold.tcl flow/groute_lib.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/route.hash: $(BUILD)/groute.hash FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl flow/antenna.tcl $(wildcard constraints/*.sdc),)
 $(BUILD)/eco.hash: $(BUILD)/route.hash FORCE
@@ -138,6 +139,13 @@ $(BUILD)/%.odb:
 $(BUILD)/global_place.odb:
 	@rm -f $@
 	PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/global_place.log
+
+# Global route runs in two sessions: slew and setup repair, then a new
+# global route of the repaired netlist and hold repair.
+$(BUILD)/groute.odb:
+	@rm -f $@ $(BUILD)/groute_setup.odb
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/groute.log
+	$(OPENROAD) flow/groute_hold.tcl 2>&1 | tee $(BUILD)/groute_hold.log
 
 # The ECO runs in two sessions: the repair round, then delay cells at the
 # hold endpoints left after its reroute, and antenna repair.
