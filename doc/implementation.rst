@@ -572,8 +572,12 @@ cts         ``flow/cts.tcl``         clock tree, fanout split, clock cells off
                                      clocks ahead of their capture flops, SDC
                                      read again, two setup repair rounds,
                                      hold repair
-groute      ``flow/groute.tcl``      diodes at macro pins, global route, channel
-                                     mouth overflow, antenna count
+groute      ``flow/groute.tcl``      diodes at macro pins, global route, slew,
+                                     capacitance and setup repair on its
+                                     parasitics
+            ``flow/groute_hold.tcl`` then, in a second session, a new global
+                                     route, hold repair on its estimate,
+                                     channel mouth overflow, antenna count
 route       ``flow/route.tcl``       detailed route, antenna repair rounds
 eco         ``flow/eco.tcl``,        routed parasitics, one round of slew and
             ``flow/eco_round.tcl``   capacitance repair, setup repair by sizing
@@ -601,6 +605,26 @@ the built tree the repair did not end its first ten iterations in 7 minutes
 (cts-frame-2), nor in 10 minutes without buffer removal (cts-frame-3).
 Hold is repaired as before, and cts-frame-4 inserted 6,878 hold buffers
 for -0.025 ns of hold at the fast corner and 0.050 ns at the slow one.
+Global route runs in two sessions. The first routes the clock tree
+stage's database and repairs slew, capacitance and then setup on the
+global route's parasitics, with the flop sizes held and without buffer
+removal, and each repair ends with a legalisation whose moved nets an
+incremental route takes again. The placement estimate misses the routed
+detours: on the mended RTL the clock tree stage ended at -0.356 ns, and
+the same database read -4.343 ns after global route, on clock gate
+enables that single-strength gates drive over 0.2 to 0.3 pF of routed
+wire (groute-frame-13). The repair took it to -0.056 ns (groute-frame-15).
+The second session routes the repaired netlist afresh and repairs hold.
+On global route parasitics the resizer reroutes the whole grid after
+every delay cell, about 2 s a cell at this size, and it still does so
+with the estimate read back as SPEF (groute-frame-14 and -15, both
+stopped). The session therefore writes the estimate as SPEF and reads it
+back over a placement estimate, so that new nets are costed from
+placement. On the repaired netlist 528 delay cells took hold from -0.886
+to +0.005 ns at the fast corner and from -1.113 to +0.121 ns at the slow
+one, while the new route left setup at -1.223 ns on a few paths whose
+drivers it gave longer wires (groute-frame-16).
+
 The ECO round's and the finish's detailed routes end after 20 iterations,
 as the route stage's does. On the frame netlist their violations lay at F1
 and stopped falling after the tenth iteration (gds-frame-5), and the first

@@ -378,3 +378,94 @@ Hold is as on final-frame-2 (-0.339 ns fast, -0.784 ns slow), but setup is
 a single-strength gate, the same fault as the clock gate enables at
 global route. Setup, hold, slew and antennas are the ECO stage's work,
 whose reroute did not converge on final-frame-2's database (eco-frame-1).
+
+Repair at global route (groute-frame-14 to route-frame-5)
+=========================================================
+
+Global route now repairs on its own parasitics before detailed route
+(commits 4bd9f1f to 4af7c36), on cts-frame-16's database and 12 threads.
+Slew and capacitance repair found 470 slew, 6 capacitance and 2 fanout
+violations and mended them with 231 resized cells and 494 buffers. Setup
+repair with the flop sizes held then took the slow corner close to zero:
+
+.. code-block:: text
+
+   groute: before repair, setup WNS -4.343 ns TNS -37.618 ns (slow), hold WNS -0.551 ns TNS -102.796 ns (fast), -0.923 ns (slow)
+   groute: after repair_design, setup WNS -1.100 ns TNS -16.797 ns (slow), hold WNS -0.551 ns TNS -103.901 ns (fast), -0.923 ns (slow)
+   groute: after setup repair, setup WNS -0.056 ns TNS -0.156 ns (slow), hold WNS -0.551 ns TNS -103.901 ns (fast), -0.923 ns (slow)
+
+Hold repair on the same parasitics did not get far. Every stack sample of
+the process lay in ``GlobalRouter::updateDirtyRoutes`` under
+``RepairHold::makeHoldDelay``: each delay cell reroutes its nets, and each
+incremental route walks the whole grid. A breakpoint count gave 44 cells
+in 90 s against 2,118 endpoints, and the run was stopped after 61 minutes
+(groute-frame-14). The first start also carried a Metal4 obstruction over
+each macro, meant to keep the two nets of route-frame-4's shorts off the
+macros; its overflow was 1,182, the same as without it, so the router
+already counts no Metal4 over the macros, and the obstruction was taken
+out. With the estimate written as SPEF and read back, the resizer still
+rerouted after each cell (groute-frame-15, stopped after its database
+after setup repair had been kept).
+
+Global route now runs in two sessions. The second routes the repaired
+netlist afresh, writes the estimate as SPEF and reads it over a placement
+estimate, so that the new nets are costed from placement. Hold repair
+then took 528 delay cells and a few minutes (groute-frame-16, second
+session alone on groute-frame-15's kept database):
+
+.. code-block:: text
+
+   groute: repaired netlist, setup WNS -0.224 ns TNS -1.673 ns (slow), hold WNS -0.886 ns TNS -130.283 ns (fast), -1.113 ns (slow)
+   [INFO RSZ-0032] Inserted 528 hold buffers.
+   groute: overflow 1676, setup WNS -1.223 ns TNS -5.457 ns (slow), hold WNS 0.005 ns TNS 0.000 ns (fast), 0.121 ns (slow)
+
+The new route of the repaired netlist lengthens some wires again. The
+worst path now starts at a level 2 detail register that drives 0.506 pF
+at 3.18 ns of slew:
+
+.. code-block:: text
+
+     2    0.506    3.183    2.277    9.513 ^ u_level2.detail[136]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                   3.185    0.075    9.588 ^ fanout_tree_21295/A (sg13g2_buf_4)
+     6    0.337    1.748    1.505   12.345 v _530516_/Y (sg13g2_inv_1)
+                                    -1.223   slack (VIOLATED)
+
+Overflow rose from 1,182 to 1,676. In tiles of 200 um, 575 of it lies in
+x 3000 to 3200 um, y 2200 to 2400 um, and 1,168 in that tile and its five
+worst neighbours, about 500 um south of F1's east end, none at the
+channel mouths:
+
+.. code-block:: text
+
+   x 3000-3200 y 2200-2400 overflow 575
+   x 3000-3200 y 2400-2600 overflow 188
+   x 2800-3000 y 2200-2400 overflow 183
+   x 3200-3400 y 2200-2400 overflow 94
+
+That tile holds only 1,544 cells, 1,330 of them buffers and gates without
+a unit name, 125 of level 2's bank 1 and 55 of plane 3's queue b. The
+demand is through traffic between the east plane column, level 2 and the
+pair, so a lower density in the tile alone is unlikely to cure it; the
+placement of the units whose nets cross it is the next thing to change. The mean positions of the named cells (registers keep their unit's name
+in the flat netlist) show where that traffic comes from. Each plane's
+write queues stand in the hub, far from their own macros, and two of
+plane 0's and plane 1's, whose macros lie in the west column at x 400 um,
+stand east of the die's centre:
+
+.. code-block:: text
+
+   unit                cells   mean x    mean y   (um)
+   u_plane0.u_queue_a    616   3486.1    2628.5   macros at x 406
+   u_plane1.u_queue_a    463   3221.1    2221.5   macros at x 402
+   u_plane3.u_queue_b    616   2752.3    2310.1   macros at x 4390
+   u_plane2.u_queue_b    539   2991.1    2631.2   macros at x 4397
+   u_level2.banks[1]     376   3161.3    2292.7
+
+The wide write data of each queue therefore runs up to 3 mm to its
+channel members at the macro, across the paths of the other planes. A
+placement that keeps each plane's queues on their own macro's side of the
+hub is the next change. Tiles over plane 2's and plane 3's macros at
+x 4600 to 4800 um carry 94 more, the nets that cross the east column.
+Detailed route was started from this database with 14 threads, since a
+placement change costs the place, clock tree and global route stages
+again (about 95 minutes).
