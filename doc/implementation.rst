@@ -632,28 +632,31 @@ GDS of the frame RTL was made from the routed database without the ECO
 stage (final-frame-1, ``runs/signoff_frame.rst``).
 
 The last run of each stage on each netlist is given in the following table.
-The reworked netlist is that of the fifth timing round (commit dcb8b17),
-main's RTL, and its full pass runs on the floorplan with the fused pair at
-the top of the hub (commit 97a176d). The clock tree and route runs of the frame netlist before the
-timing work were made on place-frame-5, the placement of commit 059cef7.
-Every figure in this document from an ECO or sign-off run comes from the
-previous RTL's runs, whose last database is final-5, unless it names a
-frame run.
+The mended netlist is main's RTL, that of the fifth timing round with the
+mends of commit 84cce94 (``runs/rtl_mends.rst``). The reworked netlist is
+that of the fifth timing round (commit dcb8b17) before the mends, and its
+full pass runs on the floorplan with the fused pair at the top of the hub
+(commit 97a176d). The clock tree and route runs of the frame netlist
+before the timing work were made on place-frame-5, the placement of commit
+059cef7. Every figure in this document from an ECO or sign-off run comes
+from the previous RTL's runs, whose last database is final-5, unless it
+names a frame run.
 
-================== ==================== ==================== =======================
-Stages             Reworked netlist     Frame netlist        Previous RTL
-================== ==================== ==================== =======================
-place, current     place-frame-24       place-frame-18       place-15
-place, full pass   place-frame-23       place-frame-5        place-15
-cts                cts-frame-14         cts-frame-4          cts-6
-groute             groute-frame-12      groute-frame-1       groute-13
-route              route-frame-3        route-frame-1        route-6
-eco                eco-frame-1 stopped  gds-frame-5 stopped  eco-4
-final              final-frame-2        final-frame-1        final-5
-================== ==================== ==================== =======================
+================== ==================== ==================== ==================== =======================
+Stages             Mended netlist       Reworked netlist     Frame netlist        Previous RTL
+================== ==================== ==================== ==================== =======================
+place, current     place-frame-26       place-frame-24       place-frame-18       place-15
+place, full pass   place-frame-26       place-frame-23       place-frame-5        place-15
+cts                cts-frame-16         cts-frame-14         cts-frame-4          cts-6
+groute             groute-frame-16      groute-frame-12      groute-frame-1       groute-13
+route              route-frame-5        route-frame-3        route-frame-1        route-6
+eco                not run              eco-frame-1 stopped  gds-frame-5 stopped  eco-4
+final              final-frame-4        final-frame-2        final-frame-1        final-5
+================== ==================== ==================== ==================== =======================
 
-(1) The final database of the reworked netlist was made from the routed
-database without the ECO stage, so that its sign-off run could start
+The final databases of the mended netlist (final-frame-3 and -4) and of
+the reworked netlist were made from the routed database without the ECO
+stage, so that their sign-off runs could start
 (``runs/route_frame.rst``). The ECO stage on it (eco-frame-1) was stopped
 in its first reroute, whose violations fell only to 15,076 in four
 iterations, before the ECO sessions took over the route stage's layer

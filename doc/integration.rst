@@ -8,8 +8,8 @@ Zakopane-EDF integration
 
 .. sectnum::
 
-The block ``edf`` is delivered to the chip as a hard macro of 3198.72 x
-2010.96 um in IHP SG13G2, three copies to an image processor, one per colour
+The block ``edf`` is delivered to the chip as a hard macro of 4801.92 x
+3012.66 um in IHP SG13G2, three copies to an image processor, one per colour
 channel. Its signals route on Metal2 to Metal5 and its power grid uses
 Metal5 and TopMetal1, so TopMetal2 over the block belongs to the chip. The
 base revision and the ECO revision are handed off with the same set of
@@ -96,11 +96,9 @@ The pin geometry is given in the following table. Every signal pin is a
 ====== ===== ======== ================================================
 Edge   Pins  Pitch    Extent (left edge of the first and last pin)
 ====== ===== ======== ================================================
-south  108   7.20 um  1213.82 um (``in_valid``) to 1984.22 um
+south  108   7.20 um  2015.42 um (``in_valid``) to 2785.82 um
                       (``map_eos``)
-north  52    2.88 um  926.78 um (``scan_in[0]``) to 1073.66 um
-                      (``apb_pwdata[24]``)
-north  51    2.88 um  2125.34 um (``apb_pwdata[25]``) to 2269.34 um
+north  103   2.88 um  1048.22 um (``scan_in[0]``) to 1341.98 um
                       (``scan_out[7]``)
 ====== ===== ======== ================================================
 
@@ -116,17 +114,17 @@ wire from the north-edge pin to the root of the block's tree.
 ====== ========= ========= ================================ =================
 Port   Function  Shift     Mean arrival slow / typ / fast   Pin load (slow)
 ====== ========= ========= ================================ =================
-clk    8.333 ns  40 ns     3.366 / 2.133 / 1.453 ns         107 fF
-pclk   20.0 ns   40 ns     0.810 / 0.548 / 0.391 ns         253 fF
+clk    8.333 ns  40 ns     6.850 / 4.349 / 2.981 ns         153 fF
+pclk   20.0 ns   40 ns     0.728 / 0.473 / 0.330 ns         97 fF
 ====== ========= ========= ================================ =================
 
 The port budgets of the interface specification (section "Port timing")
 count from that mean arrival. The chip's registers on the block's ports
 must therefore be clocked that long after the block's clock pin, and the
 chip's clock tree is balanced to it. The budgets assume an ``sg13g2_buf_4``
-at every input, the clock pins included. Driven so, the clock pins' loads
-add 0.20 ns (``clk``) and 0.37 ns (``pclk``) ahead of the tree at the slow
-corner, so a stronger clock driver is advisable.
+at every input, the clock pins included, so a stronger clock driver is
+advisable. The arrivals and loads are those of the final database of run
+final-frame-4 (handoff-4).
 
 The resets ``rst_n`` and ``prst_n`` are active low and asynchronous.
 ``prst_n`` asserts at once and is released through a two-flop
@@ -155,41 +153,44 @@ Power
 Supply pins
 -----------
 
-The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, 42 of each,
+The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, 63 of each,
 2.20 um wide at a pitch of 75.60 um. The first ``VSS`` strap starts at
 46.30 um and the first ``VDD`` strap at 84.10 um from the west edge. The
-``VDD`` straps run from 11.12 um to 1999.84 um above the south edge, and
-the ``VSS`` straps from 10.71 um to 1999.84 um (12 of them to 2000.25 um).
+``VDD`` straps run from 11.12 um to 3001.54 um above the south edge (20 of
+them to 3001.95 um), and the ``VSS`` straps from 10.71 um to 3001.54 um.
 The chip joins them from TopMetal2 with a macro grid that has only
 ``add_pdn_connect -layers {TopMetal1 TopMetal2}``. In the read-back trial,
 TopMetal2 straps 5 um wide at a pitch of 60 um got a via at every one of
-their 1,386 crossings with each net's pins.
+their crossings with the block's pins, 3,087 on ``VDD`` and 3,150 on
+``VSS`` (handoff-4).
 
 IR drop
 -------
 
 The specification's limit is 3% of the supply per rail from the chip's
 supply to the block's cells, and the drops of the two levels add. The block
-was measured in sign-off run signoff-6 with each TopMetal1 strap held at
-the supply over its whole length, and dropped 0.29% on ``VSS`` (3.5 mV)
-and 0.21% on ``VDD`` (2.57 mV) at 1.2 V. The block takes 0.3% of each
-rail, its larger figure rounded up. The shares are given in the following
-table.
+was measured in sign-off run signoff-frame-6, on the final database of run
+final-frame-3, with each TopMetal1 strap held at the supply over its whole
+length, and dropped 0.35% on ``VDD`` (4.2 mV) and 0.17% on ``VSS``
+(1.98 mV) at 1.2 V. The block takes 0.4% of each rail, its larger figure
+rounded up. The shares are given in the following table.
 
 ======================================== ========= =========
 Level                                    VDD       VSS
 ======================================== ========= =========
-block, measured (signoff-6)              0.21%     0.29%
-block, share                             0.3%      0.3%
-chip, from its supply to the block pins  2.7%      2.7%
+block, measured (signoff-frame-6)        0.35%     0.17%
+block, share                             0.4%      0.4%
+chip, from its supply to the block pins  2.6%      2.6%
 total                                    3.0%      3.0%
 ======================================== ========= =========
 
 The chip must keep its own drop to every point of the block's TopMetal1
-straps within 2.7% of each rail (32.4 mV at 1.2 V). That includes the drop
+straps within 2.6% of each rail (31.2 mV at 1.2 V). That includes the drop
 along the straps between the chip's TopMetal2 crossings, since the block's
-figure was taken with the straps as ideal sources. A revision whose own
-drop exceeds 0.3% changes the split.
+figure was taken with the straps as ideal sources. The drop of the
+handed-off database, final-frame-4, has not been measured; it has the same
+grid and about 0.6% more cell area. A revision whose own drop exceeds 0.4%
+changes the split.
 
 Timing model
 ============
@@ -216,20 +217,21 @@ Against flat timing
 
 The model's slack in that top was compared with flat timing of the same
 database (netlist and SPEF of the same corner, the block's own constraint
-file) on the base revision's final database of run final-5 (run
-handoff-1). The comparison is given in the following table in ns, model
+file) on the base revision's final database of run final-frame-4 (run
+handoff-4). The comparison is given in the following table in ns, model
 over flat, for the worst port path of each kind.
 
 ================= ================ ================ ================ ================
 Corner            Input setup      Input hold       Output setup     Output hold
 ================= ================ ================ ================ ================
-slow_1p08V_125C   1.365 / 1.049    0.524 / 0.301    2.889 / 2.937    0.444 / 0.399
-typ_1p20V_25C     2.877 / 2.687    0.287 / 0.146    3.590 / 3.621    0.262 / 0.230
-fast_1p32V_m40C   3.692 / 3.569    0.154 / 0.059    3.985 / 4.005    0.157 / 0.136
+slow_1p08V_125C   0.354 / -0.205   0.316 / 0.151    1.919 / 1.967    0.288 / 0.248
+typ_1p20V_25C     2.149 / 1.803    0.178 / 0.056    3.004 / 3.035    0.164 / 0.140
+fast_1p32V_m40C   3.162 / 2.931    0.090 / -0.006   3.574 / 3.594    0.092 / 0.076
 ================= ================ ================ ================ ================
 
-On inputs the model is optimistic by up to 0.32 ns for setup and 0.22 ns for
-hold at the slow corner. ``write_timing_model`` sets the derates aside, so a
+On inputs the model is optimistic by up to 0.56 ns for setup and 0.17 ns for
+hold at the slow corner, and flat timing of this database misses input
+setup at the slow corner and input hold at the fast one. ``write_timing_model`` sets the derates aside, so a
 setup or hold arc holds the block's internal clock and data delays without
 the 5% that flat timing adds to each, and the chip's derates do not reach a
 check arc. On outputs the model is within 0.05 ns, because the chip's derate
@@ -255,8 +257,8 @@ What the model leaves out
   hold.
 - The resets' removal. ``rst_n`` and ``prst_n`` have a recovery arc only,
   which already subtracts the block's clock latency, so the chip's bound of
-  one period from the port reads that latency (3.35 ns on ``rst_n`` at
-  the slow corner) more slack than flat timing does.
+  one period from the port reads that latency (6.77 ns on the worst reset
+  path at the slow corner, handoff-4) more slack than flat timing does.
 - Unread and constant ports. ``apb_paddr[1:0]`` and ``apb_pwdata[31:4]``
   are not read, and ``apb_prdata`` bits 19, 20, 21, 23, 25, 27, 28, 29 and
   31 are always 0, so these carry no arcs.
@@ -269,8 +271,8 @@ Abstract
 ========
 
 Every layer that the block uses (Metal1 to Metal5 and TopMetal1) is
-obstructed over one rectangle from 5.135 um to 3192.58 um in x and over the
-full height, which covers the macros, the grid and the pins. TopMetal2
+obstructed over one rectangle from 6.575 um to 4792.465 um in x and over
+the full height, which covers the macros, the grid and the pins. TopMetal2
 carries nothing, and the GDS has no shape on TopMetal2 or TopVia2.
 
 What the abstract leaves out:
@@ -279,7 +281,7 @@ What the abstract leaves out:
   antenna check does not see the gates behind the block's pins. The chip
   places an ``sg13g2_antennanp`` beside each pin that it drives into the
   block and beside each gate that the block drives.
-- The 5.1 um strip on the west edge and the 6.1 um strip on the east edge
+- The 6.6 um strip on the west edge and the 9.5 um strip on the east edge
   inside the outline, where the block has no shape on any layer, carry no
   obstruction.
 - The supply pins lie under the TopMetal1 obstruction. pdngen joins them,

@@ -469,3 +469,32 @@ x 4600 to 4800 um carry 94 more, the nets that cross the east column.
 Detailed route was started from this database with 14 threads, since a
 placement change costs the place, clock tree and global route stages
 again (about 95 minutes).
+
+Detailed route (route-frame-5) took 2 h 32 min on 14 threads, its
+extraction for the ECO stage included, and up to 23.9 GB. Its violations fell from 130,523 after the first iteration to
+643 after the fourth and stood between 69 and 99 to the 21st. The antenna
+round took 571 nets to 32, and its reroute ended at 101:
+
+.. code-block:: text
+
+   route: 1 antenna rounds, 0 nets without wires, 101 router violations
+
+     40  srcs: net:fanout_tree_net_16400 net:VDD
+     25  srcs: net:fanout_tree_net_16400 net:VSS
+     24  srcs: net:clknet_9_511_0_clk_regs net:VSS
+      6  srcs: net:fanout_tree_net_16400 inst:u_plane2.u_mem_b.u_macro
+      6  srcs: net:clknet_9_511_0_clk_regs inst:u_plane3.u_mem_b.u_macro
+
+They are the same two nets as in route-frame-4, at the same place. Each
+joins pins in plane 2's channel (y about 2,660 to 2,800 um) to pins in
+plane 3's (y about 2,080 to 2,220 um) near the east edge: the clock net
+from a tree buffer at (4739, 2083) um to leaf buffers at y 2,223, 2,661
+and 2,801 um, and the fanout net from a buffer at (4416, 2691) um to
+buffers at y 2,192 and 2,771 um. Between them stand P3a and P2b, whose
+Metal4 carries the SRAM's supply pins, and the way round through the hub
+is about 1.2 mm longer, so global route takes the overflow over the
+macros and detailed route cannot clear it. Neither the clock tree builder
+nor the place stage's buffer trees keep a net's loads within one channel.
+Splitting each net at the hub side of the column, or grouping the buffer
+tree's and the tree builder's loads by channel, removes the crossing; it
+was not done in this run.

@@ -466,3 +466,33 @@ Not run on this database, for want of time: mutants (run in CI on
 the same RTL, ci-frame-18), gate-level simulation, the RTL check, the
 routing check and the DRC and LVS decks. The record check has no verdict
 for a run split into groups.
+
+Repair at global route (signoff-frame-7)
+========================================
+
+final-frame-4, the final database of the flow of commit 4af7c36 without
+the ECO stage, was checked group by group from a checkout of commit
+9dd48fc beside the repository, so that the locked limits were compared,
+each group with an output folder of its own. The groups ran beside the
+hand-off run handoff-4.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   OPEN  size         1 of 2 items passed, 87 s
+   PASS  bench        14 of 14 items passed, 390 s
+   PASS  coverage     3 of 3 items passed, 429 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 224 s
+   OPEN  antenna      0 of 1 items passed, 874 s
+   PASS  placement    3 of 3 items passed, 985 s
+   PASS  crossings    6 of 6 items passed, 1012 s
+   PASS  grid         7 of 7 items passed, 1308 s
+   PASS  macros       7 of 7 items passed, 1321 s
+   PASS  power        4 of 4 items passed, 2413 s
+
+The antenna check finds the 32 nets that the route stage's one antenna
+round left, worst ``fanout_tree_net_7415`` at a ratio of 553.59 against
+200.

@@ -27,27 +27,34 @@ the mend, in the bench or in the four-state crossing run
 `scripts/crossing.sh`. The core synchroniser samples `rst_n` as data now,
 so `rst_n` has a `clk` input delay under its one-period bound.
 
-The mended RTL has been laid out again from synthesis (synth-frame-6,
-flow of commit cc7b68a). It places with setup met (place-frame-26:
-+0.020 ns) and reaches -0.356 ns after the clock tree (cts-frame-16), but
-global route leaves 1,182 of overflow, 617 of it in one window south of
-F1, and -4.343 ns of setup on clock gate enables that single-strength
-gates drive over long routed wires (groute-frame-13). Detailed route was
-started nonetheless and ends with 91 violations, all on two nets that
-short the supply straps over plane 3's macros, and 28 nets over the
-antenna ratio (route-frame-4). Its final database, made without the ECO
-stage (final-frame-3), stands at -4.279 ns of extracted setup, worst on
-single-strength gates that drive routed wires of about 0.29 pF, and
--0.342 ns of hold (fast). Part of its sign-off ran group by group
-(signoff-frame-6, below). DRC, LVS, the routing and RTL checks and the
+The mended RTL has been laid out again from synthesis (synth-frame-6).
+It places with setup met (place-frame-26: +0.020 ns) and reaches
+-0.356 ns after the clock tree (cts-frame-16). Global route now repairs
+slew, capacitance, setup and hold on its own parasitics in two sessions
+(flow of commit 4af7c36, `runs/route_frame.rst`): setup went from
+-4.343 ns to -0.056 ns before hold repair, and 528 delay cells took hold
+to +0.005 ns fast and +0.121 ns slow, but the new route of the repaired
+netlist left -1.223 ns of setup on a few paths and 1,676 of overflow, most
+of it in one tile about 500 um south of F1's east end (groute-frame-16).
+That traffic comes from the planes' write queues, which the placer puts in
+the hub far from their own macros. Detailed route ends with 101
+violations, all on the same two nets as before, which join plane 2's and
+plane 3's channels across the macros between them, and 32 nets over the
+antenna ratio (route-frame-5). Its final database, made without the ECO
+stage (final-frame-4), stands at -3.148 ns of extracted setup and
+-0.206 ns of hold (slow), with 5,843 pins over the slew limit, because
+routed wires came out longer than the global route's estimate behind
+single-strength drivers. The ECO stage, which repairs on the routed
+parasitics, has not run on it. Part of its sign-off ran group by group
+(signoff-frame-7, below). DRC, LVS, the routing and RTL checks and the
 gate-level simulation ran only on final-frame-2 (commit 97a176d), whose
 RTL predates the mends: there the DRC deck found no marker, LVS no open,
 short or port fault (decks-frame-1), and gate-level simulation of both
 netlists passed (gatesim-frame-2).
 
-![Routed layout by unit](runs/final_frame3.png)
+![Routed layout by unit](runs/final_frame4.png)
 
-*Final database of main's netlist (run final-frame-3): plane macros in the
+*Final database of main's netlist (run final-frame-4): plane macros in the
 west and east columns, fused macros F0 and F1 side by side at the top of
 the hub, cells coloured by unit, and grey for the buffers and ties, which
 carry no unit name. Fill is not drawn. Made by `scripts/layout_picture.py
@@ -59,10 +66,11 @@ The RTL of main is that of commit 84cce94 (the fifth timing round with
 the four mends of `runs/rtl_mends.rst`), with the bench of commit 042407c.
 Its synthesis figures come from synth-frame-6, its bench, coverage and
 mutant figures from ci-frame-18 (commit 39ed643), and its layout from
-the flow of commit cc7b68a (place-frame-26, cts-frame-16, groute-frame-13,
-route-frame-4 and final-frame-3, `runs/route_frame.rst`), checked group
-by group in signoff-frame-6 from a checkout of commit 39ed643 with the
-locked limits compared (`runs/signoff_frame.rst`). The DRC, LVS and
+the flow of commit 4af7c36 (place-frame-26 and cts-frame-16, whose stages
+are unchanged since commit cc7b68a, then groute-frame-16, route-frame-5
+and final-frame-4, `runs/route_frame.rst`), checked group by group in
+signoff-frame-7 from a checkout of commit 9dd48fc with the locked limits
+compared (`runs/signoff_frame.rst`). The DRC, LVS and
 gate-level figures are those of final-frame-2, the RTL before the mends
 (flow of commit 97a176d; signoff-frame-5, decks-frame-1 and
 gatesim-frame-2). The ECO revisions were rehearsed on the
@@ -85,11 +93,11 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.020 ns (0 failing endpoints) on the mended RTL; +0.016 ns before the mends | place-frame-26, place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | final-frame-3 opens on one clock pin at 182 ps slew at the typical corner (signoff-frame-6). On final-frame-2: clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
-| Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182, 617 of it in one window south of F1, none at the mouths; detailed route 91 violations after 20 iterations and the antenna round's reroute, all Metal4 shorts and spacing of two nets with the supply straps over plane 3's macros, and 28 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-13, route-frame-4, groute-frame-12, route-frame-3 | open |
+| Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182 before repair and 1,676 after the repair and the new route of the repaired netlist, 575 of it in one 200 um tile about 500 um south of F1, none at the mouths; detailed route 101 violations after 21 iterations and the antenna round's reroute, all Metal4 and Metal5 shorts and spacing of two nets that join plane 2's and plane 3's channels across the macros, and 32 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-16, route-frame-5, groute-frame-12, route-frame-3 | open |
 | Timing, IR, DRC, LVS, antennas | as locked | final-frame-3 (mended RTL, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -4.279 ns func slow with 1,823 endpoints, typical and fast met; hold -0.769 ns slow, -0.454 ns typical and -0.342 ns fast, about 1,000 endpoints each); electrical open (7,163 slew pins at the slow corner, 78 capacitance pins); antenna open (28 nets); size open; power (380.23 mW) and IR (0.35%) pass; sdc, constrained and exceptions pass; clocks open on one clock pin at 182 ps slew at the typical corner against 150 ps (u_pass.extract_select[1][22]); the routing check was still running at the stop; the routing check, DRC, LVS, gate-level simulation and the RTL check not run on it. On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift, four-state and crossing runs pass | signoff-frame-6, scan-shift-frame-3, signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-1), but neither ECO has run on a routed database of the reworked RTL, and the crossings check of ECO 2, with `held_clip` now listed, has not run | eco-synth-frame-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | every view of the frame database written and read back with no miss; the model reads input setup 0.537 ns and input hold 0.325 ns better than flat timing at the slow corner; the frame database itself misses input setup in flat timing. The figures of `doc/integration.rst` (outline, pins, clock arrivals, straps, IR share, model against flat timing) are still those of final-5, the sequential RTL | handoff-3 | open |
-| CI time | 20 minutes | 27 min 50 s for 39ed643 on a fresh clone with an empty HOME, beside a 12-thread detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-18, ci-frame-17 | open (`ci_time`) |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | views of final-frame-4 written and read back; the model reads input setup 0.559 ns and input hold 0.165 ns better than flat timing at the slow corner, and flat timing misses input setup by 0.205 ns there; `doc/integration.rst` now gives this database's outline, pins, clock arrivals and loads, straps and model comparison | handoff-4 | open (the block misses timing) |
+| CI time | 20 minutes | 27 min 9 s for ef351d9 on a fresh clone with an empty HOME beside a global route; 27 min 50 s for 39ed643 beside a detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-19, ci-frame-18, ci-frame-17 | open (`ci_time`) |
 
 ## Closed and open
 
@@ -114,45 +122,29 @@ views, read back on the frame database too; CI through global placement.
 
 Open, in `signoff/pending` or below:
 
-* Layout of the mended RTL. Global route leaves 1,182 of overflow, 617 of
-  it in one window south of F1, and -4.343 ns of setup on clock gate
-  enables driven by single-strength gates over routed wires of up to
-  0.285 pF, because no repair runs between the clock tree and detailed
-  route (groute-frame-13). A slew and capacitance repair on the global
-  route's parasitics, and the density of that window, are the next
-  changes at global route. Detailed route ends with 91 violations, Metal4 shorts
-  and spacing of `fanout_tree_net_16400` and `clknet_9_511_0_clk_regs`
-  with VDD and VSS over plane 3's macros, and 28 nets over the antenna
-  ratio (route-frame-4). They are for the ECO stage's reroute.
-* Timing of the routed database (rows F8 and F17). final-frame-3, the
-  mended RTL's final database without the ECO stage, misses setup by
-  4.279 ns at the slow corner (1,823 endpoints) and hold by 0.769 ns slow
-  and 0.342 ns fast, and 7,163 pins break the slew limit at the slow
-  corner (signoff-frame-6). Its worst paths run through single-strength
-  gates that drive routed wires of about 0.29 pF, which no stage repairs
-  after the clock tree. On final-frame-2, whose RTL predates the mends,
-  the figures were as follows. final-frame-2 was made
-  without the ECO stage, so that its sign-off run could start the same
-  day. Setup misses by 1.987 ns at the slow corner only (844 endpoints),
-  on single-strength gates that drive routed wires at slews up to 1.5 ns,
-  and hold by 0.784 ns slow and 0.339 ns fast, mostly at the data inputs
-  of plane 2's macros, whose clock leads their capture flops by only 0.34
-  to 0.40 ns. 7,002 pins break the slew limit at the slow corner, 57 nets
-  the antenna ratio and one clock pin the clock slew limit at the typical
-  corner. The ECO stage's repair and antenna rounds are made for these.
-  Its first run on this database (eco-frame-1, with setup repair now in
-  both sessions and a larger tree buffer at the one clock pin) estimated
-  -1.066 ns of setup on 72 endpoints after sizing alone, since every
-  rebuffering attempt failed, and hold met with 1,736 buffers, but its
-  reroute of 12,759 nets still had 15,076 violations in the fifth
-  iteration, at up to 29 minutes an iteration, and was stopped without a
-  database. Its incremental global route had run without the route
-  stage's layer adjustments, which leave Metal2 room for pin access, and
-  most violations were Metal2 shorts; the ECO sessions now set the
-  adjustments (`runs/route_frame.rst`). The setup that sizing leaves runs
-  from level 1's backlog selects to the planes' request data; on the worst
-  path of final-frame-2 the capturing register's clock arrives 1.134 ns
-  before the launching one's at the slow corner.
+* Layout of the mended RTL. Global route now repairs slew, capacitance,
+  setup and hold on its own parasitics (groute-frame-16), but its new route
+  of the repaired netlist leaves 1,676 of overflow, 575 of it in one tile
+  about 500 um south of F1's east end. The traffic there comes from the
+  planes' write queues, which the placer puts in the hub up to 3 mm from
+  their own macros (plane 0's queue a at x 3,486 um, its macros at x
+  406 um). Keeping each plane's queues beside their own channel is the next
+  placement change. Detailed route ends with 101 violations on two nets,
+  `fanout_tree_net_16400` (the place stage's buffer tree) and
+  `clknet_9_511_0_clk_regs` (the clock tree), each joining plane 2's and
+  plane 3's channels across the macros between them, and 32 nets over the
+  antenna ratio (route-frame-5). Grouping those trees' loads by channel, or
+  splitting each net on the hub side, removes the crossing.
+* Timing of the routed database (rows F8 and F17). final-frame-4, made
+  without the ECO stage, misses setup by 3.148 ns at the slow corner in
+  the flow's extracted timing, with 5,843 pins over the slew limit, and
+  hold by 0.206 ns slow and 0.069 ns fast (final-frame-4; signoff-frame-7
+  below). Routed wires came out longer than the global route's estimate
+  behind single-strength drivers, worst an `sg13g2_o21ai_1` driving
+  0.234 pF at 3.45 ns of slew. The ECO stage repairs on the routed
+  parasitics and has not run on this database; its reroute did not
+  converge on final-frame-2's database (eco-frame-1), before its sessions
+  took over the route stage's layer adjustments.
 * Mutants (row F15). The draw of the reworked RTL catches 25 of 30
   against 26, and 16 of 20 in control logic. No better test caught the
   five survivors, and worked through the RTL and the model none can
@@ -164,7 +156,7 @@ Open, in `signoff/pending` or below:
   changed for it. The ten bench runs take 41 s in all (bench-mends-1),
   over the 40 s that the command asks of a bench, because the reset runs
   play one strip for each reset instant of their sweeps.
-* Sign-off checks not run on final-frame-3 (signoff-frame-6): the
+* Sign-off checks not run on final-frame-4 (signoff-frame-7): the
   gate-level simulation, the RTL check, the routing check and the DRC and
   LVS decks, for want of time, and the record check, which has no verdict
   when the groups run apart. Mutants ran in CI on the same RTL
@@ -198,16 +190,17 @@ Open, in `signoff/pending` or below:
   crossings check of ECO 2, whose configuration now lists `held_clip`
   with the other held status words, has not run yet
   (`runs/eco_revisions.rst`).
-* Integration notes. The outline, pin extents, clock arrivals and pin
-  loads, supply straps, IR share and the comparison of the model with
-  flat timing in `doc/integration.rst` are those of final-5, the
-  sequential RTL's database. They are to be written again from the
-  database that is handed off, with its run. The block's static drop on
-  final-frame-3 is 0.35% (signoff-frame-6), over the 0.3% share that the
-  notes give the block.
+* Integration notes. `doc/integration.rst` now gives the outline, pins,
+  clock arrivals and loads, straps and the model's comparison with flat
+  timing of final-frame-4 (handoff-4), the database that is handed off.
+  Its IR split rests on final-frame-3's drop, 0.35% on `VDD`
+  (signoff-frame-6), and gives the block 0.4% and the chip 2.6%, since the
+  IR check of final-frame-4 did not complete. The block still misses
+  timing, so these views are not the signed-off hand-off.
 * CI time (`ci_time`). The aim is 20 minutes. A fresh clone of 7dacf2c
   took 24 min 12 s with the machine otherwise nearly idle (ci-frame-17),
-  and one of 39ed643 27 min 50 s beside a detailed route (ci-frame-18).
+  one of 39ed643 27 min 50 s beside a detailed route (ci-frame-18), and
+  one of ef351d9 27 min 9 s beside a global route (ci-frame-19).
   Synthesis on one Yosys thread takes 14.5 minutes of it, and global
   placement and the early sign-off follow it one after the other
   (`runs/ci.rst`).
