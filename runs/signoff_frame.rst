@@ -496,3 +496,50 @@ hand-off run handoff-4.
 The antenna check finds the 32 nets that the route stage's one antenna
 round left, worst ``fanout_tree_net_7415`` at a ratio of 553.59 against
 200.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 3654 s
+   OPEN  electrical   7 of 19 items passed, 3654 s
+   PASS  corners      12 of 12 items passed, 3666 s
+   OPEN  slack        32 of 39 items passed, 3668 s
+
+Setup and hold from the slack check are given in the following table.
+The shift mode gives the same hold figures, and its setup is met.
+
+============ ============== ============ ============ ==============================
+Mode         Corner         Setup (ns)   Hold (ns)    Failing (setup / hold)
+============ ============== ============ ============ ==============================
+func         slow 1.08 V    -3.148       -0.206       1,032 / 212
+func         typical 1.2 V  met          -0.106       0 / 145
+func         fast 1.32 V    met          -0.069       0 / 249
+============ ============== ============ ============ ==============================
+
+Against final-frame-3, setup improved by 1.13 ns and its failing
+endpoints fell from 1,823 to 1,032, and hold by 0.56 ns at the slow
+corner. The worst setup path is the same pass path as before, now
+through an ``sg13g2_o21ai_1`` that drives 0.234 pF at 3.45 ns of slew,
+and 5,844 pins break the slew limit at the slow corner (7,163 on
+final-frame-3), worst ``_799845_/A1`` at 4.791 ns. The worst hold path at
+the slow and typical corners ends at plane 1's macro data input
+``u_plane1.u_mem_b.u_macro/A_DIN[3]``. The repair at global route mended
+what its estimate showed, but the routed wires are longer, so the
+remaining repair belongs to the ECO stage on routed parasitics, which was
+not run.
+
+The clocks check and the constraint group (sdc, constrained, exceptions)
+had not completed after an hour, nor had the IR check after the power
+check, when the runs were stopped, so they have no verdict on this
+database.
+
+The project's own checks on the same database:
+
+* ``scripts/check_floorplan.tcl`` on ``final.odb``: 62,019 of 62,019 scan
+  flops in the chains, 0 misses;
+* ``scripts/scan_shift.sh`` on ``final.v``: 62,019 flops on 8 chains
+  shifted with 0 misses, ``SCAN SHIFT PASS``.
+
+Not run on this database, for want of time: mutants (run in CI on the
+same RTL, ci-frame-18), gate-level simulation, the RTL check, the routing
+check and the DRC and LVS decks. The record check has no verdict for a
+run split into groups.

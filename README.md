@@ -41,8 +41,8 @@ the hub far from their own macros. Detailed route ends with 101
 violations, all on the same two nets as before, which join plane 2's and
 plane 3's channels across the macros between them, and 32 nets over the
 antenna ratio (route-frame-5). Its final database, made without the ECO
-stage (final-frame-4), stands at -3.148 ns of extracted setup and
--0.206 ns of hold (slow), with 5,843 pins over the slew limit, because
+stage (final-frame-4), stands at -3.148 ns of setup and -0.206 ns of
+hold (slow) in sign-off, with 5,844 pins over the slew limit, because
 routed wires came out longer than the global route's estimate behind
 single-strength drivers. The ECO stage, which repairs on the routed
 parasitics, has not run on it. Part of its sign-off ran group by group
@@ -89,12 +89,12 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 232,690 (62,019 flip-flops); 214,904 before the timing work | synth-frame-6, synth-frame-3 | open (3.6 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4782.72 x 2989.98 um, die 4801.92 x 3012.66 um, derived from the synthesised area, not frozen | signoff-frame-6 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on the final database of the mended RTL, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on its final netlist | final-frame-3, place-frame-24 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on final-frame-4's database, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on its netlist | scan-shift-frame-4, place-frame-24 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.020 ns (0 failing endpoints) on the mended RTL; +0.016 ns before the mends | place-frame-26, place-frame-23 | met |
-| Clock tree | port register skew under 0.5 ns | final-frame-3 opens on one clock pin at 182 ps slew at the typical corner (signoff-frame-6). On final-frame-2: clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; one clock pin at 171 ps slew at the typical corner against 150 ps; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-5, cts-frame-14 | open (one clock slew pin) |
+| Clock tree | port register skew under 0.5 ns | final-frame-4's clocks check did not complete (signoff-frame-7); final-frame-3 opened on one clock pin at 182 ps slew at the typical corner (signoff-frame-6). On final-frame-2: clk port registers within 0.356 ns of their mean at the slow corner, pclk 0.027 ns; skew 1.115 ns over all registers; macro leads 0.338 to 0.525 ns (F0 0.473, F1 0.419) | signoff-frame-6, signoff-frame-5, cts-frame-14 | open (one clock slew pin on final-frame-3) |
 | Global and detailed route | no overflow, no violation | mended RTL: global route after the tree 1,182 before repair and 1,676 after the repair and the new route of the repaired netlist, 575 of it in one 200 um tile about 500 um south of F1, none at the mouths; detailed route 101 violations after 21 iterations and the antenna round's reroute, all Metal4 and Metal5 shorts and spacing of two nets that join plane 2's and plane 3's channels across the macros, and 32 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-16, route-frame-5, groute-frame-12, route-frame-3 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | final-frame-3 (mended RTL, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -4.279 ns func slow with 1,823 endpoints, typical and fast met; hold -0.769 ns slow, -0.454 ns typical and -0.342 ns fast, about 1,000 endpoints each); electrical open (7,163 slew pins at the slow corner, 78 capacitance pins); antenna open (28 nets); size open; power (380.23 mW) and IR (0.35%) pass; sdc, constrained and exceptions pass; clocks open on one clock pin at 182 ps slew at the typical corner against 150 ps (u_pass.extract_select[1][22]); the routing check was still running at the stop; the routing check, DRC, LVS, gate-level simulation and the RTL check not run on it. On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift, four-state and crossing runs pass | signoff-frame-6, scan-shift-frame-3, signoff-frame-5, decks-frame-1, gatesim-frame-2 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-4 (mended RTL, flow of 4af7c36, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -3.148 ns func slow with 1,032 endpoints, typical and fast met; hold -0.206 ns slow, -0.106 ns typical and -0.069 ns fast, 145 to 249 endpoints each); electrical open (5,844 slew pins at the slow corner, 9 capacitance pins); antenna open (32 nets); size open; the clocks, sdc, constrained, exceptions and IR checks had not completed when the runs were stopped. On final-frame-3 sign-off read setup -4.279 ns and hold -0.769 ns slow, IR 0.35% (signoff-frame-6). On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift run passes on final-frame-4's netlist, and the four-state and crossing runs pass | signoff-frame-7, scan-shift-frame-4, signoff-frame-6, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-1), but neither ECO has run on a routed database of the reworked RTL, and the crossings check of ECO 2, with `held_clip` now listed, has not run | eco-synth-frame-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; ECO 2 to run again) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | views of final-frame-4 written and read back; the model reads input setup 0.559 ns and input hold 0.165 ns better than flat timing at the slow corner, and flat timing misses input setup by 0.205 ns there; `doc/integration.rst` now gives this database's outline, pins, clock arrivals and loads, straps and model comparison | handoff-4 | open (the block misses timing) |
 | CI time | 20 minutes | 27 min 9 s for ef351d9 on a fresh clone with an empty HOME beside a global route; 27 min 50 s for 39ed643 beside a detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-19, ci-frame-18, ci-frame-17 | open (`ci_time`) |
@@ -136,10 +136,9 @@ Open, in `signoff/pending` or below:
   antenna ratio (route-frame-5). Grouping those trees' loads by channel, or
   splitting each net on the hub side, removes the crossing.
 * Timing of the routed database (rows F8 and F17). final-frame-4, made
-  without the ECO stage, misses setup by 3.148 ns at the slow corner in
-  the flow's extracted timing, with 5,843 pins over the slew limit, and
-  hold by 0.206 ns slow and 0.069 ns fast (final-frame-4; signoff-frame-7
-  below). Routed wires came out longer than the global route's estimate
+  without the ECO stage, misses setup by 3.148 ns at the slow corner
+  (1,032 endpoints), with 5,844 pins over the slew limit, and hold by
+  0.206 ns slow and 0.069 ns fast (signoff-frame-7). Routed wires came out longer than the global route's estimate
   behind single-strength drivers, worst an `sg13g2_o21ai_1` driving
   0.234 pF at 3.45 ns of slew. The ECO stage repairs on the routed
   parasitics and has not run on this database; its reroute did not
