@@ -640,7 +640,10 @@ at -1.273 ns, worst through an ``sg13g2_inv_1`` that the new route left on
 0.591 pF (groute-frame-17). The second session therefore repairs slew,
 capacitance and setup on its own route, inside the incremental route and
 ahead of hold, with the first session's setup repair (``repair_setup``
-in ``flow/groute_lib.tcl``). This has not run yet.
+in ``flow/groute_lib.tcl``). On its first run that repair reached
++0.029 ns on its own estimate, but the legalisation and incremental
+route after the hold repair detoured a few rerouted nets round the
+congested tile and left -3.970 ns (groute-frame-18).
 
 The ECO round's and the finish's detailed routes end after 20 iterations,
 as the route stage's does. On the frame netlist their violations lay at F1
@@ -662,19 +665,19 @@ names a frame run.
 ================== ==================== ==================== ==================== =======================
 Stages             Mended netlist       Reworked netlist     Frame netlist        Previous RTL
 ================== ==================== ==================== ==================== =======================
-place, current     place-frame-27       place-frame-24       place-frame-18       place-15
-place, full pass   place-frame-27       place-frame-23       place-frame-5        place-15
-cts                cts-frame-17         cts-frame-14         cts-frame-4          cts-6
-groute             groute-frame-17      groute-frame-12      groute-frame-1       groute-13
-route              route-frame-6 *      route-frame-3        route-frame-1        route-6
+place, current     place-frame-28       place-frame-24       place-frame-18       place-15
+place, full pass   place-frame-28       place-frame-23       place-frame-5        place-15
+cts                cts-frame-18         cts-frame-14         cts-frame-4          cts-6
+groute             groute-frame-18      groute-frame-12      groute-frame-1       groute-13
+route              route-frame-7        route-frame-3        route-frame-1        route-6
 eco                eco-frame-2 **       eco-frame-1 stopped  gds-frame-5 stopped  eco-4
-final              final-frame-4        final-frame-2        final-frame-1        final-5
+final              final-frame-5        final-frame-2        final-frame-1        final-5
 ================== ==================== ==================== ==================== =======================
 
-In the mended netlist's column, route-frame-6 (*) did not complete, so
-its final database is still final-frame-4, made from route-frame-5 by the
-flow of 4af7c36, and eco-frame-2 (**), on route-frame-5, was stopped in
-its reroute. The final databases of the mended netlist (final-frame-3 and -4) and of
+In the mended netlist's column the stages are those of the flow of
+702a54c, and eco-frame-2 (**), on route-frame-5 of the flow of 4af7c36,
+was stopped in its reroute. The final databases of the mended netlist
+(final-frame-3 to -5) and of
 the reworked netlist were made from the routed database without the ECO
 stage, so that their sign-off runs could start
 (``runs/route_frame.rst``). The ECO stage on it (eco-frame-1) was stopped
@@ -734,7 +737,8 @@ placement, clock tree and global route see the same capacitance. Before
 that change the routed capacitance of final-frame-4 exceeded the global
 route's estimate by 11.5% on the median net of over 20 fF, the factor
 itself, and by more than a factor of 2.1 on a tenth of them, the detours
-(``runs/route_frame.rst``). No layout has run with the change yet.
+(``runs/route_frame.rst``). The flows of d62c4a6 and 702a54c ran with
+the change (place-frame-27 and place-frame-28 onwards).
 
 ``make place`` stops on an endpoint without a constraint, on a constraint
 that matches nothing, on a macro that overlaps another, leaves the core or

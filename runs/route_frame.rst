@@ -720,3 +720,135 @@ The stage had not reached its
 antenna round, so this flow has no routed database, no final database
 and no sign-off. The next run starts from the place stage, whose trees
 and second global route session have changed since.
+
+The flow of 702a54c from synthesis (place-frame-28 to final-frame-5)
+=====================================================================
+
+The build folder was lost with the machine again, so the flow of commit
+702a54c ran from synthesis: the place stage's fanout trees kept within
+one gap of a macro column, and the second global route session's repair
+of slew, capacitance and setup on its own route, neither laid out
+before. Synthesis gave the netlist of synth-frame-7 again
+(synth-frame-8), and both ECO patches applied to it (eco-synth-frame-3).
+Every stage ran alone on 14 threads, the detailed route on 15.
+
+=================================== ================= =================
+Figure                              flow of d62c4a6   flow of 702a54c
+=================================== ================= =================
+place, setup (ns)                   +0.013            +0.011
+tree buffers                        33,784            33,973
+clock tree, setup (ns)              -0.703            -0.674
+hold buffers at the clock tree      2,176             9,934
+clock tree, hold fast / slow (ns)   -0.229 / -0.541   -0.224 / -0.568
+global route, first overflow        1,922             2,293
+global route, setup repaired (ns)   -0.529            -3.468
+new route, overflow                 2,800             3,194
+new route, setup (ns)               -1.273            -3.970
+new route, hold fast / slow (ns)    +0.026 / +0.087   -0.019 / +0.123
+detailed route, violations          not completed     0 (33 antenna nets)
+final, setup (ns), extracted        none              -6.490
+=================================== ================= =================
+
+The clock tree stage gave 9,934 hold buffers, as the tree trial had
+(tree-trial-1: 9,925), against 2,176 in cts-frame-17; the clock mouth
+rule of that trial is not in the flow, so the place stage's tree rule,
+the one change between the two runs before the clock tree, is the
+likely cause, by a way not found. Of the loads that the hold cells
+drive, 4,645 are scan inputs, 4,032 flop data inputs and 640 macro data
+inputs. The macro data inputs need about 1 ns after the clock at the
+slow corner (library hold time 0.95 to 0.98 ns), and plane 2's macros
+are clocked about 0.35 ns later than those of planes 0, 1 and 3 (7.76
+against 7.21 to 7.44 ns at ``A_CLK``, read on the database at the slow
+corner with a placement estimate).
+
+Both global route sessions end worse than their repairs: the setup
+repair of the first reached -0.747 ns on its estimate, and -3.468 ns
+after the legalisation of its cells and the incremental route. The
+second session's repair on its new route reached +0.029 ns, and its hold
+repair's legalisation and incremental route left -3.970 ns (TNS
+-17.282 ns) on a few paths whose rerouted nets detour round the
+congested tile:
+
+.. code-block:: text
+
+   1    0.333    4.948    3.673   17.299 ^ _445501_/Y (sg13g2_o21ai_1)
+                 4.978    0.333   17.632 ^ wire446/A (sg13g2_buf_4)
+                                    -3.970   slack (VIOLATED)
+
+The overflow of 3,194 lies as before: 2,672 of it within x 2,800 to
+3,400 um and y 2,000 to 2,600 um. The nets that the congestion report
+names over its cells were classed by the span of their pins (a probe on
+``groute.odb``): 83% of their appearances are nets under 400 um, 31%
+nets driven by ``repair_design``'s long-wire buffers, and 22% the place
+stage's tree nets. Traced back through buffers to their sources, no
+pair of units dominates: ``scan_en``'s tree into level 2, the planes and
+the input unit, the fused read capture into the pass's detail store, and
+level 2's detail bits are the largest, each a few per cent. The tile is
+a crossing of most units' traffic, not one bus.
+
+Detailed route (route-frame-7) ran alone on 15 threads and took 3 h
+12 min with the extraction for the ECO stage, at up to 24.4 GB. Unlike
+route-frame-5 and -6, it converged to no violation, and its antenna
+round's reroute did too:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 135083.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 24636.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 1259.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.          (iteration 11)
+   [INFO DRT-0199]   Number of violations = 20519.      (antenna reroute, iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.          (antenna reroute, iteration 8)
+   route: 1 antenna rounds, 0 nets without wires, 0 router violations
+
+The 101 violations of route-frame-5 lay on two nets that joined plane 2's
+and plane 3's channels across the macros between them. With the place
+stage's trees kept within one gap, no tree net of that stage joins two
+gaps; the clock nets across two gaps were not counted on this database. The one antenna round took the nets over the ratio from 517 to 33
+(``route_antennas.rpt``).
+
+The final stage ran on the routed database without the ECO stage
+(final-frame-5). On the extracted parasitics it reads setup -6.490 ns
+(TNS -250.934 ns) at the slow corner and hold -0.090 ns fast and
+-0.173 ns slow, with 3,604 pins over the slew limit in the flow's check
+(5,843 on final-frame-4). The worst path is the one that global route
+had left at -3.970 ns, whose detoured net now reaches 6.36 ns of slew:
+
+.. code-block:: text
+
+   _445501_/Y                              1.00    6.36   -5.36 (VIOLATED)
+   wire446/A                               1.00    6.41   -5.41 (VIOLATED)
+                                    -6.490   slack (VIOLATED)
+
+The next worst endpoints stand at -2.408 and -2.388 ns. Against
+final-frame-4 (-3.148 ns, TNS -523.839 ns) the worst slack is worse and
+the total is half. The repair after the incremental routes of global
+route leaves such nets detoured, and the ECO stage, which would repair
+them on the routed parasitics, did not converge in its reroute before
+(eco-frame-2), so it was not run.
+
+Sign-off of final-frame-5 ran group by group from main's checkout, each
+group with its own output folder (so-final5-1):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   OPEN  size         1 of 2 items passed, 101 s
+   PASS  structure    7 of 7 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   ERROR goals        0 of 2 items passed, 0 s
+   OPEN  antenna      0 of 1 items passed, 531 s
+   PASS  placement    3 of 3 items passed, 524 s
+
+The goals group stopped on an error because its two figures come from
+the bench group, which this split left out; on the same RTL it passed
+beside the bench in signoff-frame-7. The antenna check finds the 33
+nets that the route stage's one antenna round left, worst ``_089850_``
+on Metal3 at ``u_select.transport[0][47]`` at a ratio of 337.39 against
+200. The grid, macros, parasitics, corners, slack and electrical groups
+had not completed when this record was written; the remaining groups
+(bench, coverage, mutants, crossings, power, IR, clocks, the constraint
+group, routing, gate-level simulation, the RTL check and the decks) were
+not run on this database. Neither ECO revision has run on it.
+

@@ -28,47 +28,44 @@ the mend, in the bench or in the four-state crossing run
 so `rst_n` has a `clk` input delay under its one-period bound.
 
 The mended RTL has been laid out again from synthesis with the flow of
-commit d62c4a6, whose stages estimate wires with the slow and fast
-corners' capacitance factors of 1.12 and 0.88, as sign-off extracts them
-(synth-frame-7 to groute-frame-17, `runs/route_frame.rst`). It places with
-setup met (place-frame-27: +0.013 ns) and reaches -0.703 ns after the
-clock tree (cts-frame-17). Global route repairs slew, capacitance and
-setup on its own parasitics to -0.529 ns, but the new route of the
-repaired netlist and hold repair leave -1.273 ns, through a
-single-strength inverter on a long wire, with hold met and 2,800 of
-overflow, none at the channel mouths (groute-frame-17). Its detailed
-route (route-frame-6, 14 threads) did not complete before the runs ended:
-it stood at 133,888 violations after its first iteration and 24,315
-after its second, so the flow of d62c4a6 has no final database and no
-sign-off yet.
+commit 702a54c, whose place stage keeps each fanout tree within one gap
+of a macro column and whose second global route session repairs slew,
+capacitance and setup on its own route before hold (synth-frame-8 to
+final-frame-5, `runs/route_frame.rst`). It places with setup met
+(place-frame-28: +0.011 ns) and reaches -0.674 ns after the clock tree,
+with 9,934 hold buffers against 2,176 on the flow of d62c4a6
+(cts-frame-18). Global route's repairs reach +0.029 ns on their own
+estimate, but the legalisation and incremental route that follow each
+repair detour a few rerouted nets round the congested tile, which leaves
+-3.970 ns (TNS -17.282 ns) and 3,194 of overflow, none at the channel
+mouths (groute-frame-18). Detailed
+route then ends with no violation, and one antenna round leaves 33 nets
+over the ratio (route-frame-7). The final database made from it without
+the ECO stage reads -6.490 ns of setup (TNS -250.934 ns) on its extracted
+parasitics, through the detoured net that global route had left, with
+hold -0.090 ns fast and -0.173 ns slow and 3,604 pins over the slew
+limit (final-frame-5). Its sign-off ran in part (so-final5-1): lock,
+design, structure, equiv and placement pass, size and antenna (33 nets)
+are open; slack, electrical, grid and macros had not completed when this
+was written, and the other groups were not run. The last completed
+sign-off of slack is still that of final-frame-4 (flow of 4af7c36,
+-3.148 ns setup and -0.206 ns hold slow, 5,844 slew pins, 101 route
+violations; signoff-frame-7, signoff-frame-8).
 
-The previous final database, final-frame-4 (flow of 4af7c36, without the
-ECO stage), stands at -3.148 ns of setup and -0.206 ns of hold (slow) in
-sign-off, with 5,844 pins over the slew limit, and its detailed route
-left 101 violations on two nets that join plane 2's and plane 3's
-channels across the macros between them (route-frame-5,
-signoff-frame-7, signoff-frame-8). The ECO stage, which repairs on the
-routed parasitics, reached -1.463 ns on that database on its own
-estimate, but its incremental reroute of 10,208 nets stood at 63,019
-violations after three iterations and was stopped (eco-frame-2). DRC,
+The ECO stage, which repairs on the routed parasitics, reached -1.463 ns
+on final-frame-4 (flow of 4af7c36) on its own estimate, but its
+incremental reroute of 10,208 nets stood at 63,019 violations after
+three iterations and was stopped (eco-frame-2), so the final databases
+are made without it. DRC,
 LVS, the routing and RTL checks and the gate-level simulation ran only on
 final-frame-2 (commit 97a176d), whose RTL predates the mends: there the
 DRC deck found no marker, LVS no open, short or port fault
 (decks-frame-1), and gate-level simulation of both netlists passed
 (gatesim-frame-2).
 
-Two flow changes follow from these runs and have not been laid out yet.
-The place stage's fanout trees keep each net within one gap of a macro
-column and reach another gap through a buffer at its mouth, which took
-the tree nets across two gaps from 13 to none on a global placement; the
-same rule for clock nets was tried and left out, since it made hold worse
-and the later clock tree steps made such nets again (tree-trial-1). The
-second global route session repairs slew, capacitance and setup on its
-new route before hold.
+![Routed layout by unit](runs/final_frame5.png)
 
-![Routed layout by unit](runs/final_frame4.png)
-
-*Final database of main's netlist (run final-frame-4): plane macros in the
+*Final database of main's netlist (run final-frame-5): plane macros in the
 west and east columns, fused macros F0 and F1 side by side at the top of
 the hub, cells coloured by unit, and grey for the buffers and ties, which
 carry no unit name. Fill is not drawn. Made by `scripts/layout_picture.py
@@ -80,9 +77,11 @@ The RTL of main is that of commit 84cce94 (the fifth timing round with
 the four mends of `runs/rtl_mends.rst`), with the bench of commit 042407c.
 Its synthesis figures come from synth-frame-6 and synth-frame-7 (the
 same netlist), its bench, coverage and mutant figures from ci-frame-18
-(commit 39ed643). The newest layout is that of the flow of commit
-d62c4a6 (place-frame-27, cts-frame-17, groute-frame-17, and route-frame-6, `runs/route_frame.rst`), whose detailed route did
-not complete. The sign-off figures are those of final-frame-4, made by the flow of
+(commit 39ed643), and synth-frame-8 gave the same netlist again. The
+newest layout is final-frame-5, made by the flow of commit 702a54c
+(place-frame-28, cts-frame-18, groute-frame-18, route-frame-7,
+`runs/route_frame.rst`), whose sign-off ran in part (so-final5-1). The
+complete sign-off figures are those of final-frame-4, made by the flow of
 commit 4af7c36 (place-frame-26 to route-frame-5) and checked group by
 group in signoff-frame-7 and signoff-frame-8 with the locked limits
 compared (`runs/signoff_frame.rst`). The DRC, LVS and
@@ -104,13 +103,13 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Schedule | one access per macro and cycle, 5-cycle held path, overwrite window | `model/schedule.py`: 57 cases, 61 flow cases, eleven planted faults fail | `make check` | met |
 | Standard cells | 32,000 planned, 64,000 ceiling | 232,690 (62,019 flip-flops); 214,904 before the timing work | synth-frame-6, synth-frame-3 | open (3.6 times the ceiling) |
 | Outline | 46% utilisation, 1.6:1, frozen at RTL freeze | core 4782.72 x 2989.98 um, die 4801.92 x 3012.66 um, derived from the synthesised area, not frozen | signoff-frame-6 | open (no freeze) |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on place-frame-27's and on final-frame-4's database, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on its netlist | place-frame-27, scan-shift-frame-4, place-frame-24 | met |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 0 misses on place-frame-28's and on final-frame-4's database, with 62,019 of 62,019 scan flops in 8 chains; the scan-shift run passes on final-frame-4's netlist | place-frame-28, scan-shift-frame-4, place-frame-24 | met |
 | Constraints | `signoff run --early` | sdc, constrained, exceptions pass with `rst_n` on a `clk` input delay | early-pdn-1, ci-frame-18 | met |
-| Placed setup, slow corner | -0.42 ns at the placed trial | +0.013 ns (0 failing endpoints) with the corners' wire capacitance in the estimate; +0.020 ns without it; +0.016 ns before the mends | place-frame-27, place-frame-26, place-frame-23 | met |
+| Placed setup, slow corner | -0.42 ns at the placed trial | +0.011 ns (0 failing endpoints) with the fanout trees kept within one gap of a macro column; +0.013 ns before that; +0.016 ns before the mends | place-frame-28, place-frame-27, place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | final-frame-4: clk port registers within 0.413 ns of their mean at the slow corner (0.233 typical, 0.148 fast), pclk 0.042 ns; skew 1.295 ns over all registers; one clock pin, `u_pass.extract_select[1][22]`, at 168.99 ps slew against 150 ps at the typical corner in both modes | signoff-frame-8 | open (one clock slew pin) |
-| Global and detailed route | no overflow, no violation | flow of d62c4a6: global route 1,922 before repair and 2,800 after the new route of the repaired netlist, none at the mouths (groute-frame-17); detailed route route-frame-6 did not complete (24,315 violations after its second iteration). Flow of 4af7c36: 1,182 before repair and 1,676 after the repair and the new route of the repaired netlist, 575 of it in one 200 um tile about 500 um south of F1, none at the mouths; detailed route 101 violations after 21 iterations and the antenna round's reroute, all Metal4 and Metal5 shorts and spacing of two nets that join plane 2's and plane 3's channels across the macros, and 32 nets over the antenna ratio. Before the mends: 324 and 0 violations after the antenna round's reroute | groute-frame-17, route-frame-6, groute-frame-16, route-frame-5, groute-frame-12, route-frame-3 | open |
-| Timing, IR, DRC, LVS, antennas | as locked | no final database of the flow of d62c4a6, whose detailed route did not complete (route-frame-6). Sign-off of final-frame-4 (mended RTL, flow of 4af7c36, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -3.148 ns func slow with 1,032 endpoints, typical and fast met; hold -0.206 ns slow, -0.106 ns typical and -0.069 ns fast, 145 to 249 endpoints each); electrical open (5,844 slew pins at the slow corner, 9 capacitance pins); antenna open (32 nets); size open; sdc, constrained and exceptions pass (261,742 timed endpoints, 12 exceptions) and clocks is open on one slew pin (signoff-frame-8); the IR check has not completed. On final-frame-3 sign-off read setup -4.279 ns and hold -0.769 ns slow, IR 0.35% (signoff-frame-6). On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift run passes on final-frame-4's netlist, and the four-state and crossing runs pass | route-frame-6, signoff-frame-7, signoff-frame-8, scan-shift-frame-4, signoff-frame-6, decks-frame-1, gatesim-frame-2 | open |
-| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-2). On final-frame-4, ECO 1's patch step alone (no reroute) adds 1,585 cells, 430 of them repair buffers, and leaves 73 of 62,059 registers not equivalent to the patched synthesis (eco1-patch-4, so-eco1-patch-4), from three faults of the patch step, now mended: the patch step alone on place-frame-27's database passes equivalence and every frozen item, with 484 cells added, and ECO 2's patch step on it proves every equivalence item and passes crossings, with 4,015 cells added, `held_clip` taken by the qualified entry of the held status words (eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3; crossings also passed on final-frame-4, so-eco2-patch-1). Neither ECO has run its whole stage on a routed database of the reworked RTL | eco-synth-frame-2, eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3, eco1-patch-4, so-eco1-patch-4, eco2-patch-1, so-eco2-patch-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; both to run whole on a routed base) |
+| Global and detailed route | no overflow, no violation | flow of 702a54c: global route 2,293 before repair and 3,194 after the new route of the repaired netlist, 2,672 of it within x 2,800 to 3,400 um and y 2,000 to 2,600 um, none at the mouths (groute-frame-18); detailed route 0 violations after 11 iterations and after the antenna round's reroute, 33 nets over the antenna ratio (route-frame-7, so-final5-1). Flow of 4af7c36: 101 violations on two nets that join plane 2's and plane 3's channels across the macros, 32 antenna nets (route-frame-5) | groute-frame-18, route-frame-7, groute-frame-16, route-frame-5 | open (overflow, antennas) |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-5 (flow of 702a54c, without the ECO stage): setup -6.490 ns slow and hold -0.090 ns fast, -0.173 ns slow on the final stage's extraction, 3,604 slew pins; in sign-off lock, design, structure, equiv and placement pass, size and antenna (33 nets) open, the slack, electrical, grid and macros groups not completed and the rest not run (so-final5-1). Sign-off of final-frame-4 (mended RTL, flow of 4af7c36, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -3.148 ns func slow with 1,032 endpoints, typical and fast met; hold -0.206 ns slow, -0.106 ns typical and -0.069 ns fast, 145 to 249 endpoints each); electrical open (5,844 slew pins at the slow corner, 9 capacitance pins); antenna open (32 nets); size open; sdc, constrained and exceptions pass (261,742 timed endpoints, 12 exceptions) and clocks is open on one slew pin (signoff-frame-8); the IR check has not completed. On final-frame-3 sign-off read setup -4.279 ns and hold -0.769 ns slow, IR 0.35% (signoff-frame-6). On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift run passes on final-frame-4's netlist, and the four-state and crossing runs pass | final-frame-5, so-final5-1, signoff-frame-7, signoff-frame-8, scan-shift-frame-4, signoff-frame-6, decks-frame-1, gatesim-frame-2 | open |
+| ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-2, eco-synth-frame-3). On final-frame-4, ECO 1's patch step alone (no reroute) adds 1,585 cells, 430 of them repair buffers, and leaves 73 of 62,059 registers not equivalent to the patched synthesis (eco1-patch-4, so-eco1-patch-4), from three faults of the patch step, now mended: the patch step alone on place-frame-27's database passes equivalence and every frozen item, with 484 cells added, and ECO 2's patch step on it proves every equivalence item and passes crossings, with 4,015 cells added, `held_clip` taken by the qualified entry of the held status words (eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3; crossings also passed on final-frame-4, so-eco2-patch-1). Neither ECO has run its whole stage on a routed database of the reworked RTL | eco-synth-frame-2, eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3, eco1-patch-4, so-eco1-patch-4, eco2-patch-1, so-eco2-patch-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; both to run whole on a routed base) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | views of final-frame-4 written and read back; the model reads input setup 0.559 ns and input hold 0.165 ns better than flat timing at the slow corner, and flat timing misses input setup by 0.205 ns there; `doc/integration.rst` now gives this database's outline, pins, clock arrivals and loads, straps and model comparison | handoff-4 | open (the block misses timing) |
 | CI time | 20 minutes | 46 min 12 s for 45f18bf beside a detailed route; 43 min 27 s for d62c4a6 beside three syntheses and a place stage; 27 min 9 s for ef351d9 on a fresh clone with an empty HOME beside a global route; 27 min 50 s for 39ed643 beside a detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-21, ci-frame-20, ci-frame-19, ci-frame-18, ci-frame-17 | open (`ci_time`) |
 
@@ -137,28 +136,24 @@ views, read back on the frame database too; CI through global placement.
 
 Open, in `signoff/pending` or below:
 
-* Layout of the mended RTL. With the corners' wire capacitance in every
-  estimate (flow of d62c4a6), global route's repair reaches -0.529 ns, but
-  its new route of the repaired netlist and hold repair leave -1.273 ns
-  and 2,800 of overflow, most of it between x 2,800 and 3,400 um and y
-  2,000 and 2,600 um, where level 2's and the fused pair's traffic cross
-  (groute-frame-17). Of the 398 long nets over that tile in
-  groute-frame-16, 14 ended at a write queue, so moving the queues would
-  not clear it (`runs/route_frame.rst`). No placement change was tried
-  for it. Detailed route of that database did not complete (route-frame-6:
-  24,315 violations after its second iteration). On the flow of 4af7c36 it ended with 101 violations
-  on two nets, `fanout_tree_net_16400` (the place stage's buffer tree) and
-  `clknet_9_511_0_clk_regs` (the clock tree), each joining plane 2's and
-  plane 3's channels across the macros between them, and 32 nets over the
-  antenna ratio (route-frame-5). The second global route session now repairs slew,
-  capacitance and setup on its own route before hold, and the place
-  stage's trees keep each net within one gap of a macro column; neither
-  change has been laid out. Clock nets across two gaps of a column
-  remain (17 on cts-frame-17), and a mouth rule for them made hold worse
-  and did not remove them (tree-trial-1).
-* Timing of the routed database (rows F8 and F17). The flow of d62c4a6
-  has no routed result yet.
-  final-frame-4, made without the ECO stage, misses setup by 3.148 ns at
+* Layout of the mended RTL. With the flow of 702a54c the detailed route
+  ends with no violation and one antenna round leaves 33 nets over the
+  ratio (route-frame-7), and the place stage's trees keep each net
+  within one gap of a macro column. Global route still overflows by
+  3,194, 2,672 of it between x 2,800 and 3,400 um and y 2,000 and
+  2,600 um, where most units' traffic crosses: of the nets over the
+  overflowed cells, 83% of the appearances are nets under 400 um, and no
+  pair of units stands out (groute-frame-18, `runs/route_frame.rst`). No
+  placement change was tried for it. The clock tree stage now gives
+  9,934 hold buffers against 2,176 on the flow of d62c4a6, for a cause
+  not found (cts-frame-18). Clock nets across two gaps of a column were
+  not counted on this layout (17 on cts-frame-17).
+* Timing of the routed database (rows F8 and F17). final-frame-5 (flow
+  of 702a54c, without the ECO stage) reads -6.490 ns of setup at the slow
+  corner on its own extraction, through a net that the incremental route
+  after global route's repair detoured, and hold -0.090 ns fast and
+  -0.173 ns slow, with 3,604 slew pins (final-frame-5); sign-off's slack
+  group had not completed on it. final-frame-4, made without the ECO stage, misses setup by 3.148 ns at
   the slow corner (1,032 endpoints), with 5,844 pins over the slew limit,
   and hold by 0.206 ns slow and 0.069 ns fast (signoff-frame-7). Its
   routed capacitance was 1.224 times the global route's estimate over all
@@ -218,9 +213,10 @@ Open, in `signoff/pending` or below:
   the frame revision was ended by the out-of-memory killer (eco2-frame-2),
   so its configuration keeps final-5's except list until a finished log
   gives the generated one. Neither ECO has run its whole stage on a routed
-  database of the reworked RTL, for want of a routed base database and of
-  machine time. Both patches apply to the mended RTL, whose patched
-  syntheses are built (eco-synth-frame-2). The ECO stage scripts
+  database of the reworked RTL: final-frame-5, the first routed base of
+  the mended RTL with no route violation, was finished too late for them
+  to run before this record. Both patches apply to the mended RTL, whose patched
+  syntheses are built (eco-synth-frame-2, eco-synth-frame-3). The ECO stage scripts
   (`flow/eco1.tcl`, `flow/eco2.tcl` and `flow/eco_patch.tcl`) last ran
   whole at commit 9730613 (eco1-frame-6) and stay in the tree, outside
   CI; the mended patch step is that of commit 2dee27c. The crossings check
@@ -272,12 +268,13 @@ it). It aims at 20 minutes and takes about 24 on six threads with the
 machine otherwise idle (ci-frame-17, `runs/ci.rst`), of which synthesis,
 on one Yosys thread, is about 14.5 minutes. `make signoff` rebuilds
 every result to GDS and runs outside CI. For the mended RTL with the
-flow of d62c4a6, synthesis took 15 minutes, placement 35, the clock tree
-38 and both global route sessions 95 on 12 threads (place-frame-27 to
-groute-frame-17), each beside other runs. Detailed route of the flow of
-4af7c36 took 2 h 32 min on 14 threads with its antenna round and
-extraction, and the final stage and GDS 12 minutes (route-frame-5,
-final-frame-4, `runs/route_frame.rst`). Each sign-off group
+flow of 702a54c, synthesis took 15 minutes on one thread beside the two
+ECO syntheses and each later stage ran alone: the floorplan to placement stages 24, the clock
+tree 23 and both global route sessions 66 on 14 threads, detailed route
+3 h 12 min on 15 threads with its antenna round and extraction, and the
+final stage and GDS 14 minutes (synth-frame-8 to final-frame-5,
+`runs/route_frame.rst`), about 5 h 35 min from an empty build folder.
+Each sign-off group
 holds about 14.5 GB in the command's own process, so the full run needs
 the machine's 47 GB for about two groups at a time.
 
