@@ -840,14 +840,16 @@ group with its own output folder (so-final5-1):
    ERROR goals        0 of 2 items passed, 0 s
    OPEN  antenna      0 of 1 items passed, 531 s
    PASS  placement    3 of 3 items passed, 524 s
+   PASS  grid         7 of 7 items passed, 892 s
+   PASS  macros       7 of 7 items passed, 903 s
 
 The goals group stopped on an error because its two figures come from
 the bench group, which this split left out; on the same RTL it passed
 beside the bench in signoff-frame-7. The antenna check finds the 33
 nets that the route stage's one antenna round left, worst ``_089850_``
 on Metal3 at ``u_select.transport[0][47]`` at a ratio of 337.39 against
-200. The grid, macros, parasitics, corners, slack and electrical groups
-had not completed when this record was written; the remaining groups
+200. The parasitics, corners, slack and electrical groups had not
+completed when this record was written; the remaining groups
 (bench, coverage, mutants, crossings, power, IR, clocks, the constraint
 group, routing, gate-level simulation, the RTL check and the decks) were
 not run on this database. Neither ECO revision has run on it.

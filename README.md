@@ -45,9 +45,9 @@ the ECO stage reads -6.490 ns of setup (TNS -250.934 ns) on its extracted
 parasitics, through the detoured net that global route had left, with
 hold -0.090 ns fast and -0.173 ns slow and 3,604 pins over the slew
 limit (final-frame-5). Its sign-off ran in part (so-final5-1): lock,
-design, structure, equiv and placement pass, size and antenna (33 nets)
-are open; slack, electrical, grid and macros had not completed when this
-was written, and the other groups were not run. The last completed
+design, structure, equiv, placement, grid and macros pass, size and
+antenna (33 nets) are open; slack and electrical had not completed when
+this was written, and the other groups were not run. The last completed
 sign-off of slack is still that of final-frame-4 (flow of 4af7c36,
 -3.148 ns setup and -0.206 ns hold slow, 5,844 slew pins, 101 route
 violations; signoff-frame-7, signoff-frame-8).
@@ -108,7 +108,7 @@ sequential RTL (final-5, signoff-6) are kept in `runs/signoff.rst` and
 | Placed setup, slow corner | -0.42 ns at the placed trial | +0.011 ns (0 failing endpoints) with the fanout trees kept within one gap of a macro column; +0.013 ns before that; +0.016 ns before the mends | place-frame-28, place-frame-27, place-frame-23 | met |
 | Clock tree | port register skew under 0.5 ns | final-frame-4: clk port registers within 0.413 ns of their mean at the slow corner (0.233 typical, 0.148 fast), pclk 0.042 ns; skew 1.295 ns over all registers; one clock pin, `u_pass.extract_select[1][22]`, at 168.99 ps slew against 150 ps at the typical corner in both modes | signoff-frame-8 | open (one clock slew pin) |
 | Global and detailed route | no overflow, no violation | flow of 702a54c: global route 2,293 before repair and 3,194 after the new route of the repaired netlist, 2,672 of it within x 2,800 to 3,400 um and y 2,000 to 2,600 um, none at the mouths (groute-frame-18); detailed route 0 violations after 11 iterations and after the antenna round's reroute, 33 nets over the antenna ratio (route-frame-7, so-final5-1). Flow of 4af7c36: 101 violations on two nets that join plane 2's and plane 3's channels across the macros, 32 antenna nets (route-frame-5) | groute-frame-18, route-frame-7, groute-frame-16, route-frame-5 | open (overflow, antennas) |
-| Timing, IR, DRC, LVS, antennas | as locked | final-frame-5 (flow of 702a54c, without the ECO stage): setup -6.490 ns slow and hold -0.090 ns fast, -0.173 ns slow on the final stage's extraction, 3,604 slew pins; in sign-off lock, design, structure, equiv and placement pass, size and antenna (33 nets) open, the slack, electrical, grid and macros groups not completed and the rest not run (so-final5-1). Sign-off of final-frame-4 (mended RTL, flow of 4af7c36, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -3.148 ns func slow with 1,032 endpoints, typical and fast met; hold -0.206 ns slow, -0.106 ns typical and -0.069 ns fast, 145 to 249 endpoints each); electrical open (5,844 slew pins at the slow corner, 9 capacitance pins); antenna open (32 nets); size open; sdc, constrained and exceptions pass (261,742 timed endpoints, 12 exceptions) and clocks is open on one slew pin (signoff-frame-8); the IR check has not completed. On final-frame-3 sign-off read setup -4.279 ns and hold -0.769 ns slow, IR 0.35% (signoff-frame-6). On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift run passes on final-frame-4's netlist, and the four-state and crossing runs pass | final-frame-5, so-final5-1, signoff-frame-7, signoff-frame-8, scan-shift-frame-4, signoff-frame-6, decks-frame-1, gatesim-frame-2 | open |
+| Timing, IR, DRC, LVS, antennas | as locked | final-frame-5 (flow of 702a54c, without the ECO stage): setup -6.490 ns slow and hold -0.090 ns fast, -0.173 ns slow on the final stage's extraction, 3,604 slew pins; in sign-off lock, design, structure, equiv, placement, grid and macros pass, size and antenna (33 nets) open, the slack group (parasitics, corners, slack, electrical) not completed and the rest not run (so-final5-1). Sign-off of final-frame-4 (mended RTL, flow of 4af7c36, without the ECO stage), group by group: lock, design, bench, coverage, goals, structure, equiv, crossings, placement, grid, macros, power, parasitics and corners pass; slack open (setup -3.148 ns func slow with 1,032 endpoints, typical and fast met; hold -0.206 ns slow, -0.106 ns typical and -0.069 ns fast, 145 to 249 endpoints each); electrical open (5,844 slew pins at the slow corner, 9 capacitance pins); antenna open (32 nets); size open; sdc, constrained and exceptions pass (261,742 timed endpoints, 12 exceptions) and clocks is open on one slew pin (signoff-frame-8); the IR check has not completed. On final-frame-3 sign-off read setup -4.279 ns and hold -0.769 ns slow, IR 0.35% (signoff-frame-6). On final-frame-2 (RTL before the mends) DRC passed its 590 rules with no marker and LVS compared 1,715,277 instances with no open, short or port fault (decks-frame-1), and gate-level simulation passed (gatesim-frame-2). The scan-shift run passes on final-frame-4's netlist, and the four-state and crossing runs pass | final-frame-5, so-final5-1, signoff-frame-7, signoff-frame-8, scan-shift-frame-4, signoff-frame-6, decks-frame-1, gatesim-frame-2 | open |
 | ECO 1 and ECO 2 | at most 150 cells, 1% moved, equivalent, signed off | rehearsed on final-5 (sequential RTL): ECO 1 130 cells added, ECO 2 42, none moved, both equivalent and signed off on frozen, structure, equiv and rtl. On the frame database ECO 1 with the patch step that takes the change over at its source passes equivalence and, with the except list generated from its log, every frozen item, with 302 cells added, 127 removed and none moved (eco1-frame-6); the two compares as synthesised are 293 cells, so the goal of 150 is missed. ECO 2 on that revision was ended by the out-of-memory killer (eco2-frame-2); the older ECO 2 (eco2-frame-1) added 419 cells and was not equivalent. Both patches apply to the mended RTL and its patched syntheses are built (eco-synth-frame-2, eco-synth-frame-3). On final-frame-4, ECO 1's patch step alone (no reroute) adds 1,585 cells, 430 of them repair buffers, and leaves 73 of 62,059 registers not equivalent to the patched synthesis (eco1-patch-4, so-eco1-patch-4), from three faults of the patch step, now mended: the patch step alone on place-frame-27's database passes equivalence and every frozen item, with 484 cells added, and ECO 2's patch step on it proves every equivalence item and passes crossings, with 4,015 cells added, `held_clip` taken by the qualified entry of the held status words (eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3; crossings also passed on final-frame-4, so-eco2-patch-1). Neither ECO has run its whole stage on a routed database of the reworked RTL | eco-synth-frame-2, eco1-patch-5, so-eco1-patch-5, so-eco1-patch-6, eco2-patch-2, so-eco2-patch-2, so-eco2-patch-3, eco1-patch-4, so-eco1-patch-4, eco2-patch-1, so-eco2-patch-1, eco1-2, eco2-2, eco1-frame-6, so-eco1-frame-6, so-eco1-frame-7, eco2-frame-1, eco2-frame-2 | open (cell goal; both to run whole on a routed base) |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | views of final-frame-4 written and read back; the model reads input setup 0.559 ns and input hold 0.165 ns better than flat timing at the slow corner, and flat timing misses input setup by 0.205 ns there; `doc/integration.rst` now gives this database's outline, pins, clock arrivals and loads, straps and model comparison | handoff-4 | open (the block misses timing) |
 | CI time | 20 minutes | 46 min 12 s for 45f18bf beside a detailed route; 43 min 27 s for d62c4a6 beside three syntheses and a place stage; 27 min 9 s for ef351d9 on a fresh clone with an empty HOME beside a global route; 27 min 50 s for 39ed643 beside a detailed route; 24 min 12 s for 7dacf2c with the machine otherwise nearly idle, of which synthesis on one Yosys thread takes 14 min 31 s | ci-frame-21, ci-frame-20, ci-frame-19, ci-frame-18, ci-frame-17 | open (`ci_time`) |
